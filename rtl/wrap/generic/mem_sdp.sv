@@ -1,0 +1,23 @@
+// Simple dual-port memory, one clock
+module mem_sdp #(
+  parameter int WIDTH = 16,
+  parameter int DEPTH = 1024,
+  localparam int AW = $clog2(DEPTH)
+) (
+  input  logic             clk,
+  input  logic             we,
+  input  logic [AW-1:0]    waddr,
+  input  logic [WIDTH-1:0] wdata,
+  input  logic             re,
+  input  logic [AW-1:0]    raddr,
+  output logic [WIDTH-1:0] rdata
+);
+
+  logic [WIDTH-1:0] store [DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (we) store[waddr] <= wdata;
+    if (re) rdata <= store[raddr];
+  end
+
+endmodule
