@@ -1,0 +1,199 @@
+Design review
+=============
+
+The architecture was reviewed before design work started. Each reading
+worked concrete cases through the plan and reported only faults that it
+could show with a failing case. A second reading of the plan added the
+cases S1 to S6. Every fault below changed the plan, and each row names
+the test or run that covers it. The status column says whether that test
+has run and passed on the current design.
+
+Rates, buffer depths and budgets that the readings recomputed and found
+sound: lane gearing, the window buffer margin (45.5 us), the multiplier
+schedules (104 twiddles, 8 + 6 DSPs per antenna per bank), bit growth to
+20 bits, the event size (24,600 bytes, 17 datagrams, 20.8% of the link),
+the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
+15 MHz, VCO 600 MHz), the LVDS pairs and the SDRAM pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 28 22 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - Each side zeroed its own sample count on PPS. With ADC1's frames
+       1.0 ns behind ADC0's, an edge 0.5 ns into left sample n falls in
+       right sample n-1, so channels 4 to 7 are one sample off on about
+       18% of armings, and tags still agree.
+     - High
+     - Only the left side decides the PPS sample. The right side places
+       its sample zero from the left's bit position, its own capture and
+       a skew register. Edges within one bit of a boundary raise an
+       alarm, and the edge positions are compared at every PPS.
+     - Time base test with ADC1 skewed by 0, +-1 ns and +-1 bit and PPS at
+       every bit position: simultaneous samples carry one index on all
+       channels, and the alarm fires at the boundary.
+     - not yet run
+   * - R2
+     - The PPS check demanded exactly 180,000,000 samples between
+       latches, so GPS jitter failed most seconds, and an extra pulse
+       advanced the second count with no flag.
+     - High
+     - A programmable tolerance around the expected count. Missing
+       pulses are filled in, pulses outside the tolerance ignored, both
+       counted, and flags stay set until read.
+     - Time base test with PPS jitter of +-4 samples, one missing and one
+       extra pulse: second counts and event times stay exact.
+     - not yet run
+   * - R3
+     - A core reset returned the event-buffer toggle to 0, so the host
+       sent an event twice, recorded into a buffer being sent, or lost a
+       buffer for ever. The window handshake had the same fault.
+     - High
+     - Ownership as levels. Event-buffer ownership lives in the host
+       domain, and a reset returns only its own side's levels to idle.
+       A half partly read or written at a reset is invalid.
+     - Murphi model of buffer ownership with resets of either side.
+       Top-level tests of a core reset at each phase of a readout, lane
+       and core resets in mid-window, and an access in the first cycle
+       after each.
+     - not yet run
+   * - R4
+     - The median tracker stepped by M >> s, so from M = 0, or after a
+       dropout walked M below 2^s, the step was 0 and every bin stayed
+       zeroed.
+     - High
+     - A step of at least one LSB, a seed from the first settled power,
+       and a programmable floor.
+     - Flagger test from reset, with power falling 1,000x and
+       recovering, and with the shift lowered by 3.
+     - not yet run
+   * - R5
+     - A second trigger closer than the pre-trigger length to the first
+       was accepted with a trace partly left over from an older event.
+     - High
+     - A trigger also needs every pre-trigger sample already written by
+       the buffer now recording.
+     - Test with two triggers in one window closer than the pre-trigger
+       length: the second is refused and counted, or its trace matches
+       the model.
+     - not yet run
+   * - R6
+     - The fast power summed two frames and the slow power averaged one,
+       so quiet sky flagged every frame, and the veto came after the
+       beam sum had already used the spark.
+     - High
+     - Compare the two-frame sum with twice the ratio times the slow
+       average, and decide the veto when the buffer freezes.
+     - Detector test with Gaussian noise against the derived false-alarm
+       rate, and a spark early in a frame vetoed with the veto enabled
+       and sent with it disabled.
+     - not yet run
+   * - R7
+     - Refusing older sequence numbers locked out a restarted host, and a
+       16-bit number wrapped during a long SDRAM readout.
+     - High
+     - 32-bit serial-number arithmetic, an open request accepted at any
+       time, and refusals that carry the last accepted number.
+     - Murphi model of the register protocol with loss, duplication,
+       reordering and a restart. Tests of a restart and of a wrap.
+     - not yet run
+   * - R8
+     - The three-multiplier product with 18-bit twiddles gives a 19-bit
+       operand, and a restored synthesis spectrum gave 25-bit data.
+     - High
+     - 17-bit twiddles, 17-bit data at the twiddle stage, the IFFT output
+       rounded to 18 bits before the filter, restore by right shifts.
+     - Synthesis of each bank shows 14 MULT18X18D and no other DSP
+       primitive. Model and RTL agree bit for bit at full-scale tones in
+       every bin.
+     - not yet run
+   * - R9
+     - Two event buffers held about 240 us each lose 2.6% to 4.2% of
+       events arriving at random at 1,000 per second.
+     - Medium
+     - Four buffers, six DP16KD per channel in 8K x 2.
+     - Full-length Verilator run at 1,000 random and 1,000 periodic
+       events per second.
+     - not yet run
+   * - R10
+     - 2^36 windows is 1 modulo 3, so at the 48-bit wrap two adjacent
+       windows were selected and the next overran.
+     - Medium
+     - A free-running modulo-3 window counter selects windows. Time
+       differences are taken modulo 2^48.
+     - Test started just before the wrap: no overrun, event times
+       correct across it.
+     - not yet run
+   * - S1
+     - A 50-sigma shower pulse puts about 14 times the median power into
+       every enabled bin at once, so the narrowband test zeroed the
+       whole band in the hops holding the pulse and the largest showers
+       never triggered.
+     - High
+     - A hop in which more enabled bins than the broadband count are
+       outliers is broadband, and the narrowband test zeroes nothing in
+       it. Narrowband outliers are still zeroed in every other hop.
+     - Flagger test with broadband pulses up to full scale, which pass
+       unzeroed while a narrowband tone is still zeroed.
+     - not yet run
+   * - S2
+     - The silicon core receives every window, but the trigger demanded
+       the whole trace inside one window's settled part, so the ASIC
+       would be blind for most of the time. Every prototype test passes
+       because the prototype never sees two adjacent windows.
+     - High
+     - Settling restarts only when a window's tag does not follow the
+       previous one. With the core's continuous input high, traces cross
+       contiguous windows.
+     - Core-level simulation with consecutive tags and the continuous
+       input high: triggers near window boundaries are accepted and match
+       the model.
+     - not yet run
+   * - S3
+     - With a clock 1 ppm fast, one missing PPS was filled in 180 samples
+       short, every later pulse fell outside the tolerance, and the
+       station never accepted a pulse again.
+     - High
+     - The expected count follows the measured interval, the tolerance
+       widens for each filled-in second, and three consistently spaced
+       ignored pulses reacquire the time base.
+     - Time base test with a 1 ppm fast clock and a missing pulse: later
+       pulses are accepted and the latch is exact.
+     - not yet run
+   * - S4
+     - While ADC0's clock was down, no PPS was latched or filled in, so
+       the second count came back several seconds low and every later
+       event carried a wrong second.
+     - High
+     - The second count is kept in the host domain from a synchronized
+       PPS with fill-in on the host clock, and loaded into the time base
+       at every arming.
+     - Recovery test with PPS edges during an ADC0 outage: the second
+       count after recovery is exact.
+     - not yet run
+   * - S5
+     - After one side was lost, the other side's halves still held old
+       windows, so tags never matched again and recovery restarted for
+       ever.
+     - High
+     - At every arming both sides empty both halves by handshake before
+       the core is released, and both modulo-3 counters restart at
+       sample zero.
+     - Recovery tests with the loss of each side alone: capture resumes
+       with matching tags.
+     - not yet run
+   * - S6
+     - Clipped quadrature interference on both polarizations gives about
+       41,200 in the first FFT pass, which wrapped a 16-bit word.
+     - High
+     - The first pass carries 17 bits (at most 46,341), so the data sums
+       of the three-multiplier product still fit 18 bits.
+     - Analysis bank test with that vector: RTL and model agree and
+       nothing wraps.
+     - not yet run
