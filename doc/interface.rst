@@ -244,7 +244,8 @@ Offset Bytes Field
 4      4     session
 8      4     sequence of the request
 12     4     address
-16     4     last accepted sequence number ``L``
+16     4     last accepted sequence number ``L``, or the current
+             session for status ``session``
 20     4n    read data (ok reads only)
 ====== ===== ================================================
 

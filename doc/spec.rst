@@ -125,6 +125,25 @@ when either side reset is invalid and is discarded, so a reset can neither
 invent nor lose a window. A lane side that finds its next half not free
 skips the window and counts an overrun.
 
+The handshake follows these rules, which the bridge ownership model
+checks (``doc/protocol_models.rst``):
+
+- The core takes a half when its synchronized ``full`` is high and its
+  own ``busy`` is low, choosing the half with the older tag, and
+  captures the tag at that edge.
+- The lane side lowers ``full`` when it sees the synchronized ``busy``.
+- The core starts reading only after it sees ``full`` low, and lowers
+  ``busy`` when the read is complete.
+- The tag registers are written only when ``full`` rises and are not
+  cleared by a lane reset.
+- After a reset, a side acts on no synchronized level for 16 lane clocks
+  (lane reset) or 8 core clocks (core reset), so both synchronizer chains
+  have settled.
+
+A lane reset loses a half that was being written or was full and not yet
+taken. A core reset loses the half that the core had taken. A full half
+that the core had not taken is still delivered after a core reset.
+
 The core starts a window when all eight channels hold a full half with
 the same tag. A tag mismatch between the sides counts as a loss of lock.
 At every arming, both sides empty both halves by handshake before the
@@ -352,7 +371,17 @@ Event buffers
   The recording buffer writes ``c[s]`` at address ``s mod 2048``. After an
   accepted trigger it writes up to ``s0 + 2047`` and freezes. A free buffer
   takes over recording at the next sample, and the event's time tag,
-  beam mask and flags are latched beside it. Ownership of each buffer is
+  beam mask and flags are latched beside it.
+
+Buffer ownership
+  The core records only into a buffer whose synchronized ``free`` is high
+  and whose own ``full`` is low, and it raises ``full`` when the buffer
+  freezes. The host takes the frozen buffer with the oldest tag by
+  lowering ``free`` and sends it. The core lowers ``full`` when it sees
+  ``free`` low. The host raises ``free`` again only after the event has
+  been sent and it sees ``full`` low, because freeing it earlier would
+  send the event twice. The event buffer model checks these rules
+  (``doc/protocol_models.rst``). Ownership of each buffer is
   held in the host domain. The core sees each buffer's ``free`` level
   through a synchronizer. The host frees a buffer after its last datagram
   has been sent. A core reset stops recording and returns the core's side
@@ -392,17 +421,30 @@ host that opened the current session, on the event port register
 
 Sessions and sequence numbers
   Every request carries a 32-bit session number and a 32-bit sequence
-  number. An open request is accepted at any time. It makes its session
-  current, sets the last accepted sequence number ``L`` to its own and
-  names the event destination. For a request of the current session:
+  number, and both are compared in serial-number arithmetic: ``a`` is
+  newer than ``b`` when ``0 < (a - b) mod 2^32 < 2^31``. The station holds
+  the current session, the last accepted sequence number ``L`` and the
+  response to the request that set ``L``.
 
-  - ``seq = L`` is a duplicate and is answered from the cached response
-    without executing again;
-  - ``0 < (seq - L) mod 2^32 < 2^31`` is new: it is executed once,
-    ``L = seq`` and its response is cached;
-  - any other ``seq`` is stale and refused with ``L`` in the response.
+  - An open whose session is newer than the current one, or any open
+    while no session has been opened since the host reset, is accepted.
+    It makes its session current, sets ``L`` to its sequence number,
+    names the event destination and caches its response.
+  - An open of the current session with ``seq = L`` is a duplicate and is
+    answered from the cache. Any other open is refused with status
+    ``session``, which carries the current session number in place of
+    ``L``. The host then opens again with a newer session.
+  - For any other request of the current session, ``seq = L`` is a
+    duplicate answered from the cache without executing again, a newer
+    ``seq`` is executed once and becomes ``L`` with its response cached,
+    and an older ``seq`` is stale and refused with ``L``.
+  - A request of another session is refused with status ``session``.
 
-  A request of another session is refused with status ``session``.
+  A host keeps one request outstanding, retries it unchanged until it is
+  answered, never reuses a session number, and takes a response as its
+  own only when opcode, session and sequence number all match. These
+  rules were checked in the register protocol model
+  (``doc/protocol_models.rst``).
 
 Register bus and core bridge
   Host registers answer at once. Every core setting has a master copy in
