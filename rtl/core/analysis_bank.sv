@@ -1,6 +1,7 @@
 // Polyphase analysis bank, one antenna
 module analysis_bank
   import station_pkg::*;
+  import station_coeffs_pkg::*;
 (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -26,4 +27,436 @@ module analysis_bank
   output logic signed [11:0]         out_v_im,
   output logic                       out_v_bad
 );
+
+  localparam int S = SAMPLE_W;
+
+  // Hop facts carried from the input to the bin stream
+  typedef struct packed {
+    logic [5:0] hop;
+    logic       first;
+    logic       settled;
+    logic [3:1] older;   // older[k]: hop m - k belongs to this run
+  } hop_info_t;
+
+  // ---------------------------------------------------------------------
+  // Input ping-pong
+
+  logic       running;
+  logic [5:0] offset;
+  logic       write_half;
+  logic [5:0] hop_count;
+  logic [1:0] hops_seen;
+  logic       hop_done;
+  hop_info_t  done_info;
+  logic       done_half;
+
+  logic [5:0] position;
+  logic       accept;
+
+  assign position = in_run_start ? 6'd0 : offset;
+  assign accept   = in_valid && (in_run_start || running);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      running    <= 1'b0;
+      offset     <= '0;
+      write_half <= 1'b0;
+      hop_count  <= '0;
+      hops_seen  <= '0;
+      hop_done   <= 1'b0;
+      done_info  <= '0;
+      done_half  <= 1'b0;
+    end else begin
+      hop_done <= 1'b0;
+      if (accept) begin
+        running <= 1'b1;
+        offset  <= position + 1'b1;
+        if (in_run_start) begin
+          hop_count <= '0;
+          hops_seen <= '0;
+        end
+        if (position == 6'd63) begin
+          hop_done             <= 1'b1;
+          done_half            <= write_half;
+          done_info.hop        <= in_run_start ? 6'd0 : hop_count;
+          done_info.first      <= in_run_start || hops_seen == 2'd0;
+          done_info.settled    <= !in_run_start && hops_seen == 2'd3;
+          done_info.older[1]   <= !in_run_start && hops_seen >= 2'd1;
+          done_info.older[2]   <= !in_run_start && hops_seen >= 2'd2;
+          done_info.older[3]   <= !in_run_start && hops_seen == 2'd3;
+          write_half           <= !write_half;
+          hop_count            <= (in_run_start ? 6'd0 : hop_count) + 1'b1;
+          if (in_run_start)               hops_seen <= 2'd1;
+          else if (hops_seen != 2'd3)     hops_seen <= hops_seen + 1'b1;
+        end
+      end
+    end
+
+  logic       read_run;
+  logic       read_half;
+  logic [5:0] read_count;
+  logic [3:1] read_older;
+
+  logic [2*S-1:0] fresh_pair;
+
+  mem_sdp #(.WIDTH(2 * S), .DEPTH(128)) input_buffer (
+    .clk   (clk),
+    .we    (accept),
+    .waddr ({write_half, position}),
+    .wdata ({in_h, in_v}),
+    .re    (1'b1),
+    .raddr ({read_half, read_count}),
+    .rdata (fresh_pair)
+  );
+
+  // ---------------------------------------------------------------------
+  // Filter sweep over the completed hop
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_run   <= 1'b0;
+      read_half  <= 1'b0;
+      read_count <= '0;
+      read_older <= '0;
+    end else if (hop_done) begin
+      read_run   <= 1'b1;
+      read_half  <= done_half;
+      read_count <= '0;
+      read_older <= done_info.older;
+    end else if (read_run) begin
+      read_count <= read_count + 1'b1;
+      if (read_count == 6'd63) read_run <= 1'b0;
+    end
+
+  // Each history word holds the samples of one offset from the three
+  // previous hops, newest first, and is rewritten as it is read.
+  logic [3*S-1:0] history_h, history_v;
+  logic           sweep_1;
+  logic [5:0]     count_1;
+  logic [3:1]     older_1;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) sweep_1 <= 1'b0;
+    else        sweep_1 <= read_run;
+
+  always_ff @(posedge clk) begin
+    count_1 <= read_count;
+    older_1 <= read_older;
+  end
+
+  mem_sdp #(.WIDTH(3 * S), .DEPTH(64)) history_h_buffer (
+    .clk   (clk),
+    .we    (sweep_1),
+    .waddr (count_1),
+    .wdata ({fresh_pair[2*S-1:S], history_h[3*S-1:S]}),
+    .re    (1'b1),
+    .raddr (read_count),
+    .rdata (history_h)
+  );
+
+  mem_sdp #(.WIDTH(3 * S), .DEPTH(64)) history_v_buffer (
+    .clk   (clk),
+    .we    (sweep_1),
+    .waddr (count_1),
+    .wdata ({fresh_pair[S-1:0], history_v[3*S-1:S]}),
+    .re    (1'b1),
+    .raddr (read_count),
+    .rdata (history_v)
+  );
+
+  // look up h[c], h[c + 64], h[c + 128] and h[c + 192]
+  typedef logic [71:0] taps_t [64];
+
+  function automatic taps_t build_taps();
+    taps_t entries;
+    for (int c = 0; c < 64; c++)
+      entries[c] = {18'(ANALYSIS_TAPS[c]), 18'(ANALYSIS_TAPS[c + 64]),
+                    18'(ANALYSIS_TAPS[c + 128]), 18'(ANALYSIS_TAPS[c + 192])};
+    return entries;
+  endfunction
+
+  localparam taps_t TAP_ROM = build_taps();
+
+  logic [71:0] taps_1;
+
+  always_ff @(posedge clk) taps_1 <= TAP_ROM[read_count];
+
+  // register the multiplier operands, zero before the run start
+  logic signed [S-1:0]  sample_h [4], sample_v [4];
+  logic signed [17:0]   tap_2 [4];
+
+  always_ff @(posedge clk) begin
+    sample_h[3] <= $signed(fresh_pair[2*S-1:S]);
+    sample_v[3] <= $signed(fresh_pair[S-1:0]);
+    sample_h[2] <= older_1[1] ? $signed(history_h[3*S-1:2*S]) : '0;
+    sample_v[2] <= older_1[1] ? $signed(history_v[3*S-1:2*S]) : '0;
+    sample_h[1] <= older_1[2] ? $signed(history_h[2*S-1:S]) : '0;
+    sample_v[1] <= older_1[2] ? $signed(history_v[2*S-1:S]) : '0;
+    sample_h[0] <= older_1[3] ? $signed(history_h[S-1:0]) : '0;
+    sample_v[0] <= older_1[3] ? $signed(history_v[S-1:0]) : '0;
+    for (int k = 0; k < 4; k++) tap_2[k] <= $signed(taps_1[72-18*(k+1) +: 18]);
+  end
+
+  // multiply
+  logic signed [29:0] product_h [4], product_v [4];
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 4; k++) begin
+      product_h[k] <= 30'(tap_2[k]) * 30'(sample_h[k]);
+      product_v[k] <= 30'(tap_2[k]) * 30'(sample_v[k]);
+    end
+
+  // sum tap pairs n and n + 128
+  logic signed [30:0] branch_h [2], branch_v [2];
+
+  always_ff @(posedge clk) begin
+    branch_h[0] <= 31'(product_h[0]) + 31'(product_h[2]);
+    branch_h[1] <= 31'(product_h[1]) + 31'(product_h[3]);
+    branch_v[0] <= 31'(product_v[0]) + 31'(product_v[2]);
+    branch_v[1] <= 31'(product_v[1]) + 31'(product_v[3]);
+  end
+
+  // round by 17 bits and clip to 12
+  function automatic logic signed [S-1:0] requantize_branch(input logic signed [30:0] value);
+    logic signed [14:0] rounded;
+    rounded = 15'((32'(value) + 32'sd65536) >>> 17);
+    if (rounded > 15'sd2047)       return 12'sd2047;
+    else if (rounded < -15'sd2047) return -12'sd2047;
+    else                           return S'(rounded);
+  endfunction
+
+  logic signed [S-1:0] a_upper_re, a_upper_im, a_lower_re, a_lower_im;
+
+  always_ff @(posedge clk) begin
+    a_upper_re <= requantize_branch(branch_h[0]);
+    a_upper_im <= requantize_branch(branch_v[0]);
+    a_lower_re <= requantize_branch(branch_h[1]);
+    a_lower_im <= requantize_branch(branch_v[1]);
+  end
+
+  // delay the sweep start to the filter output
+  logic [5:2] sweep_start;
+  logic       start_1;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      start_1     <= 1'b0;
+      sweep_start <= '0;
+    end else begin
+      start_1     <= read_run && read_count == 6'd0;
+      sweep_start <= {sweep_start[4:2], start_1};
+    end
+
+  // ---------------------------------------------------------------------
+  // FFT
+
+  logic                     z_valid, z_last;
+  logic [5:0]               z_address;
+  logic signed [19:0]       z_upper_re, z_upper_im, z_lower_re, z_lower_im;
+
+  fft_engine #(.INVERSE(1'b0), .IN_WIDTH(S), .OUT_WIDTH(20)) fft (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .in_start     (sweep_start[5]),
+    .in_upper_re  (a_upper_re),
+    .in_upper_im  (a_upper_im),
+    .in_lower_re  (a_lower_re),
+    .in_lower_im  (a_lower_im),
+    .out_valid    (z_valid),
+    .out_last     (z_last),
+    .out_address  (z_address),
+    .out_upper_re (z_upper_re),
+    .out_upper_im (z_upper_im),
+    .out_lower_re (z_lower_re),
+    .out_lower_im (z_lower_im)
+  );
+
+  // keep hop facts while the hop is in the FFT
+  hop_info_t  info_ring [4];
+  logic [1:0] ring_write, ring_read;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) ring_write <= '0;
+    else if (hop_done) ring_write <= ring_write + 1'b1;
+
+  always_ff @(posedge clk)
+    if (hop_done) info_ring[ring_write] <= done_info;
+
+  // ---------------------------------------------------------------------
+  // Bin reorder, Z[k] in the lower bank and Z[k + 64] in the upper bank
+
+  logic z_half;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)      z_half <= 1'b0;
+    else if (z_last) z_half <= !z_half;
+
+  logic       bin_run;
+  logic       bin_half;
+  logic [5:0] bin_count;
+  hop_info_t  bin_info;
+
+  logic [39:0] low_word, high_word;
+
+  mem_sdp #(.WIDTH(40), .DEPTH(128)) lower_bank (
+    .clk   (clk),
+    .we    (z_valid),
+    .waddr ({z_half, z_address}),
+    .wdata ({z_upper_re, z_upper_im}),
+    .re    (1'b1),
+    .raddr ({bin_half, bin_count}),
+    .rdata (low_word)
+  );
+
+  mem_sdp #(.WIDTH(40), .DEPTH(128)) upper_bank (
+    .clk   (clk),
+    .we    (z_valid),
+    .waddr ({z_half, z_address}),
+    .wdata ({z_lower_re, z_lower_im}),
+    .re    (1'b1),
+    .raddr ({bin_half, 6'(-bin_count)}),
+    .rdata (high_word)
+  );
+
+  // ---------------------------------------------------------------------
+  // Bin sweep: separation, phase correction, requantization
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      bin_run   <= 1'b0;
+      bin_half  <= 1'b0;
+      bin_count <= '0;
+      bin_info  <= '0;
+      ring_read <= '0;
+    end else if (z_last) begin
+      bin_run   <= 1'b1;
+      bin_half  <= z_half;
+      bin_count <= '0;
+      bin_info  <= info_ring[ring_read];
+      ring_read <= ring_read + 1'b1;
+    end else if (bin_run) begin
+      bin_count <= bin_count + 1'b1;
+      if (bin_count == 6'd63) bin_run <= 1'b0;
+    end
+
+  // carry the bin facts along the sweep pipeline
+  typedef struct packed {
+    logic       valid;
+    logic [5:0] bin;
+    hop_info_t  info;
+  } bin_tag_t;
+
+  localparam int BIN_STAGES = 7;
+  bin_tag_t bin_tag [1:BIN_STAGES];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int k = 1; k <= BIN_STAGES; k++) bin_tag[k] <= '0;
+    end else begin
+      bin_tag[1] <= '{valid: bin_run, bin: bin_count, info: bin_info};
+      for (int k = 2; k <= BIN_STAGES; k++) bin_tag[k] <= bin_tag[k-1];
+    end
+
+  // separate H and V from Z[k] and Z[128 - k]
+  logic signed [19:0] zk_re, zk_im, zm_re, zm_im;
+  logic signed [21:0] h_re_2, h_im_2, v_re_2, v_im_2;
+  logic               flip_2;
+
+  // register the bank outputs, which have no register of their own
+  logic [39:0] low_word_2, high_word_2;
+
+  always_ff @(posedge clk) begin
+    low_word_2  <= low_word;
+    high_word_2 <= high_word;
+  end
+
+  assign zk_re = $signed(low_word_2[39:20]);
+  assign zk_im = $signed(low_word_2[19:0]);
+  assign zm_re = bin_tag[2].bin == 6'd0 ? zk_re : $signed(high_word_2[39:20]);
+  assign zm_im = bin_tag[2].bin == 6'd0 ? zk_im : $signed(high_word_2[19:0]);
+
+  always_ff @(posedge clk) begin
+    h_re_2 <= 22'(zk_re) + 22'(zm_re);
+    h_im_2 <= 22'(zk_im) - 22'(zm_im);
+    v_re_2 <= 22'(zk_im) + 22'(zm_im);
+    v_im_2 <= 22'(zm_re) - 22'(zk_re);
+    flip_2 <= bin_tag[2].bin[0] && bin_tag[2].info.hop[0];
+  end
+
+  // negate odd bins of odd hops
+  logic signed [21:0] h_re_3, h_im_3, v_re_3, v_im_3;
+
+  always_ff @(posedge clk) begin
+    h_re_3 <= flip_2 ? -h_re_2 : h_re_2;
+    h_im_3 <= flip_2 ? -h_im_2 : h_im_2;
+    v_re_3 <= flip_2 ? -v_re_2 : v_re_2;
+    v_im_3 <= flip_2 ? -v_im_2 : v_im_2;
+  end
+
+  // pick the group shift q, held to 1 .. 8
+  function automatic logic [3:0] group_shift(input logic [3:0] value);
+    if (value < 4'd1)      return 4'd1;
+    else if (value > 4'd8) return 4'd8;
+    else                   return value;
+  endfunction
+
+  logic [3:0] q_h_3, q_v_3;
+
+  always_ff @(posedge clk) begin
+    q_h_3 <= group_shift(shift_h[bin_tag[3].bin[5:3]]);
+    q_v_3 <= group_shift(shift_v[bin_tag[3].bin[5:3]]);
+  end
+
+  // add half an LSB of the 2^(q+1) step
+  logic signed [21:0] h_re_4, h_im_4, v_re_4, v_im_4;
+  logic [3:0]         q_h_4, q_v_4;
+
+  always_ff @(posedge clk) begin
+    h_re_4 <= h_re_3 + (22'sd1 <<< q_h_3);
+    h_im_4 <= h_im_3 + (22'sd1 <<< q_h_3);
+    v_re_4 <= v_re_3 + (22'sd1 <<< q_v_3);
+    v_im_4 <= v_im_3 + (22'sd1 <<< q_v_3);
+    q_h_4  <= q_h_3;
+    q_v_4  <= q_v_3;
+  end
+
+  // shift
+  logic signed [19:0] h_re_5, h_im_5, v_re_5, v_im_5;
+
+  always_ff @(posedge clk) begin
+    h_re_5 <= 20'(h_re_4 >>> (q_h_4 + 1'b1));
+    h_im_5 <= 20'(h_im_4 >>> (q_h_4 + 1'b1));
+    v_re_5 <= 20'(v_re_4 >>> (q_v_4 + 1'b1));
+    v_im_5 <= 20'(v_im_4 >>> (q_v_4 + 1'b1));
+  end
+
+  // flag values beyond 13 bits and clip to 12
+  function automatic logic signed [11:0] clip(input logic signed [19:0] value);
+    if (value > 20'sd2047)       return 12'sd2047;
+    else if (value < -20'sd2047) return -12'sd2047;
+    else                         return 12'(value);
+  endfunction
+
+  function automatic logic wide(input logic signed [19:0] value);
+    return value > 20'sd4095 || value < -20'sd4096;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    out_h_re  <= clip(h_re_5);
+    out_h_im  <= clip(h_im_5);
+    out_v_re  <= clip(v_re_5);
+    out_v_im  <= clip(v_im_5);
+    out_h_bad <= wide(h_re_5) || wide(h_im_5);
+    out_v_bad <= wide(v_re_5) || wide(v_im_5);
+  end
+
+  always_comb begin
+    out_valid     = bin_tag[BIN_STAGES].valid;
+    out_bin       = bin_tag[BIN_STAGES].bin;
+    out_hop       = bin_tag[BIN_STAGES].info.hop;
+    out_hop_first = out_valid && bin_tag[BIN_STAGES].bin == 6'd0;
+    out_run_start = out_hop_first && bin_tag[BIN_STAGES].info.first;
+    out_settled   = bin_tag[BIN_STAGES].info.settled;
+  end
+
 endmodule

@@ -1,6 +1,7 @@
 // Polyphase synthesis bank, one antenna
 module synthesis_bank
   import station_pkg::*;
+  import station_coeffs_pkg::*;
 (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -23,4 +24,383 @@ module synthesis_bank
   output logic signed [SAMPLE_W-1:0] out_h,
   output logic signed [SAMPLE_W-1:0] out_v
 );
+
+  localparam int ZW = 18;
+
+  // Hop facts carried from the bins to the samples
+  typedef struct packed {
+    logic       first;
+    logic       odd;
+    logic [3:1] older;   // older[k]: hop m - k belongs to this run
+  } hop_info_t;
+
+  // ---------------------------------------------------------------------
+  // Bin ping-pong, one copy per read port
+
+  logic       running;
+  logic       write_half;
+  logic [1:0] hops_seen;
+  logic       hop_done;
+  hop_info_t  done_info;
+  logic       done_half;
+  logic       accept;
+
+  // The run marker and the hop-first marker ride on bin 0, and the bin
+  // number addresses the buffer, so in_hop_first adds nothing here.
+  assign accept = in_valid && (in_run_start || running);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      running    <= 1'b0;
+      write_half <= 1'b0;
+      hops_seen  <= '0;
+      hop_done   <= 1'b0;
+      done_info  <= '0;
+      done_half  <= 1'b0;
+    end else begin
+      hop_done <= 1'b0;
+      if (accept) begin
+        running <= 1'b1;
+        if (in_run_start) hops_seen <= '0;
+        if (in_bin == 6'd63) begin
+          hop_done           <= 1'b1;
+          done_half          <= write_half;
+          done_info.first    <= hops_seen == 2'd0;
+          done_info.odd      <= in_hop[0];
+          done_info.older[1] <= hops_seen >= 2'd1;
+          done_info.older[2] <= hops_seen >= 2'd2;
+          done_info.older[3] <= hops_seen == 2'd3;
+          write_half         <= !write_half;
+          if (hops_seen != 2'd3) hops_seen <= hops_seen + 1'b1;
+        end
+      end
+    end
+
+  logic [47:0] bin_word;
+  logic [47:0] low_bin, high_bin;
+
+  assign bin_word = {in_h_re, in_h_im, in_v_re, in_v_im};
+
+  logic       read_run;
+  logic       read_half;
+  logic [5:0] read_count;
+  logic       read_odd;
+
+  mem_sdp #(.WIDTH(48), .DEPTH(128)) low_copy (
+    .clk   (clk),
+    .we    (accept),
+    .waddr ({write_half, in_bin}),
+    .wdata (bin_word),
+    .re    (1'b1),
+    .raddr ({read_half, read_count}),
+    .rdata (low_bin)
+  );
+
+  mem_sdp #(.WIDTH(48), .DEPTH(128)) high_copy (
+    .clk   (clk),
+    .we    (accept),
+    .waddr ({write_half, in_bin}),
+    .wdata (bin_word),
+    .re    (1'b1),
+    .raddr ({read_half, 6'(-read_count)}),
+    .rdata (high_bin)
+  );
+
+  // ---------------------------------------------------------------------
+  // IFFT input sweep: Zs[p] from bin p and Zs[p + 64] from bin 64 - p
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_run   <= 1'b0;
+      read_half  <= 1'b0;
+      read_count <= '0;
+      read_odd   <= 1'b0;
+    end else if (hop_done) begin
+      read_run   <= 1'b1;
+      read_half  <= done_half;
+      read_count <= '0;
+      read_odd   <= done_info.odd;
+    end else if (read_run) begin
+      read_count <= read_count + 1'b1;
+      if (read_count == 6'd63) read_run <= 1'b0;
+    end
+
+  // register the buffer outputs, which have no register of their own
+  logic [5:0]  count_1, count_2;
+  logic        odd_1, odd_2;
+  logic        start_1;
+  logic [47:0] low_bin_2, high_bin_2;
+
+  always_ff @(posedge clk) begin
+    count_1    <= read_count;
+    odd_1      <= read_odd;
+    count_2    <= count_1;
+    odd_2      <= odd_1;
+    low_bin_2  <= low_bin;
+    high_bin_2 <= high_bin;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) start_1 <= 1'b0;
+    else        start_1 <= read_run && read_count == 6'd0;
+
+  // scale by 2^(7 - r) and undo the odd-hop sign change
+  function automatic logic signed [19:0] restore(input logic signed [11:0] value,
+                                                 input logic [2:0] shift,
+                                                 input logic negate);
+    logic signed [19:0] scaled;
+    scaled = 20'(value) <<< (3'd7 - shift);
+    return negate ? -scaled : scaled;
+  endfunction
+
+  logic [2:0]         high_group;
+  logic [2:0]         high_unused;
+  logic               low_flip, high_flip;
+  logic signed [19:0] lh_re, lh_im, lv_re, lv_im, hh_re, hh_im, hv_re, hv_im;
+  logic               nyquist_2;
+
+  // Bins p and 64 - p have the same parity
+  assign {high_group, high_unused} = 6'(-count_2);
+  assign low_flip  = odd_2 && count_2[0];
+  assign high_flip = low_flip;
+
+  always_ff @(posedge clk) begin
+    lh_re <= restore($signed(low_bin_2[47:36]), shift_h[count_2[5:3]], low_flip);
+    lh_im <= restore($signed(low_bin_2[35:24]), shift_h[count_2[5:3]], low_flip);
+    lv_re <= restore($signed(low_bin_2[23:12]), shift_v[count_2[5:3]], low_flip);
+    lv_im <= restore($signed(low_bin_2[11:0]),  shift_v[count_2[5:3]], low_flip);
+    hh_re <= restore($signed(high_bin_2[47:36]), shift_h[high_group], high_flip);
+    hh_im <= restore($signed(high_bin_2[35:24]), shift_h[high_group], high_flip);
+    hv_re <= restore($signed(high_bin_2[23:12]), shift_v[high_group], high_flip);
+    hv_im <= restore($signed(high_bin_2[11:0]),  shift_v[high_group], high_flip);
+    nyquist_2 <= count_2 == 6'd0;
+  end
+
+  // pack H and V with Hermitian symmetry
+  logic signed [19:0] zs_upper_re, zs_upper_im, zs_lower_re, zs_lower_im;
+  logic               start_2, start_3, start_4;
+
+  always_ff @(posedge clk) begin
+    zs_upper_re <= lh_re - lv_im;
+    zs_upper_im <= lh_im + lv_re;
+    zs_lower_re <= nyquist_2 ? '0 : hh_re + hv_im;
+    zs_lower_im <= nyquist_2 ? '0 : hv_re - hh_im;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) {start_2, start_3, start_4} <= '0;
+    else        {start_2, start_3, start_4} <= {start_1, start_2, start_3};
+
+  // ---------------------------------------------------------------------
+  // IFFT
+
+  logic                 z_valid, z_last;
+  logic [5:0]           z_address;
+  logic signed [ZW-1:0] z_upper_re, z_upper_im, z_lower_re, z_lower_im;
+
+  fft_engine #(.INVERSE(1'b1), .IN_WIDTH(20), .OUT_WIDTH(ZW)) ifft (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .in_start     (start_4),
+    .in_upper_re  (zs_upper_re),
+    .in_upper_im  (zs_upper_im),
+    .in_lower_re  (zs_lower_re),
+    .in_lower_im  (zs_lower_im),
+    .out_valid    (z_valid),
+    .out_last     (z_last),
+    .out_address  (z_address),
+    .out_upper_re (z_upper_re),
+    .out_upper_im (z_upper_im),
+    .out_lower_re (z_lower_re),
+    .out_lower_im (z_lower_im)
+  );
+
+  // keep hop facts while the hop is in the IFFT
+  hop_info_t  info_ring [4];
+  logic [1:0] ring_write, ring_read;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) ring_write <= '0;
+    else if (hop_done) ring_write <= ring_write + 1'b1;
+
+  always_ff @(posedge clk)
+    if (hop_done) info_ring[ring_write] <= done_info;
+
+  // ---------------------------------------------------------------------
+  // IFFT output history, eight hops deep so the hop being written never
+  // meets the oldest hop being read
+
+  logic [2:0] z_slot;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)      z_slot <= '0;
+    else if (z_last) z_slot <= z_slot + 1'b1;
+
+  logic       filter_run;
+  logic [2:0] filter_slot;
+  logic [5:0] filter_count;
+  logic       filter_first;
+  logic [3:1] filter_older;
+
+  logic [2*ZW-1:0] now_low, back1_high, back2_low, back3_high;
+
+  mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512)) history_now (
+    .clk   (clk),
+    .we    (z_valid),
+    .waddr ({z_slot, z_address}),
+    .wdata ({z_upper_re, z_upper_im}),
+    .re    (1'b1),
+    .raddr ({filter_slot, filter_count}),
+    .rdata (now_low)
+  );
+
+  mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512)) history_back1 (
+    .clk   (clk),
+    .we    (z_valid),
+    .waddr ({z_slot, z_address}),
+    .wdata ({z_lower_re, z_lower_im}),
+    .re    (1'b1),
+    .raddr ({3'(filter_slot - 3'd1), filter_count}),
+    .rdata (back1_high)
+  );
+
+  mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512)) history_back2 (
+    .clk   (clk),
+    .we    (z_valid),
+    .waddr ({z_slot, z_address}),
+    .wdata ({z_upper_re, z_upper_im}),
+    .re    (1'b1),
+    .raddr ({3'(filter_slot - 3'd2), filter_count}),
+    .rdata (back2_low)
+  );
+
+  mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512)) history_back3 (
+    .clk   (clk),
+    .we    (z_valid),
+    .waddr ({z_slot, z_address}),
+    .wdata ({z_lower_re, z_lower_im}),
+    .re    (1'b1),
+    .raddr ({3'(filter_slot - 3'd3), filter_count}),
+    .rdata (back3_high)
+  );
+
+  // ---------------------------------------------------------------------
+  // Overlap-add filter sweep
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      filter_run   <= 1'b0;
+      filter_slot  <= '0;
+      filter_count <= '0;
+      filter_first <= 1'b0;
+      filter_older <= '0;
+      ring_read    <= '0;
+    end else if (z_last) begin
+      filter_run   <= 1'b1;
+      filter_slot  <= z_slot;
+      filter_count <= '0;
+      filter_first <= info_ring[ring_read].first;
+      filter_older <= info_ring[ring_read].older;
+      ring_read    <= ring_read + 1'b1;
+    end else if (filter_run) begin
+      filter_count <= filter_count + 1'b1;
+      if (filter_count == 6'd63) filter_run <= 1'b0;
+    end
+
+  // look up g[i], g[i + 64], g[i + 128] and g[i + 192]
+  typedef logic [71:0] taps_t [64];
+
+  function automatic taps_t build_taps();
+    taps_t entries;
+    for (int i = 0; i < 64; i++)
+      entries[i] = {18'(SYNTHESIS_TAPS[i]), 18'(SYNTHESIS_TAPS[i + 64]),
+                    18'(SYNTHESIS_TAPS[i + 128]), 18'(SYNTHESIS_TAPS[i + 192])};
+    return entries;
+  endfunction
+
+  localparam taps_t TAP_ROM = build_taps();
+
+  logic [71:0] taps_1;
+  logic [3:1]  older_1;
+  logic        sweep_1, first_1;
+
+  always_ff @(posedge clk) begin
+    taps_1       <= TAP_ROM[filter_count];
+    older_1      <= filter_older;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) {sweep_1, first_1} <= '0;
+    else begin
+      sweep_1 <= filter_run;
+      first_1 <= filter_run && filter_count == 6'd0 && filter_first;
+    end
+
+  // register the multiplier operands, zero before the run start
+  logic signed [ZW-1:0] z_h [4], z_v [4];
+  logic signed [17:0]   tap_2 [4];
+
+  always_ff @(posedge clk) begin
+    z_h[0] <= $signed(now_low[2*ZW-1:ZW]);
+    z_v[0] <= $signed(now_low[ZW-1:0]);
+    z_h[1] <= older_1[1] ? $signed(back1_high[2*ZW-1:ZW]) : '0;
+    z_v[1] <= older_1[1] ? $signed(back1_high[ZW-1:0]) : '0;
+    z_h[2] <= older_1[2] ? $signed(back2_low[2*ZW-1:ZW]) : '0;
+    z_v[2] <= older_1[2] ? $signed(back2_low[ZW-1:0]) : '0;
+    z_h[3] <= older_1[3] ? $signed(back3_high[2*ZW-1:ZW]) : '0;
+    z_v[3] <= older_1[3] ? $signed(back3_high[ZW-1:0]) : '0;
+    for (int k = 0; k < 4; k++) tap_2[k] <= $signed(taps_1[72-18*(k+1) +: 18]);
+  end
+
+  // multiply
+  logic signed [35:0] product_h [4], product_v [4];
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 4; k++) begin
+      product_h[k] <= 36'(tap_2[k]) * 36'(z_h[k]);
+      product_v[k] <= 36'(tap_2[k]) * 36'(z_v[k]);
+    end
+
+  // add the four overlapping hops
+  logic signed [36:0] pair_h [2], pair_v [2];
+  logic signed [37:0] total_h, total_v;
+
+  always_ff @(posedge clk) begin
+    pair_h[0] <= 37'(product_h[0]) + 37'(product_h[1]);
+    pair_h[1] <= 37'(product_h[2]) + 37'(product_h[3]);
+    pair_v[0] <= 37'(product_v[0]) + 37'(product_v[1]);
+    pair_v[1] <= 37'(product_v[2]) + 37'(product_v[3]);
+    total_h   <= 38'(pair_h[0]) + 38'(pair_h[1]);
+    total_v   <= 38'(pair_v[0]) + 38'(pair_v[1]);
+  end
+
+  // round by 25 bits and clip to 12
+  function automatic logic signed [SAMPLE_W-1:0] requantize(input logic signed [37:0] value);
+    logic signed [37:0] rounded;
+    rounded = (value + (38'sd1 <<< 24)) >>> 25;
+    if (rounded > 38'sd2047)       return 12'sd2047;
+    else if (rounded < -38'sd2047) return -12'sd2047;
+    else                           return SAMPLE_W'(rounded);
+  endfunction
+
+  localparam int FILTER_STAGES = 6;
+  logic [FILTER_STAGES:2] sweep_line, first_line;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      sweep_line <= '0;
+      first_line <= '0;
+    end else begin
+      sweep_line <= {sweep_line[FILTER_STAGES-1:2], sweep_1};
+      first_line <= {first_line[FILTER_STAGES-1:2], first_1};
+    end
+
+  always_ff @(posedge clk) begin
+    out_h <= requantize(total_h);
+    out_v <= requantize(total_v);
+  end
+
+  assign out_valid     = sweep_line[FILTER_STAGES];
+  assign out_run_start = first_line[FILTER_STAGES];
+
 endmodule

@@ -1,0 +1,317 @@
+// Pipelined 128-point FFT, two points per cycle
+module fft_engine #(
+  parameter bit INVERSE   = 1'b0,
+  parameter int IN_WIDTH  = 12,
+  parameter int OUT_WIDTH = 20
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic                        in_start,
+  input  logic signed [IN_WIDTH-1:0]  in_upper_re,
+  input  logic signed [IN_WIDTH-1:0]  in_upper_im,
+  input  logic signed [IN_WIDTH-1:0]  in_lower_re,
+  input  logic signed [IN_WIDTH-1:0]  in_lower_im,
+
+  output logic                        out_valid,
+  output logic                        out_last,
+  output logic [5:0]                  out_address,
+  output logic signed [OUT_WIDTH-1:0] out_upper_re,
+  output logic signed [OUT_WIDTH-1:0] out_upper_im,
+  output logic signed [OUT_WIDTH-1:0] out_lower_re,
+  output logic signed [OUT_WIDTH-1:0] out_lower_im
+);
+
+  // The input at frame phase p is a[p] on the upper lane and a[p + 64] on
+  // the lower lane, so n1 = p div 8 (+ 8) and n2 = p mod 8. Every stage
+  // keeps this interleave and the output leaves in bit-reversed order.
+  localparam int W_A = IN_WIDTH + 1;
+  localparam int W_B = IN_WIDTH + 2;
+  localparam int W_C = IN_WIDTH + 17;
+  localparam int W_D = IN_WIDTH + 18;
+  localparam int W_E = IN_WIDTH + 19;
+
+  // Stage input times after the frame start
+  localparam int AT_B  = 1;
+  localparam int AT_C  = AT_B + 32 + 2;
+  localparam int AT_D  = AT_C + 4;
+  localparam int AT_E  = AT_D + 16 + 2;
+  localparam int AT_R1 = AT_E + 8 + 2;
+  localparam int AT_TW = AT_R1 + 1;
+  localparam int AT_F  = AT_TW + 4;
+  localparam int AT_W8 = AT_F + 4 + 2;
+  localparam int AT_G  = AT_W8 + 4;
+  localparam int AT_H  = AT_G + 2 + 2;
+  localparam int AT_R2 = AT_H + 1 + 2;
+  localparam int AT_Z  = AT_R2 + 1;
+
+  localparam int TAPS = 11;
+  localparam int TAP_AT [TAPS] = '{AT_B, AT_C, AT_D, AT_E, AT_TW, AT_F, AT_W8, AT_G, AT_H, AT_R2, AT_Z};
+  localparam int B = 0, C = 1, D = 2, E = 3, TW = 4, F = 5, W8 = 6, G = 7, H = 8, Z = 10;
+
+  // delay the frame start to every stage
+  logic [AT_Z:1] start_line;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) start_line <= '0;
+    else        start_line <= {start_line[AT_Z-1:1], in_start};
+
+  // run a frame phase counter at every stage
+  logic [TAPS-1:0]      active;
+  logic [TAPS-1:0][5:0] phase;
+
+  for (genvar t = 0; t < TAPS; t++) begin : counters
+    logic       run;
+    logic [5:0] count;
+    logic       start;
+
+    assign start = start_line[TAP_AT[t]];
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        run   <= 1'b0;
+        count <= '0;
+      end else if (start) begin
+        run   <= 1'b1;
+        count <= 6'd1;
+      end else if (run) begin
+        count <= count + 1'b1;
+        if (count == 6'd63) run <= 1'b0;
+      end
+
+    assign active[t] = start || run;
+    assign phase[t]  = start ? 6'd0 : count;
+  end
+
+  // first pass, butterfly n1 against n1 + 8
+  logic signed [W_A-1:0] e_re, e_im, d_re, d_im;
+
+  always_ff @(posedge clk) begin
+    e_re <= W_A'(in_upper_re) + W_A'(in_lower_re);
+    e_im <= W_A'(in_upper_im) + W_A'(in_lower_im);
+    d_re <= W_A'(in_upper_re) - W_A'(in_lower_re);
+    d_im <= W_A'(in_upper_im) - W_A'(in_lower_im);
+  end
+
+  // first pass, butterfly n1 against n1 + 4
+  logic signed [W_B-1:0] b_upper_re, b_upper_im, b_lower_re, b_lower_im;
+
+  fft_butterfly #(.WIDTH(W_A), .DEPTH(32), .ROTATE(1'b1), .INVERSE(INVERSE)) stage_b (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .second_half (active[B] && phase[B][5]),
+    .upper_re    (e_re),
+    .upper_im    (e_im),
+    .lower_re    (d_re),
+    .lower_im    (d_im),
+    .sum_re      (b_upper_re),
+    .sum_im      (b_upper_im),
+    .diff_re     (b_lower_re),
+    .diff_im     (b_lower_im)
+  );
+
+  // first pass, inner constants K16[q r]
+  logic [1:0] q;
+  logic       r_odd;
+  logic [3:0] index_upper, index_lower;
+
+  assign q = phase[C][4:3];
+  assign r_odd = phase[C][5];
+  assign index_upper = r_odd ? {2'b00, q} : 4'd0;
+  assign index_lower = r_odd ? 4'({q, 1'b0} + q) : {1'b0, q, 1'b0};
+
+  logic signed [W_C-1:0] c_upper_re, c_upper_im, c_lower_re, c_lower_im;
+
+  fft_k16_multiplier #(.WIDTH(W_B), .INVERSE(INVERSE)) kernel_upper (
+    .clk    (clk),
+    .index  (index_upper),
+    .in_re  (b_upper_re),
+    .in_im  (b_upper_im),
+    .out_re (c_upper_re),
+    .out_im (c_upper_im)
+  );
+
+  fft_k16_multiplier #(.WIDTH(W_B), .INVERSE(INVERSE)) kernel_lower (
+    .clk    (clk),
+    .index  (index_lower),
+    .in_re  (b_lower_re),
+    .in_im  (b_lower_im),
+    .out_re (c_lower_re),
+    .out_im (c_lower_im)
+  );
+
+  // first pass, butterfly q against q + 2
+  logic signed [W_D-1:0] d_upper_re, d_upper_im, d_lower_re, d_lower_im;
+
+  fft_butterfly #(.WIDTH(W_C), .DEPTH(16)) stage_d (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .second_half (active[D] && phase[D][4]),
+    .upper_re    (c_upper_re),
+    .upper_im    (c_upper_im),
+    .lower_re    (c_lower_re),
+    .lower_im    (c_lower_im),
+    .sum_re      (d_upper_re),
+    .sum_im      (d_upper_im),
+    .diff_re     (d_lower_re),
+    .diff_im     (d_lower_im)
+  );
+
+  // first pass, butterfly q against q + 1
+  logic signed [W_E-1:0] y_upper_re, y_upper_im, y_lower_re, y_lower_im;
+
+  fft_butterfly #(.WIDTH(W_D), .DEPTH(8), .ROTATE(1'b1), .INVERSE(INVERSE)) stage_e (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .second_half (active[E] && phase[E][3]),
+    .upper_re    (d_upper_re),
+    .upper_im    (d_upper_im),
+    .lower_re    (d_lower_re),
+    .lower_im    (d_lower_im),
+    .sum_re      (y_upper_re),
+    .sum_im      (y_upper_im),
+    .diff_re     (y_lower_re),
+    .diff_im     (y_lower_im)
+  );
+
+  // round the first pass
+  localparam int SHIFT1 = INVERSE ? 19 : 14;
+
+  function automatic logic signed [16:0] round_first(input logic signed [W_E-1:0] value);
+    logic signed [W_E:0] rounded;
+    rounded = (W_E+1)'(value) + ((W_E+1)'(1) <<< (SHIFT1 - 1));
+    rounded = rounded >>> SHIFT1;
+    if (INVERSE && rounded > 65535)       return 17'sd65535;
+    else if (INVERSE && rounded < -65535) return -17'sd65535;
+    else                                  return 17'(rounded);
+  endfunction
+
+  logic signed [16:0] r_upper_re, r_upper_im, r_lower_re, r_lower_im;
+
+  always_ff @(posedge clk) begin
+    r_upper_re <= round_first(y_upper_re);
+    r_upper_im <= round_first(y_upper_im);
+    r_lower_re <= round_first(y_lower_re);
+    r_lower_im <= round_first(y_lower_im);
+  end
+
+  // twiddle T[n2 k1]
+  logic signed [16:0] t_upper_re, t_upper_im, t_lower_re, t_lower_im;
+
+  fft_twiddle #(.LANE(1'b0), .INVERSE(INVERSE)) twiddle_upper (
+    .clk    (clk),
+    .phase  (phase[TW]),
+    .in_re  (r_upper_re),
+    .in_im  (r_upper_im),
+    .out_re (t_upper_re),
+    .out_im (t_upper_im)
+  );
+
+  fft_twiddle #(.LANE(1'b1), .INVERSE(INVERSE)) twiddle_lower (
+    .clk    (clk),
+    .phase  (phase[TW]),
+    .in_re  (r_lower_re),
+    .in_im  (r_lower_im),
+    .out_re (t_lower_re),
+    .out_im (t_lower_im)
+  );
+
+  // second pass, butterfly n2 against n2 + 4
+  logic signed [17:0] f_upper_re, f_upper_im, f_lower_re, f_lower_im;
+
+  fft_butterfly #(.WIDTH(17), .DEPTH(4)) stage_f (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .second_half (active[F] && phase[F][2]),
+    .upper_re    (t_upper_re),
+    .upper_im    (t_upper_im),
+    .lower_re    (t_lower_re),
+    .lower_im    (t_lower_im),
+    .sum_re      (f_upper_re),
+    .sum_im      (f_upper_im),
+    .diff_re     (f_lower_re),
+    .diff_im     (f_lower_im)
+  );
+
+  // second pass, constants K16[2 n] on the difference lane
+  logic signed [32:0] w_upper_re, w_upper_im, w_lower_re, w_lower_im;
+
+  fft_k16_multiplier #(.WIDTH(18), .INVERSE(INVERSE)) kernel_unity (
+    .clk    (clk),
+    .index  (4'd0),
+    .in_re  (f_upper_re),
+    .in_im  (f_upper_im),
+    .out_re (w_upper_re),
+    .out_im (w_upper_im)
+  );
+
+  fft_k16_multiplier #(.WIDTH(18), .INVERSE(INVERSE)) kernel_eighth (
+    .clk    (clk),
+    .index  ({1'b0, phase[W8][1:0], 1'b0}),
+    .in_re  (f_lower_re),
+    .in_im  (f_lower_im),
+    .out_re (w_lower_re),
+    .out_im (w_lower_im)
+  );
+
+  // second pass, butterfly n2 against n2 + 2
+  logic signed [33:0] g_upper_re, g_upper_im, g_lower_re, g_lower_im;
+
+  fft_butterfly #(.WIDTH(33), .DEPTH(2)) stage_g (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .second_half (active[G] && phase[G][1]),
+    .upper_re    (w_upper_re),
+    .upper_im    (w_upper_im),
+    .lower_re    (w_lower_re),
+    .lower_im    (w_lower_im),
+    .sum_re      (g_upper_re),
+    .sum_im      (g_upper_im),
+    .diff_re     (g_lower_re),
+    .diff_im     (g_lower_im)
+  );
+
+  // second pass, butterfly n2 against n2 + 1
+  logic signed [34:0] h_upper_re, h_upper_im, h_lower_re, h_lower_im;
+
+  fft_butterfly #(.WIDTH(34), .DEPTH(1), .ROTATE(1'b1), .INVERSE(INVERSE)) stage_h (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .second_half (active[H] && phase[H][0]),
+    .upper_re    (g_upper_re),
+    .upper_im    (g_upper_im),
+    .lower_re    (g_lower_re),
+    .lower_im    (g_lower_im),
+    .sum_re      (h_upper_re),
+    .sum_im      (h_upper_im),
+    .diff_re     (h_lower_re),
+    .diff_im     (h_lower_im)
+  );
+
+  // round the second pass
+  localparam logic signed [35:0] LIMIT2 = (36'sd1 <<< (OUT_WIDTH - 1)) - 1;
+
+  function automatic logic signed [OUT_WIDTH-1:0] round_second(input logic signed [34:0] value);
+    logic signed [35:0] rounded;
+    rounded = 36'(value) + (36'sd1 <<< 13);
+    rounded = rounded >>> 14;
+    if (INVERSE && rounded > LIMIT2)       return OUT_WIDTH'(LIMIT2);
+    else if (INVERSE && rounded < -LIMIT2) return OUT_WIDTH'(-LIMIT2);
+    else                                   return OUT_WIDTH'(rounded);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    out_upper_re <= round_second(h_upper_re);
+    out_upper_im <= round_second(h_upper_im);
+    out_lower_re <= round_second(h_lower_re);
+    out_lower_im <= round_second(h_lower_im);
+  end
+
+  // address Z[k] and Z[k + 64], k = bitrev(phase)
+  always_comb begin
+    out_valid = active[Z];
+    out_last  = active[Z] && phase[Z] == 6'd63;
+    for (int k = 0; k < 6; k++) out_address[k] = phase[Z][5-k];
+  end
+
+endmodule

@@ -1,0 +1,9 @@
+`verilator_config
+// The shared packages hold constants for every unit, not only the banks
+lint_off -rule UNUSEDPARAM -file "*station_pkg.sv"
+lint_off -rule UNUSEDPARAM -file "*station_coeffs_pkg.sv"
+// Only the RAM form of the delay line has a pointer to reset
+lint_off -rule UNUSEDSIGNAL -file "*fft_delay.sv" -match "*rst_n*"
+// The synthesis bank addresses by bin number and needs only the hop parity
+lint_off -rule UNUSEDSIGNAL -file "*synthesis_bank.sv" -match "*in_hop_first*"
+lint_off -rule UNUSEDSIGNAL -file "*synthesis_bank.sv" -match "*in_hop*"

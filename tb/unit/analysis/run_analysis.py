@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+"""Analysis bank test: write stimulus cases, run the Verilator testbench and
+compare every bin with the reference, bit for bit."""
+
+import argparse
+import math
+import random
+import subprocess
+import sys
+
+import bank_reference
+
+FULL = 2047
+
+
+def tone(bin_number, phase, count):
+    return [math.floor(FULL * math.cos(2 * math.pi * bin_number * n / 128 + phase) + 0.5)
+            for n in range(count)]
+
+
+def make_cases(rng):
+    """Each case is (name, shifts_h, shifts_v, runs, gap_probability); a run
+    is (h samples, v samples) and starts with the run marker."""
+    cases = []
+    runs = [([rng.randint(-2048, 2047) for _ in range(64 * 9)],
+             [rng.randint(-2048, 2047) for _ in range(64 * 9)]),
+            ([rng.randint(-2048, 2047) for _ in range(64 * 7 + 23)],
+             [rng.randint(-2048, 2047) for _ in range(64 * 7 + 23)]),
+            ([rng.randint(-300, 300) for _ in range(64 * 8)],
+             [rng.randint(-300, 300) for _ in range(64 * 8)])]
+    shifts = ([rng.randint(1, 8) for _ in range(8)], [rng.randint(1, 8) for _ in range(8)])
+    cases.append(("random", shifts[0], shifts[1], runs, 0.2))
+
+    impulse = [0] * (64 * 8)
+    impulse[300] = FULL
+    step = [0] * 200 + [-2048] * (64 * 8 - 200)
+    cases.append(("impulse", [1] * 8, [4] * 8, [(impulse, step)], 0.0))
+
+    tone_runs = []
+    for b in range(64):
+        count = 64 * 5
+        tone_runs.append((tone(b, 0.0, count), tone(63 - b, 0.3, count)))
+    cases.append(("tones q=8", [8] * 8, [8] * 8, tone_runs, 0.05))
+    cases.append(("tones q=1", [1] * 8, [2] * 8, tone_runs[::5], 0.0))
+
+    extreme = [rng.choice((-2048, 2047)) for _ in range(64 * 8)]
+    cases.append(("full-scale extremes", [3] * 8, [6] * 8,
+                  [(extreme, extreme[::-1])], 0.0))
+    return cases
+
+
+def write_stimulus(path, case, rng):
+    name, shift_h, shift_v, runs, gap = case
+    lines = []
+    for h, v in runs:
+        for n in range(len(h)):
+            while rng.random() < gap:
+                lines.append(f"0 0 {rng.randint(-2048, 2047)} 0")
+            lines.append(f"1 {int(n == 0)} {h[n]} {v[n]}")
+        lines.extend(["0 0 0 0"] * rng.randint(0, 40))
+    with open(path, "w") as handle:
+        handle.write(" ".join(map(str, shift_h)) + "\n")
+        handle.write(" ".join(map(str, shift_v)) + "\n")
+        handle.write(f"{len(lines)}\n")
+        handle.write("\n".join(lines) + "\n")
+
+
+def expected_rows(case, taps):
+    name, shift_h, shift_v, runs, gap = case
+    rows = []
+    for h, v in runs:
+        for m, bins in enumerate(bank_reference.analysis(h, v, shift_h, shift_v, taps)):
+            for k, b in enumerate(bins):
+                rows.append((int(m == 0 and k == 0), int(k == 0), int(m >= 3), m % 64, k) + b)
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("binary")
+    parser.add_argument("workdir")
+    parser.add_argument("package")
+    args = parser.parse_args()
+    taps = bank_reference.read_package(args.package)["ANALYSIS_TAPS"]
+    rng = random.Random(2024)
+    passed = failed = 0
+    for index, case in enumerate(make_cases(rng)):
+        stim = f"{args.workdir}/analysis_case{index}.txt"
+        out = f"{args.workdir}/analysis_case{index}.out"
+        write_stimulus(stim, case, rng)
+        print(f"analysis: case '{case[0]}' running", flush=True)
+        result = subprocess.run([args.binary, f"+in={stim}", f"+out={out}"],
+                                stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True)
+        if result.returncode != 0:
+            print(f"FAIL {case[0]}: testbench exit {result.returncode}: {result.stderr[-300:]}")
+            failed += 1
+            continue
+        got = [tuple(int(f) for f in line.split()) for line in open(out)]
+        want = expected_rows(case, taps)
+        bad = [i for i in range(min(len(got), len(want))) if got[i] != want[i]]
+        settled = sum(1 for w in want if w[2])
+        if len(got) != len(want) or bad:
+            failed += 1
+            print(f"FAIL {case[0]}: {len(got)} bins, expected {len(want)}, {len(bad)} differ")
+            for i in bad[:4]:
+                print(f"  bin row {i}: got {got[i]}\n  {'':>{len(str(i)) + 9}}want {want[i]}")
+        else:
+            passed += 1
+            print(f"ok   {case[0]}: {len(want)} bins ({settled} settled) match", flush=True)
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

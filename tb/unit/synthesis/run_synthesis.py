@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+"""Synthesis bank test: write bin-stream cases, run the Verilator testbench
+and compare every sample with the reference, bit for bit."""
+
+import argparse
+import os
+import random
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "analysis"))
+import bank_reference  # noqa: E402
+
+
+def make_cases(rng):
+    """Each case is (name, shifts_h, shifts_v, runs, gap); a run is a list of
+    hops, each 64 tuples (h_re, h_im, v_re, v_im)."""
+    def random_hop(limit):
+        return [tuple(rng.randint(-limit, limit) for _ in range(4)) for _ in range(64)]
+
+    cases = []
+    runs = [[random_hop(2047) for _ in range(7)], [random_hop(300) for _ in range(6)]]
+    cases.append(("random", [rng.randint(0, 7) for _ in range(8)],
+                  [rng.randint(0, 7) for _ in range(8)], runs, 0.2))
+    cases.append(("random whitened", [0] * 8, [0] * 8, [[random_hop(2047) for _ in range(6)]], 0.0))
+
+    impulse = [[(0, 0, 0, 0)] * 64 for _ in range(6)]
+    impulse[1] = [(2047, 0, 0, -2047) if k == 5 else (0, 0, 0, 0) for k in range(64)]
+    cases.append(("impulse", [0] * 8, [3] * 8, [impulse], 0.0))
+
+    tone_runs = []
+    for b in range(64):
+        hop = [(2047, -2047, -2047, 2047) if k == b else (0, 0, 0, 0) for k in range(64)]
+        tone_runs.append([hop] * 5)
+    cases.append(("full-scale bins", [0] * 8, [0] * 8, tone_runs, 0.05))
+    extreme = [[tuple(rng.choice((-2047, 2047)) for _ in range(4)) for _ in range(64)]
+               for _ in range(6)]
+    cases.append(("full-scale extremes", [0] * 8, [0] * 8, [extreme], 0.0))
+    return cases
+
+
+def write_stimulus(path, case, rng):
+    name, shift_h, shift_v, runs, gap = case
+    lines = []
+    for hops in runs:
+        for m, bins in enumerate(hops):
+            for k, (hr, hi, vr, vi) in enumerate(bins):
+                while rng.random() < gap:
+                    lines.append("0 0 0 0 0 0 0 0")
+                lines.append(f"1 {int(m == 0 and k == 0)} {k} {m % 64} {hr} {hi} {vr} {vi}")
+        lines.extend(["0 0 0 0 0 0 0 0"] * rng.randint(0, 40))
+    with open(path, "w") as handle:
+        handle.write(" ".join(map(str, shift_h)) + "\n")
+        handle.write(" ".join(map(str, shift_v)) + "\n")
+        handle.write(f"{len(lines)}\n")
+        handle.write("\n".join(lines) + "\n")
+
+
+def expected_rows(case, taps):
+    name, shift_h, shift_v, runs, gap = case
+    rows = []
+    for hops in runs:
+        samples = bank_reference.synthesis(hops, shift_h, shift_v, taps)
+        rows += [(int(n == 0),) + s for n, s in enumerate(samples)]
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("binary")
+    parser.add_argument("workdir")
+    parser.add_argument("package")
+    args = parser.parse_args()
+    taps = bank_reference.read_package(args.package)["SYNTHESIS_TAPS"]
+    rng = random.Random(77)
+    passed = failed = 0
+    for index, case in enumerate(make_cases(rng)):
+        stim = f"{args.workdir}/synthesis_case{index}.txt"
+        out = f"{args.workdir}/synthesis_case{index}.out"
+        write_stimulus(stim, case, rng)
+        print(f"synthesis: case '{case[0]}' running", flush=True)
+        result = subprocess.run([args.binary, f"+in={stim}", f"+out={out}"],
+                                stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True)
+        if result.returncode != 0:
+            print(f"FAIL {case[0]}: testbench exit {result.returncode}: {result.stderr[-300:]}")
+            failed += 1
+            continue
+        got = [tuple(int(f) for f in line.split()) for line in open(out)]
+        want = expected_rows(case, taps)
+        bad = [i for i in range(min(len(got), len(want))) if got[i] != want[i]]
+        if len(got) != len(want) or bad:
+            failed += 1
+            print(f"FAIL {case[0]}: {len(got)} samples, expected {len(want)}, {len(bad)} differ")
+            for i in bad[:4]:
+                print(f"  sample {i}: got {got[i]}, want {want[i]}")
+        else:
+            passed += 1
+            print(f"ok   {case[0]}: {len(want)} samples match", flush=True)
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
