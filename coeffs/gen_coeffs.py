@@ -82,16 +82,18 @@ QUARTETS = np.stack([PHASES + HOP * r for r in range(4)])
 
 
 def dual_family(analysis):
+    # g = alpha (h3, -h2, 0, 0) + beta (0, 0, h1, -h0) per phase, with
+    # alpha = (sigma + 1/2) / det and beta = (sigma - 1/2) / det
     h = analysis.astype(float)
     h0, h1, h2, h3 = (h[QUARTETS[r]] for r in range(4))
     det = h0 * h3 - h1 * h2
+    base_parts = [h3 / 2, -h2 / 2, -h1 / 2, h0 / 2]
+    slope_parts = [h3, -h2, h1, -h0]
     base = np.zeros(TAPS)
     slope = np.zeros((TAPS, HOP // 2))
-    for r, (a_part, b_part) in enumerate([(h3, 0 * h3), (-h2, 0 * h2), (0 * h1, h1), (0 * h0, -h0)]):
-        # g = alpha * (h3, -h2, 0, 0) + beta * (0, 0, h1, -h0),
-        # alpha = (sigma + 1/2)/det, beta = (sigma - 1/2)/det
-        base[QUARTETS[r]] = ROUND_TRIP_GAIN * 0.5 * (a_part - b_part) / det
-        slope[QUARTETS[r], PHASES] = ROUND_TRIP_GAIN * (a_part + b_part) / det
+    for r in range(4):
+        base[QUARTETS[r]] = ROUND_TRIP_GAIN * base_parts[r] / det
+        slope[QUARTETS[r], PHASES] = ROUND_TRIP_GAIN * slope_parts[r] / det
     mirror = QUARTETS.ravel()
     base[TAPS - 1 - mirror] = base[mirror]
     slope[TAPS - 1 - mirror] = slope[mirror]
@@ -232,7 +234,7 @@ def write(path, text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--out", help="write every file flat into this folder instead of the tree")
     args = parser.parse_args()
 

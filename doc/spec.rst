@@ -219,7 +219,8 @@ Polarization separation and phase correction
 
 Requantization
   Bin ``k`` belongs to group ``g = floor(k / 8)``. Each channel and group
-  has a shift ``q`` from 1 to 8. Each component ``v`` of ``2H`` (or ``2V``)
+  has a shift ``q`` from 1 to 8. A field value of 0 acts as 1 and values
+  above 8 act as 8. Each component ``v`` of ``2H`` (or ``2V``)
   becomes ``r = rnd(v, q + 1)``, which is the bin divided by ``2^q`` and
   rounded. The bin's bad flag is set when either ``r`` lies outside the
   13-bit range ``[-4096, 4095]``. The stored value is ``sat(r, 2047)``.
@@ -241,7 +242,10 @@ Median tracker
   ``d = max(M >> s, 1)`` with ``s`` the step-shift register, and
   ``M`` becomes ``M + d`` when ``p > M``, ``M - d`` when ``p < M``, and
   stays when equal. The result is clipped to ``[F, 2^24 - 1]``.
-  The comparison below uses ``M`` from before the update.
+  The comparison below uses ``M`` from before the update, and on the
+  seeding hop the seeded value ``max(p, F)``. The trackers, the
+  integration and the slow power are kept across runs and seeded once
+  after a core reset.
 
 Narrowband test
   A bin is an outlier when ``16 p > R M``, with ``R`` the ratio register
@@ -264,13 +268,17 @@ Flag counters and integrated spectrum
   Each channel and bin has a 16-bit saturating counter of zeroed settled
   hops and a 32-bit integrated power, the sum of ``p >> 8`` over
   ``2^N`` settled hops (``N`` register, reset 10). The integrated power
-  reads the last completed period. Reading a counter does not clear it.
-  The clear command clears all counters.
+  reads the last completed period. The period counts settled hops from a
+  core reset or the clear command and ends when the count reaches
+  ``2^N`` with the current ``N``. Reading a counter does not clear it.
+  The clear command clears the flag counters, the integrated power, the
+  period count and the flagged-frame counts.
 
 Pulsed-RFI detector
 -------------------
 
-A frame is 16 hops (1,024 samples), aligned to the run start. For each
+A frame is 16 hops (1,024 samples), aligned to the run start. Frame sums
+and the previous frame power restart with every run. For each
 channel the frame power ``P`` is the sum of ``p`` over the enabled bins of
 its 16 hops (33 bits). A frame is settled when all its hops are settled.
 The fast power is ``P_j + P_(j-1)``, defined when both frames are settled.
@@ -298,6 +306,11 @@ Input
 
   Setting ``r = q - q_min`` per group, with ``q_min`` the smallest shift of
   the channel, restores the spectrum at the scale of the loudest group.
+  The IFFT scaling is set for whitened bins of about 300 RMS, which leave
+  the IFFT output 6.8 standard deviations below its clipping level. With
+  ``q = 1`` and ``r = 0`` the IFFT output is 256 times the analysis filter
+  output, so the unity round trip below holds while the filter output
+  stays within 511.
 
 Packing
   ``Zs[k] = (Hr - Vi, Hi + Vr)`` for ``k = 0 .. 63`` and
@@ -335,13 +348,16 @@ Envelope
   ``e = A + (B >> 2) + (B >> 3)``. Its error against ``sqrt(I^2 + Q^2)`` lies
   between -2.8% and +6.8%. The antenna envelope is
   ``E_a[s] = e_H[s] + e_V[s]`` (14 bits unsigned). It is settled for
-  ``s >= 207`` counted from the run start.
+  ``s >= 207`` counted from the run start. The envelopes of the last 15
+  cleaned samples of a window need the next window's samples, so they
+  are settled only when the next window continues the run.
 
 Delays and beams
   Antenna ``a`` has an alignment delay ``A_a`` of 0 to 511 samples and
   beam ``b`` has a delay ``D_(b,a)`` of 0 to 63 samples for each antenna.
   ``S_b[s] = sum_a E_a[s - A_a - D_(b,a)]`` (16 bits unsigned). Beam ``b``
-  is settled for ``s >= 207 + max_a (A_a + D_(b,a))`` from the run start.
+  is settled for ``s >= 207 + max_a (A_a + D_(b,a))`` from the run start
+  while every envelope that it adds is settled.
 
 Trigger and event memory
 ------------------------

@@ -1,0 +1,1 @@
+# Station reference model

@@ -1,0 +1,82 @@
+# Polyphase synthesis bank
+
+from dataclasses import dataclass
+
+import numpy as np
+
+from . import fft
+from .analysis import BINS, GROUP_BINS, HOP, phase_sign
+from .arith import rnd, sat
+from .coeffs import synthesis_taps
+
+OVERLAP = 3
+
+
+def restore(re, im, shifts, hops):
+    """b 2^(7 - r) with the odd-hop sign undone; shifts is r as (8, 8)."""
+    per_bin = np.repeat(np.asarray(shifts, dtype=np.int64), GROUP_BINS, axis=1)[:, None, :]
+    scale = np.int64(1) << (7 - per_bin)
+    sign = phase_sign(hops)
+    return re * scale * sign, im * scale * sign
+
+
+def pack(h_re, h_im, v_re, v_im):
+    """Zs of one antenna from its H and V bins, (..., 64) each."""
+    shape = h_re.shape[:-1] + (128,)
+    zs_re = np.zeros(shape, dtype=np.int64)
+    zs_im = np.zeros(shape, dtype=np.int64)
+    zs_re[..., :BINS] = h_re - v_im
+    zs_im[..., :BINS] = h_im + v_re
+    upper = 128 - np.arange(1, BINS)
+    zs_re[..., upper] = h_re[..., 1:] + v_im[..., 1:]
+    zs_im[..., upper] = v_re[..., 1:] - h_im[..., 1:]
+    return zs_re, zs_im
+
+
+def inverse_fft(zs_re, zs_im):
+    y_re, y_im = fft.first_pass(zs_re, zs_im, conjugate=True, shift=19, limit=65535)
+    t_re, t_im = fft.twiddle(y_re, y_im, conjugate=True, shift=16, limit=65535)
+    z_re, z_im = fft.second_pass(t_re, t_im, conjugate=True, shift=14, limit=131071)
+    return (y_re, y_im), (t_re, t_im), (z_re, z_im)
+
+
+def overlap_add(history, z):
+    """y of every new hop; history holds the 3 hops before, (..., 3, 128)."""
+    taps = synthesis_taps()
+    frames = np.concatenate([history, z], axis=-2)
+    hops = z.shape[-2]
+    i = np.arange(HOP)
+    total = np.zeros(z.shape[:-1] + (HOP,), dtype=np.int64)
+    for r in range(4):
+        index = i + HOP * r
+        total += taps[index] * frames[..., OVERLAP - r:OVERLAP - r + hops, :][..., index % 128]
+    return sat(rnd(total, 25), 2047)
+
+
+@dataclass
+class SynthesisOutput:
+    zs: tuple          # re, im (4, H, 128)
+    y: tuple           # IFFT first pass, (4, H, 8, 16)
+    y_twiddled: tuple
+    z: tuple           # re (H), im (V), (4, H, 128)
+    samples: np.ndarray  # (8, 64 H) filter outputs y[P]
+
+
+def synthesise(re, im, shifts, hops, history):
+    """Rebuild the samples of a block of hops.
+
+    re and im are the cleaned bins (8, H, 64), shifts r as (8, 8), hops the
+    run hop indices and history the (re, im) IFFT outputs of the three
+    hops before, each (4, 3, 128). Returns the output and the new history.
+    """
+    b_re, b_im = restore(re, im, shifts, hops)
+    zs = pack(b_re[0::2], b_im[0::2], b_re[1::2], b_im[1::2])
+    y, y_twiddled, z = inverse_fft(*zs)
+    out_h = overlap_add(history[0], z[0])
+    out_v = overlap_add(history[1], z[1])
+    samples = np.empty((re.shape[0], re.shape[1] * HOP), dtype=np.int64)
+    samples[0::2] = out_h.reshape(out_h.shape[0], -1)
+    samples[1::2] = out_v.reshape(out_v.shape[0], -1)
+    frames_re = np.concatenate([history[0], z[0]], axis=-2)[..., -OVERLAP:, :]
+    frames_im = np.concatenate([history[1], z[1]], axis=-2)[..., -OVERLAP:, :]
+    return SynthesisOutput(zs, y, y_twiddled, z, samples), (frames_re, frames_im)
