@@ -1,0 +1,167 @@
+// Flag counters, integrated spectrum and status reads
+module rfi_counters (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // zero decisions, bins 0 to 63 on consecutive cycles
+  input  logic        flag_valid,
+  input  logic [5:0]  flag_bin,
+  input  logic        flag_count,
+  input  logic        flag_zero,
+
+  // completed integration periods
+  input  logic        result_write,
+  input  logic [5:0]  result_bin,
+  input  logic [31:0] result_data,
+  input  logic        result_done,
+
+  input  logic        clear_counters,
+
+  input  logic        stat_req,
+  input  logic [6:0]  stat_addr,
+  output logic        stat_ack,
+  output logic [31:0] stat_data
+);
+
+  logic        pending;
+  logic        stat_load;
+  logic        stat_wait;
+  logic [6:0]  stat_addr_q;
+
+  // two bins per word, so the read port is free on every odd bin
+  logic        pair_read;
+  logic        count_read;
+  logic [4:0]  count_raddr;
+  logic [31:0] count_rdata;
+  logic        count_write;
+  logic [4:0]  count_waddr;
+  logic [31:0] count_wdata;
+
+  assign pair_read   = flag_valid && !flag_bin[0];
+  assign count_read  = pair_read || stat_load;
+  assign count_raddr = pair_read ? flag_bin[5:1] : stat_addr_q[5:1];
+
+  mem_sdp #(.WIDTH(32), .DEPTH(32)) counts (
+    .clk   (clk),
+    .we    (count_write),
+    .waddr (count_waddr),
+    .wdata (count_wdata),
+    .re    (count_read),
+    .raddr (count_raddr),
+    .rdata (count_rdata)
+  );
+
+  logic        result_read;
+  logic [31:0] result_rdata;
+
+  assign result_read = pending && stat_addr_q[6];
+
+  mem_sdp #(.WIDTH(32), .DEPTH(64)) results (
+    .clk   (clk),
+    .we    (result_write),
+    .waddr (result_bin),
+    .wdata (result_data),
+    .re    (result_read),
+    .raddr (stat_addr_q[5:0]),
+    .rdata (result_rdata)
+  );
+
+  // Reset and clear are carried out by the next settled pass over all bins,
+  // which writes every word from zero. Until a word is passed it reads as zero.
+  logic       clear_waiting;
+  logic       clear_passing;
+  logic       pair_loaded;
+  logic       pair_zero;
+  logic [4:0] pair_word;
+  logic       pair_fresh;
+  logic [15:0] low_count, high_count;
+
+  assign pair_fresh = clear_passing || (clear_waiting && pair_word == 5'd0);
+  assign low_count  = pair_fresh ? 16'd0 : count_rdata[15:0];
+  assign high_count = pair_fresh ? 16'd0 : count_rdata[31:16];
+
+  // update counter pairs
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      clear_waiting <= 1'b1;
+      clear_passing <= 1'b0;
+      pair_loaded   <= 1'b0;
+      pair_zero     <= 1'b0;
+      pair_word     <= '0;
+      count_write   <= 1'b0;
+      count_waddr   <= '0;
+      count_wdata   <= '0;
+    end else begin
+      count_write <= 1'b0;
+      pair_loaded <= pair_read;
+      if (pair_read) begin
+        pair_word <= flag_bin[5:1];
+        pair_zero <= flag_zero;
+      end
+
+      if (pair_loaded && flag_valid && flag_bin[0] && flag_count) begin
+        count_write <= 1'b1;
+        count_waddr <= pair_word;
+        count_wdata <= {high_count + 16'(flag_zero && high_count != 16'hFFFF),
+                        low_count  + 16'(pair_zero && low_count  != 16'hFFFF)};
+        if (clear_waiting && pair_word == 5'd0) begin
+          clear_waiting <= 1'b0;
+          clear_passing <= 1'b1;
+        end
+      end
+
+      // end the pass once the last word is in memory
+      if (count_write && count_waddr == 5'd31) clear_passing <= 1'b0;
+
+      if (clear_counters) begin
+        clear_waiting <= 1'b1;
+        clear_passing <= 1'b0;
+        count_write   <= 1'b0;
+      end
+    end
+
+  // read as zero until the clearing pass has written the word
+  logic status_cleared;
+  logic status_cleared_q;
+  assign status_cleared = clear_waiting || (clear_passing && stat_addr_q[5:1] >= pair_word);
+
+  // answer status reads
+  logic results_ready;
+  assign stat_load = pending && !stat_addr_q[6] && !pair_read;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pending       <= 1'b0;
+      stat_addr_q   <= '0;
+      stat_wait     <= 1'b0;
+      stat_ack      <= 1'b0;
+      stat_data        <= '0;
+      results_ready    <= 1'b0;
+      status_cleared_q <= 1'b1;
+    end else begin
+      stat_ack  <= 1'b0;
+      stat_wait <= 1'b0;
+      if (stat_req && !pending && !stat_wait) begin
+        pending     <= 1'b1;
+        stat_addr_q <= stat_addr;
+      end
+      if (stat_load || result_read) begin
+        pending          <= 1'b0;
+        stat_wait        <= 1'b1;
+        status_cleared_q <= status_cleared;
+      end
+      if (stat_wait) begin
+        stat_ack <= 1'b1;
+        if (stat_addr_q[6])
+          stat_data <= results_ready ? result_rdata : 32'd0;
+        else if (status_cleared_q)
+          stat_data <= 32'd0;
+        else
+          stat_data <= {16'd0, stat_addr_q[0] ? count_rdata[31:16] : count_rdata[15:0]};
+      end
+
+      if (result_done) results_ready <= 1'b1;
+      if (clear_counters) results_ready <= 1'b0;
+    end
+
+endmodule
