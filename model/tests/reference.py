@@ -1,0 +1,194 @@
+# Specification arithmetic for the model tests
+
+import math
+import os
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+COEFFS = os.path.join(ROOT, "coeffs")
+
+
+def rnd(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def sat(value, limit):
+    return max(-limit, min(limit, value))
+
+
+def load_taps(name, length):
+    with open(os.path.join(COEFFS, name)) as handle:
+        lines = [line.strip() for line in handle if line.strip()]
+    assert lines[0].startswith("#"), f"{name}: no title line"
+    values = [int(line) for line in lines[1:]]
+    assert len(values) == length, f"{name}: {len(values)} values"
+    return values
+
+
+ANALYSIS = load_taps("analysis_taps.txt", 256)
+SYNTHESIS = load_taps("synthesis_taps.txt", 256)
+HILBERT = load_taps("hilbert_taps.txt", 8)
+
+
+def round_constant(x):
+    return math.floor(x + 0.5)
+
+
+K16 = [(round_constant(2 ** 14 * math.cos(2 * math.pi * q / 16)),
+        -round_constant(2 ** 14 * math.sin(2 * math.pi * q / 16))) for q in range(16)]
+TWIDDLE = [(round_constant(2 ** 16 * math.cos(2 * math.pi * q / 128)),
+            -round_constant(2 ** 16 * math.sin(2 * math.pi * q / 128))) for q in range(128)]
+
+
+def cmul(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def conj(a):
+    return (a[0], -a[1])
+
+
+def two_pass(a, inverse=False, shifts=(14, 16, 14), limits=(None, None, None)):
+    """Y, Y' and Z of the two-pass transform, each rounded and clipped as given."""
+    def k16(q):
+        return conj(K16[q]) if inverse else K16[q]
+
+    def twiddle(q):
+        return conj(TWIDDLE[q]) if inverse else TWIDDLE[q]
+
+    def finish(value, stage):
+        out = (rnd(value[0], shifts[stage]), rnd(value[1], shifts[stage]))
+        if limits[stage] is not None:
+            out = (sat(out[0], limits[stage]), sat(out[1], limits[stage]))
+        return out
+
+    # first pass, 16 points for each n2
+    y = [[None] * 16 for _ in range(8)]
+    for n2 in range(8):
+        for k1 in range(16):
+            total = [0, 0]
+            for n1 in range(16):
+                product = cmul(a[8 * n1 + n2], k16((n1 * k1) % 16))
+                total[0] += product[0]
+                total[1] += product[1]
+            y[n2][k1] = finish(total, 0)
+
+    # twiddle
+    yt = [[finish(cmul(y[n2][k1], twiddle(n2 * k1)), 1) for k1 in range(16)] for n2 in range(8)]
+
+    # second pass, 8 points
+    z = [None] * 128
+    for k1 in range(16):
+        for k2 in range(8):
+            total = [0, 0]
+            for n2 in range(8):
+                product = cmul(yt[n2][k1], k16((2 * n2 * k2) % 16))
+                total[0] += product[0]
+                total[1] += product[1]
+            z[k1 + 16 * k2] = finish(total, 2)
+    return y, yt, z
+
+
+def filter_hop(x, m):
+    """u[n] of hop m; x(j) gives the run sample j, zero before the run."""
+    frame = [x(64 * m - 192 + j) for j in range(256)]
+    return [sat(rnd(ANALYSIS[n] * frame[n] + ANALYSIS[n + 128] * frame[n + 128], 17), 2047)
+            for n in range(128)]
+
+
+def separate(z, k, m):
+    """2H and 2V of bin k after the odd-hop sign change."""
+    mirror = (128 - k) % 128
+    two_h = (z[k][0] + z[mirror][0], z[k][1] - z[mirror][1])
+    two_v = (z[k][1] + z[mirror][1], z[mirror][0] - z[k][0])
+    if k % 2 and m % 2:
+        two_h = (-two_h[0], -two_h[1])
+        two_v = (-two_v[0], -two_v[1])
+    return two_h, two_v
+
+
+def requantize(value, q):
+    """Stored value and bad flag of one component."""
+    r = rnd(value, q + 1)
+    return sat(r, 2047), not -4096 <= r <= 4095
+
+
+def analysis_hop(x_h, x_v, m, q=1):
+    """Bins of both polarizations of one hop: dict with u, z, two and stored values."""
+    u_h = filter_hop(x_h, m)
+    u_v = filter_hop(x_v, m)
+    _, _, z = two_pass(list(zip(u_h, u_v)))
+    out = {"u_h": u_h, "u_v": u_v, "z": z, "two_h": [], "two_v": [], "h": [], "v": [],
+           "bad_h": [], "bad_v": []}
+    for k in range(64):
+        shift = q[k // 8] if isinstance(q, (list, tuple)) else q
+        two_h, two_v = separate(z, k, m)
+        out["two_h"].append(two_h)
+        out["two_v"].append(two_v)
+        for name, value in (("h", two_h), ("v", two_v)):
+            re, bad_re = requantize(value[0], shift)
+            im, bad_im = requantize(value[1], shift)
+            out[name].append((re, im))
+            out["bad_" + name].append(bad_re or bad_im)
+    return out
+
+
+def restore(bin_value, r, k, m):
+    scale = 1 << (7 - r)
+    sign = -1 if (k % 2 and m % 2) else 1
+    return (sign * bin_value[0] * scale, sign * bin_value[1] * scale)
+
+
+def pack(h, v):
+    zs = [(0, 0)] * 128
+    for k in range(64):
+        zs[k] = (h[k][0] - v[k][1], h[k][1] + v[k][0])
+    for k in range(1, 64):
+        zs[128 - k] = (h[k][0] + v[k][1], v[k][0] - h[k][1])
+    return zs
+
+
+def inverse(zs):
+    return two_pass(zs, inverse=True, shifts=(19, 16, 14), limits=(65535, 65535, 131071))
+
+
+def overlap_add(z_hops, hop, i):
+    """y[P] for P = 64 hop + i from the IFFT outputs of one polarization."""
+    total = 0
+    for r in range(4):
+        if hop - r < 0:
+            continue
+        total += SYNTHESIS[i + 64 * r] * z_hops[hop - r][(i + 64 * r) % 128]
+    return sat(rnd(total, 25), 2047)
+
+
+def hilbert(c, s):
+    total = 0
+    for tap, i in zip(HILBERT, range(1, 16, 2)):
+        total += tap * (c(s - i) - c(s + i))
+    return sat(rnd(total, 12), 4095)
+
+
+def envelope(i_value, q_value):
+    a, b = max(abs(i_value), abs(q_value)), min(abs(i_value), abs(q_value))
+    return a + (b >> 2) + (b >> 3)
+
+
+def ones_complement_sum(data):
+    if len(data) % 2:
+        data = data + b"\x00"
+    total = 0
+    for offset in range(0, len(data), 2):
+        total += (data[offset] << 8) | data[offset + 1]
+        total = (total & 0xFFFF) + (total >> 16)
+    return total
+
+
+def crc32(data):
+    crc = 0xFFFFFFFF
+    for byte in data:
+        crc ^= byte
+        for _ in range(8):
+            crc = (crc >> 1) ^ (0xEDB88320 if crc & 1 else 0)
+    return crc ^ 0xFFFFFFFF

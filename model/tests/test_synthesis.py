@@ -1,0 +1,123 @@
+# Synthesis bank against the specification
+
+import numpy as np
+import pytest
+
+import reference as ref
+from station_model import synthesis
+
+
+def random_bins(rng, hops, limit=2047):
+    re = rng.integers(-limit, limit + 1, (8, hops, 64))
+    im = rng.integers(-limit, limit + 1, (8, hops, 64))
+    return re, im
+
+
+def test_restore_shifts_and_sign():
+    rng = np.random.default_rng(1)
+    re, im = random_bins(rng, 4)
+    shifts = rng.integers(0, 8, (8, 8))
+    hops = np.array([6, 7, 8, 9])
+    out_re, out_im = synthesis.restore(re, im, shifts, hops)
+    for c in range(8):
+        for h, m in enumerate(hops):
+            for k in range(64):
+                expected = ref.restore((int(re[c, h, k]), int(im[c, h, k])), int(shifts[c, k // 8]), k, int(m))
+                assert (out_re[c, h, k], out_im[c, h, k]) == expected
+    assert np.abs(out_re).max() <= 2047 * 128
+
+
+def test_packing_of_h_and_v():
+    rng = np.random.default_rng(2)
+    h_re, h_im, v_re, v_im = (rng.integers(-3000, 3000, (3, 64)) for _ in range(4))
+    zs_re, zs_im = synthesis.pack(h_re, h_im, v_re, v_im)
+    for row in range(3):
+        expected = ref.pack(list(zip(h_re[row], h_im[row])), list(zip(v_re[row], v_im[row])))
+        assert zs_re[row].tolist() == [v[0] for v in expected]
+        assert zs_im[row].tolist() == [v[1] for v in expected]
+
+    # The inverse DFT puts H's real signal in the real part and V's in the imaginary part.
+    def hermitian(re, im):
+        full = np.zeros(128, dtype=complex)
+        full[:64] = re + 1j * im
+        full[65:] = np.conj(full[1:64][::-1])
+        full[0] = full[0].real
+        return full
+
+    for row in range(3):
+        h = np.fft.ifft(hermitian(h_re[row], h_im[row]))
+        v = np.fft.ifft(hermitian(v_re[row], v_im[row]))
+        packed = np.fft.ifft(zs_re[row] + 1j * zs_im[row])
+        # bin 0 of a real signal has no imaginary part, so drop it from both
+        h0 = np.fft.ifft(np.eye(128)[0] * 1j * h_im[row, 0])
+        v0 = np.fft.ifft(np.eye(128)[0] * 1j * v_im[row, 0])
+        assert np.allclose(packed.real, h.real - v0.imag, atol=1e-9)
+        assert np.allclose(packed.imag, v.real + h0.imag, atol=1e-9)
+
+
+@pytest.mark.parametrize("limit", [3000, 2047 * 128 * 2])
+def test_ifft_matches_the_formula(limit):
+    rng = np.random.default_rng(limit)
+    frames = 12
+    zs_re = rng.integers(-limit, limit + 1, (frames, 128))
+    zs_im = rng.integers(-limit, limit + 1, (frames, 128))
+    (y_re, y_im), (t_re, t_im), (z_re, z_im) = synthesis.inverse_fft(zs_re, zs_im)
+    clipped = 0
+    for f in range(frames):
+        y, yt, z = ref.inverse(list(zip(zs_re[f].tolist(), zs_im[f].tolist())))
+        assert y_re[f].tolist() == [[v[0] for v in row] for row in y]
+        assert y_im[f].tolist() == [[v[1] for v in row] for row in y]
+        assert t_re[f].tolist() == [[v[0] for v in row] for row in yt]
+        assert t_im[f].tolist() == [[v[1] for v in row] for row in yt]
+        assert z_re[f].tolist() == [v[0] for v in z]
+        assert z_im[f].tolist() == [v[1] for v in z]
+        clipped += sum(abs(v[0]) == 131071 or abs(v[1]) == 131071 for v in z)
+
+    if limit > 100000:
+        # full-scale input saturates the first pass and the output
+        assert np.abs(y_re).max() == 65535 and clipped > 0
+        return
+
+    # Unclipped, the output is the inverse DFT scaled by 2^-5. Each first-pass
+    # and twiddle rounding adds at most half an LSB per component and the
+    # second pass adds eight of each, so the error stays within
+    # 8 (0.5 + 0.5) sqrt(2) + 0.5 sqrt(2), about 12 LSB.
+    direct = np.fft.ifft(zs_re + 1j * zs_im, axis=1) * 128 / 32
+    error = np.abs(z_re + 1j * z_im - direct).max()
+    assert np.abs(z_re).max() < 131071 and error < 12.0, f"{error:.2f} LSB"
+
+
+def test_overlap_add_formula():
+    rng = np.random.default_rng(4)
+    hops = 6
+    z = rng.integers(-131071, 131072, (2, hops + 3, 128))
+    y = synthesis.overlap_add(z[:, :3], z[:, 3:])
+    for channel in range(2):
+        frames = z[channel].tolist()
+        for h in range(hops):
+            expected = [ref.overlap_add(frames, h + 3, i) for i in range(64)]
+            assert y[channel, h].tolist() == expected
+
+
+def test_whole_bank_on_random_bins():
+    rng = np.random.default_rng(6)
+    hops = 5
+    re, im = random_bins(rng, hops, limit=300)
+    shifts = rng.integers(0, 3, (8, 8))
+    history = (np.zeros((4, 3, 128), dtype=np.int64), np.zeros((4, 3, 128), dtype=np.int64))
+    hop_index = np.arange(3, 3 + hops)
+    out, _ = synthesis.synthesise(re, im, shifts, hop_index, history)
+
+    for antenna in range(4):
+        z_h, z_v = [], []
+        for h, m in enumerate(hop_index):
+            bins = []
+            for c in (2 * antenna, 2 * antenna + 1):
+                bins.append([ref.restore((int(re[c, h, k]), int(im[c, h, k])), int(shifts[c, k // 8]), k, int(m))
+                             for k in range(64)])
+            _, _, z = ref.inverse(ref.pack(bins[0], bins[1]))
+            z_h.append([v[0] for v in z])
+            z_v.append([v[1] for v in z])
+        for channel, frames in ((2 * antenna, z_h), (2 * antenna + 1, z_v)):
+            expected = [ref.overlap_add(frames, h, i) for h in range(hops) for i in range(64)]
+            assert out.samples[channel].tolist() == expected
