@@ -1,0 +1,60 @@
+# Shell, top level and device flow
+
+SHELL_BUILD   := $(BUILD)/shell
+SHELL_VLT     := tb/unit/shell/shell.vlt
+SHELL_MODELS  := $(filter-out rtl/ecp5_models/iddrx1f.sv rtl/ecp5_models/oddrx1f.sv,$(sort $(wildcard rtl/ecp5_models/*.sv)))
+SHELL_RTL     := $(sort $(wildcard rtl/shell/*.sv))
+HOST_RTL      := $(sort $(wildcard rtl/host/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/host/*.sv)))
+TOP_SYN_SRC    = syn/ecp5_cells.sv $(RTL_PKG) $(sort $(wildcard rtl/wrap/ecp5/*.sv)) $(SHELL_RTL) \
+                 $(HOST_RTL) $(RTL_CORE) rtl/top/station_top.sv
+SHELL_VFLAGS  := -Wno-fatal -Wno-lint -Wno-style --timing -O2 -j 2
+
+.PHONY: lint-shell test-shell test-shell-bridge test-shell-time-base test-shell-full synth pack pnr
+
+lint-shell:
+	@echo "lint-shell: shell modules"
+	@for top in lane_side bridge_read clock_gen cdc_snapshot shell_reset_sync; do \
+	  verilator --lint-only -Wall --timescale 1ps/1fs $(SHELL_VLT) $(RTL_WRAP) $(SHELL_MODELS) \
+	    $(SHELL_RTL) --top-module $$top || exit 1; done
+	@echo "lint-shell: station_top with core and host"
+	@verilator --lint-only -Wall --timescale 1ps/1fs $(SHELL_VLT) $(RTL_PKG) $(HOST_RTL) $(RTL_WRAP) \
+	  rtl/ecp5_models/*.sv $(SHELL_RTL) $(RTL_CORE) rtl/top/station_top.sv --top-module station_top
+	@echo "lint-shell: clean"
+
+$(SHELL_BUILD)/bridge/tb_bridge: $(RTL_WRAP) $(SHELL_RTL) tb/unit/shell/tb_bridge.sv tb/unit/shell/clocks_main.cpp
+	verilator --cc --exe --build $(SHELL_VFLAGS) --top-module tb_bridge -Mdir $(SHELL_BUILD)/bridge \
+	  -CFLAGS "-DTOP_HEADER='\"Vtb_bridge.h\"' -DTOP_CLASS=Vtb_bridge -O2" \
+	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/bridge_write.sv rtl/shell/bridge_read.sv \
+	  tb/unit/shell/tb_bridge.sv tb/unit/shell/clocks_main.cpp -o tb_bridge > $(SHELL_BUILD)/bridge.build.log
+
+$(SHELL_BUILD)/time_base/tb_time_base: $(RTL_WRAP) $(SHELL_RTL) tb/unit/shell/tb_time_base.sv tb/unit/shell/clocks_main.cpp
+	verilator --cc --exe --build $(SHELL_VFLAGS) --top-module tb_time_base -Mdir $(SHELL_BUILD)/time_base \
+	  -CFLAGS "-DTOP_HEADER='\"Vtb_time_base.h\"' -DTOP_CLASS=Vtb_time_base -O2" \
+	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/time_base.sv \
+	  tb/unit/shell/tb_time_base.sv tb/unit/shell/clocks_main.cpp -o tb_time_base > $(SHELL_BUILD)/time_base.build.log
+
+test-shell-bridge: $(SHELL_BUILD)/bridge/tb_bridge
+	$(SHELL_BUILD)/bridge/tb_bridge
+
+test-shell-time-base: $(SHELL_BUILD)/time_base/tb_time_base
+	$(SHELL_BUILD)/time_base/tb_time_base +case=skew
+
+test-shell: test-shell-bridge test-shell-time-base
+
+# whole seconds of PPS at full rate take several minutes each
+test-shell-full: $(SHELL_BUILD)/time_base/tb_time_base
+	$(SHELL_BUILD)/time_base/tb_time_base +case=jitter +single
+	$(SHELL_BUILD)/time_base/tb_time_base +case=ppm +single
+
+synth:
+	syn/synth.sh $(BUILD)/syn $(TOP_SYN_SRC)
+
+pack: synth
+	pnr/pack.sh $(BUILD)/syn/station_top.json constraints/station.lpf $(BUILD)/pack
+
+pnr: synth
+	pnr/pnr.sh $(BUILD)/syn/station_top.json constraints/station.lpf $(BUILD)/pnr
+
+TEST_TARGETS += test-shell synth pack
+LINT_TARGETS += lint-shell
+FULL_TARGETS += test-shell-full pnr

@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+# Full place and route on four seeds, two at a time
+# usage: pnr/pnr.sh NETLIST LPF OUTDIR
+set -euo pipefail
+netlist=$1; lpf=$2; out=$3
+mkdir -p "$out"
+
+hash=$(cat "$0" pnr/summary.py "$netlist" "$lpf" | sha256sum | cut -d' ' -f1)
+if [ "$(cat "$out/inputs.sha256" 2>/dev/null)" = "$hash" ]; then
+  echo "pnr: inputs unchanged, see $out/summary.md"
+  exit 0
+fi
+rm -f "$out/inputs.sha256"
+
+run_seed() {
+  local seed=$1
+  local start; start=$(date +%s)
+  echo "pnr: seed $seed started"
+  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --seed "$seed" \
+    --json "$netlist" --lpf "$lpf" --report "$out/report-$seed.json" \
+    --write "$out/routed-$seed.json" -l "$out/nextpnr-$seed.log" > /dev/null 2>&1 || true
+  echo $(( $(date +%s) - start )) > "$out/seconds-$seed"
+  echo "pnr: seed $seed finished"
+}
+
+run_seed 1 & run_seed 2 & wait
+run_seed 3 & run_seed 4 & wait
+
+"${PYTHON:-/usr/bin/python3}" pnr/summary.py "$out" 1 2 3 4
+echo "$hash" > "$out/inputs.sha256"

@@ -1,0 +1,122 @@
+// Speed bridge, lane side of one ADC
+module bridge_write #(
+  parameter int CHANNELS = 4
+) (
+  input  logic                                lane_clk,
+  input  logic                                lane_rst_n,
+  input  logic                                flush,
+  input  logic                                running,
+  input  logic                                in_valid,
+  input  logic [47:0]                         in_count,
+  input  logic                                in_first,
+  input  logic                                in_take,
+  input  logic [CHANNELS-1:0][23:0]           in_pair,
+
+  output logic [1:0]                          full,
+  output logic [1:0][47:0]                    tag,
+  input  logic [1:0]                          busy,
+  output logic                                flushed,
+  output logic [31:0]                         overruns,
+
+  input  logic                                core_clk,
+  input  logic                                rd_enable,
+  input  logic [11:0]                         rd_address,
+  output logic [CHANNELS-1:0][23:0]           rd_pair
+);
+
+  logic [1:0] busy_sync;
+  logic       flush_sync;
+
+  sync_level #(.WIDTH(2)) u_busy_sync  (.clk(lane_clk), .rst_n(lane_rst_n), .async_in(busy),  .sync_out(busy_sync));
+  sync_level #(.WIDTH(1)) u_flush_sync (.clk(lane_clk), .rst_n(lane_rst_n), .async_in(flush), .sync_out(flush_sync));
+
+  logic       writing;
+  logic       finishing;
+  logic       half;
+  logic       last_half;
+  logic [1:0] free;
+  logic       start;
+  logic       chosen;
+
+  assign free   = ~full & ~busy_sync;
+  assign start  = in_valid && in_first && in_take && running && !flush_sync;
+  assign chosen = free[!last_half] ? !last_half : last_half;
+
+  // write a taken window into a free half, then offer it as full
+  always_ff @(posedge lane_clk or negedge lane_rst_n)
+    if (!lane_rst_n) begin
+      writing   <= 1'b0;
+      half      <= 1'b0;
+      last_half <= 1'b1;
+      full      <= '0;
+      finishing <= 1'b0;
+      overruns  <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++)
+        if (full[h] && busy_sync[h]) full[h] <= 1'b0;
+
+      if (start) begin
+        if (free != 2'b00) begin
+          writing <= 1'b1;
+          half    <= chosen;
+        end else begin
+          writing  <= 1'b0;
+          overruns <= overruns + 32'd1;
+        end
+      end else if (writing && in_valid && in_count[11:1] == 11'h7ff) begin
+        writing   <= 1'b0;
+        finishing <= 1'b1;
+        last_half <= half;
+      end
+
+      // raise full one cycle after the last pair, when its registered write has landed
+      if (finishing) begin
+        finishing       <= 1'b0;
+        full[last_half] <= !flush_sync;
+      end
+
+      if (flush_sync || !running) writing <= 1'b0;
+      if (flush_sync)             full    <= '0;
+    end
+
+  // Leave the tags out of reset, because the core may still be sampling a tag beside a full level.
+  // No window starts during reset, since the time base output is held invalid.
+  always_ff @(posedge lane_clk)
+    if (start && free != 2'b00) tag[chosen] <= in_count;
+
+  assign flushed = flush_sync && !writing && !finishing && full == 2'b00;
+
+  logic       write_enable;
+  logic [11:0] write_address;
+
+  assign write_enable  = in_valid && ((start && free != 2'b00) || (writing && running && !flush_sync));
+  assign write_address = {start ? chosen : half, in_count[11:1]};
+
+  // register the write per channel to keep the block RAM enables off the control path
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    logic        channel_enable;
+    logic [11:0] channel_address;
+    logic [23:0] channel_data;
+
+    always_ff @(posedge lane_clk or negedge lane_rst_n)
+      if (!lane_rst_n) channel_enable <= 1'b0;
+      else             channel_enable <= write_enable;
+
+    always_ff @(posedge lane_clk) begin
+      channel_address <= write_address;
+      channel_data    <= in_pair[c];
+    end
+
+    mem_dp2 #(.WIDTH(24), .DEPTH(4096)) u_window (
+      .wclk (lane_clk),
+      .we   (channel_enable),
+      .waddr(channel_address),
+      .wdata(channel_data),
+      .rclk (core_clk),
+      .re   (rd_enable),
+      .raddr(rd_address),
+      .rdata(rd_pair[c])
+    );
+  end
+
+endmodule

@@ -1,0 +1,161 @@
+// Lane logic of one ADC side
+module lane_logic #(
+  parameter bit LEFT     = 1'b1,
+  parameter int LANES    = 16,
+  parameter int CHANNELS = 4
+) (
+  input  logic                          lane_clk,
+  input  logic                          lane_rst_n,
+  input  logic [LANES+1:0][3:0]         word,
+  output logic                          delay_loadn,
+  output logic [LANES+1:0]              delay_move,
+  output logic                          delay_direction,
+
+  input  logic [LANES-1:0][7:0]         lane_trim,
+  input  logic [6:0]                    pps_delay,
+  input  logic signed [7:0]             skew,
+  input  logic [15:0]                   tolerance,
+  input  logic                          arm,
+  input  logic                          flush,
+  input  logic                          ref_valid,
+  input  logic [1:0]                    ref_bit,
+  output logic                          decided,
+  output logic [1:0]                    decided_bit,
+
+  output logic                          locked,
+  output logic                          running,
+  output logic                          flushed,
+  output logic [6:0]                    fco_delay,
+  output logic [31:0]                   fco_errors,
+  output logic [31:0]                   overruns,
+  output logic [1:0]                    edge_bit,
+  output logic [47:0]                   latch,
+  output logic [31:0]                   interval,
+  output logic [31:0]                   missing,
+  output logic                          filled,
+  output logic                          pps_copy,
+  output logic [31:0]                   ignored,
+  output logic [31:0]                   reacquired,
+  output logic [31:0]                   alarms,
+  output logic [31:0]                   moved,
+
+  output logic [1:0]                    full,
+  output logic [1:0][47:0]              tag,
+  input  logic [1:0]                    busy,
+  input  logic                          core_clk,
+  input  logic                          rd_enable,
+  input  logic [11:0]                   rd_address,
+  output logic [CHANNELS-1:0][23:0]     rd_pair
+);
+
+  localparam int FCO = LANES;
+  localparam int PPS = LANES + 1;
+
+  // gearbox
+  logic                  slip;
+  logic                  pair_valid;
+  logic [LANES+1:0][5:0] pair;
+
+  lane_gearbox #(.LINES(LANES + 2)) u_gearbox (
+    .clk       (lane_clk),
+    .rst_n     (lane_rst_n),
+    .word      (word),
+    .slip      (slip),
+    .pair_valid(pair_valid),
+    .pair      (pair)
+  );
+
+  // training and frame check
+  lane_train #(.LANES(LANES)) u_train (
+    .clk            (lane_clk),
+    .rst_n          (lane_rst_n),
+    .fco_word       (word[FCO]),
+    .pair_valid     (pair_valid),
+    .fco_pair       (pair[FCO]),
+    .lane_trim      (lane_trim),
+    .pps_delay      (pps_delay),
+    .delay_loadn    (delay_loadn),
+    .delay_move     (delay_move),
+    .delay_direction(delay_direction),
+    .slip           (slip),
+    .locked         (locked),
+    .fco_delay      (fco_delay),
+    .fco_errors     (fco_errors)
+  );
+
+  // assemble two 12-bit samples per channel, lane 0 carrying the MSBs
+  logic [CHANNELS-1:0][23:0] samples;
+
+  always_comb
+    for (int c = 0; c < CHANNELS; c++)
+      for (int l = 0; l < 4; l++)
+        for (int k = 0; k < 3; k++) begin
+          samples[c][11 - 3 * l - k]      = pair[4 * c + l][k];
+          samples[c][12 + 11 - 3 * l - k] = pair[4 * c + l][3 + k];
+        end
+
+  // time base
+  logic                      count_valid;
+  logic [CHANNELS*24-1:0]    count_data;
+  logic [47:0]               count;
+  logic                      count_first;
+  logic                      count_take;
+
+  time_base #(.LEFT(LEFT), .DATA_W(CHANNELS * 24)) u_time_base (
+    .clk        (lane_clk),
+    .rst_n      (lane_rst_n),
+    .arm        (arm && locked),
+    .pair_valid (pair_valid && locked),
+    .pair_pps   (pair[PPS]),
+    .pair_data  (samples),
+    .ref_valid  (ref_valid),
+    .ref_bit    (ref_bit),
+    .skew       (skew),
+    .tolerance  (tolerance),
+    .decided    (decided),
+    .decided_bit(decided_bit),
+    .running    (running),
+    .out_valid  (count_valid),
+    .out_data   (count_data),
+    .out_count  (count),
+    .out_first  (count_first),
+    .out_take   (count_take),
+    .edge_bit   (edge_bit),
+    .latch      (latch),
+    .interval   (interval),
+    .missing    (missing),
+    .filled     (filled),
+    .ignored    (ignored),
+    .reacquired (reacquired),
+    .alarms     (alarms),
+    .moved      (moved)
+  );
+
+  // PPS level for the host second count
+  always_ff @(posedge lane_clk or negedge lane_rst_n)
+    if (!lane_rst_n) pps_copy <= 1'b0;
+    else             pps_copy <= word[PPS] != 4'd0;
+
+  // window buffer
+  bridge_write #(.CHANNELS(CHANNELS)) u_bridge (
+    .lane_clk  (lane_clk),
+    .lane_rst_n(lane_rst_n),
+    .flush     (flush),
+    .running   (running && locked),
+    .in_valid  (count_valid),
+    .in_count  (count),
+    .in_first  (count_first),
+    .in_take   (count_take),
+    .in_pair   (count_data),
+    .full      (full),
+    .tag       (tag),
+    .busy      (busy),
+    .flushed   (flushed),
+    .overruns  (overruns),
+    .core_clk  (core_clk),
+    .rd_enable (rd_enable),
+    .rd_address(rd_address),
+    .rd_pair   (rd_pair)
+  );
+
+endmodule

@@ -1,0 +1,75 @@
+// ADC side: pins, lane logic and window buffer
+module lane_side #(
+  parameter bit LEFT     = 1'b1,
+  parameter int LANES    = 16,
+  parameter int CHANNELS = 4
+) (
+  input  logic                          eclk,
+  input  logic                          lane_clk,
+  input  logic                          lane_rst_n,
+  input  logic [LANES-1:0]              pin_lane,
+  input  logic                          pin_fco,
+  input  logic                          pin_pps,
+
+  input  logic [LANES-1:0][7:0]         lane_trim,
+  input  logic [6:0]                    pps_delay,
+  input  logic signed [7:0]             skew,
+  input  logic [15:0]                   tolerance,
+  input  logic                          arm,
+  input  logic                          flush,
+  input  logic                          ref_valid,
+  input  logic [1:0]                    ref_bit,
+  output logic                          decided,
+  output logic [1:0]                    decided_bit,
+
+  output logic                          locked,
+  output logic                          running,
+  output logic                          flushed,
+  output logic [6:0]                    fco_delay,
+  output logic [31:0]                   fco_errors,
+  output logic [31:0]                   overruns,
+  output logic [1:0]                    edge_bit,
+  output logic [47:0]                   latch,
+  output logic [31:0]                   interval,
+  output logic [31:0]                   missing,
+  output logic                          filled,
+  output logic                          pps_copy,
+  output logic [31:0]                   ignored,
+  output logic [31:0]                   reacquired,
+  output logic [31:0]                   alarms,
+  output logic [31:0]                   moved,
+
+  output logic [1:0]                    full,
+  output logic [1:0][47:0]              tag,
+  input  logic [1:0]                    busy,
+  input  logic                          core_clk,
+  input  logic                          rd_enable,
+  input  logic [11:0]                   rd_address,
+  output logic [CHANNELS-1:0][23:0]     rd_pair
+);
+
+  logic [LANES+1:0][3:0] word;
+  logic                  delay_loadn;
+  logic [LANES+1:0]      delay_move;
+  logic                  delay_direction;
+
+  lane_io #(.LINES(LANES + 2)) u_io (
+    .eclk           (eclk),
+    .lane_clk       (lane_clk),
+    .rst_n          (lane_rst_n),
+    .pin            ({pin_pps, pin_fco, pin_lane}),
+    .delay_loadn    (delay_loadn),
+    .delay_move     (delay_move),
+    .delay_direction(delay_direction),
+    .word           (word)
+  );
+
+  lane_logic #(.LEFT(LEFT), .LANES(LANES), .CHANNELS(CHANNELS)) u_logic (
+    .lane_clk, .lane_rst_n, .word, .delay_loadn, .delay_move, .delay_direction,
+    .lane_trim, .pps_delay, .skew, .tolerance, .arm, .flush, .ref_valid, .ref_bit,
+    .decided, .decided_bit, .locked, .running, .flushed, .fco_delay, .fco_errors,
+    .overruns, .edge_bit, .latch, .interval, .missing, .filled, .pps_copy, .ignored, .reacquired,
+    .alarms, .moved, .full, .tag, .busy, .core_clk, .rd_enable, .rd_address, .rd_pair
+  );
+
+endmodule

@@ -1,0 +1,461 @@
+// Sample count, PPS placement and acceptance for one side
+module time_base #(
+  parameter bit LEFT     = 1'b1,
+  parameter int INTERVAL = 180_000_000,
+  parameter int DATA_W   = 96
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              arm,
+
+  input  logic              pair_valid,
+  input  logic [5:0]        pair_pps,
+  input  logic [DATA_W-1:0] pair_data,
+
+  // the left side's decision, seen by the right side
+  input  logic              ref_valid,
+  input  logic [1:0]        ref_bit,
+  input  logic signed [7:0] skew,
+  input  logic [15:0]       tolerance,
+  output logic              decided,
+  output logic [1:0]        decided_bit,
+
+  output logic              running,
+  output logic              out_valid,
+  output logic [DATA_W-1:0] out_data,
+  output logic [47:0]       out_count,
+  output logic              out_first,
+  output logic              out_take,
+
+  output logic [1:0]        edge_bit,
+  output logic [47:0]       latch,
+  output logic [31:0]       interval,
+  output logic [31:0]       missing,
+  output logic              filled,
+  output logic [31:0]       ignored,
+  output logic [31:0]       reacquired,
+  output logic [31:0]       alarms,
+  output logic [31:0]       moved
+);
+
+  localparam int HALF = DATA_W / 2;
+  localparam int SKEW_LIMIT = 24;
+
+  // find the first rising edge in a pair, oldest bit first
+  function automatic logic [3:0] find_edge(input logic previous, input logic [5:0] bits);
+    logic [6:0] line;
+    find_edge = 4'b0000;
+    line = {bits, previous};
+    for (int i = 5; i >= 0; i--)
+      if (line[i + 1] && !line[i]) find_edge = {1'b1, 3'(i)};
+  endfunction
+
+  function automatic logic [1:0] mod3(input logic [2:0] index);
+    mod3 = index >= 3'd3 ? 2'(index - 3'd3) : 2'(index);
+  endfunction
+
+  // detect the arming edge on the undelayed pairs
+  logic       arm_seen;
+  logic [7:0] pair_index;
+  logic       last_pps;
+  logic [3:0] fresh_edge;
+
+  assign fresh_edge = find_edge(last_pps, pair_pps);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pair_index <= '0;
+      last_pps   <= 1'b0;
+      arm_seen   <= 1'b0;
+    end else begin
+      arm_seen <= arm;
+      if (pair_valid) begin
+        pair_index <= pair_index + 8'd1;
+        last_pps   <= pair_pps[5];
+      end
+    end
+
+  typedef enum logic [1:0] {IDLE, WAIT_EDGE, WAIT_REF, PLACED} place_t;
+
+  place_t            place;
+  logic              ref_low_seen;
+  logic [7:0]        edge_pair;
+  logic [2:0]        edge_index;
+  logic [8:0]        zero_local;
+  logic signed [7:0] skew_used;
+  logic [1:0]        arm_bit;
+
+  always_comb
+    if (!LEFT && skew > 8'(SKEW_LIMIT))        skew_used = 8'(SKEW_LIMIT);
+    else if (!LEFT && skew < -8'(SKEW_LIMIT))  skew_used = -8'(SKEW_LIMIT);
+    else if (!LEFT)                            skew_used = skew;
+    else                                       skew_used = '0;
+
+  // Sample zero is the nearest whole sample to the edge moved by the skew:
+  // offset = floor((index - reference + skew + 1) / 3), taken as (v * 43) >> 7 with v biased by 27.
+  logic [5:0]        biased;
+  logic [11:0]       biased_times;
+  logic signed [4:0] zero_offset;
+  logic [1:0]        reference_bit;
+
+  assign reference_bit = LEFT ? mod3(edge_index) : ref_bit;
+  assign biased        = 6'($signed({5'b00000, edge_index}) - $signed({6'b000000, reference_bit}) + skew_used + 8'sd28);
+  assign biased_times  = (12'(biased) << 5) + (12'(biased) << 3) + (12'(biased) << 1) + 12'(biased);
+  assign zero_offset   = 5'(biased_times[11:7]) - 5'sd9;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      place        <= IDLE;
+      ref_low_seen <= 1'b0;
+      edge_pair    <= '0;
+      edge_index   <= '0;
+      zero_local   <= '0;
+      decided      <= 1'b0;
+      decided_bit  <= '0;
+      arm_bit      <= '0;
+    end else begin
+      if (!ref_valid) ref_low_seen <= 1'b1;
+      case (place)
+        WAIT_EDGE:
+          if (pair_valid && fresh_edge[3]) begin
+            edge_pair  <= pair_index;
+            edge_index <= fresh_edge[2:0];
+            arm_bit    <= mod3(fresh_edge[2:0]);
+            place      <= WAIT_REF;
+            if (LEFT) begin
+              decided     <= 1'b1;
+              decided_bit <= mod3(fresh_edge[2:0]);
+            end
+          end
+        WAIT_REF:
+          if (LEFT || (ref_low_seen && ref_valid)) begin
+            zero_local <= {edge_pair, 1'b0} + 9'($signed(zero_offset));
+            place      <= PLACED;
+          end
+        default: ;
+      endcase
+      if (arm && !arm_seen) begin
+        place        <= WAIT_EDGE;
+        decided      <= 1'b0;
+        ref_low_seen <= 1'b0;
+      end
+    end
+
+  // delay every pair by 32 lane clocks, so sample zero is known before it leaves
+  localparam int LINE_W = 1 + 8 + 6 + DATA_W;
+
+  logic [4:0]        write_pointer;
+  logic              primed;
+  logic [LINE_W-1:0] line_out;
+
+  mem_sdp #(.WIDTH(LINE_W), .DEPTH(32)) u_delay (
+    .clk  (clk),
+    .we   (1'b1),
+    .waddr(write_pointer),
+    .wdata({pair_valid, pair_index, pair_pps, pair_data}),
+    .re   (1'b1),
+    .raddr(write_pointer + 5'd1),
+    .rdata(line_out)
+  );
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      write_pointer <= '0;
+      primed        <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + 5'd1;
+      if (write_pointer == 5'd31) primed <= 1'b1;
+    end
+
+  logic              late_valid;
+  logic [7:0]        late_index;
+  logic [5:0]        late_pps;
+  logic [DATA_W-1:0] late_data;
+
+  assign {late_valid, late_index, late_pps, late_data} = line_out;
+
+  // re-pair by one sample when sample zero is the second of a pair
+  logic              odd;
+  logic [HALF-1:0]   previous_b;
+  logic [2:0]        previous_pps;
+  logic [DATA_W-1:0] paired_data;
+  logic [5:0]        paired_pps;
+  logic [8:0]        first_local;
+
+  assign odd = zero_local[0];
+
+  always_comb
+    for (int c = 0; c < DATA_W / 24; c++) begin
+      paired_data[24 * c +: 12]      = odd ? previous_b[12 * c +: 12] : late_data[24 * c +: 12];
+      paired_data[24 * c + 12 +: 12] = odd ? late_data[24 * c +: 12] : late_data[24 * c + 12 +: 12];
+    end
+
+  assign paired_pps  = odd ? {late_pps[2:0], previous_pps} : late_pps;
+  assign first_local = {late_index, 1'b0} - 9'(odd);
+
+  always_ff @(posedge clk)
+    if (primed && late_valid) begin
+      for (int c = 0; c < DATA_W / 24; c++)
+        previous_b[12 * c +: 12] <= late_data[24 * c + 12 +: 12];
+      previous_pps <= late_pps[5:3];
+    end
+
+  // register the pair and its match with sample zero before counting
+  logic              pair_ready;
+  logic              at_zero;
+  logic [DATA_W-1:0] ready_data;
+  logic [5:0]        ready_pps;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pair_ready <= 1'b0;
+      at_zero    <= 1'b0;
+    end else begin
+      pair_ready <= primed && late_valid;
+      at_zero    <= first_local == zero_local;
+    end
+
+  always_ff @(posedge clk)
+    if (primed && late_valid) begin
+      ready_data <= paired_data;
+      ready_pps  <= paired_pps;
+    end
+
+  // count samples from zero and select windows with the modulo-3 counter
+  logic [47:0] count;
+  logic [1:0]  window;
+  logic        start;
+  logic        window_edge;
+  logic [5:0]  out_pps;
+
+  assign start = place == PLACED && !running && pair_ready && at_zero;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      running     <= 1'b0;
+      count       <= '0;
+      window      <= '0;
+      window_edge <= 1'b0;
+      out_valid   <= 1'b0;
+      out_first   <= 1'b0;
+      out_take    <= 1'b0;
+      out_count   <= '0;
+    end else begin
+      out_valid <= 1'b0;
+      if (arm && !arm_seen) begin
+        running <= 1'b0;
+      end else if (pair_ready && (running || start)) begin
+        running     <= 1'b1;
+        out_valid   <= 1'b1;
+        out_count   <= start ? '0 : count;
+        count       <= start ? 48'd2 : count + 48'd2;
+        window_edge <= start ? 1'b0 : count[11:1] == 11'h7ff;
+        if (start) begin
+          window    <= '0;
+          out_first <= 1'b1;
+          out_take  <= 1'b1;
+        end else if (window_edge) begin
+          window    <= window == 2'd2 ? 2'd0 : window + 2'd1;
+          out_first <= 1'b1;
+          out_take  <= window == 2'd2;
+        end else begin
+          out_first <= 1'b0;
+        end
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (pair_ready) begin
+      out_data <= ready_data;
+      out_pps  <= ready_pps;
+    end
+
+  // latch the count at every PPS edge after the arming one
+  logic        out_last_pps;
+  logic        settled;
+  logic [3:0]  out_edge;
+  logic        pulse;
+  logic [47:0] pulse_count;
+
+  assign out_edge = find_edge(out_last_pps, out_pps);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      out_last_pps <= 1'b0;
+      settled      <= 1'b0;
+      pulse        <= 1'b0;
+      pulse_count  <= '0;
+      edge_bit     <= '0;
+      latch        <= '0;
+      alarms       <= '0;
+      moved        <= '0;
+    end else begin
+      pulse <= 1'b0;
+      if (LEFT && place == WAIT_EDGE && pair_valid && fresh_edge[3] && mod3(fresh_edge[2:0]) != 2'd1)
+        alarms <= alarms + 32'd1;
+      if (!running) begin
+        settled <= 1'b0;
+      end else if (out_valid) begin
+        out_last_pps <= out_pps[5];
+        settled      <= 1'b1;
+        if (settled && out_edge[3]) begin
+          pulse       <= 1'b1;
+          pulse_count <= out_count + 48'(out_edge[2:0] >= 3'd3);
+          latch       <= out_count + 48'(out_edge[2:0] >= 3'd3);
+          edge_bit    <= mod3(out_edge[2:0]);
+          if (LEFT && mod3(out_edge[2:0]) != 2'd1) alarms <= alarms + 32'd1;
+          if (mod3(out_edge[2:0]) != arm_bit)      moved  <= moved + 32'd1;
+        end
+      end
+    end
+
+  // accept, ignore or fill in pulses around the expected count
+  typedef enum logic [3:0] {
+    RESTART, EXPECT, DEADLINE, WAIT, DIFFERENCE, COMPARE, DECIDE,
+    SPACING, SPACING_COMPARE, REACQUIRE, FILL
+  } accept_t;
+
+  accept_t     accept;
+  logic [47:0] last;
+  logic [47:0] expected;
+  logic [47:0] deadline;
+  logic [19:0] window_tolerance;
+  logic [7:0]  seconds_missed;
+  logic        last_accepted;
+  logic [1:0]  ignored_run;
+  logic [47:0] ignored_last;
+  logic [31:0] spacing_last;
+  logic [31:0] spacing_new;
+  logic [47:0] difference;
+  logic        above_low;
+  logic        below_high;
+  logic        pulse_pending;
+  logic [47:0] pending_count;
+  logic        fill_pending;
+  logic        was_running;
+
+  assign filled = !last_accepted;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      accept           <= RESTART;
+      last             <= '0;
+      expected         <= '0;
+      deadline         <= '1;
+      window_tolerance <= '0;
+      seconds_missed   <= '0;
+      last_accepted    <= 1'b0;
+      ignored_run      <= '0;
+      ignored_last     <= '0;
+      spacing_last     <= '0;
+      spacing_new      <= '0;
+      difference       <= '0;
+      above_low        <= 1'b0;
+      below_high       <= 1'b0;
+      pulse_pending    <= 1'b0;
+      pending_count    <= '0;
+      fill_pending     <= 1'b0;
+      was_running      <= 1'b0;
+      interval         <= 32'(INTERVAL);
+      missing          <= '0;
+      ignored          <= '0;
+      reacquired       <= '0;
+    end else begin
+      was_running <= running;
+      if (pulse) begin
+        pulse_pending <= 1'b1;
+        pending_count <= pulse_count;
+      end
+      if (out_valid && out_count[47:1] == deadline[47:1]
+          && accept != RESTART && accept != EXPECT && accept != DEADLINE)
+        fill_pending <= 1'b1;
+
+      case (accept)
+        RESTART: begin
+          last             <= '0;
+          window_tolerance <= 20'(tolerance);
+          seconds_missed   <= '0;
+          last_accepted    <= 1'b1;
+          ignored_run      <= '0;
+          pulse_pending    <= 1'b0;
+          fill_pending     <= 1'b0;
+          accept           <= EXPECT;
+        end
+        EXPECT: begin
+          fill_pending <= 1'b0;
+          expected     <= last + 48'(interval);
+          accept       <= DEADLINE;
+        end
+        DEADLINE: begin
+          deadline <= expected + 48'(window_tolerance) + 48'd1;
+          accept   <= WAIT;
+        end
+        WAIT:
+          if (pulse_pending) begin
+            pulse_pending <= pulse;
+            difference    <= pending_count - expected;
+            accept        <= COMPARE;
+          end else if (fill_pending) begin
+            fill_pending <= 1'b0;
+            accept       <= FILL;
+          end
+        COMPARE: begin
+          above_low  <= $signed(difference) >= -$signed({28'd0, window_tolerance});
+          below_high <= $signed(difference) <= $signed({28'd0, window_tolerance});
+          accept     <= DECIDE;
+        end
+        DECIDE:
+          if (above_low && below_high) begin
+            if (seconds_missed == 0 && last_accepted) interval <= 32'(pending_count - last);
+            last             <= pending_count;
+            window_tolerance <= 20'(tolerance);
+            seconds_missed   <= '0;
+            last_accepted    <= 1'b1;
+            ignored_run      <= '0;
+            accept           <= EXPECT;
+          end else begin
+            ignored     <= ignored + 32'd1;
+            spacing_new <= 32'(pending_count - ignored_last);
+            accept      <= SPACING;
+          end
+        SPACING: begin
+          difference <= 48'($signed(spacing_new) - $signed(spacing_last));
+          accept     <= SPACING_COMPARE;
+        end
+        SPACING_COMPARE: begin
+          above_low  <= $signed(difference) >= -$signed({32'd0, tolerance});
+          below_high <= $signed(difference) <= $signed({32'd0, tolerance});
+          accept     <= REACQUIRE;
+        end
+        REACQUIRE: begin
+          ignored_last <= pending_count;
+          spacing_last <= spacing_new;
+          if (ignored_run == 2'd2 && above_low && below_high) begin
+            reacquired       <= reacquired + 32'd1;
+            interval         <= spacing_new;
+            last             <= pending_count;
+            window_tolerance <= 20'(tolerance);
+            seconds_missed   <= '0;
+            last_accepted    <= 1'b1;
+            ignored_run      <= '0;
+            accept           <= EXPECT;
+          end else begin
+            ignored_run <= ignored_run == 2'd2 ? 2'd2 : ignored_run + 2'd1;
+            accept      <= WAIT;
+          end
+        end
+        FILL: begin
+          missing          <= missing + 32'd1;
+          last             <= expected;
+          window_tolerance <= window_tolerance + 20'(tolerance);
+          seconds_missed   <= seconds_missed + 8'd1;
+          last_accepted    <= 1'b0;
+          accept           <= EXPECT;
+        end
+        default: accept <= RESTART;
+      endcase
+
+      if (running && !was_running) accept <= RESTART;
+    end
+
+endmodule

@@ -1,0 +1,390 @@
+// Station prototype top level
+module station_top (
+  input  logic [15:0] adc0_lane_p,
+  input  logic        adc0_dco_p,
+  input  logic        adc0_fco_p,
+  input  logic [15:0] adc1_lane_p,
+  input  logic        adc1_dco_p,
+  input  logic        adc1_fco_p,
+  input  logic        pps_left,
+  input  logic        pps_right,
+  input  logic        osc_125,
+  input  logic        osc_100,
+
+  output logic        rgmii_txc,
+  output logic        rgmii_tx_ctl,
+  output logic [3:0]  rgmii_txd,
+  input  logic        rgmii_rxc,
+  input  logic        rgmii_rx_ctl,
+  input  logic [3:0]  rgmii_rxd,
+  output logic        phy_mdc,
+  inout  wire         phy_mdio,
+  output logic        phy_reset_n,
+
+  output logic        sdram_clk,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [3:0]  sdram_dqm,
+  inout  wire  [31:0] sdram_dq,
+
+  output logic        adc_sclk,
+  output logic        adc_sdata,
+  output logic [1:0]  adc_cs_n,
+  output logic        adc_reset,
+  input  logic        coincidence_in,
+  output logic [3:0]  led
+);
+
+  import station_pkg::*;
+
+  // clocks
+  logic eclk_left, eclk_right, lane_left, lane_right;
+  logic core_clk, core_locked, host_clk, host_clk_txc, host_locked;
+  logic sdram_clk_core, sdram_clk_pin, sdram_locked;
+
+  clock_gen u_clocks (
+    .dco_left(adc0_dco_p), .dco_right(adc1_dco_p), .osc_125, .osc_100,
+    .eclk_left, .eclk_right, .lane_left, .lane_right,
+    .core_clk, .core_locked, .host_clk, .host_clk_txc, .host_locked,
+    .sdram_clk(sdram_clk_core), .sdram_clk_pin, .sdram_locked
+  );
+
+  // Hold the host domain in reset until its PLL locks, which also serves as power-on reset.
+  logic host_rst_n;
+
+  shell_reset_sync #(.STAGES(16)) u_host_reset (.clk(host_clk), .async_rst_n(host_locked), .rst_n(host_rst_n));
+
+  // retrain a side by a short lane reset on the rising edge of its request
+  logic       train_left, train_right;
+  logic [1:0]      train_seen;
+  logic [1:0]      train_rise;
+  logic [1:0][2:0] train_pulse;
+
+  assign train_rise = {train_right, train_left} & ~train_seen;
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      train_seen  <= '0;
+      train_pulse <= '0;
+    end else begin
+      train_seen <= {train_right, train_left};
+      for (int s = 0; s < 2; s++)
+        train_pulse[s] <= train_rise[s] ? 3'b111 : {train_pulse[s][1:0], 1'b0};
+    end
+
+  logic lane_left_rst_n, lane_right_rst_n, core_rst_n, sdram_rst_n;
+  logic core_reset_req;
+
+  shell_reset_sync u_lane_left_reset  (.clk(lane_left),  .async_rst_n(host_rst_n && !train_pulse[0][2]), .rst_n(lane_left_rst_n));
+  shell_reset_sync u_lane_right_reset (.clk(lane_right), .async_rst_n(host_rst_n && !train_pulse[1][2]), .rst_n(lane_right_rst_n));
+  shell_reset_sync u_core_reset       (.clk(core_clk),   .async_rst_n(host_rst_n && core_locked && !core_reset_req), .rst_n(core_rst_n));
+  shell_reset_sync u_sdram_reset      (.clk(sdram_clk_core), .async_rst_n(host_rst_n && sdram_locked), .rst_n(sdram_rst_n));
+
+  // host settings to the lane sides
+  logic [31:0][7:0] lane_trim;
+  logic [15:0]      pps_tolerance;
+  logic [7:0]       pps_skew;
+  logic [14:0]      pps_delay;
+  logic             flush_req, arm_req, clear_counters;
+
+  localparam int SETTINGS_W = 16 * 8 + 7 + 8 + 16;
+
+  logic [1:0][SETTINGS_W-1:0] settings;
+  logic [1:0]                 arm_lane, flush_lane;
+  logic [1:0][15:0][7:0]      side_trim;
+  logic [1:0][6:0]            side_pps_delay;
+  logic [1:0][7:0]            side_skew;
+  logic [1:0][15:0]           side_tolerance;
+
+  cdc_snapshot #(.WIDTH(SETTINGS_W)) u_settings_left (
+    .src_clk(host_clk), .src_rst_n(host_rst_n),
+    .src_data({lane_trim[15:0], pps_delay[6:0], pps_skew, pps_tolerance}),
+    .dst_clk(lane_left), .dst_rst_n(lane_left_rst_n), .dst_data(settings[0]), .dst_valid()
+  );
+
+  cdc_snapshot #(.WIDTH(SETTINGS_W)) u_settings_right (
+    .src_clk(host_clk), .src_rst_n(host_rst_n),
+    .src_data({lane_trim[31:16], pps_delay[14:8], pps_skew, pps_tolerance}),
+    .dst_clk(lane_right), .dst_rst_n(lane_right_rst_n), .dst_data(settings[1]), .dst_valid()
+  );
+
+  assign {side_trim[0], side_pps_delay[0], side_skew[0], side_tolerance[0]} = settings[0];
+  assign {side_trim[1], side_pps_delay[1], side_skew[1], side_tolerance[1]} = settings[1];
+
+  sync_level #(.WIDTH(2)) u_left_commands  (.clk(lane_left),  .rst_n(lane_left_rst_n),  .async_in({flush_req, arm_req}), .sync_out({flush_lane[0], arm_lane[0]}));
+  sync_level #(.WIDTH(2)) u_right_commands (.clk(lane_right), .rst_n(lane_right_rst_n), .async_in({flush_req, arm_req}), .sync_out({flush_lane[1], arm_lane[1]}));
+
+  // lane sides
+  logic [1:0]             locked, running, flushed, decided;
+  logic [1:0][1:0]        decided_bit, edge_bit;
+  logic [1:0][6:0]        fco_delay;
+  logic [1:0][31:0]       fco_errors, overruns, interval, missing, ignored, reacquired, alarms, moved;
+  logic [1:0][47:0]       latch;
+  logic [1:0][1:0]        side_full, side_busy;
+  logic [1:0][1:0][47:0]  side_tag;
+  logic                   rd_enable;
+  logic [1:0][11:0]       rd_address;
+  logic [1:0][3:0][23:0]  rd_pair;
+  logic                   right_ref_valid;
+  logic [1:0]             filled, pps_copy;
+
+  sync_level u_left_decision (.clk(lane_right), .rst_n(lane_right_rst_n), .async_in(decided[0]), .sync_out(right_ref_valid));
+
+  lane_side #(.LEFT(1'b1)) u_left (
+    .eclk(eclk_left), .lane_clk(lane_left), .lane_rst_n(lane_left_rst_n),
+    .pin_lane(adc0_lane_p), .pin_fco(adc0_fco_p), .pin_pps(pps_left),
+    .lane_trim(side_trim[0]), .pps_delay(side_pps_delay[0]), .skew(8'sd0),
+    .tolerance(side_tolerance[0]), .arm(arm_lane[0]), .flush(flush_lane[0]),
+    .ref_valid(1'b0), .ref_bit(2'd0), .decided(decided[0]), .decided_bit(decided_bit[0]),
+    .locked(locked[0]), .running(running[0]), .flushed(flushed[0]), .filled(filled[0]), .pps_copy(pps_copy[0]),
+    .fco_delay(fco_delay[0]), .fco_errors(fco_errors[0]), .overruns(overruns[0]),
+    .edge_bit(edge_bit[0]), .latch(latch[0]), .interval(interval[0]), .missing(missing[0]),
+    .ignored(ignored[0]), .reacquired(reacquired[0]), .alarms(alarms[0]), .moved(moved[0]),
+    .full(side_full[0]), .tag(side_tag[0]), .busy(side_busy[0]),
+    .core_clk, .rd_enable, .rd_address(rd_address[0]), .rd_pair(rd_pair[0])
+  );
+
+  // The left side's bit is stable while its decided level is high.
+  lane_side #(.LEFT(1'b0)) u_right (
+    .eclk(eclk_right), .lane_clk(lane_right), .lane_rst_n(lane_right_rst_n),
+    .pin_lane(adc1_lane_p), .pin_fco(adc1_fco_p), .pin_pps(pps_right),
+    .lane_trim(side_trim[1]), .pps_delay(side_pps_delay[1]), .skew(side_skew[1]),
+    .tolerance(side_tolerance[1]), .arm(arm_lane[1]), .flush(flush_lane[1]),
+    .ref_valid(right_ref_valid), .ref_bit(decided_bit[0]), .decided(decided[1]), .decided_bit(decided_bit[1]),
+    .locked(locked[1]), .running(running[1]), .flushed(flushed[1]), .filled(filled[1]), .pps_copy(pps_copy[1]),
+    .fco_delay(fco_delay[1]), .fco_errors(fco_errors[1]), .overruns(overruns[1]),
+    .edge_bit(edge_bit[1]), .latch(latch[1]), .interval(interval[1]), .missing(missing[1]),
+    .ignored(ignored[1]), .reacquired(reacquired[1]), .alarms(alarms[1]), .moved(moved[1]),
+    .full(side_full[1]), .tag(side_tag[1]), .busy(side_busy[1]),
+    .core_clk, .rd_enable, .rd_address(rd_address[1]), .rd_pair(rd_pair[1])
+  );
+
+  // window reader into the core
+  logic                               in_valid, in_first;
+  logic [TAG_W-1:0]                   in_tag;
+  logic signed [CHANNELS-1:0][SAMPLE_W-1:0] in_sample;
+  logic                               core_flushed, mismatch;
+  logic [31:0]                        mismatches, windows;
+  logic                               flush_core;
+
+  bridge_read u_reader (
+    .clk(core_clk), .rst_n(core_rst_n), .flush(flush_req),
+    .side_full, .side_tag, .side_busy, .flushed(core_flushed),
+    .rd_enable, .rd_address, .rd_pair,
+    .in_valid, .in_first, .in_tag, .in_sample(in_sample),
+    .mismatch, .mismatches, .windows
+  );
+
+  assign flush_core = core_flushed;
+
+  logic tag_error_toggle;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)   tag_error_toggle <= 1'b0;
+    else if (mismatch) tag_error_toggle <= !tag_error_toggle;
+
+  // core
+  logic                           core_reg_req, core_reg_we, core_reg_ack, core_hold;
+  logic [10:0]                    core_reg_addr;
+  logic [31:0]                    core_reg_wdata, core_reg_rdata;
+  logic [BUFFERS-1:0]             buf_free, buf_full;
+  logic [BUFFERS-1:0][TAG_W-1:0]  buf_tag;
+  logic [BUFFERS-1:0][BEAMS-1:0]  buf_beams;
+  logic [BUFFERS-1:0][CHANNELS-1:0] buf_rfi;
+  logic [1:0]                     evt_rd_buf;
+  logic [2:0]                     evt_rd_chan;
+  logic [10:0]                    evt_rd_addr;
+  logic [SAMPLE_W-1:0]            evt_rd_data;
+  logic [31:0]                    probe;
+
+  station_core u_core (
+    .clk(core_clk), .rst_n(core_rst_n), .host_clk, .host_rst_n,
+    .continuous(1'b0), .hold(core_hold),
+    .in_valid, .in_first, .in_tag, .in_sample(in_sample),
+    .reg_req(core_reg_req), .reg_we(core_reg_we), .reg_addr(core_reg_addr),
+    .reg_wdata(core_reg_wdata), .reg_ack(core_reg_ack), .reg_rdata(core_reg_rdata),
+    .buf_free, .buf_full, .buf_tag, .buf_beams, .buf_rfi,
+    .evt_rd_buf, .evt_rd_chan, .evt_rd_addr, .evt_rd_data, .probe
+  );
+
+  // lane status into the host domain
+  localparam int STATUS_W = 7 + 32 + 32 + 2 + 48 + 32 + 32 + 32 + 32 + 32 + 32 + 1;
+
+  logic [1:0][STATUS_W-1:0] status_lane, status_host;
+
+  for (genvar s = 0; s < 2; s++) begin : g_status
+    assign status_lane[s] = {fco_delay[s], fco_errors[s], overruns[s], edge_bit[s], latch[s],
+                             interval[s], missing[s], ignored[s], reacquired[s], alarms[s],
+                             moved[s], filled[s]};
+  end
+
+  cdc_snapshot #(.WIDTH(STATUS_W)) u_status_left (
+    .src_clk(lane_left), .src_rst_n(lane_left_rst_n), .src_data(status_lane[0]),
+    .dst_clk(host_clk), .dst_rst_n(host_rst_n), .dst_data(status_host[0]), .dst_valid()
+  );
+
+  cdc_snapshot #(.WIDTH(STATUS_W)) u_status_right (
+    .src_clk(lane_right), .src_rst_n(lane_right_rst_n), .src_data(status_lane[1]),
+    .dst_clk(host_clk), .dst_rst_n(host_rst_n), .dst_data(status_host[1]), .dst_valid()
+  );
+
+  logic [31:0] mismatches_host;
+
+  cdc_snapshot #(.WIDTH(32)) u_status_core (
+    .src_clk(core_clk), .src_rst_n(core_rst_n), .src_data(mismatches),
+    .dst_clk(host_clk), .dst_rst_n(host_rst_n), .dst_data(mismatches_host), .dst_valid()
+  );
+
+  logic [1:0][6:0]  host_fco_delay;
+  logic [1:0][31:0] host_fco_errors, host_overruns, host_interval, host_missing, host_ignored;
+  logic [1:0][31:0] host_reacquired, host_alarms, host_moved;
+  logic [1:0][1:0]  host_edge_bit;
+  logic [1:0][47:0] host_latch;
+  logic [1:0]       host_filled;
+
+  for (genvar s = 0; s < 2; s++) begin : g_unpack
+    assign {host_fco_delay[s], host_fco_errors[s], host_overruns[s], host_edge_bit[s], host_latch[s],
+            host_interval[s], host_missing[s], host_ignored[s], host_reacquired[s], host_alarms[s],
+            host_moved[s], host_filled[s]} = status_host[s];
+  end
+
+  // levels and counters kept in the host domain
+  logic [1:0]       locked_host, running_host, flushed_host, locked_seen;
+  logic             core_flushed_host;
+  logic [1:0][31:0] lock_loss;
+  logic             armed, arm_seen, stopped_seen;
+  logic [4:0]       flag_set;
+  logic [1:0][31:0] alarms_seen, moved_seen;
+  logic [31:0]      missing_seen, ignored_seen, reacquired_seen;
+
+  sync_level #(.WIDTH(7)) u_host_levels (
+    .clk(host_clk), .rst_n(host_rst_n),
+    .async_in({core_flushed, flushed, running, locked}),
+    .sync_out({core_flushed_host, flushed_host, running_host, locked_host})
+  );
+
+  // Armed rises only after both sides have stopped and restarted under the current request.
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      locked_seen     <= '0;
+      lock_loss       <= '0;
+      armed           <= 1'b0;
+      arm_seen        <= 1'b0;
+      stopped_seen    <= 1'b0;
+      flag_set        <= '0;
+      alarms_seen     <= '0;
+      moved_seen      <= '0;
+      missing_seen    <= '0;
+      ignored_seen    <= '0;
+      reacquired_seen <= '0;
+    end else begin
+      locked_seen <= locked_host;
+      for (int s = 0; s < 2; s++)
+        if (locked_seen[s] && !locked_host[s]) lock_loss[s] <= lock_loss[s] + 32'd1;
+
+      arm_seen <= arm_req;
+      if (arm_req && !arm_seen) begin
+        armed        <= 1'b0;
+        stopped_seen <= 1'b0;
+      end else begin
+        if (running_host == 2'b00) stopped_seen <= 1'b1;
+        if (stopped_seen && running_host == 2'b11) armed <= 1'b1;
+      end
+
+      alarms_seen     <= {host_alarms[1], host_alarms[0]};
+      moved_seen      <= {host_moved[1], host_moved[0]};
+      missing_seen    <= host_missing[0];
+      ignored_seen    <= host_ignored[0];
+      reacquired_seen <= host_reacquired[0];
+      flag_set <= {reacquired_seen != host_reacquired[0],
+                   ignored_seen != host_ignored[0],
+                   missing_seen != host_missing[0],
+                   moved_seen != {host_moved[1], host_moved[0]},
+                   alarms_seen[0] != host_alarms[0]};
+    end
+
+  // DCO activity beats for station control
+  logic [1:0][6:0] beat;
+
+  always_ff @(posedge lane_left or negedge lane_left_rst_n)
+    if (!lane_left_rst_n) beat[0] <= '0;
+    else                  beat[0] <= beat[0] + 7'd1;
+
+  always_ff @(posedge lane_right or negedge lane_right_rst_n)
+    if (!lane_right_rst_n) beat[1] <= '0;
+    else                   beat[1] <= beat[1] + 7'd1;
+
+  // host side
+  logic [31:0] second_count;
+  logic [1:0]  capture_control;
+  logic [31:0] capture_post;
+  logic        sdram_rd_req, sdram_rd_ack;
+  logic [23:0] sdram_rd_addr;
+
+  host_side u_host (
+    .host_clk, .host_rst_n, .host_clk_txc, .core_clk, .core_rst_n,
+    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .phy_reset_n,
+    .core_reg_req, .core_reg_we, .core_reg_addr, .core_reg_wdata, .core_reg_ack, .core_reg_rdata,
+    .core_hold,
+    .buf_free, .buf_full, .buf_tag, .buf_beams, .buf_rfi,
+    .evt_rd_buf, .evt_rd_chan, .evt_rd_addr, .evt_rd_data,
+    .dco_beat_left(beat[0][6]), .dco_beat_right(beat[1][6]),
+    .lock_left(locked[0]), .lock_right(locked[1]), .core_pll_locked(core_locked),
+    .tag_error_toggle, .armed, .time_running(running_host == 2'b11),
+    .flush_done(flushed_host == 2'b11 && core_flushed_host), .pps_pin(pps_copy[0]),
+    .core_reset_req, .train_left, .train_right, .flush_req, .arm_req, .clear_counters,
+    .second_count, .pps_tolerance, .pps_skew, .pps_delay,
+    .pps_second(second_count), .pps_latch(host_latch[0]), .pps_filled(host_filled[0]),
+    .pps_alarm(host_edge_bit[0] != 2'd1), .pps_flag_set(flag_set),
+    .pps_missing(host_missing[0]), .pps_ignored(host_ignored[0]), .pps_reacquired(host_reacquired[0]),
+    .pps_edges({4'd0, 2'd0, host_edge_bit[1], 4'd0, 2'd0, host_edge_bit[0]}),
+    .pps_interval(host_interval[0]),
+    .lane_trim, .fco_delay_left(host_fco_delay[0]), .fco_delay_right(host_fco_delay[1]),
+    .fco_errors_left(host_fco_errors[0]), .fco_errors_right(host_fco_errors[1]),
+    .overruns_left(host_overruns[0]), .overruns_right(host_overruns[1]),
+    .lock_loss_left(lock_loss[0]), .lock_loss_right(lock_loss[1]), .tag_mismatch(mismatches_host),
+    .capture_control, .capture_post, .capture_status(2'b00), .capture_pointer(32'd0),
+    .sdram_rd_req, .sdram_rd_addr, .sdram_rd_ack, .sdram_rd_data(32'd0),
+    .led
+  );
+
+  // Answer SDRAM reads with zero until the trace capture controller is in place.
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) sdram_rd_ack <= 1'b0;
+    else             sdram_rd_ack <= sdram_rd_req && !sdram_rd_ack;
+
+  // SDRAM pins held idle with the clock running
+  ODDRX1F u_sdram_clk (.SCLK(sdram_clk_pin), .RST(!sdram_rst_n), .D0(1'b1), .D1(1'b0), .Q(sdram_clk));
+
+  assign sdram_cke   = 1'b0;
+  assign sdram_cs_n  = 1'b1;
+  assign sdram_ras_n = 1'b1;
+  assign sdram_cas_n = 1'b1;
+  assign sdram_we_n  = 1'b1;
+  assign sdram_ba    = '0;
+  assign sdram_a     = '0;
+  assign sdram_dqm   = '1;
+  assign sdram_dq    = 'z;
+
+  // management and ADC control pins idle
+  assign phy_mdc   = 1'b0;
+  assign phy_mdio  = 1'bz;
+  assign adc_sclk  = 1'b0;
+  assign adc_sdata = 1'b0;
+  assign adc_cs_n  = 2'b11;
+  assign adc_reset = 1'b0;
+
+  logic unused;
+  assign unused = ^{coincidence_in, decided[1], decided_bit[1], probe, windows, flush_core,
+                    capture_control, capture_post, sdram_rd_addr, sdram_clk_core, flushed,
+                    host_fco_delay, interval[1], missing[1], ignored[1], reacquired[1], latch[1],
+                    host_filled[1], alarms_seen[1], host_latch[1], host_interval[1],
+                    host_missing[1], host_ignored[1], host_reacquired[1], host_alarms[1], phy_mdio,
+                    sdram_dq, sdram_rst_n, pps_copy[1]};
+
+endmodule

@@ -1,0 +1,28 @@
+// Simple dual-port memory, separate write and read clocks, ECP5
+module mem_dp2 #(
+  parameter int WIDTH = 16,
+  parameter int DEPTH = 1024,
+  localparam int AW = $clog2(DEPTH)
+) (
+  input  logic             wclk,
+  input  logic             we,
+  input  logic [AW-1:0]    waddr,
+  input  logic [WIDTH-1:0] wdata,
+  input  logic             rclk,
+  input  logic             re,
+  input  logic [AW-1:0]    raddr,
+  output logic [WIDTH-1:0] rdata
+);
+
+  localparam string STYLE = DEPTH <= 64 ? "distributed" : "block_ram";
+
+  (* syn_ramstyle = STYLE *)
+  logic [WIDTH-1:0] store [DEPTH];
+
+  always_ff @(posedge wclk)
+    if (we) store[waddr] <= wdata;
+
+  always_ff @(posedge rclk)
+    if (re) rdata <= store[raddr];
+
+endmodule

@@ -1,0 +1,27 @@
+// Simple dual-port memory, one clock, ECP5
+module mem_sdp #(
+  parameter int WIDTH = 16,
+  parameter int DEPTH = 1024,
+  localparam int AW = $clog2(DEPTH)
+) (
+  input  logic             clk,
+  input  logic             we,
+  input  logic [AW-1:0]    waddr,
+  input  logic [WIDTH-1:0] wdata,
+  input  logic             re,
+  input  logic [AW-1:0]    raddr,
+  output logic [WIDTH-1:0] rdata
+);
+
+  // Keep shallow memories in LUT RAM, because a DP16KD would waste 16 kbit on them.
+  localparam string STYLE = DEPTH <= 64 ? "distributed" : "block_ram";
+
+  (* syn_ramstyle = STYLE *)
+  logic [WIDTH-1:0] store [DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (we) store[waddr] <= wdata;
+    if (re) rdata <= store[raddr];
+  end
+
+endmodule

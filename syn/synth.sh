@@ -1,0 +1,22 @@
+#!/usr/bin/env bash
+# Whole-design synthesis for the LFE5U-85F
+# usage: syn/synth.sh OUTDIR SOURCE...
+set -euo pipefail
+out=$1; shift
+mkdir -p "$out"
+export TMPDIR=/tmp
+
+# skip the run when no input changed
+hash=$(cat "$0" "$@" | sha256sum | cut -d' ' -f1)
+if [ -f "$out/station_top.json" ] && [ "$(cat "$out/inputs.sha256" 2>/dev/null)" = "$hash" ]; then
+  echo "synth: inputs unchanged, keeping $out/station_top.json"
+  exit 0
+fi
+rm -f "$out/inputs.sha256"
+
+echo "synth: reading $# files and mapping to ECP5"
+start=$(date +%s)
+yosys -q -l "$out/yosys.log" -p "read_slang $* --top station_top; synth_ecp5 -top station_top -nowidelut -json $out/station_top.json; tee -q -o $out/utilization.txt stat"
+echo "synth: done in $(( $(date +%s) - start )) s"
+grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|MULT18X18D|EHXPLLL|IDDRX2F|DELAYF)$" "$out/utilization.txt" | tail -n 9
+echo "$hash" > "$out/inputs.sha256"

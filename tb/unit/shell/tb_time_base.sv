@@ -1,0 +1,211 @@
+// Time base testbench
+module tb_time_base (
+  input logic clk_left,
+  input logic clk_right,
+  input logic clk_core
+);
+
+  localparam longint SECOND = 180_000_000;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) passed++;
+    else begin
+      failed++;
+      $display("FAIL: %s", what);
+    end
+  endtask
+
+  // PPS edge times in hundredths of a bit, at most eight pulses ahead
+  longint edges [8];
+  int     edge_count = 0;
+  longint width = 300_000;
+  int     delta = 0;
+  int     right_offset = 3;
+
+  function automatic bit pps_level(input longint bit_time);
+    pps_level = 0;
+    for (int k = 0; k < edge_count; k++)
+      if (bit_time >= edges[k] && bit_time < edges[k] + width) pps_level = 1;
+  endfunction
+
+  logic       rst_n = 1'b0;
+  logic [1:0] arm = '0;
+  logic [1:0] clocks;
+
+  assign clocks = {clk_right, clk_left};
+
+  // pairs of both sides, samples carrying the index of their instant
+  logic [1:0]            valid;
+  logic [1:0][5:0]       pps;
+  logic [1:0][95:0]      data;
+  logic [1:0][1:0]       phase;
+  longint                sample [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_source
+    always_ff @(posedge clocks[s] or negedge rst_n)
+      if (!rst_n) begin
+        phase[s]  <= '0;
+        valid[s]  <= 1'b0;
+        sample[s] <= s == 0 ? 0 : right_offset;
+      end else begin
+        phase[s] <= phase[s] == 2'd2 ? 2'd0 : phase[s] + 2'd1;
+        valid[s] <= phase[s] != 2'd2;
+        if (phase[s] != 2'd2) begin
+          for (int b = 0; b < 6; b++)
+            pps[s][b] <= pps_level(300 * (sample[s] + b / 3) + 100 * (b % 3) + 50 + (s == 1 ? delta : 0));
+          for (int c = 0; c < 4; c++)
+            data[s][24 * c +: 24] <= {12'(sample[s] + 1), 12'(sample[s])};
+          sample[s] <= sample[s] + 2;
+        end
+      end
+  end
+
+  logic              right_ref;
+  logic signed [7:0] skew = '0;
+  logic [1:0]        decided, running, out_valid, out_first, out_take, filled;
+  logic [1:0][1:0]   decided_bit, edge_bit;
+  logic [1:0][95:0]  out_data;
+  logic [1:0][47:0]  out_count, latch;
+  logic [1:0][31:0]  interval, missing, ignored, reacquired, alarms, moved;
+
+  sync_level u_ref (.clk(clk_right), .rst_n(rst_n), .async_in(decided[0]), .sync_out(right_ref));
+
+  time_base #(.LEFT(1'b1)) u_left (
+    .clk(clk_left), .rst_n, .arm(arm[0]), .pair_valid(valid[0]), .pair_pps(pps[0]), .pair_data(data[0]),
+    .ref_valid(1'b0), .ref_bit(2'd0), .skew(8'sd0), .tolerance(16'd16),
+    .decided(decided[0]), .decided_bit(decided_bit[0]), .running(running[0]),
+    .out_valid(out_valid[0]), .out_data(out_data[0]), .out_count(out_count[0]),
+    .out_first(out_first[0]), .out_take(out_take[0]), .edge_bit(edge_bit[0]), .latch(latch[0]),
+    .interval(interval[0]), .missing(missing[0]), .filled(filled[0]), .ignored(ignored[0]),
+    .reacquired(reacquired[0]), .alarms(alarms[0]), .moved(moved[0])
+  );
+
+  time_base #(.LEFT(1'b0)) u_right (
+    .clk(clk_right), .rst_n, .arm(arm[1]), .pair_valid(valid[1]), .pair_pps(pps[1]), .pair_data(data[1]),
+    .ref_valid(right_ref), .ref_bit(decided_bit[0]), .skew(skew), .tolerance(16'd16),
+    .decided(decided[1]), .decided_bit(decided_bit[1]), .running(running[1]),
+    .out_valid(out_valid[1]), .out_data(out_data[1]), .out_count(out_count[1]),
+    .out_first(out_first[1]), .out_take(out_take[1]), .edge_bit(edge_bit[1]), .latch(latch[1]),
+    .interval(interval[1]), .missing(missing[1]), .filled(filled[1]), .ignored(ignored[1]),
+    .reacquired(reacquired[1]), .alarms(alarms[1]), .moved(moved[1])
+  );
+
+  // instant index minus count at the first output pair of each side
+  longint offset [2];
+  bit     seen [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_watch
+    always_ff @(posedge clocks[s])
+      if (out_valid[s] && !seen[s]) begin
+        offset[s] = longint'(out_data[s][11:0]) - longint'(out_count[s][11:0]);
+        offset[s] = (offset[s] % 4096 + 4096) % 4096;
+        seen[s]   = 1;
+      end
+  end
+
+  task automatic arm_both();
+    @(posedge clk_left) arm <= 2'b00;
+    repeat (20) @(posedge clk_left);
+    @(posedge clk_left) arm <= 2'b11;
+    repeat (5) @(posedge clk_left);
+    seen[0] = 0;
+    seen[1] = 0;
+  endtask
+
+  // one placement case: right frames delta/100 bits late, edge in bit k of a sample
+  task automatic skew_case(input int frame_delay, input int skew_value, input int k);
+    longint edge_sample;
+    int     alarms_before;
+    alarms_before = alarms[0];
+    delta = frame_delay;
+    skew  = 8'(skew_value);
+    arm_both();
+    edge_sample = sample[0] + 600;
+    edges[0]   = 300 * edge_sample + 100 * k + 30;
+    edge_count = 1;
+    repeat (2000) @(posedge clk_left);
+    check(seen[0] && seen[1], $sformatf("both sides running (delay %0d, bit %0d)", frame_delay, k));
+    check(offset[0] == edge_sample % 4096, $sformatf("left zero at the edge sample (delay %0d, bit %0d: %0d, expected %0d)", frame_delay, k, offset[0], edge_sample % 4096));
+    check(offset[0] == offset[1], $sformatf("same index on both sides (delay %0d, skew %0d, bit %0d: %0d, %0d)",
+                                            frame_delay, skew_value, k, offset[0], offset[1]));
+    check((alarms[0] != alarms_before) == (k != 1), $sformatf("phase alarm for bit %0d", k));
+    edge_count = 0;
+  endtask
+
+  // pulses at whole seconds from sample zero, with jitter, gaps and extras in samples
+  task automatic run_seconds(input longint zero, input longint spacing, input int seconds,
+                             input int jitter [8], input int skip, input longint extra);
+    edge_count = 0;
+    for (int k = 1; k <= seconds; k++) begin
+      if (k != skip) begin
+        edges[edge_count] = 300 * (zero + k * spacing + jitter[k % 8]) + 130;
+        edge_count++;
+      end
+    end
+    if (extra > 0) begin
+      edges[edge_count] = 300 * (zero + extra) + 130;
+      edge_count++;
+    end
+  endtask
+
+  string test_case;
+  int    jitter [8];
+  longint zero;
+
+  initial begin
+    if (!$value$plusargs("case=%s", test_case)) test_case = "skew";
+    edge_count = 0;
+    repeat (10) @(posedge clk_left);
+    rst_n = 1'b1;
+    repeat (40) @(posedge clk_left);
+
+    if (test_case == "skew") begin
+      // right frames 0, +-1 ns and +-1 bit late, calibrated skew, edge in every bit
+      int delays [5] = '{0, 54, -54, 100, -100};
+      int skews  [5] = '{0, 1, -1, 1, -1};
+      for (int d = 0; d < 5; d++)
+        for (int k = 0; k < 3; k++) begin
+          $display("time base: right frames %0d/100 bit late, edge in bit %0d", delays[d], k);
+          skew_case(delays[d], skews[d], k);
+        end
+    end else begin
+      // arm on a pulse at a middle bit, then run whole seconds
+      arm_both();
+      zero = sample[0] + 600;
+      edges[0] = 300 * zero + 130;
+      edge_count = 1;
+      wait (running[0]);
+      if (test_case == "jitter") begin
+        $display("time base: PPS jitter of +-4 samples, second 3 missing, an extra pulse at 2.4 s");
+        jitter = '{0, 3, -4, 4, -2, 4, -3, 0};
+        run_seconds(zero, SECOND, 6, jitter, 3, SECOND * 12 / 5);
+        wait (latch[0] == 48'(6 * SECOND - 3));
+        repeat (200) @(posedge clk_left);
+        check(missing[0] == 1, $sformatf("one pulse filled in (%0d)", missing[0]));
+        check(ignored[0] == 1, $sformatf("one pulse ignored (%0d)", ignored[0]));
+        check(reacquired[0] == 0, "no reacquisition");
+        check(u_left.last == 48'(6 * SECOND - 3), $sformatf("last accepted pulse is second 6 (%0d)", u_left.last));
+        check(interval[0] == 32'(SECOND - 7), $sformatf("interval measured from seconds 5 and 6 (%0d)", interval[0]));
+      end else begin
+        $display("time base: ADC clock 1 ppm fast, second 5 missing");
+        jitter = '{0, 0, 0, 0, 0, 0, 0, 0};
+        run_seconds(zero, SECOND + 180, 7, jitter, 5, 0);
+        wait (latch[0] == 48'(7 * (SECOND + 180)));
+        repeat (200) @(posedge clk_left);
+        check(reacquired[0] == 1, $sformatf("reacquired once (%0d)", reacquired[0]));
+        check(ignored[0] == 3, $sformatf("three pulses ignored before reacquisition (%0d)", ignored[0]));
+        check(missing[0] == 4, $sformatf("four seconds filled in (%0d)", missing[0]));
+        check(u_left.last == 48'(7 * (SECOND + 180)), $sformatf("pulses after the gap accepted (%0d)", u_left.last));
+        check(interval[0] == 32'(SECOND + 180), $sformatf("interval follows the fast clock (%0d)", interval[0]));
+      end
+    end
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "time base test failed");
+    $finish;
+  end
+
+endmodule
