@@ -10,37 +10,153 @@ Top-level ports
 ---------------
 
 The pin, bank and I/O standard of every port are fixed in
-``constraints/station.lpf``, and the table below is kept equal to it.
+``constraints/station.lpf`` and explained in ``doc/pins.rst``, and the
+table below is kept equal to them. Only the true pin of a differential
+port is a port of ``station_top``. The complement pin is implied by the
+LVDS buffer. LVDS inputs use the on-chip 100 Ω termination, and LVDS25
+is written ``IO_TYPE=LVDS`` in the LPF. Lane ``i`` of an ADC carries lane
+``i mod 4`` of channel ``i / 4`` of that ADC.
 
-============================== ===== ========= ====================
-Signal                         Dir   Standard  Clock
-============================== ===== ========= ====================
-adc0_lane_p/n[15:0]            in    LVDS25    eclk_left
-adc0_dco_p/n                   in    LVDS25    (clock, 270 MHz)
-adc0_fco_p/n                   in    LVDS25    eclk_left
-adc1_lane_p/n[15:0]            in    LVDS25    eclk_right
-adc1_dco_p/n                   in    LVDS25    (clock, 270 MHz)
-adc1_fco_p/n                   in    LVDS25    eclk_right
-pps_left, pps_right            in    LVCMOS25  eclk_left, eclk_right
-osc_125                        in    LVCMOS25  (clock)
-osc_100                        in    LVCMOS33  (clock)
-rgmii_txc, rgmii_tx_ctl,       out   LVCMOS25  host
-rgmii_txd[3:0]
-rgmii_rxc                      in    LVCMOS25  (clock)
-rgmii_rx_ctl, rgmii_rxd[3:0]   in    LVCMOS25  rgmii_rx
-phy_mdc, phy_mdio, phy_reset_n io    LVCMOS25  host
-sdram_clk, sdram_cke,          out   LVCMOS33  sdram
-sdram_cs_n, sdram_ras_n,
-sdram_cas_n, sdram_we_n,
-sdram_ba[1:0], sdram_a[12:0],
-sdram_dqm[3:0]
-sdram_dq[31:0]                 io    LVCMOS33  sdram
-adc_sclk, adc_sdata,           out   LVCMOS25  host
-adc_cs_n[1:0], adc_reset
-coincidence_in                 in    LVCMOS25  (unused until the
-                                               coincidence input)
-led[3:0]                       out   LVCMOS25  host
-============================== ===== ========= ====================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 5 9 12 12 40
+
+   * - Port
+     - Dir
+     - Standard
+     - Clock
+     - Bank
+     - Pins
+   * - adc0_lane_p[15:0]
+     - in
+     - LVDS25
+     - eclk_left
+     - 6
+     - K2, K3, L2, K1, N1, N3, P4, P6, R4, R6, V4, U6, W4, W5, T3, R3
+   * - adc0_dco_p
+     - in
+     - LVDS25
+     - (clock, 270 MHz)
+     - 6
+     - H2 (PCLKT6_0), complement H1
+   * - adc0_fco_p
+     - in
+     - LVDS25
+     - eclk_left
+     - 6
+     - H3, complement J3
+   * - adc1_lane_p[15:0]
+     - in
+     - LVDS25
+     - eclk_right
+     - 3
+     - K25, K24, L25, K26, N26, N24, P23, P21, R23, R21, V23, U21, W23, W22, T24, R24
+   * - adc1_dco_p
+     - in
+     - LVDS25
+     - (clock, 270 MHz)
+     - 3
+     - H25 (PCLKT3_0), complement H26
+   * - adc1_fco_p
+     - in
+     - LVDS25
+     - eclk_right
+     - 3
+     - H24, complement J24
+   * - pps_left
+     - in
+     - LVCMOS25
+     - eclk_left
+     - 6
+     - P2
+   * - pps_right
+     - in
+     - LVCMOS25
+     - eclk_right
+     - 3
+     - P25
+   * - osc_125
+     - in
+     - LVCMOS25
+     - (clock, 125 MHz)
+     - 7
+     - C2 (ULC PLL input)
+   * - osc_100
+     - in
+     - LVCMOS33
+     - (clock, 100 MHz)
+     - 1
+     - A24 (URC PLL input)
+   * - rgmii_txc, rgmii_tx_ctl, rgmii_txd[3:0]
+     - out
+     - LVCMOS25, fast slew
+     - host
+     - 7
+     - D4, D3, B1, B3, D2, E1
+   * - rgmii_rxc
+     - in
+     - LVCMOS25
+     - (clock, 125 MHz)
+     - 7
+     - N6 (PCLKT7_0)
+   * - rgmii_rx_ctl, rgmii_rxd[3:0]
+     - in
+     - LVCMOS25
+     - rgmii_rx
+     - 7
+     - K5, K4, L4, M6, M4
+   * - phy_mdc, phy_mdio, phy_reset_n
+     - out, io, out
+     - LVCMOS25
+     - host
+     - 7
+     - E3, D1 (pull-up), F2
+   * - sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n
+     - out
+     - LVCMOS33
+     - sdram
+     - 1
+     - E13, E14, D13, D14, C13, C14
+   * - sdram_ba[1:0], sdram_a[12:0]
+     - out
+     - LVCMOS33
+     - sdram
+     - 1
+     - B13, B14, A14, A15, D16, E16, B16, C16, A16, A17, B17, C17, D17, E17, C18
+   * - sdram_dqm[3:0]
+     - out
+     - LVCMOS33
+     - sdram
+     - 1
+     - D18, E19, D19, C19
+   * - sdram_dq[31:0]
+     - io
+     - LVCMOS33
+     - sdram
+     - 0
+     - A2, A3, B4, A4, D5, C5, E6, D6, C6, B6, A5, A6, A8, A9, B8, C8, E8, D8, D9, C9,
+       E10, D10, C10, B10, A10, A11, C11, B11, E11, D11, A12, A13
+   * - adc_sclk, adc_sdata, adc_cs_n[1:0], adc_reset
+     - out
+     - LVCMOS25
+     - host
+     - 2
+     - C23, C24, D23, D24, B26
+   * - coincidence_in
+     - in
+     - LVCMOS25
+     - (unused until the coincidence input)
+     - 2
+     - B24
+   * - led[3:0]
+     - out
+     - LVCMOS25
+     - host
+     - 2
+     - D25, E26, E24, D26
+
+The SDRAM pins are held idle (``sdram_cke`` low, commands deselected)
+until the trace capture controller is built.
 
 Core module
 -----------
@@ -79,138 +195,174 @@ evt_rd_data       out   12      host   sample, two host cycles after the address
 probe             out   32      clk    trace-capture probe word
 ================= ===== ======= ====== =====================================================
 
+The bridge that drives the register port treats a request that gets no
+``reg_ack`` within 16 core clocks as ``core not ready``.
+
 Register map
 ------------
 
-The host block answers at once. The core block is reached through the
-bridge and answers within 1,024 host clocks or with ``core not ready``.
+Four blocks of host registers answer at once on the host clock. The core
+block is reached through the bridge and answers within 1,024 host clocks
+or with ``core not ready``. Writes keep only the defined bits of a
+register, and reads return 0 in the other bits. Write-only registers read
+as 0. Access is RO (read only), RW (read and write), W (write only, reads
+0) or RC (read, and the bits returned are cleared). A write to an RO
+register, an undefined or unaligned address, or a burst that crosses from
+one block into another is refused with ``bad address``.
+
+Counters are 32 bits and wrap. Values from the lane domains reach the
+host registers through a repeated snapshot, so a lane value is at most a
+few microseconds old when read, and the words of one register are
+consistent with each other. Settings for the lane domains (trims, PPS
+delay, skew and tolerance) reach the lanes the same way after a write.
 
 Station (host clock)
 
-=========== ================= ====== ============= ==========================================
+=========== ================= ====== ============= =====================================================
 Address     Name              Access Reset         Fields and effects
-=========== ================= ====== ============= ==========================================
+=========== ================= ====== ============= =====================================================
 0x0000      ID                RO     0x4F4D4E49    ``OMNI``
 0x0004      VERSION           RO     0x00010000
-0x0008      STATUS            RO                   0 left locked, 1 right locked, 2 core PLL
-                                                   locked, 3 core released, 4 armed, 5 time
-                                                   base running, 6 recovery active
-0x000C      CONTROL           W                    0 arm, 1 core reset, 2 retrain left,
-                                                   3 retrain right, 4 clear counters
-                                                   (all self-clearing pulses)
-0x0010      IP_ADDRESS        RW     0xC0A8010A
-0x0014      MAC_HIGH          RW     0x00000200    bits 15..0
-0x0018      MAC_LOW           RW     0x00000001
-0x001C      EVENT_PORT        RW     7001          bits 15..0
+0x0008      STATUS            RO     0             0 left locked, 1 right locked, 2 core PLL locked,
+                                                   3 core released (station control running),
+                                                   4 armed, 5 time base running, 6 recovery active
+0x000C      CONTROL           W                    self-clearing pulses: 0 arm, 1 core reset,
+                                                   2 retrain left, 3 retrain right, 4 clear the host
+                                                   counters. Arm, core reset and retrain act only while
+                                                   STATUS bit 3 is set (core reset and retrain also while
+                                                   held after a loss without automatic recovery)
+0x0010      IP_ADDRESS        RW     0xC0A8010A    station IPv4 address (192.168.1.10)
+0x0014      MAC_HIGH          RW     0x00000200    bits 15..0, MAC bytes 0 and 1
+0x0018      MAC_LOW           RW     0x00000001    MAC bytes 2 to 5
+0x001C      EVENT_PORT        RW     7001          bits 15..0, destination port of event datagrams,
+                                                   used from the next datagram
 0x0020      SCRATCH           RW     0
-0x0024      RECOVERY_COUNT    RO     0
-0x0028      AUTO_RECOVERY     RW     1             bit 0
-=========== ================= ====== ============= ==========================================
+0x0024      RECOVERY_COUNT    RO     0             recoveries started by station control
+0x0028      AUTO_RECOVERY     RW     1             bit 0, recover without the host after a loss
+=========== ================= ====== ============= =====================================================
 
-Time base (host clock, lane values through snapshot handshake)
+Time base (host clock, values of the left side unless named)
 
-=========== ================= ====== ============= ==========================================
+=========== ================= ====== ============= =====================================================
 Address     Name              Access Reset         Fields and effects
-=========== ================= ====== ============= ==========================================
-0x0100      PPS_TOLERANCE     RW     16            samples
-0x0104      PPS_SKEW          RW     0             signed bits, right side placement
-0x0108      SECOND_COUNT      RO     0
-0x010C      PPS_LATCH_HIGH    RO     0             bits 47..32 of the last latch
-0x0110      PPS_LATCH_LOW     RO     0             bits 31..0; reading HIGH snapshots LOW
-0x0114      PPS_FLAGS         RC     0             0 phase alarm, 1 edge moved, 2 filled in,
-                                                   3 ignored, 4 reacquired (clear on read)
-0x0118      PPS_MISSING       RO     0
-0x011C      PPS_IGNORED       RO     0
-0x0120      PPS_REACQUIRED    RO     0
-0x0124      PPS_EDGES         RO     0             3..0 left bit, 11..8 right bit
-0x0128      PPS_DELAY         RW     0             6..0 left DELAYF, 14..8 right DELAYF
-0x012C      PPS_INTERVAL      RO     180000000     predicted interval, samples
-=========== ================= ====== ============= ==========================================
+=========== ================= ====== ============= =====================================================
+0x0100      PPS_TOLERANCE     RW     16            bits 15..0, ``T`` in samples (host clocks for the
+                                                   second count)
+0x0104      PPS_SKEW          RW     0             bits 7..0, signed inter-side skew in bits, used at the
+                                                   next arming
+0x0108      SECOND_COUNT      RO     0             host-domain second count
+0x010C      PPS_LATCH_HIGH    RO     0             bits 15..0, bits 47..32 of ``L``. A read snapshots
+                                                   bits 31..0 into PPS_LATCH_LOW
+0x0110      PPS_LATCH_LOW     RO     0             bits 31..0 of ``L`` from the last read of
+                                                   PPS_LATCH_HIGH
+0x0114      PPS_FLAGS         RC     0             sticky: 0 phase alarm, 1 edge moved, 2 filled in,
+                                                   3 ignored, 4 reacquired
+0x0118      PPS_MISSING       RO     0             filled-in seconds
+0x011C      PPS_IGNORED       RO     0             ignored pulses
+0x0120      PPS_REACQUIRED    RO     0             reacquisitions
+0x0124      PPS_EDGES         RO     0             bits 1..0 left edge bit, bits 9..8 right edge bit, of
+                                                   the last edge seen on each side
+0x0128      PPS_DELAY         RW     0             bits 6..0 left PPS DELAYF, bits 14..8 right PPS DELAYF
+0x012C      PPS_INTERVAL      RO     180000000     predicted interval ``I``, samples
+=========== ================= ====== ============= =====================================================
 
-Lanes (host clock, lane values through snapshot handshake)
+Lanes (host clock)
 
-=========== ================= ====== ============= ==========================================
+=========== ================= ====== ============= =====================================================
 Address     Name              Access Reset         Fields and effects
-=========== ================= ====== ============= ==========================================
-0x0200+4i   LANE_TRIM[i]      RW     0             signed 8-bit delay trim, lane i = 0..31
-0x0280      FCO_DELAY_LEFT    RO                   trained delay
-0x0284      FCO_DELAY_RIGHT   RO
+=========== ================= ====== ============= =====================================================
+0x0200+4i   LANE_TRIM[i]      RW     0             bits 7..0, signed delay trim of lane ``i`` = 0..31
+                                                   (0 to 15 ADC0, 16 to 31 ADC1), added to the
+                                                   trained FCO delay
+0x0280      FCO_DELAY_LEFT    RO     0             bits 6..0, trained FCO delay
+0x0284      FCO_DELAY_RIGHT   RO     0             bits 6..0
 0x0288      FCO_ERRORS_LEFT   RO     0
 0x028C      FCO_ERRORS_RIGHT  RO     0
-0x0290      OVERRUNS_LEFT     RO     0
+0x0290      OVERRUNS_LEFT     RO     0             windows skipped because no half was free
 0x0294      OVERRUNS_RIGHT    RO     0
-0x0298      LOCK_LOSS_LEFT    RO     0
+0x0298      LOCK_LOSS_LEFT    RO     0             falling edges of the side's lock
 0x029C      LOCK_LOSS_RIGHT   RO     0
-0x02A0      TAG_MISMATCH      RO     0
-=========== ================= ====== ============= ==========================================
+0x02A0      TAG_MISMATCH      RO     0             window tag mismatches between the sides (core count)
+=========== ================= ====== ============= =====================================================
 
 Events (host clock)
 
-=========== ================= ====== ============= ==========================================
+=========== ================= ====== ============= =====================================================
 Address     Name              Access Reset         Fields and effects
-=========== ================= ====== ============= ==========================================
-0x0300      BUFFER_STATE      RO                   3..0 free, 7..4 full, 11..8 sending
+=========== ================= ====== ============= =====================================================
+0x0300      BUFFER_STATE      RO     0x00F         3..0 free, 7..4 full (synchronized), 11..8 sending
 0x0304      EVENTS_SENT       RO     0
-0x0308      EVENTS_LOST       RO     0             discarded after a loss of lock
-=========== ================= ====== ============= ==========================================
+0x0308      EVENTS_LOST       RO     0             frozen events discarded after a loss of lock
+=========== ================= ====== ============= =====================================================
 
-Trace capture (host clock)
+Trace capture (host clock and SDRAM clock, not built)
 
-=========== ================= ====== ============= ==========================================
+=========== ================= ====== ============= =====================================================
 Address     Name              Access Reset         Fields and effects
-=========== ================= ====== ============= ==========================================
+=========== ================= ====== ============= =====================================================
 0x0400      CAPTURE_CONTROL   RW     0             0 run, 1 stop on trigger
 0x0404      CAPTURE_POST      RW     0             words after a trigger before stopping
-0x0408      CAPTURE_STATUS    RO                   0 running, 1 FIFO overflow (sticky)
-0x040C      CAPTURE_POINTER   RO                   next SDRAM word address
-0x1000_0000 SDRAM window      RO                   64 MB, read while capture is stopped
-=========== ================= ====== ============= ==========================================
+0x0408      CAPTURE_STATUS    RO     0             0 running, 1 FIFO overflow (sticky)
+0x040C      CAPTURE_POINTER   RO     0             next SDRAM word address
+0x1000_0000 SDRAM window      RO                   64 MB, word ``n`` at 0x1000_0000 + 4n, read while
+                                                   CAPTURE_CONTROL bit 0 is clear
+=========== ================= ====== ============= =====================================================
+
+Until trace capture is built, CAPTURE_STATUS and CAPTURE_POINTER read 0
+and the SDRAM window reads 0.
 
 Core block (0x0001_0000 + 4 x index, core clock through the bridge)
 
 Indices 0x000 to 0x0FF are settings with a master copy in the host
-domain. Reads of a setting return the master copy. Indices from 0x100
-are status, read live from the core.
+domain. Reads of a setting return the master copy at any time. A write to
+a setting needs the core out of reset and its clock running, updates the
+master copy and the core's register, and takes effect from the next
+window. Indices from 0x100 are status, read live from the core, and need
+the core too. Indices that are not listed are undefined.
 
-=============== ================== ====== ======== ==========================================
-Index           Name               Access Reset    Fields and effects
-=============== ================== ====== ======== ==========================================
-0x000+8c+g      GROUP[c][g]        RW     0x001    3..0 requantization shift q (1..8),
-                                                   6..4 synthesis shift r (0..7); channel c,
-                                                   group g
+=============== ================== ====== ========== ==========================================
+Index           Name               Access Reset      Fields and effects
+=============== ================== ====== ========== ==========================================
+0x000+8c+g      GROUP[c][g]        RW     0x001      3..0 requantization shift q (0 acts as 1,
+                                                     above 8 as 8), 6..4 synthesis shift r;
+                                                     channel c, group g
 0x040+2c        BAND_MASK_LOW[c]   RW     0xFFC00000 bins 31..0 of channel c
 0x041+2c        BAND_MASK_HIGH[c]  RW     0x01FFFFFF bins 63..32
-0x050           MEDIAN_STEP        RW     6        3..0 step shift s
-0x051           MEDIAN_FLOOR       RW     16       23..0
-0x052           MEDIAN_RATIO       RW     160      7..0, sixteenths
-0x053           BROADBAND_COUNT    RW     16       6..0
-0x054           INTEGRATION        RW     10       3..0 log2 of settled hops
-0x055           PULSE_DETECTOR     RW     6        3..0 time constant n, 8 veto enable
-0x056           PULSE_RATIO        RW     0x1B20   7..0 num (32), 15..8 den (27)
-0x060+a         ALIGN_DELAY[a]     RW     0        8..0 samples, antenna a
-0x068+4b+a      BEAM_DELAY[b][a]   RW     0        5..0 samples
-0x088+b         THRESHOLD[b]       RW     0xFFFF   15..0
-0x090           PRETRIGGER         RW     1024     10..0 (64 to 1984)
-0x091           TRIGGER_CONTROL    RW     0x000    0 enable, 15..8 beam enable mask
-0x092           PROBE_SELECT       RW     0        3..0
-0x093           COMMAND            W               0 clear counters (pulse, no master copy
-                                                   replay)
-0x100           TRIGGERS           RO              accepted triggers
-0x101           REFUSED            RO              refused triggers
-0x102           VETOED             RO              events dropped by the veto
-0x103           TRUNCATED          RO              events whose run ended early
-0x104           WINDOWS            RO              windows processed
-0x105           RUNS               RO              runs started
-0x108+c         RFI_FRAMES[c]      RO              flagged frames, channel c
-0x200+64c+k     FLAG_COUNT[c][k]   RO              zeroed settled hops
-0x400+64c+k     INTEGRATED[c][k]   RO              integrated power
-=============== ================== ====== ======== ==========================================
+0x050           MEDIAN_STEP        RW     6          3..0 step shift s
+0x051           MEDIAN_FLOOR       RW     16         23..0 floor F
+0x052           MEDIAN_RATIO       RW     160        7..0 ratio R, sixteenths
+0x053           BROADBAND_COUNT    RW     16         6..0 broadband count B
+0x054           INTEGRATION        RW     10         3..0 log2 of settled hops N
+0x055           PULSE_DETECTOR     RW     6          3..0 time constant n, 8 veto enable
+0x056           PULSE_RATIO        RW     0x1B20     7..0 num (32), 15..8 den (27)
+0x060+a         ALIGN_DELAY[a]     RW     0          8..0 samples, antenna a = 0..3
+0x068+4b+a      BEAM_DELAY[b][a]   RW     0          5..0 samples, beam b, antenna a
+0x088+b         THRESHOLD[b]       RW     0xFFFF     15..0
+0x090           PRETRIGGER         RW     1024       10..0, clamped to 64 .. 1,984 when used
+0x091           TRIGGER_CONTROL    RW     0x0000     0 enable, 15..8 beam enable mask
+0x092           PROBE_SELECT       RW     0          3..0 trace-capture probe word
+0x093           COMMAND            W                 0 clear counters (pulse, no master copy,
+                                                     never replayed)
+0x100           TRIGGERS           RO     0          accepted triggers
+0x101           REFUSED            RO     0          refused trigger runs
+0x102           VETOED             RO     0          events dropped by the veto
+0x103           TRUNCATED          RO     0          events whose run ended early
+0x104           WINDOWS            RO     0          windows processed
+0x105           RUNS               RO     0          runs started
+0x108+c         RFI_FRAMES[c]      RO     0          flagged frames, channel c
+0x200+64c+k     FLAG_COUNT[c][k]   RO     0          16-bit count of zeroed settled hops
+0x400+64c+k     INTEGRATED[c][k]   RO     0          integrated power of the last period
+=============== ================== ====== ========== ==========================================
+
+The status reset values hold after a core reset. The clear command
+clears every status register except WINDOWS and RUNS. CONTROL bit 4
+clears RECOVERY_COUNT, EVENTS_SENT and EVENTS_LOST.
 
 Register protocol
 -----------------
 
 Requests go to UDP port 7000. The reply goes to the request's source
-address and port.
+address and port, from port 7000.
 
 Request (16 bytes, then write data)
 
@@ -223,14 +375,14 @@ Offset Bytes Field
 4      4     session
 8      4     sequence
 12     4     address
-16     4n    write data (write only)
+16     4n    write data (write only, ``count + 1`` words)
 ====== ===== ================================================
 
 A read returns ``count + 1`` words from consecutive addresses. A read
 repeated returns ``count + 1`` words from the same address (used for
-FIFO-style readout). An open carries no data. A burst never crosses
-from one block into another and a burst that would is refused with
-``bad address``.
+FIFO-style readout). An open carries no data and a count of 0. A burst
+never crosses from one block into another, and a burst that would is
+refused with ``bad address``.
 
 Response (20 bytes, then read data)
 
@@ -245,19 +397,23 @@ Offset Bytes Field
 8      4     sequence of the request
 12     4     address
 16     4     last accepted sequence number ``L``, or the current
-             session for status ``session``
+             session (0 before any open) for status ``session``
 20     4n    read data (ok reads only)
 ====== ===== ================================================
 
-A refused request is not executed and its response is not cached.
+A refused request is not executed and its response is not cached. A
+duplicate (``seq = L`` in the current session) is answered with the cached
+response, whose opcode, address and data are those of the request that
+set ``L``.
 
 Event datagrams
 ---------------
 
-Events leave from UDP port 7001 to the current session's address and
-the event port register. The 24,600-byte event (header and data, see the
-specification) is cut into 17 fragments. Fragment ``f`` carries event
-bytes ``1464 f`` to ``min(1464 f + 1463, 24599)``.
+Events leave from UDP port 7001 to the MAC and IP address of the request
+that opened the current session and to the port in EVENT_PORT. The
+24,600-byte event (header and data, see the specification) is cut into
+17 fragments. Fragment ``f`` carries event bytes ``1464 f`` to
+``min(1464 f + 1463, 24599)``.
 
 ====== ===== ================================================
 Offset Bytes Field
@@ -269,14 +425,87 @@ Offset Bytes Field
 8      n     event bytes (1,464, and 1,176 in the last)
 ====== ===== ================================================
 
+Register replies have priority over event datagrams at every frame
+boundary.
+
 Requests that meet
 ------------------
 
-To be completed with the outcome of each case:
+These are the outcomes wherever two requests can meet on one address or
+resource. Where the order is free, every order gives a correct result and
+a test must accept each of them.
 
-- a host write to a setting during the replay after a core reset;
-- register access during recovery;
-- a buffer release while the core freezes another buffer;
-- SDRAM readout while capture runs;
-- two host sessions;
-- a duplicate request crossing its response.
+Host write to a setting during the replay after a core reset
+  The replay starts once the core is out of reset and its clock runs, so
+  the host write is accepted (``ok``). The register bus serves the host
+  request and the replay one at a time, the host request first when both
+  wait, and the replay reads a master copy only when it owns the bridge.
+  The host write updates the master copy and is forwarded, so the core
+  ends with the host's value whether the replay has passed that index or
+  not. A write that arrives before the replay starts, while the core is
+  still in reset or has no clock, is refused with ``core not ready`` and
+  changes nothing, and the host retries it.
+
+Register access during recovery
+  The station, time base, lane, event and capture registers answer at
+  once throughout. A read of a core setting returns its master copy. A
+  write to a core setting, a write to COMMAND and a core status read are
+  refused with ``core not ready`` from the moment the core is held in
+  reset (or its clock stops) until the replay begins, and change nothing.
+  When the core goes down in the middle of a burst, the words already
+  executed stay executed and the response is ``core not ready``, which is
+  not cached, so the retry executes them again. CONTROL commands other
+  than bit 4 are ignored while a recovery runs (STATUS bit 6 set), so you
+  must write them again after STATUS bit 3 is set.
+
+A buffer release while the core freezes another buffer
+  The levels of different buffers are independent, so the order is free.
+  The core takes over recording with the lowest-numbered buffer whose
+  synchronized ``free`` is high and whose ``full`` is low at the freeze.
+  The released buffer is among them only if its ``free`` level has passed
+  the synchronizer. Either way the trigger was accepted only because a
+  free buffer existed, so recording never stops, and every event is sent
+  once and in freeze order. The event buffer model covers this case.
+
+SDRAM readout while capture runs
+  A read of the SDRAM window while CAPTURE_CONTROL bit 0 is set is
+  refused with ``core not ready`` and reads nothing. Clear bit 0, then
+  read. Requests are executed one at a time, so capture cannot restart in
+  the middle of a readout burst.
+
+Two host sessions
+  Only one session is current. An open with a newer session number takes
+  over from the other host at once: its requests are executed, the other
+  host's requests are refused with ``session`` and the new session
+  number, and event datagrams go to the new host from the next datagram.
+  An event being sent at that moment is therefore split between the two
+  hosts, and the new host sees its later fragments only. An open with an
+  older session number is refused. Two hosts must not share a station,
+  because each open of one locks out the other.
+
+A duplicate request crossing its response
+  A retry of the outstanding request that arrives after the station has
+  executed it (``seq = L``) is answered from the cache and is not executed
+  again, so the host receives two identical responses and takes the first.
+  A retry that arrives after the host has already sent a newer request is
+  older than ``L`` and refused as ``stale``. The host ignores it, because
+  its sequence number does not match the outstanding request.
+
+Two requests of one session
+  The host keeps one request outstanding, so requests of one session
+  never meet. A newer request that overtakes an older one in the network
+  is executed first, and the older one is then refused as ``stale``.
+
+Reply and event datagram on the transmitter
+  Replies have priority over event datagrams between frames, and neither
+  is cut. The order of a reply and an event datagram that are ready in
+  the same cycle is otherwise free.
+
+Host read of the PPS latch while a PPS arrives
+  Reading PPS_LATCH_HIGH snapshots the low word in the same cycle, so the
+  pair read HIGH then LOW always belongs to one latch. Reading LOW first
+  gives the low word of the previous HIGH read.
+
+Flag set while PPS_FLAGS is read
+  A flag set in the cycle of the read is not cleared by that read and
+  shows in the next one.

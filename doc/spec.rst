@@ -8,12 +8,22 @@ beams. A threshold on any beam freezes a pre-trigger trace of all eight
 channels, which leaves the station over gigabit Ethernet. This document
 defines the behaviour that the RTL, the reference model and every test
 must agree on. The ports, registers and packet layouts are tabulated in
-the interface document (``doc/interface.rst``).
+the interface document (``doc/interface.rst``), and the pins in
+``doc/pins.rst``.
 
 The core is the silicon RTL. In silicon it runs at 180 MHz on every
 sample. In the prototype it runs at 60 MHz and takes one window of 4,096
 samples per channel out of every three, so each core stream carries a
 valid qualifier and the core never depends on the gap between windows.
+Everything that exists only because this is an FPGA (lane receivers,
+speed bridge, clock and reset generation, Ethernet, trace capture,
+station control) sits in the shell around the core.
+
+Every figure marked as derived is listed with its arithmetic under
+"Derived figures" at the end. ``doc/derivations.py`` computes each of them,
+and ``make test-docs`` fails when a value in those tables differs from
+what the script computes. Figures that come from a reference document
+cite it by title and section.
 
 Notation
 --------
@@ -38,26 +48,32 @@ tag is the index of its first sample.
 ADC samples and lanes
 ---------------------
 
-Each ADC channel delivers 12-bit two's complement samples (assumed
-format). A channel uses four LVDS lanes at 540 Mb/s. Lane 0 carries bits
-11 to 9 of each sample, lane 1 bits 8 to 6, lane 2 bits 5 to 3 and lane 3
-bits 2 to 0, MSB first (assumed). The frame clock (FCO) is a 90 MHz
-square wave that is high during the three bit times of one sample and low
-during the next (assumed). The bit clock (DCO) is 270 MHz, DDR.
+Each ADC channel delivers 12-bit two's complement samples. A channel uses
+four LVDS lanes at 540 Mb/s. Lane 0 carries bits 11 to 9 of each sample,
+lane 1 bits 8 to 6, lane 2 bits 5 to 3 and lane 3 bits 2 to 0, MSB first.
+The frame clock (FCO) is a 90 MHz square wave that is high during the
+three bit times of one sample and low during the next. The bit clock
+(DCO) is 270 MHz, DDR. The sample format, the lane order and the FCO
+pattern are assumed, because no ADC part has been chosen. They must be
+confirmed against the ADC data sheet before boards are built.
 
 Each pin passes through a DELAYF into an IDDRX2F on its side's 270 MHz
 edge clock. The IDDRX2F delivers four bits per lane per 135 MHz lane
 clock, oldest bit in bit 0 of the gearbox word. The gearbox of a channel
 turns 16 bits per lane clock into four samples every three lane clocks.
 
-Training runs per side. It scans the FCO delay over the 128 DELAYF steps,
-finds the widest window in which the FCO word is stable for 256 lane
-clocks, and sets the FCO delay to its centre. It then slips the
-gearbox by one bit at a time until the FCO bits read ``111000`` with the
-first ``1`` on a sample boundary. Data lanes take the FCO delay plus a
-signed per-lane trim register. After training, every lane clock compares
-the FCO bits with the expected pattern. Any mismatch counts an FCO error
-and drops the side's lock.
+Training
+  Training runs per side. It scans the FCO delay over the 128 DELAYF
+  steps, finds the widest window in which the FCO word is stable for 256
+  lane clocks, and sets the FCO delay to its centre. It then slips the
+  gearbox by one bit at a time until the FCO bits read ``111000`` with the
+  first ``1`` on a sample boundary. Data lanes take the FCO delay plus a
+  signed per-lane trim register. The side then reports lock.
+
+Lock checking
+  After training, every lane clock compares the FCO bits with the
+  expected pattern. Any mismatch counts an FCO error and drops the side's
+  lock, which station control treats as a loss.
 
 Time base
 ---------
@@ -73,36 +89,65 @@ Arming and sample zero
   The right side places its sample zero at the sample that holds its own
   capture of the same edge, moved by the signed inter-side skew register
   (in bits, reset 0). Both sides therefore give the same index to samples
-  taken at the same instant.
+  taken at the same instant. The right side's sample zero holds right bit
+  ``b + skew``, where ``b`` is its own edge bit.
 
 Phase alarm
   An edge in the first or last bit of a sample on the left side sets the
-  sticky PPS phase alarm. A DELAYF on each PPS pin can move the edge.
-  At every PPS both sides' edge positions, in bits from sample zero
-  modulo 3, are compared, and a change from the value at arming sets a
-  sticky flag.
+  sticky PPS phase alarm. The alarm is tested on the arming edge only,
+  and header bit 15 carries the alarm of the arming in force. A DELAYF on
+  each PPS pin can move the edge. At every PPS after arming,
+  ``(right bit - left bit) mod 3`` is compared with its value at arming,
+  and a change sets the sticky "edge moved" flag.
 
 PPS acceptance
   Every PPS latches the sample count. A pulse is accepted when its latch
   lies within the tolerance ``T`` (register, reset 16 samples) of the
   expected count ``E = L + I``, where ``L`` is the previous accepted or
   filled-in latch and ``I`` is the predicted interval. ``I`` starts at
-  180,000,000 and becomes the measured interval between the last two
-  accepted pulses that were one second apart. After ``n`` consecutive
-  seconds without an accepted pulse the tolerance is ``T (n + 1)``.
-  A second without an accepted pulse within ``E + T (n + 1)`` is filled
-  in with ``L = E`` and counted. A pulse outside the tolerance is ignored
-  and counted. After three ignored pulses whose spacings agree with one
-  another to within ``T``, the station reacquires: the third is accepted,
-  ``L`` is set to its latch, and the reacquisition is counted. Every
-  flag is sticky until the host reads it.
+  180,000,000 at every arming and becomes the measured interval between
+  the last two accepted pulses that were one second apart. After ``n``
+  consecutive seconds without an accepted pulse the tolerance is
+  ``T (n + 1)``. A second without an accepted pulse within
+  ``E + T (n + 1)`` is filled in with ``L = E`` and counted. A pulse
+  outside the tolerance is ignored and counted.
+
+Reacquisition
+  After three ignored pulses with no accepted pulse between them, whose
+  spacings agree with one another to within ``T`` and each lie within
+  ``I >> 10`` of ``I``, the station reacquires. The third pulse is
+  accepted, ``L`` is set to its latch, ``I`` becomes the last spacing and
+  the reacquisition is counted (the pulse is not counted as ignored). The
+  second count advances only when the pulse lies at least ``I / 2`` after
+  the last latch. Otherwise it replaces that filled-in second. A burst of
+  glitches therefore never reacquires.
+
+  Note that the first pulse after arming is accepted only when the ADC
+  clock is within ``T`` samples per second of 180 MHz (0.09 ppm for
+  ``T = 16``). A clock 1 ppm off is picked up by reacquisition at the
+  third pulse, and the second count stays exact.
+
+Flags
+  The phase alarm, edge moved, filled-in, ignored and reacquired flags are
+  sticky until the host reads them. Reading the flag register clears the
+  flags it returns, and a flag set in the same cycle stays set.
 
 Second count
   The second count is kept in the host domain from a synchronized copy
-  of the left PPS pin, with missing pulses filled in by the 125 MHz host
-  clock, so it keeps counting while an ADC clock is down. It is copied
-  into the time base at every arming. Every time difference is taken
-  modulo 2^48, and the second count resolves the wrap after 18.1 days.
+  of the left PPS pin, by the same rules counted in host clocks (nominal
+  125,000,000, tolerance ``T`` host clocks), with missing pulses filled in
+  on the host clock, so it keeps counting while an ADC clock is down. The
+  first pulse after a host reset is accepted and counts 1. The count is
+  copied into the time base at every arming. Every time difference is
+  taken modulo 2^48, and the second count resolves the wrap of the sample
+  count (derived below).
+
+Header time
+  The PPS fields of an event header describe the last accepted,
+  filled-in or reacquired PPS whose latch is at or before trace sample 0.
+  A filled-in second is decided ``T (n + 1)`` samples after its expected
+  count, so when trace sample 0 falls inside that interval the header's
+  PPS fields are known only once the decision is made.
 
 Windows and the speed bridge
 ----------------------------
@@ -113,41 +158,45 @@ taken. The counter, not the sample count, selects windows, so the 48-bit
 wrap (2^36 windows, and 2^36 is 1 modulo 3) cannot select two adjacent
 windows.
 
-Each channel's window buffer has two halves of 4,096 samples. Ownership
-of each half passes as levels. The lane side raises ``full`` for a half
-when it has written a whole window into it, with the window tag held
-stable beside it. The core raises ``busy`` for a half while it reads it
-and lowers it when done. The lane side writes a half only while the
-synchronized ``busy`` is low and its own ``full`` is low. A lane reset
-returns the lane side's levels to idle and a core reset returns the core
-side's levels to idle. A half that was partly written or partly read
-when either side reset is invalid and is discarded, so a reset can neither
-invent nor lose a window. A lane side that finds its next half not free
-skips the window and counts an overrun.
+Each channel's window buffer has two halves of 4,096 samples, written in
+pairs of samples (24 bits) because 4/3 samples arrive per lane clock.
+Ownership of each half passes as levels. The lane side raises ``full`` for
+a half when it has written a whole window into it, with the window tag
+held stable beside it. The core raises ``busy`` for a half while it reads
+it and lowers it when done. The lane side writes a half only while the
+synchronized ``busy`` is low and its own ``full`` is low. A lane side that
+finds its next half not free skips the window and counts an overrun.
 
 The handshake follows these rules, which the bridge ownership model
 checks (``doc/protocol_models.rst``):
 
 - The core takes a half when its synchronized ``full`` is high and its
   own ``busy`` is low, choosing the half with the older tag, and
-  captures the tag at that edge.
+  captures the tag at that edge. The tag only needs to be stable from
+  ``full`` rising until the core takes the half.
 - The lane side lowers ``full`` when it sees the synchronized ``busy``.
 - The core starts reading only after it sees ``full`` low, and lowers
-  ``busy`` when the read is complete.
+  ``busy`` when the read is complete. Reading while ``full`` is still high
+  lets a reset deliver the window twice.
 - The tag registers are written only when ``full`` rises and are not
   cleared by a lane reset.
 - After a reset, a side acts on no synchronized level for 16 lane clocks
   (lane reset) or 8 core clocks (core reset), so both synchronizer chains
-  have settled.
+  have settled. These counts cover three clocks of each domain. They are
+  derived, not checked by the model.
 
-A lane reset loses a half that was being written or was full and not yet
-taken. A core reset loses the half that the core had taken. A full half
-that the core had not taken is still delivered after a core reset.
+A lane reset returns the lane side's levels to idle and a core reset
+returns the core side's levels to idle. A half that was partly written or
+partly read when either side reset is invalid and is discarded, so a
+reset can neither invent nor lose a window beyond these cases. A lane
+reset loses a half that was being written or was full and not yet taken.
+A core reset loses the half that the core had taken. A full half that the
+core had not taken is still delivered after a core reset.
 
 The core starts a window when all eight channels hold a full half with
 the same tag. A tag mismatch between the sides counts as a loss of lock.
-At every arming, both sides empty both halves by handshake before the
-core is released.
+At every arming, both sides empty both halves by handshake and both
+modulo-3 counters restart at sample zero before the core is released.
 
 Core stream
 -----------
@@ -166,28 +215,33 @@ must end inside the current window. While it is high, a trace can
 continue into the next window, and an event whose run ends before its
 trace is complete is discarded and counted.
 
-Core streams
-  Inside the core every stream has a valid qualifier and no back
-  pressure, and every unit accepts one item per cycle. A ``run_start``
-  marker travels with the first item of each run. In the bin streams it
-  marks bin 0 of hop 0. In the sample streams (cleaned samples, envelopes
-  and beam sums) it marks the item of synthesis output ``P = 0``, so item
-  ``n`` after the marker is run sample ``s = n - 192``. All channels and
-  antennas run in lockstep.
+Inside the core every stream has a valid qualifier and no back pressure,
+and every unit accepts one item per cycle. A ``run_start`` marker travels
+with the first item of each run. In the bin streams it marks bin 0 of
+hop 0. In the sample streams (cleaned samples, envelopes and beam sums)
+it marks the item of synthesis output ``P = 0``, so item ``n`` after the
+marker is run sample ``s = n - 192``. All channels and antennas run in
+lockstep. Settings are applied at window boundaries. A register write
+therefore takes effect from the next window, and a testbench must write
+the reference model's settings at the matching point.
 
 Polyphase analysis
 ------------------
 
 The analysis bank is a 2x oversampled polyphase filter bank with a
 128-point FFT, a hop of 64 samples and a 256-tap prototype ``h[n]``
-held as 18-bit signed integers. Hops are aligned to the run start. Hop
-``m`` of a run uses the 256 samples ``X[j] = x[64 m - 192 + j]``,
-``j = 0 .. 255``, counted from the run start.
+held as 18-bit signed integers. It gives 64 bins per channel spaced
+1.40625 MHz, and the 30 to 80 MHz band falls in bins 22 to 56. Hops are
+aligned to the run start. Hop ``m`` of a run uses the 256 samples
+``X[j] = x[64 m - 192 + j]``, ``j = 0 .. 255``, counted from the run
+start.
 
 Filter
   ``u[n] = sat(rnd(h[n] X[n] + h[n + 128] X[n + 128], 17), 2047)`` for
   ``n = 0 .. 127``. The two polarizations of antenna ``a`` (channels
   ``2a`` and ``2a+1``, named H and V) form ``a[n] = u_H[n] + j u_V[n]``.
+  As in LFAA tile beamformer signal processing, §3, the filter output is
+  rounded to 12 bits and the FFT has no scaling inside.
 
 FFT
   The 128-point DFT ``Z[k] = sum a[n] W^(n k)``, ``W = exp(-2 pi j / 128)``,
@@ -202,11 +256,12 @@ FFT
 
   ``K16[q] = round(2^14 cos(2 pi q / 16)) - j round(2^14 sin(2 pi q / 16))``
   and ``T[q] = round(2^16 cos(2 pi q / 128)) - j round(2^16 sin(2 pi q / 128))``.
-  Products and sums inside a pass are exact. ``T[0] = 2^16`` and
-  ``T[32] = -j 2^16`` are trivial and bypass the multipliers, so the 104
-  other twiddles of a frame use 17-bit operands. The first pass output
-  fits 17 bits (``|Y| <= 16 sqrt(2) 2048 = 46,341``), so the data sums of
-  the three-multiplier product fit 18 bits. The output ``Z`` fits 20 bits.
+  Products and sums inside a pass are exact. The passes use constant
+  shift-add multiplication. ``T[0] = 2^16`` and ``T[32] = -j 2^16`` are
+  trivial and bypass the multipliers, so the 104 other twiddles of a
+  frame use 17-bit operands on two three-multiplier complex products. The
+  first pass output fits 17 bits and the output ``Z`` fits 20 bits
+  (derived below).
 
 Polarization separation and phase correction
   For bin ``k = 0 .. 63`` with ``k' = (128 - k) mod 128``:
@@ -218,17 +273,18 @@ Polarization separation and phase correction
   when both ``k`` and ``m`` are odd. The Nyquist bin is dropped.
 
 Requantization
-  Bin ``k`` belongs to group ``g = floor(k / 8)``. Each channel and group
-  has a shift ``q`` from 1 to 8. A field value of 0 acts as 1 and values
-  above 8 act as 8. Each component ``v`` of ``2H`` (or ``2V``)
-  becomes ``r = rnd(v, q + 1)``, which is the bin divided by ``2^q`` and
-  rounded. The bin's bad flag is set when either ``r`` lies outside the
-  13-bit range ``[-4096, 4095]``. The stored value is ``sat(r, 2047)``.
+  Following LFAA tile beamformer signal processing, §3, bin ``k`` belongs
+  to group ``g = floor(k / 8)``, and each channel and group has a shift
+  ``q`` from 1 to 8. A field value of 0 acts as 1 and values above 8 act
+  as 8. Each component ``v`` of ``2H`` (or ``2V``) becomes
+  ``r = rnd(v, q + 1)``, which is the bin divided by ``2^q`` and rounded.
+  The bin's bad flag is set when either ``r`` lies outside the 13-bit
+  range ``[-4096, 4095]``. The stored value is ``sat(r, 2047)``.
 
-The bin stream carries, per channel and per cycle, one bin
-(12-bit real, 12-bit imaginary, bad flag) with its bin number and hop.
-Bins of one hop leave in order ``k = 0 .. 63``. Hop ``m`` of a run is
-settled when ``m >= 3``.
+The bin stream carries, per channel and per cycle, one bin (12-bit real,
+12-bit imaginary, bad flag) with its bin number and hop. Bins of one hop
+leave in order ``k = 0 .. 63``. Hop ``m`` of a run is settled when
+``m >= 3``.
 
 Median-power RFI flagger
 ------------------------
@@ -265,20 +321,22 @@ Zeroing
   settled hops. Unsettled hops pass unchanged.
 
 Flag counters and integrated spectrum
-  Each channel and bin has a 16-bit saturating counter of zeroed settled
-  hops and a 32-bit integrated power, the sum of ``p >> 8`` over
-  ``2^N`` settled hops (``N`` register, reset 10). The integrated power
-  reads the last completed period. The period counts settled hops from a
-  core reset or the clear command and ends when the count reaches
-  ``2^N`` with the current ``N``. Reading a counter does not clear it.
-  The clear command clears the flag counters, the integrated power, the
-  period count and the flagged-frame counts.
+  As a channelized total power meter (LFAA tile beamformer signal
+  processing, §5.2), each channel and bin has a 16-bit saturating counter
+  of zeroed settled hops and a 32-bit integrated power, the sum of
+  ``p >> 8`` over ``2^N`` settled hops (``N`` register, reset 10). The
+  integrated power reads the last completed period. The period counts
+  settled hops from a core reset or the clear command and ends when the
+  count reaches ``2^N`` with the current ``N``. Reading a counter does not
+  clear it. The clear command clears the flag counters, the integrated
+  power, the period count and the flagged-frame counts.
 
 Pulsed-RFI detector
 -------------------
 
-A frame is 16 hops (1,024 samples), aligned to the run start. Frame sums
-and the previous frame power restart with every run. For each
+The detector follows LFAA tile beamformer signal processing, §5.1, on the
+bin powers. A frame is 16 hops (1,024 samples), aligned to the run start.
+Frame sums and the previous frame power restart with every run. For each
 channel the frame power ``P`` is the sum of ``p`` over the enabled bins of
 its 16 hops (33 bits). A frame is settled when all its hops are settled.
 The fast power is ``P_j + P_(j-1)``, defined when both frames are settled.
@@ -287,13 +345,23 @@ core reset and then becomes ``S + ((P - S) >> n)`` at every settled frame,
 with ``n`` from the time-constant register (reset 6, so ``2^6`` frames).
 Frame ``j`` is flagged when ``den (P_j + P_(j-1)) > 2 num S``, using ``S``
 from before the update, with ``num/den`` from the ratio register (reset
-32/27). Flagged frames are counted per channel.
+32/27). The factor 2 keeps the meaning of the ratio of §5.1, where the
+fast power is a two-frame sum. Flagged frames are counted per channel.
+The slow power needs about ten time constants after a core reset to
+settle, so the veto has its own enable.
 
 The veto is decided when an event buffer freezes. The trace's frame flags
 are known by then, because the trace ends before the freeze. When the veto
 is enabled and any channel flagged a frame that the trace overlaps, the
 event is dropped and counted. The event header always carries the
 per-channel flag bits.
+
+Note that the reset ratio does not give the false-alarm rate of §5.1 on
+this detector. A frame here sums 35 bins of 16 hops, about 560
+independent powers, where §5.1 sums 1,728 samples of the whole band per
+frame. The derived rate at the reset settings is about 28 flagged frames
+per second per station in silicon. Raise the ratio (derived below) before
+you enable the veto.
 
 Synthesis bank
 --------------
@@ -306,11 +374,11 @@ Input
 
   Setting ``r = q - q_min`` per group, with ``q_min`` the smallest shift of
   the channel, restores the spectrum at the scale of the loudest group.
-  The IFFT scaling is set for whitened bins of about 300 RMS, which leave
-  the IFFT output 6.8 standard deviations below its clipping level. With
-  ``q = 1`` and ``r = 0`` the IFFT output is 256 times the analysis filter
-  output, so the unity round trip below holds while the filter output
-  stays within 511.
+  The IFFT scaling is set for whitened bins of about 300 RMS per
+  component. The headroom that this leaves below the IFFT clipping levels
+  is derived below. With ``q = 1`` and ``r = 0`` the IFFT output is 256
+  times the analysis filter output, so the unity round trip below holds
+  while the filter output stays within 511.
 
 Packing
   ``Zs[k] = (Hr - Vi, Hi + Vr)`` for ``k = 0 .. 63`` and
@@ -332,8 +400,9 @@ Filter
 Alignment
   The cleaned sample of ADC sample ``s`` is ``c[s] = y[s + 192]``. With
   ``q = 1`` and ``r = 0`` in every group and no bin zeroed, ``c[s]``
-  reproduces ``x[s]``. Cleaned sample ``s`` of a run is settled for
-  ``s >= 192`` counted from the run start.
+  reproduces ``x[s]`` within the round-trip ripple and alias level derived
+  below. Cleaned sample ``s`` of a run is settled for ``s >= 192`` counted
+  from the run start.
 
 Envelope beamformer
 -------------------
@@ -345,12 +414,15 @@ Hilbert filter
 
 Envelope
   With ``A = max(|I|, |Q|)`` and ``B = min(|I|, |Q|)``,
-  ``e = A + (B >> 2) + (B >> 3)``. Its error against ``sqrt(I^2 + Q^2)`` lies
-  between -2.8% and +6.8%. The antenna envelope is
-  ``E_a[s] = e_H[s] + e_V[s]`` (14 bits unsigned). It is settled for
-  ``s >= 207`` counted from the run start. The envelopes of the last 15
-  cleaned samples of a window need the next window's samples, so they
-  are settled only when the next window continues the run.
+  ``e = A + (B >> 2) + (B >> 3)``. Its error against ``sqrt(I^2 + Q^2)``
+  lies between -2.8% and +6.8% before the truncation of the two shifts
+  (derived below). The antenna envelope is ``E_a[s] = e_H[s] + e_V[s]``
+  (14 bits unsigned). It is settled for ``s >= 207`` counted from the run
+  start. The envelopes of the last 15 cleaned samples of a window need the
+  next window's samples, so they are settled only when the next window
+  continues the run. The reference model computes them with zeros in
+  place of the missing samples and corrects the beam history when the next
+  window arrives.
 
 Delays and beams
   Antenna ``a`` has an alignment delay ``A_a`` of 0 to 511 samples and
@@ -366,8 +438,9 @@ Trigger
   Sample ``s`` triggers when at least one enabled, settled beam has
   ``S_b[s] >= T_b``. The trace is the 2,048 cleaned samples of every
   channel from ``s0 = s - N_pre`` to ``s0 + 2047``, with ``N_pre`` the
-  pre-trigger register (64 to 1,984, reset 1,024). A trigger is accepted
-  only when all of these hold:
+  pre-trigger register (64 to 1,984, reset 1,024; values outside are
+  clamped into that range). A trigger is accepted only when all of these
+  hold:
 
   - a free event buffer exists to take over recording;
   - ``s0`` is settled, ``s0 >= 192`` from the run start;
@@ -378,99 +451,194 @@ Trigger
   - the trigger is enabled and the core is not in hold.
 
   A trigger that meets the beam condition but fails another condition is
-  refused and counted once per refused sample run (a run of consecutive
-  triggering samples counts once). The beam mask in the header has one
-  bit per beam at or above threshold at ``s``.
+  refused and counted once per run of consecutive refused samples. A
+  sample that is accepted or lies inside a pending trace ends the run.
+  Triggering samples while an accepted event waits for its last sample lie
+  inside that event's trace and are neither accepted nor refused. The beam
+  mask in the header has one bit per enabled, settled beam at or above
+  threshold at ``s``.
 
 Event buffers
   Four buffers each hold 8 channels x 2,048 cleaned samples x 12 bits.
   The recording buffer writes ``c[s]`` at address ``s mod 2048``. After an
-  accepted trigger it writes up to ``s0 + 2047`` and freezes. A free buffer
-  takes over recording at the next sample, and the event's time tag,
-  beam mask and flags are latched beside it.
+  accepted trigger it writes up to ``s0 + 2047`` and freezes. The
+  lowest-numbered free buffer takes over recording at the next sample,
+  and the event's time tag, beam mask and flags are latched beside the
+  frozen buffer. A run start or a hold releases the recording buffer and
+  drops an accepted event not yet frozen. The lowest-numbered free buffer
+  then takes over at the first sample of the run or after the hold. A
+  vetoed event's buffer returns to the free pool when the veto is decided
+  and is never shown full.
 
 Buffer ownership
   The core records only into a buffer whose synchronized ``free`` is high
-  and whose own ``full`` is low, and it raises ``full`` when the buffer
-  freezes. The host takes the frozen buffer with the oldest tag by
-  lowering ``free`` and sends it. The core lowers ``full`` when it sees
-  ``free`` low. The host raises ``free`` again only after the event has
-  been sent and it sees ``full`` low, because freeing it earlier would
-  send the event twice. The event buffer model checks these rules
-  (``doc/protocol_models.rst``). Ownership of each buffer is
-  held in the host domain. The core sees each buffer's ``free`` level
-  through a synchronizer. The host frees a buffer after its last datagram
-  has been sent. A core reset stops recording and returns the core's side
-  to idle. A buffer that was frozen before the reset keeps its event, and
-  a buffer that was recording is discarded.
+  and whose own ``full`` is low. It raises ``full`` and writes the tag,
+  beam and RFI registers when the buffer freezes. The host takes the
+  frozen buffer with the oldest tag by lowering ``free`` and sends it at
+  once. The core lowers ``full`` when it sees ``free`` low. The host
+  raises ``free`` again only after the event's last datagram has been sent
+  and it sees ``full`` low, because freeing it earlier would send the event
+  twice. The event buffer model checks these rules
+  (``doc/protocol_models.rst``). Ownership of each buffer is held in the
+  host domain, and ``full`` and the tag registers are reset by the host
+  reset only. A core reset stops recording and returns the core's side to
+  idle. It needs no settle wait, because neither level changes. A buffer
+  that was frozen before the reset keeps its event, and a buffer that was
+  recording is discarded.
 
-Event header (24 bytes, big-endian)
+Event numbers
+  The host gives event numbers in freeze order, from 0 after a host
+  reset. Dropped and vetoed events take no number. While no session is
+  open, frozen events wait in their buffers.
 
-  ==========  ======  ==========================================
-  Offset      Bytes   Field
-  ==========  ======  ==========================================
-  0           4       event number (host counter, from 0)
-  4           6       sample index of trace sample 0
-  10          2       bits 10..0 trigger offset ``N_pre``, bit 15 PPS
-                      phase alarm, bit 14 a PPS was filled in since
-                      the last accepted one, bits 13..11 zero
-  12          1       beam mask
-  13          1       RFI frame mask, bit ``c`` set when channel ``c``
-                      flagged a frame that the trace overlaps
-  14          4       PPS second count of the last PPS at or before
-                      trace sample 0
-  18          6       sample count latched at that PPS
-  ==========  ======  ==========================================
+Core status counters
+  The status counters are 32 bits and wrap. A core reset clears them. The
+  clear command clears all of them except ``WINDOWS`` and ``RUNS``.
 
-Event data
-  After the header come the eight channels in order, each 2,048 samples
-  packed two per three bytes (first sample in the upper 12 bits),
-  3,072 bytes per channel. An event is 24,600 bytes.
+Event format
+------------
+
+An event is a 24-byte header followed by the eight channels in order,
+each 2,048 samples packed two per three bytes (first sample in the upper
+12 bits), 3,072 bytes per channel. Every field is big-endian.
+
+======  ======  ==============================================================
+Offset  Bytes   Field
+======  ======  ==============================================================
+0       4       event number
+4       6       sample index of trace sample 0
+10      2       bits 10..0 trigger offset ``N_pre``, bit 15 PPS phase alarm,
+                bit 14 the header's PPS was filled in, bits 13..11 zero
+12      1       beam mask
+13      1       RFI frame mask, bit ``c`` set when channel ``c`` flagged a
+                frame that the trace overlaps
+14      4       PPS second count of the last PPS at or before trace sample 0
+18      6       sample count latched at that PPS
+======  ======  ==============================================================
+
+The event leaves as 17 UDP datagrams (format in the interface document).
 
 Ethernet and register protocol
 ------------------------------
 
 The station answers ARP for its IP address and ICMP echo, and it speaks a
 register protocol over UDP port 7000. Events leave as UDP datagrams to the
-host that opened the current session, on the event port register
-(reset 7001). The datagram formats are in the interface document.
+MAC and IP address of the request that opened the current session, on the
+event port register (reset 7001).
+
+Frames
+  Frames with a bad FCS, a bad IPv4 or UDP checksum, IPv4 options or
+  fragments, another MAC address (broadcast only for ARP), another IP
+  address or a UDP port other than 7000 are dropped without a reply, and
+  so are datagrams shorter than 16 bytes or with a magic other than
+  0x4F50. Sent IPv4 headers have no options, identification 0,
+  don't-fragment set and TTL 64. The UDP checksum is always sent (0 is
+  sent as 0xFFFF) and checked on receive when it is not 0. Short frames
+  are padded with zeros to 60 bytes before the FCS.
 
 Sessions and sequence numbers
   Every request carries a 32-bit session number and a 32-bit sequence
   number, and both are compared in serial-number arithmetic: ``a`` is
   newer than ``b`` when ``0 < (a - b) mod 2^32 < 2^31``. The station holds
   the current session, the last accepted sequence number ``L`` and the
-  response to the request that set ``L``.
+  response to the request that set ``L``. A request is checked in this
+  order: format, open, session, duplicate, stale, address, readiness.
 
+  - A request with an unknown opcode, a length that does not match its
+    opcode and count, or an open with a count other than 0 is refused
+    with ``bad request``.
   - An open whose session is newer than the current one, or any open
     while no session has been opened since the host reset, is accepted.
     It makes its session current, sets ``L`` to its sequence number,
     names the event destination and caches its response.
-  - An open of the current session with ``seq = L`` is a duplicate and is
-    answered from the cache. Any other open is refused with status
-    ``session``, which carries the current session number in place of
-    ``L``. The host then opens again with a newer session.
-  - For any other request of the current session, ``seq = L`` is a
-    duplicate answered from the cache without executing again, a newer
-    ``seq`` is executed once and becomes ``L`` with its response cached,
-    and an older ``seq`` is stale and refused with ``L``.
-  - A request of another session is refused with status ``session``.
+  - A request of another session is refused with status ``session``,
+    which carries the current session number (0 before any open) in place
+    of ``L``. The host then opens again with a newer session.
+  - A request of the current session with ``seq = L`` is a duplicate and
+    is answered from the cache without executing again, whatever its
+    body. This includes an open.
+  - Any other open is refused with status ``session``.
+  - For any other request of the current session, a newer ``seq`` is
+    executed once and becomes ``L`` with its response cached, and an older
+    ``seq`` is stale and refused with ``L``.
+  - Every address of a burst is checked before any word is executed. An
+    unaligned or undefined address, a burst that leaves its block, or a
+    write to a read-only register refuses the whole burst with
+    ``bad address``.
+
+  Only an ``ok`` response advances ``L`` and is cached. A refused request
+  is not executed and its response is not cached.
 
   A host keeps one request outstanding, retries it unchanged until it is
-  answered, never reuses a session number, and takes a response as its
-  own only when opcode, session and sequence number all match. These
-  rules were checked in the register protocol model
-  (``doc/protocol_models.rst``).
+  answered, never reuses a session number (it picks ``S + d`` with ``d``
+  random in 1 to 2^20 above the last number it saw), and takes a response
+  as its own only when opcode, session and sequence number all match. A
+  ``stale`` refusal of the outstanding request cannot happen, and the host
+  treats it as an error. These rules were checked in the register
+  protocol model (``doc/protocol_models.rst``).
 
 Register bus and core bridge
-  Host registers answer at once. Every core setting has a master copy in
-  the host domain. A write to a core setting updates the master copy and
-  is forwarded through the bridge. The bridge times out after 1,024 host
-  clocks and answers ``core not ready`` while the core is in reset or has
-  no clock. After a core reset, station control replays all 256 master
-  copies into the core before it releases the core. A host write that
-  arrives during the replay updates the master copy first and is then
-  forwarded, so the core ends with the host's value.
+  Host registers answer at once. Writes keep only the register's defined
+  bits, and write-only registers read as 0. Every core setting has a
+  master copy in the host domain, and reads of a setting return the master
+  copy. A write to a core setting updates the master copy and is forwarded
+  through the bridge. Core status is read live through the bridge. The
+  bridge times out after 1,024 host clocks and answers ``core not ready``
+  while the core is in reset or has no clock. Then a write, the
+  ``COMMAND`` register and a status read answer ``core not ready`` and
+  change nothing, and a read of a setting still returns its master copy.
+
+  After a core reset, station control replays every master copy of a
+  setting into the core before it releases the core. ``COMMAND`` is not
+  replayed. A host write that arrives during the replay updates the master
+  copy first and is then forwarded, so the core ends with the host's value.
+
+SDRAM window
+  A read of the SDRAM window while capture runs is refused with
+  ``core not ready``.
+
+Trace capture and SDRAM
+-----------------------
+
+Trace capture is planned as follows and is not built yet. The top level
+answers SDRAM window reads with zeros and holds the SDRAM pins idle.
+
+A debug multiplexer in the core (``PROBE_SELECT``) selects 32 probe bits
+every core clock. An asynchronous FIFO of 4 DP16KD with Gray-coded
+pointers carries them to the 100 MHz SDRAM domain. The SDRAM is a 16M x
+32 SDR part (64 MB, 4 banks of 8,192 rows of 512 words) with CAS latency
+3. Its timing (tRP, tRCD and tWR of 2 clocks, tRFC of 7 clocks, 8,192
+refreshes per 64 ms) is assumed until the part is chosen. The controller
+writes the SDRAM circularly in bursts that cross rows without stopping
+and refreshes between bursts. Capture stops on command or a programmed
+number of words after a trigger, and the host reads the SDRAM through the
+SDRAM window while capture is stopped. An SDRAM reset stops capture.
+
+Station control and recovery
+----------------------------
+
+Station control runs on the host clock and never depends on an ADC
+clock. It watches DCO activity on both sides (a beat from each lane clock
+that must toggle within 256 host clocks), FCO errors, the core PLL lock
+and window tag agreement.
+
+After a host reset station control holds and resets the core, trains
+both sides, waits for the core PLL to lock, releases the core reset,
+replays the core settings, empties both sides' window halves and leaves
+the hold. The host then arms the station.
+
+A loss is caught within one window. With automatic recovery enabled
+(reset), station control then holds the core, resets it, retrains the
+affected side (both sides when the left side is lost, the right side for
+a tag mismatch), waits for the core PLL to lock, replays the core
+settings, empties both sides' window halves, re-arms on the next PPS when
+the station was armed, places the right side from the left side's
+decision and resumes capture. It counts each recovery. A loss during the
+restart begins it again. Without automatic recovery the core stays held
+until the host resets the core or retrains a side. Ethernet keeps
+answering throughout. An event with any sample after the loss is
+discarded and counted, and a frozen event that is already complete is
+still sent.
 
 Clocks and resets
 -----------------
@@ -481,42 +649,644 @@ Clock           Frequency Source                                      Logic
 eclk_left/right 270 MHz   DCO through ECLKSYNCB                       IDDRX2F
 lane_left/right 135 MHz   CLKDIVF /2 of the edge clock                training, gearbox, PPS, sample
                                                                       count, window writes
-core            60 MHz    PLL from lane_left, x4/9                    core, window reads, event writes
-host            125 MHz   PLL from the 125 MHz oscillator             MAC TX, UDP, registers, control,
-                                                                      event reads
+core            60 MHz    PLL from lane_left, x4/9 (PFD 15 MHz,       core, window reads, event writes
+                          VCO 600 MHz)
+host            125 MHz   PLL from the 125 MHz oscillator, with a     MAC TX, UDP, registers, control,
+                          shifted copy for TXC                        event reads
 rgmii_rx        125 MHz   PHY RXC                                     MAC RX to an asynchronous FIFO
-sdram           100 MHz   PLL from the 100 MHz oscillator             SDRAM controller
+sdram           100 MHz   PLL from the 100 MHz oscillator, with a     SDRAM controller
+                          shifted pin clock
 =============== ========= =========================================== ====================================
 
+In silicon the core runs at 180 MHz from the sample clock. Any ASIC clock
+divider or gate in the core is a wrapper that becomes a clock enable
+here, and a port on a divided clock also carries that enable.
+
 Every domain has its own synchronized reset, asserted asynchronously and
-released synchronously.
+released synchronously. No port accepts a transfer while the logic behind
+it is in reset.
 
 Host reset
-  Follows power-up and resets every domain.
+  Follows power-up and the host PLL lock and resets every domain.
 
 Lane reset (per side)
   Stops window writes, returns the side's window-buffer levels to idle and
-  drops lock. The core treats the side's windows as missing.
+  drops lock, so the side must be trained again. The core treats the
+  side's windows as missing. Station control raises a lane reset itself to
+  retrain a side, and an unexpected one is a loss. Settings reach the side
+  again by snapshot after the reset.
 
 Core reset
-  Flushes the pipeline and the run, keeps the event memory's contents and
-  the host-domain buffer ownership, and holds the core register port,
-  which answers ``core not ready`` through the bridge.
+  Flushes the pipeline and the run, clears the core status counters and
+  the flagger state, keeps the event memory's contents and the host-domain
+  buffer ownership, and holds the core register port, which answers
+  ``core not ready`` through the bridge. The settings return to their reset
+  values and are replayed from the master copies.
 
 SDRAM reset
-  Stops capture.
+  Follows the host reset and the SDRAM PLL lock. In the planned controller
+  it stops capture and holds the controller idle.
 
-No port accepts a transfer while the logic behind it is in reset.
+RGMII receive reset
+  Follows the host reset, so a frame being received is lost.
 
-Station control and recovery
-----------------------------
+Clock crossings
+---------------
 
-Station control runs on the host clock. It watches DCO activity on both
-sides, FCO errors, the core PLL lock and window tag agreement. A loss is
-caught within one window (22.76 us). Station control then holds the core,
-retrains the affected side, waits for the core PLL to lock, replays the
-core settings, empties both sides' window halves, re-arms on the next
-PPS, places the right side from the left side's decision and resumes
-capture. Ethernet keeps answering throughout. An event with any sample
-after the loss is discarded, and a frozen event that is already complete
-is still sent.
+Every crossing is listed here. The routed-delay bound of each is read from
+the routed design and is given here once a place-and-route run exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 24 30 14
+
+   * - From
+     - To
+     - Carries
+     - Method
+     - Routed delay bound
+   * - lane_left, lane_right
+     - core
+     - window samples
+     - dual-clock DP16KD, read only while owned
+     - from the routed design
+   * - lane_left, lane_right
+     - core
+     - half full, window tag
+     - two-flop synchronizer, tag stable while full
+     - from the routed design
+   * - core
+     - lane_left, lane_right
+     - half busy
+     - two-flop synchronizer
+     - from the routed design
+   * - lane_left
+     - lane_right
+     - left PPS decision and edge bit
+     - two-flop synchronizer, bit stable while high
+     - from the routed design
+   * - host
+     - lane_left, lane_right
+     - lane trims, PPS delay, skew, tolerance
+     - repeated request and acknowledge, held bus
+     - from the routed design
+   * - host
+     - lane_left, lane_right, core
+     - arm and flush requests
+     - two-flop synchronizers
+     - from the routed design
+   * - lane_left, lane_right, core
+     - host
+     - counters, latch, edge positions
+     - repeated request and acknowledge, held bus
+     - from the routed design
+   * - lane_left, lane_right, core
+     - host
+     - lock, running, flushed, DCO beats
+     - two-flop synchronizers
+     - from the routed design
+   * - host
+     - core
+     - settings, commands, status reads
+     - request and acknowledge levels, held bus
+     - from the routed design
+   * - host
+     - core
+     - station control hold
+     - two-flop synchronizer
+     - from the routed design
+   * - core
+     - host
+     - core alive beat, reset state
+     - two-flop synchronizers
+     - from the routed design
+   * - core
+     - host
+     - event samples
+     - dual-clock DP16KD, read only while full
+     - from the routed design
+   * - core
+     - host
+     - buffer full, tag, beams, RFI mask
+     - two-flop synchronizer, fields stable while full
+     - from the routed design
+   * - host
+     - core
+     - buffer free
+     - two-flop synchronizer
+     - from the routed design
+   * - core
+     - sdram
+     - probe words
+     - asynchronous FIFO with Gray pointers
+     - not built
+   * - sdram
+     - host
+     - readout words, capture status
+     - asynchronous FIFO, synchronizers
+     - not built
+   * - host
+     - sdram
+     - capture commands
+     - handshake
+     - not built
+   * - rgmii_rx
+     - host
+     - received frames
+     - asynchronous FIFO with Gray pointers
+     - from the routed design
+   * - PLL locks
+     - host
+     - lock monitors
+     - two-flop synchronizers
+     - from the routed design
+   * - pins
+     - lane_left, lane_right
+     - PPS
+     - IDDRX2F, then registered
+     - from the routed design
+
+nextpnr does not honour false paths, so every crossing above is timed as
+an ordinary path and its delay must be read from the routed report.
+
+Derived figures
+---------------
+
+Each table below is checked against ``doc/derivations.py`` by
+``make test-docs``. The filter figures come from the committed
+coefficient tables through ``coeffs/figures.py``.
+
+Window timing and buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane side writes window ``w`` into one half in one window length. The
+core reads it in 4,096 core clocks while window ``w + 3`` is written into
+the other half, and the first half is needed again for window ``w + 6``.
+The core rate exactly equals the rate of taken windows, so the core runs
+windows back to back, and a window that arrives a few cycles late inserts
+idle cycles and is never skipped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Arithmetic
+   * - Window length
+     - 22.76 us
+     - 4,096 samples / 180 MHz
+   * - Lane clocks per window
+     - 3,072
+     - 4,096 x 135 / 180
+   * - Core read of one window
+     - 68.27 us
+     - 4,096 core clocks / 60 MHz
+   * - Core load
+     - 100.0 %
+     - core read / three window lengths
+   * - Half free before reuse
+     - 45.5 us
+     - 6 x 22.76 us - (22.76 us + 68.27 us)
+   * - Window buffer per channel
+     - 6 DP16KD
+     - 4,096 sample pairs x 24 bits in 2K x 9 mode, 2 deep x 3 wide
+   * - Sample count wrap
+     - 18.1 days
+     - 2^48 / 180 MHz
+
+Word widths
+~~~~~~~~~~~
+
+Every multiplier operand must fit the 18-bit ports of MULT18X18D without
+a cascade. The FFT kernels and the Hilbert filter use shift-add terms, and
+the twiddle stages use the three-multiplier complex product, whose
+operands include sums of twiddle parts and sums of data parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Arithmetic
+   * - Analysis filter operands
+     - 18 x 12 bits
+     - 18-bit taps times 12-bit samples
+   * - FFT first pass
+     - 17 bits
+     - \|Y\| <= 16 sqrt(2) 2,047 = 46,318
+   * - Twiddle operands
+     - 17 bits
+     - largest non-trivial twiddle part 65,457
+   * - Twiddle sum operands
+     - 18 bits
+     - largest c + d or d - c 92,682
+   * - Data sum operands
+     - 17 bits
+     - \|Yr\| + \|Yi\| <= sqrt(2) 46,318 = 65,503
+   * - FFT output
+     - 20 bits
+     - \|Z\| <= 128 sqrt(2) 2,047
+   * - Requantized bin before clipping
+     - 18 bits
+     - 2H / 4 with q = 1
+   * - Bin power
+     - 23 bits unsigned
+     - 2 x 2,047^2
+   * - Ratio product operands
+     - 8 x 18 bits
+     - upper 18 of the 24 tracker bits, lower 6 by shift-add
+   * - Frame power
+     - 33 bits unsigned
+     - 64 bins x 16 hops x 2 x 2,047^2
+   * - Restored bin
+     - 19 bits
+     - 2,047 x 2^7
+   * - IFFT data sum operands
+     - 18 bits
+     - two 17-bit parts of a clipped first-pass value
+   * - Synthesis filter operands
+     - 18 x 18 bits
+     - 18-bit IFFT output times 18-bit taps
+   * - Envelope
+     - 13 bits unsigned
+     - 4,095 + 1,023 + 511
+   * - Beam sum
+     - 16 bits unsigned
+     - 4 antennas x 2 x 5,629
+
+Settled part of a window and live fraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the prototype every window is a run of its own. A trigger sample
+``s`` (window offset) needs ``s - N_pre >= 192``, a settled beam
+(``s >= 207`` plus the largest alignment and beam delay) and
+``s - N_pre + 2047 <= 3,903``. The live fraction is the share of trigger
+samples that meet all three, per taken window and per unit of time. In
+silicon, with contiguous windows, the whole run after its first 207
+samples plus the delays is live.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Arithmetic
+   * - Cleaned samples settled
+     - 192 to 3,903
+     - run sample 192 to window offset 4,095 - 192
+   * - Envelopes settled
+     - 207 to 3,888
+     - 15 samples in from each end
+   * - Trigger samples, default
+     - 1,216 to 2,880
+     - max(192 + 1024, 207 + 0) to 3,903 - 2,047 + 1024
+   * - Live fraction, default
+     - 40.6 % of a taken window, 13.5 % of time
+     - 1,665 / 4,096 and / 12,288
+   * - Trigger samples, maximum delays
+     - 1,216 to 2,880
+     - max(192 + 1024, 207 + 574) to 3,903 - 2,047 + 1024
+   * - Live fraction, maximum delays
+     - 40.6 % of a taken window, 13.5 % of time
+     - 1,665 / 4,096 and / 12,288
+   * - Trigger samples, shortest pre-trigger
+     - 256 to 1,920
+     - max(192 + 64, 207 + 0) to 3,903 - 2,047 + 64
+   * - Live fraction, shortest pre-trigger
+     - 40.6 % of a taken window, 13.5 % of time
+     - 1,665 / 4,096 and / 12,288
+   * - Trigger samples, shortest pre-trigger, maximum delays
+     - 781 to 1,920
+     - max(192 + 64, 207 + 574) to 3,903 - 2,047 + 64
+   * - Live fraction, shortest pre-trigger, maximum delays
+     - 27.8 % of a taken window, 9.3 % of time
+     - 1,140 / 4,096 and / 12,288
+
+Filter banks
+~~~~~~~~~~~~
+
+The round trip is computed as a periodically time-varying system with
+exact arithmetic, ``q = 1``, ``r = 0`` and no bin zeroed. The ripple and
+alias level are taken over 30 to 80 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Arithmetic
+   * - Analysis stopband
+     - 75.4 dB
+     - prototype from 1.5 bins
+   * - Analysis -3 dB half width
+     - 0.404 bin
+     - prototype response
+   * - Synthesis stopband
+     - 31.6 dB
+     - prototype from 1.5 bins
+   * - Round-trip latency
+     - 192 samples
+     - largest tap of the round-trip response
+   * - Round-trip ripple, 30 to 80 MHz
+     - 0.0046 dB
+     - peak to peak, exact arithmetic
+   * - Alias level, 30 to 80 MHz
+     - -75.3 dB
+     - largest of the 63 alias transfers
+   * - Hilbert gain, 30 to 80 MHz
+     - 0.9945 to 1.0057
+     - committed C[1..15] / 4,096
+   * - Unity round trip limit
+     - 511
+     - IFFT clip 131,071 / 256
+
+Envelope error
+~~~~~~~~~~~~~~
+
+With ``t = B / A`` the approximation gives ``A (1 + 3t/8)`` against
+``A sqrt(1 + t^2)``. The two truncating shifts lose at most a further
+1.625 LSB, so ``0.9723 m - 1.625 <= e <= 1.068 m`` for the true magnitude
+``m``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Arithmetic
+   * - Envelope error, exact shifts
+     - -2.77 % to +6.80 %
+     - (1 + 3 t / 8) / sqrt(1 + t^2) - 1, t = B / A
+   * - Envelope truncation
+     - 1.625 LSB
+     - largest (B/4 + B/8) - (B >> 2) - (B >> 3)
+
+IFFT headroom for whitened bins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bins are taken as independent, with 300 RMS in each component of
+each enabled bin, ``r = 0`` and H and V uncorrelated. The standard
+deviation of every IFFT stage follows exactly from the linear IFFT. The
+earlier hand estimate of 6.8 standard deviations assumed all 64 bins
+enabled. With the reset band mask the output has 9.2 standard deviations
+of headroom.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Arithmetic
+   * - IFFT output std, default band
+     - 14,199
+     - 35 bins x 300 x 2^7, linear IFFT
+   * - IFFT output headroom, default band
+     - 9.2 standard deviations
+     - 131,071 / output std
+   * - IFFT first pass headroom, default band
+     - 12.2 standard deviations
+     - 65,535 / first pass and twiddle std
+   * - IFFT output headroom, every bin
+     - 6.9 standard deviations
+     - bins 0 to 63 enabled
+   * - IFFT first pass headroom, every bin
+     - 9.7 standard deviations
+     - bins 0 to 63 enabled
+
+Pulsed-RFI false-alarm rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input is white Gaussian noise and the band mask is the reset mask.
+The two-frame sum is an exact quadratic form ``x^T M x`` of the 2,240 input
+samples that its 32 hops read, because neighbouring bins overlap through
+the prototype response and neighbouring hops share half their samples.
+Its tail is taken from the eigenvalues of ``M`` by the saddle-point
+(Lugannani-Rice) formula. The slow power is treated as a normal variable
+around the mean, independent of the fast power, with the variance of a
+single-pole average of independent frames. Rounding inside the bank is
+ignored. For comparison, 1,120 independent bin powers would give a far
+lower rate.
+
+``doc/derivations.py`` checks the method on the reference model. It runs
+three blocks of 4,096 hops of Gaussian noise (20 ADU RMS, ``q = 1``)
+through the analysis bank and the flagger with the ratio lowered to 53/50.
+The spread of the two-frame sum must agree with the derived value within
+10 %, and the flagged fraction within four standard deviations plus 10 %.
+In the run of ``make test-docs`` the model gave a spread of 0.0420 and
+flagged 7.4 % of 3,584 frame decisions, against 0.0423 and 8.2 % derived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Arithmetic
+   * - Bin powers in the two-frame sum
+     - 1,120
+     - 35 bins x 32 hops
+   * - Relative std of the two-frame sum
+     - 0.0423
+     - sqrt(2 sum lambda^2) / sum lambda over the eigenvalues
+   * - Equivalent independent bin powers
+     - 560
+     - (sum lambda)^2 / (2 sum lambda^2)
+   * - Relative std of the slow power
+     - 0.0053
+     - sqrt(2^-6 / (2 - 2^-6)) x frame std / mean
+   * - False-alarm probability per frame
+     - 2.0e-05
+     - saddle point over the eigenvalues, slow power varied
+   * - False-alarm probability, slow power fixed
+     - 1.7e-05
+     - saddle point, slow power at its mean
+   * - False-alarm probability, independent bins
+     - 2.3e-09
+     - 1,120 independent exponentials, saddle point
+   * - Frame decisions per channel, silicon
+     - 175,781 per s
+     - 180 MHz / 1,024
+   * - Frame decisions per channel, prototype
+     - 29,297 per s
+     - 2 per taken window
+   * - False alarms per station, silicon
+     - 28 per s
+     - 8 channels x probability x decisions
+   * - False alarms per station, prototype
+     - 4.7 per s
+     - 8 channels x probability x decisions
+   * - Ratio for one false alarm per station per day
+     - 1.32
+     - bisection on the saddle-point rate
+
+Ethernet load and event loss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each datagram carries 74 bytes besides its event bytes: the 8-byte event
+datagram header, UDP (8), IPv4 (20), Ethernet header (14), FCS (4),
+preamble (8) and the inter-frame gap (12). The requirements' "a fifth of
+the link" counts the event bytes alone (19.7 %).
+
+A trace occupies 2,048 samples, and a trigger inside that span of an
+accepted trigger is lost, either inside its trace or refused by the
+pre-trigger rule. With four buffers one records while up to three wait for
+or are sent by the one sender, so buffer blocking is at most that of an
+M/D/1 queue with three places. The event simulation applies the trigger,
+recording and sender rules to Poisson arrivals at 1,000 per second. For
+the prototype the arrivals fall only in the live stretches of taken
+windows (default settings), at 1,000 per second of time in all. Periodic
+events at 1,000 per second lose none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Arithmetic
+   * - Event size
+     - 24,600 bytes
+     - 24 + 8 x 2,048 x 12 / 8
+   * - Datagrams per event
+     - 17
+     - 24,600 / 1,464, rounded up
+   * - Last datagram
+     - 1,176 bytes
+     - 24,600 - 16 x 1,464
+   * - Event on the wire
+     - 25,858 bytes
+     - 24,600 + 17 x 74 bytes of headers, FCS, preamble and gap
+   * - Event send time
+     - 206.9 us
+     - 25,858 x 8 / 1 Gb/s
+   * - Link load at 1,000 events per second
+     - 20.7 %
+     - 1,000 x send time
+   * - Trace dead time
+     - 2,048 samples (11.38 us)
+     - pre-trigger and post-trigger samples
+   * - Periodic loss
+     - 0
+     - 1 ms spacing > send time + trace dead time
+   * - Random, buffer blocking bound
+     - 0.17 %
+     - M/D/1/3, load 0.207
+   * - Random, two buffers
+     - 17.1 %
+     - M/D/1/1, one buffer recording and one sent
+   * - Random, trace overlap
+     - 1.13 %
+     - 1 - exp(-1,000 x 11.38 us)
+   * - Random, buffer blocking
+     - 0.11 %
+     - event simulation, 500,000 events, seed 7
+   * - Prototype random, buffer blocking
+     - 0.05 %
+     - event simulation, 500,000 events, seed 11
+   * - Prototype random, trace overlap
+     - 3.3 %
+     - event simulation, 500,000 events, seed 11
+
+SDRAM and capture FIFO
+~~~~~~~~~~~~~~~~~~~~~~
+
+These figures use the assumed SDRAM timing of "Trace capture and SDRAM".
+A row change costs write recovery, precharge and activate, and a refresh
+costs a precharge, the refresh and an activate. The requirements' 70 %
+efficiency is kept as the planning figure. The FIFO must absorb the longest
+stall, a refresh that meets a row change, plus the pointer synchronizer
+latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Arithmetic
+   * - Capture rate
+     - 1.92 Gb/s
+     - 32 bits x 60 MHz
+   * - SDRAM peak
+     - 3.20 Gb/s
+     - 32 bits x 100 MHz
+   * - Required efficiency
+     - 60 %
+     - 1.92 / 3.2
+   * - Planned write efficiency
+     - 97.4 %
+     - row change 6 clocks per 512 words, refresh 11 clocks per 781
+   * - Rate at 70 % efficiency
+     - 2.24 Gb/s
+     - 0.7 x 3.2 Gb/s
+   * - Capture depth
+     - 0.28 s
+     - 64 MB / 240 MB/s
+   * - Longest write stall
+     - 17 clocks
+     - refresh 11 + row change 6
+   * - FIFO fill during a stall
+     - 16 words
+     - 11 words + 5 of pointer latency
+   * - Capture FIFO depth
+     - 2,048 words
+     - 4 DP16KD in 512 x 36 mode
+   * - FIFO drain after a stall
+     - 0.62 words per word written
+     - (100 MHz x efficiency - 60 MHz) / 60 MHz
+
+Recovery detection
+~~~~~~~~~~~~~~~~~~
+
+Each lane side toggles a beat every 64 lane clocks, and station control
+declares the DCO lost when the synchronized beat has not changed for 256
+host clocks. An FCO error drops lock in the lane domain at once. Both
+must be caught within one window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Arithmetic
+   * - DCO beat half period
+     - 0.474 us
+     - 64 lane clocks
+   * - DCO loss detected within
+     - 2.08 us
+     - 256 host clocks + 3 synchronizer + 1 state clock
+   * - FCO error detected within
+     - 0.047 us
+     - 2 lane clocks + 4 host clocks
+   * - Beat timeout margin
+     - 4.3
+     - 2.048 us / 0.474 us
+
+Multipliers and block RAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements' table and the architecture disagree on the multiplier
+count. The requirements give 8 multipliers for the flagger and 48 for the
+synthesis banks. The architecture gives 16 and 56, because each channel
+squares two components and each synthesis bank uses 8 filter and 6 IFFT
+multipliers. The RTL uses 14 per bank (checked by ``make test-banks``) and
+3 per flagger channel (two squares and the ratio product, counted from the
+source, not from a synthesis run). The external limit is the device's 156
+multipliers, which every count meets. The block RAM count of the
+architecture (four event buffers) stands against the device's 208.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Arithmetic
+   * - Multipliers, requirements table
+     - 112
+     - 56 + 8 + 48
+   * - Multipliers, architecture
+     - 128
+     - 56 + 16 + 56
+   * - Multipliers, as built
+     - 136
+     - 4 x 14 + 8 x 3 + 4 x 14
+   * - Block RAMs, architecture
+     - 174
+     - 48 + 24 + 16 + 24 + 4 + 48 + 6 + 4
