@@ -206,20 +206,13 @@ module analysis_bank
       product_v[k] <= 30'(tap_2[k]) * 30'(sample_v[k]);
     end
 
-  // sum tap pairs n and n + 128
-  logic signed [30:0] branch_h [2], branch_v [2];
-
-  always_ff @(posedge clk) begin
-    branch_h[0] <= 31'(product_h[0]) + 31'(product_h[2]);
-    branch_h[1] <= 31'(product_h[1]) + 31'(product_h[3]);
-    branch_v[0] <= 31'(product_v[0]) + 31'(product_v[2]);
-    branch_v[1] <= 31'(product_v[1]) + 31'(product_v[3]);
-  end
-
-  // round by 17 bits and clip to 12
-  function automatic logic signed [S-1:0] requantize_branch(input logic signed [30:0] value);
+  // sum tap pairs n and n + 128, round by 17 bits and clip to 12
+  function automatic logic signed [S-1:0] requantize_branch(input logic signed [29:0] first,
+                                                            input logic signed [29:0] second);
+    logic signed [30:0] branch;
     logic signed [14:0] rounded;
-    rounded = 15'((32'(value) + 32'sd65536) >>> 17);
+    branch  = 31'(first) + 31'(second);
+    rounded = 15'(branch >>> 17) + 15'(branch[16]);
     if (rounded > 15'sd2047)       return 12'sd2047;
     else if (rounded < -15'sd2047) return -12'sd2047;
     else                           return S'(rounded);
@@ -228,14 +221,14 @@ module analysis_bank
   logic signed [S-1:0] a_upper_re, a_upper_im, a_lower_re, a_lower_im;
 
   always_ff @(posedge clk) begin
-    a_upper_re <= requantize_branch(branch_h[0]);
-    a_upper_im <= requantize_branch(branch_v[0]);
-    a_lower_re <= requantize_branch(branch_h[1]);
-    a_lower_im <= requantize_branch(branch_v[1]);
+    a_upper_re <= requantize_branch(product_h[0], product_h[2]);
+    a_upper_im <= requantize_branch(product_v[0], product_v[2]);
+    a_lower_re <= requantize_branch(product_h[1], product_h[3]);
+    a_lower_im <= requantize_branch(product_v[1], product_v[3]);
   end
 
   // delay the sweep start to the filter output
-  logic [5:2] sweep_start;
+  logic [4:2] sweep_start;
   logic       start_1;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -244,7 +237,7 @@ module analysis_bank
       sweep_start <= '0;
     end else begin
       start_1     <= read_run && read_count == 6'd0;
-      sweep_start <= {sweep_start[4:2], start_1};
+      sweep_start <= {sweep_start[3:2], start_1};
     end
 
   // ---------------------------------------------------------------------
@@ -257,7 +250,7 @@ module analysis_bank
   fft_engine #(.INVERSE(1'b0), .IN_WIDTH(S), .OUT_WIDTH(20)) fft (
     .clk          (clk),
     .rst_n        (rst_n),
-    .in_start     (sweep_start[5]),
+    .in_start     (sweep_start[4]),
     .in_upper_re  (a_upper_re),
     .in_upper_im  (a_upper_im),
     .in_lower_re  (a_lower_re),
@@ -346,7 +339,7 @@ module analysis_bank
     hop_info_t  info;
   } bin_tag_t;
 
-  localparam int BIN_STAGES = 7;
+  localparam int BIN_STAGES = 6;
   bin_tag_t bin_tag [1:BIN_STAGES];
 
   always_ff @(posedge clk or negedge rst_n)
@@ -357,11 +350,6 @@ module analysis_bank
       for (int k = 2; k <= BIN_STAGES; k++) bin_tag[k] <= bin_tag[k-1];
     end
 
-  // separate H and V from Z[k] and Z[128 - k]
-  logic signed [19:0] zk_re, zk_im, zm_re, zm_im;
-  logic signed [21:0] h_re_2, h_im_2, v_re_2, v_im_2;
-  logic               flip_2;
-
   // register the bank outputs, which have no register of their own
   logic [39:0] low_word_2, high_word_2;
 
@@ -369,6 +357,19 @@ module analysis_bank
     low_word_2  <= low_word;
     high_word_2 <= high_word;
   end
+
+  // pick the group shift q, held to 1 .. 8
+  function automatic logic [3:0] group_shift(input logic [3:0] value);
+    if (value < 4'd1)      return 4'd1;
+    else if (value > 4'd8) return 4'd8;
+    else                   return value;
+  endfunction
+
+  // separate H and V from Z[k] and Z[128 - k]
+  logic signed [19:0] zk_re, zk_im, zm_re, zm_im;
+  logic signed [21:0] h_re_2, h_im_2, v_re_2, v_im_2;
+  logic               flip_2;
+  logic [3:0]         q_h_2, q_v_2;
 
   assign zk_re = $signed(low_word_2[39:20]);
   assign zk_im = $signed(low_word_2[19:0]);
@@ -381,53 +382,39 @@ module analysis_bank
     v_re_2 <= 22'(zk_im) + 22'(zm_im);
     v_im_2 <= 22'(zm_re) - 22'(zk_re);
     flip_2 <= bin_tag[2].bin[0] && bin_tag[2].info.hop[0];
+    q_h_2  <= group_shift(shift_h[bin_tag[2].bin[5:3]]);
+    q_v_2  <= group_shift(shift_v[bin_tag[2].bin[5:3]]);
   end
 
-  // negate odd bins of odd hops
-  logic signed [21:0] h_re_3, h_im_3, v_re_3, v_im_3;
-
-  always_ff @(posedge clk) begin
-    h_re_3 <= flip_2 ? -h_re_2 : h_re_2;
-    h_im_3 <= flip_2 ? -h_im_2 : h_im_2;
-    v_re_3 <= flip_2 ? -v_re_2 : v_re_2;
-    v_im_3 <= flip_2 ? -v_im_2 : v_im_2;
-  end
-
-  // pick the group shift q, held to 1 .. 8
-  function automatic logic [3:0] group_shift(input logic [3:0] value);
-    if (value < 4'd1)      return 4'd1;
-    else if (value > 4'd8) return 4'd8;
-    else                   return value;
+  // Negate odd bins of odd hops and add half an LSB of the 2^(q+1) step in
+  // one adder, as ~v + (2^q + 1). The value before rounding is exact, so
+  // the order of sign change and rounding is kept.
+  function automatic logic signed [21:0] flip_round(input logic signed [21:0] value,
+                                                    input logic flip,
+                                                    input logic [3:0] shift);
+    return (value ^ {22{flip}}) + ((22'sd1 <<< shift) | 22'(flip));
   endfunction
 
-  logic [3:0] q_h_3, q_v_3;
+  logic signed [21:0] h_re_3, h_im_3, v_re_3, v_im_3;
+  logic [3:0]         q_h_3, q_v_3;
 
   always_ff @(posedge clk) begin
-    q_h_3 <= group_shift(shift_h[bin_tag[3].bin[5:3]]);
-    q_v_3 <= group_shift(shift_v[bin_tag[3].bin[5:3]]);
-  end
-
-  // add half an LSB of the 2^(q+1) step
-  logic signed [21:0] h_re_4, h_im_4, v_re_4, v_im_4;
-  logic [3:0]         q_h_4, q_v_4;
-
-  always_ff @(posedge clk) begin
-    h_re_4 <= h_re_3 + (22'sd1 <<< q_h_3);
-    h_im_4 <= h_im_3 + (22'sd1 <<< q_h_3);
-    v_re_4 <= v_re_3 + (22'sd1 <<< q_v_3);
-    v_im_4 <= v_im_3 + (22'sd1 <<< q_v_3);
-    q_h_4  <= q_h_3;
-    q_v_4  <= q_v_3;
+    h_re_3 <= flip_round(h_re_2, flip_2, q_h_2);
+    h_im_3 <= flip_round(h_im_2, flip_2, q_h_2);
+    v_re_3 <= flip_round(v_re_2, flip_2, q_v_2);
+    v_im_3 <= flip_round(v_im_2, flip_2, q_v_2);
+    q_h_3  <= q_h_2;
+    q_v_3  <= q_v_2;
   end
 
   // shift
-  logic signed [19:0] h_re_5, h_im_5, v_re_5, v_im_5;
+  logic signed [19:0] h_re_4, h_im_4, v_re_4, v_im_4;
 
   always_ff @(posedge clk) begin
-    h_re_5 <= 20'(h_re_4 >>> (q_h_4 + 1'b1));
-    h_im_5 <= 20'(h_im_4 >>> (q_h_4 + 1'b1));
-    v_re_5 <= 20'(v_re_4 >>> (q_v_4 + 1'b1));
-    v_im_5 <= 20'(v_im_4 >>> (q_v_4 + 1'b1));
+    h_re_4 <= 20'(h_re_3 >>> (q_h_3 + 1'b1));
+    h_im_4 <= 20'(h_im_3 >>> (q_h_3 + 1'b1));
+    v_re_4 <= 20'(v_re_3 >>> (q_v_3 + 1'b1));
+    v_im_4 <= 20'(v_im_3 >>> (q_v_3 + 1'b1));
   end
 
   // flag values beyond 13 bits and clip to 12
@@ -442,12 +429,12 @@ module analysis_bank
   endfunction
 
   always_ff @(posedge clk) begin
-    out_h_re  <= clip(h_re_5);
-    out_h_im  <= clip(h_im_5);
-    out_v_re  <= clip(v_re_5);
-    out_v_im  <= clip(v_im_5);
-    out_h_bad <= wide(h_re_5) || wide(h_im_5);
-    out_v_bad <= wide(v_re_5) || wide(v_im_5);
+    out_h_re  <= clip(h_re_4);
+    out_h_im  <= clip(h_im_4);
+    out_v_re  <= clip(v_re_4);
+    out_v_im  <= clip(v_im_4);
+    out_h_bad <= wide(h_re_4) || wide(h_im_4);
+    out_v_bad <= wide(v_re_4) || wide(v_im_4);
   end
 
   always_comb begin

@@ -46,28 +46,30 @@ module fft_butterfly #(
     .out_data ({first_re, first_im})
   );
 
-  // rotate the second operand of lower-lane pairs by -j (+j inverse)
-  logic signed [WIDTH-1:0] a_re, a_im;
-  logic signed [WIDTH:0]   b_re, b_im;
+  // Rotate the second operand of lower-lane pairs by -j (+j inverse) by
+  // swapping its parts and the add and subtract, so no negation is built.
+  logic                    rotate;
+  logic signed [WIDTH-1:0] cross_part_re, cross_part_im;
+  logic                    negate_re, negate_im;
+
+  assign rotate        = ROTATE && !second_half;
+  assign cross_part_re = rotate ? second_im : second_re;
+  assign cross_part_im = rotate ? second_re : second_im;
+  assign negate_re     = rotate && INVERSE;
+  assign negate_im     = rotate && !INVERSE;
+
+  // add or subtract
+  function automatic logic signed [WIDTH:0] add_sub(input logic signed [WIDTH-1:0] a,
+                                                    input logic signed [WIDTH-1:0] b,
+                                                    input logic subtract);
+    return subtract ? (WIDTH+1)'(a) - (WIDTH+1)'(b) : (WIDTH+1)'(a) + (WIDTH+1)'(b);
+  endfunction
 
   always_ff @(posedge clk) begin
-    a_re <= first_re;
-    a_im <= first_im;
-    if (ROTATE && !second_half) begin
-      b_re <= INVERSE ? -(WIDTH+1)'(second_im) :  (WIDTH+1)'(second_im);
-      b_im <= INVERSE ?  (WIDTH+1)'(second_re) : -(WIDTH+1)'(second_re);
-    end else begin
-      b_re <= (WIDTH+1)'(second_re);
-      b_im <= (WIDTH+1)'(second_im);
-    end
-  end
-
-  // add and subtract
-  always_ff @(posedge clk) begin
-    sum_re  <= (WIDTH+1)'(a_re) + b_re;
-    sum_im  <= (WIDTH+1)'(a_im) + b_im;
-    diff_re <= (WIDTH+1)'(a_re) - b_re;
-    diff_im <= (WIDTH+1)'(a_im) - b_im;
+    sum_re  <= add_sub(first_re, cross_part_re, negate_re);
+    diff_re <= add_sub(first_re, cross_part_re, !negate_re);
+    sum_im  <= add_sub(first_im, cross_part_im, negate_im);
+    diff_im <= add_sub(first_im, cross_part_im, !negate_im);
   end
 
 endmodule

@@ -31,41 +31,48 @@ module fft_engine #(
   localparam int W_D = IN_WIDTH + 18;
   localparam int W_E = IN_WIDTH + 19;
 
-  // Stage input times after the frame start
+  // Stage input times after the frame start. A butterfly adds its depth
+  // plus one cycle and a kernel multiplier three.
   localparam int AT_B  = 1;
-  localparam int AT_C  = AT_B + 32 + 2;
-  localparam int AT_D  = AT_C + 4;
-  localparam int AT_E  = AT_D + 16 + 2;
-  localparam int AT_R1 = AT_E + 8 + 2;
+  localparam int AT_C  = AT_B + 32 + 1;
+  localparam int AT_D  = AT_C + 3;
+  localparam int AT_E  = AT_D + 16 + 1;
+  localparam int AT_R1 = AT_E + 8 + 1;
   localparam int AT_TW = AT_R1 + 1;
-  localparam int AT_F  = AT_TW + 4;
-  localparam int AT_W8 = AT_F + 4 + 2;
-  localparam int AT_G  = AT_W8 + 4;
-  localparam int AT_H  = AT_G + 2 + 2;
-  localparam int AT_R2 = AT_H + 1 + 2;
+  localparam int AT_F  = AT_TW + 3;
+  localparam int AT_W8 = AT_F + 4 + 1;
+  localparam int AT_G  = AT_W8 + 3;
+  localparam int AT_H  = AT_G + 2 + 1;
+  localparam int AT_R2 = AT_H + 1 + 1;
   localparam int AT_Z  = AT_R2 + 1;
 
   localparam int TAPS = 11;
   localparam int TAP_AT [TAPS] = '{AT_B, AT_C, AT_D, AT_E, AT_TW, AT_F, AT_W8, AT_G, AT_H, AT_R2, AT_Z};
   localparam int B = 0, C = 1, D = 2, E = 3, TW = 4, F = 5, W8 = 6, G = 7, H = 8, Z = 10;
 
-  // delay the frame start to every stage
-  logic [AT_Z:1] start_line;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) start_line <= '0;
-    else        start_line <= {start_line[AT_Z-1:1], in_start};
-
-  // run a frame phase counter at every stage
+  // Run a frame phase counter at every stage. Each stage starts from the
+  // counter before it, which is safe because every gap between stages is
+  // shorter than a frame and frames are at least a frame apart.
   logic [TAPS-1:0]      active;
   logic [TAPS-1:0][5:0] phase;
+  logic [TAPS-2:0]      running;
+  logic [TAPS-2:0][5:0] counts;
+  logic                 start_b;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) start_b <= 1'b0;
+    else        start_b <= in_start;
 
   for (genvar t = 0; t < TAPS; t++) begin : counters
     logic       run;
     logic [5:0] count;
     logic       start;
 
-    assign start = start_line[TAP_AT[t]];
+    if (t == 0) begin : first
+      assign start = start_b;
+    end else begin : later
+      assign start = running[t-1] && counts[t-1] == 6'(TAP_AT[t] - TAP_AT[t-1]);
+    end
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
@@ -78,6 +85,11 @@ module fft_engine #(
         count <= count + 1'b1;
         if (count == 6'd63) run <= 1'b0;
       end
+
+    if (t < TAPS - 1) begin : next
+      assign running[t] = run;
+      assign counts[t]  = count;
+    end
 
     assign active[t] = start || run;
     assign phase[t]  = start ? 6'd0 : count;
@@ -174,13 +186,13 @@ module fft_engine #(
     .diff_im     (y_lower_im)
   );
 
-  // round the first pass
+  // Round the first pass. rnd(v, s) is (v >>> s) plus bit s - 1, which
+  // needs only an incrementer on the kept bits.
   localparam int SHIFT1 = INVERSE ? 19 : 14;
 
   function automatic logic signed [16:0] round_first(input logic signed [W_E-1:0] value);
-    logic signed [W_E:0] rounded;
-    rounded = (W_E+1)'(value) + ((W_E+1)'(1) <<< (SHIFT1 - 1));
-    rounded = rounded >>> SHIFT1;
+    logic signed [W_E-SHIFT1:0] rounded;
+    rounded = (W_E-SHIFT1+1)'(value >>> SHIFT1) + (W_E-SHIFT1+1)'(value[SHIFT1-1]);
     if (INVERSE && rounded > 65535)       return 17'sd65535;
     else if (INVERSE && rounded < -65535) return -17'sd65535;
     else                                  return 17'(rounded);
@@ -289,12 +301,11 @@ module fft_engine #(
   );
 
   // round the second pass
-  localparam logic signed [35:0] LIMIT2 = (36'sd1 <<< (OUT_WIDTH - 1)) - 1;
+  localparam logic signed [21:0] LIMIT2 = (22'sd1 <<< (OUT_WIDTH - 1)) - 1;
 
   function automatic logic signed [OUT_WIDTH-1:0] round_second(input logic signed [34:0] value);
-    logic signed [35:0] rounded;
-    rounded = 36'(value) + (36'sd1 <<< 13);
-    rounded = rounded >>> 14;
+    logic signed [21:0] rounded;
+    rounded = 22'(value >>> 14) + 22'(value[13]);
     if (INVERSE && rounded > LIMIT2)       return OUT_WIDTH'(LIMIT2);
     else if (INVERSE && rounded < -LIMIT2) return OUT_WIDTH'(-LIMIT2);
     else                                   return OUT_WIDTH'(rounded);

@@ -14,8 +14,10 @@ module fft_k16_multiplier
   output logic signed [OW-1:0]    out_im
 );
 
-  // K16[q] = K16[q mod 4] (-j)^(q div 4) holds exactly, so only the
-  // constants 2^14, 15137, 11585 and 6270 are built here.
+  localparam int N = WIDTH;
+
+  // K16[q] = K16[q mod 4] (-j)^(q div 4) and K16[3] = -j conj(K16[1]) hold
+  // exactly, so only 2^14, 15137, 6270 and 11585 are built here.
   if (K16_RE[0] != 16384 || K16_IM[0] != 0 || K16_RE[1] != 15137 || K16_IM[1] != -6270 ||
       K16_RE[2] != 11585 || K16_IM[2] != -11585 || K16_RE[3] != 6270 || K16_IM[3] != -15137)
   begin : constant_check
@@ -23,79 +25,123 @@ module fft_k16_multiplier
   end
 
   logic [3:0] conjugated;
+  logic [1:0] base;
+  logic [1:0] turns;
+
   assign conjugated = INVERSE ? 4'(5'd16 - {1'b0, index}) : index;
+  assign base       = conjugated[1:0];
+  assign turns      = conjugated[3:2] + 2'(base == 2'd3);
 
-  // rotate by a power of -j
-  logic signed [WIDTH-1:0] x1, y1;
-  logic [1:0]              base1;
+  // rotate by a power of -j, and form x + y and y - x for K16[2]
+  logic signed [N-1:0] x1, y1;
+  logic signed [N:0]   s1, d1;
+  logic [1:0]          base1, turns1;
+
+  logic signed [N-1:0] part_x, part_y;
+  logic                negate_x, negate_y;
+
+  assign part_x   = turns[0] ? in_im : in_re;
+  assign part_y   = turns[0] ? in_re : in_im;
+  assign negate_x = turns[1];
+  assign negate_y = turns[1] ^ turns[0];
 
   always_ff @(posedge clk) begin
-    base1 <= conjugated[1:0];
-    case (conjugated[3:2])
-      2'd0: begin x1 <=  in_re; y1 <=  in_im; end
-      2'd1: begin x1 <=  in_im; y1 <= -in_re; end
-      2'd2: begin x1 <= -in_re; y1 <= -in_im; end
-      default: begin x1 <= -in_im; y1 <= in_re; end
+    x1 <= (part_x ^ {N{negate_x}}) + N'(negate_x);
+    y1 <= (part_y ^ {N{negate_y}}) + N'(negate_y);
+    s1 <= (N+1)'(in_re) + (N+1)'(in_im);
+    d1 <= (N+1)'(in_im) - (N+1)'(in_re);
+    base1  <= base;
+    turns1 <= turns;
+  end
+
+  // Form the small multiples with two-operand adders only, so that no
+  // multi-operand adder is built in LUTs.
+  logic signed [N+3:0] x15, y15;
+  logic signed [N+2:0] s3, d3;
+
+  assign x15 = ((N+4)'(x1) <<< 4) - (N+4)'(x1);
+  assign y15 = ((N+4)'(y1) <<< 4) - (N+4)'(y1);
+  assign s3  = ((N+3)'(s1) <<< 1) + (N+3)'(s1);
+  assign d3  = ((N+3)'(d1) <<< 1) + (N+3)'(d1);
+
+  logic signed [N+5:0] x59, y59, x33, y33, x63, y63;
+  logic signed [N+1:0] x3, y3;
+  logic signed [N+6:0] s45, d45;
+  logic signed [N+7:0] s65, d65;
+  logic signed [N-1:0] x2, y2;
+  logic [1:0]          base2, turns2;
+
+  always_ff @(posedge clk) begin
+    x59 <= ((N+6)'(x15) <<< 2) - (N+6)'(x1);
+    y59 <= ((N+6)'(y15) <<< 2) - (N+6)'(y1);
+    x33 <= ((N+6)'(x1) <<< 5) + (N+6)'(x1);
+    y33 <= ((N+6)'(y1) <<< 5) + (N+6)'(y1);
+    x63 <= ((N+6)'(x1) <<< 6) - (N+6)'(x1);
+    y63 <= ((N+6)'(y1) <<< 6) - (N+6)'(y1);
+    x3  <= ((N+2)'(x1) <<< 1) + (N+2)'(x1);
+    y3  <= ((N+2)'(y1) <<< 1) + (N+2)'(y1);
+    s45 <= ((N+7)'(s3) <<< 4) - (N+7)'(s3);
+    d45 <= ((N+7)'(d3) <<< 4) - (N+7)'(d3);
+    s65 <= ((N+8)'(s1) <<< 6) + (N+8)'(s1);
+    d65 <= ((N+8)'(d1) <<< 6) + (N+8)'(d1);
+    x2  <= x1;
+    y2  <= y1;
+    base2  <= base1;
+    turns2 <= turns1;
+  end
+
+  // Complete 15137 = 59 * 2^8 + 33, 6270 = 2 (3 * 2^10 + 63) and
+  // 11585 = 45 * 2^8 + 65, adding only the bits above each shift.
+  logic signed [N+5:0] x59_upper, y59_upper;
+  logic signed [N+1:0] x3_upper, y3_upper;
+  logic signed [N+6:0] s45_upper, d45_upper;
+
+  assign x59_upper = x59 + (N+6)'(x33 >>> 8);
+  assign y59_upper = y59 + (N+6)'(y33 >>> 8);
+  assign x3_upper  = x3 + (N+2)'(x63 >>> 10);
+  assign y3_upper  = y3 + (N+2)'(y63 >>> 10);
+  assign s45_upper = s45 + (N+7)'(s65 >>> 8);
+  assign d45_upper = d45 + (N+7)'(d65 >>> 8);
+
+  logic signed [OW-1:0] x15137, y15137, x6270, y6270, s11585, d11585;
+
+  assign x15137 = OW'($signed({x59_upper, x33[7:0]}));
+  assign y15137 = OW'($signed({y59_upper, y33[7:0]}));
+  assign x6270  = OW'($signed({x3_upper, x63[9:0], 1'b0}));
+  assign y6270  = OW'($signed({y3_upper, y63[9:0], 1'b0}));
+  assign s11585 = OW'($signed({s45_upper, s65[7:0]}));
+  assign d11585 = OW'($signed({d45_upper, d65[7:0]}));
+
+  // Combine for the selected constant. K16[2] takes x + y and y - x from
+  // before the rotation, so the rotation becomes a swap and a sign here.
+  logic signed [OW-1:0] first_re, first_im, second_re, second_im;
+  logic                 subtract_re, subtract_im;
+
+  always_comb begin
+    case (base2)
+      2'd0: begin
+        first_re  = OW'(x2) <<< 14;  second_re = '0;
+        first_im  = OW'(y2) <<< 14;  second_im = '0;
+        subtract_re = 1'b0;          subtract_im = 1'b0;
+      end
+      2'd2: begin
+        first_re  = '0;  second_re = turns2[0] ? d11585 : s11585;
+        first_im  = '0;  second_im = turns2[0] ? s11585 : d11585;
+        subtract_re = turns2[1];
+        subtract_im = turns2[1] ^ turns2[0];
+      end
+      default: begin
+        first_re  = x15137;  second_re = y6270;
+        first_im  = y15137;  second_im = x6270;
+        subtract_re = base2[1];
+        subtract_im = !base2[1];
+      end
     endcase
   end
 
-  // form partial sums of the shift-add terms
-  logic signed [OW-1:0] x, y, s, d;
-  assign x = OW'(x1);
-  assign y = OW'(y1);
-  assign s = OW'(x1) + OW'(y1);
-  assign d = OW'(y1) - OW'(x1);
-
-  logic signed [OW-1:0] x15_a, x15_b, y15_a, y15_b, x6_a, x6_b, y6_a, y6_b;
-  logic signed [OW-1:0] s11_a, s11_b, d11_a, d11_b, x2, y2;
-  logic signed [OW-1:0] x1_late, y1_late, s_late, d_late;
-  logic [1:0]           base2;
-
   always_ff @(posedge clk) begin
-    x15_a <= (x <<< 14) - (x <<< 10);
-    x15_b <= (x <<< 5) - (x <<< 8);
-    y15_a <= (y <<< 14) - (y <<< 10);
-    y15_b <= (y <<< 5) - (y <<< 8);
-    x6_a  <= (x <<< 12) + (x <<< 11);
-    x6_b  <= (x <<< 7) - (x <<< 1);
-    y6_a  <= (y <<< 12) + (y <<< 11);
-    y6_b  <= (y <<< 7) - (y <<< 1);
-    s11_a <= (s <<< 13) + (s <<< 12);
-    s11_b <= (s <<< 8) - (s <<< 10);
-    d11_a <= (d <<< 13) + (d <<< 12);
-    d11_b <= (d <<< 8) - (d <<< 10);
-    x1_late <= x;
-    y1_late <= y;
-    s_late  <= (s <<< 6) + s;
-    d_late  <= (d <<< 6) + d;
-    x2    <= x <<< 14;
-    y2    <= y <<< 14;
-    base2 <= base1;
+    out_re <= first_re + (second_re ^ {OW{subtract_re}}) + OW'(subtract_re);
+    out_im <= first_im + (second_im ^ {OW{subtract_im}}) + OW'(subtract_im);
   end
-
-  // complete the products
-  logic signed [OW-1:0] x15, y15, x6, y6, s11, d11, x3, y3;
-  logic [1:0]           base3;
-
-  always_ff @(posedge clk) begin
-    x15   <= x15_a + x15_b + x1_late;
-    y15   <= y15_a + y15_b + y1_late;
-    x6    <= x6_a + x6_b;
-    y6    <= y6_a + y6_b;
-    s11   <= s11_a + s11_b + s_late;
-    d11   <= d11_a + d11_b + d_late;
-    x3    <= x2;
-    y3    <= y2;
-    base3 <= base2;
-  end
-
-  // combine for the selected constant
-  always_ff @(posedge clk)
-    case (base3)
-      2'd0: begin out_re <= x3;        out_im <= y3;        end
-      2'd1: begin out_re <= x15 + y6;  out_im <= y15 - x6;  end
-      2'd2: begin out_re <= s11;       out_im <= d11;       end
-      default: begin out_re <= x6 + y15; out_im <= y6 - x15; end
-    endcase
 
 endmodule

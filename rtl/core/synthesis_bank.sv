@@ -144,13 +144,13 @@ module synthesis_bank
     if (!rst_n) start_1 <= 1'b0;
     else        start_1 <= read_run && read_count == 6'd0;
 
-  // scale by 2^(7 - r) and undo the odd-hop sign change
+  // undo the odd-hop sign change and scale by 2^(7 - r)
   function automatic logic signed [19:0] restore(input logic signed [11:0] value,
                                                  input logic [2:0] shift,
                                                  input logic negate);
-    logic signed [19:0] scaled;
-    scaled = 20'(value) <<< (3'd7 - shift);
-    return negate ? -scaled : scaled;
+    logic signed [12:0] signed_value;
+    signed_value = negate ? -13'(value) : 13'(value);
+    return 20'(signed_value) <<< (3'd7 - shift);
   endfunction
 
   logic [2:0]         high_group;
@@ -361,29 +361,28 @@ module synthesis_bank
       product_v[k] <= 36'(tap_2[k]) * 36'(z_v[k]);
     end
 
-  // add the four overlapping hops
+  // add the four overlapping hops, round by 25 bits and clip to 12
   logic signed [36:0] pair_h [2], pair_v [2];
-  logic signed [37:0] total_h, total_v;
 
   always_ff @(posedge clk) begin
     pair_h[0] <= 37'(product_h[0]) + 37'(product_h[1]);
     pair_h[1] <= 37'(product_h[2]) + 37'(product_h[3]);
     pair_v[0] <= 37'(product_v[0]) + 37'(product_v[1]);
     pair_v[1] <= 37'(product_v[2]) + 37'(product_v[3]);
-    total_h   <= 38'(pair_h[0]) + 38'(pair_h[1]);
-    total_v   <= 38'(pair_v[0]) + 38'(pair_v[1]);
   end
 
-  // round by 25 bits and clip to 12
-  function automatic logic signed [SAMPLE_W-1:0] requantize(input logic signed [37:0] value);
-    logic signed [37:0] rounded;
-    rounded = (value + (38'sd1 <<< 24)) >>> 25;
-    if (rounded > 38'sd2047)       return 12'sd2047;
-    else if (rounded < -38'sd2047) return -12'sd2047;
+  function automatic logic signed [SAMPLE_W-1:0] requantize(input logic signed [36:0] first,
+                                                            input logic signed [36:0] second);
+    logic signed [37:0] total;
+    logic signed [13:0] rounded;
+    total   = 38'(first) + 38'(second);
+    rounded = 14'(total >>> 25) + 14'(total[24]);
+    if (rounded > 14'sd2047)       return 12'sd2047;
+    else if (rounded < -14'sd2047) return -12'sd2047;
     else                           return SAMPLE_W'(rounded);
   endfunction
 
-  localparam int FILTER_STAGES = 6;
+  localparam int FILTER_STAGES = 5;
   logic [FILTER_STAGES:2] sweep_line, first_line;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -396,8 +395,8 @@ module synthesis_bank
     end
 
   always_ff @(posedge clk) begin
-    out_h <= requantize(total_h);
-    out_v <= requantize(total_v);
+    out_h <= requantize(pair_h[0], pair_h[1]);
+    out_v <= requantize(pair_v[0], pair_v[1]);
   end
 
   assign out_valid     = sweep_line[FILTER_STAGES];

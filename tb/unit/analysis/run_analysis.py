@@ -9,6 +9,7 @@ import subprocess
 import sys
 
 import bank_reference
+import model_check
 
 FULL = 2047
 
@@ -75,6 +76,14 @@ def expected_rows(case, taps):
     return rows
 
 
+def model_rows(case):
+    name, shift_h, shift_v, runs, gap = case
+    rows = []
+    for h, v in runs:
+        rows += model_check.analysis_rows(h, v, shift_h, shift_v)
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("binary")
@@ -107,6 +116,18 @@ def main():
         else:
             passed += 1
             print(f"ok   {case[0]}: {len(want)} bins ({settled} settled) match", flush=True)
+        model = model_rows(case)
+        rtl = [(g[3],) + tuple(g[4:]) for g in got]
+        differ = [i for i in range(min(len(rtl), len(model))) if rtl[i] != model[i]]
+        if len(rtl) != len(model) or differ:
+            failed += 1
+            print(f"FAIL {case[0]}: {len(rtl)} bins, model has {len(model)}, "
+                  f"{len(differ)} differ from the model")
+            for i in differ[:4]:
+                print(f"  bin row {i}: rtl {rtl[i]}, model {model[i]}")
+        else:
+            passed += 1
+            print(f"ok   {case[0]}: {len(model)} bins ({settled} settled) match the model", flush=True)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -10,6 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "analysis"))
 import bank_reference  # noqa: E402
+import model_check  # noqa: E402
 
 
 def make_cases(rng):
@@ -96,6 +97,22 @@ def main():
         else:
             passed += 1
             print(f"ok   {case[0]}: {len(want)} samples match", flush=True)
+        model = []
+        for hops in case[3]:
+            model += [(int(n == 0),) + row[1:] for n, row in
+                      enumerate(model_check.synthesis_rows(hops, case[1], case[2]))]
+        rtl = got
+        settled = sum(max(0, 64 * len(hops) - model_check.SETTLED_SAMPLE) for hops in case[3])
+        differ = [i for i in range(min(len(rtl), len(model))) if rtl[i] != model[i]]
+        if len(rtl) != len(model) or differ:
+            failed += 1
+            print(f"FAIL {case[0]}: {len(rtl)} samples, model has {len(model)}, "
+                  f"{len(differ)} differ from the model")
+            for i in differ[:4]:
+                print(f"  sample {i}: rtl {rtl[i]}, model {model[i]}")
+        else:
+            passed += 1
+            print(f"ok   {case[0]}: {len(model)} samples ({settled} settled) match the model", flush=True)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

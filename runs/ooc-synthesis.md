@@ -10,53 +10,66 @@ The synthesis bank of one antenna (`synthesis_bank`, with the inverse
       rtl/core/fft_k16_multiplier.sv rtl/core/fft_twiddle.sv rtl/core/fft_engine.sv \
       rtl/core/synthesis_bank.sv
 
-`make ooc-banks` runs the same command. As for the analysis bank, the
-coefficient package was a stand-in in the final format, and the run must be
-repeated with the generated package.
+`make ooc-banks` runs the same command. The runs below use the generated
+coefficient package.
+
+## Where the area went
+
+The same per-instance count as for the analysis bank (hierarchy kept, COMB
+as LUT4 plus two per CCU2C) gave this breakdown of the first bank:
+
+| Part | COMB | FF | DPR16X4 |
+|---|---|---|---|
+| K16 multipliers, first pass (two lanes, 22-bit input) | 2,698 | 1,580 | 0 |
+| K16 multipliers, second pass (two lanes) | 2,314 | 1,356 | 0 |
+| Twiddle multipliers | 1,371 | 715 | 0 |
+| Butterfly adders and commutators | 1,666 | 1,467 | 0 |
+| Butterfly delay lines | 122 | 1,080 | 120 |
+| Engine control and pass rounding (39-bit first pass) | 970 | 384 | 0 |
+| Bank top (restore, packing, overlap-add sums, control) | 1,216 | 1,115 | 2 |
+| Block RAM wrappers (read-during-write logic) | 300 | 542 | 0 |
+
+The second-pass kernels are overcounted here for the reason given in the
+analysis record. The inverse first pass takes a 20-bit spectrum, so its
+kernel multipliers and butterflies run 8 bits wider than in the analysis
+bank, and its 39-bit rounding with saturation was built with full-width
+constant adders.
+
+## Changes
+
+The engine changes of the analysis record apply here too (kernel
+multiplier, butterfly, rounding, twiddle, stage counters). In the bank top,
+the odd-hop sign is applied to the 12-bit bin before the 2^(7 - r) shift
+(13 bits instead of 20), and the overlap-add rounds with an incrementer
+after the last sum, which also removed one register stage.
 
 ## Result
 
-| Item | First run | Final run |
+| Item | Before | After |
 |---|---|---|
-| Fmax, clk | 80.15 MHz | 98.98 MHz |
-| Worst path | 12.47 ns, bin copy DP16KD output through the restore shift | 10.10 ns, bin counter through the group shift select and restore shift |
-| TRELLIS_COMB | 10,014 | 10,033 |
-| LUT4 / CCU2C (yosys) | 4,514 / 2,047 | 4,533 / 2,047 |
-| TRELLIS_FF | 6,893 | 6,997 |
+| Fmax, clk | 98.98 MHz | 94.90 MHz |
+| Worst path | 10.10 ns, bin counter through the group shift select and restore shift | 10.54 ns, stage phase counter through the commutator select into the stage E adder (7.18 ns routing) |
+| TRELLIS_COMB | 10,033 | 9,252 |
+| LUT4 / CCU2C (yosys) | 4,533 / 2,047 | 3,616 / 2,089 |
+| TRELLIS_FF | 6,997 | 5,379 |
 | TRELLIS_RAMW (DPR16X4) | 122 | 122 |
 | DP16KD | 10 | 10 |
 | MULT18X18D | 14 | 14 |
-| Place and route time | 204 s | 169 s |
+| Place and route time | 169 s | 109 s |
 
-    Info: Max frequency for clock 'clk': 98.98 MHz (PASS at 80.00 MHz)
-    Info: 3.81 ns logic, 6.29 ns routing
+    Info: Max frequency for clock 'clk': 94.90 MHz (PASS at 80.00 MHz)
+    Info: 3.36 ns logic, 7.18 ns routing
 
-## Cause and fix
+## Targets not met
 
-The first run passed by 0.15 MHz. Its worst path ran from a DP16KD without an
-output register (4.85 ns clock-to-output) through the 2^(7 - r) shift and the
-sign change. A register was added behind both bin copies. The worst path
-is now the per-group shift select and the restore shift in one cycle, which
-is routing-dominated (6.29 of 10.10 ns). Registering the selected shift
-separately would move the synthesis bank near the analysis bank's figure
-and is the next step for 180 MHz silicon.
+The bank misses its area targets: 9,252 COMB against at most 5,000, 5,379
+FF against about 4,000, and 10 DP16KD against 6 to 8. The FF count fell by
+23%, the COMB count by 8%. Most of what remains is carry chains of the
+first pass, 37 to 39 bits wide after the kernel multipliers, which the
+exact single rounding of the specification requires. The ten DP16KD are the
+two 48-bit bin copies (2 each), the four IFFT output histories (1 each) and
+the tap ROM (2). The wrapper change described in the analysis record
+(`no_rw_check` in `mem_sdp`) would remove about 290 LUT4 and 540 FF of
+read-during-write logic from the six block RAM instances of this bank.
 
-## Budget
-
-Each antenna uses 14 MULT18X18D as planned (8 overlap-add filter, 6
-twiddle), with no other DSP primitive and no cascade.
-
-| Resource | Estimate | Result |
-|---|---|---|
-| LUTs (TRELLIS_COMB) | about 3,600 | 10,033 |
-| DP16KD | about 6 | 10 |
-
-The inverse first pass is wider than the forward one (20-bit input, 39 bits
-before its rounding), so its kernel multipliers and butterflies cost more
-than in the analysis bank. The ten DP16KD are the two bin copies for the
-Zs[p] and Zs[p + 64] reads (2 each, 48 bits wide), the four IFFT output
-histories of 512 x 36 (1 each, eight hops deep so that the hop being written
-never meets the oldest one read) and the tap ROM (2).
-
-Not checked: other seeds, the generated coefficient package, and the
-in-context result.
+Not checked: other seeds and the in-context result.
