@@ -248,20 +248,32 @@ FFT
   is computed in two passes with ``n = 8 n1 + n2`` and
   ``k = k1 + 16 k2``.
 
-  1. First pass, 16 points for each ``n2``:
-     ``Y[n2][k1] = rnd(sum_n1 a[8 n1 + n2] K16[(n1 k1) mod 16], 14)``.
+  1. First pass, 16 points for each ``n2``, in two radix-4 steps with
+     ``n1 = 4 a + b`` and ``k1 = c + 4 d`` (``a, b, c, d = 0 .. 3``):
+
+     - ``A[b][c] = sum_a a[8 (4 a + b) + n2] (-j)^(a c)``
+     - ``B[b][c] = rnd(A[b][c] K16[b c], 14)``
+     - ``Y[n2][c + 4 d] = sum_b B[b][c] (-j)^(b d)``
+
   2. Twiddle: ``Y'[n2][k1] = rnd(Y[n2][k1] T[n2 k1], 16)``.
-  3. Second pass, 8 points:
-     ``Z[k1 + 16 k2] = rnd(sum_n2 Y'[n2][k1] K16[(2 n2 k2) mod 16], 14)``.
+  3. Second pass, 8 points for each ``k1``, a radix-2 step and a radix-4
+     step with ``n2 = 4 e + f`` and ``k2 = g + 2 h`` (``e, g = 0, 1`` and
+     ``f, h = 0 .. 3``):
+
+     - ``C[f][g] = sum_e Y'[4 e + f][k1] (-1)^(e g)``
+     - ``D[f][g] = rnd(C[f][g] K16[2 f g], 14)``
+     - ``Z[k1 + 16 (g + 2 h)] = sum_f D[f][g] (-j)^(f h)``
 
   ``K16[q] = round(2^14 cos(2 pi q / 16)) - j round(2^14 sin(2 pi q / 16))``
   and ``T[q] = round(2^16 cos(2 pi q / 128)) - j round(2^16 sin(2 pi q / 128))``.
-  Products and sums inside a pass are exact. The passes use constant
-  shift-add multiplication. ``T[0] = 2^16`` and ``T[32] = -j 2^16`` are
-  trivial and bypass the multipliers, so the 104 other twiddles of a
-  frame use 17-bit operands on two three-multiplier complex products. The
-  first pass output fits 17 bits and the output ``Z`` fits 20 bits
-  (derived below).
+  The sums over ``a``, ``b``, ``e`` and ``f`` are exact, and every product
+  with a constant is rounded at once, so the words after each constant
+  multiplier stay close to the data width. ``K16[0] = 2^14``, so the
+  rounding leaves those terms exact. The constant products are built from
+  shift-add terms. ``T[0] = 2^16`` and ``T[32] = -j 2^16`` are trivial and
+  bypass the multipliers, so the 104 other twiddles of a frame use 17-bit
+  operands on two three-multiplier complex products. The first pass
+  output fits 17 bits and the output ``Z`` fits 20 bits (derived below).
 
 Polarization separation and phase correction
   For bin ``k = 0 .. 63`` with ``k' = (128 - k) mod 128``:
@@ -385,11 +397,13 @@ Packing
   ``Zs[128 - k] = (Hr + Vi, Vr - Hi)`` for ``k = 1 .. 63``. ``Zs[64] = 0``.
 
 IFFT
-  The same two passes as the analysis FFT with conjugated constants
-  ``K16*`` and ``T*``, inputs ``Zs[8 n1 + n2]``, and these roundings:
-  first pass ``sat(rnd(., 19), 65535)``, twiddle ``sat(rnd(., 16), 65535)``,
-  second pass ``sat(rnd(., 14), 131071)``. The output ``z[n]`` is 18 bits,
-  with H in the real part and V in the imaginary part.
+  The same steps as the analysis FFT with conjugated constants ``K16*``
+  and ``T*`` and inputs ``Zs[8 n1 + n2]``, with these roundings and
+  clips: ``B = rnd(A K16*[b c], 19)`` and ``Y = sat(sum_b ..., 65535)`` in
+  the first pass, ``Y' = sat(rnd(Y T*, 16), 65535)`` at the twiddle, and
+  ``D = rnd(C K16*[2 f g], 14)`` and ``z = sat(sum_f ..., 131071)`` in the
+  second pass. The output ``z[n]`` is 18 bits, with H in the real part and
+  V in the imaginary part.
 
 Filter
   Output sample ``P = 64 M + i`` (``i = 0 .. 63``), counted from the run

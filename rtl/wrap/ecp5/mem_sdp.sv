@@ -2,6 +2,7 @@
 module mem_sdp #(
   parameter int WIDTH = 16,
   parameter int DEPTH = 1024,
+  parameter bit COLLISION_FREE = 1'b0,
   localparam int AW = $clog2(DEPTH)
 ) (
   input  logic             clk,
@@ -16,12 +17,25 @@ module mem_sdp #(
   // Keep shallow memories in LUT RAM, because a DP16KD would waste 16 kbit on them.
   localparam string STYLE = DEPTH <= 64 ? "distributed" : "block_ram";
 
-  (* syn_ramstyle = STYLE *)
-  logic [WIDTH-1:0] store [DEPTH];
+  // Drop the read-during-write bypass where the user promised that a read
+  // never meets a write to the same address, because it costs logic on
+  // every block RAM.
+  if (COLLISION_FREE) begin : free
+    (* syn_ramstyle = STYLE, no_rw_check *)
+    logic [WIDTH-1:0] store [DEPTH];
 
-  always_ff @(posedge clk) begin
-    if (we) store[waddr] <= wdata;
-    if (re) rdata <= store[raddr];
+    always_ff @(posedge clk) begin
+      if (we) store[waddr] <= wdata;
+      if (re) rdata <= store[raddr];
+    end
+  end else begin : checked
+    (* syn_ramstyle = STYLE *)
+    logic [WIDTH-1:0] store [DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (we) store[waddr] <= wdata;
+      if (re) rdata <= store[raddr];
+    end
   end
 
 endmodule

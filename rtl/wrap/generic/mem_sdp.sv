@@ -2,6 +2,7 @@
 module mem_sdp #(
   parameter int WIDTH = 16,
   parameter int DEPTH = 1024,
+  parameter bit COLLISION_FREE = 1'b0,
   localparam int AW = $clog2(DEPTH)
 ) (
   input  logic             clk,
@@ -14,6 +15,13 @@ module mem_sdp #(
 );
 
   logic [WIDTH-1:0] store [DEPTH];
+
+  // flag a read of the address being written when the user promised none
+  if (COLLISION_FREE) begin : collision_check
+    always_ff @(posedge clk)
+      if (we && re && waddr == raddr)
+        $error("mem_sdp: read of address %0d while it is written", waddr);
+  end
 
   always_ff @(posedge clk) begin
     if (we) store[waddr] <= wdata;
