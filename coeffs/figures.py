@@ -92,31 +92,40 @@ def alias_transfers(weights, freqs_mhz):
     return np.fft.fft(spectra, axis=1) / HOP
 
 
+def first_pass_bound(part, shift):
+    """Largest component of Y when every A component is at most part."""
+    q = np.arange(16)
+    k_sum = (np.abs(np.floor(2 ** 14 * np.cos(2 * np.pi * q / 16) + 0.5))
+             + np.abs(np.floor(2 ** 14 * np.sin(2 * np.pi * q / 16) + 0.5)))
+    # K16[0] products are exact only when the shift is 14
+    return max(sum(part * k_sum[b * c] / 2 ** shift + (0.5 if b * c or shift != 14 else 0)
+                   for b in range(4)) for c in range(4))
+
+
 def stage_widths():
     """Worst-case magnitude of each FFT and IFFT stage, per component."""
-    k16 = np.exp(-2j * np.pi * np.arange(16) / 16)
     rows = []
 
     # Analysis: |u| <= 2047, every input free
     u_max = 2047
-    first = u_max * max(np.sum(np.abs(k16[(np.arange(16) * k) % 16].real)
-                               + np.abs(k16[(np.arange(16) * k) % 16].imag)) for k in range(16))
-    first_mag = 16 * np.sqrt(2) * u_max
-    rows.append(("FFT first pass Y", first, 17))
-    rows.append(("FFT twiddle Y'", first_mag, 17))
-    second = POINTS * np.sqrt(2) * u_max
-    rows.append(("FFT output Z", second, 20))
-    rows.append(("2H, 2V", 2 * POINTS * u_max, 20))
-    rows.append(("requantized r, q = 1", 2 * POINTS * u_max / 4, 18))
+    error_first = 3 * np.sqrt(0.5)
+    error_twiddle = error_first + np.sqrt(0.5)
+    error_output = 8 * error_twiddle + 3 * np.sqrt(0.5)
+    rows.append(("FFT first pass Y", first_pass_bound(4 * u_max, 14), 17))
+    rows.append(("FFT twiddle Y'", 16 * np.sqrt(2) * u_max + error_twiddle, 17))
+    rows.append(("FFT output Z", POINTS * np.sqrt(2) * u_max + error_output, 20))
+    separated = 2 * (POINTS * u_max + error_output)
+    rows.append(("2H, 2V", separated, 20))
+    rows.append(("requantized r, q = 1", separated / 4, 18))
 
     # Synthesis: |b| <= 2047, r = 0
     bin_max = 2047 * 128
     packed = 2 * bin_max
     rows.append(("restored bin b 2^7", bin_max, 19))
     rows.append(("packed Zs", packed, 20))
-    rows.append(("IFFT first pass before clipping", 16 * np.sqrt(2) * packed / 2 ** 5, 17))
-    rows.append(("IFFT twiddle before clipping", np.sqrt(2) * 65535, 17))
-    rows.append(("IFFT output before clipping", 8 * np.sqrt(2) * 65535, 18))
+    rows.append(("IFFT first pass before clipping", first_pass_bound(4 * packed, 19), 17))
+    rows.append(("IFFT twiddle before clipping", np.sqrt(2) * 65535 + 0.5, 17))
+    rows.append(("IFFT output before clipping", 8 * np.sqrt(2) * 65535 + 1.5, 18))
     return rows
 
 

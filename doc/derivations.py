@@ -109,18 +109,31 @@ def word_widths():
     used = used[(used != 0) & (used != 32)]
     part = int(max(np.abs(t_re[used]).max(), np.abs(t_im[used]).max()))
     twiddle_sum = int(max(np.abs(t_re[used] + t_im[used]).max(), np.abs(t_re[used] - t_im[used]).max()))
-    first = math.floor(16 * math.sqrt(2) * 2047)  # |u| <= 2047 after clipping
+
+    # bound the radix steps with |u| <= 2047 after clipping
+    # Every rounded constant product can add half an LSB to each component.
+    q = np.arange(16)
+    k16 = np.hypot(np.floor(16384 * np.cos(2 * np.pi * q / 16) + 0.5),
+                   np.floor(16384 * np.sin(2 * np.pi * q / 16) + 0.5)) / 16384
+    half = math.sqrt(2) / 2
+    radix = 4 * math.sqrt(2) * 2047
+    first_bound = max(sum(radix * k16[b * c] + (half if b * c else 0) for b in range(4)) for c in range(4))
+    first = math.floor(first_bound)
+    turned = first_bound * np.hypot(t_re, t_im).max() / 65536 + half
+    second = max(sum(2 * turned * k16[2 * f * g] + (half if f * g else 0) for f in range(4)) for g in range(2))
     data_sum = math.floor(math.sqrt(2) * first)
     ifft_sum = 2 * 65535
 
     rows = [
         ("Analysis filter operands", f"{bits_signed(int(np.abs(analysis).max()))} x 12 bits",
          "18-bit taps times 12-bit samples"),
-        ("FFT first pass", f"{bits_signed(first)} bits", f"|Y| <= 16 sqrt(2) 2,047 = {grouped(first)}"),
+        ("FFT first pass", f"{bits_signed(first)} bits",
+         f"|Y| <= 16 sqrt(2) 2,047 + 3 roundings = {grouped(first)}"),
         ("Twiddle operands", f"{bits_signed(part)} bits", f"largest non-trivial twiddle part {grouped(part)}"),
         ("Twiddle sum operands", f"{bits_signed(twiddle_sum)} bits", f"largest c + d or d - c {grouped(twiddle_sum)}"),
         ("Data sum operands", f"{bits_signed(data_sum)} bits", f"|Yr| + |Yi| <= sqrt(2) {grouped(first)} = {grouped(data_sum)}"),
-        ("FFT output", f"{bits_signed(math.floor(128 * math.sqrt(2) * 2047))} bits", "|Z| <= 128 sqrt(2) 2,047"),
+        ("FFT output", f"{bits_signed(math.floor(second))} bits",
+         f"|Z| <= 128 sqrt(2) 2,047 + roundings = {grouped(math.floor(second))}"),
         ("Requantized bin before clipping", f"{bits_signed(2 * 128 * 2047 // 4)} bits", "2H / 4 with q = 1"),
         ("Bin power", f"{bits_unsigned(2 * 2047 ** 2)} bits unsigned", "2 x 2,047^2"),
         ("Ratio product operands", "8 x 18 bits", "upper 18 of the 24 tracker bits, lower 6 by shift-add"),

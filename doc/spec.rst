@@ -397,8 +397,9 @@ Packing
   ``Zs[128 - k] = (Hr + Vi, Vr - Hi)`` for ``k = 1 .. 63``. ``Zs[64] = 0``.
 
 IFFT
-  The same steps as the analysis FFT with conjugated constants ``K16*``
-  and ``T*`` and inputs ``Zs[8 n1 + n2]``, with these roundings and
+  The same steps as the analysis FFT with every constant conjugated
+  (``K16*``, ``T*``, and ``+j`` in place of ``-j`` in the radix steps) and
+  inputs ``Zs[8 n1 + n2]``, with these roundings and
   clips: ``B = rnd(A K16*[b c], 19)`` and ``Y = sat(sum_b ..., 65535)`` in
   the first pass, ``Y' = sat(rnd(Y T*, 16), 65535)`` at the twiddle, and
   ``D = rnd(C K16*[2 f g], 14)`` and ``z = sat(sum_f ..., 131071)`` in the
@@ -887,7 +888,7 @@ operands include sums of twiddle parts and sums of data parts.
      - 18-bit taps times 12-bit samples
    * - FFT first pass
      - 17 bits
-     - \|Y\| <= 16 sqrt(2) 2,047 = 46,318
+     - \|Y\| <= 16 sqrt(2) 2,047 + 3 roundings = 46,320
    * - Twiddle operands
      - 17 bits
      - largest non-trivial twiddle part 65,457
@@ -896,10 +897,10 @@ operands include sums of twiddle parts and sums of data parts.
      - largest c + d or d - c 92,682
    * - Data sum operands
      - 17 bits
-     - \|Yr\| + \|Yi\| <= sqrt(2) 46,318 = 65,503
+     - \|Yr\| + \|Yi\| <= sqrt(2) 46,320 = 65,506
    * - FFT output
      - 20 bits
-     - \|Z\| <= 128 sqrt(2) 2,047
+     - \|Z\| <= 128 sqrt(2) 2,047 + roundings = 370,571
    * - Requantized bin before clipping
      - 18 bits
      - 2H / 4 with q = 1

@@ -29,11 +29,17 @@ def filter_frames(frames):
     return sat(rnd(total, 17), 2047)
 
 
+def forward_steps(a_re, a_im):
+    """B, Y, Y', D and Z of the forward FFT, each a (re, im) pair."""
+    _, first_products, y = fft.first_pass_steps(a_re, a_im)
+    y_twiddled = fft.twiddle(*y)
+    _, second_products, z = fft.second_pass_steps(*y_twiddled)
+    return first_products, y, y_twiddled, second_products, z
+
+
 def forward_fft(a_re, a_im):
-    y_re, y_im = fft.first_pass(a_re, a_im)
-    t_re, t_im = fft.twiddle(y_re, y_im)
-    z_re, z_im = fft.second_pass(t_re, t_im)
-    return (y_re, y_im), (t_re, t_im), (z_re, z_im)
+    _, y, y_twiddled, _, z = forward_steps(a_re, a_im)
+    return y, y_twiddled, z
 
 
 def separate(z_re, z_im):
@@ -73,6 +79,8 @@ class AnalysisOutput:
     re: np.ndarray         # (8, H, 64) stored 12-bit values
     im: np.ndarray
     bad: np.ndarray        # (8, H, 64) bool
+    first_products: tuple   # re, im (4, H, 8, 4, 4), B[n2][b][c]
+    second_products: tuple  # re, im (4, H, 16, 4, 2), D[k1][f][g]
 
 
 def analyse(stream, hops, shifts):
@@ -85,7 +93,7 @@ def analyse(stream, hops, shifts):
     hops = np.asarray(hops, dtype=np.int64)
     u = filter_frames(hop_frames(stream, len(hops)))
     a_re, a_im = u[0::2], u[1::2]
-    y, y_twiddled, z = forward_fft(a_re, a_im)
+    first_products, y, y_twiddled, second_products, z = forward_steps(a_re, a_im)
     two_h, two_v = separate(*z)
     sign = phase_sign(hops)
 
@@ -97,4 +105,5 @@ def analyse(stream, hops, shifts):
 
     per_bin = np.repeat(np.asarray(shifts, dtype=np.int64), GROUP_BINS, axis=1)[:, None, :]
     re, im, bad = requantize(two_re, two_im, per_bin)
-    return AnalysisOutput(hops, u, y, y_twiddled, z, (two_re, two_im), re, im, bad)
+    return AnalysisOutput(hops, u, y, y_twiddled, z, (two_re, two_im), re, im, bad,
+                          first_products, second_products)

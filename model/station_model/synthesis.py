@@ -33,11 +33,17 @@ def pack(h_re, h_im, v_re, v_im):
     return zs_re, zs_im
 
 
+def inverse_steps(zs_re, zs_im):
+    """B, Y, Y', D and z of the IFFT, each a (re, im) pair."""
+    _, first_products, y = fft.first_pass_steps(zs_re, zs_im, conjugate=True, shift=19, limit=65535)
+    y_twiddled = fft.twiddle(*y, conjugate=True, shift=16, limit=65535)
+    _, second_products, z = fft.second_pass_steps(*y_twiddled, conjugate=True, shift=14, limit=131071)
+    return first_products, y, y_twiddled, second_products, z
+
+
 def inverse_fft(zs_re, zs_im):
-    y_re, y_im = fft.first_pass(zs_re, zs_im, conjugate=True, shift=19, limit=65535)
-    t_re, t_im = fft.twiddle(y_re, y_im, conjugate=True, shift=16, limit=65535)
-    z_re, z_im = fft.second_pass(t_re, t_im, conjugate=True, shift=14, limit=131071)
-    return (y_re, y_im), (t_re, t_im), (z_re, z_im)
+    _, y, y_twiddled, _, z = inverse_steps(zs_re, zs_im)
+    return y, y_twiddled, z
 
 
 def overlap_add(history, z):
@@ -60,6 +66,8 @@ class SynthesisOutput:
     y_twiddled: tuple
     z: tuple           # re (H), im (V), (4, H, 128)
     samples: np.ndarray  # (8, 64 H) filter outputs y[P]
+    first_products: tuple   # re, im (4, H, 8, 4, 4), B[n2][b][c]
+    second_products: tuple  # re, im (4, H, 16, 4, 2), D[k1][f][g]
 
 
 def synthesise(re, im, shifts, hops, history):
@@ -71,7 +79,7 @@ def synthesise(re, im, shifts, hops, history):
     """
     b_re, b_im = restore(re, im, shifts, hops)
     zs = pack(b_re[0::2], b_im[0::2], b_re[1::2], b_im[1::2])
-    y, y_twiddled, z = inverse_fft(*zs)
+    first_products, y, y_twiddled, second_products, z = inverse_steps(*zs)
     out_h = overlap_add(history[0], z[0])
     out_v = overlap_add(history[1], z[1])
     samples = np.empty((re.shape[0], re.shape[1] * HOP), dtype=np.int64)
@@ -79,4 +87,5 @@ def synthesise(re, im, shifts, hops, history):
     samples[1::2] = out_v.reshape(out_v.shape[0], -1)
     frames_re = np.concatenate([history[0], z[0]], axis=-2)[..., -OVERLAP:, :]
     frames_im = np.concatenate([history[1], z[1]], axis=-2)[..., -OVERLAP:, :]
-    return SynthesisOutput(zs, y, y_twiddled, z, samples), (frames_re, frames_im)
+    output = SynthesisOutput(zs, y, y_twiddled, z, samples, first_products, second_products)
+    return output, (frames_re, frames_im)

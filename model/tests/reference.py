@@ -49,44 +49,74 @@ def conj(a):
     return (a[0], -a[1])
 
 
+# (-j)^q for q = 0 .. 3
+QUARTER_TURN = [(1, 0), (0, -1), (-1, 0), (0, 1)]
+
+
+def cadd(a, b):
+    return (a[0] + b[0], a[1] + b[1])
+
+
 def two_pass(a, inverse=False, shifts=(14, 16, 14), limits=(None, None, None)):
-    """Y, Y' and Z of the two-pass transform, each rounded and clipped as given."""
+    """Y, Y' and Z of the two-pass transform.
+
+    shifts round B, Y' and D, and limits clip Y, Y' and Z.
+    """
     def k16(q):
         return conj(K16[q]) if inverse else K16[q]
 
     def twiddle(q):
         return conj(TWIDDLE[q]) if inverse else TWIDDLE[q]
 
-    def finish(value, stage):
-        out = (rnd(value[0], shifts[stage]), rnd(value[1], shifts[stage]))
-        if limits[stage] is not None:
-            out = (sat(out[0], limits[stage]), sat(out[1], limits[stage]))
-        return out
+    def turn(q):
+        return conj(QUARTER_TURN[q % 4]) if inverse else QUARTER_TURN[q % 4]
 
-    # first pass, 16 points for each n2
+    def rounded(value, shift):
+        return (rnd(value[0], shift), rnd(value[1], shift))
+
+    def clipped(value, limit):
+        if limit is None:
+            return value
+        return (sat(value[0], limit), sat(value[1], limit))
+
+    # first pass, radix-4 steps over a then b
     y = [[None] * 16 for _ in range(8)]
     for n2 in range(8):
-        for k1 in range(16):
-            total = [0, 0]
-            for n1 in range(16):
-                product = cmul(a[8 * n1 + n2], k16((n1 * k1) % 16))
-                total[0] += product[0]
-                total[1] += product[1]
-            y[n2][k1] = finish(total, 0)
+        products = {}
+        for b in range(4):
+            for c in range(4):
+                total = (0, 0)
+                for step in range(4):
+                    total = cadd(total, cmul(a[8 * (4 * step + b) + n2], turn(step * c)))
+                products[b, c] = rounded(cmul(total, k16(b * c)), shifts[0])
+        for c in range(4):
+            for d in range(4):
+                total = (0, 0)
+                for b in range(4):
+                    total = cadd(total, cmul(products[b, c], turn(b * d)))
+                y[n2][c + 4 * d] = clipped(total, limits[0])
 
     # twiddle
-    yt = [[finish(cmul(y[n2][k1], twiddle(n2 * k1)), 1) for k1 in range(16)] for n2 in range(8)]
+    yt = [[clipped(rounded(cmul(y[n2][k1], twiddle(n2 * k1)), shifts[1]), limits[1])
+           for k1 in range(16)] for n2 in range(8)]
 
-    # second pass, 8 points
+    # second pass, radix-2 over e then radix-4 over f
     z = [None] * 128
     for k1 in range(16):
-        for k2 in range(8):
-            total = [0, 0]
-            for n2 in range(8):
-                product = cmul(yt[n2][k1], k16((2 * n2 * k2) % 16))
-                total[0] += product[0]
-                total[1] += product[1]
-            z[k1 + 16 * k2] = finish(total, 2)
+        products = {}
+        for f in range(4):
+            for g in range(2):
+                total = (0, 0)
+                for e in range(2):
+                    sign = -1 if e * g else 1
+                    total = cadd(total, (sign * yt[4 * e + f][k1][0], sign * yt[4 * e + f][k1][1]))
+                products[f, g] = rounded(cmul(total, k16(2 * f * g)), shifts[2])
+        for g in range(2):
+            for h in range(4):
+                total = (0, 0)
+                for f in range(4):
+                    total = cadd(total, cmul(products[f, g], turn(f * h)))
+                z[k1 + 16 * (g + 2 * h)] = clipped(total, limits[2])
     return y, yt, z
 
 

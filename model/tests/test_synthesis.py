@@ -78,13 +78,15 @@ def test_ifft_matches_the_formula(limit):
         assert np.abs(y_re).max() == 65535 and clipped > 0
         return
 
-    # Unclipped, the output is the inverse DFT scaled by 2^-5. Each first-pass
-    # and twiddle rounding adds at most half an LSB per component and the
-    # second pass adds eight of each, so the error stays within
-    # 8 (0.5 + 0.5) sqrt(2) + 0.5 sqrt(2), about 12 LSB.
+    # Unclipped, the output is the inverse DFT scaled by 2^-5. The four
+    # products of each first-pass value are rounded by 19 bits, even those
+    # with K16[0], and the twiddle rounds once more, each by half an LSB per
+    # component. The second pass adds eight of each and rounds three of its
+    # four products, so the error stays within
+    # 8 (4 x 0.5 + 0.5) sqrt(2) + 3 x 0.5 sqrt(2), about 31 LSB.
     direct = np.fft.ifft(zs_re + 1j * zs_im, axis=1) * 128 / 32
     error = np.abs(z_re + 1j * z_im - direct).max()
-    assert np.abs(z_re).max() < 131071 and error < 12.0, f"{error:.2f} LSB"
+    assert np.abs(z_re).max() < 131071 and error < 31.0, f"{error:.2f} LSB"
 
 
 def test_overlap_add_formula():

@@ -68,15 +68,30 @@ are the H and V polarizations of antenna `a`.
 | `beams`, `beam_settled` | 8 × W | `S_b` and its settled flag per beam |
 | `flag_count`, `integrated`, `rfi_frames` | | Counters after the window |
 
-The step checkpoints are in `result.analysis` (`u`, `y`, `y_twiddled`, `z`,
-`two`, `re`, `im`, `bad`), `result.flagger` (`power`, `median`, `outlier`,
-`broadband`, `zero`, `re`, `im`, `frames`) and `result.synthesis` (`zs`, `y`,
-`y_twiddled`, `z`, `samples`). Complex values are (re, im) pairs of
-arrays. Each step is also a function of its own: `analysis.filter_frames`,
-`analysis.forward_fft`, `analysis.separate`, `analysis.requantize`,
-`synthesis.restore`, `synthesis.pack`, `synthesis.inverse_fft`,
-`synthesis.overlap_add`, `envelope.hilbert`, `envelope.envelope` and
-`envelope.beam_sums`.
+The step checkpoints are in `result.analysis` (`u`, `first_products`, `y`,
+`y_twiddled`, `second_products`, `z`, `two`, `re`, `im`, `bad`),
+`result.flagger` (`power`, `median`, `outlier`, `broadband`, `zero`, `re`,
+`im`, `frames`) and `result.synthesis` (`zs`, `first_products`, `y`,
+`y_twiddled`, `second_products`, `z`, `samples`). Complex values are (re, im)
+pairs of arrays. Each step is also a function of its own:
+`analysis.filter_frames`, `analysis.forward_fft`, `analysis.separate`,
+`analysis.requantize`, `synthesis.restore`, `synthesis.pack`,
+`synthesis.inverse_fft`, `synthesis.overlap_add`, `envelope.hilbert`,
+`envelope.envelope` and `envelope.beam_sums`.
+
+The FFT checkpoints of both banks follow the steps of the specification.
+
+| Checkpoint | Shape per antenna and hop | Index | Contents |
+|---|---|---|---|
+| `first_products` | 8 × 4 × 4 | `[n2][b][c]` | `B`, rounded constant products of the first pass |
+| `y` | 8 × 16 | `[n2][k1]` | First pass output `Y`, clipped in the IFFT |
+| `y_twiddled` | 8 × 16 | `[n2][k1]` | `Y'` after the twiddle |
+| `second_products` | 16 × 4 × 2 | `[k1][f][g]` | `D`, rounded constant products of the second pass |
+| `z` | 128 | `[k1 + 16 k2]` | Output `Z` (analysis) or `z` (synthesis) |
+
+`analysis.forward_steps` and `synthesis.inverse_steps` return the five
+checkpoints of a block of frames, and `fft.first_pass_steps` and
+`fft.second_pass_steps` also return the exact sums `A` and `C` of each pass.
 
 Unsettled items are not defined in the RTL, because its memories are not
 cleared, so compare settled items only. The model is deterministic
@@ -97,6 +112,7 @@ The model takes these readings where the specification leaves a choice.
 | Median tracker, integration and slow power | Kept across runs, seeded once after reset |
 | Frame sums and the previous frame power | Restart with every run |
 | Register values | Held masked to their defined fields |
+| Quarter turns `(-j)^(a c)`, `(-j)^(b d)` and `(-j)^(f h)` of the IFFT | Conjugated to `(+j)^(...)` along with `K16*` and `T*`, because only then is the IFFT the conjugate transform |
 
 ## Coefficients
 
