@@ -4,6 +4,7 @@ BANKS_DIR  := $(BUILD)/banks
 BANKS_FFT  := rtl/wrap/generic/mem_sdp.sv rtl/core/fft_delay.sv rtl/core/fft_butterfly.sv \
               rtl/core/fft_k16_multiplier.sv rtl/core/fft_twiddle.sv rtl/core/fft_engine.sv
 BANKS_SRC  := $(RTL_PKG) $(BANKS_FFT)
+BANKS_FPGA := $(RTL_PKG) rtl/wrap/ecp5/mem_sdp.sv $(filter-out rtl/wrap/generic/mem_sdp.sv,$(BANKS_FFT))
 BANKS_COEF := $(word 2,$(RTL_PKG))
 BANKS_VLT  := tb/unit/analysis/banks.vlt
 BANKS_SIM  := $(VERILATOR) --binary -O2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY
@@ -38,9 +39,9 @@ test-banks-analysis: $(BANKS_DIR)/analysis/analysis_tb
 test-banks-synthesis: $(BANKS_DIR)/synthesis/synthesis_tb
 	cd tb/unit/synthesis && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) run_synthesis.py $(abspath $<) $(abspath $(BANKS_DIR))/synthesis $(abspath $(BANKS_COEF))
 
-test-banks-dsp: $(BANKS_SRC) rtl/core/analysis_bank.sv rtl/core/synthesis_bank.sv
-	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/analysis/check_dsp.py --top analysis_bank --expect 14 --workdir $(BANKS_DIR)/dsp $(BANKS_SRC) rtl/core/analysis_bank.sv
-	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/analysis/check_dsp.py --top synthesis_bank --expect 14 --workdir $(BANKS_DIR)/dsp $(BANKS_SRC) rtl/core/synthesis_bank.sv
+test-banks-dsp: $(BANKS_FPGA) rtl/core/analysis_bank.sv rtl/core/synthesis_bank.sv
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/analysis/check_dsp.py --top analysis_bank --expect 14 --workdir $(BANKS_DIR)/dsp $(BANKS_FPGA) rtl/core/analysis_bank.sv
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/analysis/check_dsp.py --top synthesis_bank --expect 14 --workdir $(BANKS_DIR)/dsp $(BANKS_FPGA) rtl/core/synthesis_bank.sv
 
 test-banks: test-banks-engine test-banks-analysis test-banks-synthesis test-banks-dsp
 
@@ -48,6 +49,6 @@ lint-banks: $(BANKS_SRC) rtl/core/analysis_bank.sv rtl/core/synthesis_bank.sv
 	$(VERILATOR) --lint-only -Wall --top-module analysis_bank $(BANKS_VLT) $(BANKS_SRC) rtl/core/analysis_bank.sv
 	$(VERILATOR) --lint-only -Wall --top-module synthesis_bank $(BANKS_VLT) $(BANKS_SRC) rtl/core/synthesis_bank.sv
 
-ooc-banks: $(BANKS_SRC) rtl/core/analysis_bank.sv rtl/core/synthesis_bank.sv
-	scripts/ooc.sh analysis_bank 80 $(BANKS_DIR)/ooc-analysis $(BANKS_SRC) rtl/core/analysis_bank.sv
-	scripts/ooc.sh synthesis_bank 80 $(BANKS_DIR)/ooc-synthesis $(BANKS_SRC) rtl/core/synthesis_bank.sv
+ooc-banks: $(BANKS_FPGA) rtl/core/analysis_bank.sv rtl/core/synthesis_bank.sv
+	scripts/ooc.sh analysis_bank 80 $(BANKS_DIR)/ooc-analysis $(BANKS_FPGA) rtl/core/analysis_bank.sv
+	scripts/ooc.sh synthesis_bank 80 $(BANKS_DIR)/ooc-synthesis $(BANKS_FPGA) rtl/core/synthesis_bank.sv

@@ -99,12 +99,15 @@ module analysis_bank
 
   logic [2*S-1:0] fresh_pair;
 
-  mem_sdp #(.WIDTH(2 * S), .DEPTH(128)) input_buffer (
+  // The sweep reads the completed half for 64 cycles, and writes need 64
+  // samples in the other half before they come back, so the ports never
+  // meet while the sweep reads.
+  mem_sdp #(.WIDTH(2 * S), .DEPTH(128), .COLLISION_FREE(1'b1)) input_buffer (
     .clk   (clk),
     .we    (accept),
     .waddr ({write_half, position}),
     .wdata ({in_h, in_v}),
-    .re    (1'b1),
+    .re    (read_run),
     .raddr ({read_half, read_count}),
     .rdata (fresh_pair)
   );
@@ -129,7 +132,8 @@ module analysis_bank
     end
 
   // Each history word holds the samples of one offset from the three
-  // previous hops, newest first, and is rewritten as it is read.
+  // previous hops, newest first, and is rewritten one cycle after it is
+  // read, while the next offset is read.
   logic [3*S-1:0] history_h, history_v;
   logic           sweep_1;
   logic [5:0]     count_1;
@@ -144,7 +148,7 @@ module analysis_bank
     older_1 <= read_older;
   end
 
-  mem_sdp #(.WIDTH(3 * S), .DEPTH(64)) history_h_buffer (
+  mem_sdp #(.WIDTH(3 * S), .DEPTH(64), .COLLISION_FREE(1'b1)) history_h_buffer (
     .clk   (clk),
     .we    (sweep_1),
     .waddr (count_1),
@@ -154,7 +158,7 @@ module analysis_bank
     .rdata (history_h)
   );
 
-  mem_sdp #(.WIDTH(3 * S), .DEPTH(64)) history_v_buffer (
+  mem_sdp #(.WIDTH(3 * S), .DEPTH(64), .COLLISION_FREE(1'b1)) history_v_buffer (
     .clk   (clk),
     .we    (sweep_1),
     .waddr (count_1),
@@ -291,22 +295,24 @@ module analysis_bank
 
   logic [39:0] low_word, high_word;
 
-  mem_sdp #(.WIDTH(40), .DEPTH(128)) lower_bank (
+  // The next frame goes to the other half and the one after it starts
+  // only when the 64-cycle sweep is over, so the halves never meet.
+  mem_sdp #(.WIDTH(40), .DEPTH(128), .COLLISION_FREE(1'b1)) lower_bank (
     .clk   (clk),
     .we    (z_valid),
     .waddr ({z_half, z_address}),
     .wdata ({z_upper_re, z_upper_im}),
-    .re    (1'b1),
+    .re    (bin_run),
     .raddr ({bin_half, bin_count}),
     .rdata (low_word)
   );
 
-  mem_sdp #(.WIDTH(40), .DEPTH(128)) upper_bank (
+  mem_sdp #(.WIDTH(40), .DEPTH(128), .COLLISION_FREE(1'b1)) upper_bank (
     .clk   (clk),
     .we    (z_valid),
     .waddr ({z_half, z_address}),
     .wdata ({z_lower_re, z_lower_im}),
-    .re    (1'b1),
+    .re    (bin_run),
     .raddr ({bin_half, 6'(-bin_count)}),
     .rdata (high_word)
   );

@@ -13,14 +13,15 @@ module fft_delay #(
     localparam int AW = $clog2(DEPTH);
 
     // Read one slot ahead of the write pointer, so the one-cycle read
-    // latency makes the delay exactly DEPTH.
+    // latency makes the delay exactly DEPTH. The read and write addresses
+    // always differ, so the memory needs no read-during-write bypass.
     logic [AW-1:0] pointer;
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) pointer <= '0;
       else        pointer <= pointer + 1'b1;
 
-    mem_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) line (
+    mem_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH), .COLLISION_FREE(1'b1)) line (
       .clk   (clk),
       .we    (1'b1),
       .waddr (pointer),

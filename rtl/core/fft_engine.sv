@@ -25,30 +25,40 @@ module fft_engine #(
   // The input at frame phase p is a[p] on the upper lane and a[p + 64] on
   // the lower lane, so n1 = p div 8 (+ 8) and n2 = p mod 8. Every stage
   // keeps this interleave and the output leaves in bit-reversed order.
+
+  // Word widths. Each constant product is rounded at once, so the first
+  // kernel output grows by one bit over its input in the analysis (2^14
+  // scale) and loses four in the inverse (2^19 scale). The second kernel
+  // output needs 18 bits in the analysis because |Y'| <= 46,323, and 19 in
+  // the inverse, where Y' is only bounded by its clip.
+  localparam int SHIFT1 = INVERSE ? 19 : 14;
   localparam int W_A = IN_WIDTH + 1;
   localparam int W_B = IN_WIDTH + 2;
-  localparam int W_C = IN_WIDTH + 17;
-  localparam int W_D = IN_WIDTH + 18;
-  localparam int W_E = IN_WIDTH + 19;
+  localparam int W_C = W_B + 15 - SHIFT1;
+  localparam int W_D = W_C + 1;
+  localparam int W_E = W_C + 2;
+  localparam int W_W = INVERSE ? 19 : 18;
+  localparam int W_G = W_W + 1;
+  localparam int W_H = W_W + 2;
 
   // Stage input times after the frame start. A butterfly adds its depth
-  // plus one cycle and a kernel multiplier three.
+  // plus one cycle and a kernel multiplier three. Only the inverse has the
+  // clip registers after each pass.
+  localparam int CLIP = INVERSE ? 1 : 0;
   localparam int AT_B  = 1;
   localparam int AT_C  = AT_B + 32 + 1;
   localparam int AT_D  = AT_C + 3;
   localparam int AT_E  = AT_D + 16 + 1;
-  localparam int AT_R1 = AT_E + 8 + 1;
-  localparam int AT_TW = AT_R1 + 1;
+  localparam int AT_TW = AT_E + 8 + 1 + CLIP;
   localparam int AT_F  = AT_TW + 3;
   localparam int AT_W8 = AT_F + 4 + 1;
   localparam int AT_G  = AT_W8 + 3;
   localparam int AT_H  = AT_G + 2 + 1;
-  localparam int AT_R2 = AT_H + 1 + 1;
-  localparam int AT_Z  = AT_R2 + 1;
+  localparam int AT_Z  = AT_H + 1 + 1 + CLIP;
 
-  localparam int TAPS = 11;
-  localparam int TAP_AT [TAPS] = '{AT_B, AT_C, AT_D, AT_E, AT_TW, AT_F, AT_W8, AT_G, AT_H, AT_R2, AT_Z};
-  localparam int B = 0, C = 1, D = 2, E = 3, TW = 4, F = 5, W8 = 6, G = 7, H = 8, Z = 10;
+  localparam int TAPS = 10;
+  localparam int TAP_AT [TAPS] = '{AT_B, AT_C, AT_D, AT_E, AT_TW, AT_F, AT_W8, AT_G, AT_H, AT_Z};
+  localparam int B = 0, C = 1, D = 2, E = 3, TW = 4, F = 5, W8 = 6, G = 7, H = 8, Z = 9;
 
   // Run a frame phase counter at every stage. Each stage starts from the
   // counter before it, which is safe because every gap between stages is
@@ -134,7 +144,7 @@ module fft_engine #(
 
   logic signed [W_C-1:0] c_upper_re, c_upper_im, c_lower_re, c_lower_im;
 
-  fft_k16_multiplier #(.WIDTH(W_B), .INVERSE(INVERSE)) kernel_upper (
+  fft_k16_multiplier #(.WIDTH(W_B), .OUT_WIDTH(W_C), .SHIFT(SHIFT1), .INVERSE(INVERSE)) kernel_upper (
     .clk    (clk),
     .index  (index_upper),
     .in_re  (b_upper_re),
@@ -143,7 +153,7 @@ module fft_engine #(
     .out_im (c_upper_im)
   );
 
-  fft_k16_multiplier #(.WIDTH(W_B), .INVERSE(INVERSE)) kernel_lower (
+  fft_k16_multiplier #(.WIDTH(W_B), .OUT_WIDTH(W_C), .SHIFT(SHIFT1), .INVERSE(INVERSE)) kernel_lower (
     .clk    (clk),
     .index  (index_lower),
     .in_re  (b_lower_re),
@@ -186,25 +196,27 @@ module fft_engine #(
     .diff_im     (y_lower_im)
   );
 
-  // Round the first pass. rnd(v, s) is (v >>> s) plus bit s - 1, which
-  // needs only an incrementer on the kept bits.
-  localparam int SHIFT1 = INVERSE ? 19 : 14;
-
-  function automatic logic signed [16:0] round_first(input logic signed [W_E-1:0] value);
-    logic signed [W_E-SHIFT1:0] rounded;
-    rounded = (W_E-SHIFT1+1)'(value >>> SHIFT1) + (W_E-SHIFT1+1)'(value[SHIFT1-1]);
-    if (INVERSE && rounded > 65535)       return 17'sd65535;
-    else if (INVERSE && rounded < -65535) return -17'sd65535;
-    else                                  return 17'(rounded);
-  endfunction
-
+  // clip the inverse first pass
   logic signed [16:0] r_upper_re, r_upper_im, r_lower_re, r_lower_im;
 
-  always_ff @(posedge clk) begin
-    r_upper_re <= round_first(y_upper_re);
-    r_upper_im <= round_first(y_upper_im);
-    r_lower_re <= round_first(y_lower_re);
-    r_lower_im <= round_first(y_lower_im);
+  if (INVERSE) begin : clip_first
+    function automatic logic signed [16:0] clip(input logic signed [W_E-1:0] value);
+      if (value > W_E'(65535))       return 17'sd65535;
+      else if (value < -W_E'(65535)) return -17'sd65535;
+      else                           return 17'(value);
+    endfunction
+
+    always_ff @(posedge clk) begin
+      r_upper_re <= clip(y_upper_re);
+      r_upper_im <= clip(y_upper_im);
+      r_lower_re <= clip(y_lower_re);
+      r_lower_im <= clip(y_lower_im);
+    end
+  end else begin : exact_first
+    assign r_upper_re = 17'(y_upper_re);
+    assign r_upper_im = 17'(y_upper_im);
+    assign r_lower_re = 17'(y_lower_re);
+    assign r_lower_im = 17'(y_lower_im);
   end
 
   // twiddle T[n2 k1]
@@ -245,19 +257,24 @@ module fft_engine #(
     .diff_im     (f_lower_im)
   );
 
-  // second pass, constants K16[2 n] on the difference lane
-  logic signed [32:0] w_upper_re, w_upper_im, w_lower_re, w_lower_im;
+  // Second pass constants. The sum lane has K16[0] = 2^14, which the
+  // rounding by 14 bits leaves exact, so it is only delayed. The difference
+  // lane has K16[2 f] with f = n2 mod 4.
+  logic signed [W_W-1:0] w_upper_re, w_upper_im, w_lower_re, w_lower_im;
+  logic signed [17:0]    f_late_re, f_late_im;
 
-  fft_k16_multiplier #(.WIDTH(18), .INVERSE(INVERSE)) kernel_unity (
-    .clk    (clk),
-    .index  (4'd0),
-    .in_re  (f_upper_re),
-    .in_im  (f_upper_im),
-    .out_re (w_upper_re),
-    .out_im (w_upper_im)
+  fft_delay #(.WIDTH(36), .DEPTH(3)) kernel_unity (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_data  ({f_upper_re, f_upper_im}),
+    .out_data ({f_late_re, f_late_im})
   );
 
-  fft_k16_multiplier #(.WIDTH(18), .INVERSE(INVERSE)) kernel_eighth (
+  assign w_upper_re = W_W'(f_late_re);
+  assign w_upper_im = W_W'(f_late_im);
+
+  fft_k16_multiplier #(.WIDTH(18), .OUT_WIDTH(W_W), .SHIFT(14), .INVERSE(INVERSE), .EVEN(1'b1))
+  kernel_eighth (
     .clk    (clk),
     .index  ({1'b0, phase[W8][1:0], 1'b0}),
     .in_re  (f_lower_re),
@@ -267,9 +284,9 @@ module fft_engine #(
   );
 
   // second pass, butterfly n2 against n2 + 2
-  logic signed [33:0] g_upper_re, g_upper_im, g_lower_re, g_lower_im;
+  logic signed [W_G-1:0] g_upper_re, g_upper_im, g_lower_re, g_lower_im;
 
-  fft_butterfly #(.WIDTH(33), .DEPTH(2)) stage_g (
+  fft_butterfly #(.WIDTH(W_W), .DEPTH(2)) stage_g (
     .clk         (clk),
     .rst_n       (rst_n),
     .second_half (active[G] && phase[G][1]),
@@ -284,9 +301,9 @@ module fft_engine #(
   );
 
   // second pass, butterfly n2 against n2 + 1
-  logic signed [34:0] h_upper_re, h_upper_im, h_lower_re, h_lower_im;
+  logic signed [W_H-1:0] h_upper_re, h_upper_im, h_lower_re, h_lower_im;
 
-  fft_butterfly #(.WIDTH(34), .DEPTH(1), .ROTATE(1'b1), .INVERSE(INVERSE)) stage_h (
+  fft_butterfly #(.WIDTH(W_G), .DEPTH(1), .ROTATE(1'b1), .INVERSE(INVERSE)) stage_h (
     .clk         (clk),
     .rst_n       (rst_n),
     .second_half (active[H] && phase[H][0]),
@@ -300,22 +317,27 @@ module fft_engine #(
     .diff_im     (h_lower_im)
   );
 
-  // round the second pass
-  localparam logic signed [21:0] LIMIT2 = (22'sd1 <<< (OUT_WIDTH - 1)) - 1;
+  // clip the inverse output
+  if (INVERSE) begin : clip_second
+    localparam logic signed [W_H-1:0] LIMIT = W_H'((1 <<< (OUT_WIDTH - 1)) - 1);
 
-  function automatic logic signed [OUT_WIDTH-1:0] round_second(input logic signed [34:0] value);
-    logic signed [21:0] rounded;
-    rounded = 22'(value >>> 14) + 22'(value[13]);
-    if (INVERSE && rounded > LIMIT2)       return OUT_WIDTH'(LIMIT2);
-    else if (INVERSE && rounded < -LIMIT2) return OUT_WIDTH'(-LIMIT2);
-    else                                   return OUT_WIDTH'(rounded);
-  endfunction
+    function automatic logic signed [OUT_WIDTH-1:0] clip(input logic signed [W_H-1:0] value);
+      if (value > LIMIT)       return OUT_WIDTH'(LIMIT);
+      else if (value < -LIMIT) return OUT_WIDTH'(-LIMIT);
+      else                     return OUT_WIDTH'(value);
+    endfunction
 
-  always_ff @(posedge clk) begin
-    out_upper_re <= round_second(h_upper_re);
-    out_upper_im <= round_second(h_upper_im);
-    out_lower_re <= round_second(h_lower_re);
-    out_lower_im <= round_second(h_lower_im);
+    always_ff @(posedge clk) begin
+      out_upper_re <= clip(h_upper_re);
+      out_upper_im <= clip(h_upper_im);
+      out_lower_re <= clip(h_lower_re);
+      out_lower_im <= clip(h_lower_im);
+    end
+  end else begin : exact_second
+    assign out_upper_re = OUT_WIDTH'(h_upper_re);
+    assign out_upper_im = OUT_WIDTH'(h_upper_im);
+    assign out_lower_re = OUT_WIDTH'(h_lower_re);
+    assign out_lower_im = OUT_WIDTH'(h_lower_im);
   end
 
   // address Z[k] and Z[k + 64], k = bitrev(phase)

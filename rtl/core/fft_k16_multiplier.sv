@@ -2,16 +2,19 @@
 module fft_k16_multiplier
   import station_coeffs_pkg::*;
 #(
-  parameter int WIDTH   = 16,
-  parameter bit INVERSE = 1'b0,
-  localparam int OW     = WIDTH + 15
+  parameter int WIDTH     = 16,
+  parameter int OUT_WIDTH = 17,
+  parameter int SHIFT     = 14,
+  parameter bit INVERSE   = 1'b0,
+  parameter bit EVEN      = 1'b0,
+  localparam int OW       = WIDTH + 15
 ) (
   input  logic                    clk,
   input  logic [3:0]              index,
   input  logic signed [WIDTH-1:0] in_re,
   input  logic signed [WIDTH-1:0] in_im,
-  output logic signed [OW-1:0]    out_re,
-  output logic signed [OW-1:0]    out_im
+  output logic signed [OUT_WIDTH-1:0] out_re,
+  output logic signed [OUT_WIDTH-1:0] out_im
 );
 
   localparam int N = WIDTH;
@@ -29,10 +32,14 @@ module fft_k16_multiplier
   logic [1:0] turns;
 
   assign conjugated = INVERSE ? 4'(5'd16 - {1'b0, index}) : index;
-  assign base       = conjugated[1:0];
+  // Only even indices reach an EVEN multiplier, so its 15137 and 6270
+  // products are never built.
+  assign base       = EVEN ? {conjugated[1], 1'b0} : conjugated[1:0];
   assign turns      = conjugated[3:2] + 2'(base == 2'd3);
 
-  // rotate by a power of -j, and form x + y and y - x for K16[2]
+  // Rotate by a power of -j. An EVEN multiplier only swaps the parts here
+  // and leaves the signs of the turn to its output rounding, because it has
+  // no adder of its own. Form x + y and y - x for K16[2].
   logic signed [N-1:0] x1, y1;
   logic signed [N:0]   s1, d1;
   logic [1:0]          base1, turns1;
@@ -42,8 +49,8 @@ module fft_k16_multiplier
 
   assign part_x   = turns[0] ? in_im : in_re;
   assign part_y   = turns[0] ? in_re : in_im;
-  assign negate_x = turns[1];
-  assign negate_y = turns[1] ^ turns[0];
+  assign negate_x = !EVEN && turns[1];
+  assign negate_y = !EVEN && (turns[1] ^ turns[0]);
 
   always_ff @(posedge clk) begin
     x1 <= (part_x ^ {N{negate_x}}) + N'(negate_x);
@@ -115,33 +122,63 @@ module fft_k16_multiplier
   // Combine for the selected constant. K16[2] takes x + y and y - x from
   // before the rotation, so the rotation becomes a swap and a sign here.
   logic signed [OW-1:0] first_re, first_im, second_re, second_im;
-  logic                 subtract_re, subtract_im;
+  logic                 subtract_re, subtract_im, negate_re, negate_im;
 
   always_comb begin
     case (base2)
       2'd0: begin
         first_re  = OW'(x2) <<< 14;  second_re = '0;
         first_im  = OW'(y2) <<< 14;  second_im = '0;
-        subtract_re = 1'b0;          subtract_im = 1'b0;
+        subtract_re = 1'b0;
+        subtract_im = 1'b0;
+        negate_re   = EVEN && turns2[1];
+        negate_im   = EVEN && (turns2[1] ^ turns2[0]);
       end
       2'd2: begin
         first_re  = '0;  second_re = turns2[0] ? d11585 : s11585;
         first_im  = '0;  second_im = turns2[0] ? s11585 : d11585;
-        subtract_re = turns2[1];
-        subtract_im = turns2[1] ^ turns2[0];
+        subtract_re = !EVEN && turns2[1];
+        subtract_im = !EVEN && (turns2[1] ^ turns2[0]);
+        negate_re   = EVEN && turns2[1];
+        negate_im   = EVEN && (turns2[1] ^ turns2[0]);
       end
       default: begin
         first_re  = x15137;  second_re = y6270;
         first_im  = y15137;  second_im = x6270;
         subtract_re = base2[1];
         subtract_im = !base2[1];
+        negate_re   = 1'b0;
+        negate_im   = 1'b0;
       end
     endcase
   end
 
+  // An EVEN multiplier never adds two products, so it only selects one.
+  logic signed [OW-1:0] exact_re, exact_im;
+
+  if (EVEN) begin : select_only
+    assign exact_re = base2[1] ? second_re : first_re;
+    assign exact_im = base2[1] ? second_im : first_im;
+  end else begin : add
+    assign exact_re = first_re + (second_re ^ {OW{subtract_re}}) + OW'(subtract_re);
+    assign exact_im = first_im + (second_im ^ {OW{subtract_im}}) + OW'(subtract_im);
+  end
+
+  // Round v or -v by SHIFT bits. rnd(v) is (v >>> SHIFT) plus bit
+  // SHIFT - 1, and rnd(-v) is ~(v >>> SHIFT) plus one unless bit
+  // SHIFT - 1 is set and a lower bit is set too.
+  function automatic logic signed [OUT_WIDTH-1:0] round(input logic signed [OW-1:0] value,
+                                                        input logic negate);
+    logic signed [OUT_WIDTH-1:0] kept;
+    logic                        carry;
+    kept  = OUT_WIDTH'(value >>> SHIFT) ^ {OUT_WIDTH{negate}};
+    carry = negate ? !value[SHIFT-1] || value[SHIFT-2:0] == '0 : value[SHIFT-1];
+    return kept + OUT_WIDTH'(carry);
+  endfunction
+
   always_ff @(posedge clk) begin
-    out_re <= first_re + (second_re ^ {OW{subtract_re}}) + OW'(subtract_re);
-    out_im <= first_im + (second_im ^ {OW{subtract_im}}) + OW'(subtract_im);
+    out_re <= round(exact_re, negate_re);
+    out_im <= round(exact_im, negate_im);
   end
 
 endmodule

@@ -66,42 +66,62 @@ module fft_twiddle
   end
 
   // multiply
-  logic signed [35:0] k1_product, k2_product, k3_product;
+  logic signed [33:0] k1_product, k2_product, k3_product;
   logic signed [16:0] a2, b2;
   logic [1:0]         kind2;
 
   always_ff @(posedge clk) begin
-    k1_product <= 36'(c1) * 36'(sum1);
-    k2_product <= 36'(a1) * 36'(dmc1);
-    k3_product <= 36'(b1) * 36'(cpd1);
+    k1_product <= 34'(c1) * 34'(sum1);
+    k2_product <= 34'(a1) * 34'(dmc1);
+    k3_product <= 34'(b1) * 34'(cpd1);
     a2    <= a1;
     b2    <= b1;
     kind2 <= kind1;
   end
 
-  // add the partial products, round, and bypass the trivial twiddles
-  logic signed [36:0] re_sum, im_sum;
-  logic signed [20:0] re_shifted, im_shifted;
+  // Add the partial products modulo 2^34, which holds |Y T| < 2^33
+  // exactly, and round.
+  logic signed [33:0] re_sum, im_sum;
 
-  assign re_sum     = 37'(k1_product) - 37'(k3_product);
-  assign im_sum     = 37'(k1_product) + 37'(k2_product);
-  assign re_shifted = 21'(re_sum >>> 16) + 21'(re_sum[15]);
-  assign im_shifted = 21'(im_sum >>> 16) + 21'(im_sum[15]);
+  assign re_sum = k1_product - k3_product;
+  assign im_sum = k1_product + k2_product;
 
-  function automatic logic signed [16:0] clip(input logic signed [20:0] value);
-    if (INVERSE && value > 21'sd65535)       return 17'sd65535;
-    else if (INVERSE && value < -21'sd65535) return -17'sd65535;
+  // Bypass the trivial twiddles. The rounding incrementer also completes
+  // the negation of the -j turn, so -v is formed as ~v plus one.
+  logic signed [17:0] kept_re, kept_im;
+  logic               carry_re, carry_im;
+
+  always_comb begin
+    case (kind2)
+      UNITY: begin
+        kept_re = 18'(a2);  carry_re = 1'b0;
+        kept_im = 18'(b2);  carry_im = 1'b0;
+      end
+      MINUS_J: begin
+        kept_re = INVERSE ? ~18'(b2) : 18'(b2);  carry_re = INVERSE;
+        kept_im = INVERSE ? 18'(a2) : ~18'(a2);  carry_im = !INVERSE;
+      end
+      default: begin
+        kept_re = 18'(re_sum >>> 16);  carry_re = re_sum[15];
+        kept_im = 18'(im_sum >>> 16);  carry_im = im_sum[15];
+      end
+    endcase
+  end
+
+  logic signed [17:0] rounded_re, rounded_im;
+
+  assign rounded_re = kept_re + 18'(carry_re);
+  assign rounded_im = kept_im + 18'(carry_im);
+
+  function automatic logic signed [16:0] clip(input logic signed [17:0] value);
+    if (INVERSE && value > 18'sd65535)       return 17'sd65535;
+    else if (INVERSE && value < -18'sd65535) return -17'sd65535;
     else                                     return 17'(value);
   endfunction
 
-  always_ff @(posedge clk)
-    case (kind2)
-      UNITY:   begin out_re <= a2; out_im <= b2; end
-      MINUS_J: begin
-        out_re <= INVERSE ? -b2 : b2;
-        out_im <= INVERSE ? a2 : -a2;
-      end
-      default: begin out_re <= clip(re_shifted); out_im <= clip(im_shifted); end
-    endcase
+  always_ff @(posedge clk) begin
+    out_re <= clip(rounded_re);
+    out_im <= clip(rounded_im);
+  end
 
 endmodule

@@ -86,22 +86,25 @@ module synthesis_bank
   logic [5:0] read_count;
   logic       read_odd;
 
-  mem_sdp #(.WIDTH(48), .DEPTH(128)) low_copy (
+  // The sweep reads the completed half for 64 cycles, and a full hop of 64
+  // bins must go to the other half before writes come back, so the ports
+  // never meet while the sweep reads.
+  mem_sdp #(.WIDTH(48), .DEPTH(128), .COLLISION_FREE(1'b1)) low_copy (
     .clk   (clk),
     .we    (accept),
     .waddr ({write_half, in_bin}),
     .wdata (bin_word),
-    .re    (1'b1),
+    .re    (read_run),
     .raddr ({read_half, read_count}),
     .rdata (low_bin)
   );
 
-  mem_sdp #(.WIDTH(48), .DEPTH(128)) high_copy (
+  mem_sdp #(.WIDTH(48), .DEPTH(128), .COLLISION_FREE(1'b1)) high_copy (
     .clk   (clk),
     .we    (accept),
     .waddr ({write_half, in_bin}),
     .wdata (bin_word),
-    .re    (1'b1),
+    .re    (read_run),
     .raddr ({read_half, 6'(-read_count)}),
     .rdata (high_bin)
   );
@@ -227,8 +230,9 @@ module synthesis_bank
     if (hop_done) info_ring[ring_write] <= done_info;
 
   // ---------------------------------------------------------------------
-  // IFFT output history, eight hops deep so the hop being written never
-  // meets the oldest hop being read
+  // IFFT output history, eight hops deep. During a sweep the frame being
+  // written goes to the slot after the four being read, so the ports never
+  // meet while the sweep reads.
 
   logic [2:0] z_slot;
 
@@ -244,42 +248,42 @@ module synthesis_bank
 
   logic [2*ZW-1:0] now_low, back1_high, back2_low, back3_high;
 
-  mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512)) history_now (
+  mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512), .COLLISION_FREE(1'b1)) history_now (
     .clk   (clk),
     .we    (z_valid),
     .waddr ({z_slot, z_address}),
     .wdata ({z_upper_re, z_upper_im}),
-    .re    (1'b1),
+    .re    (filter_run),
     .raddr ({filter_slot, filter_count}),
     .rdata (now_low)
   );
 
-  mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512)) history_back1 (
+  mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512), .COLLISION_FREE(1'b1)) history_back1 (
     .clk   (clk),
     .we    (z_valid),
     .waddr ({z_slot, z_address}),
     .wdata ({z_lower_re, z_lower_im}),
-    .re    (1'b1),
+    .re    (filter_run),
     .raddr ({3'(filter_slot - 3'd1), filter_count}),
     .rdata (back1_high)
   );
 
-  mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512)) history_back2 (
+  mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512), .COLLISION_FREE(1'b1)) history_back2 (
     .clk   (clk),
     .we    (z_valid),
     .waddr ({z_slot, z_address}),
     .wdata ({z_upper_re, z_upper_im}),
-    .re    (1'b1),
+    .re    (filter_run),
     .raddr ({3'(filter_slot - 3'd2), filter_count}),
     .rdata (back2_low)
   );
 
-  mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512)) history_back3 (
+  mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512), .COLLISION_FREE(1'b1)) history_back3 (
     .clk   (clk),
     .we    (z_valid),
     .waddr ({z_slot, z_address}),
     .wdata ({z_lower_re, z_lower_im}),
-    .re    (1'b1),
+    .re    (filter_run),
     .raddr ({3'(filter_slot - 3'd3), filter_count}),
     .rdata (back3_high)
   );

@@ -7,3 +7,5 @@ lint_off -rule UNUSEDSIGNAL -file "*fft_delay.sv" -match "*rst_n*"
 // The synthesis bank addresses by bin number and needs only the hop parity
 lint_off -rule UNUSEDSIGNAL -file "*synthesis_bank.sv" -match "*in_hop_first*"
 lint_off -rule UNUSEDSIGNAL -file "*synthesis_bank.sv" -match "*in_hop*"
+// An EVEN kernel multiplier selects one product and never subtracts
+lint_off -rule UNUSEDSIGNAL -file "*fft_k16_multiplier.sv" -match "*subtract_*"

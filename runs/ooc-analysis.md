@@ -1,116 +1,116 @@
 # Out-of-context run: analysis bank
 
 The analysis bank of one antenna (`analysis_bank`, with `fft_engine` and its
-`fft_*` parts) was placed and routed alone on the LFE5U-85F, speed grade 7, at
-80 MHz with seed 1:
+`fft_*` parts) is placed and routed alone on the LFE5U-85F, speed grade 7, at
+80 MHz with seed 1. You start it with `make ooc-banks`, which runs:
 
     scripts/ooc.sh analysis_bank 80 build/banks/ooc-analysis \
       rtl/core/station_pkg.sv rtl/core/station_coeffs_pkg.sv \
-      rtl/wrap/generic/mem_sdp.sv rtl/core/fft_delay.sv rtl/core/fft_butterfly.sv \
+      rtl/wrap/ecp5/mem_sdp.sv rtl/core/fft_delay.sv rtl/core/fft_butterfly.sv \
       rtl/core/fft_k16_multiplier.sv rtl/core/fft_twiddle.sv rtl/core/fft_engine.sv \
       rtl/core/analysis_bank.sv
 
-`make ooc-banks` runs the same command for both banks. The runs below use
-the generated coefficient package.
+The run now reads the ECP5 memory wrapper, as the FPGA build does. The
+earlier runs read the generic model, which let yosys put the 64-word
+history buffers in block RAM and emulate read-during-write behaviour on
+every block RAM.
 
-## Where the area went
+## Cause
 
-The first bank closed timing easily but took 8,182 TRELLIS_COMB against an
-estimate of about 3,600. To find the cause, the bank was synthesized with
-its hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`)
-and each instance counted. COMB is LUT4 plus two per CCU2C, so RAM LUTs of
-the delay lines (DPR16X4) are listed apart.
-
-| Part | COMB | FF | DPR16X4 |
-|---|---|---|---|
-| K16 multipliers, first pass (two lanes) | 1,924 | 1,132 | 0 |
-| K16 multipliers, second pass (two lanes) | 2,306 | 1,356 | 0 |
-| Twiddle multipliers (two lanes, ROM, rounding) | 1,323 | 687 | 0 |
-| Butterfly adders and commutators (six stages) | 1,442 | 1,275 | 0 |
-| Butterfly delay lines | 90 | 984 | 88 |
-| Engine control and pass rounding | 398 | 360 | 0 |
-| Bank top (filter sums, separation, requantizer, control) | 1,561 | 1,183 | 3 |
-| Block RAM wrappers (read-during-write logic) | 210 | 395 | 0 |
-
-With the hierarchy kept, the second-pass kernels are overcounted, because
-one has a constant index and the other uses two of its four constants. Flat
-synthesis removes most of that (6,994 COMB in yosys against 9,254 here).
-The rest is real: each kernel multiplier built all six constant products
-(15137 and 6270 of both parts, 11585 of the sum and difference) at the full
-29-bit output width, with three register stages of 29-bit partial sums. The
-butterflies had a register stage that only held the rotated operand, and its
-negation cost a second adder. The passes, the twiddle sums and the filter
-branches each added a full-width rounding constant.
+The earlier bank took 7,484 TRELLIS_COMB against a target of at most
+4,500. Most of it was carry chains of 29 to 31 bits after the K16
+multipliers, because each FFT pass was exact until one rounding at its
+end. The specification now rounds every K16 product by 14 bits as soon as
+it is formed, so the words after each kernel multiplier stay close to the
+data width.
 
 ## Changes
 
-- Kernel multiplier. K16[3] is taken as -j conj(K16[1]), so one set of four
-  products (15137 and 6270 of the rotated parts) serves K16[1] and K16[3].
-  K16[2] uses x + y and y - x from before the rotation, which turns the
-  rotation into a swap and a sign. Every constant is a small multiple shifted
-  and added to another (15137 = 59 · 2^8 + 33, 6270 = 2 (3 · 2^10 + 63),
-  11585 = 45 · 2^8 + 65), so each adder only spans the bits above its shift.
-  Only two-operand adders are written, because yosys built a three-operand
-  sum in LUTs. The last adder picks add or subtract instead of choosing among
-  four sums. Latency went from four cycles to three.
-- Butterfly. The rotation by -j swaps the parts and exchanges add and
-  subtract, so the operand register and its negation are gone. Latency went
-  from depth + 2 to depth + 1.
-- Rounding. `rnd(v, s)` is computed as `(v >>> s)` plus bit `s - 1`, an
-  incrementer on the kept bits, in both passes, the twiddle and the filter
-  branch. The odd-hop negation and the requantizer's half LSB share one adder
-  as `~v + (2^q + 1)`. The exact value before rounding is unchanged, so the
-  results are bit for bit the same.
-- Twiddle. The ROM holds c and d (17 bits each, since T[64] and T[96] never
-  occur), and d - c and c + d are formed in front of the DSP input registers.
-  The register after the product sum was merged into the rounding stage.
-- Control. Each engine stage starts its phase counter from the counter of
-  the stage before it, which replaced an 81-bit start shift register. The
-  filter branch register and one bin-sweep stage were merged.
+- Kernel multipliers. Each product is rounded right after the final adder
+  with an incrementer, `(v >>> 14)` plus bit 13. The first-pass output
+  shrinks from 29 to 15 bits, and the butterflies and delay lines after it
+  shrink with it (stage D 16, stage E 17 bits, no first-pass rounding
+  register).
+- Second pass. The sum lane multiplies by K16[0] = 2^14, which the rounding
+  leaves exact, so its kernel multiplier became a three-cycle delay. The
+  difference lane only sees K16[0], K16[2], K16[4] and K16[6], so it builds
+  only the 11585 products, selects one without an adder and takes the sign
+  of the turn in its rounding (`rnd(-v)` as `~(v >>> 14)` plus a carry).
+  Its output is 18 bits, since |Y'| <= 46,323 bounds it by 92,648, and the
+  last two butterflies run at 19 and 20 bits with no final rounding.
+- Twiddle. The partial products are summed modulo 2^34, which holds
+  |Y T| < 2^33 exactly. The negation of the -j turn shares the rounding
+  incrementer, which removed one 17-bit negation per lane.
+- Memories. Every memory whose read can never meet a write to the same
+  address uses `mem_sdp #(.COLLISION_FREE(1))`: the FFT delay lines (read
+  address one ahead of the write address), the input ping-pong and the bin
+  reorder banks (the read port is enabled only during the 64-cycle sweep
+  of the other half), and the filter histories (written one cycle after
+  the read of the same word). The generic model checks the promise in
+  every bank test.
 
-The DSP input and output registers were kept, so the multipliers still see
-the same pipeline as in silicon.
+The pass decomposition of the specification (n1 = 4a + b, k1 = c + 4d in
+the first pass, n2 = 4e + f, k2 = g + 2h in the second) matches the stage
+order of the engine: stages A and B sum over a, stages D and E over b,
+stage F over e and stages G and H over f, with the kernel multipliers in
+between.
 
 ## Result
 
 | Item | Before | After |
 |---|---|---|
-| Fmax, clk | 133.28 MHz | 93.64 MHz |
-| Worst path | 7.51 ns, twiddle operand register through MULT18X18D | 10.68 ns, stage phase counter through the commutator select into the stage H adder (7.42 ns routing) |
-| TRELLIS_COMB | 8,182 | 7,484 |
-| LUT4 / CCU2C (yosys) | 3,808 / 1,593 | 3,054 / 1,603 |
-| TRELLIS_FF | 6,383 | 4,868 |
-| TRELLIS_RAMW (DPR16X4) | 91 | 91 |
-| DP16KD | 9 | 9 |
+| Fmax, clk | 93.64 MHz | 95.98 MHz |
+| Worst path | 10.68 ns, stage phase counter into the stage H adder | 10.42 ns, stage C phase counter through the kernel index into the rotation adder (7.58 ns routing) |
+| TRELLIS_COMB | 7,484 | 7,122 |
+| LUT4 / CCU2C (yosys) | 3,054 / 1,603 | 2,846 / 1,408 |
+| TRELLIS_FF | 4,868 | 3,918 |
+| TRELLIS_RAMW (DPR16X4) | 91 | 135 |
+| DP16KD | 9 | 7 |
 | MULT18X18D | 14 | 14 |
-| Place and route time | 155 s | 118 s |
+| Place and route time | 118 s | 96 s |
 
-    Info: Max frequency for clock 'clk': 93.64 MHz (PASS at 80.00 MHz)
-    Info: 3.26 ns logic, 7.42 ns routing
+    Info: Max frequency for clock 'clk': 95.98 MHz (PASS at 80.00 MHz)
+    Info: 2.84 ns logic, 7.58 ns routing
 
-`make test-banks` passes with the FFT engine, bank and DSP checks, and the
-bank outputs also match the project model (`model/station_model`) bit for
-bit in every case.
+Note that TRELLIS_COMB counts four LUTs for every DPR16X4 and a carry cell
+at the ends of every chain, so it exceeds LUT4 plus two per CCU2C by about
+900. The history buffers moved from block RAM to LUT RAM with the ECP5
+wrapper, which added 44 DPR16X4 (about 176 COMB) and saved two DP16KD.
+
+`make test-banks` passes: the FFT engine against the specification's
+steps in both directions, the bank outputs against the spec-level
+reference and the project model bit for bit, and the DSP check (14
+MULT18X18D, no other DSP primitive, no cascade). The new engine check was
+run once against the previous engine, which rounds each pass once, and
+failed 9 of 14 frames.
 
 ## Targets not met
 
-The bank misses its area targets: 7,484 COMB against at most 4,500, 4,868
-FF against about 4,000, and 9 DP16KD against 6 to 8. The FF count fell by
-24%, the COMB count by only 9%, because the CCU2C count is set by the
-carry chains themselves. The datapath after the K16 multipliers is 29 to
-31 bits wide, because the first pass is exact until its single rounding,
-and the butterflies and commutators on it are needed in every
-delay-commutator pipeline. Further steps that were not taken for lack of
-time:
+The bank is at 7,122 COMB against at most 4,500, so the target is missed
+by 2,600. FF (3,918) and DP16KD (7) are within their targets. A
+per-instance count (hierarchy kept) gives the remaining split:
 
-- Block RAM wrapper. `mem_sdp` lets yosys emulate read-old-data on a
-  same-address collision, which costs 46 LUT4 and up to 89 FF per DP16KD
-  instance. With `(* no_rw_check *)` on the store array the bank drops to
-  7,277 COMB and 4,513 FF (pack-only count). The wrapper belongs to the
-  shared wrappers, so the change is requested, not made.
-- Bin reorder banks. Each 40-bit bank takes two DP16KD. Keeping 36 bits in
-  one DP16KD and 4 bits in LUT RAM would save two DP16KD for about 100 COMB.
-- Twiddle ROM. A 17-entry quarter-wave table with index arithmetic would
-  replace the two 64-entry ROMs.
+| Part | COMB | FF |
+|---|---|---|
+| K16 multipliers, first pass (two lanes) | 1,508 | 700 |
+| K16 multiplier, second pass (one lane) | 380 | 252 |
+| Twiddle multipliers (two lanes, ROM, rounding) | 967 | 550 |
+| Butterflies and commutators (six stages) | 912 | 416 |
+| Engine control | 262 | 123 |
+| Bank top (filter sums, separation, requantizer, control) | 1,388 | 1,019 |
+
+The first-pass kernel multipliers still build all six constant products
+and a 29-bit exact sum in front of the rounding, which the bit-exact
+rounding needs. Steps that were evaluated but not taken:
+
+- Negating the turn in the output rounding of the first-pass multipliers
+  as well. It removes the rotation adders but adds an XOR per output bit,
+  and it made each multiplier about 40 COMB larger.
+- Delay lines of depth 4 in LUT RAM. Each DPR16X4 costs four COMB, so this
+  trades about 100 FF for 20 COMB per line, which the COMB target cannot
+  afford.
+- Quarter-wave twiddle ROM. It would replace two 64-entry ROMs by a
+  17-entry table, but it needs two 17-bit conditional negations per lane.
+  It was not built for lack of time.
 
 Not checked: other seeds and the in-context result.

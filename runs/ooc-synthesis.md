@@ -1,75 +1,80 @@
 # Out-of-context run: synthesis bank
 
 The synthesis bank of one antenna (`synthesis_bank`, with the inverse
-`fft_engine`) was placed and routed alone on the LFE5U-85F, speed grade 7, at
-80 MHz with seed 1:
+`fft_engine`) is placed and routed alone on the LFE5U-85F, speed grade 7, at
+80 MHz with seed 1. You start it with `make ooc-banks`, which runs:
 
     scripts/ooc.sh synthesis_bank 80 build/banks/ooc-synthesis \
       rtl/core/station_pkg.sv rtl/core/station_coeffs_pkg.sv \
-      rtl/wrap/generic/mem_sdp.sv rtl/core/fft_delay.sv rtl/core/fft_butterfly.sv \
+      rtl/wrap/ecp5/mem_sdp.sv rtl/core/fft_delay.sv rtl/core/fft_butterfly.sv \
       rtl/core/fft_k16_multiplier.sv rtl/core/fft_twiddle.sv rtl/core/fft_engine.sv \
       rtl/core/synthesis_bank.sv
 
-`make ooc-banks` runs the same command. The runs below use the generated
-coefficient package.
+As for the analysis bank, the run now reads the ECP5 memory wrapper.
 
-## Where the area went
+## Cause
 
-The same per-instance count as for the analysis bank (hierarchy kept, COMB
-as LUT4 plus two per CCU2C) gave this breakdown of the first bank:
-
-| Part | COMB | FF | DPR16X4 |
-|---|---|---|---|
-| K16 multipliers, first pass (two lanes, 22-bit input) | 2,698 | 1,580 | 0 |
-| K16 multipliers, second pass (two lanes) | 2,314 | 1,356 | 0 |
-| Twiddle multipliers | 1,371 | 715 | 0 |
-| Butterfly adders and commutators | 1,666 | 1,467 | 0 |
-| Butterfly delay lines | 122 | 1,080 | 120 |
-| Engine control and pass rounding (39-bit first pass) | 970 | 384 | 0 |
-| Bank top (restore, packing, overlap-add sums, control) | 1,216 | 1,115 | 2 |
-| Block RAM wrappers (read-during-write logic) | 300 | 542 | 0 |
-
-The second-pass kernels are overcounted here for the reason given in the
-analysis record. The inverse first pass takes a 20-bit spectrum, so its
-kernel multipliers and butterflies run 8 bits wider than in the analysis
-bank, and its 39-bit rounding with saturation was built with full-width
-constant adders.
+The earlier bank took 9,252 TRELLIS_COMB against a target of at most
+5,000. The inverse first pass takes a 20-bit spectrum and was exact until a
+single rounding by 19 bits, so its kernel multipliers, butterflies and
+rounding ran 37 to 39 bits wide.
 
 ## Changes
 
-The engine changes of the analysis record apply here too (kernel
-multiplier, butterfly, rounding, twiddle, stage counters). In the bank top,
-the odd-hop sign is applied to the 12-bit bin before the 2^(7 - r) shift
-(13 bits instead of 20), and the overlap-add rounds with an incrementer
-after the last sum, which also removed one register stage.
+The engine changes of the analysis record apply here too. In the inverse,
+each first-pass K16 product is rounded by 19 bits at once, so the kernel
+output is 18 bits (|B| <= 92,637) instead of 37. Stages D and E run at 19
+and 20 bits, and the clip to 65,535 moved behind stage E. The second-pass
+product of the difference lane is rounded by 14 bits to 19 bits, because
+there |C| is only bounded by the clip of Y' (|D| <= 185,360), and the clip
+to 131,071 sits behind stage H. The sum lane of the second pass is exact
+and only delayed, as in the analysis bank.
+
+The bin copies and the four IFFT output histories use
+`mem_sdp #(.COLLISION_FREE(1))`. Their read ports are enabled only during
+the sweep, while writes go to the other half of the bin copies or to the
+slot after the four history slots being read.
 
 ## Result
 
 | Item | Before | After |
 |---|---|---|
-| Fmax, clk | 98.98 MHz | 94.90 MHz |
-| Worst path | 10.10 ns, bin counter through the group shift select and restore shift | 10.54 ns, stage phase counter through the commutator select into the stage E adder (7.18 ns routing) |
-| TRELLIS_COMB | 10,033 | 9,252 |
-| LUT4 / CCU2C (yosys) | 4,533 / 2,047 | 3,616 / 2,089 |
-| TRELLIS_FF | 6,997 | 5,379 |
-| TRELLIS_RAMW (DPR16X4) | 122 | 122 |
+| Fmax, clk | 94.90 MHz | 98.09 MHz |
+| Worst path | 10.54 ns, stage phase counter into the stage E adder | 10.19 ns, twiddle product register through the sum, rounding and clip into the output register (5.74 ns routing) |
+| TRELLIS_COMB | 9,252 | 7,699 |
+| LUT4 / CCU2C (yosys) | 3,616 / 2,089 | 3,043 / 1,741 |
+| TRELLIS_FF | 5,379 | 4,538 |
+| TRELLIS_RAMW (DPR16X4) | 122 | 84 |
 | DP16KD | 10 | 10 |
 | MULT18X18D | 14 | 14 |
-| Place and route time | 169 s | 109 s |
+| Place and route time | 109 s | 101 s |
 
-    Info: Max frequency for clock 'clk': 94.90 MHz (PASS at 80.00 MHz)
-    Info: 3.36 ns logic, 7.18 ns routing
+    Info: Max frequency for clock 'clk': 98.09 MHz (PASS at 80.00 MHz)
+    Info: 4.45 ns logic, 5.74 ns routing
+
+`make test-banks` passes, with every output sample equal to the
+spec-level reference and to the project model.
 
 ## Targets not met
 
-The bank misses its area targets: 9,252 COMB against at most 5,000, 5,379
-FF against about 4,000, and 10 DP16KD against 6 to 8. The FF count fell by
-23%, the COMB count by 8%. Most of what remains is carry chains of the
-first pass, 37 to 39 bits wide after the kernel multipliers, which the
-exact single rounding of the specification requires. The ten DP16KD are the
-two 48-bit bin copies (2 each), the four IFFT output histories (1 each) and
-the tap ROM (2). The wrapper change described in the analysis record
-(`no_rw_check` in `mem_sdp`) would remove about 290 LUT4 and 540 FF of
-read-during-write logic from the six block RAM instances of this bank.
+The bank is at 7,699 COMB against at most 5,000, 4,538 FF against about
+4,000 and 10 DP16KD against 6 to 8. A per-instance count (hierarchy kept)
+gives the remaining split:
+
+| Part | COMB | FF |
+|---|---|---|
+| K16 multipliers, first pass (two lanes, 22-bit input) | 2,090 | 1,000 |
+| K16 multiplier, second pass (one lane) | 414 | 256 |
+| Twiddle multipliers (two lanes, ROM, rounding, clip) | 1,092 | 556 |
+| Butterflies and commutators (six stages) | 1,064 | 480 |
+| Engine control and clips | 772 | 295 |
+| Bank top (restore, packing, overlap-add sums, control) | 1,212 | 1,085 |
+
+The ten DP16KD are the two 48-bit bin copies (two each), the four history
+memories (one each) and the tap ROM (two). A DP16KD reads at most 36 bits a
+cycle, and the bin copies need 96 bits a cycle from two addresses, so the
+count can only fall to eight by moving 12 bits of each copy to LUT RAM. At
+four COMB per DPR16X4 that costs about 180 COMB, which the COMB target
+cannot afford, so it was not done.
 
 Not checked: other seeds and the in-context result.
