@@ -4,6 +4,9 @@ FLAGGER_BUILD := $(BUILD)/flagger
 FLAGGER_RTL   := rtl/core/station_pkg.sv rtl/wrap/generic/mem_sdp.sv \
                  rtl/core/rfi_ratio_product.sv rtl/core/rfi_counters.sv \
                  rtl/core/rfi_pulse_detector.sv rtl/core/rfi_flagger.sv
+FLAGGER_OOC   := rtl/core/station_pkg.sv rtl/wrap/ecp5/mem_sdp.sv \
+                 rtl/core/rfi_ratio_product.sv rtl/core/rfi_counters.sv \
+                 rtl/core/rfi_pulse_detector.sv rtl/core/rfi_flagger.sv
 FLAGGER_TB    := tb/unit/flagger
 FLAGGER_SIM   := $(FLAGGER_BUILD)/obj/Vrfi_flagger
 
@@ -20,8 +23,9 @@ $(FLAGGER_SIM): $(FLAGGER_RTL) $(FLAGGER_TB)/flagger_main.cpp $(FLAGGER_TB)/flag
 test-flagger: $(FLAGGER_SIM)
 	PYTHONPATH=model $(PYTHON) $(FLAGGER_TB)/run_flagger.py --sim $(FLAGGER_SIM) --work $(FLAGGER_BUILD)/cases
 
+# Place with the ECP5 memory wrapper, which decides LUT RAM or block RAM as in the whole design.
 ooc-flagger:
-	scripts/ooc.sh rfi_flagger 80 $(FLAGGER_BUILD)/ooc $(FLAGGER_RTL)
+	scripts/ooc.sh rfi_flagger 80 $(FLAGGER_BUILD)/ooc $(FLAGGER_OOC)
 
 TEST_TARGETS += test-flagger
 LINT_TARGETS += lint-flagger

@@ -12,8 +12,7 @@ module rfi_counters (
   // completed integration periods
   input  logic        result_write,
   input  logic [5:0]  result_bin,
-  input  logic [31:0] result_data,
-  input  logic        result_done,
+  input  logic [29:0] result_data,
 
   input  logic        clear_counters,
 
@@ -51,18 +50,23 @@ module rfi_counters (
     .rdata (count_rdata)
   );
 
+  // Completed periods alternate between two banks, so a read during the last
+  // hop of a period still returns the previous period.
   logic        result_read;
-  logic [31:0] result_rdata;
+  logic        result_done;
+  logic        result_bank;
+  logic [29:0] result_rdata;
 
   assign result_read = pending && stat_addr_q[6];
+  assign result_done = result_write && result_bin == 6'd63;
 
-  mem_sdp #(.WIDTH(32), .DEPTH(64)) results (
+  mem_sdp #(.WIDTH(30), .DEPTH(128)) results (
     .clk   (clk),
     .we    (result_write),
-    .waddr (result_bin),
+    .waddr ({!result_bank, result_bin}),
     .wdata (result_data),
     .re    (result_read),
-    .raddr (stat_addr_q[5:0]),
+    .raddr ({result_bank, stat_addr_q[5:0]}),
     .rdata (result_rdata)
   );
 
@@ -74,11 +78,20 @@ module rfi_counters (
   logic       pair_zero;
   logic [4:0] pair_word;
   logic       pair_fresh;
-  logic [15:0] low_count, high_count;
+  logic [15:0] low_sum, high_sum;
 
   assign pair_fresh = clear_passing || (clear_waiting && pair_word == 5'd0);
-  assign low_count  = pair_fresh ? 16'd0 : count_rdata[15:0];
-  assign high_count = pair_fresh ? 16'd0 : count_rdata[31:16];
+  assign low_sum    = count_rdata[15:0]  + 16'(pair_zero && count_rdata[15:0]  != 16'hFFFF);
+  assign high_sum   = count_rdata[31:16] + 16'(flag_zero && count_rdata[31:16] != 16'hFFFF);
+
+  // A fresh pair starts from zero. The write data has no reset, so the zeroing
+  // maps to the flip-flops' synchronous reset.
+  always_ff @(posedge clk) begin
+    count_wdata[31:17] <= pair_fresh ? 15'd0 : high_sum[15:1];
+    count_wdata[16]    <= pair_fresh ? flag_zero : high_sum[0];
+    count_wdata[15:1]  <= pair_fresh ? 15'd0 : low_sum[15:1];
+    count_wdata[0]     <= pair_fresh ? pair_zero : low_sum[0];
+  end
 
   // update counter pairs
   always_ff @(posedge clk or negedge rst_n)
@@ -90,7 +103,6 @@ module rfi_counters (
       pair_word     <= '0;
       count_write   <= 1'b0;
       count_waddr   <= '0;
-      count_wdata   <= '0;
     end else begin
       count_write <= 1'b0;
       pair_loaded <= pair_read;
@@ -102,8 +114,6 @@ module rfi_counters (
       if (pair_loaded && flag_valid && flag_bin[0] && flag_count) begin
         count_write <= 1'b1;
         count_waddr <= pair_word;
-        count_wdata <= {high_count + 16'(flag_zero && high_count != 16'hFFFF),
-                        low_count  + 16'(pair_zero && low_count  != 16'hFFFF)};
         if (clear_waiting && pair_word == 5'd0) begin
           clear_waiting <= 1'b0;
           clear_passing <= 1'b1;
@@ -137,6 +147,7 @@ module rfi_counters (
       stat_ack      <= 1'b0;
       stat_data        <= '0;
       results_ready    <= 1'b0;
+      result_bank      <= 1'b0;
       status_cleared_q <= 1'b1;
     end else begin
       stat_ack  <= 1'b0;
@@ -153,14 +164,17 @@ module rfi_counters (
       if (stat_wait) begin
         stat_ack <= 1'b1;
         if (stat_addr_q[6])
-          stat_data <= results_ready ? result_rdata : 32'd0;
+          stat_data <= results_ready ? {2'b00, result_rdata} : 32'd0;
         else if (status_cleared_q)
           stat_data <= 32'd0;
         else
           stat_data <= {16'd0, stat_addr_q[0] ? count_rdata[31:16] : count_rdata[15:0]};
       end
 
-      if (result_done) results_ready <= 1'b1;
+      if (result_done) begin
+        results_ready <= 1'b1;
+        result_bank   <= !result_bank;
+      end
       if (clear_counters) results_ready <= 1'b0;
     end
 

@@ -48,6 +48,9 @@ module rfi_flagger
   output logic [31:0]          stat_data
 );
 
+  // The integrated power of at most 2^15 hops of p >> 8 fits 30 bits.
+  localparam int SUM_W = 30;
+
   // per-hop tags at the input
   logic        seeding;
   logic [14:0] period_count;
@@ -71,6 +74,9 @@ module rfi_flagger
                                   : hop_period_last;
 
   // Seed on the first settled hop and close integration periods on settled hops only.
+  logic hop_end_in;
+  assign hop_end_in = in_valid && in_bin == 6'd63;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       seeding          <= 1'b1;
@@ -85,196 +91,205 @@ module rfi_flagger
         period_count     <= period_now;
         period_restart   <= 1'b0;
       end
-      if (in_valid && in_settled && in_bin == 6'd63) begin
+      if (hop_end_in && in_settled) begin
         seeding      <= 1'b0;
         period_count <= tag_last ? 15'd0 : period_count + 15'd1;
       end
       if (clear_counters) period_restart <= 1'b1;
     end
 
-  // tracker and accumulator memory, read at the input
-  logic        state_write;
-  logic [5:0]  state_waddr;
-  logic [55:0] state_rdata;
-  logic [23:0] median_rdata;
-  logic [31:0] sum_rdata;
-  logic [23:0] median_wdata;
-  logic [31:0] sum_d, sum_e, sum_f, sum_g;
-
-  mem_sdp #(.WIDTH(56), .DEPTH(BINS)) bin_state (
-    .clk   (clk),
-    .we    (state_write),
-    .waddr (state_waddr),
-    .wdata ({median_wdata, sum_g}),
-    .re    (in_valid),
-    .raddr (in_bin),
-    .rdata (state_rdata)
-  );
-
-  assign median_rdata = state_rdata[55:32];
-  assign sum_rdata    = state_rdata[31:0];
-
-  // bin pipeline, stages a to h
-  typedef struct packed {
-    logic              run_start;
-    logic              settled;
-    logic [5:0]        bin;
-    logic [5:0]        hop;
-    logic signed [11:0] re;
-    logic signed [11:0] im;
-    logic              forced;
-    logic              enabled;
-    logic              seed;
-    logic              first;
-    logic              last;
-  } bin_tag_t;
-
-  logic     valid_a, valid_b, valid_c, valid_d, valid_e, valid_f, valid_g, valid_h;
-  bin_tag_t tag_a, tag_b, tag_c, tag_d, tag_e, tag_f, tag_g, tag_h;
+  // Hop markers for the output burst, taken with bin 63 and held for a hop
+  logic       hop_run_start;
+  logic       end_run_start;
+  logic [5:0] end_hop;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      valid_a <= 1'b0;
-      valid_b <= 1'b0;
-      valid_c <= 1'b0;
-      valid_d <= 1'b0;
-      valid_e <= 1'b0;
-      valid_f <= 1'b0;
-      valid_g <= 1'b0;
-      valid_h <= 1'b0;
-    end else begin
-      valid_a <= in_valid;
-      valid_b <= valid_a;
-      valid_c <= valid_b;
-      valid_d <= valid_c;
-      valid_e <= valid_d;
-      valid_f <= valid_e;
-      valid_g <= valid_f;
-      valid_h <= valid_g;
+      hop_run_start <= 1'b0;
+      end_run_start <= 1'b0;
+      end_hop       <= '0;
+    end else if (in_valid) begin
+      if (in_bin == 6'd0) hop_run_start <= in_run_start;
+      if (in_bin == 6'd63) begin
+        end_run_start <= hop_run_start;
+        end_hop       <= in_hop;
+      end
     end
 
-  // register the bin and its tags
-  always_ff @(posedge clk) begin
-    tag_a.run_start <= in_run_start;
-    tag_a.settled   <= in_settled;
-    tag_a.bin       <= in_bin;
-    tag_a.hop       <= in_hop;
-    tag_a.re        <= in_re;
-    tag_a.im        <= in_im;
-    tag_a.forced    <= in_bad || !band_mask[in_bin];
-    tag_a.enabled   <= band_mask[in_bin];
-    tag_a.seed      <= seeding && in_settled;
-    tag_a.first     <= tag_first;
-    tag_a.last      <= tag_last;
-    tag_b <= tag_a;
-    tag_c <= tag_b;
-    tag_d <= tag_c;
-    tag_e <= tag_d;
-    tag_f <= tag_e;
-    tag_g <= tag_f;
-    tag_h <= tag_g;
-  end
+  // Hold the tracker and integration memories as two banks of 64 words that
+  // swap after every settled hop, because the ECP5 wrapper places only memories
+  // deeper than 64 words in block RAM.
+  logic bank;
 
-  // square both parts on two multipliers
-  logic [21:0] square_re_b, square_im_b;
-  logic [23:0] median_b, median_c;
-  logic [31:0] sum_b, sum_c;
-  logic [22:0] power_c, power_d, power_e, power_f, power_g;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) bank <= 1'b0;
+    else if (hop_end_in && in_settled) bank <= !bank;
 
-  always_ff @(posedge clk) begin
-    square_re_b <= 22'(tag_a.re * tag_a.re);
-    square_im_b <= 22'(tag_a.im * tag_a.im);
-    median_b    <= median_rdata;
-    sum_b       <= sum_rdata;
-  end
+  // stage 1: band mask, tracker read
+  logic              valid_1, valid_2, valid_3;
+  logic              settled_1, settled_2, settled_3;
+  logic              seed_1, seed_2, seed_3;
+  logic              first_1, first_2;
+  logic              last_1, last_2, last_3;
+  logic              forced_1, forced_2, forced_3;
+  logic              enabled_1, enabled_2, enabled_3;
+  logic              bank_1, bank_2, bank_3;
+  logic              frame_first_1, frame_first_2;
+  logic              frame_last_1, frame_last_2;
+  logic              run_start_1, run_start_2;
+  logic              hop_start_1, hop_start_2;
+  logic [5:0]        bin_1, bin_2, bin_3;
+  logic signed [11:0] re_1, re_2, re_3;
+  logic signed [11:0] im_1, im_2, im_3;
 
-  // add the squares
-  always_ff @(posedge clk) begin
-    power_c  <= {1'b0, square_re_b} + {1'b0, square_im_b};
-    median_c <= median_b;
-    sum_c    <= tag_b.first ? 32'd0 : sum_b;
-  end
-
-  // seed the median and integrate the power
-  logic [23:0] median_d, median_e;
-  logic [23:0] seed_value;
-
-  assign seed_value = {1'b0, power_c} > floor_level ? {1'b0, power_c} : floor_level;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+    end else begin
+      valid_1 <= in_valid;
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+    end
 
   always_ff @(posedge clk) begin
-    median_d <= tag_c.seed ? seed_value : median_c;
-    power_d  <= power_c;
-    sum_d    <= sum_c + 32'(power_c >> 8);
+    settled_1     <= in_settled;
+    seed_1        <= seeding && in_settled;
+    first_1       <= tag_first;
+    last_1        <= tag_last;
+    forced_1      <= in_bad || !band_mask[in_bin];
+    enabled_1     <= band_mask[in_bin];
+    bank_1        <= bank;
+    frame_first_1 <= in_bin == 6'd0 && in_hop[3:0] == 4'd0;
+    frame_last_1  <= in_bin == 6'd63 && in_hop[3:0] == 4'd15;
+    run_start_1   <= in_run_start;
+    hop_start_1   <= in_bin == 6'd0;
+    bin_1         <= in_bin;
+    re_1          <= in_re;
+    im_1          <= in_im;
   end
 
-  // Write a completed period to the status copy instead of the accumulator,
-  // because the next period starts from zero.
-  logic result_write, result_done;
-  assign result_write = valid_d && tag_d.settled && tag_d.last;
-  assign result_done  = result_write && tag_d.bin == 6'd63;
+  logic        median_write;
+  logic [5:0]  median_waddr;
+  logic [23:0] median_wdata;
+  logic [23:0] median_1;
 
-  // compare and size the step, none on the seeding hop
-  logic        fall_e;
-  logic [24:0] delta_e;
-  logic [23:0] shifted;
-  logic [23:0] step;
-  logic [24:0] excess;
-
-  assign shifted = median_d >> step_shift;
-  assign step    = {shifted[23:1], shifted[0] || shifted == 24'd0};
-  assign excess  = {2'b00, power_d} - {1'b0, median_d};
-
-  always_ff @(posedge clk) begin
-    fall_e   <= !tag_d.seed && excess[24];
-    delta_e  <= tag_d.seed || excess == 25'd0 ? 25'd0
-              : excess[24]                    ? ~{1'b0, step}
-              : {1'b0, step};
-    median_e <= median_d;
-    power_e  <= power_d;
-    sum_e    <= sum_d;
-  end
-
-  // step the median, the low carry completes the negation
-  logic [25:0] moved_sum;
-  logic [24:0] moved_f;
-
-  assign moved_sum = {1'b0, median_e, 1'b1} + {delta_e, fall_e};
-
-  always_ff @(posedge clk) begin
-    moved_f  <= moved_sum[25:1];
-    power_f  <= power_e;
-    sum_f    <= sum_e;
-  end
-
-  // clip to the floor and the top and write back
-  always_ff @(posedge clk) begin
-    median_wdata <= moved_f < {1'b0, floor_level} ? floor_level
-                                                  : moved_f[23:0] | {24{moved_f[24]}};
-    power_g      <= power_f;
-    sum_g        <= sum_f;
-  end
-
-  assign state_write = valid_g && tag_g.settled;
-  assign state_waddr = tag_g.bin;
-
-  // narrowband test against the median before the update
-  logic [31:0] ratio_median_g;
-
-  rfi_ratio_product ratio_product (
-    .clk     (clk),
-    .ratio   (ratio),
-    .median  (median_d),
-    .product (ratio_median_g)
+  mem_sdp #(.WIDTH(24), .DEPTH(2*BINS)) median_memory (
+    .clk   (clk),
+    .we    (median_write),
+    .waddr ({!bank_3, median_waddr}),
+    .wdata (median_wdata),
+    .re    (in_valid),
+    .raddr ({bank, in_bin}),
+    .rdata (median_1)
   );
 
-  logic outlier_h;
+  // stage 2: power, seed value in place of the tracker, integration read
+  logic [21:0] square_re, square_im;
+  logic [22:0] power_2, power_3;
+  logic [23:0] median_2;
 
-  always_ff @(posedge clk)
-    outlier_h <= tag_g.settled && {5'd0, power_g, 4'd0} > ratio_median_g;
+  assign square_re = 22'(re_1 * re_1);
+  assign square_im = 22'(im_1 * im_1);
+
+  always_ff @(posedge clk) begin
+    settled_2     <= settled_1;
+    seed_2        <= seed_1;
+    first_2       <= first_1;
+    last_2        <= last_1;
+    forced_2      <= forced_1;
+    enabled_2     <= enabled_1;
+    bank_2        <= bank_1;
+    frame_first_2 <= frame_first_1;
+    frame_last_2  <= frame_last_1;
+    run_start_2   <= run_start_1;
+    hop_start_2   <= hop_start_1;
+    bin_2         <= bin_1;
+    re_2          <= re_1;
+    im_2          <= im_1;
+    power_2       <= {1'b0, square_re} + {1'b0, square_im};
+    median_2      <= seed_1 ? floor_level : median_1;
+  end
+
+  logic              sum_write;
+  logic [SUM_W-1:0]  sum_2, sum_3;
+
+  mem_sdp #(.WIDTH(SUM_W), .DEPTH(2*BINS)) sum_memory (
+    .clk   (clk),
+    .we    (sum_write),
+    .waddr ({!bank_3, bin_3}),
+    .wdata (sum_3),
+    .re    (valid_1),
+    .raddr ({bank_1, bin_1}),
+    .rdata (sum_2)
+  );
+
+  // stage 3: step the tracker, integrate, multiply for the ratio test
+  logic [24:0] excess;
+  logic        fall;
+  logic        hold;
+  logic [23:0] shifted;
+  logic [23:0] step;
+  logic [24:0] moved;
+  logic [24:0] moved_3;
+
+  assign excess  = {2'b00, power_2} - {1'b0, median_2};
+  assign fall    = excess[24];
+  assign hold    = seed_2 || excess == 25'd0;
+  assign shifted = median_2 >> step_shift;
+  assign step    = {shifted[23:1], shifted[0] || shifted == 24'd0};
+
+  // a falling step adds the complement and a carry
+  assign moved = {1'b0, median_2} + ({25{hold ? 1'b0 : fall}} ^ {1'b0, hold ? 24'd0 : step})
+               + 25'(fall && !hold);
+
+  always_ff @(posedge clk) begin
+    settled_3 <= settled_2;
+    seed_3    <= seed_2;
+    last_3    <= last_2;
+    forced_3  <= forced_2;
+    enabled_3 <= enabled_2;
+    bank_3    <= bank_2;
+    bin_3     <= bin_2;
+    re_3      <= re_2;
+    im_3      <= im_2;
+    power_3   <= power_2;
+    // the seeding hop takes p when it lies above the floor
+    moved_3   <= seed_2 && !fall && excess != 25'd0 ? {2'b00, power_2} : moved;
+    sum_3     <= (first_2 ? SUM_W'(0) : sum_2) + SUM_W'(power_2 >> 8);
+  end
+
+  logic [25:0] ratio_upper_3;
+  logic [9:0]  ratio_lower_3;
+
+  rfi_ratio_product ratio_product (
+    .clk    (clk),
+    .ratio  (ratio),
+    .median (median_2),
+    .upper  (ratio_upper_3),
+    .lower  (ratio_lower_3)
+  );
+
+  // clip to the floor and the top and write back
+  assign median_write = valid_3 && settled_3;
+  assign median_waddr = bin_3;
+  assign median_wdata = moved_3 < {1'b0, floor_level} ? floor_level
+                                                      : moved_3[23:0] | {24{moved_3[24]}};
+  assign sum_write    = valid_3 && settled_3;
+
+  // narrowband test, 16 p > R M as p > (R M) >> 4
+  logic [27:0] limit;
+  logic        outlier;
+  logic        seed_pass;
+
+  assign limit     = {ratio_upper_3, 2'b00} + {18'd0, ratio_lower_3};
+  // On the seeding hop the tracker is max(p, F), so 16 p > R p must hold as well.
+  assign seed_pass = !seed_3 || (power_3 != 23'd0 && ratio < 8'd16);
+  assign outlier   = settled_3 && seed_pass && {5'd0, power_3} > limit;
 
   // one-hop delay and broadband decision
   logic        burst_active;
-  logic        burst_parity;
   logic [5:0]  burst_bin;
   logic        burst_settled;
   logic        burst_broadband;
@@ -283,41 +298,57 @@ module rfi_flagger
   logic [25:0] delayed;
 
   logic       delay_parity;
-  logic [6:0] outliers;
-  logic [6:0] outliers_total;
-  logic       hop_run_start;
   logic       hop_end;
 
-  assign outliers_total = (tag_h.bin == 6'd0 ? 7'd0 : outliers) + 7'(outlier_h && tag_h.enabled);
-  assign hop_end        = valid_h && tag_h.bin == 6'd63;
+  assign hop_end = valid_3 && bin_3 == 6'd63;
 
+  // Hop ends are at least 64 cycles apart, so the parity flips only after the
+  // burst has read its last bin. The burst therefore always reads the half
+  // opposite to the one being written, which also keeps synthesis from adding
+  // collision logic to the block RAM.
   mem_sdp #(.WIDTH(26), .DEPTH(2*BINS)) delay (
     .clk   (clk),
-    .we    (valid_h),
-    .waddr ({delay_parity, tag_h.bin}),
-    .wdata ({tag_h.re, tag_h.im, tag_h.forced, outlier_h}),
+    .we    (valid_3),
+    .waddr ({delay_parity, bin_3}),
+    .wdata ({re_3, im_3, forced_3, outlier}),
     .re    (burst_active),
-    .raddr ({burst_parity, burst_bin}),
+    .raddr ({!delay_parity, burst_bin}),
     .rdata (delayed)
   );
 
-  // count outliers over the hop
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      delay_parity  <= 1'b0;
-      outliers      <= '0;
-      hop_run_start <= 1'b0;
-    end else if (valid_h) begin
-      outliers <= outliers_total;
-      if (tag_h.bin == 6'd0) hop_run_start <= tag_h.run_start;
-      if (hop_end) delay_parity <= !delay_parity;
-    end
+    if (!rst_n) delay_parity <= 1'b0;
+    else if (hop_end) delay_parity <= !delay_parity;
+
+  // Count outliers one stage later to keep the count off the ratio test path.
+  // The decision still reaches the burst before its first bin is read out.
+  logic       count_valid;
+  logic       count_first;
+  logic       count_last;
+  logic       count_hit;
+  logic [6:0] outliers;
+  logic [6:0] outliers_total;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) count_valid <= 1'b0;
+    else count_valid <= valid_3;
+
+  always_ff @(posedge clk) begin
+    count_first <= bin_3 == 6'd0;
+    count_last  <= bin_3 == 6'd63;
+    count_hit   <= outlier && enabled_3;
+  end
+
+  assign outliers_total = (count_first ? 7'd0 : outliers) + 7'(count_hit);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) outliers <= '0;
+    else if (count_valid) outliers <= outliers_total;
 
   // output burst, one hop after the input hop completes
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       burst_active    <= 1'b0;
-      burst_parity    <= 1'b0;
       burst_bin       <= '0;
       burst_settled   <= 1'b0;
       burst_broadband <= 1'b0;
@@ -330,18 +361,16 @@ module rfi_flagger
       end
       if (hop_end) begin
         burst_active    <= 1'b1;
-        burst_parity    <= delay_parity;
         burst_bin       <= '0;
-        burst_settled   <= tag_h.settled;
-        burst_broadband <= outliers_total > broadband_count;
-        burst_run_start <= hop_run_start;
-        burst_hop       <= tag_h.hop;
+        burst_settled   <= settled_3;
+        burst_run_start <= end_run_start;
+        burst_hop       <= end_hop;
       end
+      if (count_valid && count_last) burst_broadband <= outliers_total > broadband_count;
     end
 
   logic       read_valid;
   logic       read_settled;
-  logic       read_broadband;
   logic       read_run_start;
   logic [5:0] read_bin;
   logic [5:0] read_hop;
@@ -351,21 +380,19 @@ module rfi_flagger
     if (!rst_n) begin
       read_valid     <= 1'b0;
       read_settled   <= 1'b0;
-      read_broadband <= 1'b0;
       read_run_start <= 1'b0;
       read_bin       <= '0;
       read_hop       <= '0;
     end else begin
       read_valid     <= burst_active;
       read_settled   <= burst_settled;
-      read_broadband <= burst_broadband;
       read_run_start <= burst_run_start;
       read_bin       <= burst_bin;
       read_hop       <= burst_hop;
     end
 
   // zero outliers of narrowband hops, bad bins and masked bins
-  assign zero = read_settled && (delayed[1] || (delayed[0] && !read_broadband));
+  assign zero = read_settled && (delayed[1] || (delayed[0] && !burst_broadband));
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -385,8 +412,8 @@ module rfi_flagger
     end
 
   always_ff @(posedge clk) begin
-    out_re        <= zero ? 12'sd0 : $signed(delayed[25:14]);
-    out_im        <= zero ? 12'sd0 : $signed(delayed[13:2]);
+    out_re <= zero ? 12'sd0 : $signed(delayed[25:14]);
+    out_im <= zero ? 12'sd0 : $signed(delayed[13:2]);
   end
 
   // counters, status and pulse detector
@@ -397,10 +424,9 @@ module rfi_flagger
     .flag_bin       (read_bin),
     .flag_count     (read_settled),
     .flag_zero      (zero),
-    .result_write   (result_write),
-    .result_bin     (tag_d.bin),
-    .result_data    (sum_d),
-    .result_done    (result_done),
+    .result_write   (valid_3 && settled_3 && last_3),
+    .result_bin     (bin_3),
+    .result_data    (sum_3),
     .clear_counters (clear_counters),
     .stat_req       (stat_req),
     .stat_addr      (stat_addr),
@@ -411,13 +437,15 @@ module rfi_flagger
   rfi_pulse_detector pulse_detector (
     .clk            (clk),
     .rst_n          (rst_n),
-    .in_valid       (valid_c),
-    .in_run_start   (tag_c.run_start),
-    .in_settled     (tag_c.settled),
-    .in_bin         (tag_c.bin),
-    .in_hop_phase   (tag_c.hop[3:0]),
-    .in_enabled     (tag_c.enabled),
-    .in_power       (power_c),
+    .restart        (valid_1 && frame_first_1),
+    .in_valid       (valid_2),
+    .in_run_start   (run_start_2),
+    .in_settled     (settled_2),
+    .in_hop_start   (hop_start_2),
+    .in_frame_first (frame_first_2),
+    .in_frame_last  (frame_last_2),
+    .in_enabled     (enabled_2),
+    .in_power       (power_2),
     .time_constant  (time_constant),
     .pulse_num      (pulse_num),
     .pulse_den      (pulse_den),

@@ -3,11 +3,15 @@ module rfi_pulse_detector (
   input  logic        clk,
   input  logic        rst_n,
 
+  // first bin of a frame, one cycle ahead of in_valid
+  input  logic        restart,
+
   input  logic        in_valid,
   input  logic        in_run_start,
   input  logic        in_settled,
-  input  logic [5:0]  in_bin,
-  input  logic [3:0]  in_hop_phase,
+  input  logic        in_hop_start,
+  input  logic        in_frame_first,
+  input  logic        in_frame_last,
   input  logic        in_enabled,
   input  logic [22:0] in_power,
 
@@ -26,55 +30,52 @@ module rfi_pulse_detector (
   // den (P_j + P_j-1) - 2 num S lies within +-2^43
   localparam int TEST_BITS = 46;
 
-  typedef enum logic [1:0] {IDLE, COMPARE, UPDATE} state_t;
-
   // accumulate frame power
   logic               frame_open;
   logic               frame_settled;
   logic [FRAME_W-1:0] frame_sum;
   logic [FRAME_W-1:0] frame_next;
-  logic [FRAME_W-1:0] term;
-  logic               hop_start;
-  logic               frame_start;
   logic               frame_end;
 
-  assign term        = in_enabled ? FRAME_W'(in_power) : '0;
-  assign hop_start   = in_valid && in_bin == 6'd0;
-  assign frame_start = hop_start && in_hop_phase == 4'd0;
-  assign frame_end   = in_valid && in_bin == 6'd63 && in_hop_phase == 4'd15 && frame_open;
-  assign frame_next  = (frame_start ? '0 : frame_sum) + term;
+  assign frame_end  = in_valid && in_frame_last && frame_open;
+  assign frame_next = frame_sum + FRAME_W'(in_enabled ? in_power : 23'd0);
+
+  // Clear the sum while the first bin of a frame is one stage ahead, so that
+  // the clear needs no multiplexer. A frame that ends in that cycle is taken
+  // from frame_next.
+  always_ff @(posedge clk)
+    if (restart) frame_sum <= '0;
+    else if (in_valid) frame_sum <= frame_next;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       frame_open    <= 1'b0;
       frame_settled <= 1'b0;
-      frame_sum     <= '0;
     end else if (in_valid) begin
-      frame_sum <= frame_next;
-      if (hop_start) frame_settled <= in_settled && (frame_start || frame_settled);
-      if (frame_start) frame_open <= 1'b1;
+      if (in_hop_start) frame_settled <= in_settled && (in_frame_first || frame_settled);
+      if (in_frame_first) frame_open <= 1'b1;
       else if (frame_end) frame_open <= 1'b0;
     end
 
-  // The frame test and the slow update run bit-serially, least significant
-  // bit first, because a frame leaves more than a thousand cycles for them.
+  // The frame test and the slow update run together bit-serially, least
+  // significant bit first, in under 50 of the 1,024 cycles of a frame.
   logic [FRAME_W-1:0] power_now;
   logic [FRAME_W-1:0] power_before;
   logic [FRAME_W-1:0] slow;
   logic               slow_seeded;
   logic               previous_valid;
   logic               decide;
+  logic               running;
   logic [2:0]         frame_number;
   logic [2:0]         decided_number;
   logic [5:0]         bit_count;
   logic [3:0]         shift;
-  state_t             state;
 
   logic               in_word;
   logic               now_bit, before_bit, slow_bit;
 
   assign in_word    = bit_count < 6'(FRAME_W);
-  assign now_bit    = in_word && power_now[0];
+  assign now_bit    = power_now[0];
   assign before_bit = in_word && power_before[0];
   assign slow_bit   = in_word && slow[0];
 
@@ -94,16 +95,17 @@ module rfi_pulse_detector (
   logic [15:0] slow_delay;
   logic        slow_late;
   logic        update_carry, update_bit;
-  logic [3:0]  update_shift;
+  logic        flagged;
 
   assign difference_bit = now_bit ^ slow_bit ^ difference_borrow;
   assign slow_late      = shift == 4'd0 ? slow_bit : slow_delay[shift - 4'd1];
   assign update_bit     = slow_seeded ? slow_late ^ difference_bit ^ update_carry : now_bit;
-  assign update_shift   = slow_seeded ? time_constant : 4'd0;
+  // the last bit is the sign
+  assign flagged        = !test_bit && test_nonzero;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state             <= IDLE;
+      running           <= 1'b0;
       power_now         <= '0;
       power_before      <= '0;
       slow              <= '0;
@@ -136,74 +138,59 @@ module rfi_pulse_detector (
         previous_valid <= 1'b0;
       end
 
-      case (state)
-        IDLE:
-          if (frame_end) begin
-            frame_number   <= frame_number + 3'd1;
-            decided_number <= frame_number;
-            if (frame_settled && in_settled) begin
-              power_now         <= frame_next;
-              decide            <= previous_valid && slow_seeded;
-              previous_valid    <= 1'b1;
-              bit_count         <= '0;
-              fast_carry        <= 1'b0;
-              den_partial       <= '0;
-              num_partial       <= '0;
-              test_borrow       <= 1'b0;
-              test_nonzero      <= 1'b0;
-              state             <= COMPARE;
-            end else
-              previous_valid <= 1'b0;
-          end
-
-        COMPARE: begin
-          if (in_word) begin
-            power_now    <= {power_now[0], power_now[FRAME_W-1:1]};
-            power_before <= {power_before[0], power_before[FRAME_W-1:1]};
-            slow         <= {slow[0], slow[FRAME_W-1:1]};
-          end
-          fast_carry   <= (now_bit & before_bit) | (fast_carry & (now_bit ^ before_bit));
-          den_partial  <= den_sum[9:1];
-          num_partial  <= num_sum[9:1];
-          test_borrow  <= (!den_sum[0] & num_sum[0]) | (test_borrow & !(den_sum[0] ^ num_sum[0]));
-          test_nonzero <= test_nonzero | test_bit;
-          bit_count    <= bit_count + 6'd1;
-          if (bit_count == 6'(TEST_BITS - 1)) begin
-            if (decide) begin
-              frame_valid <= 1'b1;
-              frame_index <= decided_number;
-              // the last bit is the sign
-              frame_flag  <= !test_bit && test_nonzero;
-              if (!test_bit && test_nonzero && !clear_counters) frame_count <= frame_count + 32'd1;
-            end
+      if (!running) begin
+        if (frame_end) begin
+          frame_number   <= frame_number + 3'd1;
+          decided_number <= frame_number;
+          if (frame_settled && in_settled) begin
+            power_now         <= frame_next;
+            decide            <= previous_valid && slow_seeded;
+            previous_valid    <= 1'b1;
+            running           <= 1'b1;
             bit_count         <= '0;
-            shift             <= update_shift;
+            shift             <= slow_seeded ? time_constant : 4'd0;
+            fast_carry        <= 1'b0;
+            den_partial       <= '0;
+            num_partial       <= '0;
+            test_borrow       <= 1'b0;
+            test_nonzero      <= 1'b0;
             difference_borrow <= 1'b0;
             update_carry      <= 1'b0;
-            state             <= UPDATE;
-          end
+          end else
+            previous_valid <= 1'b0;
+        end
+      end else begin
+        // P leaves at the bottom and refills the previous power
+        power_now <= {1'b0, power_now[FRAME_W-1:1]};
+        if (in_word) power_before <= {power_now[0], power_before[FRAME_W-1:1]};
+
+        fast_carry   <= (now_bit & before_bit) | (fast_carry & (now_bit ^ before_bit));
+        den_partial  <= den_sum[9:1];
+        num_partial  <= num_sum[9:1];
+        test_borrow  <= (!den_sum[0] & num_sum[0]) | (test_borrow & !(den_sum[0] ^ num_sum[0]));
+        test_nonzero <= test_nonzero | test_bit;
+        if (bit_count == 6'(TEST_BITS - 1) && decide) begin
+          frame_valid <= 1'b1;
+          frame_index <= decided_number;
+          frame_flag  <= flagged;
+          if (flagged && !clear_counters) frame_count <= frame_count + 32'd1;
         end
 
-        // S is shifted in at the top while its old bits leave at the bottom
-        UPDATE: begin
-          if (in_word) begin
-            power_now    <= {power_now[0], power_now[FRAME_W-1:1]};
-            power_before <= {power_now[0], power_before[FRAME_W-1:1]};
-          end
-          slow              <= {update_bit, slow[FRAME_W-1:1]};
-          slow_delay        <= {slow_delay[14:0], slow_bit};
+        // S' enters at the top while the old S leaves at the bottom
+        if (bit_count < 6'(FRAME_W) + 6'(shift)) begin
+          slow       <= {update_bit, slow[FRAME_W-1:1]};
+          slow_delay <= {slow_delay[14:0], slow_bit};
           difference_borrow <= (!now_bit & slow_bit) | (difference_borrow & !(now_bit ^ slow_bit));
           if (bit_count >= 6'(shift))
             update_carry <= (slow_late & difference_bit) | (update_carry & (slow_late ^ difference_bit));
-          bit_count <= bit_count + 6'd1;
-          if (bit_count == 6'(FRAME_W - 1) + 6'(shift)) begin
-            slow_seeded <= 1'b1;
-            state       <= IDLE;
-          end
         end
 
-        default: state <= IDLE;
-      endcase
+        bit_count <= bit_count + 6'd1;
+        if (bit_count >= 6'(TEST_BITS - 1) && bit_count >= 6'(FRAME_W - 1) + 6'(shift)) begin
+          slow_seeded <= 1'b1;
+          running     <= 1'b0;
+        end
+      end
     end
 
 endmodule

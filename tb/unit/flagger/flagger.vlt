@@ -3,9 +3,5 @@
 // The package holds constants for every core unit, and the flagger uses only BINS.
 lint_off -rule UNUSEDPARAM -file "*/station_pkg.sv"
 
-// Every stage carries the same tag record, and the last stage no longer needs
-// the seed and integration-period bits.
-lint_off -rule UNUSEDSIGNAL -file "*/rfi_flagger.sv" -match "*tag_h*"
-
-// The median step adds one extra low bit so that its carry completes a negation.
-lint_off -rule UNUSEDSIGNAL -file "*/rfi_flagger.sv" -match "*moved_sum*"
+// The ratio test needs only (R M) >> 4, so the four low product bits drop out.
+lint_off -rule UNUSEDSIGNAL -file "*/rfi_ratio_product.sv" -match "*low_product*"

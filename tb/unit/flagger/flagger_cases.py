@@ -394,6 +394,28 @@ def case_extremes():
     return Case("extremes", stream.items, gap_rate=0.1, stat_during=True)
 
 
+def case_seed_hop():
+    rng = np.random.default_rng(25)
+    quiet = np.full(BINS, 3.0)
+    loud = ENABLED[3:8]
+    stream = Stream(rng)
+    stream.new_run()
+    stream.noise(quiet, SETTLED_HOP)
+
+    # A few loud bins on the seeding hop lie far above the floor, but the
+    # tracker is seeded with their own power, so none of them is an outlier.
+    re, im = noise_hop(rng, quiet)
+    re[loud], im[loud] = 900, -700
+    stream.hop(re, im)
+    stream.noise(quiet, 20)
+
+    def check(hops, frames, expected):
+        zeroed = [k for k in loud if hops[SETTLED_HOP]["re"][k] == 0]
+        return [f"loud bins {zeroed} zeroed on the seeding hop"] if zeroed else []
+
+    return Case("seed_hop", stream.items, check, gap_rate=0.02)
+
+
 def case_clear():
     rng = np.random.default_rng(22)
     sigma = spectrum(rng)
@@ -467,6 +489,7 @@ CASES = [
     case_bad_flag(),
     case_spark(),
     case_extremes(),
+    case_seed_hop(),
     case_clear(),
     false_alarm_case("noise_false_alarm", 1000, 32, 27, 19),
     false_alarm_case("noise_lowered_ratio", 600, 28, 27, 20),
