@@ -1,0 +1,56 @@
+# Host side: Ethernet port, register bus, event streamer and station control
+
+HOST_BUILD := $(BUILD)/host
+HOST_RTL   := rtl/host/host_pkg.sv $(filter-out rtl/host/host_pkg.sv,$(sort $(wildcard rtl/host/*.sv)))
+HOST_MODELS := rtl/ecp5_models/iddrx1f.sv rtl/ecp5_models/oddrx1f.sv
+HOST_MEMS  := rtl/wrap/generic/mem_sdp.sv rtl/wrap/generic/mem_dp2.sv
+HOST_TB    := tb/unit/host/tb_host.sv
+
+.PHONY: test-host lint-host ooc-host test-host-seconds
+
+lint-host:
+	@echo "lint-host: ECP5 I/O primitives and generic I/O"
+	$(VERILATOR) --lint-only -Wall --top-module host_side tb/unit/host/host.vlt \
+	  $(HOST_MEMS) $(HOST_MODELS) $(HOST_RTL)
+	$(VERILATOR) --lint-only -Wall --top-module host_side -GGENERIC_IO=1 tb/unit/host/host.vlt \
+	  $(HOST_MEMS) $(HOST_MODELS) $(HOST_RTL)
+
+$(HOST_BUILD)/cases.txt: tb/unit/host/make_cases.py $(wildcard model/station_model/*.py)
+	@mkdir -p $(HOST_BUILD)
+	PYTHONPATH=model $(PYTHON) tb/unit/host/make_cases.py $@
+
+$(HOST_BUILD)/obj/Vtb_host: $(HOST_TB) $(HOST_RTL) $(HOST_MODELS) $(HOST_MEMS)
+	@mkdir -p $(HOST_BUILD)
+	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_host \
+	  -Mdir $(HOST_BUILD)/obj -o Vtb_host $(HOST_MEMS) $(HOST_MODELS) $(HOST_RTL) $(HOST_TB) \
+	  > $(HOST_BUILD)/verilate.log 2>&1 || { tail -30 $(HOST_BUILD)/verilate.log; exit 1; }
+
+$(HOST_BUILD)/generic/Vtb_host: $(HOST_TB) $(HOST_RTL) $(HOST_MEMS)
+	@mkdir -p $(HOST_BUILD)
+	$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_host -GGENERIC_IO=1 \
+	  -Mdir $(HOST_BUILD)/generic -o Vtb_host $(HOST_MEMS) $(HOST_RTL) $(HOST_TB) \
+	  > $(HOST_BUILD)/verilate-generic.log 2>&1 || { tail -30 $(HOST_BUILD)/verilate-generic.log; exit 1; }
+
+test-host: $(HOST_BUILD)/obj/Vtb_host $(HOST_BUILD)/generic/Vtb_host $(HOST_BUILD)/cases.txt
+	@echo "test-host: host side testbench with the ECP5 I/O register models"
+	cd $(HOST_BUILD) && ./obj/Vtb_host +cases=cases.txt
+	@echo "test-host: host side testbench with the generic I/O registers"
+	cd $(HOST_BUILD) && ./generic/Vtb_host +cases=cases.txt
+
+# four seconds of PPS at the full host clock, about eight minutes
+$(HOST_BUILD)/seconds/Vtb_second_counter: tb/unit/host/tb_second_counter.sv rtl/host/second_counter.sv rtl/host/sync_bits.sv
+	@mkdir -p $(HOST_BUILD)/seconds
+	$(VERILATOR) --binary --timing -j 2 -Wno-fatal --top-module tb_second_counter \
+	  -Mdir $(HOST_BUILD)/seconds -o Vtb_second_counter rtl/host/sync_bits.sv rtl/host/second_counter.sv \
+	  tb/unit/host/tb_second_counter.sv > $(HOST_BUILD)/seconds.log 2>&1 || { tail -30 $(HOST_BUILD)/seconds.log; exit 1; }
+
+test-host-seconds: $(HOST_BUILD)/seconds/Vtb_second_counter
+	@echo "test-host-seconds: second count with a late, a missing and an extra PPS"
+	$(HOST_BUILD)/seconds/Vtb_second_counter
+
+ooc-host:
+	scripts/ooc.sh host_side 166 $(HOST_BUILD)/ooc -GGENERIC_IO=1 $(HOST_MEMS) $(HOST_RTL)
+
+TEST_TARGETS += test-host
+LINT_TARGETS += lint-host
+FULL_TARGETS += ooc-host test-host-seconds

@@ -1,0 +1,302 @@
+// Event readout into datagrams
+module event_streamer
+  import host_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // buffer ownership with the core
+  input  logic [3:0]          buf_full,
+  input  logic [3:0][47:0]    buf_tag,
+  input  logic [3:0][7:0]     buf_beams,
+  input  logic [3:0][7:0]     buf_rfi,
+  output logic [3:0]          buf_free,
+
+  // event memory, data two cycles after the address
+  output logic [1:0]          evt_rd_buf,
+  output logic [2:0]          evt_rd_chan,
+  output logic [10:0]         evt_rd_addr,
+  input  logic [11:0]         evt_rd_data,
+
+  // destination
+  input  logic                session_open,
+  input  logic [10:0]         pretrigger,
+
+  // time base, last PPS in the host domain
+  input  logic [31:0]         pps_second,
+  input  logic [47:0]         pps_latch,
+  input  logic                pps_filled,
+  input  logic                pps_alarm,
+
+  // recovery
+  input  logic                loss,
+  input  logic                recovering,
+  input  logic                clear_counters,
+
+  // frame builder, client 1
+  output logic                tx_req,
+  input  logic                tx_grant,
+  input  logic                tx_done,
+  output logic [10:0]         tx_length,
+  output logic                tx_valid,
+  output logic [7:0]          tx_data,
+
+  output logic [11:0]         buffer_state,
+  output logic [31:0]         events_sent,
+  output logic [31:0]         events_lost
+);
+
+  typedef enum logic [2:0] {IDLE, REQUEST, STREAM, WAIT_DONE, RELEASE} state_t;
+
+  state_t      state;
+  logic [3:0]  full_sync, sending, keep, doomed;
+  logic [1:0]  buffer;
+  logic        discard;
+  logic [31:0] event_number;
+  logic [191:0] header;
+  logic [4:0]  fragment;
+  logic [10:0] length, count;
+  logic [8:0]  read_group;
+  logic [1:0]  emit_phase, read_phase;
+  logic        issuing;
+  logic [12:0] fragment_base, read_global;
+  logic [3:0]  first_low;
+  logic [7:0]  second_low;
+
+  // last two PPS records, for a trace that started before the latest one, taken when the latch moves
+  logic [31:0] second_now, second_before;
+  logic [47:0] latch_now, latch_before;
+  logic        filled_now, filled_before;
+  logic        use_now;
+
+  // scan the buffers one per cycle for the frozen one with the oldest tag, in two register stages
+  logic        candidate_found, scan_eligible, scan_last, claim;
+  logic [1:0]  candidate, scan, scanned;
+  logic [47:0] candidate_tag, scanned_tag;
+
+  function automatic logic older(input logic [47:0] tag, input logic [47:0] than);
+    return 48'(than - tag) < 48'h8000_0000_0000;
+  endfunction
+
+  sync_bits #(.WIDTH(4)) full_synchronizer (.clk(clk), .rst_n(rst_n), .in(buf_full), .out(full_sync));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      second_now    <= '0;
+      second_before <= '0;
+      latch_now     <= '0;
+      latch_before  <= '0;
+      filled_now    <= 1'b0;
+      filled_before <= 1'b0;
+    end else if (pps_latch != latch_now) begin
+      second_now    <= pps_second;
+      latch_now     <= pps_latch;
+      filled_now    <= pps_filled;
+      second_before <= second_now;
+      latch_before  <= latch_now;
+      filled_before <= filled_now;
+    end
+
+  // a tag at or after the latest latch, modulo 2^48, takes the latest record
+  function automatic logic at_or_after(input logic [47:0] tag, input logic [47:0] latch);
+    return 48'(tag - latch) < 48'h8000_0000_0000;
+  endfunction
+
+  // settle the record choice a cycle ahead, the header is loaded until the grant arrives
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) use_now <= 1'b0;
+    else        use_now <= at_or_after(buf_tag[buffer], latch_now);
+
+  assign read_global = fragment_base + 13'(read_group) - 13'd8;
+
+  assign buffer_state = {sending, full_sync, buf_free};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state         <= IDLE;
+      buf_free      <= '1;
+      sending       <= '0;
+      keep          <= '0;
+      doomed        <= '0;
+      scan            <= '0;
+      scanned         <= '0;
+      scanned_tag     <= '0;
+      scan_eligible   <= 1'b0;
+      scan_last       <= 1'b0;
+      claim           <= 1'b0;
+      candidate       <= '0;
+      candidate_tag   <= '0;
+      candidate_found <= 1'b0;
+      buffer        <= '0;
+      discard       <= 1'b0;
+      event_number  <= '0;
+      header        <= '0;
+      fragment      <= '0;
+      fragment_base <= '0;
+      length        <= '0;
+      count         <= '0;
+      emit_phase    <= '0;
+      read_group   <= '0;
+      read_phase   <= '0;
+      issuing       <= 1'b0;
+      first_low     <= '0;
+      second_low    <= '0;
+      tx_req        <= 1'b0;
+      tx_length     <= '0;
+      tx_valid      <= 1'b0;
+      tx_data       <= '0;
+      evt_rd_buf    <= '0;
+      evt_rd_chan   <= '0;
+      evt_rd_addr   <= '0;
+      events_sent   <= '0;
+      events_lost   <= '0;
+    end else begin
+      tx_valid <= 1'b0;
+
+      // a buffer frozen after the loss holds samples from after it and is discarded
+      if (loss)             keep <= full_sync;
+      else if (!recovering) keep <= '0;
+      doomed <= doomed | (full_sync & ~keep & {4{recovering && !loss}});
+
+      if (clear_counters) begin
+        events_sent <= '0;
+        events_lost <= '0;
+      end
+
+      case (state)
+        // take the frozen buffer with the oldest tag once every buffer was looked at
+        IDLE: begin
+          scan          <= scan + 1'b1;
+          scanned       <= scan;
+          scanned_tag   <= buf_tag[scan];
+          scan_eligible <= full_sync[scan] && buf_free[scan] && (session_open || doomed[scan]);
+          scan_last     <= scan == 2'd3;
+          claim         <= 1'b0;
+
+          if (scan_eligible && (!candidate_found || older(scanned_tag, candidate_tag))) begin
+            candidate_found <= 1'b1;
+            candidate       <= scanned;
+            candidate_tag   <= scanned_tag;
+          end
+          if (scan_last) claim <= 1'b1;
+
+          // the buffers only become more eligible while waiting, so the choice still holds
+          // restart the scan at buffer 0 so that the next choice sees a whole round
+          if (claim && candidate_found) begin
+            candidate_found     <= 1'b0;
+            scan_eligible       <= 1'b0;
+            scan_last           <= 1'b0;
+            scan                <= '0;
+            buffer              <= candidate;
+            buf_free[candidate] <= 1'b0;
+            discard             <= doomed[candidate];
+            state               <= REQUEST;
+          end
+        end
+
+        REQUEST:
+          if (discard) begin
+            events_lost <= events_lost + 1'b1;
+            state       <= RELEASE;
+          end else begin
+            if (fragment == 5'd0) begin
+              sending[buffer] <= 1'b1;
+              header <= {event_number, buf_tag[buffer],
+                         pps_alarm, use_now ? filled_now : filled_before, 3'd0, pretrigger,
+                         buf_beams[buffer], buf_rfi[buffer],
+                         use_now ? second_now : second_before,
+                         use_now ? latch_now : latch_before};
+            end
+            length    <= (fragment == 5'(FRAGMENTS - 1)) ? 11'd1184 : 11'd1472;
+            tx_length <= (fragment == 5'(FRAGMENTS - 1)) ? 11'd1184 : 11'd1472;
+            tx_req    <= 1'b1;
+            if (tx_grant) begin
+              tx_req      <= 1'b0;
+              count       <= '0;
+              emit_phase  <= '0;
+              read_group <= '0;
+              read_phase <= '0;
+              issuing     <= 1'b0;
+              state       <= STREAM;
+            end
+          end
+
+        // two reads every three cycles feed three bytes every three cycles
+        STREAM: begin
+          count <= count + 1'b1;
+          if (count == 11'd5) issuing <= 1'b1;
+
+          if (issuing || count == 11'd5) begin
+            read_phase <= (read_phase == 2'd2) ? 2'd0 : read_phase + 1'b1;
+            if (read_phase == 2'd2) read_group <= read_group + 1'b1;
+            evt_rd_buf  <= buffer;
+            evt_rd_chan <= read_global[12:10];
+            evt_rd_addr <= {read_global[9:0], read_phase[0]};
+          end
+
+          if (count < length) begin
+            tx_valid <= 1'b1;
+            if (count < 11'd8) begin
+              case (count[2:0])
+                3'd0: tx_data <= EVENT_MAGIC[15:8];
+                3'd1: tx_data <= EVENT_MAGIC[7:0];
+                3'd2: tx_data <= 8'(fragment);
+                3'd3: tx_data <= 8'(FRAGMENTS);
+                3'd4:    tx_data <= event_number[31:24];
+                3'd5:    tx_data <= event_number[23:16];
+                3'd6:    tx_data <= event_number[15:8];
+                default: tx_data <= event_number[7:0];
+              endcase
+            end else begin
+              emit_phase <= (emit_phase == 2'd2) ? 2'd0 : emit_phase + 1'b1;
+              // the header leaves through a shift register
+              if (fragment == 5'd0 && count < 11'd32) begin
+                tx_data <= header[191:184];
+                header  <= {header[183:0], 8'd0};
+              end
+              else
+                case (emit_phase)
+                  2'd0: begin
+                    tx_data      <= evt_rd_data[11:4];
+                    first_low    <= evt_rd_data[3:0];
+                  end
+                  2'd1: begin
+                    tx_data    <= {first_low, evt_rd_data[11:8]};
+                    second_low <= evt_rd_data[7:0];
+                  end
+                  default: tx_data <= second_low;
+                endcase
+            end
+          end else begin
+            state <= WAIT_DONE;
+          end
+        end
+
+        WAIT_DONE:
+          if (tx_done) begin
+            fragment      <= fragment + 1'b1;
+            fragment_base <= fragment_base + 13'(FRAGMENT_GROUPS);
+            state         <= REQUEST;
+            if (fragment == 5'(FRAGMENTS - 1)) begin
+              fragment      <= '0;
+              fragment_base <= '0;
+              event_number <= event_number + 1'b1;
+              events_sent  <= events_sent + 1'b1;
+              state        <= RELEASE;
+            end
+          end
+
+        // free the buffer only after the core has dropped its full level
+        RELEASE:
+          if (!full_sync[buffer]) begin
+            buf_free[buffer] <= 1'b1;
+            sending[buffer]  <= 1'b0;
+            doomed[buffer]   <= 1'b0;
+            state            <= IDLE;
+          end
+
+        default: state <= IDLE;
+      endcase
+    end
+
+endmodule

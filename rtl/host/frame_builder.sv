@@ -1,0 +1,294 @@
+// Transmit frame builder and slot buffer
+module frame_builder
+  import host_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic [47:0]  station_mac,
+  input  logic [31:0]  station_ip,
+
+  // client 0 (replies) has priority over client 1 (events)
+  input  logic [1:0]   req,
+  output logic [1:0]   grant,
+  output logic [1:0]   done,
+  input  logic [1:0][1:0]  kind,
+  input  logic [1:0][47:0] dst_mac,
+  input  logic [1:0][31:0] dst_ip,
+  input  logic [1:0][15:0] src_port,
+  input  logic [1:0][15:0] dst_port,
+  input  logic [1:0][10:0] pay_length,
+  input  logic         pay_valid,
+  input  logic [7:0]   pay_data,
+
+  // MAC side
+  output logic         tx_start,
+  output logic [10:0]  tx_length,
+  input  logic         tx_busy,
+  input  logic         tx_done,
+  input  logic         tx_rd_en,
+  input  logic [10:0]  tx_rd_addr,
+  output logic [7:0]   tx_rd_data
+);
+
+  localparam logic [1:0] KIND_ARP  = 2'd0;
+  localparam logic [1:0] KIND_ICMP = 2'd1;
+  localparam logic [1:0] KIND_UDP  = 2'd2;
+
+  typedef enum logic [2:0] {IDLE, PAYLOAD, SUM, FOLD, HEADER, COMMIT} state_t;
+
+  state_t      state;
+  logic        client;
+  logic [1:0]  frame_kind;
+  logic [47:0] frame_mac;
+  logic [31:0] frame_ip;
+  logic [15:0] frame_src_port, frame_dst_port;
+  logic [10:0] frame_pay_length;
+  logic [10:0] count;
+  logic [31:0] pay_sum, l4_sum, ip_sum;
+  logic [15:0] l4_check, ip_check;
+  logic [15:0] ip_length, udp_length;
+  logic [15:0] ip_word, l4_word, ip_word_held, l4_word_held;
+  logic [7:0]  header_byte, header_held, pay_held;
+  logic        pay_held_valid;
+  logic [5:0]  header_at;
+  logic        header_pending;
+
+  logic [1:0]  slot_ready;
+  logic [1:0][10:0] slot_length;
+  logic        write_slot, read_slot;
+  logic        we;
+  logic [11:0] waddr;
+  logic [7:0]  wdata;
+
+
+  // IP header words and transport checksum words, one of each per step
+  always_comb begin
+    ip_word = '0;
+    l4_word = '0;
+    case (count[3:0])
+      4'd0: begin ip_word = 16'h4500;               l4_word = frame_src_port;         end
+      4'd1: begin ip_word = ip_length;              l4_word = frame_dst_port;         end
+      4'd2: begin ip_word = 16'h0000;               l4_word = udp_length;             end
+      4'd3: begin ip_word = 16'h4000;               l4_word = station_ip[31:16];      end
+      4'd4: begin ip_word = {8'd64, (frame_kind == KIND_UDP) ? 8'd17 : 8'd1};
+                                                    l4_word = station_ip[15:0];       end
+      4'd5: begin ip_word = station_ip[31:16];      l4_word = frame_ip[31:16];        end
+      4'd6: begin ip_word = station_ip[15:0];       l4_word = frame_ip[15:0];         end
+      4'd7: begin ip_word = frame_ip[31:16];        l4_word = 16'd17;                 end
+      4'd8: begin ip_word = frame_ip[15:0];         l4_word = udp_length;             end
+      default: ;
+    endcase
+    // ICMP echo reply sums only its identifier and sequence, carried in the port fields
+    if (frame_kind == KIND_ICMP && count[3:0] > 4'd1) l4_word = '0;
+  end
+
+  // header bytes of the three frame kinds
+  always_comb begin
+    header_byte = '0;
+    if (count < 11'd6)        header_byte = frame_mac[8 * (5 - count[2:0]) +: 8];
+    else if (count < 11'd12)  header_byte = station_mac[8 * (11 - count[3:0]) +: 8];
+    else if (frame_kind == KIND_ARP)
+      case (count[5:0])
+        6'd12: header_byte = 8'h08;
+        6'd13: header_byte = 8'h06;
+        6'd15: header_byte = 8'h01;
+        6'd16: header_byte = 8'h08;
+        6'd18: header_byte = 8'd6;
+        6'd19: header_byte = 8'd4;
+        6'd21: header_byte = 8'd2;
+        6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27:
+               header_byte = station_mac[8 * (27 - count[5:0]) +: 8];
+        6'd28, 6'd29, 6'd30, 6'd31:
+               header_byte = station_ip[8 * (31 - count[5:0]) +: 8];
+        6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37:
+               header_byte = frame_mac[8 * (37 - count[5:0]) +: 8];
+        6'd38, 6'd39, 6'd40, 6'd41:
+               header_byte = frame_ip[8 * (41 - count[5:0]) +: 8];
+        default: header_byte = 8'h00;
+      endcase
+    else
+      case (count[5:0])
+        6'd12: header_byte = 8'h08;
+        6'd14: header_byte = 8'h45;
+        6'd16: header_byte = ip_length[15:8];
+        6'd17: header_byte = ip_length[7:0];
+        6'd20: header_byte = 8'h40;
+        6'd22: header_byte = 8'd64;
+        6'd23: header_byte = (frame_kind == KIND_UDP) ? 8'd17 : 8'd1;
+        6'd24: header_byte = ip_check[15:8];
+        6'd25: header_byte = ip_check[7:0];
+        6'd26, 6'd27, 6'd28, 6'd29:
+               header_byte = station_ip[8 * (29 - count[5:0]) +: 8];
+        6'd30, 6'd31, 6'd32, 6'd33:
+               header_byte = frame_ip[8 * (33 - count[5:0]) +: 8];
+        6'd34: header_byte = (frame_kind == KIND_UDP) ? frame_src_port[15:8] : 8'h00;
+        6'd35: header_byte = (frame_kind == KIND_UDP) ? frame_src_port[7:0]  : 8'h00;
+        6'd36: header_byte = (frame_kind == KIND_UDP) ? frame_dst_port[15:8] : l4_check[15:8];
+        6'd37: header_byte = (frame_kind == KIND_UDP) ? frame_dst_port[7:0]  : l4_check[7:0];
+        6'd38: header_byte = (frame_kind == KIND_UDP) ? udp_length[15:8]     : frame_src_port[15:8];
+        6'd39: header_byte = (frame_kind == KIND_UDP) ? udp_length[7:0]      : frame_src_port[7:0];
+        6'd40: header_byte = (frame_kind == KIND_UDP) ? l4_check[15:8]       : frame_dst_port[15:8];
+        6'd41: header_byte = (frame_kind == KIND_UDP) ? l4_check[7:0]        : frame_dst_port[7:0];
+        default: header_byte = 8'h00;
+      endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state            <= IDLE;
+      client           <= 1'b0;
+      grant            <= '0;
+      done             <= '0;
+      frame_kind       <= KIND_ARP;
+      frame_mac        <= '0;
+      frame_ip         <= '0;
+      frame_src_port   <= '0;
+      frame_dst_port   <= '0;
+      frame_pay_length <= '0;
+      ip_length        <= '0;
+      udp_length       <= '0;
+      ip_word_held     <= '0;
+      l4_word_held     <= '0;
+      count            <= '0;
+      pay_sum          <= '0;
+      l4_sum           <= '0;
+      ip_sum           <= '0;
+      l4_check         <= '0;
+      ip_check         <= '0;
+      write_slot       <= 1'b0;
+      slot_ready       <= '0;
+      slot_length      <= '0;
+      we               <= 1'b0;
+      header_pending   <= 1'b0;
+      pay_held_valid   <= 1'b0;
+      pay_held         <= '0;
+      header_at        <= '0;
+      header_held      <= '0;
+      waddr            <= '0;
+      wdata            <= '0;
+    end else begin
+      grant <= '0;
+      done  <= '0;
+      we    <= 1'b0;
+
+      // take the payload stream through a register, the clients sit far from the slots
+      pay_held_valid <= pay_valid && state == PAYLOAD;
+      pay_held       <= pay_data;
+
+      // write each header byte one cycle after it was selected
+      header_pending <= 1'b0;
+      if (header_pending) begin
+        we    <= 1'b1;
+        waddr <= {write_slot, 5'd0, header_at};
+        wdata <= header_held;
+      end
+
+      case (state)
+        // grant the next frame once its slot is free
+        IDLE:
+          if (!slot_ready[write_slot] && req != 2'b00) begin
+            client           <= !req[0];
+            grant            <= req[0] ? 2'b01 : 2'b10;
+            frame_kind       <= kind[!req[0]];
+            frame_mac        <= dst_mac[!req[0]];
+            frame_ip         <= dst_ip[!req[0]];
+            frame_src_port   <= src_port[!req[0]];
+            frame_dst_port   <= dst_port[!req[0]];
+            frame_pay_length <= (kind[!req[0]] == KIND_ARP) ? 11'd0 : pay_length[!req[0]];
+            ip_length        <= 16'd28 + 16'((kind[!req[0]] == KIND_ARP) ? 11'd0 : pay_length[!req[0]]);
+            udp_length       <= 16'd8 + 16'((kind[!req[0]] == KIND_ARP) ? 11'd0 : pay_length[!req[0]]);
+            count            <= '0;
+            pay_sum          <= '0;
+            state            <= PAYLOAD;
+          end
+
+        // store the payload behind the 42 header bytes and sum it
+        PAYLOAD:
+          if (count == frame_pay_length) begin
+            count  <= '0;
+            l4_sum <= pay_sum;
+            ip_sum <= '0;
+            state  <= SUM;
+          end else if (pay_held_valid) begin
+            we      <= 1'b1;
+            waddr   <= {write_slot, count + 11'd42};
+            wdata   <= pay_held;
+            pay_sum <= pay_sum + (count[0] ? {24'd0, pay_held} : {16'd0, pay_held, 8'd0});
+            count   <= count + 1'b1;
+          end
+
+        // add each word one cycle after it was selected
+        SUM: begin
+          ip_word_held <= ip_word;
+          l4_word_held <= l4_word;
+          if (count != 11'd0) begin
+            ip_sum <= ip_sum + 32'(ip_word_held);
+            l4_sum <= l4_sum + 32'(l4_word_held);
+          end
+          count <= count + 1'b1;
+          if (count == 11'd9) begin
+            count <= '0;
+            state <= FOLD;
+          end
+        end
+
+        // fold the carries twice, then complement
+        FOLD: begin
+          count <= count + 1'b1;
+          if (count[0] == 1'b0) begin
+            ip_sum <= 32'(ip_sum[31:16]) + 32'(ip_sum[15:0]);
+            l4_sum <= 32'(l4_sum[31:16]) + 32'(l4_sum[15:0]);
+          end else begin
+            ip_check <= ~(ip_sum[15:0] + ip_sum[31:16]);
+            l4_check <= ~(l4_sum[15:0] + l4_sum[31:16]);
+            count    <= '0;
+            state    <= HEADER;
+          end
+        end
+
+        HEADER: begin
+          // a computed UDP checksum of zero goes out as all ones
+          if (frame_kind == KIND_UDP && l4_check == 16'h0000) l4_check <= 16'hFFFF;
+          header_pending <= 1'b1;
+          header_at      <= count[5:0];
+          header_held    <= header_byte;
+          count          <= count + 1'b1;
+          if (count == 11'd41) state <= COMMIT;
+        end
+
+        COMMIT: begin
+          slot_ready[write_slot]  <= 1'b1;
+          slot_length[write_slot] <= 11'd42 + frame_pay_length;
+          write_slot              <= !write_slot;
+          done[client]            <= 1'b1;
+          state                   <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+
+      if (tx_done) slot_ready[read_slot] <= 1'b0;
+    end
+
+  // hand full slots to the MAC in order
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_slot <= 1'b0;
+      tx_start  <= 1'b0;
+      tx_length <= '0;
+    end else begin
+      tx_start <= 1'b0;
+      if (tx_done) read_slot <= !read_slot;
+      if (slot_ready[read_slot] && !tx_busy && !tx_start && !tx_done) begin
+        tx_start  <= 1'b1;
+        tx_length <= slot_length[read_slot];
+      end
+    end
+
+  mem_sdp #(.WIDTH(8), .DEPTH(4096)) slots (
+    .clk(clk), .we(we), .waddr(waddr), .wdata(wdata),
+    .re(tx_rd_en), .raddr({read_slot, tx_rd_addr}), .rdata(tx_rd_data)
+  );
+
+endmodule

@@ -1,0 +1,117 @@
+// Host side constants and functions
+package host_pkg;
+
+  localparam logic [15:0] REG_UDP_PORT   = 16'd7000;
+  localparam logic [15:0] EVENT_UDP_PORT = 16'd7001;
+  localparam logic [15:0] REQUEST_MAGIC  = 16'h4F50;
+  localparam logic [15:0] EVENT_MAGIC    = 16'h4F45;
+
+  localparam logic [31:0] STATION_ID      = 32'h4F4D4E49;
+  localparam logic [31:0] STATION_VERSION = 32'h00010000;
+
+  // response status
+  localparam logic [7:0] ST_OK        = 8'd0;
+  localparam logic [7:0] ST_STALE     = 8'd1;
+  localparam logic [7:0] ST_SESSION   = 8'd2;
+  localparam logic [7:0] ST_NOT_READY = 8'd3;
+  localparam logic [7:0] ST_BAD_ADDR  = 8'd4;
+  localparam logic [7:0] ST_BAD_REQ   = 8'd5;
+
+  // request opcodes
+  localparam logic [7:0] OP_OPEN     = 8'd1;
+  localparam logic [7:0] OP_READ     = 8'd2;
+  localparam logic [7:0] OP_WRITE    = 8'd3;
+  localparam logic [7:0] OP_READ_REP = 8'd4;
+
+  // event layout in 3-byte groups
+  localparam int FRAGMENT_GROUPS = 488;
+  localparam int FRAGMENTS       = 17;
+
+  // core settings index that is a command, never replayed
+  localparam logic [7:0] CORE_COMMAND_INDEX = 8'h93;
+
+  function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] c;
+    c = crc;
+    for (int i = 0; i < 8; i++)
+      c = (c[0] ^ data[i]) ? ((c >> 1) ^ 32'hEDB88320) : (c >> 1);
+    return c;
+  endfunction
+
+  function automatic logic [31:0] setting_reset(input logic [7:0] index);
+    if (index < 8'h40)                       return 32'h0000_0001;
+    if (index < 8'h50)                       return index[0] ? 32'h01FF_FFFF : 32'hFFC0_0000;
+    case (index)
+      8'h50: return 32'd6;
+      8'h51: return 32'd16;
+      8'h52: return 32'd160;
+      8'h53: return 32'd16;
+      8'h54: return 32'd10;
+      8'h55: return 32'd6;
+      8'h56: return 32'h0000_1B20;
+      8'h90: return 32'd1024;
+      default: ;
+    endcase
+    if (index >= 8'h88 && index < 8'h90)     return 32'h0000_FFFF;
+    return 32'd0;
+  endfunction
+
+  // core setting field masks, zero for an index that is not a setting
+  function automatic logic [31:0] setting_mask(input logic [7:0] index);
+    if (index < 8'h40) return 32'h0000_007F;
+    if (index < 8'h50) return 32'hFFFF_FFFF;
+    case (index)
+      8'h50: return 32'h0000_000F;
+      8'h51: return 32'h00FF_FFFF;
+      8'h52: return 32'h0000_00FF;
+      8'h53: return 32'h0000_007F;
+      8'h54: return 32'h0000_000F;
+      8'h55: return 32'h0000_010F;
+      8'h56: return 32'h0000_FFFF;
+      8'h60, 8'h61, 8'h62, 8'h63: return 32'h0000_01FF;
+      8'h90: return 32'h0000_07FF;
+      8'h91: return 32'h0000_FF01;
+      8'h92: return 32'h0000_000F;
+      8'h93: return 32'h0000_0001;
+      default: ;
+    endcase
+    if (index >= 8'h68 && index < 8'h88) return 32'h0000_003F;
+    if (index >= 8'h88 && index < 8'h90) return 32'h0000_FFFF;
+    return 32'd0;
+  endfunction
+
+  // block of a byte address: 0 to 4 host pages, 5 core, 6 SDRAM, 7 none
+  function automatic logic [2:0] block_of(input logic [31:0] address);
+    if (address < 32'h0000_0500)                                return address[10:8];
+    if (address >= 32'h0001_0000 && address < 32'h0001_2000)    return 3'd5;
+    if (address >= 32'h1000_0000 && address < 32'h1400_0000)    return 3'd6;
+    return 3'd7;
+  endfunction
+
+  // whether a word of a block holds a register that allows the access
+  function automatic logic address_valid(input logic [2:0] block, input logic [12:0] low,
+                                         input logic write);
+    logic [10:0] index;
+    index = low[12:2];
+    if (low[1:0] != 2'b00) return 1'b0;
+    case (block)
+      3'd0: return low[7:0] <= 8'h28 &&
+                   (!write || low[7:0] == 8'h0C || (low[7:0] >= 8'h10 && low[7:0] <= 8'h20) ||
+                    low[7:0] == 8'h28);
+      3'd1: return low[7:0] <= 8'h2C &&
+                   (!write || low[7:0] == 8'h00 || low[7:0] == 8'h04 || low[7:0] == 8'h28);
+      3'd2: return low[7:0] <= 8'hA0 && (!write || low[7:0] < 8'h80);
+      3'd3: return low[7:0] <= 8'h08 && !write;
+      3'd4: return low[7:0] <= 8'h0C && (!write || low[7:0] <= 8'h04);
+      3'd5: begin
+        if (index < 11'h100) return setting_mask(index[7:0]) != 32'd0;
+        if (write)           return 1'b0;
+        return index <= 11'h105 || (index >= 11'h108 && index < 11'h110) ||
+               (index >= 11'h200 && index < 11'h600);
+      end
+      3'd6: return !write;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+endpackage

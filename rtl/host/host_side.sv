@@ -1,0 +1,288 @@
+// Host side of the station
+module host_side #(
+  parameter bit GENERIC_IO = 1'b0
+) (
+  // clocks and resets
+  input  logic              host_clk,
+  input  logic              host_rst_n,
+  input  logic              host_clk_txc,
+  input  logic              core_clk,
+  input  logic              core_rst_n,
+
+  // RGMII
+  output logic              rgmii_txc,
+  output logic              rgmii_tx_ctl,
+  output logic [3:0]        rgmii_txd,
+  input  logic              rgmii_rxc,
+  input  logic              rgmii_rx_ctl,
+  input  logic [3:0]        rgmii_rxd,
+  output logic              phy_reset_n,
+
+  // core register port and hold, core clock
+  output logic              core_reg_req,
+  output logic              core_reg_we,
+  output logic [10:0]       core_reg_addr,
+  output logic [31:0]       core_reg_wdata,
+  input  logic              core_reg_ack,
+  input  logic [31:0]       core_reg_rdata,
+  output logic              core_hold,
+
+  // event buffers and event memory, host clock
+  output logic [3:0]        buf_free,
+  input  logic [3:0]        buf_full,
+  input  logic [3:0][47:0]  buf_tag,
+  input  logic [3:0][7:0]   buf_beams,
+  input  logic [3:0][7:0]   buf_rfi,
+  output logic [1:0]        evt_rd_buf,
+  output logic [2:0]        evt_rd_chan,
+  output logic [10:0]       evt_rd_addr,
+  input  logic [11:0]       evt_rd_data,
+
+  // station control monitors, asynchronous
+  input  logic              dco_beat_left,
+  input  logic              dco_beat_right,
+  input  logic              lock_left,
+  input  logic              lock_right,
+  input  logic              core_pll_locked,
+  input  logic              tag_error_toggle,
+  input  logic              armed,
+  input  logic              time_running,
+  input  logic              flush_done,
+  input  logic              pps_pin,
+
+  // station control requests, host clock levels
+  output logic              core_reset_req,
+  output logic              train_left,
+  output logic              train_right,
+  output logic              flush_req,
+  output logic              arm_req,
+  output logic              clear_counters,
+
+  // time base, host clock
+  output logic [31:0]       second_count,
+  output logic [15:0]       pps_tolerance,
+  output logic [7:0]        pps_skew,
+  output logic [14:0]       pps_delay,
+  input  logic [31:0]       pps_second,
+  input  logic [47:0]       pps_latch,
+  input  logic              pps_filled,
+  input  logic              pps_alarm,
+  input  logic [4:0]        pps_flag_set,
+  input  logic [31:0]       pps_missing,
+  input  logic [31:0]       pps_ignored,
+  input  logic [31:0]       pps_reacquired,
+  input  logic [15:0]       pps_edges,
+  input  logic [31:0]       pps_interval,
+
+  // lanes, host clock
+  output logic [31:0][7:0]  lane_trim,
+  input  logic [6:0]        fco_delay_left,
+  input  logic [6:0]        fco_delay_right,
+  input  logic [31:0]       fco_errors_left,
+  input  logic [31:0]       fco_errors_right,
+  input  logic [31:0]       overruns_left,
+  input  logic [31:0]       overruns_right,
+  input  logic [31:0]       lock_loss_left,
+  input  logic [31:0]       lock_loss_right,
+  input  logic [31:0]       tag_mismatch,
+
+  // trace capture and SDRAM readout, host clock
+  output logic [1:0]        capture_control,
+  output logic [31:0]       capture_post,
+  input  logic [1:0]        capture_status,
+  input  logic [31:0]       capture_pointer,
+  output logic              sdram_rd_req,
+  output logic [23:0]       sdram_rd_addr,
+  input  logic              sdram_rd_ack,
+  input  logic [31:0]       sdram_rd_data,
+
+  output logic [3:0]        led
+);
+
+  localparam int RX_FIFO_DEPTH = 2048;
+
+  // receive domain reset
+  logic rx_rst_n;
+
+  reset_sync rx_reset (.clk(rgmii_rxc), .rst_n_in(host_rst_n), .rst_n(rx_rst_n));
+
+  // pins
+  logic [3:0] txd_rise, txd_fall, rxd_rise, rxd_fall;
+  logic       tx_ctl_rise, tx_ctl_fall, rx_ctl_rise, rx_ctl_fall;
+
+  rgmii_io #(.GENERIC(GENERIC_IO)) pins (
+    .tx_clk(host_clk), .txc_clk(host_clk_txc), .tx_rst_n(host_rst_n),
+    .txd_rise, .txd_fall, .tx_ctl_rise, .tx_ctl_fall,
+    .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
+    .rgmii_rxc, .rx_rst_n, .rgmii_rxd, .rgmii_rx_ctl,
+    .rxd_rise, .rxd_fall, .rx_ctl_rise, .rx_ctl_fall
+  );
+
+  // receive MAC and the crossing into the host clock
+  logic                            fifo_we, fifo_pop, fifo_empty;
+  logic [8:0]                      fifo_wdata, fifo_rdata;
+  logic [$clog2(RX_FIFO_DEPTH):0]  fifo_level;
+
+  mac_rx #(.FIFO_DEPTH(RX_FIFO_DEPTH)) receiver (
+    .clk(rgmii_rxc), .rst_n(rx_rst_n),
+    .rxd_rise, .rxd_fall, .rx_ctl_rise, .rx_ctl_fall,
+    .fifo_we, .fifo_wdata, .fifo_level
+  );
+
+  async_fifo #(.WIDTH(9), .DEPTH(RX_FIFO_DEPTH)) rx_fifo (
+    .wclk(rgmii_rxc), .wrst_n(rx_rst_n), .we(fifo_we), .wdata(fifo_wdata), .wlevel(fifo_level),
+    .rclk(host_clk), .rrst_n(host_rst_n), .re(fifo_pop), .rdata(fifo_rdata), .rempty(fifo_empty)
+  );
+
+  // transmit MAC and frame builder
+  logic        tx_start, tx_busy, tx_done, tx_rd_en;
+  logic [10:0] tx_length, tx_rd_addr;
+  logic [7:0]  tx_rd_data;
+
+  mac_tx transmitter (
+    .clk(host_clk), .rst_n(host_rst_n),
+    .start(tx_start), .length(tx_length), .busy(tx_busy), .done(tx_done),
+    .rd_en(tx_rd_en), .rd_addr(tx_rd_addr), .rd_data(tx_rd_data),
+    .txd_rise, .txd_fall, .tx_ctl_rise, .tx_ctl_fall
+  );
+
+  logic [47:0] station_mac;
+  logic [31:0] station_ip;
+  logic [15:0] event_port;
+  logic [1:0]  build_req, build_grant, build_done;
+  logic [1:0][1:0]  build_kind;
+  logic [1:0][47:0] build_mac;
+  logic [1:0][31:0] build_ip;
+  logic [1:0][15:0] build_src_port, build_dst_port;
+  logic [1:0][10:0] build_length;
+  logic [1:0]       build_valid;
+  logic [1:0][7:0]  build_data;
+
+  frame_builder builder (
+    .clk(host_clk), .rst_n(host_rst_n),
+    .station_mac, .station_ip,
+    .req(build_req), .grant(build_grant), .done(build_done),
+    .kind(build_kind), .dst_mac(build_mac), .dst_ip(build_ip),
+    .src_port(build_src_port), .dst_port(build_dst_port), .pay_length(build_length),
+    .pay_valid(|build_valid), .pay_data(build_valid[0] ? build_data[0] : build_data[1]),
+    .tx_start, .tx_length, .tx_busy, .tx_done, .tx_rd_en, .tx_rd_addr, .tx_rd_data
+  );
+
+  // replies
+  logic        bus_req, bus_we, bus_ack, bus_ok, bus_ready;
+  logic [31:0] bus_addr, bus_wdata, bus_rdata;
+  logic        session_open;
+  logic [47:0] session_mac;
+  logic [31:0] session_ip;
+  logic        core_ready;
+  logic [1:0]  capture_control_q;
+
+  packet_engine engine (
+    .clk(host_clk), .rst_n(host_rst_n),
+    .station_mac, .station_ip,
+    .rx_data(fifo_rdata), .rx_empty(fifo_empty || !bus_ready), .rx_pop(fifo_pop),
+    .tx_req(build_req[0]), .tx_grant(build_grant[0]), .tx_done(build_done[0]),
+    .tx_kind(build_kind[0]), .tx_mac(build_mac[0]), .tx_ip(build_ip[0]),
+    .tx_src_port(build_src_port[0]), .tx_dst_port(build_dst_port[0]), .tx_length(build_length[0]),
+    .tx_valid(build_valid[0]), .tx_data(build_data[0]),
+    .core_ready, .capture_running(capture_control_q[0]),
+    .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_ok, .bus_rdata,
+    .session_open, .session_mac, .session_ip
+  );
+
+  // events
+  logic [10:0] pretrigger;
+  logic        loss, recovering;
+  logic [11:0] buffer_state;
+  logic [31:0] events_sent, events_lost;
+
+  assign build_kind[1]     = 2'd2;
+  assign build_mac[1]      = session_mac;
+  assign build_ip[1]       = session_ip;
+  assign build_src_port[1] = 16'd7001;
+  assign build_dst_port[1] = event_port;
+
+  event_streamer streamer (
+    .clk(host_clk), .rst_n(host_rst_n),
+    .buf_full, .buf_tag, .buf_beams, .buf_rfi, .buf_free,
+    .evt_rd_buf, .evt_rd_chan, .evt_rd_addr, .evt_rd_data,
+    .session_open, .pretrigger,
+    .pps_second, .pps_latch, .pps_filled, .pps_alarm,
+    .loss, .recovering, .clear_counters,
+    .tx_req(build_req[1]), .tx_grant(build_grant[1]), .tx_done(build_done[1]),
+    .tx_length(build_length[1]), .tx_valid(build_valid[1]), .tx_data(build_data[1]),
+    .buffer_state, .events_sent, .events_lost
+  );
+
+  // register bus and core bridge
+  logic        bridge_req, bridge_we, bridge_ack, bridge_ok;
+  logic [10:0] bridge_addr;
+  logic [31:0] bridge_wdata, bridge_rdata;
+  logic        replay_start, replay_done, replay_ok;
+  logic        auto_recovery, hold;
+  logic [4:0]  control_pulse;
+  logic [6:0]  status;
+  logic [31:0] recovery_count;
+
+  reg_bus registers (
+    .clk(host_clk), .rst_n(host_rst_n),
+    .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_ok, .bus_rdata, .ready(bus_ready),
+    .replay_start, .replay_done, .replay_ok,
+    .bridge_req, .bridge_we, .bridge_addr, .bridge_wdata, .bridge_ack, .bridge_ok, .bridge_rdata,
+    .core_ready,
+    .sdram_rd_req, .sdram_rd_addr, .sdram_rd_ack, .sdram_rd_data,
+    .station_ip, .station_mac, .event_port, .auto_recovery, .control_pulse,
+    .status, .recovery_count,
+    .pps_tolerance, .pps_skew, .pps_delay, .second_count, .pps_latch, .pps_flag_set,
+    .pps_missing, .pps_ignored, .pps_reacquired, .pps_edges, .pps_interval,
+    .lane_trim, .fco_delay_left, .fco_delay_right, .fco_errors_left, .fco_errors_right,
+    .overruns_left, .overruns_right, .lock_loss_left, .lock_loss_right, .tag_mismatch,
+    .buffer_state, .events_sent, .events_lost, .pretrigger,
+    .capture_control(capture_control_q), .capture_post, .capture_status, .capture_pointer
+  );
+
+  assign capture_control = capture_control_q;
+  assign clear_counters  = control_pulse[4];
+
+  core_bridge bridge (
+    .host_clk, .host_rst_n, .core_clk, .core_rst_n,
+    .req(bridge_req), .we(bridge_we), .addr(bridge_addr), .wdata(bridge_wdata),
+    .ack(bridge_ack), .ok(bridge_ok), .rdata(bridge_rdata), .core_ready, .hold,
+    .reg_req(core_reg_req), .reg_we(core_reg_we), .reg_addr(core_reg_addr),
+    .reg_wdata(core_reg_wdata), .reg_ack(core_reg_ack), .reg_rdata(core_reg_rdata),
+    .core_hold
+  );
+
+  // station control and second count
+  logic time_counting;
+
+  station_control control (
+    .clk(host_clk), .rst_n(host_rst_n),
+    .dco_beat_left, .dco_beat_right, .lock_left, .lock_right, .core_pll_locked,
+    .tag_error_toggle, .armed, .time_running, .flush_done,
+    .auto_recovery,
+    .command_arm(control_pulse[0]), .command_core_reset(control_pulse[1]),
+    .command_retrain_left(control_pulse[2]), .command_retrain_right(control_pulse[3]),
+    .clear_counters,
+    .core_ready, .replay_start, .replay_done, .replay_ok,
+    .core_reset_req, .hold, .train_left, .train_right, .flush_req, .arm_req,
+    .loss, .recovering, .status, .recovery_count
+  );
+
+  second_counter seconds (
+    .clk(host_clk), .rst_n(host_rst_n), .pps_pin, .tolerance(pps_tolerance),
+    .second_count, .running(time_counting)
+  );
+
+  // PHY reset held for 2^20 host clocks (8.4 ms) after the host reset
+  logic [20:0] phy_timer;
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) phy_timer <= '0;
+    else if (!phy_timer[20]) phy_timer <= phy_timer + 1'b1;
+
+  assign phy_reset_n = phy_timer[20];
+
+  assign led = {recovering, session_open, status[3], time_counting};
+
+endmodule

@@ -1,0 +1,390 @@
+// Host register bus, core master copies and replay
+module reg_bus
+  import host_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // protocol side
+  input  logic              bus_req,
+  input  logic              bus_we,
+  input  logic [31:0]       bus_addr,
+  input  logic [31:0]       bus_wdata,
+  output logic              bus_ack,
+  output logic              bus_ok,
+  output logic [31:0]       bus_rdata,
+  output logic              ready,
+
+  // replay after a core reset
+  input  logic              replay_start,
+  output logic              replay_done,
+  output logic              replay_ok,
+
+  // core bridge
+  output logic              bridge_req,
+  output logic              bridge_we,
+  output logic [10:0]       bridge_addr,
+  output logic [31:0]       bridge_wdata,
+  input  logic              bridge_ack,
+  input  logic              bridge_ok,
+  input  logic [31:0]       bridge_rdata,
+  input  logic              core_ready,
+
+  // SDRAM readout
+  output logic              sdram_rd_req,
+  output logic [23:0]       sdram_rd_addr,
+  input  logic              sdram_rd_ack,
+  input  logic [31:0]       sdram_rd_data,
+
+  // station registers
+  output logic [31:0]       station_ip,
+  output logic [47:0]       station_mac,
+  output logic [15:0]       event_port,
+  output logic              auto_recovery,
+  output logic [4:0]        control_pulse,
+  input  logic [6:0]        status,
+  input  logic [31:0]       recovery_count,
+
+  // time base
+  output logic [15:0]       pps_tolerance,
+  output logic [7:0]        pps_skew,
+  output logic [14:0]       pps_delay,
+  input  logic [31:0]       second_count,
+  input  logic [47:0]       pps_latch,
+  input  logic [4:0]        pps_flag_set,
+  input  logic [31:0]       pps_missing,
+  input  logic [31:0]       pps_ignored,
+  input  logic [31:0]       pps_reacquired,
+  input  logic [15:0]       pps_edges,
+  input  logic [31:0]       pps_interval,
+
+  // lanes
+  output logic [31:0][7:0]  lane_trim,
+  input  logic [6:0]        fco_delay_left,
+  input  logic [6:0]        fco_delay_right,
+  input  logic [31:0]       fco_errors_left,
+  input  logic [31:0]       fco_errors_right,
+  input  logic [31:0]       overruns_left,
+  input  logic [31:0]       overruns_right,
+  input  logic [31:0]       lock_loss_left,
+  input  logic [31:0]       lock_loss_right,
+  input  logic [31:0]       tag_mismatch,
+
+  // events
+  input  logic [11:0]       buffer_state,
+  input  logic [31:0]       events_sent,
+  input  logic [31:0]       events_lost,
+  output logic [10:0]       pretrigger,
+
+  // trace capture
+  output logic [1:0]        capture_control,
+  output logic [31:0]       capture_post,
+  input  logic [1:0]        capture_status,
+  input  logic [31:0]       capture_pointer
+);
+
+  typedef enum logic [3:0] {INIT, IDLE, HOST, MASTER_WAIT, MASTER, BRIDGE, SDRAM, REPLAY_FETCH, REPLAY_READ, REPLAY_WAIT} state_t;
+
+  state_t      state;
+  logic        pending, pending_we;
+  logic [25:2] pending_addr;
+  logic [31:0] pending_wdata;
+  logic [2:0]  pending_block;
+  logic [8:0]  index;
+  logic [9:0]  timer;
+  logic        replay_pending;
+  logic [7:0]  replay_index;
+
+  logic        master_we, master_re;
+  logic [7:0]  master_waddr, master_raddr;
+  logic [31:0] master_wdata, master_rdata, master_stored;
+
+  logic [31:0] latch_low;
+  logic [4:0]  pps_flags;
+  logic [31:0] scratch;
+  logic [7:0]  setting;
+  logic [31:0] masked;
+
+  assign setting = pending_addr[9:2];
+  assign masked  = pending_wdata & setting_mask(setting);
+  assign ready   = state != INIT;
+
+  // host register read mux, one page per register, then the page select in the next cycle
+  logic [4:0][31:0] page_data;
+
+  always_ff @(posedge clk) begin
+    case (pending_addr[5:2])
+      4'h0:    page_data[0] <= STATION_ID;
+      4'h1:    page_data[0] <= STATION_VERSION;
+      4'h2:    page_data[0] <= {25'd0, status};
+      4'h4:    page_data[0] <= station_ip;
+      4'h5:    page_data[0] <= {16'd0, station_mac[47:32]};
+      4'h6:    page_data[0] <= station_mac[31:0];
+      4'h7:    page_data[0] <= {16'd0, event_port};
+      4'h8:    page_data[0] <= scratch;
+      4'h9:    page_data[0] <= recovery_count;
+      4'hA:    page_data[0] <= {31'd0, auto_recovery};
+      default: page_data[0] <= '0;
+    endcase
+
+    case (pending_addr[5:2])
+      4'h0:    page_data[1] <= {16'd0, pps_tolerance};
+      4'h1:    page_data[1] <= {24'd0, pps_skew};
+      4'h2:    page_data[1] <= second_count;
+      4'h3:    page_data[1] <= {16'd0, pps_latch[47:32]};
+      4'h4:    page_data[1] <= latch_low;
+      4'h5:    page_data[1] <= {27'd0, pps_flags};
+      4'h6:    page_data[1] <= pps_missing;
+      4'h7:    page_data[1] <= pps_ignored;
+      4'h8:    page_data[1] <= pps_reacquired;
+      4'h9:    page_data[1] <= {16'd0, pps_edges};
+      4'hA:    page_data[1] <= {17'd0, pps_delay[14:8], 1'b0, pps_delay[6:0]};
+      4'hB:    page_data[1] <= pps_interval;
+      default: page_data[1] <= '0;
+    endcase
+
+    if (!pending_addr[7])
+      page_data[2] <= {24'd0, lane_trim[pending_addr[6:2]]};
+    else
+      case (pending_addr[5:2])
+        4'h0:    page_data[2] <= {25'd0, fco_delay_left};
+        4'h1:    page_data[2] <= {25'd0, fco_delay_right};
+        4'h2:    page_data[2] <= fco_errors_left;
+        4'h3:    page_data[2] <= fco_errors_right;
+        4'h4:    page_data[2] <= overruns_left;
+        4'h5:    page_data[2] <= overruns_right;
+        4'h6:    page_data[2] <= lock_loss_left;
+        4'h7:    page_data[2] <= lock_loss_right;
+        4'h8:    page_data[2] <= tag_mismatch;
+        default: page_data[2] <= '0;
+      endcase
+
+    case (pending_addr[3:2])
+      2'h0:    page_data[3] <= {20'd0, buffer_state};
+      2'h1:    page_data[3] <= events_sent;
+      2'h2:    page_data[3] <= events_lost;
+      default: page_data[3] <= '0;
+    endcase
+
+    case (pending_addr[3:2])
+      2'h0:    page_data[4] <= {30'd0, capture_control};
+      2'h1:    page_data[4] <= capture_post;
+      2'h2:    page_data[4] <= {30'd0, capture_status};
+      default: page_data[4] <= capture_pointer;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state           <= INIT;
+      pending         <= 1'b0;
+      pending_we      <= 1'b0;
+      pending_addr    <= '0;
+      pending_block   <= '0;
+      pending_wdata   <= '0;
+      index           <= '0;
+      timer           <= '0;
+      replay_pending  <= 1'b0;
+      replay_index    <= '0;
+      replay_done     <= 1'b0;
+      replay_ok       <= 1'b0;
+      bus_ack         <= 1'b0;
+      bus_ok          <= 1'b0;
+      bus_rdata       <= '0;
+      bridge_req      <= 1'b0;
+      bridge_we       <= 1'b0;
+      bridge_addr     <= '0;
+      bridge_wdata    <= '0;
+      sdram_rd_req    <= 1'b0;
+      sdram_rd_addr   <= '0;
+      station_ip      <= 32'hC0A8_010A;
+      station_mac     <= 48'h0200_0000_0001;
+      event_port      <= EVENT_UDP_PORT;
+      auto_recovery   <= 1'b1;
+      control_pulse   <= '0;
+      scratch         <= '0;
+      pps_tolerance   <= 16'd16;
+      pps_skew        <= '0;
+      pps_delay       <= '0;
+      lane_trim       <= '0;
+      capture_control <= '0;
+      capture_post    <= '0;
+      pretrigger      <= 11'd1024;
+      latch_low       <= '0;
+      pps_flags       <= '0;
+    end else begin
+      bus_ack       <= 1'b0;
+      bridge_req    <= 1'b0;
+      sdram_rd_req  <= 1'b0;
+      control_pulse <= '0;
+      replay_done   <= 1'b0;
+
+      // PPS flags stay set until a read returns them
+      pps_flags <= pps_flags | pps_flag_set;
+
+      if (bus_req) begin
+        pending       <= 1'b1;
+        pending_we    <= bus_we;
+        pending_addr  <= bus_addr[25:2];
+        pending_block <= block_of(bus_addr);
+        pending_wdata <= bus_wdata;
+      end
+
+      if (replay_start) begin
+        replay_pending <= 1'b1;
+        replay_index   <= '0;
+      end
+
+      case (state)
+        // load the reset values into the master copies
+        INIT: begin
+          index <= index + 1'b1;
+          if (index == 9'd255) state <= IDLE;
+        end
+
+        IDLE:
+          if (pending) begin
+            pending <= 1'b0;
+            bus_ok  <= 1'b1;
+            case (pending_block)
+              3'd5:
+                if (pending_addr[12:10] == 3'd0 && !pending_we) begin
+                  state <= MASTER_WAIT;
+                end else if (!core_ready) begin
+                  bus_ok  <= 1'b0;
+                  bus_ack <= 1'b1;
+                end else begin
+                  bridge_req   <= 1'b1;
+                  bridge_we    <= pending_we;
+                  bridge_addr  <= pending_addr[12:2];
+                  bridge_wdata <= masked;
+                  if (pending_we && pending_addr[12:10] == 3'd0 && setting == 8'h90) pretrigger <= masked[10:0];
+                  state        <= BRIDGE;
+                end
+              3'd6: begin
+                sdram_rd_req  <= 1'b1;
+                sdram_rd_addr <= pending_addr[25:2];
+                timer         <= '0;
+                state         <= SDRAM;
+              end
+              default: begin
+                state <= HOST;
+                if (!pending_we && pending_addr[10:2] == 9'h043) latch_low <= pps_latch[31:0];
+                if (!pending_we && pending_addr[10:2] == 9'h045) pps_flags <= pps_flag_set;
+                if (pending_we)
+                  case (pending_addr[10:2])
+                    9'h003: control_pulse   <= pending_wdata[4:0];
+                    9'h004: station_ip      <= pending_wdata;
+                    9'h005: station_mac[47:32] <= pending_wdata[15:0];
+                    9'h006: station_mac[31:0]  <= pending_wdata;
+                    9'h007: event_port      <= pending_wdata[15:0];
+                    9'h008: scratch         <= pending_wdata;
+                    9'h00A: auto_recovery   <= pending_wdata[0];
+                    9'h040: pps_tolerance   <= pending_wdata[15:0];
+                    9'h041: pps_skew        <= pending_wdata[7:0];
+                    9'h04A: pps_delay       <= {pending_wdata[14:8], 1'b0, pending_wdata[6:0]};
+                    9'h100: capture_control <= pending_wdata[1:0];
+                    9'h101: capture_post    <= pending_wdata;
+                    default:
+                      if (pending_addr[10:7] == 4'b0100) lane_trim[pending_addr[6:2]] <= pending_wdata[7:0];
+                  endcase
+              end
+            endcase
+          end else if (replay_pending) begin
+            if (replay_index == CORE_COMMAND_INDEX || setting_mask(replay_index) == 32'd0) begin
+              replay_index <= replay_index + 1'b1;
+              if (replay_index == 8'hFF) begin
+                replay_pending <= 1'b0;
+                replay_done    <= 1'b1;
+                replay_ok      <= 1'b1;
+              end
+            end else begin
+              state <= REPLAY_FETCH;
+            end
+          end
+
+        HOST: begin
+          bus_ack   <= 1'b1;
+          bus_rdata <= pending_we ? 32'd0 : page_data[pending_block];
+          state     <= IDLE;
+        end
+
+        // the master copy of the command index is never written, so it reads 0
+        MASTER_WAIT: state <= MASTER;
+
+        MASTER: begin
+          bus_ack   <= 1'b1;
+          bus_rdata <= master_stored;
+          state     <= IDLE;
+        end
+
+        BRIDGE:
+          if (bridge_ack) begin
+            bus_ack   <= 1'b1;
+            bus_ok    <= bridge_ok;
+            bus_rdata <= bridge_rdata;
+            state     <= IDLE;
+          end
+
+        SDRAM: begin
+          timer <= timer + 1'b1;
+          if (sdram_rd_ack || timer == 10'd1023) begin
+            bus_ack   <= 1'b1;
+            bus_ok    <= sdram_rd_ack;
+            bus_rdata <= sdram_rd_data;
+            state     <= IDLE;
+          end
+        end
+
+        // the master copy is read only once the bridge is ours, so a host write cannot slip between
+        REPLAY_FETCH: state <= REPLAY_READ;
+
+        REPLAY_READ: begin
+          bridge_req   <= 1'b1;
+          bridge_we    <= 1'b1;
+          bridge_addr  <= {3'd0, replay_index};
+          bridge_wdata <= master_stored;
+          state        <= REPLAY_WAIT;
+        end
+
+        REPLAY_WAIT:
+          if (bridge_ack) begin
+            state        <= IDLE;
+            replay_index <= replay_index + 1'b1;
+            if (!bridge_ok || replay_index == 8'hFF) begin
+              replay_pending <= 1'b0;
+              replay_done    <= 1'b1;
+              replay_ok      <= bridge_ok;
+            end
+          end
+
+        default: state <= IDLE;
+      endcase
+    end
+
+  // master copies
+  always_comb begin
+    master_we    = 1'b0;
+    master_waddr = setting;
+    master_wdata = masked;
+    if (state == INIT) begin
+      master_we    = 1'b1;
+      master_waddr = index[7:0];
+      master_wdata = setting_reset(index[7:0]);
+    end else if (state == IDLE && pending && pending_we && pending_block == 3'd5 &&
+                 pending_addr[12:10] == 3'd0 && core_ready && setting != CORE_COMMAND_INDEX) begin
+      master_we = 1'b1;
+    end
+  end
+
+  assign master_re    = (state == IDLE && pending) || (state == IDLE && replay_pending);
+  assign master_raddr = (state == IDLE && pending) ? setting : replay_index;
+
+  always_ff @(posedge clk) master_stored <= master_rdata;
+
+  mem_sdp #(.WIDTH(32), .DEPTH(256)) master_copy (
+    .clk(clk), .we(master_we), .waddr(master_waddr), .wdata(master_wdata),
+    .re(master_re), .raddr(master_raddr), .rdata(master_rdata)
+  );
+
+endmodule

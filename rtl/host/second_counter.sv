@@ -1,0 +1,152 @@
+// Host-clock second count from the PPS pin
+module second_counter #(
+  parameter int NOMINAL = 125_000_000
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        pps_pin,
+  input  logic [15:0] tolerance,
+  output logic [31:0] second_count,
+  output logic        running
+);
+
+  logic        pps_sync, pps_seen, pulse;
+  logic [27:0] elapsed, interval, window, gap_timer, gap_second;
+  logic [1:0]  ignored;
+  logic        missed;
+
+  sync_bits pps_synchronizer (.clk(clk), .rst_n(rst_n), .in(pps_pin), .out(pps_sync));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) pps_seen <= 1'b0;
+    else        pps_seen <= pps_sync;
+
+  assign pulse = pps_sync && !pps_seen;
+
+  // Compare in two register stages, so every decision sees the counts of two cycles before.
+  // A pulse is delayed to match, and the counters restart at 3 to make up for it.
+  logic [1:0]  pulse_delay;
+  logic [27:0] low, high, slack, elapsed_late, gap_late;
+  logic [27:0] spread_up, spread_down, first_up, first_down, second_up, second_down;
+  logic        above_low, below_high, past_high, spread_sign, first_sign, second_sign;
+  logic        in_window, overdue, spread_ok, first_ok, second_ok, half_gone, half_passed;
+  logic [1:0]  settle;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pulse_delay  <= '0;
+      low          <= '0;
+      high         <= '0;
+      slack        <= '0;
+      elapsed_late <= '0;
+      gap_late     <= '0;
+      above_low    <= 1'b0;
+      below_high   <= 1'b0;
+      past_high    <= 1'b0;
+      spread_up    <= '0;
+      spread_down  <= '0;
+      spread_sign  <= 1'b0;
+      first_up     <= '0;
+      first_down   <= '0;
+      first_sign   <= 1'b0;
+      second_up    <= '0;
+      second_down  <= '0;
+      second_sign  <= 1'b0;
+      half_gone    <= 1'b0;
+      in_window    <= 1'b0;
+      overdue      <= 1'b0;
+      spread_ok    <= 1'b0;
+      first_ok     <= 1'b0;
+      second_ok    <= 1'b0;
+      half_passed  <= 1'b0;
+    end else begin
+      pulse_delay <= {pulse_delay[0], pulse};
+
+      // stage one
+      low          <= interval - window;
+      high         <= interval + window;
+      slack        <= interval >> 10;
+      elapsed_late <= elapsed;
+      gap_late     <= gap_timer;
+      above_low    <= elapsed >= low;
+      below_high   <= elapsed <= high;
+      past_high    <= elapsed > high;
+      spread_sign  <= gap_timer >= gap_second;
+      spread_up    <= gap_timer - gap_second;
+      spread_down  <= gap_second - gap_timer;
+      first_sign   <= gap_second >= interval;
+      first_up     <= gap_second - interval;
+      first_down   <= interval - gap_second;
+      second_sign  <= gap_timer >= interval;
+      second_up    <= gap_timer - interval;
+      second_down  <= interval - gap_timer;
+      half_gone    <= elapsed >= (interval >> 1);
+
+      // stage two
+      in_window   <= above_low && below_high;
+      overdue     <= past_high;
+      spread_ok   <= (spread_sign ? spread_up : spread_down) <= 28'(tolerance);
+      first_ok    <= (first_sign ? first_up : first_down) <= slack;
+      second_ok   <= (second_sign ? second_up : second_down) <= slack;
+      half_passed <= half_gone;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      second_count <= '0;
+      running      <= 1'b0;
+      elapsed      <= '0;
+      interval     <= 28'(NOMINAL);
+      window       <= '0;
+      missed       <= 1'b0;
+      gap_timer    <= '0;
+      gap_second   <= '0;
+      ignored      <= '0;
+      settle       <= '0;
+    end else begin
+      elapsed   <= elapsed + 1'b1;
+      gap_timer <= gap_timer + 1'b1;
+      if (settle != 2'd0) settle <= settle - 1'b1;
+
+      if (!running) begin
+        if (pulse_delay[1]) begin
+          running      <= 1'b1;
+          second_count <= second_count + 1'b1;
+          elapsed      <= 28'd3;
+          window       <= 28'(tolerance);
+          settle       <= 2'd3;
+        end
+      end else if (pulse_delay[1] && in_window && settle == 2'd0) begin
+        // accept, and measure the interval when the last second was not filled in
+        if (!missed) interval <= elapsed_late - 28'd1;
+        second_count <= second_count + 1'b1;
+        elapsed      <= 28'd3;
+        window       <= 28'(tolerance);
+        missed       <= 1'b0;
+        ignored      <= '0;
+        settle       <= 2'd3;
+      end else if (pulse_delay[1]) begin
+        // three ignored pulses in step with one another reacquire
+        gap_timer  <= 28'd3;
+        gap_second <= gap_late - 28'd1;
+        if (ignored != 2'd3) ignored <= ignored + 1'b1;
+        if (ignored >= 2'd2 && spread_ok && first_ok && second_ok) begin
+          if (half_passed) second_count <= second_count + 1'b1;
+          interval <= gap_late - 28'd1;
+          elapsed  <= 28'd3;
+          window   <= 28'(tolerance);
+          missed   <= 1'b0;
+          ignored  <= '0;
+          settle   <= 2'd3;
+        end
+      end else if (overdue && settle == 2'd0) begin
+        // fill in a missing second and widen the window
+        second_count <= second_count + 1'b1;
+        elapsed      <= elapsed - interval + 1'b1;
+        window       <= window + 28'(tolerance);
+        missed       <= 1'b1;
+        settle       <= 2'd3;
+      end
+    end
+
+endmodule

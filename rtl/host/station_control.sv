@@ -1,0 +1,262 @@
+// Station control and recovery
+module station_control (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // monitors, asynchronous to the host clock
+  input  logic        dco_beat_left,
+  input  logic        dco_beat_right,
+  input  logic        lock_left,
+  input  logic        lock_right,
+  input  logic        core_pll_locked,
+  input  logic        tag_error_toggle,
+  input  logic        armed,
+  input  logic        time_running,
+  input  logic        flush_done,
+
+  // commands
+  input  logic        auto_recovery,
+  input  logic        command_arm,
+  input  logic        command_core_reset,
+  input  logic        command_retrain_left,
+  input  logic        command_retrain_right,
+  input  logic        clear_counters,
+
+  // core and replay
+  input  logic        core_ready,
+  output logic        replay_start,
+  input  logic        replay_done,
+  input  logic        replay_ok,
+
+  // requests to the shell
+  output logic        core_reset_req,
+  output logic        hold,
+  output logic        train_left,
+  output logic        train_right,
+  output logic        flush_req,
+  output logic        arm_req,
+
+  output logic        loss,
+  output logic        recovering,
+  output logic [6:0]  status,
+  output logic [31:0] recovery_count
+);
+
+  localparam int BEAT_TIMEOUT  = 256;
+  localparam int TRAIN_TIMEOUT = 1 << 20;
+
+  typedef enum logic [3:0] {
+    START, TRAIN, PLL_WAIT, RELEASE, REPLAY, FLUSH, ARM, RUN, HELD
+  } state_t;
+
+  state_t      state;
+  logic        beat_left, beat_right, lock_left_sync, lock_right_sync, pll_sync, tag_sync;
+  logic        armed_sync, running_sync, flush_sync;
+  logic        beat_left_seen, beat_right_seen, tag_seen;
+  logic [8:0]  beat_left_timer, beat_right_timer;
+  logic        dco_left_ok, dco_right_ok;
+  logic        lock_left_seen, lock_right_seen, pll_seen;
+  logic [1:0]  sides;
+  logic [20:0] timer;
+  logic        was_armed;
+  logic        left_lost, right_lost, pll_lost, tag_lost;
+
+  sync_bits #(.WIDTH(9)) monitor_sync (
+    .clk(clk), .rst_n(rst_n),
+    .in ({dco_beat_left, dco_beat_right, lock_left, lock_right, core_pll_locked,
+          tag_error_toggle, armed, time_running, flush_done}),
+    .out({beat_left, beat_right, lock_left_sync, lock_right_sync, pll_sync,
+          tag_sync, armed_sync, running_sync, flush_sync})
+  );
+
+  // DCO activity from the beat toggles of the lane clocks
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      beat_left_seen   <= 1'b0;
+      beat_right_seen  <= 1'b0;
+      beat_left_timer  <= '0;
+      beat_right_timer <= '0;
+      dco_left_ok      <= 1'b0;
+      dco_right_ok     <= 1'b0;
+    end else begin
+      beat_left_seen  <= beat_left;
+      beat_right_seen <= beat_right;
+
+      if (beat_left != beat_left_seen) begin
+        beat_left_timer <= '0;
+        dco_left_ok     <= 1'b1;
+      end else if (beat_left_timer == 9'(BEAT_TIMEOUT - 1)) dco_left_ok <= 1'b0;
+      else beat_left_timer <= beat_left_timer + 1'b1;
+
+      if (beat_right != beat_right_seen) begin
+        beat_right_timer <= '0;
+        dco_right_ok     <= 1'b1;
+      end else if (beat_right_timer == 9'(BEAT_TIMEOUT - 1)) dco_right_ok <= 1'b0;
+      else beat_right_timer <= beat_right_timer + 1'b1;
+    end
+
+  // losses seen while the side was up
+  assign left_lost  = (lock_left_seen && !lock_left_sync) || !dco_left_ok;
+  assign right_lost = (lock_right_seen && !lock_right_sync) || !dco_right_ok;
+  assign pll_lost   = pll_seen && !pll_sync;
+  assign tag_lost   = tag_sync != tag_seen;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) status <= '0;
+    else        status <= {recovering, running_sync, armed_sync, state == RUN, pll_sync,
+                           lock_right_sync, lock_left_sync};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state           <= START;
+      lock_left_seen  <= 1'b0;
+      lock_right_seen <= 1'b0;
+      pll_seen        <= 1'b0;
+      tag_seen        <= 1'b0;
+      sides           <= 2'b11;
+      timer           <= '0;
+      was_armed       <= 1'b0;
+      core_reset_req  <= 1'b1;
+      hold            <= 1'b1;
+      train_left      <= 1'b0;
+      train_right     <= 1'b0;
+      flush_req       <= 1'b0;
+      arm_req         <= 1'b0;
+      replay_start    <= 1'b0;
+      loss            <= 1'b0;
+      recovering      <= 1'b0;
+      recovery_count  <= '0;
+    end else begin
+      replay_start    <= 1'b0;
+      loss            <= 1'b0;
+      tag_seen        <= tag_sync;
+      lock_left_seen  <= lock_left_sync;
+      lock_right_seen <= lock_right_sync;
+      pll_seen        <= pll_sync;
+      timer           <= timer + 1'b1;
+
+      if (clear_counters) recovery_count <= '0;
+
+      case (state)
+        // hold and reset the core, then train the sides that need it
+        START: begin
+          hold           <= 1'b1;
+          core_reset_req <= 1'b1;
+          flush_req      <= 1'b0;
+          arm_req        <= 1'b0;
+          timer          <= '0;
+          train_left     <= sides[0];
+          train_right    <= sides[1];
+          state          <= (sides == 2'b00) ? PLL_WAIT : TRAIN;
+        end
+
+        TRAIN: begin
+          if (lock_left_sync && dco_left_ok)   train_left  <= 1'b0;
+          if (lock_right_sync && dco_right_ok) train_right <= 1'b0;
+          if ((!sides[0] || (lock_left_sync && dco_left_ok)) &&
+              (!sides[1] || (lock_right_sync && dco_right_ok))) begin
+            train_left  <= 1'b0;
+            train_right <= 1'b0;
+            timer       <= '0;
+            state       <= PLL_WAIT;
+          end else if (timer == 21'(TRAIN_TIMEOUT - 1)) begin
+            // drop the request for a cycle and train again
+            train_left  <= 1'b0;
+            train_right <= 1'b0;
+            state       <= START;
+          end
+        end
+
+        PLL_WAIT:
+          if (pll_sync) begin
+            core_reset_req <= 1'b0;
+            timer          <= '0;
+            state          <= RELEASE;
+          end
+
+        RELEASE:
+          if (core_ready) begin
+            replay_start <= 1'b1;
+            state        <= REPLAY;
+          end else if (timer == 21'(TRAIN_TIMEOUT - 1)) begin
+            sides <= 2'b00;
+            state <= START;
+          end
+
+        REPLAY:
+          if (replay_done) begin
+            if (replay_ok) begin
+              flush_req <= 1'b1;
+              state     <= FLUSH;
+            end else begin
+              sides <= 2'b00;
+              state <= START;
+            end
+          end
+
+        // empty the window halves of both sides before the core runs
+        FLUSH:
+          if (flush_sync) begin
+            flush_req <= 1'b0;
+            arm_req   <= was_armed;
+            state     <= ARM;
+          end
+
+        ARM:
+          if (!was_armed || armed_sync) begin
+            arm_req    <= 1'b0;
+            hold       <= 1'b0;
+            recovering <= 1'b0;
+            state      <= RUN;
+          end
+
+        RUN:
+          if (left_lost || right_lost || pll_lost || tag_lost) begin
+            loss           <= 1'b1;
+            hold           <= 1'b1;
+            core_reset_req <= auto_recovery;
+            sides          <= {right_lost || tag_lost || left_lost, left_lost};
+            if (auto_recovery) begin
+              recovering     <= 1'b1;
+              recovery_count <= recovery_count + 1'b1;
+              state          <= START;
+            end else begin
+              state <= HELD;
+            end
+          end else if (command_core_reset) begin
+            sides <= 2'b00;
+            state <= START;
+          end else if (command_retrain_left || command_retrain_right) begin
+            sides <= {command_retrain_right, command_retrain_left};
+            state <= START;
+          end else if (command_arm) begin
+            was_armed <= 1'b1;
+            hold      <= 1'b1;
+            flush_req <= 1'b1;
+            state     <= FLUSH;
+          end
+
+        // without automatic recovery the core stays held until the host acts
+        HELD:
+          if (command_core_reset || command_retrain_left || command_retrain_right) begin
+            sides <= {command_retrain_right, command_retrain_left};
+            state <= START;
+          end else if (auto_recovery) begin
+            recovering     <= 1'b1;
+            recovery_count <= recovery_count + 1'b1;
+            sides          <= 2'b11;
+            state          <= START;
+          end
+
+        default: state <= START;
+      endcase
+
+      // a loss during the restart begins it again
+      if ((state == PLL_WAIT || state == RELEASE || state == REPLAY || state == FLUSH || state == ARM) &&
+          (left_lost || right_lost)) begin
+        sides <= {right_lost || left_lost, left_lost};
+        state <= START;
+      end
+    end
+
+endmodule
