@@ -123,6 +123,7 @@ header's PPS fields are known only once the decision is made.
 The session rules follow the register protocol's Murphi model
 (`doc/protocol_models.rst`). An open is accepted only when no session is
 open or its session number is newer in serial-number arithmetic. An open
-of the current session with `seq = L` is a duplicate. The specification's
-text, in which an open is accepted at any time, is kept as
-`RegisterProtocol(open_rule="any")`.
+of the current session with `seq = L` is a duplicate. The earlier rule, in
+which an open is accepted at any time, is kept as
+`RegisterProtocol(open_rule="any")` so that the self-check can show the
+fault it lets through.
