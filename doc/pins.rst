@@ -77,6 +77,13 @@ sdram_clk_core  100 MHz   EHXPLLL from osc_100, CLKOP_DIV 6 (VCO 600 MHz)   FREQ
 sdram_clk_pin   100 MHz   same PLL, CLKOS 180° later, to the pin by ODDRX1F FREQUENCY NET sdram_clk_pin
 =============== ========= ================================================= =========================
 
+The core contains no clock gate and no clock divider. Every core unit runs on
+``core_clk`` and qualifies its streams with valid levels, so the prototype
+needs no clock-enable wrapper and no core port carries an enable. If a gate or
+divider wrapper is added to the core later, its ECP5 version must become a
+clock enable on ``core_clk``, and each port on the divided clock must carry
+that enable.
+
 Reset plan
 ----------
 
@@ -101,8 +108,8 @@ Clock crossings of the shell
 ============================== ================================== ==========================================
 From, to                       Carries                            Method
 ============================== ================================== ==========================================
-lane, core                     window samples                     dual-clock DP16KD, read only while full
-lane, core                     full level and window tag          two-flop synchronizer, tag stable while full
+lane, core                     window samples                     dual-clock DP16KD, read only while owned
+lane, core                     full level and window tag          two-flop synchronizer, tag written as full rises
 core, lane                     busy level                         two-flop synchronizer
 host, lane                     trims, PPS delay, skew, tolerance  repeated request and acknowledge, held bus
 host, lane and core            arm and flush levels               two-flop synchronizers
@@ -110,6 +117,14 @@ lane_left, lane_right          left PPS decision and bit          two-flop synch
 lane and core, host            counters, latch, edge positions    repeated request and acknowledge, held bus
 lane and core, host            lock, running, flushed, beats      two-flop synchronizers in station control
 ============================== ================================== ==========================================
+
+The core captures a half's tag at the clock edge at which it raises ``busy``,
+and starts reading only after its synchronized ``full`` has fallen. After a
+reset the lane side ignores ``busy`` for 16 lane clocks and the core side
+ignores ``full`` for 8 core clocks, so both chains show the other side's
+levels before either side acts. The bridge testbench checks on every clock
+that no half is written while the core owns it and that the core never reads
+a half that is being written.
 
 Station control must raise ``arm_req`` soon after a PPS, so that the left
 decision of one arming can never be mistaken for the next one.

@@ -8,8 +8,14 @@ HOST_RTL      := $(sort $(wildcard rtl/host/*_pkg.sv)) $(filter-out %_pkg.sv,$(s
 TOP_SYN_SRC    = syn/ecp5_cells.sv $(RTL_PKG) $(sort $(wildcard rtl/wrap/ecp5/*.sv)) $(SHELL_RTL) \
                  $(HOST_RTL) $(RTL_CORE) rtl/top/station_top.sv
 SHELL_VFLAGS  := -Wno-fatal -Wno-lint -Wno-style --timing -O2 -j 2
+LANE_RTL      := rtl/shell/sync_level.sv rtl/shell/lane_io.sv rtl/shell/lane_gearbox.sv rtl/shell/lane_train.sv \
+                 rtl/shell/time_base.sv rtl/shell/bridge_write.sv rtl/shell/lane_logic.sv rtl/shell/lane_side.sv
 
-.PHONY: lint-shell test-shell test-shell-bridge test-shell-time-base test-shell-full synth pack pnr
+# The CI time base runs 1,800,000 samples a second, so a second fits I >> 10 = 1,757 above the
+# 180-sample offset of the fast-clock case. The full-rate build runs the same cases in FULL_TARGETS.
+PPS_SCALED    := 1800000
+
+.PHONY: lint-shell test-shell test-shell-bridge test-shell-time-base test-shell-lanes test-shell-full synth pack pnr
 
 lint-shell:
 	@echo "lint-shell: shell modules"
@@ -22,38 +28,57 @@ lint-shell:
 	@echo "lint-shell: clean"
 
 $(SHELL_BUILD)/bridge/tb_bridge: $(RTL_WRAP) $(SHELL_RTL) tb/unit/shell/tb_bridge.sv tb/unit/shell/clocks_main.cpp
+	@mkdir -p $(SHELL_BUILD)
 	verilator --cc --exe --build $(SHELL_VFLAGS) --top-module tb_bridge -Mdir $(SHELL_BUILD)/bridge \
 	  -CFLAGS "-DTOP_HEADER='\"Vtb_bridge.h\"' -DTOP_CLASS=Vtb_bridge -O2" \
 	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/bridge_write.sv rtl/shell/bridge_read.sv \
 	  tb/unit/shell/tb_bridge.sv tb/unit/shell/clocks_main.cpp -o tb_bridge > $(SHELL_BUILD)/bridge.build.log
 
 $(SHELL_BUILD)/time_base/tb_time_base: $(RTL_WRAP) $(SHELL_RTL) tb/unit/shell/tb_time_base.sv tb/unit/shell/clocks_main.cpp
+	@mkdir -p $(SHELL_BUILD)
 	verilator --cc --exe --build $(SHELL_VFLAGS) --top-module tb_time_base -Mdir $(SHELL_BUILD)/time_base \
 	  -CFLAGS "-DTOP_HEADER='\"Vtb_time_base.h\"' -DTOP_CLASS=Vtb_time_base -O2" \
 	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/time_base.sv \
 	  tb/unit/shell/tb_time_base.sv tb/unit/shell/clocks_main.cpp -o tb_time_base > $(SHELL_BUILD)/time_base.build.log
 
+$(SHELL_BUILD)/time_base_scaled/tb_time_base: $(RTL_WRAP) $(SHELL_RTL) tb/unit/shell/tb_time_base.sv tb/unit/shell/clocks_main.cpp
+	@mkdir -p $(SHELL_BUILD)
+	verilator --cc --exe --build $(SHELL_VFLAGS) --top-module tb_time_base -Mdir $(SHELL_BUILD)/time_base_scaled \
+	  -GSECOND=$(PPS_SCALED) -CFLAGS "-DTOP_HEADER='\"Vtb_time_base.h\"' -DTOP_CLASS=Vtb_time_base -O2" \
+	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/time_base.sv \
+	  tb/unit/shell/tb_time_base.sv tb/unit/shell/clocks_main.cpp -o tb_time_base > $(SHELL_BUILD)/time_base_scaled.build.log
+
+$(SHELL_BUILD)/lanes/tb_lanes: $(RTL_WRAP) $(SHELL_MODELS) $(LANE_RTL) tb/unit/shell/tb_lanes.sv
+	@mkdir -p $(SHELL_BUILD)
+	verilator --binary $(SHELL_VFLAGS) --top-module tb_lanes -Mdir $(SHELL_BUILD)/lanes -o tb_lanes \
+	  $(RTL_WRAP) $(SHELL_MODELS) $(LANE_RTL) tb/unit/shell/tb_lanes.sv > $(SHELL_BUILD)/lanes.build.log
+
 test-shell-bridge: $(SHELL_BUILD)/bridge/tb_bridge
 	$(SHELL_BUILD)/bridge/tb_bridge
 
-test-shell-time-base: $(SHELL_BUILD)/time_base/tb_time_base
+test-shell-time-base: $(SHELL_BUILD)/time_base/tb_time_base $(SHELL_BUILD)/time_base_scaled/tb_time_base
 	$(SHELL_BUILD)/time_base/tb_time_base +case=skew
+	$(SHELL_BUILD)/time_base_scaled/tb_time_base +case=jitter +single
+	$(SHELL_BUILD)/time_base_scaled/tb_time_base +case=ppm +single
 
-test-shell: test-shell-bridge test-shell-time-base
+test-shell-lanes: $(SHELL_BUILD)/lanes/tb_lanes
+	$(SHELL_BUILD)/lanes/tb_lanes
 
-# whole seconds of PPS at full rate take several minutes each
+test-shell: test-shell-bridge test-shell-time-base test-shell-lanes
+
+# whole seconds of PPS at the full rate take several minutes each
 test-shell-full: $(SHELL_BUILD)/time_base/tb_time_base
 	$(SHELL_BUILD)/time_base/tb_time_base +case=jitter +single
 	$(SHELL_BUILD)/time_base/tb_time_base +case=ppm +single
 
 synth:
-	syn/synth.sh $(BUILD)/syn $(TOP_SYN_SRC)
+	syn/synth.sh $(SHELL_BUILD)/syn $(TOP_SYN_SRC)
 
 pack: synth
-	pnr/pack.sh $(BUILD)/syn/station_top.json constraints/station.lpf $(BUILD)/pack
+	pnr/pack.sh $(SHELL_BUILD)/syn/station_top.json constraints/station.lpf $(SHELL_BUILD)/pack
 
 pnr: synth
-	pnr/pnr.sh $(BUILD)/syn/station_top.json constraints/station.lpf $(BUILD)/pnr
+	pnr/pnr.sh $(SHELL_BUILD)/syn/station_top.json constraints/station.lpf $(SHELL_BUILD)/pnr
 
 TEST_TARGETS += test-shell synth pack
 LINT_TARGETS += lint-shell

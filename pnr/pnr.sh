@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full place and route on four seeds, two at a time
+# Full place and route on four seeds side by side
 # usage: pnr/pnr.sh NETLIST LPF OUTDIR
 set -euo pipefail
 netlist=$1; lpf=$2; out=$3
@@ -12,6 +12,7 @@ if [ "$(cat "$out/inputs.sha256" 2>/dev/null)" = "$hash" ]; then
 fi
 rm -f "$out/inputs.sha256"
 
+# run one seed, keeping its log, report and run time even when timing fails
 run_seed() {
   local seed=$1
   local start; start=$(date +%s)
@@ -20,11 +21,11 @@ run_seed() {
     --json "$netlist" --lpf "$lpf" --report "$out/report-$seed.json" \
     --write "$out/routed-$seed.json" -l "$out/nextpnr-$seed.log" > /dev/null 2>&1 || true
   echo $(( $(date +%s) - start )) > "$out/seconds-$seed"
-  echo "pnr: seed $seed finished"
+  echo "pnr: seed $seed finished in $(cat "$out/seconds-$seed") s"
 }
 
-run_seed 1 & run_seed 2 & wait
-run_seed 3 & run_seed 4 & wait
+# seed 1 is the committed seed
+run_seed 1 & run_seed 2 & run_seed 3 & run_seed 4 & wait
 
 "${PYTHON:-/usr/bin/python3}" pnr/summary.py "$out" 1 2 3 4
 echo "$hash" > "$out/inputs.sha256"

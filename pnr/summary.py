@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
-"""Summary of the place-and-route runs and a placement picture."""
+"""Summary of the place-and-route seeds and a placement picture."""
 import json
 import re
 import struct
 import sys
 import zlib
+
+UNITS = {"u_left": (40, 110, 220), "u_right": (220, 90, 40), "u_reader": (40, 170, 60),
+         "u_host": (150, 60, 180), "u_core": (120, 120, 120)}
+RESOURCES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "EHXPLLL", "IDDRX2F", "DELAYF")
 
 
 def write_png(path, width, height, pixels):
@@ -21,54 +25,84 @@ def write_png(path, width, height, pixels):
 
 
 def plot(routed, path):
-    colours = {"u_left": (40, 110, 220), "u_right": (220, 90, 40), "u_reader": (40, 170, 60),
-               "u_host": (150, 60, 180), "u_core": (120, 120, 120)}
-    scale, columns, rows = 4, 128, 96
+    scale, columns, rows = 3, 128, 96
     pixels = [255] * (columns * scale * rows * scale * 3)
     for name, cell in json.load(open(routed))["modules"]["station_top"]["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
-        match = re.match(r"X(\d+)/Y(\d+)/", bel)
+        match = re.match(r"X(\d+)/Y(\d+)/", cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
         if not match:
             continue
         x, y = int(match.group(1)), int(match.group(2))
-        colour = next((c for prefix, c in colours.items() if name.startswith(prefix)), (0, 0, 0))
+        if x >= columns or y >= rows:
+            continue
+        colour = next((c for prefix, c in UNITS.items() if name.startswith(prefix)), (0, 0, 0))
         for dy in range(scale - 1):
-            for dx in range(scale - 1):
-                index = ((y * scale + dy) * columns * scale + x * scale + dx) * 3
-                if 0 <= index < len(pixels) - 2:
-                    pixels[index:index + 3] = colour
+            start = ((y * scale + dy) * columns * scale + x * scale) * 3
+            pixels[start:start + (scale - 1) * 3] = colour * (scale - 1)
     write_png(path, columns * scale, rows * scale, pixels)
 
 
+def seed_report(out, seed):
+    log = open(f"{out}/nextpnr-{seed}.log").read()
+    finished = "Program finished normally" in log
+    clocks = {}
+    for name, fmax, verdict, target in re.findall(
+            r"Max frequency for clock +'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", log):
+        clocks[name] = (float(fmax), verdict, float(target))
+    holds = re.findall(r"Hold/min time violation for (?:path|clock) .*", log)
+    utilization = {}
+    for kind, used, available in re.findall(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)", log):
+        if kind in RESOURCES:
+            utilization[kind] = (int(used), int(available))
+    passed = finished and clocks and all(v[1] == "PASS" for v in clocks.values()) and not holds
+    seconds = open(f"{out}/seconds-{seed}").read().strip()
+    errors = re.findall(r"ERROR: .*", log)
+
+    lines = [f"## Seed {seed}", "", f"Result: {'pass' if passed else 'fail'}, {seconds} s of run time.", ""]
+    if errors:
+        lines += ["```"] + errors[:5] + ["```", ""]
+    lines += ["| Clock | fmax (MHz) | Target (MHz) | Result |", "|---|---|---|---|"]
+    lines += [f"| {name} | {v[0]:.1f} | {v[2]:.1f} | {v[1]} |" for name, v in sorted(clocks.items())]
+    lines += ["", "| Resource | Used | Available |", "|---|---|---|"]
+    lines += [f"| {kind} | {u:,} | {a:,} |" for kind, (u, a) in utilization.items()]
+    lines += ["", f"Hold: {len(holds)} violations reported" if holds else "Hold: no violation reported", ""]
+    lines += ["Worst paths after routing:", "", "| From | To | Logic (ns) | Routing (ns) |", "|---|---|---|---|"]
+    for path in json.load(open(f"{out}/report-{seed}.json")).get("critical_paths", [])[:8]:
+        steps = path["path"]
+        logic = sum(step["delay"] for step in steps if step["type"] != "routing")
+        routing = sum(step["delay"] for step in steps if step["type"] == "routing")
+        lines.append(f"| {steps[0]['from']['cell'][:60]} | {steps[-1]['to']['cell'][:60]} | {logic:.2f} | {routing:.2f} |")
+    lines.append("")
+    return passed, clocks, lines
+
+
 def main(out, seeds):
-    lines = ["# Place and route summary", "", "| Seed | Result | Time (s) | " + "Clock fmax (MHz) |", "|---|---|---|---|"]
-    failed = 0
+    table = ["# Place and route summary", "", "| Seed | Result | Run time (s) | Slowest clock against target |", "|---|---|---|---|"]
+    sections = []
+    verdicts = {}
     for seed in seeds:
-        log = open(f"{out}/nextpnr-{seed}.log").read()
-        finished = "Program finished normally" in log
-        clocks = re.findall(r"Max frequency for clock +'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", log)
-        final = {}
-        for name, fmax, verdict, target in clocks:
-            final[name] = (fmax, verdict, target)
-        verdict = "pass" if finished and final and all(v[1] == "PASS" for v in final.values()) else "fail"
-        failed += verdict != "pass"
-        seconds = open(f"{out}/seconds-{seed}").read().strip()
-        text = ", ".join(f"{n} {v[0]}/{v[2]}" for n, v in sorted(final.items()))
-        lines.append(f"| {seed} | {verdict} | {seconds} | {text} |")
-    log = open(f"{out}/nextpnr-{seeds[0]}.log").read()
-    lines += ["", "Utilization of the first seed:", "", "```"]
-    lines += re.findall(r"Info:\s+((?:TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_RAMW):.*)", log)
-    lines += ["```", "", "Worst paths of the first seed:", "", "```"]
-    lines += re.findall(r"Info: (Critical path report for clock .*|[\d.]+ ns logic, [\d.]+ ns routing)", log)
-    lines += ["```"]
-    open(f"{out}/summary.md", "w").write("\n".join(lines) + "\n")
-    print("\n".join(lines[:len(seeds) + 4]))
+        try:
+            passed, clocks, lines = seed_report(out, seed)
+        except (OSError, ValueError, KeyError) as error:
+            passed, clocks, lines = False, {}, [f"## Seed {seed}", "", f"No result ({error}).", ""]
+        verdicts[seed] = passed
+        worst = min(clocks.items(), key=lambda item: item[1][0] / item[1][2], default=None)
+        text = f"{worst[0]} {worst[1][0]:.1f} of {worst[1][2]:.1f} MHz" if worst else "no timing report"
+        seconds = open(f"{out}/seconds-{seed}").read().strip() if passed or clocks else "-"
+        table.append(f"| {seed} | {'pass' if passed else 'fail'} | {seconds} | {text} |")
+        sections += lines
+    committed, others = seeds[0], seeds[1:]
+    accepted = verdicts[committed] and any(verdicts[s] for s in others)
+    table += ["", f"Release rule (seed {committed} and one other meet every clock and hold): "
+              f"{'met' if accepted else 'not met'}.", ""]
+    open(f"{out}/summary.md", "w").write("\n".join(table + sections) + "\n")
+    print("\n".join(table))
     try:
-        plot(f"{out}/routed-{seeds[0]}.json", f"{out}/placement.png")
+        plot(f"{out}/routed-{committed}.json", f"{out}/placement.png")
+        print(f"summary: placement of seed {committed} in {out}/placement.png")
     except (OSError, ValueError, KeyError) as error:
         print(f"summary: no placement picture ({error})")
         return 1
-    return 1 if failed == len(seeds) else 0
+    return 0 if accepted else 1
 
 
 if __name__ == "__main__":

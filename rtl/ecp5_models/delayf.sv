@@ -29,7 +29,18 @@ module DELAYF #(
 
   assign CFLAG = (!DIRECTION && taps == 127) || (DIRECTION && taps == 0);
 
-  // transport delay
-  always @(A) Z <= #(taps * STEP_PS) A;
+  // Spawn one process per edge for a transport delay, because a simulator may hold an
+  // intra-assignment delay in the always block and miss an edge that comes within the delay.
+  initial Z = 1'b0;
+
+  always @(A)
+    fork
+      automatic logic value = A;
+      automatic int   delay = taps * STEP_PS;
+      begin
+        #(delay);
+        Z = value;
+      end
+    join_none
 
 endmodule

@@ -38,11 +38,20 @@ module bridge_read #(
     earlier = gap[47];
   endfunction
 
-  // pick each side's oldest full half that is not yet taken
+  // act on no full level until the chain shows the lane's levels after a reset
+  logic [3:0] settle;
+  logic       settled;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)        settle <= 4'd8;
+    else if (!settled) settle <= settle - 4'd1;
+
+  assign settled = settle == 4'd0;
+
+  // pick each side's oldest full half that the core does not own
   logic [1:0]       candidate_valid;
   logic [1:0]       candidate_half;
   logic [1:0][47:0] candidate_tag;
-  logic [1:0][1:0]  consumed;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -51,8 +60,8 @@ module bridge_read #(
       candidate_tag   <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        automatic logic [1:0]  ready = full_sync[s] & ~side_busy[s];
-        automatic logic        pick  = ready == 2'b10 || (ready == 2'b11 && earlier(side_tag[s][1], side_tag[s][0]));
+        automatic logic [1:0] ready = full_sync[s] & ~side_busy[s];
+        automatic logic       pick  = ready == 2'b10 || (ready == 2'b11 && earlier(side_tag[s][1], side_tag[s][0]));
         candidate_valid[s] <= ready != 2'b00;
         candidate_half[s]  <= pick;
         candidate_tag[s]   <= side_tag[s][pick];
@@ -60,11 +69,10 @@ module bridge_read #(
     end
 
   // compare the two sides
-  logic        match;
-  logic        differ;
-  logic        right_older;
-  logic [1:0]  match_half;
-  logic [47:0] match_tag;
+  logic       match;
+  logic       differ;
+  logic       right_older;
+  logic [1:0] match_half;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -72,89 +80,120 @@ module bridge_read #(
       differ      <= 1'b0;
       right_older <= 1'b0;
       match_half  <= '0;
-      match_tag   <= '0;
     end else begin
       match       <= &candidate_valid && candidate_tag[0] == candidate_tag[1];
       differ      <= &candidate_valid && candidate_tag[0] != candidate_tag[1];
       right_older <= earlier(candidate_tag[1], candidate_tag[0]);
       match_half  <= candidate_half;
-      match_tag   <= candidate_tag[0];
     end
 
-  // stream windows back to back, one sample per channel per cycle
+  // The candidates lag the levels by two clocks, so recheck them at the take and wait three clocks
+  // after each take before using the candidates again.
+  logic [1:0] still_ready;
+
+  always_comb
+    for (int s = 0; s < 2; s++)
+      still_ready[s] = full_sync[s][match_half[s]] && !side_busy[s][match_half[s]];
+
+  // Take a half by raising busy and read it only once full is seen low. One window may be taken
+  // while the previous one is read, so windows run back to back.
   logic        active;
   logic [11:0] sample;
   logic [1:0]  half;
   logic [47:0] tag;
   logic [1:0]  holdoff;
   logic        last;
+  logic        pending;
+  logic        pending_drop;
+  logic [1:0]  pending_side;
+  logic [1:0]  pending_half;
+  logic [47:0] pending_tag;
+  logic        take;
+  logic        drop;
+  logic        released;
   logic        begin_window;
 
-  assign last         = active && sample == 12'hfff;
-  assign begin_window = match && holdoff == 0 && (!active || last) && !flush_sync;
+  assign last     = active && sample == 12'hfff;
+  assign take     = settled && !flush_sync && !pending && holdoff == 0 && match && &still_ready;
+  assign drop     = settled && !flush_sync && !pending && holdoff == 0 && differ
+                    && still_ready[right_older];
+  assign released = !(pending_side[0] && full_sync[0][pending_half[0]])
+                    && !(pending_side[1] && full_sync[1][pending_half[1]]);
+  assign begin_window = pending && !pending_drop && released && (!active || last) && !flush_sync;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      active     <= 1'b0;
-      sample     <= '0;
-      half       <= '0;
-      tag        <= '0;
-      holdoff    <= '0;
-      side_busy  <= '0;
-      consumed   <= '0;
-      mismatch   <= 1'b0;
-      mismatches <= '0;
-      windows    <= '0;
+      active       <= 1'b0;
+      sample       <= '0;
+      half         <= '0;
+      tag          <= '0;
+      holdoff      <= '0;
+      pending      <= 1'b0;
+      pending_drop <= 1'b0;
+      pending_side <= '0;
+      pending_half <= '0;
+      pending_tag  <= '0;
+      side_busy    <= '0;
+      mismatch     <= 1'b0;
+      mismatches   <= '0;
+      windows      <= '0;
     end else begin
       mismatch <= 1'b0;
       if (holdoff != 0) holdoff <= holdoff - 2'd1;
 
       if (active) sample <= sample + 12'd1;
+
+      // lower busy of the halves just read
       if (last) begin
-        active                 <= 1'b0;
-        consumed[0][half[0]]   <= 1'b1;
-        consumed[1][half[1]]   <= 1'b1;
+        active               <= 1'b0;
+        side_busy[0][half[0]] <= 1'b0;
+        side_busy[1][half[1]] <= 1'b0;
+      end
+
+      if (take) begin
+        pending      <= 1'b1;
+        pending_drop <= 1'b0;
+        pending_side <= 2'b11;
+        pending_half <= match_half;
+        pending_tag  <= side_tag[0][match_half[0]];
+        holdoff      <= 2'd3;
+        side_busy[0][match_half[0]] <= 1'b1;
+        side_busy[1][match_half[1]] <= 1'b1;
+      end else if (drop) begin
+        // take only the older half and give it back unread, because the other side skipped it
+        pending      <= 1'b1;
+        pending_drop <= 1'b1;
+        pending_side <= right_older ? 2'b10 : 2'b01;
+        pending_half <= match_half;
+        holdoff      <= 2'd3;
+        mismatch     <= 1'b1;
+        mismatches   <= mismatches + 32'd1;
+        side_busy[right_older][match_half[right_older]] <= 1'b1;
+      end
+
+      if (pending && pending_drop && released) begin
+        pending <= 1'b0;
+        for (int s = 0; s < 2; s++)
+          if (pending_side[s]) side_busy[s][pending_half[s]] <= 1'b0;
       end
 
       if (begin_window) begin
-        active                     <= 1'b1;
-        sample                     <= '0;
-        half                       <= match_half;
-        tag                        <= match_tag;
-        holdoff                    <= 2'd3;
-        side_busy[0][match_half[0]] <= 1'b1;
-        side_busy[1][match_half[1]] <= 1'b1;
-        windows                    <= windows + 32'd1;
-      end else if (differ && holdoff == 0 && !flush_sync) begin
-        // drop the older half, because the other side skipped that window
-        holdoff    <= 2'd3;
-        mismatch   <= 1'b1;
-        mismatches <= mismatches + 32'd1;
-        if (right_older) begin
-          side_busy[1][match_half[1]] <= 1'b1;
-          consumed[1][match_half[1]]  <= 1'b1;
-        end else begin
-          side_busy[0][match_half[0]] <= 1'b1;
-          consumed[0][match_half[0]]  <= 1'b1;
-        end
+        pending <= 1'b0;
+        active  <= 1'b1;
+        sample  <= '0;
+        half    <= pending_half;
+        tag     <= pending_tag;
+        windows <= windows + 32'd1;
       end
-
-      // release a half once it is read and the lane side has lowered full
-      for (int s = 0; s < 2; s++)
-        for (int h = 0; h < 2; h++)
-          if (consumed[s][h] && !full_sync[s][h] && !(active && half[s] == h[0])) begin
-            side_busy[s][h] <= 1'b0;
-            consumed[s][h]  <= 1'b0;
-          end
 
       if (flush_sync) begin
         active    <= 1'b0;
+        pending   <= 1'b0;
         side_busy <= '0;
-        consumed  <= '0;
       end
     end
 
-  assign flushed = flush_sync && !active && side_busy == '0;
+  assign flushed = flush_sync && !active && !pending && side_busy == '0;
 
   // read a pair every other cycle
   assign rd_enable     = active && !sample[0];

@@ -30,15 +30,29 @@ module bridge_write #(
   sync_level #(.WIDTH(2)) u_busy_sync  (.clk(lane_clk), .rst_n(lane_rst_n), .async_in(busy),  .sync_out(busy_sync));
   sync_level #(.WIDTH(1)) u_flush_sync (.clk(lane_clk), .rst_n(lane_rst_n), .async_in(flush), .sync_out(flush_sync));
 
-  logic       writing;
-  logic       finishing;
-  logic       half;
-  logic       last_half;
-  logic [1:0] free;
-  logic       start;
-  logic       chosen;
+  // act on no busy level until the chain shows the core's levels after a reset
+  logic [4:0] settle;
+  logic       settled;
 
-  assign free   = ~full & ~busy_sync;
+  always_ff @(posedge lane_clk or negedge lane_rst_n)
+    if (!lane_rst_n) begin
+      settle  <= 5'd16;
+      settled <= 1'b0;
+    end else begin
+      if (settle != 5'd0) settle <= settle - 5'd1;
+      settled <= settle == 5'd0;
+    end
+
+  logic        writing;
+  logic        finishing;
+  logic        half;
+  logic        last_half;
+  logic [1:0]  free;
+  logic        start;
+  logic        chosen;
+  logic [47:0] window_tag;
+
+  assign free   = settled ? ~full & ~busy_sync : 2'b00;
   assign start  = in_valid && in_first && in_take && running && !flush_sync;
   assign chosen = free[!last_half] ? !last_half : last_half;
 
@@ -53,15 +67,16 @@ module bridge_write #(
       overruns  <= '0;
     end else begin
       for (int h = 0; h < 2; h++)
-        if (full[h] && busy_sync[h]) full[h] <= 1'b0;
+        if (settled && full[h] && busy_sync[h]) full[h] <= 1'b0;
 
       if (start) begin
         if (free != 2'b00) begin
           writing <= 1'b1;
           half    <= chosen;
         end else begin
-          writing  <= 1'b0;
-          overruns <= overruns + 32'd1;
+          // a window skipped while settling after a reset is a reset loss, not an overrun
+          writing <= 1'b0;
+          if (settled) overruns <= overruns + 32'd1;
         end
       end else if (writing && in_valid && in_count[11:1] == 11'h7ff) begin
         writing   <= 1'b0;
@@ -79,17 +94,20 @@ module bridge_write #(
       if (flush_sync)             full    <= '0;
     end
 
-  // Leave the tags out of reset, because the core may still be sampling a tag beside a full level.
-  // No window starts during reset, since the time base output is held invalid.
+  // Write the tag only as full rises and never reset it, because the core may be taking the half
+  // across a lane reset and captures the tag at that edge.
   always_ff @(posedge lane_clk)
-    if (start && free != 2'b00) tag[chosen] <= in_count;
+    if (start && free != 2'b00) window_tag <= in_count;
+
+  always_ff @(posedge lane_clk)
+    if (finishing && !flush_sync) tag[last_half] <= window_tag;
 
   assign flushed = flush_sync && !writing && !finishing && full == 2'b00;
 
   logic       write_enable;
   logic [11:0] write_address;
 
-  assign write_enable  = in_valid && ((start && free != 2'b00) || (writing && running && !flush_sync));
+  assign write_enable  = in_valid && (start ? free != 2'b00 : writing && running && !flush_sync);
   assign write_address = {start ? chosen : half, in_count[11:1]};
 
   // register the write per channel to keep the block RAM enables off the control path

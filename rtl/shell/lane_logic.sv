@@ -136,12 +136,20 @@ module lane_logic #(
     if (!lane_rst_n) pps_copy <= 1'b0;
     else             pps_copy <= word[PPS] != 4'd0;
 
+  // Register a copy of lock for the write gate, because it reaches all 24 block RAM enables. A
+  // window that loses lock is discarded either way, so the extra clock changes nothing.
+  logic write_locked;
+
+  always_ff @(posedge lane_clk or negedge lane_rst_n)
+    if (!lane_rst_n) write_locked <= 1'b0;
+    else             write_locked <= locked;
+
   // window buffer
   bridge_write #(.CHANNELS(CHANNELS)) u_bridge (
     .lane_clk  (lane_clk),
     .lane_rst_n(lane_rst_n),
     .flush     (flush),
-    .running   (running && locked),
+    .running   (running && write_locked),
     .in_valid  (count_valid),
     .in_count  (count),
     .in_first  (count_first),

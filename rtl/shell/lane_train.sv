@@ -25,12 +25,13 @@ module lane_train #(
   localparam logic [5:0] FRAME = 6'b000111;
 
   typedef enum logic [2:0] {
-    LOAD_SCAN, SCAN, LOAD_SET, SET, ALIGN, LOCKED, FAILED
+    LOAD_SCAN, SCAN, LOAD_SET, PREPARE, SET, ALIGN, LOCKED, FAILED
   } state_t;
 
   state_t     state;
   logic [8:0] timer;
   logic [7:0] step;
+  logic [7:0] step_ahead;
   logic       toggle;
   logic [3:0] slips;
 
@@ -49,18 +50,33 @@ module lane_train #(
   logic [7:0] run_length;
   logic [7:0] best_start;
   logic [7:0] best_length;
+  logic       longer;
 
-  // clamp each lane's delay to the DELAYF range
+  // compare the run with the best one ahead of the step end, since both change only there
+  always_ff @(posedge clk)
+    longer <= run_length >= best_length;
+
+  // Add each lane's trim in one clock and clamp it to the DELAYF range in the next, since the
+  // targets are only used after training has waited for them.
   logic [LANES+1:0][6:0] target;
+  logic [LANES-1:0][8:0] trimmed;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      automatic logic signed [8:0] sum = $signed({2'b00, fco_delay}) + $signed({lane_trim[i][7], lane_trim[i]});
-      target[i] <= sum < 0 ? 7'd0 : sum > 127 ? 7'd127 : 7'(sum);
+      trimmed[i] <= $signed({2'b00, fco_delay}) + $signed({lane_trim[i][7], lane_trim[i]});
+      target[i]  <= $signed(trimmed[i]) < 0 ? 7'd0 : $signed(trimmed[i]) > 127 ? 7'd127 : 7'(trimmed[i]);
     end
     target[FCO] <= fco_delay;
     target[PPS] <= pps_delay;
   end
+
+  // Compare each target with the next step a cycle early, because the compare into the 18 move
+  // flops does not fit one lane clock.
+  logic [LANES+1:0] below_target;
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < LANES + 2; i++)
+      below_target[i] <= 8'(target[i]) > step_ahead;
 
   logic [6:0] pps_taps;
 
@@ -69,6 +85,7 @@ module lane_train #(
       state           <= LOAD_SCAN;
       timer           <= '0;
       step            <= '0;
+      step_ahead      <= '0;
       toggle          <= 1'b0;
       slips           <= '0;
       stable          <= 1'b1;
@@ -112,7 +129,7 @@ module lane_train #(
             if (stable) begin
               run_length <= run_length + 8'd1;
               if (run_length == 0) run_start <= step;
-              if (run_length + 8'd1 > best_length) begin
+              if (longer) begin
                 best_length <= run_length + 8'd1;
                 best_start  <= run_length == 0 ? step : run_start;
               end
@@ -133,18 +150,26 @@ module lane_train #(
           fco_delay   <= 7'(best_start + (best_length >> 1));
           delay_loadn <= 1'b0;
           step        <= 8'hff;
+          step_ahead  <= '0;
+          timer       <= '0;
           toggle      <= 1'b1;
-          state       <= best_length == 0 ? LOAD_SCAN : SET;
+          state       <= best_length == 0 ? LOAD_SCAN : PREPARE;
+        end
+
+        // wait two clocks for the targets of the new FCO delay
+        PREPARE: begin
+          timer <= timer + 9'd1;
+          if (timer == 9'd1) state <= SET;
         end
 
         // step each line up to its target, one tap every other cycle
         SET: begin
           toggle <= !toggle;
           if (!toggle) begin
-            for (int i = 0; i < LANES + 2; i++)
-              delay_move[i] <= 8'(target[i]) > step;
+            delay_move <= below_target;
           end else begin
-            step <= step + 8'd1;
+            step       <= step + 8'd1;
+            step_ahead <= step_ahead + 8'd1;
             if (step == 8'd127) begin
               pps_taps <= pps_delay;
               timer    <= '0;

@@ -145,6 +145,7 @@ module time_base #(
   localparam int LINE_W = 1 + 8 + 6 + DATA_W;
 
   logic [4:0]        write_pointer;
+  logic [4:0]        read_pointer;
   logic              primed;
   logic [LINE_W-1:0] line_out;
 
@@ -154,16 +155,19 @@ module time_base #(
     .waddr(write_pointer),
     .wdata({pair_valid, pair_index, pair_pps, pair_data}),
     .re   (1'b1),
-    .raddr(write_pointer + 5'd1),
+    .raddr(read_pointer),
     .rdata(line_out)
   );
 
+  // keep the read pointer one ahead in its own register, so no adder sits before the LUT RAM
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       write_pointer <= '0;
+      read_pointer  <= 5'd1;
       primed        <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 5'd1;
+      read_pointer  <= read_pointer + 5'd1;
       if (write_pointer == 5'd31) primed <= 1'b1;
     end
 
@@ -276,49 +280,87 @@ module time_base #(
   logic [3:0]  out_edge;
   logic        pulse;
   logic [47:0] pulse_count;
+  logic        deadline_seen;
+  logic [47:0] deadline;
 
   assign out_edge = find_edge(out_last_pps, out_pps);
+
+  // Find the edge in one clock and latch it in the next, because the edge search into the
+  // counter enables does not fit one lane clock at 180 MHz.
+  logic        edge_hit;
+  logic        edge_late;
+  logic [1:0]  edge_phase;
+  logic        edge_alarm;
+  logic        edge_moved;
+  logic [47:0] edge_count;
+  logic        edge_step;
+  logic        arm_alarm;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       out_last_pps <= 1'b0;
       settled      <= 1'b0;
-      pulse        <= 1'b0;
-      pulse_count  <= '0;
-      edge_bit     <= '0;
-      latch        <= '0;
-      alarms       <= '0;
-      moved        <= '0;
+      edge_hit     <= 1'b0;
+      edge_late    <= 1'b0;
+      edge_phase   <= '0;
+      edge_alarm   <= 1'b0;
+      edge_moved   <= 1'b0;
+      edge_count   <= '0;
+      edge_step    <= 1'b0;
+      arm_alarm    <= 1'b0;
     end else begin
-      pulse <= 1'b0;
-      if (LEFT && place == WAIT_EDGE && pair_valid && fresh_edge[3] && mod3(fresh_edge[2:0]) != 2'd1)
-        alarms <= alarms + 32'd1;
+      edge_hit  <= 1'b0;
+      edge_step <= running && out_valid;
+      arm_alarm <= LEFT && place == WAIT_EDGE && pair_valid && fresh_edge[3] && mod3(fresh_edge[2:0]) != 2'd1;
       if (!running) begin
         settled <= 1'b0;
       end else if (out_valid) begin
         out_last_pps <= out_pps[5];
         settled      <= 1'b1;
-        if (settled && out_edge[3]) begin
-          pulse       <= 1'b1;
-          pulse_count <= out_count + 48'(out_edge[2:0] >= 3'd3);
-          latch       <= out_count + 48'(out_edge[2:0] >= 3'd3);
-          edge_bit    <= mod3(out_edge[2:0]);
-          if (LEFT && mod3(out_edge[2:0]) != 2'd1) alarms <= alarms + 32'd1;
-          if (mod3(out_edge[2:0]) != arm_bit)      moved  <= moved + 32'd1;
-        end
+        edge_hit     <= settled && out_edge[3];
+        edge_late    <= out_edge[2:0] >= 3'd3;
+        edge_phase   <= mod3(out_edge[2:0]);
+        edge_alarm   <= LEFT && mod3(out_edge[2:0]) != 2'd1;
+        edge_moved   <= mod3(out_edge[2:0]) != arm_bit;
+        edge_count   <= out_count;
+      end
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pulse         <= 1'b0;
+      pulse_count   <= '0;
+      deadline_seen <= 1'b0;
+      edge_bit      <= '0;
+      latch       <= '0;
+      alarms      <= '0;
+      moved       <= '0;
+    end else begin
+      pulse <= 1'b0;
+
+      // pass the deadline through the same stages as the pulses, so a pulse on its last pair wins
+      deadline_seen <= edge_step && edge_count[47:1] == deadline[47:1];
+
+      if (arm_alarm) alarms <= alarms + 32'd1;
+      if (edge_hit) begin
+        pulse       <= 1'b1;
+        pulse_count <= edge_count + 48'(edge_late);
+        latch       <= edge_count + 48'(edge_late);
+        edge_bit    <= edge_phase;
+        if (edge_alarm) alarms <= alarms + 32'd1;
+        if (edge_moved) moved  <= moved + 32'd1;
       end
     end
 
   // accept, ignore or fill in pulses around the expected count
   typedef enum logic [3:0] {
-    RESTART, EXPECT, DEADLINE, WAIT, DIFFERENCE, COMPARE, DECIDE,
-    SPACING, SPACING_COMPARE, REACQUIRE, FILL
+    RESTART, EXPECT, BOUND, DEADLINE, WAIT, COMPARE, JUDGE, DECIDE,
+    SPACING, SPACING_COMPARE, SPACING_JUDGE, REACQUIRE, FILL
   } accept_t;
 
   accept_t     accept;
   logic [47:0] last;
   logic [47:0] expected;
-  logic [47:0] deadline;
   logic [19:0] window_tolerance;
   logic [7:0]  seconds_missed;
   logic        last_accepted;
@@ -327,14 +369,62 @@ module time_base #(
   logic [31:0] spacing_last;
   logic [31:0] spacing_new;
   logic [47:0] difference;
-  logic        above_low;
-  logic        below_high;
+  logic [47:0] bound;
+  logic [31:0] measured;
+  logic [32:0] spacing_error;
+  logic        near_interval;
+  logic        previous_near;
+  logic        pulse_ok;
+  logic        reacquire_ok;
   logic        pulse_pending;
   logic [47:0] pending_count;
   logic        fill_pending;
   logic        was_running;
 
   assign filled = !last_accepted;
+
+  // Negate the bounds ahead of the compares, so each compare is a single carry chain.
+  logic [21:0] low_window;
+  logic [21:0] low_tolerance;
+  logic [23:0] margin;
+  logic [23:0] low_margin;
+
+  always_ff @(posedge clk) begin
+    low_window    <= -22'(window_tolerance);
+    low_tolerance <= -22'(tolerance);
+    margin        <= 24'(interval >> 10);
+    low_margin    <= -24'(interval >> 10);
+  end
+
+  // Compare on every clock, outside the state machine, so no compare feeds the state muxes.
+  // Each state that needs a result waits one state after writing its operands. The bounds stay
+  // below 2^21 (2^23 for the interval margin), so only the low bits go through a carry chain and
+  // the high bits are checked for a plain sign extension.
+  logic in_window;
+  logic spacing_agrees;
+  logic difference_small;
+  logic error_small;
+  logic window_above;
+  logic window_below;
+  logic spacing_above;
+  logic spacing_below;
+  logic margin_above;
+  logic margin_below;
+
+  assign in_window      = difference_small && window_above && window_below;
+  assign spacing_agrees = difference_small && spacing_above && spacing_below;
+  assign near_interval  = error_small && margin_above && margin_below;
+
+  always_ff @(posedge clk) begin
+    difference_small <= difference[47:21] == '0 || difference[47:21] == '1;
+    error_small      <= spacing_error[32:23] == '0 || spacing_error[32:23] == '1;
+    window_above     <= $signed(difference[21:0]) >= $signed(low_window);
+    window_below     <= $signed(difference[21:0]) <= $signed({2'b00, window_tolerance});
+    spacing_above    <= $signed(difference[21:0]) >= $signed(low_tolerance);
+    spacing_below    <= $signed(difference[21:0]) <= $signed({6'd0, tolerance});
+    margin_above     <= $signed(spacing_error[23:0]) >= $signed(low_margin);
+    margin_below     <= $signed(spacing_error[23:0]) <= $signed(margin);
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -350,8 +440,12 @@ module time_base #(
       spacing_last     <= '0;
       spacing_new      <= '0;
       difference       <= '0;
-      above_low        <= 1'b0;
-      below_high       <= 1'b0;
+      bound            <= '0;
+      measured         <= '0;
+      spacing_error    <= '0;
+      previous_near    <= 1'b0;
+      pulse_ok         <= 1'b0;
+      reacquire_ok     <= 1'b0;
       pulse_pending    <= 1'b0;
       pending_count    <= '0;
       fill_pending     <= 1'b0;
@@ -366,8 +460,7 @@ module time_base #(
         pulse_pending <= 1'b1;
         pending_count <= pulse_count;
       end
-      if (out_valid && out_count[47:1] == deadline[47:1]
-          && accept != RESTART && accept != EXPECT && accept != DEADLINE)
+      if (deadline_seen && accept != RESTART && accept != EXPECT && accept != BOUND && accept != DEADLINE)
         fill_pending <= 1'b1;
 
       case (accept)
@@ -384,10 +477,16 @@ module time_base #(
         EXPECT: begin
           fill_pending <= 1'b0;
           expected     <= last + 48'(interval);
-          accept       <= DEADLINE;
+          accept       <= BOUND;
+        end
+
+        // add one operand per state, since the FSM has a second to spare
+        BOUND: begin
+          bound  <= expected + 48'(window_tolerance);
+          accept <= DEADLINE;
         end
         DEADLINE: begin
-          deadline <= expected + 48'(window_tolerance) + 48'd1;
+          deadline <= bound + 48'd1;
           accept   <= WAIT;
         end
         WAIT:
@@ -400,13 +499,19 @@ module time_base #(
             accept       <= FILL;
           end
         COMPARE: begin
-          above_low  <= $signed(difference) >= -$signed({28'd0, window_tolerance});
-          below_high <= $signed(difference) <= $signed({28'd0, window_tolerance});
-          accept     <= DECIDE;
+          measured    <= 32'(pending_count - last);
+          spacing_new <= 32'(pending_count - ignored_last);
+          accept      <= JUDGE;
+        end
+
+        // register each decision as one flag before the state registers use it
+        JUDGE: begin
+          pulse_ok <= in_window;
+          accept   <= DECIDE;
         end
         DECIDE:
-          if (above_low && below_high) begin
-            if (seconds_missed == 0 && last_accepted) interval <= 32'(pending_count - last);
+          if (pulse_ok) begin
+            if (seconds_missed == 0 && last_accepted) interval <= measured;
             last             <= pending_count;
             window_tolerance <= 20'(tolerance);
             seconds_missed   <= '0;
@@ -414,23 +519,25 @@ module time_base #(
             ignored_run      <= '0;
             accept           <= EXPECT;
           end else begin
-            ignored     <= ignored + 32'd1;
-            spacing_new <= 32'(pending_count - ignored_last);
-            accept      <= SPACING;
+            accept <= SPACING;
           end
+
+        // a reacquiring pulse needs spacings that agree within T and lie within I >> 10 of I
         SPACING: begin
-          difference <= 48'($signed(spacing_new) - $signed(spacing_last));
-          accept     <= SPACING_COMPARE;
+          difference    <= 48'($signed(spacing_new) - $signed(spacing_last));
+          spacing_error <= 33'(spacing_new) - 33'(interval);
+          accept        <= SPACING_COMPARE;
         end
-        SPACING_COMPARE: begin
-          above_low  <= $signed(difference) >= -$signed({32'd0, tolerance});
-          below_high <= $signed(difference) <= $signed({32'd0, tolerance});
-          accept     <= REACQUIRE;
+        SPACING_COMPARE: accept <= SPACING_JUDGE;
+        SPACING_JUDGE: begin
+          reacquire_ok <= ignored_run == 2'd2 && spacing_agrees && near_interval && previous_near;
+          accept       <= REACQUIRE;
         end
         REACQUIRE: begin
-          ignored_last <= pending_count;
-          spacing_last <= spacing_new;
-          if (ignored_run == 2'd2 && above_low && below_high) begin
+          ignored_last  <= pending_count;
+          spacing_last  <= spacing_new;
+          previous_near <= near_interval;
+          if (reacquire_ok) begin
             reacquired       <= reacquired + 32'd1;
             interval         <= spacing_new;
             last             <= pending_count;
@@ -440,6 +547,7 @@ module time_base #(
             ignored_run      <= '0;
             accept           <= EXPECT;
           end else begin
+            ignored     <= ignored + 32'd1;
             ignored_run <= ignored_run == 2'd2 ? 2'd2 : ignored_run + 2'd1;
             accept      <= WAIT;
           end

@@ -309,15 +309,15 @@ module station_top (
     end
 
   // DCO activity beats for station control
-  logic [1:0][6:0] beat;
+  logic [6:0] beat_left, beat_right;
 
   always_ff @(posedge lane_left or negedge lane_left_rst_n)
-    if (!lane_left_rst_n) beat[0] <= '0;
-    else                  beat[0] <= beat[0] + 7'd1;
+    if (!lane_left_rst_n) beat_left <= '0;
+    else                  beat_left <= beat_left + 7'd1;
 
   always_ff @(posedge lane_right or negedge lane_right_rst_n)
-    if (!lane_right_rst_n) beat[1] <= '0;
-    else                   beat[1] <= beat[1] + 7'd1;
+    if (!lane_right_rst_n) beat_right <= '0;
+    else                   beat_right <= beat_right + 7'd1;
 
   // host side
   logic [31:0] second_count;
@@ -333,7 +333,7 @@ module station_top (
     .core_hold,
     .buf_free, .buf_full, .buf_tag, .buf_beams, .buf_rfi,
     .evt_rd_buf, .evt_rd_chan, .evt_rd_addr, .evt_rd_data,
-    .dco_beat_left(beat[0][6]), .dco_beat_right(beat[1][6]),
+    .dco_beat_left(beat_left[6]), .dco_beat_right(beat_right[6]),
     .lock_left(locked[0]), .lock_right(locked[1]), .core_pll_locked(core_locked),
     .tag_error_toggle, .armed, .time_running(running_host == 2'b11),
     .flush_done(flushed_host == 2'b11 && core_flushed_host), .pps_pin(pps_copy[0]),
@@ -385,6 +385,6 @@ module station_top (
                     host_fco_delay, interval[1], missing[1], ignored[1], reacquired[1], latch[1],
                     host_filled[1], alarms_seen[1], host_latch[1], host_interval[1],
                     host_missing[1], host_ignored[1], host_reacquired[1], host_alarms[1], phy_mdio,
-                    sdram_dq, sdram_rst_n, pps_copy[1]};
+                    sdram_dq, sdram_rst_n, pps_copy[1], pps_delay[7], side_skew[0], clear_counters};
 
 endmodule

@@ -8,6 +8,7 @@
 
 // Times are in steps of 1/1080 us: lane clocks toggle every 4 (135 MHz), the core clock every 9 (60 MHz).
 int main(int argc, char** argv) {
+    setvbuf(stdout, nullptr, _IOLBF, 0);
     auto context = std::make_unique<VerilatedContext>();
     context->commandArgs(argc, argv);
     auto top = std::make_unique<TOP_CLASS>(context.get());

@@ -46,6 +46,15 @@ module tb_bridge (
   logic [1:0][1:0]        phase;
   logic [1:0][1:0]        window;
   logic [1:0]             stall = '0;
+  logic [1:0]             jump_request = '0;
+  logic [1:0]             jump_done = '0;
+  logic [47:0]            jump_to = '0;
+
+  // stop the core clock while it is low, to stall the reader without a glitch
+  logic core_run = 1'b1;
+  logic core_clock;
+
+  assign core_clock = clk_core & core_run;
 
   for (genvar s = 0; s < 2; s++) begin : g_side
     always_ff @(posedge clocks[s] or negedge lane_rst_n[s])
@@ -53,16 +62,18 @@ module tb_bridge (
         phase[s] <= '0;
         valid[s] <= 1'b0;
       end else begin
+        automatic logic [47:0] source = jump_request[s] != jump_done[s] ? jump_to : next_count[s];
         phase[s] <= phase[s] == 2'd2 ? 2'd0 : phase[s] + 2'd1;
         valid[s] <= phase[s] != 2'd2 && running[s] && !stall[s];
         if (phase[s] != 2'd2 && running[s] && !stall[s]) begin
-          count[s]      <= next_count[s];
-          next_count[s] <= next_count[s] + 48'd2;
-          first[s]      <= next_count[s][11:0] == 0;
-          if (next_count[s][11:0] == 0) window[s] <= next_count[s] / WINDOW % 3 == 0 ? 2'd0 : window[s] + 2'd1;
-          take[s]       <= next_count[s] / WINDOW % 3 == 0;
+          jump_done[s]  <= jump_request[s];
+          count[s]      <= source;
+          next_count[s] <= source + 48'd2;
+          first[s]      <= source[11:0] == 0;
+          if (source[11:0] == 0) window[s] <= source / WINDOW % 3 == 0 ? 2'd0 : window[s] + 2'd1;
+          take[s]       <= source / WINDOW % 3 == 0;
           for (int c = 0; c < 4; c++)
-            pair[s][c] <= {value(next_count[s] + 1, 4 * s + c), value(next_count[s], 4 * s + c)};
+            pair[s][c] <= {value(source + 1, 4 * s + c), value(source, 4 * s + c)};
         end
       end
 
@@ -70,7 +81,7 @@ module tb_bridge (
       .lane_clk(clocks[s]), .lane_rst_n(lane_rst_n[s]), .flush(1'b0), .running(running[s]),
       .in_valid(valid[s]), .in_count(count[s]), .in_first(first[s]), .in_take(take[s]),
       .in_pair(pair[s]), .full(full[s]), .tag(tag[s]), .busy(busy[s]), .flushed(flushed[s]),
-      .overruns(overruns[s]), .core_clk(clk_core), .rd_enable(rd_enable),
+      .overruns(overruns[s]), .core_clk(core_clock), .rd_enable(rd_enable),
       .rd_address(rd_address[s]), .rd_pair(rd_pair[s])
     );
   end
@@ -82,7 +93,7 @@ module tb_bridge (
   logic [31:0]              mismatches, windows;
 
   bridge_read u_read (
-    .clk(clk_core), .rst_n(core_rst_n), .flush(1'b0),
+    .clk(core_clock), .rst_n(core_rst_n), .flush(1'b0),
     .side_full(full), .side_tag(tag), .side_busy(busy), .flushed(core_flushed),
     .rd_enable, .rd_address, .rd_pair,
     .in_valid, .in_first, .in_tag, .in_sample,
@@ -100,18 +111,22 @@ module tb_bridge (
   bit          have_last = 0;
   int          backwards = 0;
   int          gaps = 0;
+  bit          delivered [logic [47:0]];
+  logic [47:0] order [$];
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge core_clock) begin
     if (in_valid && in_first) begin
       if (index != WINDOW && have_last) short_windows++;
       if (have_last && in_tag <= last_tag) backwards++;
-      if (have_last && in_tag != last_tag + 3 * WINDOW) gaps++;
+      if (have_last && in_tag > last_tag + 3 * WINDOW) gaps += int'((in_tag - last_tag) / (3 * WINDOW)) - 1;
       if (in_tag % (3 * WINDOW) != 0) backwards++;
       current   = in_tag;
       last_tag  = in_tag;
       have_last = 1;
       index     = 0;
       received++;
+      delivered[in_tag] = 1;
+      order.push_back(in_tag);
     end
     if (in_valid) begin
       for (int c = 0; c < 8; c++)
@@ -122,9 +137,84 @@ module tb_bridge (
     end
   end
 
+  // ownership monitors: no lane write into a half the core owns, no core read of a half being written
+  int owned_writes = 0;
+  int torn_reads = 0;
+  int unowned_reads = 0;
+
+  for (genvar s = 0; s < 2; s++) begin : g_monitor
+    always_ff @(posedge clocks[s])
+      if (g_side[s].u_write.g_channel[0].channel_enable
+          && busy[s][g_side[s].u_write.g_channel[0].channel_address[11]]) begin
+        owned_writes++;
+        if (owned_writes < 4) $display("FAIL: side %0d wrote half %0d while the core owned it", s,
+                                       g_side[s].u_write.g_channel[0].channel_address[11]);
+      end
+
+    always_ff @(posedge core_clock)
+      if (rd_enable) begin
+        if ((g_side[s].u_write.writing && g_side[s].u_write.half == rd_address[s][11])
+            || (g_side[s].u_write.g_channel[0].channel_enable
+                && g_side[s].u_write.g_channel[0].channel_address[11] == rd_address[s][11])) begin
+          torn_reads++;
+          if (torn_reads < 4) $display("FAIL: core read side %0d half %0d while the lane wrote it", s, rd_address[s][11]);
+        end
+        if (!busy[s][rd_address[s][11]]) unowned_reads++;
+      end
+  end
+
   task automatic lane_clocks(input int n);
     repeat (n) @(posedge clk_left);
   endtask
+
+  // wait for the core clock edge at which the reader takes a matching window
+  task automatic wait_take(output logic [47:0] taken, output logic [1:0] halves);
+    do @(negedge core_clock); while (!u_read.take);
+    taken  = side_tag[0][u_read.match_half[0]];
+    halves = u_read.match_half;
+    @(posedge core_clock);
+  endtask
+
+  // restart both count generators at the start of the next taken window
+  task automatic jump_both(input logic [47:0] target);
+    jump_to      = target;
+    jump_request = ~jump_done;
+  endtask
+
+  task automatic check_clean(input string what);
+    check(bad_samples == 0 && backwards == 0,
+          $sformatf("%s: every sample intact, tags in order (bad %0d, backwards %0d)", what, bad_samples, backwards));
+    check(owned_writes == 0 && torn_reads == 0 && unowned_reads == 0,
+          $sformatf("%s: ownership kept (writes %0d, torn reads %0d, unowned reads %0d)",
+                    what, owned_writes, torn_reads, unowned_reads));
+  endtask
+
+  logic [1:0][1:0][47:0] side_tag;
+  logic [47:0]           taken;
+  logic [1:0]            halves;
+  logic [1:0][31:0]      overruns_before;
+  logic [47:0]           oldest;
+  int                    order_mark;
+
+  assign side_tag = tag;
+
+  // fail a case that stops making progress
+  int watchdog = 0;
+  string watched_stage = "";
+  string stage = "start";
+
+  always_ff @(posedge clk_left) begin
+    watchdog <= watchdog + 1;
+    if (stage != watched_stage) begin
+      watched_stage <= stage;
+      watchdog      <= 0;
+    end
+    if (watchdog == 20 * 9216) begin
+      $display("FAIL: time-out in case \"%s\"", stage);
+      $display("%0d passed, %0d failed", passed, failed + 1);
+      $fatal(1, "bridge test timed out");
+    end
+  end
 
   initial begin
     count      = '0;
@@ -138,7 +228,8 @@ module tb_bridge (
     core_rst_n = 1'b1;
 
     // start the right side 700 pairs late, so its windows arrive late
-    $display("bridge: late right side, eight windows");
+    $display("bridge: late right side, eight windows"); stage = "late right side, eight windows";
+    lane_clocks(40);
     running[0] = 1'b1;
     lane_clocks(1050);
     @(posedge clk_right) running[1] <= 1'b1;
@@ -147,7 +238,7 @@ module tb_bridge (
     check(gaps == 0 && backwards == 0, $sformatf("no window lost or repeated (gaps %0d)", gaps));
 
     // hold the right stream back for 400 lane clocks, so its next window is late
-    $display("bridge: right stream delayed by 400 lane clocks");
+    $display("bridge: right stream delayed by 400 lane clocks"); stage = "right stream delayed by 400 lane clocks";
     idle = 0;
     @(posedge clk_right) stall[1] <= 1'b1;
     repeat (400) @(posedge clk_right);
@@ -157,9 +248,10 @@ module tb_bridge (
     check(gaps == 0 && backwards == 0, "no window lost to the late window");
     check(bad_samples == 0 && short_windows == 0, "every sample of every window matches");
     check(overruns[0] == 0 && overruns[1] == 0, "no overrun in steady state");
+    check_clean("steady state");
 
     // reset the right lane side in the middle of a window and restart at once
-    $display("bridge: lane reset in mid-window");
+    $display("bridge: lane reset in mid-window"); stage = "lane reset in mid-window";
     wait (u_read.active && u_read.sample == 12'd2000);
     lane_clocks(3000);
     @(posedge clk_right) lane_rst_n[1] <= 1'b0;
@@ -172,11 +264,11 @@ module tb_bridge (
     check(bad_samples == 0 && short_windows == 0 && backwards == 0, "windows intact after the lane reset");
 
     // reset the core while it streams a window
-    $display("bridge: core reset in mid-window");
+    $display("bridge: core reset in mid-window"); stage = "core reset in mid-window";
     wait (u_read.active && u_read.sample == 12'd1500);
-    @(posedge clk_core) core_rst_n <= 1'b0;
-    repeat (4) @(posedge clk_core);
-    @(posedge clk_core) core_rst_n <= 1'b1;
+    @(posedge core_clock) core_rst_n <= 1'b0;
+    repeat (4) @(posedge core_clock);
+    @(posedge core_clock) core_rst_n <= 1'b1;
     gaps = 0;
     lane_clocks(6 * 9216);
     check(short_windows == 1 && gaps == 0, $sformatf("only the interrupted window lost to the core reset (short %0d, gaps %0d)", short_windows, gaps));
@@ -184,17 +276,17 @@ module tb_bridge (
     check(bad_samples == 0 && backwards == 0, "windows intact after the core reset");
 
     // release the core reset in the cycle that a full half appears
-    $display("bridge: core reset released as a window completes");
-    @(posedge clk_core) core_rst_n <= 1'b0;
+    $display("bridge: core reset released as a window completes"); stage = "core reset released as a window completes";
+    @(posedge core_clock) core_rst_n <= 1'b0;
     wait (full[0] != 2'b00 && full[1] != 2'b00);
-    @(posedge clk_core) core_rst_n <= 1'b1;
+    @(posedge core_clock) core_rst_n <= 1'b1;
     index = WINDOW;
     gaps = 0;
     lane_clocks(4 * 9216);
     check(gaps == 0 && bad_samples == 0 && backwards == 0, $sformatf("window taken in the first cycles after the reset (gaps %0d)", gaps));
 
     // restart the left side with a window start in the first cycle after its reset
-    $display("bridge: lane reset released on a window start");
+    $display("bridge: lane reset released on a window start"); stage = "lane reset released on a window start";
     wait (next_count[0] % (3 * WINDOW) == 3 * WINDOW - 4);
     @(posedge clk_left) lane_rst_n[0] <= 1'b0;
     @(posedge clk_left) lane_rst_n[0] <= 1'b1;
@@ -202,11 +294,102 @@ module tb_bridge (
     lane_clocks(5 * 9216);
     check(bad_samples == 0 && short_windows == 0 && backwards == 0, "windows intact after the left reset");
     check(gaps <= 1, $sformatf("at most one window lost to the left reset (%0d)", gaps));
+    check_clean("lane and core resets");
+
+    // lane reset in the lane cycle after the core raises busy
+    $display("bridge: lane reset in the cycle after the core raises busy"); stage = "lane reset in the cycle after the core raises busy";
+    wait_take(taken, halves);
+    @(posedge clk_right) lane_rst_n[1] <= 1'b0;
+    repeat (3) @(posedge clk_right);
+    @(posedge clk_right) lane_rst_n[1] <= 1'b1;
+    lane_clocks(3 * 9216);
+    check(delivered.exists(taken), $sformatf("window %0d taken before the reset is delivered", taken));
+    check_clean("lane reset after busy");
+
+    // stop the core clock for two taken windows
+    $display("bridge: core stalled for two windows"); stage = "core stalled for two windows";
+    wait_take(taken, halves);
+    overruns_before = overruns;
+    gaps = 0;
+    @(negedge clk_core) core_run = 1'b0;
+    lane_clocks(2 * 9216 + 1000);
+    @(negedge clk_core) core_run = 1'b1;
+    lane_clocks(3 * 9216);
+    check(overruns[0] > overruns_before[0] && overruns[1] > overruns_before[1],
+          $sformatf("both sides count an overrun (%0d, %0d)", overruns[0] - overruns_before[0], overruns[1] - overruns_before[1]));
+    check(delivered.exists(taken), $sformatf("the waiting window %0d is delivered", taken));
+    check(gaps == int'(overruns[0] - overruns_before[0]),
+          $sformatf("only the overrun windows are missing (gaps %0d)", gaps));
+    check_clean("core stall");
+
+    // lane reset one core clock after the take, next window one lane clock after the reset
+    $display("bridge: lane reset one core clock after the take, window start right after it"); stage = "lane reset one core clock after the take, window start right after it";
+    wait_take(taken, halves);
+    @(posedge core_clock);
+    @(posedge clk_right) lane_rst_n[1] <= 1'b0;
+    @(posedge clk_right) begin
+      lane_rst_n[1] <= 1'b1;
+      jump_to       <= taken + 3 * WINDOW;
+      jump_request[1] <= ~jump_done[1];
+    end
+    lane_clocks(4 * 9216);
+    check(delivered.exists(taken), $sformatf("held window %0d delivered", taken));
+    check_clean("lane reset after the take");
+
+    // hold the core in reset until both halves of each side are full
+    $display("bridge: core reset with both halves full"); stage = "core reset with both halves full";
+    @(posedge core_clock) core_rst_n <= 1'b0;
+    wait (full[0] == 2'b11 && full[1] == 2'b11);
+    lane_clocks(100);
+    oldest = earlier_tag(tag[0][0], tag[0][1]);
+    order_mark = order.size();
+    @(posedge core_clock) core_rst_n <= 1'b1;
+    index = WINDOW;
+    lane_clocks(3 * 9216);
+    check(order.size() >= order_mark + 2, "two windows after the release");
+    if (order.size() >= order_mark + 2)
+      check(order[order_mark] == oldest && order[order_mark + 1] == oldest + 3 * WINDOW,
+            $sformatf("windows leave in tag order (%0d then %0d, oldest %0d)",
+                      order[order_mark], order[order_mark + 1], oldest));
+    short_windows = 0;
+    check_clean("core reset with both halves full");
+
+    // lane reset asserted while the core takes the full half
+    $display("bridge: lane reset while the core takes a full half"); stage = "lane reset while the core takes a full half";
+    do @(negedge core_clock); while (!u_read.take);
+    lane_rst_n[1] = 1'b0;
+    taken = side_tag[0][u_read.match_half[0]];
+    repeat (3) @(posedge clk_right);
+    @(posedge clk_right) lane_rst_n[1] <= 1'b1;
+    lane_clocks(2 * 9216);
+    check(delivered.exists(taken) && taken % (3 * WINDOW) == 0,
+          $sformatf("delivered tag is the first sample index of the window (%0d)", taken));
+    check_clean("lane reset during the take");
+
+    // core reset after the take once the lane has dropped full, next window at once
+    $display("bridge: core reset as the lane drops full, window start right after it"); stage = "core reset as the lane drops full, window start right after it";
+    wait_take(taken, halves);
+    do @(posedge clk_right); while (full[1][halves[1]]);
+    overruns_before = overruns;
+    @(posedge core_clock) core_rst_n <= 1'b0;
+    jump_both(taken + 3 * WINDOW);
+    @(posedge core_clock) core_rst_n <= 1'b1;
+    lane_clocks(3 * 9216);
+    check(delivered.exists(taken + 3 * WINDOW) || overruns != overruns_before,
+          "the new window is delivered after it is full, or skipped and counted");
+    short_windows = 0;
+    check_clean("core reset after full drops");
 
     $display("bridge: %0d windows, %0d idle cycles, %0d mismatches", received, idle, mismatches);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "bridge test failed");
     $finish;
   end
+
+  function automatic logic [47:0] earlier_tag(input logic [47:0] first_tag, input logic [47:0] second_tag);
+    logic [47:0] gap;
+    gap = first_tag - second_tag;
+    earlier_tag = gap[47] ? first_tag : second_tag;
+  endfunction
 
 endmodule

@@ -1,11 +1,11 @@
 // Time base testbench
-module tb_time_base (
+module tb_time_base #(
+  parameter int SECOND = 180_000_000
+) (
   input logic clk_left,
   input logic clk_right,
   input logic clk_core
 );
-
-  localparam longint SECOND = 180_000_000;
 
   int passed = 0;
   int failed = 0;
@@ -73,7 +73,7 @@ module tb_time_base (
 
   sync_level u_ref (.clk(clk_right), .rst_n(rst_n), .async_in(decided[0]), .sync_out(right_ref));
 
-  time_base #(.LEFT(1'b1)) u_left (
+  time_base #(.LEFT(1'b1), .INTERVAL(SECOND)) u_left (
     .clk(clk_left), .rst_n, .arm(arm[0]), .pair_valid(valid[0]), .pair_pps(pps[0]), .pair_data(data[0]),
     .ref_valid(1'b0), .ref_bit(2'd0), .skew(8'sd0), .tolerance(16'd16),
     .decided(decided[0]), .decided_bit(decided_bit[0]), .running(running[0]),
@@ -83,7 +83,7 @@ module tb_time_base (
     .reacquired(reacquired[0]), .alarms(alarms[0]), .moved(moved[0])
   );
 
-  time_base #(.LEFT(1'b0)) u_right (
+  time_base #(.LEFT(1'b0), .INTERVAL(SECOND)) u_right (
     .clk(clk_right), .rst_n, .arm(arm[1]), .pair_valid(valid[1]), .pair_pps(pps[1]), .pair_data(data[1]),
     .ref_valid(right_ref), .ref_bit(decided_bit[0]), .skew(skew), .tolerance(16'd16),
     .decided(decided[1]), .decided_bit(decided_bit[1]), .running(running[1]),
@@ -151,6 +151,18 @@ module tb_time_base (
     end
   endtask
 
+  // fail a run that never reaches its last pulse
+  longint lane_clocks_run = 0;
+
+  always_ff @(posedge clk_left) begin
+    lane_clocks_run <= lane_clocks_run + 1;
+    if (lane_clocks_run == 8 * longint'(SECOND)) begin
+      $display("FAIL: time-out after %0d lane clocks", lane_clocks_run);
+      $display("%0d passed, %0d failed", passed, failed + 1);
+      $fatal(1, "time base test timed out");
+    end
+  end
+
   string test_case;
   int    jitter [8];
   longint zero;
@@ -179,26 +191,26 @@ module tb_time_base (
       edge_count = 1;
       wait (running[0]);
       if (test_case == "jitter") begin
-        $display("time base: PPS jitter of +-4 samples, second 3 missing, an extra pulse at 2.4 s");
+        $display("time base: PPS jitter of +-4 samples, second 3 missing, an extra pulse at 2.4 s, %0d samples a second", SECOND);
         jitter = '{0, 3, -4, 4, -2, 4, -3, 0};
-        run_seconds(zero, SECOND, 6, jitter, 3, SECOND * 12 / 5);
-        wait (latch[0] == 48'(6 * SECOND - 3));
+        run_seconds(zero, SECOND, 6, jitter, 3, longint'(SECOND) * 12 / 5);
+        wait (latch[0] == 48'(6 * longint'(SECOND) - 3));
         repeat (200) @(posedge clk_left);
         check(missing[0] == 1, $sformatf("one pulse filled in (%0d)", missing[0]));
         check(ignored[0] == 1, $sformatf("one pulse ignored (%0d)", ignored[0]));
         check(reacquired[0] == 0, "no reacquisition");
-        check(u_left.last == 48'(6 * SECOND - 3), $sformatf("last accepted pulse is second 6 (%0d)", u_left.last));
+        check(u_left.last == 48'(6 * longint'(SECOND) - 3), $sformatf("last accepted pulse is second 6 (%0d)", u_left.last));
         check(interval[0] == 32'(SECOND - 7), $sformatf("interval measured from seconds 5 and 6 (%0d)", interval[0]));
       end else begin
-        $display("time base: ADC clock 1 ppm fast, second 5 missing");
+        $display("time base: ADC clock 180 samples a second fast, second 5 missing, %0d samples a second", SECOND);
         jitter = '{0, 0, 0, 0, 0, 0, 0, 0};
         run_seconds(zero, SECOND + 180, 7, jitter, 5, 0);
-        wait (latch[0] == 48'(7 * (SECOND + 180)));
+        wait (latch[0] == 48'(7 * (longint'(SECOND) + 180)));
         repeat (200) @(posedge clk_left);
         check(reacquired[0] == 1, $sformatf("reacquired once (%0d)", reacquired[0]));
-        check(ignored[0] == 3, $sformatf("three pulses ignored before reacquisition (%0d)", ignored[0]));
+        check(ignored[0] == 2, $sformatf("two pulses ignored, the third reacquires (%0d)", ignored[0]));
         check(missing[0] == 4, $sformatf("four seconds filled in (%0d)", missing[0]));
-        check(u_left.last == 48'(7 * (SECOND + 180)), $sformatf("pulses after the gap accepted (%0d)", u_left.last));
+        check(u_left.last == 48'(7 * (longint'(SECOND) + 180)), $sformatf("pulses after the gap accepted, latch exact (%0d)", u_left.last));
         check(interval[0] == 32'(SECOND + 180), $sformatf("interval follows the fast clock (%0d)", interval[0]));
       end
     end

@@ -1,6 +1,6 @@
 # Out-of-context run: lane logic
 
-The lane logic of one ADC side (`lane_logic`: gearbox, training, time base and the lane side of the speed bridge with its 24 DP16KD) was placed and routed out of context at the 180 MHz target. It misses the target.
+The lane logic of one ADC side (`lane_logic`: gearbox, training, time base and the lane side of the speed bridge with its 24 DP16KD) was placed and routed out of context at the 180 MHz target on seed 1. It still misses the target. The best figure is that of the current netlist, 168.4 MHz (run 15), 11.6 MHz short.
 
 Command:
 
@@ -8,13 +8,28 @@ Command:
       rtl/shell/sync_level.sv rtl/shell/lane_gearbox.sv rtl/shell/lane_train.sv rtl/shell/time_base.sv \
       rtl/shell/bridge_write.sv rtl/shell/lane_logic.sv
 
-| Run | Change | fmax lane_clk | TRELLIS_COMB | TRELLIS_FF | DP16KD | Run time |
-|---|---|---|---|---|---|---|
-| 1 | first version | 132.4 MHz | 3,288 | 1,874 | 24 | 72 s |
-| 2 | registered window writes, registered sample-zero match | 151.9 MHz | see log | see log | 24 | 81 s |
+| Run | Change | fmax lane_clk | TRELLIS_COMB | TRELLIS_FF | Worst path after the change |
+|---|---|---|---|---|---|
+| 1 | first version | 132.4 MHz | 3,288 | 1,874 | lock flag into the write enables of all 24 block RAMs |
+| 2 | registered window writes, registered sample-zero match | 151.9 MHz | 3,292 | 1,984 | training step compare into the DELAYF moves |
+| 3 | bridge ownership rules, step compare a cycle ahead | 144.9 MHz | 3,316 | 2,064 | PPS edge search into the latch and `moved` counter |
+| 4 | PPS edge found in one clock, latched in the next | 148.0 MHz | 3,314 | 2,119 | training state machine, counter compare into the state muxes |
+| 5 | deadline passed through the pulse pipeline | 156.5 MHz | 3,323 | 2,121 | acceptance state machine, sum into the state muxes |
+| 6 | one operand per state, reacquisition margin `I >> 10` added | 141.9 MHz | 3,550 | 2,236 | negated bound and compare in series |
+| 7 | bounds negated ahead of the compares | 127.1 MHz | 3,554 | 2,387 | 48-bit compare into the state muxes |
+| 8 | compares outside the state machine | 140.9 MHz | 3,554 | 2,387 | 48-bit difference through two carry chains into one flag |
+| 9 | compares on the low 22 bits, sign extension checked apart | 152.6 MHz | 3,461 | 2,328 | bridge settle counter through the half choice into the write enables |
+| 10 | settle level and a lock copy registered for the write gate | 145.3 MHz | 3,663 | 2,330 | two 24-bit margin compares combined into one flag |
+| 11 | every compare in a flag of its own | 147.1 MHz | 3,454 | 2,333 | reacquisition flags through four LUT levels into the state registers |
+| 12 | acceptance and reacquisition decided in a state of their own | 156.4 MHz | 3,668 | 2,335 | training scan, run-length sum and compare into the state registers |
+| 13 | run-length compare kept in a flag | 160.2 MHz | 3,669 | 2,336 | FCO delay plus trim and clamp into the lane targets |
+| 14 | trim added in one clock and clamped in the next | 155.3 MHz | 3,646 | 2,480 | delay-line write pointer plus one into the LUT RAM read |
+| 15 | delay-line read pointer in its own register | 168.4 MHz | 3,660 | 2,485 | 22-bit window compare from the acceptance difference into its flag |
 
-In run 1 the worst path ran from the lock flag through the half selection into the write enable of all 24 block RAMs, 1.43 ns of logic and 6.12 ns of routing. Each channel now registers its own write enable, address and data, and the full level rises one cycle after the last write. The sample-zero comparison in the time base, which gated the count enables, is also registered.
+Every worst path is routing-bound. In run 10 it has 3.2 ns of logic and 3.7 ns of routing, of which 1.5 ns is the first hop out of the source flop and 0.7 ns the break in the carry chain. The seed-1 placement moves the result by 10 to 15 MHz between netlists of the same depth (runs 6 to 8, and 9 against 10), so a single run does not rank two small changes.
 
-In run 2 the worst path is in the training state machine, from the step counter through the lane target comparison into the DELAYF move flops (2.57 ns logic, 4.01 ns routing). The next fix is to compare each lane's target with the step counter in a registered stage, since the move pulses only toggle every other cycle.
+The training step compare (the worst path of run 2) now compares each target with the next step one cycle early. The PPS acceptance state machine decides once a second, so its sums take one operand per state and its compares run every clock into flags that a state reads one state after writing their operands. Every bound is below 2^21 samples (2^23 for the interval margin), so the compares use the low 22 or 24 bits and the upper bits are checked apart for a plain sign extension. The time-base testbench runs the same cases on every version.
 
-The core-side read port of the block RAMs was timed at the same 180 MHz, which is stricter than its 60 MHz clock. Not checked: the whole-design place and route with the real core, which does not fit (the synthesized core alone exceeds the device's flip-flops).
+In run 11 the worst path carried the three reacquisition flags through four LUT levels into the state registers, with 1.3 ns of logic and 5.5 ns of routing, so run 12 registers each decision as one flag in a state of its own. Runs 13 to 15 then took the worst path of the run before, each a single adder or compare in front of a wide fan-out: the run-length compare of the training scan, the trim clamp and the delay-line read address. Each of these values changes rarely or is known a clock early, so it now comes from a register. In run 15 the worst path is the 22-bit window compare itself, 3.0 ns of logic (one carry chain) and 2.9 ns of routing, so the compares now limit the clock. The next steps are to split each compare into two 11-bit halves over two clocks, which the once-a-second state machine allows, to encode the acceptance and training state machines one-hot, and to run more seeds, since one seed moves the result by 10 to 15 MHz.
+
+Not checked: other seeds, and the whole-design place and route with the real core, which does not fit (the synthesized design needs 52,659 LUT4 and 21,545 CCU2C, against 83,640 LUTs, and 77,934 flip-flops). The core-side read port of the block RAMs was timed at the same 180 MHz, which is stricter than its 60 MHz clock.
