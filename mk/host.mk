@@ -31,13 +31,23 @@ $(HOST_BUILD)/generic/Vtb_host: $(HOST_TB) $(HOST_RTL) $(HOST_MEMS)
 	  -Mdir $(HOST_BUILD)/generic -o Vtb_host $(HOST_MEMS) $(HOST_RTL) $(HOST_TB) \
 	  > $(HOST_BUILD)/verilate-generic.log 2>&1 || { tail -30 $(HOST_BUILD)/verilate-generic.log; exit 1; }
 
-test-host: $(HOST_BUILD)/obj/Vtb_host $(HOST_BUILD)/generic/Vtb_host $(HOST_BUILD)/cases.txt
+# the second count cases with a second of 125,000 host clocks
+$(HOST_BUILD)/seconds-short/Vtb_second_counter: tb/unit/host/tb_second_counter.sv rtl/host/second_counter.sv rtl/host/sync_bits.sv
+	@mkdir -p $(HOST_BUILD)/seconds-short
+	$(VERILATOR) --binary --timing -j 2 -Wno-fatal --top-module tb_second_counter -GSECOND=125000 \
+	  -Mdir $(HOST_BUILD)/seconds-short -o Vtb_second_counter rtl/host/sync_bits.sv rtl/host/second_counter.sv \
+	  tb/unit/host/tb_second_counter.sv > $(HOST_BUILD)/seconds-short.log 2>&1 || { tail -30 $(HOST_BUILD)/seconds-short.log; exit 1; }
+
+test-host: $(HOST_BUILD)/obj/Vtb_host $(HOST_BUILD)/generic/Vtb_host $(HOST_BUILD)/cases.txt \
+           $(HOST_BUILD)/seconds-short/Vtb_second_counter
 	@echo "test-host: host side testbench with the ECP5 I/O register models"
 	cd $(HOST_BUILD) && ./obj/Vtb_host +cases=cases.txt
 	@echo "test-host: host side testbench with the generic I/O registers"
 	cd $(HOST_BUILD) && ./generic/Vtb_host +cases=cases.txt
+	@echo "test-host: second count with a short second"
+	$(HOST_BUILD)/seconds-short/Vtb_second_counter
 
-# four seconds of PPS at the full host clock, about eight minutes
+# twelve seconds of PPS at the full host clock, about two minutes per second
 $(HOST_BUILD)/seconds/Vtb_second_counter: tb/unit/host/tb_second_counter.sv rtl/host/second_counter.sv rtl/host/sync_bits.sv
 	@mkdir -p $(HOST_BUILD)/seconds
 	$(VERILATOR) --binary --timing -j 2 -Wno-fatal --top-module tb_second_counter \
@@ -48,8 +58,9 @@ test-host-seconds: $(HOST_BUILD)/seconds/Vtb_second_counter
 	@echo "test-host-seconds: second count with a late, a missing and an extra PPS"
 	$(HOST_BUILD)/seconds/Vtb_second_counter
 
+# the ECP5 memory wrappers, as in the device build
 ooc-host:
-	scripts/ooc.sh host_side 166 $(HOST_BUILD)/ooc -GGENERIC_IO=1 $(HOST_MEMS) $(HOST_RTL)
+	scripts/ooc.sh host_side 166 $(HOST_BUILD)/ooc -GGENERIC_IO=1 rtl/wrap/ecp5/mem_sdp.sv rtl/wrap/ecp5/mem_dp2.sv $(HOST_RTL)
 
 TEST_TARGETS += test-host
 LINT_TARGETS += lint-host

@@ -68,6 +68,7 @@ module event_streamer
   logic [47:0] latch_now, latch_before;
   logic        filled_now, filled_before;
   logic        use_now;
+  logic [47:0] tag_chosen;
 
   // scan the buffers one per cycle for the frozen one with the oldest tag, in two register stages
   logic        candidate_found, scan_eligible, scan_last, claim;
@@ -102,10 +103,17 @@ module event_streamer
     return 48'(tag - latch) < 48'h8000_0000_0000;
   endfunction
 
-  // settle the record choice a cycle ahead, the header is loaded until the grant arrives
+  // Register the tag of the chosen buffer and settle the record choice a cycle later.
+  // The header is loaded on every cycle until the grant, which comes two cycles after
+  // the claim at the earliest, so both are valid by then.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) use_now <= 1'b0;
-    else        use_now <= at_or_after(buf_tag[buffer], latch_now);
+    if (!rst_n) begin
+      tag_chosen <= '0;
+      use_now    <= 1'b0;
+    end else begin
+      tag_chosen <= buf_tag[buffer];
+      use_now    <= at_or_after(tag_chosen, latch_now);
+    end
 
   assign read_global = fragment_base + 13'(read_group) - 13'd8;
 
@@ -201,7 +209,7 @@ module event_streamer
           end else begin
             if (fragment == 5'd0) begin
               sending[buffer] <= 1'b1;
-              header <= {event_number, buf_tag[buffer],
+              header <= {event_number, tag_chosen,
                          pps_alarm, use_now ? filled_now : filled_before, 3'd0, pretrigger,
                          buf_beams[buffer], buf_rfi[buffer],
                          use_now ? second_now : second_before,

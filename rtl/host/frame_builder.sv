@@ -45,7 +45,7 @@ module frame_builder
   logic [15:0] frame_src_port, frame_dst_port;
   logic [10:0] frame_pay_length;
   logic [10:0] count;
-  logic [31:0] pay_sum, l4_sum, ip_sum;
+  logic [16:0] pay_sum, l4_sum, ip_sum;
   logic [15:0] l4_check, ip_check;
   logic [15:0] ip_length, udp_length;
   logic [15:0] ip_word, l4_word, ip_word_held, l4_word_held;
@@ -214,7 +214,7 @@ module frame_builder
             we      <= 1'b1;
             waddr   <= {write_slot, count + 11'd42};
             wdata   <= pay_held;
-            pay_sum <= pay_sum + (count[0] ? {24'd0, pay_held} : {16'd0, pay_held, 8'd0});
+            pay_sum <= 17'(pay_sum[15:0]) + 17'(pay_sum[16]) + (count[0] ? {9'd0, pay_held} : {1'b0, pay_held, 8'd0});
             count   <= count + 1'b1;
           end
 
@@ -223,8 +223,8 @@ module frame_builder
           ip_word_held <= ip_word;
           l4_word_held <= l4_word;
           if (count != 11'd0) begin
-            ip_sum <= ip_sum + 32'(ip_word_held);
-            l4_sum <= l4_sum + 32'(l4_word_held);
+            ip_sum <= 17'(ip_sum[15:0]) + 17'(ip_sum[16]) + 17'(ip_word_held);
+            l4_sum <= 17'(l4_sum[15:0]) + 17'(l4_sum[16]) + 17'(l4_word_held);
           end
           count <= count + 1'b1;
           if (count == 11'd9) begin
@@ -233,15 +233,15 @@ module frame_builder
           end
         end
 
-        // fold the carries twice, then complement
+        // fold the last carry, then complement
         FOLD: begin
           count <= count + 1'b1;
           if (count[0] == 1'b0) begin
-            ip_sum <= 32'(ip_sum[31:16]) + 32'(ip_sum[15:0]);
-            l4_sum <= 32'(l4_sum[31:16]) + 32'(l4_sum[15:0]);
+            ip_sum <= 17'(ip_sum[15:0]) + 17'(ip_sum[16]);
+            l4_sum <= 17'(l4_sum[15:0]) + 17'(l4_sum[16]);
           end else begin
-            ip_check <= ~(ip_sum[15:0] + ip_sum[31:16]);
-            l4_check <= ~(l4_sum[15:0] + l4_sum[31:16]);
+            ip_check <= ~(ip_sum[15:0] + 16'(ip_sum[16]));
+            l4_check <= ~(l4_sum[15:0] + 16'(l4_sum[16]));
             count    <= '0;
             state    <= HEADER;
           end
@@ -286,7 +286,7 @@ module frame_builder
       end
     end
 
-  mem_sdp #(.WIDTH(8), .DEPTH(4096)) slots (
+  mem_sdp #(.WIDTH(8), .DEPTH(4096), .COLLISION_FREE(1'b1)) slots (
     .clk(clk), .we(we), .waddr(waddr), .wdata(wdata),
     .re(tx_rd_en), .raddr({read_slot, tx_rd_addr}), .rdata(tx_rd_data)
   );

@@ -58,7 +58,7 @@ module packet_engine
   logic [7:0]  header [58];
   logic [11:0] index;
   logic        too_long;
-  logic [31:0] ip_sum, l4_sum;
+  logic [16:0] ip_sum, l4_sum;
   logic [3:0]  step;
 
   logic [47:0] dst_mac, src_mac;
@@ -113,7 +113,7 @@ module packet_engine
   logic [11:0] l4_end;
   logic [16:0] ip_fold, l4_fold;
   logic [15:0] ip_total, l4_total;
-  logic [31:0] ip_addend, l4_addend, ip_addend_held, l4_addend_held;
+  logic [15:0] ip_addend, l4_addend, ip_addend_held, l4_addend_held;
 
   // sum the checksummed words one cycle behind the byte
   logic [7:0]  sum_byte;
@@ -160,16 +160,16 @@ module packet_engine
   always_comb begin
     ip_addend = '0;
     l4_addend = '0;
-    if (sum_ip) ip_addend = sum_odd ? {24'd0, sum_byte} : {16'd0, sum_byte, 8'd0};
-    if (sum_l4) l4_addend = sum_odd ? {24'd0, sum_byte} : {16'd0, sum_byte, 8'd0};
+    if (sum_ip) ip_addend = sum_odd ? {8'd0, sum_byte} : {sum_byte, 8'd0};
+    if (sum_l4) l4_addend = sum_odd ? {8'd0, sum_byte} : {sum_byte, 8'd0};
     if (state == CHECK && protocol == 8'd17)
       case (step)
-        4'd1: l4_addend = 32'(src_ip[31:16]);
-        4'd2: l4_addend = 32'(src_ip[15:0]);
-        4'd3: l4_addend = 32'(dst_ip[31:16]);
-        4'd4: l4_addend = 32'(dst_ip[15:0]);
-        4'd5: l4_addend = 32'd17;
-        4'd6: l4_addend = 32'(udp_length);
+        4'd1: l4_addend = src_ip[31:16];
+        4'd2: l4_addend = src_ip[15:0];
+        4'd3: l4_addend = dst_ip[31:16];
+        4'd4: l4_addend = dst_ip[15:0];
+        4'd5: l4_addend = 16'd17;
+        4'd6: l4_addend = udp_length;
         default: ;
       endcase
   end
@@ -326,15 +326,15 @@ module packet_engine
       tx_valid <= 1'b0;
 
       if (capture) header[captured] <= sum_byte;
-      // one adder per sum, its operand chosen ahead of it
+      // add with the carry folded back in at once, so a 17-bit sum is enough
       ip_addend_held <= ip_addend;
       l4_addend_held <= l4_addend;
       if (state == RESTART) begin
         ip_sum <= '0;
         l4_sum <= '0;
       end else begin
-        ip_sum <= ip_sum + ip_addend_held;
-        l4_sum <= l4_sum + l4_addend_held;
+        ip_sum <= 17'(ip_sum[15:0]) + 17'(ip_addend_held) + 17'(ip_sum[16]);
+        l4_sum <= 17'(l4_sum[15:0]) + 17'(l4_addend_held) + 17'(l4_sum[16]);
       end
 
       case (state)
@@ -360,8 +360,8 @@ module packet_engine
             4'd0: if (!fcs_good) state <= SKIP;
             4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7: ;
             4'd8: begin
-              ip_fold <= 17'(ip_sum[31:16]) + 17'(ip_sum[15:0]);
-              l4_fold <= 17'(l4_sum[31:16]) + 17'(l4_sum[15:0]);
+              ip_fold <= 17'(ip_sum[15:0]) + 17'(ip_sum[16]);
+              l4_fold <= 17'(l4_sum[15:0]) + 17'(l4_sum[16]);
             end
             4'd9: begin
               ip_total <= ip_fold[15:0] + 16'(ip_fold[16]);
@@ -609,7 +609,7 @@ module packet_engine
     cache_stored <= cache_rdata;
   end
 
-  mem_sdp #(.WIDTH(8), .DEPTH(2048)) frame_store (
+  mem_sdp #(.WIDTH(8), .DEPTH(2048), .COLLISION_FREE(1'b1)) frame_store (
     .clk(clk), .we(rx_pop && !rx_data[8] && !index[11]), .waddr(index[10:0]), .wdata(rx_data[7:0]),
     .re(rx_re), .raddr(rx_raddr), .rdata(rx_rdata)
   );
@@ -620,7 +620,7 @@ module packet_engine
   assign cache_re    = state == STREAM && stream_count >= 11'd18 && stream_count[1:0] == 2'd2;
   assign cache_raddr = {reply_area, 8'(stream_count[10:2] - 9'd4)};
 
-  mem_sdp #(.WIDTH(32), .DEPTH(512)) response_cache (
+  mem_sdp #(.WIDTH(32), .DEPTH(512), .COLLISION_FREE(1'b1)) response_cache (
     .clk(clk), .we(cache_we), .waddr(cache_waddr), .wdata(bus_rdata),
     .re(cache_re), .raddr(cache_raddr), .rdata(cache_rdata)
   );

@@ -96,20 +96,60 @@ module reg_bus
   logic [7:0]  replay_index;
 
   logic        master_we, master_re;
-  logic [7:0]  master_waddr, master_raddr;
+  logic [8:0]  master_waddr, master_raddr;
   logic [31:0] master_wdata, master_rdata, master_stored;
 
   logic [31:0] latch_low;
   logic [4:0]  pps_flags;
-  logic [31:0] scratch;
   logic [7:0]  setting;
   logic [31:0] masked;
 
+  logic [31:0] setting_keep;
+  logic        request_seen;
+
   assign setting = pending_addr[9:2];
-  assign masked  = pending_wdata & setting_mask(setting);
+  assign masked  = pending_wdata & setting_keep;
   assign ready   = state != INIT;
 
-  // host register read mux, one page per register, then the page select in the next cycle
+  // Keep a copy of every writable host register in the upper half of the master copy
+  // memory and answer reads of them from there, to keep them out of the read mux.
+  function automatic logic [31:0] host_keep(input logic [2:0] page, input logic [5:0] word);
+    case ({page, word})
+      {3'd0, 6'h04}, {3'd0, 6'h06}, {3'd0, 6'h08}: return 32'hFFFF_FFFF;
+      {3'd0, 6'h05}, {3'd0, 6'h07}, {3'd1, 6'h00}: return 32'h0000_FFFF;
+      {3'd0, 6'h0A}:                              return 32'h0000_0001;
+      {3'd1, 6'h01}:                              return 32'h0000_00FF;
+      {3'd1, 6'h0A}:                              return 32'h0000_7F7F;
+      {3'd4, 6'h00}:                              return 32'h0000_0003;
+      {3'd4, 6'h01}:                              return 32'hFFFF_FFFF;
+      default:                                    return (page == 3'd2 && !word[5]) ? 32'h0000_00FF : 32'd0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] host_reset(input logic [2:0] page, input logic [4:0] word);
+    case ({page, word})
+      {3'd0, 5'h04}: return 32'hC0A8_010A;
+      {3'd0, 5'h05}: return 32'h0000_0200;
+      {3'd0, 5'h06}: return 32'h0000_0001;
+      {3'd0, 5'h07}: return 32'(EVENT_UDP_PORT);
+      {3'd0, 5'h0A}: return 32'h0000_0001;
+      {3'd1, 5'h00}: return 32'd16;
+      default:       return 32'd0;
+    endcase
+  endfunction
+
+  logic [31:0] host_mask;
+  logic        host_copy;
+
+  // Decode the masks a cycle after the request is taken and act on it a cycle later,
+  // to keep the decode off the path into the master copy memory.
+  always_ff @(posedge clk) begin
+    setting_keep <= setting_mask(setting);
+    host_mask    <= host_keep(pending_block, pending_addr[7:2]);
+    host_copy    <= pending_block <= 3'd4 && host_keep(pending_block, pending_addr[7:2]) != 32'd0;
+  end
+
+  // read-only host registers, one mux per page, then the page select in the next cycle
   logic [4:0][31:0] page_data;
 
   always_ff @(posedge clk) begin
@@ -117,19 +157,11 @@ module reg_bus
       4'h0:    page_data[0] <= STATION_ID;
       4'h1:    page_data[0] <= STATION_VERSION;
       4'h2:    page_data[0] <= {25'd0, status};
-      4'h4:    page_data[0] <= station_ip;
-      4'h5:    page_data[0] <= {16'd0, station_mac[47:32]};
-      4'h6:    page_data[0] <= station_mac[31:0];
-      4'h7:    page_data[0] <= {16'd0, event_port};
-      4'h8:    page_data[0] <= scratch;
       4'h9:    page_data[0] <= recovery_count;
-      4'hA:    page_data[0] <= {31'd0, auto_recovery};
       default: page_data[0] <= '0;
     endcase
 
     case (pending_addr[5:2])
-      4'h0:    page_data[1] <= {16'd0, pps_tolerance};
-      4'h1:    page_data[1] <= {24'd0, pps_skew};
       4'h2:    page_data[1] <= second_count;
       4'h3:    page_data[1] <= {16'd0, pps_latch[47:32]};
       4'h4:    page_data[1] <= latch_low;
@@ -138,26 +170,22 @@ module reg_bus
       4'h7:    page_data[1] <= pps_ignored;
       4'h8:    page_data[1] <= pps_reacquired;
       4'h9:    page_data[1] <= {16'd0, pps_edges};
-      4'hA:    page_data[1] <= {17'd0, pps_delay[14:8], 1'b0, pps_delay[6:0]};
       4'hB:    page_data[1] <= pps_interval;
       default: page_data[1] <= '0;
     endcase
 
-    if (!pending_addr[7])
-      page_data[2] <= {24'd0, lane_trim[pending_addr[6:2]]};
-    else
-      case (pending_addr[5:2])
-        4'h0:    page_data[2] <= {25'd0, fco_delay_left};
-        4'h1:    page_data[2] <= {25'd0, fco_delay_right};
-        4'h2:    page_data[2] <= fco_errors_left;
-        4'h3:    page_data[2] <= fco_errors_right;
-        4'h4:    page_data[2] <= overruns_left;
-        4'h5:    page_data[2] <= overruns_right;
-        4'h6:    page_data[2] <= lock_loss_left;
-        4'h7:    page_data[2] <= lock_loss_right;
-        4'h8:    page_data[2] <= tag_mismatch;
-        default: page_data[2] <= '0;
-      endcase
+    case (pending_addr[5:2])
+      4'h0:    page_data[2] <= {25'd0, fco_delay_left};
+      4'h1:    page_data[2] <= {25'd0, fco_delay_right};
+      4'h2:    page_data[2] <= fco_errors_left;
+      4'h3:    page_data[2] <= fco_errors_right;
+      4'h4:    page_data[2] <= overruns_left;
+      4'h5:    page_data[2] <= overruns_right;
+      4'h6:    page_data[2] <= lock_loss_left;
+      4'h7:    page_data[2] <= lock_loss_right;
+      4'h8:    page_data[2] <= tag_mismatch;
+      default: page_data[2] <= '0;
+    endcase
 
     case (pending_addr[3:2])
       2'h0:    page_data[3] <= {20'd0, buffer_state};
@@ -167,8 +195,6 @@ module reg_bus
     endcase
 
     case (pending_addr[3:2])
-      2'h0:    page_data[4] <= {30'd0, capture_control};
-      2'h1:    page_data[4] <= capture_post;
       2'h2:    page_data[4] <= {30'd0, capture_status};
       default: page_data[4] <= capture_pointer;
     endcase
@@ -178,6 +204,7 @@ module reg_bus
     if (!rst_n) begin
       state           <= INIT;
       pending         <= 1'b0;
+      request_seen    <= 1'b0;
       pending_we      <= 1'b0;
       pending_addr    <= '0;
       pending_block   <= '0;
@@ -202,7 +229,6 @@ module reg_bus
       event_port      <= EVENT_UDP_PORT;
       auto_recovery   <= 1'b1;
       control_pulse   <= '0;
-      scratch         <= '0;
       pps_tolerance   <= 16'd16;
       pps_skew        <= '0;
       pps_delay       <= '0;
@@ -222,8 +248,10 @@ module reg_bus
       // PPS flags stay set until a read returns them
       pps_flags <= pps_flags | pps_flag_set;
 
+      request_seen <= bus_req;
+      if (request_seen) pending <= 1'b1;
+
       if (bus_req) begin
-        pending       <= 1'b1;
         pending_we    <= bus_we;
         pending_addr  <= bus_addr[25:2];
         pending_block <= block_of(bus_addr);
@@ -239,7 +267,7 @@ module reg_bus
         // load the reset values into the master copies
         INIT: begin
           index <= index + 1'b1;
-          if (index == 9'd255) state <= IDLE;
+          if (index == 9'd511) state <= IDLE;
         end
 
         IDLE:
@@ -268,7 +296,7 @@ module reg_bus
                 state         <= SDRAM;
               end
               default: begin
-                state <= HOST;
+                state <= (host_copy && !pending_we) ? MASTER_WAIT : HOST;
                 if (!pending_we && pending_addr[10:2] == 9'h043) latch_low <= pps_latch[31:0];
                 if (!pending_we && pending_addr[10:2] == 9'h045) pps_flags <= pps_flag_set;
                 if (pending_we)
@@ -278,7 +306,6 @@ module reg_bus
                     9'h005: station_mac[47:32] <= pending_wdata[15:0];
                     9'h006: station_mac[31:0]  <= pending_wdata;
                     9'h007: event_port      <= pending_wdata[15:0];
-                    9'h008: scratch         <= pending_wdata;
                     9'h00A: auto_recovery   <= pending_wdata[0];
                     9'h040: pps_tolerance   <= pending_wdata[15:0];
                     9'h041: pps_skew        <= pending_wdata[7:0];
@@ -365,12 +392,16 @@ module reg_bus
   // master copies
   always_comb begin
     master_we    = 1'b0;
-    master_waddr = setting;
+    master_waddr = {1'b0, setting};
     master_wdata = masked;
     if (state == INIT) begin
       master_we    = 1'b1;
-      master_waddr = index[7:0];
-      master_wdata = setting_reset(index[7:0]);
+      master_waddr = index;
+      master_wdata = index[8] ? host_reset(index[7:5], index[4:0]) : setting_reset(index[7:0]);
+    end else if (state == IDLE && pending && pending_we && host_copy) begin
+      master_we    = 1'b1;
+      master_waddr = {1'b1, pending_block, pending_addr[6:2]};
+      master_wdata = pending_wdata & host_mask;
     end else if (state == IDLE && pending && pending_we && pending_block == 3'd5 &&
                  pending_addr[12:10] == 3'd0 && core_ready && setting != CORE_COMMAND_INDEX) begin
       master_we = 1'b1;
@@ -378,11 +409,15 @@ module reg_bus
   end
 
   assign master_re    = (state == IDLE && pending) || (state == IDLE && replay_pending);
-  assign master_raddr = (state == IDLE && pending) ? setting : replay_index;
+  always_comb begin
+    master_raddr = {1'b0, replay_index};
+    if (state == IDLE && pending)
+      master_raddr = (pending_block == 3'd5) ? {1'b0, setting} : {1'b1, pending_block, pending_addr[6:2]};
+  end
 
   always_ff @(posedge clk) master_stored <= master_rdata;
 
-  mem_sdp #(.WIDTH(32), .DEPTH(256)) master_copy (
+  mem_sdp #(.WIDTH(32), .DEPTH(512)) master_copy (
     .clk(clk), .we(master_we), .waddr(master_waddr), .wdata(master_wdata),
     .re(master_re), .raddr(master_raddr), .rdata(master_rdata)
   );

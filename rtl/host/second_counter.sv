@@ -25,69 +25,63 @@ module second_counter #(
 
   // Compare in two register stages, so every decision sees the counts of two cycles before.
   // A pulse is delayed to match, and the counters restart at 3 to make up for it.
+  // A spacing check |x - y| <= c is made as 0 <= x - (y - c) <= 2c, with y - c kept in a
+  // register because y only changes at a decision.
   logic [1:0]  pulse_delay;
   logic [27:0] low, high, slack, elapsed_late, gap_late;
-  logic [27:0] spread_up, spread_down, first_up, first_down, second_up, second_down;
-  logic        above_low, below_high, past_high, spread_sign, first_sign, second_sign;
+  logic [29:0] spread_base, slack_base, spread_offset, first_offset, second_offset;
+  logic        above_low, below_high;
   logic        in_window, overdue, spread_ok, first_ok, second_ok, half_gone, half_passed;
   logic [1:0]  settle;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      pulse_delay  <= '0;
-      low          <= '0;
-      high         <= '0;
-      slack        <= '0;
-      elapsed_late <= '0;
-      gap_late     <= '0;
-      above_low    <= 1'b0;
-      below_high   <= 1'b0;
-      past_high    <= 1'b0;
-      spread_up    <= '0;
-      spread_down  <= '0;
-      spread_sign  <= 1'b0;
-      first_up     <= '0;
-      first_down   <= '0;
-      first_sign   <= 1'b0;
-      second_up    <= '0;
-      second_down  <= '0;
-      second_sign  <= 1'b0;
-      half_gone    <= 1'b0;
-      in_window    <= 1'b0;
-      overdue      <= 1'b0;
-      spread_ok    <= 1'b0;
-      first_ok     <= 1'b0;
-      second_ok    <= 1'b0;
-      half_passed  <= 1'b0;
+      pulse_delay   <= '0;
+      low           <= '0;
+      high          <= '0;
+      slack         <= '0;
+      elapsed_late  <= '0;
+      gap_late      <= '0;
+      above_low     <= 1'b0;
+      below_high    <= 1'b0;
+      spread_base   <= '0;
+      slack_base    <= '0;
+      spread_offset <= '0;
+      first_offset  <= '0;
+      second_offset <= '0;
+      half_gone     <= 1'b0;
+      in_window     <= 1'b0;
+      overdue       <= 1'b0;
+      spread_ok     <= 1'b0;
+      first_ok      <= 1'b0;
+      second_ok     <= 1'b0;
+      half_passed   <= 1'b0;
     end else begin
       pulse_delay <= {pulse_delay[0], pulse};
 
+      // move the lower ends of the spacing ranges with their references
+      spread_base <= 30'(gap_second) - 30'(tolerance);
+      slack_base  <= 30'(interval) - 30'(interval >> 10);
+
       // stage one
-      low          <= interval - window;
-      high         <= interval + window;
-      slack        <= interval >> 10;
-      elapsed_late <= elapsed;
-      gap_late     <= gap_timer;
-      above_low    <= elapsed >= low;
-      below_high   <= elapsed <= high;
-      past_high    <= elapsed > high;
-      spread_sign  <= gap_timer >= gap_second;
-      spread_up    <= gap_timer - gap_second;
-      spread_down  <= gap_second - gap_timer;
-      first_sign   <= gap_second >= interval;
-      first_up     <= gap_second - interval;
-      first_down   <= interval - gap_second;
-      second_sign  <= gap_timer >= interval;
-      second_up    <= gap_timer - interval;
-      second_down  <= interval - gap_timer;
-      half_gone    <= elapsed >= (interval >> 1);
+      low           <= interval - window;
+      high          <= interval + window;
+      slack         <= interval >> 10;
+      elapsed_late  <= elapsed;
+      gap_late      <= gap_timer;
+      above_low     <= elapsed >= low;
+      below_high    <= elapsed <= high;
+      spread_offset <= 30'(gap_timer) - spread_base;
+      first_offset  <= 30'(gap_second) - slack_base;
+      second_offset <= 30'(gap_timer) - slack_base;
+      half_gone     <= elapsed >= (interval >> 1);
 
       // stage two
       in_window   <= above_low && below_high;
-      overdue     <= past_high;
-      spread_ok   <= (spread_sign ? spread_up : spread_down) <= 28'(tolerance);
-      first_ok    <= (first_sign ? first_up : first_down) <= slack;
-      second_ok   <= (second_sign ? second_up : second_down) <= slack;
+      overdue     <= !below_high;
+      spread_ok   <= spread_offset <= {13'd0, tolerance, 1'b0};
+      first_ok    <= first_offset <= {1'b0, slack, 1'b0};
+      second_ok   <= second_offset <= {1'b0, slack, 1'b0};
       half_passed <= half_gone;
     end
 

@@ -2,6 +2,7 @@
 module mem_dp2 #(
   parameter int WIDTH = 16,
   parameter int DEPTH = 1024,
+  parameter bit OUTPUT_REG = 1'b0,
   localparam int AW = $clog2(DEPTH)
 ) (
   input  logic             wclk,
@@ -14,6 +15,8 @@ module mem_dp2 #(
   output logic [WIDTH-1:0] rdata
 );
 
+  logic [WIDTH-1:0] read_data;
+
   localparam string STYLE = DEPTH <= 64 ? "distributed" : "block_ram";
 
   (* syn_ramstyle = STYLE *)
@@ -23,6 +26,13 @@ module mem_dp2 #(
     if (we) store[waddr] <= wdata;
 
   always_ff @(posedge rclk)
-    if (re) rdata <= store[raddr];
+    if (re) read_data <= store[raddr];
+
+  // add the output register, which makes the read latency two cycles
+  if (OUTPUT_REG) begin : output_register
+    always_ff @(posedge rclk) rdata <= read_data;
+  end else begin : no_output_register
+    assign rdata = read_data;
+  end
 
 endmodule

@@ -2,6 +2,7 @@
 module mem_sdp #(
   parameter int WIDTH = 16,
   parameter int DEPTH = 1024,
+  parameter bit OUTPUT_REG = 1'b0,
   parameter bit COLLISION_FREE = 1'b0,
   localparam int AW = $clog2(DEPTH)
 ) (
@@ -13,6 +14,8 @@ module mem_sdp #(
   input  logic [AW-1:0]    raddr,
   output logic [WIDTH-1:0] rdata
 );
+
+  logic [WIDTH-1:0] read_data;
 
   // Keep shallow memories in LUT RAM, because a DP16KD would waste 16 kbit on them.
   localparam string STYLE = DEPTH <= 64 ? "distributed" : "block_ram";
@@ -26,7 +29,7 @@ module mem_sdp #(
 
     always_ff @(posedge clk) begin
       if (we) store[waddr] <= wdata;
-      if (re) rdata <= store[raddr];
+      if (re) read_data <= store[raddr];
     end
   end else begin : checked
     (* syn_ramstyle = STYLE *)
@@ -34,8 +37,15 @@ module mem_sdp #(
 
     always_ff @(posedge clk) begin
       if (we) store[waddr] <= wdata;
-      if (re) rdata <= store[raddr];
+      if (re) read_data <= store[raddr];
     end
+  end
+
+  // add the output register, which makes the read latency two cycles
+  if (OUTPUT_REG) begin : output_register
+    always_ff @(posedge clk) rdata <= read_data;
+  end else begin : no_output_register
+    assign rdata = read_data;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module mem_sdp #(
   parameter int WIDTH = 16,
   parameter int DEPTH = 1024,
+  parameter bit OUTPUT_REG = 1'b0,
   parameter bit COLLISION_FREE = 1'b0,
   localparam int AW = $clog2(DEPTH)
 ) (
@@ -14,6 +15,8 @@ module mem_sdp #(
   output logic [WIDTH-1:0] rdata
 );
 
+  logic [WIDTH-1:0] read_data;
+
   logic [WIDTH-1:0] store [DEPTH];
 
   // flag a read of the address being written when the user promised none
@@ -25,7 +28,14 @@ module mem_sdp #(
 
   always_ff @(posedge clk) begin
     if (we) store[waddr] <= wdata;
-    if (re) rdata <= store[raddr];
+    if (re) read_data <= store[raddr];
+  end
+
+  // add the output register, which makes the read latency two cycles
+  if (OUTPUT_REG) begin : output_register
+    always_ff @(posedge clk) rdata <= read_data;
+  end else begin : no_output_register
+    assign rdata = read_data;
   end
 
 endmodule

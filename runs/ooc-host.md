@@ -13,58 +13,110 @@ runs:
 
 ```
 scripts/ooc.sh host_side 166 build/host/ooc -GGENERIC_IO=1 \
-  rtl/wrap/generic/mem_sdp.sv rtl/wrap/generic/mem_dp2.sv rtl/host/host_pkg.sv \
+  rtl/wrap/ecp5/mem_sdp.sv rtl/wrap/ecp5/mem_dp2.sv rtl/host/host_pkg.sv \
   rtl/host/async_fifo.sv rtl/host/core_bridge.sv rtl/host/event_streamer.sv \
   rtl/host/frame_builder.sv rtl/host/host_side.sv rtl/host/mac_rx.sv rtl/host/mac_tx.sv \
   rtl/host/packet_engine.sv rtl/host/reg_bus.sv rtl/host/reset_sync.sv rtl/host/rgmii_io.sv \
   rtl/host/second_counter.sv rtl/host/station_control.sv rtl/host/sync_bits.sv
 ```
 
-The target exits non-zero while any clock misses 166 MHz.
+The target exits non-zero while any clock misses 166 MHz. Runs 1 to 14
+below read the generic memory wrappers, and run 15 on reads the ECP5 ones,
+as the device build does.
 
 ## Result
 
-The host clock misses its target. In the final run synthesis took 44 s
-and placement and routing 3 minutes (earlier runs took up to 12 minutes
-in the router).
+The host clock misses its target, and the area is still far above the
+estimate. Synthesis took about 45 s and placement and routing about
+3 minutes.
 
-| Clock | Target | Seed 1 | Seed 2 | Result |
+| Clock | Target | Before (run 14) | After (run 17) | Result |
 |---|---|---|---|---|
-| host_clk | 166 MHz | 128.2 MHz | 120.4 MHz | fails |
-| rgmii_rxc | 166 MHz | 190.8 MHz | 191.9 MHz | passes |
-| core_clk | 166 MHz | 295.5 MHz | 279.7 MHz | passes |
+| host_clk | 166 MHz | 128.2 MHz | 132.8 MHz | fails |
+| rgmii_rxc | 166 MHz | 190.8 MHz | 183.6 MHz | passes |
+| core_clk | 166 MHz | 295.5 MHz | 287.4 MHz | passes |
 
-Seed 2 was run on the design of run 10 below. The later changes staged
-the receive checksum adder and one request check, and restarted the
-event buffer scan after every choice.
-
-| Resource | Used | Estimate in the requirements |
-|---|---|---|
-| LUT4 (including both halves of every CCU2C) | 8,231 | 2,600 (Ethernet port and register bus) |
-| TRELLIS_FF | 4,697 | |
-| DP16KD | 6 | 6 |
-| MULT18X18D | 0 | 0 |
+| Resource | Before (run 14) | After (run 17) | Estimate in the requirements |
+|---|---|---|---|
+| TRELLIS_COMB (LUT4, two per CCU2C) | 8,231 | 7,628 | 2,600 (Ethernet port and register bus) |
+| TRELLIS_FF | 4,697 | 4,604 | |
+| DP16KD | 6 | 6 | 6 |
+| MULT18X18D | 0 | 0 | 0 |
 
 The crossings routed well inside one period of the receiving clock:
 
 ```
-Info: Max delay posedge core_clk  -> posedge host_clk : 1.60 ns
-Info: Max delay posedge host_clk  -> posedge core_clk : 1.33 ns
-Info: Max delay posedge host_clk  -> posedge rgmii_rxc: 1.30 ns
-Info: Max delay posedge rgmii_rxc -> posedge host_clk : 1.34 ns
+Info: Max delay posedge core_clk  -> posedge host_clk : 1.98 ns
+Info: Max delay posedge host_clk  -> posedge core_clk : 1.47 ns
+Info: Max delay posedge host_clk  -> posedge rgmii_rxc: 1.17 ns
+Info: Max delay posedge rgmii_rxc -> posedge host_clk : 1.30 ns
 ```
 
-The worst path of the final run is the choice between the last two PPS
-records for the event header: a 4:1 multiplexer of the 48-bit buffer tags
-followed by a 48-bit subtraction.
+## Size by module
+
+Every module was synthesized alone with `synth_ecp5 -nowidelut` and the
+generic memory wrappers (the parameters of `host_side`, `GENERIC_IO=1`).
+The cell count is LUT4 plus two per CCU2C, as nextpnr counts
+TRELLIS_COMB. The flattened design packs into a few hundred more cells
+than the sum, because nextpnr adds feed-through LUTs.
+
+| Module | Cells before | FF before | Cells after | FF after | Main users |
+|---|---|---|---|---|---|
+| packet_engine | 2,149 | 1,455 | 2,061 | 1,425 | 58-byte header capture and its field checks, reply fields and their byte mux, burst address check |
+| reg_bus | 1,480 | 975 | 1,180 | 963 | read muxes of the host pages (the 32 lane trims alone took about 250) |
+| frame_builder | 1,181 | 439 | 1,097 | 394 | header byte mux over the MAC, IP and port fields, three checksum adders |
+| event_streamer | 1,165 | 671 | 1,167 | 719 | 192-bit header shift register with the choice of PPS record, two 48-bit tag comparisons |
+| second_counter | 959 | 494 | 849 | 470 | 20 carry chains of 28 to 32 bits compared on every clock |
+| station_control | 318 | 122 | 318 | 122 | |
+| mac_tx | 222 | 87 | 222 | 87 | CRC of one byte per clock |
+| mac_rx | 115 | 64 | 115 | 64 | |
+| async_fifo | 107 | 141 | 105 | 141 | |
+| core_bridge | 104 | 196 | 104 | 196 | |
+| rgmii_io, reset_sync | 9 | 38 | 9 | 38 | |
+
+## Area and timing changes
+
+The checksum sums of the receive path and of the frame builder now fold
+the carry back in at every addition, so they are 17 bits wide instead
+of 32. The writable host registers are copied into the unused upper half
+of the master copy DP16KD, and their reads come from there. Only the
+read-only registers remain in the page multiplexers, which took 300 cells
+out of `reg_bus`. The second count checks the spacings of ignored pulses
+as `0 <= x - (y - c) <= 2c` with `y - c` held in a register, which drops
+the sign comparisons and the absolute-value multiplexers. The tag of the
+chosen event buffer is registered before the 48-bit comparison that picks
+the PPS record, which was the worst path of run 14.
+
+Run 15 then failed on the read-during-write bypass that the generic
+wrapper builds around the slot memory (7.37 ns from `mac_tx` through the
+address comparison). The slot memory, the frame store and the response
+cache never read an address in the cycle it is written, so they now set
+`COLLISION_FREE`, and `make ooc-host` reads the ECP5 wrappers, which
+drop the bypass. Run 16 moved the worst path into the new write path of
+the master copy (8.10 ns, 6.19 ns of it routing):
 
 ```
-Info:   clk-to-q  0.46  0.46 Source streamer.buffer_TRELLIS_FF_Q_1.Q
-Info:    routing  2.14  2.60 Net buf_free_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_D_1_Z_LUT...
-Info:      setup  0.00  7.80 Source ..._CCU2C_CIN_S1_LUT4_D_Z_TRELLIS_FF_DI.DI
-Info: 3.28 ns logic, 4.52 ns routing
-ERROR: Max frequency for clock  'host_clk': 128.22 MHz (FAIL at 166.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source registers.pending_addr_TRELLIS_FF_Q_13.Q
+Info:      setup  0.00  8.10 Source registers.master_copy.checked.store.0.0_DIB9_TRELLIS_FF_Q.DI
+Info: 1.92 ns logic, 6.19 ns routing
 ```
+
+The host and setting masks are now decoded into registers, and a bus
+request is acted on one cycle later to leave them time. In run 17 the
+worst path is the header byte multiplexer of the frame builder, from its
+step count through the selection of the ICMP checksum words (7.53 ns,
+5.82 ns of it routing):
+
+```
+Info:   clk-to-q  0.46  0.46 Source builder.count_TRELLIS_FF_Q_5.Q
+Info:      setup  0.00  7.53 Source builder.wdata_TRELLIS_FF_Q_DI_LUT4_Z_1_C_LUT4_Z_B_TRELLIS_FF_Q.DI
+Info: 1.71 ns logic, 5.82 ns routing
+```
+
+The memory wrappers have an `OUTPUT_REG` parameter (default off) that
+adds a register behind the read data and makes the read latency two
+cycles. No host memory uses it yet, because every read is already
+registered before any logic.
 
 ## Runs
 
@@ -88,6 +140,9 @@ event buffers. Figures are the final ones of each nextpnr run, seed 1.
 | 12 | receive checksum operand registered | 121.1 | 204.5 | 323.8 |
 | 13 | UDP length and magic checked with the other frame checks | 129.2 | 197.7 | 339.1 |
 | 14 | event buffer scan restarted at buffer 0 after every choice (a correctness fix) | 128.2 | 190.8 | 295.5 |
+| 15 | 17-bit checksums, host registers read from the master copy, spacing checks rewritten, buffer tag registered | 135.7 | 182.6 | 270.9 |
+| 16 | ECP5 memory wrappers, three memories collision free | 123.4 | 183.8 | 280.1 |
+| 17 | master copy masks registered, bus requests one cycle later | 132.8 | 183.6 | 287.4 |
 
 Run 11 failed `rgmii_rxc` on the release of the receive reset into the
 falling-edge register of the generic DDR input (3.24 ns in a half period).
@@ -130,22 +185,26 @@ the worst path to another routing-bound path of similar length.
 
 ## Open items
 
-- The host clock reaches 128 MHz against 166 MHz. That is only 3% above
-  the 125 MHz it runs at, and run 11 (115.7 MHz) shows that placement
-  alone can take it below. The remaining paths are a few LUT levels, a
-  carry chain and 4.5 to 6 ns of routing each. A block RAM read
-  without the DP16KD output register leaves under 1 ns of the 6.0 ns
-  period for the route into the first register (5.05 ns clock-to-out).
-  Closing 166 MHz needs a memory wrapper with the output register (read
-  latency two) or a floorplan that keeps the packet engine, the frame
-  builder and their block RAMs together, and more register stages on the
-  48-bit tag and 32-bit checksum paths. None of these was tried.
-- The LUT count is about three times the estimate of the requirements
-  (which covers the Ethernet port and register bus, with station control
-  on top here). The flattened netlist gives no breakdown by module, and
-  none was made. The wide field registers and multiplexers of the packet
-  engine and frame builder, the page multiplexers of the register bus and
-  the 48-bit tag logic of the event streamer are the likely users.
+- The host clock reaches 132.8 MHz against 166 MHz. The remaining paths
+  are a few LUT levels and 5 to 6 ns of routing each, and every fix so
+  far has moved the worst path to another routing-bound path of similar
+  length. A floorplan that keeps the packet engine, the frame builder and
+  their block RAMs together was not tried.
+- The area target of about 4,500 cells is missed by about 3,100
+  cells. The remaining savings need the receive checks made at the byte
+  rate as the bytes arrive (instead of a 58-byte header capture and wide
+  comparisons afterwards), the reply and event headers sent from a block
+  RAM template, and the second count arithmetic done bit-serially over
+  the second. None of these was done.
+- The ECP5 memory wrappers take `OUTPUT_REG`, but the register is built
+  in fabric behind the block RAM, because yosys does not move it into
+  the DP16KD. Using the DP16KD output register needs the primitive
+  instantiated in the wrapper, a simulation model of DP16KD in
+  `rtl/ecp5_models` and a black-box declaration in `syn/ecp5_cells.sv`.
+- The full-length second count run (`make test-host-seconds`, now twelve
+  seconds of PPS) was not run after the change. The same cases passed
+  with a second of 125,000 clocks, which `make test-host` now runs, and
+  gave the same counts as the previous second counter.
 - IDDRX1F and ODDRX1F were not placed. Their timing against the PHY
   belongs to the top-level build and the RGMII timing budget.
 - Only seed 1 was run on the final design.
