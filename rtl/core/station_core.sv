@@ -36,4 +36,350 @@ module station_core
 
   output logic [31:0]                              probe
 );
+
+  localparam int WINDOW = 4096;
+
+  // register the window input
+  logic                                     sample_valid;
+  logic                                     sample_start;
+  logic signed [CHANNELS-1:0][SAMPLE_W-1:0] sample;
+  logic [TAG_W-1:0]                         last_tag;
+  logic                                     tag_seen;
+  logic [31:0]                              windows;
+  logic [31:0]                              runs;
+  logic                                     clear_counters;
+
+  // A window starts a new run unless its tag follows the previous one.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      sample_start <= 1'b0;
+      last_tag     <= '0;
+      tag_seen     <= 1'b0;
+      windows      <= '0;
+      runs         <= '0;
+    end else begin
+      sample_valid <= in_valid;
+      sample_start <= 1'b0;
+      if (in_valid && in_first) begin
+        last_tag <= in_tag;
+        tag_seen <= 1'b1;
+        windows  <= windows + 1'b1;
+        if (!tag_seen || in_tag != last_tag + TAG_W'(WINDOW)) begin
+          sample_start <= 1'b1;
+          runs         <= runs + 1'b1;
+        end
+      end
+      if (clear_counters) begin
+        windows <= '0;
+        runs    <= '0;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (in_valid) sample <= in_sample;
+
+  // carry each run's tag to the cleaned stream
+  localparam int TAG_SLOTS = 4;
+
+  logic [TAG_SLOTS-1:0][TAG_W-1:0] tag_slot;
+  logic [1:0]                      tag_write;
+  logic [1:0]                      tag_read;
+  logic                            clean_valid;
+  logic                            clean_run_start;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      tag_write <= '0;
+      tag_read  <= '0;
+    end else begin
+      if (in_valid && in_first && (!tag_seen || in_tag != last_tag + TAG_W'(WINDOW)))
+        tag_write <= tag_write + 1'b1;
+      if (clean_valid && clean_run_start) tag_read <= tag_read + 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (in_valid && in_first) tag_slot[tag_write] <= in_tag;
+
+  // settings
+  logic [CHANNELS-1:0][GROUPS-1:0][3:0] requant_shift;
+  logic [CHANNELS-1:0][GROUPS-1:0][2:0] synthesis_shift;
+  logic [CHANNELS-1:0][BINS-1:0]        band_mask;
+  logic [3:0]                           median_step;
+  logic [23:0]                          median_floor;
+  logic [7:0]                           median_ratio;
+  logic [6:0]                           broadband_count;
+  logic [3:0]                           integration_log2;
+  logic [3:0]                           time_constant;
+  logic                                 veto_enable;
+  logic [7:0]                           pulse_num;
+  logic [7:0]                           pulse_den;
+  logic [ANTENNAS-1:0][8:0]             align_delay;
+  logic [BEAMS-1:0][ANTENNAS-1:0][5:0]  beam_delay;
+  logic [BEAMS-1:0][BEAM_W-1:0]         threshold;
+  logic [10:0]                          pretrigger;
+  logic                                 trigger_enable;
+  logic [BEAMS-1:0]                     beam_enable;
+  logic [3:0]                           probe_select;
+
+  // analysis banks
+  logic [ANTENNAS-1:0]                  bin_valid;
+  logic [ANTENNAS-1:0]                  bin_run_start;
+  logic [ANTENNAS-1:0]                  bin_hop_first;
+  logic [ANTENNAS-1:0]                  bin_settled;
+  logic [ANTENNAS-1:0][5:0]             bin_number;
+  logic [ANTENNAS-1:0][5:0]             bin_hop;
+  logic [CHANNELS-1:0][11:0]            bin_re;
+  logic [CHANNELS-1:0][11:0]            bin_im;
+  logic [CHANNELS-1:0]                  bin_bad;
+
+  for (genvar a = 0; a < ANTENNAS; a++) begin : analysis
+    analysis_bank bank (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .in_valid      (sample_valid),
+      .in_run_start  (sample_start),
+      .in_h          (sample[2*a]),
+      .in_v          (sample[2*a+1]),
+      .shift_h       (requant_shift[2*a]),
+      .shift_v       (requant_shift[2*a+1]),
+      .out_valid     (bin_valid[a]),
+      .out_run_start (bin_run_start[a]),
+      .out_hop_first (bin_hop_first[a]),
+      .out_settled   (bin_settled[a]),
+      .out_bin       (bin_number[a]),
+      .out_hop       (bin_hop[a]),
+      .out_h_re      (bin_re[2*a]),
+      .out_h_im      (bin_im[2*a]),
+      .out_h_bad     (bin_bad[2*a]),
+      .out_v_re      (bin_re[2*a+1]),
+      .out_v_im      (bin_im[2*a+1]),
+      .out_v_bad     (bin_bad[2*a+1])
+    );
+  end
+
+  // flaggers, one per channel
+  logic [CHANNELS-1:0]                  kept_valid;
+  logic [CHANNELS-1:0]                  kept_run_start;
+  logic [CHANNELS-1:0]                  kept_hop_first;
+  logic [CHANNELS-1:0][5:0]             kept_bin;
+  logic [CHANNELS-1:0][5:0]             kept_hop;
+  logic [CHANNELS-1:0][11:0]            kept_re;
+  logic [CHANNELS-1:0][11:0]            kept_im;
+  logic [CHANNELS-1:0]                  frame_valid;
+  logic [CHANNELS-1:0][2:0]             frame_index;
+  logic [CHANNELS-1:0]                  frame_flag;
+  logic [CHANNELS-1:0][31:0]            frame_count;
+  logic [CHANNELS-1:0]                  stat_req;
+  logic [6:0]                           stat_addr;
+  logic [CHANNELS-1:0]                  stat_ack;
+  logic [CHANNELS-1:0][31:0]            stat_data;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : flagger
+    rfi_flagger flagger (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .in_valid         (bin_valid[c/2]),
+      .in_run_start     (bin_run_start[c/2]),
+      .in_hop_first     (bin_hop_first[c/2]),
+      .in_settled       (bin_settled[c/2]),
+      .in_bin           (bin_number[c/2]),
+      .in_hop           (bin_hop[c/2]),
+      .in_re            (bin_re[c]),
+      .in_im            (bin_im[c]),
+      .in_bad           (bin_bad[c]),
+      .step_shift       (median_step),
+      .floor_level      (median_floor),
+      .ratio            (median_ratio),
+      .broadband_count  (broadband_count),
+      .band_mask        (band_mask[c]),
+      .integration_log2 (integration_log2),
+      .time_constant    (time_constant),
+      .pulse_num        (pulse_num),
+      .pulse_den        (pulse_den),
+      .clear_counters   (clear_counters),
+      .out_valid        (kept_valid[c]),
+      .out_run_start    (kept_run_start[c]),
+      .out_hop_first    (kept_hop_first[c]),
+      .out_settled      (),
+      .out_bin          (kept_bin[c]),
+      .out_hop          (kept_hop[c]),
+      .out_re           (kept_re[c]),
+      .out_im           (kept_im[c]),
+      .frame_valid      (frame_valid[c]),
+      .frame_index      (frame_index[c]),
+      .frame_flag       (frame_flag[c]),
+      .frame_count      (frame_count[c]),
+      .stat_req         (stat_req[c]),
+      .stat_addr        (stat_addr),
+      .stat_ack         (stat_ack[c]),
+      .stat_data        (stat_data[c])
+    );
+  end
+
+  // synthesis banks
+  logic [ANTENNAS-1:0]                      synth_valid;
+  logic [ANTENNAS-1:0]                      synth_run_start;
+  logic signed [CHANNELS-1:0][SAMPLE_W-1:0] clean_sample;
+
+  for (genvar a = 0; a < ANTENNAS; a++) begin : synthesis
+    synthesis_bank bank (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .in_valid      (kept_valid[2*a]),
+      .in_run_start  (kept_run_start[2*a]),
+      .in_hop_first  (kept_hop_first[2*a]),
+      .in_bin        (kept_bin[2*a]),
+      .in_hop        (kept_hop[2*a]),
+      .in_h_re       (kept_re[2*a]),
+      .in_h_im       (kept_im[2*a]),
+      .in_v_re       (kept_re[2*a+1]),
+      .in_v_im       (kept_im[2*a+1]),
+      .shift_h       (synthesis_shift[2*a]),
+      .shift_v       (synthesis_shift[2*a+1]),
+      .out_valid     (synth_valid[a]),
+      .out_run_start (synth_run_start[a]),
+      .out_h         (clean_sample[2*a]),
+      .out_v         (clean_sample[2*a+1])
+    );
+  end
+
+  // All antennas run in lockstep, so antenna 0 qualifies the cleaned stream.
+  assign clean_valid     = synth_valid[0];
+  assign clean_run_start = synth_run_start[0];
+
+  // envelopes and beams
+  logic                         beam_valid;
+  logic                         beam_run_start;
+  logic [BEAMS-1:0][BEAM_W-1:0] beam;
+  logic [BEAMS-1:0]             beam_settled;
+
+  envelope_beamformer beamformer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (clean_valid),
+    .in_run_start  (clean_run_start),
+    .in_sample     (clean_sample),
+    .align_delay   (align_delay),
+    .beam_delay    (beam_delay),
+    .out_valid     (beam_valid),
+    .out_run_start (beam_run_start),
+    .out_beam      (beam),
+    .out_settled   (beam_settled)
+  );
+
+  // trigger and event memory
+  logic [31:0] triggers;
+  logic [31:0] refused;
+  logic [31:0] vetoed;
+  logic [31:0] truncated;
+  logic        recording;
+  logic [1:0]  recording_buffer;
+  logic        committed;
+  logic        trigger_pulse;
+
+  trigger_events #(.TRACE(TRACE)) events (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .host_clk         (host_clk),
+    .host_rst_n       (host_rst_n),
+    .continuous       (continuous),
+    .hold             (hold),
+    .trigger_enable   (trigger_enable),
+    .beam_enable      (beam_enable),
+    .threshold        (threshold),
+    .pretrigger       (pretrigger),
+    .veto_enable      (veto_enable),
+    .clear_counters   (clear_counters),
+    .clean_valid      (clean_valid),
+    .clean_run_start  (clean_run_start),
+    .clean_tag        (tag_slot[tag_read]),
+    .clean_sample     (clean_sample),
+    .beam_valid       (beam_valid),
+    .beam_run_start   (beam_run_start),
+    .beam             (beam),
+    .beam_settled     (beam_settled),
+    .frame_run_start  (kept_valid[0] && kept_run_start[0]),
+    .frame_valid      (frame_valid),
+    .frame_index      (frame_index),
+    .frame_flag       (frame_flag),
+    .buf_free         (buf_free),
+    .buf_full         (buf_full),
+    .buf_tag          (buf_tag),
+    .buf_beams        (buf_beams),
+    .buf_rfi          (buf_rfi),
+    .evt_rd_buf       (evt_rd_buf),
+    .evt_rd_chan      (evt_rd_chan),
+    .evt_rd_addr      (evt_rd_addr),
+    .evt_rd_data      (evt_rd_data),
+    .triggers         (triggers),
+    .refused          (refused),
+    .vetoed           (vetoed),
+    .truncated        (truncated),
+    .recording        (recording),
+    .recording_buffer (recording_buffer),
+    .committed        (committed),
+    .trigger_pulse    (trigger_pulse)
+  );
+
+  // register block
+  core_regs registers (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .reg_req          (reg_req),
+    .reg_we           (reg_we),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .requant_shift    (requant_shift),
+    .synthesis_shift  (synthesis_shift),
+    .band_mask        (band_mask),
+    .median_step      (median_step),
+    .median_floor     (median_floor),
+    .median_ratio     (median_ratio),
+    .broadband_count  (broadband_count),
+    .integration_log2 (integration_log2),
+    .time_constant    (time_constant),
+    .veto_enable      (veto_enable),
+    .pulse_num        (pulse_num),
+    .pulse_den        (pulse_den),
+    .align_delay      (align_delay),
+    .beam_delay       (beam_delay),
+    .threshold        (threshold),
+    .pretrigger       (pretrigger),
+    .trigger_enable   (trigger_enable),
+    .beam_enable      (beam_enable),
+    .probe_select     (probe_select),
+    .clear_counters   (clear_counters),
+    .triggers         (triggers),
+    .refused          (refused),
+    .vetoed           (vetoed),
+    .truncated        (truncated),
+    .windows          (windows),
+    .runs             (runs),
+    .rfi_frames       (frame_count),
+    .stat_req         (stat_req),
+    .stat_addr        (stat_addr),
+    .stat_ack         (stat_ack),
+    .stat_data        (stat_data)
+  );
+
+  // select the probe word
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) probe <= '0;
+    else
+      case (probe_select)
+        4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7:
+          probe <= {sample_valid, clean_valid, sample_start, clean_run_start, 4'd0,
+                    sample[probe_select[2:0]], clean_sample[probe_select[2:0]]};
+        4'd8:  probe <= {beam[1], beam[0]};
+        4'd9:  probe <= {beam[3], beam[2]};
+        4'd10: probe <= {beam[5], beam[4]};
+        4'd11: probe <= {beam[7], beam[6]};
+        4'd12: probe <= {beam_valid, beam_run_start, trigger_pulse, committed, recording,
+                         recording_buffer, hold, buf_full, beam_settled, 12'd0};
+        default: probe <= '0;
+      endcase
+
 endmodule

@@ -1,0 +1,440 @@
+// Trigger, event buffers and buffer ownership
+module trigger_events
+  import station_pkg::*;
+#(
+  parameter int TRACE = 2048,
+  localparam int AW = $clog2(TRACE)
+) (
+  input  logic                                     clk,
+  input  logic                                     rst_n,
+  input  logic                                     host_clk,
+  input  logic                                     host_rst_n,
+  input  logic                                     continuous,
+  input  logic                                     hold,
+
+  // settings
+  input  logic                                     trigger_enable,
+  input  logic [BEAMS-1:0]                         beam_enable,
+  input  logic [BEAMS-1:0][BEAM_W-1:0]             threshold,
+  input  logic [10:0]                              pretrigger,
+  input  logic                                     veto_enable,
+  input  logic                                     clear_counters,
+
+  // cleaned samples with the run tag at the run start
+  input  logic                                     clean_valid,
+  input  logic                                     clean_run_start,
+  input  logic [TAG_W-1:0]                         clean_tag,
+  input  logic signed [CHANNELS-1:0][SAMPLE_W-1:0] clean_sample,
+
+  // beam sums
+  input  logic                                     beam_valid,
+  input  logic                                     beam_run_start,
+  input  logic [BEAMS-1:0][BEAM_W-1:0]             beam,
+  input  logic [BEAMS-1:0]                         beam_settled,
+
+  // frame flags of the pulse detectors
+  input  logic                                     frame_run_start,
+  input  logic [CHANNELS-1:0]                      frame_valid,
+  input  logic [CHANNELS-1:0][2:0]                 frame_index,
+  input  logic [CHANNELS-1:0]                      frame_flag,
+
+  // buffer ownership
+  input  logic [BUFFERS-1:0]                       buf_free,
+  output logic [BUFFERS-1:0]                       buf_full,
+  output logic [BUFFERS-1:0][TAG_W-1:0]            buf_tag,
+  output logic [BUFFERS-1:0][BEAMS-1:0]            buf_beams,
+  output logic [BUFFERS-1:0][CHANNELS-1:0]         buf_rfi,
+
+  // event memory read, host clock
+  input  logic [1:0]                               evt_rd_buf,
+  input  logic [2:0]                               evt_rd_chan,
+  input  logic [AW-1:0]                            evt_rd_addr,
+  output logic [SAMPLE_W-1:0]                      evt_rd_data,
+
+  // counters and state
+  output logic [31:0]                              triggers,
+  output logic [31:0]                              refused,
+  output logic [31:0]                              vetoed,
+  output logic [31:0]                              truncated,
+  output logic                                     recording,
+  output logic [1:0]                               recording_buffer,
+  output logic                                     committed,
+  output logic                                     trigger_pulse
+);
+
+  localparam int SETTLED_ITEM = CLEAN_SETTLED + CLEAN_LATENCY;
+  localparam int WINDOW_ITEMS = 4096;
+  localparam int ITEM_W       = 13;
+  localparam int AGE_W        = 12;
+  localparam int ALIGN_DEPTH  = 64;
+  localparam int WORD_W       = CHANNELS * SAMPLE_W;
+
+  // clip the pre-trigger length to leave 64 samples after the trigger
+  logic [AW-1:0] pre_length;
+
+  always_ff @(posedge clk)
+    if (pretrigger < 11'd64)               pre_length <= AW'(64);
+    else if (32'(pretrigger) > TRACE - 64) pre_length <= AW'(TRACE - 64);
+    else                                   pre_length <= AW'(pretrigger);
+
+  // ownership levels
+  logic [BUFFERS-1:0] freeze;
+  logic [BUFFERS-1:0] available;
+  logic               host_sync_rst_n;
+
+  event_ownership ownership (
+    .clk             (clk),
+    .host_rst_n      (host_rst_n),
+    .buf_free        (buf_free),
+    .freeze          (freeze),
+    .buf_full        (buf_full),
+    .available       (available),
+    .host_sync_rst_n (host_sync_rst_n)
+  );
+
+  // Queue the cleaned samples until their beam sums arrive. The beam
+  // stream lags by the Hilbert look-ahead and the beamformer pipeline,
+  // under 40 items, and carries exactly one item per cleaned sample.
+  logic [$clog2(ALIGN_DEPTH)-1:0] queue_write;
+  logic [$clog2(ALIGN_DEPTH)-1:0] queue_read;
+  logic [WORD_W-1:0]              queue_data;
+  logic [TAG_W-1:0]               next_tag;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      next_tag    <= '0;
+    end else begin
+      if (clean_valid) queue_write <= queue_write + 1'b1;
+      if (beam_valid)  queue_read  <= queue_read + 1'b1;
+      if (clean_valid && clean_run_start) next_tag <= clean_tag;
+    end
+
+  mem_sdp #(.WIDTH(WORD_W), .DEPTH(ALIGN_DEPTH)) queue (
+    .clk   (clk),
+    .we    (clean_valid),
+    .waddr (queue_write),
+    .wdata (clean_sample),
+    .re    (beam_valid),
+    .raddr (queue_read),
+    .rdata (queue_data)
+  );
+
+  // register the beam item and count its sample index
+  logic              item_valid;
+  logic              item_start;
+  logic [TAG_W-1:0]  item_index;
+  logic [ITEM_W-1:0] item_count;
+  logic              item_late;
+  logic [BEAMS-1:0]  item_over;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      item_valid <= 1'b0;
+      item_start <= 1'b0;
+      item_index <= '0;
+      item_count <= '0;
+      item_late  <= 1'b0;
+    end else begin
+      item_valid <= beam_valid;
+      item_start <= beam_valid && beam_run_start;
+      if (beam_valid) begin
+        if (beam_run_start) begin
+          item_index <= next_tag - TAG_W'(CLEAN_LATENCY);
+          item_count <= '0;
+          item_late  <= 1'b0;
+        end else begin
+          item_index <= item_index + 1'b1;
+          item_count <= item_count + 1'b1;
+          if (item_count == ITEM_W'(WINDOW_ITEMS - 1)) item_late <= 1'b1;
+        end
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (beam_valid)
+      for (int b = 0; b < BEAMS; b++)
+        item_over[b] <= beam_settled[b] && beam_enable[b] && beam[b] >= threshold[b];
+
+  // place the trace within the run
+  logic              check_valid;
+  logic              check_start;
+  logic              check_trigger;
+  logic [BEAMS-1:0]  check_mask;
+  logic [AW-1:0]     check_index;
+  logic [TAG_W-1:0]  check_first;
+  logic              check_placed;
+  logic [7:0]        check_frames;
+  logic [2:0]        check_last_frame;
+  logic              check_early;
+  logic [WORD_W-1:0] check_sample;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      check_start <= 1'b0;
+    end else begin
+      check_valid <= item_valid;
+      check_start <= item_start;
+    end
+
+  always_ff @(posedge clk) begin
+    logic [ITEM_W-1:0] first_item;
+    logic              settled;
+    logic              in_window;
+    logic [2:0]        first_frame;
+    logic [2:0]        last_frame;
+
+    settled   = item_late || item_count >= ITEM_W'(SETTLED_ITEM) + ITEM_W'(pre_length);
+    in_window = continuous || {1'b0, item_count[11:0]} <= ITEM_W'(WINDOW_ITEMS - TRACE) + ITEM_W'(pre_length);
+
+    // frames overlapped by the trace, counted from the run start
+    first_item  = item_count - ITEM_W'(CLEAN_LATENCY) - ITEM_W'(pre_length);
+    first_frame = first_item[12:10];
+    last_frame  = 3'((first_item + ITEM_W'(TRACE - 1)) >> 10);
+
+    check_trigger <= |item_over;
+    check_mask    <= item_over;
+    check_index   <= item_index[AW-1:0];
+    check_first   <= item_index - TAG_W'(pre_length);
+    check_placed  <= settled && in_window;
+    check_last_frame <= last_frame;
+    check_early      <= !item_late && item_count < ITEM_W'(2048 + CLEAN_LATENCY + 1) + ITEM_W'(pre_length) - ITEM_W'(TRACE);
+    check_sample  <= queue_data;
+    for (int f = 0; f < 8; f++)
+      check_frames[f] <= 3'(3'(f) - first_frame) <= 3'(last_frame - first_frame);
+  end
+
+  // Keep the last eight frame flags of every channel in one bank per run
+  // parity. The flaggers start a run before the last samples of the old
+  // run reach the freeze, so the old bank must survive that start.
+  logic                          frame_bank;
+  logic                          check_bank;
+  logic [1:0][CHANNELS-1:0][7:0] frame_history;
+  logic [1:0][2:0]               frame_latest;
+  logic [1:0]                    frame_seen;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      frame_bank    <= 1'b0;
+      check_bank    <= 1'b0;
+      frame_history <= '0;
+      frame_latest  <= '0;
+      frame_seen    <= '0;
+    end else begin
+      if (check_valid && check_start) check_bank <= ~check_bank;
+      if (frame_run_start) begin
+        frame_bank                 <= ~frame_bank;
+        frame_history[~frame_bank] <= '0;
+        frame_seen[~frame_bank]    <= 1'b0;
+      end
+      for (int c = 0; c < CHANNELS; c++)
+        if (frame_valid[c]) frame_history[frame_bank][c][frame_index[c]] <= frame_flag[c];
+      if (frame_valid[0]) begin
+        frame_latest[frame_bank] <= frame_index[0];
+        frame_seen[frame_bank]   <= 1'b1;
+      end
+    end
+
+  // per item: take a buffer, record, trigger, end the trace
+  logic [BUFFERS-1:0]  sealing;
+  logic [AGE_W-1:0]    record_age;
+  logic [AW-1:0]       remaining;
+  logic [TAG_W-1:0]    event_first;
+  logic [BEAMS-1:0]    event_mask;
+  logic [7:0]          event_frames;
+  logic [2:0]          event_last_frame;
+  logic                event_early;
+  logic                refusing;
+
+  logic [BUFFERS-1:0]  usable;
+  logic                keep;
+  logic                take;
+  logic                record_valid;
+  logic [1:0]          record_buffer;
+  logic [AGE_W-1:0]    age;
+  logic                lowest_valid;
+  logic [1:0]          lowest_buffer;
+  logic                spare;
+  logic                pending;
+  logic                attempt;
+  logic                accept;
+  logic                last;
+
+  always_comb begin
+    usable        = available & ~sealing;
+    lowest_valid  = 1'b0;
+    lowest_buffer = '0;
+    for (int b = BUFFERS - 1; b >= 0; b--)
+      if (usable[b]) begin
+        lowest_valid  = 1'b1;
+        lowest_buffer = 2'(b);
+      end
+
+    // A new run or a hold releases the recording buffer, and the lowest
+    // free buffer takes over at the next sample that is not held.
+    keep          = recording && !check_start && !hold;
+    take          = !keep && !hold && lowest_valid;
+    record_valid  = keep || take;
+    record_buffer = keep ? recording_buffer : lowest_buffer;
+    age           = keep ? record_age : '0;
+
+    spare = 1'b0;
+    for (int b = 0; b < BUFFERS; b++)
+      if (usable[b] && !(record_valid && record_buffer == 2'(b))) spare = 1'b1;
+
+    pending = committed && !check_start && !hold;
+    attempt = check_valid && check_trigger && !pending;
+    accept  = attempt && trigger_enable && !hold && spare && check_placed
+           && record_valid && age >= AGE_W'(pre_length);
+    last    = check_valid && pending && remaining == AW'(1);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      recording        <= 1'b0;
+      recording_buffer <= '0;
+      record_age       <= '0;
+      committed        <= 1'b0;
+      remaining        <= '0;
+      event_first      <= '0;
+      event_mask       <= '0;
+      event_frames     <= '0;
+      event_last_frame <= '0;
+      event_early      <= 1'b0;
+      refusing         <= 1'b0;
+      triggers         <= '0;
+      refused          <= '0;
+      truncated        <= '0;
+      trigger_pulse    <= 1'b0;
+    end else begin
+      trigger_pulse <= accept;
+
+      if (check_valid) begin
+        recording        <= record_valid && !last;
+        recording_buffer <= record_buffer;
+        record_age       <= (&age) ? age : age + 1'b1;
+
+        // count each run of refused triggering samples once
+        refusing <= attempt && !accept;
+        if (attempt && !accept && !(refusing && !check_start)) refused <= refused + 1'b1;
+
+        if (check_start && committed) truncated <= truncated + 1'b1;
+
+        committed <= accept || (pending && !last);
+        if (accept) begin
+          remaining        <= AW'(TRACE - 1) - pre_length;
+          event_first      <= check_first;
+          event_mask       <= check_mask;
+          event_frames     <= check_frames;
+          event_last_frame <= check_last_frame;
+          event_early      <= check_early;
+          triggers         <= triggers + 1'b1;
+        end else if (pending)
+          remaining <= remaining - 1'b1;
+      end
+
+      if (clear_counters) begin
+        triggers  <= '0;
+        refused   <= '0;
+        truncated <= '0;
+      end
+    end
+
+  // The frames that a trace overlaps are decided up to a frame after its
+  // last sample, so a complete trace waits for the decision of its last
+  // frame before it freezes or is vetoed. Frames 0 and 1 of a run are never
+  // decided, and a run that ends first leaves its frames undecided.
+  logic [BUFFERS-1:0]      seal_bank;
+  logic [BUFFERS-1:0][2:0] seal_last_frame;
+  logic [BUFFERS-1:0]      seal_early;
+  logic [BUFFERS-1:0][7:0] seal_frames;
+  logic [BUFFERS-1:0]      seal_ready;
+  logic [BUFFERS-1:0][CHANNELS-1:0] seal_rfi;
+  logic [BUFFERS-1:0]      veto;
+
+  always_comb
+    for (int b = 0; b < BUFFERS; b++) begin
+      logic [2:0] distance;
+      distance      = frame_latest[seal_bank[b]] - seal_last_frame[b];
+      seal_ready[b] = sealing[b] && (seal_early[b] || seal_bank[b] != frame_bank
+                                     || (frame_seen[seal_bank[b]] && distance < 3'd4));
+      for (int c = 0; c < CHANNELS; c++)
+        seal_rfi[b][c] = |(frame_history[seal_bank[b]][c] & seal_frames[b]);
+      veto[b]   = seal_ready[b] && veto_enable && |seal_rfi[b];
+      freeze[b] = seal_ready[b] && !veto[b];
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      sealing         <= '0;
+      seal_bank       <= '0;
+      seal_last_frame <= '0;
+      seal_early      <= '0;
+      seal_frames     <= '0;
+      vetoed          <= '0;
+    end else begin
+      for (int b = 0; b < BUFFERS; b++) begin
+        if (seal_ready[b]) sealing[b] <= 1'b0;
+        if (last && recording_buffer == 2'(b)) begin
+          sealing[b]         <= 1'b1;
+          seal_bank[b]       <= check_bank;
+          seal_last_frame[b] <= event_last_frame;
+          seal_early[b]      <= event_early;
+          seal_frames[b]     <= event_frames;
+        end
+      end
+      if (|veto) vetoed <= vetoed + 32'($countones(veto));
+      if (clear_counters) vetoed <= '0;
+    end
+
+  // latch the event description beside the buffer
+  always_ff @(posedge clk or negedge host_sync_rst_n)
+    if (!host_sync_rst_n) begin
+      buf_tag   <= '0;
+      buf_beams <= '0;
+      buf_rfi   <= '0;
+    end else
+      for (int b = 0; b < BUFFERS; b++) begin
+        if (last && recording_buffer == 2'(b)) begin
+          buf_tag[b]   <= event_first;
+          buf_beams[b] <= event_mask;
+        end
+        if (freeze[b]) buf_rfi[b] <= seal_rfi[b];
+      end
+
+  // event memory, one per channel, buffers in the upper address bits
+  logic                              write_enable;
+  logic [AW+1:0]                     write_address;
+  logic [AW+1:0]                     read_address;
+  logic [2:0]                        read_channel;
+  logic [2:0]                        data_channel;
+  logic [CHANNELS-1:0][SAMPLE_W-1:0] read_data;
+
+  assign write_enable  = check_valid && record_valid;
+  assign write_address = {record_buffer, check_index};
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : channel
+    mem_dp2 #(.WIDTH(SAMPLE_W), .DEPTH(BUFFERS * TRACE)) memory (
+      .wclk  (clk),
+      .we    (write_enable),
+      .waddr (write_address),
+      .wdata (check_sample[c*SAMPLE_W +: SAMPLE_W]),
+      .rclk  (host_clk),
+      .re    (1'b1),
+      .raddr (read_address),
+      .rdata (read_data[c])
+    );
+  end
+
+  // The host reads only buffers that it owns, so buf_tag is stable here.
+  always_ff @(posedge host_clk) begin
+    read_address <= {evt_rd_buf, evt_rd_addr + buf_tag[evt_rd_buf][AW-1:0]};
+    read_channel <= evt_rd_chan;
+    data_channel <= read_channel;
+  end
+
+  assign evt_rd_data = read_data[data_channel];
+
+endmodule
