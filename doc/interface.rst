@@ -181,7 +181,7 @@ reg_req           in    1       clk    register request, one cycle
 reg_we            in    1       clk    write when 1
 reg_addr          in    11      clk    word index within the core block
 reg_wdata         in    32      clk    write data
-reg_ack           out   1       clk    one cycle, 1 to 4 cycles after reg_req
+reg_ack           out   1       clk    one cycle, within 16 cycles of reg_req
 reg_rdata         out   32      clk    read data, valid with reg_ack
 buf_free          in    4       host   host's free level per buffer (synchronized inside)
 buf_full          out   4       clk    core's full level per buffer, reset by host_rst_n only

@@ -362,10 +362,16 @@ fast power is a two-frame sum. Flagged frames are counted per channel.
 The slow power needs about ten time constants after a core reset to
 settle, so the veto has its own enable.
 
-The veto is decided when an event buffer freezes. The trace's frame flags
-are known by then, because the trace ends before the freeze. When the veto
-is enabled and any channel flagged a frame that the trace overlaps, the
-event is dropped and counted. The event header always carries the
+The veto is decided when a complete trace is about to freeze. The last
+frame that a trace overlaps can end up to about a frame after the trace's
+last cleaned sample, because a cleaned sample leaves the synthesis bank
+192 samples after its input and a frame is decided only after its last
+hop. A complete trace therefore waits until every frame that it overlaps
+is decided, and then it freezes, or is dropped and counted when the veto
+is enabled and any channel flagged one of those frames. Frames 0 and 1 of
+a run are never decided and count as not flagged. An event still waiting
+for a frame decision at a core reset, a run start or a hold is dropped
+like any event not yet frozen. The event header always carries the
 per-channel flag bits.
 
 Note that the reset ratio does not give the false-alarm rate of §5.1 on
