@@ -1,0 +1,567 @@
+#!/usr/bin/env python3
+# Top-level testbench cases against the reference model
+
+import argparse
+import os
+import sys
+import time
+import traceback
+from concurrent.futures import ThreadPoolExecutor
+
+from station_model import packets, protocol
+from cosim import Simulation, SimulationError
+from host import HOST, STATION, CheckError, Host
+from scenario import BIT_PS, WINDOW, Expectation, Stimulus, bin_frequency
+import top_checks as checks
+from top_checks import CONTROL, STATUS, core_address
+
+# ADC0 bit at which the first arming PPS arrives, about 0.6 ms into the run
+FIRST_PPS_SLOT = 3 * 110_000
+PULSE_OFFSET = 2000
+BASE_SETTINGS = {0x091: 0xFF01, 0x090: 1024}
+
+
+class Case:
+    """One simulation: stimulus, host, model and log."""
+
+    def __init__(self, name, args, plusargs=(), seed=1):
+        self.name = name
+        self.args = args
+        self.work = os.path.abspath(os.path.join(args.work, name))
+        os.makedirs(self.work, exist_ok=True)
+        self.plusargs = list(plusargs)
+        self.stimulus = Stimulus(seed)
+        self.session = 0x1000 + seed
+        self.fed = 0
+        self.last_tag = None
+        self.epoch_start = 0
+        self.arm_times = []
+        self.started = time.time()
+        self.sim = None
+        self.failures = []
+
+    def log(self, text):
+        print(f"[{self.name} {time.time() - self.started:6.1f} s] {text}", flush=True)
+
+    def start(self, settings):
+        path0 = os.path.join(self.work, "adc0.hex")
+        path1 = os.path.join(self.work, "adc1.hex")
+        self.stimulus.write(path0, path1)
+        self.expect = Expectation(self.stimulus, settings)
+        self.sim = Simulation(self.args.binary, self.work,
+                              [f"+adc0={path0}", f"+adc1={path1}", *self.plusargs])
+        self.host = Host(self.sim, self.log)
+
+    def close(self):
+        if self.sim is not None:
+            self.sim.close()
+            with open(os.path.join(self.work, "windows.txt"), "w") as handle:
+                handle.write("".join(f"{tag} {at}\n" for tag, at in self.sim.window_log))
+            with open(os.path.join(self.work, "arms.txt"), "w") as handle:
+                handle.write("".join(f"{at}\n" for at in self.arm_times))
+
+
+def sample_slot(sample, position=1):
+    return 3 * sample + position
+
+
+def threshold_between(case, tags, quiet_tags, settings):
+    """Beam threshold halfway between quiet windows and pulse windows, from the model."""
+    peaks = case.expect.beam_peaks(tags)
+    quiet = max(case.expect.beam_peaks(quiet_tags))
+    low = min(peaks)
+    if low <= quiet * 1.3:
+        raise CheckError(f"stimulus gives no clear trigger: pulse peaks {peaks}, quiet {quiet}")
+    threshold = (low + quiet) // 2
+    case.log(f"beam threshold {threshold} (quiet peak {quiet}, pulse peaks {peaks})")
+    settings.update({0x088 + b: threshold for b in range(8)})
+    return threshold
+
+
+def planned_zero(slot, adc1_delay_ps=0.0, fraction=0.0, skew=0):
+    from scenario import edge_bits
+    left, right, _ = edge_bits(slot, fraction, adc1_delay_ps)
+    return left // 3, (right + skew) // 3
+
+
+PLANT = False
+
+
+def run_events(case, taken, timeout_us=None):
+    """Let the taken windows pass, feed the model and wait for its events."""
+    last_tag = taken[-1]
+    deadline = case.sim.time_us + (last_tag + 2 * 3 * WINDOW) / 180.0 + 400
+    def reached():
+        current = case.expect.epoch == len(case.expect.zeros) - 1
+        return current and case.last_tag is not None and case.last_tag >= last_tag
+
+    while case.sim.time_us < deadline:
+        case.host.idle(100)
+        checks.feed_windows(case)
+        if reached():
+            break
+    if not reached():
+        raise CheckError(f"core reached window {case.last_tag}, expected {last_tag} by {case.sim.time_us:.0f} us")
+    want = len(case.expect.records)
+    got = checks.wait_events(case, want, timeout_us or 260.0 * want + 200)
+    checks.feed_windows(case)
+    if PLANT and case.host.events:
+        at, frame = case.host.events[0]
+        case.host.events[0] = (at, frame[:100] + bytes([frame[100] ^ 0x10]) + frame[101:])
+    try:
+        count = checks.check_events(case)
+        case.log(f"{count} events match the model ({case.fed} windows fed)")
+    except CheckError as error:
+        # keep going so that the later checks of the case still report
+        case.failures.append(str(error))
+        case.log(f"FAIL {error}")
+        count = len(case.host.events) // 17
+    return count
+
+
+# Case 1: a pulse on every antenna at a known sample
+def case_pulse(args):
+    case = Case("pulse", args, seed=1)
+    slot = sample_slot(FIRST_PPS_SLOT // 3, 1)
+    zero, _ = planned_zero(slot)
+    taken = [3 * WINDOW * w for w in range(1, 5)]
+    for tag in taken[::2]:
+        case.stimulus.add_pulse(zero + tag + PULSE_OFFSET)
+    settings = dict(BASE_SETTINGS)
+    case.expect = Expectation(case.stimulus, settings)
+    case.expect.zero = (zero, zero)
+    threshold_between(case, taken[::2], taken[1::2], settings)
+    try:
+        case.start(settings)
+        checks.boot(case)
+        checks.write_settings(case, settings)
+        placement = checks.arm(case, slot)
+        if placement.left_zero != placement.right_zero:
+            raise CheckError("model places the sides on different samples")
+        count = run_events(case, taken)
+        if count < 2:
+            raise CheckError(f"only {count} events")
+
+        # time base registers after the arming edge
+        flags = case.host.read1(checks.PPS_FLAGS)
+        if flags & 1:
+            case.failures.append(f"phase alarm set for an edge in the middle bit (PPS_FLAGS 0x{flags:x})")
+            case.log(f"FAIL {case.failures[-1]}")
+        latch = case.host.read(0x010C, 2)
+        if latch != [0, 0]:
+            raise CheckError(f"PPS latch reads {latch}, sample zero expected")
+        checks.check_counters(case)
+        return case
+    finally:
+        case.close()
+
+
+# Case 2: a strong tone in one bin is zeroed
+def case_tone(args):
+    case = Case("tone", args, seed=2)
+    slot = sample_slot(FIRST_PPS_SLOT // 3, 1)
+    zero, _ = planned_zero(slot)
+    taken = [3 * WINDOW * w for w in range(0, 7)]
+    tone_bin = 40
+    case.stimulus.add_tone(bin_frequency(tone_bin), 300.0, zero + taken[2], zero + taken[-1] + WINDOW,
+                           channels=[0, 1, 5])
+    for tag in taken[4::2]:
+        case.stimulus.add_pulse(zero + tag + PULSE_OFFSET)
+    settings = dict(BASE_SETTINGS)
+    case.expect = Expectation(case.stimulus, settings)
+    case.expect.zero = (zero, zero)
+    threshold_between(case, taken[4::2], taken[1:4:2], settings)
+    try:
+        case.start(settings)
+        checks.boot(case)
+        checks.write_settings(case, settings)
+        checks.arm(case, slot)
+        run_events(case, taken)
+        zeroed = sum(int(result.zero[0, result.hop_settled, tone_bin].sum())
+                     for result in case.expect.results)
+        if zeroed == 0:
+            raise CheckError("the model zeroed no hop of the tone, so the case proves nothing")
+        case.log(f"model zeroed the tone bin in {zeroed} settled hops of channel 0")
+        flagged = case.host.read1(core_address(0x200 + tone_bin))
+        want = int(case.expect.core.flagger.flag_count[0, tone_bin])
+        if flagged != want:
+            raise CheckError(f"FLAG_COUNT[0][{tone_bin}] reads {flagged}, the model counts {want}")
+        return case
+    finally:
+        case.close()
+
+
+# Case 3: ADC1 and its PPS 5 us late, so every window waits for the right side
+def case_late(args):
+    delay_ps = 5.0e6
+    case = Case("late", args, [f"+adc1_delay_ps={delay_ps}"], seed=3)
+    slot = sample_slot(FIRST_PPS_SLOT // 3, 1)
+    zero, _ = planned_zero(slot)
+    taken = [3 * WINDOW * w for w in range(1, 6)]
+    for tag in taken[::2]:
+        case.stimulus.add_pulse(zero + tag + PULSE_OFFSET)
+    settings = dict(BASE_SETTINGS)
+    case.expect = Expectation(case.stimulus, settings)
+    case.expect.zero = (zero, zero)
+    threshold_between(case, taken[::2], taken[1::2], settings)
+    try:
+        case.start(settings)
+        checks.boot(case)
+        checks.write_settings(case, settings)
+        checks.arm(case, slot, right_extra_ps=delay_ps, adc1_delay_ps=delay_ps)
+        run_events(case, taken)
+
+        # every window starts after the right side has it, with no overrun
+        lag = []
+        for tag, at in case.sim.window_log[case.epoch_start:]:
+            left_ready = slot * BIT_PS + (tag + WINDOW) * 3 * BIT_PS
+            lag.append((at - left_ready) / 1e6)
+        overruns = case.host.read(0x0290, 2)
+        if overruns != [0, 0]:
+            raise CheckError(f"overruns {overruns} with late windows")
+        if min(lag) < delay_ps / 1e6:
+            raise CheckError(f"a window started {min(lag):.2f} us after the left side had it, "
+                             f"before the right side could")
+        case.log(f"windows start {min(lag):.2f} to {max(lag):.2f} us after the left side completes them")
+        return case
+    finally:
+        case.close()
+
+
+# Case 4: ADC1 skew against ADC0, PPS at each bit of a sample
+def case_skew(args, delay_ps, skew, positions, name):
+    fraction = {0.0: 0.0, 1000.0: 0.27, -1000.0: -0.27}.get(delay_ps, 0.0)
+    case = Case(name, args, [f"+adc1_delay_ps={delay_ps}"], seed=4)
+    first = FIRST_PPS_SLOT // 3
+    spacing = 3 * 3 * WINDOW * 8
+    arms = []
+    for k, position in enumerate(positions):
+        slot = 3 * (first + k * spacing // 3) + position
+        left, right = planned_zero(slot, delay_ps, fraction, skew)
+        arms.append((slot, left, right))
+        case.stimulus.add_pulse(left + 3 * WINDOW + PULSE_OFFSET)
+    settings = dict(BASE_SETTINGS)
+    case.expect = Expectation(case.stimulus, settings)
+    case.expect.zero = arms[0][1:]
+    threshold_between(case, [3 * WINDOW], [6 * WINDOW], settings)
+    try:
+        case.start(settings)
+        checks.boot(case)
+        checks.write_settings(case, settings)
+        for slot, left, right in arms:
+            checks.feed_windows(case)
+            placement = checks.arm(case, slot, fraction, skew, adc1_delay_ps=delay_ps)
+            alarm = slot % 3 != 1
+            flags = case.host.read1(checks.PPS_FLAGS)
+            if bool(flags & 1) != alarm:
+                case.failures.append(f"PPS at bit {slot % 3}: phase alarm {bool(flags & 1)}, expected {alarm}")
+                case.log(f"FAIL {case.failures[-1]}")
+            same = placement.left_zero - slot // 3 == 0 and placement.right_zero == placement.left_zero
+            case.log(f"bit {slot % 3}: alarm {alarm}, model gives {'the same' if same else 'different'} "
+                     f"sample zero on both sides")
+            if not alarm and not same:
+                raise CheckError("model places the sides apart without an alarm")
+            before = len(case.expect.records)
+            run_events(case, [3 * WINDOW, 6 * WINDOW])
+            if len(case.expect.records) == before:
+                raise CheckError("no event after this arming")
+        return case
+    finally:
+        case.close()
+
+
+# Case 5: two triggers in one window closer than the pre-trigger length
+def case_double(args):
+    case = Case("double", args, seed=5)
+    slot = sample_slot(FIRST_PPS_SLOT // 3, 1)
+    zero, _ = planned_zero(slot)
+    taken = [3 * WINDOW * w for w in range(1, 4)]
+    first_pulse = 1300
+    case.stimulus.add_pulse(zero + taken[0] + first_pulse)
+    case.stimulus.add_pulse(zero + taken[0] + first_pulse + 1500)
+    case.stimulus.add_pulse(zero + taken[2] + PULSE_OFFSET)
+    settings = dict(BASE_SETTINGS)
+    case.expect = Expectation(case.stimulus, settings)
+    case.expect.zero = (zero, zero)
+    threshold_between(case, [taken[0], taken[2]], [taken[1]], settings)
+    try:
+        case.start(settings)
+        checks.boot(case)
+        checks.write_settings(case, settings)
+        checks.arm(case, slot)
+        run_events(case, taken)
+        counters = case.expect.events.counters
+        if counters.refused < 1:
+            raise CheckError("the model refused no trigger, so the case proves nothing")
+        checks.check_counters(case)
+        case.log(f"model and station: {counters.triggers} accepted, {counters.refused} refused")
+        return case
+    finally:
+        case.close()
+
+
+# Case 6: full-scale clipped tones in several bins
+def case_clipped(args):
+    case = Case("clipped", args, seed=6)
+    slot = sample_slot(FIRST_PPS_SLOT // 3, 1)
+    zero, _ = planned_zero(slot)
+    taken = [3 * WINDOW * w for w in range(1, 5)]
+    for tag in taken[::2]:
+        for k, tone_bin in enumerate((24, 33, 41, 50)):
+            case.stimulus.add_tone(bin_frequency(tone_bin) + 2e5 * k, 1400.0,
+                                   zero + tag, zero + tag + WINDOW, phase=0.7 * k)
+    settings = dict(BASE_SETTINGS)
+    settings.update({8 * c + g: 0x003 for c in range(8) for g in range(8)})
+    case.expect = Expectation(case.stimulus, settings)
+    case.expect.zero = (zero, zero)
+    clipped = int((abs(case.stimulus.codes[:, zero + taken[0]:zero + taken[0] + WINDOW]) >= 2047).sum())
+    if clipped == 0:
+        raise CheckError("tones do not clip")
+    threshold_between(case, taken[::2], taken[1::2], settings)
+    try:
+        case.start(settings)
+        case.log(f"{clipped} clipped samples in the first tone window")
+        checks.boot(case)
+        checks.write_settings(case, settings)
+        checks.arm(case, slot)
+        run_events(case, taken)
+        checks.check_counters(case)
+        return case
+    finally:
+        case.close()
+
+
+# Case 7: core reset and lane reset in mid-traffic, Ethernet answering throughout
+def case_resets(args):
+    case = Case("resets", args, seed=7)
+    first = FIRST_PPS_SLOT // 3
+    rearm = [first + 3 * WINDOW * 12, first + 3 * WINDOW * 24]
+    slots = [3 * first + 1] + [3 * s + 1 for s in rearm]
+    zeros = [planned_zero(s)[0] for s in slots]
+    for zero in zeros:
+        case.stimulus.add_pulse(zero + 3 * WINDOW + PULSE_OFFSET)
+    settings = dict(BASE_SETTINGS)
+    case.expect = Expectation(case.stimulus, settings)
+    case.expect.zero = (zeros[0], zeros[0])
+    threshold_between(case, [3 * WINDOW], [6 * WINDOW], settings)
+    try:
+        case.start(settings)
+        checks.boot(case)
+        checks.write_settings(case, settings)
+        checks.arm(case, slots[0])
+        run_events(case, [3 * WINDOW, 6 * WINDOW])
+
+        for step, (kind, bit) in enumerate((("core reset", 0x2), ("left lane retrain", 0x4))):
+            # reset in the middle of a window, then keep the port busy until the core is back
+            checks.feed_windows(case)
+            case.host.idle(30)
+            case.host.write(CONTROL, bit)
+            reset_ps = case.sim.time_ps
+            case.log(f"{kind} requested at {reset_ps / 1e6:.1f} us")
+            answered = refused = 0
+            deadline = case.sim.time_us + 2000
+            while case.sim.time_us < deadline:
+                response = case.host.write(core_address(0x092), 0, accept={protocol.NOT_READY})
+                if response.status == protocol.OK and (refused > 0 or case.sim.time_ps - reset_ps > 300e6):
+                    break
+                refused += response.status == protocol.NOT_READY
+                answered += 1
+                case.host.idle(5)
+            status = case.host.read1(STATUS)
+            case.log(f"core answers again at {case.sim.time_us:.1f} us after {refused} 'core not ready' "
+                     f"and {answered - refused} ok, STATUS 0x{status:02x}")
+            case.host.poll(STATUS, 0x07, 0x07, 1500.0, step_us=20)
+            left, right = case.host.read(0x0280, 2)
+            case.host.write(checks.PPS_DELAY, (left & 0x7F) | ((right & 0x7F) << 8))
+
+            # the model drops windows that the reset cut short
+            checks.feed_windows(case, exclude_after_ps=reset_ps - 69e6)
+            case.fed = len(case.sim.window_log)
+            case.expect.core_reset()
+            case.last_tag = None
+            del case.arm_times[len(case.expect.zeros):]
+            placement = checks.arm(case, slots[step + 1])
+            if placement.left_zero != zeros[step + 1]:
+                raise CheckError("re-arm placed sample zero away from the plan")
+            run_events(case, [3 * WINDOW, 6 * WINDOW])
+
+        case.log(f"{case.sim.core_releases} core reset releases, "
+                 f"{case.sim.first_cycle_requests} with a register access in the first cycle")
+        return case
+    finally:
+        case.close()
+
+
+# Case 8: host restart and duplicate requests
+def case_session(args):
+    case = Case("session", args, seed=8)
+    try:
+        case.start(dict(BASE_SETTINGS))
+        host = case.host
+        case.sim.run_us(30)
+        host.arp()
+        host.open(0x5000, 100)
+        host.write(0x0020, 0x11111111)
+        first = host.sequence
+
+        # a duplicate gets the cached answer and is not executed again
+        duplicate = protocol.Request(protocol.WRITE, 0, host.session, first, 0x0020, [0x22222222])
+        host.transact(duplicate)
+        if host.read1(0x0020) != 0x11111111:
+            raise CheckError("a duplicate write was executed")
+
+        # a stale number is refused with L
+        stale = protocol.Request(protocol.WRITE, 0, host.session, first - 5, 0x0020, [0x33333333])
+        response = host.transact(stale)
+        if response.status != protocol.STALE:
+            raise CheckError("a stale request was not refused")
+
+        # a new session takes over, and the old one is refused with the new number
+        old_session, old_sequence = host.session, host.sequence
+        host.open(0x5000 + 77, 9)
+        host.write(0x0020, 0x44444444)
+        for request in (protocol.Request(protocol.OPEN, 0, old_session, old_sequence, 0),
+                        protocol.Request(protocol.WRITE, 0, old_session, old_sequence + 1, 0x0020,
+                                         [0x55555555])):
+            response = host.transact(request)
+            if response.status != protocol.SESSION or response.last != host.session:
+                raise CheckError(f"old session request answered {host.describe_response(response)}")
+        if host.read1(0x0020) != 0x44444444:
+            raise CheckError("SCRATCH changed by a refused request")
+
+        # a duplicate of the open and a retry across the sequence wrap
+        host.transact(protocol.Request(protocol.OPEN, 0, host.session, host.sequence, 0))
+        host.open(host.session + 1, 0xFFFFFFFE)
+        host.write(0x0020, 0x66666666)
+        host.write(0x0020, 0x77777777)
+        host.write(0x0020, 0x88888888)
+        if host.sequence != 1 or host.read1(0x0020) != 0x88888888:
+            raise CheckError("writes across the sequence wrap")
+        case.log(f"{host.responses} responses equal to the model")
+        return case
+    finally:
+        case.close()
+
+
+# Case 9: FCS error and malformed requests
+def case_malformed(args):
+    case = Case("malformed", args, seed=9)
+    try:
+        case.start(dict(BASE_SETTINGS))
+        host = case.host
+        if PLANT:
+            host.reference.registers.host[0x0020] = 1
+        case.sim.run_us(30)
+        host.arp()
+        host.open(0x7000, 0)
+
+        # a write with a bad FCS is dropped, and nothing is executed
+        request = protocol.Request(protocol.WRITE, 0, host.session, host.next_sequence(), 0x0020, [0xBAD])
+        frame = bytearray(host.request_frame(request))
+        frame[-1] ^= 0x5A
+        replies = host.exchange(bytes(frame), 100.0, expect_reply=False)
+        if replies:
+            raise CheckError("a frame with a bad FCS was answered")
+        host.sequence -= 1
+        if host.read1(0x0020) != 0:
+            raise CheckError("a frame with a bad FCS was executed")
+
+        # malformed requests, each against the model
+        bad = [
+            protocol.Request(protocol.WRITE, 1, host.session, host.sequence + 1, 0x0020, [1]),
+            protocol.Request(9, 0, host.session, host.sequence + 1, 0x0020),
+            protocol.Request(protocol.OPEN, 3, host.session, host.sequence + 1, 0),
+            protocol.Request(protocol.READ, 2, host.session, host.sequence + 1, 0x0024),
+            protocol.Request(protocol.WRITE, 0, host.session, host.sequence + 1, 0x0000, [5]),
+            protocol.Request(protocol.READ, 0, host.session, host.sequence + 1, 0x0022),
+        ]
+        for request in bad:
+            response = host.transact(request)
+            case.log(f"{host.describe(request)}: {host.describe_response(response)}")
+            if response is None or response.status == protocol.OK:
+                raise CheckError("a malformed request was accepted")
+
+        # bad magic and a short datagram are dropped without a reply
+        for payload in (b"\x12\x34" + request.to_bytes()[2:], b"\x4f\x50\x02"):
+            frame = packets.udp_frame(HOST, STATION, payload)
+            if host.reference.receive(frame) or host.exchange(frame, 60.0, expect_reply=False):
+                raise CheckError("a datagram without the request magic was answered")
+
+        # the port still answers
+        host.write(0x0020, 0x1234)
+        if host.read1(0x0020) != 0x1234:
+            raise CheckError("SCRATCH after the malformed requests")
+        case.log(f"{host.responses} responses equal to the model")
+        return case
+    finally:
+        case.close()
+
+
+def cases(args):
+    listed = [("1 pulse at a known sample", lambda: case_pulse(args)),
+              ("2 tone zeroed by the flagger", lambda: case_tone(args)),
+              ("3 late windows", lambda: case_late(args)),
+              ("4 ADC1 skew +1 ns", lambda: case_skew(args, 1000.0, 0, (0, 1, 2), "skew-p1ns")),
+              ("4 ADC1 skew -1 bit", lambda: case_skew(args, -BIT_PS, -1, (0, 1, 2), "skew-m1bit")),
+              ("5 double trigger", lambda: case_double(args)),
+              ("6 clipped tones", lambda: case_clipped(args)),
+              ("7 core and lane resets", lambda: case_resets(args)),
+              ("8 host restart and duplicates", lambda: case_session(args)),
+              ("9 FCS error and malformed requests", lambda: case_malformed(args))]
+    if args.full:
+        listed += [("4 ADC1 skew 0", lambda: case_skew(args, 0.0, 0, (0, 1, 2), "skew-0")),
+                   ("4 ADC1 skew -1 ns", lambda: case_skew(args, -1000.0, 0, (0, 1, 2), "skew-m1ns")),
+                   ("4 ADC1 skew +1 bit", lambda: case_skew(args, BIT_PS, 1, (0, 1, 2), "skew-p1bit")),
+                   ("4 ADC1 skew +1 bit uncalibrated", lambda: case_skew(args, BIT_PS, 0, (1, 2, 0),
+                                                                         "skew-p1bit-raw"))]
+    if args.only:
+        listed = [(name, run) for name, run in listed if any(key in name for key in args.only)]
+    return listed
+
+
+def run_one(name, run):
+    started = time.time()
+    try:
+        case = run()
+        if case.failures:
+            raise CheckError(f"{len(case.failures)} failed checks, first: {case.failures[0]}")
+        print(f"PASS {name} ({time.time() - started:.0f} s)", flush=True)
+        return True
+    except (CheckError, SimulationError) as error:
+        print(f"FAIL {name}: {error} ({time.time() - started:.0f} s)", flush=True)
+    except Exception:
+        print(f"FAIL {name}: testbench error\n{traceback.format_exc()}", flush=True)
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--binary", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--full", action="store_true")
+    parser.add_argument("--only", nargs="*")
+    parser.add_argument("--plant", action="store_true",
+                        help="corrupt the first event datagram and the model's SCRATCH reset value "
+                             "to show that the compares fail")
+    args = parser.parse_args()
+    if not os.access(args.binary, os.X_OK):
+        print(f"FAIL simulation binary {args.binary} missing\n0 passed, 1 failed")
+        return 1
+    global PLANT
+    PLANT = args.plant
+    listed = cases(args)
+    started = time.time()
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda item: run_one(*item), listed))
+    passed = sum(results)
+    failed = len(results) - passed
+    for (name, _), ok in zip(listed, results):
+        print(f"  {'pass' if ok else 'FAIL'}  {name}")
+    print(f"test-top: {time.time() - started:.0f} s")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed or not results else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,162 @@
+# Checks shared by the top-level cases
+
+import numpy as np
+
+from station_model import packets, protocol
+from host import HOST, STATION, CheckError
+from scenario import BIT_PS, WINDOW, expected_frames
+
+CORE = protocol.CORE_BASE
+STATUS, CONTROL, PPS_FLAGS, PPS_DELAY, PPS_SKEW = 0x0008, 0x000C, 0x0114, 0x0128, 0x0104
+LOCKED_ALL = 0x0F
+ARMED = 0x30
+
+
+def core_address(index):
+    return CORE + 4 * index
+
+
+def boot(case, timeout_us=3000.0):
+    """ARP, open a session and wait for both sides locked and the core released."""
+    host, sim = case.host, case.sim
+    sim.run_us(30)
+    host.arp()
+    host.open(case.session, 0)
+    identity = host.read(0x0000, 2)
+    if identity != [0x4F4D4E49, 0x00010000]:
+        raise CheckError(f"ID and VERSION read {identity}")
+    status = host.poll(STATUS, LOCKED_ALL, LOCKED_ALL, timeout_us, step_us=50.0)
+    case.log(f"station up at {sim.time_us:.0f} us, STATUS 0x{status:02x}")
+
+    # put the PPS sampling on the same delay as the trained frame clock
+    left, right = host.read(0x0280, 2)
+    host.write(PPS_DELAY, (left & 0x7F) | ((right & 0x7F) << 8))
+    case.log(f"FCO delays {left} and {right} taps, PPS delays set to match")
+    return left, right
+
+
+def write_settings(case, settings):
+    for index, value in sorted(settings.items()):
+        case.host.write(core_address(index), value)
+
+
+def arm(case, slot, fraction=0.0, skew=0, right_extra_ps=0.0, adc1_delay_ps=0.0):
+    """Arm, give one PPS edge and return the placement the model expects."""
+    from scenario import edge_bits
+    host, sim = case.host, case.sim
+    host.write(PPS_SKEW, skew & 0xFF)
+    host.write(CONTROL, 0x1)
+    case.arm_times.append(sim.time_ps)
+    host.idle(10)
+    if sim.slot >= slot - 3000:
+        raise CheckError(f"arming finished at ADC0 bit {sim.slot}, after the planned PPS at bit {slot}")
+    sim.pps(slot, fraction, right_extra_ps)
+    left_bit, right_bit, margin = edge_bits(slot, fraction, adc1_delay_ps - right_extra_ps)
+    host_count = int(sim.time_ps / 8000)
+    from station_model.timebase import TimeBase
+    case.expect.timebase = TimeBase(skew=skew)
+    placement = case.expect.arm(left_bit, right_bit, skew, host_count)
+    case.epoch_start = len(sim.window_log)
+    wait_us = (slot * BIT_PS - sim.time_ps) / 1e6 + 40
+    host.idle(max(wait_us, 1))
+    host.poll(STATUS, ARMED, ARMED, 200.0, step_us=10.0)
+    edges = host.read1(0x0124)
+    case.log(f"PPS_EDGES 0x{edges:04x}: station saw the edge at left bit {edges & 0xF}, "
+             f"right bit {(edges >> 8) & 0xF}; the model expects {left_bit % 3} and {right_bit % 3}")
+    case.log(f"armed on left bit {left_bit} (position {left_bit % 3}), right bit {right_bit}, "
+             f"skew register {skew}, sample zero at ADC0 {placement.left_zero} and ADC1 {placement.right_zero}")
+    return placement
+
+
+def feed_windows(case, until_ps=None, exclude_after_ps=None):
+    """Run the model over the windows the core has started since the last arm."""
+    log = case.sim.window_log
+    while case.fed < len(log):
+        tag, at = log[case.fed]
+        if until_ps is not None and at > until_ps:
+            break
+        if exclude_after_ps is not None and at > exclude_after_ps:
+            case.fed += 1
+            continue
+        if case.last_tag is not None and tag != 0 and tag != case.last_tag + 3 * WINDOW:
+            raise CheckError(f"window tag {tag} follows {case.last_tag}: a taken window was lost")
+        case.last_tag = tag
+        epoch = case.expect.epoch + (tag == 0)
+        next_arm = case.arm_times[epoch + 1] if epoch + 1 < len(case.arm_times) else None
+        hold = True if next_arm is not None and at > next_arm else None
+        if epoch + 1 > len(case.expect.zeros):
+            break
+        case.expect.window(tag, hold)
+        case.fed += 1
+
+
+def wait_events(case, count, timeout_us):
+    """Idle until count events have arrived in full."""
+    host, sim = case.host, case.sim
+    deadline = sim.time_us + timeout_us
+    while len(host.events) < 17 * count and sim.time_us < deadline:
+        host.idle(50)
+    return len(host.events) // 17
+
+
+def describe_difference(got, want):
+    """Every differing header field of two event records, and the first differing trace sample."""
+    found = []
+    for name in ("number", "index", "pretrigger", "beams", "rfi", "second", "latch", "alarm", "filled"):
+        if getattr(got, name) != getattr(want, name):
+            found.append(f"header {name} {getattr(got, name)} expected {getattr(want, name)}")
+    for channel in range(8):
+        a = np.array(got.traces[channel])
+        b = np.array(want.traces[channel])
+        if not np.array_equal(a, b):
+            first = int(np.nonzero(a != b)[0][0])
+            shifts = [s for s in range(-40, 41) if s and np.array_equal(a[max(s, 0):len(a) + min(s, 0)],
+                                                                       b[max(-s, 0):len(b) + min(-s, 0)])]
+            hint = f", matches the model shifted by {shifts[0]} samples" if shifts else ""
+            found.append(f"channel {channel} sample {first}: {int(a[first])} expected {int(b[first])}"
+                         f" ({int((a != b).sum())} of {len(a)} differ{hint})")
+    if not found:
+        return "fragment framing"
+    if not any(text.startswith("channel") for text in found):
+        found.append("all eight traces match")
+    return "; ".join(found)
+
+
+def check_events(case, event_port=7001):
+    """Every received datagram against the model's frames, in order."""
+    received = [frame for _, frame in case.host.events]
+    with open(f"{case.work}/events.txt", "w") as handle:
+        handle.write("".join(f"{at} {frame.hex()}\n" for at, frame in case.host.events))
+    wanted = [frame for record in case.expect.records
+              for frame in expected_frames(record, HOST, STATION, event_port)]
+    got_events = len(received) // 17
+    if len(received) % 17:
+        raise CheckError(f"{len(received)} event datagrams, not a whole number of events")
+    problems = []
+    first = getattr(case, "checked_events", 0)
+    for number in range(first, min(got_events, len(case.expect.records))):
+        block = received[17 * number:17 * number + 17]
+        if block != wanted[17 * number:17 * number + 17]:
+            payloads = [packets.parse_frame(frame).udp["payload"] for frame in block]
+            try:
+                got = packets.reassemble(payloads)
+            except packets.FrameError as error:
+                problems.append(f"event {number}: {error}")
+                continue
+            problems.append(f"event {number}: {describe_difference(got, case.expect.records[number])}")
+    case.checked_events = min(got_events, len(case.expect.records))
+    if got_events != len(case.expect.records):
+        problems.append(f"{got_events} events received, the model gives {len(case.expect.records)}")
+    if problems:
+        raise CheckError(" | ".join(problems))
+    return got_events
+
+
+def check_counters(case, names=("TRIGGERS", "REFUSED")):
+    indices = {"TRIGGERS": 0x100, "REFUSED": 0x101, "VETOED": 0x102, "TRUNCATED": 0x103}
+    counters = case.expect.events.counters
+    for name in names:
+        value = case.host.read1(core_address(indices[name]))
+        want = counters.register(indices[name])
+        if value != want:
+            raise CheckError(f"{name} reads {value}, the model counts {want}")
