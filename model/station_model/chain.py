@@ -91,6 +91,8 @@ class CoreModel:
         self.sum_history = np.zeros((ANTENNAS, env.DELAY_SPAN + env.HALF), dtype=np.int64)
         self.previous_tag = None
         self.previous_length = None
+        self.previous_result = None
+        self.previous_delay = None
         self.run_offset = 0
         self.windows = 0
         self.runs = 0
@@ -170,8 +172,10 @@ class CoreModel:
         self.clean_tail = cleaned[:, -CLEAN_TAIL:]
 
         # Beams from the corrected history
-        history = np.concatenate([self.sum_history[:, :-env.HALF], sums[:, :env.HALF]], axis=1)
-        history = history[:, -env.DELAY_SPAN:]
+        corrected = np.concatenate([self.sum_history[:, :-env.HALF], sums[:, :env.HALF]], axis=1)
+        if continues and self.previous_result is not None:
+            self.settle_tail(self.previous_result, corrected, quadrature, envelopes, sums)
+        history = corrected[:, -env.DELAY_SPAN:]
         total_delay = env.delays(self.settings)
         beams = env.beam_sums(history, sums[:, env.HALF:], total_delay)
         self.sum_history = np.concatenate([history, sums[:, env.HALF:]], axis=1)[
@@ -186,7 +190,7 @@ class CoreModel:
         beam_settled = ((index[None, :] >= env.ENVELOPE_SETTLED + late)
                         & (item[None, :] <= length - 1 - env.HALF + early))
 
-        return WindowResult(
+        result = WindowResult(
             tag=tag % TAG_MODULUS, run_offset=self.run_offset, new_run=not continues,
             length=length, hops=hops, hop_settled=hops >= SETTLED_HOP,
             analysis=bins, flagger=flags, synthesis=rebuilt, frames=flags.frames,
@@ -197,3 +201,26 @@ class CoreModel:
             beams=beams, beam_settled=beam_settled,
             flag_count=self.flagger.flag_count.copy(), integrated=self.flagger.integrated.copy(),
             rfi_frames=self.flagger.rfi_frames.copy())
+        self.previous_result = result
+        self.previous_delay = total_delay
+        return result
+
+    def settle_tail(self, result, corrected, quadrature, envelopes, sums):
+        """Give the previous window's last 15 items their true values, in place.
+
+        Only beams of those items can use the corrected envelopes, because
+        every delay looks back in time.
+        """
+        tail = slice(-env.HALF, None)
+        result.hilbert_q[:, tail] = quadrature[:, :env.HALF]
+        result.envelopes[:, tail] = envelopes[:, :env.HALF]
+        result.antenna_sums[:, tail] = sums[:, :env.HALF]
+        result.envelope_settled[tail] = result.sample_index[tail] >= env.ENVELOPE_SETTLED
+
+        # recompute with the delays the window ran with
+        delay = self.previous_delay
+        result.beams[:, tail] = env.beam_sums(corrected[:, :-env.HALF], corrected[:, -env.HALF:],
+                                              delay)
+        late = delay.max(axis=1)[:, None]
+        result.beam_settled[:, tail] = (result.sample_index[None, tail]
+                                        >= env.ENVELOPE_SETTLED + late)

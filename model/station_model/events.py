@@ -14,6 +14,7 @@ WINDOW = 4096
 CLEAN_LATENCY = 192
 CLEAN_SETTLED = 192
 ENVELOPE_SETTLED = 207
+ENVELOPE_WAIT = 15
 FRAME = 1024
 PRETRIGGER_MIN = 64
 COUNT_MODULUS = 1 << 48
@@ -89,7 +90,7 @@ class Event:
     traces: np.ndarray      # CHANNELS x TRACE
     trigger: int            # run sample of the trigger
     start: int              # run sample of trace sample 0
-    frozen_at: int          # sample index of the last trace sample
+    frozen_at: int          # sample index at the freeze or veto
 
     def record(self, number, timebase=None):
         """Packet view of the event with the host's number and PPS time."""
@@ -154,6 +155,8 @@ class EventUnit:
         self.counters = Counters()
         self.events = []
         self.discarded = []
+        self.sealing = []
+        self.tail = None
         self.reset_run()
 
     # run state
@@ -171,6 +174,12 @@ class EventUnit:
             self.counters.truncated += 1
             self.drop_pending("truncated")
         self.stop_recording()
+
+        # frames left undecided at the run end never flag
+        if self.run_tag is not None:
+            index = (self.run_tag + self.run_end) % COUNT_MODULUS
+            for sealed in list(self.sealing):
+                self.decide(sealed, index)
         self.reset_run()
 
     def drop_pending(self, reason):
@@ -187,6 +196,11 @@ class EventUnit:
         """Stop recording, discard the pending event, keep frozen buffers."""
         if self.pending is not None:
             self.drop_pending("core reset")
+        for sealed in self.sealing:
+            self.discarded.append(("core reset", sealed))
+            self.state[sealed.buffer] = "free"
+        self.sealing = []
+        self.tail = None
         self.stop_recording()
         self.reset_run()
         self.counters = Counters()
@@ -210,12 +224,23 @@ class EventUnit:
         """Run one window through the trigger.
 
         hold is None, True for the whole window, or the window item from
-        which the core is held to the end of the window.
+        which the core is held to the end of the window. In continuous mode
+        the last 15 items wait for the next window, which settles their
+        beams when it continues the run.
         """
         data = window_data(result)
         length = data.length
         first = data.first
         run_tag = (data.tag - data.run_offset) % COUNT_MODULUS
+        if hold is True:
+            hold_from = 0
+        elif hold is None or hold is False:
+            hold_from = length
+        else:
+            hold_from = int(hold)
+
+        # finish the previous window first
+        self.finish()
 
         # start or continue the run
         continues = self.run_tag == run_tag and self.run_end == first - 1 and data.run_offset > 0
@@ -232,25 +257,48 @@ class EventUnit:
                 self.counters.rfi_frames[key[0]] += 1
             self.frame_flags[key] = self.frame_flags.get(key, False) or flagged
 
+        # hold back the items whose envelopes need the next window
+        split = length - ENVELOPE_WAIT if self.continuous else length
+        self.run_items(data, 0, split, hold_from)
+        if split < length:
+            self.tail = (result, split, hold_from)
+
+    def finish(self):
+        """Run the items held back from the last window.
+
+        Call it when no further window follows, before reading the results
+        of a continuous run.
+        """
+        if self.tail is None:
+            return
+        result, begin, hold_from = self.tail
+        self.tail = None
+        data = window_data(result)
+        self.run_items(data, begin, data.length, hold_from)
+
+    def run_items(self, data, begin, end, hold_from):
+        first = data.first
+        run_tag = self.run_tag
+        window_last = first + data.length - 1
+
         # find triggering samples and their beams
         settings = self.settings
         thresholds = np.asarray(settings.thresholds).reshape(BEAMS, 1)
         enabled = np.array([(settings.beam_enable >> b) & 1 for b in range(BEAMS)],
                            dtype=bool).reshape(BEAMS, 1)
-        over = (data.beams >= thresholds) & data.beam_settled & enabled
+        over = ((data.beams[:, begin:end] >= thresholds) & data.beam_settled[:, begin:end]
+                & enabled)
         masks = (over * (1 << np.arange(BEAMS)).reshape(BEAMS, 1)).sum(axis=0)
-        if hold is True:
-            hold_from = 0
-        elif hold is None or hold is False:
-            hold_from = length
-        else:
-            hold_from = int(hold)
 
-        window_last = first + length - 1
-        for n in range(length):
+        for n in range(begin, end):
             s = first + n
             index = (run_tag + s) % COUNT_MODULUS
             held = n >= hold_from
+
+            # decide complete traces whose last frame is now known
+            for sealed in list(self.sealing):
+                if self.decided(sealed, s):
+                    self.decide(sealed, index)
 
             # hold stops recording and drops an event not yet complete
             if held:
@@ -267,7 +315,7 @@ class EventUnit:
                 self.memory[self.recording, :, s % self.trace] = data.cleaned[:, n]
 
             # trigger on a beam at or above threshold
-            mask = int(masks[n])
+            mask = int(masks[n - begin])
             refused = False
             if mask and self.pending is None:
                 start = s - self.pretrigger
@@ -280,9 +328,12 @@ class EventUnit:
                 self.counters.refused += 1
             self.refusing = refused
 
-            # freeze after the last trace sample
+            # complete the trace at its last sample
             if self.pending is not None and s == self.pending.start + self.trace - 1:
-                self.freeze(index)
+                self.complete(index)
+                sealed = self.sealing[-1]
+                if self.decided(sealed, s):
+                    self.decide(sealed, index)
 
     def conditions(self, start, held, window_last):
         """Acceptance conditions besides the beam condition."""
@@ -310,26 +361,51 @@ class EventUnit:
                 self.record_start = s
                 return
 
-    def freeze(self, index):
+    def complete(self, index):
         pending = self.pending
         buffer = pending.buffer
         self.pending = None
-        first_frame = pending.start // FRAME
-        last_frame = (pending.start + self.trace - 1) // FRAME
-        rfi = 0
-        for channel in range(CHANNELS):
-            if any(self.frame_flags.get((channel, j), False)
-                   for j in range(first_frame, last_frame + 1)):
-                rfi |= 1 << channel
         start_index = (self.run_tag + pending.start) % COUNT_MODULUS
         addresses = (pending.start + np.arange(self.trace)) % self.trace
         event = Event(buffer=buffer, index=start_index, pretrigger=self.pretrigger,
-                      beams=pending.beams, rfi=rfi,
+                      beams=pending.beams, rfi=0,
                       traces=self.memory[buffer][:, addresses].copy(),
                       trigger=pending.trigger, start=pending.start, frozen_at=index)
         self.recording = None
         self.record_start = None
         self.trace_start[buffer] = pending.start
+        self.state[buffer] = "sealing"
+        self.sealing.append(event)
+
+    def decided(self, event, s):
+        """Whether the last frame of the trace is decided at run sample s.
+
+        A frame counts as decided once its flag has reached the unit, which
+        for the chain model is the window in which the frame ends. Without a
+        flag it is decided when its last sample enters the core, 192
+        samples before that sample leaves. Frames 0 and 1 of a run are never
+        decided, so a trace that ends in them does not wait.
+        """
+        last_frame = (event.start + self.trace - 1) // FRAME
+        if last_frame < 2:
+            return True
+        if any((channel, last_frame) in self.frame_flags for channel in range(CHANNELS)):
+            return True
+        return s >= FRAME * (last_frame + 1) - 1 - CLEAN_LATENCY
+
+    def decide(self, event, index):
+        """Freeze a complete trace, or drop it when the veto finds a flag."""
+        self.sealing.remove(event)
+        buffer = event.buffer
+        first_frame = event.start // FRAME
+        last_frame = (event.start + self.trace - 1) // FRAME
+        rfi = 0
+        for channel in range(CHANNELS):
+            if any(self.frame_flags.get((channel, j), False)
+                   for j in range(first_frame, last_frame + 1)):
+                rfi |= 1 << channel
+        event.rfi = rfi
+        event.frozen_at = index
 
         # drop a vetoed event and return its buffer at once
         if self.settings.veto and rfi:

@@ -20,7 +20,10 @@ to predict every event, datagram, register response and PPS time tag.
 of run samples `run_offset - 192` to `run_offset + W - 193`, the beam sums
 with their settled flags and the frame flags of each channel. State carries
 over from window to window, so a run that spans contiguous windows is
-handled when you construct the unit with `continuous=True`. Accepted events
+handled when you construct the unit with `continuous=True`. In that mode
+the last 15 items of each window wait for the next call, because their
+beams are settled only when the next window continues the run. Call
+`finish()` after the last window to run them. Accepted events
 collect in `events` and the core status block in `counters`.
 `status(index, core)` gives a core status word, with `WINDOWS`, `RUNS` and
 `RFI_FRAMES` taken from the chain model when you pass it.
@@ -67,7 +70,9 @@ the specification says otherwise.
 | Refused count | One per run of consecutive refused samples. A sample that is accepted or lies inside a pending trace ends the run. A disabled trigger and a hold refuse, as the specification lists them |
 | Buffer that takes over recording | The lowest-numbered free buffer. It starts recording at the sample where it takes over |
 | Run start and hold | Release the recording buffer and drop an accepted event not yet frozen. The lowest-numbered free buffer takes over at the first sample of the run or after the hold |
-| Vetoed event | Its buffer returns to the free pool when the veto is decided and is never shown full. The model decides at the last trace sample |
+| Complete trace | Waits in its buffer until the last frame it overlaps is decided, then freezes or is vetoed. The next buffer takes over recording meanwhile. Frames 0 and 1 of a run are never decided, so a trace that ends in them does not wait. A run that ends first decides the trace with the flags known then |
+| Frame decided | The model takes a frame as decided once its flag has arrived with a window, or else when its last sample enters the core (run sample `1024 j + 831` of the cleaned stream). The RTL can decide later within that window, which moves the freeze and can change the buffer that records next, but not the event's contents |
+| Vetoed event | Its buffer returns to the free pool when the veto is decided and is never shown full |
 | Core reset | Also clears the core status counters |
 | `PRETRIGGER` outside 64 to `TRACE - 64` | Clamped into that range |
 | Core status counters | 32 bits, wrapping. The clear command clears all but `WINDOWS` and `RUNS` |

@@ -36,6 +36,15 @@ previous window's length. Every other window, and the first, starts a new
 run. The settling offsets count from the run start and do not change with
 `W`.
 
+The envelopes of a window's last 15 items need the next window's cleaned
+samples. `process_window` returns them computed with zeros in their place
+and marked unsettled. When the next window continues the run, the model
+rewrites those items of the previous `WindowResult` in place (`hilbert_q`,
+`envelopes`, `antenna_sums`, `beams` and both settled flags), so keep the
+result object and read it again after the next call. A window that starts a
+new run leaves them unsettled. The last 15 beam items are recomputed with
+the delays that the window ran with.
+
 Settings are applied at window boundaries. A register write therefore
 belongs between two calls of `process_window`, and the testbench must write
 the RTL's settings at a matching point.
@@ -105,13 +114,14 @@ The model takes these readings where the specification leaves a choice.
 |---|---|
 | Outlier test on the hop that seeds the median tracker | Compares with the seeded value `max(p, F)` |
 | Requantization shift field of 0 or 9 to 15 | Clamped to 1 and 8 |
-| Envelope of the last 15 items of a window | Needs the next window's cleaned samples, so the item is computed with zeros there and marked unsettled. The history used by later beam sums is corrected when the next window arrives |
+| Envelope of the last 15 items of a window | Computed with zeros for the next window's samples and marked unsettled. When the next window continues the run, the items and the beam sums that use them are corrected and settled in the previous result |
 | Beam `b` settled | `s >= 207 + max_a(A_a + D_(b,a))`, and every envelope it adds is settled |
 | Integration period | Counts settled hops from reset or the clear command and ends when the count reaches `2^N` with the current `N` |
 | Clear command | Clears flag counters, integrated power, the period count and the flagged-frame counts |
 | Median tracker, integration and slow power | Kept across runs, seeded once after reset |
 | Frame sums and the previous frame power | Restart with every run |
 | Register values | Held masked to their defined fields |
+| Veto timing | A complete trace waits until the last frame it overlaps is decided, then freezes or is vetoed. Frames 0 and 1 of a run are never decided, so a trace that ends in them does not wait. A run that ends first decides the trace with the flags known by then |
 | Quarter turns `(-j)^(a c)`, `(-j)^(b d)` and `(-j)^(f h)` of the IFFT | Conjugated to `(+j)^(...)` along with `K16*` and `T*`, because only then is the IFFT the conjugate transform |
 
 ## Coefficients
