@@ -15,6 +15,9 @@ LANE_RTL      := rtl/shell/sync_level.sv rtl/shell/lane_io.sv rtl/shell/lane_gea
 # 180-sample offset of the fast-clock case. The full-rate build runs the same cases in FULL_TARGETS.
 PPS_SCALED    := 1800000
 
+# every unit's waivers apply when the whole design is linted
+UNIT_VLT      := coeffs/lint.vlt $(sort $(wildcard tb/unit/*/*.vlt))
+
 .PHONY: lint-shell test-shell test-shell-bridge test-shell-time-base test-shell-lanes test-shell-full synth pack pnr
 
 lint-shell:
@@ -23,7 +26,7 @@ lint-shell:
 	  verilator --lint-only -Wall --timescale 1ps/1fs $(SHELL_VLT) $(RTL_WRAP) $(SHELL_MODELS) \
 	    $(SHELL_RTL) --top-module $$top || exit 1; done
 	@echo "lint-shell: station_top with core and host"
-	@verilator --lint-only -Wall --timescale 1ps/1fs $(SHELL_VLT) $(RTL_PKG) $(HOST_RTL) $(RTL_WRAP) \
+	@verilator --lint-only -Wall --timescale 1ps/1fs $(UNIT_VLT) $(RTL_PKG) $(HOST_RTL) $(RTL_WRAP) \
 	  rtl/ecp5_models/*.sv $(SHELL_RTL) $(RTL_CORE) rtl/top/station_top.sv --top-module station_top
 	@echo "lint-shell: clean"
 

@@ -217,9 +217,9 @@ module analysis_bank
     logic signed [14:0] rounded;
     branch  = 31'(first) + 31'(second);
     rounded = 15'(branch >>> 17) + 15'(branch[16]);
-    if (rounded > 15'sd2047)       return 12'sd2047;
-    else if (rounded < -15'sd2047) return -12'sd2047;
-    else                           return S'(rounded);
+    if (!rounded[14] && rounded[13:11] != '0)                             return 12'sd2047;
+    else if (rounded[14] && (rounded[13:11] != '1 || rounded[10:0] == '0)) return -12'sd2047;
+    else                                                                   return S'(rounded);
   endfunction
 
   logic signed [S-1:0] a_upper_re, a_upper_im, a_lower_re, a_lower_im;
@@ -423,15 +423,16 @@ module analysis_bank
     v_im_4 <= 20'(v_im_3 >>> (q_v_3 + 1'b1));
   end
 
-  // flag values beyond 13 bits and clip to 12
+  // Flag values beyond 13 bits and clip to 12. Both test the bits above
+  // the limit, because a compare with a constant builds a carry chain.
   function automatic logic signed [11:0] clip(input logic signed [19:0] value);
-    if (value > 20'sd2047)       return 12'sd2047;
-    else if (value < -20'sd2047) return -12'sd2047;
-    else                         return 12'(value);
+    if (!value[19] && value[18:11] != '0)                           return 12'sd2047;
+    else if (value[19] && (value[18:11] != '1 || value[10:0] == '0)) return -12'sd2047;
+    else                                                             return 12'(value);
   endfunction
 
-  function automatic logic wide(input logic signed [19:0] value);
-    return value > 20'sd4095 || value < -20'sd4096;
+  function automatic logic wide(input logic [7:0] upper);
+    return upper != '0 && upper != '1;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -439,8 +440,8 @@ module analysis_bank
     out_h_im  <= clip(h_im_4);
     out_v_re  <= clip(v_re_4);
     out_v_im  <= clip(v_im_4);
-    out_h_bad <= wide(h_re_4) || wide(h_im_4);
-    out_v_bad <= wide(v_re_4) || wide(v_im_4);
+    out_h_bad <= wide(h_re_4[19:12]) || wide(h_im_4[19:12]);
+    out_v_bad <= wide(v_re_4[19:12]) || wide(v_im_4[19:12]);
   end
 
   always_comb begin

@@ -200,10 +200,15 @@ module fft_engine #(
   logic signed [16:0] r_upper_re, r_upper_im, r_lower_re, r_lower_im;
 
   if (INVERSE) begin : clip_first
+    // Test the bits above the limit instead of comparing with a constant,
+    // which would build two carry chains per clip.
     function automatic logic signed [16:0] clip(input logic signed [W_E-1:0] value);
-      if (value > W_E'(65535))       return 17'sd65535;
-      else if (value < -W_E'(65535)) return -17'sd65535;
-      else                           return 17'(value);
+      logic over, under;
+      over  = !value[W_E-1] && value[W_E-2:16] != '0;
+      under = value[W_E-1] && (value[W_E-2:16] != '1 || value[15:0] == '0);
+      if (over)       return 17'sd65535;
+      else if (under) return -17'sd65535;
+      else            return 17'(value);
     endfunction
 
     always_ff @(posedge clk) begin
@@ -319,12 +324,16 @@ module fft_engine #(
 
   // clip the inverse output
   if (INVERSE) begin : clip_second
-    localparam logic signed [W_H-1:0] LIMIT = W_H'((1 <<< (OUT_WIDTH - 1)) - 1);
+    localparam int K = OUT_WIDTH - 1;
+    localparam logic signed [OUT_WIDTH-1:0] LIMIT = OUT_WIDTH'((1 <<< K) - 1);
 
     function automatic logic signed [OUT_WIDTH-1:0] clip(input logic signed [W_H-1:0] value);
-      if (value > LIMIT)       return OUT_WIDTH'(LIMIT);
-      else if (value < -LIMIT) return OUT_WIDTH'(-LIMIT);
-      else                     return OUT_WIDTH'(value);
+      logic over, under;
+      over  = !value[W_H-1] && value[W_H-2:K] != '0;
+      under = value[W_H-1] && (value[W_H-2:K] != '1 || value[K-1:0] == '0);
+      if (over)       return LIMIT;
+      else if (under) return -LIMIT;
+      else            return OUT_WIDTH'(value);
     endfunction
 
     always_ff @(posedge clk) begin

@@ -27,6 +27,14 @@ module fft_k16_multiplier
     $error("K16 in the coefficient package differs from the shift-add terms");
   end
 
+  // Carry the rounding half LSB inside the products where it is free. The
+  // 15137 products take it as bit 3 of 16 x, which is always zero, and the
+  // other constants take it in the empty operand of the final adder, so no
+  // rounding incrementer is built.
+  localparam bit FOLD = !EVEN && SHIFT >= 11 && SHIFT <= 14;
+  localparam logic [OW-1:0] HALF = FOLD ? OW'(1) << (SHIFT - 1) : '0;
+  localparam logic [N+3:0] HALF15 = FOLD ? (N+4)'(1) << (SHIFT - 11) : '0;
+
   logic [3:0] conjugated;
   logic [1:0] base;
   logic [1:0] turns;
@@ -66,8 +74,8 @@ module fft_k16_multiplier
   logic signed [N+3:0] x15, y15;
   logic signed [N+2:0] s3, d3;
 
-  assign x15 = ((N+4)'(x1) <<< 4) - (N+4)'(x1);
-  assign y15 = ((N+4)'(y1) <<< 4) - (N+4)'(y1);
+  assign x15 = (((N+4)'(x1) <<< 4) | HALF15) - (N+4)'(x1);
+  assign y15 = (((N+4)'(y1) <<< 4) | HALF15) - (N+4)'(y1);
   assign s3  = ((N+3)'(s1) <<< 1) + (N+3)'(s1);
   assign d3  = ((N+3)'(d1) <<< 1) + (N+3)'(d1);
 
@@ -127,16 +135,16 @@ module fft_k16_multiplier
   always_comb begin
     case (base2)
       2'd0: begin
-        first_re  = OW'(x2) <<< 14;  second_re = '0;
-        first_im  = OW'(y2) <<< 14;  second_im = '0;
+        first_re  = OW'(x2) <<< 14;  second_re = HALF;
+        first_im  = OW'(y2) <<< 14;  second_im = HALF;
         subtract_re = 1'b0;
         subtract_im = 1'b0;
         negate_re   = EVEN && turns2[1];
         negate_im   = EVEN && (turns2[1] ^ turns2[0]);
       end
       2'd2: begin
-        first_re  = '0;  second_re = turns2[0] ? d11585 : s11585;
-        first_im  = '0;  second_im = turns2[0] ? s11585 : d11585;
+        first_re  = HALF;  second_re = turns2[0] ? d11585 : s11585;
+        first_im  = HALF;  second_im = turns2[0] ? s11585 : d11585;
         subtract_re = !EVEN && turns2[1];
         subtract_im = !EVEN && (turns2[1] ^ turns2[0]);
         negate_re   = EVEN && turns2[1];
@@ -171,6 +179,7 @@ module fft_k16_multiplier
                                                         input logic negate);
     logic signed [OUT_WIDTH-1:0] kept;
     logic                        carry;
+    if (FOLD) return OUT_WIDTH'(value >>> SHIFT);
     kept  = OUT_WIDTH'(value >>> SHIFT) ^ {OUT_WIDTH{negate}};
     carry = negate ? !value[SHIFT-1] || value[SHIFT-2:0] == '0 : value[SHIFT-1];
     return kept + OUT_WIDTH'(carry);

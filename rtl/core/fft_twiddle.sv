@@ -113,10 +113,14 @@ module fft_twiddle
   assign rounded_re = kept_re + 18'(carry_re);
   assign rounded_im = kept_im + 18'(carry_im);
 
+  // test the bits above the limit
   function automatic logic signed [16:0] clip(input logic signed [17:0] value);
-    if (INVERSE && value > 18'sd65535)       return 17'sd65535;
-    else if (INVERSE && value < -18'sd65535) return -17'sd65535;
-    else                                     return 17'(value);
+    logic over, under;
+    over  = !value[17] && value[16];
+    under = value[17] && (!value[16] || value[15:0] == '0);
+    if (INVERSE && over)       return 17'sd65535;
+    else if (INVERSE && under) return -17'sd65535;
+    else                       return 17'(value);
   endfunction
 
   always_ff @(posedge clk) begin

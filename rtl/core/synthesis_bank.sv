@@ -381,9 +381,9 @@ module synthesis_bank
     logic signed [13:0] rounded;
     total   = 38'(first) + 38'(second);
     rounded = 14'(total >>> 25) + 14'(total[24]);
-    if (rounded > 14'sd2047)       return 12'sd2047;
-    else if (rounded < -14'sd2047) return -12'sd2047;
-    else                           return SAMPLE_W'(rounded);
+    if (!rounded[13] && rounded[12:11] != '0)                             return 12'sd2047;
+    else if (rounded[13] && (rounded[12:11] != '1 || rounded[10:0] == '0)) return -12'sd2047;
+    else                                                                   return SAMPLE_W'(rounded);
   endfunction
 
   localparam int FILTER_STAGES = 5;

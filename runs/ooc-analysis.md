@@ -114,3 +114,53 @@ rounding needs. Steps that were evaluated but not taken:
   It was not built for lack of time.
 
 Not checked: other seeds and the in-context result.
+
+## Saturation and kernel rounding
+
+The bank was cut further while staying bit-exact. Every clip and range
+flag compared a word with a constant, which yosys builds as one or two
+carry chains of the full word width. They now test the bits above the
+limit and, for the negative limit, whether the lower bits are zero. This
+covers the filter branch clip, the requantizer clip and its 13-bit flag
+in the bank, and the inverse clips in the engine and twiddle.
+
+The first-pass kernel multipliers no longer have a rounding incrementer.
+The half LSB of the 14-bit rounding is carried inside the sum instead. The
+15137 products take it as bit 3 of 15x, which is zero before the
+subtraction, and K16[0] and K16[2] take it in the operand of the final
+adder that was zero for them. This needs SHIFT of at most 14, so the
+inverse first pass (SHIFT 19) and the second-pass multiplier, which rounds
+a negated value, keep their incrementers.
+
+Both runs use seed 1 and the same scripts; the tree before the change was
+run again for the first column.
+
+| Item | Before | After |
+|---|---|---|
+| Fmax, clk | 103.19 MHz | 110.82 MHz |
+| TRELLIS_COMB | 7,120 | 6,787 |
+| LUT4 / CCU2C (yosys) | 2,844 / 1,408 | 2,879 / 1,264 |
+| TRELLIS_FF | 3,918 | 3,918 |
+| TRELLIS_RAMW (DPR16X4) | 135 | 135 |
+| DP16KD | 7 | 7 |
+| MULT18X18D | 14 | 14 |
+
+    Info: Max frequency for clock 'clk': 110.82 MHz (PASS at 80.00 MHz)
+    Info: 2.90 ns logic, 6.12 ns routing
+
+`make test-banks` and `make lint-banks` pass after the change.
+
+Steps that were measured with yosys alone (one twiddle lane) and dropped:
+
+- Twiddle table holding d - c and c + d. It removes two 18-bit adders but
+  the 55-bit table takes 115 more LUT4 than the 36-bit one.
+- Twiddle table in LUT RAM. yosys finds no mapping for a ROM onto
+  DPR16X4, and the core may not instantiate the primitive.
+- Moving the depth-8 delay lines of stage E into flip-flops. It would save
+  64 COMB per bank for 512 FF, and the synthesis bank is already over its
+  FF target.
+
+The bank is still 2,300 COMB over the target of 4,500. The first-pass
+kernel multipliers (about 1,440 COMB) and the twiddle tables (about 300
+LUT4 per lane) remain the largest parts. Not checked: other seeds and the
+in-context result.

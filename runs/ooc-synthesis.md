@@ -78,3 +78,36 @@ four COMB per DPR16X4 that costs about 180 COMB, which the COMB target
 cannot afford, so it was not done.
 
 Not checked: other seeds and the in-context result.
+
+## Saturation and kernel rounding
+
+The clips of the inverse engine (behind the first pass, at the twiddle and
+at the output) and the final clip of the filter now test the bits above
+the limit instead of comparing with a constant, which had built two carry
+chains per clip. The engine has twelve such clips, so most of the saving
+is there. The kernel rounding change of the analysis record does not
+apply, because the inverse first pass rounds by 19 bits and no free bit is
+left in the product terms at that weight.
+
+Both runs use seed 1; the tree before the change was run again for the
+first column.
+
+| Item | Before | After |
+|---|---|---|
+| Fmax, clk | 95.22 MHz | 92.75 MHz |
+| Worst path | 10.50 ns, twiddle product register through the sum, rounding and clip (5.92 ns routing) | 10.78 ns, stage phase counter into the stage H adder (7.72 ns routing) |
+| TRELLIS_COMB | 7,711 | 7,427 |
+| LUT4 / CCU2C (yosys) | 3,055 / 1,741 | 3,123 / 1,601 |
+| TRELLIS_FF | 4,538 | 4,538 |
+| TRELLIS_RAMW (DPR16X4) | 84 | 84 |
+| DP16KD | 10 | 10 |
+| MULT18X18D | 14 | 14 |
+
+    Info: Max frequency for clock 'clk': 92.75 MHz (PASS at 80.00 MHz)
+    Info: 3.06 ns logic, 7.72 ns routing
+
+`make test-banks` and `make lint-banks` pass after the change. The bank is
+still 2,400 COMB over the target of 5,000. Folding the odd-hop negation of
+the restore into the packing adders was considered; it saves at most six
+13-bit negations and adds XOR terms in front of the shifters, so it was
+not built. Not checked: other seeds and the in-context result.
