@@ -25,6 +25,8 @@ ooc-backend:
 	  $(RTL_PKG) rtl/wrap/generic/mem_sdp.sv $(BACKEND_BEAM)
 	scripts/ooc.sh trigger_events 80 $(BACKEND_BUILD)/ooc-trigger_events \
 	  $(RTL_PKG) $(RTL_WRAP) $(BACKEND_EVENT)
+	scripts/ooc.sh core_regs 80 $(BACKEND_BUILD)/ooc-core_regs \
+	  rtl/core/station_pkg.sv rtl/core/core_regs.sv
 
 TEST_TARGETS += test-backend
 LINT_TARGETS += lint-backend

@@ -134,28 +134,11 @@ module core_regs
     if (flagger_read) stat_req[reg_addr[8:6]] = 1'b1;
   end
 
+  // Only status is read here. The host answers every read of a setting
+  // from its master copy, so a setting read at this port returns 0.
   always_comb begin
     local_data = '0;
     casez (reg_addr)
-      11'b000_00??_????: local_data = {25'd0, synthesis_shift[reg_addr[5:3]][reg_addr[2:0]],
-                                       requant_shift[reg_addr[5:3]][reg_addr[2:0]]};
-      11'b000_0100_???0: local_data = band_mask[reg_addr[3:1]][31:0];
-      11'b000_0100_???1: local_data = band_mask[reg_addr[3:1]][63:32];
-      11'h050: local_data = {28'd0, median_step};
-      11'h051: local_data = {8'd0, median_floor};
-      11'h052: local_data = {24'd0, median_ratio};
-      11'h053: local_data = {25'd0, broadband_count};
-      11'h054: local_data = {28'd0, integration_log2};
-      11'h055: local_data = {23'd0, veto_enable, 4'd0, time_constant};
-      11'h056: local_data = {16'd0, pulse_den, pulse_num};
-      11'b000_0110_0???: local_data = reg_addr[2] ? '0 : {23'd0, align_delay[reg_addr[1:0]]};
-      11'b000_0110_1???,
-      11'b000_0111_????,
-      11'b000_1000_0???: local_data = {26'd0, beam_delay[3'((reg_addr - 11'h068) >> 2)][reg_addr[1:0]]};
-      11'b000_1000_1???: local_data = {16'd0, threshold[reg_addr[2:0]]};
-      11'h090: local_data = {21'd0, pretrigger};
-      11'h091: local_data = {16'd0, beam_enable, 7'd0, trigger_enable};
-      11'h092: local_data = {28'd0, probe_select};
       11'h100: local_data = triggers;
       11'h101: local_data = refused;
       11'h102: local_data = vetoed;

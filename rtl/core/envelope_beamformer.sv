@@ -141,32 +141,82 @@ module envelope_beamformer
       beam_margin   <= align_margin;
     end
 
-  // delay each antenna per beam in small memories
+  // Split each steering delay into steps of 16 items and a remainder. The
+  // steps come from one chain of memories per antenna, shared by the beams.
+  localparam int STEP  = 16;
+  localparam int STEPS = 4;
+
+  logic [3:0] steer_pointer;
+  logic [3:0] steer_next;
+
+  assign steer_next = steer_pointer + 4'(aligned_valid);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) steer_pointer <= '0;
+    else        steer_pointer <= steer_next;
+
+  // A step memory reads ahead at the next write address, so its output
+  // holds the item written one step earlier whenever aligned_valid is high.
+  logic [ANTENNAS-1:0][STEPS-1:0][ENV_W:0] coarse;
+
+  for (genvar a = 0; a < ANTENNAS; a++) begin : antenna_step
+    assign coarse[a][0] = aligned[a];
+
+    for (genvar k = 1; k < STEPS; k++) begin : step
+      mem_sdp #(.WIDTH(ENV_W+1), .DEPTH(STEP)) memory (
+        .clk   (clk),
+        .we    (aligned_valid),
+        .waddr (steer_pointer),
+        .wdata (coarse[a][k-1]),
+        .re    (1'b1),
+        .raddr (steer_next),
+        .rdata (coarse[a][k])
+      );
+    end
+  end
+
+  // The remainder memories are read one cycle after the write, so a
+  // remainder of 0 reads the item just written and needs no bypass.
   logic                                        delayed_valid;
-  logic                                        delayed_start;
+  logic                                        steered_valid;
   logic [BEAMS-1:0][ANTENNAS-1:0][ENV_W:0]     delayed;
-  logic [BEAMS-1:0]                            delayed_settled;
 
   for (genvar b = 0; b < BEAMS; b++) begin : beam
     for (genvar a = 0; a < ANTENNAS; a++) begin : antenna
-      beam_delay #(.WIDTH(ENV_W+1), .DEPTH(64)) steering (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .in_valid (aligned_valid),
-        .in_data  (aligned[a]),
-        .delay    (beam_delay[b][a]),
-        .out_data (delayed[b][a])
+      logic [ENV_W:0] selected;
+      logic [3:0]     read_address;
+
+      assign selected     = coarse[a][beam_delay[b][a][5:4]];
+      assign read_address = steer_pointer - 4'd1 - beam_delay[b][a][3:0];
+
+      mem_sdp #(.WIDTH(ENV_W+1), .DEPTH(STEP)) remainder (
+        .clk   (clk),
+        .we    (aligned_valid),
+        .waddr (steer_pointer),
+        .wdata (selected),
+        .re    (delayed_valid),
+        .raddr (read_address),
+        .rdata (delayed[b][a])
       );
     end
   end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) delayed_valid <= 1'b0;
-    else        delayed_valid <= aligned_valid;
+    if (!rst_n) begin
+      delayed_valid <= 1'b0;
+      steered_valid <= 1'b0;
+    end else begin
+      delayed_valid <= aligned_valid;
+      steered_valid <= delayed_valid;
+    end
 
   // A beam settles once every antenna's delayed envelope is settled and
   // none of them comes from the last 15 items of a run.
+  logic             delayed_start;
   logic [BEAMS-1:0] delayed_counted;
+  logic             steered_start;
+  logic [BEAMS-1:0] steered_counted;
+  logic [BEAMS-1:0] delayed_settled;
 
   always_ff @(posedge clk)
     if (aligned_valid) begin
@@ -181,9 +231,15 @@ module envelope_beamformer
       end
     end
 
+  always_ff @(posedge clk)
+    if (delayed_valid) begin
+      steered_start   <= delayed_start;
+      steered_counted <= delayed_counted;
+    end
+
   always_comb
     for (int b = 0; b < BEAMS; b++) begin
-      delayed_settled[b] = delayed_counted[b];
+      delayed_settled[b] = steered_counted[b];
       for (int a = 0; a < ANTENNAS; a++)
         if (delayed[b][a][ENV_W]) delayed_settled[b] = 1'b0;
     end
@@ -199,12 +255,12 @@ module envelope_beamformer
       pair_valid <= 1'b0;
       out_valid  <= 1'b0;
     end else begin
-      pair_valid <= delayed_valid;
+      pair_valid <= steered_valid;
       out_valid  <= pair_valid;
     end
 
   always_ff @(posedge clk) begin
-    pair_start   <= delayed_start;
+    pair_start   <= steered_start;
     pair_settled <= delayed_settled;
     for (int b = 0; b < BEAMS; b++) begin
       pair_sum[b][0] <= (ENV_W+1)'(delayed[b][0][ENV_W-1:0]) + (ENV_W+1)'(delayed[b][1][ENV_W-1:0]);

@@ -96,8 +96,9 @@ module envelope_channel
   // Each node keeps the digit position and sign of its first term, so no
   // adder has more than two operands and the lowest bits pass through.
   for (genvar t = 0; t < TERMS; t++) begin : leaf
+    localparam int PAIR = term_field(t, 0);
     logic signed [DIFF_W-1:0] value;
-    always_ff @(posedge clk) value <= diff[term_field(t, 0)];
+    always_ff @(posedge clk) value <= diff[PAIR];
   end
 
   for (genvar level = 1; level <= LEVELS; level++) begin : tree
@@ -119,18 +120,28 @@ module envelope_channel
         always_ff @(posedge clk) value <= left_value;
       end else begin : sum
         localparam int OFFSET = term_field(RIGHT, 1) - term_field(LEFT, 1);
-        logic signed [W-1:0] right_value;
+        logic signed [W-OFFSET-1:0] right_value;
 
         if (level == 1) begin : right_leaf
-          assign right_value = W'(leaf[2*j+1].value);
+          assign right_value = (W-OFFSET)'(leaf[2*j+1].value);
         end else begin : right_node
-          assign right_value = W'(tree[level-1].node[2*j+1].value);
+          assign right_value = (W-OFFSET)'(tree[level-1].node[2*j+1].value);
         end
 
-        if (term_field(RIGHT, 2) == term_field(LEFT, 2)) begin : same
-          always_ff @(posedge clk) value <= left_value + (right_value <<< OFFSET);
-        end else begin : opposite
-          always_ff @(posedge clk) value <= left_value - (right_value <<< OFFSET);
+        // pass the bits below the right term straight through
+        localparam bit SUBTRACT = term_field(RIGHT, 2) != term_field(LEFT, 2);
+        logic signed [W-OFFSET-1:0] upper;
+
+        if (SUBTRACT) begin : opposite
+          assign upper = (W-OFFSET)'(left_value >>> OFFSET) - right_value;
+        end else begin : same
+          assign upper = (W-OFFSET)'(left_value >>> OFFSET) + right_value;
+        end
+
+        if (OFFSET == 0) begin : aligned
+          always_ff @(posedge clk) value <= upper;
+        end else begin : shifted
+          always_ff @(posedge clk) value <= {upper, left_value[OFFSET-1:0]};
         end
       end
     end
@@ -163,7 +174,7 @@ module envelope_channel
   always_ff @(posedge clk) begin
     logic signed [ROUND_W-1:0] rounded;
     logic signed [ROUND_W-1:0] clipped;
-    rounded = ROUND_W'((total + SUM_W'(2048)) >>> 12);
+    rounded = ROUND_W'(((total >>> 11) + SUM_W'(1)) >>> 1);
     if (rounded > Q_MAX)       clipped = Q_MAX;
     else if (rounded < -Q_MAX) clipped = -Q_MAX;
     else                       clipped = rounded;

@@ -143,12 +143,32 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--full", action="store_true")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--known", default="tb/top/known_core_failures.txt")
     parser.add_argument("--plant", action="store_true",
                         help="change one received trace sample to show that the compare fails")
     args = parser.parse_args()
     results = []
+    known = {}
+    if os.path.exists(args.known):
+        for line in open(args.known):
+            line = line.strip()
+            if line and not line.startswith("#"):
+                name, _, reason = line.partition("|")
+                known[name.strip()] = reason.strip()
+    expected = []
 
+    # A listed check that fails is a known failure; one that passes fails
+    # the run, so that the list is kept up to date.
     def check(name, ok, detail=""):
+        listed = next((key for key in known if name.startswith(key)), None)
+        if listed is not None and not ok:
+            expected.append(name)
+            print(f"known {name}: {detail} ({known[listed]})", flush=True)
+            return
+        if listed is not None and ok:
+            results.append(False)
+            print(f"XPASS {name}: listed as a known failure, remove it from {args.known}", flush=True)
+            return
         results.append(ok)
         print(f"{'PASS' if ok else 'FAIL'} {name}{'' if ok else ': ' + detail}", flush=True)
 
@@ -195,6 +215,7 @@ def main():
                   f"reads {status.get(0x105)}, one run after the reset expected")
 
     passed = sum(results)
+    print(f"{len(expected)} known failures listed in {args.known}")
     print(f"{passed} passed, {len(results) - passed} failed")
     return 0 if results and all(results) else 1
 

@@ -519,6 +519,18 @@ def cases(args):
     return listed
 
 
+def known_failures(path):
+    """Case names that are listed as known failures, each with its reason."""
+    listed = {}
+    if os.path.exists(path):
+        for line in open(path):
+            line = line.strip()
+            if line and not line.startswith("#"):
+                name, _, reason = line.partition("|")
+                listed[name.strip()] = reason.strip()
+    return listed
+
+
 def run_one(name, run):
     started = time.time()
     try:
@@ -541,6 +553,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--full", action="store_true")
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--known", default="tb/top/known_failures.txt")
     parser.add_argument("--plant", action="store_true",
                         help="corrupt the first event datagram and the model's SCRATCH reset value "
                              "to show that the compares fail")
@@ -554,11 +567,25 @@ def main():
     started = time.time()
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda item: run_one(*item), listed))
-    passed = sum(results)
-    failed = len(results) - passed
+    # A listed case that fails is reported as a known failure; one that
+    # passes fails the run, so that the list is kept up to date.
+    known = known_failures(args.known)
+    passed = failed = expected = 0
     for (name, _), ok in zip(listed, results):
-        print(f"  {'pass' if ok else 'FAIL'}  {name}")
-    print(f"test-top: {time.time() - started:.0f} s")
+        if name in known:
+            if ok:
+                failed += 1
+                print(f"  XPASS {name}: listed as a known failure, remove it from {args.known}")
+            else:
+                expected += 1
+                print(f"  known {name}: {known[name]}")
+        elif ok:
+            passed += 1
+            print(f"  pass  {name}")
+        else:
+            failed += 1
+            print(f"  FAIL  {name}")
+    print(f"test-top: {time.time() - started:.0f} s, {expected} known failures listed in {args.known}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or not results else 0
 

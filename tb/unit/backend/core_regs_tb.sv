@@ -126,6 +126,28 @@ module core_regs_tb;
     endcase
   endfunction
 
+  // assemble a setting from the ports, because reads of a setting return 0
+  function automatic logic [31:0] setting_word(input int index);
+    if (index < 'h40) return {25'd0, synthesis_shift[index[5:3]][index[2:0]], requant_shift[index[5:3]][index[2:0]]};
+    if (index < 'h50) return index[0] ? band_mask[index[3:1]][63:32] : band_mask[index[3:1]][31:0];
+    if (index >= 'h60 && index < 'h64) return {23'd0, align_delay[index[1:0]]};
+    if (index >= 'h68 && index < 'h88) return {26'd0, beam_delay[(index - 'h68) / 4][index[1:0]]};
+    if (index >= 'h88 && index < 'h90) return {16'd0, threshold[index[2:0]]};
+    case (index)
+      'h50: return {28'd0, median_step};
+      'h51: return {8'd0, median_floor};
+      'h52: return {24'd0, median_ratio};
+      'h53: return {25'd0, broadband_count};
+      'h54: return {28'd0, integration_log2};
+      'h55: return {23'd0, veto_enable, 4'd0, time_constant};
+      'h56: return {16'd0, pulse_den, pulse_num};
+      'h90: return {21'd0, pretrigger};
+      'h91: return {16'd0, beam_enable, 7'd0, trigger_enable};
+      'h92: return {28'd0, probe_select};
+      default: return 0;
+    endcase
+  endfunction
+
   initial begin
     logic [31:0] data;
     logic [31:0] values [256];
@@ -142,25 +164,25 @@ module core_regs_tb;
     // access in the first cycle after the reset ends
     @(negedge clk);
     rst_n = 1'b1;
-    access(1'b0, 11'h052, '0, data, cycles);
-    check("first read after reset", data, $test$plusargs("plant") ? 161 : 160);
+    access(1'b0, 11'h100, '0, data, cycles);
+    check("first read after reset", data, $test$plusargs("plant") ? 32'h1000_0002 : 32'h1000_0001);
     check("first read cycles", cycles, 1);
 
     $display("core_regs_tb: reset values");
     for (int index = 0; index < 'h93; index++) begin
       access(1'b0, 11'(index), '0, data, cycles);
-      check($sformatf("reset value 0x%03x", index), data, reset_value(index));
+      check($sformatf("setting read 0x%03x", index), data, 0);
+      check($sformatf("reset value 0x%03x", index), setting_word(index), reset_value(index));
     end
 
-    $display("core_regs_tb: write and read back");
+    $display("core_regs_tb: write settings");
     for (int index = 0; index < 'h93; index++) begin
       values[index] = $urandom() & field_mask(index);
       access(1'b1, 11'(index), values[index] | ~field_mask(index), data, cycles);
       check($sformatf("write acknowledge 0x%03x", index), cycles, 1);
     end
     for (int index = 0; index < 'h93; index++) begin
-      access(1'b0, 11'(index), '0, data, cycles);
-      check($sformatf("read back 0x%03x", index), data, values[index]);
+      check($sformatf("written value 0x%03x", index), setting_word(index), values[index]);
     end
     check("channel 5 group 3 shift", {requant_shift[5][3], 1'b0, synthesis_shift[5][3]},
           {values[8*5+3][3:0], 1'b0, values[8*5+3][6:4]});
@@ -200,8 +222,7 @@ module core_regs_tb;
     rst_n = 1'b0;
     repeat (2) @(negedge clk);
     rst_n = 1'b1;
-    access(1'b0, 11'h088, '0, data, cycles);
-    check("threshold after reset", data, 32'hFFFF);
+    check("threshold after reset", 32'(threshold[0]), 32'hFFFF);
     check("pretrigger after reset", 32'(pretrigger), 1024);
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -9,26 +9,22 @@ into `build/backend/ooc-<unit>/`.
 
 | Unit | Clock | Fmax | LUT4 (logic, carry, RAM) | FF | DP16KD | DSP | Run time |
 |---|---|---|---|---|---|---|---|
-| envelope_beamformer | clk | 84.08 MHz | 11,627 (2,831, 5,724, 3,072) | 10,856 | 4 | 0 | 243 s |
+| envelope_beamformer | clk | 84.16 MHz | see below | 10,766 | 4 | 0 | 141 s |
 | trigger_events | clk | 98.52 MHz | 1,788 (1,230, 558, 0) | 1,230 | 51 | 0 | 43 s |
 | trigger_events | host_clk | 235.57 MHz | | | | | |
 
-nextpnr reports the envelope beamformer as 13,377 TRELLIS_COMB cells,
-which includes the 512 RAMW cells of the steering memories.
+nextpnr now reports the envelope beamformer as 10,216 TRELLIS_COMB cells,
+including 176 RAMW cells. Yosys maps it to 2,326 LUT4, 2,670 CCU2C and 176
+TRELLIS_DPR16X4.
 
-Worst path of the envelope beamformer (11.89 ns):
+The core register block was placed alone with `scripts/ooc.sh core_regs`
+and packs to 856 TRELLIS_COMB and 1,446 FF (329 MHz).
 
-```
-clk-to-q  5.05  5.05 Source antenna[1].alignment.memory.store.0.0.DOB11
-routing   1.10  6.15 Net antenna[1].alignment.memory.store.0.0_DOB11[0]
-...
-setup     0.00 11.89 Source beam[4].antenna[1].steering.memory.store.0.6$DPRAM_COMB3.WD
-```
-
-It runs from the unregistered output of an alignment block RAM through the
-zero-delay bypass into the write port of a steering LUT RAM. An output
-register on the alignment memory would remove 5 ns from it if the margin is
-ever needed.
+The worst path of the envelope beamformer still starts at the unregistered
+output of an alignment block RAM (5.05 ns clock to output) and runs through
+the zero-delay bypass and the step multiplexer into the write port of a
+remainder memory. An output register on the alignment memory would remove
+most of it if the margin is needed.
 
 ## History
 
@@ -46,16 +42,56 @@ node from the bound of its terms, cut a channel to 57 LUT4 and 335 CCU2C.
 The first two rows used a placeholder coefficient set, the last row the
 generated one.
 
+## Area reduction
+
+The steering delays were one 64-word LUT RAM per beam and antenna, 512
+blocks of 16 x 4 in all, each with a read multiplexer and a zero-delay
+bypass. A delay is now split into steps of 16 items and a remainder. Every
+antenna feeds a chain of three 16-word memories, so the items 16, 32 and
+48 back are shared by the eight beams. Each beam and antenna selects one
+step and delays it by the remainder in its own 16-word memory, 176 blocks
+in all. The remainder memory is read one cycle after the write, so a
+remainder of 0 returns the item just written and the bypass is gone. This
+adds one clock of latency to the beamformer. The trigger's alignment queue
+should absorb it, but the core test that checks the queue peak was not run.
+
+In the Hilbert filter each node of the adder tree now passes the bits below
+its right term straight through and adds only the upper bits. The rounding
+adds 1 at bit 11 instead of 2,048 to the full sum, so the lowest 11 bits of
+the total are never used. A channel went from 335 to 275 CCU2C.
+
+The core register block no longer reads its settings back. The host answers
+every read of a setting from its master copy, so a read of a setting index
+at the core port returns 0 and only status and the flagger counters are
+multiplexed. Its testbench checks the setting ports instead of read data.
+
+| Unit | Step | Fmax | TRELLIS_COMB | FF |
+|---|---|---|---|---|
+| envelope_beamformer | before | 84.08 MHz | 13,377 | 10,856 |
+| envelope_beamformer | steps and remainders, pass-through tree | 84.16 MHz | 10,216 | 10,766 |
+| core_regs | before (yosys LUT4) | | 2,151 | 1,446 |
+| core_regs | status read only | 328.95 MHz | 856 | 1,446 |
+
+Two further changes were measured and dropped. Comparing only the low six
+bits of the settling margin and sizing the rounded quadrature value from the
+sum of the taps saved about 100 cells, but the beamformer then reached only
+79.92 MHz. Decoding every steering delay write by its full index made the
+register block larger (901 LUT4).
+
+## Test time
+
+The generate loop of the Hilbert tree called the term functions inside
+`always_ff`, so Verilator evaluated the coefficient expansion on every
+clock and produced 149 MB of C++ (435 s to build). The pair index is now a
+localparam. `make test-backend` now takes 50 s instead of about 9 minutes
+(21 passed, 0 failed), with every case kept.
+
 ## Open points
 
-The envelope beamformer misses its budget of 7,000 LUTs. About 3,100 LUT4s
-are the 32 steering memories (64 x 15 bits, one read port each, so one copy
-per beam and antenna) with their read multiplexers, and about 5,500 are the
-eight Hilbert filters. Splitting the steering delay into a shared coarse
-delay of 16-sample steps and a 16-deep fine memory per beam and antenna
-would save an estimated 1,500 LUT4s and was not tried.
-
-The trigger's alignment queue (64 x 96 bits) now maps to 3 DP16KD beyond
-the 48 of the event memory. The host clock was only constrained to 80 MHz
-here, so its 235 MHz says nothing about hold. Hold and the crossing delays
-were not examined.
+The envelope beamformer is still above its budget of 7,000 cells. The
+eight Hilbert filters are about 4,500 cells and the 32 step multiplexers
+about 1,000. Sharing the sums of pairs that have the same digits (the
+pairs with 2,576 and 400 share the digits 2^9 and 2^4, and the pairs with
+118 and 22 share -2^3 and -2^1) would save about 40 adder bits per channel
+and was not tried. The core register block is 856 cells against a budget
+of about 800.
