@@ -182,7 +182,7 @@ reg_we            in    1       clk    write when 1
 reg_addr          in    11      clk    word index within the core block
 reg_wdata         in    32      clk    write data
 reg_ack           out   1       clk    one cycle, within 16 cycles of reg_req
-reg_rdata         out   32      clk    read data, valid with reg_ack
+reg_rdata         out   32      clk    status read data, valid with reg_ack; 0 for settings
 buf_free          in    4       host   host's free level per buffer (synchronized inside)
 buf_full          out   4       clk    core's full level per buffer, reset by host_rst_n only
 buf_tag           out   4x48    clk    sample index of trace sample 0, stable while full
@@ -196,7 +196,9 @@ probe             out   32      clk    trace-capture probe word
 ================= ===== ======= ====== =====================================================
 
 The bridge that drives the register port treats a request that gets no
-``reg_ack`` within 16 core clocks as ``core not ready``.
+``reg_ack`` within 16 core clocks as ``core not ready``. The host answers
+every read of a setting from its master copy and never forwards it, so
+the core port returns 0 for a settings index.
 
 Register map
 ------------
