@@ -5,11 +5,11 @@ TOP_RTL      = $(RTL_PKG) rtl/host/host_pkg.sv $(filter-out %_pkg.sv,$(sort $(wi
                $(RTL_WRAP) $(sort $(wildcard rtl/ecp5_models/*.sv)) $(sort $(wildcard rtl/shell/*.sv)) \
                $(RTL_CORE) rtl/top/station_top.sv
 TOP_TB      := tb/top/adc_model.sv tb/top/rgmii_phy.sv tb/top/tb_top.sv
-TOP_JOBS    ?= 2
+TOP_JOBS    ?= 6
 TOP_CFLAGS  ?= -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0"
 TOP_VFLAGS   = --binary --timing -j $(TOP_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1fs -O2 $(TOP_CFLAGS)
 TOP_RUN      = PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model:tb/top $(PYTHON) tb/top/run_top.py --binary $(TOP_BUILD)/obj/Vtb_top \
-               --work $(TOP_BUILD)/run --jobs 2
+               --work $(TOP_BUILD)/run --jobs 5
 
 .PHONY: test-top test-top-core sim-top-full
 
