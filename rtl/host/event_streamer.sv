@@ -23,6 +23,7 @@ module event_streamer
   input  logic [10:0]         pretrigger,
 
   // time base, last PPS in the host domain
+  input  logic                armed,
   input  logic [31:0]         pps_second,
   input  logic [47:0]         pps_latch,
   input  logic                pps_filled,
@@ -69,6 +70,7 @@ module event_streamer
   logic        filled_now, filled_before;
   logic        use_now;
   logic [47:0] tag_chosen;
+  logic        armed_seen, arming;
 
   // scan the buffers one per cycle for the frozen one with the oldest tag, in two register stages
   logic        candidate_found, scan_eligible, scan_last, claim;
@@ -81,6 +83,14 @@ module event_streamer
 
   sync_bits #(.WIDTH(4)) full_synchronizer (.clk(clk), .rst_n(rst_n), .in(buf_full), .out(full_sync));
 
+  // Take a record when both sides start counting as well, because the arming PPS often
+  // leaves the latch unchanged at 0. The host second count has taken that pulse by then.
+  assign arming = armed && !armed_seen;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) armed_seen <= 1'b0;
+    else        armed_seen <= armed;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       second_now    <= '0;
@@ -89,7 +99,7 @@ module event_streamer
       latch_before  <= '0;
       filled_now    <= 1'b0;
       filled_before <= 1'b0;
-    end else if (pps_latch != latch_now) begin
+    end else if (arming || pps_latch != latch_now) begin
       second_now    <= pps_second;
       latch_now     <= pps_latch;
       filled_now    <= pps_filled;

@@ -207,7 +207,7 @@ module host_side #(
     .buf_full, .buf_tag, .buf_beams, .buf_rfi, .buf_free,
     .evt_rd_buf, .evt_rd_chan, .evt_rd_addr, .evt_rd_data,
     .session_open, .pretrigger,
-    .pps_second, .pps_latch, .pps_filled, .pps_alarm,
+    .armed, .pps_second, .pps_latch, .pps_filled, .pps_alarm,
     .loss, .recovering, .clear_counters,
     .tx_req(build_req[1]), .tx_grant(build_grant[1]), .tx_done(build_done[1]),
     .tx_length(build_length[1]), .tx_valid(build_valid[1]), .tx_data(build_data[1]),

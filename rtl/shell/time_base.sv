@@ -67,12 +67,16 @@ module time_base #(
       pair_index <= '0;
       last_pps   <= 1'b0;
       arm_seen   <= 1'b0;
+      edge_bit   <= '0;
     end else begin
       arm_seen <= arm;
       if (pair_valid) begin
         pair_index <= pair_index + 8'd1;
         last_pps   <= pair_pps[5];
       end
+
+      // keep the bit of every edge, the arming one included
+      if (pair_valid && fresh_edge[3]) edge_bit <= mod3(fresh_edge[2:0]);
     end
 
   typedef enum logic [1:0] {IDLE, WAIT_EDGE, WAIT_REF, PLACED} place_t;
@@ -289,8 +293,6 @@ module time_base #(
   // counter enables does not fit one lane clock at 180 MHz.
   logic        edge_hit;
   logic        edge_late;
-  logic [1:0]  edge_phase;
-  logic        edge_alarm;
   logic        edge_moved;
   logic [47:0] edge_count;
   logic        edge_step;
@@ -302,8 +304,6 @@ module time_base #(
       settled      <= 1'b0;
       edge_hit     <= 1'b0;
       edge_late    <= 1'b0;
-      edge_phase   <= '0;
-      edge_alarm   <= 1'b0;
       edge_moved   <= 1'b0;
       edge_count   <= '0;
       edge_step    <= 1'b0;
@@ -319,8 +319,6 @@ module time_base #(
         settled      <= 1'b1;
         edge_hit     <= settled && out_edge[3];
         edge_late    <= out_edge[2:0] >= 3'd3;
-        edge_phase   <= mod3(out_edge[2:0]);
-        edge_alarm   <= LEFT && mod3(out_edge[2:0]) != 2'd1;
         edge_moved   <= mod3(out_edge[2:0]) != arm_bit;
         edge_count   <= out_count;
       end
@@ -331,7 +329,6 @@ module time_base #(
       pulse         <= 1'b0;
       pulse_count   <= '0;
       deadline_seen <= 1'b0;
-      edge_bit      <= '0;
       latch       <= '0;
       alarms      <= '0;
       moved       <= '0;
@@ -346,8 +343,6 @@ module time_base #(
         pulse       <= 1'b1;
         pulse_count <= edge_count + 48'(edge_late);
         latch       <= edge_count + 48'(edge_late);
-        edge_bit    <= edge_phase;
-        if (edge_alarm) alarms <= alarms + 32'd1;
         if (edge_moved) moved  <= moved + 32'd1;
       end
     end

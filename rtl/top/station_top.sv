@@ -257,7 +257,7 @@ module station_top (
   logic [1:0]       locked_host, running_host, flushed_host, locked_seen;
   logic             core_flushed_host;
   logic [1:0][31:0] lock_loss;
-  logic             armed, arm_seen, stopped_seen;
+  logic             armed, arm_seen, stopped_seen, arming_alarm;
   logic [4:0]       flag_set;
   logic [1:0][31:0] alarms_seen, moved_seen;
   logic [31:0]      missing_seen, ignored_seen, reacquired_seen;
@@ -269,6 +269,8 @@ module station_top (
   );
 
   // Armed rises only after both sides have stopped and restarted under the current request.
+  // The left alarm count only moves on an arming edge, so its change under the current
+  // request gives the header alarm, which reading PPS_FLAGS does not clear.
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
       locked_seen     <= '0;
@@ -276,6 +278,7 @@ module station_top (
       armed           <= 1'b0;
       arm_seen        <= 1'b0;
       stopped_seen    <= 1'b0;
+      arming_alarm    <= 1'b0;
       flag_set        <= '0;
       alarms_seen     <= '0;
       moved_seen      <= '0;
@@ -291,9 +294,11 @@ module station_top (
       if (arm_req && !arm_seen) begin
         armed        <= 1'b0;
         stopped_seen <= 1'b0;
+        arming_alarm <= 1'b0;
       end else begin
         if (running_host == 2'b00) stopped_seen <= 1'b1;
         if (stopped_seen && running_host == 2'b11) armed <= 1'b1;
+        if (flag_set[0]) arming_alarm <= 1'b1;
       end
 
       alarms_seen     <= {host_alarms[1], host_alarms[0]};
@@ -340,7 +345,7 @@ module station_top (
     .core_reset_req, .train_left, .train_right, .flush_req, .arm_req, .clear_counters,
     .second_count, .pps_tolerance, .pps_skew, .pps_delay,
     .pps_second(second_count), .pps_latch(host_latch[0]), .pps_filled(host_filled[0]),
-    .pps_alarm(host_edge_bit[0] != 2'd1), .pps_flag_set(flag_set),
+    .pps_alarm(arming_alarm), .pps_flag_set(flag_set),
     .pps_missing(host_missing[0]), .pps_ignored(host_ignored[0]), .pps_reacquired(host_reacquired[0]),
     .pps_edges({4'd0, 2'd0, host_edge_bit[1], 4'd0, 2'd0, host_edge_bit[0]}),
     .pps_interval(host_interval[0]),
