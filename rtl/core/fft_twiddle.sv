@@ -114,7 +114,7 @@ module fft_twiddle
   assign rounded_im = kept_im + 18'(carry_im);
 
   // test the bits above the limit
-  function automatic logic signed [16:0] clip(input logic signed [17:0] value);
+  function automatic logic signed [16:0] clip_twiddle(input logic signed [17:0] value);
     logic over, under;
     over  = !value[17] && value[16];
     under = value[17] && (!value[16] || value[15:0] == '0);
@@ -124,8 +124,8 @@ module fft_twiddle
   endfunction
 
   always_ff @(posedge clk) begin
-    out_re <= clip(rounded_re);
-    out_im <= clip(rounded_im);
+    out_re <= clip_twiddle(rounded_re);
+    out_im <= clip_twiddle(rounded_im);
   end
 
 endmodule

@@ -10,3 +10,5 @@ lint_off -rule PINCONNECTEMPTY -file "*/station_core.sv" -match "*out_settled*"
 // and of synthesis banks 1 to 3 are left unused.
 lint_off -rule UNUSEDSIGNAL -file "*/station_core.sv" -match "*kept_*"
 lint_off -rule UNUSEDSIGNAL -file "*/station_core.sv" -match "*synth_*"
+// A right operand that is as wide as its node keeps a top bit that the shifted sum drops.
+lint_off -rule UNUSEDSIGNAL -file "*/envelope_channel.sv" -match "*right_value*"
