@@ -205,10 +205,10 @@ def main():
         if code == 0:
             got, status, reads, errors = parse(os.path.join(work, "events.txt"))
             check("reset: register acknowledges", errors == 0, f"{errors} missing")
-            check("reset: read in the first cycle after reset", reads.get("first_read") == 1024,
-                  f"PRETRIGGER read {reads.get('first_read')}, reset value 1024 expected")
-            check("reset: write right after reset", reads.get("second_read") == 512,
-                  f"PRETRIGGER read back {reads.get('second_read')}")
+            check("reset: read in the first cycle after reset", reads.get("first_read") == 0,
+                  f"RUNS read {reads.get('first_read')}, 0 expected after the reset")
+            check("reset: write and read right after reset", reads.get("second_read") == 0,
+                  f"TRIGGERS read {reads.get('second_read')}, 0 expected after the reset")
             unit, _ = model_run(codes, 9, settings, reset_window=3)
             compare("reset", got, unit, check)
             check("reset: RUNS after the reset", status.get(0x105) == 1,
