@@ -47,7 +47,6 @@ module station_core
   logic                                     tag_seen;
   logic [31:0]                              windows;
   logic [31:0]                              runs;
-  logic                                     clear_counters;
 
   // A window starts a new run unless its tag follows the previous one.
   always_ff @(posedge clk or negedge rst_n)
@@ -69,10 +68,6 @@ module station_core
           sample_start <= 1'b1;
           runs         <= runs + 1'b1;
         end
-      end
-      if (clear_counters) begin
-        windows <= '0;
-        runs    <= '0;
       end
     end
 
@@ -121,6 +116,7 @@ module station_core
   logic                                 trigger_enable;
   logic [BEAMS-1:0]                     beam_enable;
   logic [3:0]                           probe_select;
+  logic                                 clear_counters;
 
   // analysis banks
   logic [ANTENNAS-1:0]                  bin_valid;

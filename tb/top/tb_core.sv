@@ -72,6 +72,9 @@ module tb_core;
 
   // feed windows back to back, each tag 4,096 above the last
   task automatic feed(input int first_window, input int count, input int cut_at);
+    // step to the next edge first, because inputs set right after an edge
+    // are already seen by the core at that same edge
+    @(posedge clk);
     for (int w = first_window; w < first_window + count; w++)
       for (int n = 0; n < WINDOW; n++) begin
         if (w == cut_at && n == WINDOW / 2) return;

@@ -57,7 +57,7 @@ def windows_for(rng, tags, pulse_window, pulse_sample):
     return windows
 
 
-def model_run(registers, windows, continuous):
+def model_run(registers, windows, continuous, clear=False):
     core = chain.CoreModel()
     for index, value in registers:
         core.write_register(index, value)
@@ -68,10 +68,13 @@ def model_run(registers, windows, continuous):
         result = core.process_window(tag, samples)
         unit.process(result)
         outputs.append(result)
+    if clear:
+        core.write_register(0x093, 1)
+        unit.clear_counters()
     return core, unit, outputs
 
 
-def core_case(binary, name, tags, continuous, pulse_window, pulse_sample, seed):
+def core_case(binary, name, tags, continuous, pulse_window, pulse_sample, seed, clear=False):
     rng = np.random.default_rng(seed)
     windows = windows_for(rng, tags, pulse_window, pulse_sample)
 
@@ -83,7 +86,7 @@ def core_case(binary, name, tags, continuous, pulse_window, pulse_sample, seed):
     quiet = int(max(o.beams[o.beam_settled].max() for k, o in enumerate(outputs) if k != pulse_window))
     threshold = (peak + quiet) // 2
     registers = base + [(0x088 + b, threshold) for b in range(8)]
-    core, unit, outputs = model_run(registers, windows, continuous)
+    core, unit, outputs = model_run(registers, windows, continuous, clear)
 
     directory = os.path.join(BUILD, name)
     os.makedirs(directory, exist_ok=True)
@@ -98,6 +101,9 @@ def core_case(binary, name, tags, continuous, pulse_window, pulse_sample, seed):
             for n in range(WINDOW):
                 handle.write(" ".join(str(v) for v in samples[:, n]) + "\n")
             handle.write("G 20\n")
+        # clear the status counters once the last window has drained
+        if clear:
+            handle.write("G 3000\nR 93 1\n")
     run([binary, "+stimulus=" + stimulus, "+output=" + output], os.path.join(directory, "sim.log"))
 
     cleaned, beams, flags, got_events, status = [], [], [], [], {}
@@ -169,6 +175,9 @@ def main():
         start = 4096 * 3000
         report("core_prototype_windows", *core_case(
             binary, "core_prototype_windows", [start + 3 * 4096 * k for k in range(4)], False, 2, 1700, 1))
+        report("core_clear_command", *core_case(
+            binary, "core_clear_command", [start + 3 * 4096 * k for k in range(4)], False, 2, 1700, 1,
+            clear=True))
         report("core_continuous_windows", *core_case(
             binary, "core_continuous_windows", [start + 4096 * k for k in range(3)], True, 0, 3890, 2))
     except Exception:
