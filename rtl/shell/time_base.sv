@@ -278,7 +278,7 @@ module time_base #(
       out_pps  <= ready_pps;
     end
 
-  // latch the count at every PPS edge after the arming one
+  // find PPS edges after the arming one
   logic        out_last_pps;
   logic        settled;
   logic [3:0]  out_edge;
@@ -329,9 +329,8 @@ module time_base #(
       pulse         <= 1'b0;
       pulse_count   <= '0;
       deadline_seen <= 1'b0;
-      latch       <= '0;
-      alarms      <= '0;
-      moved       <= '0;
+      alarms        <= '0;
+      moved         <= '0;
     end else begin
       pulse <= 1'b0;
 
@@ -342,8 +341,7 @@ module time_base #(
       if (edge_hit) begin
         pulse       <= 1'b1;
         pulse_count <= edge_count + 48'(edge_late);
-        latch       <= edge_count + 48'(edge_late);
-        if (edge_moved) moved  <= moved + 32'd1;
+        if (edge_moved) moved <= moved + 32'd1;
       end
     end
 
@@ -376,6 +374,8 @@ module time_base #(
   logic        fill_pending;
   logic        was_running;
 
+  // Show L itself, so an ignored pulse leaves the latch alone and arming returns it to sample zero.
+  assign latch  = last;
   assign filled = !last_accepted;
 
   // Negate the bounds ahead of the compares, so each compare is a single carry chain.
@@ -461,6 +461,7 @@ module time_base #(
       case (accept)
         RESTART: begin
           last             <= '0;
+          interval         <= 32'(INTERVAL);
           window_tolerance <= 20'(tolerance);
           seconds_missed   <= '0;
           last_accepted    <= 1'b1;

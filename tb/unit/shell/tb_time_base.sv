@@ -194,6 +194,14 @@ module tb_time_base #(
         $display("time base: PPS jitter of +-4 samples, second 3 missing, an extra pulse at 2.4 s, %0d samples a second", SECOND);
         jitter = '{0, 3, -4, 4, -2, 4, -3, 0};
         run_seconds(zero, SECOND, 6, jitter, 3, longint'(SECOND) * 12 / 5);
+
+        // hold the latch of second 2 across the ignored pulse
+        wait (ignored[0] == 1);
+        repeat (200) @(posedge clk_left);
+        check(latch[0] == 48'(2 * longint'(SECOND) - 4),
+              $sformatf("ignored pulse leaves the latch at second 2 (%0d, expected %0d)", latch[0], 2 * longint'(SECOND) - 4));
+        check(!filled[0], "latch of second 2 is an accepted one");
+
         wait (latch[0] == 48'(6 * longint'(SECOND) - 3));
         repeat (200) @(posedge clk_left);
         check(missing[0] == 1, $sformatf("one pulse filled in (%0d)", missing[0]));
@@ -213,6 +221,27 @@ module tb_time_base #(
         check(u_left.last == 48'(7 * (longint'(SECOND) + 180)), $sformatf("pulses after the gap accepted, latch exact (%0d)", u_left.last));
         check(interval[0] == 32'(SECOND + 180), $sformatf("interval follows the fast clock (%0d)", interval[0]));
       end
+
+      // re-arm on a fresh pulse after the run
+      $display("time base: re-arm after the run, latch and interval start again");
+      arm_both();
+      wait (!running[0]);
+      zero = sample[0] + 600;
+      edge_count = 0;
+      edges[0] = 300 * zero + 130;
+      edge_count = 1;
+      wait (running[0]);
+      repeat (200) @(posedge clk_left);
+      check(latch[0] == '0, $sformatf("latch is sample zero of the new arming (%0d)", latch[0]));
+      check(!filled[0], "latch at re-arming is not filled in");
+      check(interval[0] == 32'(SECOND), $sformatf("interval back to one nominal second (%0d)", interval[0]));
+
+      // accept the first second after re-arming
+      run_seconds(zero, SECOND, 1, jitter, 0, 0);
+      wait (latch[0] != '0);
+      repeat (200) @(posedge clk_left);
+      check(latch[0] == 48'(SECOND + jitter[1]),
+            $sformatf("first second after re-arming accepted (%0d, expected %0d)", latch[0], SECOND + jitter[1]));
     end
 
     $display("%0d passed, %0d failed", passed, failed);
