@@ -6,7 +6,7 @@ worked concrete cases through the plan and reported only faults that it
 could show with a failing case. A second reading of the plan added the
 cases S1 to S6. Every fault below changed the plan, and each row names
 the test or run that covers it. The status column says whether that test
-has run and passed on the current design.
+has run and passed on the current design, and which command runs it.
 
 Rates, buffer depths and budgets that the readings recomputed and found
 sound: lane gearing, the window buffer margin (45.5 us), the multiplier
@@ -38,7 +38,8 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
      - Time base test with ADC1 skewed by 0, +-1 ns and +-1 bit and PPS at
        every bit position: simultaneous samples carry one index on all
        channels, and the alarm fires at the boundary.
-     - not yet run
+     - Time base test passed (60 cases, ``make test-shell``). Top-level case 4 matches the first event at every bit position and fails after a re-arm (known issue).
+
    * - R2
      - The PPS check demanded exactly 180,000,000 samples between
        latches, so GPS jitter failed most seconds, and an extra pulse
@@ -49,7 +50,8 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        counted, and flags stay set until read.
      - Time base test with PPS jitter of +-4 samples, one missing and one
        extra pulse: second counts and event times stay exact.
-     - not yet run
+     - Passed with a scaled second (``make test-shell``). The full-rate run (``make test-shell-full``) passed on an earlier build of the time base and was not repeated after its last change.
+
    * - R3
      - A core reset returned the event-buffer toggle to 0, so the host
        sent an event twice, recorded into a buffer being sent, or lost a
@@ -62,7 +64,8 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        Top-level tests of a core reset at each phase of a readout, lane
        and core resets in mid-window, and an access in the first cycle
        after each.
-     - not yet run
+     - Murphi models passed (``make model``). Bridge tests and the core-level reset case passed. Top-level case 7 fails after a short core reset (known issue).
+
    * - R4
      - The median tracker stepped by M >> s, so from M = 0, or after a
        dropout walked M below 2^s, the step was 0 and every bin stayed
@@ -72,7 +75,8 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        and a programmable floor.
      - Flagger test from reset, with power falling 1,000x and
        recovering, and with the shift lowered by 3.
-     - not yet run
+     - Passed (``make test-flagger``, ``make test-model``).
+
    * - R5
      - A second trigger closer than the pre-trigger length to the first
        was accepted with a trace partly left over from an older event.
@@ -82,7 +86,8 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
      - Test with two triggers in one window closer than the pre-trigger
        length: the second is refused and counted, or its trace matches
        the model.
-     - not yet run
+     - Passed (``make test-backend``, top-level case 5).
+
    * - R6
      - The fast power summed two frames and the slow power averaged one,
        so quiet sky flagged every frame, and the veto came after the
@@ -93,7 +98,8 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
      - Detector test with Gaussian noise against the derived false-alarm
        rate, and a spark early in a frame vetoed with the veto enabled
        and sent with it disabled.
-     - not yet run
+     - Passed (``make test-flagger``, ``make test-backend``, ``make test-model``).
+
    * - R7
      - Refusing older sequence numbers locked out a restarted host, and a
        16-bit number wrapped during a long SDRAM readout.
@@ -102,7 +108,8 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        time, and refusals that carry the last accepted number.
      - Murphi model of the register protocol with loss, duplication,
        reordering and a restart. Tests of a restart and of a wrap.
-     - not yet run
+     - Murphi model passed. Host unit tests of a restart and a wrap and top-level case 8 passed.
+
    * - R8
      - The three-multiplier product with 18-bit twiddles gives a 19-bit
        operand, and a restored synthesis spectrum gave 25-bit data.
@@ -112,7 +119,8 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
      - Synthesis of each bank shows 14 MULT18X18D and no other DSP
        primitive. Model and RTL agree bit for bit at full-scale tones in
        every bin.
-     - not yet run
+     - Passed (``make test-banks``: 14 MULT18X18D per bank, full-scale tones in every bin bit for bit).
+
    * - R9
      - Two event buffers held about 240 us each lose 2.6% to 4.2% of
        events arriving at random at 1,000 per second.
@@ -120,7 +128,8 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
      - Four buffers, six DP16KD per channel in 8K x 2.
      - Full-length Verilator run at 1,000 random and 1,000 periodic
        events per second.
-     - not yet run
+     - Not yet run. The loss figures are derived in the specification only.
+
    * - R10
      - 2^36 windows is 1 modulo 3, so at the 48-bit wrap two adjacent
        windows were selected and the next overran.
@@ -129,7 +138,8 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        differences are taken modulo 2^48.
      - Test started just before the wrap: no overrun, event times
        correct across it.
-     - not yet run
+     - Model test across the wrap passed. RTL test not yet run.
+
    * - S1
      - A 50-sigma shower pulse puts about 14 times the median power into
        every enabled bin at once, so the narrowband test zeroed the
@@ -141,7 +151,8 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        it. Narrowband outliers are still zeroed in every other hop.
      - Flagger test with broadband pulses up to full scale, which pass
        unzeroed while a narrowband tone is still zeroed.
-     - not yet run
+     - Passed (``make test-flagger``, ``make test-model``).
+
    * - S2
      - The silicon core receives every window, but the trigger demanded
        the whole trace inside one window's settled part, so the ASIC
@@ -154,7 +165,8 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
      - Core-level simulation with consecutive tags and the continuous
        input high: triggers near window boundaries are accepted and match
        the model.
-     - not yet run
+     - Passed (core-level bench with contiguous windows, ``make test-top``).
+
    * - S3
      - With a clock 1 ppm fast, one missing PPS was filled in 180 samples
        short, every later pulse fell outside the tolerance, and the
@@ -165,7 +177,8 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        ignored pulses reacquire the time base.
      - Time base test with a 1 ppm fast clock and a missing pulse: later
        pulses are accepted and the latch is exact.
-     - not yet run
+     - Passed with a scaled second (``make test-shell``). The full-rate run (``make test-shell-full``) passed on an earlier build of the time base and was not repeated after its last change.
+
    * - S4
      - While ADC0's clock was down, no PPS was latched or filled in, so
        the second count came back several seconds low and every later
@@ -176,7 +189,8 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        at every arming.
      - Recovery test with PPS edges during an ADC0 outage: the second
        count after recovery is exact.
-     - not yet run
+     - Host second-counter test passed. Top-level outage test not yet run.
+
    * - S5
      - After one side was lost, the other side's halves still held old
        windows, so tags never matched again and recovery restarted for
@@ -187,7 +201,8 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        sample zero.
      - Recovery tests with the loss of each side alone: capture resumes
        with matching tags.
-     - not yet run
+     - Not yet run. The flush at arming is built.
+
    * - S6
      - Clipped quadrature interference on both polarizations gives about
        41,200 in the first FFT pass, which wrapped a 16-bit word.
@@ -196,4 +211,4 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        of the three-multiplier product still fit 18 bits.
      - Analysis bank test with that vector: RTL and model agree and
        nothing wraps.
-     - not yet run
+     - Passed (``make test-banks``, ``make test-model``).

@@ -374,11 +374,16 @@ def case_resets(args):
             left, right = case.host.read(0x0280, 2)
             case.host.write(checks.PPS_DELAY, (left & 0x7F) | ((right & 0x7F) << 8))
 
-            # the model drops windows that the reset cut short
-            checks.feed_windows(case, exclude_after_ps=reset_ps - 69e6)
-            case.fed = len(case.sim.window_log)
+            # feed the model the windows finished before the reset, drop the
+            # one that the reset cut short, then reset the model and feed it
+            # the windows that the core took after the reset
+            checks.feed_windows(case, until_ps=reset_ps - 69e6)
+            log = case.sim.window_log
+            while case.fed < len(log) and log[case.fed][1] <= reset_ps:
+                case.fed += 1
             case.expect.core_reset()
             case.last_tag = None
+            checks.feed_windows(case)
             del case.arm_times[len(case.expect.zeros):]
             placement = checks.arm(case, slots[step + 1])
             if placement.left_zero != zeros[step + 1]:
