@@ -76,6 +76,7 @@ module event_streamer
   logic        candidate_found, scan_eligible, scan_last, claim;
   logic [1:0]  candidate, scan, scanned;
   logic [47:0] candidate_tag, scanned_tag;
+  logic        scan_step, take, take_last;
 
   function automatic logic older(input logic [47:0] tag, input logic [47:0] than);
     return 48'(than - tag) < 48'h8000_0000_0000;
@@ -141,6 +142,9 @@ module event_streamer
       scanned_tag     <= '0;
       scan_eligible   <= 1'b0;
       scan_last       <= 1'b0;
+      scan_step       <= 1'b0;
+      take            <= 1'b0;
+      take_last       <= 1'b0;
       claim           <= 1'b0;
       candidate       <= '0;
       candidate_tag   <= '0;
@@ -184,19 +188,25 @@ module event_streamer
       case (state)
         // take the frozen buffer with the oldest tag once every buffer was looked at
         IDLE: begin
-          scan          <= scan + 1'b1;
-          scanned       <= scan;
-          scanned_tag   <= buf_tag[scan];
-          scan_eligible <= full_sync[scan] && buf_free[scan] && (session_open || doomed[scan]);
-          scan_last     <= scan == 2'd3;
-          claim         <= 1'b0;
-
-          if (scan_eligible && (!candidate_found || older(scanned_tag, candidate_tag))) begin
-            candidate_found <= 1'b1;
-            candidate       <= scanned;
-            candidate_tag   <= scanned_tag;
+          // step through a buffer every second cycle, so the tag comparison has a cycle of its own
+          scan_step <= !scan_step;
+          claim     <= 1'b0;
+          if (!scan_step) begin
+            scan          <= scan + 1'b1;
+            scanned       <= scan;
+            scanned_tag   <= buf_tag[scan];
+            scan_eligible <= full_sync[scan] && buf_free[scan] && (session_open || doomed[scan]);
+            scan_last     <= scan == 2'd3;
+            if (take) begin
+              candidate_found <= 1'b1;
+              candidate       <= scanned;
+              candidate_tag   <= scanned_tag;
+            end
+            if (take_last) claim <= 1'b1;
+          end else begin
+            take      <= scan_eligible && (!candidate_found || older(scanned_tag, candidate_tag));
+            take_last <= scan_last;
           end
-          if (scan_last) claim <= 1'b1;
 
           // the buffers only become more eligible while waiting, so the choice still holds
           // restart the scan at buffer 0 so that the next choice sees a whole round
@@ -205,6 +215,9 @@ module event_streamer
             scan_eligible       <= 1'b0;
             scan_last           <= 1'b0;
             scan                <= '0;
+            scan_step           <= 1'b0;
+            take                <= 1'b0;
+            take_last           <= 1'b0;
             buffer              <= candidate;
             buf_free[candidate] <= 1'b0;
             discard             <= doomed[candidate];

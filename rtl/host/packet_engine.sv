@@ -55,50 +55,46 @@ module packet_engine
   state_t      state;
 
   // received frame
-  logic [7:0]  header [58];
   logic [11:0] index;
   logic        too_long;
   logic [16:0] ip_sum, l4_sum;
   logic [3:0]  step;
 
-  logic [47:0] dst_mac, src_mac;
-  logic [15:0] ether_type, ip_length, udp_length, udp_check, pay_length, arp_oper;
-  logic [31:0] arp_sender_ip, arp_target_ip, src_ip, dst_ip;
+  // header fields kept as they pass, one shift register per group of bytes
+  logic [47:0] src_mac;
+  logic [15:0] ip_length;
+  logic [79:0] middle;
+  logic [15:0] src_port;
+  logic [31:0] transport;
+  logic [111:0] request;
+
   logic [47:0] arp_sender_mac;
+  logic [31:0] arp_sender_ip, src_ip;
+  logic [15:0] udp_length, udp_check, pay_length;
   logic [7:0]  protocol;
 
-  always_comb begin
-    dst_mac        = {header[0], header[1], header[2], header[3], header[4], header[5]};
-    src_mac        = {header[6], header[7], header[8], header[9], header[10], header[11]};
-    ether_type     = {header[12], header[13]};
-    arp_oper       = {header[20], header[21]};
-    arp_sender_mac = {header[22], header[23], header[24], header[25], header[26], header[27]};
-    arp_sender_ip  = {header[28], header[29], header[30], header[31]};
-    arp_target_ip  = {header[38], header[39], header[40], header[41]};
-    ip_length      = {header[16], header[17]};
-    protocol       = header[23];
-    src_ip         = {header[26], header[27], header[28], header[29]};
-    dst_ip         = {header[30], header[31], header[32], header[33]};
-    udp_length     = {header[38], header[39]};
-    udp_check      = {header[40], header[41]};
-    pay_length     = udp_length - 16'd8;
-  end
+  assign arp_sender_mac = middle[79:32];
+  assign protocol       = middle[71:64];
+  assign src_ip         = middle[47:16];
+  assign arp_sender_ip  = middle[31:0];
+  assign udp_length     = transport[31:16];
+  assign udp_check      = transport[15:0];
+  assign pay_length     = udp_length - 16'd8;
 
   // register request fields
   logic [7:0]  opcode, count;
   logic [31:0] request_session, request_sequence, address;
-  logic [15:0] magic, src_port, dst_port;
 
-  always_comb begin
-    src_port = {header[34], header[35]};
-    dst_port = {header[36], header[37]};
-    magic    = {header[42], header[43]};
-    opcode   = header[44];
-    count    = header[45];
-    request_session  = {header[46], header[47], header[48], header[49]};
-    request_sequence = {header[50], header[51], header[52], header[53]};
-    address  = {header[54], header[55], header[56], header[57]};
-  end
+  assign opcode           = request[111:104];
+  assign count            = request[103:96];
+  assign request_session  = request[95:64];
+  assign request_sequence = request[63:32];
+  assign address          = request[31:0];
+
+  // byte checks, cleared between frames
+  logic        to_station, to_broadcast;
+  logic        arp_miss, ip_miss, icmp_miss, udp_miss;
+  logic [7:0]  station_mac_byte, station_ip_byte;
 
   function automatic logic newer(input logic [31:0] value, input logic [31:0] reference);
     logic [31:0] difference;
@@ -124,12 +120,6 @@ module packet_engine
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       sum_byte <= '0;
-      ip_fold  <= '0;
-      l4_fold  <= '0;
-      ip_total <= '0;
-      l4_total <= '0;
-      ip_addend_held <= '0;
-      l4_addend_held <= '0;
       capture  <= 1'b0;
       captured <= '0;
       sum_odd  <= 1'b0;
@@ -143,19 +133,104 @@ module packet_engine
       sum_ip   <= rx_pop && !rx_data[8] && index >= 12'd14 && index < 12'd34;
       sum_l4   <= rx_pop && !rx_data[8] && index >= 12'd34 && index < l4_end && index > 12'd18;
     end
+
+  always_comb begin
+    case (captured[2:0])
+      3'd0:    station_mac_byte = station_mac[47:40];
+      3'd1:    station_mac_byte = station_mac[39:32];
+      3'd2:    station_mac_byte = station_mac[31:24];
+      3'd3:    station_mac_byte = station_mac[23:16];
+      3'd4:    station_mac_byte = station_mac[15:8];
+      default: station_mac_byte = station_mac[7:0];
+    endcase
+    // the address bytes sit at 30 to 33 and 38 to 41, so the low index bits pick the same byte
+    case (captured[1:0])
+      2'd2:    station_ip_byte = station_ip[31:24];
+      2'd3:    station_ip_byte = station_ip[23:16];
+      2'd0:    station_ip_byte = station_ip[15:8];
+      default: station_ip_byte = station_ip[7:0];
+    endcase
+  end
+
+  // check each header byte against its expected value as it arrives
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      to_station   <= 1'b1;
+      to_broadcast <= 1'b1;
+      arp_miss     <= 1'b0;
+      ip_miss      <= 1'b0;
+      icmp_miss    <= 1'b0;
+      udp_miss     <= 1'b0;
+    end else if (state == RESTART) begin
+      to_station   <= 1'b1;
+      to_broadcast <= 1'b1;
+      arp_miss     <= 1'b0;
+      ip_miss      <= 1'b0;
+      icmp_miss    <= 1'b0;
+      udp_miss     <= 1'b0;
+    end else if (capture) begin
+      case (captured)
+        6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5: begin
+          if (sum_byte != station_mac_byte) to_station   <= 1'b0;
+          if (sum_byte != 8'hFF)            to_broadcast <= 1'b0;
+        end
+        6'd12: begin
+          if (sum_byte != 8'h08) arp_miss <= 1'b1;
+          if (sum_byte != 8'h08) ip_miss  <= 1'b1;
+        end
+        6'd13: begin
+          if (sum_byte != 8'h06) arp_miss <= 1'b1;
+          if (sum_byte != 8'h00) ip_miss  <= 1'b1;
+        end
+        6'd14: begin
+          if (sum_byte != 8'h00) arp_miss <= 1'b1;
+          if (sum_byte != 8'h45) ip_miss  <= 1'b1;
+        end
+        6'd15: if (sum_byte != 8'h01) arp_miss <= 1'b1;
+        6'd16: if (sum_byte != 8'h08) arp_miss <= 1'b1;
+        6'd17: if (sum_byte != 8'h00) arp_miss <= 1'b1;
+        6'd18: if (sum_byte != 8'd6)  arp_miss <= 1'b1;
+        6'd19: if (sum_byte != 8'd4)  arp_miss <= 1'b1;
+        6'd20: begin
+          if (sum_byte != 8'h00)        arp_miss <= 1'b1;
+          if (sum_byte[5:0] != 6'd0)    ip_miss  <= 1'b1;
+        end
+        6'd21: begin
+          if (sum_byte != 8'h01) arp_miss <= 1'b1;
+          if (sum_byte != 8'h00) ip_miss  <= 1'b1;
+        end
+        6'd30, 6'd31, 6'd32, 6'd33: if (sum_byte != station_ip_byte) ip_miss <= 1'b1;
+        6'd34: if (sum_byte != 8'd8) icmp_miss <= 1'b1;
+        6'd35: if (sum_byte != 8'd0) icmp_miss <= 1'b1;
+        6'd36: if (sum_byte != REG_UDP_PORT[15:8]) udp_miss <= 1'b1;
+        6'd37: if (sum_byte != REG_UDP_PORT[7:0])  udp_miss <= 1'b1;
+        6'd38, 6'd39, 6'd40, 6'd41: if (sum_byte != station_ip_byte) arp_miss <= 1'b1;
+        6'd42: if (sum_byte != REQUEST_MAGIC[15:8]) udp_miss <= 1'b1;
+        6'd43: if (sum_byte != REQUEST_MAGIC[7:0])  udp_miss <= 1'b1;
+        default: ;
+      endcase
+    end
+
+  // keep the fields that the reply needs
+  always_ff @(posedge clk)
+    if (capture) begin
+      if (captured >= 6'd6 && captured < 6'd12)  src_mac   <= {src_mac[39:0], sum_byte};
+      if (captured >= 6'd16 && captured < 6'd18) ip_length <= {ip_length[7:0], sum_byte};
+      if (captured >= 6'd22 && captured < 6'd32) middle    <= {middle[71:0], sum_byte};
+      if (captured >= 6'd34 && captured < 6'd36) src_port  <= {src_port[7:0], sum_byte};
+      if (captured >= 6'd38 && captured < 6'd42) transport <= {transport[23:0], sum_byte};
+      if (captured >= 6'd44)                     request   <= {request[103:0], sum_byte};
+    end
+
   logic [11:0] data_length;
 
   assign data_length = index - 12'd4;
-  assign arp_ok   = ether_type == 16'h0806 && {header[14], header[15]} == 16'd1 &&
-                    {header[16], header[17]} == 16'h0800 && header[18] == 8'd6 &&
-                    header[19] == 8'd4 && arp_oper == 16'd1 && arp_target_ip == station_ip;
-  assign ip_ok    = ether_type == 16'h0800 && header[14] == 8'h45 &&
-                    header[20][5:0] == 6'd0 && header[21] == 8'd0 && dst_ip == station_ip &&
-                    ip_length >= 16'd28 && ip_length < 16'd2034 && l4_end <= data_length && ip_total == 16'hFFFF;
-  assign icmp_ok  = protocol == 8'd1 && header[34] == 8'd8 && header[35] == 8'd0 &&
-                    l4_total == 16'hFFFF;
-  assign udp_ok   = protocol == 8'd17 && udp_length == ip_length - 16'd20 &&
-                    dst_port == REG_UDP_PORT && (udp_check == 16'd0 || l4_total == 16'hFFFF);
+  assign arp_ok   = !arp_miss;
+  assign ip_ok    = !ip_miss && ip_length >= 16'd28 && ip_length < 16'd2034 &&
+                    l4_end <= data_length && ip_total == 16'hFFFF;
+  assign icmp_ok  = protocol == 8'd1 && !icmp_miss && l4_total == 16'hFFFF;
+  assign udp_ok   = protocol == 8'd17 && !udp_miss && udp_length == ip_length - 16'd20 &&
+                    (udp_check == 16'd0 || l4_total == 16'hFFFF);
 
   always_comb begin
     ip_addend = '0;
@@ -166,8 +241,8 @@ module packet_engine
       case (step)
         4'd1: l4_addend = src_ip[31:16];
         4'd2: l4_addend = src_ip[15:0];
-        4'd3: l4_addend = dst_ip[31:16];
-        4'd4: l4_addend = dst_ip[15:0];
+        4'd3: l4_addend = station_ip[31:16];
+        4'd4: l4_addend = station_ip[15:0];
         4'd5: l4_addend = 16'd17;
         4'd6: l4_addend = udp_length;
         default: ;
@@ -264,7 +339,12 @@ module packet_engine
       ip_good        <= 1'b0;
       icmp_good      <= 1'b0;
       udp_good       <= 1'b0;
-      for (int i = 0; i < 58; i++) header[i] <= '0;
+      ip_fold        <= '0;
+      l4_fold        <= '0;
+      ip_total       <= '0;
+      l4_total       <= '0;
+      ip_addend_held <= '0;
+      l4_addend_held <= '0;
       session_open   <= 1'b0;
       session_id     <= '0;
       session_mac    <= '0;
@@ -325,7 +405,6 @@ module packet_engine
       bus_req  <= 1'b0;
       tx_valid <= 1'b0;
 
-      if (capture) header[captured] <= sum_byte;
       // add with the carry folded back in at once, so a 17-bit sum is enough
       ip_addend_held <= ip_addend;
       l4_addend_held <= l4_addend;
@@ -368,12 +447,11 @@ module packet_engine
               l4_total <= l4_fold[15:0] + 16'(l4_fold[16]);
             end
             4'd10: begin
-              frame_good <= !too_long && index >= 12'd64 &&
-                            (dst_mac == station_mac || dst_mac == 48'hFFFF_FFFF_FFFF);
+              frame_good <= !too_long && index >= 12'd64 && (to_station || to_broadcast);
               arp_good   <= arp_ok;
               ip_good    <= ip_ok;
               icmp_good  <= icmp_ok;
-              udp_good   <= udp_ok && udp_length >= 16'd24 && magic == REQUEST_MAGIC;
+              udp_good   <= udp_ok && udp_length >= 16'd24;
             end
             default: state <= (frame_good && (arp_good || ip_good)) ? DECIDE : SKIP;
           endcase
@@ -391,8 +469,8 @@ module packet_engine
             state     <= SEND;
           end else if (ip_good && icmp_good) begin
             tx_kind       <= KIND_ICMP;
-            tx_src_port   <= {header[38], header[39]};
-            tx_dst_port   <= {header[40], header[41]};
+            tx_src_port   <= transport[31:16];
+            tx_dst_port   <= transport[15:0];
             tx_length     <= 11'(ip_length - 16'd28);
             stream_length <= 11'(ip_length - 16'd28);
             stream_icmp   <= 1'b1;

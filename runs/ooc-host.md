@@ -28,28 +28,29 @@ as the device build does.
 
 The host clock misses its target, and the area is still far above the
 estimate. Synthesis took about 45 s and placement and routing about
-3 minutes.
+3 minutes. Run 18 is the design with the PPS record taken at the arming
+edge, before the changes of runs 19 and 20.
 
-| Clock | Target | Before (run 14) | After (run 17) | Result |
+| Clock | Target | Run 17 | Before (run 18) | After (run 20) | Result |
+|---|---|---|---|---|---|
+| host_clk | 166 MHz | 132.8 MHz | 121.3 MHz | 134.8 MHz | fails |
+| rgmii_rxc | 166 MHz | 183.6 MHz | 187.1 MHz | 199.4 MHz | passes |
+| core_clk | 166 MHz | 287.4 MHz | 266.5 MHz | 293.1 MHz | passes |
+
+| Resource | Run 17 | Before (run 18) | After (run 20) | Estimate in the requirements |
 |---|---|---|---|---|
-| host_clk | 166 MHz | 128.2 MHz | 132.8 MHz | fails |
-| rgmii_rxc | 166 MHz | 190.8 MHz | 183.6 MHz | passes |
-| core_clk | 166 MHz | 295.5 MHz | 287.4 MHz | passes |
-
-| Resource | Before (run 14) | After (run 17) | Estimate in the requirements |
-|---|---|---|---|
-| TRELLIS_COMB (LUT4, two per CCU2C) | 8,231 | 7,628 | 2,600 (Ethernet port and register bus) |
-| TRELLIS_FF | 4,697 | 4,604 | |
-| DP16KD | 6 | 6 | 6 |
-| MULT18X18D | 0 | 0 | 0 |
+| TRELLIS_COMB (LUT4, two per CCU2C) | 7,628 | 7,681 | 7,576 | 2,600 (Ethernet port and register bus) |
+| TRELLIS_FF | 4,604 | 4,604 | 4,453 | |
+| DP16KD | 6 | 6 | 6 | 6 |
+| MULT18X18D | 0 | 0 | 0 | 0 |
 
 The crossings routed well inside one period of the receiving clock:
 
 ```
-Info: Max delay posedge core_clk  -> posedge host_clk : 1.98 ns
-Info: Max delay posedge host_clk  -> posedge core_clk : 1.47 ns
-Info: Max delay posedge host_clk  -> posedge rgmii_rxc: 1.17 ns
-Info: Max delay posedge rgmii_rxc -> posedge host_clk : 1.30 ns
+Info: Max delay posedge core_clk  -> posedge host_clk : 2.01 ns
+Info: Max delay posedge host_clk  -> posedge core_clk : 1.59 ns
+Info: Max delay posedge host_clk  -> posedge rgmii_rxc: 1.30 ns
+Info: Max delay posedge rgmii_rxc -> posedge host_clk : 1.35 ns
 ```
 
 ## Size by module
@@ -59,10 +60,12 @@ generic memory wrappers (the parameters of `host_side`, `GENERIC_IO=1`).
 The cell count is LUT4 plus two per CCU2C, as nextpnr counts
 TRELLIS_COMB. The flattened design packs into a few hundred more cells
 than the sum, because nextpnr adds feed-through LUTs.
+The run 20 figures of `packet_engine` were taken with the ECP5 memory
+wrappers, because yosys does not accept the `$error` of the generic one.
 
-| Module | Cells before | FF before | Cells after | FF after | Main users |
+| Module | Cells run 14 | FF run 14 | Cells run 20 | FF run 20 | Main users |
 |---|---|---|---|---|---|
-| packet_engine | 2,149 | 1,455 | 2,061 | 1,425 | 58-byte header capture and its field checks, reply fields and their byte mux, burst address check |
+| packet_engine | 2,149 | 1,455 | 2,049 | 1,271 | reply and cache fields and their load multiplexers, reply byte mux, burst address check, sequence comparisons |
 | reg_bus | 1,480 | 975 | 1,180 | 963 | read muxes of the host pages (the 32 lane trims alone took about 250) |
 | frame_builder | 1,181 | 439 | 1,097 | 394 | header byte mux over the MAC, IP and port fields, three checksum adders |
 | event_streamer | 1,165 | 671 | 1,167 | 719 | 192-bit header shift register with the choice of PPS record, two 48-bit tag comparisons |
@@ -118,6 +121,34 @@ adds a register behind the read data and makes the read latency two
 cycles. No host memory uses it yet, because every read is already
 registered before any logic.
 
+The receive path no longer captures the 58-byte header. Every header
+byte is compared with its expected value in the cycle after it leaves the
+FIFO, and a miss sets one of four flags (ARP, IP, ICMP and UDP request),
+which are cleared between frames. The destination MAC is tracked as two
+flags (station and broadcast). Only the fields that a reply needs are
+kept, in six shift registers enabled by the byte position. This removed
+154 flip-flops but only 32 LUT4 out of context, because the wide
+comparisons it replaced were cheap. The LUTs of `packet_engine` are in
+the reply and cache registers and the state machine around them.
+
+The template idea was tried on the frame builder as one flat case over
+the byte count and the frame kind. It synthesized to 995 LUT4 against
+887 for the current multiplexer, so it was not kept.
+
+The PPS record change of run 18 moved the worst path into the event
+buffer scan, from the 48-bit tag comparison into the clock enables of
+the candidate registers (8.24 ns, 6.18 ns of it routing). The scan now
+looks at one buffer every second cycle. The comparison result is held in
+a register, and the candidate is loaded from it in the next cycle. A
+round of the four buffers takes eight cycles instead of four, which is
+negligible next to the event rate. In run 20 the worst path is back in
+the frame builder, from its step count into the checksum words:
+
+```
+Info:   clk-to-q  0.46  0.46 Source builder.count_TRELLIS_FF_Q_1.Q
+Info: 1.71 ns logic, 5.71 ns routing
+```
+
 ## Runs
 
 Every run kept the full design: the 2,048-entry receive FIFO, the two
@@ -143,6 +174,9 @@ event buffers. Figures are the final ones of each nextpnr run, seed 1.
 | 15 | 17-bit checksums, host registers read from the master copy, spacing checks rewritten, buffer tag registered | 135.7 | 182.6 | 270.9 |
 | 16 | ECP5 memory wrappers, three memories collision free | 123.4 | 183.8 | 280.1 |
 | 17 | master copy masks registered, bus requests one cycle later | 132.8 | 183.6 | 287.4 |
+| 18 | PPS record taken at the arming edge | 121.3 | 187.1 | 266.5 |
+| 19 | header bytes checked as they arrive, reply fields in shift registers | 120.6 | 177.5 | 225.1 |
+| 20 | event buffer scan with the tag comparison registered | 134.8 | 199.4 | 293.1 |
 
 Run 11 failed `rgmii_rxc` on the release of the receive reset into the
 falling-edge register of the generic DDR input (3.24 ns in a half period).
@@ -185,17 +219,17 @@ the worst path to another routing-bound path of similar length.
 
 ## Open items
 
-- The host clock reaches 132.8 MHz against 166 MHz. The remaining paths
+- The host clock reaches 134.8 MHz against 166 MHz. The remaining paths
   are a few LUT levels and 5 to 6 ns of routing each, and every fix so
   far has moved the worst path to another routing-bound path of similar
   length. A floorplan that keeps the packet engine, the frame builder and
   their block RAMs together was not tried.
-- The area target of about 4,500 cells is missed by about 3,100
-  cells. The remaining savings need the receive checks made at the byte
-  rate as the bytes arrive (instead of a 58-byte header capture and wide
-  comparisons afterwards), the reply and event headers sent from a block
-  RAM template, and the second count arithmetic done bit-serially over
-  the second. None of these was done.
+- The area target of about 4,500 cells is missed by about 3,000
+  cells. The receive checks are now made byte by byte, which saved
+  little. A header template in block RAM for the frame builder and the
+  event streamer, the reply fields of `packet_engine` sent from the
+  response cache, and the second count arithmetic done bit-serially over
+  the second were not done.
 - The ECP5 memory wrappers take `OUTPUT_REG`, but the register is built
   in fabric behind the block RAM, because yosys does not move it into
   the DP16KD. Using the DP16KD output register needs the primitive
