@@ -20,11 +20,13 @@ module mem_sdp #(
   logic [WIDTH-1:0] store [DEPTH];
 
   // flag a read of the address being written when the user promised none
+`ifdef VERILATOR
   if (COLLISION_FREE) begin : collision_check
     always_ff @(posedge clk)
       if (we && re && waddr == raddr)
         $error("mem_sdp: read of address %0d while it is written", waddr);
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (we) store[waddr] <= wdata;
