@@ -57,7 +57,9 @@ module fft_engine #(
   localparam int AT_Z  = AT_H + 1 + 1 + CLIP;
 
   localparam int TAPS = 10;
-  localparam int TAP_AT [TAPS] = '{AT_B, AT_C, AT_D, AT_E, AT_TW, AT_F, AT_W8, AT_G, AT_H, AT_Z};
+  // The twiddle tap runs one cycle ahead, because the twiddle registers its
+  // table index before the data arrive.
+  localparam int TAP_AT [TAPS] = '{AT_B, AT_C, AT_D, AT_E, AT_TW - 1, AT_F, AT_W8, AT_G, AT_H, AT_Z};
   localparam int B = 0, C = 1, D = 2, E = 3, TW = 4, F = 5, W8 = 6, G = 7, H = 8, Z = 9;
 
   // Run a frame phase counter at every stage. Each stage starts from the
@@ -228,21 +230,21 @@ module fft_engine #(
   logic signed [16:0] t_upper_re, t_upper_im, t_lower_re, t_lower_im;
 
   fft_twiddle #(.LANE(1'b0), .INVERSE(INVERSE)) twiddle_upper (
-    .clk    (clk),
-    .phase  (phase[TW]),
-    .in_re  (r_upper_re),
-    .in_im  (r_upper_im),
-    .out_re (t_upper_re),
-    .out_im (t_upper_im)
+    .clk        (clk),
+    .next_phase (phase[TW]),
+    .in_re      (r_upper_re),
+    .in_im      (r_upper_im),
+    .out_re     (t_upper_re),
+    .out_im     (t_upper_im)
   );
 
   fft_twiddle #(.LANE(1'b1), .INVERSE(INVERSE)) twiddle_lower (
-    .clk    (clk),
-    .phase  (phase[TW]),
-    .in_re  (r_lower_re),
-    .in_im  (r_lower_im),
-    .out_re (t_lower_re),
-    .out_im (t_lower_im)
+    .clk        (clk),
+    .next_phase (phase[TW]),
+    .in_re      (r_lower_re),
+    .in_im      (r_lower_im),
+    .out_re     (t_lower_re),
+    .out_im     (t_lower_im)
   );
 
   // second pass, butterfly n2 against n2 + 4

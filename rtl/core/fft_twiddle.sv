@@ -6,106 +6,139 @@ module fft_twiddle
   parameter bit INVERSE = 1'b0
 ) (
   input  logic               clk,
-  input  logic [5:0]         phase,
+  input  logic [5:0]         next_phase,
   input  logic signed [16:0] in_re,
   input  logic signed [16:0] in_im,
   output logic signed [16:0] out_re,
   output logic signed [16:0] out_im
 );
 
-  localparam logic [1:0] GENERAL = 2'd0;
-  localparam logic [1:0] UNITY   = 2'd1;
-  localparam logic [1:0] MINUS_J = 2'd2;
+  // Split q = 32 m + r, so T[q] = (-j)^m T[r] and the turn by (-j)^m is
+  // applied after the multipliers as a swap and a negation. The data arrive
+  // one cycle after their phase p, with n2 = p mod 8 and
+  // k1 = bitrev(p div 8) + 8 lane. The inverse uses T*, which turns by j^m.
+  typedef logic [7:0] index_t [64];
 
-  // Hold c and d for every frame phase of this lane. The data arrive with
-  // n2 = phase mod 8 and k1 = bitrev(phase div 8) + 8 lane. T[64] and T[96]
-  // never occur, so both parts fit 17 bits.
-  typedef logic [35:0] table_t [64];
-
-  function automatic table_t build_table();
-    table_t entries;
+  function automatic index_t build_index();
+    index_t entries;
     for (int p = 0; p < 64; p++) begin
       int block, k1, q;
-      logic signed [16:0] c, d;
-      logic [1:0] kind;
+      logic [1:0] turn;
       block = p / 8;
       k1 = ((block & 1) << 2) | (block & 2) | (block >> 2) + (LANE ? 8 : 0);
       q = (p % 8) * k1;
-      c = 17'(TWIDDLE_RE[q]);
-      d = INVERSE ? -17'(TWIDDLE_IM[q]) : 17'(TWIDDLE_IM[q]);
-      kind = (q == 0) ? UNITY : (q == 32) ? MINUS_J : GENERAL;
-      if (kind != GENERAL) begin
-        c = 0;
-        d = 0;
-      end
-      entries[p] = {kind, c, d};
+      turn = INVERSE ? 2'(4 - q / 32) : 2'(q / 32);
+      entries[p] = {1'(q % 32 == 0), turn, 5'(q % 32)};
     end
     return entries;
   endfunction
 
-  localparam table_t TWIDDLES = build_table();
+  // Hold c and d of the first quarter. Entry 0 is never used,
+  // because r = 0 bypasses the multipliers.
+  typedef logic [33:0] quarter_t [32];
 
-  // look up the twiddle and form the operand sums
+  function automatic quarter_t build_quarter();
+    quarter_t entries;
+    entries[0] = '0;
+    for (int r = 1; r < 32; r++) begin
+      logic signed [16:0] c, d;
+      c = 17'(TWIDDLE_RE[r]);
+      d = INVERSE ? -17'(TWIDDLE_IM[r]) : 17'(TWIDDLE_IM[r]);
+      entries[r] = {c, d};
+    end
+    return entries;
+  endfunction
+
+  localparam index_t   INDEX   = build_index();
+  localparam quarter_t QUARTER = build_quarter();
+
+  // look up the turn, then the operands
+  logic               bypass0;
+  logic [1:0]         turn0;
+  logic [4:0]         rest0;
   logic signed [16:0] c0, d0;
-  logic [1:0]         kind0;
 
-  assign {kind0, c0, d0} = TWIDDLES[phase];
+  always_ff @(posedge clk) {bypass0, turn0, rest0} <= INDEX[next_phase];
+
+  assign {c0, d0} = QUARTER[rest0];
 
   logic signed [16:0] a1, b1, c1;
   logic signed [17:0] sum1, dmc1, cpd1;
-  logic [1:0]         kind1;
+  logic               bypass1;
+  logic [1:0]         turn1;
 
   always_ff @(posedge clk) begin
-    a1    <= in_re;
-    b1    <= in_im;
-    sum1  <= 18'(in_re) + 18'(in_im);
-    c1    <= c0;
-    dmc1  <= 18'(d0) - 18'(c0);
-    cpd1  <= 18'(c0) + 18'(d0);
-    kind1 <= kind0;
+    a1      <= in_re;
+    b1      <= in_im;
+    sum1    <= 18'(in_re) + 18'(in_im);
+    c1      <= c0;
+    dmc1    <= 18'(d0) - 18'(c0);
+    cpd1    <= 18'(c0) + 18'(d0);
+    bypass1 <= bypass0;
+    turn1   <= turn0;
   end
 
   // multiply
   logic signed [33:0] k1_product, k2_product, k3_product;
   logic signed [16:0] a2, b2;
-  logic [1:0]         kind2;
+  logic               bypass2;
+  logic [1:0]         turn2;
 
   always_ff @(posedge clk) begin
     k1_product <= 34'(c1) * 34'(sum1);
     k2_product <= 34'(a1) * 34'(dmc1);
     k3_product <= 34'(b1) * 34'(cpd1);
-    a2    <= a1;
-    b2    <= b1;
-    kind2 <= kind1;
+    a2      <= a1;
+    b2      <= b1;
+    bypass2 <= bypass1;
+    turn2   <= turn1;
   end
 
   // Add the partial products modulo 2^34, which holds |Y T| < 2^33
-  // exactly, and round.
+  // exactly.
   logic signed [33:0] re_sum, im_sum;
 
   assign re_sum = k1_product - k3_product;
   assign im_sum = k1_product + k2_product;
 
-  // Bypass the trivial twiddles. The rounding incrementer also completes
-  // the negation of the -j turn, so -v is formed as ~v plus one.
+  // select the product or the bypassed data
+  logic signed [17:0] high_re, high_im;
+  logic               half_re, half_im, exact_re, exact_im;
+
+  always_comb begin
+    if (bypass2) begin
+      high_re = 18'(a2);  half_re = 1'b0;  exact_re = 1'b1;
+      high_im = 18'(b2);  half_im = 1'b0;  exact_im = 1'b1;
+    end else begin
+      high_re = 18'(re_sum >>> 16);  half_re = re_sum[15];  exact_re = re_sum[14:0] == '0;
+      high_im = 18'(im_sum >>> 16);  half_im = im_sum[15];  exact_im = im_sum[14:0] == '0;
+    end
+  end
+
+  // Turn and round. rnd(-v) is ~(v >>> 16) plus one when the 16 dropped
+  // bits are at most one half, so the negation shares the rounding
+  // incrementer and ties still round up.
+  logic               swap, negate_re, negate_im;
   logic signed [17:0] kept_re, kept_im;
   logic               carry_re, carry_im;
 
+  assign swap      = turn2[0];
+  assign negate_re = turn2[1];
+  assign negate_im = turn2 == 2'd1 || turn2 == 2'd2;
+
   always_comb begin
-    case (kind2)
-      UNITY: begin
-        kept_re = 18'(a2);  carry_re = 1'b0;
-        kept_im = 18'(b2);  carry_im = 1'b0;
-      end
-      MINUS_J: begin
-        kept_re = INVERSE ? ~18'(b2) : 18'(b2);  carry_re = INVERSE;
-        kept_im = INVERSE ? 18'(a2) : ~18'(a2);  carry_im = !INVERSE;
-      end
-      default: begin
-        kept_re = 18'(re_sum >>> 16);  carry_re = re_sum[15];
-        kept_im = 18'(im_sum >>> 16);  carry_im = im_sum[15];
-      end
-    endcase
+    logic signed [17:0] high_x, high_y;
+    logic               half_x, half_y, exact_x, exact_y;
+    high_x = swap ? high_im : high_re;
+    half_x = swap ? half_im : half_re;
+    exact_x = swap ? exact_im : exact_re;
+    high_y = swap ? high_re : high_im;
+    half_y = swap ? half_re : half_im;
+    exact_y = swap ? exact_re : exact_im;
+    kept_re  = negate_re ? ~high_x : high_x;
+    carry_re = negate_re ? !half_x || exact_x : half_x;
+    kept_im  = negate_im ? ~high_y : high_y;
+    carry_im = negate_im ? !half_y || exact_y : half_y;
   end
 
   logic signed [17:0] rounded_re, rounded_im;
@@ -113,19 +146,27 @@ module fft_twiddle
   assign rounded_re = kept_re + 18'(carry_re);
   assign rounded_im = kept_im + 18'(carry_im);
 
+  // Take the zero test of the low 16 bits from the incrementer input, so it
+  // runs beside the carry chain instead of after it.
+  logic low_zero_re, low_zero_im;
+
+  assign low_zero_re = carry_re ? kept_re[15:0] == '1 : kept_re[15:0] == '0;
+  assign low_zero_im = carry_im ? kept_im[15:0] == '1 : kept_im[15:0] == '0;
+
   // test the bits above the limit
-  function automatic logic signed [16:0] clip_twiddle(input logic signed [17:0] value);
+  function automatic logic signed [16:0] clip_twiddle(input logic signed [17:0] value,
+                                                      input logic low_zero);
     logic over, under;
     over  = !value[17] && value[16];
-    under = value[17] && (!value[16] || value[15:0] == '0);
+    under = value[17] && (!value[16] || low_zero);
     if (INVERSE && over)       return 17'sd65535;
     else if (INVERSE && under) return -17'sd65535;
     else                       return 17'(value);
   endfunction
 
   always_ff @(posedge clk) begin
-    out_re <= clip_twiddle(rounded_re);
-    out_im <= clip_twiddle(rounded_im);
+    out_re <= clip_twiddle(rounded_re, low_zero_re);
+    out_im <= clip_twiddle(rounded_im, low_zero_im);
   end
 
 endmodule

@@ -164,3 +164,63 @@ The bank is still 2,300 COMB over the target of 4,500. The first-pass
 kernel multipliers (about 1,440 COMB) and the twiddle tables (about 300
 LUT4 per lane) remain the largest parts. Not checked: other seeds and the
 in-context result.
+
+## Quarter-wave twiddle table
+
+Each twiddle lane held a 64-entry table of c and d for its frame phases.
+With a 6-bit address, every table bit needs several LUT4, and yosys gave
+about 290 LUT4 for the upper lane and 360 for the lower one. The lane now
+splits q = 32 m + r and uses T[q] = (-j)^m T[r], which holds exactly for
+every entry of the coefficient package. A 64-entry index table gives r,
+m and the bypass flag (r = 0), and a 32-entry table gives c and d of
+T[r]. The turn by (-j)^m is applied after the multipliers as a swap of
+the two parts and a negation. The negation shares the rounding
+incrementer, since rnd(-v, 16) equals ~(v >>> 16) plus one when the 16
+dropped bits are at most one half. The trivial -j turn is now the bypass
+with m = 1, so the bypass only selects between the data and the product.
+
+The two lookups in a row were too slow from the combinational stage
+phase, which reached the cpd1 register at 85.55 MHz in a first run. The
+twiddle tap of the engine therefore runs one cycle ahead, and the lane
+registers its index before the data arrive. The DSP input and output
+registers are unchanged, and so is the latency of the lane.
+
+An octant table was not built. It would halve the 32-entry table, but
+the second octant swaps c and d with a change of sign, which needs either
+a negation or a second table.
+
+Both runs use seed 1 and `make ooc-banks`. The first column is the tree
+before the change, run again.
+
+| Item | Before | After |
+|---|---|---|
+| Fmax, clk | 110.82 MHz | 106.32 MHz |
+| Worst path | 9.02 ns, stage phase through the twiddle table and sum into cpd1 | 9.40 ns, stage start into the first-pass kernel multiplier (6.63 ns routing) |
+| TRELLIS_COMB | 6,787 | 6,623 |
+| LUT4 / CCU2C (yosys) | 2,879 / 1,264 | 2,719 / 1,262 |
+| TRELLIS_FF | 3,918 | 3,932 |
+| TRELLIS_RAMW (DPR16X4) | 135 | 135 |
+| DP16KD | 7 | 7 |
+| MULT18X18D | 14 | 14 |
+
+    Info: Max frequency for clock 'clk': 106.32 MHz (PASS at 80.00 MHz)
+    Info: 2.77 ns logic, 6.63 ns routing
+
+One twiddle lane synthesized alone by yosys gives these counts:
+
+| Lane | Before LUT4 / CCU2C / FF | After LUT4 / CCU2C / FF |
+|---|---|---|
+| Upper, forward | 288 / 79 / 274 | 220 / 78 / 282 |
+| Lower, forward | 363 / 79 / 276 | 231 / 78 / 285 |
+
+The bank saves 164 COMB, about 80 per lane, which is well below the
+earlier estimate of 300 LUT4 per lane. The index table, the swap, the
+negation and the tie test take back part of the table saving.
+
+`make lint-banks` and `make test-banks` pass after the change. The engine
+check does not reach a rounding tie on a negated part, and a lane that
+rounded such ties down still passed it. The new lane was therefore
+compared with the previous one outside the tree, on 4 million random
+inputs and phases for each lane and direction, with no mismatch. The same
+comparison failed on the lane that rounded negated ties down. Not checked:
+other seeds and the in-context result.

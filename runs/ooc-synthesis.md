@@ -111,3 +111,40 @@ still 2,400 COMB over the target of 5,000. Folding the odd-hop negation of
 the restore into the packing adders was considered; it saves at most six
 13-bit negations and adds XOR terms in front of the shifters, so it was
 not built. Not checked: other seeds and the in-context result.
+
+## Quarter-wave twiddle table
+
+The twiddle change of the analysis record applies to the inverse as well,
+where the lane holds the conjugate T[r]* and turns by j^m. The turn added
+a logic level in front of the rounding, and the inverse clip then set the
+worst path (twiddle product register through the sum, turn, rounding and
+clip, 85.17 MHz). The zero test of the low 16 bits in the negative clip
+now comes from the incrementer input (all ones with a carry, all zeros
+without), so it runs beside the carry chain. This costs 12 LUT4 on the
+upper lane and 2 on the lower one.
+
+Both runs use seed 1 and `make ooc-banks`. The first column is the tree
+before the change, run again.
+
+| Item | Before | After |
+|---|---|---|
+| Fmax, clk | 92.75 MHz | 93.92 MHz |
+| Worst path | 10.78 ns, stage phase counter into the stage H adder (7.72 ns routing) | 10.65 ns, twiddle product register through the sum, turn, rounding and clip (6.19 ns routing) |
+| TRELLIS_COMB | 7,427 | 7,260 |
+| LUT4 / CCU2C (yosys) | 3,123 / 1,601 | 2,960 / 1,599 |
+| TRELLIS_FF | 4,538 | 4,550 |
+| TRELLIS_RAMW (DPR16X4) | 84 | 84 |
+| DP16KD | 10 | 10 |
+| MULT18X18D | 14 | 14 |
+
+    Info: Max frequency for clock 'clk': 93.92 MHz (PASS at 80.00 MHz)
+    Info: 4.45 ns logic, 6.19 ns routing
+
+One inverse twiddle lane synthesized alone by yosys goes from 330 to 275
+LUT4 (upper) and from 405 to 280 LUT4 (lower), with 79 to 78 CCU2C and
+eight more FF for the registered index. The bank saves 167 COMB.
+
+`make lint-banks` and `make test-banks` pass after the change. The
+comparison of the new lane with the previous one on 4 million random
+inputs, described in the analysis record, was run for the inverse lanes
+too, with no mismatch. Not checked: other seeds and the in-context result.
