@@ -30,6 +30,28 @@ quarter of the logic cells overlapping for 1,600 iterations, and the run
 was stopped by the time-out. The cause is plain capacity: the design needs
 124% of the device's logic cells.
 
+## Pack at commit 3fb242a
+
+After the area work on every unit, `make synth pack` from a clean clone
+of commit 3fb242a (the CI run of that commit, synthesis 474 s) gives:
+
+```
+Info: 	        TRELLIS_COMB:   95073/  83640   113%
+Info: 	          TRELLIS_FF:   64900/  83640    77%
+Info: 	        TRELLIS_RAMW:    1385/  10455    13%
+Info: 	              DP16KD:     206/    208    99%
+Info: 	          MULT18X18D:     136/    156    87%
+```
+
+yosys reports 42,197 LUT4, 18,149 CCU2C and 1,385 DPR16X4. The design
+still needs 113% of the logic cells, so place and route was not tried
+again.
+
+| Pack | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
+|---|---|---|---|
+| Attempt 1 netlist (working tree at c1d9bfd) | 103,726 | 64,901 | 1,721 |
+| Commit 3fb242a | 95,073 | 64,900 | 1,385 |
+
 ## Where the logic goes
 
 A hierarchical synthesis (`read_slang --keep-hierarchy`,
@@ -69,8 +91,9 @@ logic cannot be traded for memory either.
 
 ## What comes next
 
-The design must lose about 25,000 logic cells to place at all and about
-45,000 to reach two-thirds of the device. The largest single items are the
+The design must lose about 12,000 logic cells to fit at all, more to
+leave the placer room, and about 39,000 to reach two-thirds of the
+device. The largest single items are the
 first-pass constant multipliers of the banks, the eight Hilbert filters,
 the per-channel pulse detector (which one shared, serial detector could
 replace) and the host's byte-wide header handling.
