@@ -28,9 +28,50 @@ nearest bit boundary on that side's own grid. For ADC1 skews of ±1 ns the
 edge is moved by ±0.27 bit so that neither side is within 0.2 bit of its
 sampling instant.
 
-## Results
+## Results at commit 3fb242a
 
-The last run was taken on the working tree with the RTL as it stood then,
+`make test-top` in a clean clone of commit 3fb242a took 124 s, builds
+included, with the simulator built on six threads and five cases run side
+by side (the earlier 33-minute cold run came from a beamformer bench that
+Verilator expanded to 149 MB of C++, since rewritten).
+
+| Case | First run | At 3fb242a |
+|---|---|---|
+| 1 pulse at a known sample | fail | pass |
+| 2 tone zeroed by the flagger | fail | pass |
+| 3 late windows | fail | pass |
+| 4 ADC1 +1 ns and -1 bit | fail | known failure (traces after a re-arm) |
+| 5 double trigger | fail | pass |
+| 6 clipped tones | fail | pass |
+| 7 core reset and left lane retrain | fail | known failure (traces after the short core reset) |
+| 8 host restart and duplicates | pass | pass |
+| 9 FCS error and malformed requests | pass | pass |
+| core bench, contiguous windows and reset | fail | pass, 21 of 21 checks |
+
+The causes found and fixed:
+
+- The event streamer took a new PPS record only when the PPS latch
+  changed, and the arming latch is 0 like the reset value, so every event
+  carried second 0. It now also takes the record when the station arms.
+- The header's phase alarm came from an edge bit that never changed after
+  arming. It now follows the alarm raised on the arming edge.
+- The core bench set its inputs right after a rising edge, and the core saw
+  them at that same edge, so the first sample after a register access was
+  lost. That one race explained every core-bench finding. The bench now
+  steps to the next edge first.
+- The clear command also cleared `WINDOWS` and `RUNS`, which the
+  specification keeps.
+- The reset case fed the model none of the windows that the core took
+  after a core reset. It now resets the model at the reset and feeds it
+  those windows, which cut the differing samples from about 1,800 to 750
+  to 1,280 per channel.
+
+Cases 4 and 7 stay listed in `tb/top/known_failures.txt` with their
+candidate causes.
+
+## First results
+
+The first run was taken on the working tree with the RTL as it stood then,
 while the shell, core and host units were still being edited.
 `make test-top` took 14 min 2 s without builds: 2 min 12 s for the
 core-level bench and 12 min 8 s for the ten top-level simulations, two at a
