@@ -138,11 +138,12 @@ module station_control (
       if (clear_counters) recovery_count <= '0;
 
       case (state)
-        // hold and reset the core, then train the sides that need it
+        // hold and reset the core, then train the sides that need it; the flush keeps the
+        // reader from taking a window before the replay is complete
         START: begin
           hold           <= 1'b1;
           core_reset_req <= 1'b1;
-          flush_req      <= 1'b0;
+          flush_req      <= 1'b1;
           arm_req        <= 1'b0;
           timer          <= '0;
           train_left     <= sides[0];

@@ -186,10 +186,12 @@ module bridge_read #(
         windows <= windows + 32'd1;
       end
 
-      if (flush_sync) begin
-        active    <= 1'b0;
-        pending   <= 1'b0;
-        side_busy <= '0;
+      // A flush gives back taken halves not yet started, and lets the window being read
+      // finish, because the core cannot be handed part of a window.
+      if (flush_sync && pending) begin
+        pending <= 1'b0;
+        for (int s = 0; s < 2; s++)
+          if (pending_side[s]) side_busy[s][pending_half[s]] <= 1'b0;
       end
     end
 
@@ -214,7 +216,7 @@ module bridge_read #(
       in_valid    <= 1'b0;
       in_first    <= 1'b0;
     end else begin
-      read_valid  <= active && !flush_sync;
+      read_valid  <= active;
       read_first  <= active && sample == 0;
       read_second <= sample[0];
       in_valid    <= read_valid;
