@@ -38,7 +38,7 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
      - Time base test with ADC1 skewed by 0, +-1 ns and +-1 bit and PPS at
        every bit position: simultaneous samples carry one index on all
        channels, and the alarm fires at the boundary.
-     - Time base test passed (60 cases, ``make test-shell``). Top-level case 4 matches the first event at every bit position and fails after a re-arm (known issue).
+     - Passed: time base test (60 cases, ``make test-shell``) and top-level case 4 with re-arms (``make test-top``).
 
    * - R2
      - The PPS check demanded exactly 180,000,000 samples between
@@ -64,7 +64,7 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        Top-level tests of a core reset at each phase of a readout, lane
        and core resets in mid-window, and an access in the first cycle
        after each.
-     - Murphi models passed (``make model``). Bridge tests and the core-level reset case passed. Top-level case 7 fails after a short core reset (known issue).
+     - Passed: Murphi models (``make model``), bridge tests, the core-level reset case and top-level case 7 (``make test-top``).
 
    * - R4
      - The median tracker stepped by M >> s, so from M = 0, or after a

@@ -84,11 +84,13 @@ What is met:
 - The whole design synthesizes and packs, and every port has its pin and
   I/O standard (122 ports, 12 clocks constrained).
 - The core-level bench passes all 21 checks, including contiguous
-  windows with the continuous input high (silicon mode), and 7 of the 10
+  windows with the continuous input high (silicon mode), and all 10
   top-level cases match the model byte for byte: a pulse on every
-  antenna, a tone zeroed by the flagger, late windows, the double
-  trigger, clipped tones, a host restart with duplicates, and frames with
-  FCS errors and malformed requests (`make test-top`).
+  antenna, a tone zeroed by the flagger, late windows, ADC1 skews of
+  +1 ns and -1 bit with PPS at every bit position and re-arms, the double
+  trigger, clipped tones, a core reset and a lane retrain in mid-traffic,
+  a host restart with duplicates, and frames with FCS errors and
+  malformed requests (`make test-top`).
 
 Out of context (seed 1, records in `runs/`):
 
@@ -123,16 +125,12 @@ reason:
 3. **Host logic** reaches 134.8 MHz of its 166 MHz out-of-context target,
    which leaves only 8% over the 125 MHz host clock (`runs/ooc-host.md`).
 4. **Area over the estimates** in every unit (table above).
-5. **Top-level cases 4 and 7 fail** and are listed in
-   `tb/top/known_failures.txt`, which CI reports as known failures. In
-   case 4 (ADC1 skew) the first event matches at every PPS bit position,
-   but after a re-arm 1 to 444 samples per channel differ from the model.
-   A window cut short by the flush at arming is a candidate cause. In
-   case 7, after a short core reset, 750 to 1,280 of 2,048 samples per
-   channel differ. Windows taken during the settings replay are a
-   candidate cause. The top-level tests of an ADC outage with PPS edges
-   and of losing each side alone (review cases S4 and S5) are not yet
-   written.
+5. **Recovery is not yet tested at the top level.** The top-level tests
+   of an ADC outage with PPS edges and of losing each side alone (review
+   cases S4 and S5) are not yet in CI. No unit test drives a flush into
+   the bridge reader, whose flush rule changed last. After a core reset
+   by `CONTROL`, station control retries its replay several times before
+   the core is ready (about 80 ns apart), which works but is fragile.
 6. **Trace capture and the SDRAM controller are not built.** The SDRAM
    pins are placed and idle, SDRAM reads answer 0, and the capture FIFO's
    four block RAMs would not fit beside the present design.

@@ -40,10 +40,10 @@ Verilator expanded to 149 MB of C++, since rewritten).
 | 1 pulse at a known sample | fail | pass |
 | 2 tone zeroed by the flagger | fail | pass |
 | 3 late windows | fail | pass |
-| 4 ADC1 +1 ns and -1 bit | fail | known failure (traces after a re-arm) |
+| 4 ADC1 +1 ns and -1 bit | fail | pass (after commit 551ed1a) |
 | 5 double trigger | fail | pass |
 | 6 clipped tones | fail | pass |
-| 7 core reset and left lane retrain | fail | known failure (traces after the short core reset) |
+| 7 core reset and left lane retrain | fail | pass (after commit 551ed1a) |
 | 8 host restart and duplicates | pass | pass |
 | 9 FCS error and malformed requests | pass | pass |
 | core bench, contiguous windows and reset | fail | pass, 21 of 21 checks |
@@ -66,8 +66,14 @@ The causes found and fixed:
   those windows, which cut the differing samples from about 1,800 to 750
   to 1,280 per channel.
 
-Cases 4 and 7 stay listed in `tb/top/known_failures.txt` with their
-candidate causes.
+- Cases 4 and 7 differed after a re-arm and after a core reset. A probe
+  in a copy of the bench logged the station-control states, the replay
+  and the window starts: the flush at arming cut the window that the core
+  was reading (at sample 2,304 of 4,096 in case 4 and 1,114 in case 7),
+  and after a core reset the reader took a window during the settings
+  replay. The reader now lets the window it reads finish on a flush, and
+  station control holds the flush until the replay is done (commit
+  551ed1a). All ten top-level cases pass on that commit.
 
 ## First results
 
