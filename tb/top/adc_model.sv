@@ -17,6 +17,9 @@ module adc_model #(
   logic   start           = 1'b0;
   longint slot            = -1;
   int     samples_loaded  = 0;
+  // outage: no DCO edges and frozen lines from stop_ps until resume_ps (off when negative)
+  real    stop_ps         = -1.0;
+  real    resume_ps       = -1.0;
 
   logic [47:0] samples [DEPTH];
 
@@ -50,6 +53,10 @@ module adc_model #(
     return word[12 * (i / 4) + 11 - 3 * (i % 4) - int'(k % 3)];
   endfunction
 
+  function automatic logic stopped();
+    return stop_ps >= 0.0 && $realtime >= stop_ps && $realtime < resume_ps;
+  endfunction
+
   function automatic real wait_until(real at_ps);
     return at_ps > $realtime ? at_ps - $realtime : 0.0;
   endfunction
@@ -68,6 +75,12 @@ module adc_model #(
       forever begin
         value = line_bit(i, k);
         #(wait_until(slot_time(k) + skew_ps[i]));
+        // hold the line through an outage and continue on the same slot grid
+        if (stopped()) begin
+          #(resume_ps - $realtime);
+          while (slot_time(k + 1) + skew_ps[i] <= $realtime) k++;
+          value = line_bit(i, k);
+        end
         line[i] = value;
         k++;
         while (line_bit(i, k) == value && k < 3 * longint'(DEPTH) + 6) k++;
@@ -81,6 +94,12 @@ module adc_model #(
     wait (start);
     for (longint k = 0; ; k++) begin
       #(wait_until(slot_time(k) + bit_ps / 2.0));
+      // no edges through an outage, resuming in phase with the slot grid
+      if (stopped()) begin
+        #(resume_ps - $realtime);
+        while (slot_time(k) + bit_ps / 2.0 < $realtime) k += 2;
+        #(wait_until(slot_time(k) + bit_ps / 2.0));
+      end
       slot = k;
       dco  = !dco;
     end

@@ -145,6 +145,11 @@ module tb_top;
     end
     u_adc0.skew_ps[16] = 200.0;
     u_adc1.skew_ps[16] = 200.0;
+    // optional outage of one ADC's clock and lanes
+    u_adc0.stop_ps   = plusarg_real("adc0_stop_us", -1.0) * 1.0e6;
+    u_adc0.resume_ps = plusarg_real("adc0_resume_us", -1.0) * 1.0e6;
+    u_adc1.stop_ps   = plusarg_real("adc1_stop_us", -1.0) * 1.0e6;
+    u_adc1.resume_ps = plusarg_real("adc1_resume_us", -1.0) * 1.0e6;
     if ($value$plusargs("adc0=%s", path)) u_adc0.load(path);
     if ($value$plusargs("adc1=%s", path)) u_adc1.load(path);
     u_adc0.start = 1'b1;

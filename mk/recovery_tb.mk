@@ -1,0 +1,13 @@
+# Top-level recovery cases, on the simulator that mk/top_tb.mk builds
+
+RECOVERY_BUILD := $(BUILD)/recovery
+RECOVERY_RUN    = PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model:tb/top $(PYTHON) tb/top/run_recovery.py \
+                  --binary $(BUILD)/top/obj/Vtb_top --work $(RECOVERY_BUILD)/run --jobs 3
+
+.PHONY: test-recovery
+
+test-recovery: $(BUILD)/top/obj/Vtb_top
+	@mkdir -p $(RECOVERY_BUILD)
+	$(RECOVERY_RUN)
+
+TEST_TARGETS += test-recovery
