@@ -189,7 +189,7 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        at every arming.
      - Recovery test with PPS edges during an ADC0 outage: the second
        count after recovery is exact.
-     - Host second-counter test passed. Top-level outage test not yet run.
+     - Host second-counter test passed. Top-level outage case passed (``make test-recovery``) with PPS edges microseconds apart, so a second filled in across a real outage is not covered.
 
    * - S5
      - After one side was lost, the other side's halves still held old
@@ -201,7 +201,7 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        sample zero.
      - Recovery tests with the loss of each side alone: capture resumes
        with matching tags.
-     - Not yet run. The flush at arming is built.
+     - Passed (``make test-recovery``, each side lost alone).
 
    * - S6
      - Clipped quadrature interference on both polarizations gives about

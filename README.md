@@ -90,7 +90,9 @@ What is met:
   +1 ns and -1 bit with PPS at every bit position and re-arms, the double
   trigger, clipped tones, a core reset and a lane retrain in mid-traffic,
   a host restart with duplicates, and frames with FCS errors and
-  malformed requests (`make test-top`).
+  malformed requests (`make test-top`). Three recovery cases, an ADC0
+  outage with PPS edges and the loss of each side alone, recover without
+  the host and match the model (`make test-recovery`).
 
 Out of context (seed 1, records in `runs/`):
 
@@ -125,12 +127,15 @@ reason:
 3. **Host logic** reaches 134.8 MHz of its 166 MHz out-of-context target,
    which leaves only 8% over the 125 MHz host clock (`runs/ooc-host.md`).
 4. **Area over the estimates** in every unit (table above).
-5. **Recovery is not yet tested at the top level.** The top-level tests
-   of an ADC outage with PPS edges and of losing each side alone (review
-   cases S4 and S5) are not yet in CI. No unit test drives a flush into
-   the bridge reader, whose flush rule changed last. After a core reset
-   by `CONTROL`, station control retries its replay several times before
-   the core is ready (about 80 ns apart), which works but is fragile.
+5. **Recovery is tested only at short time scales.** The top-level
+   recovery cases (`make test-recovery`) stop one ADC's clock for 70 us,
+   and the PPS edges in the outage are microseconds apart, because a
+   real second cannot be simulated here. Filling in a missing second on
+   the host clock across a real outage (review case S4) is covered by the
+   host unit test only. No unit test drives a flush into the bridge
+   reader, whose flush rule changed last. After a core reset by
+   `CONTROL`, station control retries its replay several times before the
+   core is ready (about 80 ns apart), which works but is fragile.
 6. **Trace capture and the SDRAM controller are not built.** The SDRAM
    pins are placed and idle, SDRAM reads answer 0, and the capture FIFO's
    four block RAMs would not fit beside the present design.
