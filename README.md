@@ -64,7 +64,7 @@ Runs outside CI:
 ## Status
 
 Figures below come from a run of `.ci/run` in a clean clone of commit
-3fb242a with an empty HOME, which passed in 512 s. The out-of-context
+8f487fa with an empty HOME, which passed in 599 s. The out-of-context
 figures come from the unit records in `runs/`, each made on RTL that is
 unchanged in that commit. The design is built at full size: eight
 channels, 64 bins, 256-tap prototypes, eight beams, four event buffers
@@ -111,11 +111,11 @@ Out of context (seed 1, records in `runs/`):
 Missed targets, failing tests and parts not yet built, each with its
 reason:
 
-1. **The design does not fit the device.** After packing (commit 3fb242a)
-   it needs 95,073 of the LFE5U-85F's 83,640 logic cells (113%), with
+1. **The design does not fit the device.** After packing (commit 8f487fa)
+   it needs 96,410 of the LFE5U-85F's 83,640 logic cells (115%), with
    206 of 208 DP16KD and 136 of 156 multipliers. An earlier netlist at
    124% could not be placed (`runs/pnr-full.md`, attempt 1), and place
-   and route was not tried again. CI synthesizes in about eight minutes
+   and route was not tried again. CI synthesizes in about nine minutes
    and packs, but cannot place. The exact fixed-point arithmetic of the banks and
    the flagger costs about twice the estimated logic, and block RAM is
    full, so logic cannot move into memory. No fmax, hold result or
