@@ -65,8 +65,10 @@ Runs outside CI:
 
 Figures below come from a run of `.ci/run` in a clean clone of commit
 8f487fa with an empty HOME, which passed in 599 s. The out-of-context
-figures come from the unit records in `runs/`, each made on RTL that is
-unchanged in that commit. The design is built at full size: eight
+figures come from the unit records in `runs/`. Each was made on RTL that
+is unchanged in that commit, except the host side, whose station control
+changed in commit 551ed1a after its record (the flush is now held through
+the replay). The design is built at full size: eight
 channels, 64 bins, 256-tap prototypes, eight beams, four event buffers
 and the full clock rates.
 
