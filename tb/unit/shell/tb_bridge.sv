@@ -46,6 +46,7 @@ module tb_bridge (
   logic [1:0][1:0]        phase;
   logic [1:0][1:0]        window;
   logic [1:0]             stall = '0;
+  logic                   flush = 1'b0;
   logic [1:0]             jump_request = '0;
   logic [1:0]             jump_done = '0;
   logic [47:0]            jump_to = '0;
@@ -78,7 +79,7 @@ module tb_bridge (
       end
 
     bridge_write u_write (
-      .lane_clk(clocks[s]), .lane_rst_n(lane_rst_n[s]), .flush(1'b0), .running(running[s]),
+      .lane_clk(clocks[s]), .lane_rst_n(lane_rst_n[s]), .flush(flush), .running(running[s]),
       .in_valid(valid[s]), .in_count(count[s]), .in_first(first[s]), .in_take(take[s]),
       .in_pair(pair[s]), .full(full[s]), .tag(tag[s]), .busy(busy[s]), .flushed(flushed[s]),
       .overruns(overruns[s]), .core_clk(core_clock), .rd_enable(rd_enable),
@@ -93,7 +94,7 @@ module tb_bridge (
   logic [31:0]              mismatches, windows;
 
   bridge_read u_read (
-    .clk(core_clock), .rst_n(core_rst_n), .flush(1'b0),
+    .clk(core_clock), .rst_n(core_rst_n), .flush(flush),
     .side_full(full), .side_tag(tag), .side_busy(busy), .flushed(core_flushed),
     .rd_enable, .rd_address, .rd_pair,
     .in_valid, .in_first, .in_tag, .in_sample,
@@ -112,6 +113,8 @@ module tb_bridge (
   int          backwards = 0;
   int          gaps = 0;
   bit          delivered [logic [47:0]];
+  int          firsts [logic [47:0]];
+  int          lengths [logic [47:0]];
   logic [47:0] order [$];
 
   always_ff @(posedge core_clock) begin
@@ -126,12 +129,14 @@ module tb_bridge (
       index     = 0;
       received++;
       delivered[in_tag] = 1;
+      firsts[in_tag] = firsts.exists(in_tag) ? firsts[in_tag] + 1 : 1;
       order.push_back(in_tag);
     end
     if (in_valid) begin
       for (int c = 0; c < 8; c++)
         if (in_sample[c] !== value(current + 48'(index), c)) bad_samples++;
       index++;
+      lengths[current] = lengths.exists(current) ? lengths[current] + 1 : 1;
     end else if (have_last && index == WINDOW) begin
       idle++;
     end
@@ -163,6 +168,17 @@ module tb_bridge (
       end
   end
 
+  // the first window the left side starts writing once the flush is released
+  bit          watch_writes = 0;
+  bit          have_written = 0;
+  logic [47:0] written = '0;
+
+  always_ff @(posedge clk_left)
+    if (watch_writes && !have_written && g_side[0].u_write.start && g_side[0].u_write.free != 2'b00) begin
+      have_written = 1;
+      written      = count[0];
+    end
+
   task automatic lane_clocks(input int n);
     repeat (n) @(posedge clk_left);
   endtask
@@ -181,6 +197,31 @@ module tb_bridge (
     jump_request = ~jump_done;
   endtask
 
+  // wait until the reader and both sides have completed the flush, then release it
+  task automatic complete_flush(output int done_index, output logic [47:0] done_window);
+    do @(negedge core_clock); while (!core_flushed);
+    done_index  = index;
+    done_window = current;
+    do @(negedge core_clock); while (flushed != 2'b11);
+    check(busy == '0 && full == '0, $sformatf("flush leaves no half owned or full (busy %b, full %b)", busy, full));
+    have_written = 0;
+    watch_writes = 1;
+    @(posedge core_clock) flush <= 1'b0;
+  endtask
+
+  // the first window written after the flush is the first delivered, whole
+  task automatic check_after_flush(input string what);
+    order_mark = order.size();
+    lane_clocks(3 * 9216);
+    watch_writes = 0;
+    check(have_written && order.size() > order_mark && order[order_mark] == written,
+          $sformatf("%s: the next window written (%0d) is the next delivered (%0d)", what, written,
+                    order.size() > order_mark ? order[order_mark] : 48'hffffffffffff));
+    check(have_written && firsts.exists(written) && firsts[written] == 1 && lengths[written] == WINDOW,
+          $sformatf("%s: that window arrives once and whole", what));
+    check_clean(what);
+  endtask
+
   task automatic check_clean(input string what);
     check(bad_samples == 0 && backwards == 0,
           $sformatf("%s: every sample intact, tags in order (bad %0d, backwards %0d)", what, bad_samples, backwards));
@@ -195,6 +236,11 @@ module tb_bridge (
   logic [1:0][31:0]      overruns_before;
   logic [47:0]           oldest;
   int                    order_mark;
+  logic [47:0]           reading;
+  logic [47:0]           given;
+  int                    done_index;
+  logic [47:0]           done_window;
+  bit                    waiting;
 
   assign side_tag = tag;
 
@@ -379,6 +425,34 @@ module tb_bridge (
           "the new window is delivered after it is full, or skipped and counted");
     short_windows = 0;
     check_clean("core reset after full drops");
+
+    // flush in the middle of a window being read, with no other half taken
+    $display("bridge: flush while the core reads a window"); stage = "flush while the core reads a window";
+    wait (u_read.active && !u_read.pending && u_read.sample == 12'd1000);
+    reading = u_read.tag;
+    @(posedge core_clock) flush <= 1'b1;
+    complete_flush(done_index, done_window);
+    // the last two samples are still in the output registers as the read ends
+    check(done_window == reading && done_index >= WINDOW - 2,
+          $sformatf("the flush completes only after window %0d is read (%0d of %0d samples out)",
+                    reading, done_index, WINDOW));
+    lane_clocks(10);
+    check(lengths[reading] == WINDOW && firsts[reading] == 1,
+          $sformatf("window %0d read during the flush is delivered whole and once (%0d samples, %0d starts)",
+                    reading, lengths[reading], firsts[reading]));
+    check_after_flush("after a flush during a read");
+
+    // flush just after the take, while the taken half waits for full to drop or the read to end
+    $display("bridge: flush while a taken half waits to start"); stage = "flush while a taken half waits to start";
+    wait_take(taken, halves);
+    given = taken;
+    flush <= 1'b1;
+    do @(negedge core_clock); while (!u_read.flush_sync);
+    waiting = u_read.pending && !u_read.pending_drop && u_read.pending_tag == given;
+    check(waiting, $sformatf("window %0d is taken and not started as the flush arrives", given));
+    complete_flush(done_index, done_window);
+    check_after_flush("after a flush of a taken half");
+    check(!delivered.exists(given), $sformatf("the taken window %0d is given back undelivered", given));
 
     $display("bridge: %0d windows, %0d idle cycles, %0d mismatches", received, idle, mismatches);
     $display("%0d passed, %0d failed", passed, failed);
