@@ -134,8 +134,7 @@ reason:
    and the PPS edges in the outage are microseconds apart, because a
    real second cannot be simulated here. Filling in a missing second on
    the host clock across a real outage (review case S4) is covered by the
-   host unit test only. No unit test drives a flush into the bridge
-   reader, whose flush rule changed last. After a core reset by
+   host unit test only. After a core reset by
    `CONTROL`, station control retries its replay several times before the
    core is ready (about 80 ns apart), which works but is fragile.
 6. **Trace capture and the SDRAM controller are not built.** The SDRAM
