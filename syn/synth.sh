@@ -18,5 +18,11 @@ echo "synth: reading $# files and mapping to ECP5"
 start=$(date +%s)
 yosys -q -l "$out/yosys.log" -p "read_slang $* --top station_top; synth_ecp5 -top station_top -nowidelut -json $out/station_top.json; tee -q -o $out/utilization.txt stat"
 echo "synth: done in $(( $(date +%s) - start )) s"
+
+# report an ABC abort, which yosys only warns about
+if grep -q "ABC: execution of command" "$out/yosys.log"; then
+  echo "synth: yosys-abc aborted in a pass after writing its mapping, and yosys used that mapping:"
+  grep -E "ABC: .*Assertion|ABC: execution of command" "$out/yosys.log" | sed 's/^/synth:   /'
+fi
 grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|MULT18X18D|EHXPLLL|IDDRX2F|DELAYF)$" "$out/utilization.txt" | tail -n 9
 echo "$hash" > "$out/inputs.sha256"

@@ -152,7 +152,13 @@ reason:
    clock-crossing delays, the external interface timing budgets, the
    full-length Verilator runs at the stated event rates (design-review
    cases R9 and R10) and a packed bitstream of a placed design.
-10. **Weaknesses found by reading and probes, not yet fixed:**
+10. **yosys-abc aborts during whole-design synthesis.** Since commit
+    8f487fa, one ABC run asserts (`Lit >= 0`) in its `&mfs` pass after
+    it has written its mapping. yosys only warns and uses that mapping,
+    so the 96,410-cell pack figure comes from a netlist without that
+    optimization. `syn/synth.sh` prints the abort in the CI output. The
+    cause inside ABC was not looked into.
+11. **Weaknesses found by reading and probes, not yet fixed:**
     - A burst write that loses the core part-way answers `core not
       ready` with its first words already executed, so a retry executes
       them again.

@@ -51,7 +51,7 @@ again.
 |---|---|---|---|
 | Attempt 1 netlist (working tree at c1d9bfd) | 103,726 | 64,901 | 1,721 |
 | Commit 3fb242a | 95,073 | 64,900 | 1,385 |
-| Commit 8f487fa (CI run, synthesis 546 s) | 96,410 | 64,940 | 1,385 |
+| Commit 8f487fa (CI run, synthesis 546 s, one ABC abort) | 96,410 | 64,940 | 1,385 |
 
 ## Where the logic goes
 
@@ -93,7 +93,10 @@ logic cannot be traded for memory either.
 ## What comes next
 
 At commit 8f487fa, after the bridge, station-control and time-base
-fixes, the pack grew to 96,410 cells (115%). The design must lose about
+fixes, the pack grew to 96,410 cells (115%). In that synthesis one
+yosys-abc run aborted in its `&mfs` pass after writing its mapping
+(`Assertion 'Lit >= 0' failed`), and yosys used the mapping without that
+pass, which may account for part of the growth. The design must lose about
 13,000 logic cells to fit at all, more to
 leave the placer room, and about 41,000 to reach two-thirds of the
 device. The largest single items are the
