@@ -12,6 +12,7 @@ import numpy as np
 from station_model import events as event_model
 from station_model.chain import CoreModel
 from scenario import Stimulus
+from top_checks import known_failures
 
 WINDOW = 4096
 BASE_SETTINGS = {0x091: 0xFF01, 0x090: 1024}
@@ -148,13 +149,7 @@ def main():
                         help="change one received trace sample to show that the compare fails")
     args = parser.parse_args()
     results = []
-    known = {}
-    if os.path.exists(args.known):
-        for line in open(args.known):
-            line = line.strip()
-            if line and not line.startswith("#"):
-                name, _, reason = line.partition("|")
-                known[name.strip()] = reason.strip()
+    known = known_failures(args.known)
     expected = []
 
     # A listed check that fails is a known failure; one that passes fails

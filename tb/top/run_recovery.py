@@ -15,7 +15,7 @@ from host import CheckError
 from scenario import BIT_PS, WINDOW, Expectation, edge_bits
 import top_checks as checks
 from top_checks import ARMED, STATUS, core_address
-from run_top import (BASE_SETTINGS, FIRST_PPS_SLOT, PULSE_OFFSET, Case, known_failures,
+from run_top import (BASE_SETTINGS, FIRST_PPS_SLOT, PULSE_OFFSET, Case,
                      planned_zero, run_events, threshold_between)
 
 RECOVERY_COUNT, SECOND_COUNT, TAG_MISMATCH = 0x0024, 0x0108, 0x02A0
@@ -246,27 +246,10 @@ def main():
     started = time.time()
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda item: run_one(*item), listed))
-    # A listed case that fails is reported as known, one that passes fails the
-    # run. A bench that cannot stop a clock fails whatever the list says.
-    known = known_failures(args.known)
-    passed = failed = expected = 0
-    for (name, _), (ok, _error) in zip(listed, results):
-        if name in known and not args.missing_options:
-            if ok:
-                failed += 1
-                print(f"  XPASS {name}: listed as a known failure, remove it from {args.known}")
-            else:
-                expected += 1
-                print(f"  known {name}: {known[name]}")
-        elif ok:
-            passed += 1
-            print(f"  pass  {name}")
-        else:
-            failed += 1
-            print(f"  FAIL  {name}")
-    print(f"test-recovery: {time.time() - started:.0f} s, {expected} known failures listed in {args.known}")
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed or not results else 0
+    # a bench that cannot stop a clock fails whatever the list says
+    outcomes = [(name, ok) for (name, _), (ok, _error) in zip(listed, results)]
+    return checks.summarize(outcomes, args.known, "test-recovery", time.time() - started,
+                            honour_list=not args.missing_options)
 
 
 if __name__ == "__main__":

@@ -524,18 +524,6 @@ def cases(args):
     return listed
 
 
-def known_failures(path):
-    """Case names that are listed as known failures, each with its reason."""
-    listed = {}
-    if os.path.exists(path):
-        for line in open(path):
-            line = line.strip()
-            if line and not line.startswith("#"):
-                name, _, reason = line.partition("|")
-                listed[name.strip()] = reason.strip()
-    return listed
-
-
 def run_one(name, run):
     started = time.time()
     try:
@@ -572,27 +560,8 @@ def main():
     started = time.time()
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda item: run_one(*item), listed))
-    # A listed case that fails is reported as a known failure; one that
-    # passes fails the run, so that the list is kept up to date.
-    known = known_failures(args.known)
-    passed = failed = expected = 0
-    for (name, _), ok in zip(listed, results):
-        if name in known:
-            if ok:
-                failed += 1
-                print(f"  XPASS {name}: listed as a known failure, remove it from {args.known}")
-            else:
-                expected += 1
-                print(f"  known {name}: {known[name]}")
-        elif ok:
-            passed += 1
-            print(f"  pass  {name}")
-        else:
-            failed += 1
-            print(f"  FAIL  {name}")
-    print(f"test-top: {time.time() - started:.0f} s, {expected} known failures listed in {args.known}")
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed or not results else 0
+    outcomes = [(name, ok) for (name, _), ok in zip(listed, results)]
+    return checks.summarize(outcomes, args.known, "test-top", time.time() - started)
 
 
 if __name__ == "__main__":

@@ -1,5 +1,7 @@
 # Checks shared by the top-level cases
 
+import os
+
 import numpy as np
 
 from station_model import packets, protocol
@@ -160,3 +162,41 @@ def check_counters(case, names=("TRIGGERS", "REFUSED")):
         want = counters.register(indices[name])
         if value != want:
             raise CheckError(f"{name} reads {value}, the model counts {want}")
+
+
+def known_failures(path):
+    """Case names that are listed as known failures, each with its reason."""
+    listed = {}
+    if os.path.exists(path):
+        for line in open(path):
+            line = line.strip()
+            if line and not line.startswith("#"):
+                name, _, reason = line.partition("|")
+                listed[name.strip()] = reason.strip()
+    return listed
+
+
+def summarize(outcomes, path, label, seconds, honour_list=True):
+    """Print the case verdicts and the closing line; return the exit code.
+
+    A listed case that fails is reported as known, and one that passes fails
+    the run, so that the list is kept up to date."""
+    known = known_failures(path) if honour_list else {}
+    passed = failed = expected = 0
+    for name, ok in outcomes:
+        if name in known:
+            if ok:
+                failed += 1
+                print(f"  XPASS {name}: listed as a known failure, remove it from {path}")
+            else:
+                expected += 1
+                print(f"  known {name}: {known[name]}")
+        elif ok:
+            passed += 1
+            print(f"  pass  {name}")
+        else:
+            failed += 1
+            print(f"  FAIL  {name}")
+    print(f"{label}: {seconds:.0f} s, {expected} known failures listed in {path}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed or not outcomes else 0
