@@ -27,7 +27,9 @@ def write_png(path, width, height, pixels):
 def plot(routed, path):
     scale, columns, rows = 3, 128, 96
     pixels = [255] * (columns * scale * rows * scale * 3)
-    for name, cell in json.load(open(routed))["modules"]["station_top"]["cells"].items():
+    modules = json.load(open(routed))["modules"]
+    top = modules.get("station_top") or next(iter(modules.values()))
+    for name, cell in top["cells"].items():
         match = re.match(r"X(\d+)/Y(\d+)/", cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
         if not match:
             continue

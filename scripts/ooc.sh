@@ -13,7 +13,7 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 
 echo "ooc: synthesizing $top"
-yosys -q -l "$out/yosys.log" -p "read_slang ${sources[*]} --top $top; synth_ecp5 -top $top -nowidelut -json $out/$top.json; tee -o $out/utilization.txt stat"
+yosys -q -l "$out/yosys.log" -p "read_slang ${sources[*]} --top $top; synth_ecp5 -top $top -nowidelut -cmp2softlogic -json $out/$top.json; tee -o $out/utilization.txt stat"
 
 echo "ooc: placing and routing $top at $freq MHz, seed $seed"
 start=$(date +%s)

@@ -16,7 +16,7 @@ rm -f "$out/inputs.sha256"
 
 echo "synth: reading $# files and mapping to ECP5"
 start=$(date +%s)
-yosys -q -l "$out/yosys.log" -p "read_slang $* --top station_top; synth_ecp5 -top station_top -nowidelut -json $out/station_top.json; tee -q -o $out/utilization.txt stat"
+yosys -q -l "$out/yosys.log" -p "read_slang $* --top station_top; synth_ecp5 -top station_top -nowidelut -cmp2softlogic -json $out/station_top.json; tee -q -o $out/utilization.txt stat"
 echo "synth: done in $(( $(date +%s) - start )) s"
 
 # report an ABC abort, which yosys only warns about
