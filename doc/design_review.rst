@@ -116,10 +116,10 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
      - High
      - 17-bit twiddles, 17-bit data at the twiddle stage, the IFFT output
        rounded to 18 bits before the filter, restore by right shifts.
-     - Synthesis of each bank shows 14 MULT18X18D and no other DSP
+     - Synthesis of each bank shows 16 MULT18X18D and no other DSP
        primitive. Model and RTL agree bit for bit at full-scale tones in
        every bin.
-     - Passed (``make test-banks``: 14 MULT18X18D per bank, full-scale tones in every bin bit for bit).
+     - Passed (``make test-banks``: 16 MULT18X18D per bank, full-scale tones in every bin bit for bit).
 
    * - R9
      - Two event buffers held about 240 us each lose 2.6% to 4.2% of

@@ -269,11 +269,14 @@ FFT
   The sums over ``a``, ``b``, ``e`` and ``f`` are exact, and every product
   with a constant is rounded at once, so the words after each constant
   multiplier stay close to the data width. ``K16[0] = 2^14``, so the
-  rounding leaves those terms exact. The constant products are built from
-  shift-add terms. ``T[0] = 2^16`` and ``T[32] = -j 2^16`` are trivial and
-  bypass the multipliers, so the 104 other twiddles of a frame use 17-bit
-  operands on two three-multiplier complex products. The first pass
-  output fits 17 bits and the output ``Z`` fits 20 bits (derived below).
+  rounding leaves those terms exact. The kernel constant products are
+  built from shift-add terms, except that the forward first pass takes
+  one product of each kernel, and the inverse second pass both products
+  of ``11585``, from a multiplier. The twiddles use two three-multiplier
+  complex products. ``T[0] = 2^16`` and ``T[32] = -j 2^16`` go through
+  them too, as ``2^16`` and a quarter turn, and return the data exactly.
+  Every other twiddle part fits 17 bits. The first pass output fits 17
+  bits and the output ``Z`` fits 20 bits (derived below).
 
 Polarization separation and phase correction
   For bin ``k = 0 .. 63`` with ``k' = (128 - k) mod 128``:
@@ -879,9 +882,9 @@ Word widths
 ~~~~~~~~~~~
 
 Every multiplier operand must fit the 18-bit ports of MULT18X18D without
-a cascade. The FFT kernels and the Hilbert filter use shift-add terms, and
-the twiddle stages use the three-multiplier complex product, whose
-operands include sums of twiddle parts and sums of data parts.
+a cascade. The Hilbert filter and most FFT kernel products use shift-add
+terms, and the twiddle stages use the three-multiplier complex product,
+whose operands include sums of twiddle parts and sums of data parts.
 
 .. list-table::
    :header-rows: 1
@@ -1287,9 +1290,10 @@ The requirements' table and the architecture disagree on the multiplier
 count. The requirements give 8 multipliers for the flagger and 48 for the
 synthesis banks. The architecture gives 16 and 56, because each channel
 squares two components and each synthesis bank uses 8 filter and 6 IFFT
-multipliers. The RTL uses 14 per bank (checked by ``make test-banks``) and
-3 per flagger channel (two squares and the ratio product, counted from the
-source, not from a synthesis run). The external limit is the device's 156
+multipliers. The RTL uses 16 per bank, 8 filter and 8 FFT multipliers
+(checked by ``make test-banks``), and 3 per flagger channel (two squares
+and the ratio product, counted from the source, not from a synthesis
+run). The external limit is the device's 156
 multipliers, which every count meets. The block RAM count of the
 architecture (four event buffers) stands against the device's 208.
 
@@ -1306,8 +1310,8 @@ architecture (four event buffers) stands against the device's 208.
      - 128
      - 56 + 16 + 56
    * - Multipliers, as built
-     - 136
-     - 4 x 14 + 8 x 3 + 4 x 14
+     - 152
+     - 4 x 16 + 8 x 3 + 4 x 16
    * - Block RAMs, architecture
      - 174
      - 48 + 24 + 16 + 24 + 4 + 48 + 6 + 4

@@ -40,8 +40,8 @@ test-banks-synthesis: $(BANKS_DIR)/synthesis/synthesis_tb
 	cd tb/unit/synthesis && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) run_synthesis.py $(abspath $<) $(abspath $(BANKS_DIR))/synthesis $(abspath $(BANKS_COEF))
 
 test-banks-dsp: $(BANKS_FPGA) rtl/core/analysis_bank.sv rtl/core/synthesis_bank.sv
-	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/analysis/check_dsp.py --top analysis_bank --expect 14 --workdir $(BANKS_DIR)/dsp $(BANKS_FPGA) rtl/core/analysis_bank.sv
-	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/analysis/check_dsp.py --top synthesis_bank --expect 14 --workdir $(BANKS_DIR)/dsp $(BANKS_FPGA) rtl/core/synthesis_bank.sv
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/analysis/check_dsp.py --top analysis_bank --expect 16 --workdir $(BANKS_DIR)/dsp $(BANKS_FPGA) rtl/core/analysis_bank.sv
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/analysis/check_dsp.py --top synthesis_bank --expect 16 --workdir $(BANKS_DIR)/dsp $(BANKS_FPGA) rtl/core/synthesis_bank.sv
 
 test-banks: test-banks-engine test-banks-analysis test-banks-synthesis test-banks-dsp
 

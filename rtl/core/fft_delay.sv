@@ -10,26 +10,41 @@ module fft_delay #(
 );
 
   if (DEPTH >= 8) begin : ram
-    localparam int AW = $clog2(DEPTH);
+    // Split a line longer than 16 words into segments of 16, so that a
+    // distributed memory needs no read multiplexer. Each segment reads one
+    // slot ahead of the write pointer, so the one-cycle read latency makes
+    // its delay exactly its depth. The read and write addresses always
+    // differ, so the memory needs no read-during-write bypass.
+    localparam int SEGMENTS = (DEPTH + 15) / 16;
+    localparam int SEGMENT  = DEPTH / SEGMENTS;
+    localparam int AW       = $clog2(SEGMENT);
 
-    // Read one slot ahead of the write pointer, so the one-cycle read
-    // latency makes the delay exactly DEPTH. The read and write addresses
-    // always differ, so the memory needs no read-during-write bypass.
+    if (SEGMENT * SEGMENTS != DEPTH) begin : depth_check
+      $error("a delay line longer than 16 words must split into equal segments");
+    end
+
     logic [AW-1:0] pointer;
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) pointer <= '0;
       else        pointer <= pointer + 1'b1;
 
-    mem_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH), .COLLISION_FREE(1'b1)) line (
-      .clk   (clk),
-      .we    (1'b1),
-      .waddr (pointer),
-      .wdata (in_data),
-      .re    (1'b1),
-      .raddr (pointer + 1'b1),
-      .rdata (out_data)
-    );
+    logic [SEGMENTS:0][WIDTH-1:0] tap;
+
+    assign tap[0]   = in_data;
+    assign out_data = tap[SEGMENTS];
+
+    for (genvar k = 0; k < SEGMENTS; k++) begin : segment
+      mem_sdp #(.WIDTH(WIDTH), .DEPTH(SEGMENT), .COLLISION_FREE(1'b1)) line (
+        .clk   (clk),
+        .we    (1'b1),
+        .waddr (pointer),
+        .wdata (tap[k]),
+        .re    (1'b1),
+        .raddr (pointer + 1'b1),
+        .rdata (tap[k+1])
+      );
+    end
   end else begin : chain
     logic [WIDTH-1:0] stage [DEPTH];
 

@@ -56,15 +56,16 @@ module fft_engine #(
   localparam int AT_H  = AT_G + 2 + 1;
   localparam int AT_Z  = AT_H + 1 + 1 + CLIP;
 
-  localparam int TAPS = 10;
+  localparam int TAPS = 4;
   // The twiddle tap runs one cycle ahead, because the twiddle registers its
   // table index before the data arrive.
-  localparam int TAP_AT [TAPS] = '{AT_B, AT_C, AT_D, AT_E, AT_TW - 1, AT_F, AT_W8, AT_G, AT_H, AT_Z};
-  localparam int B = 0, C = 1, D = 2, E = 3, TW = 4, F = 5, W8 = 6, G = 7, H = 8, Z = 9;
+  localparam int TAP_AT [TAPS] = '{AT_B, AT_C, AT_TW - 1, AT_Z};
+  localparam int B = 0, C = 1, TW = 2, Z = 3;
 
-  // Run a frame phase counter at every stage. Each stage starts from the
-  // counter before it, which is safe because every gap between stages is
-  // shorter than a frame and frames are at least a frame apart.
+  // Run a frame phase counter at the stages that need the whole phase or
+  // a long gap. Each starts from the counter before it, which is safe
+  // because every gap between them is shorter than a frame and frames are
+  // at least a frame apart.
   logic [TAPS-1:0]      active;
   logic [TAPS-1:0][5:0] phase;
   logic [TAPS-2:0]      running;
@@ -107,6 +108,39 @@ module fft_engine #(
     assign phase[t]  = start ? 6'd0 : count;
   end
 
+  // Delay the few phase bits that the stages between the counters need.
+  // Each delayed bit equals what a counter of its own would give.
+  localparam int LATE_D  = AT_D - AT_C;
+  localparam int LATE_E  = AT_E - AT_C;
+  localparam int LATE_F  = AT_F - (AT_TW - 1);
+  localparam int LATE_W8 = AT_W8 - (AT_TW - 1);
+  localparam int LATE_G  = AT_G - (AT_TW - 1);
+  localparam int LATE_H  = AT_H - (AT_TW - 1);
+
+  logic [LATE_D-1:0]       half_d;
+  logic [LATE_E-1:0]       half_e;
+  logic [LATE_F-1:0]       half_f;
+  logic [LATE_W8-1:0][1:0] quarter_w8;
+  logic [LATE_G-1:0]       half_g;
+  logic [LATE_H-1:0]       half_h;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      half_d     <= '0;
+      half_e     <= '0;
+      half_f     <= '0;
+      quarter_w8 <= '0;
+      half_g     <= '0;
+      half_h     <= '0;
+    end else begin
+      half_d     <= {half_d[LATE_D-2:0], active[C] && phase[C][4]};
+      half_e     <= {half_e[LATE_E-2:0], active[C] && phase[C][3]};
+      half_f     <= {half_f[LATE_F-2:0], active[TW] && phase[TW][2]};
+      quarter_w8 <= {quarter_w8[LATE_W8-2:0], phase[TW][1:0]};
+      half_g     <= {half_g[LATE_G-2:0], active[TW] && phase[TW][1]};
+      half_h     <= {half_h[LATE_H-2:0], active[TW] && phase[TW][0]};
+    end
+
   // first pass, butterfly n1 against n1 + 8
   logic signed [W_A-1:0] e_re, e_im, d_re, d_im;
 
@@ -146,7 +180,8 @@ module fft_engine #(
 
   logic signed [W_C-1:0] c_upper_re, c_upper_im, c_lower_re, c_lower_im;
 
-  fft_k16_multiplier #(.WIDTH(W_B), .OUT_WIDTH(W_C), .SHIFT(SHIFT1), .INVERSE(INVERSE)) kernel_upper (
+  fft_k16_multiplier #(.WIDTH(W_B), .OUT_WIDTH(W_C), .SHIFT(SHIFT1), .INVERSE(INVERSE), .MULTIPLY(!INVERSE))
+  kernel_upper (
     .clk    (clk),
     .index  (index_upper),
     .in_re  (b_upper_re),
@@ -155,7 +190,8 @@ module fft_engine #(
     .out_im (c_upper_im)
   );
 
-  fft_k16_multiplier #(.WIDTH(W_B), .OUT_WIDTH(W_C), .SHIFT(SHIFT1), .INVERSE(INVERSE)) kernel_lower (
+  fft_k16_multiplier #(.WIDTH(W_B), .OUT_WIDTH(W_C), .SHIFT(SHIFT1), .INVERSE(INVERSE), .MULTIPLY(!INVERSE))
+  kernel_lower (
     .clk    (clk),
     .index  (index_lower),
     .in_re  (b_lower_re),
@@ -170,7 +206,7 @@ module fft_engine #(
   fft_butterfly #(.WIDTH(W_C), .DEPTH(16)) stage_d (
     .clk         (clk),
     .rst_n       (rst_n),
-    .second_half (active[D] && phase[D][4]),
+    .second_half (half_d[LATE_D-1]),
     .upper_re    (c_upper_re),
     .upper_im    (c_upper_im),
     .lower_re    (c_lower_re),
@@ -187,7 +223,7 @@ module fft_engine #(
   fft_butterfly #(.WIDTH(W_D), .DEPTH(8), .ROTATE(1'b1), .INVERSE(INVERSE)) stage_e (
     .clk         (clk),
     .rst_n       (rst_n),
-    .second_half (active[E] && phase[E][3]),
+    .second_half (half_e[LATE_E-1]),
     .upper_re    (d_upper_re),
     .upper_im    (d_upper_im),
     .lower_re    (d_lower_re),
@@ -253,7 +289,7 @@ module fft_engine #(
   fft_butterfly #(.WIDTH(17), .DEPTH(4)) stage_f (
     .clk         (clk),
     .rst_n       (rst_n),
-    .second_half (active[F] && phase[F][2]),
+    .second_half (half_f[LATE_F-1]),
     .upper_re    (t_upper_re),
     .upper_im    (t_upper_im),
     .lower_re    (t_lower_re),
@@ -280,10 +316,11 @@ module fft_engine #(
   assign w_upper_re = W_W'(f_late_re);
   assign w_upper_im = W_W'(f_late_im);
 
-  fft_k16_multiplier #(.WIDTH(18), .OUT_WIDTH(W_W), .SHIFT(14), .INVERSE(INVERSE), .EVEN(1'b1))
+  fft_k16_multiplier #(.WIDTH(18), .OUT_WIDTH(W_W), .SHIFT(14), .INVERSE(INVERSE), .EVEN(1'b1),
+                       .MULTIPLY(INVERSE))
   kernel_eighth (
     .clk    (clk),
-    .index  ({1'b0, phase[W8][1:0], 1'b0}),
+    .index  ({1'b0, quarter_w8[LATE_W8-1], 1'b0}),
     .in_re  (f_lower_re),
     .in_im  (f_lower_im),
     .out_re (w_lower_re),
@@ -296,7 +333,7 @@ module fft_engine #(
   fft_butterfly #(.WIDTH(W_W), .DEPTH(2)) stage_g (
     .clk         (clk),
     .rst_n       (rst_n),
-    .second_half (active[G] && phase[G][1]),
+    .second_half (half_g[LATE_G-1]),
     .upper_re    (w_upper_re),
     .upper_im    (w_upper_im),
     .lower_re    (w_lower_re),
@@ -313,7 +350,7 @@ module fft_engine #(
   fft_butterfly #(.WIDTH(W_G), .DEPTH(1), .ROTATE(1'b1), .INVERSE(INVERSE)) stage_h (
     .clk         (clk),
     .rst_n       (rst_n),
-    .second_half (active[H] && phase[H][0]),
+    .second_half (half_h[LATE_H-1]),
     .upper_re    (g_upper_re),
     .upper_im    (g_upper_im),
     .lower_re    (g_lower_re),

@@ -17,7 +17,7 @@ module fft_twiddle
   // applied after the multipliers as a swap and a negation. The data arrive
   // one cycle after their phase p, with n2 = p mod 8 and
   // k1 = bitrev(p div 8) + 8 lane. The inverse uses T*, which turns by j^m.
-  typedef logic [7:0] index_t [64];
+  typedef logic [6:0] index_t [64];
 
   function automatic index_t build_index();
     index_t entries;
@@ -28,22 +28,22 @@ module fft_twiddle
       k1 = ((block & 1) << 2) | (block & 2) | (block >> 2) + (LANE ? 8 : 0);
       q = (p % 8) * k1;
       turn = INVERSE ? 2'(4 - q / 32) : 2'(q / 32);
-      entries[p] = {1'(q % 32 == 0), turn, 5'(q % 32)};
+      entries[p] = {turn, 5'(q % 32)};
     end
     return entries;
   endfunction
 
-  // Hold c and d of the first quarter. Entry 0 is never used,
-  // because r = 0 bypasses the multipliers.
-  typedef logic [33:0] quarter_t [32];
+  // Hold c and d of the first quarter. T[0] = 2^16 goes through the
+  // multipliers like the others, because c has 18 bits and the product
+  // keeps the data exact, so no bypass is built.
+  typedef logic [35:0] quarter_t [32];
 
   function automatic quarter_t build_quarter();
     quarter_t entries;
-    entries[0] = '0;
-    for (int r = 1; r < 32; r++) begin
-      logic signed [16:0] c, d;
-      c = 17'(TWIDDLE_RE[r]);
-      d = INVERSE ? -17'(TWIDDLE_IM[r]) : 17'(TWIDDLE_IM[r]);
+    for (int r = 0; r < 32; r++) begin
+      logic signed [17:0] c, d;
+      c = TWIDDLE_RE[r];
+      d = INVERSE ? -TWIDDLE_IM[r] : TWIDDLE_IM[r];
       entries[r] = {c, d};
     end
     return entries;
@@ -53,18 +53,16 @@ module fft_twiddle
   localparam quarter_t QUARTER = build_quarter();
 
   // look up the turn, then the operands
-  logic               bypass0;
   logic [1:0]         turn0;
   logic [4:0]         rest0;
-  logic signed [16:0] c0, d0;
+  logic signed [17:0] c0, d0;
 
-  always_ff @(posedge clk) {bypass0, turn0, rest0} <= INDEX[next_phase];
+  always_ff @(posedge clk) {turn0, rest0} <= INDEX[next_phase];
 
   assign {c0, d0} = QUARTER[rest0];
 
-  logic signed [16:0] a1, b1, c1;
-  logic signed [17:0] sum1, dmc1, cpd1;
-  logic               bypass1;
+  logic signed [16:0] a1, b1;
+  logic signed [17:0] c1, sum1, dmc1, cpd1;
   logic [1:0]         turn1;
 
   always_ff @(posedge clk) begin
@@ -74,23 +72,17 @@ module fft_twiddle
     c1      <= c0;
     dmc1    <= 18'(d0) - 18'(c0);
     cpd1    <= 18'(c0) + 18'(d0);
-    bypass1 <= bypass0;
     turn1   <= turn0;
   end
 
   // multiply
   logic signed [33:0] k1_product, k2_product, k3_product;
-  logic signed [16:0] a2, b2;
-  logic               bypass2;
   logic [1:0]         turn2;
 
   always_ff @(posedge clk) begin
     k1_product <= 34'(c1) * 34'(sum1);
     k2_product <= 34'(a1) * 34'(dmc1);
     k3_product <= 34'(b1) * 34'(cpd1);
-    a2      <= a1;
-    b2      <= b1;
-    bypass2 <= bypass1;
     turn2   <= turn1;
   end
 
@@ -101,19 +93,16 @@ module fft_twiddle
   assign re_sum = k1_product - k3_product;
   assign im_sum = k1_product + k2_product;
 
-  // select the product or the bypassed data
+  // split off the rounding bits
   logic signed [17:0] high_re, high_im;
   logic               half_re, half_im, exact_re, exact_im;
 
-  always_comb begin
-    if (bypass2) begin
-      high_re = 18'(a2);  half_re = 1'b0;  exact_re = 1'b1;
-      high_im = 18'(b2);  half_im = 1'b0;  exact_im = 1'b1;
-    end else begin
-      high_re = 18'(re_sum >>> 16);  half_re = re_sum[15];  exact_re = re_sum[14:0] == '0;
-      high_im = 18'(im_sum >>> 16);  half_im = im_sum[15];  exact_im = im_sum[14:0] == '0;
-    end
-  end
+  assign high_re  = 18'(re_sum >>> 16);
+  assign high_im  = 18'(im_sum >>> 16);
+  assign half_re  = re_sum[15];
+  assign half_im  = im_sum[15];
+  assign exact_re = re_sum[14:0] == '0;
+  assign exact_im = im_sum[14:0] == '0;
 
   // Turn and round. rnd(-v) is ~(v >>> 16) plus one when the 16 dropped
   // bits are at most one half, so the negation shares the rounding
