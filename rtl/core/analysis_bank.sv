@@ -30,6 +30,17 @@ module analysis_bank
 
   localparam int S = SAMPLE_W;
 
+  // Count in plain logic, because a short carry chain costs more cells
+  // after packing than the gates it replaces.
+  function automatic logic [5:0] step(input logic [5:0] count);
+    logic carry;
+    carry = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      step[k] = count[k] ^ carry;
+      carry   = carry && count[k];
+    end
+  endfunction
+
   // Hop facts carried from the input to the bin stream
   typedef struct packed {
     logic [5:0] hop;
@@ -70,7 +81,7 @@ module analysis_bank
       hop_done <= 1'b0;
       if (accept) begin
         running <= 1'b1;
-        offset  <= position + 1'b1;
+        offset  <= step(position);
         if (in_run_start) begin
           hop_count <= '0;
           hops_seen <= '0;
@@ -85,9 +96,9 @@ module analysis_bank
           done_info.older[2]   <= !in_run_start && hops_seen >= 2'd2;
           done_info.older[3]   <= !in_run_start && hops_seen == 2'd3;
           write_half           <= !write_half;
-          hop_count            <= (in_run_start ? 6'd0 : hop_count) + 1'b1;
+          hop_count            <= step(in_run_start ? 6'd0 : hop_count);
           if (in_run_start)               hops_seen <= 2'd1;
-          else if (hops_seen != 2'd3)     hops_seen <= hops_seen + 1'b1;
+          else if (hops_seen != 2'd3)     hops_seen <= 2'(step(6'(hops_seen)));
         end
       end
     end
@@ -127,7 +138,7 @@ module analysis_bank
       read_count <= '0;
       read_older <= done_info.older;
     end else if (read_run) begin
-      read_count <= read_count + 1'b1;
+      read_count <= step(read_count);
       if (read_count == 6'd63) read_run <= 1'b0;
     end
 
@@ -148,7 +159,9 @@ module analysis_bank
     older_1 <= read_older;
   end
 
-  mem_sdp #(.WIDTH(3 * S), .DEPTH(64), .COLLISION_FREE(1'b1)) history_h_buffer (
+  // Keep the history in block RAM, which saves the logic of 36 LUT RAM
+  // blocks per store.
+  mem_sdp #(.WIDTH(3 * S), .DEPTH(64), .COLLISION_FREE(1'b1), .MACRO(1'b1)) history_h_buffer (
     .clk   (clk),
     .we    (sweep_1),
     .waddr (count_1),
@@ -158,7 +171,7 @@ module analysis_bank
     .rdata (history_h)
   );
 
-  mem_sdp #(.WIDTH(3 * S), .DEPTH(64), .COLLISION_FREE(1'b1)) history_v_buffer (
+  mem_sdp #(.WIDTH(3 * S), .DEPTH(64), .COLLISION_FREE(1'b1), .MACRO(1'b1)) history_v_buffer (
     .clk   (clk),
     .we    (sweep_1),
     .waddr (count_1),
@@ -201,25 +214,34 @@ module analysis_bank
     for (int k = 0; k < 4; k++) tap_2[k] <= $signed(taps_1[72-18*(k+1) +: 18]);
   end
 
+  // Size the sums from the taps. No branch sum can exceed the largest
+  // |h[n]| + |h[n + 128]| times the largest sample.
+  localparam longint SUM_BOUND = widest_branch(ANALYSIS_TAPS, 128) << (S - 1);
+  localparam int     SUM_W     = $clog2(SUM_BOUND + 1) + 1;
+  localparam int     ROUND_W   = $clog2((SUM_BOUND >> 17) + 2) + 1;
+  localparam int     CLIP_W    = ROUND_W > 15 ? ROUND_W : 15;
+
   // multiply
-  logic signed [29:0] product_h [4], product_v [4];
+  logic signed [SUM_W-1:0] product_h [4], product_v [4];
 
   always_ff @(posedge clk)
     for (int k = 0; k < 4; k++) begin
-      product_h[k] <= 30'(tap_2[k]) * 30'(sample_h[k]);
-      product_v[k] <= 30'(tap_2[k]) * 30'(sample_v[k]);
+      product_h[k] <= SUM_W'(tap_2[k]) * SUM_W'(sample_h[k]);
+      product_v[k] <= SUM_W'(tap_2[k]) * SUM_W'(sample_v[k]);
     end
 
   // sum tap pairs n and n + 128, round by 17 bits and clip to 12
-  function automatic logic signed [S-1:0] requantize_branch(input logic signed [29:0] first,
-                                                            input logic signed [29:0] second);
-    logic signed [30:0] branch;
-    logic signed [14:0] rounded;
-    branch  = 31'(first) + 31'(second);
-    rounded = 15'(branch >>> 17) + 15'(branch[16]);
-    if (!rounded[14] && rounded[13:11] != '0)                             return 12'sd2047;
-    else if (rounded[14] && (rounded[13:11] != '1 || rounded[10:0] == '0)) return -12'sd2047;
-    else                                                                   return S'(rounded);
+  function automatic logic signed [S-1:0] requantize_branch(input logic signed [SUM_W-1:0] first,
+                                                            input logic signed [SUM_W-1:0] second);
+    logic signed [SUM_W-1:0]   branch;
+    logic signed [ROUND_W-1:0] rounded;
+    logic signed [CLIP_W-1:0]  value;
+    branch  = first + second;
+    rounded = ROUND_W'(branch >>> 17) + ROUND_W'(branch[16]);
+    value   = CLIP_W'(rounded);
+    if (!value[CLIP_W-1] && value[CLIP_W-2:11] != '0)                           return 12'sd2047;
+    else if (value[CLIP_W-1] && (value[CLIP_W-2:11] != '1 || value[10:0] == '0)) return -12'sd2047;
+    else                                                                         return S'(value);
   endfunction
 
   logic signed [S-1:0] a_upper_re, a_upper_im, a_lower_re, a_lower_im;
@@ -274,7 +296,7 @@ module analysis_bank
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) ring_write <= '0;
-    else if (hop_done) ring_write <= ring_write + 1'b1;
+    else if (hop_done) ring_write <= 2'(step(6'(ring_write)));
 
   always_ff @(posedge clk)
     if (hop_done) info_ring[ring_write] <= done_info;
@@ -294,28 +316,64 @@ module analysis_bank
   hop_info_t  bin_info;
 
   logic [39:0] low_word, high_word;
+  logic [35:0] low_main, high_main;
+  logic [3:0]  low_rest [2], high_rest [2];
+  logic        rest_half;
 
   // The next frame goes to the other half and the one after it starts
   // only when the 64-cycle sweep is over, so the halves never meet.
-  mem_sdp #(.WIDTH(40), .DEPTH(128), .COLLISION_FREE(1'b1)) lower_bank (
+  mem_sdp #(.WIDTH(36), .DEPTH(128), .COLLISION_FREE(1'b1)) lower_bank (
     .clk   (clk),
     .we    (z_valid),
     .waddr ({z_half, z_address}),
-    .wdata ({z_upper_re, z_upper_im}),
+    .wdata ({z_upper_re[19:2], z_upper_im[19:2]}),
     .re    (bin_run),
     .raddr ({bin_half, bin_count}),
-    .rdata (low_word)
+    .rdata (low_main)
   );
 
-  mem_sdp #(.WIDTH(40), .DEPTH(128), .COLLISION_FREE(1'b1)) upper_bank (
+  mem_sdp #(.WIDTH(36), .DEPTH(128), .COLLISION_FREE(1'b1)) upper_bank (
     .clk   (clk),
     .we    (z_valid),
     .waddr ({z_half, z_address}),
-    .wdata ({z_lower_re, z_lower_im}),
+    .wdata ({z_lower_re[19:2], z_lower_im[19:2]}),
     .re    (bin_run),
-    .raddr ({bin_half, 6'(-bin_count)}),
-    .rdata (high_word)
+    .raddr ({bin_half, step(~bin_count)}),
+    .rdata (high_main)
   );
+
+  // Hold the two low bits of each part in LUT RAM, one store per half,
+  // because a 40-bit word would take two block RAMs per bank. Only the half
+  // being swept is read, so a read never meets the FFT writing the other.
+  for (genvar half = 0; half < 2; half++) begin : rest
+    mem_sdp #(.WIDTH(4), .DEPTH(64), .COLLISION_FREE(1'b1)) lower_rest (
+      .clk   (clk),
+      .we    (z_valid && z_half == 1'(half)),
+      .waddr (z_address),
+      .wdata ({z_upper_re[1:0], z_upper_im[1:0]}),
+      .re    (bin_run && bin_half == 1'(half)),
+      .raddr (bin_count),
+      .rdata (low_rest[half])
+    );
+
+    mem_sdp #(.WIDTH(4), .DEPTH(64), .COLLISION_FREE(1'b1)) upper_rest (
+      .clk   (clk),
+      .we    (z_valid && z_half == 1'(half)),
+      .waddr (z_address),
+      .wdata ({z_lower_re[1:0], z_lower_im[1:0]}),
+      .re    (bin_run && bin_half == 1'(half)),
+      .raddr (step(~bin_count)),
+      .rdata (high_rest[half])
+    );
+  end
+
+  always_ff @(posedge clk)
+    if (bin_run) rest_half <= bin_half;
+
+  assign low_word  = {low_main[35:18], low_rest[rest_half][3:2],
+                      low_main[17:0], low_rest[rest_half][1:0]};
+  assign high_word = {high_main[35:18], high_rest[rest_half][3:2],
+                      high_main[17:0], high_rest[rest_half][1:0]};
 
   // ---------------------------------------------------------------------
   // Bin sweep: separation, phase correction, requantization
@@ -332,9 +390,9 @@ module analysis_bank
       bin_half  <= z_half;
       bin_count <= '0;
       bin_info  <= info_ring[ring_read];
-      ring_read <= ring_read + 1'b1;
+      ring_read <= 2'(step(6'(ring_read)));
     end else if (bin_run) begin
-      bin_count <= bin_count + 1'b1;
+      bin_count <= step(bin_count);
       if (bin_count == 6'd63) bin_run <= 1'b0;
     end
 
@@ -364,18 +422,18 @@ module analysis_bank
     high_word_2 <= high_word;
   end
 
-  // pick the group shift q, held to 1 .. 8
-  function automatic logic [3:0] group_shift(input logic [3:0] value);
-    if (value < 4'd1)      return 4'd1;
-    else if (value > 4'd8) return 4'd8;
-    else                   return value;
+  // pick the group shift q, held to 1 .. 8, and keep q - 1
+  function automatic logic [2:0] group_shift(input logic [3:0] value);
+    if (value == 4'd0)  return 3'd0;
+    else if (value[3])  return 3'd7;
+    else                return 3'(value - 4'd1);
   endfunction
 
   // separate H and V from Z[k] and Z[128 - k]
   logic signed [19:0] zk_re, zk_im, zm_re, zm_im;
   logic signed [21:0] h_re_2, h_im_2, v_re_2, v_im_2;
   logic               flip_2;
-  logic [3:0]         q_h_2, q_v_2;
+  logic [2:0]         q_h_2, q_v_2;
 
   assign zk_re = $signed(low_word_2[39:20]);
   assign zk_im = $signed(low_word_2[19:0]);
@@ -392,35 +450,45 @@ module analysis_bank
     q_v_2  <= group_shift(shift_v[bin_tag[2].bin[5:3]]);
   end
 
-  // Negate odd bins of odd hops and add half an LSB of the 2^(q+1) step in
-  // one adder, as ~v + (2^q + 1). The value before rounding is exact, so
-  // the order of sign change and rounding is kept.
-  function automatic logic signed [21:0] flip_round(input logic signed [21:0] value,
-                                                    input logic flip,
-                                                    input logic [3:0] shift);
-    return (value ^ {22{flip}}) + ((22'sd1 <<< shift) | 22'(flip));
+  // Negate odd bins of odd hops and round to the 2^(q+1) step in one
+  // shifter. With the sign change done as w = ~v plus one, the rounded value
+  // (w + 2^q + 1) >>> (q + 1) is the shifted w plus a round-up bit, which is
+  // w[q], or also set when v[q-1:0] is zero. Unflipped bins take w = v.
+  typedef struct packed {
+    logic signed [19:0] value;
+    logic               up;
+  } shifted_t;
+
+  function automatic shifted_t flip_shift(input logic signed [21:0] value,
+                                          input logic flip,
+                                          input logic [2:0] shift_less_one);
+    logic signed [21:0] turned;
+    logic signed [20:0] moved;
+    logic [7:0]         low_zero;
+    turned = value ^ {22{flip}};
+    moved  = 21'((turned >>> 1) >>> shift_less_one);
+    low_zero[0] = !value[0];
+    for (int k = 1; k < 8; k++) low_zero[k] = low_zero[k-1] && !value[k];
+    return '{value: moved[20:1], up: moved[0] || (flip && low_zero[shift_less_one])};
   endfunction
 
-  logic signed [21:0] h_re_3, h_im_3, v_re_3, v_im_3;
-  logic [3:0]         q_h_3, q_v_3;
+  shifted_t h_re_3, h_im_3, v_re_3, v_im_3;
 
   always_ff @(posedge clk) begin
-    h_re_3 <= flip_round(h_re_2, flip_2, q_h_2);
-    h_im_3 <= flip_round(h_im_2, flip_2, q_h_2);
-    v_re_3 <= flip_round(v_re_2, flip_2, q_v_2);
-    v_im_3 <= flip_round(v_im_2, flip_2, q_v_2);
-    q_h_3  <= q_h_2;
-    q_v_3  <= q_v_2;
+    h_re_3 <= flip_shift(h_re_2, flip_2, q_h_2);
+    h_im_3 <= flip_shift(h_im_2, flip_2, q_h_2);
+    v_re_3 <= flip_shift(v_re_2, flip_2, q_v_2);
+    v_im_3 <= flip_shift(v_im_2, flip_2, q_v_2);
   end
 
-  // shift
+  // round
   logic signed [19:0] h_re_4, h_im_4, v_re_4, v_im_4;
 
   always_ff @(posedge clk) begin
-    h_re_4 <= 20'(h_re_3 >>> (q_h_3 + 1'b1));
-    h_im_4 <= 20'(h_im_3 >>> (q_h_3 + 1'b1));
-    v_re_4 <= 20'(v_re_3 >>> (q_v_3 + 1'b1));
-    v_im_4 <= 20'(v_im_3 >>> (q_v_3 + 1'b1));
+    h_re_4 <= h_re_3.value + 20'(h_re_3.up);
+    h_im_4 <= h_im_3.value + 20'(h_im_3.up);
+    v_re_4 <= v_re_3.value + 20'(v_re_3.up);
+    v_im_4 <= v_im_3.value + 20'(v_im_3.up);
   end
 
   // Flag values beyond 13 bits and clip to 12. Both test the bits above

@@ -23,4 +23,17 @@ package station_pkg;
   localparam int ENVELOPE_SETTLED = 207;
   localparam int HILBERT_HALF     = 15;
 
+  // largest sum of |tap| over the taps that meet in one polyphase branch
+  function automatic longint widest_branch(input logic signed [17:0] taps [TAPS], input int branches);
+    longint widest, branch;
+    widest = 0;
+    for (int b = 0; b < branches; b++) begin
+      branch = 0;
+      for (int k = b; k < TAPS; k += branches)
+        branch += taps[k] < 0 ? -longint'(taps[k]) : longint'(taps[k]);
+      if (branch > widest) widest = branch;
+    end
+    return widest;
+  endfunction
+
 endpackage

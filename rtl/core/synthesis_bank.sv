@@ -27,6 +27,27 @@ module synthesis_bank
 
   localparam int ZW = 18;
 
+  // Count in plain logic, because a short carry chain costs more cells
+  // after packing than the gates it replaces.
+  function automatic logic [5:0] step(input logic [5:0] count);
+    logic carry;
+    carry = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      step[k] = count[k] ^ carry;
+      carry   = carry && count[k];
+    end
+  endfunction
+
+  // step back through the history slots
+  function automatic logic [2:0] slot_before(input logic [2:0] slot, input logic [2:0] back);
+    logic borrow;
+    borrow = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      slot_before[k] = slot[k] ^ back[k] ^ borrow;
+      borrow         = (!slot[k] && (back[k] || borrow)) || (back[k] && borrow);
+    end
+  endfunction
+
   // Hop facts carried from the bins to the samples
   typedef struct packed {
     logic       first;
@@ -71,7 +92,7 @@ module synthesis_bank
           done_info.older[2] <= hops_seen >= 2'd2;
           done_info.older[3] <= hops_seen == 2'd3;
           write_half         <= !write_half;
-          if (hops_seen != 2'd3) hops_seen <= hops_seen + 1'b1;
+          if (hops_seen != 2'd3) hops_seen <= 2'(step(6'(hops_seen)));
         end
       end
     end
@@ -105,7 +126,7 @@ module synthesis_bank
     .waddr ({write_half, in_bin}),
     .wdata (bin_word),
     .re    (read_run),
-    .raddr ({read_half, 6'(-read_count)}),
+    .raddr ({read_half, step(~read_count)}),
     .rdata (high_bin)
   );
 
@@ -124,7 +145,7 @@ module synthesis_bank
       read_count <= '0;
       read_odd   <= done_info.odd;
     end else if (read_run) begin
-      read_count <= read_count + 1'b1;
+      read_count <= step(read_count);
       if (read_count == 6'd63) read_run <= 1'b0;
     end
 
@@ -147,35 +168,39 @@ module synthesis_bank
     if (!rst_n) start_1 <= 1'b0;
     else        start_1 <= read_run && read_count == 6'd0;
 
-  // undo the odd-hop sign change and scale by 2^(7 - r)
-  function automatic logic signed [19:0] restore(input logic signed [11:0] value,
+  // scale by 2^(7 - r) and invert every bit for a flipped bin
+  function automatic logic signed [19:0] restore(input logic signed [12:0] value,
                                                  input logic [2:0] shift,
-                                                 input logic negate);
-    logic signed [12:0] signed_value;
-    signed_value = negate ? -13'(value) : 13'(value);
-    return 20'(signed_value) <<< (3'd7 - shift);
+                                                 input logic invert);
+    return (20'(value) <<< (3'd7 - shift)) ^ {20{invert}};
   endfunction
 
   logic [2:0]         high_group;
   logic [2:0]         high_unused;
-  logic               low_flip, high_flip;
+  logic               flip;
+  logic signed [12:0] lv_re_negated, hv_im_negated;
   logic signed [19:0] lh_re, lh_im, lv_re, lv_im, hh_re, hh_im, hv_re, hv_im;
   logic               nyquist_2;
 
   // Bins p and 64 - p have the same parity
-  assign {high_group, high_unused} = 6'(-count_2);
-  assign low_flip  = odd_2 && count_2[0];
-  assign high_flip = low_flip;
+  assign {high_group, high_unused} = step(~count_2);
+  assign flip = odd_2 && count_2[0];
+
+  // Negate the V part that enters each pair as a sum, so that every pair
+  // below is a difference and the odd-hop sign change becomes an inversion
+  // of both operands, as ~a - ~b = b - a.
+  assign lv_re_negated = -13'($signed(low_bin_2[23:12]));
+  assign hv_im_negated = -13'($signed(high_bin_2[11:0]));
 
   always_ff @(posedge clk) begin
-    lh_re <= restore($signed(low_bin_2[47:36]), shift_h[count_2[5:3]], low_flip);
-    lh_im <= restore($signed(low_bin_2[35:24]), shift_h[count_2[5:3]], low_flip);
-    lv_re <= restore($signed(low_bin_2[23:12]), shift_v[count_2[5:3]], low_flip);
-    lv_im <= restore($signed(low_bin_2[11:0]),  shift_v[count_2[5:3]], low_flip);
-    hh_re <= restore($signed(high_bin_2[47:36]), shift_h[high_group], high_flip);
-    hh_im <= restore($signed(high_bin_2[35:24]), shift_h[high_group], high_flip);
-    hv_re <= restore($signed(high_bin_2[23:12]), shift_v[high_group], high_flip);
-    hv_im <= restore($signed(high_bin_2[11:0]),  shift_v[high_group], high_flip);
+    lh_re <= restore(13'($signed(low_bin_2[47:36])),  shift_h[count_2[5:3]], flip);
+    lh_im <= restore(13'($signed(low_bin_2[35:24])),  shift_h[count_2[5:3]], flip);
+    lv_re <= restore(lv_re_negated,                   shift_v[count_2[5:3]], flip);
+    lv_im <= restore(13'($signed(low_bin_2[11:0])),   shift_v[count_2[5:3]], flip);
+    hh_re <= restore(13'($signed(high_bin_2[47:36])), shift_h[high_group], flip);
+    hh_im <= restore(13'($signed(high_bin_2[35:24])), shift_h[high_group], flip);
+    hv_re <= restore(13'($signed(high_bin_2[23:12])), shift_v[high_group], flip);
+    hv_im <= restore(hv_im_negated,                   shift_v[high_group], flip);
     nyquist_2 <= count_2 == 6'd0;
   end
 
@@ -185,8 +210,8 @@ module synthesis_bank
 
   always_ff @(posedge clk) begin
     zs_upper_re <= lh_re - lv_im;
-    zs_upper_im <= lh_im + lv_re;
-    zs_lower_re <= nyquist_2 ? '0 : hh_re + hv_im;
+    zs_upper_im <= lh_im - lv_re;
+    zs_lower_re <= nyquist_2 ? '0 : hh_re - hv_im;
     zs_lower_im <= nyquist_2 ? '0 : hv_re - hh_im;
   end
 
@@ -224,7 +249,7 @@ module synthesis_bank
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) ring_write <= '0;
-    else if (hop_done) ring_write <= ring_write + 1'b1;
+    else if (hop_done) ring_write <= 2'(step(6'(ring_write)));
 
   always_ff @(posedge clk)
     if (hop_done) info_ring[ring_write] <= done_info;
@@ -238,7 +263,7 @@ module synthesis_bank
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)      z_slot <= '0;
-    else if (z_last) z_slot <= z_slot + 1'b1;
+    else if (z_last) z_slot <= 3'(step(6'(z_slot)));
 
   logic       filter_run;
   logic [2:0] filter_slot;
@@ -264,7 +289,7 @@ module synthesis_bank
     .waddr ({z_slot, z_address}),
     .wdata ({z_lower_re, z_lower_im}),
     .re    (filter_run),
-    .raddr ({3'(filter_slot - 3'd1), filter_count}),
+    .raddr ({slot_before(filter_slot, 3'd1), filter_count}),
     .rdata (back1_high)
   );
 
@@ -274,7 +299,7 @@ module synthesis_bank
     .waddr ({z_slot, z_address}),
     .wdata ({z_upper_re, z_upper_im}),
     .re    (filter_run),
-    .raddr ({3'(filter_slot - 3'd2), filter_count}),
+    .raddr ({slot_before(filter_slot, 3'd2), filter_count}),
     .rdata (back2_low)
   );
 
@@ -284,7 +309,7 @@ module synthesis_bank
     .waddr ({z_slot, z_address}),
     .wdata ({z_lower_re, z_lower_im}),
     .re    (filter_run),
-    .raddr ({3'(filter_slot - 3'd3), filter_count}),
+    .raddr ({slot_before(filter_slot, 3'd3), filter_count}),
     .rdata (back3_high)
   );
 
@@ -305,9 +330,9 @@ module synthesis_bank
       filter_count <= '0;
       filter_first <= info_ring[ring_read].first;
       filter_older <= info_ring[ring_read].older;
-      ring_read    <= ring_read + 1'b1;
+      ring_read    <= 2'(step(6'(ring_read)));
     end else if (filter_run) begin
-      filter_count <= filter_count + 1'b1;
+      filter_count <= step(filter_count);
       if (filter_count == 6'd63) filter_run <= 1'b0;
     end
 
@@ -356,34 +381,44 @@ module synthesis_bank
     for (int k = 0; k < 4; k++) tap_2[k] <= $signed(taps_1[72-18*(k+1) +: 18]);
   end
 
+  // Size the sums from the taps. No partial sum can exceed the largest
+  // column of |g| times the largest IFFT output. With the present taps the
+  // rounded sum needs fewer bits than the output, so the clip folds away.
+  localparam longint SUM_BOUND = widest_branch(SYNTHESIS_TAPS, 64) << (ZW - 1);
+  localparam int     SUM_W     = $clog2(SUM_BOUND + 1) + 1;
+  localparam int     ROUND_W   = $clog2((SUM_BOUND >> 25) + 2) + 1;
+  localparam int     CLIP_W    = ROUND_W > 14 ? ROUND_W : 14;
+
   // multiply
-  logic signed [35:0] product_h [4], product_v [4];
+  logic signed [SUM_W-1:0] product_h [4], product_v [4];
 
   always_ff @(posedge clk)
     for (int k = 0; k < 4; k++) begin
-      product_h[k] <= 36'(tap_2[k]) * 36'(z_h[k]);
-      product_v[k] <= 36'(tap_2[k]) * 36'(z_v[k]);
+      product_h[k] <= SUM_W'(tap_2[k]) * SUM_W'(z_h[k]);
+      product_v[k] <= SUM_W'(tap_2[k]) * SUM_W'(z_v[k]);
     end
 
   // add the four overlapping hops, round by 25 bits and clip to 12
-  logic signed [36:0] pair_h [2], pair_v [2];
+  logic signed [SUM_W-1:0] pair_h [2], pair_v [2];
 
   always_ff @(posedge clk) begin
-    pair_h[0] <= 37'(product_h[0]) + 37'(product_h[1]);
-    pair_h[1] <= 37'(product_h[2]) + 37'(product_h[3]);
-    pair_v[0] <= 37'(product_v[0]) + 37'(product_v[1]);
-    pair_v[1] <= 37'(product_v[2]) + 37'(product_v[3]);
+    pair_h[0] <= product_h[0] + product_h[1];
+    pair_h[1] <= product_h[2] + product_h[3];
+    pair_v[0] <= product_v[0] + product_v[1];
+    pair_v[1] <= product_v[2] + product_v[3];
   end
 
-  function automatic logic signed [SAMPLE_W-1:0] requantize(input logic signed [36:0] first,
-                                                            input logic signed [36:0] second);
-    logic signed [37:0] total;
-    logic signed [13:0] rounded;
-    total   = 38'(first) + 38'(second);
-    rounded = 14'(total >>> 25) + 14'(total[24]);
-    if (!rounded[13] && rounded[12:11] != '0)                             return 12'sd2047;
-    else if (rounded[13] && (rounded[12:11] != '1 || rounded[10:0] == '0)) return -12'sd2047;
-    else                                                                   return SAMPLE_W'(rounded);
+  function automatic logic signed [SAMPLE_W-1:0] requantize(input logic signed [SUM_W-1:0] first,
+                                                            input logic signed [SUM_W-1:0] second);
+    logic signed [SUM_W-1:0]   total;
+    logic signed [ROUND_W-1:0] rounded;
+    logic signed [CLIP_W-1:0]  value;
+    total   = first + second;
+    rounded = ROUND_W'(total >>> 25) + ROUND_W'(total[24]);
+    value   = CLIP_W'(rounded);
+    if (!value[CLIP_W-1] && value[CLIP_W-2:11] != '0)                           return 12'sd2047;
+    else if (value[CLIP_W-1] && (value[CLIP_W-2:11] != '1 || value[10:0] == '0)) return -12'sd2047;
+    else                                                                         return SAMPLE_W'(value);
   endfunction
 
   localparam int FILTER_STAGES = 5;

@@ -4,6 +4,7 @@ module mem_sdp #(
   parameter int DEPTH = 1024,
   parameter bit OUTPUT_REG = 1'b0,
   parameter bit COLLISION_FREE = 1'b0,
+  parameter bit MACRO = 1'b0,
   localparam int AW = $clog2(DEPTH)
 ) (
   input  logic             clk,
@@ -17,8 +18,9 @@ module mem_sdp #(
 
   logic [WIDTH-1:0] read_data;
 
-  // Keep shallow memories in LUT RAM, because a DP16KD would waste 16 kbit on them.
-  localparam string STYLE = DEPTH <= 64 ? "distributed" : "block_ram";
+  // Keep shallow memories in LUT RAM, because a DP16KD would waste 16 kbit
+  // on them, unless the user asks for a memory macro to save logic.
+  localparam string STYLE = DEPTH <= 64 && !MACRO ? "distributed" : "block_ram";
 
   // Drop the read-during-write bypass where the user promised that a read
   // never meets a write to the same address, because it costs logic on

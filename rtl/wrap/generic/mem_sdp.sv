@@ -4,6 +4,10 @@ module mem_sdp #(
   parameter int DEPTH = 1024,
   parameter bit OUTPUT_REG = 1'b0,
   parameter bit COLLISION_FREE = 1'b0,
+  // only a technology wrapper reads this choice of macro or flops
+  /* verilator lint_off UNUSEDPARAM */
+  parameter bit MACRO = 1'b0,
+  /* verilator lint_on UNUSEDPARAM */
   localparam int AW = $clog2(DEPTH)
 ) (
   input  logic             clk,
