@@ -1,97 +1,53 @@
 // Flag counters, integrated spectrum and status reads
-module rfi_counters (
-  input  logic        clk,
-  input  logic        rst_n,
+module rfi_counters #(
+  parameter int LANES = 1
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
 
   // zero decisions, bins 0 to 63 on consecutive cycles
-  input  logic        flag_valid,
-  input  logic [5:0]  flag_bin,
-  input  logic        flag_count,
-  input  logic        flag_zero,
+  input  logic                   flag_valid,
+  input  logic [5:0]             flag_bin,
+  input  logic                   flag_count,
+  input  logic [LANES-1:0]       flag_zero,
 
   // completed integration periods
-  input  logic        result_write,
-  input  logic [5:0]  result_bin,
-  input  logic [29:0] result_data,
+  input  logic                   result_write,
+  input  logic [5:0]             result_bin,
+  input  logic [LANES-1:0][29:0] result_data,
 
-  input  logic        clear_counters,
+  input  logic                   clear_counters,
 
-  input  logic        stat_req,
-  input  logic [6:0]  stat_addr,
-  output logic        stat_ack,
-  output logic [31:0] stat_data
+  input  logic [LANES-1:0]       stat_req,
+  input  logic [6:0]             stat_addr,
+  output logic [LANES-1:0]       stat_ack,
+  output logic [LANES-1:0][31:0] stat_data
 );
 
-  logic        pending;
-  logic        stat_load;
-  logic        stat_wait;
-  logic [6:0]  stat_addr_q;
-
   // two bins per word, so the read port is free on every odd bin
-  logic        pair_read;
-  logic        count_read;
-  logic [4:0]  count_raddr;
-  logic [31:0] count_rdata;
-  logic        count_write;
-  logic [4:0]  count_waddr;
-  logic [31:0] count_wdata;
+  logic       pair_read;
+  logic       count_write;
+  logic [4:0] count_waddr;
 
-  assign pair_read   = flag_valid && !flag_bin[0];
-  assign count_read  = pair_read || stat_load;
-  assign count_raddr = pair_read ? flag_bin[5:1] : stat_addr_q[5:1];
-
-  mem_sdp #(.WIDTH(32), .DEPTH(32)) counts (
-    .clk   (clk),
-    .we    (count_write),
-    .waddr (count_waddr),
-    .wdata (count_wdata),
-    .re    (count_read),
-    .raddr (count_raddr),
-    .rdata (count_rdata)
-  );
+  assign pair_read = flag_valid && !flag_bin[0];
 
   // Completed periods alternate between two banks, so a read during the last
   // hop of a period still returns the previous period.
-  logic        result_read;
-  logic        result_done;
-  logic        result_bank;
-  logic [29:0] result_rdata;
+  logic result_done;
+  logic result_bank;
+  logic results_ready;
 
-  assign result_read = pending && stat_addr_q[6];
   assign result_done = result_write && result_bin == 6'd63;
-
-  mem_sdp #(.WIDTH(30), .DEPTH(128)) results (
-    .clk   (clk),
-    .we    (result_write),
-    .waddr ({!result_bank, result_bin}),
-    .wdata (result_data),
-    .re    (result_read),
-    .raddr ({result_bank, stat_addr_q[5:0]}),
-    .rdata (result_rdata)
-  );
 
   // Reset and clear are carried out by the next settled pass over all bins,
   // which writes every word from zero. Until a word is passed it reads as zero.
   logic       clear_waiting;
   logic       clear_passing;
   logic       pair_loaded;
-  logic       pair_zero;
   logic [4:0] pair_word;
   logic       pair_fresh;
-  logic [15:0] low_sum, high_sum;
 
   assign pair_fresh = clear_passing || (clear_waiting && pair_word == 5'd0);
-  assign low_sum    = count_rdata[15:0]  + 16'(pair_zero && count_rdata[15:0]  != 16'hFFFF);
-  assign high_sum   = count_rdata[31:16] + 16'(flag_zero && count_rdata[31:16] != 16'hFFFF);
-
-  // A fresh pair starts from zero. The write data has no reset, so the zeroing
-  // maps to the flip-flops' synchronous reset.
-  always_ff @(posedge clk) begin
-    count_wdata[31:17] <= pair_fresh ? 15'd0 : high_sum[15:1];
-    count_wdata[16]    <= pair_fresh ? flag_zero : high_sum[0];
-    count_wdata[15:1]  <= pair_fresh ? 15'd0 : low_sum[15:1];
-    count_wdata[0]     <= pair_fresh ? pair_zero : low_sum[0];
-  end
 
   // update counter pairs
   always_ff @(posedge clk or negedge rst_n)
@@ -99,17 +55,13 @@ module rfi_counters (
       clear_waiting <= 1'b1;
       clear_passing <= 1'b0;
       pair_loaded   <= 1'b0;
-      pair_zero     <= 1'b0;
       pair_word     <= '0;
       count_write   <= 1'b0;
       count_waddr   <= '0;
     end else begin
       count_write <= 1'b0;
       pair_loaded <= pair_read;
-      if (pair_read) begin
-        pair_word <= flag_bin[5:1];
-        pair_zero <= flag_zero;
-      end
+      if (pair_read) pair_word <= flag_bin[5:1];
 
       if (pair_loaded && flag_valid && flag_bin[0] && flag_count) begin
         count_write <= 1'b1;
@@ -130,52 +82,131 @@ module rfi_counters (
       end
     end
 
-  // read as zero until the clearing pass has written the word
-  logic status_cleared;
-  logic status_cleared_q;
-  assign status_cleared = clear_waiting || (clear_passing && stat_addr_q[5:1] >= pair_word);
-
-  // answer status reads
-  logic results_ready;
-  assign stat_load = pending && !stat_addr_q[6] && !pair_read;
-
+  // swap result banks
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      pending       <= 1'b0;
-      stat_addr_q   <= '0;
-      stat_wait     <= 1'b0;
-      stat_ack      <= 1'b0;
-      stat_data        <= '0;
-      results_ready    <= 1'b0;
-      result_bank      <= 1'b0;
-      status_cleared_q <= 1'b1;
+      results_ready <= 1'b0;
+      result_bank   <= 1'b0;
     end else begin
-      stat_ack  <= 1'b0;
-      stat_wait <= 1'b0;
-      if (stat_req && !pending && !stat_wait) begin
-        pending     <= 1'b1;
-        stat_addr_q <= stat_addr;
-      end
-      if (stat_load || result_read) begin
-        pending          <= 1'b0;
-        stat_wait        <= 1'b1;
-        status_cleared_q <= status_cleared;
-      end
-      if (stat_wait) begin
-        stat_ack <= 1'b1;
-        if (stat_addr_q[6])
-          stat_data <= results_ready ? {2'b00, result_rdata} : 32'd0;
-        else if (status_cleared_q)
-          stat_data <= 32'd0;
-        else
-          stat_data <= {16'd0, stat_addr_q[0] ? count_rdata[31:16] : count_rdata[15:0]};
-      end
-
       if (result_done) begin
         results_ready <= 1'b1;
         result_bank   <= !result_bank;
       end
       if (clear_counters) results_ready <= 1'b0;
     end
+
+  // a >= b on five bits, in LUTs rather than a carry chain
+  function automatic logic at_least(input logic [4:0] a, input logic [4:0] b);
+    at_least = 1'b1;
+    for (int n = 0; n < 5; n++)
+      if (a[n] != b[n]) at_least = a[n];
+  endfunction
+
+  for (genvar l = 0; l < LANES; l++) begin : lane
+    logic        pending;
+    logic        stat_load;
+    logic        stat_wait;
+    logic [6:0]  stat_addr_q;
+
+    logic        count_read;
+    logic [4:0]  count_raddr;
+    logic [31:0] count_rdata;
+    logic [31:0] count_wdata;
+
+    assign count_read  = pair_read || stat_load;
+    assign count_raddr = pair_read ? flag_bin[5:1] : stat_addr_q[5:1];
+
+    mem_sdp #(.WIDTH(32), .DEPTH(32)) counts (
+      .clk   (clk),
+      .we    (count_write),
+      .waddr (count_waddr),
+      .wdata (count_wdata),
+      .re    (count_read),
+      .raddr (count_raddr),
+      .rdata (count_rdata)
+    );
+
+    logic        result_read;
+    logic [29:0] result_rdata;
+
+    assign result_read = pending && stat_addr_q[6];
+
+    mem_sdp #(.WIDTH(30), .DEPTH(128), .COLLISION_FREE(1'b1)) results (
+      .clk   (clk),
+      .we    (result_write),
+      .waddr ({!result_bank, result_bin}),
+      .wdata (result_data[l]),
+      .re    (result_read),
+      .raddr ({result_bank, stat_addr_q[5:0]}),
+      .rdata (result_rdata)
+    );
+
+    logic        pair_zero;
+    logic        low_step, high_step;
+    logic [15:0] low_sum, high_sum;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) pair_zero <= 1'b0;
+      else if (pair_read) pair_zero <= flag_zero[l];
+
+    // Step both halves in one carry chain. A saturated low half never steps,
+    // so no carry reaches the high half.
+    assign low_step  = pair_zero && count_rdata[15:0] != 16'hFFFF;
+    assign high_step = flag_zero[l] && count_rdata[31:16] != 16'hFFFF;
+    assign {high_sum, low_sum} = count_rdata + {15'd0, high_step, 15'd0, low_step};
+
+    // A fresh pair starts from zero. The write data has no reset, so the zeroing
+    // maps to the flip-flops' synchronous reset.
+    always_ff @(posedge clk) begin
+      count_wdata[31:17] <= pair_fresh ? 15'd0 : high_sum[15:1];
+      count_wdata[16]    <= pair_fresh ? flag_zero[l] : high_sum[0];
+      count_wdata[15:1]  <= pair_fresh ? 15'd0 : low_sum[15:1];
+      count_wdata[0]     <= pair_fresh ? pair_zero : low_sum[0];
+    end
+
+    // read as zero until the clearing pass has written the word
+    logic status_cleared;
+    logic status_cleared_q;
+    assign status_cleared = clear_waiting || (clear_passing && at_least(stat_addr_q[5:1], pair_word));
+
+    // answer status reads
+    logic        ack;
+    logic [31:0] data;
+    assign stat_load = pending && !stat_addr_q[6] && !pair_read;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        pending          <= 1'b0;
+        stat_addr_q      <= '0;
+        stat_wait        <= 1'b0;
+        ack              <= 1'b0;
+        data             <= '0;
+        status_cleared_q <= 1'b1;
+      end else begin
+        ack       <= 1'b0;
+        stat_wait <= 1'b0;
+        if (stat_req[l] && !pending && !stat_wait) begin
+          pending     <= 1'b1;
+          stat_addr_q <= stat_addr;
+        end
+        if (stat_load || result_read) begin
+          pending          <= 1'b0;
+          stat_wait        <= 1'b1;
+          status_cleared_q <= status_cleared;
+        end
+        if (stat_wait) begin
+          ack <= 1'b1;
+          if (stat_addr_q[6])
+            data <= results_ready ? {2'b00, result_rdata} : 32'd0;
+          else if (status_cleared_q)
+            data <= 32'd0;
+          else
+            data <= {16'd0, stat_addr_q[0] ? count_rdata[31:16] : count_rdata[15:0]};
+        end
+      end
+
+    assign stat_ack[l]  = ack;
+    assign stat_data[l] = data;
+  end
 
 endmodule

@@ -1,51 +1,43 @@
 // Pulsed-RFI detector, frame power against slow power
-module rfi_pulse_detector (
-  input  logic        clk,
-  input  logic        rst_n,
+module rfi_pulse_detector #(
+  parameter int LANES = 1
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
 
   // first bin of a frame, one cycle ahead of in_valid
-  input  logic        restart,
+  input  logic                   restart,
 
-  input  logic        in_valid,
-  input  logic        in_run_start,
-  input  logic        in_settled,
-  input  logic        in_hop_start,
-  input  logic        in_frame_first,
-  input  logic        in_frame_last,
-  input  logic        in_enabled,
-  input  logic [22:0] in_power,
+  input  logic                   in_valid,
+  input  logic                   in_run_start,
+  input  logic                   in_settled,
+  input  logic                   in_hop_start,
+  input  logic                   in_frame_first,
+  input  logic                   in_frame_last,
+  // zero on bins outside the band mask
+  input  logic [LANES-1:0][22:0] in_power,
 
-  input  logic [3:0]  time_constant,
-  input  logic [7:0]  pulse_num,
-  input  logic [7:0]  pulse_den,
-  input  logic        clear_counters,
+  input  logic [3:0]             time_constant,
+  input  logic [7:0]             pulse_num,
+  input  logic [7:0]             pulse_den,
+  input  logic                   clear_counters,
 
-  output logic        frame_valid,
-  output logic [2:0]  frame_index,
-  output logic        frame_flag,
-  output logic [31:0] frame_count
+  output logic                   frame_valid,
+  output logic [2:0]             frame_index,
+  output logic [LANES-1:0]       frame_flag,
+  output logic [LANES-1:0][31:0] frame_count
 );
 
   localparam int FRAME_W = 33;
   // den (P_j + P_j-1) - 2 num S lies within +-2^43
   localparam int TEST_BITS = 46;
 
-  // accumulate frame power
-  logic               frame_open;
-  logic               frame_settled;
-  logic [FRAME_W-1:0] frame_sum;
-  logic [FRAME_W-1:0] frame_next;
-  logic               frame_end;
+  // frame boundaries
+  logic frame_open;
+  logic frame_settled;
+  logic frame_end;
 
-  assign frame_end  = in_valid && in_frame_last && frame_open;
-  assign frame_next = frame_sum + FRAME_W'(in_enabled ? in_power : 23'd0);
-
-  // Clear the sum while the first bin of a frame is one stage ahead, so that
-  // the clear needs no multiplexer. A frame that ends in that cycle is taken
-  // from frame_next.
-  always_ff @(posedge clk)
-    if (restart) frame_sum <= '0;
-    else if (in_valid) frame_sum <= frame_next;
+  assign frame_end = in_valid && in_frame_last && frame_open;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -58,79 +50,63 @@ module rfi_pulse_detector (
     end
 
   // The frame test and the slow update run together bit-serially, least
-  // significant bit first, in under 50 of the 1,024 cycles of a frame.
-  logic [FRAME_W-1:0] power_now;
-  logic [FRAME_W-1:0] power_before;
-  logic [FRAME_W-1:0] slow;
-  logic               slow_seeded;
-  logic               previous_valid;
-  logic               decide;
-  logic               running;
-  logic [2:0]         frame_number;
-  logic [2:0]         decided_number;
-  logic [5:0]         bit_count;
-  logic [3:0]         shift;
+  // significant bit first, in under 50 of the 1,024 cycles of a frame. Every
+  // lane runs in step under one sequencer.
+  logic       slow_seeded;
+  logic       previous_valid;
+  logic       decide;
+  logic       running;
+  logic       start;
+  logic       decision;
+  logic [2:0] frame_number;
+  logic [2:0] decided_number;
+  logic [5:0] bit_count;
+  logic [5:0] bit_next;
+  logic [3:0] shift;
 
-  logic               in_word;
-  logic               now_bit, before_bit, slow_bit;
+  logic       in_word;
+  logic       slow_active;
+  logic       past_shift;
+  logic       slow_done;
+  logic       test_done;
 
-  assign in_word    = bit_count < 6'(FRAME_W);
-  assign now_bit    = power_now[0];
-  assign before_bit = in_word && power_before[0];
-  assign slow_bit   = in_word && slow[0];
+  // a >= b on four bits, in LUTs rather than a carry chain
+  function automatic logic at_least(input logic [3:0] a, input logic [3:0] b);
+    at_least = 1'b1;
+    for (int n = 0; n < 4; n++)
+      if (a[n] != b[n]) at_least = a[n];
+  endfunction
 
-  // fast power, den times fast, 2 num times slow, then the difference
-  logic       fast_carry, fast_bit;
-  logic [8:0] den_partial, num_partial;
-  logic [9:0] den_sum, num_sum;
-  logic       test_borrow, test_bit, test_nonzero;
+  // Decode the bit position with plain logic. bit_count stays below 48 and
+  // FRAME_W is 33, so every limit is a match on the low four bits.
+  assign in_word     = !bit_count[5] || bit_count[4:0] == 5'd0;
+  assign slow_active = !bit_count[5] || (!bit_count[4] && at_least(shift, bit_count[3:0]));
+  assign past_shift  = bit_count[5] || bit_count[4] || at_least(bit_count[3:0], shift);
+  assign slow_done   = bit_count[5] && (bit_count[4] || at_least(bit_count[3:0], shift));
+  assign test_done   = bit_count[5] && (bit_count[4] || &bit_count[3:2] && |bit_count[1:0]);
 
-  assign fast_bit = now_bit ^ before_bit ^ fast_carry;
-  assign den_sum  = {1'b0, den_partial} + (fast_bit ? {2'b00, pulse_den} : 10'd0);
-  assign num_sum  = {1'b0, num_partial} + (slow_bit ? {1'b0, pulse_num, 1'b0} : 10'd0);
-  assign test_bit = den_sum[0] ^ num_sum[0] ^ test_borrow;
+  always_comb
+    for (int i = 0; i < 6; i++) bit_next[i] = bit_count[i] ^ &(bit_count | ~6'((1 << i) - 1));
 
-  // slow update, S + ((P - S) >>> n), with S delayed by n bits
-  logic        difference_borrow, difference_bit;
-  logic [15:0] slow_delay;
-  logic        slow_late;
-  logic        update_carry, update_bit;
-  logic        flagged;
+  assign start    = !running && frame_end && frame_settled && in_settled;
+  assign decision = running && bit_count == 6'(TEST_BITS - 1) && decide;
 
-  assign difference_bit = now_bit ^ slow_bit ^ difference_borrow;
-  assign slow_late      = shift == 4'd0 ? slow_bit : slow_delay[shift - 4'd1];
-  assign update_bit     = slow_seeded ? slow_late ^ difference_bit ^ update_carry : now_bit;
-  // the last bit is the sign
-  assign flagged        = !test_bit && test_nonzero;
-
+  // sequence the serial run
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      running           <= 1'b0;
-      power_now         <= '0;
-      power_before      <= '0;
-      slow              <= '0;
-      slow_seeded       <= 1'b0;
-      previous_valid    <= 1'b0;
-      decide            <= 1'b0;
-      frame_number      <= '0;
-      decided_number    <= '0;
-      bit_count         <= '0;
-      shift             <= '0;
-      fast_carry        <= 1'b0;
-      den_partial       <= '0;
-      num_partial       <= '0;
-      test_borrow       <= 1'b0;
-      test_nonzero      <= 1'b0;
-      difference_borrow <= 1'b0;
-      slow_delay        <= '0;
-      update_carry      <= 1'b0;
-      frame_valid       <= 1'b0;
-      frame_flag        <= 1'b0;
-      frame_index       <= '0;
-      frame_count       <= '0;
+      running        <= 1'b0;
+      slow_seeded    <= 1'b0;
+      previous_valid <= 1'b0;
+      decide         <= 1'b0;
+      frame_number   <= '0;
+      decided_number <= '0;
+      bit_count      <= '0;
+      shift          <= '0;
+      frame_valid    <= 1'b0;
+      frame_index    <= '0;
     end else begin
-      frame_valid <= 1'b0;
-      if (clear_counters) frame_count <= '0;
+      frame_valid <= decision;
+      if (decision) frame_index <= decided_number;
 
       // restart frame numbering on a new run
       if (in_valid && in_run_start) begin
@@ -140,26 +116,91 @@ module rfi_pulse_detector (
 
       if (!running) begin
         if (frame_end) begin
-          frame_number   <= frame_number + 3'd1;
+          frame_number   <= {frame_number[2] ^ &frame_number[1:0], frame_number[1] ^ frame_number[0],
+                             !frame_number[0]};
           decided_number <= frame_number;
-          if (frame_settled && in_settled) begin
-            power_now         <= frame_next;
-            decide            <= previous_valid && slow_seeded;
-            previous_valid    <= 1'b1;
-            running           <= 1'b1;
-            bit_count         <= '0;
-            shift             <= slow_seeded ? time_constant : 4'd0;
-            fast_carry        <= 1'b0;
-            den_partial       <= '0;
-            num_partial       <= '0;
-            test_borrow       <= 1'b0;
-            test_nonzero      <= 1'b0;
-            difference_borrow <= 1'b0;
-            update_carry      <= 1'b0;
-          end else
-            previous_valid <= 1'b0;
+          previous_valid <= start;
+        end
+        if (start) begin
+          decide    <= previous_valid && slow_seeded;
+          running   <= 1'b1;
+          bit_count <= '0;
+          shift     <= slow_seeded ? time_constant : 4'd0;
         end
       end else begin
+        bit_count <= bit_next;
+        if (test_done && slow_done) begin
+          slow_seeded <= 1'b1;
+          running     <= 1'b0;
+        end
+      end
+    end
+
+  for (genvar l = 0; l < LANES; l++) begin : lane
+    // accumulate frame power
+    logic [FRAME_W-1:0] frame_sum;
+    logic [FRAME_W-1:0] frame_next;
+
+    assign frame_next = frame_sum + FRAME_W'(in_power[l]);
+
+    // Clear the sum while the first bin of a frame is one stage ahead, so that
+    // the clear needs no multiplexer. A frame that ends in that cycle is taken
+    // from frame_next.
+    always_ff @(posedge clk)
+      if (restart) frame_sum <= '0;
+      else if (in_valid) frame_sum <= frame_next;
+
+    logic [FRAME_W-1:0] power_now;
+    logic [FRAME_W-1:0] power_before;
+    logic [FRAME_W-1:0] slow;
+    logic               now_bit, before_bit, slow_bit;
+
+    assign now_bit    = power_now[0];
+    assign before_bit = in_word && power_before[0];
+    assign slow_bit   = in_word && slow[0];
+
+    // fast power, den times fast, 2 num times slow, then the difference
+    logic       fast_carry, fast_bit;
+    logic [8:0] den_partial, num_partial;
+    logic [9:0] den_sum, num_sum;
+    logic       test_borrow, test_bit, test_nonzero;
+
+    assign fast_bit = now_bit ^ before_bit ^ fast_carry;
+    assign den_sum  = {1'b0, den_partial} + (fast_bit ? {2'b00, pulse_den} : 10'd0);
+    assign num_sum  = {1'b0, num_partial} + (slow_bit ? {1'b0, pulse_num, 1'b0} : 10'd0);
+    assign test_bit = den_sum[0] ^ num_sum[0] ^ test_borrow;
+
+    // slow update, S + ((P - S) >>> n), with S delayed by n bits
+    logic        difference_borrow, difference_bit;
+    logic [14:0] slow_delay;
+    logic [15:0] slow_taps;
+    logic        slow_late;
+    logic        update_carry, update_bit;
+    logic        flagged;
+    logic        flag;
+    logic [31:0] count;
+
+    assign difference_bit = now_bit ^ slow_bit ^ difference_borrow;
+    assign slow_taps      = {slow_delay, slow_bit};
+    assign slow_late      = slow_taps[shift];
+    assign update_bit     = slow_seeded ? slow_late ^ difference_bit ^ update_carry : now_bit;
+    // the last bit is the sign
+    assign flagged        = !test_bit && test_nonzero;
+
+    // The serial state has no reset, because a run loads or clears all of it
+    // before use and the first run after a reset decides nothing. The clears
+    // then map to the flip-flops' synchronous reset.
+    always_ff @(posedge clk)
+      if (start) begin
+        power_now         <= frame_next;
+        fast_carry        <= 1'b0;
+        den_partial       <= '0;
+        num_partial       <= '0;
+        test_borrow       <= 1'b0;
+        test_nonzero      <= 1'b0;
+        difference_borrow <= 1'b0;
+        update_carry      <= 1'b0;
+      end else if (running) begin
         // P leaves at the bottom and refills the previous power
         power_now <= {1'b0, power_now[FRAME_W-1:1]};
         if (in_word) power_before <= {power_now[0], power_before[FRAME_W-1:1]};
@@ -169,28 +210,32 @@ module rfi_pulse_detector (
         num_partial  <= num_sum[9:1];
         test_borrow  <= (!den_sum[0] & num_sum[0]) | (test_borrow & !(den_sum[0] ^ num_sum[0]));
         test_nonzero <= test_nonzero | test_bit;
-        if (bit_count == 6'(TEST_BITS - 1) && decide) begin
-          frame_valid <= 1'b1;
-          frame_index <= decided_number;
-          frame_flag  <= flagged;
-          if (flagged && !clear_counters) frame_count <= frame_count + 32'd1;
-        end
 
         // S' enters at the top while the old S leaves at the bottom
-        if (bit_count < 6'(FRAME_W) + 6'(shift)) begin
+        if (slow_active) begin
           slow       <= {update_bit, slow[FRAME_W-1:1]};
-          slow_delay <= {slow_delay[14:0], slow_bit};
+          slow_delay <= {slow_delay[13:0], slow_bit};
           difference_borrow <= (!now_bit & slow_bit) | (difference_borrow & !(now_bit ^ slow_bit));
-          if (bit_count >= 6'(shift))
+          if (past_shift)
             update_carry <= (slow_late & difference_bit) | (update_carry & (slow_late ^ difference_bit));
         end
+      end
 
-        bit_count <= bit_count + 6'd1;
-        if (bit_count >= 6'(TEST_BITS - 1) && bit_count >= 6'(FRAME_W - 1) + 6'(shift)) begin
-          slow_seeded <= 1'b1;
-          running     <= 1'b0;
+    // flag and count decided frames
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        flag  <= 1'b0;
+        count <= '0;
+      end else begin
+        if (clear_counters) count <= '0;
+        if (decision) begin
+          flag <= flagged;
+          if (flagged && !clear_counters) count <= count + 32'd1;
         end
       end
-    end
+
+    assign frame_flag[l]  = flag;
+    assign frame_count[l] = count;
+  end
 
 endmodule

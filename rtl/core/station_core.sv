@@ -171,47 +171,76 @@ module station_core
   logic [CHANNELS-1:0]                  stat_ack;
   logic [CHANNELS-1:0][31:0]            stat_data;
 
-  for (genvar c = 0; c < CHANNELS; c++) begin : flagger
-    rfi_flagger flagger (
+  // One flagger serves every channel. The four analysis banks take the same
+  // samples, clock and reset, so their bin streams carry the same tags in
+  // every cycle, and bank 0's tags stand for all of them. Set FLAGGER_LANES
+  // to 2 for one flagger per antenna if the banks ever leave step.
+  localparam int FLAGGER_LANES = CHANNELS;
+
+  for (genvar f = 0; f < CHANNELS / FLAGGER_LANES; f++) begin : flagger
+    localparam int FIRST   = f * FLAGGER_LANES;
+    localparam int ANTENNA = FIRST / 2;
+
+    rfi_flagger #(.LANES(FLAGGER_LANES)) flagger (
       .clk              (clk),
       .rst_n            (rst_n),
-      .in_valid         (bin_valid[c/2]),
-      .in_run_start     (bin_run_start[c/2]),
-      .in_hop_first     (bin_hop_first[c/2]),
-      .in_settled       (bin_settled[c/2]),
-      .in_bin           (bin_number[c/2]),
-      .in_hop           (bin_hop[c/2]),
-      .in_re            (bin_re[c]),
-      .in_im            (bin_im[c]),
-      .in_bad           (bin_bad[c]),
+      .in_valid         (bin_valid[ANTENNA]),
+      .in_run_start     (bin_run_start[ANTENNA]),
+      .in_hop_first     (bin_hop_first[ANTENNA]),
+      .in_settled       (bin_settled[ANTENNA]),
+      .in_bin           (bin_number[ANTENNA]),
+      .in_hop           (bin_hop[ANTENNA]),
+      .in_re            (bin_re[FIRST +: FLAGGER_LANES]),
+      .in_im            (bin_im[FIRST +: FLAGGER_LANES]),
+      .in_bad           (bin_bad[FIRST +: FLAGGER_LANES]),
       .step_shift       (median_step),
       .floor_level      (median_floor),
       .ratio            (median_ratio),
       .broadband_count  (broadband_count),
-      .band_mask        (band_mask[c]),
+      .band_mask        (band_mask[FIRST +: FLAGGER_LANES]),
       .integration_log2 (integration_log2),
       .time_constant    (time_constant),
       .pulse_num        (pulse_num),
       .pulse_den        (pulse_den),
       .clear_counters   (clear_counters),
-      .out_valid        (kept_valid[c]),
-      .out_run_start    (kept_run_start[c]),
-      .out_hop_first    (kept_hop_first[c]),
+      .out_valid        (kept_valid[FIRST]),
+      .out_run_start    (kept_run_start[FIRST]),
+      .out_hop_first    (kept_hop_first[FIRST]),
       .out_settled      (),
-      .out_bin          (kept_bin[c]),
-      .out_hop          (kept_hop[c]),
-      .out_re           (kept_re[c]),
-      .out_im           (kept_im[c]),
-      .frame_valid      (frame_valid[c]),
-      .frame_index      (frame_index[c]),
-      .frame_flag       (frame_flag[c]),
-      .frame_count      (frame_count[c]),
-      .stat_req         (stat_req[c]),
+      .out_bin          (kept_bin[FIRST]),
+      .out_hop          (kept_hop[FIRST]),
+      .out_re           (kept_re[FIRST +: FLAGGER_LANES]),
+      .out_im           (kept_im[FIRST +: FLAGGER_LANES]),
+      .frame_valid      (frame_valid[FIRST]),
+      .frame_index      (frame_index[FIRST]),
+      .frame_flag       (frame_flag[FIRST +: FLAGGER_LANES]),
+      .frame_count      (frame_count[FIRST +: FLAGGER_LANES]),
+      .stat_req         (stat_req[FIRST +: FLAGGER_LANES]),
       .stat_addr        (stat_addr),
-      .stat_ack         (stat_ack[c]),
-      .stat_data        (stat_data[c])
+      .stat_ack         (stat_ack[FIRST +: FLAGGER_LANES]),
+      .stat_data        (stat_data[FIRST +: FLAGGER_LANES])
     );
+
+    for (genvar c = FIRST + 1; c < FIRST + FLAGGER_LANES; c++) begin : shared
+      assign kept_valid[c]     = kept_valid[FIRST];
+      assign kept_run_start[c] = kept_run_start[FIRST];
+      assign kept_hop_first[c] = kept_hop_first[FIRST];
+      assign kept_bin[c]       = kept_bin[FIRST];
+      assign kept_hop[c]       = kept_hop[FIRST];
+      assign frame_valid[c]    = frame_valid[FIRST];
+      assign frame_index[c]    = frame_index[FIRST];
+    end
   end
+
+`ifdef VERILATOR
+  // stop a simulation in which a bank's tags differ from bank 0's
+  always_ff @(posedge clk)
+    for (int a = 1; a < ANTENNAS; a++)
+      if (FLAGGER_LANES > 2
+          && {bin_valid[a], bin_run_start[a], bin_hop_first[a], bin_settled[a], bin_number[a], bin_hop[a]}
+          != {bin_valid[0], bin_run_start[0], bin_hop_first[0], bin_settled[0], bin_number[0], bin_hop[0]})
+        $error("station_core: analysis bank %0d left step with bank 0", a);
+`endif
 
   // synthesis banks
   logic [ANTENNAS-1:0]                      synth_valid;
