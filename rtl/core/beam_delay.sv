@@ -5,23 +5,18 @@ module beam_delay #(
   localparam int AW = $clog2(DEPTH)
 ) (
   input  logic             clk,
-  input  logic             rst_n,
 
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
+  input  logic [AW-1:0]    write_pointer,
   input  logic [AW-1:0]    delay,
 
   output logic [WIDTH-1:0] out_data
 );
 
-  logic [AW-1:0]    write_pointer;
   logic [WIDTH-1:0] memory_data;
   logic [WIDTH-1:0] bypass_data;
   logic             bypass;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)        write_pointer <= '0;
-    else if (in_valid) write_pointer <= write_pointer + 1'b1;
 
   mem_sdp #(.WIDTH(WIDTH), .DEPTH(DEPTH)) memory (
     .clk   (clk),

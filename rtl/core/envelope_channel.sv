@@ -56,25 +56,97 @@ module envelope_channel
     centre_1 <= tap[HILBERT_HALF];
   end
 
+  // Share digits between pairs before the tree. Pair 1 has twice the tap of
+  // pair 2 here, and pairs 0 and 2 and pairs 4 and 6 have common digits, so
+  // three extra sources replace seven terms:
+  //   twin  = 2 d1 + d2
+  //   outer = d0 + twin
+  //   inner = d4 + d6
+  // The coefficient left on each pair is its tap less what the shared sources
+  // carry, so the sum is exact for any set of taps.
+  localparam int TWIN    = PAIRS;
+  localparam int INNER   = PAIRS + 1;
+  localparam int OUTER   = PAIRS + 2;
+  localparam int SOURCES = PAIRS + 3;
+
+  // digits that two constants have in common
+  function automatic int common_digits(input int first, input int second);
+    int common;
+    common = 0;
+    for (int k = 0; k < PLANES; k++)
+      if (csd_digit(first, k) != 0 && csd_digit(first, k) == csd_digit(second, k))
+        common += csd_digit(first, k) << k;
+    return common;
+  endfunction
+
+  function automatic int coefficient(input int index);
+    case (index)
+      0:       return int'(HILBERT_TAPS[0]) - common_digits(int'(HILBERT_TAPS[0]), int'(HILBERT_TAPS[2]));
+      1:       return int'(HILBERT_TAPS[1]) - 2 * int'(HILBERT_TAPS[2]);
+      2:       return 0;
+      4:       return int'(HILBERT_TAPS[4]) - common_digits(int'(HILBERT_TAPS[4]), int'(HILBERT_TAPS[6]));
+      6:       return int'(HILBERT_TAPS[6]) - common_digits(int'(HILBERT_TAPS[4]), int'(HILBERT_TAPS[6]));
+      TWIN:    return int'(HILBERT_TAPS[2]) - common_digits(int'(HILBERT_TAPS[0]), int'(HILBERT_TAPS[2]));
+      INNER:   return common_digits(int'(HILBERT_TAPS[4]), int'(HILBERT_TAPS[6]));
+      OUTER:   return common_digits(int'(HILBERT_TAPS[0]), int'(HILBERT_TAPS[2]));
+      default: return int'(HILBERT_TAPS[index]);
+    endcase
+  endfunction
+
+  // largest magnitude of a source
+  function automatic longint source_bound(input int index);
+    longint unit;
+    unit = longint'(2**SAMPLE_W - 1);
+    case (index)
+      TWIN:    return 3 * unit;
+      INNER:   return 2 * unit;
+      OUTER:   return 4 * unit;
+      default: return unit;
+    endcase
+  endfunction
+
+  // Expand every coefficient once, because the elaborator limits the steps
+  // of constant evaluation. Each digit takes two bits, nonzero and negative.
+  localparam int DIGIT_BITS = 2 * SOURCES * PLANES;
+
+  function automatic logic [DIGIT_BITS-1:0] digit_table();
+    logic [DIGIT_BITS-1:0] digits;
+    int                    digit;
+    digits = '0;
+    for (int index = 0; index < SOURCES; index++)
+      for (int k = 0; k < PLANES; k++) begin
+        digit = csd_digit(coefficient(index), k);
+        digits[2 * (index * PLANES + k)]     = digit != 0;
+        digits[2 * (index * PLANES + k) + 1] = digit < 0;
+      end
+    return digits;
+  endfunction
+
+  localparam logic [DIGIT_BITS-1:0] DIGITS = digit_table();
+
+  function automatic bit has_digit(input int index, input int k);
+    return DIGITS[2 * (index * PLANES + k)];
+  endfunction
+
   // list the shift-add terms, ordered by digit position
   function automatic int term_count();
     int count;
     count = 0;
     for (int k = 0; k < PLANES; k++)
-      for (int p = 0; p < PAIRS; p++)
-        if (csd_digit(int'(HILBERT_TAPS[p]), k) != 0) count++;
+      for (int index = 0; index < SOURCES; index++)
+        if (has_digit(index, k)) count++;
     return count;
   endfunction
 
-  // field 0 pair, 1 digit position, 2 negative
-  function automatic int term_field(input int index, input int field);
+  // field 0 source, 1 digit position, 2 negative
+  function automatic int term_field(input int term, input int field);
     int count;
     count = 0;
     for (int k = 0; k < PLANES; k++)
-      for (int p = 0; p < PAIRS; p++)
-        if (csd_digit(int'(HILBERT_TAPS[p]), k) != 0) begin
-          if (count == index)
-            return field == 0 ? p : field == 1 ? k : int'(csd_digit(int'(HILBERT_TAPS[p]), k) < 0);
+      for (int index = 0; index < SOURCES; index++)
+        if (has_digit(index, k)) begin
+          if (count == term)
+            return field == 0 ? index : field == 1 ? k : int'(DIGITS[2 * (index * PLANES + k) + 1]);
           count++;
         end
     return 0;
@@ -88,17 +160,42 @@ module envelope_channel
     longint bound;
     bound = 0;
     for (int t = first; t < last && t < TERMS; t++)
-      bound += longint'(2**SAMPLE_W - 1) << (term_field(t, 1) - term_field(first, 1));
+      bound += source_bound(term_field(t, 0)) << (term_field(t, 1) - term_field(first, 1));
     return bound;
   endfunction
+
+  // sum of the tap magnitudes
+  function automatic longint tap_sum();
+    longint sum;
+    sum = 0;
+    for (int p = 0; p < PAIRS; p++)
+      sum += HILBERT_TAPS[p] < 0 ? -longint'(HILBERT_TAPS[p]) : longint'(HILBERT_TAPS[p]);
+    return sum;
+  endfunction
+
+  // form the shared sources in two registered steps
+  localparam int SOURCE_W = DIFF_W + 2;
+
+  logic signed [SOURCE_W-1:0] early [OUTER];
+  logic signed [SOURCE_W-1:0] source [SOURCES];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PAIRS; p++) early[p] <= SOURCE_W'(diff[p]);
+    early[TWIN]  <= (SOURCE_W'(diff[1]) <<< 1) + SOURCE_W'(diff[2]);
+    early[INNER] <= SOURCE_W'(diff[4]) + SOURCE_W'(diff[6]);
+
+    for (int k = 0; k < OUTER; k++) source[k] <= early[k];
+    source[OUTER] <= early[0] + early[TWIN];
+  end
 
   // Add the terms in a binary tree with a register after every level.
   // Each node keeps the digit position and sign of its first term, so no
   // adder has more than two operands and the lowest bits pass through.
   for (genvar t = 0; t < TERMS; t++) begin : leaf
-    localparam int PAIR = term_field(t, 0);
-    logic signed [DIFF_W-1:0] value;
-    always_ff @(posedge clk) value <= diff[PAIR];
+    localparam int INDEX  = term_field(t, 0);
+    localparam int LEAF_W = $clog2(source_bound(INDEX) + 1) + 1;
+    logic signed [LEAF_W-1:0] value;
+    assign value = LEAF_W'(source[INDEX]);
   end
 
   for (genvar level = 1; level <= LEVELS; level++) begin : tree
@@ -152,33 +249,40 @@ module envelope_channel
   localparam bit FIRST_NEGATIVE = term_field(0, 2) != 0;
 
   logic signed [SUM_W-1:0]    total;
-  logic signed [SAMPLE_W-1:0] centre_delay [LEVELS+2];
+  logic signed [SAMPLE_W-1:0] centre_delay [LEVELS+3];
 
   always_ff @(posedge clk) begin
     if (FIRST_NEGATIVE) total <= -(SUM_W'(tree[LEVELS].node[0].value) <<< FIRST_SHIFT);
     else                total <= SUM_W'(tree[LEVELS].node[0].value) <<< FIRST_SHIFT;
     centre_delay[0] <= centre_1;
-    for (int k = 1; k < LEVELS + 2; k++) centre_delay[k] <= centre_delay[k-1];
+    for (int k = 1; k < LEVELS + 3; k++) centre_delay[k] <= centre_delay[k-1];
   end
 
   logic signed [SAMPLE_W-1:0] centre_4;
-  assign centre_4 = centre_delay[LEVELS+1];
+  assign centre_4 = centre_delay[LEVELS+2];
 
-  // round by 12 bits and clip the quadrature component
-  localparam int ROUND_W = SUM_W - 11;
-  localparam logic signed [ROUND_W-1:0] Q_MAX = ROUND_W'(2**SAMPLE_W - 1);
+  // Round the magnitude instead of the signed sum: for a negative sum,
+  // rnd(S, 12) = -floor((~S + 2048) / 4096), so inverting the bits above bit
+  // 10 and adding half an LSB gives |rnd(S, 12)| without a negation. The
+  // clip to 4095 then only needs bit 12, because the taps bound |rnd(S, 12)|
+  // below 2^13 (checked below).
+  localparam longint TAP_SUM = tap_sum();
+  localparam int     MAG_W   = SAMPLE_W + 1;
 
+  if ((longint'(2**SAMPLE_W - 1) * TAP_SUM + 2048) / 4096 >= 2**MAG_W) begin : tap_bound
+    $error("envelope_channel: Hilbert taps too large for a %0d-bit magnitude", MAG_W);
+  end
+
+  logic [MAG_W:0]      folded;
+  logic [MAG_W:0]      rounded_mag;
   logic [SAMPLE_W-1:0] quad_mag;
   logic [SAMPLE_W-1:0] in_phase_mag;
 
+  assign folded      = total[MAG_W+11:11] ^ {(MAG_W+1){total[SUM_W-1]}};
+  assign rounded_mag = folded + 1'b1;
+
   always_ff @(posedge clk) begin
-    logic signed [ROUND_W-1:0] rounded;
-    logic signed [ROUND_W-1:0] clipped;
-    rounded = ROUND_W'(((total >>> 11) + SUM_W'(1)) >>> 1);
-    if (rounded > Q_MAX)       clipped = Q_MAX;
-    else if (rounded < -Q_MAX) clipped = -Q_MAX;
-    else                       clipped = rounded;
-    quad_mag     <= SAMPLE_W'(clipped < 0 ? -clipped : clipped);
+    quad_mag     <= rounded_mag[MAG_W] ? {SAMPLE_W{1'b1}} : rounded_mag[SAMPLE_W:1];
     in_phase_mag <= SAMPLE_W'(centre_4 < 0 ? -(SAMPLE_W+1)'(centre_4) : (SAMPLE_W+1)'(centre_4));
   end
 
@@ -208,7 +312,7 @@ module envelope_channel
     out_envelope <= (SAMPLE_W+1)'(larger_1) + (SAMPLE_W+1)'(fraction);
 
   // carry the caller's flags beside the centre sample
-  localparam int LATENCY = LEVELS + 7;
+  localparam int LATENCY = LEVELS + 8;
 
   logic [SIDE_W-1:0] side [LATENCY];
 
