@@ -124,7 +124,6 @@ module core_regs
   logic [2:0]  flagger_channel;
   logic        local_ack;
   logic [31:0] local_rdata;
-  logic [31:0] local_data;
 
   assign flagger_read = reg_req && !reg_we && (reg_addr[10:9] == 2'b01 || reg_addr[10:9] == 2'b10);
 
@@ -136,29 +135,36 @@ module core_regs
 
   // Only status is read here. The host answers every read of a setting
   // from its master copy, so a setting read at this port returns 0.
-  always_comb begin
-    local_data = '0;
-    casez (reg_addr)
-      11'h100: local_data = triggers;
-      11'h101: local_data = refused;
-      11'h102: local_data = vetoed;
-      11'h103: local_data = truncated;
-      11'h104: local_data = windows;
-      11'h105: local_data = runs;
-      11'b001_0000_1???: local_data = rfi_frames[reg_addr[2:0]];
-      default: local_data = '0;
+  logic        status_read;
+  logic [31:0] slot_data;
+
+  assign status_read = reg_req && !reg_we && reg_addr[10:4] == 7'h10;
+
+  always_comb
+    case (reg_addr[3:0])
+      4'h0:    slot_data = triggers;
+      4'h1:    slot_data = refused;
+      4'h2:    slot_data = vetoed;
+      4'h3:    slot_data = truncated;
+      4'h4:    slot_data = windows;
+      4'h5:    slot_data = runs;
+      4'h6,
+      4'h7:    slot_data = '0;
+      default: slot_data = rfi_frames[reg_addr[2:0]];
     endcase
-  end
+
+  // The read data needs no reset, because local_ack is low until a request
+  // has loaded it.
+  always_ff @(posedge clk)
+    if (reg_req && !flagger_read) local_rdata <= status_read ? slot_data : '0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       local_ack       <= 1'b0;
-      local_rdata     <= '0;
       flagger_pending <= 1'b0;
       flagger_channel <= '0;
     end else begin
       local_ack <= reg_req && !flagger_read;
-      if (reg_req && !flagger_read) local_rdata <= reg_we ? '0 : local_data;
       if (flagger_read) begin
         flagger_pending <= 1'b1;
         flagger_channel <= reg_addr[8:6];

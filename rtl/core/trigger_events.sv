@@ -66,16 +66,81 @@ module trigger_events
   localparam int WINDOW_ITEMS = 4096;
   localparam int ITEM_W       = 13;
   localparam int AGE_W        = 12;
-  localparam int ALIGN_DEPTH  = 64;
+  localparam int ALIGN_DEPTH  = 48;
   localparam int WORD_W       = CHANNELS * SAMPLE_W;
+  localparam int MARGIN_W     = ITEM_W + 1;
+  localparam int EARLY_ITEM   = 2048 + CLEAN_LATENCY + 1 - TRACE;
+  localparam int SPAN_FRAMES  = (TRACE - 1) / 1024;
+  localparam int SPAN_REST    = (TRACE - 1) % 1024;
+
+  // A trace overlaps at most three frames of 1,024 items.
+  if (TRACE > 2048) begin : trace_check
+    $error("trigger_events: TRACE above 2048 is not supported");
+  end
+
+  // frames after the first one that the trace reaches
+  function automatic logic [1:0] frame_span(input logic [9:0] offset);
+    logic carry;
+    if (SPAN_REST == 1023) carry = |offset;
+    else                   carry = offset >= 10'(1024 - SPAN_REST);
+    return 2'(SPAN_FRAMES) + 2'(carry);
+  endfunction
+
+  // Compare a signed value with a constant as plain logic, because
+  // synthesis would give every such comparison its own carry chain.
+  function automatic logic not_below(input logic [MARGIN_W-1:0] value, input logic [MARGIN_W-1:0] limit);
+    logic result;
+    result = 1'b1;
+    for (int i = 0; i < MARGIN_W; i++) begin
+      logic a;
+      logic b;
+      a      = i == MARGIN_W - 1 ? !value[i] : value[i];
+      b      = i == MARGIN_W - 1 ? !limit[i] : limit[i];
+      result = b ? a & result : a | result;
+    end
+    return result;
+  endfunction
+
+  // Add and subtract frame numbers as plain logic, because a three-bit
+  // carry chain costs more cells than the LUTs that replace it.
+  function automatic logic [2:0] frame_add(input logic [2:0] frame, input logic [1:0] span);
+    logic carry;
+    carry = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      logic addend;
+      addend       = i < 2 ? span[i] : 1'b0;
+      frame_add[i] = frame[i] ^ addend ^ carry;
+      carry        = (frame[i] & addend) | (carry & (frame[i] ^ addend));
+    end
+  endfunction
+
+  function automatic logic [2:0] frame_decrement(input logic [2:0] frame, input logic borrow_in);
+    logic borrow;
+    borrow = borrow_in;
+    for (int i = 0; i < 3; i++) begin
+      frame_decrement[i] = frame[i] ^ borrow;
+      borrow             = borrow & !frame[i];
+    end
+  endfunction
+
+  function automatic logic frames_below_four(input logic [2:0] later, input logic [2:0] earlier);
+    logic borrow;
+    borrow = 1'b0;
+    for (int i = 0; i < 2; i++)
+      borrow = (!later[i] & (earlier[i] | borrow)) | (earlier[i] & borrow);
+    return !(later[2] ^ earlier[2] ^ borrow);
+  endfunction
 
   // clip the pre-trigger length to leave 64 samples after the trigger
   logic [AW-1:0] pre_length;
 
   always_ff @(posedge clk)
-    if (pretrigger < 11'd64)               pre_length <= AW'(64);
-    else if (32'(pretrigger) > TRACE - 64) pre_length <= AW'(TRACE - 64);
-    else                                   pre_length <= AW'(pretrigger);
+    if (!not_below(MARGIN_W'(pretrigger), MARGIN_W'(64)))
+      pre_length <= AW'(64);
+    else if (not_below(MARGIN_W'(pretrigger), MARGIN_W'(TRACE - 63)))
+      pre_length <= AW'(TRACE - 64);
+    else
+      pre_length <= AW'(pretrigger);
 
   // ownership levels
   logic [BUFFERS-1:0] freeze;
@@ -92,36 +157,8 @@ module trigger_events
     .host_sync_rst_n (host_sync_rst_n)
   );
 
-  // Queue the cleaned samples until their beam sums arrive. The beam
-  // stream lags by the Hilbert look-ahead and the beamformer pipeline,
-  // under 40 items, and carries exactly one item per cleaned sample.
-  logic [$clog2(ALIGN_DEPTH)-1:0] queue_write;
-  logic [$clog2(ALIGN_DEPTH)-1:0] queue_read;
-  logic [WORD_W-1:0]              queue_data;
-  logic [TAG_W-1:0]               next_tag;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      queue_write <= '0;
-      queue_read  <= '0;
-      next_tag    <= '0;
-    end else begin
-      if (clean_valid) queue_write <= queue_write + 1'b1;
-      if (beam_valid)  queue_read  <= queue_read + 1'b1;
-      if (clean_valid && clean_run_start) next_tag <= clean_tag;
-    end
-
-  mem_sdp #(.WIDTH(WORD_W), .DEPTH(ALIGN_DEPTH)) queue (
-    .clk   (clk),
-    .we    (clean_valid),
-    .waddr (queue_write),
-    .wdata (clean_sample),
-    .re    (beam_valid),
-    .raddr (queue_read),
-    .rdata (queue_data)
-  );
-
   // register the beam item and count its sample index
+  logic [TAG_W-1:0]  next_tag;
   logic              item_valid;
   logic              item_start;
   logic [TAG_W-1:0]  item_index;
@@ -140,12 +177,13 @@ module trigger_events
       item_valid <= beam_valid;
       item_start <= beam_valid && beam_run_start;
       if (beam_valid) begin
+        // share one adder between the run start and the increment
+        item_index <= (beam_run_start ? next_tag : item_index)
+                    + (beam_run_start ? -TAG_W'(CLEAN_LATENCY) : TAG_W'(1));
         if (beam_run_start) begin
-          item_index <= next_tag - TAG_W'(CLEAN_LATENCY);
           item_count <= '0;
           item_late  <= 1'b0;
         end else begin
-          item_index <= item_index + 1'b1;
           item_count <= item_count + 1'b1;
           if (item_count == ITEM_W'(WINDOW_ITEMS - 1)) item_late <= 1'b1;
         end
@@ -156,6 +194,39 @@ module trigger_events
     if (beam_valid)
       for (int b = 0; b < BEAMS; b++)
         item_over[b] <= beam_settled[b] && beam_enable[b] && beam[b] >= threshold[b];
+
+  // Queue the cleaned samples until their beam sums arrive. The beam
+  // stream lags by the Hilbert look-ahead and the beamformer pipeline,
+  // under 40 items, and carries exactly one item per cleaned sample. The
+  // queue holds 48 items, three LUT RAM blocks instead of four, so both
+  // pointers wrap at 48. It is read with the registered beam item, so the
+  // sample arrives in step with the check stage.
+  localparam int QUEUE_W = $clog2(ALIGN_DEPTH);
+
+  logic [QUEUE_W-1:0]             queue_write;
+  logic [QUEUE_W-1:0]             queue_read;
+  logic [WORD_W-1:0]              queue_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      next_tag    <= '0;
+    end else begin
+      if (clean_valid) queue_write <= queue_write == QUEUE_W'(ALIGN_DEPTH - 1) ? '0 : queue_write + 1'b1;
+      if (item_valid)  queue_read  <= queue_read == QUEUE_W'(ALIGN_DEPTH - 1) ? '0 : queue_read + 1'b1;
+      if (clean_valid && clean_run_start) next_tag <= clean_tag;
+    end
+
+  mem_sdp #(.WIDTH(WORD_W), .DEPTH(ALIGN_DEPTH)) queue (
+    .clk   (clk),
+    .we    (clean_valid),
+    .waddr (queue_write),
+    .wdata (clean_sample),
+    .re    (item_valid),
+    .raddr (queue_read),
+    .rdata (queue_data)
+  );
 
   // place the trace within the run
   logic              check_valid;
@@ -168,7 +239,6 @@ module trigger_events
   logic [7:0]        check_frames;
   logic [2:0]        check_last_frame;
   logic              check_early;
-  logic [WORD_W-1:0] check_sample;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -180,30 +250,36 @@ module trigger_events
     end
 
   always_ff @(posedge clk) begin
-    logic [ITEM_W-1:0] first_item;
-    logic              settled;
-    logic              in_window;
-    logic [2:0]        first_frame;
-    logic [2:0]        last_frame;
+    logic [MARGIN_W-1:0] margin;
+    logic [10:0]         first_offset;
+    logic                settled;
+    logic                in_window;
+    logic [2:0]          first_frame;
+    logic [1:0]          span;
 
-    settled   = item_late || item_count >= ITEM_W'(SETTLED_ITEM) + ITEM_W'(pre_length);
-    in_window = continuous || {1'b0, item_count[11:0]} <= ITEM_W'(WINDOW_ITEMS - TRACE) + ITEM_W'(pre_length);
+    // Subtract the pre-trigger length once and compare the margin with
+    // constants. The upper half of the count moves the window limit.
+    margin    = MARGIN_W'(item_count) - MARGIN_W'(pre_length);
+    settled   = item_late || not_below(margin, MARGIN_W'(SETTLED_ITEM));
+    in_window = continuous || (item_count[12] ? !not_below(margin, MARGIN_W'(WINDOW_ITEMS - TRACE + 4097))
+                                              : !not_below(margin, MARGIN_W'(WINDOW_ITEMS - TRACE + 1)));
 
     // frames overlapped by the trace, counted from the run start
-    first_item  = item_count - ITEM_W'(CLEAN_LATENCY) - ITEM_W'(pre_length);
-    first_frame = first_item[12:10];
-    last_frame  = 3'((first_item + ITEM_W'(TRACE - 1)) >> 10);
+    first_offset = {1'b0, margin[9:0]} - 11'(CLEAN_LATENCY);
+    first_frame  = frame_decrement(margin[12:10], first_offset[10]);
+    span         = frame_span(first_offset[9:0]);
 
     check_trigger <= |item_over;
     check_mask    <= item_over;
     check_index   <= item_index[AW-1:0];
     check_first   <= item_index - TAG_W'(pre_length);
     check_placed  <= settled && in_window;
-    check_last_frame <= last_frame;
-    check_early      <= !item_late && item_count < ITEM_W'(2048 + CLEAN_LATENCY + 1) + ITEM_W'(pre_length) - ITEM_W'(TRACE);
-    check_sample  <= queue_data;
+    check_last_frame <= frame_add(first_frame, span);
+    check_early      <= !item_late && !not_below(margin, MARGIN_W'(EARLY_ITEM));
     for (int f = 0; f < 8; f++)
-      check_frames[f] <= 3'(3'(f) - first_frame) <= 3'(last_frame - first_frame);
+      check_frames[f] <= first_frame == 3'(f)
+                      || (span != 2'd0 && first_frame == 3'(f - 1))
+                      || (span == 2'd2 && first_frame == 3'(f - 2));
   end
 
   // Keep the last eight frame flags of every channel in one bank per run
@@ -219,23 +295,35 @@ module trigger_events
     if (!rst_n) begin
       frame_bank    <= 1'b0;
       check_bank    <= 1'b0;
-      frame_history <= '0;
       frame_latest  <= '0;
       frame_seen    <= '0;
     end else begin
       if (check_valid && check_start) check_bank <= ~check_bank;
       if (frame_run_start) begin
-        frame_bank                 <= ~frame_bank;
-        frame_history[~frame_bank] <= '0;
-        frame_seen[~frame_bank]    <= 1'b0;
+        frame_bank              <= ~frame_bank;
+        frame_seen[~frame_bank] <= 1'b0;
       end
-      for (int c = 0; c < CHANNELS; c++)
-        if (frame_valid[c]) frame_history[frame_bank][c][frame_index[c]] <= frame_flag[c];
       if (frame_valid[0]) begin
         frame_latest[frame_bank] <= frame_index[0];
         frame_seen[frame_bank]   <= 1'b1;
       end
     end
+
+  // The flag banks and the counters are cleared synchronously, so that a
+  // clear and the core reset share the flip-flop's reset input. The
+  // synchronized core reset stays low for clock edges before its release,
+  // and neither is read before then.
+  logic sync_reset;
+
+  assign sync_reset = !rst_n;
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 2; k++)
+      if (sync_reset || (frame_run_start && frame_bank != 1'(k)))
+        frame_history[k] <= '0;
+      else
+        for (int c = 0; c < CHANNELS; c++)
+          if (frame_valid[c] && frame_bank == 1'(k)) frame_history[k][c][frame_index[c]] <= frame_flag[c];
 
   // per item: take a buffer, record, trigger, end the trace
   logic [BUFFERS-1:0]  sealing;
@@ -253,7 +341,7 @@ module trigger_events
   logic                take;
   logic                record_valid;
   logic [1:0]          record_buffer;
-  logic [AGE_W-1:0]    age;
+  logic                aged;
   logic                lowest_valid;
   logic [1:0]          lowest_buffer;
   logic                spare;
@@ -278,7 +366,10 @@ module trigger_events
     take          = !keep && !hold && lowest_valid;
     record_valid  = keep || take;
     record_buffer = keep ? recording_buffer : lowest_buffer;
-    age           = keep ? record_age : '0;
+
+    // The age stops at 2,048, above every pre-trigger length, and a buffer
+    // just taken has age 0, below every pre-trigger length.
+    aged = keep && (record_age[AGE_W-1] || record_age[AGE_W-2:0] >= (AGE_W-1)'(pre_length));
 
     spare = 1'b0;
     for (int b = 0; b < BUFFERS; b++)
@@ -286,8 +377,7 @@ module trigger_events
 
     pending = committed && !check_start && !hold;
     attempt = check_valid && check_trigger && !pending;
-    accept  = attempt && trigger_enable && !hold && spare && check_placed
-           && record_valid && age >= AGE_W'(pre_length);
+    accept  = attempt && trigger_enable && !hold && spare && check_placed && aged;
     last    = check_valid && pending && remaining == AW'(1);
   end
 
@@ -304,9 +394,6 @@ module trigger_events
       event_last_frame <= '0;
       event_early      <= 1'b0;
       refusing         <= 1'b0;
-      triggers         <= '0;
-      refused          <= '0;
-      truncated        <= '0;
       trigger_pulse    <= 1'b0;
     end else begin
       trigger_pulse <= accept;
@@ -314,14 +401,9 @@ module trigger_events
       if (check_valid) begin
         recording        <= record_valid && !last;
         recording_buffer <= record_buffer;
-        record_age       <= (&age) ? age : age + 1'b1;
+        record_age       <= !keep ? AGE_W'(1) : record_age[AGE_W-1] ? record_age : record_age + 1'b1;
 
-        // count each run of refused triggering samples once
-        refusing <= attempt && !accept;
-        if (attempt && !accept && !(refusing && !check_start)) refused <= refused + 1'b1;
-
-        if (check_start && committed) truncated <= truncated + 1'b1;
-
+        refusing  <= attempt && !accept;
         committed <= accept || (pending && !last);
         if (accept) begin
           remaining        <= AW'(TRACE - 1) - pre_length;
@@ -330,15 +412,8 @@ module trigger_events
           event_frames     <= check_frames;
           event_last_frame <= check_last_frame;
           event_early      <= check_early;
-          triggers         <= triggers + 1'b1;
         end else if (pending)
           remaining <= remaining - 1'b1;
-      end
-
-      if (clear_counters) begin
-        triggers  <= '0;
-        refused   <= '0;
-        truncated <= '0;
       end
     end
 
@@ -356,10 +431,9 @@ module trigger_events
 
   always_comb
     for (int b = 0; b < BUFFERS; b++) begin
-      logic [2:0] distance;
-      distance      = frame_latest[seal_bank[b]] - seal_last_frame[b];
       seal_ready[b] = sealing[b] && (seal_early[b] || seal_bank[b] != frame_bank
-                                     || (frame_seen[seal_bank[b]] && distance < 3'd4));
+                                     || (frame_seen[seal_bank[b]]
+                                         && frames_below_four(frame_latest[seal_bank[b]], seal_last_frame[b])));
       for (int c = 0; c < CHANNELS; c++)
         seal_rfi[b][c] = |(frame_history[seal_bank[b]][c] & seal_frames[b]);
       veto[b]   = seal_ready[b] && veto_enable && |seal_rfi[b];
@@ -373,7 +447,6 @@ module trigger_events
       seal_last_frame <= '0;
       seal_early      <= '0;
       seal_frames     <= '0;
-      vetoed          <= '0;
     end else begin
       for (int b = 0; b < BUFFERS; b++) begin
         if (seal_ready[b]) sealing[b] <= 1'b0;
@@ -385,8 +458,20 @@ module trigger_events
           seal_frames[b]     <= event_frames;
         end
       end
+    end
+
+  // status counters, one refusal per run of refused samples
+  always_ff @(posedge clk)
+    if (sync_reset || clear_counters) begin
+      triggers  <= '0;
+      refused   <= '0;
+      truncated <= '0;
+      vetoed    <= '0;
+    end else begin
+      if (accept) triggers <= triggers + 1'b1;
+      if (attempt && !accept && !(refusing && !check_start)) refused <= refused + 1'b1;
+      if (check_valid && check_start && committed) truncated <= truncated + 1'b1;
       if (|veto) vetoed <= vetoed + 32'($countones(veto));
-      if (clear_counters) vetoed <= '0;
     end
 
   // latch the event description beside the buffer
@@ -420,7 +505,7 @@ module trigger_events
       .wclk  (clk),
       .we    (write_enable),
       .waddr (write_address),
-      .wdata (check_sample[c*SAMPLE_W +: SAMPLE_W]),
+      .wdata (queue_data[c*SAMPLE_W +: SAMPLE_W]),
       .rclk  (host_clk),
       .re    (1'b1),
       .raddr (read_address),

@@ -179,7 +179,7 @@ def event_case(binary, trace, name, settings, windows, seed, corrupt=False, expe
         problems.append("no counters in the output")
     elif counters != expected_counters:
         problems.append("counters %s, model %s" % (counters, expected_counters))
-    if queue is None or queue >= 64:
+    if queue is None or queue >= 48:
         problems.append("alignment queue peak %s" % queue)
     got_sorted = sorted(got, key=lambda event: event[0])
     expected_sorted = sorted(expected, key=lambda event: event[0])

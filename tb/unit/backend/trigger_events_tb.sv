@@ -81,7 +81,7 @@ module trigger_events_tb;
   int unsigned queue_peak = 0;
   always @(posedge clk) begin
     int unsigned occupancy;
-    occupancy = 32'(6'(dut.queue_write - dut.queue_read));
+    occupancy = (32'(dut.queue_write) + 48 - 32'(dut.queue_read)) % 48;
     if (occupancy > queue_peak) queue_peak = occupancy;
   end
 

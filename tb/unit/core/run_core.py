@@ -127,7 +127,7 @@ def core_case(binary, name, tags, continuous, pulse_window, pulse_sample, seed, 
         k += 1
 
     problems = []
-    if status.get("queue", 64) >= 64:
+    if status.get("queue", 48) >= 48:
         problems.append("alignment queue peak %s" % status.get("queue"))
     model_cleaned = np.concatenate([o.cleaned for o in outputs], axis=1).T
     clean_settled = np.concatenate([o.clean_settled for o in outputs])

@@ -59,7 +59,7 @@ module station_core_tb;
   int unsigned queue_peak = 0;
   always @(posedge clk) begin
     int unsigned occupancy;
-    occupancy = 32'(6'(dut.events.queue_write - dut.events.queue_read));
+    occupancy = (32'(dut.events.queue_write) + 48 - 32'(dut.events.queue_read)) % 48;
     if (occupancy > queue_peak) queue_peak = occupancy;
   end
 
