@@ -18,7 +18,7 @@ PPS_SCALED    := 1800000
 # every unit's waivers apply when the whole design is linted
 UNIT_VLT      := coeffs/lint.vlt $(sort $(wildcard tb/unit/*/*.vlt))
 
-.PHONY: lint-shell test-shell test-shell-bridge test-shell-time-base test-shell-lanes test-shell-full synth pack pnr
+.PHONY: lint-shell test-shell test-shell-bridge test-shell-time-base test-shell-lanes test-shell-full ooc-lanes synth pack pnr
 
 lint-shell:
 	@echo "lint-shell: shell modules"
@@ -73,6 +73,12 @@ test-shell: test-shell-bridge test-shell-time-base test-shell-lanes
 test-shell-full: $(SHELL_BUILD)/time_base/tb_time_base
 	$(SHELL_BUILD)/time_base/tb_time_base +case=jitter +single
 	$(SHELL_BUILD)/time_base/tb_time_base +case=ppm +single
+
+# one side's lane logic at the 180 MHz lane target, with the ECP5 memory wrappers
+ooc-lanes:
+	scripts/ooc.sh lane_logic 180 $(SHELL_BUILD)/ooc-lanes rtl/wrap/ecp5/mem_sdp.sv rtl/wrap/ecp5/mem_dp2.sv \
+	  rtl/shell/sync_level.sv rtl/shell/lane_gearbox.sv rtl/shell/lane_train.sv rtl/shell/time_base.sv \
+	  rtl/shell/bridge_write.sv rtl/shell/lane_logic.sv
 
 synth:
 	syn/synth.sh $(SHELL_BUILD)/syn $(TOP_SYN_SRC)

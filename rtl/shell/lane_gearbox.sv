@@ -40,13 +40,15 @@ module lane_gearbox #(
     if (!rst_n) pair_valid <= 1'b0;
     else        pair_valid <= take;
 
+  // shift by two, then by one, so seven 2:1 muxes are shared by the six bits of a line
+  logic [LINES-1:0][6:0] coarse;
+
+  always_comb
+    for (int i = 0; i < LINES; i++)
+      coarse[i] = select[1] ? history[i][3 +: 7] : history[i][5 +: 7];
+
   always_ff @(posedge clk)
     for (int i = 0; i < LINES; i++)
-      case (select)
-        2'd0:    pair[i] <= history[i][6 +: 6];
-        2'd1:    pair[i] <= history[i][5 +: 6];
-        2'd2:    pair[i] <= history[i][4 +: 6];
-        default: pair[i] <= history[i][3 +: 6];
-      endcase
+      pair[i] <= select[0] ? coarse[i][0 +: 6] : coarse[i][1 +: 6];
 
 endmodule

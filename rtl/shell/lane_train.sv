@@ -31,7 +31,6 @@ module lane_train #(
   state_t     state;
   logic [8:0] timer;
   logic [7:0] step;
-  logic [7:0] step_ahead;
   logic       toggle;
   logic [3:0] slips;
 
@@ -56,36 +55,56 @@ module lane_train #(
   always_ff @(posedge clk)
     longer <= run_length >= best_length;
 
-  // Add each lane's trim in one clock and clamp it to the DELAYF range in the next, since the
-  // targets are only used after training has waited for them.
-  logic [LANES+1:0][6:0] target;
-  logic [LANES-1:0][8:0] trimmed;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      trimmed[i] <= $signed({2'b00, fco_delay}) + $signed({lane_trim[i][7], lane_trim[i]});
-      target[i]  <= $signed(trimmed[i]) < 0 ? 7'd0 : $signed(trimmed[i]) > 127 ? 7'd127 : 7'(trimmed[i]);
-    end
-    target[FCO] <= fco_delay;
-    target[PPS] <= pps_delay;
-  end
-
   // Compare each target with the next step a cycle early, because the compare into the 18 move
-  // flops does not fit one lane clock.
+  // flops does not fit one lane clock. While setting, step already counts the next tap.
   logic [LANES+1:0] below_target;
 
-  always_ff @(posedge clk)
-    for (int i = 0; i < LANES + 2; i++)
-      below_target[i] <= 8'(target[i]) > step_ahead;
+  // Keep each lane's trim two clocks, the latency of a registered sum and clamp, and compare it
+  // with the step less the FCO delay, which every lane shares. For a step s in 0 to 127 the
+  // clamped sum exceeds s exactly when trim > s - fco_delay and s is not 127, so no sum or clamp
+  // is built. The moves read the result only in SET, where fco_delay has held since LOAD_SET.
+  // Both sides carry an offset of 128, so the signed compare is one unsigned carry chain.
+  logic [LANES-1:0][7:0] trim_early;
+  logic [LANES-1:0][7:0] trim_late;
+  logic [7:0]            step_gap;
+  logic [6:0]            fco_target;
+  logic [6:0]            pps_target;
+
+  always_ff @(posedge clk) begin
+    trim_early <= lane_trim;
+    for (int i = 0; i < LANES; i++)
+      trim_late[i] <= {!trim_early[i][7], trim_early[i][6:0]};
+    step_gap   <= step == 8'd127 ? 8'd255 : (step - {1'b0, fco_delay}) ^ 8'h80;
+    fco_target <= fco_delay;
+    pps_target <= pps_delay;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++)
+      below_target[i] <= trim_late[i] > step_gap;
+    below_target[FCO] <= 8'(fco_target) > step;
+    below_target[PPS] <= 8'(pps_target) > step;
+  end
 
   logic [6:0] pps_taps;
+
+  // Test a power-of-two settle time on the high timer bits, because synthesis otherwise builds
+  // a carry chain for the constant compare and it heads the state logic.
+  localparam int SETTLE_BIT = $clog2(SETTLE_CLOCKS);
+
+  logic settle_done;
+
+  if (SETTLE_CLOCKS == 1 << SETTLE_BIT) begin : g_settle_bits
+    assign settle_done = timer[8:SETTLE_BIT] != '0;
+  end else begin : g_settle_compare
+    assign settle_done = timer >= 9'(SETTLE_CLOCKS);
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state           <= LOAD_SCAN;
       timer           <= '0;
       step            <= '0;
-      step_ahead      <= '0;
       toggle          <= 1'b0;
       slips           <= '0;
       stable          <= 1'b1;
@@ -122,7 +141,7 @@ module lane_train #(
         // settle, then watch the FCO word at this delay
         SCAN: begin
           timer <= timer + 9'd1;
-          if (timer >= 9'(SETTLE_CLOCKS) && !fco_repeats) stable <= 1'b0;
+          if (settle_done && !fco_repeats) stable <= 1'b0;
           if (timer == 9'(SETTLE_CLOCKS + STABLE_CLOCKS)) begin
             timer  <= '0;
             stable <= 1'b1;
@@ -149,8 +168,7 @@ module lane_train #(
         LOAD_SET: begin
           fco_delay   <= 7'(best_start + (best_length >> 1));
           delay_loadn <= 1'b0;
-          step        <= 8'hff;
-          step_ahead  <= '0;
+          step        <= '0;
           timer       <= '0;
           toggle      <= 1'b1;
           state       <= best_length == 0 ? LOAD_SCAN : PREPARE;
@@ -168,9 +186,8 @@ module lane_train #(
           if (!toggle) begin
             delay_move <= below_target;
           end else begin
-            step       <= step + 8'd1;
-            step_ahead <= step_ahead + 8'd1;
-            if (step == 8'd127) begin
+            step <= step + 8'd1;
+            if (step == 8'd128) begin
               pps_taps <= pps_delay;
               timer    <= '0;
               slips    <= '0;
@@ -182,7 +199,7 @@ module lane_train #(
         // slip the gearbox one bit at a time until the frame reads 111000
         ALIGN: begin
           timer <= timer + 9'd1;
-          if (timer >= 9'(SETTLE_CLOCKS) && pair_valid) begin
+          if (settle_done && pair_valid) begin
             timer <= '0;
             if (fco_pair == FRAME) begin
               locked <= 1'b1;
@@ -208,7 +225,7 @@ module lane_train #(
             delay_direction <= pps_taps > pps_delay;
           end else if (toggle && pps_taps != pps_delay) begin
             delay_move[PPS] <= 1'b1;
-            pps_taps        <= delay_direction ? pps_taps - 7'd1 : pps_taps + 7'd1;
+            pps_taps        <= pps_taps + {{6{delay_direction}}, 1'b1};
           end
         end
 

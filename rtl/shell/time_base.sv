@@ -145,19 +145,31 @@ module time_base #(
       end
     end
 
-  // delay every pair by 32 lane clocks, so sample zero is known before it leaves
+  // Delay every pair by 32 lane clocks, so sample zero is known before it leaves. Two LUT RAMs
+  // of 16 words in series share their pointers and need no read mux between two banks. The
+  // first is read without a register at the address being written, which still holds the word
+  // of 16 clocks before, so it feeds the second directly.
   localparam int LINE_W = 1 + 8 + 6 + DATA_W;
 
   logic [4:0]        write_pointer;
-  logic [4:0]        read_pointer;
+  logic [3:0]        read_pointer;
   logic              primed;
+  logic [LINE_W-1:0] line_middle;
   logic [LINE_W-1:0] line_out;
 
-  mem_sdp #(.WIDTH(LINE_W), .DEPTH(32)) u_delay (
+  (* syn_ramstyle = "distributed" *)
+  logic [LINE_W-1:0] delay_first [16];
+
+  always_ff @(posedge clk)
+    delay_first[write_pointer[3:0]] <= {pair_valid, pair_index, pair_pps, pair_data};
+
+  assign line_middle = delay_first[write_pointer[3:0]];
+
+  mem_sdp #(.WIDTH(LINE_W), .DEPTH(16)) u_delay_second (
     .clk  (clk),
     .we   (1'b1),
-    .waddr(write_pointer),
-    .wdata({pair_valid, pair_index, pair_pps, pair_data}),
+    .waddr(write_pointer[3:0]),
+    .wdata(line_middle),
     .re   (1'b1),
     .raddr(read_pointer),
     .rdata(line_out)
@@ -167,11 +179,11 @@ module time_base #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer  <= 5'd1;
+      read_pointer  <= 4'd1;
       primed        <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 5'd1;
-      read_pointer  <= read_pointer + 5'd1;
+      read_pointer  <= read_pointer + 4'd1;
       if (write_pointer == 5'd31) primed <= 1'b1;
     end
 
@@ -229,8 +241,8 @@ module time_base #(
       ready_pps  <= paired_pps;
     end
 
-  // count samples from zero and select windows with the modulo-3 counter
-  logic [47:0] count;
+  // Count samples from zero and select windows with the modulo-3 counter. The count of the next
+  // pair is out_count + 2 after every step, so the window edge is tested one pair early.
   logic [1:0]  window;
   logic        start;
   logic        window_edge;
@@ -241,13 +253,11 @@ module time_base #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       running     <= 1'b0;
-      count       <= '0;
       window      <= '0;
       window_edge <= 1'b0;
       out_valid   <= 1'b0;
       out_first   <= 1'b0;
       out_take    <= 1'b0;
-      out_count   <= '0;
     end else begin
       out_valid <= 1'b0;
       if (arm && !arm_seen) begin
@@ -255,9 +265,7 @@ module time_base #(
       end else if (pair_ready && (running || start)) begin
         running     <= 1'b1;
         out_valid   <= 1'b1;
-        out_count   <= start ? '0 : count;
-        count       <= start ? 48'd2 : count + 48'd2;
-        window_edge <= start ? 1'b0 : count[11:1] == 11'h7ff;
+        window_edge <= !start && out_count[11:1] == 11'h7fe;
         if (start) begin
           window    <= '0;
           out_first <= 1'b1;
@@ -278,6 +286,12 @@ module time_base #(
       out_pps  <= ready_pps;
     end
 
+  // Leave the count without a lane reset, so the start can clear it as a synchronous reset
+  // instead of a gate on every bit. It is read only with out_valid, which follows a start.
+  always_ff @(posedge clk)
+    if (!(arm && !arm_seen) && pair_ready && (running || start))
+      out_count <= start ? '0 : out_count + 48'd2;
+
   // find PPS edges after the arming one
   logic        out_last_pps;
   logic        settled;
@@ -294,7 +308,7 @@ module time_base #(
   logic        edge_hit;
   logic        edge_late;
   logic        edge_moved;
-  logic [47:0] edge_count;
+  logic [47:1] edge_count;
   logic        edge_step;
   logic        arm_alarm;
 
@@ -320,7 +334,7 @@ module time_base #(
         edge_hit     <= settled && out_edge[3];
         edge_late    <= out_edge[2:0] >= 3'd3;
         edge_moved   <= mod3(out_edge[2:0]) != arm_bit;
-        edge_count   <= out_count;
+        edge_count   <= out_count[47:1];
       end
     end
 
@@ -334,13 +348,14 @@ module time_base #(
     end else begin
       pulse <= 1'b0;
 
-      // pass the deadline through the same stages as the pulses, so a pulse on its last pair wins
-      deadline_seen <= edge_step && edge_count[47:1] == deadline[47:1];
+      // Pass the deadline through the same stages as the pulses, so a pulse on its last pair wins.
+      // Counts of pairs are even, so a late edge sets bit 0 instead of going through an adder.
+      deadline_seen <= edge_step && edge_count == deadline[47:1];
 
       if (arm_alarm) alarms <= alarms + 32'd1;
       if (edge_hit) begin
         pulse       <= 1'b1;
-        pulse_count <= edge_count + 48'(edge_late);
+        pulse_count <= {edge_count, edge_late};
         if (edge_moved) moved <= moved + 32'd1;
       end
     end
@@ -351,6 +366,9 @@ module time_base #(
     SPACING, SPACING_COMPARE, SPACING_JUDGE, REACQUIRE, FILL
   } accept_t;
 
+  // Force one-hot states, because synthesis keeps the binary code and its decode into the wide
+  // register enables limits the lane clock.
+  (* fsm_encoding = "one-hot" *)
   accept_t     accept;
   logic [47:0] last;
   logic [47:0] expected;
@@ -361,10 +379,11 @@ module time_base #(
   logic [47:0] ignored_last;
   logic [31:0] spacing_last;
   logic [31:0] spacing_new;
-  logic [47:0] difference;
-  logic [47:0] bound;
+  logic [47:0] window_floor;
+  logic [47:0] window_offset;
   logic [31:0] measured;
-  logic [32:0] spacing_error;
+  logic [32:0] spacing_spread;
+  logic [32:0] interval_gap;
   logic        near_interval;
   logic        previous_near;
   logic        pulse_ok;
@@ -378,47 +397,30 @@ module time_base #(
   assign latch  = last;
   assign filled = !last_accepted;
 
-  // Negate the bounds ahead of the compares, so each compare is a single carry chain.
-  logic [21:0] low_window;
-  logic [21:0] low_tolerance;
-  logic [23:0] margin;
-  logic [23:0] low_margin;
+  // Lower each bound by its tolerance ahead of the difference, so every range check becomes one
+  // unsigned compare against twice the tolerance: -B <= a - b <= B holds exactly when
+  // a - (b - B) lies in 0 to 2B. The spacing and interval floors follow their registers on every
+  // clock, and those change only when a pulse is accepted or reacquired, several states before
+  // the SPACING state reads the floors.
+  logic [32:0] spacing_floor;
+  logic [31:0] interval_floor;
 
   always_ff @(posedge clk) begin
-    low_window    <= -22'(window_tolerance);
-    low_tolerance <= -22'(tolerance);
-    margin        <= 24'(interval >> 10);
-    low_margin    <= -24'(interval >> 10);
+    spacing_floor  <= 33'($signed(spacing_last)) - 33'(tolerance);
+    interval_floor <= interval - (interval >> 10);
   end
 
   // Compare on every clock, outside the state machine, so no compare feeds the state muxes.
-  // Each state that needs a result waits one state after writing its operands. The bounds stay
-  // below 2^21 (2^23 for the interval margin), so only the low bits go through a carry chain and
-  // the high bits are checked for a plain sign extension.
+  // Each state that needs a result waits one state after writing its operands. Twice each bound
+  // stays below 2^21 (2^17 for the spacing, 2^23 for the interval margin), so only the low bits
+  // go through a carry chain and the high bits are checked for zero.
   logic in_window;
   logic spacing_agrees;
-  logic difference_small;
-  logic error_small;
-  logic window_above;
-  logic window_below;
-  logic spacing_above;
-  logic spacing_below;
-  logic margin_above;
-  logic margin_below;
-
-  assign in_window      = difference_small && window_above && window_below;
-  assign spacing_agrees = difference_small && spacing_above && spacing_below;
-  assign near_interval  = error_small && margin_above && margin_below;
 
   always_ff @(posedge clk) begin
-    difference_small <= difference[47:21] == '0 || difference[47:21] == '1;
-    error_small      <= spacing_error[32:23] == '0 || spacing_error[32:23] == '1;
-    window_above     <= $signed(difference[21:0]) >= $signed(low_window);
-    window_below     <= $signed(difference[21:0]) <= $signed({2'b00, window_tolerance});
-    spacing_above    <= $signed(difference[21:0]) >= $signed(low_tolerance);
-    spacing_below    <= $signed(difference[21:0]) <= $signed({6'd0, tolerance});
-    margin_above     <= $signed(spacing_error[23:0]) >= $signed(low_margin);
-    margin_below     <= $signed(spacing_error[23:0]) <= $signed(margin);
+    in_window      <= window_offset[47:21] == '0 && window_offset[20:0] <= {window_tolerance, 1'b0};
+    spacing_agrees <= spacing_spread[32:17] == '0 && spacing_spread[16:0] <= {tolerance, 1'b0};
+    near_interval  <= interval_gap[32:23] == '0 && interval_gap[22:0] <= {interval[31:10], 1'b0};
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -434,10 +436,11 @@ module time_base #(
       ignored_last     <= '0;
       spacing_last     <= '0;
       spacing_new      <= '0;
-      difference       <= '0;
-      bound            <= '0;
+      window_floor     <= '0;
+      window_offset    <= '0;
       measured         <= '0;
-      spacing_error    <= '0;
+      spacing_spread   <= '0;
+      interval_gap     <= '0;
       previous_near    <= 1'b0;
       pulse_ok         <= 1'b0;
       reacquire_ok     <= 1'b0;
@@ -478,17 +481,17 @@ module time_base #(
 
         // add one operand per state, since the FSM has a second to spare
         BOUND: begin
-          bound  <= expected + 48'(window_tolerance);
-          accept <= DEADLINE;
+          window_floor <= expected - 48'(window_tolerance);
+          accept       <= DEADLINE;
         end
         DEADLINE: begin
-          deadline <= bound + 48'd1;
+          deadline <= expected + 48'(window_tolerance) + 48'd1;
           accept   <= WAIT;
         end
         WAIT:
           if (pulse_pending) begin
             pulse_pending <= pulse;
-            difference    <= pending_count - expected;
+            window_offset <= pending_count - window_floor;
             accept        <= COMPARE;
           end else if (fill_pending) begin
             fill_pending <= 1'b0;
@@ -520,9 +523,9 @@ module time_base #(
 
         // a reacquiring pulse needs spacings that agree within T and lie within I >> 10 of I
         SPACING: begin
-          difference    <= 48'($signed(spacing_new) - $signed(spacing_last));
-          spacing_error <= 33'(spacing_new) - 33'(interval);
-          accept        <= SPACING_COMPARE;
+          spacing_spread <= 33'($signed(spacing_new)) - spacing_floor;
+          interval_gap   <= 33'(spacing_new) - 33'(interval_floor);
+          accept         <= SPACING_COMPARE;
         end
         SPACING_COMPARE: accept <= SPACING_JUDGE;
         SPACING_JUDGE: begin
