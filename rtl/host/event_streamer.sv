@@ -47,6 +47,9 @@ module event_streamer
   output logic [31:0]         events_lost
 );
 
+  // keep the fragment base eight groups back, as the read address needs
+  localparam logic [12:0] FIRST_BASE = -13'sd8;
+
   typedef enum logic [2:0] {IDLE, REQUEST, STREAM, WAIT_DONE, RELEASE} state_t;
 
   state_t      state;
@@ -54,13 +57,15 @@ module event_streamer
   logic [1:0]  buffer;
   logic        discard;
   logic [31:0] event_number;
-  logic [191:0] header;
+  logic [159:0] header;
+  logic [31:0][7:0] leading;
   logic [4:0]  fragment;
-  logic [10:0] length, count;
-  logic [8:0]  read_group;
+  logic [10:0] count;
+  logic        last_fragment;
   logic [1:0]  emit_phase, read_phase;
   logic        issuing;
   logic [12:0] fragment_base, read_global;
+  logic [47:0] tag_selected;
   logic [3:0]  first_low;
   logic [7:0]  second_low;
 
@@ -79,7 +84,7 @@ module event_streamer
   logic        scan_step, take, take_last;
 
   function automatic logic older(input logic [47:0] tag, input logic [47:0] than);
-    return 48'(than - tag) < 48'h8000_0000_0000;
+    return ((than - tag) >> 47) == 48'd0;
   endfunction
 
   sync_bits #(.WIDTH(4)) full_synchronizer (.clk(clk), .rst_n(rst_n), .in(buf_full), .out(full_sync));
@@ -111,8 +116,12 @@ module event_streamer
 
   // a tag at or after the latest latch, modulo 2^48, takes the latest record
   function automatic logic at_or_after(input logic [47:0] tag, input logic [47:0] latch);
-    return 48'(tag - latch) < 48'h8000_0000_0000;
+    return ((tag - latch) >> 47) == 48'd0;
   endfunction
+
+  // Share one tag multiplexer between the scan and the chosen buffer. The chosen tag
+  // is only used once the scan has stopped.
+  assign tag_selected = buf_tag[(state == IDLE) ? scan : buffer];
 
   // Register the tag of the chosen buffer and settle the record choice a cycle later.
   // The header is loaded on every cycle until the grant, which comes two cycles after
@@ -122,13 +131,16 @@ module event_streamer
       tag_chosen <= '0;
       use_now    <= 1'b0;
     end else begin
-      tag_chosen <= buf_tag[buffer];
+      tag_chosen <= tag_selected;
       use_now    <= at_or_after(tag_chosen, latch_now);
     end
 
-  assign read_global = fragment_base + 13'(read_group) - 13'd8;
-
   assign buffer_state = {sending, full_sync, buf_free};
+
+  // Select the first 32 bytes of a datagram by their count, with the event header from
+  // byte 8 on and the first byte at the top. The event number only changes after the last
+  // fragment, so the header reads it where it is kept.
+  assign leading = {EVENT_MAGIC, 8'(fragment), 8'(FRAGMENTS), event_number, event_number, header};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -154,12 +166,12 @@ module event_streamer
       event_number  <= '0;
       header        <= '0;
       fragment      <= '0;
-      fragment_base <= '0;
-      length        <= '0;
+      fragment_base <= FIRST_BASE;
+      last_fragment <= 1'b0;
+      read_global   <= '0;
       count         <= '0;
       emit_phase    <= '0;
-      read_group   <= '0;
-      read_phase   <= '0;
+      read_phase    <= '0;
       issuing       <= 1'b0;
       first_low     <= '0;
       second_low    <= '0;
@@ -194,7 +206,7 @@ module event_streamer
           if (!scan_step) begin
             scan          <= scan + 1'b1;
             scanned       <= scan;
-            scanned_tag   <= buf_tag[scan];
+            scanned_tag   <= tag_selected;
             scan_eligible <= full_sync[scan] && buf_free[scan] && (session_open || doomed[scan]);
             scan_last     <= scan == 2'd3;
             if (take) begin
@@ -232,21 +244,21 @@ module event_streamer
           end else begin
             if (fragment == 5'd0) begin
               sending[buffer] <= 1'b1;
-              header <= {event_number, tag_chosen,
+              header <= {tag_chosen,
                          pps_alarm, use_now ? filled_now : filled_before, 3'd0, pretrigger,
                          buf_beams[buffer], buf_rfi[buffer],
                          use_now ? second_now : second_before,
                          use_now ? latch_now : latch_before};
             end
-            length    <= (fragment == 5'(FRAGMENTS - 1)) ? 11'd1184 : 11'd1472;
-            tx_length <= (fragment == 5'(FRAGMENTS - 1)) ? 11'd1184 : 11'd1472;
-            tx_req    <= 1'b1;
+            last_fragment <= fragment == 5'(FRAGMENTS - 1);
+            tx_length     <= (fragment == 5'(FRAGMENTS - 1)) ? 11'd1184 : 11'd1472;
+            tx_req        <= 1'b1;
             if (tx_grant) begin
               tx_req      <= 1'b0;
               count       <= '0;
               emit_phase  <= '0;
-              read_group <= '0;
-              read_phase <= '0;
+              read_global <= fragment_base;
+              read_phase  <= '0;
               issuing     <= 1'b0;
               state       <= STREAM;
             end
@@ -259,32 +271,20 @@ module event_streamer
 
           if (issuing || count == 11'd5) begin
             read_phase <= (read_phase == 2'd2) ? 2'd0 : read_phase + 1'b1;
-            if (read_phase == 2'd2) read_group <= read_group + 1'b1;
+            if (read_phase == 2'd2) read_global <= read_global + 1'b1;
             evt_rd_buf  <= buffer;
             evt_rd_chan <= read_global[12:10];
             evt_rd_addr <= {read_global[9:0], read_phase[0]};
           end
 
-          if (count < length) begin
+          if (last_fragment ? below(32'(count), 1184) : below(32'(count), 1472)) begin
             tx_valid <= 1'b1;
-            if (count < 11'd8) begin
-              case (count[2:0])
-                3'd0: tx_data <= EVENT_MAGIC[15:8];
-                3'd1: tx_data <= EVENT_MAGIC[7:0];
-                3'd2: tx_data <= 8'(fragment);
-                3'd3: tx_data <= 8'(FRAGMENTS);
-                3'd4:    tx_data <= event_number[31:24];
-                3'd5:    tx_data <= event_number[23:16];
-                3'd6:    tx_data <= event_number[15:8];
-                default: tx_data <= event_number[7:0];
-              endcase
+            if (count[10:3] == 8'd0) begin
+              tx_data <= leading[5'd31 - count[4:0]];
             end else begin
               emit_phase <= (emit_phase == 2'd2) ? 2'd0 : emit_phase + 1'b1;
-              // the header leaves through a shift register
-              if (fragment == 5'd0 && count < 11'd32) begin
-                tx_data <= header[191:184];
-                header  <= {header[183:0], 8'd0};
-              end
+              if (fragment == 5'd0 && count[10:5] == 6'd0)
+                tx_data <= leading[5'd31 - count[4:0]];
               else
                 case (emit_phase)
                   2'd0: begin
@@ -310,7 +310,7 @@ module event_streamer
             state         <= REQUEST;
             if (fragment == 5'(FRAGMENTS - 1)) begin
               fragment      <= '0;
-              fragment_base <= '0;
+              fragment_base <= FIRST_BASE;
               event_number <= event_number + 1'b1;
               events_sent  <= events_sent + 1'b1;
               state        <= RELEASE;

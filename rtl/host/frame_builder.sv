@@ -43,9 +43,9 @@ module frame_builder
   logic [47:0] frame_mac;
   logic [31:0] frame_ip;
   logic [15:0] frame_src_port, frame_dst_port;
-  logic [10:0] frame_pay_length;
+  logic [10:0] frame_end;
   logic [10:0] count;
-  logic [16:0] pay_sum, l4_sum, ip_sum;
+  logic [16:0] pay_sum, l4_sum, ip_sum, l4_next, ip_next;
   logic [15:0] l4_check, ip_check;
   logic [15:0] ip_length, udp_length;
   logic [15:0] ip_word, l4_word, ip_word_held, l4_word_held;
@@ -80,14 +80,33 @@ module frame_builder
       default: ;
     endcase
     // ICMP echo reply sums only its identifier and sequence, carried in the port fields
-    if (frame_kind == KIND_ICMP && count[3:0] > 4'd1) l4_word = '0;
+    if (frame_kind == KIND_ICMP && count[3:1] != 3'd0) l4_word = '0;
   end
+
+  assign ip_next = 17'(ip_sum[15:0]) + 17'(ip_sum[16]) + 17'(ip_word_held);
+  assign l4_next = 17'(l4_sum[15:0]) + 17'(l4_sum[16]) + 17'(l4_word_held);
+
+  // Pick the byte of each address field once for all of its places in the header. The
+  // two MAC fields fall on the same low count bits wherever they appear, and so do the IP
+  // fields, except the station IP of ARP, which sits two bytes later.
+  logic [7:0] frame_mac_byte, station_mac_byte, frame_ip_byte, station_ip_byte;
+
+  always_comb begin
+    frame_mac_byte   = frame_mac[8 * (5 - count[2:0]) +: 8];
+    station_mac_byte = station_mac[8 * (11 - count[3:0]) +: 8];
+    frame_ip_byte    = frame_ip[8 * 2'(2'd1 - count[1:0]) +: 8];
+    station_ip_byte  = station_ip[8 * 2'(((frame_kind == KIND_ARP) ? 2'd3 : 2'd1) - count[1:0]) +: 8];
+  end
+
+  // an ARP reply carries no payload
+  logic [10:0] granted_length;
+  assign granted_length = (kind[!req[0]] == KIND_ARP) ? 11'd0 : pay_length[!req[0]];
 
   // header bytes of the three frame kinds
   always_comb begin
     header_byte = '0;
-    if (count < 11'd6)        header_byte = frame_mac[8 * (5 - count[2:0]) +: 8];
-    else if (count < 11'd12)  header_byte = station_mac[8 * (11 - count[3:0]) +: 8];
+    if (below(32'(count), 6))       header_byte = frame_mac_byte;
+    else if (below(32'(count), 12)) header_byte = station_mac_byte;
     else if (frame_kind == KIND_ARP)
       case (count[5:0])
         6'd12: header_byte = 8'h08;
@@ -97,14 +116,10 @@ module frame_builder
         6'd18: header_byte = 8'd6;
         6'd19: header_byte = 8'd4;
         6'd21: header_byte = 8'd2;
-        6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27:
-               header_byte = station_mac[8 * (27 - count[5:0]) +: 8];
-        6'd28, 6'd29, 6'd30, 6'd31:
-               header_byte = station_ip[8 * (31 - count[5:0]) +: 8];
-        6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37:
-               header_byte = frame_mac[8 * (37 - count[5:0]) +: 8];
-        6'd38, 6'd39, 6'd40, 6'd41:
-               header_byte = frame_ip[8 * (41 - count[5:0]) +: 8];
+        6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: header_byte = station_mac_byte;
+        6'd28, 6'd29, 6'd30, 6'd31:               header_byte = station_ip_byte;
+        6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: header_byte = frame_mac_byte;
+        6'd38, 6'd39, 6'd40, 6'd41:               header_byte = frame_ip_byte;
         default: header_byte = 8'h00;
       endcase
     else
@@ -118,10 +133,8 @@ module frame_builder
         6'd23: header_byte = (frame_kind == KIND_UDP) ? 8'd17 : 8'd1;
         6'd24: header_byte = ip_check[15:8];
         6'd25: header_byte = ip_check[7:0];
-        6'd26, 6'd27, 6'd28, 6'd29:
-               header_byte = station_ip[8 * (29 - count[5:0]) +: 8];
-        6'd30, 6'd31, 6'd32, 6'd33:
-               header_byte = frame_ip[8 * (33 - count[5:0]) +: 8];
+        6'd26, 6'd27, 6'd28, 6'd29: header_byte = station_ip_byte;
+        6'd30, 6'd31, 6'd32, 6'd33: header_byte = frame_ip_byte;
         6'd34: header_byte = (frame_kind == KIND_UDP) ? frame_src_port[15:8] : 8'h00;
         6'd35: header_byte = (frame_kind == KIND_UDP) ? frame_src_port[7:0]  : 8'h00;
         6'd36: header_byte = (frame_kind == KIND_UDP) ? frame_dst_port[15:8] : l4_check[15:8];
@@ -145,7 +158,7 @@ module frame_builder
       frame_ip         <= '0;
       frame_src_port   <= '0;
       frame_dst_port   <= '0;
-      frame_pay_length <= '0;
+      frame_end        <= '0;
       ip_length        <= '0;
       udp_length       <= '0;
       ip_word_held     <= '0;
@@ -195,24 +208,24 @@ module frame_builder
             frame_ip         <= dst_ip[!req[0]];
             frame_src_port   <= src_port[!req[0]];
             frame_dst_port   <= dst_port[!req[0]];
-            frame_pay_length <= (kind[!req[0]] == KIND_ARP) ? 11'd0 : pay_length[!req[0]];
-            ip_length        <= 16'd28 + 16'((kind[!req[0]] == KIND_ARP) ? 11'd0 : pay_length[!req[0]]);
-            udp_length       <= 16'd8 + 16'((kind[!req[0]] == KIND_ARP) ? 11'd0 : pay_length[!req[0]]);
-            count            <= '0;
+            frame_end        <= 11'd42 + granted_length;
+            ip_length        <= 16'd28 + 16'(granted_length);
+            udp_length       <= 16'd8 + 16'(granted_length);
+            count            <= 11'd42;
             pay_sum          <= '0;
             state            <= PAYLOAD;
           end
 
-        // store the payload behind the 42 header bytes and sum it
+        // store the payload behind the 42 header bytes and sum it, counting from byte 42
         PAYLOAD:
-          if (count == frame_pay_length) begin
+          if (count == frame_end) begin
             count  <= '0;
             l4_sum <= pay_sum;
             ip_sum <= '0;
             state  <= SUM;
           end else if (pay_held_valid) begin
             we      <= 1'b1;
-            waddr   <= {write_slot, count + 11'd42};
+            waddr   <= {write_slot, count};
             wdata   <= pay_held;
             pay_sum <= 17'(pay_sum[15:0]) + 17'(pay_sum[16]) + (count[0] ? {9'd0, pay_held} : {1'b0, pay_held, 8'd0});
             count   <= count + 1'b1;
@@ -223,8 +236,8 @@ module frame_builder
           ip_word_held <= ip_word;
           l4_word_held <= l4_word;
           if (count != 11'd0) begin
-            ip_sum <= 17'(ip_sum[15:0]) + 17'(ip_sum[16]) + 17'(ip_word_held);
-            l4_sum <= 17'(l4_sum[15:0]) + 17'(l4_sum[16]) + 17'(l4_word_held);
+            ip_sum <= ip_next;
+            l4_sum <= l4_next;
           end
           count <= count + 1'b1;
           if (count == 11'd9) begin
@@ -233,15 +246,16 @@ module frame_builder
           end
         end
 
-        // fold the last carry, then complement
+        // Fold the last carry, then complement. The held words are zero from step 9 of
+        // the sum on, so the sum adders do the folding.
         FOLD: begin
           count <= count + 1'b1;
           if (count[0] == 1'b0) begin
-            ip_sum <= 17'(ip_sum[15:0]) + 17'(ip_sum[16]);
-            l4_sum <= 17'(l4_sum[15:0]) + 17'(l4_sum[16]);
+            ip_sum <= ip_next;
+            l4_sum <= l4_next;
           end else begin
-            ip_check <= ~(ip_sum[15:0] + 16'(ip_sum[16]));
-            l4_check <= ~(l4_sum[15:0] + 16'(l4_sum[16]));
+            ip_check <= ~ip_next[15:0];
+            l4_check <= ~l4_next[15:0];
             count    <= '0;
             state    <= HEADER;
           end
@@ -259,7 +273,7 @@ module frame_builder
 
         COMMIT: begin
           slot_ready[write_slot]  <= 1'b1;
-          slot_length[write_slot] <= 11'd42 + frame_pay_length;
+          slot_length[write_slot] <= frame_end;
           write_slot              <= !write_slot;
           done[client]            <= 1'b1;
           state                   <= IDLE;

@@ -38,9 +38,20 @@ package host_pkg;
     return c;
   endfunction
 
+  // Compare against a constant bit by bit. Yosys maps a plain < to a carry chain, and the
+  // packer adds a cell or two to every chain, so use this when the limit is a constant.
+  function automatic logic below(input logic [31:0] value, input logic [31:0] limit);
+    logic result;
+    result = 1'b0;
+    // value is below limit where it has a 0 against a 1 and equal bits above it
+    for (int i = 0; i < 32; i++)
+      if (limit[i] && !value[i] && (value >> (i + 1)) == (limit >> (i + 1))) result = 1'b1;
+    return result;
+  endfunction
+
   function automatic logic [31:0] setting_reset(input logic [7:0] index);
-    if (index < 8'h40)                       return 32'h0000_0001;
-    if (index < 8'h50)                       return index[0] ? 32'h01FF_FFFF : 32'hFFC0_0000;
+    if (index[7:6] == 2'b00)                 return 32'h0000_0001;
+    if (index[7:4] == 4'h4)                  return index[0] ? 32'h01FF_FFFF : 32'hFFC0_0000;
     case (index)
       8'h50: return 32'd6;
       8'h51: return 32'd16;
@@ -52,14 +63,14 @@ package host_pkg;
       8'h90: return 32'd1024;
       default: ;
     endcase
-    if (index >= 8'h88 && index < 8'h90)     return 32'h0000_FFFF;
+    if (index[7:3] == 5'b10001)              return 32'h0000_FFFF;
     return 32'd0;
   endfunction
 
   // core setting field masks, zero for an index that is not a setting
   function automatic logic [31:0] setting_mask(input logic [7:0] index);
-    if (index < 8'h40) return 32'h0000_007F;
-    if (index < 8'h50) return 32'hFFFF_FFFF;
+    if (index[7:6] == 2'b00) return 32'h0000_007F;
+    if (index[7:4] == 4'h4)  return 32'hFFFF_FFFF;
     case (index)
       8'h50: return 32'h0000_000F;
       8'h51: return 32'h00FF_FFFF;
@@ -75,16 +86,17 @@ package host_pkg;
       8'h93: return 32'h0000_0001;
       default: ;
     endcase
-    if (index >= 8'h68 && index < 8'h88) return 32'h0000_003F;
-    if (index >= 8'h88 && index < 8'h90) return 32'h0000_FFFF;
+    // 0x68 to 0x87
+    if (index[7:3] == 5'b01101 || index[7:4] == 4'h7 || index[7:3] == 5'b10000) return 32'h0000_003F;
+    if (index[7:3] == 5'b10001) return 32'h0000_FFFF;
     return 32'd0;
   endfunction
 
   // block of a byte address: 0 to 4 host pages, 5 core, 6 SDRAM, 7 none
   function automatic logic [2:0] block_of(input logic [31:0] address);
-    if (address < 32'h0000_0500)                                return address[10:8];
-    if (address >= 32'h0001_0000 && address < 32'h0001_2000)    return 3'd5;
-    if (address >= 32'h1000_0000 && address < 32'h1400_0000)    return 3'd6;
+    if (below(address, 32'h0000_0500))                                  return address[10:8];
+    if (address[31:13] == 19'd8)                                        return 3'd5;
+    if (address[31:26] == 6'd4)                                         return 3'd6;
     return 3'd7;
   endfunction
 
@@ -95,19 +107,18 @@ package host_pkg;
     index = low[12:2];
     if (low[1:0] != 2'b00) return 1'b0;
     case (block)
-      3'd0: return low[7:0] <= 8'h28 &&
-                   (!write || low[7:0] == 8'h0C || (low[7:0] >= 8'h10 && low[7:0] <= 8'h20) ||
-                    low[7:0] == 8'h28);
-      3'd1: return low[7:0] <= 8'h2C &&
+      3'd0: return below(32'(low[7:0]), 32'h29) &&
+                   (!write || low[7:0] == 8'h0C || low[7:0] == 8'h28 ||
+                    (!below(32'(low[7:0]), 32'h10) && below(32'(low[7:0]), 32'h21)));
+      3'd1: return below(32'(low[7:0]), 32'h2D) &&
                    (!write || low[7:0] == 8'h00 || low[7:0] == 8'h04 || low[7:0] == 8'h28);
-      3'd2: return low[7:0] <= 8'hA0 && (!write || low[7:0] < 8'h80);
-      3'd3: return low[7:0] <= 8'h08 && !write;
-      3'd4: return low[7:0] <= 8'h0C && (!write || low[7:0] <= 8'h04);
+      3'd2: return below(32'(low[7:0]), 32'hA1) && (!write || !low[7]);
+      3'd3: return below(32'(low[7:0]), 32'h09) && !write;
+      3'd4: return below(32'(low[7:0]), 32'h0D) && (!write || below(32'(low[7:0]), 32'h05));
       3'd5: begin
-        if (index < 11'h100) return setting_mask(index[7:0]) != 32'd0;
-        if (write)           return 1'b0;
-        return index <= 11'h105 || (index >= 11'h108 && index < 11'h110) ||
-               (index >= 11'h200 && index < 11'h600);
+        if (index[10:8] == 3'd0) return setting_mask(index[7:0]) != 32'd0;
+        if (write)               return 1'b0;
+        return below(32'(index), 32'h106) || index[10:3] == 8'h21 || (index[10] ^ index[9]);
       end
       3'd6: return !write;
       default: return 1'b0;

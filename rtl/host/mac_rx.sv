@@ -43,7 +43,7 @@ module mac_rx
   // keep entries spare for the end marker and for the age of the level
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) room <= 1'b0;
-    else        room <= fifo_level < (AW + 1)'(FIFO_DEPTH - 8);
+    else        room <= below(32'(fifo_level), FIFO_DEPTH - 8);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -23,7 +23,8 @@ module mac_tx
 
   state_t      state;
   logic [10:0] count;
-  logic [10:0] frame_length;
+  logic [10:0] frame_last;
+  logic        frame_empty;
   logic [10:0] last_index;
   logic [31:0] crc;
   logic [7:0]  out_byte;
@@ -45,7 +46,8 @@ module mac_tx
     if (!rst_n) begin
       state        <= IDLE;
       count        <= '0;
-      frame_length <= '0;
+      frame_last   <= '0;
+      frame_empty  <= 1'b1;
       last_index   <= '0;
       in_frame     <= 1'b0;
       crc          <= '1;
@@ -59,9 +61,10 @@ module mac_tx
           out_en   <= 1'b0;
           out_byte <= 8'h00;
           if (start) begin
-            frame_length <= length;
+            frame_last   <= length - 1'b1;
+            frame_empty  <= length == 11'd0;
             // pad short frames to 60 bytes before the FCS
-            last_index   <= (length < 11'd60) ? 11'd59 : length - 1'b1;
+            last_index   <= below(32'(length), 60) ? 11'd59 : length - 1'b1;
             state        <= PREAMBLE;
             count        <= '0;
           end
@@ -78,7 +81,7 @@ module mac_tx
           out_byte <= 8'hD5;
           count    <= '0;
           crc      <= '1;
-          in_frame <= frame_length != 11'd0;
+          in_frame <= !frame_empty;
           state    <= DATA;
         end
 
@@ -86,7 +89,8 @@ module mac_tx
           out_byte <= data_byte;
           crc      <= crc32_byte(crc, data_byte);
           count    <= count + 1'b1;
-          in_frame <= count + 11'd1 < frame_length;
+          // the count passes the last byte once, so the flag stays low after it
+          in_frame <= in_frame && count != frame_last;
           if (count == last_index) begin
             count <= '0;
             state <= FCS;

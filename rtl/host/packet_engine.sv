@@ -70,7 +70,7 @@ module packet_engine
 
   logic [47:0] arp_sender_mac;
   logic [31:0] arp_sender_ip, src_ip;
-  logic [15:0] udp_length, udp_check, pay_length;
+  logic [15:0] udp_length, udp_check;
   logic [7:0]  protocol;
 
   assign arp_sender_mac = middle[79:32];
@@ -79,7 +79,6 @@ module packet_engine
   assign arp_sender_ip  = middle[31:0];
   assign udp_length     = transport[31:16];
   assign udp_check      = transport[15:0];
-  assign pay_length     = udp_length - 16'd8;
 
   // register request fields
   logic [7:0]  opcode, count;
@@ -97,9 +96,8 @@ module packet_engine
   logic [7:0]  station_mac_byte, station_ip_byte;
 
   function automatic logic newer(input logic [31:0] value, input logic [31:0] reference);
-    logic [31:0] difference;
-    difference = value - reference;
-    return difference != 32'd0 && !difference[31];
+    // value != reference shares the equality tests of the request checks
+    return value != reference && ((value - reference) >> 31) == 32'd0;
   endfunction
 
 
@@ -107,8 +105,8 @@ module packet_engine
   logic arp_ok, ip_ok, icmp_ok, udp_ok;
   logic fcs_good, frame_good, arp_good, ip_good, icmp_good, udp_good;
   logic [11:0] l4_end;
-  logic [16:0] ip_fold, l4_fold;
-  logic [15:0] ip_total, l4_total;
+  logic        l4_open;
+  logic [2:0]  l4_tail;
   logic [15:0] ip_addend, l4_addend, ip_addend_held, l4_addend_held;
 
   // sum the checksummed words one cycle behind the byte
@@ -127,11 +125,11 @@ module packet_engine
       sum_l4   <= 1'b0;
     end else begin
       sum_byte <= rx_data[7:0];
-      capture  <= rx_pop && !rx_data[8] && index < 12'd58;
+      capture  <= rx_pop && !rx_data[8] && below(32'(index), 58);
       captured <= index[5:0];
       sum_odd  <= index[0];
-      sum_ip   <= rx_pop && !rx_data[8] && index >= 12'd14 && index < 12'd34;
-      sum_l4   <= rx_pop && !rx_data[8] && index >= 12'd34 && index < l4_end && index > 12'd18;
+      sum_ip   <= rx_pop && !rx_data[8] && !below(32'(index), 14) && below(32'(index), 34);
+      sum_l4   <= rx_pop && !rx_data[8] && !below(32'(index), 34) && l4_open && index != l4_end;
     end
 
   always_comb begin
@@ -152,6 +150,41 @@ module packet_engine
     endcase
   end
 
+  function automatic logic between(input logic [5:0] position, input int first, input int after);
+    return !below(32'(position), first) && below(32'(position), after);
+  endfunction
+
+  // Expected header bytes by position. The ARP, ICMP and UDP request checks fall on
+  // different bytes, so they share one table, and the IP header has its own.
+  logic [7:0] arp_byte, ip_byte, ip_mask;
+  logic       ip_checked;
+
+  always_comb begin
+    arp_byte = 8'h00;
+    case (captured)
+      6'd12, 6'd16, 6'd34: arp_byte = 8'h08;
+      6'd13, 6'd18:        arp_byte = 8'h06;
+      6'd15, 6'd21:        arp_byte = 8'h01;
+      6'd19:               arp_byte = 8'h04;
+      6'd36:               arp_byte = REG_UDP_PORT[15:8];
+      6'd37:               arp_byte = REG_UDP_PORT[7:0];
+      6'd42:               arp_byte = REQUEST_MAGIC[15:8];
+      6'd43:               arp_byte = REQUEST_MAGIC[7:0];
+      default: ;
+    endcase
+
+    ip_byte    = 8'h00;
+    ip_mask    = 8'hFF;
+    ip_checked = 1'b1;
+    case (captured)
+      6'd12:        ip_byte = 8'h08;
+      6'd14:        ip_byte = 8'h45;
+      6'd20:        ip_mask = 8'h3F;
+      6'd13, 6'd21: ;
+      default:      ip_checked = 1'b0;
+    endcase
+  end
+
   // check each header byte against its expected value as it arrives
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -169,68 +202,39 @@ module packet_engine
       icmp_miss    <= 1'b0;
       udp_miss     <= 1'b0;
     end else if (capture) begin
-      case (captured)
-        6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5: begin
-          if (sum_byte != station_mac_byte) to_station   <= 1'b0;
-          if (sum_byte != 8'hFF)            to_broadcast <= 1'b0;
-        end
-        6'd12: begin
-          if (sum_byte != 8'h08) arp_miss <= 1'b1;
-          if (sum_byte != 8'h08) ip_miss  <= 1'b1;
-        end
-        6'd13: begin
-          if (sum_byte != 8'h06) arp_miss <= 1'b1;
-          if (sum_byte != 8'h00) ip_miss  <= 1'b1;
-        end
-        6'd14: begin
-          if (sum_byte != 8'h00) arp_miss <= 1'b1;
-          if (sum_byte != 8'h45) ip_miss  <= 1'b1;
-        end
-        6'd15: if (sum_byte != 8'h01) arp_miss <= 1'b1;
-        6'd16: if (sum_byte != 8'h08) arp_miss <= 1'b1;
-        6'd17: if (sum_byte != 8'h00) arp_miss <= 1'b1;
-        6'd18: if (sum_byte != 8'd6)  arp_miss <= 1'b1;
-        6'd19: if (sum_byte != 8'd4)  arp_miss <= 1'b1;
-        6'd20: begin
-          if (sum_byte != 8'h00)        arp_miss <= 1'b1;
-          if (sum_byte[5:0] != 6'd0)    ip_miss  <= 1'b1;
-        end
-        6'd21: begin
-          if (sum_byte != 8'h01) arp_miss <= 1'b1;
-          if (sum_byte != 8'h00) ip_miss  <= 1'b1;
-        end
-        6'd30, 6'd31, 6'd32, 6'd33: if (sum_byte != station_ip_byte) ip_miss <= 1'b1;
-        6'd34: if (sum_byte != 8'd8) icmp_miss <= 1'b1;
-        6'd35: if (sum_byte != 8'd0) icmp_miss <= 1'b1;
-        6'd36: if (sum_byte != REG_UDP_PORT[15:8]) udp_miss <= 1'b1;
-        6'd37: if (sum_byte != REG_UDP_PORT[7:0])  udp_miss <= 1'b1;
-        6'd38, 6'd39, 6'd40, 6'd41: if (sum_byte != station_ip_byte) arp_miss <= 1'b1;
-        6'd42: if (sum_byte != REQUEST_MAGIC[15:8]) udp_miss <= 1'b1;
-        6'd43: if (sum_byte != REQUEST_MAGIC[7:0])  udp_miss <= 1'b1;
-        default: ;
-      endcase
+      if (between(captured, 0, 6)) begin
+        if (sum_byte != station_mac_byte) to_station   <= 1'b0;
+        if (sum_byte != 8'hFF)            to_broadcast <= 1'b0;
+      end
+      if ((between(captured, 12, 22) && sum_byte != arp_byte) ||
+          (between(captured, 38, 42) && sum_byte != station_ip_byte))
+        arp_miss <= 1'b1;
+      if ((ip_checked && (sum_byte & ip_mask) != ip_byte) ||
+          (between(captured, 30, 34) && sum_byte != station_ip_byte))
+        ip_miss <= 1'b1;
+      if (between(captured, 34, 36) && sum_byte != arp_byte) icmp_miss <= 1'b1;
+      if ((between(captured, 36, 38) || between(captured, 42, 44)) && sum_byte != arp_byte)
+        udp_miss <= 1'b1;
     end
 
   // keep the fields that the reply needs
   always_ff @(posedge clk)
     if (capture) begin
-      if (captured >= 6'd6 && captured < 6'd12)  src_mac   <= {src_mac[39:0], sum_byte};
-      if (captured >= 6'd16 && captured < 6'd18) ip_length <= {ip_length[7:0], sum_byte};
-      if (captured >= 6'd22 && captured < 6'd32) middle    <= {middle[71:0], sum_byte};
-      if (captured >= 6'd34 && captured < 6'd36) src_port  <= {src_port[7:0], sum_byte};
-      if (captured >= 6'd38 && captured < 6'd42) transport <= {transport[23:0], sum_byte};
-      if (captured >= 6'd44)                     request   <= {request[103:0], sum_byte};
+      if (between(captured, 6, 12))  src_mac   <= {src_mac[39:0], sum_byte};
+      if (between(captured, 16, 18)) ip_length <= {ip_length[7:0], sum_byte};
+      if (between(captured, 22, 32)) middle    <= {middle[71:0], sum_byte};
+      if (between(captured, 34, 36)) src_port  <= {src_port[7:0], sum_byte};
+      if (between(captured, 38, 42)) transport <= {transport[23:0], sum_byte};
     end
 
-  logic [11:0] data_length;
-
-  assign data_length = index - 12'd4;
   assign arp_ok   = !arp_miss;
-  assign ip_ok    = !ip_miss && ip_length >= 16'd28 && ip_length < 16'd2034 &&
-                    l4_end <= data_length && ip_total == 16'hFFFF;
-  assign icmp_ok  = protocol == 8'd1 && !icmp_miss && l4_total == 16'hFFFF;
+  // The sums go on folding with nothing added once the pseudo header is in, so by step 10
+  // of the check they hold their folded totals.
+  assign ip_ok    = !ip_miss && !below(32'(ip_length), 28) && below(32'(ip_length), 2034) &&
+                    l4_tail[2] && ip_sum[15:0] == 16'hFFFF;
+  assign icmp_ok  = protocol == 8'd1 && !icmp_miss && l4_sum[15:0] == 16'hFFFF;
   assign udp_ok   = protocol == 8'd17 && !udp_miss && udp_length == ip_length - 16'd20 &&
-                    (udp_check == 16'd0 || l4_total == 16'hFFFF);
+                    (udp_check == 16'd0 || l4_sum[15:0] == 16'hFFFF);
 
   always_comb begin
     ip_addend = '0;
@@ -252,14 +256,16 @@ module packet_engine
   // protocol state
   logic [31:0] session_id, last_sequence;
   logic [7:0]  cache_opcode, cache_count;
-  logic [31:0] cache_session, cache_sequence, cache_address;
+  logic [31:0] cache_address;
   logic        cache_area;
 
   // response being sent
   logic [7:0]  reply_opcode, reply_status, reply_count;
-  logic [31:0] reply_session, reply_sequence, reply_address, reply_last;
+  logic [31:0] reply_last;
+  logic        reply_cached;
   logic        reply_data, reply_area;
-  logic [10:0] stream_count, stream_length;
+  logic [10:0] stream_count;
+  logic        stream_end;
   logic        stream_icmp;
 
   // request execution
@@ -272,6 +278,7 @@ module packet_engine
   logic        malformed, open_newer, same_session, duplicate, seq_newer;
   logic [2:0]  first_block, check_block;
   logic [1:0]  check_live;
+  logic        word_passed;
   logic [31:0] check_address;
   logic [12:0] check_low;
   logic        check_carry, check_wrapped;
@@ -287,6 +294,10 @@ module packet_engine
   logic        cache_we, cache_re;
   logic [8:0]  cache_waddr, cache_raddr;
 
+  // A refusal names the open session, every other reply the last sequence, which an
+  // accepted request has already moved on. Neither changes until the reply is sent.
+  assign reply_last = (reply_status == ST_SESSION) ? (session_open ? session_id : 32'd0) : last_sequence;
+
   always_comb begin
     reply_byte = 8'h00;
     case (stream_count[4:0])
@@ -294,25 +305,19 @@ module packet_engine
       5'd1:  reply_byte = REQUEST_MAGIC[7:0];
       5'd2:  reply_byte = reply_opcode | 8'h80;
       5'd3:  reply_byte = reply_status;
-      5'd4:  reply_byte = reply_session[31:24];
-      5'd5:  reply_byte = reply_session[23:16];
-      5'd6:  reply_byte = reply_session[15:8];
-      5'd7:  reply_byte = reply_session[7:0];
-      5'd8:  reply_byte = reply_sequence[31:24];
-      5'd9:  reply_byte = reply_sequence[23:16];
-      5'd10: reply_byte = reply_sequence[15:8];
-      5'd11: reply_byte = reply_sequence[7:0];
-      5'd12: reply_byte = reply_address[31:24];
-      5'd13: reply_byte = reply_address[23:16];
-      5'd14: reply_byte = reply_address[15:8];
-      5'd15: reply_byte = reply_address[7:0];
+      5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10, 5'd11:
+             reply_byte = request[111:104];
+      5'd12: reply_byte = reply_cached ? cache_address[31:24] : request[111:104];
+      5'd13: reply_byte = reply_cached ? cache_address[23:16] : request[111:104];
+      5'd14: reply_byte = reply_cached ? cache_address[15:8]  : request[111:104];
+      5'd15: reply_byte = reply_cached ? cache_address[7:0]   : request[111:104];
       5'd16: reply_byte = reply_last[31:24];
       5'd17: reply_byte = reply_last[23:16];
       5'd18: reply_byte = reply_last[15:8];
       5'd19: reply_byte = reply_last[7:0];
       default: ;
     endcase
-    if (stream_count >= 11'd20)
+    if (!below(32'(stream_count), 20))
       case (stream_count[1:0])
         2'd0: reply_byte = cache_stored[31:24];
         2'd1: reply_byte = cache_stored[23:16];
@@ -321,7 +326,27 @@ module packet_engine
       endcase
   end
 
-  assign word_sum     = (opcode == OP_READ_REP) ? {1'b0, address} : {1'b0, address} + {22'd0, word, 2'b00};
+  // Shift the request in as it arrives, and again while the reply goes out, so that its top
+  // byte carries the session, the sequence and the address for reply bytes 4 to 15. Nothing
+  // reads the request fields once the reply is being sent.
+  always_ff @(posedge clk)
+    if ((capture && between(captured, 44, 64)) ||
+        (state == STREAM && stream_count[10:1] != 10'd0 && below(32'(stream_count), 16)))
+      request <= {request[103:0], sum_byte};
+
+  // Address the reply from the received headers, which stay in place until the next frame.
+  // The frame builder takes these fields at its grant.
+  assign tx_mac      = (tx_kind == KIND_ARP) ? arp_sender_mac : src_mac;
+  assign tx_ip       = (tx_kind == KIND_ARP) ? arp_sender_ip : src_ip;
+  assign tx_src_port = (tx_kind == KIND_ICMP) ? transport[31:16] : REG_UDP_PORT;
+  assign tx_dst_port = (tx_kind == KIND_ICMP) ? transport[15:0] : src_port;
+
+  // a duplicate is answered with the opcode, count and address of the cached request
+  assign reply_opcode = reply_cached ? cache_opcode : opcode;
+  assign reply_count  = reply_cached ? cache_count : count;
+
+  // a repeated read stays on its one address
+  assign word_sum     = {1'b0, address} + {22'd0, (opcode == OP_READ_REP) ? 9'd0 : word, 2'b00};
   assign word_address = word_sum[31:0];
 
   always_ff @(posedge clk or negedge rst_n)
@@ -333,16 +358,14 @@ module packet_engine
       l4_sum         <= '0;
       step           <= '0;
       l4_end         <= '0;
+      l4_open        <= 1'b1;
+      l4_tail        <= '0;
       fcs_good       <= 1'b0;
       frame_good     <= 1'b0;
       arp_good       <= 1'b0;
       ip_good        <= 1'b0;
       icmp_good      <= 1'b0;
       udp_good       <= 1'b0;
-      ip_fold        <= '0;
-      l4_fold        <= '0;
-      ip_total       <= '0;
-      l4_total       <= '0;
       ip_addend_held <= '0;
       l4_addend_held <= '0;
       session_open   <= 1'b0;
@@ -352,21 +375,14 @@ module packet_engine
       last_sequence  <= '0;
       cache_opcode   <= '0;
       cache_count    <= '0;
-      cache_session  <= '0;
-      cache_sequence <= '0;
       cache_address  <= '0;
       cache_area     <= 1'b0;
-      reply_opcode   <= '0;
       reply_status   <= '0;
-      reply_count    <= '0;
-      reply_session  <= '0;
-      reply_sequence <= '0;
-      reply_address  <= '0;
-      reply_last     <= '0;
+      reply_cached   <= 1'b0;
       reply_data     <= 1'b0;
       reply_area     <= 1'b0;
       stream_count   <= '0;
-      stream_length  <= '0;
+      stream_end     <= 1'b0;
       stream_icmp    <= 1'b0;
       reply_held     <= '0;
       reply_later    <= '0;
@@ -384,16 +400,13 @@ module packet_engine
       first_block    <= '0;
       check_block    <= '0;
       check_live     <= '0;
+      word_passed    <= 1'b0;
       check_address  <= '0;
       check_low      <= '0;
       check_carry    <= 1'b0;
       check_wrapped  <= 1'b0;
       tx_req         <= 1'b0;
       tx_kind        <= KIND_ARP;
-      tx_mac         <= '0;
-      tx_ip          <= '0;
-      tx_src_port    <= '0;
-      tx_dst_port    <= '0;
       tx_length      <= '0;
       tx_valid       <= 1'b0;
       tx_data        <= '0;
@@ -427,6 +440,14 @@ module packet_engine
             end else begin
               // the length bytes reach the header registers two pops later
               if (index == 12'd20) l4_end <= 12'd14 + ip_length[11:0];
+
+              // Mark the end of the transport bytes and count four bytes past it for the
+              // FCS. Only an IP length from 28 to 2033 passes, and then the end lies
+              // between bytes 42 and 2047, so it is looked for from byte 34 on.
+              if (!l4_open || (!below(32'(index), 34) && index == l4_end)) begin
+                l4_open <= 1'b0;
+                if (!l4_tail[2]) l4_tail <= l4_tail + 1'b1;
+              end
               if (index[11]) too_long <= 1'b1;
               else           index    <= index + 1'b1;
             end
@@ -437,55 +458,34 @@ module packet_engine
           step <= step + 1'b1;
           case (step)
             4'd0: if (!fcs_good) state <= SKIP;
-            4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7: ;
-            4'd8: begin
-              ip_fold <= 17'(ip_sum[15:0]) + 17'(ip_sum[16]);
-              l4_fold <= 17'(l4_sum[15:0]) + 17'(l4_sum[16]);
-            end
-            4'd9: begin
-              ip_total <= ip_fold[15:0] + 16'(ip_fold[16]);
-              l4_total <= l4_fold[15:0] + 16'(l4_fold[16]);
-            end
+            4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9: ;
             4'd10: begin
-              frame_good <= !too_long && index >= 12'd64 && (to_station || to_broadcast);
+              frame_good <= !too_long && index[11:6] != 6'd0 && (to_station || to_broadcast);
               arp_good   <= arp_ok;
               ip_good    <= ip_ok;
               icmp_good  <= icmp_ok;
-              udp_good   <= udp_ok && udp_length >= 16'd24;
+              udp_good   <= udp_ok && !below(32'(udp_length), 24);
             end
             default: state <= (frame_good && (arp_good || ip_good)) ? DECIDE : SKIP;
           endcase
         end
 
         DECIDE: begin
-          tx_mac <= src_mac;
-          tx_ip  <= src_ip;
           if (arp_good) begin
             tx_kind   <= KIND_ARP;
-            tx_mac    <= arp_sender_mac;
-            tx_ip     <= arp_sender_ip;
             tx_length <= '0;
             tx_req    <= 1'b1;
             state     <= SEND;
           end else if (ip_good && icmp_good) begin
             tx_kind       <= KIND_ICMP;
-            tx_src_port   <= transport[31:16];
-            tx_dst_port   <= transport[15:0];
             tx_length     <= 11'(ip_length - 16'd28);
-            stream_length <= 11'(ip_length - 16'd28);
             stream_icmp   <= 1'b1;
             tx_req        <= 1'b1;
             state         <= SEND;
           end else if (ip_good && udp_good) begin
             tx_kind        <= KIND_UDP;
-            tx_src_port    <= REG_UDP_PORT;
-            tx_dst_port    <= src_port;
             stream_icmp    <= 1'b0;
-            reply_opcode   <= opcode;
-            reply_session  <= request_session;
-            reply_sequence <= request_sequence;
-            reply_address  <= address;
-            reply_count    <= count;
+            reply_cached   <= 1'b0;
             reply_data     <= 1'b0;
             state          <= PREPARE;
           end else begin
@@ -495,9 +495,10 @@ module packet_engine
 
         // compare the numbers ahead of the decision
         PREPARE: begin
-          malformed    <= opcode < OP_OPEN || opcode > OP_READ_REP ||
+          // the payload length check is made on the UDP length, eight bytes more
+          malformed    <= below(32'(opcode), 32'(OP_OPEN)) || !below(32'(opcode), 32'(OP_READ_REP) + 1) ||
                           (opcode == OP_OPEN && count != 8'd0) ||
-                          pay_length != ((opcode == OP_WRITE) ? 16'd20 + {6'd0, count, 2'b00} : 16'd16);
+                          udp_length != ((opcode == OP_WRITE) ? 16'd28 + {6'd0, count, 2'b00} : 16'd24);
           open_newer   <= !session_open || newer(request_session, session_id);
           same_session <= session_open && request_session == session_id;
           duplicate    <= request_sequence == last_sequence;
@@ -509,7 +510,6 @@ module packet_engine
         // sort the request: open, refusal, duplicate or new
         REQUEST: begin
           reply_status <= ST_OK;
-          reply_last   <= last_sequence;
           state        <= SEND;
           if (malformed) begin
             reply_status <= ST_BAD_REQ;
@@ -519,27 +519,19 @@ module packet_engine
             session_mac    <= src_mac;
             session_ip     <= src_ip;
             last_sequence  <= request_sequence;
-            reply_last     <= request_sequence;
             cache_opcode   <= opcode;
             cache_count    <= count;
-            cache_session  <= request_session;
-            cache_sequence <= request_sequence;
             cache_address  <= address;
           end else if (!same_session) begin
             reply_status <= ST_SESSION;
-            reply_last   <= session_open ? session_id : 32'd0;
           end else if (duplicate) begin
-            // answer a duplicate from the cache, to the duplicate's own source
-            reply_opcode   <= cache_opcode;
-            reply_count    <= cache_count;
-            reply_session  <= cache_session;
-            reply_sequence <= cache_sequence;
-            reply_address  <= cache_address;
+            // Answer a duplicate from the cache, to the duplicate's own source. The cached
+            // session and sequence always equal the duplicate's, so they are not kept.
+            reply_cached   <= 1'b1;
             reply_data     <= cache_opcode == OP_READ || cache_opcode == OP_READ_REP;
             reply_area     <= cache_area;
           end else if (opcode == OP_OPEN) begin
             reply_status <= ST_SESSION;
-            reply_last   <= session_id;
           end else if (!seq_newer) begin
             reply_status <= ST_STALE;
           end else begin
@@ -549,13 +541,16 @@ module packet_engine
             needs_sdram  <= 1'b0;
             check_failed <= 1'b0;
             check_live   <= '0;
+            word_passed  <= 1'b0;
             state        <= VALIDATE;
           end
         end
 
         // check every address of the burst before any of it runs, in three register stages
         VALIDATE: begin
-          check_live    <= {check_live[0], word <= {1'b0, count}};
+          // the word count passes the burst length once, and the last check is two words later
+          check_live    <= {check_live[0], !word_passed};
+          if (word == {1'b0, count}) word_passed <= 1'b1;
           check_address <= word_sum[31:0];
           check_carry   <= word_sum[32];
           check_block   <= block_of(check_address);
@@ -570,7 +565,7 @@ module packet_engine
             if (check_block == 3'd6) needs_sdram <= 1'b1;
           end
           word <= word + 1'b1;
-          if (word == {1'b0, count} + 9'd2) begin
+          if (check_live == 2'b10) begin
             word  <= '0;
             state <= VERDICT;
           end
@@ -590,7 +585,7 @@ module packet_engine
         // gather one write word from the stored frame
         FETCH: begin
           part <= part + 1'b1;
-          if (part >= 3'd2) write_word <= {write_word[23:0], rx_stored};
+          if (part[2:1] != 2'd0) write_word <= {write_word[23:0], rx_stored};
           if (part == 3'd5) state <= ADDRESS;
         end
 
@@ -619,27 +614,24 @@ module packet_engine
         // the executed request becomes the cached response
         ACCEPT: begin
           last_sequence  <= request_sequence;
-          reply_last     <= request_sequence;
           reply_data     <= opcode != OP_WRITE;
           reply_area     <= !cache_area;
           cache_area     <= !cache_area;
           cache_opcode   <= opcode;
           cache_count    <= count;
-          cache_session  <= request_session;
-          cache_sequence <= request_sequence;
           cache_address  <= address;
           state          <= SEND;
         end
 
         SEND: begin
           if (!stream_icmp && tx_kind == KIND_UDP) begin
-            stream_length <= reply_data ? 11'd24 + {1'b0, reply_count, 2'b00} : 11'd20;
             tx_length     <= reply_data ? 11'd24 + {1'b0, reply_count, 2'b00} : 11'd20;
           end
           tx_req <= 1'b1;
           if (tx_grant) begin
             tx_req       <= 1'b0;
             stream_count <= '0;
+            stream_end   <= 1'b0;
             state        <= (tx_kind == KIND_ARP) ? FINISH : STREAM;
           end
         end
@@ -648,12 +640,14 @@ module packet_engine
         STREAM: begin
           reply_held  <= reply_byte;
           reply_later <= reply_held;
-          if (stream_count >= 11'd2) begin
+          if (stream_count[10:1] != 10'd0) begin
             tx_valid <= 1'b1;
             tx_data  <= stream_icmp ? rx_stored : reply_later;
           end
-          if (stream_count == stream_length + 11'd1) state <= FINISH;
-          else                                       stream_count <= stream_count + 1'b1;
+          // end one byte after the payload length, which is never 2047
+          stream_end <= stream_count == tx_length;
+          if (stream_end) state <= FINISH;
+          else            stream_count <= stream_count + 1'b1;
         end
 
         FINISH:
@@ -664,6 +658,8 @@ module packet_engine
         RESTART: begin
           index    <= '0;
           too_long <= 1'b0;
+          l4_open  <= 1'b1;
+          l4_tail  <= '0;
           state    <= RECEIVE;
         end
 
@@ -679,7 +675,7 @@ module packet_engine
     if (state == FETCH) rx_raddr = 11'd58 + {word[7:0], part[1:0]};
   end
 
-  assign rx_re = (state == FETCH && part <= 3'd3) || state == STREAM;
+  assign rx_re = (state == FETCH && !part[2]) || state == STREAM;
 
   // register the memory outputs before any logic uses them
   always_ff @(posedge clk) begin
@@ -695,7 +691,7 @@ module packet_engine
   // response cache, two areas of 256 words so that a failed burst keeps the cached one
   assign cache_we    = state == ACCESS && bus_ack && bus_ok && opcode != OP_WRITE;
   assign cache_waddr = {!cache_area, word[7:0]};
-  assign cache_re    = state == STREAM && stream_count >= 11'd18 && stream_count[1:0] == 2'd2;
+  assign cache_re    = state == STREAM && !below(32'(stream_count), 18) && stream_count[1:0] == 2'd2;
   assign cache_raddr = {reply_area, 8'(stream_count[10:2] - 9'd4)};
 
   mem_sdp #(.WIDTH(32), .DEPTH(512), .COLLISION_FREE(1'b1)) response_cache (

@@ -149,56 +149,98 @@ module reg_bus
     host_copy    <= pending_block <= 3'd4 && host_keep(pending_block, pending_addr[7:2]) != 32'd0;
   end
 
-  // read-only host registers, one mux per page, then the page select in the next cycle
-  logic [4:0][31:0] page_data;
+  // Read-only host registers. The source is decoded into one flag per register a cycle
+  // after the request is taken, and the register is sampled a cycle later, as it was
+  // with a multiplexer per page. A word that the address check refuses, or that is
+  // answered from the master copy, never reaches this path, so it selects nothing.
+  typedef enum int {
+    READ_ID, READ_VERSION, READ_STATUS, READ_RECOVERIES,
+    READ_SECOND, READ_LATCH_HIGH, READ_LATCH_LOW, READ_FLAGS, READ_MISSING, READ_IGNORED,
+    READ_REACQUIRED, READ_EDGES, READ_INTERVAL,
+    READ_FCO_DELAY_LEFT, READ_FCO_DELAY_RIGHT, READ_FCO_ERRORS_LEFT, READ_FCO_ERRORS_RIGHT,
+    READ_OVERRUNS_LEFT, READ_OVERRUNS_RIGHT, READ_LOCK_LOSS_LEFT, READ_LOCK_LOSS_RIGHT,
+    READ_TAG_MISMATCH,
+    READ_BUFFERS, READ_EVENTS_SENT, READ_EVENTS_LOST,
+    READ_CAPTURE_STATUS, READ_CAPTURE_POINTER,
+    READ_SOURCES
+  } read_source_t;
+
+  logic [READ_SOURCES-1:0]       read_select;
+  logic [READ_SOURCES-1:0][31:0] read_source;
+  logic [31:0]                   page_value, page_selected;
 
   always_ff @(posedge clk) begin
-    case (pending_addr[5:2])
-      4'h0:    page_data[0] <= STATION_ID;
-      4'h1:    page_data[0] <= STATION_VERSION;
-      4'h2:    page_data[0] <= {25'd0, status};
-      4'h9:    page_data[0] <= recovery_count;
-      default: page_data[0] <= '0;
-    endcase
-
-    case (pending_addr[5:2])
-      4'h2:    page_data[1] <= second_count;
-      4'h3:    page_data[1] <= {16'd0, pps_latch[47:32]};
-      4'h4:    page_data[1] <= latch_low;
-      4'h5:    page_data[1] <= {27'd0, pps_flags};
-      4'h6:    page_data[1] <= pps_missing;
-      4'h7:    page_data[1] <= pps_ignored;
-      4'h8:    page_data[1] <= pps_reacquired;
-      4'h9:    page_data[1] <= {16'd0, pps_edges};
-      4'hB:    page_data[1] <= pps_interval;
-      default: page_data[1] <= '0;
-    endcase
-
-    case (pending_addr[5:2])
-      4'h0:    page_data[2] <= {25'd0, fco_delay_left};
-      4'h1:    page_data[2] <= {25'd0, fco_delay_right};
-      4'h2:    page_data[2] <= fco_errors_left;
-      4'h3:    page_data[2] <= fco_errors_right;
-      4'h4:    page_data[2] <= overruns_left;
-      4'h5:    page_data[2] <= overruns_right;
-      4'h6:    page_data[2] <= lock_loss_left;
-      4'h7:    page_data[2] <= lock_loss_right;
-      4'h8:    page_data[2] <= tag_mismatch;
-      default: page_data[2] <= '0;
-    endcase
-
-    case (pending_addr[3:2])
-      2'h0:    page_data[3] <= {20'd0, buffer_state};
-      2'h1:    page_data[3] <= events_sent;
-      2'h2:    page_data[3] <= events_lost;
-      default: page_data[3] <= '0;
-    endcase
-
-    case (pending_addr[3:2])
-      2'h2:    page_data[4] <= {30'd0, capture_status};
-      default: page_data[4] <= capture_pointer;
+    read_select <= '0;
+    case ({pending_block, pending_addr[5:2]})
+      {3'd0, 4'h0}: read_select[READ_ID]               <= 1'b1;
+      {3'd0, 4'h1}: read_select[READ_VERSION]          <= 1'b1;
+      {3'd0, 4'h2}: read_select[READ_STATUS]           <= 1'b1;
+      {3'd0, 4'h9}: read_select[READ_RECOVERIES]       <= 1'b1;
+      {3'd1, 4'h2}: read_select[READ_SECOND]           <= 1'b1;
+      {3'd1, 4'h3}: read_select[READ_LATCH_HIGH]       <= 1'b1;
+      {3'd1, 4'h4}: read_select[READ_LATCH_LOW]        <= 1'b1;
+      {3'd1, 4'h5}: read_select[READ_FLAGS]            <= 1'b1;
+      {3'd1, 4'h6}: read_select[READ_MISSING]          <= 1'b1;
+      {3'd1, 4'h7}: read_select[READ_IGNORED]          <= 1'b1;
+      {3'd1, 4'h8}: read_select[READ_REACQUIRED]       <= 1'b1;
+      {3'd1, 4'h9}: read_select[READ_EDGES]            <= 1'b1;
+      {3'd1, 4'hB}: read_select[READ_INTERVAL]         <= 1'b1;
+      {3'd2, 4'h0}: read_select[READ_FCO_DELAY_LEFT]   <= 1'b1;
+      {3'd2, 4'h1}: read_select[READ_FCO_DELAY_RIGHT]  <= 1'b1;
+      {3'd2, 4'h2}: read_select[READ_FCO_ERRORS_LEFT]  <= 1'b1;
+      {3'd2, 4'h3}: read_select[READ_FCO_ERRORS_RIGHT] <= 1'b1;
+      {3'd2, 4'h4}: read_select[READ_OVERRUNS_LEFT]    <= 1'b1;
+      {3'd2, 4'h5}: read_select[READ_OVERRUNS_RIGHT]   <= 1'b1;
+      {3'd2, 4'h6}: read_select[READ_LOCK_LOSS_LEFT]   <= 1'b1;
+      {3'd2, 4'h7}: read_select[READ_LOCK_LOSS_RIGHT]  <= 1'b1;
+      {3'd2, 4'h8}: read_select[READ_TAG_MISMATCH]     <= 1'b1;
+      {3'd3, 4'h0}: read_select[READ_BUFFERS]          <= 1'b1;
+      {3'd3, 4'h1}: read_select[READ_EVENTS_SENT]      <= 1'b1;
+      {3'd3, 4'h2}: read_select[READ_EVENTS_LOST]      <= 1'b1;
+      {3'd4, 4'h2}: read_select[READ_CAPTURE_STATUS]   <= 1'b1;
+      {3'd4, 4'h3}: read_select[READ_CAPTURE_POINTER]  <= 1'b1;
+      default: ;
     endcase
   end
+
+  always_comb begin
+    read_source = '0;
+    read_source[READ_ID]               = STATION_ID;
+    read_source[READ_VERSION]          = STATION_VERSION;
+    read_source[READ_STATUS]           = 32'(status);
+    read_source[READ_RECOVERIES]       = recovery_count;
+    read_source[READ_SECOND]           = second_count;
+    read_source[READ_LATCH_HIGH]       = 32'(pps_latch[47:32]);
+    read_source[READ_LATCH_LOW]        = latch_low;
+    read_source[READ_FLAGS]            = 32'(pps_flags);
+    read_source[READ_MISSING]          = pps_missing;
+    read_source[READ_IGNORED]          = pps_ignored;
+    read_source[READ_REACQUIRED]       = pps_reacquired;
+    read_source[READ_EDGES]            = 32'(pps_edges);
+    read_source[READ_INTERVAL]         = pps_interval;
+    read_source[READ_FCO_DELAY_LEFT]   = 32'(fco_delay_left);
+    read_source[READ_FCO_DELAY_RIGHT]  = 32'(fco_delay_right);
+    read_source[READ_FCO_ERRORS_LEFT]  = fco_errors_left;
+    read_source[READ_FCO_ERRORS_RIGHT] = fco_errors_right;
+    read_source[READ_OVERRUNS_LEFT]    = overruns_left;
+    read_source[READ_OVERRUNS_RIGHT]   = overruns_right;
+    read_source[READ_LOCK_LOSS_LEFT]   = lock_loss_left;
+    read_source[READ_LOCK_LOSS_RIGHT]  = lock_loss_right;
+    read_source[READ_TAG_MISMATCH]     = tag_mismatch;
+    read_source[READ_BUFFERS]          = 32'(buffer_state);
+    read_source[READ_EVENTS_SENT]      = events_sent;
+    read_source[READ_EVENTS_LOST]      = events_lost;
+    read_source[READ_CAPTURE_STATUS]   = 32'(capture_status);
+    read_source[READ_CAPTURE_POINTER]  = capture_pointer;
+  end
+
+  always_comb begin
+    page_selected = '0;
+    for (int i = 0; i < READ_SOURCES; i++)
+      if (read_select[i]) page_selected = page_selected | read_source[i];
+  end
+
+  always_ff @(posedge clk) page_value <= page_selected;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -332,7 +374,7 @@ module reg_bus
 
         HOST: begin
           bus_ack   <= 1'b1;
-          bus_rdata <= pending_we ? 32'd0 : page_data[pending_block];
+          bus_rdata <= pending_we ? 32'd0 : page_value;
           state     <= IDLE;
         end
 

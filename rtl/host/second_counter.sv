@@ -11,7 +11,7 @@ module second_counter #(
 );
 
   logic        pps_sync, pps_seen, pulse;
-  logic [27:0] elapsed, interval, window, gap_timer, gap_second;
+  logic [27:0] elapsed, elapsed_next, interval, window, gap_timer, gap_second;
   logic [1:0]  ignored;
   logic        missed;
 
@@ -28,7 +28,8 @@ module second_counter #(
   // A spacing check |x - y| <= c is made as 0 <= x - (y - c) <= 2c, with y - c kept in a
   // register because y only changes at a decision.
   logic [1:0]  pulse_delay;
-  logic [27:0] low, high, slack, elapsed_late, gap_late;
+  logic [27:0] low, high, elapsed_late, elapsed_later, gap_late;
+  logic [17:0] slack;
   logic [29:0] spread_base, slack_base, spread_offset, first_offset, second_offset;
   logic        above_low, below_high;
   logic        in_window, overdue, spread_ok, first_ok, second_ok, half_gone, half_passed;
@@ -41,6 +42,7 @@ module second_counter #(
       high          <= '0;
       slack         <= '0;
       elapsed_late  <= '0;
+      elapsed_later <= '0;
       gap_late      <= '0;
       above_low     <= 1'b0;
       below_high    <= 1'b0;
@@ -66,8 +68,9 @@ module second_counter #(
       // stage one
       low           <= interval - window;
       high          <= interval + window;
-      slack         <= interval >> 10;
+      slack         <= interval[27:10];
       elapsed_late  <= elapsed;
+      elapsed_later <= elapsed_late;
       gap_late      <= gap_timer;
       above_low     <= elapsed >= low;
       below_high    <= elapsed <= high;
@@ -79,11 +82,14 @@ module second_counter #(
       // stage two
       in_window   <= above_low && below_high;
       overdue     <= !below_high;
-      spread_ok   <= spread_offset <= {13'd0, tolerance, 1'b0};
-      first_ok    <= first_offset <= {1'b0, slack, 1'b0};
-      second_ok   <= second_offset <= {1'b0, slack, 1'b0};
+      // the limits are 17 and 19 bits wide, so compare only that many low bits
+      spread_ok   <= spread_offset[29:17] == '0 && spread_offset[16:0] <= {tolerance, 1'b0};
+      first_ok    <= first_offset[29:19] == '0 && first_offset[18:0] <= {slack, 1'b0};
+      second_ok   <= second_offset[29:19] == '0 && second_offset[18:0] <= {slack, 1'b0};
       half_passed <= half_gone;
     end
+
+  assign elapsed_next = elapsed + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -98,7 +104,7 @@ module second_counter #(
       ignored      <= '0;
       settle       <= '0;
     end else begin
-      elapsed   <= elapsed + 1'b1;
+      elapsed   <= elapsed_next;
       gap_timer <= gap_timer + 1'b1;
       if (settle != 2'd0) settle <= settle - 1'b1;
 
@@ -112,7 +118,9 @@ module second_counter #(
         end
       end else if (pulse_delay[1] && in_window && settle == 2'd0) begin
         // accept, and measure the interval when the last second was not filled in
-        if (!missed) interval <= elapsed_late - 28'd1;
+        // Every restart of the count also sets settle, which holds off acceptance for three
+        // cycles, so the count of a cycle earlier is the late count minus one.
+        if (!missed) interval <= elapsed_later;
         second_count <= second_count + 1'b1;
         elapsed      <= 28'd3;
         window       <= 28'(tolerance);
@@ -136,7 +144,7 @@ module second_counter #(
       end else if (overdue && settle == 2'd0) begin
         // fill in a missing second and widen the window
         second_count <= second_count + 1'b1;
-        elapsed      <= elapsed - interval + 1'b1;
+        elapsed      <= elapsed_next - interval;
         window       <= window + 28'(tolerance);
         missed       <= 1'b1;
         settle       <= 2'd3;
