@@ -23,9 +23,10 @@ $(FLAGGER_SIM): $(FLAGGER_RTL) $(FLAGGER_TB)/flagger_main.cpp $(FLAGGER_TB)/flag
 test-flagger: $(FLAGGER_SIM)
 	PYTHONPATH=model $(PYTHON) $(FLAGGER_TB)/run_flagger.py --sim $(FLAGGER_SIM) --work $(FLAGGER_BUILD)/cases
 
-# Place with the ECP5 memory wrapper, which decides LUT RAM or block RAM as in the whole design.
+# Place all eight lanes, as the core uses them, with the ECP5 memory wrapper,
+# which decides LUT RAM or block RAM as in the whole design.
 ooc-flagger:
-	scripts/ooc.sh rfi_flagger 80 $(FLAGGER_BUILD)/ooc $(FLAGGER_OOC)
+	scripts/ooc.sh rfi_flagger 80 $(FLAGGER_BUILD)/ooc -GLANES=8 $(FLAGGER_OOC)
 
 TEST_TARGETS += test-flagger
 LINT_TARGETS += lint-flagger

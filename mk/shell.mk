@@ -91,4 +91,4 @@ pnr: synth
 
 TEST_TARGETS += test-shell synth pack
 LINT_TARGETS += lint-shell
-FULL_TARGETS += test-shell-full pnr
+FULL_TARGETS += test-shell-full ooc-lanes pnr
