@@ -18,7 +18,7 @@ PPS_SCALED    := 1800000
 # every unit's waivers apply when the whole design is linted
 UNIT_VLT      := coeffs/lint.vlt $(sort $(wildcard tb/unit/*/*.vlt))
 
-.PHONY: lint-shell test-shell test-shell-bridge test-shell-time-base test-shell-lanes test-shell-full ooc-lanes synth pack pnr
+.PHONY: lint-shell test-shell test-shell-bridge test-shell-time-base test-shell-lanes test-shell-full ooc-lanes synth pack place pnr
 
 lint-shell:
 	@echo "lint-shell: shell modules"
@@ -85,6 +85,9 @@ synth:
 
 pack: synth
 	pnr/pack.sh $(SHELL_BUILD)/syn/station_top.json constraints/station.lpf $(SHELL_BUILD)/pack
+
+place: synth
+	pnr/place.sh $(SHELL_BUILD)/syn/station_top.json constraints/station.lpf $(SHELL_BUILD)/place
 
 pnr: synth
 	pnr/pnr.sh $(SHELL_BUILD)/syn/station_top.json constraints/station.lpf $(SHELL_BUILD)/pnr

@@ -12,12 +12,13 @@ if [ "$(cat "$out/inputs.sha256" 2>/dev/null)" = "$hash" ]; then
 fi
 rm -f "$out/inputs.sha256"
 
-# run one seed, keeping its log, report and run time even when timing fails
+# Run one seed, keeping its log, report and run time even when timing
+# fails. A seed that runs past PNR_SECONDS is stopped and has no result.
 run_seed() {
   local seed=$1
   local start; start=$(date +%s)
   echo "pnr: seed $seed started"
-  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --seed "$seed" \
+  timeout "${PNR_SECONDS:-14400}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --seed "$seed" \
     --json "$netlist" --lpf "$lpf" --report "$out/report-$seed.json" \
     --write "$out/routed-$seed.json" -l "$out/nextpnr-$seed.log" > /dev/null 2>&1 || true
   echo $(( $(date +%s) - start )) > "$out/seconds-$seed"

@@ -6,8 +6,10 @@ import struct
 import sys
 import zlib
 
-UNITS = {"u_left": (40, 110, 220), "u_right": (220, 90, 40), "u_reader": (40, 170, 60),
-         "u_host": (150, 60, 180), "u_core": (120, 120, 120)}
+UNITS = {"u_left": (40, 110, 220), "u_right": (20, 40, 130), "u_reader": (40, 170, 60),
+         "u_host": (150, 60, 180), "u_core.analysis": (230, 180, 30), "u_core.synthesis": (30, 170, 170),
+         "u_core.flagger": (210, 40, 40), "u_core.beamformer": (140, 210, 90), "u_core.events": (120, 80, 30),
+         "u_core": (120, 120, 120)}
 RESOURCES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "EHXPLLL", "IDDRX2F", "DELAYF")
 
 

@@ -58,19 +58,20 @@ Runs outside CI:
 | Command | What it does |
 |---|---|
 | `make full` | Full-rate PPS and second-counter runs, the longer top-level cases, out-of-context runs |
+| `make place` | Placement of seed 1 without routing, with the estimates and a placement picture |
 | `make pnr` | Full-size place and route on four seeds side by side |
 | `make model` | Murphi model checks (needs the rumur package) |
 
 ## Status
 
-Figures below come from a run of `.ci/run` in a clean clone of commit
-8f487fa with an empty HOME, which passed in 599 s. The out-of-context
-figures come from the unit records in `runs/`. Each was made on RTL that
-is unchanged in that commit, except the host side, whose station control
-changed in commit 551ed1a after its record (the flush is now held through
-the replay). The design is built at full size: eight
-channels, 64 bins, 256-tap prototypes, eight beams, four event buffers
-and the full clock rates.
+Figures below come from commit d332e7d unless a line names another run.
+The tests passed with `make -j15 test` on the integrated tree, and the
+whole-design synthesis and pack are those of commit 360217e, whose RTL
+is the same. The out-of-context figures come from `make full`'s
+out-of-context targets on commit d332e7d (`runs/area-pass.md` lists each
+unit's figures before and after the area pass). The design is built at
+full size: eight channels, 64 bins, 256-tap prototypes, eight beams,
+four event buffers and the full clock rates.
 
 What is met:
 
@@ -83,8 +84,10 @@ What is met:
   pass (`make model`, 19 passed, 0 failed, `doc/protocol_models.rst`).
 - Every unit testbench passes against the model or its own specification
   reference.
-- The whole design synthesizes and packs, and every port has its pin and
-  I/O standard (122 ports, 12 clocks constrained).
+- The whole design synthesizes, packs and fits: 75,656 of 83,640 logic
+  cells (90%), 60,873 flip-flops, 202 of 208 DP16KD and 152 of 156
+  multipliers. Every port has its pin and I/O standard (122 ports, 12
+  clocks constrained).
 - The core-level bench passes all 21 checks, including contiguous
   windows with the continuous input high (silicon mode), and all 10
   top-level cases match the model byte for byte: a pulse on every
@@ -95,40 +98,57 @@ What is met:
   malformed requests (`make test-top`). Three recovery cases, an ADC0
   outage with PPS edges and the loss of each side alone, recover without
   the host and match the model (`make test-recovery`).
+- Every core unit meets 80 MHz and the lane logic meets 180 MHz out of
+  context (table below).
 
-Out of context (seed 1, records in `runs/`):
+Place and route (`make pnr`, netlist of commit 360217e,
+`runs/pnr-full.md`): every seed places the design. The estimates after
+placement (seed 1) are 48.2 MHz for the 60 MHz core clock, 59.9 and
+71.7 MHz for the 135 MHz lane clocks and 55.6 MHz for the 125 MHz host
+clock. Routing did not finish on any seed, so there is no routed fmax,
+hold result or worst-path report (known issue 1).
+
+Out of context (seed 1, commit d332e7d, `make full`):
 
 | Unit | Target | Fmax | Logic cells (COMB) | Estimate (LUTs) |
 |---|---|---|---|---|
-| Analysis bank, one antenna | 80 MHz | 106.3 MHz | 6,623 | 3,600 |
-| Synthesis bank, one antenna | 80 MHz | 93.9 MHz | 7,260 | 3,600 |
-| RFI flagger, one channel | 80 MHz | 94.3 MHz | 1,507 | 900 |
-| Envelope beamformer | 80 MHz | 84.2 MHz | 10,216 | 7,000 |
-| Trigger and event memory | 80 MHz | 98.5 MHz | 1,914 | 1,800 |
-| Lane logic, one side | 180 MHz | 160.5 MHz | 3,630 | 1,800 |
-| Host side | 166 MHz | 134.8 MHz | 7,576 | 2,600 |
+| Analysis bank, one antenna | 80 MHz | 107.7 MHz | 5,178 | 3,600 |
+| Synthesis bank, one antenna | 80 MHz | 99.5 MHz | 6,068 | 3,600 |
+| RFI flagger, all eight channels | 80 MHz | 93.6 MHz | 8,524 | 7,200 |
+| Envelope beamformer | 80 MHz | 102.8 MHz | 8,479 | 7,000 |
+| Trigger and event memory | 80 MHz | 105.3 MHz | 2,024 | 1,800 |
+| Core registers | 80 MHz | 254.3 MHz | 768 | |
+| Lane logic, one side | 180 MHz | 189.3 MHz | 2,545 | 1,800 |
+| Host side | 166 MHz | 132.3 MHz | 6,120 | 2,600 |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its
 reason:
 
-1. **The design does not fit the device.** After packing (commit 8f487fa)
-   it needs 96,410 of the LFE5U-85F's 83,640 logic cells (115%), with
-   206 of 208 DP16KD and 136 of 156 multipliers. An earlier netlist at
-   124% could not be placed (`runs/pnr-full.md`, attempt 1), and place
-   and route was not tried again. CI synthesizes in about nine minutes
-   and packs, but cannot place. The exact fixed-point arithmetic of the banks and
-   the flagger costs about twice the estimated logic, and block RAM is
-   full, so logic cannot move into memory. No fmax, hold result or
-   placement picture of the whole design exists yet, and the two-thirds
-   fill target is far away.
-2. **Lane logic** reaches 160.5 MHz (seed 1) and 162.3 MHz (seed 2) of
-   its 180 MHz out-of-context target after the PPS latch fix. The best
-   figure recorded before it was 168.4 MHz (`runs/ooc-lanes.md`).
-3. **Host logic** reaches 134.8 MHz of its 166 MHz out-of-context target,
-   which leaves only 8% over the 125 MHz host clock (`runs/ooc-host.md`).
-4. **Area over the estimates** in every unit (table above).
+1. **Routing does not finish.** The design places on all four seeds of
+   `make pnr`, but after about 50 minutes of routing each seed still had
+   185,000 to 216,000 of its 330,600 arcs to route, and each thousand
+   router iterations took longer. Congestion is spread over the whole
+   device, because 90% of the logic cells and 97% of the block RAMs and
+   multipliers are used (`runs/pnr-full.md`, attempt 2). There is
+   therefore no routed fmax, hold result, worst-path report or bitstream,
+   and the estimates after placement miss the core, lane and host clocks.
+2. **Fill.** The design needs 90% of the logic cells, far above the
+   two-thirds fill (55,760 cells) at which the requirements ask the core
+   to close at 60 MHz, and every unit is above its estimate (table
+   above). The area pass (`runs/area-pass.md`) took the pack from 96,410
+   to 75,656 cells with exact outputs. The largest remaining units are
+   the four synthesis banks (about 24,300 cells) and the four analysis
+   banks (about 20,700), whose 16-point kernel products and butterflies
+   carry 17 to 22-bit words, and the flagger and the beamformer (about
+   8,500 each). Block RAM is at 202 of 208 and multipliers at 152 of
+   156, so little logic can move into either.
+3. **Host logic** reaches 132.3 MHz of its 166 MHz out-of-context target,
+   which leaves 6% over the 125 MHz host clock (`make ooc-host`).
+4. **Multiplier count.** The banks use 16 multipliers each, against 14
+   in the architecture and 12 in the requirements' table, to save kernel
+   logic. The total of 152 stays within the device's 156.
 5. **Recovery is tested only at short time scales.** The top-level
    recovery cases (`make test-recovery`) stop one ADC's clock for 70 us,
    and the PPS edges in the outage are microseconds apart, because a
@@ -138,8 +158,9 @@ reason:
    `CONTROL`, station control retries its replay several times before the
    core is ready (about 80 ns apart), which works but is fragile.
 6. **Trace capture and the SDRAM controller are not built.** The SDRAM
-   pins are placed and idle, SDRAM reads answer 0, and the capture FIFO's
-   four block RAMs would not fit beside the present design.
+   pins are placed and idle and SDRAM reads answer 0. The design uses
+   202 of 208 DP16KD, so the capture FIFO's four would fit, but its
+   logic would not fit beside the present design at a routable fill.
 7. **MDIO is not built.** The top level ties `phy_mdc` low.
 8. **Pulsed-RFI default ratio.** At the reset ratio of 32/27 the detector
    flags about 2.0e-5 of frames per channel on Gaussian noise, about 28
@@ -152,13 +173,7 @@ reason:
    clock-crossing delays, the external interface timing budgets, the
    full-length Verilator runs at the stated event rates (design-review
    cases R9 and R10) and a packed bitstream of a placed design.
-10. **yosys-abc aborts during whole-design synthesis.** Since commit
-    8f487fa, one ABC run asserts (`Lit >= 0`) in its `&mfs` pass after
-    it has written its mapping. yosys only warns and uses that mapping,
-    so the 96,410-cell pack figure comes from a netlist without that
-    optimization. `syn/synth.sh` prints the abort in the CI output. The
-    cause inside ABC was not looked into.
-11. **Weaknesses found by reading and probes, not yet fixed:**
+10. **Weaknesses found by reading and probes, not yet fixed:**
     - A burst write that loses the core part-way answers `core not
       ready` with its first words already executed, so a retry executes
       them again.
@@ -175,3 +190,22 @@ reason:
     - The core-level and top-level benches use full 4,096-sample windows,
       because the core has no shorter window, and three lane skews per
       ADC.
+    - The area pass was checked against the previous RTL cycle by cycle
+      with benches outside the repository (`runs/area-pass.md`); only
+      the committed unit, core and top-level tests are repeatable here.
+    - One flagger serves all eight channels because the four analysis
+      banks run in step. A simulation check in `station_core` stops a
+      run in which they differ, and setting `FLAGGER_LANES` to 2 gives
+      one flagger per antenna without that condition.
+    - The trigger's alignment queue holds 48 items against a measured
+      peak of 41 (unit bench) and 35 (core test). A longer beamformer
+      pipeline would overflow it silently, and the occupancy probe of
+      the benches reads a full queue as empty.
+    - Some registers now have no reset where their value cannot reach an
+      output before it is loaded (the time base's sample count, the
+      pulse detector's serial state, two beamformer enables), so a
+      four-state simulation shows them unknown after reset until their
+      first load.
+    - The time base reads the PPS tolerance setting one clock earlier in
+      its spacing check than before, which matters only if a host write
+      to the tolerance lands in those two clocks of a reacquisition.

@@ -224,3 +224,6 @@ compared with the previous one outside the tree, on 4 million random
 inputs and phases for each lane and direction, with no mismatch. The same
 comparison failed on the lane that rounded negated ties down. Not checked:
 other seeds and the in-context result.
+
+Later figures of this unit, after the area pass, are in
+`runs/area-pass.md`.

@@ -95,3 +95,6 @@ pairs with 2,576 and 400 share the digits 2^9 and 2^4, and the pairs with
 118 and 22 share -2^3 and -2^1) would save about 40 adder bits per channel
 and was not tried. The core register block is 856 cells against a budget
 of about 800.
+
+Later figures of this unit, after the area pass, are in
+`runs/area-pass.md`.

@@ -149,3 +149,6 @@ passed, because their seeding hops are broadband or have a ratio below 16, and
 - Seeds 1 to 3 were run, and hold timing is not reported out of context. The
   whole-design synthesis and the top-level testbench were not rerun with this
   version.
+
+Later figures of this unit, after the area pass, are in
+`runs/area-pass.md`.

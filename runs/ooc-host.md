@@ -242,3 +242,6 @@ the worst path to another routing-bound path of similar length.
 - IDDRX1F and ODDRX1F were not placed. Their timing against the PHY
   belongs to the top-level build and the RGMII timing budget.
 - Only seed 1 was run on the final design.
+
+Later figures of this unit, after the area pass, are in
+`runs/area-pass.md`.

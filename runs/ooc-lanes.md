@@ -33,3 +33,6 @@ The training step compare (the worst path of run 2) now compares each target wit
 In run 11 the worst path carried the three reacquisition flags through four LUT levels into the state registers, with 1.3 ns of logic and 5.5 ns of routing, so run 12 registers each decision as one flag in a state of its own. Runs 13 to 15 then took the worst path of the run before, each a single adder or compare in front of a wide fan-out: the run-length compare of the training scan, the trim clamp and the delay-line read address. Each of these values changes rarely or is known a clock early, so it now comes from a register. In run 15 the worst path is the 22-bit window compare itself, 3.0 ns of logic (one carry chain) and 2.9 ns of routing, so the compares now limit the clock. The next steps are to split each compare into two 11-bit halves over two clocks, which the once-a-second state machine allows, to encode the acceptance and training state machines one-hot, and to run more seeds, since one seed moves the result by 10 to 15 MHz.
 
 Not checked: other seeds, and the whole-design place and route with the real core, which does not fit (the synthesized design needs 52,659 LUT4 and 21,545 CCU2C, against 83,640 LUTs, and 77,934 flip-flops). The core-side read port of the block RAMs was timed at the same 180 MHz, which is stricter than its 60 MHz clock.
+
+Later figures of this unit, after the area pass, are in
+`runs/area-pass.md`.

@@ -148,3 +148,6 @@ eight more FF for the registered index. The bank saves 167 COMB.
 comparison of the new lane with the previous one on 4 million random
 inputs, described in the analysis record, was run for the inverse lanes
 too, with no mismatch. Not checked: other seeds and the in-context result.
+
+Later figures of this unit, after the area pass, are in
+`runs/area-pass.md`.

@@ -2,8 +2,10 @@
 
 The whole design, at full size, was synthesized with `make synth`
 (yosys `synth_ecp5 -nowidelut`) and packed with `make pack`
-(nextpnr-ecp5 `--pack-only`). It does not fit the LFE5U-85F, so no
-placement, no routed timing and no placement picture exist yet.
+(nextpnr-ecp5 `--pack-only`). The first netlists did not fit the
+LFE5U-85F. After the area pass (`runs/area-pass.md`) the netlist of
+commit 360217e fits at 90% of the logic cells and was placed, but its
+routing did not finish (attempt 2), so no routed timing exists yet.
 
 ## Attempt 1
 
@@ -90,16 +92,91 @@ flagger (24-bit tracker, 30-bit integration, 33-bit frame sums) costs about
 twice the logic that the estimates allow. Block RAM is at 206 of 208, so
 logic cannot be traded for memory either.
 
+## Attempt 2
+
+The netlist of commit 360217e (`make synth`, 579 s, no ABC abort), after
+the area pass, packs into 75,656 logic cells (90%), 60,873 flip-flops,
+1,131 LUT RAM blocks, 202 of 208 DP16KD and 152 of 156 MULT18X18D.
+
+`make pnr` ran the four seeds side by side with `--placer static` and
+the default router, without `--timing-allow-fail` or
+`--lpf-allow-unconstrained`. Every seed placed, in 850 to 1,137 s of
+simulated annealing after the static placer's global phase. The same
+netlist placed alone without routing (`nextpnr-ecp5 ... --seed 1
+--no-route`, the flow of `pnr/place.sh`) took 1,507 s and gives the
+utilization and the placement picture below.
+
+```
+Info: 	        TRELLIS_COMB:   75656/  83640    90%
+Info: 	          TRELLIS_FF:   60873/  83640    72%
+Info: 	        TRELLIS_RAMW:    1131/  10455    10%
+Info: 	              DP16KD:     202/    208    97%
+Info: 	          MULT18X18D:     152/    156    97%
+```
+
+The fmax figures after placement are nextpnr's estimates before
+routing, for seed 1:
+
+| Clock | Estimate (MHz) | Target (MHz) |
+|---|---|---|
+| core_clk | 48.2 | 60.0 |
+| lane_left | 59.9 | 135.0 |
+| lane_right | 71.7 | 135.0 |
+| host_clk | 55.6 | 125.0 |
+| rgmii_rxc | 124.8 | 125.0 |
+| sdram_clk_core | 1,128.7 | 100.0 |
+
+The lane and host clocks reach 189 MHz and 132 MHz out of context.
+nextpnr reports no paths before routing, so the paths behind these
+estimates were not seen. A likely cause is distance: the lane logic
+writes 24 block RAMs per side and the host writes lane and core
+settings, and at 97% block RAM use those RAMs and settings can land far
+from their drivers.
+
+Placement of seed 1 (`runs/placement-360217e.png`, one pixel block per
+tile): left lane logic blue, right lane logic dark blue, bridge reader
+green, host purple, analysis banks yellow, synthesis banks cyan, flagger
+red, beamformer light green, trigger and events brown, the rest of the
+core grey.
+
+![placement](placement-360217e.png)
+
+Routing did not finish. The router ran on all four seeds, and the
+arcs left to route fell only slowly while each thousand router
+iterations took longer:
+
+| Seed | SA placement (s) | Router time (s) | Iterations | Arcs left of about 330,600 |
+|---|---|---|---|---|
+| 1 | 851 | 3,138 | 387,000 | 184,203 |
+| 2 | 1,032 | 2,852 | 294,000 | 215,758 |
+| 3 | 1,137 | 2,822 | 431,000 | 205,051 |
+| 4 | 1,044 | 2,836 | 342,000 | 215,208 |
+
+The figures are the router's last progress lines when this record was
+written. The runs were still going and are not expected to finish
+within hours at this rate.
+
+Two runs of an equivalent netlist (the same cell counts, synthesized
+from a copy of the working tree taken shortly before commit 360217e)
+with `--router router2`, one of them with `--router2-heatmap`, showed
+why. After its first iteration 115,684 wires
+were overused, spread evenly over the whole device rather than in a few
+hot spots. Router2 brought that to 39,955 by its sixth iteration and
+then rose again, to 43,483 at the ninth, where it was stopped.
+
+The cause is fill. At 90% of the logic cells and 97% of the block RAMs
+and multipliers, the device has too little spare routing everywhere.
+Synthesis options gave little more: PFU multiplexers (no `-nowidelut`)
+pack 74,731 cells, and building adders of up to 8 bits in LUTs 75,125.
+
 ## What comes next
 
-At commit 8f487fa, after the bridge, station-control and time-base
-fixes, the pack grew to 96,410 cells (115%). In that synthesis one
-yosys-abc run aborted in its `&mfs` pass after writing its mapping
-(`Assertion 'Lit >= 0' failed`), and yosys used the mapping without that
-pass, which may account for part of the growth. The design must lose about
-13,000 logic cells to fit at all, more to
-leave the placer room, and about 41,000 to reach two-thirds of the
-device. The largest single items are the
-first-pass constant multipliers of the banks, the eight Hilbert filters,
-the per-channel pulse detector (which one shared, serial detector could
-replace) and the host's byte-wide header handling.
+The design must lose several thousand more logic cells before it can
+route, and about 20,000 to reach the two-thirds fill of the requirements.
+Half of the logic is the eight FFT engines (3,958 cells per forward and
+5,121 per inverse engine out of context), which already run their two
+points per cycle with few spare adders, so the next savings must come
+from the architecture: for example fewer kernel multipliers per engine
+through a different commutator order.
+Floorplanning the lane logic next to its bridge block RAMs and the host
+next to its pins should help the estimates above.
