@@ -142,6 +142,24 @@ module event_streamer
   // fragment, so the header reads it where it is kept.
   assign leading = {EVENT_MAGIC, 8'(fragment), 8'(FRAGMENTS), event_number, event_number, header};
 
+  // Flag the sixth byte of a datagram a cycle ahead, where the reads start, and pick
+  // the leading byte a cycle ahead too. The count starts at 0 with the stream and then
+  // steps once a cycle, and byte 0 is a constant of the magic.
+  logic       count_five;
+  logic [4:0] lead_next;
+  logic [7:0] lead_byte;
+
+  assign lead_next = (state == STREAM) ? count[4:0] + 5'd1 : 5'd0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      count_five <= 1'b0;
+      lead_byte  <= '0;
+    end else begin
+      count_five <= state == STREAM && count == 11'd4;
+      lead_byte  <= leading[5'd31 - lead_next];
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state         <= IDLE;
@@ -267,9 +285,9 @@ module event_streamer
         // two reads every three cycles feed three bytes every three cycles
         STREAM: begin
           count <= count + 1'b1;
-          if (count == 11'd5) issuing <= 1'b1;
+          if (count_five) issuing <= 1'b1;
 
-          if (issuing || count == 11'd5) begin
+          if (issuing || count_five) begin
             read_phase <= (read_phase == 2'd2) ? 2'd0 : read_phase + 1'b1;
             if (read_phase == 2'd2) read_global <= read_global + 1'b1;
             evt_rd_buf  <= buffer;
@@ -280,11 +298,11 @@ module event_streamer
           if (last_fragment ? below(32'(count), 1184) : below(32'(count), 1472)) begin
             tx_valid <= 1'b1;
             if (count[10:3] == 8'd0) begin
-              tx_data <= leading[5'd31 - count[4:0]];
+              tx_data <= lead_byte;
             end else begin
               emit_phase <= (emit_phase == 2'd2) ? 2'd0 : emit_phase + 1'b1;
               if (fragment == 5'd0 && count[10:5] == 6'd0)
-                tx_data <= leading[5'd31 - count[4:0]];
+                tx_data <= lead_byte;
               else
                 case (emit_phase)
                   2'd0: begin

@@ -43,7 +43,8 @@ module frame_builder
   logic [47:0] frame_mac;
   logic [31:0] frame_ip;
   logic [15:0] frame_src_port, frame_dst_port;
-  logic [10:0] frame_end;
+  logic [10:0] frame_end, frame_last;
+  logic        payload_done;
   logic [10:0] count;
   logic [16:0] pay_sum, l4_sum, ip_sum, l4_next, ip_next;
   logic [15:0] l4_check, ip_check;
@@ -51,8 +52,9 @@ module frame_builder
   logic [15:0] ip_word, l4_word, ip_word_held, l4_word_held;
   logic [7:0]  header_byte, header_held, pay_held;
   logic        pay_held_valid;
-  logic [5:0]  header_at;
-  logic        header_pending;
+  logic [6:0]  header_at;
+  logic [5:0]  header_count;
+  logic        header_pending, header_step;
 
   logic [1:0]  slot_ready;
   logic [1:0][10:0] slot_length;
@@ -62,11 +64,14 @@ module frame_builder
   logic [7:0]  wdata;
 
 
-  // IP header words and transport checksum words, one of each per step
+  // IP header words and transport checksum words, one of each per step. The step
+  // has its own counter, because the byte count drives too many other loads.
+  logic [3:0] sum_step;
+
   always_comb begin
     ip_word = '0;
     l4_word = '0;
-    case (count[3:0])
+    case (sum_step)
       4'd0: begin ip_word = 16'h4500;               l4_word = frame_src_port;         end
       4'd1: begin ip_word = ip_length;              l4_word = frame_dst_port;         end
       4'd2: begin ip_word = 16'h0000;               l4_word = udp_length;             end
@@ -80,7 +85,7 @@ module frame_builder
       default: ;
     endcase
     // ICMP echo reply sums only its identifier and sequence, carried in the port fields
-    if (frame_kind == KIND_ICMP && count[3:1] != 3'd0) l4_word = '0;
+    if (frame_kind == KIND_ICMP && sum_step[3:1] != 3'd0) l4_word = '0;
   end
 
   assign ip_next = 17'(ip_sum[15:0]) + 17'(ip_sum[16]) + 17'(ip_word_held);
@@ -102,50 +107,59 @@ module frame_builder
   logic [10:0] granted_length;
   assign granted_length = (kind[!req[0]] == KIND_ARP) ? 11'd0 : pay_length[!req[0]];
 
-  // header bytes of the three frame kinds
+  // Header bytes of the three frame kinds. Each byte comes from an address field, a
+  // 16-bit field or a constant, and the three parts are registered apart and ORed a
+  // cycle later, to split the selection over two register stages.
+  logic [7:0] address_part, word_part, constant_part;
+  logic [7:0] address_held, word_held, constant_held;
+
   always_comb begin
-    header_byte = '0;
-    if (below(32'(count), 6))       header_byte = frame_mac_byte;
-    else if (below(32'(count), 12)) header_byte = station_mac_byte;
+    address_part  = '0;
+    word_part     = '0;
+    constant_part = '0;
+    if (below(32'(count), 6))       address_part = frame_mac_byte;
+    else if (below(32'(count), 12)) address_part = station_mac_byte;
     else if (frame_kind == KIND_ARP)
       case (count[5:0])
-        6'd12: header_byte = 8'h08;
-        6'd13: header_byte = 8'h06;
-        6'd15: header_byte = 8'h01;
-        6'd16: header_byte = 8'h08;
-        6'd18: header_byte = 8'd6;
-        6'd19: header_byte = 8'd4;
-        6'd21: header_byte = 8'd2;
-        6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: header_byte = station_mac_byte;
-        6'd28, 6'd29, 6'd30, 6'd31:               header_byte = station_ip_byte;
-        6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: header_byte = frame_mac_byte;
-        6'd38, 6'd39, 6'd40, 6'd41:               header_byte = frame_ip_byte;
-        default: header_byte = 8'h00;
+        6'd12: constant_part = 8'h08;
+        6'd13: constant_part = 8'h06;
+        6'd15: constant_part = 8'h01;
+        6'd16: constant_part = 8'h08;
+        6'd18: constant_part = 8'd6;
+        6'd19: constant_part = 8'd4;
+        6'd21: constant_part = 8'd2;
+        6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: address_part = station_mac_byte;
+        6'd28, 6'd29, 6'd30, 6'd31:               address_part = station_ip_byte;
+        6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: address_part = frame_mac_byte;
+        6'd38, 6'd39, 6'd40, 6'd41:               address_part = frame_ip_byte;
+        default: ;
       endcase
     else
       case (count[5:0])
-        6'd12: header_byte = 8'h08;
-        6'd14: header_byte = 8'h45;
-        6'd16: header_byte = ip_length[15:8];
-        6'd17: header_byte = ip_length[7:0];
-        6'd20: header_byte = 8'h40;
-        6'd22: header_byte = 8'd64;
-        6'd23: header_byte = (frame_kind == KIND_UDP) ? 8'd17 : 8'd1;
-        6'd24: header_byte = ip_check[15:8];
-        6'd25: header_byte = ip_check[7:0];
-        6'd26, 6'd27, 6'd28, 6'd29: header_byte = station_ip_byte;
-        6'd30, 6'd31, 6'd32, 6'd33: header_byte = frame_ip_byte;
-        6'd34: header_byte = (frame_kind == KIND_UDP) ? frame_src_port[15:8] : 8'h00;
-        6'd35: header_byte = (frame_kind == KIND_UDP) ? frame_src_port[7:0]  : 8'h00;
-        6'd36: header_byte = (frame_kind == KIND_UDP) ? frame_dst_port[15:8] : l4_check[15:8];
-        6'd37: header_byte = (frame_kind == KIND_UDP) ? frame_dst_port[7:0]  : l4_check[7:0];
-        6'd38: header_byte = (frame_kind == KIND_UDP) ? udp_length[15:8]     : frame_src_port[15:8];
-        6'd39: header_byte = (frame_kind == KIND_UDP) ? udp_length[7:0]      : frame_src_port[7:0];
-        6'd40: header_byte = (frame_kind == KIND_UDP) ? l4_check[15:8]       : frame_dst_port[15:8];
-        6'd41: header_byte = (frame_kind == KIND_UDP) ? l4_check[7:0]        : frame_dst_port[7:0];
-        default: header_byte = 8'h00;
+        6'd12: constant_part = 8'h08;
+        6'd14: constant_part = 8'h45;
+        6'd16: word_part     = ip_length[15:8];
+        6'd17: word_part     = ip_length[7:0];
+        6'd20: constant_part = 8'h40;
+        6'd22: constant_part = 8'd64;
+        6'd23: constant_part = (frame_kind == KIND_UDP) ? 8'd17 : 8'd1;
+        6'd24: word_part     = ip_check[15:8];
+        6'd25: word_part     = ip_check[7:0];
+        6'd26, 6'd27, 6'd28, 6'd29: address_part = station_ip_byte;
+        6'd30, 6'd31, 6'd32, 6'd33: address_part = frame_ip_byte;
+        6'd34: word_part = (frame_kind == KIND_UDP) ? frame_src_port[15:8] : 8'h00;
+        6'd35: word_part = (frame_kind == KIND_UDP) ? frame_src_port[7:0]  : 8'h00;
+        6'd36: word_part = (frame_kind == KIND_UDP) ? frame_dst_port[15:8] : l4_check[15:8];
+        6'd37: word_part = (frame_kind == KIND_UDP) ? frame_dst_port[7:0]  : l4_check[7:0];
+        6'd38: word_part = (frame_kind == KIND_UDP) ? udp_length[15:8]     : frame_src_port[15:8];
+        6'd39: word_part = (frame_kind == KIND_UDP) ? udp_length[7:0]      : frame_src_port[7:0];
+        6'd40: word_part = (frame_kind == KIND_UDP) ? l4_check[15:8]       : frame_dst_port[15:8];
+        6'd41: word_part = (frame_kind == KIND_UDP) ? l4_check[7:0]        : frame_dst_port[7:0];
+        default: ;
       endcase
   end
+
+  assign header_byte = address_held | word_held | constant_held;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -159,11 +173,14 @@ module frame_builder
       frame_src_port   <= '0;
       frame_dst_port   <= '0;
       frame_end        <= '0;
+      frame_last       <= '0;
+      payload_done     <= 1'b0;
       ip_length        <= '0;
       udp_length       <= '0;
       ip_word_held     <= '0;
       l4_word_held     <= '0;
       count            <= '0;
+      sum_step         <= '0;
       pay_sum          <= '0;
       l4_sum           <= '0;
       ip_sum           <= '0;
@@ -177,6 +194,11 @@ module frame_builder
       pay_held_valid   <= 1'b0;
       pay_held         <= '0;
       header_at        <= '0;
+      header_count     <= '0;
+      header_step      <= 1'b0;
+      address_held     <= '0;
+      word_held        <= '0;
+      constant_held    <= '0;
       header_held      <= '0;
       waddr            <= '0;
       wdata            <= '0;
@@ -189,11 +211,16 @@ module frame_builder
       pay_held_valid <= pay_valid && state == PAYLOAD;
       pay_held       <= pay_data;
 
-      // write each header byte one cycle after it was selected
-      header_pending <= 1'b0;
+      // pick the field bytes, build the header byte and write it, one cycle each
+      header_step    <= 1'b0;
+      header_pending <= header_step;
+      if (header_step) begin
+        header_at   <= {write_slot, header_count};
+        header_held <= header_byte;
+      end
       if (header_pending) begin
         we    <= 1'b1;
-        waddr <= {write_slot, 5'd0, header_at};
+        waddr <= {header_at[6], 5'd0, header_at[5:0]};
         wdata <= header_held;
       end
 
@@ -209,6 +236,8 @@ module frame_builder
             frame_src_port   <= src_port[!req[0]];
             frame_dst_port   <= dst_port[!req[0]];
             frame_end        <= 11'd42 + granted_length;
+            frame_last       <= 11'd41 + granted_length;
+            payload_done     <= granted_length == 11'd0;
             ip_length        <= 16'd28 + 16'(granted_length);
             udp_length       <= 16'd8 + 16'(granted_length);
             count            <= 11'd42;
@@ -216,12 +245,15 @@ module frame_builder
             state            <= PAYLOAD;
           end
 
-        // store the payload behind the 42 header bytes and sum it, counting from byte 42
+        // Store the payload behind the 42 header bytes and sum it, counting from byte 42.
+        // The end of the payload is compared a byte ahead into a flag, to keep the
+        // comparison off the enables of the slot write.
         PAYLOAD:
-          if (count == frame_end) begin
+          if (payload_done) begin
             count  <= '0;
             l4_sum <= pay_sum;
             ip_sum <= '0;
+            sum_step <= '0;
             state  <= SUM;
           end else if (pay_held_valid) begin
             we      <= 1'b1;
@@ -229,6 +261,7 @@ module frame_builder
             wdata   <= pay_held;
             pay_sum <= 17'(pay_sum[15:0]) + 17'(pay_sum[16]) + (count[0] ? {9'd0, pay_held} : {1'b0, pay_held, 8'd0});
             count   <= count + 1'b1;
+            payload_done <= count == frame_last;
           end
 
         // add each word one cycle after it was selected
@@ -239,7 +272,8 @@ module frame_builder
             ip_sum <= ip_next;
             l4_sum <= l4_next;
           end
-          count <= count + 1'b1;
+          count    <= count + 1'b1;
+          sum_step <= sum_step + 1'b1;
           if (count == 11'd9) begin
             count <= '0;
             state <= FOLD;
@@ -264,10 +298,12 @@ module frame_builder
         HEADER: begin
           // a computed UDP checksum of zero goes out as all ones
           if (frame_kind == KIND_UDP && l4_check == 16'h0000) l4_check <= 16'hFFFF;
-          header_pending <= 1'b1;
-          header_at      <= count[5:0];
-          header_held    <= header_byte;
-          count          <= count + 1'b1;
+          header_step      <= 1'b1;
+          header_count     <= count[5:0];
+          address_held     <= address_part;
+          word_held        <= word_part;
+          constant_held    <= constant_part;
+          count            <= count + 1'b1;
           if (count == 11'd41) state <= COMMIT;
         end
 

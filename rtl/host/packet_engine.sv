@@ -113,40 +113,39 @@ module packet_engine
   logic [7:0]  sum_byte;
   logic        sum_odd, sum_ip, sum_l4;
   logic        capture;
-  logic [5:0]  captured;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       sum_byte <= '0;
       capture  <= 1'b0;
-      captured <= '0;
       sum_odd  <= 1'b0;
       sum_ip   <= 1'b0;
       sum_l4   <= 1'b0;
     end else begin
       sum_byte <= rx_data[7:0];
       capture  <= rx_pop && !rx_data[8] && below(32'(index), 58);
-      captured <= index[5:0];
       sum_odd  <= index[0];
       sum_ip   <= rx_pop && !rx_data[8] && !below(32'(index), 14) && below(32'(index), 34);
       sum_l4   <= rx_pop && !rx_data[8] && !below(32'(index), 34) && l4_open && index != l4_end;
     end
 
-  always_comb begin
-    case (captured[2:0])
-      3'd0:    station_mac_byte = station_mac[47:40];
-      3'd1:    station_mac_byte = station_mac[39:32];
-      3'd2:    station_mac_byte = station_mac[31:24];
-      3'd3:    station_mac_byte = station_mac[23:16];
-      3'd4:    station_mac_byte = station_mac[15:8];
-      default: station_mac_byte = station_mac[7:0];
+  // Look up the expected bytes and the field windows from the index as the byte is
+  // taken, so that they arrive in the register stage of the byte itself.
+  always_ff @(posedge clk) begin
+    case (index[2:0])
+      3'd0:    station_mac_byte <= station_mac[47:40];
+      3'd1:    station_mac_byte <= station_mac[39:32];
+      3'd2:    station_mac_byte <= station_mac[31:24];
+      3'd3:    station_mac_byte <= station_mac[23:16];
+      3'd4:    station_mac_byte <= station_mac[15:8];
+      default: station_mac_byte <= station_mac[7:0];
     endcase
     // the address bytes sit at 30 to 33 and 38 to 41, so the low index bits pick the same byte
-    case (captured[1:0])
-      2'd2:    station_ip_byte = station_ip[31:24];
-      2'd3:    station_ip_byte = station_ip[23:16];
-      2'd0:    station_ip_byte = station_ip[15:8];
-      default: station_ip_byte = station_ip[7:0];
+    case (index[1:0])
+      2'd2:    station_ip_byte <= station_ip[31:24];
+      2'd3:    station_ip_byte <= station_ip[23:16];
+      2'd0:    station_ip_byte <= station_ip[15:8];
+      default: station_ip_byte <= station_ip[7:0];
     endcase
   end
 
@@ -158,34 +157,70 @@ module packet_engine
   // different bytes, so they share one table, and the IP header has its own.
   logic [7:0] arp_byte, ip_byte, ip_mask;
   logic       ip_checked;
+  logic       in_mac_dst, in_mac_src, in_arp, in_length, in_middle, in_ip_dst, in_icmp, in_udp;
+  logic       in_arp_ip, in_request;
 
-  always_comb begin
-    arp_byte = 8'h00;
-    case (captured)
-      6'd12, 6'd16, 6'd34: arp_byte = 8'h08;
-      6'd13, 6'd18:        arp_byte = 8'h06;
-      6'd15, 6'd21:        arp_byte = 8'h01;
-      6'd19:               arp_byte = 8'h04;
-      6'd36:               arp_byte = REG_UDP_PORT[15:8];
-      6'd37:               arp_byte = REG_UDP_PORT[7:0];
-      6'd42:               arp_byte = REQUEST_MAGIC[15:8];
-      6'd43:               arp_byte = REQUEST_MAGIC[7:0];
+  always_ff @(posedge clk) begin
+    arp_byte <= 8'h00;
+    case (index[5:0])
+      6'd12, 6'd16, 6'd34: arp_byte <= 8'h08;
+      6'd13, 6'd18:        arp_byte <= 8'h06;
+      6'd15, 6'd21:        arp_byte <= 8'h01;
+      6'd19:               arp_byte <= 8'h04;
+      6'd36:               arp_byte <= REG_UDP_PORT[15:8];
+      6'd37:               arp_byte <= REG_UDP_PORT[7:0];
+      6'd42:               arp_byte <= REQUEST_MAGIC[15:8];
+      6'd43:               arp_byte <= REQUEST_MAGIC[7:0];
       default: ;
     endcase
 
-    ip_byte    = 8'h00;
-    ip_mask    = 8'hFF;
-    ip_checked = 1'b1;
-    case (captured)
-      6'd12:        ip_byte = 8'h08;
-      6'd14:        ip_byte = 8'h45;
-      6'd20:        ip_mask = 8'h3F;
+    ip_byte    <= 8'h00;
+    ip_mask    <= 8'hFF;
+    ip_checked <= 1'b1;
+    case (index[5:0])
+      6'd12:        ip_byte <= 8'h08;
+      6'd14:        ip_byte <= 8'h45;
+      6'd20:        ip_mask <= 8'h3F;
       6'd13, 6'd21: ;
-      default:      ip_checked = 1'b0;
+      default:      ip_checked <= 1'b0;
     endcase
+
+    in_mac_dst  <= between(index[5:0], 0, 6);
+    in_mac_src  <= between(index[5:0], 6, 12);
+    in_arp      <= between(index[5:0], 12, 22);
+    in_length   <= between(index[5:0], 16, 18);
+    in_middle   <= between(index[5:0], 22, 32);
+    in_ip_dst   <= between(index[5:0], 30, 34);
+    in_icmp     <= between(index[5:0], 34, 36);
+    in_udp      <= between(index[5:0], 36, 38) || between(index[5:0], 42, 44);
+    in_arp_ip   <= between(index[5:0], 38, 42);
+    in_request  <= between(index[5:0], 44, 64);
   end
 
-  // check each header byte against its expected value as it arrives
+  // Check each header byte against its expected value as it arrives, and fold the
+  // results into the frame flags a cycle later. The last byte is checked long before
+  // the flags are read in the check steps or cleared for the next frame.
+  logic station_mismatch, broadcast_mismatch, arp_mismatch, ip_mismatch, icmp_mismatch, udp_mismatch;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      station_mismatch   <= 1'b0;
+      broadcast_mismatch <= 1'b0;
+      arp_mismatch       <= 1'b0;
+      ip_mismatch        <= 1'b0;
+      icmp_mismatch      <= 1'b0;
+      udp_mismatch       <= 1'b0;
+    end else begin
+      station_mismatch   <= capture && in_mac_dst && sum_byte != station_mac_byte;
+      broadcast_mismatch <= capture && in_mac_dst && sum_byte != 8'hFF;
+      arp_mismatch       <= capture && ((in_arp && sum_byte != arp_byte) ||
+                                        (in_arp_ip && sum_byte != station_ip_byte));
+      ip_mismatch        <= capture && ((ip_checked && (sum_byte & ip_mask) != ip_byte) ||
+                                        (in_ip_dst && sum_byte != station_ip_byte));
+      icmp_mismatch      <= capture && in_icmp && sum_byte != arp_byte;
+      udp_mismatch       <= capture && in_udp && sum_byte != arp_byte;
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       to_station   <= 1'b1;
@@ -201,30 +236,23 @@ module packet_engine
       ip_miss      <= 1'b0;
       icmp_miss    <= 1'b0;
       udp_miss     <= 1'b0;
-    end else if (capture) begin
-      if (between(captured, 0, 6)) begin
-        if (sum_byte != station_mac_byte) to_station   <= 1'b0;
-        if (sum_byte != 8'hFF)            to_broadcast <= 1'b0;
-      end
-      if ((between(captured, 12, 22) && sum_byte != arp_byte) ||
-          (between(captured, 38, 42) && sum_byte != station_ip_byte))
-        arp_miss <= 1'b1;
-      if ((ip_checked && (sum_byte & ip_mask) != ip_byte) ||
-          (between(captured, 30, 34) && sum_byte != station_ip_byte))
-        ip_miss <= 1'b1;
-      if (between(captured, 34, 36) && sum_byte != arp_byte) icmp_miss <= 1'b1;
-      if ((between(captured, 36, 38) || between(captured, 42, 44)) && sum_byte != arp_byte)
-        udp_miss <= 1'b1;
+    end else begin
+      if (station_mismatch)   to_station   <= 1'b0;
+      if (broadcast_mismatch) to_broadcast <= 1'b0;
+      if (arp_mismatch)       arp_miss     <= 1'b1;
+      if (ip_mismatch)        ip_miss      <= 1'b1;
+      if (icmp_mismatch)      icmp_miss    <= 1'b1;
+      if (udp_mismatch)       udp_miss     <= 1'b1;
     end
 
   // keep the fields that the reply needs
   always_ff @(posedge clk)
     if (capture) begin
-      if (between(captured, 6, 12))  src_mac   <= {src_mac[39:0], sum_byte};
-      if (between(captured, 16, 18)) ip_length <= {ip_length[7:0], sum_byte};
-      if (between(captured, 22, 32)) middle    <= {middle[71:0], sum_byte};
-      if (between(captured, 34, 36)) src_port  <= {src_port[7:0], sum_byte};
-      if (between(captured, 38, 42)) transport <= {transport[23:0], sum_byte};
+      if (in_mac_src) src_mac   <= {src_mac[39:0], sum_byte};
+      if (in_length)  ip_length <= {ip_length[7:0], sum_byte};
+      if (in_middle)  middle    <= {middle[71:0], sum_byte};
+      if (in_icmp)    src_port  <= {src_port[7:0], sum_byte};
+      if (in_arp_ip)  transport <= {transport[23:0], sum_byte};
     end
 
   assign arp_ok   = !arp_miss;
@@ -236,12 +264,17 @@ module packet_engine
   assign udp_ok   = protocol == 8'd17 && !udp_miss && udp_length == ip_length - 16'd20 &&
                     (udp_check == 16'd0 || l4_sum[15:0] == 16'hFFFF);
 
+  // The protocol byte is in place long before the check, so decode it a cycle early.
+  logic protocol_udp;
+
+  always_ff @(posedge clk) protocol_udp <= protocol == 8'd17;
+
   always_comb begin
     ip_addend = '0;
     l4_addend = '0;
     if (sum_ip) ip_addend = sum_odd ? {8'd0, sum_byte} : {sum_byte, 8'd0};
     if (sum_l4) l4_addend = sum_odd ? {8'd0, sum_byte} : {sum_byte, 8'd0};
-    if (state == CHECK && protocol == 8'd17)
+    if (state == CHECK && protocol_udp)
       case (step)
         4'd1: l4_addend = src_ip[31:16];
         4'd2: l4_addend = src_ip[15:0];
@@ -276,6 +309,7 @@ module packet_engine
   logic [31:0] word_address;
   logic [32:0] word_sum;
   logic        malformed, open_newer, same_session, duplicate, seq_newer;
+  logic        op_open, op_write, op_repeat;
   logic [2:0]  first_block, check_block;
   logic [1:0]  check_live;
   logic        word_passed;
@@ -284,7 +318,8 @@ module packet_engine
   logic        check_carry, check_wrapped;
 
   // reply bytes
-  logic [7:0]  reply_byte, reply_held, reply_later;
+  logic [7:0]  reply_byte, reply_held, reply_later, cache_held;
+  logic        reply_from_cache;
   logic [7:0]  rx_stored;
   logic [31:0] cache_stored;
   logic [31:0] cache_rdata;
@@ -295,8 +330,9 @@ module packet_engine
   logic [8:0]  cache_waddr, cache_raddr;
 
   // A refusal names the open session, every other reply the last sequence, which an
-  // accepted request has already moved on. Neither changes until the reply is sent.
-  assign reply_last = (reply_status == ST_SESSION) ? (session_open ? session_id : 32'd0) : last_sequence;
+  // accepted request has already moved on. Neither changes until the reply is sent,
+  // so the choice is registered.
+  always_ff @(posedge clk) reply_last <= (reply_status == ST_SESSION) ? (session_open ? session_id : 32'd0) : last_sequence;
 
   always_comb begin
     reply_byte = 8'h00;
@@ -317,20 +353,24 @@ module packet_engine
       5'd19: reply_byte = reply_last[7:0];
       default: ;
     endcase
-    if (!below(32'(stream_count), 20))
-      case (stream_count[1:0])
-        2'd0: reply_byte = cache_stored[31:24];
-        2'd1: reply_byte = cache_stored[23:16];
-        2'd2: reply_byte = cache_stored[15:8];
-        default: reply_byte = cache_stored[7:0];
-      endcase
   end
+
+  // pick the read data byte beside the header byte, and choose between them a cycle later
+  logic [7:0] cache_byte;
+
+  always_comb
+    case (stream_count[1:0])
+      2'd0: cache_byte = cache_stored[31:24];
+      2'd1: cache_byte = cache_stored[23:16];
+      2'd2: cache_byte = cache_stored[15:8];
+      default: cache_byte = cache_stored[7:0];
+    endcase
 
   // Shift the request in as it arrives, and again while the reply goes out, so that its top
   // byte carries the session, the sequence and the address for reply bytes 4 to 15. Nothing
   // reads the request fields once the reply is being sent.
   always_ff @(posedge clk)
-    if ((capture && between(captured, 44, 64)) ||
+    if ((capture && in_request) ||
         (state == STREAM && stream_count[10:1] != 10'd0 && below(32'(stream_count), 16)))
       request <= {request[103:0], sum_byte};
 
@@ -345,8 +385,14 @@ module packet_engine
   assign reply_opcode = reply_cached ? cache_opcode : opcode;
   assign reply_count  = reply_cached ? cache_count : count;
 
+  // The word count is steady for a cycle or more before every access, so its
+  // comparison with the burst length is registered.
+  logic word_last;
+
+  always_ff @(posedge clk) word_last <= word == {1'b0, count};
+
   // a repeated read stays on its one address
-  assign word_sum     = {1'b0, address} + {22'd0, (opcode == OP_READ_REP) ? 9'd0 : word, 2'b00};
+  assign word_sum     = {1'b0, address} + {22'd0, op_repeat ? 9'd0 : word, 2'b00};
   assign word_address = word_sum[31:0];
 
   always_ff @(posedge clk or negedge rst_n)
@@ -386,6 +432,8 @@ module packet_engine
       stream_icmp    <= 1'b0;
       reply_held     <= '0;
       reply_later    <= '0;
+      cache_held     <= '0;
+      reply_from_cache <= 1'b0;
       word           <= '0;
       part           <= '0;
       write_word     <= '0;
@@ -397,6 +445,9 @@ module packet_engine
       same_session   <= 1'b0;
       duplicate      <= 1'b0;
       seq_newer      <= 1'b0;
+      op_open        <= 1'b0;
+      op_write       <= 1'b0;
+      op_repeat      <= 1'b0;
       first_block    <= '0;
       check_block    <= '0;
       check_live     <= '0;
@@ -504,6 +555,9 @@ module packet_engine
           duplicate    <= request_sequence == last_sequence;
           seq_newer    <= newer(request_sequence, last_sequence);
           first_block  <= block_of(address);
+          op_open      <= opcode == OP_OPEN;
+          op_write     <= opcode == OP_WRITE;
+          op_repeat    <= opcode == OP_READ_REP;
           state        <= REQUEST;
         end
 
@@ -513,7 +567,7 @@ module packet_engine
           state        <= SEND;
           if (malformed) begin
             reply_status <= ST_BAD_REQ;
-          end else if (opcode == OP_OPEN && open_newer) begin
+          end else if (op_open && open_newer) begin
             session_open   <= 1'b1;
             session_id     <= request_session;
             session_mac    <= src_mac;
@@ -530,7 +584,7 @@ module packet_engine
             reply_cached   <= 1'b1;
             reply_data     <= cache_opcode == OP_READ || cache_opcode == OP_READ_REP;
             reply_area     <= cache_area;
-          end else if (opcode == OP_OPEN) begin
+          end else if (op_open) begin
             reply_status <= ST_SESSION;
           end else if (!seq_newer) begin
             reply_status <= ST_STALE;
@@ -557,10 +611,10 @@ module packet_engine
           check_low     <= check_address[12:0];
           check_wrapped <= check_carry;
           if (check_live[1]) begin
-            if (!address_valid(check_block, check_low, opcode == OP_WRITE) ||
+            if (!address_valid(check_block, check_low, op_write) ||
                 check_block != first_block || check_wrapped)
               check_failed <= 1'b1;
-            if (check_block == 3'd5 && (opcode == OP_WRITE || check_low[12:10] != 3'd0))
+            if (check_block == 3'd5 && (op_write || check_low[12:10] != 3'd0))
               needs_core <= 1'b1;
             if (check_block == 3'd6) needs_sdram <= 1'b1;
           end
@@ -572,7 +626,7 @@ module packet_engine
         end
 
         VERDICT: begin
-          state <= (opcode == OP_WRITE) ? FETCH : ADDRESS;
+          state <= op_write ? FETCH : ADDRESS;
           if (check_failed) begin
             reply_status <= ST_BAD_ADDR;
             state        <= SEND;
@@ -591,9 +645,9 @@ module packet_engine
 
         ADDRESS: begin
           bus_req   <= 1'b1;
-          bus_we    <= opcode == OP_WRITE;
+          bus_we    <= op_write;
           bus_addr  <= word_address;
-          bus_wdata <= (opcode == OP_WRITE) ? write_word : '0;
+          bus_wdata <= op_write ? write_word : '0;
           state     <= ACCESS;
         end
 
@@ -602,19 +656,19 @@ module packet_engine
             if (!bus_ok) begin
               reply_status <= ST_NOT_READY;
               state        <= SEND;
-            end else if (word == {1'b0, count}) begin
+            end else if (word_last) begin
               state <= ACCEPT;
             end else begin
               word  <= word + 1'b1;
               part  <= '0;
-              state <= (opcode == OP_WRITE) ? FETCH : ADDRESS;
+              state <= op_write ? FETCH : ADDRESS;
             end
           end
 
         // the executed request becomes the cached response
         ACCEPT: begin
           last_sequence  <= request_sequence;
-          reply_data     <= opcode != OP_WRITE;
+          reply_data     <= !op_write;
           reply_area     <= !cache_area;
           cache_area     <= !cache_area;
           cache_opcode   <= opcode;
@@ -638,8 +692,10 @@ module packet_engine
 
         // one payload byte per cycle, two cycles behind the memory reads
         STREAM: begin
-          reply_held  <= reply_byte;
-          reply_later <= reply_held;
+          reply_held       <= reply_byte;
+          cache_held       <= cache_byte;
+          reply_from_cache <= !below(32'(stream_count), 20);
+          reply_later      <= reply_from_cache ? cache_held : reply_held;
           if (stream_count[10:1] != 10'd0) begin
             tx_valid <= 1'b1;
             tx_data  <= stream_icmp ? rx_stored : reply_later;
@@ -689,7 +745,7 @@ module packet_engine
   );
 
   // response cache, two areas of 256 words so that a failed burst keeps the cached one
-  assign cache_we    = state == ACCESS && bus_ack && bus_ok && opcode != OP_WRITE;
+  assign cache_we    = state == ACCESS && bus_ack && bus_ok && !op_write;
   assign cache_waddr = {!cache_area, word[7:0]};
   assign cache_re    = state == STREAM && !below(32'(stream_count), 18) && stream_count[1:0] == 2'd2;
   assign cache_raddr = {reply_area, 8'(stream_count[10:2] - 9'd4)};

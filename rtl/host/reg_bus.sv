@@ -90,7 +90,8 @@ module reg_bus
   logic [25:2] pending_addr;
   logic [31:0] pending_wdata;
   logic [2:0]  pending_block;
-  logic [8:0]  index;
+  logic [8:0]  index, init_address;
+  logic [31:0] init_value;
   logic [9:0]  timer;
   logic        replay_pending;
   logic [7:0]  replay_index;
@@ -142,11 +143,13 @@ module reg_bus
   logic        host_copy;
 
   // Decode the masks a cycle after the request is taken and act on it a cycle later,
-  // to keep the decode off the path into the master copy memory.
+  // to keep the decode off the path into the master copy memory. The host mask is
+  // taken with the request, from the page bits, which name the block of every host
+  // page, and the block check follows a cycle later.
   always_ff @(posedge clk) begin
     setting_keep <= setting_mask(setting);
-    host_mask    <= host_keep(pending_block, pending_addr[7:2]);
-    host_copy    <= pending_block <= 3'd4 && host_keep(pending_block, pending_addr[7:2]) != 32'd0;
+    if (bus_req) host_mask <= host_keep(bus_addr[10:8], bus_addr[7:2]);
+    host_copy    <= pending_block <= 3'd4 && host_mask != 32'd0;
   end
 
   // Read-only host registers. The source is decoded into one flag per register a cycle
@@ -242,6 +245,42 @@ module reg_bus
 
   always_ff @(posedge clk) page_value <= page_selected;
 
+  // Decode the host register writes the same way, one flag per register a cycle after
+  // the request is taken, so the write enables of the wide settings are a single gate.
+  logic        write_control, write_ip, write_mac_high, write_mac_low, write_event_port;
+  logic        write_recovery, write_tolerance, write_skew, write_delay;
+  logic        write_capture_control, write_capture_post;
+  logic [31:0] write_trim;
+  logic        read_latch_high, read_flags;
+
+  logic        host_page, host_write, host_read;
+
+  assign host_page  = pending_block != 3'd5 && pending_block != 3'd6;
+  assign host_write = host_page && pending_we;
+  assign host_read  = host_page && !pending_we;
+
+  always_ff @(posedge clk) begin
+    read_latch_high       <= host_read && pending_addr[10:2] == 9'h043;
+    read_flags            <= host_read && pending_addr[10:2] == 9'h045;
+    write_control         <= host_write && pending_addr[10:2] == 9'h003;
+    write_ip              <= host_write && pending_addr[10:2] == 9'h004;
+    write_mac_high        <= host_write && pending_addr[10:2] == 9'h005;
+    write_mac_low         <= host_write && pending_addr[10:2] == 9'h006;
+    write_event_port      <= host_write && pending_addr[10:2] == 9'h007;
+    write_recovery        <= host_write && pending_addr[10:2] == 9'h00A;
+    write_tolerance       <= host_write && pending_addr[10:2] == 9'h040;
+    write_skew            <= host_write && pending_addr[10:2] == 9'h041;
+    write_delay           <= host_write && pending_addr[10:2] == 9'h04A;
+    write_capture_control <= host_write && pending_addr[10:2] == 9'h100;
+    write_capture_post    <= host_write && pending_addr[10:2] == 9'h101;
+    for (int i = 0; i < 32; i++)
+      write_trim[i] <= host_write && pending_addr[10:2] == 9'h080 + 9'(i);
+  end
+
+  // serve a request as it leaves IDLE
+  logic serve;
+  assign serve = state == IDLE && pending;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state           <= INIT;
@@ -251,7 +290,7 @@ module reg_bus
       pending_addr    <= '0;
       pending_block   <= '0;
       pending_wdata   <= '0;
-      index           <= '0;
+      index           <= 9'd1;
       timer           <= '0;
       replay_pending  <= 1'b0;
       replay_index    <= '0;
@@ -309,7 +348,7 @@ module reg_bus
         // load the reset values into the master copies
         INIT: begin
           index <= index + 1'b1;
-          if (index == 9'd511) state <= IDLE;
+          if (init_address == 9'd511) state <= IDLE;
         end
 
         IDLE:
@@ -339,24 +378,6 @@ module reg_bus
               end
               default: begin
                 state <= (host_copy && !pending_we) ? MASTER_WAIT : HOST;
-                if (!pending_we && pending_addr[10:2] == 9'h043) latch_low <= pps_latch[31:0];
-                if (!pending_we && pending_addr[10:2] == 9'h045) pps_flags <= pps_flag_set;
-                if (pending_we)
-                  case (pending_addr[10:2])
-                    9'h003: control_pulse   <= pending_wdata[4:0];
-                    9'h004: station_ip      <= pending_wdata;
-                    9'h005: station_mac[47:32] <= pending_wdata[15:0];
-                    9'h006: station_mac[31:0]  <= pending_wdata;
-                    9'h007: event_port      <= pending_wdata[15:0];
-                    9'h00A: auto_recovery   <= pending_wdata[0];
-                    9'h040: pps_tolerance   <= pending_wdata[15:0];
-                    9'h041: pps_skew        <= pending_wdata[7:0];
-                    9'h04A: pps_delay       <= {pending_wdata[14:8], 1'b0, pending_wdata[6:0]};
-                    9'h100: capture_control <= pending_wdata[1:0];
-                    9'h101: capture_post    <= pending_wdata;
-                    default:
-                      if (pending_addr[10:7] == 4'b0100) lane_trim[pending_addr[6:2]] <= pending_wdata[7:0];
-                  endcase
               end
             endcase
           end else if (replay_pending) begin
@@ -429,28 +450,57 @@ module reg_bus
 
         default: state <= IDLE;
       endcase
+
+      // host register writes and the reads that act
+      if (serve) begin
+        if (read_latch_high)       latch_low          <= pps_latch[31:0];
+        if (read_flags)            pps_flags          <= pps_flag_set;
+        if (write_control)         control_pulse      <= pending_wdata[4:0];
+        if (write_ip)              station_ip         <= pending_wdata;
+        if (write_mac_high)        station_mac[47:32] <= pending_wdata[15:0];
+        if (write_mac_low)         station_mac[31:0]  <= pending_wdata;
+        if (write_event_port)      event_port         <= pending_wdata[15:0];
+        if (write_recovery)        auto_recovery      <= pending_wdata[0];
+        if (write_tolerance)       pps_tolerance      <= pending_wdata[15:0];
+        if (write_skew)            pps_skew           <= pending_wdata[7:0];
+        if (write_delay)           pps_delay          <= {pending_wdata[14:8], 1'b0, pending_wdata[6:0]};
+        if (write_capture_control) capture_control    <= pending_wdata[1:0];
+        if (write_capture_post)    capture_post       <= pending_wdata;
+        for (int i = 0; i < 32; i++)
+          if (write_trim[i]) lane_trim[i] <= pending_wdata[7:0];
+      end
     end
 
-  // master copies
+  // Look the reset values up a cycle ahead of their write. The index starts at 1, so
+  // the first value is the reset value of the lookup register.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      init_address <= '0;
+      init_value   <= setting_reset(8'd0);
+    end else begin
+      init_address <= index;
+      init_value   <= index[8] ? host_reset(index[7:5], index[4:0]) : setting_reset(index[7:0]);
+    end
+
+  // Master copies. The write address and data follow host_copy alone, because
+  // they only matter when the write enable picks the same source.
   always_comb begin
     master_we    = 1'b0;
-    master_waddr = {1'b0, setting};
-    master_wdata = masked;
+    master_waddr = host_copy ? {1'b1, pending_block, pending_addr[6:2]} : {1'b0, setting};
+    master_wdata = host_copy ? pending_wdata & host_mask : masked;
     if (state == INIT) begin
       master_we    = 1'b1;
-      master_waddr = index;
-      master_wdata = index[8] ? host_reset(index[7:5], index[4:0]) : setting_reset(index[7:0]);
+      master_waddr = init_address;
+      master_wdata = init_value;
     end else if (state == IDLE && pending && pending_we && host_copy) begin
       master_we    = 1'b1;
-      master_waddr = {1'b1, pending_block, pending_addr[6:2]};
-      master_wdata = pending_wdata & host_mask;
     end else if (state == IDLE && pending && pending_we && pending_block == 3'd5 &&
                  pending_addr[12:10] == 3'd0 && core_ready && setting != CORE_COMMAND_INDEX) begin
       master_we = 1'b1;
     end
   end
 
-  assign master_re    = (state == IDLE && pending) || (state == IDLE && replay_pending);
+  assign master_re    = state == IDLE && (pending ? !pending_we : replay_pending);
   always_comb begin
     master_raddr = {1'b0, replay_index};
     if (state == IDLE && pending)
@@ -459,7 +509,8 @@ module reg_bus
 
   always_ff @(posedge clk) master_stored <= master_rdata;
 
-  mem_sdp #(.WIDTH(32), .DEPTH(512)) master_copy (
+  // A write reads nothing, so a read never meets a write and the memory needs no bypass.
+  mem_sdp #(.WIDTH(32), .DEPTH(512), .COLLISION_FREE(1'b1)) master_copy (
     .clk(clk), .we(master_we), .waddr(master_waddr), .wdata(master_wdata),
     .re(master_re), .raddr(master_raddr), .rdata(master_rdata)
   );

@@ -91,9 +91,26 @@ module second_counter #(
 
   assign elapsed_next = elapsed + 1'b1;
 
+  // Prepare the fill-in count a cycle early. A fill-in needs settle at 0, so neither
+  // the count nor the interval was set in the cycle before, and the count has moved on
+  // by exactly one.
+  logic [27:0] fill_elapsed;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) fill_elapsed <= '0;
+    else        fill_elapsed <= elapsed + 28'd2 - interval;
+
+  // Advance the second count a cycle after the decision, to keep the decision off the
+  // enable of the wide counter.
+  logic second_tick;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)           second_count <= '0;
+    else if (second_tick) second_count <= second_count + 1'b1;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      second_count <= '0;
+      second_tick  <= 1'b0;
       running      <= 1'b0;
       elapsed      <= '0;
       interval     <= 28'(NOMINAL);
@@ -104,14 +121,15 @@ module second_counter #(
       ignored      <= '0;
       settle       <= '0;
     end else begin
-      elapsed   <= elapsed_next;
-      gap_timer <= gap_timer + 1'b1;
+      second_tick <= 1'b0;
+      elapsed     <= elapsed_next;
+      gap_timer   <= gap_timer + 1'b1;
       if (settle != 2'd0) settle <= settle - 1'b1;
 
       if (!running) begin
         if (pulse_delay[1]) begin
           running      <= 1'b1;
-          second_count <= second_count + 1'b1;
+          second_tick  <= 1'b1;
           elapsed      <= 28'd3;
           window       <= 28'(tolerance);
           settle       <= 2'd3;
@@ -121,7 +139,7 @@ module second_counter #(
         // Every restart of the count also sets settle, which holds off acceptance for three
         // cycles, so the count of a cycle earlier is the late count minus one.
         if (!missed) interval <= elapsed_later;
-        second_count <= second_count + 1'b1;
+        second_tick  <= 1'b1;
         elapsed      <= 28'd3;
         window       <= 28'(tolerance);
         missed       <= 1'b0;
@@ -133,7 +151,7 @@ module second_counter #(
         gap_second <= gap_late - 28'd1;
         if (ignored != 2'd3) ignored <= ignored + 1'b1;
         if (ignored >= 2'd2 && spread_ok && first_ok && second_ok) begin
-          if (half_passed) second_count <= second_count + 1'b1;
+          if (half_passed) second_tick <= 1'b1;
           interval <= gap_late - 28'd1;
           elapsed  <= 28'd3;
           window   <= 28'(tolerance);
@@ -143,8 +161,8 @@ module second_counter #(
         end
       end else if (overdue && settle == 2'd0) begin
         // fill in a missing second and widen the window
-        second_count <= second_count + 1'b1;
-        elapsed      <= elapsed_next - interval;
+        second_tick  <= 1'b1;
+        elapsed      <= fill_elapsed;
         window       <= window + 28'(tolerance);
         missed       <= 1'b1;
         settle       <= 2'd3;

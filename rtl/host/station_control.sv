@@ -59,6 +59,7 @@ module station_control (
   logic [1:0]  sides;
   logic [20:0] timer;
   logic        was_armed;
+  logic        recovery_started;
   logic        left_lost, right_lost, pll_lost, tag_lost;
 
   sync_bits #(.WIDTH(9)) monitor_sync (
@@ -126,6 +127,7 @@ module station_control (
       loss            <= 1'b0;
       recovering      <= 1'b0;
       recovery_count  <= '0;
+      recovery_started <= 1'b0;
     end else begin
       replay_start    <= 1'b0;
       loss            <= 1'b0;
@@ -135,7 +137,10 @@ module station_control (
       pll_seen        <= pll_sync;
       timer           <= timer + 1'b1;
 
-      if (clear_counters) recovery_count <= '0;
+      // count a recovery a cycle after it starts, to keep the decision off the counter
+      recovery_started <= 1'b0;
+      if (clear_counters)   recovery_count <= '0;
+      if (recovery_started) recovery_count <= recovery_count + 1'b1;
 
       case (state)
         // hold and reset the core, then train the sides that need it; the flush keeps the
@@ -219,8 +224,8 @@ module station_control (
             sides          <= {right_lost || tag_lost || left_lost, left_lost};
             if (auto_recovery) begin
               recovering     <= 1'b1;
-              recovery_count <= recovery_count + 1'b1;
-              state          <= START;
+              recovery_started <= 1'b1;
+              state            <= START;
             end else begin
               state <= HELD;
             end
@@ -244,8 +249,8 @@ module station_control (
             state <= START;
           end else if (auto_recovery) begin
             recovering     <= 1'b1;
-            recovery_count <= recovery_count + 1'b1;
-            sides          <= 2'b11;
+            recovery_started <= 1'b1;
+            sides            <= 2'b11;
             state          <= START;
           end
 
