@@ -64,14 +64,16 @@ Runs outside CI:
 
 ## Status
 
-Figures below come from commit d332e7d unless a line names another run.
-The tests passed with `make -j15 test` on the integrated tree, and the
-whole-design synthesis and pack are those of commit 360217e, whose RTL
-is the same. The out-of-context figures come from `make full`'s
-out-of-context targets on commit d332e7d (`runs/area-pass.md` lists each
-unit's figures before and after the area pass). The design is built at
-full size: eight channels, 64 bins, 256-tap prototypes, eight beams,
-four event buffers and the full clock rates.
+Figures below come from commit 03ff398 unless a line names another run.
+The tests passed with `make -j15 test` on that tree. Its pack needs
+75,754 logic cells. The place-and-route record comes from the netlist of
+commit 360217e (75,656 cells), before the host timing change. The
+out-of-context figures come from `make full`'s out-of-context targets on
+commit d332e7d, and for the host side on commit 03ff398
+(`runs/area-pass.md` lists each unit's figures before and after the area
+pass). The design is built at full size: eight channels, 64 bins,
+256-tap prototypes, eight beams, four event buffers and the full clock
+rates.
 
 What is met:
 
@@ -84,8 +86,8 @@ What is met:
   pass (`make model`, 19 passed, 0 failed, `doc/protocol_models.rst`).
 - Every unit testbench passes against the model or its own specification
   reference.
-- The whole design synthesizes, packs and fits: 75,656 of 83,640 logic
-  cells (90%), 60,873 flip-flops, 202 of 208 DP16KD and 152 of 156
+- The whole design synthesizes, packs and fits: 75,754 of 83,640 logic
+  cells (90%), 61,038 flip-flops, 202 of 208 DP16KD and 152 of 156
   multipliers. Every port has its pin and I/O standard (122 ports, 12
   clocks constrained).
 - The core-level bench passes all 21 checks, including contiguous
@@ -108,7 +110,8 @@ placement (seed 1) are 48.2 MHz for the 60 MHz core clock, 59.9 and
 clock. Routing did not finish on any seed, so there is no routed fmax,
 hold result or worst-path report (known issue 1).
 
-Out of context (seed 1, commit d332e7d, `make full`):
+Out of context (seed 1, `make full`, commit d332e7d and for the host side
+commit 03ff398):
 
 | Unit | Target | Fmax | Logic cells (COMB) | Estimate (LUTs) |
 |---|---|---|---|---|
@@ -119,7 +122,7 @@ Out of context (seed 1, commit d332e7d, `make full`):
 | Trigger and event memory | 80 MHz | 105.3 MHz | 2,024 | 1,800 |
 | Core registers | 80 MHz | 254.3 MHz | 768 | |
 | Lane logic, one side | 180 MHz | 189.3 MHz | 2,545 | 1,800 |
-| Host side | 166 MHz | 132.3 MHz | 6,120 | 2,600 |
+| Host side | 166 MHz | 148.3 MHz | 6,145 | 2,600 |
 
 ## Known issues
 
@@ -127,9 +130,9 @@ Missed targets, failing tests and parts not yet built, each with its
 reason:
 
 1. **Routing does not finish.** The design places on all four seeds of
-   `make pnr`, but after about 50 minutes of routing each seed still had
-   185,000 to 216,000 of its 330,600 arcs to route, and each thousand
-   router iterations took longer. Congestion is spread over the whole
+   `make pnr`, but after about two hours of routing each seed still had
+   126,000 to 165,000 of its 330,600 arcs to route, and the runs were
+   stopped. Congestion is spread over the whole
    device, because 90% of the logic cells and 97% of the block RAMs and
    multipliers are used (`runs/pnr-full.md`, attempt 2). There is
    therefore no routed fmax, hold result, worst-path report or bitstream,
@@ -144,8 +147,11 @@ reason:
    carry 17 to 22-bit words, and the flagger and the beamformer (about
    8,500 each). Block RAM is at 202 of 208 and multipliers at 152 of
    156, so little logic can move into either.
-3. **Host logic** reaches 132.3 MHz of its 166 MHz out-of-context target,
-   which leaves 6% over the 125 MHz host clock (`make ooc-host`).
+3. **Host logic** reaches 148.3 MHz on seed 1 and 131.6 MHz on seed 2
+   of its 166 MHz out-of-context target (`make ooc-host`). About a
+   hundred endpoints fail, spread over the host side and mostly routing
+   delay. The worst path runs from the event streamer's phase registers
+   and its payload-length comparison into the transmit byte.
 4. **Multiplier count.** The banks use 16 multipliers each, against 14
    in the architecture and 12 in the requirements' table, to save kernel
    logic. The total of 152 stays within the device's 156.

@@ -142,19 +142,20 @@ core grey.
 ![placement](placement-360217e.png)
 
 Routing did not finish. The router ran on all four seeds, and the
-arcs left to route fell only slowly while each thousand router
-iterations took longer:
+arcs left to route fell only slowly:
 
 | Seed | SA placement (s) | Router time (s) | Iterations | Arcs left of about 330,600 |
 |---|---|---|---|---|
-| 1 | 851 | 3,138 | 387,000 | 184,203 |
-| 2 | 1,032 | 2,852 | 294,000 | 215,758 |
-| 3 | 1,137 | 2,822 | 431,000 | 205,051 |
-| 4 | 1,044 | 2,836 | 342,000 | 215,208 |
+| 1 | 851 | 7,685 | 667,000 | 126,353 |
+| 2 | 1,032 | 7,467 | 532,000 | 159,473 |
+| 3 | 1,137 | 7,371 | 762,000 | 154,100 |
+| 4 | 1,044 | 7,508 | 650,000 | 165,120 |
 
-The figures are the router's last progress lines when this record was
-written. The runs were still going and are not expected to finish
-within hours at this rate.
+The figures are the router's last progress lines when the runs were
+stopped, after about two hours of routing. In its last 24 minutes seed 1
+routed about 16 arcs a second net, so at that rate it would have
+needed about two more hours. `pnr/summary.py` then reported every seed as failed with no
+timing report, as it must.
 
 Two runs of an equivalent netlist (the same cell counts, synthesized
 from a copy of the working tree taken shortly before commit 360217e)
@@ -180,3 +181,12 @@ from the architecture: for example fewer kernel multipliers per engine
 through a different commutator order.
 Floorplanning the lane logic next to its bridge block RAMs and the host
 next to its pins should help the estimates above.
+
+Of the 75,656 packed cells, 5,844 are the 2,922 CCU2 cells that
+nextpnr's packer adds to carry chains in this netlist (counted in the
+packed netlist of `--pack-only --write`): 1,461 feed-out cells that bring
+a carry output to logic, 843 feed-in cells for a carry input of 0, 572
+for a carry input of 1 and 46 for a signal. A carry mapping that starts
+each chain in its own first half-cell and ends it in a spare half-cell
+would save part of them where the chain has an odd number of bits. It
+was not tried.
