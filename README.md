@@ -108,7 +108,7 @@ Place and route (`make pnr`, netlist of commit 360217e,
 placement (seed 1) are 48.2 MHz for the 60 MHz core clock, 59.9 and
 71.7 MHz for the 135 MHz lane clocks and 55.6 MHz for the 125 MHz host
 clock. Routing did not finish on any seed, so there is no routed fmax,
-hold result or worst-path report (known issue 1).
+hold result or worst-path report (first known issue below).
 
 Out of context (seed 1, `make full`, commit d332e7d and for the host side
 commit 03ff398):
