@@ -13,7 +13,13 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 
 echo "ooc: synthesizing $top"
-yosys -q -l "$out/yosys.log" -p "read_slang ${sources[*]} --top $top; synth_ecp5 -top $top -nowidelut -cmp2softlogic -json $out/$top.json; tee -o $out/utilization.txt stat"
+# the same flow as syn/synth.sh, with the project's carry-chain mapping
+alu_map=$(dirname "$0")/../syn/ccu2c_alu_map.v
+opts="-top $top -nowidelut -cmp2softlogic"
+yosys -q -l "$out/yosys.log" -p "read_slang ${sources[*]} --top $top; synth_ecp5 $opts -run begin:map_gates; \
+  techmap -map +/techmap.v -map $alu_map; opt -fast; \
+  synth_ecp5 $opts -run map_ffs: -json $out/$top.json; tee -o $out/utilization.txt stat"
+"${PYTHON:-/usr/bin/python3}" "$(dirname "$0")/../syn/release_cin.py" "$out/$top.json" | sed 's/^/ooc: /'
 
 echo "ooc: placing and routing $top at $freq MHz, seed $seed"
 start=$(date +%s)

@@ -7,7 +7,9 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 
 # skip the run when no input changed
-hash=$(cat "$0" "$@" | sha256sum | cut -d' ' -f1)
+alu_map=$(dirname "$0")/ccu2c_alu_map.v
+release=$(dirname "$0")/release_cin.py
+hash=$(cat "$0" "$alu_map" "$release" "$@" | sha256sum | cut -d' ' -f1)
 if [ -f "$out/station_top.json" ] && [ "$(cat "$out/inputs.sha256" 2>/dev/null)" = "$hash" ]; then
   echo "synth: inputs unchanged, keeping $out/station_top.json"
   exit 0
@@ -16,7 +18,14 @@ rm -f "$out/inputs.sha256"
 
 echo "synth: reading $# files and mapping to ECP5"
 start=$(date +%s)
-yosys -q -l "$out/yosys.log" -p "read_slang $* --top station_top; synth_ecp5 -top station_top -nowidelut -cmp2softlogic -json $out/station_top.json; tee -q -o $out/utilization.txt stat"
+# synth_ecp5 runs in two parts around its gate mapping, which here takes the
+# project's carry-chain mapping (syn/ccu2c_alu_map.v) instead of the stock one
+opts="-top station_top -nowidelut -cmp2softlogic"
+yosys -q -l "$out/yosys.log" -p "read_slang $* --top station_top; synth_ecp5 $opts -run begin:map_gates; \
+  techmap -map +/techmap.v -map $alu_map; opt -fast; \
+  synth_ecp5 $opts -run map_ffs: -json $out/station_top.json; tee -q -o $out/utilization.txt stat"
+# free the carry-chain ends that nextpnr would otherwise feed (see the script)
+"${PYTHON:-/usr/bin/python3}" "$release" "$out/station_top.json" | sed 's/^/synth: /'
 echo "synth: done in $(( $(date +%s) - start )) s"
 
 # report an ABC abort, which yosys only warns about
