@@ -43,9 +43,15 @@ module _70_station_ccu2c_alu (A, B, CI, BI, X, Y, CO);
   // Narrow adders go to plain logic, as in the stock flow
   wire _TECHMAP_FAIL_ = Y_WIDTH <= 4;
 
-  // Whether CI is a constant, and which (bit pairs of 2'b00 / 2'b01 = const)
+  // Whether CI and BI are constants, and their values
   parameter _TECHMAP_CONSTMSK_CI_ = 0;
   parameter _TECHMAP_CONSTVAL_CI_ = 0;
+  parameter _TECHMAP_CONSTMSK_BI_ = 0;
+  parameter _TECHMAP_CONSTVAL_BI_ = 0;
+  localparam CI_CONST = _TECHMAP_CONSTMSK_CI_ != 0;
+  localparam BI_CONST = _TECHMAP_CONSTMSK_BI_ != 0;
+  localparam CI_VAL   = _TECHMAP_CONSTVAL_CI_ != 0;
+  localparam BI_VAL   = _TECHMAP_CONSTVAL_BI_ != 0;
 
   (* force_downto *) wire [Y_WIDTH-1:0] a_ext, b_ext;
   \$pos #(.A_SIGNED(A_SIGNED), .A_WIDTH(A_WIDTH), .Y_WIDTH(Y_WIDTH)) a_pos (.A(A), .Y(a_ext));
@@ -53,37 +59,67 @@ module _70_station_ccu2c_alu (A, B, CI, BI, X, Y, CO);
 
   (* force_downto *) wire [Y_WIDTH-1:0] bb = BI ? ~b_ext : b_ext;
 
-  localparam HALVES = Y_WIDTH + 1;             // generator and one per bit
+  // Low-bit form: with CI and BI constant and Y_WIDTH even, bit 0 leaves the
+  // chain. Its sum is plain logic, and the generator half makes its carry,
+  // maj(A[0], BB[0], CI), from A[0] and B[0] on its LUT2. The chain is then
+  // one half shorter, which saves the cell that an even width would add.
+  localparam LOW    = (CI_CONST && BI_CONST && (Y_WIDTH % 2) == 0) ? 1 : 0;
+  localparam HALVES = Y_WIDTH + 1 - LOW;       // generator and one per bit
   localparam CELLS  = (HALVES + 1) / 2;
   localparam SPARE  = (HALVES % 2) == 1;       // last cell has a free half
 
-  // Per-half LUT inputs and outputs; half p sits in cell p/2, half p%2
+  // Per-half LUT inputs and outputs; half p sits in cell p/2, half p%2;
+  // bit i sits in half i + 1 - LOW
   (* force_downto *) wire [2*CELLS-1:0] ha, hb, hc, hs;
   (* force_downto *) wire [CELLS-1:0] cout;
 
   // LUT contents: ripple-adder bit (propagate A^B^C over INIT[15:8], generate
-  // A over INIT[3:0]); generator of a constant 0 or 1, or of the signal on A;
-  // and the spare half, which passes its carry in to its sum output.
+  // A over INIT[3:0]); generator of a constant 0 or 1, of the signal on A, or
+  // of the carry out of bit 0 from A and B; and the spare half, which passes
+  // its carry in to its sum output.
   localparam [15:0] INIT_BIT    = 16'b1001_0110_1010_1010;
   localparam [15:0] INIT_GEN_0  = 16'h0000;
   localparam [15:0] INIT_GEN_1  = 16'h000F;
   localparam [15:0] INIT_GEN_A  = 16'h000A;
   localparam [15:0] INIT_PASS   = 16'h0000;
-  localparam CI_CONST = _TECHMAP_CONSTMSK_CI_ != 0;
-  localparam [15:0] INIT_GEN = !CI_CONST ? INIT_GEN_A :
-                               (_TECHMAP_CONSTVAL_CI_ != 0) ? INIT_GEN_1 : INIT_GEN_0;
 
-  assign ha[0] = CI_CONST ? 1'b0 : CI;
-  assign hb[0] = 1'b0;
-  assign hc[0] = 1'b0;
+  // generate LUT2 over (B, A) = (b[0], a[0]) for the carry out of bit 0
+  function [3:0] low_carry_lut;
+    input ci, bi;
+    integer idx;
+    reg av, bv;
+    begin
+      for (idx = 0; idx < 4; idx = idx + 1) begin
+        av = idx[0];
+        bv = idx[1] ^ bi;
+        low_carry_lut[idx] = ci ? (av | bv) : (av & bv);
+      end
+    end
+  endfunction
+  localparam [15:0] INIT_GEN_LOW = {12'h000, low_carry_lut(CI_VAL, BI_VAL)};
+
+  localparam [15:0] INIT_GEN = LOW ? INIT_GEN_LOW :
+                               !CI_CONST ? INIT_GEN_A :
+                               CI_VAL ? INIT_GEN_1 : INIT_GEN_0;
 
   genvar i, k;
   generate
-    for (i = 0; i < Y_WIDTH; i = i + 1) begin : bit_half
-      assign ha[i+1] = a_ext[i];
-      assign hb[i+1] = b_ext[i];
-      assign hc[i+1] = BI;
-      assign Y[i] = hs[i+1];
+    if (LOW) begin : gen_low
+      assign ha[0] = a_ext[0];
+      assign hb[0] = b_ext[0];
+      assign Y[0] = a_ext[0] ^ bb[0] ^ CI;
+      assign CO[0] = (a_ext[0] & bb[0]) | (CI & (a_ext[0] | bb[0]));
+    end else begin : gen_plain
+      assign ha[0] = CI_CONST ? 1'b0 : CI;
+      assign hb[0] = 1'b0;
+    end
+    assign hc[0] = 1'b0;
+
+    for (i = LOW; i < Y_WIDTH; i = i + 1) begin : bit_half
+      assign ha[i+1-LOW] = a_ext[i];
+      assign hb[i+1-LOW] = b_ext[i];
+      assign hc[i+1-LOW] = BI;
+      assign Y[i] = hs[i+1-LOW];
     end
     if (SPARE) begin : spare_half
       assign ha[HALVES] = 1'b0;
@@ -108,12 +144,13 @@ module _70_station_ccu2c_alu (A, B, CI, BI, X, Y, CO);
       end
     end
 
-    // Carry out of bit i leaves half i+1. A half-1 carry is the cell's COUT;
-    // a half-0 carry is inside the cell, so it is rebuilt from the carry
-    // into the bit, except for the top bit, which the spare half gives.
-    for (i = 0; i < Y_WIDTH; i = i + 1) begin : carry_out
-      if ((i + 1) % 2 == 1) begin : from_cout
-        assign CO[i] = cout[(i+1)/2];
+    // Carry out of bit i leaves half p = i + 1 - LOW. A half-1 carry is the
+    // cell's COUT; a half-0 carry is inside the cell, so it is rebuilt from
+    // the carry into the bit, except for the top bit, which the spare half
+    // gives.
+    for (i = LOW; i < Y_WIDTH; i = i + 1) begin : carry_out
+      if ((i + 1 - LOW) % 2 == 1) begin : from_cout
+        assign CO[i] = cout[(i+1-LOW)/2];
       end else if (SPARE && i == Y_WIDTH - 1) begin : from_spare
         assign CO[i] = hs[HALVES];
       end else begin : from_logic
