@@ -7,7 +7,7 @@ mkdir -p "$out"
 
 echo "place: seed $seed, static placer, no routing"
 start=$(date +%s)
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --seed "$seed" --no-route \
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --no-tmdriv --seed "$seed" --no-route \
   --json "$netlist" --lpf "$lpf" --write "$out/placed-$seed.json" -l "$out/nextpnr-$seed.log" \
   > /dev/null 2>&1 || true
 echo "place: done in $(( $(date +%s) - start )) s"

@@ -13,12 +13,15 @@ fi
 rm -f "$out/inputs.sha256"
 
 # Run one seed, keeping its log, report and run time even when timing
-# fails. A seed that runs past PNR_SECONDS is stopped and has no result.
+# fails. Placement is driven by wire length alone (--no-tmdriv): at this
+# fill the timing-driven placement left the router too congested to finish
+# (runs/pnr-full.md, attempts 2 and 3). Every clock is still constrained and
+# timed. A seed that runs past PNR_SECONDS is stopped and has no result.
 run_seed() {
   local seed=$1
   local start; start=$(date +%s)
   echo "pnr: seed $seed started"
-  timeout "${PNR_SECONDS:-14400}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --seed "$seed" \
+  timeout "${PNR_SECONDS:-14400}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --no-tmdriv --seed "$seed" \
     --json "$netlist" --lpf "$lpf" --report "$out/report-$seed.json" \
     --write "$out/routed-$seed.json" -l "$out/nextpnr-$seed.log" > /dev/null 2>&1 || true
   echo $(( $(date +%s) - start )) > "$out/seconds-$seed"
