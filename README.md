@@ -47,8 +47,9 @@ make test
 
 It lints the whole design, runs the reference model's tests, the unit
 testbenches and the core-level and top-level testbenches, checks the
-coefficient tables and the specification's derived figures, synthesizes
-the whole design with yosys and packs it for the device with nextpnr. It
+coefficient tables and the specification's derived figures, proves the
+carry-chain mapping, synthesizes the whole design with yosys and packs it
+for the device with nextpnr. It
 needs verilator, iverilog, yosys, nextpnr-ecp5 and ecppack on the PATH and
 Debian's python3-numpy, python3-scipy and python3-pytest, which `.ci/run`
 installs.
@@ -64,16 +65,17 @@ Runs outside CI:
 
 ## Status
 
-Figures below come from commit 03ff398 unless a line names another run.
-The tests passed with `make -j15 test` on that tree. Its pack needs
-75,754 logic cells. The place-and-route record comes from the netlist of
-commit 360217e (75,656 cells), before the host timing change. The
-out-of-context figures come from `make full`'s out-of-context targets on
-commit d332e7d, and for the host side on commit 03ff398
-(`runs/area-pass.md` lists each unit's figures before and after the area
-pass). The design is built at full size: eight channels, 64 bins,
-256-tap prototypes, eight beams, four event buffers and the full clock
-rates.
+Figures below come from commit 27f3aa9 unless a line names another run.
+The tests passed with `make -j6 test` on the flow of commit d56442c and
+with CI's clean clone on the final commit. The pack of commit 27f3aa9
+needs 70,664 logic cells. The place-and-route record is `make pnr` on
+the netlist of commit 27f3aa9 with the flow of commit f6bc071 (placement
+by wire length). The out-of-context figures come from `make full`'s
+out-of-context targets on commit f6bc071 (`runs/area-pass.md` lists each
+unit's figures before and after the area pass, and
+`runs/carry-mapping.md` the carry mapping that followed it). The design
+is built at full size: eight channels, 64 bins, 256-tap prototypes, eight
+beams, four event buffers and the full clock rates.
 
 What is met:
 
@@ -86,10 +88,14 @@ What is met:
   pass (`make model`, 19 passed, 0 failed, `doc/protocol_models.rst`).
 - Every unit testbench passes against the model or its own specification
   reference.
-- The whole design synthesizes, packs and fits: 75,754 of 83,640 logic
-  cells (90%), 61,038 flip-flops, 202 of 208 DP16KD and 152 of 156
+- The whole design synthesizes, packs and fits: 70,664 of 83,640 logic
+  cells (84%), 61,002 flip-flops, 202 of 208 DP16KD and 152 of 156
   multipliers. Every port has its pin and I/O standard (122 ports, 12
   clocks constrained).
+- The project's carry-chain mapping (`syn/ccu2c_alu_map.v`), which
+  removed the 2,922 feed cells that nextpnr added to carry chains, is
+  proved equal to yosys's `$alu` in 1,035 cases, and the proof finds
+  counterexamples in a deliberately broken copy (`make test-alu-map`).
 - The core-level bench passes all 21 checks, including contiguous
   windows with the continuous input high (silicon mode), and all 10
   top-level cases match the model byte for byte: a pulse on every
@@ -103,55 +109,59 @@ What is met:
 - Every core unit meets 80 MHz and the lane logic meets 180 MHz out of
   context (table below).
 
-Place and route (`make pnr`, netlist of commit 360217e,
-`runs/pnr-full.md`): every seed places the design. The estimates after
-placement (seed 1) are 48.2 MHz for the 60 MHz core clock, 59.9 and
-71.7 MHz for the 135 MHz lane clocks and 55.6 MHz for the 125 MHz host
-clock. Routing did not finish on any seed, so there is no routed fmax,
-hold result or worst-path report (first known issue below).
+Place and route (`runs/pnr-full.md`): every seed of attempts 2 and 3
+places the design. With timing-driven placement the router did not
+finish on any seed, at 90% fill (commit 360217e) or at 84 to 85%
+(commits d56442c and 27f3aa9). Placement by wire length (commit f6bc071)
+leaves about a fifth less wire, and its routing of the 27f3aa9 netlist
+is attempt 4 in `runs/pnr-full.md`. Until a seed finishes there is no
+routed fmax, hold result or worst-path report (first known issue below).
 
-Out of context (seed 1, `make full`, commit d332e7d and for the host side
-commit 03ff398):
+Out of context (seed 1, `make full`'s out-of-context targets, commit
+f6bc071; the logic cells are the packed TRELLIS_COMB count):
 
 | Unit | Target | Fmax | Logic cells (COMB) | Estimate (LUTs) |
 |---|---|---|---|---|
-| Analysis bank, one antenna | 80 MHz | 107.7 MHz | 5,178 | 3,600 |
-| Synthesis bank, one antenna | 80 MHz | 99.5 MHz | 6,068 | 3,600 |
-| RFI flagger, all eight channels | 80 MHz | 93.6 MHz | 8,524 | 7,200 |
-| Envelope beamformer | 80 MHz | 102.8 MHz | 8,479 | 7,000 |
-| Trigger and event memory | 80 MHz | 105.3 MHz | 2,024 | 1,800 |
+| Analysis bank, one antenna | 80 MHz | 103.9 MHz | 4,777 | 3,600 |
+| Synthesis bank, one antenna | 80 MHz | 93.9 MHz | 5,675 | 3,600 |
+| RFI flagger, all eight channels | 80 MHz | 92.8 MHz | 8,221 | 7,200 |
+| Envelope beamformer | 80 MHz | 111.5 MHz | 7,438 | 7,000 |
+| Trigger and event memory | 80 MHz | 101.4 MHz | 1,961 | 1,800 |
 | Core registers | 80 MHz | 254.3 MHz | 768 | |
-| Lane logic, one side | 180 MHz | 189.3 MHz | 2,545 | 1,800 |
-| Host side | 166 MHz | 148.3 MHz | 6,145 | 2,600 |
+| Lane logic, one side | 180 MHz | 188.1 MHz | 2,383 | 1,800 |
+| Host side | 166 MHz | 145.5 MHz | 5,873 | 2,600 |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its
 reason:
 
-1. **Routing does not finish.** The design places on all four seeds of
-   `make pnr`, but after about two hours of routing each seed still had
-   126,000 to 165,000 of its 330,600 arcs to route, and the runs were
-   stopped. Congestion is spread over the whole
-   device, because 90% of the logic cells and 97% of the block RAMs and
-   multipliers are used (`runs/pnr-full.md`, attempt 2). There is
-   therefore no routed fmax, hold result, worst-path report or bitstream,
-   and the estimates after placement miss the core, lane and host clocks.
-2. **Fill.** The design needs 90% of the logic cells, far above the
-   two-thirds fill (55,760 cells) at which the requirements ask the core
-   to close at 60 MHz, and every unit is above its estimate (table
-   above). The area pass (`runs/area-pass.md`) took the pack from 96,410
-   to 75,656 cells with exact outputs. The largest remaining units are
-   the four synthesis banks (about 24,300 cells) and the four analysis
-   banks (about 20,700), whose 16-point kernel products and butterflies
-   carry 17 to 22-bit words, and the flagger and the beamformer (about
-   8,500 each). Block RAM is at 202 of 208 and multipliers at 152 of
-   156, so little logic can move into either.
-3. **Host logic** reaches 148.3 MHz on seed 1 and 131.6 MHz on seed 2
-   of its 166 MHz out-of-context target (`make ooc-host`). About a
-   hundred endpoints fail, spread over the host side and mostly routing
-   delay. The worst path runs from the event streamer's phase registers
-   and its payload-length comparison into the transmit byte.
+1. **Routing does not finish.** With timing-driven placement, no seed of
+   `make pnr` finished routing at 90% fill (attempt 2, about two hours
+   of routing) or at 84 to 85% (attempt 3, stopped after about 40
+   minutes with 140,000 to 233,000 of about 325,000 arcs left), and the
+   router ripped up about a quarter of what it routed
+   (`runs/pnr-full.md`). Placement by wire length routes much faster
+   (attempt 4). Without a routed seed there is no routed fmax, hold
+   result, worst-path report or bitstream, and the estimates after
+   placement miss the core, lane and host clocks.
+2. **Fill.** The design needs 84% of the logic cells (70,664 at commit
+   27f3aa9), far above the two-thirds fill (55,760 cells) at which the
+   requirements ask the core to close at 60 MHz, and every unit is above
+   its estimate (table above). The area pass (`runs/area-pass.md`) took
+   the pack from 96,410 to 75,656 cells with exact outputs, and the carry
+   mapping (`runs/carry-mapping.md`) to 70,664. The largest remaining
+   units are the four synthesis banks (about 22,700 cells out of
+   context) and the four analysis banks (about 19,100), whose 16-point
+   kernel products and butterflies carry 17 to 22-bit words, and the
+   flagger (8,221) and the beamformer (7,438). Carry cells are 41% of the
+   logic cells. Block RAM is at 202 of 208 and multipliers at 152 of 156,
+   so little logic can move into either.
+3. **Host logic** reaches 145.5 MHz on seed 1 of its 166 MHz
+   out-of-context target (`make ooc-host`, commit f6bc071; 148.3 MHz at
+   commit 03ff398). The worst path runs from the packet engine's cache
+   read enable through the granted length and the cache byte into the
+   reply byte, seven LUT levels, about two-thirds of it routing.
 4. **Multiplier count.** The banks use 16 multipliers each, against 14
    in the architecture and 12 in the requirements' table, to save kernel
    logic. The total of 152 stays within the device's 156.

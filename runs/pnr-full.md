@@ -190,3 +190,42 @@ for a carry input of 1 and 46 for a signal. A carry mapping that starts
 each chain in its own first half-cell and ends it in a spare half-cell
 would save part of them where the chain has an odd number of bits. It
 was not tried.
+
+That reading of the feed-outs was wrong: they followed every chain,
+whether or not its carry was read. `runs/carry-mapping.md` has the cause
+and the mapping that removed them.
+
+## Attempt 3: carry mapping, timing-driven placement
+
+With the carry mapping of `runs/carry-mapping.md`, the netlist of commit
+d56442c packs into 71,519 logic cells (85%) and commit 27f3aa9 into
+70,664 (84%). Both were placed and routed with the flow of attempt 2
+(`--placer static`, timing-driven placement, router1, four seeds side by
+side). The runs were stopped by hand to make room for attempt 4.
+
+| Netlist | Seed | SA placement (s) | Routing (s) | Arcs left | Estimates after placement, core / lane left / lane right / host (MHz) |
+|---|---|---|---|---|---|
+| d56442c | 1 | 985 | 2,211 | 187,728 of 325,104 | 50.1 / 52.7 / 63.6 / 62.8 |
+| d56442c | 2 | 920 | 2,289 | 193,426 of 325,168 | 50.5 / 57.9 / 64.2 / 55.6 |
+| d56442c | 3 | 920 | 2,254 | 176,370 of 324,983 | 53.4 / 62.8 / 87.2 / 64.8 |
+| d56442c | 4 | 1,160 | 1,964 | 199,194 of 325,094 | 45.4 / 62.2 / 92.0 / 59.0 |
+| 27f3aa9 | 1 | 832 | 2,191 | 177,810 | 40.9 / 64.8 / 79.8 / 59.8 |
+| 27f3aa9 | 2 | 778 | 2,224 | 184,245 | 46.9 / 58.8 / 83.6 / 56.9 |
+| 27f3aa9 | 3 | 584 | 2,456 | 140,653 | 44.1 / 56.2 / 67.3 / 54.5 |
+| 27f3aa9 | 4 | 1,109 | 1,922 | 232,960 | 48.6 / 60.1 / 77.2 / 63.3 |
+
+Routing went faster than in attempt 2 (seed 1 of d56442c had 220,638
+arcs left after 1,306 s, against 249,628 after 1,207 s in attempt 2) but
+still too slowly to finish in a session, and the router ripped up about a
+quarter of the arcs it routed. The placer's wire-length figure at the
+end of annealing was 767,000 to 873,000 for these seeds.
+
+A run of the 27f3aa9 netlist with `--no-tmdriv` (placement by wire
+length alone, seed 1) ended its annealing at 683,669, about a fifth less
+wire, and its router had routed 150,000 arcs after 639 s with 10,873
+rip-ups, against 52,480 rip-ups after 1,132 s for timing-driven seed 1.
+The estimates after placement moved to 44.9 MHz for the core clock,
+73.6 and 73.1 MHz for the lane clocks and 45.0 MHz for the host clock.
+`pnr/pnr.sh` and `pnr/place.sh` therefore place by wire length from
+commit f6bc071 on. Every clock is still constrained and timed; the
+timing-driven placement did not meet any of the failing clocks either.
