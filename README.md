@@ -109,13 +109,17 @@ What is met:
 - Every core unit meets 80 MHz and the lane logic meets 180 MHz out of
   context (table below).
 
-Place and route (`runs/pnr-full.md`): every seed of attempts 2 and 3
-places the design. With timing-driven placement the router did not
-finish on any seed, at 90% fill (commit 360217e) or at 84 to 85%
-(commits d56442c and 27f3aa9). Placement by wire length (commit f6bc071)
-leaves about a fifth less wire, and its routing of the 27f3aa9 netlist
-is attempt 4 in `runs/pnr-full.md`. Until a seed finishes there is no
-routed fmax, hold result or worst-path report (first known issue below).
+Place and route (`make pnr` at commit f6bc071 on the netlist of commit
+27f3aa9, `runs/pnr-full.md`, attempt 4): every seed places the design,
+at 84% of the logic cells, 72% of the flip-flops and 97% of the block
+RAMs and multipliers. The best seed (1) routed all but about 17,500 of
+its 324,080 arcs within 90 minutes and then stalled there, ripping up
+and rerouting for hours; the other seeds routed far more slowly. So
+there is no routed fmax, hold result or worst-path report (first known
+issue below). The estimates after placement on seed 1 are 44.9 MHz for
+the 60 MHz core clock, 73.6 and 73.1 MHz for the 135 MHz lane clocks and
+45.0 MHz for the 125 MHz host clock. The placement of seed 1 is in
+`runs/placement-27f3aa9.png`.
 
 Out of context (seed 1, `make full`'s out-of-context targets, commit
 f6bc071; the logic cells are the packed TRELLIS_COMB count):
@@ -136,13 +140,16 @@ f6bc071; the logic cells are the packed TRELLIS_COMB count):
 Missed targets, failing tests and parts not yet built, each with its
 reason:
 
-1. **Routing does not finish.** With timing-driven placement, no seed of
-   `make pnr` finished routing at 90% fill (attempt 2, about two hours
-   of routing) or at 84 to 85% (attempt 3, stopped after about 40
-   minutes with 140,000 to 233,000 of about 325,000 arcs left), and the
-   router ripped up about a quarter of what it routed
-   (`runs/pnr-full.md`). Placement by wire length routes much faster
-   (attempt 4). Without a routed seed there is no routed fmax, hold
+1. **Routing does not finish.** On the netlist of commit 27f3aa9 (84% of
+   the logic cells), `make pnr` seed 1 routed about 95% of its arcs in
+   90 minutes and then stalled at about 17,500 arcs left; router2 on the
+   same placement also stalled at about 17,500 overused wires
+   (`runs/pnr-full.md`, attempt 4). With timing-driven placement no seed
+   came close, at 90% fill (attempt 2) or at 84 to 85% (attempt 3). The
+   congestion maps show the overuse spread over more than 20,000 nets and
+   the whole device, so the cause is fill (second issue); the high-fanout
+   reset and enable nets, which are routed in general routing, are the
+   worst single nets. Without a routed seed there is no routed fmax, hold
    result, worst-path report or bitstream, and the estimates after
    placement miss the core, lane and host clocks.
 2. **Fill.** The design needs 84% of the logic cells (70,664 at commit
@@ -222,6 +229,14 @@ reason:
       pulse detector's serial state, two beamformer enables), so a
       four-state simulation shows them unknown after reset until their
       first load.
+    - The carry-chain mapping is proved against yosys's CCU2C model, in
+      which the generate LUT reads `INIT[3:0]` over `A` and `B`. The
+      bit-0 form of even-width adders relies on that reading for `B`,
+      which neither the stock mapping nor nextpnr's own feed cells use;
+      no hardware was run here. `syn/release_cin.py` edits the netlist
+      after the proof (it frees a CIN only where the cell's propagate
+      LUT is zero, and unread COUTs), and that edit is checked by its
+      own conditions, not by the proof.
     - The time base reads the PPS tolerance setting one clock earlier in
       its spacing check than before, which matters only if a host write
       to the tolerance lands in those two clocks of a reacquisition.

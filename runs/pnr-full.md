@@ -229,3 +229,84 @@ The estimates after placement moved to 44.9 MHz for the core clock,
 `pnr/pnr.sh` and `pnr/place.sh` therefore place by wire length from
 commit f6bc071 on. Every clock is still constrained and timed; the
 timing-driven placement did not meet any of the failing clocks either.
+
+## Attempt 4: placement by wire length
+
+`make pnr` at commit f6bc071 on the netlist of commit 27f3aa9 (the
+synthesis stage found its inputs unchanged and kept that netlist): four
+seeds side by side, `--placer static --no-tmdriv`, router1, every clock
+constrained, without `--timing-allow-fail` or `--lpf-allow-unconstrained`.
+
+```
+Info: 	        TRELLIS_COMB:   70664/  83640    84%
+Info: 	          TRELLIS_FF:   61002/  83640    72%
+Info: 	        TRELLIS_RAMW:    1131/  10455    10%
+Info: 	              DP16KD:     202/    208    97%
+Info: 	          MULT18X18D:     152/    156    97%
+```
+
+| Seed | SA placement (s) | Wire length after annealing | Routing (s) | Arcs left of about 324,100 | Estimates after placement, core / lane left / lane right / host (MHz) |
+|---|---|---|---|---|---|
+| 1 | 579 | 683,446 | 5,835 | 18,214 | 44.9 / 73.6 / 73.1 / 45.0 |
+| 2 | 512 | 749,528 | 6,074 | 211,754 | 47.9 / 76.0 / 68.6 / 42.5 |
+| 3 | 584 | 715,605 | 5,111 | 323,346 | 50.2 / 109.8 / 52.1 / 36.8 |
+| 4 | 623 | 698,487 | 5,521 | 323,817 | 47.6 / 97.4 / 61.3 / 39.7 |
+
+`make place` (the same seed-1 placement without routing, 800 s) gives
+the picture below, coloured as in attempt 2: left lane logic blue, right
+lane logic dark blue, bridge reader green, host purple, analysis banks
+yellow, synthesis banks cyan, flagger red, beamformer light green,
+trigger and events brown, the rest of the core grey.
+
+![placement](placement-27f3aa9.png)
+
+The routing figures are the router's progress lines at about 00:00 on
+the day of the run, before the runs were stopped (the final figures are
+at the end of this section). Seed 1 routed quickly: 150,000 arcs in its
+first 640 s with few rip-ups, 77,000 arcs left after 1,700 s and 17,430
+after 5,230 s. From there the count of arcs left stayed between 17,400
+and 18,800 while the router kept ripping up and rerouting, each thousand
+arcs taking 200 to 400 s instead of 3 to 10 s. A second run of seed 1
+started 25 minutes earlier in a separate folder (same netlist, same
+options, the same router figures at the same step) was at 17,466 arcs
+left after 7,594 s of routing. Seeds 2 to 4 were slow from their first
+arcs (90 to 1,600 s per thousand arcs), although their wire length is
+close to seed 1's; the cause was not found.
+
+Router2 on the same placement (seed 1, `--router router2 --threads 4
+--router2-heatmap`) brought the overused wires from 82,778 after its
+second iteration to 17,436 at the tenth and then rose again (17,867 at
+the eleventh), as it did at 90% fill in attempt 2. Its congestion maps
+at the tenth iteration show:
+
+- the overuse spread over 20,661 nets; the 20 worst nets hold 769 of
+  35,448 overused wire-net pairs and the 1,000 worst 7,704;
+- the overused wires are general routing, mostly the two- and six-tile
+  spans (V02 3,891, H02 3,620, H06 2,284, V06 1,661) and the neighbour
+  wires (H01 1,471, V01 1,158);
+- the overuse spread over the whole core area with no single hot spot;
+  by unit, the flagger's nets hold 4,350 pairs, each of the busiest
+  banks about 3,600, the host's 3,318 (for about 6,000 cells) and the
+  beamformer's 2,307;
+- at the top of the net list the high-fanout control nets that are
+  routed in general routing rather than on a global network: the core's
+  synchronous event reset (4,690 flip-flop resets, the worst single
+  net), the core reset from the PLL lock (4,010), the bin number and the
+  register write data buses, and the core's sample enable (2,998 clock
+  enables).
+
+The cause is the fill: at 84% of the logic cells and 97% of the block
+RAMs and multipliers the general routing is short everywhere, and the
+router cannot settle the last five per cent of the arcs. There is still
+no routed fmax, hold result, worst-path report or bitstream.
+
+What could bring it through, in the order of expected gain:
+
+- fewer logic cells (the requirements' two-thirds fill is 55,760, about
+  15,000 cells below this netlist);
+- the five high-fanout reset and enable nets on spare global networks
+  (9 of 16 are free), through a buffer wrapper with a generic and an
+  ECP5 (DCCA) implementation, since nextpnr routes a DCCA output to
+  flip-flop reset and enable pins from the global network;
+- placement regions for the lane logic beside its bridge block RAMs and
+  for the host beside its pins, which would also help the estimates.
