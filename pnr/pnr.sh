@@ -16,12 +16,13 @@ rm -f "$out/inputs.sha256"
 # fails. Placement is driven by wire length alone (--no-tmdriv): at this
 # fill the timing-driven placement left the router too congested to finish
 # (runs/pnr-full.md, attempts 2 and 3). Every clock is still constrained and
-# timed. A seed that runs past PNR_SECONDS is stopped and has no result.
+# timed. A seed that runs past PNR_SECONDS (six hours by default; seed 1
+# of attempt 4 routed for more than three) is stopped and has no result.
 run_seed() {
   local seed=$1
   local start; start=$(date +%s)
   echo "pnr: seed $seed started"
-  timeout "${PNR_SECONDS:-14400}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --no-tmdriv --seed "$seed" \
+  timeout "${PNR_SECONDS:-21600}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --no-tmdriv --seed "$seed" \
     --json "$netlist" --lpf "$lpf" --report "$out/report-$seed.json" \
     --write "$out/routed-$seed.json" -l "$out/nextpnr-$seed.log" > /dev/null 2>&1 || true
   echo $(( $(date +%s) - start )) > "$out/seconds-$seed"

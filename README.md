@@ -60,7 +60,7 @@ Runs outside CI:
 |---|---|
 | `make full` | Full-rate PPS and second-counter runs, the longer top-level cases, out-of-context runs |
 | `make place` | Placement of seed 1 without routing, with the estimates and a placement picture |
-| `make pnr` | Full-size place and route on four seeds side by side |
+| `make pnr` | Full-size place and route on four seeds side by side, up to six hours per seed |
 | `make model` | Murphi model checks (needs the rumur package) |
 
 ## Status
@@ -112,13 +112,13 @@ What is met:
 Place and route (`make pnr` at commit f6bc071 on the netlist of commit
 27f3aa9, `runs/pnr-full.md`, attempt 4): every seed places the design,
 at 84% of the logic cells, 72% of the flip-flops and 97% of the block
-RAMs and multipliers. The best seed (1) routed all but about 17,500 of
-its 324,080 arcs within 90 minutes and then stalled there, ripping up
-and rerouting for hours; the other seeds routed far more slowly. So
-there is no routed fmax, hold result or worst-path report (first known
-issue below). The estimates after placement on seed 1 are 44.9 MHz for
-the 60 MHz core clock, 73.6 and 73.1 MHz for the 135 MHz lane clocks and
-45.0 MHz for the 125 MHz host clock. The placement of seed 1 is in
+RAMs and multipliers. The best seed (1) had routed all but 161 of its
+324,080 arcs after 3 h 18 min of routing, and was still ripping up and
+rerouting the last few hundred; the other seeds routed far more slowly.
+So there is no routed fmax, hold result or worst-path report yet (first
+known issue below). The estimates after placement on seed 1 are 44.9 MHz
+for the 60 MHz core clock, 73.6 and 73.1 MHz for the 135 MHz lane clocks
+and 45.0 MHz for the 125 MHz host clock. The placement of seed 1 is in
 `runs/placement-27f3aa9.png`.
 
 Out of context (seed 1, `make full`'s out-of-context targets, commit
@@ -140,18 +140,22 @@ f6bc071; the logic cells are the packed TRELLIS_COMB count):
 Missed targets, failing tests and parts not yet built, each with its
 reason:
 
-1. **Routing does not finish.** On the netlist of commit 27f3aa9 (84% of
-   the logic cells), `make pnr` seed 1 routed about 95% of its arcs in
-   90 minutes and then stalled at about 17,500 arcs left; router2 on the
-   same placement also stalled at about 17,500 overused wires
-   (`runs/pnr-full.md`, attempt 4). With timing-driven placement no seed
-   came close, at 90% fill (attempt 2) or at 84 to 85% (attempt 3). The
-   congestion maps show the overuse spread over more than 20,000 nets and
-   the whole device, so the cause is fill (second issue); the high-fanout
-   reset and enable nets, which are routed in general routing, are the
-   worst single nets. Without a routed seed there is no routed fmax, hold
-   result, worst-path report or bitstream, and the estimates after
-   placement miss the core, lane and host clocks.
+1. **Routing does not finish in the run time.** On the netlist of commit
+   27f3aa9 (84% of the logic cells), `make pnr` seed 1 routed 95% of its
+   324,080 arcs in 90 minutes, stalled near 17,500 arcs left for about
+   40 minutes, and then came down to 161 arcs left after 3 h 18 min of
+   routing, where it was still rerouting when the four-hour limit per
+   seed stopped it; seeds 2 to 4 routed far more slowly, for a reason
+   not found (`runs/pnr-full.md`, attempt 4). Router2 on the same
+   placement stalled at about 17,500 overused wires. With timing-driven
+   placement no seed came close, at 90% fill (attempt 2) or at 84 to 85%
+   (attempt 3). The congestion maps show the overuse spread over more
+   than 20,000 nets and the whole device, so the cause is fill (second
+   issue); the high-fanout reset and enable nets, routed in general
+   routing, are the worst single nets. Without a routed seed there is no
+   routed fmax, hold result, worst-path report or bitstream, and the
+   estimates after placement miss the core, lane and host clocks.
+   `pnr/pnr.sh` now allows six hours per seed.
 2. **Fill.** The design needs 84% of the logic cells (70,664 at commit
    27f3aa9), far above the two-thirds fill (55,760 cells) at which the
    requirements ask the core to close at 60 MHz, and every unit is above

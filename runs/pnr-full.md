@@ -260,18 +260,24 @@ trigger and events brown, the rest of the core grey.
 
 ![placement](placement-27f3aa9.png)
 
-The routing figures are the router's progress lines at about 00:00 on
-the day of the run, before the runs were stopped (the final figures are
-at the end of this section). Seed 1 routed quickly: 150,000 arcs in its
-first 640 s with few rip-ups, 77,000 arcs left after 1,700 s and 17,430
-after 5,230 s. From there the count of arcs left stayed between 17,400
-and 18,800 while the router kept ripping up and rerouting, each thousand
-arcs taking 200 to 400 s instead of 3 to 10 s. A second run of seed 1
-started 25 minutes earlier in a separate folder (same netlist, same
-options, the same router figures at the same step) was at 17,466 arcs
-left after 7,594 s of routing. Seeds 2 to 4 were slow from their first
-arcs (90 to 1,600 s per thousand arcs), although their wire length is
-close to seed 1's; the cause was not found.
+The routing figures in the table are the router's progress lines at
+about 00:00 on the day after the run started; seed 1's final figures
+follow. Seed 1 routed quickly at first: 150,000 arcs in its first 640 s
+with few rip-ups, 77,000 arcs left after 1,700 s and 17,430 after
+5,230 s. From there the count stayed between 17,400 and 18,800 for
+about 40 minutes while the router kept ripping up and rerouting, each
+thousand arcs taking 200 to 600 s instead of 3 to 10 s. Then it fell
+again: 2,551 arcs left after 8,420 s, 593 after 8,737 s and 161 after
+11,887 s of routing (3 h 18 min, 01:40). From 8,700 s on it stayed
+between about 160 and 600 arcs, and the run was at 161 arcs left, 99.95%
+of its arcs routed, when this record was written; `PNR_SECONDS` (four
+hours per seed) stops it at about 01:58. A second run of seed 1 in a
+separate folder, started 25 minutes earlier with the same netlist and
+options, gave the same router figures at the same steps; it was stopped
+by hand at 8,704 s with 593 arcs left. Seeds 2 to 4 were slow from their
+first arcs (90 to 1,600 s per thousand arcs), although their wire length
+is close to seed 1's, and after about 10,400 s still had 211,657,
+323,341 and 323,584 arcs left; the cause was not found.
 
 Router2 on the same placement (seed 1, `--router router2 --threads 4
 --router2-heatmap`) brought the overused wires from 82,778 after its
@@ -297,10 +303,13 @@ at the tenth iteration show:
 
 The cause is the fill: at 84% of the logic cells and 97% of the block
 RAMs and multipliers the general routing is short everywhere, and the
-router cannot settle the last five per cent of the arcs. There is still
-no routed fmax, hold result, worst-path report or bitstream.
+router needs hours to settle the last few per cent of the arcs and had
+not settled the last 161 after more than three hours. There is still no
+routed fmax, hold result, worst-path report or bitstream. `pnr/pnr.sh`
+now allows six hours per seed by default (`PNR_SECONDS`), since seed 1
+needed more than four.
 
-What could bring it through, in the order of expected gain:
+What could bring it through in less time, in the order of expected gain:
 
 - fewer logic cells (the requirements' two-thirds fill is 55,760, about
   15,000 cells below this netlist);
