@@ -20,6 +20,9 @@
 //                       out of the top bit. nextpnr would otherwise add a
 //                       feed-out cell when that carry is used as logic.
 // With Y_WIDTH odd the top carry leaves on COUT as in the stock mapping.
+// In the bit-0 form (LOW below: even Y_WIDTH, constant CI and BI) bit 0
+// is plain logic, the generator makes bit 0's carry, bit i sits in half i,
+// and there is no spare half.
 // Every D input is tied high, as in the stock mapping: the propagate LUT4
 // reads INIT[15:8] and the generate LUT2 reads INIT[3:0].
 //
