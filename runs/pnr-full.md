@@ -270,8 +270,13 @@ thousand arcs taking 200 to 600 s instead of 3 to 10 s. Then it fell
 again: 2,551 arcs left after 8,420 s, 593 after 8,737 s and 161 after
 11,887 s of routing (3 h 18 min, 01:40). From 8,700 s on it stayed
 between about 160 and 600 arcs, and the run was at 161 arcs left, 99.95%
-of its arcs routed, when this record was written; `PNR_SECONDS` (four
-hours per seed) stops it at about 01:58. A second run of seed 1 in a
+of its arcs routed, when this record was written. Its last progress line
+was 143 arcs left after 12,920 s of routing, and `PNR_SECONDS` (then four
+hours per seed) stopped all four seeds at 14,401 s. `pnr/pnr.sh` was edited
+while the run was going, so bash, which reads a script as it runs it,
+failed after the seeds and did not start the summary;
+`pnr/summary.py build/shell/pnr 1 2 3 4`, run by hand, reports every seed
+failed with no timing report and the release rule not met. A second run of seed 1 in a
 separate folder, started 25 minutes earlier with the same netlist and
 options, gave the same router figures at the same steps; it was stopped
 by hand at 8,704 s with 593 arcs left. Seeds 2 to 4 were slow from their
