@@ -2,7 +2,7 @@
 
 SYN_BUILD := $(BUILD)/syn-checks
 
-.PHONY: test-alu-map
+.PHONY: test-alu-map test-global-buffers
 
 # The carry-chain mapping is proved equal to $alu, and the proof is seen to
 # fail on a copy of the mapping with its constant-1 carry generator broken.
@@ -15,3 +15,21 @@ test-alu-map:
 	else echo "test-alu-map: the check did not refute a broken mapping (exit $$rc)"; exit 1; fi
 
 TEST_TARGETS += test-alu-map
+
+# The global buffer insertion is checked on small netlists, and the check is
+# seen to fail on a copy that also moves LUT loads of a reset onto a buffer.
+test-global-buffers:
+	syn/check_global_buffers.py $(SYN_BUILD)/global-buffers
+	@mkdir -p $(SYN_BUILD)/global-buffers-mutated
+	sed 's/if kind(u) in {("TRELLIS_FF", "LSR"), ("TRELLIS_FF", "CE")}\]/]/' syn/global_buffers.py \
+	  > $(SYN_BUILD)/global-buffers-mutated/global_buffers.py
+	@if cmp -s syn/global_buffers.py $(SYN_BUILD)/global-buffers-mutated/global_buffers.py; then \
+	  echo "test-global-buffers: the broken copy is unchanged, the mutation no longer applies"; exit 1; fi
+	@rc=0; syn/check_global_buffers.py $(SYN_BUILD)/global-buffers-mutated $(SYN_BUILD)/global-buffers-mutated/global_buffers.py \
+	  > $(SYN_BUILD)/global-buffers-mutated.txt || rc=$$?; \
+	cat $(SYN_BUILD)/global-buffers-mutated.txt; \
+	if [ $$rc -ne 0 ] && grep -q "FAIL: a LUT input of the reset stays" $(SYN_BUILD)/global-buffers-mutated.txt; then \
+	  echo "test-global-buffers: the check rejects a broken insertion, as it must"; \
+	else echo "test-global-buffers: the check did not reject a broken insertion (exit $$rc)"; exit 1; fi
+
+TEST_TARGETS += test-global-buffers

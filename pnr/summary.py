@@ -57,13 +57,19 @@ def seed_report(out, seed):
     for kind, used, available in re.findall(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)", log):
         if kind in RESOURCES:
             utilization[kind] = (int(used), int(available))
-    passed = finished and clocks and all(v[1] == "PASS" for v in clocks.values()) and not holds
+    # a buffer that nextpnr gave no global network is left to general routing
+    promoted = {n.removeprefix("$glbnet$") for n in re.findall(r"promoting clock net (\S+) to global network", log)}
+    networks = {n.removeprefix("$glbnet$") for n in re.findall(r"routing clock net (\S+) using global \d+", log)}
+    stranded = sorted(promoted - networks)
+    passed = finished and clocks and all(v[1] == "PASS" for v in clocks.values()) and not holds and not stranded
     seconds = open(f"{out}/seconds-{seed}").read().strip()
     errors = re.findall(r"ERROR: .*", log)
 
     lines = [f"## Seed {seed}", "", f"Result: {'pass' if passed else 'fail'}, {seconds} s of run time.", ""]
     if errors:
         lines += ["```"] + errors[:5] + ["```", ""]
+    if stranded:
+        lines += [f"Global buffers without a global network: {', '.join(stranded)}.", ""]
     lines += ["| Clock | fmax (MHz) | Target (MHz) | Result |", "|---|---|---|---|"]
     lines += [f"| {name} | {v[0]:.1f} | {v[2]:.1f} | {v[1]} |" for name, v in sorted(clocks.items())]
     lines += ["", "| Resource | Used | Available |", "|---|---|---|"]

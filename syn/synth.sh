@@ -9,7 +9,8 @@ export TMPDIR=/tmp
 # skip the run when no input changed
 alu_map=$(dirname "$0")/ccu2c_alu_map.v
 release=$(dirname "$0")/release_cin.py
-hash=$(cat "$0" "$alu_map" "$release" "$@" | sha256sum | cut -d' ' -f1)
+globals=$(dirname "$0")/global_buffers.py
+hash=$(cat "$0" "$alu_map" "$release" "$globals" "$@" | sha256sum | cut -d' ' -f1)
 if [ -f "$out/station_top.json" ] && [ "$(cat "$out/inputs.sha256" 2>/dev/null)" = "$hash" ]; then
   echo "synth: inputs unchanged, keeping $out/station_top.json"
   exit 0
@@ -26,6 +27,8 @@ yosys -q -l "$out/yosys.log" -p "read_slang $* --top station_top; synth_ecp5 $op
   synth_ecp5 $opts -run map_ffs: -json $out/station_top.json; tee -q -o $out/utilization.txt stat"
 # free the carry-chain ends that nextpnr would otherwise feed (see the script)
 "${PYTHON:-/usr/bin/python3}" "$release" "$out/station_top.json" | sed 's/^/synth: /'
+# put the clocks and the widest resets and enables on global networks (see the script)
+"${PYTHON:-/usr/bin/python3}" "$globals" "$out/station_top.json" | sed 's/^/synth: /'
 echo "synth: done in $(( $(date +%s) - start )) s"
 
 # report an ABC abort, which yosys only warns about
