@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
-# Full place and route on four seeds side by side
+# Full place and route on several seeds side by side (PNR_SEEDS, eight by
+# default; seed 1 is the committed seed)
 # usage: pnr/pnr.sh NETLIST LPF OUTDIR
 set -euo pipefail
 netlist=$1; lpf=$2; out=$3
 mkdir -p "$out"
 
-hash=$(cat "$0" pnr/summary.py "$netlist" "$lpf" | sha256sum | cut -d' ' -f1)
+seeds=${PNR_SEEDS:-1 2 3 4 5 6 7 8}
+hash=$( (cat "$0" pnr/summary.py "$netlist" "$lpf"; echo "$seeds") | sha256sum | cut -d' ' -f1)
 if [ "$(cat "$out/inputs.sha256" 2>/dev/null)" = "$hash" ]; then
   echo "pnr: inputs unchanged, see $out/summary.md"
   exit 0
@@ -29,8 +31,9 @@ run_seed() {
   echo "pnr: seed $seed finished in $(cat "$out/seconds-$seed") s"
 }
 
-# seed 1 is the committed seed
-run_seed 1 & run_seed 2 & run_seed 3 & run_seed 4 & wait
+# seed 1 is the committed seed; one core per seed
+for s in $seeds; do run_seed "$s" & done
+wait
 
-"${PYTHON:-/usr/bin/python3}" pnr/summary.py "$out" 1 2 3 4
+"${PYTHON:-/usr/bin/python3}" pnr/summary.py "$out" $seeds
 echo "$hash" > "$out/inputs.sha256"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Summary of the place-and-route seeds and a placement picture."""
 import json
+import os
 import re
 import struct
 import sys
@@ -106,9 +107,11 @@ def main(out, seeds):
               f"{'met' if accepted else 'not met'}.", ""]
     open(f"{out}/summary.md", "w").write("\n".join(table + sections) + "\n")
     print("\n".join(table))
+    # the picture is of the committed seed, or of the first other seed that routed
+    pictured = next((s for s in seeds if os.path.exists(f"{out}/routed-{s}.json")), committed)
     try:
-        plot(f"{out}/routed-{committed}.json", f"{out}/placement.png")
-        print(f"summary: placement of seed {committed} in {out}/placement.png")
+        plot(f"{out}/routed-{pictured}.json", f"{out}/placement.png")
+        print(f"summary: placement of seed {pictured} in {out}/placement.png")
     except (OSError, ValueError, KeyError) as error:
         print(f"summary: no placement picture ({error})")
         return 1
