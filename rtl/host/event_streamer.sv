@@ -97,6 +97,29 @@ module event_streamer
     if (!rst_n) armed_seen <= 1'b0;
     else        armed_seen <= armed;
 
+  // Compare the latch and hold the inputs in one cycle, and take the record from the held
+  // values in the next, to keep the 48-bit comparison off the enables of the records. The
+  // comparison is blocked in the cycle of the take, while the latest latch is not yet in.
+  logic        record_take, record_arming;
+  logic [31:0] second_held;
+  logic [47:0] latch_held;
+  logic        filled_held;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      record_take   <= 1'b0;
+      record_arming <= 1'b0;
+      second_held   <= '0;
+      latch_held    <= '0;
+      filled_held   <= 1'b0;
+    end else begin
+      record_take   <= pps_latch != latch_now && !record_take;
+      record_arming <= arming;
+      second_held   <= pps_second;
+      latch_held    <= pps_latch;
+      filled_held   <= pps_filled;
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       second_now    <= '0;
@@ -105,10 +128,10 @@ module event_streamer
       latch_before  <= '0;
       filled_now    <= 1'b0;
       filled_before <= 1'b0;
-    end else if (arming || pps_latch != latch_now) begin
-      second_now    <= pps_second;
-      latch_now     <= pps_latch;
-      filled_now    <= pps_filled;
+    end else if (record_arming || record_take) begin
+      second_now    <= second_held;
+      latch_now     <= latch_held;
+      filled_now    <= filled_held;
       second_before <= second_now;
       latch_before  <= latch_now;
       filled_before <= filled_now;
@@ -143,21 +166,36 @@ module event_streamer
   assign leading = {EVENT_MAGIC, 8'(fragment), 8'(FRAGMENTS), event_number, event_number, header};
 
   // Flag the sixth byte of a datagram a cycle ahead, where the reads start, and pick
-  // the leading byte a cycle ahead too. The count starts at 0 with the stream and then
-  // steps once a cycle, and byte 0 is a constant of the magic.
-  logic       count_five;
-  logic [4:0] lead_next;
-  logic [7:0] lead_byte;
+  // the leading byte a cycle ahead too, from a group of four taken a cycle before. The
+  // count starts at 0 with the stream and then steps once a cycle, so the group position
+  // runs two bytes ahead of the count, and outside the stream both pick byte 0, a
+  // constant of the magic.
+  logic        count_five;
+  logic [4:0]  group_ahead;
+  logic [1:0]  lead_low;
+  logic [31:0] lead_group;
+  logic [7:0]  lead_byte;
+  logic [7:0][31:0] lead_groups;
 
-  assign lead_next = (state == STREAM) ? count[4:0] + 5'd1 : 5'd0;
+  assign lead_groups = leading;
+  assign lead_low    = (state == STREAM) ? count[1:0] + 2'd1 : 2'd0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      count_five <= 1'b0;
-      lead_byte  <= '0;
+      count_five  <= 1'b0;
+      group_ahead <= 5'd2;
+      lead_group  <= '0;
+      lead_byte   <= '0;
     end else begin
-      count_five <= state == STREAM && count == 11'd4;
-      lead_byte  <= leading[5'd31 - lead_next];
+      count_five  <= state == STREAM && count == 11'd4;
+      group_ahead <= (state == STREAM) ? group_ahead + 5'd1 : 5'd2;
+      lead_group  <= lead_groups[3'd7 - ((state == STREAM) ? group_ahead[4:2] : 3'd0)];
+      case (lead_low)
+        2'd0:    lead_byte <= lead_group[31:24];
+        2'd1:    lead_byte <= lead_group[23:16];
+        2'd2:    lead_byte <= lead_group[15:8];
+        default: lead_byte <= lead_group[7:0];
+      endcase
     end
 
   always_ff @(posedge clk or negedge rst_n)

@@ -55,6 +55,7 @@ module frame_builder
   logic [6:0]  header_at;
   logic [5:0]  header_count;
   logic        header_pending, header_step;
+  logic        slot_open;
 
   logic [1:0]  slot_ready;
   logic [1:0][10:0] slot_length;
@@ -108,17 +109,28 @@ module frame_builder
   assign granted_length = (kind[!req[0]] == KIND_ARP) ? 11'd0 : pay_length[!req[0]];
 
   // Header bytes of the three frame kinds. Each byte comes from an address field, a
-  // 16-bit field or a constant, and the three parts are registered apart and ORed a
-  // cycle later, to split the selection over two register stages.
-  logic [7:0] address_part, word_part, constant_part;
-  logic [7:0] address_held, word_held, constant_held;
+  // 16-bit field or a constant. The bytes of the address fields, the 16-bit field, the
+  // constant and the choice of address field are registered apart and combined a cycle
+  // later, to split the selection over two register stages. The 16-bit field is chosen
+  // by flags that are set a cycle ahead.
+  logic        take_frame_mac, take_station_mac, take_frame_ip, take_station_ip;
+  logic        take_ip_length, take_ip_check, take_src_port, take_dst_port;
+  logic        take_udp_length, take_l4_check;
+  logic [15:0] word_field;
+  logic [7:0]  constant_part;
+  logic        frame_mac_taken, station_mac_taken, frame_ip_taken, station_ip_taken;
+  logic [7:0]  frame_mac_held, station_mac_held, frame_ip_held, station_ip_held, constant_held;
+  logic [15:0] word_held;
 
   always_comb begin
-    address_part  = '0;
-    word_part     = '0;
-    constant_part = '0;
-    if (below(32'(count), 6))       address_part = frame_mac_byte;
-    else if (below(32'(count), 12)) address_part = station_mac_byte;
+    take_frame_mac   = 1'b0;
+    take_station_mac = 1'b0;
+    take_frame_ip    = 1'b0;
+    take_station_ip  = 1'b0;
+    word_field       = '0;
+    constant_part    = '0;
+    if (below(32'(count), 6))       take_frame_mac   = 1'b1;
+    else if (below(32'(count), 12)) take_station_mac = 1'b1;
     else if (frame_kind == KIND_ARP)
       case (count[5:0])
         6'd12: constant_part = 8'h08;
@@ -128,38 +140,71 @@ module frame_builder
         6'd18: constant_part = 8'd6;
         6'd19: constant_part = 8'd4;
         6'd21: constant_part = 8'd2;
-        6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: address_part = station_mac_byte;
-        6'd28, 6'd29, 6'd30, 6'd31:               address_part = station_ip_byte;
-        6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: address_part = frame_mac_byte;
-        6'd38, 6'd39, 6'd40, 6'd41:               address_part = frame_ip_byte;
+        6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: take_station_mac = 1'b1;
+        6'd28, 6'd29, 6'd30, 6'd31:               take_station_ip  = 1'b1;
+        6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: take_frame_mac   = 1'b1;
+        6'd38, 6'd39, 6'd40, 6'd41:               take_frame_ip    = 1'b1;
         default: ;
       endcase
     else
       case (count[5:0])
         6'd12: constant_part = 8'h08;
         6'd14: constant_part = 8'h45;
-        6'd16: word_part     = ip_length[15:8];
-        6'd17: word_part     = ip_length[7:0];
         6'd20: constant_part = 8'h40;
         6'd22: constant_part = 8'd64;
         6'd23: constant_part = (frame_kind == KIND_UDP) ? 8'd17 : 8'd1;
-        6'd24: word_part     = ip_check[15:8];
-        6'd25: word_part     = ip_check[7:0];
-        6'd26, 6'd27, 6'd28, 6'd29: address_part = station_ip_byte;
-        6'd30, 6'd31, 6'd32, 6'd33: address_part = frame_ip_byte;
-        6'd34: word_part = (frame_kind == KIND_UDP) ? frame_src_port[15:8] : 8'h00;
-        6'd35: word_part = (frame_kind == KIND_UDP) ? frame_src_port[7:0]  : 8'h00;
-        6'd36: word_part = (frame_kind == KIND_UDP) ? frame_dst_port[15:8] : l4_check[15:8];
-        6'd37: word_part = (frame_kind == KIND_UDP) ? frame_dst_port[7:0]  : l4_check[7:0];
-        6'd38: word_part = (frame_kind == KIND_UDP) ? udp_length[15:8]     : frame_src_port[15:8];
-        6'd39: word_part = (frame_kind == KIND_UDP) ? udp_length[7:0]      : frame_src_port[7:0];
-        6'd40: word_part = (frame_kind == KIND_UDP) ? l4_check[15:8]       : frame_dst_port[15:8];
-        6'd41: word_part = (frame_kind == KIND_UDP) ? l4_check[7:0]        : frame_dst_port[7:0];
+        6'd26, 6'd27, 6'd28, 6'd29: take_station_ip = 1'b1;
+        6'd30, 6'd31, 6'd32, 6'd33: take_frame_ip   = 1'b1;
         default: ;
       endcase
+
+    word_field = ({16{take_ip_length}}  & ip_length) |
+                 ({16{take_ip_check}}   & ip_check) |
+                 ({16{take_src_port}}   & frame_src_port) |
+                 ({16{take_dst_port}}   & frame_dst_port) |
+                 ({16{take_udp_length}} & udp_length) |
+                 ({16{take_l4_check}}   & l4_check);
   end
 
-  assign header_byte = address_held | word_held | constant_held;
+  // Choose the 16-bit field a cycle ahead, from the count of the next header step. The
+  // count starts at 0 with the header and then steps once a cycle, and byte 0 is a MAC
+  // byte, so outside the header nothing is chosen.
+  function automatic logic next_in_pair(input logic [5:0] position, input int pair);
+    return position == 6'(2 * pair - 1) || position == 6'(2 * pair);
+  endfunction
+
+  logic header_udp, header_other;
+
+  assign header_udp   = state == HEADER && frame_kind == KIND_UDP;
+  assign header_other = state == HEADER && frame_kind != KIND_UDP && frame_kind != KIND_ARP;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      take_ip_length  <= 1'b0;
+      take_ip_check   <= 1'b0;
+      take_src_port   <= 1'b0;
+      take_dst_port   <= 1'b0;
+      take_udp_length <= 1'b0;
+      take_l4_check   <= 1'b0;
+    end else begin
+      take_ip_length  <= (header_udp || header_other) && next_in_pair(count[5:0], 8);
+      take_ip_check   <= (header_udp || header_other) && next_in_pair(count[5:0], 12);
+      take_src_port   <= (header_udp && next_in_pair(count[5:0], 17)) ||
+                         (header_other && next_in_pair(count[5:0], 19));
+      take_dst_port   <= (header_udp && next_in_pair(count[5:0], 18)) ||
+                         (header_other && next_in_pair(count[5:0], 20));
+      take_udp_length <= header_udp && next_in_pair(count[5:0], 19);
+      take_l4_check   <= (header_udp && next_in_pair(count[5:0], 20)) ||
+                         (header_other && next_in_pair(count[5:0], 18));
+    end
+
+  // the count of the held parts is in header_count, and its low bit picks the word byte
+  assign header_byte = ({8{frame_mac_taken}}   & frame_mac_held) |
+                       ({8{station_mac_taken}} & station_mac_held) |
+                       ({8{frame_ip_taken}}    & frame_ip_held) |
+                       ({8{station_ip_taken}}  & station_ip_held) |
+                       (header_count[0] ? word_held[7:0] : word_held[15:8]) |
+                       constant_held;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -191,14 +236,22 @@ module frame_builder
       slot_length      <= '0;
       we               <= 1'b0;
       header_pending   <= 1'b0;
+      slot_open        <= 1'b0;
       pay_held_valid   <= 1'b0;
       pay_held         <= '0;
       header_at        <= '0;
       header_count     <= '0;
       header_step      <= 1'b0;
-      address_held     <= '0;
-      word_held        <= '0;
-      constant_held    <= '0;
+      frame_mac_taken   <= 1'b0;
+      station_mac_taken <= 1'b0;
+      frame_ip_taken    <= 1'b0;
+      station_ip_taken  <= 1'b0;
+      frame_mac_held    <= '0;
+      station_mac_held  <= '0;
+      frame_ip_held     <= '0;
+      station_ip_held   <= '0;
+      word_held         <= '0;
+      constant_held     <= '0;
       header_held      <= '0;
       waddr            <= '0;
       wdata            <= '0;
@@ -206,6 +259,11 @@ module frame_builder
       grant <= '0;
       done  <= '0;
       we    <= 1'b0;
+
+      // Find a free slot and a request a cycle before the grant, to keep the check off
+      // the enables of the frame fields. A request is held until its grant, and a slot
+      // that is free stays free while the builder waits.
+      slot_open <= state == IDLE && !slot_open && !slot_ready[write_slot] && req != 2'b00;
 
       // take the payload stream through a register, the clients sit far from the slots
       pay_held_valid <= pay_valid && state == PAYLOAD;
@@ -227,7 +285,7 @@ module frame_builder
       case (state)
         // grant the next frame once its slot is free
         IDLE:
-          if (!slot_ready[write_slot] && req != 2'b00) begin
+          if (slot_open && req != 2'b00) begin
             client           <= !req[0];
             grant            <= req[0] ? 2'b01 : 2'b10;
             frame_kind       <= kind[!req[0]];
@@ -298,12 +356,19 @@ module frame_builder
         HEADER: begin
           // a computed UDP checksum of zero goes out as all ones
           if (frame_kind == KIND_UDP && l4_check == 16'h0000) l4_check <= 16'hFFFF;
-          header_step      <= 1'b1;
-          header_count     <= count[5:0];
-          address_held     <= address_part;
-          word_held        <= word_part;
-          constant_held    <= constant_part;
-          count            <= count + 1'b1;
+          header_step       <= 1'b1;
+          header_count      <= count[5:0];
+          frame_mac_taken   <= take_frame_mac;
+          station_mac_taken <= take_station_mac;
+          frame_ip_taken    <= take_frame_ip;
+          station_ip_taken  <= take_station_ip;
+          frame_mac_held    <= frame_mac_byte;
+          station_mac_held  <= station_mac_byte;
+          frame_ip_held     <= frame_ip_byte;
+          station_ip_held   <= station_ip_byte;
+          word_held         <= word_field;
+          constant_held     <= constant_part;
+          count             <= count + 1'b1;
           if (count == 11'd41) state <= COMMIT;
         end
 

@@ -92,6 +92,35 @@ package host_pkg;
     return 32'd0;
   endfunction
 
+  // the setting masks by pattern, the same masks in two steps
+  localparam int PATTERNS = 13;
+  localparam logic [PATTERNS-1:0][31:0] PATTERN_MASK = {
+    32'h0000_003F, 32'h0000_0001, 32'h0000_FF01, 32'h0000_07FF, 32'h0000_01FF, 32'h0000_FFFF,
+    32'h0000_010F, 32'h0000_00FF, 32'h00FF_FFFF, 32'h0000_000F, 32'hFFFF_FFFF, 32'h0000_007F,
+    32'h0000_0000
+  };
+
+  function automatic logic [3:0] setting_pattern(input logic [7:0] index);
+    if (index[7:6] == 2'b00) return 4'd1;
+    if (index[7:4] == 4'h4)  return 4'd2;
+    case (index)
+      8'h50, 8'h54, 8'h92:        return 4'd3;
+      8'h51:                      return 4'd4;
+      8'h52:                      return 4'd5;
+      8'h53:                      return 4'd1;
+      8'h55:                      return 4'd6;
+      8'h56:                      return 4'd7;
+      8'h60, 8'h61, 8'h62, 8'h63: return 4'd8;
+      8'h90:                      return 4'd9;
+      8'h91:                      return 4'd10;
+      8'h93:                      return 4'd11;
+      default: ;
+    endcase
+    if (index[7:3] == 5'b01101 || index[7:4] == 4'h7 || index[7:3] == 5'b10000) return 4'd12;
+    if (index[7:3] == 5'b10001) return 4'd7;
+    return 4'd0;
+  endfunction
+
   // block of a byte address: 0 to 4 host pages, 5 core, 6 SDRAM, 7 none
   function automatic logic [2:0] block_of(input logic [31:0] address);
     if (below(address, 32'h0000_0500))                                  return address[10:8];

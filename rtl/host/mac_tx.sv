@@ -33,14 +33,19 @@ module mac_tx
   logic        in_frame;
 
   assign busy        = state != IDLE;
-  // read two bytes ahead and register the memory output before the CRC
-  logic [7:0] rd_stored;
+  // Read three bytes ahead and register the memory output twice before the CRC. The
+  // first register has no other load, so that it can be placed beside the block RAM.
+  logic [7:0] rd_captured, rd_stored;
 
-  always_ff @(posedge clk) rd_stored <= rd_data;
+  always_ff @(posedge clk) begin
+    rd_captured <= rd_data;
+    rd_stored   <= rd_captured;
+  end
 
   assign data_byte = in_frame ? rd_stored : 8'h00;
-  assign rd_en     = (state == PREAMBLE && count == 11'd6) || (state == SFD) || (state == DATA);
-  assign rd_addr   = (state == PREAMBLE) ? 11'd0 : (state == SFD) ? 11'd1 : count + 11'd2;
+  assign rd_en     = (state == PREAMBLE && (count == 11'd5 || count == 11'd6)) ||
+                     state == SFD || state == DATA;
+  assign rd_addr   = (state == PREAMBLE) ? {10'd0, count[1]} : (state == SFD) ? 11'd2 : count + 11'd3;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -95,19 +95,13 @@ module packet_engine
   logic        arp_miss, ip_miss, icmp_miss, udp_miss;
   logic [7:0]  station_mac_byte, station_ip_byte;
 
-  function automatic logic newer(input logic [31:0] value, input logic [31:0] reference);
-    // value != reference shares the equality tests of the request checks
-    return value != reference && ((value - reference) >> 31) == 32'd0;
-  endfunction
-
-
   // checks on the whole frame
   logic arp_ok, ip_ok, icmp_ok, udp_ok;
   logic fcs_good, frame_good, arp_good, ip_good, icmp_good, udp_good;
   logic [11:0] l4_end;
   logic        l4_open;
   logic [2:0]  l4_tail;
-  logic [15:0] ip_addend, l4_addend, ip_addend_held, l4_addend_held;
+  logic [15:0] ip_addend, l4_addend, l4_pseudo, ip_addend_held, l4_addend_held, l4_pseudo_held;
 
   // sum the checksummed words one cycle behind the byte
   logic [7:0]  sum_byte;
@@ -153,49 +147,91 @@ module packet_engine
     return !below(32'(position), first) && below(32'(position), after);
   endfunction
 
-  // Expected header bytes by position. The ARP, ICMP and UDP request checks fall on
-  // different bytes, so they share one table, and the IP header has its own.
+  // Expected header bytes and field windows by position. The ARP, ICMP and UDP request
+  // checks fall on different bytes, so they share one table, and the IP header has its
+  // own. Each bit is shifted out of a constant column by the index, so that it maps to
+  // a plain function of the six index bits. A case would draw a sync reset out of the
+  // defaults, and an indexed table would become a block RAM.
+  typedef struct packed {
+    logic [7:0] arp_byte, ip_byte, ip_mask;
+    logic       ip_checked;
+    logic       in_mac_dst, in_mac_src, in_arp, in_length, in_middle, in_ip_dst, in_icmp, in_udp;
+    logic       in_arp_ip, in_request;
+  } position_t;
+
+  function automatic position_t position_of(input logic [5:0] place);
+    position_t entry;
+    entry = '0;
+    case (place)
+      6'd12, 6'd16, 6'd34: entry.arp_byte = 8'h08;
+      6'd13, 6'd18:        entry.arp_byte = 8'h06;
+      6'd15, 6'd21:        entry.arp_byte = 8'h01;
+      6'd19:               entry.arp_byte = 8'h04;
+      6'd36:               entry.arp_byte = REG_UDP_PORT[15:8];
+      6'd37:               entry.arp_byte = REG_UDP_PORT[7:0];
+      6'd42:               entry.arp_byte = REQUEST_MAGIC[15:8];
+      6'd43:               entry.arp_byte = REQUEST_MAGIC[7:0];
+      default: ;
+    endcase
+
+    entry.ip_mask    = 8'hFF;
+    entry.ip_checked = 1'b1;
+    case (place)
+      6'd12:        entry.ip_byte = 8'h08;
+      6'd14:        entry.ip_byte = 8'h45;
+      6'd20:        entry.ip_mask = 8'h3F;
+      6'd13, 6'd21: ;
+      default:      entry.ip_checked = 1'b0;
+    endcase
+
+    entry.in_mac_dst = between(place, 0, 6);
+    entry.in_mac_src = between(place, 6, 12);
+    entry.in_arp     = between(place, 12, 22);
+    entry.in_length  = between(place, 16, 18);
+    entry.in_middle  = between(place, 22, 32);
+    entry.in_ip_dst  = between(place, 30, 34);
+    entry.in_icmp    = between(place, 34, 36);
+    entry.in_udp     = between(place, 36, 38) || between(place, 42, 44);
+    entry.in_arp_ip  = between(place, 38, 42);
+    entry.in_request = between(place, 44, 64);
+    return entry;
+  endfunction
+
+  localparam int POSITION_BITS = $bits(position_t);
+
+  function automatic logic [POSITION_BITS-1:0][63:0] position_columns();
+    position_t entry;
+    for (int i = 0; i < 64; i++) begin
+      entry = position_of(6'(i));
+      for (int b = 0; b < POSITION_BITS; b++) position_columns[b][i] = entry[b];
+    end
+  endfunction
+
+  localparam logic [POSITION_BITS-1:0][63:0] POSITION_COLUMNS = position_columns();
+
+  position_t  position;
   logic [7:0] arp_byte, ip_byte, ip_mask;
   logic       ip_checked;
   logic       in_mac_dst, in_mac_src, in_arp, in_length, in_middle, in_ip_dst, in_icmp, in_udp;
   logic       in_arp_ip, in_request;
 
-  always_ff @(posedge clk) begin
-    arp_byte <= 8'h00;
-    case (index[5:0])
-      6'd12, 6'd16, 6'd34: arp_byte <= 8'h08;
-      6'd13, 6'd18:        arp_byte <= 8'h06;
-      6'd15, 6'd21:        arp_byte <= 8'h01;
-      6'd19:               arp_byte <= 8'h04;
-      6'd36:               arp_byte <= REG_UDP_PORT[15:8];
-      6'd37:               arp_byte <= REG_UDP_PORT[7:0];
-      6'd42:               arp_byte <= REQUEST_MAGIC[15:8];
-      6'd43:               arp_byte <= REQUEST_MAGIC[7:0];
-      default: ;
-    endcase
+  always_ff @(posedge clk)
+    for (int b = 0; b < POSITION_BITS; b++) position[b] <= 1'(POSITION_COLUMNS[b] >> index[5:0]);
 
-    ip_byte    <= 8'h00;
-    ip_mask    <= 8'hFF;
-    ip_checked <= 1'b1;
-    case (index[5:0])
-      6'd12:        ip_byte <= 8'h08;
-      6'd14:        ip_byte <= 8'h45;
-      6'd20:        ip_mask <= 8'h3F;
-      6'd13, 6'd21: ;
-      default:      ip_checked <= 1'b0;
-    endcase
-
-    in_mac_dst  <= between(index[5:0], 0, 6);
-    in_mac_src  <= between(index[5:0], 6, 12);
-    in_arp      <= between(index[5:0], 12, 22);
-    in_length   <= between(index[5:0], 16, 18);
-    in_middle   <= between(index[5:0], 22, 32);
-    in_ip_dst   <= between(index[5:0], 30, 34);
-    in_icmp     <= between(index[5:0], 34, 36);
-    in_udp      <= between(index[5:0], 36, 38) || between(index[5:0], 42, 44);
-    in_arp_ip   <= between(index[5:0], 38, 42);
-    in_request  <= between(index[5:0], 44, 64);
-  end
+  assign arp_byte   = position.arp_byte;
+  assign ip_byte    = position.ip_byte;
+  assign ip_mask    = position.ip_mask;
+  assign ip_checked = position.ip_checked;
+  assign in_mac_dst = position.in_mac_dst;
+  assign in_mac_src = position.in_mac_src;
+  assign in_arp     = position.in_arp;
+  assign in_length  = position.in_length;
+  assign in_middle  = position.in_middle;
+  assign in_ip_dst  = position.in_ip_dst;
+  assign in_icmp    = position.in_icmp;
+  assign in_udp     = position.in_udp;
+  assign in_arp_ip  = position.in_arp_ip;
+  assign in_request = position.in_request;
 
   // Check each header byte against its expected value as it arrives, and fold the
   // results into the frame flags a cycle later. The last byte is checked long before
@@ -255,47 +291,72 @@ module packet_engine
       if (in_arp_ip)  transport <= {transport[23:0], sum_byte};
     end
 
+  // The protocol byte and the lengths are in place long before the check, so decode
+  // them ahead, the UDP length against the IP length in two steps.
+  logic        protocol_udp, protocol_icmp, ip_length_ok, udp_length_ok, udp_long;
+  logic [15:0] udp_expected;
+
+  always_ff @(posedge clk) begin
+    protocol_udp  <= protocol == 8'd17;
+    protocol_icmp <= protocol == 8'd1;
+    ip_length_ok  <= !below(32'(ip_length), 28) && below(32'(ip_length), 2034);
+    udp_expected  <= ip_length - 16'd20;
+    udp_length_ok <= udp_length == udp_expected;
+    udp_long      <= !below(32'(udp_length), 24);
+  end
+
   assign arp_ok   = !arp_miss;
   // The sums go on folding with nothing added once the pseudo header is in, so by step 10
   // of the check they hold their folded totals.
-  assign ip_ok    = !ip_miss && !below(32'(ip_length), 28) && below(32'(ip_length), 2034) &&
-                    l4_tail[2] && ip_sum[15:0] == 16'hFFFF;
-  assign icmp_ok  = protocol == 8'd1 && !icmp_miss && l4_sum[15:0] == 16'hFFFF;
-  assign udp_ok   = protocol == 8'd17 && !udp_miss && udp_length == ip_length - 16'd20 &&
+  assign ip_ok    = !ip_miss && ip_length_ok && l4_tail[2] && ip_sum[15:0] == 16'hFFFF;
+  assign icmp_ok  = protocol_icmp && !icmp_miss && l4_sum[15:0] == 16'hFFFF;
+  assign udp_ok   = protocol_udp && !udp_miss && udp_length_ok &&
                     (udp_check == 16'd0 || l4_sum[15:0] == 16'hFFFF);
-
-  // The protocol byte is in place long before the check, so decode it a cycle early.
-  logic protocol_udp;
-
-  always_ff @(posedge clk) protocol_udp <= protocol == 8'd17;
 
   always_comb begin
     ip_addend = '0;
     l4_addend = '0;
+    l4_pseudo = '0;
     if (sum_ip) ip_addend = sum_odd ? {8'd0, sum_byte} : {sum_byte, 8'd0};
     if (sum_l4) l4_addend = sum_odd ? {8'd0, sum_byte} : {sum_byte, 8'd0};
     if (state == CHECK && protocol_udp)
       case (step)
-        4'd1: l4_addend = src_ip[31:16];
-        4'd2: l4_addend = src_ip[15:0];
-        4'd3: l4_addend = station_ip[31:16];
-        4'd4: l4_addend = station_ip[15:0];
-        4'd5: l4_addend = 16'd17;
-        4'd6: l4_addend = udp_length;
+        4'd1: l4_pseudo = src_ip[31:16];
+        4'd2: l4_pseudo = src_ip[15:0];
+        4'd3: l4_pseudo = station_ip[31:16];
+        4'd4: l4_pseudo = station_ip[15:0];
+        4'd5: l4_pseudo = 16'd17;
+        4'd6: l4_pseudo = udp_length;
         default: ;
       endcase
   end
 
   // protocol state
   logic [31:0] session_id, last_sequence;
+
+  // The request fields and the protocol state stay put from the end of the frame until
+  // the request is sorted, so compare them on every cycle and take the results in PREPARE.
+  // A number is newer than another where it differs and their difference is below 2^31.
+  logic request_bad, session_equal, session_ahead, sequence_equal, sequence_ahead;
+
+  always_ff @(posedge clk) begin
+    // the payload length check is made on the UDP length, eight bytes more
+    request_bad    <= below(32'(opcode), 32'(OP_OPEN)) || !below(32'(opcode), 32'(OP_READ_REP) + 1) ||
+                      (opcode == OP_OPEN && count != 8'd0) ||
+                      udp_length != ((opcode == OP_WRITE) ? 16'd28 + {6'd0, count, 2'b00} : 16'd24);
+    session_equal  <= request_session == session_id;
+    session_ahead  <= ((request_session - session_id) >> 31) == 32'd0;
+    sequence_equal <= request_sequence == last_sequence;
+    sequence_ahead <= ((request_sequence - last_sequence) >> 31) == 32'd0;
+  end
+
   logic [7:0]  cache_opcode, cache_count;
   logic [31:0] cache_address;
   logic        cache_area;
 
   // response being sent
-  logic [7:0]  reply_opcode, reply_status, reply_count;
+  logic [7:0]  reply_status;
   logic [31:0] reply_last;
-  logic        reply_cached;
   logic        reply_data, reply_area;
   logic [10:0] stream_count;
   logic        stream_end;
@@ -329,31 +390,46 @@ module packet_engine
   logic        cache_we, cache_re;
   logic [8:0]  cache_waddr, cache_raddr;
 
-  // A refusal names the open session, every other reply the last sequence, which an
-  // accepted request has already moved on. Neither changes until the reply is sent,
-  // so the choice is registered.
-  always_ff @(posedge clk) reply_last <= (reply_status == ST_SESSION) ? (session_open ? session_id : 32'd0) : last_sequence;
+  // Decode the header position of the next stream cycle, so that the reply byte is a
+  // plain AND-OR of registered selects. The selects are clear outside the stream.
+  logic at_magic_high, at_magic_low, at_opcode, at_status, at_request, at_last;
+  logic stream_next;
 
-  always_comb begin
-    reply_byte = 8'h00;
-    case (stream_count[4:0])
-      5'd0:  reply_byte = REQUEST_MAGIC[15:8];
-      5'd1:  reply_byte = REQUEST_MAGIC[7:0];
-      5'd2:  reply_byte = reply_opcode | 8'h80;
-      5'd3:  reply_byte = reply_status;
-      5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10, 5'd11:
-             reply_byte = request[111:104];
-      5'd12: reply_byte = reply_cached ? cache_address[31:24] : request[111:104];
-      5'd13: reply_byte = reply_cached ? cache_address[23:16] : request[111:104];
-      5'd14: reply_byte = reply_cached ? cache_address[15:8]  : request[111:104];
-      5'd15: reply_byte = reply_cached ? cache_address[7:0]   : request[111:104];
-      5'd16: reply_byte = reply_last[31:24];
-      5'd17: reply_byte = reply_last[23:16];
-      5'd18: reply_byte = reply_last[15:8];
-      5'd19: reply_byte = reply_last[7:0];
-      default: ;
-    endcase
-  end
+  assign stream_next = state == STREAM && !stream_end;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      at_magic_high <= 1'b0;
+      at_magic_low  <= 1'b0;
+      at_opcode     <= 1'b0;
+      at_status     <= 1'b0;
+      at_request    <= 1'b0;
+      at_last       <= 1'b0;
+    end else begin
+      at_magic_high <= state == SEND && tx_grant;
+      at_magic_low  <= stream_next && stream_count == 11'd0;
+      at_opcode     <= stream_next && stream_count == 11'd1;
+      at_status     <= stream_next && stream_count == 11'd2;
+      at_request    <= stream_next && stream_count[10:4] == 7'd0 && stream_count[3:0] >= 4'd3 &&
+                       stream_count[3:0] != 4'd15;
+      at_last       <= stream_next && ((stream_count[10:4] == 7'd0 && stream_count[3:0] == 4'd15) ||
+                                       (stream_count[10:2] == 9'd4 && stream_count[1:0] != 2'd3));
+    end
+
+  // A refusal names the open session, every other reply the last sequence, which an
+  // accepted request has already moved on. Neither changes until the reply is sent, so
+  // the choice is registered, and shifted out from its top byte in reply bytes 16 to 19.
+  always_ff @(posedge clk)
+    if (at_last) reply_last <= {reply_last[23:0], 8'd0};
+    else         reply_last <= (reply_status == ST_SESSION) ? (session_open ? session_id : 32'd0) : last_sequence;
+
+  // the request top byte carries the opcode in byte 2 and the other fields in bytes 4 to 15
+  assign reply_byte = ({8{at_magic_high}} & REQUEST_MAGIC[15:8]) |
+                      ({8{at_magic_low}}  & REQUEST_MAGIC[7:0]) |
+                      ({8{at_opcode}}     & 8'h80) |
+                      ({8{at_opcode || at_request}} & request[111:104]) |
+                      ({8{at_status}}     & reply_status) |
+                      ({8{at_last}}       & reply_last[31:24]);
 
   // pick the read data byte beside the header byte, and choose between them a cycle later
   logic [7:0] cache_byte;
@@ -367,12 +443,20 @@ module packet_engine
     endcase
 
   // Shift the request in as it arrives, and again while the reply goes out, so that its top
-  // byte carries the session, the sequence and the address for reply bytes 4 to 15. Nothing
-  // reads the request fields once the reply is being sent.
+  // byte carries each request field in turn. A duplicate takes the opcode, count and address
+  // of the cached request in place of its own, which nothing reads once it is sorted.
+  logic answer_cached;
+
+  assign answer_cached = state == REQUEST && !malformed && !(op_open && open_newer) &&
+                         same_session && duplicate;
+
   always_ff @(posedge clk)
-    if ((capture && in_request) ||
-        (state == STREAM && stream_count[10:1] != 10'd0 && below(32'(stream_count), 16)))
+    if ((capture && in_request) || at_opcode || at_status || at_request)
       request <= {request[103:0], sum_byte};
+    else if (answer_cached) begin
+      request[111:96] <= {cache_opcode, cache_count};
+      request[31:0]   <= cache_address;
+    end
 
   // Address the reply from the received headers, which stay in place until the next frame.
   // The frame builder takes these fields at its grant.
@@ -380,10 +464,6 @@ module packet_engine
   assign tx_ip       = (tx_kind == KIND_ARP) ? arp_sender_ip : src_ip;
   assign tx_src_port = (tx_kind == KIND_ICMP) ? transport[31:16] : REG_UDP_PORT;
   assign tx_dst_port = (tx_kind == KIND_ICMP) ? transport[15:0] : src_port;
-
-  // a duplicate is answered with the opcode, count and address of the cached request
-  assign reply_opcode = reply_cached ? cache_opcode : opcode;
-  assign reply_count  = reply_cached ? cache_count : count;
 
   // The word count is steady for a cycle or more before every access, so its
   // comparison with the burst length is registered.
@@ -414,6 +494,7 @@ module packet_engine
       udp_good       <= 1'b0;
       ip_addend_held <= '0;
       l4_addend_held <= '0;
+      l4_pseudo_held <= '0;
       session_open   <= 1'b0;
       session_id     <= '0;
       session_mac    <= '0;
@@ -424,7 +505,6 @@ module packet_engine
       cache_address  <= '0;
       cache_area     <= 1'b0;
       reply_status   <= '0;
-      reply_cached   <= 1'b0;
       reply_data     <= 1'b0;
       reply_area     <= 1'b0;
       stream_count   <= '0;
@@ -469,15 +549,19 @@ module packet_engine
       bus_req  <= 1'b0;
       tx_valid <= 1'b0;
 
-      // add with the carry folded back in at once, so a 17-bit sum is enough
+      // Hold the frame bytes and the pseudo header apart and OR them at the adder. No
+      // byte is summed in the check steps, so at most one of them is nonzero.
       ip_addend_held <= ip_addend;
       l4_addend_held <= l4_addend;
+      l4_pseudo_held <= l4_pseudo;
+
+      // add with the carry folded back in at once, so a 17-bit sum is enough
       if (state == RESTART) begin
         ip_sum <= '0;
         l4_sum <= '0;
       end else begin
         ip_sum <= 17'(ip_sum[15:0]) + 17'(ip_addend_held) + 17'(ip_sum[16]);
-        l4_sum <= 17'(l4_sum[15:0]) + 17'(l4_addend_held) + 17'(l4_sum[16]);
+        l4_sum <= 17'(l4_sum[15:0]) + 17'(l4_addend_held | l4_pseudo_held) + 17'(l4_sum[16]);
       end
 
       case (state)
@@ -515,7 +599,7 @@ module packet_engine
               arp_good   <= arp_ok;
               ip_good    <= ip_ok;
               icmp_good  <= icmp_ok;
-              udp_good   <= udp_ok && !below(32'(udp_length), 24);
+              udp_good   <= udp_ok && udp_long;
             end
             default: state <= (frame_good && (arp_good || ip_good)) ? DECIDE : SKIP;
           endcase
@@ -536,7 +620,6 @@ module packet_engine
           end else if (ip_good && udp_good) begin
             tx_kind        <= KIND_UDP;
             stream_icmp    <= 1'b0;
-            reply_cached   <= 1'b0;
             reply_data     <= 1'b0;
             state          <= PREPARE;
           end else begin
@@ -544,16 +627,13 @@ module packet_engine
           end
         end
 
-        // compare the numbers ahead of the decision
+        // take the comparisons of the numbers ahead of the decision
         PREPARE: begin
-          // the payload length check is made on the UDP length, eight bytes more
-          malformed    <= below(32'(opcode), 32'(OP_OPEN)) || !below(32'(opcode), 32'(OP_READ_REP) + 1) ||
-                          (opcode == OP_OPEN && count != 8'd0) ||
-                          udp_length != ((opcode == OP_WRITE) ? 16'd28 + {6'd0, count, 2'b00} : 16'd24);
-          open_newer   <= !session_open || newer(request_session, session_id);
-          same_session <= session_open && request_session == session_id;
-          duplicate    <= request_sequence == last_sequence;
-          seq_newer    <= newer(request_sequence, last_sequence);
+          malformed    <= request_bad;
+          open_newer   <= !session_open || (!session_equal && session_ahead);
+          same_session <= session_open && session_equal;
+          duplicate    <= sequence_equal;
+          seq_newer    <= !sequence_equal && sequence_ahead;
           first_block  <= block_of(address);
           op_open      <= opcode == OP_OPEN;
           op_write     <= opcode == OP_WRITE;
@@ -581,7 +661,6 @@ module packet_engine
           end else if (duplicate) begin
             // Answer a duplicate from the cache, to the duplicate's own source. The cached
             // session and sequence always equal the duplicate's, so they are not kept.
-            reply_cached   <= 1'b1;
             reply_data     <= cache_opcode == OP_READ || cache_opcode == OP_READ_REP;
             reply_area     <= cache_area;
           end else if (op_open) begin
@@ -639,8 +718,8 @@ module packet_engine
         // gather one write word from the stored frame
         FETCH: begin
           part <= part + 1'b1;
-          if (part[2:1] != 2'd0) write_word <= {write_word[23:0], rx_stored};
-          if (part == 3'd5) state <= ADDRESS;
+          if (part[2] || part[1:0] == 2'd3) write_word <= {write_word[23:0], rx_stored};
+          if (part == 3'd6) state <= ADDRESS;
         end
 
         ADDRESS: begin
@@ -679,7 +758,7 @@ module packet_engine
 
         SEND: begin
           if (!stream_icmp && tx_kind == KIND_UDP) begin
-            tx_length     <= reply_data ? 11'd24 + {1'b0, reply_count, 2'b00} : 11'd20;
+            tx_length     <= reply_data ? 11'd24 + {1'b0, count, 2'b00} : 11'd20;
           end
           tx_req <= 1'b1;
           if (tx_grant) begin
@@ -690,7 +769,7 @@ module packet_engine
           end
         end
 
-        // one payload byte per cycle, two cycles behind the memory reads
+        // one payload byte per cycle, three cycles behind the frame store reads
         STREAM: begin
           reply_held       <= reply_byte;
           cache_held       <= cache_byte;
@@ -725,18 +804,27 @@ module packet_engine
 
   assign rx_pop = state == RECEIVE && !rx_empty;
 
-  // stored frame
+  // Read the stored frame three cycles ahead of its use. The echo data starts at byte 42
+  // and is read from the last cycle of SEND on.
   always_comb begin
-    rx_raddr = 11'd42 + stream_count;
+    rx_raddr = 11'd43 + stream_count;
+    if (state == SEND)  rx_raddr = 11'd42;
     if (state == FETCH) rx_raddr = 11'd58 + {word[7:0], part[1:0]};
   end
 
-  assign rx_re = (state == FETCH && !part[2]) || state == STREAM;
+  assign rx_re = (state == FETCH && !part[2]) || state == STREAM || state == SEND;
 
-  // register the memory outputs before any logic uses them
+  // Register the memory outputs twice before any logic uses them. The first register
+  // has no other load, so that it can be placed beside the block RAM, whose output
+  // leaves it late.
+  logic [7:0]  rx_captured;
+  logic [31:0] cache_captured;
+
   always_ff @(posedge clk) begin
-    rx_stored    <= rx_rdata;
-    cache_stored <= cache_rdata;
+    rx_captured    <= rx_rdata;
+    cache_captured <= cache_rdata;
+    rx_stored      <= rx_captured;
+    cache_stored   <= cache_captured;
   end
 
   mem_sdp #(.WIDTH(8), .DEPTH(2048), .COLLISION_FREE(1'b1)) frame_store (
@@ -747,7 +835,7 @@ module packet_engine
   // response cache, two areas of 256 words so that a failed burst keeps the cached one
   assign cache_we    = state == ACCESS && bus_ack && bus_ok && !op_write;
   assign cache_waddr = {!cache_area, word[7:0]};
-  assign cache_re    = state == STREAM && !below(32'(stream_count), 18) && stream_count[1:0] == 2'd2;
+  assign cache_re    = state == STREAM && !below(32'(stream_count), 17) && stream_count[1:0] == 2'd1;
   assign cache_raddr = {reply_area, 8'(stream_count[10:2] - 9'd4)};
 
   mem_sdp #(.WIDTH(32), .DEPTH(512), .COLLISION_FREE(1'b1)) response_cache (

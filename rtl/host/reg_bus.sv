@@ -83,7 +83,10 @@ module reg_bus
   input  logic [31:0]       capture_pointer
 );
 
-  typedef enum logic [3:0] {INIT, IDLE, HOST, MASTER_WAIT, MASTER, BRIDGE, SDRAM, REPLAY_FETCH, REPLAY_READ, REPLAY_WAIT} state_t;
+  typedef enum logic [3:0] {
+    INIT, IDLE, HOST, MASTER_WAIT, MASTER_HOLD, MASTER, BRIDGE, SDRAM,
+    REPLAY_FETCH, REPLAY_HOLD, REPLAY_READ, REPLAY_WAIT
+  } state_t;
 
   state_t      state;
   logic        pending, pending_we;
@@ -93,12 +96,13 @@ module reg_bus
   logic [8:0]  index, init_address;
   logic [31:0] init_value;
   logic [9:0]  timer;
+  logic        timer_last;
   logic        replay_pending;
   logic [7:0]  replay_index;
 
   logic        master_we, master_re;
   logic [8:0]  master_waddr, master_raddr;
-  logic [31:0] master_wdata, master_rdata, master_stored;
+  logic [31:0] master_wdata, master_rdata, master_captured, master_stored;
 
   logic [31:0] latch_low;
   logic [4:0]  pps_flags;
@@ -139,17 +143,61 @@ module reg_bus
     endcase
   endfunction
 
-  logic [31:0] host_mask;
-  logic        host_copy;
+  // Host register masks by pattern, the same masks in two steps as the setting masks
+  localparam int HOST_PATTERNS = 7;
+  localparam logic [HOST_PATTERNS-1:0][31:0] HOST_PATTERN_MASK = {
+    32'h0000_0003, 32'h0000_7F7F, 32'h0000_00FF, 32'h0000_0001, 32'h0000_FFFF, 32'hFFFF_FFFF,
+    32'h0000_0000
+  };
 
-  // Decode the masks a cycle after the request is taken and act on it a cycle later,
-  // to keep the decode off the path into the master copy memory. The host mask is
-  // taken with the request, from the page bits, which name the block of every host
-  // page, and the block check follows a cycle later.
+  function automatic logic [2:0] host_pattern_of(input logic [8:0] place);
+    for (int k = 1; k < HOST_PATTERNS; k++)
+      if (host_keep(place[8:6], place[5:0]) == HOST_PATTERN_MASK[k]) return 3'(k);
+    return 3'd0;
+  endfunction
+
+  // Both patterns are shifted out of constant columns by the address, so that every
+  // bit is a plain function of the address bits and no sync reset is drawn out of the
+  // defaults.
+  function automatic logic [2:0][511:0] host_pattern_columns();
+    logic [2:0] code;
+    for (int i = 0; i < 512; i++) begin
+      code = host_pattern_of(9'(i));
+      for (int b = 0; b < 3; b++) host_pattern_columns[b][i] = code[b];
+    end
+  endfunction
+
+  function automatic logic [3:0][255:0] setting_pattern_columns();
+    logic [3:0] code;
+    for (int i = 0; i < 256; i++) begin
+      code = setting_pattern(8'(i));
+      for (int b = 0; b < 4; b++) setting_pattern_columns[b][i] = code[b];
+    end
+  endfunction
+
+  localparam logic [2:0][511:0] HOST_PATTERN_COLUMNS    = host_pattern_columns();
+  localparam logic [3:0][255:0] SETTING_PATTERN_COLUMNS = setting_pattern_columns();
+
+  logic [3:0]  pattern;
+  logic [2:0]  host_pattern;
+  logic [31:0] host_mask;
+  logic        host_copy, core_copy;
+
+  // Decode the masks in the two cycles between taking a request and acting on it, to
+  // keep the decode off the path into the master copy memory. The setting index and
+  // the host word are sorted into their mask patterns with the request, and the
+  // patterns are expanded a cycle later. The host pattern is taken from the page bits,
+  // which name the block of every host page, and the block check follows a cycle later.
   always_ff @(posedge clk) begin
-    setting_keep <= setting_mask(setting);
-    if (bus_req) host_mask <= host_keep(bus_addr[10:8], bus_addr[7:2]);
-    host_copy    <= pending_block <= 3'd4 && host_mask != 32'd0;
+    if (bus_req)
+      for (int b = 0; b < 4; b++) pattern[b] <= 1'(SETTING_PATTERN_COLUMNS[b] >> bus_addr[9:2]);
+    if (bus_req)
+      for (int b = 0; b < 3; b++) host_pattern[b] <= 1'(HOST_PATTERN_COLUMNS[b] >> bus_addr[10:2]);
+    setting_keep <= (pattern < 4'(PATTERNS)) ? PATTERN_MASK[pattern] : 32'd0;
+    host_mask    <= (host_pattern < 3'(HOST_PATTERNS)) ? HOST_PATTERN_MASK[host_pattern] : 32'd0;
+    host_copy    <= pending_block <= 3'd4 && host_pattern != 3'd0;
+    core_copy    <= pending_we && pending_block == 3'd5 && pending_addr[12:10] == 3'd0 &&
+                    setting != CORE_COMMAND_INDEX;
   end
 
   // Read-only host registers. The source is decoded into one flag per register a cycle
@@ -292,6 +340,7 @@ module reg_bus
       pending_wdata   <= '0;
       index           <= 9'd1;
       timer           <= '0;
+      timer_last      <= 1'b0;
       replay_pending  <= 1'b0;
       replay_index    <= '0;
       replay_done     <= 1'b0;
@@ -374,6 +423,7 @@ module reg_bus
                 sdram_rd_req  <= 1'b1;
                 sdram_rd_addr <= pending_addr[25:2];
                 timer         <= '0;
+                timer_last    <= 1'b0;
                 state         <= SDRAM;
               end
               default: begin
@@ -400,7 +450,9 @@ module reg_bus
         end
 
         // the master copy of the command index is never written, so it reads 0
-        MASTER_WAIT: state <= MASTER;
+        MASTER_WAIT: state <= MASTER_HOLD;
+
+        MASTER_HOLD: state <= MASTER;
 
         MASTER: begin
           bus_ack   <= 1'b1;
@@ -417,8 +469,10 @@ module reg_bus
           end
 
         SDRAM: begin
-          timer <= timer + 1'b1;
-          if (sdram_rd_ack || timer == 10'd1023) begin
+          // flag the last cycle of the wait a cycle ahead
+          timer      <= timer + 1'b1;
+          timer_last <= timer == 10'd1022;
+          if (sdram_rd_ack || timer_last) begin
             bus_ack   <= 1'b1;
             bus_ok    <= sdram_rd_ack;
             bus_rdata <= sdram_rd_data;
@@ -427,7 +481,9 @@ module reg_bus
         end
 
         // the master copy is read only once the bridge is ours, so a host write cannot slip between
-        REPLAY_FETCH: state <= REPLAY_READ;
+        REPLAY_FETCH: state <= REPLAY_HOLD;
+
+        REPLAY_HOLD: state <= REPLAY_READ;
 
         REPLAY_READ: begin
           bridge_req   <= 1'b1;
@@ -494,8 +550,7 @@ module reg_bus
       master_wdata = init_value;
     end else if (state == IDLE && pending && pending_we && host_copy) begin
       master_we    = 1'b1;
-    end else if (state == IDLE && pending && pending_we && pending_block == 3'd5 &&
-                 pending_addr[12:10] == 3'd0 && core_ready && setting != CORE_COMMAND_INDEX) begin
+    end else if (state == IDLE && pending && core_copy && core_ready) begin
       master_we = 1'b1;
     end
   end
@@ -507,7 +562,12 @@ module reg_bus
       master_raddr = (pending_block == 3'd5) ? {1'b0, setting} : {1'b1, pending_block, pending_addr[6:2]};
   end
 
-  always_ff @(posedge clk) master_stored <= master_rdata;
+  // Register the read data twice. The first register has no other load, so that it can
+  // be placed beside the block RAM, whose output leaves it late.
+  always_ff @(posedge clk) begin
+    master_captured <= master_rdata;
+    master_stored   <= master_captured;
+  end
 
   // A write reads nothing, so a read never meets a write and the memory needs no bypass.
   mem_sdp #(.WIDTH(32), .DEPTH(512), .COLLISION_FREE(1'b1)) master_copy (

@@ -96,11 +96,26 @@ module station_control (
       else beat_right_timer <= beat_right_timer + 1'b1;
     end
 
-  // losses seen while the side was up
-  assign left_lost  = (lock_left_seen && !lock_left_sync) || !dco_left_ok;
-  assign right_lost = (lock_right_seen && !lock_right_sync) || !dco_right_ok;
-  assign pll_lost   = pll_seen && !pll_sync;
-  assign tag_lost   = tag_sync != tag_seen;
+  // Register the losses seen while the side was up and the trained sides, to keep them
+  // off the state decisions. They come from synchronizers, so a cycle more is harmless.
+  logic left_ready, right_ready;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      left_lost   <= 1'b1;
+      right_lost  <= 1'b1;
+      pll_lost    <= 1'b0;
+      tag_lost    <= 1'b0;
+      left_ready  <= 1'b0;
+      right_ready <= 1'b0;
+    end else begin
+      left_lost   <= (lock_left_seen && !lock_left_sync) || !dco_left_ok;
+      right_lost  <= (lock_right_seen && !lock_right_sync) || !dco_right_ok;
+      pll_lost    <= pll_seen && !pll_sync;
+      tag_lost    <= tag_sync != tag_seen;
+      left_ready  <= lock_left_sync && dco_left_ok;
+      right_ready <= lock_right_sync && dco_right_ok;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) status <= '0;
@@ -157,10 +172,9 @@ module station_control (
         end
 
         TRAIN: begin
-          if (lock_left_sync && dco_left_ok)   train_left  <= 1'b0;
-          if (lock_right_sync && dco_right_ok) train_right <= 1'b0;
-          if ((!sides[0] || (lock_left_sync && dco_left_ok)) &&
-              (!sides[1] || (lock_right_sync && dco_right_ok))) begin
+          if (left_ready)  train_left  <= 1'b0;
+          if (right_ready) train_right <= 1'b0;
+          if ((!sides[0] || left_ready) && (!sides[1] || right_ready)) begin
             train_left  <= 1'b0;
             train_right <= 1'b0;
             timer       <= '0;

@@ -245,3 +245,109 @@ the worst path to another routing-bound path of similar length.
 
 Later figures of this unit, after the area pass, are in
 `runs/area-pass.md`.
+
+## Timing pass on the host clock
+
+This pass shortens the host-clock paths of the design at commit 20bc7c6,
+after the area pass. Every figure below comes from `scripts/ooc.sh` with
+the carry mapping of `syn/ccu2c_alu_map.v`. Seed 1 is `make ooc-host`.
+You can repeat seeds 2 and 3 by adding `-- 2` or `-- 3` to the same
+command. No run reaches 166 MHz on the host clock.
+
+| Clock | Target | Before, seed 1 | Seed 2 | Seed 3 | After, seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|
+| host_clk | 166 MHz | 145.5 | 137.4 | 132.6 | 154.0 | 158.4 | 149.3 |
+| rgmii_rxc | 166 MHz | 169.7 | 164.8 (fails) | 191.9 | 198.6 | 179.0 | 205.1 |
+| core_clk | 166 MHz | 299.9 | 300.2 | 268.8 | 291.0 | 296.3 | 298.7 |
+
+| Resource | Before | After |
+|---|---|---|
+| TRELLIS_COMB | 5,873 | 5,796 |
+| TRELLIS_FF | 4,161 | 4,465 |
+| TRELLIS_RAMW | 0 | 0 |
+| DP16KD | 6 | 6 |
+| MULT18X18D | 0 | 0 |
+
+The crossings still route well inside a period (seed 1):
+
+```
+Info: Max delay posedge core_clk  -> posedge host_clk : 1.79 ns
+Info: Max delay posedge host_clk  -> posedge core_clk : 1.36 ns
+Info: Max delay posedge host_clk  -> posedge rgmii_rxc: 1.21 ns
+Info: Max delay posedge rgmii_rxc -> posedge host_clk : 1.34 ns
+```
+
+### Cause and fix
+
+The worst path before the pass was the reply byte of the packet engine,
+from the stream count through the byte case and the choice of cached
+fields (seven LUT levels). The header position is now decoded a cycle
+ahead into one flag per field, the reply byte is an AND-OR of these
+flags, the last sequence is shifted out of its own register, and a
+duplicate copies the cached opcode, count and address into the request
+register, whose top byte the reply already sends.
+
+The next paths were decisions taken from wide comparisons in the cycle
+that used them. These are now registered ahead, because their inputs
+stay put for a cycle or more: the slot check of the frame builder, the
+16-bit header field choice, the setting and host masks of the register
+bus, the PPS record choice of the event streamer, the request checks of
+the packet engine (session, sequence, lengths, protocol), the SDRAM
+time-out and the losses of the station control.
+
+Two mapping effects added LUT levels. A constant `case` with a zero
+default is mapped with the default as a synchronous reset, whose
+condition yosys shares between tables, so the position tables of the
+receive checks reached six levels into an LSR pin. An indexed constant
+table avoids that but becomes a DP16KD ROM (`memory_bmux2rom`), which was
+seen in one run and is not allowed. The tables and the two mask patterns
+are now shifted out of constant columns by the index, which maps to plain
+LUT logic.
+
+A DP16KD without its output register has a clock-to-out of 5.05 ns, so
+its capture register must sit within about 0.97 ns of routing. Every run
+placed one of them further away:
+
+```
+Info:   clk-to-q  5.05  5.05 Source engine.response_cache.free.store.0.0.DOB9
+Info:    routing  1.50  6.55 Net engine.cache_rdata[27] (60,46) -> (56,50)
+```
+
+The response cache, the frame store, the transmit slots and the master
+copies now feed a capture register with no other load, and a second
+register behind it. This moved these paths out of most runs, but seed 2
+still ends on one (1.27 ns of routing).
+
+### Later responses
+
+The bytes of every frame and every register value are as before. These
+steps now take one more host clock:
+
+| Block | Change |
+|---|---|
+| frame_builder | the grant of every frame, reply or event datagram |
+| packet_engine | each word of a burst write, read from the stored frame |
+| reg_bus | a read answered from a master copy, and each replay write |
+| event_streamer | taking the PPS record after the latch moves or at arming |
+| station_control | seeing a loss of lock, clock or PLL, a tag error and a trained side |
+
+The echo data and the cached read data are read from their memories a
+cycle earlier, so the ICMP and register replies keep their timing.
+
+### Open items
+
+- The host clock misses 166 MHz on all three seeds. The worst paths
+  left are state decisions with four to six LUT levels and 4.8 to 5.0 ns
+  of routing (the training time-out of the station control on seed 1,
+  the transmit state of `mac_tx` on seed 3) and the block RAM capture
+  register on seed 2. The DP16KD output register, which needs the
+  primitive in the memory wrapper, would remove the last one.
+- The flip-flops grew by 304 (7%), mostly in the second capture
+  registers, the held PPS inputs of the event streamer and the reply
+  field flags.
+- Some runs of `rgmii_rxc` fail on the half-period path from the receive
+  reset into the falling-edge register of the generic DDR input, which
+  is an IDDRX1F in the device build. It was not changed.
+- The second count was not changed. `make test-host-seconds`, which
+  builds only it and its synchronizer, was run once during the pass and
+  passed.
