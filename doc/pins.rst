@@ -113,7 +113,7 @@ lane, core                     full level and window tag          two-flop synch
 core, lane                     busy level                         two-flop synchronizer
 host, lane                     trims, PPS delay, skew, tolerance  repeated request and acknowledge, held bus
 host, lane and core            arm and flush levels               two-flop synchronizers
-lane_left, lane_right          left PPS decision and bit          two-flop synchronizer, bit stable while high
+lane_left, lane_right          left PPS decision and bit          two-flop synchronizer, bit registered first
 lane and core, host            counters, latch, edge positions    repeated request and acknowledge, held bus
 lane and core, host            lock, running, flushed, beats      two-flop synchronizers in station control
 ============================== ================================== ==========================================
@@ -125,6 +125,13 @@ ignores ``full`` for 8 core clocks, so both chains show the other side's
 levels before either side acts. The bridge testbench checks on every clock
 that no half is written while the core owns it and that the core never reads
 a half that is being written.
+
+The left decision bit changes with the left decision and then holds. The
+right side registers it on its own clock and uses the registered copy only
+after the synchronized decision is high, at least two right clocks after the
+bit changed, so the routed delay of the bit into that register must stay
+below one lane clock (7.4 ns). A simulation check in the time base stops a
+run in which the bit differs from its registered copy when it is used.
 
 Station control must raise ``arm_req`` soon after a PPS, so that the left
 decision of one arming can never be mistaken for the next one.

@@ -18,7 +18,7 @@ PPS_SCALED    := 1800000
 # every unit's waivers apply when the whole design is linted
 UNIT_VLT      := coeffs/lint.vlt $(sort $(wildcard tb/unit/*/*.vlt))
 
-.PHONY: lint-shell test-shell test-shell-bridge test-shell-time-base test-shell-lanes test-shell-full ooc-lanes synth pack place pnr
+.PHONY: lint-shell test-shell test-shell-bridge test-shell-time-base test-shell-ref-check test-shell-lanes test-shell-full ooc-lanes synth pack place pnr
 
 lint-shell:
 	@echo "lint-shell: shell modules"
@@ -51,6 +51,13 @@ $(SHELL_BUILD)/time_base_scaled/tb_time_base: $(RTL_WRAP) $(SHELL_RTL) tb/unit/s
 	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/time_base.sv \
 	  tb/unit/shell/tb_time_base.sv tb/unit/shell/clocks_main.cpp -o tb_time_base > $(SHELL_BUILD)/time_base_scaled.build.log
 
+$(SHELL_BUILD)/time_base_unsynced/tb_time_base: $(RTL_WRAP) $(SHELL_RTL) tb/unit/shell/tb_time_base.sv tb/unit/shell/clocks_main.cpp
+	@mkdir -p $(SHELL_BUILD)
+	verilator --cc --exe --build $(SHELL_VFLAGS) --top-module tb_time_base -Mdir $(SHELL_BUILD)/time_base_unsynced \
+	  -GUNSYNCED=1 -CFLAGS "-DTOP_HEADER='\"Vtb_time_base.h\"' -DTOP_CLASS=Vtb_time_base -O2" \
+	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/time_base.sv \
+	  tb/unit/shell/tb_time_base.sv tb/unit/shell/clocks_main.cpp -o tb_time_base > $(SHELL_BUILD)/time_base_unsynced.build.log
+
 $(SHELL_BUILD)/lanes/tb_lanes: $(RTL_WRAP) $(SHELL_MODELS) $(LANE_RTL) tb/unit/shell/tb_lanes.sv
 	@mkdir -p $(SHELL_BUILD)
 	verilator --binary $(SHELL_VFLAGS) --top-module tb_lanes -Mdir $(SHELL_BUILD)/lanes -o tb_lanes \
@@ -64,10 +71,18 @@ test-shell-time-base: $(SHELL_BUILD)/time_base/tb_time_base $(SHELL_BUILD)/time_
 	$(SHELL_BUILD)/time_base_scaled/tb_time_base +case=jitter +single
 	$(SHELL_BUILD)/time_base_scaled/tb_time_base +case=ppm +single
 
+# the right side's check of the left decision bit must stop a bench whose crossing skips the synchronizer
+test-shell-ref-check: $(SHELL_BUILD)/time_base_unsynced/tb_time_base
+	@rc=0; $(SHELL_BUILD)/time_base_unsynced/tb_time_base +case=skew > $(SHELL_BUILD)/time_base_unsynced.txt 2>&1 || rc=$$?; \
+	tail -3 $(SHELL_BUILD)/time_base_unsynced.txt; \
+	if [ $$rc -ne 0 ] && grep -q "left decision bit changed" $(SHELL_BUILD)/time_base_unsynced.txt; then \
+	  echo "test-shell-ref-check: the unsynchronized crossing is flagged, as it must be"; \
+	else echo "test-shell-ref-check: the unsynchronized crossing was not flagged (exit $$rc)"; exit 1; fi
+
 test-shell-lanes: $(SHELL_BUILD)/lanes/tb_lanes
 	$(SHELL_BUILD)/lanes/tb_lanes
 
-test-shell: test-shell-bridge test-shell-time-base test-shell-lanes
+test-shell: test-shell-bridge test-shell-time-base test-shell-ref-check test-shell-lanes
 
 # whole seconds of PPS at the full rate take several minutes each
 test-shell-full: $(SHELL_BUILD)/time_base/tb_time_base

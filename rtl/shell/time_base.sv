@@ -102,7 +102,16 @@ module time_base #(
   logic signed [4:0] zero_offset;
   logic [1:0]        reference_bit;
 
-  assign reference_bit = LEFT ? mod3(edge_index) : ref_bit;
+  // Retime the left side's bit on this clock before the arithmetic. It changes with the
+  // left decision, at least two clocks before the synchronized ref_valid is seen, so the
+  // crossing is one net that must settle within a lane clock.
+  logic [1:0] ref_bit_held;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) ref_bit_held <= '0;
+    else        ref_bit_held <= ref_bit;
+
+  assign reference_bit = LEFT ? mod3(edge_index) : ref_bit_held;
   assign biased        = 6'($signed({5'b00000, edge_index}) - $signed({6'b000000, reference_bit}) + skew_used + 8'sd28);
   assign biased_times  = (12'(biased) << 5) + (12'(biased) << 3) + (12'(biased) << 1) + 12'(biased);
   assign zero_offset   = 5'(biased_times[11:7]) - 5'sd9;
@@ -144,6 +153,13 @@ module time_base #(
         ref_low_seen <= 1'b0;
       end
     end
+
+`ifdef VERILATOR
+  // stop a simulation in which the left bit was still moving when it was used
+  always_ff @(posedge clk)
+    if (!LEFT && place == WAIT_REF && ref_low_seen && ref_valid && ref_bit_held != ref_bit)
+      $error("time_base: left decision bit changed within a clock of its use");
+`endif
 
   // Delay every pair by 32 lane clocks, so sample zero is known before it leaves. Two LUT RAMs
   // of 16 words in series share their pointers and need no read mux between two banks. The

@@ -1,6 +1,8 @@
 // Time base testbench
 module tb_time_base #(
-  parameter int SECOND = 180_000_000
+  parameter int SECOND = 180_000_000,
+  // a broken crossing that skips the decision synchronizer, which the time base must flag
+  parameter bit UNSYNCED = 1'b0
 ) (
   input logic clk_left,
   input logic clk_right,
@@ -71,7 +73,11 @@ module tb_time_base #(
   logic [1:0][47:0]  out_count, latch;
   logic [1:0][31:0]  interval, missing, ignored, reacquired, alarms, moved;
 
-  sync_level u_ref (.clk(clk_right), .rst_n(rst_n), .async_in(decided[0]), .sync_out(right_ref));
+  logic right_synced;
+
+  sync_level u_ref (.clk(clk_right), .rst_n(rst_n), .async_in(decided[0]), .sync_out(right_synced));
+
+  assign right_ref = UNSYNCED ? decided[0] : right_synced;
 
   time_base #(.LEFT(1'b1), .INTERVAL(SECOND)) u_left (
     .clk(clk_left), .rst_n, .arm(arm[0]), .pair_valid(valid[0]), .pair_pps(pps[0]), .pair_data(data[0]),
