@@ -501,7 +501,7 @@ module trigger_events
   assign write_address = {record_buffer, check_index};
 
   for (genvar c = 0; c < CHANNELS; c++) begin : channel
-    mem_dp2 #(.WIDTH(SAMPLE_W), .DEPTH(BUFFERS * TRACE)) memory (
+    mem_dp2 #(.WIDTH(SAMPLE_W), .DEPTH(BUFFERS * TRACE), .OUTPUT_REG(1'b1)) memory (
       .wclk  (clk),
       .we    (write_enable),
       .waddr (write_address),
@@ -513,9 +513,12 @@ module trigger_events
     );
   end
 
-  // The host reads only buffers that it owns, so buf_tag is stable here.
+  // The host reads only buffers that it owns, so buf_tag is stable here. The address goes
+  // to the memories unregistered and their output is registered instead, because the
+  // block RAM output is too slow to cross the device within a host clock.
+  assign read_address = {evt_rd_buf, evt_rd_addr + buf_tag[evt_rd_buf][AW-1:0]};
+
   always_ff @(posedge host_clk) begin
-    read_address <= {evt_rd_buf, evt_rd_addr + buf_tag[evt_rd_buf][AW-1:0]};
     read_channel <= evt_rd_chan;
     data_channel <= read_channel;
   end

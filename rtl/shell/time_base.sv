@@ -88,18 +88,23 @@ module time_base #(
   logic [8:0]        zero_local;
   logic signed [7:0] skew_used;
   logic [1:0]        arm_bit;
+  logic [1:0]        settle;
 
-  always_comb
-    if (!LEFT && skew > 8'(SKEW_LIMIT))        skew_used = 8'(SKEW_LIMIT);
-    else if (!LEFT && skew < -8'(SKEW_LIMIT))  skew_used = -8'(SKEW_LIMIT);
-    else if (!LEFT)                            skew_used = skew;
-    else                                       skew_used = '0;
+  // clamp the skew setting, which holds between host writes
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                                skew_used <= '0;
+    else if (!LEFT && skew > 8'(SKEW_LIMIT))   skew_used <= 8'(SKEW_LIMIT);
+    else if (!LEFT && skew < -8'(SKEW_LIMIT))  skew_used <= -8'(SKEW_LIMIT);
+    else if (!LEFT)                            skew_used <= skew;
+    else                                       skew_used <= '0;
 
   // Sample zero is the nearest whole sample to the edge moved by the skew:
   // offset = floor((index - reference + skew + 1) / 3), taken as (v * 43) >> 7 with v biased by 27.
   logic [5:0]        biased;
+  logic [5:0]        biased_held;
   logic [11:0]       biased_times;
   logic signed [4:0] zero_offset;
+  logic signed [4:0] offset_held;
   logic [1:0]        reference_bit;
 
   // Retime the left side's bit on this clock before the arithmetic. It changes with the
@@ -113,8 +118,15 @@ module time_base #(
 
   assign reference_bit = LEFT ? mod3(edge_index) : ref_bit_held;
   assign biased        = 6'($signed({5'b00000, edge_index}) - $signed({6'b000000, reference_bit}) + skew_used + 8'sd28);
-  assign biased_times  = (12'(biased) << 5) + (12'(biased) << 3) + (12'(biased) << 1) + 12'(biased);
+  assign biased_times  = (12'(biased_held) << 5) + (12'(biased_held) << 3) + (12'(biased_held) << 1) + 12'(biased_held);
   assign zero_offset   = 5'(biased_times[11:7]) - 5'sd9;
+
+  // Register the offset in two steps. WAIT_REF takes it two clocks after its inputs settle,
+  // which the 32-clock delay of the pairs leaves room for.
+  always_ff @(posedge clk) begin
+    biased_held <= biased;
+    offset_held <= zero_offset;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -123,6 +135,7 @@ module time_base #(
       edge_pair    <= '0;
       edge_index   <= '0;
       zero_local   <= '0;
+      settle       <= '0;
       decided      <= 1'b0;
       decided_bit  <= '0;
       arm_bit      <= '0;
@@ -142,8 +155,11 @@ module time_base #(
           end
         WAIT_REF:
           if (LEFT || (ref_low_seen && ref_valid)) begin
-            zero_local <= {edge_pair, 1'b0} + 9'($signed(zero_offset));
-            place      <= PLACED;
+            settle <= settle + 2'd1;
+            if (settle == 2'd2) begin
+              zero_local <= {edge_pair, 1'b0} + 9'($signed(offset_held));
+              place      <= PLACED;
+            end
           end
         default: ;
       endcase
@@ -151,6 +167,7 @@ module time_base #(
         place        <= WAIT_EDGE;
         decided      <= 1'b0;
         ref_low_seen <= 1'b0;
+        settle       <= '0;
       end
     end
 
