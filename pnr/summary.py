@@ -52,7 +52,7 @@ def seed_report(out, seed):
     clocks = {}
     for name, fmax, verdict, target in re.findall(
             r"Max frequency for clock +'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", log):
-        clocks[name] = (float(fmax), verdict, float(target))
+        clocks[name.removeprefix("$glbnet$")] = (float(fmax), verdict, float(target))
     holds = re.findall(r"Hold/min time violation for (?:path|clock) .*", log)
     utilization = {}
     for kind, used, available in re.findall(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)", log):
@@ -75,13 +75,25 @@ def seed_report(out, seed):
     lines += [f"| {name} | {v[0]:.1f} | {v[2]:.1f} | {v[1]} |" for name, v in sorted(clocks.items())]
     lines += ["", "| Resource | Used | Available |", "|---|---|---|"]
     lines += [f"| {kind} | {u:,} | {a:,} |" for kind, (u, a) in utilization.items()]
-    lines += ["", f"Hold: {len(holds)} violations reported" if holds else "Hold: no violation reported", ""]
-    lines += ["Worst paths after routing:", "", "| From | To | Logic (ns) | Routing (ns) |", "|---|---|---|---|"]
-    for path in json.load(open(f"{out}/report-{seed}.json")).get("critical_paths", [])[:8]:
+    lines += ["", f"Hold: {len(holds)} violations reported" if holds else
+              "Hold: no violation reported (nextpnr prints hold violations only when there are some)", ""]
+    lines += ["Worst path of each clock after routing:", "",
+              "| Clock | From | To | Logic (ns) | Routing (ns) |", "|---|---|---|---|---|"]
+    for path in json.load(open(f"{out}/report-{seed}.json")).get("critical_paths", []):
+        if path["from"] != path["to"]:
+            continue
         steps = path["path"]
         logic = sum(step["delay"] for step in steps if step["type"] != "routing")
         routing = sum(step["delay"] for step in steps if step["type"] == "routing")
-        lines.append(f"| {steps[0]['from']['cell'][:60]} | {steps[-1]['to']['cell'][:60]} | {logic:.2f} | {routing:.2f} |")
+        clock = path["from"].split()[-1].removeprefix("$glbnet$")
+        lines.append(f"| {clock} | {steps[0]['from']['cell'][:60]} | {steps[-1]['to']['cell'][:60]} "
+                     f"| {logic:.2f} | {routing:.2f} |")
+    routed = log[log.rfind("Routing complete"):] if "Routing complete" in log else ""
+    crossings = re.findall(r"Max delay (\S+ \S+) +-> (\S+ \S+) *: ([\d.]+) ns", routed)
+    if crossings:
+        lines += ["", "Routed clock crossings (longest path from one clock to the other):", "",
+                  "| From | To | Delay (ns) |", "|---|---|---|"]
+        lines += [f"| {a.replace('$glbnet$', '')} | {b.replace('$glbnet$', '')} | {d} |" for a, b, d in crossings]
     lines.append("")
     return passed, clocks, lines
 
