@@ -5,6 +5,8 @@ HOST_RTL   := rtl/host/host_pkg.sv $(filter-out rtl/host/host_pkg.sv,$(sort $(wi
 HOST_MODELS := rtl/ecp5_models/iddrx1f.sv rtl/ecp5_models/oddrx1f.sv
 HOST_MEMS  := rtl/wrap/generic/mem_sdp.sv rtl/wrap/generic/mem_dp2.sv
 HOST_TB    := tb/unit/host/tb_host.sv
+HOST_ECP5_MEMS := rtl/wrap/ecp5/ebr_block.sv rtl/wrap/ecp5/mem_sdp.sv rtl/wrap/ecp5/mem_dp2.sv
+HOST_EBR_MODELS := rtl/ecp5_models/dp16kd.sv
 
 .PHONY: test-host lint-host ooc-host test-host-seconds
 
@@ -38,14 +40,23 @@ $(HOST_BUILD)/seconds-short/Vtb_second_counter: tb/unit/host/tb_second_counter.s
 	  -Mdir $(HOST_BUILD)/seconds-short -o Vtb_second_counter rtl/host/sync_bits.sv rtl/host/second_counter.sv \
 	  tb/unit/host/tb_second_counter.sv > $(HOST_BUILD)/seconds-short.log 2>&1 || { tail -30 $(HOST_BUILD)/seconds-short.log; exit 1; }
 
+# the ECP5 memory wrappers with their block RAM output register, on the primitive models
+$(HOST_BUILD)/memories/Vtb_memories: tb/unit/host/tb_memories.sv $(HOST_ECP5_MEMS) $(HOST_EBR_MODELS)
+	@mkdir -p $(HOST_BUILD)/memories
+	$(VERILATOR) --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --top-module tb_memories -Mdir $(HOST_BUILD)/memories \
+	  -o Vtb_memories $(HOST_EBR_MODELS) $(HOST_ECP5_MEMS) tb/unit/host/tb_memories.sv \
+	  > $(HOST_BUILD)/memories.log 2>&1 || { tail -30 $(HOST_BUILD)/memories.log; exit 1; }
+
 test-host: $(HOST_BUILD)/obj/Vtb_host $(HOST_BUILD)/generic/Vtb_host $(HOST_BUILD)/cases.txt \
-           $(HOST_BUILD)/seconds-short/Vtb_second_counter
+           $(HOST_BUILD)/seconds-short/Vtb_second_counter $(HOST_BUILD)/memories/Vtb_memories
 	@echo "test-host: host side testbench with the ECP5 I/O register models"
 	cd $(HOST_BUILD) && ./obj/Vtb_host +cases=cases.txt
 	@echo "test-host: host side testbench with the generic I/O registers"
 	cd $(HOST_BUILD) && ./generic/Vtb_host +cases=cases.txt
 	@echo "test-host: second count with a short second"
 	$(HOST_BUILD)/seconds-short/Vtb_second_counter
+	@echo "test-host: ECP5 memory wrappers with the block RAM output register"
+	$(HOST_BUILD)/memories/Vtb_memories
 
 # twelve seconds of PPS at the full host clock, about two minutes per second
 $(HOST_BUILD)/seconds/Vtb_second_counter: tb/unit/host/tb_second_counter.sv rtl/host/second_counter.sv rtl/host/sync_bits.sv
@@ -60,7 +71,7 @@ test-host-seconds: $(HOST_BUILD)/seconds/Vtb_second_counter
 
 # the ECP5 memory wrappers, as in the device build
 ooc-host:
-	scripts/ooc.sh host_side 166 $(HOST_BUILD)/ooc -GGENERIC_IO=1 rtl/wrap/ecp5/mem_sdp.sv rtl/wrap/ecp5/mem_dp2.sv $(HOST_RTL)
+	scripts/ooc.sh host_side 166 $(HOST_BUILD)/ooc -GGENERIC_IO=1 syn/ecp5_cells.sv $(HOST_ECP5_MEMS) $(HOST_RTL)
 
 TEST_TARGETS += test-host
 LINT_TARGETS += lint-host

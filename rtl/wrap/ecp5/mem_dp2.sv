@@ -19,19 +19,41 @@ module mem_dp2 #(
 
   localparam string STYLE = DEPTH <= 64 ? "distributed" : "block_ram";
 
-  (* syn_ramstyle = STYLE *)
-  logic [WIDTH-1:0] store [DEPTH];
+  // Build a block RAM that has the output register from primitives, because yosys
+  // leaves that register in the fabric behind the 5 ns clock-to-out of the array.
+  // Slices stay within 18 bits, because in the 36-bit mode the low half of a read
+  // leaves on the write port and is timed by its clock.
+  localparam bit PRIMITIVE = OUTPUT_REG && STYLE == "block_ram" && DEPTH <= 16384;
+  localparam int SLICE = DEPTH <= 1024 ? 18 : DEPTH <= 2048 ? 9 : DEPTH <= 4096 ? 4 : DEPTH <= 8192 ? 2 : 1;
+  localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
 
-  always_ff @(posedge wclk)
-    if (we) store[waddr] <= wdata;
+  if (PRIMITIVE) begin : primitives
+    logic [SLICES*SLICE-1:0] write_data, read_data_all;
 
-  always_ff @(posedge rclk)
-    if (re) read_data <= store[raddr];
+    assign write_data = (SLICES*SLICE)'(wdata);
+    assign rdata      = read_data_all[WIDTH-1:0];
+
+    for (genvar i = 0; i < SLICES; i++) begin : slice
+      ebr_block #(.WIDTH(SLICE), .AW(AW)) block (
+        .wclk, .we, .waddr, .wdata(write_data[i*SLICE +: SLICE]),
+        .rclk, .re, .raddr, .rdata(read_data_all[i*SLICE +: SLICE])
+      );
+    end
+  end else begin : inferred
+    (* syn_ramstyle = STYLE *)
+    logic [WIDTH-1:0] store [DEPTH];
+
+    always_ff @(posedge wclk)
+      if (we) store[waddr] <= wdata;
+
+    always_ff @(posedge rclk)
+      if (re) read_data <= store[raddr];
+  end
 
   // add the output register, which makes the read latency two cycles
-  if (OUTPUT_REG) begin : output_register
+  if (OUTPUT_REG && !PRIMITIVE) begin : output_register
     always_ff @(posedge rclk) rdata <= read_data;
-  end else begin : no_output_register
+  end else if (!PRIMITIVE) begin : no_output_register
     assign rdata = read_data;
   end
 

@@ -22,10 +22,31 @@ module mem_sdp #(
   // on them, unless the user asks for a memory macro to save logic.
   localparam string STYLE = DEPTH <= 64 && !MACRO ? "distributed" : "block_ram";
 
-  // Drop the read-during-write bypass where the user promised that a read
-  // never meets a write to the same address, because it costs logic on
-  // every block RAM.
-  if (COLLISION_FREE) begin : free
+  // Build a block RAM that has the output register from primitives, because yosys
+  // leaves that register in the fabric behind the 5 ns clock-to-out of the array.
+  // A read that meets a write of its address is undefined there, so this needs
+  // COLLISION_FREE.
+  localparam bit PRIMITIVE = OUTPUT_REG && COLLISION_FREE && STYLE == "block_ram" && DEPTH <= 16384;
+  localparam int SLICE = DEPTH <= 512 && WIDTH > 18 ? 36 : DEPTH <= 1024 ? 18 : DEPTH <= 2048 ? 9 :
+                         DEPTH <= 4096 ? 4 : DEPTH <= 8192 ? 2 : 1;
+  localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
+
+  if (PRIMITIVE) begin : primitives
+    logic [SLICES*SLICE-1:0] write_data, read_data_all;
+
+    assign write_data = (SLICES*SLICE)'(wdata);
+    assign rdata      = read_data_all[WIDTH-1:0];
+
+    for (genvar i = 0; i < SLICES; i++) begin : slice
+      ebr_block #(.WIDTH(SLICE), .AW(AW)) block (
+        .wclk(clk), .we, .waddr, .wdata(write_data[i*SLICE +: SLICE]),
+        .rclk(clk), .re, .raddr, .rdata(read_data_all[i*SLICE +: SLICE])
+      );
+    end
+  end else if (COLLISION_FREE) begin : free
+    // Drop the read-during-write bypass where the user promised that a read
+    // never meets a write to the same address, because it costs logic on
+    // every block RAM.
     (* syn_ramstyle = STYLE, no_rw_check *)
     logic [WIDTH-1:0] store [DEPTH];
 
@@ -44,9 +65,9 @@ module mem_sdp #(
   end
 
   // add the output register, which makes the read latency two cycles
-  if (OUTPUT_REG) begin : output_register
+  if (OUTPUT_REG && !PRIMITIVE) begin : output_register
     always_ff @(posedge clk) rdata <= read_data;
-  end else begin : no_output_register
+  end else if (!PRIMITIVE) begin : no_output_register
     assign rdata = read_data;
   end
 
