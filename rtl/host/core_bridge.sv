@@ -55,7 +55,11 @@ module core_bridge (
       end
     end
 
-  assign core_ready = core_up && clock_alive;
+  // The ready level comes from synchronizers, so it is registered once more to keep it
+  // off the handshake decisions.
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) core_ready <= 1'b0;
+    else             core_ready <= core_up && clock_alive;
 
   // four-phase handshake with the bus held while the request level is high
   typedef enum logic [1:0] {IDLE, WAIT_LOW, WAIT_ACK} state_t;
@@ -63,6 +67,7 @@ module core_bridge (
   state_t      state;
   logic        req_level;
   logic [9:0]  timer;
+  logic        timer_last;
   logic        held_we;
   logic [10:0] held_addr;
   logic [31:0] held_wdata;
@@ -74,6 +79,7 @@ module core_bridge (
       state      <= IDLE;
       req_level  <= 1'b0;
       timer      <= '0;
+      timer_last <= 1'b0;
       held_we    <= 1'b0;
       held_addr  <= '0;
       held_wdata <= '0;
@@ -83,6 +89,9 @@ module core_bridge (
     end else begin
       ack <= 1'b0;
       if (state != IDLE) timer <= timer + 1'b1;
+
+      // flag the last count of the time-out a cycle ahead
+      timer_last <= state != IDLE && timer == 10'd1022;
 
       case (state)
         IDLE:
@@ -101,7 +110,7 @@ module core_bridge (
 
         // a late acknowledge of a timed-out access must fall first
         WAIT_LOW:
-          if (!core_ready || timer == 10'd1023) begin
+          if (!core_ready || timer_last) begin
             ack   <= 1'b1;
             ok    <= 1'b0;
             state <= IDLE;
@@ -117,7 +126,7 @@ module core_bridge (
             ack       <= 1'b1;
             ok        <= !core_missed;
             state     <= IDLE;
-          end else if (!core_ready || timer == 10'd1023) begin
+          end else if (!core_ready || timer_last) begin
             req_level <= 1'b0;
             ack       <= 1'b1;
             ok        <= 1'b0;

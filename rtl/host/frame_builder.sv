@@ -65,28 +65,36 @@ module frame_builder
   logic [7:0]  wdata;
 
 
-  // IP header words and transport checksum words, one of each per step. The step
-  // has its own counter, because the byte count drives too many other loads.
-  logic [3:0] sum_step;
+  // IP header words and transport checksum words, one of each per step. Each step has
+  // a flag of its own, shifted along as the steps go, so that the words are a plain
+  // AND-OR. ICMP echo reply sums only its identifier and sequence, carried in the port
+  // fields, so its transport words stop after step 1.
+  logic [8:0] sum_at;
+  logic       sum_l4_rest;
+  logic       ip_protocol_udp;
+
+  assign sum_l4_rest     = frame_kind != KIND_ICMP;
+  assign ip_protocol_udp = frame_kind == KIND_UDP;
 
   always_comb begin
-    ip_word = '0;
-    l4_word = '0;
-    case (sum_step)
-      4'd0: begin ip_word = 16'h4500;               l4_word = frame_src_port;         end
-      4'd1: begin ip_word = ip_length;              l4_word = frame_dst_port;         end
-      4'd2: begin ip_word = 16'h0000;               l4_word = udp_length;             end
-      4'd3: begin ip_word = 16'h4000;               l4_word = station_ip[31:16];      end
-      4'd4: begin ip_word = {8'd64, (frame_kind == KIND_UDP) ? 8'd17 : 8'd1};
-                                                    l4_word = station_ip[15:0];       end
-      4'd5: begin ip_word = station_ip[31:16];      l4_word = frame_ip[31:16];        end
-      4'd6: begin ip_word = station_ip[15:0];       l4_word = frame_ip[15:0];         end
-      4'd7: begin ip_word = frame_ip[31:16];        l4_word = 16'd17;                 end
-      4'd8: begin ip_word = frame_ip[15:0];         l4_word = udp_length;             end
-      default: ;
-    endcase
-    // ICMP echo reply sums only its identifier and sequence, carried in the port fields
-    if (frame_kind == KIND_ICMP && sum_step[3:1] != 3'd0) l4_word = '0;
+    ip_word = ({16{sum_at[0]}} & 16'h4500) |
+              ({16{sum_at[1]}} & ip_length) |
+              ({16{sum_at[3]}} & 16'h4000) |
+              ({16{sum_at[4]}} & {8'd64, ip_protocol_udp ? 8'd17 : 8'd1}) |
+              ({16{sum_at[5]}} & station_ip[31:16]) |
+              ({16{sum_at[6]}} & station_ip[15:0]) |
+              ({16{sum_at[7]}} & frame_ip[31:16]) |
+              ({16{sum_at[8]}} & frame_ip[15:0]);
+    l4_word = ({16{sum_at[0]}} & frame_src_port) |
+              ({16{sum_at[1]}} & frame_dst_port);
+    if (sum_l4_rest)
+      l4_word = l4_word |
+                ({16{sum_at[2] || sum_at[8]}} & udp_length) |
+                ({16{sum_at[3]}} & station_ip[31:16]) |
+                ({16{sum_at[4]}} & station_ip[15:0]) |
+                ({16{sum_at[5]}} & frame_ip[31:16]) |
+                ({16{sum_at[6]}} & frame_ip[15:0]) |
+                ({16{sum_at[7]}} & 16'd17);
   end
 
   assign ip_next = 17'(ip_sum[15:0]) + 17'(ip_sum[16]) + 17'(ip_word_held);
@@ -104,9 +112,10 @@ module frame_builder
     station_ip_byte  = station_ip[8 * 2'(((frame_kind == KIND_ARP) ? 2'd3 : 2'd1) - count[1:0]) +: 8];
   end
 
-  // an ARP reply carries no payload
+  // Pick the client and its payload length when the slot is found, a cycle before the
+  // grant. An ARP reply carries no payload.
+  logic        pick;
   logic [10:0] granted_length;
-  assign granted_length = (kind[!req[0]] == KIND_ARP) ? 11'd0 : pay_length[!req[0]];
 
   // Header bytes of the three frame kinds. Each byte comes from an address field, a
   // 16-bit field or a constant. The bytes of the address fields, the 16-bit field, the
@@ -122,41 +131,72 @@ module frame_builder
   logic [7:0]  frame_mac_held, station_mac_held, frame_ip_held, station_ip_held, constant_held;
   logic [15:0] word_held;
 
-  always_comb begin
-    take_frame_mac   = 1'b0;
-    take_station_mac = 1'b0;
-    take_frame_ip    = 1'b0;
-    take_station_ip  = 1'b0;
-    word_field       = '0;
-    constant_part    = '0;
-    if (below(32'(count), 6))       take_frame_mac   = 1'b1;
-    else if (below(32'(count), 12)) take_station_mac = 1'b1;
-    else if (frame_kind == KIND_ARP)
-      case (count[5:0])
-        6'd12: constant_part = 8'h08;
-        6'd13: constant_part = 8'h06;
-        6'd15: constant_part = 8'h01;
-        6'd16: constant_part = 8'h08;
-        6'd18: constant_part = 8'd6;
-        6'd19: constant_part = 8'd4;
-        6'd21: constant_part = 8'd2;
-        6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: take_station_mac = 1'b1;
-        6'd28, 6'd29, 6'd30, 6'd31:               take_station_ip  = 1'b1;
-        6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: take_frame_mac   = 1'b1;
-        6'd38, 6'd39, 6'd40, 6'd41:               take_frame_ip    = 1'b1;
+  // The byte sources depend on the frame kind and the byte alone, and the header has
+  // 42 bytes, so they are kept as constant columns indexed by the kind and the low six
+  // count bits. Each source bit is then one lookup of eight bits.
+  typedef struct packed {
+    logic       frame_mac;
+    logic       station_mac;
+    logic       frame_ip;
+    logic       station_ip;
+    logic [7:0] constant;
+  } source_t;
+
+  function automatic source_t header_source(input logic [1:0] header_kind, input logic [5:0] position);
+    source_t result;
+    result = '0;
+    if (position < 6'd6)       result.frame_mac   = 1'b1;
+    else if (position < 6'd12) result.station_mac = 1'b1;
+    else if (header_kind == KIND_ARP)
+      case (position)
+        6'd12: result.constant = 8'h08;
+        6'd13: result.constant = 8'h06;
+        6'd15: result.constant = 8'h01;
+        6'd16: result.constant = 8'h08;
+        6'd18: result.constant = 8'd6;
+        6'd19: result.constant = 8'd4;
+        6'd21: result.constant = 8'd2;
+        6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: result.station_mac = 1'b1;
+        6'd28, 6'd29, 6'd30, 6'd31:               result.station_ip  = 1'b1;
+        6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: result.frame_mac   = 1'b1;
+        6'd38, 6'd39, 6'd40, 6'd41:               result.frame_ip    = 1'b1;
         default: ;
       endcase
     else
-      case (count[5:0])
-        6'd12: constant_part = 8'h08;
-        6'd14: constant_part = 8'h45;
-        6'd20: constant_part = 8'h40;
-        6'd22: constant_part = 8'd64;
-        6'd23: constant_part = (frame_kind == KIND_UDP) ? 8'd17 : 8'd1;
-        6'd26, 6'd27, 6'd28, 6'd29: take_station_ip = 1'b1;
-        6'd30, 6'd31, 6'd32, 6'd33: take_frame_ip   = 1'b1;
+      case (position)
+        6'd12: result.constant = 8'h08;
+        6'd14: result.constant = 8'h45;
+        6'd20: result.constant = 8'h40;
+        6'd22: result.constant = 8'd64;
+        6'd23: result.constant = (header_kind == KIND_UDP) ? 8'd17 : 8'd1;
+        6'd26, 6'd27, 6'd28, 6'd29: result.station_ip = 1'b1;
+        6'd30, 6'd31, 6'd32, 6'd33: result.frame_ip   = 1'b1;
         default: ;
       endcase
+    return result;
+  endfunction
+
+  localparam int SOURCE_BITS = $bits(source_t);
+
+  function automatic logic [SOURCE_BITS-1:0][255:0] source_columns();
+    source_t entry;
+    for (int i = 0; i < 256; i++) begin
+      entry = header_source(2'(i >> 6), 6'(i));
+      for (int b = 0; b < SOURCE_BITS; b++) source_columns[b][i] = entry[b];
+    end
+  endfunction
+
+  localparam logic [SOURCE_BITS-1:0][255:0] SOURCE_COLUMNS = source_columns();
+
+  source_t byte_source;
+
+  always_comb begin
+    for (int b = 0; b < SOURCE_BITS; b++) byte_source[b] = 1'(SOURCE_COLUMNS[b] >> {frame_kind, count[5:0]});
+    take_frame_mac   = byte_source.frame_mac;
+    take_station_mac = byte_source.station_mac;
+    take_frame_ip    = byte_source.frame_ip;
+    take_station_ip  = byte_source.station_ip;
+    constant_part    = byte_source.constant;
 
     word_field = ({16{take_ip_length}}  & ip_length) |
                  ({16{take_ip_check}}   & ip_check) |
@@ -225,7 +265,7 @@ module frame_builder
       ip_word_held     <= '0;
       l4_word_held     <= '0;
       count            <= '0;
-      sum_step         <= '0;
+      sum_at           <= '0;
       pay_sum          <= '0;
       l4_sum           <= '0;
       ip_sum           <= '0;
@@ -237,6 +277,8 @@ module frame_builder
       we               <= 1'b0;
       header_pending   <= 1'b0;
       slot_open        <= 1'b0;
+      pick             <= 1'b0;
+      granted_length   <= '0;
       pay_held_valid   <= 1'b0;
       pay_held         <= '0;
       header_at        <= '0;
@@ -263,7 +305,9 @@ module frame_builder
       // Find a free slot and a request a cycle before the grant, to keep the check off
       // the enables of the frame fields. A request is held until its grant, and a slot
       // that is free stays free while the builder waits.
-      slot_open <= state == IDLE && !slot_open && !slot_ready[write_slot] && req != 2'b00;
+      slot_open      <= state == IDLE && !slot_open && !slot_ready[write_slot] && req != 2'b00;
+      pick           <= !req[0];
+      granted_length <= (kind[!req[0]] == KIND_ARP) ? 11'd0 : pay_length[!req[0]];
 
       // take the payload stream through a register, the clients sit far from the slots
       pay_held_valid <= pay_valid && state == PAYLOAD;
@@ -285,14 +329,14 @@ module frame_builder
       case (state)
         // grant the next frame once its slot is free
         IDLE:
-          if (slot_open && req != 2'b00) begin
-            client           <= !req[0];
-            grant            <= req[0] ? 2'b01 : 2'b10;
-            frame_kind       <= kind[!req[0]];
-            frame_mac        <= dst_mac[!req[0]];
-            frame_ip         <= dst_ip[!req[0]];
-            frame_src_port   <= src_port[!req[0]];
-            frame_dst_port   <= dst_port[!req[0]];
+          if (slot_open) begin
+            client           <= pick;
+            grant            <= pick ? 2'b10 : 2'b01;
+            frame_kind       <= kind[pick];
+            frame_mac        <= dst_mac[pick];
+            frame_ip         <= dst_ip[pick];
+            frame_src_port   <= src_port[pick];
+            frame_dst_port   <= dst_port[pick];
             frame_end        <= 11'd42 + granted_length;
             frame_last       <= 11'd41 + granted_length;
             payload_done     <= granted_length == 11'd0;
@@ -311,7 +355,7 @@ module frame_builder
             count  <= '0;
             l4_sum <= pay_sum;
             ip_sum <= '0;
-            sum_step <= '0;
+            sum_at <= 9'd1;
             state  <= SUM;
           end else if (pay_held_valid) begin
             we      <= 1'b1;
@@ -331,7 +375,7 @@ module frame_builder
             l4_sum <= l4_next;
           end
           count    <= count + 1'b1;
-          sum_step <= sum_step + 1'b1;
+          sum_at   <= sum_at << 1;
           if (count == 11'd9) begin
             count <= '0;
             state <= FOLD;
@@ -401,7 +445,8 @@ module frame_builder
       end
     end
 
-  mem_sdp #(.WIDTH(8), .DEPTH(4096), .COLLISION_FREE(1'b1)) slots (
+  // The read data leaves the output register of the block RAM, two cycles after the address.
+  mem_sdp #(.WIDTH(8), .DEPTH(4096), .OUTPUT_REG(1'b1), .COLLISION_FREE(1'b1)) slots (
     .clk(clk), .we(we), .waddr(waddr), .wdata(wdata),
     .re(tx_rd_en), .raddr({read_slot, tx_rd_addr}), .rdata(tx_rd_data)
   );

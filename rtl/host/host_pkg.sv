@@ -129,6 +129,30 @@ package host_pkg;
     return 3'd7;
   endfunction
 
+  // the same decode in two steps, to split it over two register stages
+  typedef struct packed {
+    logic       host;
+    logic [2:0] page;
+    logic       core;
+    logic       sdram;
+  } block_parts_t;
+
+  function automatic block_parts_t block_parts(input logic [31:0] address);
+    block_parts_t parts;
+    parts.host  = below(address, 32'h0000_0500);
+    parts.page  = address[10:8];
+    parts.core  = address[31:13] == 19'd8;
+    parts.sdram = address[31:26] == 6'd4;
+    return parts;
+  endfunction
+
+  function automatic logic [2:0] block_from(input block_parts_t parts);
+    if (parts.host)  return parts.page;
+    if (parts.core)  return 3'd5;
+    if (parts.sdram) return 3'd6;
+    return 3'd7;
+  endfunction
+
   // whether a word of a block holds a register that allows the access
   function automatic logic address_valid(input logic [2:0] block, input logic [12:0] low,
                                          input logic write);

@@ -25,7 +25,8 @@ module mac_tx
   logic [10:0] count;
   logic [10:0] frame_last;
   logic        frame_empty;
-  logic [10:0] last_index;
+  logic [10:0] last_before;
+  logic        final_step;
   logic [31:0] crc;
   logic [7:0]  out_byte;
   logic        out_en;
@@ -33,14 +34,11 @@ module mac_tx
   logic        in_frame;
 
   assign busy        = state != IDLE;
-  // Read three bytes ahead and register the memory output twice before the CRC. The
-  // first register has no other load, so that it can be placed beside the block RAM.
-  logic [7:0] rd_captured, rd_stored;
+  // Read three bytes ahead and register the read data before the CRC. The data
+  // arrives two cycles after the address, from the output register of the memory.
+  logic [7:0] rd_stored;
 
-  always_ff @(posedge clk) begin
-    rd_captured <= rd_data;
-    rd_stored   <= rd_captured;
-  end
+  always_ff @(posedge clk) rd_stored <= rd_data;
 
   assign data_byte = in_frame ? rd_stored : 8'h00;
   assign rd_en     = (state == PREAMBLE && (count == 11'd5 || count == 11'd6)) ||
@@ -53,7 +51,8 @@ module mac_tx
       count        <= '0;
       frame_last   <= '0;
       frame_empty  <= 1'b1;
-      last_index   <= '0;
+      last_before  <= '0;
+      final_step   <= 1'b0;
       in_frame     <= 1'b0;
       crc          <= '1;
       out_byte     <= '0;
@@ -61,6 +60,12 @@ module mac_tx
       done         <= 1'b0;
     end else begin
       done <= 1'b0;
+
+      // Flag the last cycle of each state a cycle ahead, so that the state decisions
+      // never wait for a compare of the 11-bit count.
+      final_step <= (state == PREAMBLE && count == 11'd5) || (state == DATA && count == last_before) ||
+                    (state == FCS && count == 11'd2) || (state == GAP && count == 11'd10);
+
       case (state)
         IDLE: begin
           out_en   <= 1'b0;
@@ -69,7 +74,7 @@ module mac_tx
             frame_last   <= length - 1'b1;
             frame_empty  <= length == 11'd0;
             // pad short frames to 60 bytes before the FCS
-            last_index   <= below(32'(length), 60) ? 11'd59 : length - 1'b1;
+            last_before  <= below(32'(length), 60) ? 11'd58 : length - 11'd2;
             state        <= PREAMBLE;
             count        <= '0;
           end
@@ -79,7 +84,7 @@ module mac_tx
           out_en   <= 1'b1;
           out_byte <= 8'h55;
           count    <= count + 1'b1;
-          if (count == 11'd6) state <= SFD;
+          if (final_step) state <= SFD;
         end
 
         SFD: begin
@@ -96,7 +101,7 @@ module mac_tx
           count    <= count + 1'b1;
           // the count passes the last byte once, so the flag stays low after it
           in_frame <= in_frame && count != frame_last;
-          if (count == last_index) begin
+          if (final_step) begin
             count <= '0;
             state <= FCS;
           end
@@ -105,7 +110,7 @@ module mac_tx
         FCS: begin
           out_byte <= ~crc[8 * count[1:0] +: 8];
           count    <= count + 1'b1;
-          if (count == 11'd3) begin
+          if (final_step) begin
             count <= '0;
             state <= GAP;
           end
@@ -115,7 +120,7 @@ module mac_tx
           out_en   <= 1'b0;
           out_byte <= 8'h00;
           count    <= count + 1'b1;
-          if (count == 11'd11) begin
+          if (final_step) begin
             state <= IDLE;
             done  <= 1'b1;
           end

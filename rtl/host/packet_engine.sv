@@ -313,22 +313,28 @@ module packet_engine
   assign udp_ok   = protocol_udp && !udp_miss && udp_length_ok &&
                     (udp_check == 16'd0 || l4_sum[15:0] == 16'hFFFF);
 
+  // Flag the check steps 1 to 6 of a UDP frame a step ahead, so that the pseudo header
+  // word is a plain AND-OR. The step count rises by one in every cycle of CHECK. A flag
+  // set as the frame leaves CHECK at step 0 adds a word in SKIP, and RESTART clears
+  // the sums after it.
+  logic [6:1] pseudo_at;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) pseudo_at <= '0;
+    else
+      for (int k = 1; k <= 6; k++) pseudo_at[k] <= state == CHECK && protocol_udp && step == 4'(k - 1);
+
   always_comb begin
     ip_addend = '0;
     l4_addend = '0;
-    l4_pseudo = '0;
     if (sum_ip) ip_addend = sum_odd ? {8'd0, sum_byte} : {sum_byte, 8'd0};
     if (sum_l4) l4_addend = sum_odd ? {8'd0, sum_byte} : {sum_byte, 8'd0};
-    if (state == CHECK && protocol_udp)
-      case (step)
-        4'd1: l4_pseudo = src_ip[31:16];
-        4'd2: l4_pseudo = src_ip[15:0];
-        4'd3: l4_pseudo = station_ip[31:16];
-        4'd4: l4_pseudo = station_ip[15:0];
-        4'd5: l4_pseudo = 16'd17;
-        4'd6: l4_pseudo = udp_length;
-        default: ;
-      endcase
+    l4_pseudo = ({16{pseudo_at[1]}} & src_ip[31:16]) |
+                ({16{pseudo_at[2]}} & src_ip[15:0]) |
+                ({16{pseudo_at[3]}} & station_ip[31:16]) |
+                ({16{pseudo_at[4]}} & station_ip[15:0]) |
+                ({16{pseudo_at[5]}} & 16'd17) |
+                ({16{pseudo_at[6]}} & udp_length);
   end
 
   // protocol state
@@ -338,16 +344,34 @@ module packet_engine
   // the request is sorted, so compare them on every cycle and take the results in PREPARE.
   // A number is newer than another where it differs and their difference is below 2^31.
   logic request_bad, session_equal, session_ahead, sequence_equal, sequence_ahead;
+  logic [1:0] session_halves, sequence_halves;
+
+  // check the request in three register stages, which the twelve steps of CHECK leave time for
+  logic        opcode_bad, opcode_write, opcode_open, length_write, length_plain;
+  logic [15:0] write_length;
 
   always_ff @(posedge clk) begin
+    opcode_bad     <= below(32'(opcode), 32'(OP_OPEN)) || !below(32'(opcode), 32'(OP_READ_REP) + 1) ||
+                      (opcode == OP_OPEN && count != 8'd0);
+    opcode_write   <= opcode == OP_WRITE;
+    opcode_open    <= opcode == OP_OPEN;
     // the payload length check is made on the UDP length, eight bytes more
-    request_bad    <= below(32'(opcode), 32'(OP_OPEN)) || !below(32'(opcode), 32'(OP_READ_REP) + 1) ||
-                      (opcode == OP_OPEN && count != 8'd0) ||
-                      udp_length != ((opcode == OP_WRITE) ? 16'd28 + {6'd0, count, 2'b00} : 16'd24);
-    session_equal  <= request_session == session_id;
+    write_length   <= 16'd28 + {6'd0, count, 2'b00};
+    length_write   <= udp_length == write_length;
+    length_plain   <= udp_length == 16'd24;
+    request_bad    <= opcode_bad || !(opcode_write ? length_write : length_plain);
+    session_equal  <= &session_halves;
     session_ahead  <= ((request_session - session_id) >> 31) == 32'd0;
-    sequence_equal <= request_sequence == last_sequence;
+    sequence_equal <= &sequence_halves;
     sequence_ahead <= ((request_sequence - last_sequence) >> 31) == 32'd0;
+  end
+
+  // compare the numbers in halves a cycle before the equalities
+  always_ff @(posedge clk) begin
+    session_halves  <= {request_session[31:16] == session_id[31:16],
+                        request_session[15:0] == session_id[15:0]};
+    sequence_halves <= {request_sequence[31:16] == last_sequence[31:16],
+                        request_sequence[15:0] == last_sequence[15:0]};
   end
 
   logic [7:0]  cache_opcode, cache_count;
@@ -369,10 +393,16 @@ module packet_engine
   logic        needs_core, needs_sdram, check_failed;
   logic [31:0] word_address;
   logic [32:0] word_sum;
-  logic        malformed, open_newer, same_session, duplicate, seq_newer;
-  logic        op_open, op_write, op_repeat;
+  logic        sort_open, sort_duplicate, sort_new;
+  logic [7:0]  sort_status;
+  logic        op_write, op_repeat;
   logic [2:0]  first_block, check_block;
-  logic [1:0]  check_live;
+  logic [3:0]  check_live;
+  logic        check_good, check_core, check_sdram;
+  logic [2:0]  request_block;
+  logic [12:0] check_offset;
+  logic        check_overflow;
+  block_parts_t check_parts, request_parts;
   logic        word_passed;
   logic [31:0] check_address;
   logic [12:0] check_low;
@@ -447,8 +477,7 @@ module packet_engine
   // of the cached request in place of its own, which nothing reads once it is sorted.
   logic answer_cached;
 
-  assign answer_cached = state == REQUEST && !malformed && !(op_open && open_newer) &&
-                         same_session && duplicate;
+  assign answer_cached = state == REQUEST && sort_duplicate;
 
   always_ff @(posedge clk)
     if ((capture && in_request) || at_opcode || at_status || at_request)
@@ -470,6 +499,13 @@ module packet_engine
   logic word_last;
 
   always_ff @(posedge clk) word_last <= word == {1'b0, count};
+
+  // The request address stays put from the end of the frame, so its block is decoded
+  // in two register stages and taken in PREPARE.
+  always_ff @(posedge clk) begin
+    request_parts <= block_parts(address);
+    request_block <= block_from(request_parts);
+  end
 
   // a repeated read stays on its one address
   assign word_sum     = {1'b0, address} + {22'd0, op_repeat ? 9'd0 : word, 2'b00};
@@ -520,12 +556,10 @@ module packet_engine
       needs_core     <= 1'b0;
       needs_sdram    <= 1'b0;
       check_failed   <= 1'b0;
-      malformed      <= 1'b0;
-      open_newer     <= 1'b0;
-      same_session   <= 1'b0;
-      duplicate      <= 1'b0;
-      seq_newer      <= 1'b0;
-      op_open        <= 1'b0;
+      sort_open      <= 1'b0;
+      sort_duplicate <= 1'b0;
+      sort_new       <= 1'b0;
+      sort_status    <= ST_OK;
       op_write       <= 1'b0;
       op_repeat      <= 1'b0;
       first_block    <= '0;
@@ -536,6 +570,12 @@ module packet_engine
       check_low      <= '0;
       check_carry    <= 1'b0;
       check_wrapped  <= 1'b0;
+      check_good     <= 1'b0;
+      check_parts    <= '0;
+      check_offset   <= '0;
+      check_overflow <= 1'b0;
+      check_core     <= 1'b0;
+      check_sdram    <= 1'b0;
       tx_req         <= 1'b0;
       tx_kind        <= KIND_ARP;
       tx_length      <= '0;
@@ -628,26 +668,38 @@ module packet_engine
         end
 
         // take the comparisons of the numbers ahead of the decision
+        // Sort the request here and act on it in REQUEST, one flag per outcome. A request
+        // of the open session that repeats the last sequence is a duplicate, an open one too.
         PREPARE: begin
-          malformed    <= request_bad;
-          open_newer   <= !session_open || (!session_equal && session_ahead);
-          same_session <= session_open && session_equal;
-          duplicate    <= sequence_equal;
-          seq_newer    <= !sequence_equal && sequence_ahead;
-          first_block  <= block_of(address);
-          op_open      <= opcode == OP_OPEN;
+          sort_open      <= !request_bad && opcode_open && (!session_open || (!session_equal && session_ahead));
+          sort_duplicate <= !request_bad && session_open && session_equal && sequence_equal;
+          sort_new       <= !request_bad && !opcode_open && session_open && session_equal && !sequence_equal &&
+                            sequence_ahead;
+          if (request_bad)
+            sort_status <= ST_BAD_REQ;
+          else if (opcode_open && (!session_open || (!session_equal && session_ahead)))
+            sort_status <= ST_OK;
+          else if (!(session_open && session_equal))
+            sort_status <= ST_SESSION;
+          else if (sequence_equal)
+            sort_status <= ST_OK;
+          else if (opcode_open)
+            sort_status <= ST_SESSION;
+          else if (!sequence_ahead)
+            sort_status <= ST_STALE;
+          else
+            sort_status <= ST_OK;
+          first_block  <= request_block;
           op_write     <= opcode == OP_WRITE;
           op_repeat    <= opcode == OP_READ_REP;
           state        <= REQUEST;
         end
 
-        // sort the request: open, refusal, duplicate or new
+        // act on the request: open, refusal, duplicate or new
         REQUEST: begin
-          reply_status <= ST_OK;
+          reply_status <= sort_status;
           state        <= SEND;
-          if (malformed) begin
-            reply_status <= ST_BAD_REQ;
-          end else if (op_open && open_newer) begin
+          if (sort_open) begin
             session_open   <= 1'b1;
             session_id     <= request_session;
             session_mac    <= src_mac;
@@ -656,18 +708,12 @@ module packet_engine
             cache_opcode   <= opcode;
             cache_count    <= count;
             cache_address  <= address;
-          end else if (!same_session) begin
-            reply_status <= ST_SESSION;
-          end else if (duplicate) begin
+          end else if (sort_duplicate) begin
             // Answer a duplicate from the cache, to the duplicate's own source. The cached
             // session and sequence always equal the duplicate's, so they are not kept.
             reply_data     <= cache_opcode == OP_READ || cache_opcode == OP_READ_REP;
             reply_area     <= cache_area;
-          end else if (op_open) begin
-            reply_status <= ST_SESSION;
-          end else if (!seq_newer) begin
-            reply_status <= ST_STALE;
-          end else begin
+          end else if (sort_new) begin
             word         <= '0;
             part         <= '0;
             needs_core   <= 1'b0;
@@ -679,26 +725,30 @@ module packet_engine
           end
         end
 
-        // check every address of the burst before any of it runs, in three register stages
+        // check every address of the burst before any of it runs, in five register stages
         VALIDATE: begin
-          // the word count passes the burst length once, and the last check is two words later
-          check_live    <= {check_live[0], !word_passed};
+          // the word count passes the burst length once, and the last check is four words later
+          check_live     <= {check_live[2:0], !word_passed};
           if (word == {1'b0, count}) word_passed <= 1'b1;
-          check_address <= word_sum[31:0];
-          check_carry   <= word_sum[32];
-          check_block   <= block_of(check_address);
-          check_low     <= check_address[12:0];
-          check_wrapped <= check_carry;
-          if (check_live[1]) begin
-            if (!address_valid(check_block, check_low, op_write) ||
-                check_block != first_block || check_wrapped)
-              check_failed <= 1'b1;
-            if (check_block == 3'd5 && (op_write || check_low[12:10] != 3'd0))
-              needs_core <= 1'b1;
-            if (check_block == 3'd6) needs_sdram <= 1'b1;
+          check_address  <= word_sum[31:0];
+          check_carry    <= word_sum[32];
+          check_parts    <= block_parts(check_address);
+          check_offset   <= check_address[12:0];
+          check_overflow <= check_carry;
+          check_block    <= block_from(check_parts);
+          check_low      <= check_offset;
+          check_wrapped  <= check_overflow;
+          check_good     <= address_valid(check_block, check_low, op_write) &&
+                            check_block == first_block && !check_wrapped;
+          check_core     <= check_block == 3'd5 && (op_write || check_low[12:10] != 3'd0);
+          check_sdram    <= check_block == 3'd6;
+          if (check_live[3]) begin
+            if (!check_good) check_failed <= 1'b1;
+            if (check_core)  needs_core   <= 1'b1;
+            if (check_sdram) needs_sdram  <= 1'b1;
           end
           word <= word + 1'b1;
-          if (check_live == 2'b10) begin
+          if (check_live == 4'b1000) begin
             word  <= '0;
             state <= VERDICT;
           end
@@ -815,19 +865,13 @@ module packet_engine
   assign rx_re = (state == FETCH && !part[2]) || state == STREAM || state == SEND;
 
   // Register the memory outputs twice before any logic uses them. The first register
-  // has no other load, so that it can be placed beside the block RAM, whose output
-  // leaves it late.
-  logic [7:0]  rx_captured;
-  logic [31:0] cache_captured;
-
+  // is the output register of the block RAM, whose array output leaves it late.
   always_ff @(posedge clk) begin
-    rx_captured    <= rx_rdata;
-    cache_captured <= cache_rdata;
-    rx_stored      <= rx_captured;
-    cache_stored   <= cache_captured;
+    rx_stored    <= rx_rdata;
+    cache_stored <= cache_rdata;
   end
 
-  mem_sdp #(.WIDTH(8), .DEPTH(2048), .COLLISION_FREE(1'b1)) frame_store (
+  mem_sdp #(.WIDTH(8), .DEPTH(2048), .OUTPUT_REG(1'b1), .COLLISION_FREE(1'b1)) frame_store (
     .clk(clk), .we(rx_pop && !rx_data[8] && !index[11]), .waddr(index[10:0]), .wdata(rx_data[7:0]),
     .re(rx_re), .raddr(rx_raddr), .rdata(rx_rdata)
   );
@@ -838,7 +882,7 @@ module packet_engine
   assign cache_re    = state == STREAM && !below(32'(stream_count), 17) && stream_count[1:0] == 2'd1;
   assign cache_raddr = {reply_area, 8'(stream_count[10:2] - 9'd4)};
 
-  mem_sdp #(.WIDTH(32), .DEPTH(512), .COLLISION_FREE(1'b1)) response_cache (
+  mem_sdp #(.WIDTH(32), .DEPTH(512), .OUTPUT_REG(1'b1), .COLLISION_FREE(1'b1)) response_cache (
     .clk(clk), .we(cache_we), .waddr(cache_waddr), .wdata(bus_rdata),
     .re(cache_re), .raddr(cache_raddr), .rdata(cache_rdata)
   );

@@ -102,7 +102,7 @@ module reg_bus
 
   logic        master_we, master_re;
   logic [8:0]  master_waddr, master_raddr;
-  logic [31:0] master_wdata, master_rdata, master_captured, master_stored;
+  logic [31:0] master_wdata, master_rdata, master_stored;
 
   logic [31:0] latch_low;
   logic [4:0]  pps_flags;
@@ -114,7 +114,6 @@ module reg_bus
 
   assign setting = pending_addr[9:2];
   assign masked  = pending_wdata & setting_keep;
-  assign ready   = state != INIT;
 
   // Keep a copy of every writable host register in the upper half of the master copy
   // memory and answer reads of them from there, to keep them out of the read mux.
@@ -329,9 +328,21 @@ module reg_bus
   logic serve;
   assign serve = state == IDLE && pending;
 
+  // Decode where the request goes a cycle ahead. Its fields are taken a cycle before
+  // pending is set and stay put until the answer.
+  logic to_master, to_core, to_sdram, to_pretrigger;
+
+  always_ff @(posedge clk) begin
+    to_master     <= pending_block == 3'd5 && pending_addr[12:10] == 3'd0 && !pending_we;
+    to_core       <= pending_block == 3'd5 && !(pending_addr[12:10] == 3'd0 && !pending_we);
+    to_sdram      <= pending_block == 3'd6;
+    to_pretrigger <= pending_we && pending_addr[12:10] == 3'd0 && setting == 8'h90;
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state           <= INIT;
+      ready           <= 1'b0;
       pending         <= 1'b0;
       request_seen    <= 1'b0;
       pending_we      <= 1'b0;
@@ -394,42 +405,40 @@ module reg_bus
       end
 
       case (state)
-        // load the reset values into the master copies
+        // load the reset values into the master copies, then raise ready with IDLE
         INIT: begin
           index <= index + 1'b1;
-          if (init_address == 9'd511) state <= IDLE;
+          if (init_address == 9'd511) begin
+            ready <= 1'b1;
+            state <= IDLE;
+          end
         end
 
         IDLE:
           if (pending) begin
             pending <= 1'b0;
             bus_ok  <= 1'b1;
-            case (pending_block)
-              3'd5:
-                if (pending_addr[12:10] == 3'd0 && !pending_we) begin
-                  state <= MASTER_WAIT;
-                end else if (!core_ready) begin
-                  bus_ok  <= 1'b0;
-                  bus_ack <= 1'b1;
-                end else begin
-                  bridge_req   <= 1'b1;
-                  bridge_we    <= pending_we;
-                  bridge_addr  <= pending_addr[12:2];
-                  bridge_wdata <= masked;
-                  if (pending_we && pending_addr[12:10] == 3'd0 && setting == 8'h90) pretrigger <= masked[10:0];
-                  state        <= BRIDGE;
-                end
-              3'd6: begin
-                sdram_rd_req  <= 1'b1;
-                sdram_rd_addr <= pending_addr[25:2];
-                timer         <= '0;
-                timer_last    <= 1'b0;
-                state         <= SDRAM;
-              end
-              default: begin
-                state <= (host_copy && !pending_we) ? MASTER_WAIT : HOST;
-              end
-            endcase
+            if (to_master) begin
+              state <= MASTER_WAIT;
+            end else if (to_core && !core_ready) begin
+              bus_ok  <= 1'b0;
+              bus_ack <= 1'b1;
+            end else if (to_core) begin
+              bridge_req   <= 1'b1;
+              bridge_we    <= pending_we;
+              bridge_addr  <= pending_addr[12:2];
+              bridge_wdata <= masked;
+              if (to_pretrigger) pretrigger <= masked[10:0];
+              state        <= BRIDGE;
+            end else if (to_sdram) begin
+              sdram_rd_req  <= 1'b1;
+              sdram_rd_addr <= pending_addr[25:2];
+              timer         <= '0;
+              timer_last    <= 1'b0;
+              state         <= SDRAM;
+            end else begin
+              state <= (host_copy && !pending_we) ? MASTER_WAIT : HOST;
+            end
           end else if (replay_pending) begin
             if (replay_index == CORE_COMMAND_INDEX || setting_mask(replay_index) == 32'd0) begin
               replay_index <= replay_index + 1'b1;
@@ -527,15 +536,40 @@ module reg_bus
       end
     end
 
-  // Look the reset values up a cycle ahead of their write. The index starts at 1, so
-  // the first value is the reset value of the lookup register.
+  // Look the reset values up two cycles ahead of their write, the two tables in the
+  // first cycle and the choice between them in the second. The tables are kept as
+  // constant columns indexed by the low eight index bits, so that each value bit is
+  // one lookup of eight bits. The index starts at 1, so address 0 is written twice
+  // with the reset value of the lookup registers.
+  function automatic logic [31:0][255:0] reset_columns(input bit host);
+    logic [31:0] value;
+    for (int i = 0; i < 256; i++) begin
+      value = host ? host_reset(3'(i >> 5), 5'(i)) : setting_reset(8'(i));
+      for (int b = 0; b < 32; b++) reset_columns[b][i] = value[b];
+    end
+  endfunction
+
+  localparam logic [31:0][255:0] SETTING_RESET_COLUMNS = reset_columns(1'b0);
+  localparam logic [31:0][255:0] HOST_RESET_COLUMNS    = reset_columns(1'b1);
+
+  logic [8:0]  lookup_address;
+  logic [31:0] setting_value, host_value;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      init_address <= '0;
-      init_value   <= setting_reset(8'd0);
+      lookup_address <= '0;
+      setting_value  <= setting_reset(8'd0);
+      host_value     <= '0;
+      init_address   <= '0;
+      init_value     <= setting_reset(8'd0);
     end else begin
-      init_address <= index;
-      init_value   <= index[8] ? host_reset(index[7:5], index[4:0]) : setting_reset(index[7:0]);
+      lookup_address <= index;
+      for (int b = 0; b < 32; b++) begin
+        setting_value[b] <= 1'(SETTING_RESET_COLUMNS[b] >> index[7:0]);
+        host_value[b]    <= 1'(HOST_RESET_COLUMNS[b] >> index[7:0]);
+      end
+      init_address   <= lookup_address;
+      init_value     <= lookup_address[8] ? host_value : setting_value;
     end
 
   // Master copies. The write address and data follow host_copy alone, because
@@ -562,15 +596,12 @@ module reg_bus
       master_raddr = (pending_block == 3'd5) ? {1'b0, setting} : {1'b1, pending_block, pending_addr[6:2]};
   end
 
-  // Register the read data twice. The first register has no other load, so that it can
-  // be placed beside the block RAM, whose output leaves it late.
-  always_ff @(posedge clk) begin
-    master_captured <= master_rdata;
-    master_stored   <= master_captured;
-  end
+  // Register the read data twice. The first register is the output register of the
+  // block RAM, whose array output leaves it late.
+  always_ff @(posedge clk) master_stored <= master_rdata;
 
   // A write reads nothing, so a read never meets a write and the memory needs no bypass.
-  mem_sdp #(.WIDTH(32), .DEPTH(512), .COLLISION_FREE(1'b1)) master_copy (
+  mem_sdp #(.WIDTH(32), .DEPTH(512), .OUTPUT_REG(1'b1), .COLLISION_FREE(1'b1)) master_copy (
     .clk(clk), .we(master_we), .waddr(master_waddr), .wdata(master_wdata),
     .re(master_re), .raddr(master_raddr), .rdata(master_rdata)
   );

@@ -62,14 +62,14 @@ module rgmii_io #(
 
     assign rgmii_txc = txc_clk ? txc_first : txc_held;
 
-    // capture both edges, present them together on the rising edge
+    // Capture both edges and present them together on the rising edge. The falling-edge
+    // register has no reset, because the release would have only half a period to reach
+    // it, and the rising-edge register behind it is reset.
     always_ff @(posedge rgmii_rxc or negedge rx_rst_n)
       if (!rx_rst_n) in_rise <= '0;
       else           in_rise <= rx_pins;
 
-    always_ff @(negedge rgmii_rxc or negedge rx_rst_n)
-      if (!rx_rst_n) in_fall <= '0;
-      else           in_fall <= rx_pins;
+    always_ff @(negedge rgmii_rxc) in_fall <= rx_pins;
 
     always_ff @(posedge rgmii_rxc or negedge rx_rst_n)
       if (!rx_rst_n) begin

@@ -58,9 +58,10 @@ module station_control (
   logic        lock_left_seen, lock_right_seen, pll_seen;
   logic [1:0]  sides;
   logic [20:0] timer;
+  logic        timer_last;
   logic        was_armed;
   logic        recovery_started;
-  logic        left_lost, right_lost, pll_lost, tag_lost;
+  logic        left_lost, right_lost, tag_lost, side_lost, any_lost;
 
   sync_bits #(.WIDTH(9)) monitor_sync (
     .clk(clk), .rst_n(rst_n),
@@ -104,15 +105,20 @@ module station_control (
     if (!rst_n) begin
       left_lost   <= 1'b1;
       right_lost  <= 1'b1;
-      pll_lost    <= 1'b0;
       tag_lost    <= 1'b0;
+      side_lost   <= 1'b1;
+      any_lost    <= 1'b1;
       left_ready  <= 1'b0;
       right_ready <= 1'b0;
     end else begin
       left_lost   <= (lock_left_seen && !lock_left_sync) || !dco_left_ok;
       right_lost  <= (lock_right_seen && !lock_right_sync) || !dco_right_ok;
-      pll_lost    <= pll_seen && !pll_sync;
       tag_lost    <= tag_sync != tag_seen;
+      side_lost   <= (lock_left_seen && !lock_left_sync) || !dco_left_ok ||
+                     (lock_right_seen && !lock_right_sync) || !dco_right_ok;
+      any_lost    <= (lock_left_seen && !lock_left_sync) || !dco_left_ok ||
+                     (lock_right_seen && !lock_right_sync) || !dco_right_ok ||
+                     (pll_seen && !pll_sync) || tag_sync != tag_seen;
       left_ready  <= lock_left_sync && dco_left_ok;
       right_ready <= lock_right_sync && dco_right_ok;
     end
@@ -131,6 +137,7 @@ module station_control (
       tag_seen        <= 1'b0;
       sides           <= 2'b11;
       timer           <= '0;
+      timer_last      <= 1'b0;
       was_armed       <= 1'b0;
       core_reset_req  <= 1'b1;
       hold            <= 1'b1;
@@ -152,6 +159,9 @@ module station_control (
       pll_seen        <= pll_sync;
       timer           <= timer + 1'b1;
 
+      // flag the last count of the time-out a cycle ahead, to keep the compare off the decisions
+      timer_last      <= timer == 21'(TRAIN_TIMEOUT - 2);
+
       // count a recovery a cycle after it starts, to keep the decision off the counter
       recovery_started <= 1'b0;
       if (clear_counters)   recovery_count <= '0;
@@ -166,6 +176,7 @@ module station_control (
           flush_req      <= 1'b1;
           arm_req        <= 1'b0;
           timer          <= '0;
+          timer_last     <= 1'b0;
           train_left     <= sides[0];
           train_right    <= sides[1];
           state          <= (sides == 2'b00) ? PLL_WAIT : TRAIN;
@@ -178,8 +189,9 @@ module station_control (
             train_left  <= 1'b0;
             train_right <= 1'b0;
             timer       <= '0;
+            timer_last  <= 1'b0;
             state       <= PLL_WAIT;
-          end else if (timer == 21'(TRAIN_TIMEOUT - 1)) begin
+          end else if (timer_last) begin
             // drop the request for a cycle and train again
             train_left  <= 1'b0;
             train_right <= 1'b0;
@@ -191,6 +203,7 @@ module station_control (
           if (pll_sync) begin
             core_reset_req <= 1'b0;
             timer          <= '0;
+            timer_last     <= 1'b0;
             state          <= RELEASE;
           end
 
@@ -198,7 +211,7 @@ module station_control (
           if (core_ready) begin
             replay_start <= 1'b1;
             state        <= REPLAY;
-          end else if (timer == 21'(TRAIN_TIMEOUT - 1)) begin
+          end else if (timer_last) begin
             sides <= 2'b00;
             state <= START;
           end
@@ -231,7 +244,7 @@ module station_control (
           end
 
         RUN:
-          if (left_lost || right_lost || pll_lost || tag_lost) begin
+          if (any_lost) begin
             loss           <= 1'b1;
             hold           <= 1'b1;
             core_reset_req <= auto_recovery;
@@ -273,7 +286,7 @@ module station_control (
 
       // a loss during the restart begins it again
       if ((state == PLL_WAIT || state == RELEASE || state == REPLAY || state == FLUSH || state == ARM) &&
-          (left_lost || right_lost)) begin
+          side_lost) begin
         sides <= {right_lost || left_lost, left_lost};
         state <= START;
       end
