@@ -351,3 +351,141 @@ cycle earlier, so the ICMP and register replies keep their timing.
 - The second count was not changed. `make test-host-seconds`, which
   builds only it and its synchronizer, was run once during the pass and
   passed.
+
+## Timing pass to 166 MHz
+
+This pass starts from commit 74800d3 and takes the host clock of
+`make ooc-host` past 166 MHz on seeds 1, 2 and 3. The flow, the target
+and the nextpnr options are unchanged. `make ooc-host` now also reads
+`syn/ecp5_cells.sv` and `rtl/wrap/ecp5/ebr_block.sv`. Seeds 2 and 3 are
+the same command with `-- 2` or `-- 3`, written to a folder of their own.
+
+| Clock | Target | Before, seed 1 | Seed 2 | Seed 3 | After, seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|
+| host_clk | 166 MHz | 154.0 | 158.4 | 149.3 | 174.8 | 168.4 | 173.8 |
+| rgmii_rxc | 166 MHz | 198.6 | 179.0 | 205.1 | 240.1 | 209.9 | 226.6 |
+| core_clk | 166 MHz | 291.0 | 296.3 | 298.7 | 229.8 | 294.3 | 345.9 |
+
+| Resource | Before | After |
+|---|---|---|
+| TRELLIS_COMB | 5,796 | 5,890 |
+| TRELLIS_FF | 4,465 | 4,571 |
+| TRELLIS_RAMW | 0 | 0 |
+| DP16KD | 6 | 6 |
+| MULT18X18D | 0 | 0 |
+
+The crossings stay well inside a period (seed 1):
+
+```
+Info: Max delay posedge core_clk  -> posedge host_clk : 1.77 ns
+Info: Max delay posedge host_clk  -> posedge core_clk : 1.41 ns
+Info: Max delay posedge host_clk  -> posedge rgmii_rxc: 1.11 ns
+Info: Max delay posedge rgmii_rxc -> posedge host_clk : 1.30 ns
+```
+
+### Cause and fix
+
+Two kinds of path were left. The first was the block RAM read. A DP16KD
+without its output register has a clock-to-out of 5.02 ns in the grade 7
+timing model, against 0.78 ns with it (REGMODE OUTREG), so the capture
+register had to sit within about 0.97 ns of routing. Yosys does not move
+a register into the DP16KD, so the ECP5 wrappers now build a memory that
+has `OUTPUT_REG` set (and `COLLISION_FREE` for `mem_sdp`) from DP16KD
+slices in `ebr_block`, of 1 to 18 bits, or of 36 bits for 512 words in
+`mem_sdp`, with the pin use of the yosys block RAM mapping. The read
+latency is two cycles, as in the generic wrappers. The frame store, the
+response cache, the master copies and the transmit slots set
+`OUTPUT_REG` and drop their fabric capture register, so their timing is
+unchanged. The receive
+FIFO reads through the output register into a head register and a store
+of four words, and issues a read only while both have room for it and for
+the two reads in flight, so the read decision no longer waits for the
+packet engine. The block RAM count stays at six.
+
+The second kind was state decisions of five to seven LUT levels, each
+with 4.5 to 5 ns of routing. Each seed ended on a different one, so the
+netlist was also searched for every path of six levels or more, and each
+was cut by a register:
+
+- the time-outs of station control and the core bridge are flagged a
+  cycle ahead, and so is the last cycle of every state of `mac_tx`,
+- the losses of station control are folded into two registered flags,
+- the packet engine sorts a request in PREPARE into one flag per outcome,
+  checks its length and opcode and compares its numbers in halves in
+  register stages ahead of PREPARE, decodes the block of each burst
+  address over two stages, and selects the pseudo header words by flags,
+- the register bus decodes the target of a request a cycle ahead, and
+  looks the master copy reset values up from constant columns in two
+  stages,
+- the frame builder picks the client and its length a cycle before the
+  grant, takes the header byte sources from constant columns indexed by
+  the frame kind and the byte, and selects the checksum words by flags,
+- both Gray decodes of the receive FIFO take two register stages, because
+  yosys shares one parity chain between the bits.
+
+The ready level of the register bus is now a register of its own. The
+falling-edge register of the generic RGMII input has no reset, because
+the release reached it in half a period (3.06 ns on seed 2 of one run).
+That register is an IDDRX1F in the device build.
+
+The worst paths after the pass are the buffer tag comparison of the
+event streamer (seed 1, 5.72 ns), the decision of the second count into
+its count (seed 2, 5.94 ns) and the receive byte index of the packet
+engine into its state register (seed 3, 5.75 ns). The second count was
+left as it was, because a try that merged its three spacing checks into
+one register moved a six-level path into the compare stage (163.9 MHz on
+seed 3), and it was taken back:
+
+```
+Info:   clk-to-q  0.46  0.46 Source seconds.second_tick_TRELLIS_FF_Q_DI_LUT4_Z_B_LUT4_Z_A_TRELLIS_FF_Q_DI_...
+Info:    routing  1.16  5.61 Net seconds.half_gone_TRELLIS_FF_DI_Q_LUT4_B_Z[2] (59,69) -> (60,74)
+Info:      setup  0.00  5.94 Source seconds.elapsed_TRELLIS_FF_Q_3.DI
+Info: 1.50 ns logic, 4.44 ns routing
+```
+
+### Later responses
+
+The bytes of every frame and every register value are as before. These
+steps now take longer:
+
+| Block | Change |
+|---|---|
+| async_fifo (receive) | a byte reaches the packet engine two host clocks later, one for the output register and one for the Gray decode, and the write side level is a receive clock older |
+| packet_engine | the address check of a burst takes five stages instead of three |
+| reg_bus | the master copies are loaded one cycle longer after the host reset |
+| core_bridge | core ready follows the synchronizers a host clock later |
+| frame_builder | the client is picked a cycle before the grant, so a reply raised in the cycle of an event grant waits for the next frame |
+
+### Tests
+
+`make -j2 lint test-host test-host-seconds test-top test-recovery` passed
+on the tree of commit 6c46cc1, with `TOP_JOBS=1` and one simulation per
+target at a time: 340,141 host checks with
+each I/O model, 14 second count cases with the short and the full
+second, 21 core-bench checks, 10 top-level cases and 3 recovery cases.
+`make test-host` also runs `tb_memories`, which drives the ECP5 wrappers
+with the four memory shapes of the host (the receive FIFO on two clocks
+50 ppm apart) and compares 20,000 reads each with a two-cycle reference.
+It fails when the output register is left out of the DP16KD slices or
+the halves of a 36-bit word are swapped. `make synth pack` of the whole
+design gives 202 DP16KD as before, 6 of them with the output register,
+and the pack passes with 12 clocks constrained and 122 pins placed.
+
+### Open items
+
+- The DP16KD model in `rtl/ecp5_models` was written from the primitive
+  ports and the pin use of the yosys block RAM mapping, and was never
+  compared with a device. `tb_memories` checks the wrappers only against
+  it. In the 36-bit mode the low half of a read leaves on port A, so the
+  output register of port A is set and enabled too. Which port's clock
+  and enable the device uses for it was not checked, and both are the
+  same here.
+- The event memory of the core reaches the event streamer through the
+  `evt_rd_data` port, so out of context its block RAM read is not timed.
+  It needs the same output register in the top-level build.
+- The host clock passes by 1.4% to 5.3% only, and every seed ends on a
+  different path with four or five LUT levels and most of its delay in
+  routing. The decision of the second count (5.94 ns on seed 2) is the
+  closest, and splitting it needs a third compare stage, which changes
+  the count arithmetic that `make test-host-seconds` checks. No other
+  seed was run.
