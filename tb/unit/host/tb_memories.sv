@@ -120,8 +120,8 @@ module tb_memories;
   always #4.0 host_clk = !host_clk;
   always #3.9998 receive_clk = !receive_clk;
 
-  logic [3:0] finished;
-  int         failures [4];
+  logic [4:0] finished;
+  int         failures [5];
 
   memory_check #(.WIDTH(8),  .DEPTH(2048), .NAME("frame store 8x2048")) frame_store (
     .wclk(host_clk), .rclk(host_clk), .finished(finished[0]), .failures(failures[0])
@@ -139,6 +139,11 @@ module tb_memories;
     .wclk(receive_clk), .rclk(host_clk), .finished(finished[3]), .failures(failures[3])
   );
 
+  // the event memory of the core: six 2-bit slices, written on the core clock
+  memory_check #(.WIDTH(12), .DEPTH(8192), .DUAL(1'b1), .NAME("event memory 12x8192, two clocks")) events (
+    .wclk(receive_clk), .rclk(host_clk), .finished(finished[4]), .failures(failures[4])
+  );
+
   initial begin
     $display("tb_memories: ECP5 wrappers against two-cycle reads");
     fork
@@ -149,11 +154,11 @@ module tb_memories;
       $display("tb_memories: FAIL, timed out");
       $fatal(1);
     end
-    if (failures[0] + failures[1] + failures[2] + failures[3] != 0) begin
-      $display("tb_memories: FAIL, %0d reads differ", failures[0] + failures[1] + failures[2] + failures[3]);
+    if (failures.sum() != 0) begin
+      $display("tb_memories: FAIL, %0d reads differ", failures.sum());
       $fatal(1);
     end
-    $display("tb_memories: PASS, every read of the four memories as expected");
+    $display("tb_memories: PASS, every read of the five memories as expected");
     $finish;
   end
 
