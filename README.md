@@ -48,8 +48,9 @@ make test
 It lints the whole design, runs the reference model's tests, the unit
 testbenches and the core-level and top-level testbenches, checks the
 coefficient tables and the specification's derived figures, proves the
-carry-chain mapping, synthesizes the whole design with yosys and packs it
-for the device with nextpnr. It
+carry-chain mapping, checks the global-buffer pass on small netlists,
+synthesizes the whole design with yosys and packs it for the device with
+nextpnr. It
 needs verilator, iverilog, yosys, nextpnr-ecp5 and ecppack on the PATH and
 Debian's python3-numpy, python3-scipy and python3-pytest, which `.ci/run`
 installs.
@@ -60,22 +61,23 @@ Runs outside CI:
 |---|---|
 | `make full` | Full-rate PPS and second-counter runs, the longer top-level cases, out-of-context runs |
 | `make place` | Placement of seed 1 without routing, with the estimates and a placement picture |
-| `make pnr` | Full-size place and route on four seeds side by side, up to six hours per seed |
+| `make pnr` | Full-size place and route on eight seeds side by side (`PNR_SEEDS`), up to six hours per seed |
 | `make model` | Murphi model checks (needs the rumur package) |
 
 ## Status
 
-Figures below come from commit 27f3aa9 unless a line names another run.
-The tests passed with `make -j6 test` on the flow of commit d56442c and
-with CI's clean clone on the final commit. The pack of commit 27f3aa9
-needs 70,664 logic cells. The place-and-route record is `make pnr` on
-the netlist of commit 27f3aa9 with the flow of commit f6bc071 (placement
-by wire length). The out-of-context figures come from `make full`'s
-out-of-context targets on commit f6bc071 (`runs/area-pass.md` lists each
-unit's figures before and after the area pass, and
-`runs/carry-mapping.md` the carry mapping that followed it). The design
-is built at full size: eight channels, 64 bins, 256-tap prototypes, eight
-beams, four event buffers and the full clock rates.
+Figures below come from the runs that each line names. The tests passed
+with `make -j5 test` on commit ec8695d and with CI's clean clone on the
+final commit. The place-and-route records are `make pnr` at commits
+ff34281 (attempt 6), a65fce5 (attempt 7) and ec8695d (attempt 8), each
+with the netlist synthesized from its own commit (`runs/pnr-full.md`). The
+out-of-context figures come from `make full`'s out-of-context targets on
+commit f6bc071, except the host side, which is `make ooc-host` on commit
+6581afd (`runs/area-pass.md` lists each unit's figures before and after
+the area pass, `runs/carry-mapping.md` the carry mapping that followed it
+and `runs/ooc-host.md` the host timing passes). The design is built at
+full size: eight channels, 64 bins, 256-tap prototypes, eight beams, four
+event buffers and the full clock rates.
 
 What is met:
 
@@ -88,14 +90,21 @@ What is met:
   pass (`make model`, 19 passed, 0 failed, `doc/protocol_models.rst`).
 - Every unit testbench passes against the model or its own specification
   reference.
-- The whole design synthesizes, packs and fits: 70,664 of 83,640 logic
-  cells (84%), 61,002 flip-flops, 202 of 208 DP16KD and 152 of 156
-  multipliers. Every port has its pin and I/O standard (122 ports, 12
+- The whole design synthesizes, packs, places and routes: 70,714 of
+  83,640 logic cells (84%), 61,429 flip-flops, 202 of 208 DP16KD and 152
+  of 156 multipliers (attempt 8). Every port has its pin and I/O standard (122 ports, 12
   clocks constrained).
 - The project's carry-chain mapping (`syn/ccu2c_alu_map.v`), which
   removed the 2,922 feed cells that nextpnr added to carry chains, is
   proved equal to yosys's `$alu` in 1,035 cases, and the proof finds
   counterexamples in a deliberately broken copy (`make test-alu-map`).
+- Every clock and the three busiest flip-flop resets and enables (the
+  core's event reset, its reset from the PLL lock and its sample enable,
+  11,698 loads in all) are put on global networks by
+  `syn/global_buffers.py`, and every seed of `make pnr` routes all 11
+  buffers on global networks 0 to 10. The pass is checked on small
+  netlists and the check rejects a broken copy
+  (`make test-global-buffers`).
 - The core-level bench passes all 21 checks, including contiguous
   windows with the continuous input high (silicon mode), and all 10
   top-level cases match the model byte for byte: a pulse on every
@@ -106,20 +115,38 @@ What is met:
   malformed requests (`make test-top`). Three recovery cases, an ADC0
   outage with PPS edges and the loss of each side alone, recover without
   the host and match the model (`make test-recovery`).
-- Every core unit meets 80 MHz and the lane logic meets 180 MHz out of
-  context (table below).
+- Every core unit meets 80 MHz, the lane logic meets 180 MHz and the
+  host side meets 166 MHz out of context (table below).
 
-Place and route (`make pnr` at commit f6bc071 on the netlist of commit
-27f3aa9, `runs/pnr-full.md`, attempt 4): every seed places the design,
-at 84% of the logic cells, 72% of the flip-flops and 97% of the block
-RAMs and multipliers. The best seed (1) had routed all but 161 of its
-324,080 arcs after 3 h 18 min of routing, and was still ripping up and
-rerouting the last few hundred; the other seeds routed far more slowly.
-So there is no routed fmax, hold result or worst-path report yet (first
-known issue below). The estimates after placement on seed 1 are 44.9 MHz
-for the 60 MHz core clock, 73.6 and 73.1 MHz for the 135 MHz lane clocks
-and 45.0 MHz for the 125 MHz host clock. The placement of seed 1 is in
-`runs/placement-27f3aa9.png`.
+Place and route (`make pnr`, eight seeds side by side, `runs/pnr-full.md`).
+Since commit 39d2f56 every clock and the core's three busiest resets and
+enables sit on global networks, and every seed routes, in 38 to 119
+minutes per seed; seed 2 of attempts 6 and 7 and seed 3 of attempt 8 were
+stopped by hand while they reworked their last arcs. No seed meets every
+clock yet (first known issue). The routed fmax of the committed seed 1
+and the best of the routed seeds, clock by clock (the best figures of an
+attempt can come from different seeds):
+
+| Clock | Target | Attempt 6 (ff34281), seed 1 / best | Attempt 7 (a65fce5), seed 1 / best | Attempt 8 (ec8695d), seed 1 / best |
+|---|---|---|---|---|
+| core_clk | 60 MHz | 45.9 / 60.9 | 57.9 / 60.0 | 50.1 / 60.9 |
+| lane_left | 135 MHz | 131.0 / 131.0 | 107.7 / 130.1 | 124.7 / 133.1 |
+| lane_right | 135 MHz | 55.3 / 68.2 | 97.1 / 131.0 | 94.6 / 122.1 |
+| host_clk | 125 MHz | 54.8 / 65.0 | 69.3 / 83.4 | 72.0 / 86.2 |
+| rgmii_rxc | 125 MHz | 158.9 / 202.8 | 172.3 / 183.2 | 130.7 / 182.9 |
+
+On attempt 8 the core clock meets 60 MHz on seed 4 (60.9 MHz), which also
+reaches 133.1 and 111.6 MHz for the lane clocks and 86.2 MHz for the host
+clock. The SDRAM clocks pass on every seed, and nextpnr reported no hold
+violation on any routed seed. The worst paths are two-thirds routing or
+more: in the core, the synthesis banks' kernels and twiddles and the
+flagger; in the lane logic, control paths from the gearbox and training;
+on the host clock, the event memory reads across the device. The routed
+crossing of the left PPS decision bit into the right lane clock is 3.4 to
+6.8 ns on attempt 8, under its 7.4 ns bound. Each run takes about
+20 minutes of synthesis, packing and placement and 25 to 110 minutes of
+routing per seed. The placements are in `runs/placement-ff34281.png`
+(attempt 6, seed 1) and `runs/placement-ec8695d.png` (attempt 8).
 
 Out of context (seed 1, `make full`'s out-of-context targets, commit
 f6bc071; the logic cells are the packed TRELLIS_COMB count):
@@ -133,31 +160,31 @@ f6bc071; the logic cells are the packed TRELLIS_COMB count):
 | Trigger and event memory | 80 MHz | 101.4 MHz | 1,961 | 1,800 |
 | Core registers | 80 MHz | 254.3 MHz | 768 | |
 | Lane logic, one side | 180 MHz | 188.1 MHz | 2,383 | 1,800 |
-| Host side | 166 MHz | 145.5 MHz | 5,873 | 2,600 |
+| Host side (commit 6581afd) | 166 MHz | 174.8 MHz | 5,890 | 2,600 |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its
 reason:
 
-1. **Routing does not finish in the run time.** On the netlist of commit
-   27f3aa9 (84% of the logic cells), `make pnr` seed 1 routed 95% of its
-   324,080 arcs in 90 minutes, stalled near 17,500 arcs left for about
-   40 minutes, and then came down to 161 arcs left after 3 h 18 min of
-   routing, where it was still rerouting when the four-hour limit per
-   seed stopped it; seeds 2 to 4 routed far more slowly, for a reason
-   not found (`runs/pnr-full.md`, attempt 4). Router2 on the same
-   placement stalled at about 17,500 overused wires. With timing-driven
-   placement no seed came close, at 90% fill (attempt 2) or at 84 to 85%
-   (attempt 3). The congestion maps show the overuse spread over more
-   than 20,000 nets and the whole device, so the cause is fill (second
-   issue); the high-fanout reset and enable nets, routed in general
-   routing, are the worst single nets. Without a routed seed there is no
-   routed fmax, hold result, worst-path report or bitstream, and the
-   estimates after placement miss the core, lane and host clocks.
-   `pnr/pnr.sh` now allows six hours per seed.
-2. **Fill.** The design needs 84% of the logic cells (70,664 at commit
-   27f3aa9), far above the two-thirds fill (55,760 cells) at which the
+1. **Timing is not closed at full size.** Every seed of `make pnr` routes
+   since the global buffers (attempts 6 to 8, `runs/pnr-full.md`), but no
+   seed meets every clock, so the release rule is not met. The best
+   seed of attempt 8 (commit ec8695d, seed 4) meets the core clock at
+   60.9 MHz and reaches 133.1 and 111.6 MHz of 135 MHz for the lane
+   clocks and 86.2 of 125 MHz for the host clock; the committed seed 1
+   reaches 50.1 MHz on the core clock.
+   The worst paths are two-thirds routing or more, because placement by
+   wire length at 84% fill spreads each unit's logic over the device.
+   Timing-driven placement, tried on four seeds of attempt 6's netlist,
+   gave estimates no better (core clock 50.7 to 54.2 MHz) and routed more
+   slowly, so it was stopped. The host clock's worst paths are the event
+   memory reads, which cross the device between the event streamer and
+   the event memories; each direction needs a pipeline register and one
+   more host clock of read latency in the streamer, which was not done.
+   Without a seed that meets every clock no bitstream was packed.
+2. **Fill.** The design needs 84% of the logic cells (70,714 at commit
+   ec8695d), far above the two-thirds fill (55,760 cells) at which the
    requirements ask the core to close at 60 MHz, and every unit is above
    its estimate (table above). The area pass (`runs/area-pass.md`) took
    the pack from 96,410 to 75,656 cells with exact outputs, and the carry
@@ -168,11 +195,19 @@ reason:
    flagger (8,221) and the beamformer (7,438). Carry cells are 41% of the
    logic cells. Block RAM is at 202 of 208 and multipliers at 152 of 156,
    so little logic can move into either.
-3. **Host logic** reaches 145.5 MHz on seed 1 of its 166 MHz
-   out-of-context target (`make ooc-host`, commit f6bc071; 148.3 MHz at
-   commit 03ff398). The worst path runs from the packet engine's cache
-   read enable through the granted length and the cache byte into the
-   reply byte, seven LUT levels, about two-thirds of it routing.
+3. **Block RAMs with the output register are mapped by hand.** The ECP5
+   memory wrappers build every memory that sets `OUTPUT_REG` (the host's
+   memories and the event memories) from DP16KD primitives, because
+   yosys leaves that register in the fabric behind the block RAM's 5 ns
+   clock-to-out. The pin use follows yosys's own block RAM mapping, and
+   `tb_memories` (`make test-host`) checks the five shapes in use against
+   the project's DP16KD model only, since no hardware was run. In the
+   36-bit mode the low half of a read leaves on the write port, whose
+   output register is also on; which port's clock and enable the device
+   uses for that register was not established, and both are the same
+   here. The host side meets 166 MHz out of context by 1.4 to 5.3% on
+   seeds 1 to 3 (`runs/ooc-host.md`), and each seed ends on a different
+   path, so the margin is thin.
 4. **Multiplier count.** The banks use 16 multipliers each, against 14
    in the architecture and 12 in the requirements' table, to save kernel
    logic. The total of 152 stays within the device's 156.
@@ -196,8 +231,10 @@ reason:
    veto is disabled by default.
 9. **Release checks not yet in place:** the planted-bug runs in CI, line
    coverage of the testbenches, the smoke test on the synthesized netlist,
-   the four-state Icarus run after reset at the top level, routed
-   clock-crossing delays, the external interface timing budgets, the
+   the four-state Icarus run after reset at the top level, a check of
+   the routed clock-crossing delays against their bounds (the delays
+   are listed for every seed in the run's `summary.md`), the external
+   interface timing budgets, the
    full-length Verilator runs at the stated event rates (design-review
    cases R9 and R10) and a packed bitstream of a placed design.
 10. **Weaknesses found by reading and probes, not yet fixed:**

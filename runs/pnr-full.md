@@ -5,7 +5,9 @@ The whole design, at full size, was synthesized with `make synth`
 (nextpnr-ecp5 `--pack-only`). The first netlists did not fit the
 LFE5U-85F. After the area pass (`runs/area-pass.md`) the netlist of
 commit 360217e fits at 90% of the logic cells and was placed, but its
-routing did not finish (attempt 2), so no routed timing exists yet.
+routing did not finish (attempts 2 to 4). With the clocks and the three
+busiest resets and enables on global networks, every seed of attempt 6
+but one routed in 38 to 95 minutes, which gives the first routed timing.
 
 ## Attempt 1
 
@@ -324,3 +326,209 @@ What could bring it through in less time, in the order of expected gain:
   flip-flop reset and enable pins from the global network;
 - placement regions for the lane logic beside its bridge block RAMs and
   for the host beside its pins, which would also help the estimates.
+
+## Attempt 5: attempt 4 again, and the first global buffers
+
+A rerun of attempt 4 (`make pnr` on the netlist of commit 27f3aa9) and a
+trial of the global buffers of `syn/global_buffers.py` on the same netlist
+(three seeds, the nextpnr command of `pnr/pnr.sh`, started by hand) were
+stopped when the machine was shut down, and their logs were lost. Two
+readings of their progress lines were noted while they ran. Seed 1 of the
+rerun gave the same arc counts as attempt 4 at the same steps, so the
+router is deterministic for a given netlist and seed. The three trial
+seeds routed at about the pace of attempt 4's seed 1 (81,800, 108,000 and
+85,000 arcs left after 2,236, 1,213 and 1,300 s of routing), and none was
+as slow as attempt 4's seeds 2 to 4.
+
+A first draft of the buffer pass, which appended DCCA cells to the netlist
+without clock loads, left five of its six buffers without a global network.
+nextpnr gives the networks out one by one, its own clock buffers first,
+and only networks 0 to 7 reach flip-flop reset and enable pins. The
+committed pass therefore buffers the clocks too, orders the buffer names
+so that the reset and enable buffers get networks 0 to 7, and
+`pnr/summary.py` fails a seed whose log promotes a buffer without routing
+it on a global network.
+
+## Attempt 6: global buffers
+
+`make pnr` at commit ff34281 (the global buffers of commit 39d2f56, eight
+seeds side by side), with the netlist synthesized from that commit: the
+same cell counts as commit 27f3aa9 and 11 DCCA buffers. Every clock is
+constrained, without `--timing-allow-fail` or `--lpf-allow-unconstrained`,
+`--placer static --no-tmdriv`, router1.
+
+```
+Info: 	                DCCA:      11/     56    19%
+Info: 	        TRELLIS_COMB:   70664/  83640    84%
+Info: 	          TRELLIS_FF:   61002/  83640    72%
+Info: 	              DP16KD:     202/    208    97%
+Info: 	          MULT18X18D:     152/    156    97%
+```
+
+Every seed routed the eight clocks and three control nets (the core's
+event reset with 4,690 flip-flop resets, its reset from the PLL lock with
+4,010 and its sample enable with 2,998 clock enables) on global networks
+0 to 10:
+
+```
+Info:     routing clock net $glbnet$u_core.events.sync_reset using global 0
+Info:     routing clock net $glbnet$u_core.clean_valid using global 1
+Info:     routing clock net $glbnet$core_locked_LUT4_D_C_LUT4_D_Z using global 6
+```
+
+| Seed | SA placement (s) | Wire length after annealing | Routing (s) | Total (s) | core_clk, 60 MHz | lane_left, 135 MHz | lane_right, 135 MHz | host_clk, 125 MHz | rgmii_rxc, 125 MHz |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 358 | 750,078 | 5,079 | 5,697 | 45.9 | 131.0 | 55.3 | 54.8 | 158.9 |
+| 2 | 448 | 761,766 | stopped | 9,975 | - | - | - | - | - |
+| 3 | 392 | 728,595 | 4,888 | 5,535 | 51.1 | 121.0 | 64.6 | 59.0 | 153.7 |
+| 4 | 390 | 687,625 | 2,405 | 3,051 | 56.7 | 112.3 | 67.1 | 61.5 | 158.6 |
+| 5 | 393 | 694,477 | 1,613 | 2,260 | 58.5 | 109.3 | 68.2 | 65.0 | 169.3 |
+| 6 | 368 | 701,178 | 2,203 | 2,824 | 50.6 | 127.0 | 53.8 | 52.2 | 170.7 |
+| 7 | 414 | 698,411 | 3,514 | 4,181 | 49.3 | 118.4 | 60.9 | 56.8 | 202.8 |
+| 8 | 374 | 672,602 | 2,289 | 2,914 | 60.9 | 125.3 | 65.1 | 61.2 | 139.3 |
+
+The clock columns are the routed fmax in MHz. The SDRAM clocks pass on
+every seed. Seed 2 was still ripping up and rerouting its last few hundred
+arcs, as seed 1 of attempt 4 did, and was stopped by hand after 9,975 s;
+its last progress line was 648 arcs left after 9,254 s of routing. The
+seeds with less wire after annealing generally routed faster.
+
+No seed meets every clock, so the release rule is not met. The core clock
+meets 60 MHz on seed 8 (60.9 MHz) and misses by 1.5 to 14.1 MHz on the
+others. The lane and host clocks miss by about half. nextpnr reported no
+hold violation on any seed; it prints hold violations only when there are
+some.
+
+The worst routed paths (`summary.md` of the run) were the same kinds on
+every seed, and routing is about two-thirds of each:
+
+| Clock | Worst path | Delay (ns) | Period (ns) |
+|---|---|---|---|
+| core_clk | the flagger (seeds 1, 3, 7, 8), twiddle rounding in a synthesis bank (seeds 4, 5), the core side of the register bridge into the event logic (seed 6) | 16.4 to 21.8 | 16.7 |
+| lane_left | training lock and PPS placement decisions of the left time base | 7.6 to 9.2 | 7.4 |
+| lane_right | skew setting through the clamp, the multiply by 43 and the offset add of the right time base | 14.7 to 18.6 | 7.4 |
+| host_clk | unregistered block RAM output of an event memory (5.05 ns clock-to-out) across the device into the event streamer | 15.4 to 19.1 | 8.0 |
+
+```
+Info: Critical path report for clock '$glbnet$host_clk' (posedge -> posedge):
+Info:   clk-to-q  5.05  5.05 Source u_core.events.channel[2].memory.store.0.5.DOB0
+Info:    routing  5.03 10.07 Net u_core.events.read_data[34] (19,46) -> (83,49)
+Info: 6.09 ns logic, 9.29 ns routing
+```
+
+The routed crossing from the left to the right lane clock was 16.8 to
+20.1 ns. It is the left decision bit, which went straight into the right
+side's placement arithmetic, against the two right clocks (14.8 ns) that
+the decision synchronizer gives.
+
+The fixes went into commits 7d894c5 and a65fce5: the right side registers
+the left bit on its own clock before using it, the clamp, biased index
+and offset of the placement arithmetic are registered and sample zero is
+taken two clocks later, and the event memories register their output and
+take the read address unregistered, with the same read latency.
+
+The placement of seed 1, coloured as in attempt 2:
+
+![placement](placement-ff34281.png)
+
+## Attempt 7: the lane and host fixes
+
+`make pnr` at commit a65fce5, the flow of attempt 6 with the time base
+and event memory fixes above and the host timing pass of commit 74800d3.
+The netlist grew by 387 logic cells and 421 flip-flops.
+
+```
+Info: 	        TRELLIS_COMB:   71051/  83640    84%
+Info: 	          TRELLIS_FF:   61423/  83640    73%
+```
+
+| Seed | SA placement (s) | Wire length after annealing | Routing (s) | Total (s) | core_clk, 60 MHz | lane_left, 135 MHz | lane_right, 135 MHz | host_clk, 125 MHz | rgmii_rxc, 125 MHz |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 505 | 665,015 | 2,803 | 3,684 | 57.9 | 107.7 | 97.1 | 69.3 | 172.3 |
+| 2 | 491 | 769,171 | stopped | 11,026 | - | - | - | - | - |
+| 3 | 486 | 700,122 | 3,813 | 4,701 | 59.0 | 126.9 | 110.9 | 78.2 | 141.8 |
+| 4 | 430 | 736,439 | 4,179 | 4,979 | 59.1 | 130.1 | 131.0 | 59.9 | 140.7 |
+| 5 | 465 | 734,545 | 3,998 | 4,839 | 57.5 | 115.2 | 98.5 | 75.8 | 127.0 |
+| 6 | 528 | 730,225 | 6,206 | 7,133 | 49.5 | 125.5 | 110.2 | 83.4 | 135.3 |
+| 7 | 548 | 678,476 | 4,115 | 5,034 | 59.9 | 114.2 | 98.5 | 82.6 | 145.2 |
+| 8 | 478 | 715,344 | 3,169 | 4,018 | 60.0 | 118.2 | 100.6 | 61.3 | 183.2 |
+
+Seed 2 was stopped by hand after 11,026 s, its last progress line 380
+arcs left after 10,072 s of routing.
+
+The right lane clock rose from 53.8 to 68.2 MHz in attempt 6 to 97 to
+131 MHz, and the routed crossing from the left to the right lane clock
+fell from 16.8 to 20.1 ns to 3.5 to 5.6 ns, inside the one lane clock
+(7.4 ns) that the registered bit needs. The worst lane paths are now
+control paths from the gearbox and training into the time base and
+training counters, with 7 to 9 ns of routing. The host clock gained
+little: the event memory read address, now unregistered, crosses the
+device from the event streamer instead (seeds 1, 3, 5, 7), or the chosen
+channel's data does on its way to the frame builder (seeds 4, 8). Seed 1:
+
+```
+Info: Critical path report for clock '$glbnet$host_clk' (posedge -> posedge):
+Info:   clk-to-q  0.46  0.46 Source u_host.streamer.evt_rd_buf_TRELLIS_FF_Q.Q
+Info:    routing  9.45 14.25 Net u_core.events.read_address[1] (28,85) -> (120,22)
+Info: 1.85 ns logic, 12.59 ns routing
+```
+
+The host side and the event memories are far apart in every placement,
+so each direction of the event read needs its own pipeline register,
+with one more host clock of read latency in the event streamer. That was
+not done. The core clock met 60 MHz on seed 8 (60.01 MHz) and missed by
+0.1 to 2.5 MHz on the others. Its worst paths are in the synthesis banks'
+kernels and twiddles (seeds 3, 5, 8), the flagger (seeds 4, 7) and the
+core side of the register bridge (seed 1), with 12.9 to 15.8 ns of
+routing each.
+
+## Attempt 8: block RAM output registers
+
+`make pnr` at commit ec8695d, with the host timing pass to 166 MHz out of
+context and the ECP5 memory wrappers that build every memory with
+`OUTPUT_REG`, the event memories among them, from DP16KD primitives with
+their output register (`runs/ooc-host.md`).
+
+```
+Info: 	                DCCA:      11/     56    19%
+Info: 	        TRELLIS_COMB:   70714/  83640    84%
+Info: 	          TRELLIS_FF:   61429/  83640    73%
+Info: 	        TRELLIS_RAMW:    1131/  10455    10%
+Info: 	              DP16KD:     202/    208    97%
+Info: 	          MULT18X18D:     152/    156    97%
+```
+
+| Seed | SA placement (s) | Wire length after annealing | Routing (s) | Total (s) | core_clk, 60 MHz | lane_left, 135 MHz | lane_right, 135 MHz | host_clk, 125 MHz | rgmii_rxc, 125 MHz |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 549 | 784,438 | 6,004 | 6,896 | 50.1 | 124.7 | 94.6 | 72.0 | 130.7 |
+| 2 | 527 | 699,956 | 1,471 | 2,343 | 56.1 | 121.6 | 95.8 | 67.4 | 148.8 |
+| 3 | 520 | 747,373 | stopped | 7,989 | - | - | - | - | - |
+| 4 | 551 | 664,540 | 2,702 | 3,604 | 60.9 | 133.1 | 111.6 | 86.2 | 175.2 |
+| 5 | 622 | 670,076 | 3,095 | 4,051 | 59.7 | 76.1 | 122.1 | 79.5 | 182.9 |
+| 6 | 577 | 740,501 | 4,804 | 5,734 | 52.1 | 106.5 | 114.3 | 74.3 | 156.8 |
+| 7 | 499 | 787,314 | 5,220 | 6,068 | 51.2 | 117.1 | 102.6 | 71.0 | 165.4 |
+| 8 | 544 | 732,929 | 3,323 | 4,213 | 52.9 | 105.3 | 111.5 | 77.8 | 117.5 |
+
+Seed 3 was stopped by hand after 7,989 s, its last progress line 63,103
+arcs left after 7,141 s of routing. The SDRAM clocks pass on every seed,
+and nextpnr reported no hold violation on any routed seed.
+
+Seed 4 meets the core clock (60.9 MHz) and comes closest on the others:
+133.1 and 111.6 MHz for the lane clocks and 86.2 MHz for the host clock.
+The host clock gained from the block RAM output registers (best seed
+86.2 MHz against 83.4 in attempt 7), but its worst paths still cross
+the device into a block RAM's address inputs, from the event streamer to
+the event memories (seed 4) or from the receive FIFO's logic to its own
+memory (seed 8). The core's worst paths are in the synthesis banks'
+twiddles (seed 4), the flagger (seeds 5, 8) and the pulse detector's
+decision into the register read mux (seed 5), 12 to 15 ns of routing each.
+Seed 5 shows how far placement can spread one unit: its left lane clock
+reaches only 76.1 MHz, on the training lock into the time base with
+12.05 ns of routing. The routed crossing of the left decision bit into
+the right lane clock is 3.4 to 6.8 ns, under its 7.4 ns bound, but no
+check holds it there.
+
+The placement of seed 1:
+
+![placement](placement-ec8695d.png)
+
