@@ -21,24 +21,14 @@ module mem_dp2 #(
 
   // Build a block RAM that has the output register from primitives, because yosys
   // leaves that register in the fabric behind the 5 ns clock-to-out of the array.
-  // Slices stay within 18 bits, because in the 36-bit mode the low half of a read
-  // leaves on the write port and is timed by its clock.
+  // Slices stay within 18 bits, because the low half of a 36-bit read would be timed
+  // by the write clock.
   localparam bit PRIMITIVE = OUTPUT_REG && STYLE == "block_ram" && DEPTH <= 16384;
-  localparam int SLICE = DEPTH <= 1024 ? 18 : DEPTH <= 2048 ? 9 : DEPTH <= 4096 ? 4 : DEPTH <= 8192 ? 2 : 1;
-  localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
 
   if (PRIMITIVE) begin : primitives
-    logic [SLICES*SLICE-1:0] write_data, read_data_all;
-
-    assign write_data = (SLICES*SLICE)'(wdata);
-    assign rdata      = read_data_all[WIDTH-1:0];
-
-    for (genvar i = 0; i < SLICES; i++) begin : slice
-      ebr_block #(.WIDTH(SLICE), .AW(AW)) block (
-        .wclk, .we, .waddr, .wdata(write_data[i*SLICE +: SLICE]),
-        .rclk, .re, .raddr, .rdata(read_data_all[i*SLICE +: SLICE])
-      );
-    end
+    ebr_block #(.WIDTH(WIDTH), .DEPTH(DEPTH)) block (
+      .wclk, .we, .waddr, .wdata, .rclk, .re, .raddr, .rdata
+    );
   end else begin : inferred
     (* syn_ramstyle = STYLE *)
     logic [WIDTH-1:0] store [DEPTH];

@@ -27,22 +27,11 @@ module mem_sdp #(
   // A read that meets a write of its address is undefined there, so this needs
   // COLLISION_FREE.
   localparam bit PRIMITIVE = OUTPUT_REG && COLLISION_FREE && STYLE == "block_ram" && DEPTH <= 16384;
-  localparam int SLICE = DEPTH <= 512 && WIDTH > 18 ? 36 : DEPTH <= 1024 ? 18 : DEPTH <= 2048 ? 9 :
-                         DEPTH <= 4096 ? 4 : DEPTH <= 8192 ? 2 : 1;
-  localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
 
   if (PRIMITIVE) begin : primitives
-    logic [SLICES*SLICE-1:0] write_data, read_data_all;
-
-    assign write_data = (SLICES*SLICE)'(wdata);
-    assign rdata      = read_data_all[WIDTH-1:0];
-
-    for (genvar i = 0; i < SLICES; i++) begin : slice
-      ebr_block #(.WIDTH(SLICE), .AW(AW)) block (
-        .wclk(clk), .we, .waddr, .wdata(write_data[i*SLICE +: SLICE]),
-        .rclk(clk), .re, .raddr, .rdata(read_data_all[i*SLICE +: SLICE])
-      );
-    end
+    ebr_block #(.WIDTH(WIDTH), .DEPTH(DEPTH), .WIDE(1'b1)) block (
+      .wclk(clk), .we, .waddr, .wdata, .rclk(clk), .re, .raddr, .rdata
+    );
   end else if (COLLISION_FREE) begin : free
     // Drop the read-during-write bypass where the user promised that a read
     // never meets a write to the same address, because it costs logic on
