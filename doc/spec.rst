@@ -651,6 +651,10 @@ both sides, waits for the core PLL to lock, releases the core reset,
 replays the core settings, empties both sides' window halves and leaves
 the hold. The host then arms the station.
 
+The core's copy of the hold level is reset to 1, so the core sees hold
+high from the first clock after each core reset for as long as station
+control holds it.
+
 A loss is caught within one window. With automatic recovery enabled
 (reset), station control then holds the core, resets it, retrains the
 affected side (both sides when the left side is lost, the right side for
@@ -777,7 +781,7 @@ the routed design and is given here once a place-and-route run exists.
    * - host
      - core
      - station control hold
-     - two-flop synchronizer
+     - two-flop synchronizer, reset to 1 (held)
      - from the routed design
    * - core
      - host

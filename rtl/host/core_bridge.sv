@@ -143,9 +143,11 @@ module core_bridge (
   logic [3:0] guard;
   logic [1:0] beat_count;
 
-  sync_bits #(.WIDTH(2)) core_sync (
-    .clk(core_clk), .rst_n(core_rst_n), .in({req_level, hold}), .out({req_sync, core_hold})
-  );
+  sync_bits core_sync (.clk(core_clk), .rst_n(core_rst_n), .in(req_level), .out(req_sync));
+
+  // Reset the hold synchronizer to hold, the level that station control keeps through every
+  // core reset, so that the core never sees hold low for the clocks after its reset.
+  sync_bits #(.INIT(1'b1)) hold_sync (.clk(core_clk), .rst_n(core_rst_n), .in(hold), .out(core_hold));
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin

@@ -144,6 +144,21 @@ module tb_host #(
     end
   end
 
+  // the core, out of reset, never sees hold low while station control has held it for a
+  // synchronizer's time
+  int hold_cycles = 0;
+
+  always @(posedge core_clk) begin
+    hold_cycles <= dut.hold ? hold_cycles + 1 : 0;
+    if (core_rst_n && hold_cycles >= 3)
+      check(core_hold, "core out of reset sees hold low while station control holds it");
+  end
+
+  // replays started by station control, checked and cleared by the script
+  int replays = 0;
+
+  always @(posedge host_clk) if (dut.control.replay_start) replays++;
+
   // the bridge holds its bus while the request level is high
   logic        req_level_seen = 1'b0;
   logic [43:0] held_seen;
