@@ -438,8 +438,10 @@ resource. Where the order is free, every order gives a correct result and
 a test must accept each of them.
 
 Host write to a setting during the replay after a core reset
-  The replay starts once the core is out of reset and its clock runs, so
-  the host write is accepted (``ok``). The register bus serves the host
+  The replay starts once the core ready level (core out of reset with its
+  clock running, synchronized into the host clock) rises after station
+  control has seen it low, and runs once, so the host write is accepted
+  (``ok``). The register bus serves the host
   request and the replay one at a time, the host request first when both
   wait, and the replay reads a master copy only when it owns the bridge.
   The host write updates the master copy and is forwarded, so the core

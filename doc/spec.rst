@@ -651,8 +651,15 @@ both sides, waits for the core PLL to lock, releases the core reset,
 replays the core settings, empties both sides' window halves and leaves
 the hold. The host then arms the station.
 
-The core's copy of the hold level is reset to 1, so the core sees hold
-high from the first clock after each core reset for as long as station
+The replay waits for the core ready level, which is high while the core
+is out of reset and its clock runs (a beat from the core clock within 64
+host clocks), both taken through synchronizers into the host clock.
+Station control releases the core reset only after it has seen that level
+low, so a level left from before the reset never starts the replay. It
+then replays once when the level rises. A replay that fails can only mean
+that the core went down again, and the restart then begins again. The
+core's copy of the hold level is reset to 1, so the core sees hold high
+from the first clock after each core reset for as long as station
 control holds it.
 
 A loss is caught within one window. With automatic recovery enabled

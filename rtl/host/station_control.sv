@@ -199,14 +199,17 @@ module station_control (
           end
         end
 
+        // Release the reset only once the core ready level has fallen, because it follows the
+        // core reset through synchronizers and would still show the core of before the reset.
         PLL_WAIT:
-          if (pll_sync) begin
+          if (pll_sync && !core_ready) begin
             core_reset_req <= 1'b0;
             timer          <= '0;
             timer_last     <= 1'b0;
             state          <= RELEASE;
           end
 
+        // replay once the core is out of reset with its clock running
         RELEASE:
           if (core_ready) begin
             replay_start <= 1'b1;
@@ -216,6 +219,7 @@ module station_control (
             state <= START;
           end
 
+        // a core lost again during the replay begins the restart again
         REPLAY:
           if (replay_done) begin
             if (replay_ok) begin

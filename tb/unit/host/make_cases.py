@@ -119,6 +119,7 @@ def build():
     s.note("ARP request in the first microseconds after the host reset")
     s.send(packets.arp_request(HOST.mac, HOST.ip, s.station.ip))
     s.add("wait_released")
+    s.add("replays", 1)
     s.add("core_writes", len(registers.master))
     s.check_core()
 
@@ -305,6 +306,7 @@ def build():
     s.request(WRITE, session, sequence, CORE_BASE + 4 * 0x000, data=[0x35])
     registers.replay_step(len(registers.master))
     s.add("wait_released")
+    s.add("replays", 1)
     s.check_core()
 
     s.note("event after the replay carries the new pretrigger")
@@ -355,6 +357,17 @@ def build():
     registers.status["EVENTS_LOST"] = 1
     sequence += 1
     s.request(READ, session, sequence, 0x0304, count=1)
+    s.add("replays", 1)
+
+    s.note("core reset by CONTROL: station control waits for the core to be ready and replays once")
+    sequence += 1
+    s.request(WRITE, session, sequence, 0x000C, data=[0x2])
+    registers.core_reset()
+    registers.start_replay()
+    registers.replay_step(len(registers.master))
+    s.add("wait_released")
+    s.add("replays", 1)
+    s.check_core()
 
     s.add("end")
     return s.lines

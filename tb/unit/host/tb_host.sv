@@ -22,13 +22,14 @@ module tb_host #(
   logic core_force_reset = 1'b0;
   logic core_reset_req;
   logic core_rst_n;
-  logic [1:0] core_reset_sync;
+  logic [2:0] core_reset_sync;
 
+  // three core clocks of release, as in the shell's reset synchronizer
   always_ff @(posedge core_clk or negedge host_rst_n or posedge core_reset_req or posedge core_force_reset)
     if (!host_rst_n || core_reset_req || core_force_reset) core_reset_sync <= '0;
-    else                                                  core_reset_sync <= {core_reset_sync[0], 1'b1};
+    else                                                  core_reset_sync <= {core_reset_sync[1:0], 1'b1};
 
-  assign core_rst_n = core_reset_sync[1];
+  assign core_rst_n = core_reset_sync[2];
 
   // device under test
   logic        rgmii_txc, rgmii_tx_ctl, rgmii_rx_ctl = 1'b0, phy_reset_n;
@@ -257,6 +258,28 @@ module tb_host #(
     join_none
   endtask
 
+  task automatic later_pps(input int cycles, input logic [31:0] second, input logic [47:0] latch,
+                           input bit filled);
+    fork
+      begin
+        repeat (cycles) @(posedge host_clk);
+        pps_second = second;
+        pps_latch  = latch;
+        pps_filled = filled;
+      end
+    join_none
+  endtask
+
+  task automatic later_timebase(input int cycles, input bit now_armed, input bit running);
+    fork
+      begin
+        repeat (cycles) @(posedge host_clk);
+        armed        = now_armed;
+        time_running = running;
+      end
+    join_none
+  endtask
+
   task automatic later_freeze(input int cycles, input int buffer, input logic [47:0] tag,
                               input logic [7:0] beams, input logic [7:0] rfi);
     fork
@@ -383,6 +406,28 @@ module tb_host #(
         "core_clock_after": begin
           void'($fscanf(fd, "%d %d", cycles, value));
           later_core_clock(cycles, value != 0);
+        end
+
+        "pps_after": begin
+          void'($fscanf(fd, "%d %h %h %d", cycles, value, tag_value, count));
+          later_pps(cycles, 32'(value), tag_value, count != 0);
+        end
+
+        "timebase_after": begin
+          void'($fscanf(fd, "%d %d %d", cycles, value, count));
+          later_timebase(cycles, value != 0, count != 0);
+        end
+
+        "timebase": begin
+          void'($fscanf(fd, "%d %d", value, count));
+          armed        = value != 0;
+          time_running = count != 0;
+        end
+
+        "replays": begin
+          void'($fscanf(fd, "%d", value));
+          check(replays == value, $sformatf("%0d replays, expected %0d", replays, value));
+          replays = 0;
         end
 
         "freeze_after": begin
