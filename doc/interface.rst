@@ -408,6 +408,16 @@ duplicate (``seq = L`` in the current session) is answered with the cached
 response, whose opcode, address and data are those of the request that
 set ``L``.
 
+A write to the core block is refused with ``core not ready`` only when
+its first word finds the core in reset or without a clock, and then no
+word is executed. Once the first word is accepted the response is ``ok``,
+and every word is executed exactly once, even if the core goes down
+part-way. The master copy of each word is updated, and the words the core
+could not take reach it through the replay after its reset. A ``COMMAND``
+word that meets a core reset may be dropped, and the counters are zero
+after the reset either way. A read burst of core status that loses the
+core part-way is still answered ``core not ready``.
+
 Event datagrams
 ---------------
 
@@ -456,9 +466,11 @@ Register access during recovery
   write to a core setting, a write to COMMAND and a core status read are
   refused with ``core not ready`` from the moment the core is held in
   reset (or its clock stops) until the replay begins, and change nothing.
-  When the core goes down in the middle of a burst, the words already
-  executed stay executed and the response is ``core not ready``, which is
-  not cached, so the retry executes them again. CONTROL commands other
+  A write burst whose first word was accepted before the core went down
+  completes with ``ok``. Its later words update their master copies and
+  reach the core through the replay, so the host does not retry it. A
+  write burst refused at its first word executes nothing, and its retry
+  executes every word once. CONTROL commands other
   than bit 4 are ignored while a recovery runs (STATUS bit 6 set), so you
   must write them again after STATUS bit 3 is set.
 
@@ -499,6 +511,12 @@ Two requests of one session
   The host keeps one request outstanding, so requests of one session
   never meet. A newer request that overtakes an older one in the network
   is executed first, and the older one is then refused as ``stale``.
+
+COMMAND word during a core reset
+  A ``COMMAND`` word of an accepted burst that finds the core down is
+  dropped and answered ``ok``. One that is in the bridge when the core
+  reset begins may or may not act. In both cases the counters read 0
+  after the reset, because the core reset clears every status counter.
 
 Reply and event datagram on the transmitter
   Replies have priority over event datagrams between frames, and neither

@@ -612,6 +612,16 @@ Register bus and core bridge
   ``COMMAND`` register and a status read answer ``core not ready`` and
   change nothing, and a read of a setting still returns its master copy.
 
+  A write to the core block is accepted when its first word finds the
+  core ready. A write refused at its first word executes nothing. Once
+  the first word is accepted, every word of the burst is executed once and
+  the response is ``ok``, even if the core goes down part-way. Each word
+  updates its master copy, and a word that the core cannot take, or loses
+  in its reset, reaches the core through the replay after that reset. A
+  ``COMMAND`` word (clear counters) that meets a core reset is dropped or
+  taken by the core before the reset. Either way the counters are zero
+  afterwards, because the core reset clears all of them.
+
   After a core reset, station control replays every master copy of a
   setting into the core before it releases the core. ``COMMAND`` is not
   replayed. A host write that arrives during the replay updates the master

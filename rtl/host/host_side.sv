@@ -169,7 +169,7 @@ module host_side #(
   );
 
   // replies
-  logic        bus_req, bus_we, bus_ack, bus_ok, bus_ready;
+  logic        bus_req, bus_we, bus_continued, bus_ack, bus_ok, bus_ready;
   logic [31:0] bus_addr, bus_wdata, bus_rdata;
   logic        session_open;
   logic [47:0] session_mac;
@@ -186,7 +186,7 @@ module host_side #(
     .tx_src_port(build_src_port[0]), .tx_dst_port(build_dst_port[0]), .tx_length(build_length[0]),
     .tx_valid(build_valid[0]), .tx_data(build_data[0]),
     .core_ready, .capture_running(capture_control_q[0]),
-    .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_ok, .bus_rdata,
+    .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_continued, .bus_ack, .bus_ok, .bus_rdata,
     .session_open, .session_mac, .session_ip
   );
 
@@ -226,7 +226,7 @@ module host_side #(
 
   reg_bus registers (
     .clk(host_clk), .rst_n(host_rst_n),
-    .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_ok, .bus_rdata, .ready(bus_ready),
+    .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_continued, .bus_ack, .bus_ok, .bus_rdata, .ready(bus_ready),
     .replay_start, .replay_done, .replay_ok,
     .bridge_req, .bridge_we, .bridge_addr, .bridge_wdata, .bridge_ack, .bridge_ok, .bridge_rdata,
     .core_ready,

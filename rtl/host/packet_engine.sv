@@ -34,6 +34,7 @@ module packet_engine
   output logic         bus_we,
   output logic [31:0]  bus_addr,
   output logic [31:0]  bus_wdata,
+  output logic         bus_continued,
   input  logic         bus_ack,
   input  logic         bus_ok,
   input  logic [31:0]  bus_rdata,
@@ -583,6 +584,7 @@ module packet_engine
       tx_data        <= '0;
       bus_req        <= 1'b0;
       bus_we         <= 1'b0;
+      bus_continued  <= 1'b0;
       bus_addr       <= '0;
       bus_wdata      <= '0;
     end else begin
@@ -772,9 +774,11 @@ module packet_engine
           if (part == 3'd6) state <= ADDRESS;
         end
 
+        // a write word after the first is part of a burst that the register bus has accepted
         ADDRESS: begin
           bus_req   <= 1'b1;
           bus_we    <= op_write;
+          bus_continued <= op_write && word != 9'd0;
           bus_addr  <= word_address;
           bus_wdata <= op_write ? write_word : '0;
           state     <= ACCESS;

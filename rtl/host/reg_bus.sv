@@ -10,6 +10,7 @@ module reg_bus
   input  logic              bus_we,
   input  logic [31:0]       bus_addr,
   input  logic [31:0]       bus_wdata,
+  input  logic              bus_continued,
   output logic              bus_ack,
   output logic              bus_ok,
   output logic [31:0]       bus_rdata,
@@ -89,7 +90,7 @@ module reg_bus
   } state_t;
 
   state_t      state;
-  logic        pending, pending_we;
+  logic        pending, pending_we, pending_continued;
   logic [25:2] pending_addr;
   logic [31:0] pending_wdata;
   logic [2:0]  pending_block;
@@ -346,6 +347,7 @@ module reg_bus
       pending         <= 1'b0;
       request_seen    <= 1'b0;
       pending_we      <= 1'b0;
+      pending_continued <= 1'b0;
       pending_addr    <= '0;
       pending_block   <= '0;
       pending_wdata   <= '0;
@@ -394,6 +396,7 @@ module reg_bus
 
       if (bus_req) begin
         pending_we    <= bus_we;
+        pending_continued <= bus_continued;
         pending_addr  <= bus_addr[25:2];
         pending_block <= block_of(bus_addr);
         pending_wdata <= bus_wdata;
@@ -420,8 +423,13 @@ module reg_bus
             bus_ok  <= 1'b1;
             if (to_master) begin
               state <= MASTER_WAIT;
-            end else if (to_core && !core_ready) begin
+            end else if (to_core && !core_ready && !pending_continued) begin
               bus_ok  <= 1'b0;
+              bus_ack <= 1'b1;
+            end else if (to_core && !core_ready) begin
+              // Keep a later word of an accepted burst in its master copy alone. The core is
+              // down, so the replay after its reset takes the word there, and a COMMAND is lost.
+              if (to_pretrigger) pretrigger <= masked[10:0];
               bus_ack <= 1'b1;
             end else if (to_core) begin
               bridge_req   <= 1'b1;
@@ -469,10 +477,11 @@ module reg_bus
           state     <= IDLE;
         end
 
+        // a write that the core misses has its master copy, which the replay after the core reset takes
         BRIDGE:
           if (bridge_ack) begin
             bus_ack   <= 1'b1;
-            bus_ok    <= bridge_ok;
+            bus_ok    <= bridge_ok || pending_we;
             bus_rdata <= bridge_rdata;
             state     <= IDLE;
           end
@@ -584,7 +593,7 @@ module reg_bus
       master_wdata = init_value;
     end else if (state == IDLE && pending && pending_we && host_copy) begin
       master_we    = 1'b1;
-    end else if (state == IDLE && pending && core_copy && core_ready) begin
+    end else if (state == IDLE && pending && core_copy && (core_ready || pending_continued)) begin
       master_we = 1'b1;
     end
   end

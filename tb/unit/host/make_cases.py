@@ -291,6 +291,9 @@ def build():
     sequence += 1
     s.status(s.request(WRITE, session, sequence, CORE_BASE + 4 * 0x090, data=[512]),
              protocol.NOT_READY, "a write during the core reset")
+    s.status(s.request(WRITE, session, sequence, CORE_BASE + 4 * 0x088, count=3,
+                       data=[0x4444, 0x5555, 0x6666, 0x7777]),
+             protocol.NOT_READY, "a burst write during the core reset")
     s.status(s.request(READ, session, sequence, CORE_BASE + 4 * 0x100), protocol.NOT_READY,
              "a status read during the core reset")
     s.status(s.request(READ, session, sequence, CORE_BASE + 4 * 0x090), protocol.OK,
@@ -368,6 +371,22 @@ def build():
     s.add("wait_released")
     s.add("replays", 1)
     s.check_core()
+
+    s.note("burst write that loses the core part-way: every word runs once, the rest by the replay")
+    s.add("pll_after", 1200, 0)
+    s.add("pll_after", 8000, 1)
+    sequence += 1
+    s.status(s.request(WRITE, session, sequence, CORE_BASE, count=63,
+                       data=[(0x21 + 3 * k) & 0x7F for k in range(64)]),
+             protocol.OK, "a burst write that loses the core")
+    registers.core_reset()
+    registers.start_replay()
+    registers.replay_step(len(registers.master))
+    s.add("wait_released")
+    s.add("replays", 1)
+    s.check_core()
+    sequence += 1
+    s.request(READ, session, sequence, CORE_BASE, count=63)
 
     s.add("end")
     return s.lines

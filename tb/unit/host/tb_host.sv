@@ -245,6 +245,8 @@ module tb_host #(
       begin
         repeat (cycles) @(posedge host_clk);
         core_pll_locked = locked;
+        $display("[%0t ns] core PLL %s, request word %0d, engine state %0d", $time / 1000,
+                 locked ? "locked" : "lost", dut.engine.word, dut.engine.state);
       end
     join_none
   endtask
