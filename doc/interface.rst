@@ -427,6 +427,12 @@ that opened the current session and to the port in EVENT_PORT. The
 17 fragments. Fragment ``f`` carries event bytes ``1464 f`` to
 ``min(1464 f + 1463, 24599)``.
 
+The event streamer reads the event memories through a register on the
+address and another on the returned sample, so a read takes four host
+clocks from the streamer's address to its data. The memories can be
+placed far from the host logic, and each register leaves the routing a
+full host clock. The bytes sent are unchanged.
+
 ====== ===== ================================================
 Offset Bytes Field
 ====== ===== ================================================

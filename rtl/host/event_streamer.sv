@@ -69,6 +69,27 @@ module event_streamer
   logic [3:0]  first_low;
   logic [7:0]  second_low;
 
+  // Event memory reads pass a register on the way out and another on the way back, because
+  // the event memories can be placed across the device. The read is issued four host
+  // clocks ahead of its data.
+  logic [1:0]  read_buf;
+  logic [2:0]  read_chan;
+  logic [10:0] read_addr;
+  logic [11:0] read_sample;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      evt_rd_buf  <= '0;
+      evt_rd_chan <= '0;
+      evt_rd_addr <= '0;
+      read_sample <= '0;
+    end else begin
+      evt_rd_buf  <= read_buf;
+      evt_rd_chan <= read_chan;
+      evt_rd_addr <= read_addr;
+      read_sample <= evt_rd_data;
+    end
+
   // last two PPS records, for a trace that started before the latest one, taken when the latch moves
   logic [31:0] second_now, second_before;
   logic [47:0] latch_now, latch_before;
@@ -165,12 +186,12 @@ module event_streamer
   // fragment, so the header reads it where it is kept.
   assign leading = {EVENT_MAGIC, 8'(fragment), 8'(FRAGMENTS), event_number, event_number, header};
 
-  // Flag the sixth byte of a datagram a cycle ahead, where the reads start, and pick
+  // Flag the fourth byte of a datagram a cycle ahead, where the reads start, and pick
   // the leading byte a cycle ahead too, from a group of four taken a cycle before. The
   // count starts at 0 with the stream and then steps once a cycle, so the group position
   // runs two bytes ahead of the count, and outside the stream both pick byte 0, a
   // constant of the magic.
-  logic        count_five;
+  logic        count_three;
   logic [4:0]  group_ahead;
   logic [1:0]  lead_low;
   logic [31:0] lead_group;
@@ -182,12 +203,12 @@ module event_streamer
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      count_five  <= 1'b0;
+      count_three <= 1'b0;
       group_ahead <= 5'd2;
       lead_group  <= '0;
       lead_byte   <= '0;
     end else begin
-      count_five  <= state == STREAM && count == 11'd4;
+      count_three <= state == STREAM && count == 11'd2;
       group_ahead <= (state == STREAM) ? group_ahead + 5'd1 : 5'd2;
       lead_group  <= lead_groups[3'd7 - ((state == STREAM) ? group_ahead[4:2] : 3'd0)];
       case (lead_low)
@@ -235,9 +256,9 @@ module event_streamer
       tx_length     <= '0;
       tx_valid      <= 1'b0;
       tx_data       <= '0;
-      evt_rd_buf    <= '0;
-      evt_rd_chan   <= '0;
-      evt_rd_addr   <= '0;
+      read_buf      <= '0;
+      read_chan     <= '0;
+      read_addr     <= '0;
       events_sent   <= '0;
       events_lost   <= '0;
     end else begin
@@ -323,14 +344,14 @@ module event_streamer
         // two reads every three cycles feed three bytes every three cycles
         STREAM: begin
           count <= count + 1'b1;
-          if (count_five) issuing <= 1'b1;
+          if (count_three) issuing <= 1'b1;
 
-          if (issuing || count_five) begin
+          if (issuing || count_three) begin
             read_phase <= (read_phase == 2'd2) ? 2'd0 : read_phase + 1'b1;
             if (read_phase == 2'd2) read_global <= read_global + 1'b1;
-            evt_rd_buf  <= buffer;
-            evt_rd_chan <= read_global[12:10];
-            evt_rd_addr <= {read_global[9:0], read_phase[0]};
+            read_buf  <= buffer;
+            read_chan <= read_global[12:10];
+            read_addr <= {read_global[9:0], read_phase[0]};
           end
 
           if (last_fragment ? below(32'(count), 1184) : below(32'(count), 1472)) begin
@@ -344,12 +365,12 @@ module event_streamer
               else
                 case (emit_phase)
                   2'd0: begin
-                    tx_data      <= evt_rd_data[11:4];
-                    first_low    <= evt_rd_data[3:0];
+                    tx_data      <= read_sample[11:4];
+                    first_low    <= read_sample[3:0];
                   end
                   2'd1: begin
-                    tx_data    <= {first_low, evt_rd_data[11:8]};
-                    second_low <= evt_rd_data[7:0];
+                    tx_data    <= {first_low, read_sample[11:8]};
+                    second_low <= read_sample[7:0];
                   end
                   default: tx_data <= second_low;
                 endcase
