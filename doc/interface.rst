@@ -237,7 +237,7 @@ Address     Name              Access Reset         Fields and effects
 0x0014      MAC_HIGH          RW     0x00000200    bits 15..0, MAC bytes 0 and 1
 0x0018      MAC_LOW           RW     0x00000001    MAC bytes 2 to 5
 0x001C      EVENT_PORT        RW     7001          bits 15..0, destination port of event datagrams,
-                                                   used from the next datagram
+                                                   used from the next event
 0x0020      SCRATCH           RW     0
 0x0024      RECOVERY_COUNT    RO     0             recoveries started by station control
 0x0028      AUTO_RECOVERY     RW     1             bit 0, recover without the host after a loss
@@ -423,9 +423,11 @@ Event datagrams
 
 Events leave from UDP port 7001 to the MAC and IP address of the request
 that opened the current session and to the port in EVENT_PORT. The
-24,600-byte event (header and data, see the specification) is cut into
-17 fragments. Fragment ``f`` carries event bytes ``1464 f`` to
-``min(1464 f + 1463, 24599)``.
+destination is taken when the first datagram of an event is built, and
+every fragment of that event goes there. A new session or an EVENT_PORT
+write takes effect from the next event. The 24,600-byte event (header and
+data, see the specification) is cut into 17 fragments. Fragment ``f``
+carries event bytes ``1464 f`` to ``min(1464 f + 1463, 24599)``.
 
 The event streamer reads the event memories through a register on the
 address and another on the returned sample, so a read takes four host
@@ -499,9 +501,9 @@ Two host sessions
   Only one session is current. An open with a newer session number takes
   over from the other host at once: its requests are executed, the other
   host's requests are refused with ``session`` and the new session
-  number, and event datagrams go to the new host from the next datagram.
-  An event being sent at that moment is therefore split between the two
-  hosts, and the new host sees its later fragments only. An open with an
+  number, and event datagrams go to the new host from the next event. An
+  event being sent at that moment goes wholly to the old host, so the new
+  host never sees part of an event. An open with an
   older session number is refused. Two hosts must not share a station,
   because each open of one locks out the other.
 
@@ -517,6 +519,11 @@ Two requests of one session
   The host keeps one request outstanding, so requests of one session
   never meet. A newer request that overtakes an older one in the network
   is executed first, and the older one is then refused as ``stale``.
+
+EVENT_PORT write during an event
+  The write is answered at once and the register reads the new port, but
+  the event being sent keeps the port that it took with its first
+  datagram. The next event goes to the new port.
 
 COMMAND word during a core reset
   A ``COMMAND`` word of an accepted burst that finds the core down is

@@ -548,7 +548,9 @@ Ethernet and register protocol
 The station answers ARP for its IP address and ICMP echo, and it speaks a
 register protocol over UDP port 7000. Events leave as UDP datagrams to the
 MAC and IP address of the request that opened the current session, on the
-event port register (reset 7001).
+event port register (reset 7001). The destination is taken once per event,
+when its first datagram is built, and every fragment of the event goes
+there.
 
 Frames
   Frames with a bad FCS, a bad IPv4 or UDP checksum, IPv4 options or

@@ -18,8 +18,14 @@ module event_streamer
   output logic [10:0]         evt_rd_addr,
   input  logic [11:0]         evt_rd_data,
 
-  // destination
+  // destination, taken for each event at its first datagram
   input  logic                session_open,
+  input  logic [47:0]         session_mac,
+  input  logic [31:0]         session_ip,
+  input  logic [15:0]         event_port,
+  output logic [47:0]         dst_mac,
+  output logic [31:0]         dst_ip,
+  output logic [15:0]         dst_port,
   input  logic [10:0]         pretrigger,
 
   // time base, last PPS in the host domain
@@ -259,6 +265,9 @@ module event_streamer
       read_buf      <= '0;
       read_chan     <= '0;
       read_addr     <= '0;
+      dst_mac       <= '0;
+      dst_ip        <= '0;
+      dst_port      <= '0;
       events_sent   <= '0;
       events_lost   <= '0;
     end else begin
@@ -326,6 +335,13 @@ module event_streamer
                          buf_beams[buffer], buf_rfi[buffer],
                          use_now ? second_now : second_before,
                          use_now ? latch_now : latch_before};
+            end
+
+            // take the destination of the whole event, up to the grant of its first datagram
+            if (fragment == 5'd0 && !tx_grant) begin
+              dst_mac  <= session_mac;
+              dst_ip   <= session_ip;
+              dst_port <= event_port;
             end
             last_fragment <= fragment == 5'(FRAGMENTS - 1);
             tx_length     <= (fragment == 5'(FRAGMENTS - 1)) ? 11'd1184 : 11'd1472;

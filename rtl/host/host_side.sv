@@ -197,16 +197,14 @@ module host_side #(
   logic [31:0] events_sent, events_lost;
 
   assign build_kind[1]     = 2'd2;
-  assign build_mac[1]      = session_mac;
-  assign build_ip[1]       = session_ip;
   assign build_src_port[1] = 16'd7001;
-  assign build_dst_port[1] = event_port;
 
   event_streamer streamer (
     .clk(host_clk), .rst_n(host_rst_n),
     .buf_full, .buf_tag, .buf_beams, .buf_rfi, .buf_free,
     .evt_rd_buf, .evt_rd_chan, .evt_rd_addr, .evt_rd_data,
-    .session_open, .pretrigger,
+    .session_open, .session_mac, .session_ip, .event_port,
+    .dst_mac(build_mac[1]), .dst_ip(build_ip[1]), .dst_port(build_dst_port[1]), .pretrigger,
     .armed, .pps_second, .pps_latch, .pps_filled, .pps_alarm,
     .loss, .recovering, .clear_counters,
     .tx_req(build_req[1]), .tx_grant(build_grant[1]), .tx_done(build_done[1]),

@@ -91,8 +91,14 @@ class Script:
         for index, value in sorted(self.registers.master.items()):
             self.add("check_core", f"{index:03x}", f"{self.registers.core[index]:08x}")
 
+    def unordered(self, frames):
+        """Expect frames whose order against each other is free."""
+        self.add("unordered", len(frames),
+                 " ".join(f"{len(frame)} " + " ".join(f"{byte:02x}" for byte in frame)
+                          for frame in frames))
+
     def event(self, buffer, tag, beams, rfi, second, latch, filled=False, alarm=False,
-              freeze=True, then=None, release=True):
+              freeze=True, then=None, release=True, collect=None):
         traces = [[sample_of(buffer, channel, address) for address in range(2048)]
                   for channel in range(8)]
         record = packets.EventRecord(number=self.events_sent, index=tag,
@@ -105,7 +111,10 @@ class Script:
             self.add(then)
         destination = self.port.event_destination()
         for frame in packets.event_frames(record, self.station, destination, destination.port):
-            self.frame_line("expect", frame)
+            if collect is None:
+                self.frame_line("expect", frame)
+            else:
+                collect.append(frame)
         if release:
             self.add("expect_free", "f", 20000)
         self.events_sent += 1
@@ -387,6 +396,33 @@ def build():
     s.check_core()
     sequence += 1
     s.request(READ, session, sequence, CORE_BASE, count=63)
+
+    s.note("a new session during an event: the event keeps its destination, the next one moves")
+    frames = []
+    s.event(0, 0x3400, 0x01, 0x00, second=6, latch=0x3000, filled=True, release=False,
+            collect=frames)
+    s.add("wait", 300)
+    newer = session + 0x40
+    payload = Request(OPEN, 0, newer, 0x200, 0).to_bytes()
+    frame = packets.udp_frame(OTHER_HOST, s.station, payload)
+    s.frame_line("send", frame)
+    frames += s.port.receive(frame)
+    s.unordered(frames)
+    s.add("expect_free", "f", 20000)
+    s.event(1, 0x3500, 0x02, 0x00, second=6, latch=0x3000, filled=True)
+
+    s.note("an EVENT_PORT write during an event acts from the next event")
+    frames = []
+    s.event(2, 0x3600, 0x04, 0x00, second=6, latch=0x3000, filled=True, release=False,
+            collect=frames)
+    s.add("wait", 300)
+    payload = Request(WRITE, 0, newer, 0x201, 0x001C, [7100]).to_bytes()
+    frame = packets.udp_frame(OTHER_HOST, s.station, payload)
+    s.frame_line("send", frame)
+    frames += s.port.receive(frame)
+    s.unordered(frames)
+    s.add("expect_free", "f", 20000)
+    s.event(3, 0x3700, 0x08, 0x00, second=6, latch=0x3000, filled=True)
 
     s.add("end")
     return s.lines

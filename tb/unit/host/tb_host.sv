@@ -316,6 +316,8 @@ module tb_host #(
   byte unsigned got[$];
   int          timeout_cycles;
   int          mismatch;
+  byte unsigned wanted[$][$];
+  int          found;
   logic [47:0] tag_value;
   logic [7:0]  beams_value, rfi_value;
 
@@ -375,6 +377,39 @@ module tb_host #(
             check(got.size() == frame.size() + 8 && mismatch < 0,
                   (mismatch < 0) ? $sformatf("frame of %0d bytes, expected %0d", got.size() - 8, frame.size())
                                  : $sformatf("symbols byte %0d is %02x", mismatch, got[mismatch]));
+          end
+        end
+
+        // frames whose order against each other is free
+        "unordered": begin
+          void'($fscanf(fd, "%d", cycles));
+          wanted = {};
+          for (int k = 0; k < cycles; k++) begin
+            void'($fscanf(fd, "%d", count));
+            frame = {};
+            for (int i = 0; i < count; i++) begin
+              void'($fscanf(fd, "%h", value));
+              frame.push_back(8'(value));
+            end
+            wanted.push_back(frame);
+          end
+          timeout_cycles = 0;
+          while (tx_frames.size() < cycles && timeout_cycles < 200000 * cycles) begin
+            @(posedge host_clk);
+            timeout_cycles++;
+          end
+          check(tx_frames.size() >= cycles, $sformatf("%0d of %0d frames transmitted", tx_frames.size(), cycles));
+          for (int k = 0; k < cycles && tx_frames.size() > 0; k++) begin
+            got = tx_frames.pop_front();
+            found = -1;
+            foreach (wanted[w])
+              if (found < 0 && got.size() == wanted[w].size() + 8) begin
+                mismatch = 0;
+                for (int i = 8; i < got.size(); i++) if (got[i] != wanted[w][i - 8]) mismatch = 1;
+                if (!mismatch) found = w;
+              end
+            check(found >= 0, $sformatf("frame %0d of %0d bytes matches none expected", k, got.size() - 8));
+            if (found >= 0) wanted.delete(found);
           end
         end
 
