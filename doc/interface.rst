@@ -429,6 +429,11 @@ write takes effect from the next event. The 24,600-byte event (header and
 data, see the specification) is cut into 17 fragments. Fragment ``f``
 carries event bytes ``1464 f`` to ``min(1464 f + 1463, 24599)``.
 
+The PPS second and latch of the header are those of the last PPS at or
+before trace sample 0, whatever the time between the trigger and the
+readout. An event that waits while no session is open, or behind other
+events, keeps the PPS fields of its own trace.
+
 The event streamer reads the event memories through a register on the
 address and another on the returned sample, so a read takes four host
 clocks from the streamer's address to its data. The memories can be
@@ -530,6 +535,12 @@ COMMAND word during a core reset
   dropped and answered ``ok``. One that is in the bridge when the core
   reset begins may or may not act. In both cases the counters read 0
   after the reset, because the core reset clears every status counter.
+
+PPS during the readout of an event
+  The header takes the PPS record of its own trace sample 0, so a PPS
+  that arrives while the event waits or is sent changes nothing in it. A
+  re-arm or a retrained side while an event waits leaves its PPS fields
+  as they were.
 
 Reply and event datagram on the transmitter
   Replies have priority over event datagrams between frames, and neither

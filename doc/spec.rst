@@ -145,9 +145,23 @@ Second count
 Header time
   The PPS fields of an event header describe the last accepted,
   filled-in or reacquired PPS whose latch is at or before trace sample 0.
-  A filled-in second is decided ``T (n + 1)`` samples after its expected
-  count, so when trace sample 0 falls inside that interval the header's
-  PPS fields are known only once the decision is made.
+  They are kept per event buffer in the host domain, so they are exact
+  to the sample however long the event waits before it is sent. When the
+  host sees a buffer full, the buffer takes the latest PPS record, or the
+  record before it when trace sample 0 lies before the latest latch. It
+  then takes every later record whose latch is still at or before trace
+  sample 0. The fields are fixed by the first record whose latch lies
+  after trace sample 0, and by any time at which the station is not armed
+  or its time base is not running (an arming or a retrained side), because
+  the next latch then belongs to a new count. The header is built with
+  the first datagram of the event.
+
+  A PPS record reaches the host domain within two handshakes of its
+  snapshot, well inside the 2,048 samples between trace sample 0 and the
+  freeze. A filled-in second is decided ``T (n + 1)`` samples after its
+  expected count, so when trace sample 0 falls inside that interval the
+  header's PPS fields are known only once the decision is made. An event
+  whose first datagram is built before then carries the PPS before it.
 
 Windows and the speed bridge
 ----------------------------

@@ -30,6 +30,7 @@ module event_streamer
 
   // time base, last PPS in the host domain
   input  logic                armed,
+  input  logic                time_running,
   input  logic [31:0]         pps_second,
   input  logic [47:0]         pps_latch,
   input  logic                pps_filled,
@@ -100,7 +101,6 @@ module event_streamer
   logic [31:0] second_now, second_before;
   logic [47:0] latch_now, latch_before;
   logic        filled_now, filled_before;
-  logic        use_now;
   logic [47:0] tag_chosen;
   logic        armed_seen, arming;
 
@@ -173,16 +173,64 @@ module event_streamer
   // is only used once the scan has stopped.
   assign tag_selected = buf_tag[(state == IDLE) ? scan : buffer];
 
-  // Register the tag of the chosen buffer and settle the record choice a cycle later.
-  // The header is loaded on every cycle until the grant, which comes two cycles after
-  // the claim at the earliest, so both are valid by then.
+  // Register the tag of the chosen buffer. The header is loaded on every cycle until the
+  // grant, which comes two cycles after the claim at the earliest, so it is valid by then.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) tag_chosen <= '0;
+    else        tag_chosen <= tag_selected;
+
+  // Keep the PPS record of every frozen buffer, so that its header time does not depend
+  // on how long the event waits. A buffer takes the latest record once its tag has been
+  // seen for a cycle, or the one before when its trace started before the latest PPS, and
+  // then follows the latest record until a PPS after its trace sample 0 comes in. Every
+  // buffer stops following while the station is not armed or its time base is not running,
+  // because the latch of a new arming or of a retrained side belongs to a new count.
+  logic [3:0]       full_seen, now_ok, tracked, settled;
+  logic             record_moved, follow;
+  logic [3:0][31:0] event_second;
+  logic [3:0][47:0] event_latch;
+  logic [3:0]       event_filled, event_alarm;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      tag_chosen <= '0;
-      use_now    <= 1'b0;
+      full_seen    <= '0;
+      now_ok       <= '0;
+      record_moved <= 1'b0;
+      follow       <= 1'b0;
+      tracked      <= '0;
+      settled      <= '0;
+      event_second <= '0;
+      event_latch  <= '0;
+      event_filled <= '0;
+      event_alarm  <= '0;
     end else begin
-      tag_chosen <= tag_selected;
-      use_now    <= at_or_after(tag_chosen, latch_now);
+      full_seen    <= full_sync;
+      record_moved <= record_arming || record_take;
+      follow       <= armed && time_running;
+      for (int b = 0; b < 4; b++) begin
+        now_ok[b] <= at_or_after(buf_tag[b], latch_now);
+
+        // the comparison is a cycle old, so skip the cycle after a record moves
+        if (buf_free[b] && !full_sync[b]) begin
+          tracked[b] <= 1'b0;
+          settled[b] <= 1'b0;
+        end else if (!tracked[b] && full_sync[b] && full_seen[b] && !record_moved) begin
+          tracked[b]      <= 1'b1;
+          settled[b]      <= !now_ok[b] || !follow;
+          event_second[b] <= now_ok[b] ? second_now : second_before;
+          event_latch[b]  <= now_ok[b] ? latch_now : latch_before;
+          event_filled[b] <= now_ok[b] ? filled_now : filled_before;
+          event_alarm[b]  <= pps_alarm;
+        end else if (tracked[b] && !settled[b] && !record_moved) begin
+          if (!now_ok[b] || !follow) begin
+            settled[b] <= 1'b1;
+          end else begin
+            event_second[b] <= second_now;
+            event_latch[b]  <= latch_now;
+            event_filled[b] <= filled_now;
+          end
+        end
+      end
     end
 
   assign buffer_state = {sending, full_sync, buf_free};
@@ -331,10 +379,9 @@ module event_streamer
             if (fragment == 5'd0) begin
               sending[buffer] <= 1'b1;
               header <= {tag_chosen,
-                         pps_alarm, use_now ? filled_now : filled_before, 3'd0, pretrigger,
+                         event_alarm[buffer], event_filled[buffer], 3'd0, pretrigger,
                          buf_beams[buffer], buf_rfi[buffer],
-                         use_now ? second_now : second_before,
-                         use_now ? latch_now : latch_before};
+                         event_second[buffer], event_latch[buffer]};
             end
 
             // take the destination of the whole event, up to the grant of its first datagram

@@ -193,6 +193,7 @@ module host_side #(
   // events
   logic [10:0] pretrigger;
   logic        loss, recovering;
+  logic [6:0]  status;
   logic [11:0] buffer_state;
   logic [31:0] events_sent, events_lost;
 
@@ -205,7 +206,7 @@ module host_side #(
     .evt_rd_buf, .evt_rd_chan, .evt_rd_addr, .evt_rd_data,
     .session_open, .session_mac, .session_ip, .event_port,
     .dst_mac(build_mac[1]), .dst_ip(build_ip[1]), .dst_port(build_dst_port[1]), .pretrigger,
-    .armed, .pps_second, .pps_latch, .pps_filled, .pps_alarm,
+    .armed, .time_running(status[5]), .pps_second, .pps_latch, .pps_filled, .pps_alarm,
     .loss, .recovering, .clear_counters,
     .tx_req(build_req[1]), .tx_grant(build_grant[1]), .tx_done(build_done[1]),
     .tx_length(build_length[1]), .tx_valid(build_valid[1]), .tx_data(build_data[1]),
@@ -219,7 +220,6 @@ module host_side #(
   logic        replay_start, replay_done, replay_ok;
   logic        auto_recovery, hold;
   logic [4:0]  control_pulse;
-  logic [6:0]  status;
   logic [31:0] recovery_count;
 
   reg_bus registers (

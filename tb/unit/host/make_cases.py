@@ -424,6 +424,30 @@ def build():
     s.add("expect_free", "f", 20000)
     s.event(3, 0x3700, 0x08, 0x00, second=6, latch=0x3000, filled=True)
 
+    s.note("an event read out two PPS after its trace starts keeps its own second")
+    s.add("timebase", 1, 1)
+    s.add("freeze_after", 1000, 1, f"{0x4000:012x}", "10", "00")
+    s.add("pps_after", 3000, f"{7:08x}", f"{0x5000:012x}", 0)
+    s.add("pps_after", 6000, f"{8:08x}", f"{0x7000:012x}", 0)
+    s.event(0, 0x3800, 0x20, 0x00, second=6, latch=0x3000, filled=True, release=False)
+    s.event(1, 0x4000, 0x10, 0x00, second=6, latch=0x3000, filled=True, freeze=False)
+
+    s.note("a PPS record that arrives after the freeze and before sample 0 is taken")
+    s.add("freeze_after", 1000, 2, f"{0x8000:012x}", "40", "00")
+    s.add("pps_after", 3000, f"{9:08x}", f"{0x7C00:012x}", 1)
+    s.add("pps_after", 6000, f"{10:08x}", f"{0x9000:012x}", 0)
+    s.event(3, 0x7800, 0x80, 0x00, second=8, latch=0x7000, release=False)
+    s.event(2, 0x8000, 0x40, 0x00, second=9, latch=0x7C00, filled=True, freeze=False)
+
+    s.note("a re-arm while an event waits leaves its time as it was")
+    s.add("freeze_after", 1000, 1, f"{0xA000:012x}", "03", "00")
+    s.add("timebase_after", 3000, 0, 1)
+    s.add("pps_after", 4000, f"{11:08x}", f"{0:012x}", 0)
+    s.add("timebase_after", 5000, 1, 1)
+    s.event(0, 0x9800, 0x01, 0x00, second=10, latch=0x9000, release=False)
+    s.event(1, 0xA000, 0x03, 0x00, second=10, latch=0x9000, freeze=False)
+    s.add("timebase", 0, 0)
+
     s.add("end")
     return s.lines
 
