@@ -185,11 +185,18 @@ module event_streamer
   // then follows the latest record until a PPS after its trace sample 0 comes in. Every
   // buffer stops following while the station is not armed or its time base is not running,
   // because the latch of a new arming or of a retrained side belongs to a new count.
-  logic [3:0]       full_seen, now_ok, tracked, settled;
-  logic             record_moved, follow;
-  logic [3:0][31:0] event_second;
-  logic [3:0][47:0] event_latch;
-  logic [3:0]       event_filled, event_alarm;
+  logic [3:0]  full_seen, now_ok, tracked, settled, event_alarm;
+  logic        record_moved, follow, records_still;
+  logic [1:0]  visit, write_buffer;
+  logic        visit_start, visit_track, write_record, write_before;
+  logic [80:0] event_record [4];
+  logic [80:0] record_read;
+
+  // Visit one buffer a cycle and write its record a cycle later, only while the records stay
+  // put over both cycles. The comparison is a cycle old, so the cycle after a move is skipped.
+  assign records_still = !record_moved && !record_take && !record_arming;
+  assign visit_start   = !tracked[visit] && full_sync[visit] && full_seen[visit];
+  assign visit_track   = tracked[visit] && !settled[visit];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -197,39 +204,66 @@ module event_streamer
       now_ok       <= '0;
       record_moved <= 1'b0;
       follow       <= 1'b0;
+      visit        <= '0;
       tracked      <= '0;
       settled      <= '0;
-      event_second <= '0;
-      event_latch  <= '0;
-      event_filled <= '0;
       event_alarm  <= '0;
+      write_record <= 1'b0;
+      write_buffer <= '0;
+      write_before <= 1'b0;
     end else begin
       full_seen    <= full_sync;
       record_moved <= record_arming || record_take;
       follow       <= armed && time_running;
+      visit        <= visit + 1'b1;
+      write_record <= 1'b0;
+      write_buffer <= visit;
+      write_before <= visit_start && !now_ok[visit];
+
+      if (records_still && visit_start) begin
+        tracked[visit]     <= 1'b1;
+        settled[visit]     <= !now_ok[visit] || !follow;
+        event_alarm[visit] <= pps_alarm;
+        write_record       <= 1'b1;
+      end else if (records_still && visit_track) begin
+        if (!now_ok[visit] || !follow) settled[visit] <= 1'b1;
+        else                           write_record   <= 1'b1;
+      end
+
+      // forget a buffer once it is free and empty again
       for (int b = 0; b < 4; b++) begin
         now_ok[b] <= at_or_after(buf_tag[b], latch_now);
-
-        // the comparison is a cycle old, so skip the cycle after a record moves
         if (buf_free[b] && !full_sync[b]) begin
           tracked[b] <= 1'b0;
           settled[b] <= 1'b0;
-        end else if (!tracked[b] && full_sync[b] && full_seen[b] && !record_moved) begin
-          tracked[b]      <= 1'b1;
-          settled[b]      <= !now_ok[b] || !follow;
-          event_second[b] <= now_ok[b] ? second_now : second_before;
-          event_latch[b]  <= now_ok[b] ? latch_now : latch_before;
-          event_filled[b] <= now_ok[b] ? filled_now : filled_before;
-          event_alarm[b]  <= pps_alarm;
-        end else if (tracked[b] && !settled[b] && !record_moved) begin
-          if (!now_ok[b] || !follow) begin
-            settled[b] <= 1'b1;
-          end else begin
-            event_second[b] <= second_now;
-            event_latch[b]  <= latch_now;
-            event_filled[b] <= filled_now;
-          end
         end
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (write_record)
+      event_record[write_buffer] <= write_before ? {filled_before, second_before, latch_before}
+                                                 : {filled_now, second_now, latch_now};
+
+  assign record_read = event_record[buffer];
+
+  // Take the destination of the whole event while its first datagram waits for the grant,
+  // by a flag registered a cycle ahead to keep the state decode off the 96 enables. The
+  // grant cycle is left out, because the frame builder takes the old value there.
+  logic take_destination;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      take_destination <= 1'b0;
+      dst_mac          <= '0;
+      dst_ip           <= '0;
+      dst_port         <= '0;
+    end else begin
+      take_destination <= state == REQUEST && fragment == 5'd0 && !discard && !tx_grant;
+      if (take_destination && !tx_grant) begin
+        dst_mac  <= session_mac;
+        dst_ip   <= session_ip;
+        dst_port <= event_port;
       end
     end
 
@@ -246,6 +280,8 @@ module event_streamer
   // runs two bytes ahead of the count, and outside the stream both pick byte 0, a
   // constant of the magic.
   logic        count_three;
+  logic        byte_inside, byte_leading, byte_header;
+  logic [10:0] count_next;
   logic [4:0]  group_ahead;
   logic [1:0]  lead_low;
   logic [31:0] lead_group;
@@ -253,14 +289,18 @@ module event_streamer
   logic [7:0][31:0] lead_groups;
 
   assign lead_groups = leading;
+  assign count_next  = (state == STREAM) ? count + 1'b1 : 11'd0;
   assign lead_low    = (state == STREAM) ? count[1:0] + 2'd1 : 2'd0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      count_three <= 1'b0;
-      group_ahead <= 5'd2;
-      lead_group  <= '0;
-      lead_byte   <= '0;
+      count_three  <= 1'b0;
+      byte_inside  <= 1'b0;
+      byte_leading <= 1'b0;
+      byte_header  <= 1'b0;
+      group_ahead  <= 5'd2;
+      lead_group   <= '0;
+      lead_byte    <= '0;
     end else begin
       count_three <= state == STREAM && count == 11'd2;
       group_ahead <= (state == STREAM) ? group_ahead + 5'd1 : 5'd2;
@@ -271,6 +311,11 @@ module event_streamer
         2'd2:    lead_byte <= lead_group[15:8];
         default: lead_byte <= lead_group[7:0];
       endcase
+
+      // sort the next byte a cycle ahead: inside the datagram, leading, or event header
+      byte_inside  <= last_fragment ? below(32'(count_next), 1184) : below(32'(count_next), 1472);
+      byte_leading <= count_next[10:3] == 8'd0;
+      byte_header  <= fragment == 5'd0 && count_next[10:5] == 6'd0;
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -313,9 +358,6 @@ module event_streamer
       read_buf      <= '0;
       read_chan     <= '0;
       read_addr     <= '0;
-      dst_mac       <= '0;
-      dst_ip        <= '0;
-      dst_port      <= '0;
       events_sent   <= '0;
       events_lost   <= '0;
     end else begin
@@ -379,20 +421,14 @@ module event_streamer
             if (fragment == 5'd0) begin
               sending[buffer] <= 1'b1;
               header <= {tag_chosen,
-                         event_alarm[buffer], event_filled[buffer], 3'd0, pretrigger,
-                         buf_beams[buffer], buf_rfi[buffer],
-                         event_second[buffer], event_latch[buffer]};
+                         event_alarm[buffer], record_read[80], 3'd0, pretrigger,
+                         buf_beams[buffer], buf_rfi[buffer], record_read[79:0]};
             end
 
-            // take the destination of the whole event, up to the grant of its first datagram
-            if (fragment == 5'd0 && !tx_grant) begin
-              dst_mac  <= session_mac;
-              dst_ip   <= session_ip;
-              dst_port <= event_port;
-            end
             last_fragment <= fragment == 5'(FRAGMENTS - 1);
             tx_length     <= (fragment == 5'(FRAGMENTS - 1)) ? 11'd1184 : 11'd1472;
-            tx_req        <= 1'b1;
+            // the first datagram waits for the buffer's PPS record
+            tx_req        <= fragment != 5'd0 || tracked[buffer];
             if (tx_grant) begin
               tx_req      <= 1'b0;
               count       <= '0;
@@ -417,13 +453,13 @@ module event_streamer
             read_addr <= {read_global[9:0], read_phase[0]};
           end
 
-          if (last_fragment ? below(32'(count), 1184) : below(32'(count), 1472)) begin
+          if (byte_inside) begin
             tx_valid <= 1'b1;
-            if (count[10:3] == 8'd0) begin
+            if (byte_leading) begin
               tx_data <= lead_byte;
             end else begin
               emit_phase <= (emit_phase == 2'd2) ? 2'd0 : emit_phase + 1'b1;
-              if (fragment == 5'd0 && count[10:5] == 6'd0)
+              if (byte_header)
                 tx_data <= lead_byte;
               else
                 case (emit_phase)

@@ -389,6 +389,7 @@ module packet_engine
 
   // request execution
   logic [8:0]  word;
+  logic        word_later;
   logic [2:0]  part;
   logic [31:0] write_word;
   logic        needs_core, needs_sdram, check_failed;
@@ -585,6 +586,7 @@ module packet_engine
       bus_req        <= 1'b0;
       bus_we         <= 1'b0;
       bus_continued  <= 1'b0;
+      word_later     <= 1'b0;
       bus_addr       <= '0;
       bus_wdata      <= '0;
     end else begin
@@ -718,6 +720,7 @@ module packet_engine
           end else if (sort_new) begin
             word         <= '0;
             part         <= '0;
+            word_later   <= 1'b0;
             needs_core   <= 1'b0;
             needs_sdram  <= 1'b0;
             check_failed <= 1'b0;
@@ -778,22 +781,25 @@ module packet_engine
         ADDRESS: begin
           bus_req   <= 1'b1;
           bus_we    <= op_write;
-          bus_continued <= op_write && word != 9'd0;
+          bus_continued <= op_write && word_later;
           bus_addr  <= word_address;
           bus_wdata <= op_write ? write_word : '0;
           state     <= ACCESS;
         end
 
+        // Step the word count on every answer, to keep the outcome off its enables. Nothing
+        // reads the count after the last or a refused word.
         ACCESS:
           if (bus_ack) begin
+            word       <= word + 1'b1;
+            word_later <= 1'b1;
+            part       <= '0;
             if (!bus_ok) begin
               reply_status <= ST_NOT_READY;
               state        <= SEND;
             end else if (word_last) begin
               state <= ACCEPT;
             end else begin
-              word  <= word + 1'b1;
-              part  <= '0;
               state <= op_write ? FETCH : ADDRESS;
             end
           end

@@ -489,3 +489,106 @@ and the pack passes with 12 clocks constrained and 122 pins placed.
   closest, and splitting it needs a third compare stage, which changes
   the count arithmetic that `make test-host-seconds` checks. No other
   seed was run.
+
+## Event memory pipeline and the host protocol fixes
+
+This pass repeats the host-side run after the fixes of commits 5882e7a to
+ec17afd: a register each way on the event memory reads, the destination
+and the PPS record kept per event, burst writes that run once, the replay
+after the core ready level and the hold synchronizer reset to held. The
+flow, the target and the nextpnr options are those of the pass to 166 MHz.
+Seed 1 is `make ooc-host`, and seeds 2 and 3 are the same command with
+`-- 2` and `-- 3`, each written to a folder of its own. The event memories
+are in the core, so out of context only the streamer's new registers are
+timed, as the driver of the read address and the taker of the sample.
+
+| Clock | Target | Before, seed 1 | Seed 2 | Seed 3 | After, seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|
+| host_clk | 166 MHz | 174.8 | 168.4 | 173.8 | 169.4 | 168.0 | 167.9 |
+| rgmii_rxc | 166 MHz | 240.1 | 209.9 | 226.6 | 232.4 | 202.6 | 230.5 |
+| core_clk | 166 MHz | 229.8 | 294.3 | 345.9 | 285.6 | 263.4 | 289.0 |
+
+| Resource | Before | After |
+|---|---|---|
+| TRELLIS_COMB | 5,890 | 6,224 |
+| TRELLIS_FF | 4,571 | 4,729 |
+| TRELLIS_RAMW | 0 | 21 |
+| DP16KD | 6 | 6 |
+| MULT18X18D | 0 | 0 |
+
+The crossings stay well inside a period (seed 1):
+
+```
+Info: Max delay posedge core_clk  -> posedge host_clk : 1.78 ns
+Info: Max delay posedge host_clk  -> posedge core_clk : 1.60 ns
+Info: Max delay posedge host_clk  -> posedge rgmii_rxc: 1.11 ns
+Info: Max delay posedge rgmii_rxc -> posedge host_clk : 1.35 ns
+```
+
+### Cause and fix
+
+The fixes as first committed (ec17afd) added 664 logic cells and 471
+flip-flops. Most of them were the PPS records of the four buffers: 328
+flip-flops, each loaded from either of two records, and a choice of 82
+bits among four buffers into the header. Seeds 1 and 3 then missed
+166 MHz on paths that the fixes had not touched, the decision of the
+second count (6.25 ns) and the checksum word enable of the frame builder
+(6.11 ns), because the extra logic moved the placement.
+
+The records now sit in one four-word LUT RAM (21 TRELLIS_RAMW), which is
+written for one buffer a cycle in turn and read into the header through
+its own read port. The first datagram of an event waits until its
+buffer's record is written. This took 348 logic cells and 318
+flip-flops out, but the worst paths moved into the new logic: the enable
+of the 96 destination flip-flops, decoded from the streamer state
+(seeds 1 and 3), and the packet engine state into its word count
+(seed 2). Each fix after that moved the worst path of one seed:
+
+- The destination is loaded from a flag registered a cycle ahead, and the
+  later words of a write burst are marked by a flag set as the word count
+  steps, instead of comparing the count with 0.
+- The word count of the packet engine steps on every answer of the
+  register bus, so its enable no longer waits for the outcome.
+- The streamer sorts each byte a cycle ahead into three flags (inside the
+  datagram, one of the leading eight, event header), which took the
+  length comparison off the enables of the sample bytes.
+
+| Run | Change | host_clk seed 1 | Seed 2 | Seed 3 | Worst path of the failing seeds |
+|---|---|---|---|---|---|
+| A | fixes as committed in ec17afd | 160.0 | 173.6 | 163.6 | second count decision (1), frame builder checksum enable (3) |
+| B | PPS records in LUT RAM | 157.8 | 161.3 | 151.0 | destination enable (1, 3), packet engine state (2) |
+| C | destination and later-word flags registered | 173.8 | 161.4 | 182.3 | word count enable of the packet engine (2) |
+| D | word count steps on every answer | 168.0 | 168.2 | 165.6 | sample byte enable of the streamer (3) |
+| E | byte kind flags a cycle ahead | 169.4 | 168.0 | 167.9 | none |
+
+The worst paths of run E are again state decisions of four or five LUT
+levels with most of their delay in routing, one per seed: the packet
+engine (seed 1, 5.90 ns), the frame builder (seed 2, 5.95 ns) and the
+second count (seed 3, 5.96 ns):
+
+```
+Info:   clk-to-q  0.46  0.46 Source seconds.running_TRELLIS_FF_Q_DI_LUT4_D_C_LUT4_D_Z_LUT4_Z_D_...
+Info:      setup  0.00  5.96 Source seconds.elapsed_TRELLIS_FF_Q_6.DI
+Info: 1.50 ns logic, 4.46 ns routing
+```
+
+### Later responses
+
+The bytes of every frame are as before. These steps now take longer:
+
+| Block | Change |
+|---|---|
+| event_streamer | an event memory read, four host clocks from the streamer's address to its sample instead of two, with the reads issued two clocks earlier |
+| event_streamer | the first datagram of an event, until its buffer's PPS record is written (at most a few host clocks after the buffer is seen full) |
+| station_control | the release of the core reset, until the core ready level is seen low |
+
+### Open items
+
+- The host clock passes by 1.2% to 2.1% only, less than before the fixes
+  (1.4% to 5.3%), and every seed ends on a different path. No seed beyond
+  3 was run.
+- The registers of the event memory read were placed only out of
+  context, where the memories are not present. Whether they cut the
+  worst host paths of the full design (`runs/pnr-full.md`) needs a
+  `make pnr` run, which was not made. The read address still passes the
+  core's tag addition between the new register and the block RAMs.
