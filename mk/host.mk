@@ -8,7 +8,7 @@ HOST_TB    := tb/unit/host/tb_host.sv
 HOST_ECP5_MEMS := rtl/wrap/ecp5/ebr_block.sv rtl/wrap/ecp5/mem_sdp.sv rtl/wrap/ecp5/mem_dp2.sv
 HOST_EBR_MODELS := rtl/ecp5_models/dp16kd.sv
 
-.PHONY: test-host lint-host ooc-host test-host-seconds
+.PHONY: test-host lint-host ooc-host test-host-seconds test-host-planted
 
 lint-host:
 	@echo "lint-host: ECP5 I/O primitives and generic I/O"
@@ -69,10 +69,16 @@ test-host-seconds: $(HOST_BUILD)/seconds/Vtb_second_counter
 	@echo "test-host-seconds: second count with a late, a missing and an extra PPS"
 	$(HOST_BUILD)/seconds/Vtb_second_counter
 
+# faults planted in copies of the host side, each caught by the host bench
+test-host-planted: $(HOST_BUILD)/cases.txt
+	@echo "test-host-planted: host bench against six planted faults"
+	$(PYTHON) tb/unit/host/plant_faults.py --work $(HOST_BUILD)/planted --cases $(HOST_BUILD)/cases.txt \
+	  --verilator $(VERILATOR)
+
 # the ECP5 memory wrappers, as in the device build
 ooc-host:
 	scripts/ooc.sh host_side 166 $(HOST_BUILD)/ooc -GGENERIC_IO=1 syn/ecp5_cells.sv $(HOST_ECP5_MEMS) $(HOST_RTL)
 
 TEST_TARGETS += test-host
 LINT_TARGETS += lint-host
-FULL_TARGETS += ooc-host test-host-seconds
+FULL_TARGETS += ooc-host test-host-seconds test-host-planted
