@@ -237,7 +237,7 @@ Address     Name              Access Reset         Fields and effects
 0x0014      MAC_HIGH          RW     0x00000200    bits 15..0, MAC bytes 0 and 1
 0x0018      MAC_LOW           RW     0x00000001    MAC bytes 2 to 5
 0x001C      EVENT_PORT        RW     7001          bits 15..0, destination port of event datagrams,
-                                                   used from the next datagram
+                                                   used from the next event
 0x0020      SCRATCH           RW     0
 0x0024      RECOVERY_COUNT    RO     0             recoveries started by station control
 0x0028      AUTO_RECOVERY     RW     1             bit 0, recover without the host after a loss
@@ -408,14 +408,37 @@ duplicate (``seq = L`` in the current session) is answered with the cached
 response, whose opcode, address and data are those of the request that
 set ``L``.
 
+A write to the core block is refused with ``core not ready`` only when
+its first word finds the core in reset or without a clock, and then no
+word is executed. Once the first word is accepted the response is ``ok``,
+and every word is executed exactly once, even if the core goes down
+part-way. The master copy of each word is updated, and the words the core
+could not take reach it through the replay after its reset. A ``COMMAND``
+word that meets a core reset may be dropped, and the counters are zero
+after the reset either way. A read burst of core status that loses the
+core part-way is still answered ``core not ready``.
+
 Event datagrams
 ---------------
 
 Events leave from UDP port 7001 to the MAC and IP address of the request
 that opened the current session and to the port in EVENT_PORT. The
-24,600-byte event (header and data, see the specification) is cut into
-17 fragments. Fragment ``f`` carries event bytes ``1464 f`` to
-``min(1464 f + 1463, 24599)``.
+destination is taken when the first datagram of an event is built, and
+every fragment of that event goes there. A new session or an EVENT_PORT
+write takes effect from the next event. The 24,600-byte event (header and
+data, see the specification) is cut into 17 fragments. Fragment ``f``
+carries event bytes ``1464 f`` to ``min(1464 f + 1463, 24599)``.
+
+The PPS second and latch of the header are those of the last PPS at or
+before trace sample 0, whatever the time between the trigger and the
+readout. An event that waits while no session is open, or behind other
+events, keeps the PPS fields of its own trace.
+
+The event streamer reads the event memories through a register on the
+address and another on the returned sample, so a read takes four host
+clocks from the streamer's address to its data. The memories can be
+placed far from the host logic, and each register leaves the routing a
+full host clock. The bytes sent are unchanged.
 
 ====== ===== ================================================
 Offset Bytes Field
@@ -438,8 +461,10 @@ resource. Where the order is free, every order gives a correct result and
 a test must accept each of them.
 
 Host write to a setting during the replay after a core reset
-  The replay starts once the core is out of reset and its clock runs, so
-  the host write is accepted (``ok``). The register bus serves the host
+  The replay starts once the core ready level (core out of reset with its
+  clock running, synchronized into the host clock) rises after station
+  control has seen it low, and runs once, so the host write is accepted
+  (``ok``). The register bus serves the host
   request and the replay one at a time, the host request first when both
   wait, and the replay reads a master copy only when it owns the bridge.
   The host write updates the master copy and is forwarded, so the core
@@ -454,9 +479,11 @@ Register access during recovery
   write to a core setting, a write to COMMAND and a core status read are
   refused with ``core not ready`` from the moment the core is held in
   reset (or its clock stops) until the replay begins, and change nothing.
-  When the core goes down in the middle of a burst, the words already
-  executed stay executed and the response is ``core not ready``, which is
-  not cached, so the retry executes them again. CONTROL commands other
+  A write burst whose first word was accepted before the core went down
+  completes with ``ok``. Its later words update their master copies and
+  reach the core through the replay, so the host does not retry it. A
+  write burst refused at its first word executes nothing, and its retry
+  executes every word once. CONTROL commands other
   than bit 4 are ignored while a recovery runs (STATUS bit 6 set), so you
   must write them again after STATUS bit 3 is set.
 
@@ -479,9 +506,9 @@ Two host sessions
   Only one session is current. An open with a newer session number takes
   over from the other host at once: its requests are executed, the other
   host's requests are refused with ``session`` and the new session
-  number, and event datagrams go to the new host from the next datagram.
-  An event being sent at that moment is therefore split between the two
-  hosts, and the new host sees its later fragments only. An open with an
+  number, and event datagrams go to the new host from the next event. An
+  event being sent at that moment goes wholly to the old host, so the new
+  host never sees part of an event. An open with an
   older session number is refused. Two hosts must not share a station,
   because each open of one locks out the other.
 
@@ -497,6 +524,23 @@ Two requests of one session
   The host keeps one request outstanding, so requests of one session
   never meet. A newer request that overtakes an older one in the network
   is executed first, and the older one is then refused as ``stale``.
+
+EVENT_PORT write during an event
+  The write is answered at once and the register reads the new port, but
+  the event being sent keeps the port that it took with its first
+  datagram. The next event goes to the new port.
+
+COMMAND word during a core reset
+  A ``COMMAND`` word of an accepted burst that finds the core down is
+  dropped and answered ``ok``. One that is in the bridge when the core
+  reset begins may or may not act. In both cases the counters read 0
+  after the reset, because the core reset clears every status counter.
+
+PPS during the readout of an event
+  The header takes the PPS record of its own trace sample 0, so a PPS
+  that arrives while the event waits or is sent changes nothing in it. A
+  re-arm or a retrained side while an event waits leaves its PPS fields
+  as they were.
 
 Reply and event datagram on the transmitter
   Replies have priority over event datagrams between frames, and neither

@@ -145,9 +145,23 @@ Second count
 Header time
   The PPS fields of an event header describe the last accepted,
   filled-in or reacquired PPS whose latch is at or before trace sample 0.
-  A filled-in second is decided ``T (n + 1)`` samples after its expected
-  count, so when trace sample 0 falls inside that interval the header's
-  PPS fields are known only once the decision is made.
+  They are kept per event buffer in the host domain, so they are exact
+  to the sample however long the event waits before it is sent. When the
+  host sees a buffer full, the buffer takes the latest PPS record, or the
+  record before it when trace sample 0 lies before the latest latch. It
+  then takes every later record whose latch is still at or before trace
+  sample 0. The fields are fixed by the first record whose latch lies
+  after trace sample 0, and by any time at which the station is not armed
+  or its time base is not running (an arming or a retrained side), because
+  the next latch then belongs to a new count. The header is built with
+  the first datagram of the event.
+
+  A PPS record reaches the host domain within two handshakes of its
+  snapshot, well inside the 2,048 samples between trace sample 0 and the
+  freeze. A filled-in second is decided ``T (n + 1)`` samples after its
+  expected count, so when trace sample 0 falls inside that interval the
+  header's PPS fields are known only once the decision is made. An event
+  whose first datagram is built before then carries the PPS before it.
 
 Windows and the speed bridge
 ----------------------------
@@ -548,7 +562,9 @@ Ethernet and register protocol
 The station answers ARP for its IP address and ICMP echo, and it speaks a
 register protocol over UDP port 7000. Events leave as UDP datagrams to the
 MAC and IP address of the request that opened the current session, on the
-event port register (reset 7001).
+event port register (reset 7001). The destination is taken once per event,
+when its first datagram is built, and every fragment of the event goes
+there.
 
 Frames
   Frames with a bad FCS, a bad IPv4 or UDP checksum, IPv4 options or
@@ -612,6 +628,16 @@ Register bus and core bridge
   ``COMMAND`` register and a status read answer ``core not ready`` and
   change nothing, and a read of a setting still returns its master copy.
 
+  A write to the core block is accepted when its first word finds the
+  core ready. A write refused at its first word executes nothing. Once
+  the first word is accepted, every word of the burst is executed once and
+  the response is ``ok``, even if the core goes down part-way. Each word
+  updates its master copy, and a word that the core cannot take, or loses
+  in its reset, reaches the core through the replay after that reset. A
+  ``COMMAND`` word (clear counters) that meets a core reset is dropped or
+  taken by the core before the reset. Either way the counters are zero
+  afterwards, because the core reset clears all of them.
+
   After a core reset, station control replays every master copy of a
   setting into the core before it releases the core. ``COMMAND`` is not
   replayed. A host write that arrives during the replay updates the master
@@ -650,6 +676,17 @@ After a host reset station control holds and resets the core, trains
 both sides, waits for the core PLL to lock, releases the core reset,
 replays the core settings, empties both sides' window halves and leaves
 the hold. The host then arms the station.
+
+The replay waits for the core ready level, which is high while the core
+is out of reset and its clock runs (a beat from the core clock within 64
+host clocks), both taken through synchronizers into the host clock.
+Station control releases the core reset only after it has seen that level
+low, so a level left from before the reset never starts the replay. It
+then replays once when the level rises. A replay that fails can only mean
+that the core went down again, and the restart then begins again. The
+core's copy of the hold level is reset to 1, so the core sees hold high
+from the first clock after each core reset for as long as station
+control holds it.
 
 A loss is caught within one window. With automatic recovery enabled
 (reset), station control then holds the core, resets it, retrains the
@@ -777,7 +814,7 @@ the routed design and is given here once a place-and-route run exists.
    * - host
      - core
      - station control hold
-     - two-flop synchronizer
+     - two-flop synchronizer, reset to 1 (held)
      - from the routed design
    * - core
      - host

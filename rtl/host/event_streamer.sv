@@ -18,12 +18,19 @@ module event_streamer
   output logic [10:0]         evt_rd_addr,
   input  logic [11:0]         evt_rd_data,
 
-  // destination
+  // destination, taken for each event at its first datagram
   input  logic                session_open,
+  input  logic [47:0]         session_mac,
+  input  logic [31:0]         session_ip,
+  input  logic [15:0]         event_port,
+  output logic [47:0]         dst_mac,
+  output logic [31:0]         dst_ip,
+  output logic [15:0]         dst_port,
   input  logic [10:0]         pretrigger,
 
   // time base, last PPS in the host domain
   input  logic                armed,
+  input  logic                time_running,
   input  logic [31:0]         pps_second,
   input  logic [47:0]         pps_latch,
   input  logic                pps_filled,
@@ -69,11 +76,31 @@ module event_streamer
   logic [3:0]  first_low;
   logic [7:0]  second_low;
 
+  // Event memory reads pass a register on the way out and another on the way back, because
+  // the event memories can be placed across the device. The read is issued four host
+  // clocks ahead of its data.
+  logic [1:0]  read_buf;
+  logic [2:0]  read_chan;
+  logic [10:0] read_addr;
+  logic [11:0] read_sample;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      evt_rd_buf  <= '0;
+      evt_rd_chan <= '0;
+      evt_rd_addr <= '0;
+      read_sample <= '0;
+    end else begin
+      evt_rd_buf  <= read_buf;
+      evt_rd_chan <= read_chan;
+      evt_rd_addr <= read_addr;
+      read_sample <= evt_rd_data;
+    end
+
   // last two PPS records, for a trace that started before the latest one, taken when the latch moves
   logic [31:0] second_now, second_before;
   logic [47:0] latch_now, latch_before;
   logic        filled_now, filled_before;
-  logic        use_now;
   logic [47:0] tag_chosen;
   logic        armed_seen, arming;
 
@@ -146,16 +173,98 @@ module event_streamer
   // is only used once the scan has stopped.
   assign tag_selected = buf_tag[(state == IDLE) ? scan : buffer];
 
-  // Register the tag of the chosen buffer and settle the record choice a cycle later.
-  // The header is loaded on every cycle until the grant, which comes two cycles after
-  // the claim at the earliest, so both are valid by then.
+  // Register the tag of the chosen buffer. The header is loaded on every cycle until the
+  // grant, which comes two cycles after the claim at the earliest, so it is valid by then.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) tag_chosen <= '0;
+    else        tag_chosen <= tag_selected;
+
+  // Keep the PPS record of every frozen buffer, so that its header time does not depend
+  // on how long the event waits. A buffer takes the latest record once its tag has been
+  // seen for a cycle, or the one before when its trace started before the latest PPS, and
+  // then follows the latest record until a PPS after its trace sample 0 comes in. Every
+  // buffer stops following while the station is not armed or its time base is not running,
+  // because the latch of a new arming or of a retrained side belongs to a new count.
+  logic [3:0]  full_seen, now_ok, tracked, settled, event_alarm;
+  logic        record_moved, follow, records_still;
+  logic [1:0]  visit, write_buffer;
+  logic        visit_start, visit_track, write_record, write_before;
+  logic [80:0] event_record [4];
+  logic [80:0] record_read;
+
+  // Visit one buffer a cycle and write its record a cycle later, only while the records stay
+  // put over both cycles. The comparison is a cycle old, so the cycle after a move is skipped.
+  assign records_still = !record_moved && !record_take && !record_arming;
+  assign visit_start   = !tracked[visit] && full_sync[visit] && full_seen[visit];
+  assign visit_track   = tracked[visit] && !settled[visit];
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      tag_chosen <= '0;
-      use_now    <= 1'b0;
+      full_seen    <= '0;
+      now_ok       <= '0;
+      record_moved <= 1'b0;
+      follow       <= 1'b0;
+      visit        <= '0;
+      tracked      <= '0;
+      settled      <= '0;
+      event_alarm  <= '0;
+      write_record <= 1'b0;
+      write_buffer <= '0;
+      write_before <= 1'b0;
     end else begin
-      tag_chosen <= tag_selected;
-      use_now    <= at_or_after(tag_chosen, latch_now);
+      full_seen    <= full_sync;
+      record_moved <= record_arming || record_take;
+      follow       <= armed && time_running;
+      visit        <= visit + 1'b1;
+      write_record <= 1'b0;
+      write_buffer <= visit;
+      write_before <= visit_start && !now_ok[visit];
+
+      if (records_still && visit_start) begin
+        tracked[visit]     <= 1'b1;
+        settled[visit]     <= !now_ok[visit] || !follow;
+        event_alarm[visit] <= pps_alarm;
+        write_record       <= 1'b1;
+      end else if (records_still && visit_track) begin
+        if (!now_ok[visit] || !follow) settled[visit] <= 1'b1;
+        else                           write_record   <= 1'b1;
+      end
+
+      // forget a buffer once it is free and empty again
+      for (int b = 0; b < 4; b++) begin
+        now_ok[b] <= at_or_after(buf_tag[b], latch_now);
+        if (buf_free[b] && !full_sync[b]) begin
+          tracked[b] <= 1'b0;
+          settled[b] <= 1'b0;
+        end
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (write_record)
+      event_record[write_buffer] <= write_before ? {filled_before, second_before, latch_before}
+                                                 : {filled_now, second_now, latch_now};
+
+  assign record_read = event_record[buffer];
+
+  // Take the destination of the whole event while its first datagram waits for the grant,
+  // by a flag registered a cycle ahead to keep the state decode off the 96 enables. The
+  // grant cycle is left out, because the frame builder takes the old value there.
+  logic take_destination;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      take_destination <= 1'b0;
+      dst_mac          <= '0;
+      dst_ip           <= '0;
+      dst_port         <= '0;
+    end else begin
+      take_destination <= state == REQUEST && fragment == 5'd0 && !discard && !tx_grant;
+      if (take_destination && !tx_grant) begin
+        dst_mac  <= session_mac;
+        dst_ip   <= session_ip;
+        dst_port <= event_port;
+      end
     end
 
   assign buffer_state = {sending, full_sync, buf_free};
@@ -165,12 +274,14 @@ module event_streamer
   // fragment, so the header reads it where it is kept.
   assign leading = {EVENT_MAGIC, 8'(fragment), 8'(FRAGMENTS), event_number, event_number, header};
 
-  // Flag the sixth byte of a datagram a cycle ahead, where the reads start, and pick
+  // Flag the fourth byte of a datagram a cycle ahead, where the reads start, and pick
   // the leading byte a cycle ahead too, from a group of four taken a cycle before. The
   // count starts at 0 with the stream and then steps once a cycle, so the group position
   // runs two bytes ahead of the count, and outside the stream both pick byte 0, a
   // constant of the magic.
-  logic        count_five;
+  logic        count_three;
+  logic        byte_inside, byte_leading, byte_header;
+  logic [10:0] count_next;
   logic [4:0]  group_ahead;
   logic [1:0]  lead_low;
   logic [31:0] lead_group;
@@ -178,16 +289,20 @@ module event_streamer
   logic [7:0][31:0] lead_groups;
 
   assign lead_groups = leading;
+  assign count_next  = (state == STREAM) ? count + 1'b1 : 11'd0;
   assign lead_low    = (state == STREAM) ? count[1:0] + 2'd1 : 2'd0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      count_five  <= 1'b0;
-      group_ahead <= 5'd2;
-      lead_group  <= '0;
-      lead_byte   <= '0;
+      count_three  <= 1'b0;
+      byte_inside  <= 1'b0;
+      byte_leading <= 1'b0;
+      byte_header  <= 1'b0;
+      group_ahead  <= 5'd2;
+      lead_group   <= '0;
+      lead_byte    <= '0;
     end else begin
-      count_five  <= state == STREAM && count == 11'd4;
+      count_three <= state == STREAM && count == 11'd2;
       group_ahead <= (state == STREAM) ? group_ahead + 5'd1 : 5'd2;
       lead_group  <= lead_groups[3'd7 - ((state == STREAM) ? group_ahead[4:2] : 3'd0)];
       case (lead_low)
@@ -196,6 +311,11 @@ module event_streamer
         2'd2:    lead_byte <= lead_group[15:8];
         default: lead_byte <= lead_group[7:0];
       endcase
+
+      // sort the next byte a cycle ahead: inside the datagram, leading, or event header
+      byte_inside  <= last_fragment ? below(32'(count_next), 1184) : below(32'(count_next), 1472);
+      byte_leading <= count_next[10:3] == 8'd0;
+      byte_header  <= fragment == 5'd0 && count_next[10:5] == 6'd0;
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -235,9 +355,9 @@ module event_streamer
       tx_length     <= '0;
       tx_valid      <= 1'b0;
       tx_data       <= '0;
-      evt_rd_buf    <= '0;
-      evt_rd_chan   <= '0;
-      evt_rd_addr   <= '0;
+      read_buf      <= '0;
+      read_chan     <= '0;
+      read_addr     <= '0;
       events_sent   <= '0;
       events_lost   <= '0;
     end else begin
@@ -301,14 +421,14 @@ module event_streamer
             if (fragment == 5'd0) begin
               sending[buffer] <= 1'b1;
               header <= {tag_chosen,
-                         pps_alarm, use_now ? filled_now : filled_before, 3'd0, pretrigger,
-                         buf_beams[buffer], buf_rfi[buffer],
-                         use_now ? second_now : second_before,
-                         use_now ? latch_now : latch_before};
+                         event_alarm[buffer], record_read[80], 3'd0, pretrigger,
+                         buf_beams[buffer], buf_rfi[buffer], record_read[79:0]};
             end
+
             last_fragment <= fragment == 5'(FRAGMENTS - 1);
             tx_length     <= (fragment == 5'(FRAGMENTS - 1)) ? 11'd1184 : 11'd1472;
-            tx_req        <= 1'b1;
+            // the first datagram waits for the buffer's PPS record
+            tx_req        <= fragment != 5'd0 || tracked[buffer];
             if (tx_grant) begin
               tx_req      <= 1'b0;
               count       <= '0;
@@ -323,33 +443,33 @@ module event_streamer
         // two reads every three cycles feed three bytes every three cycles
         STREAM: begin
           count <= count + 1'b1;
-          if (count_five) issuing <= 1'b1;
+          if (count_three) issuing <= 1'b1;
 
-          if (issuing || count_five) begin
+          if (issuing || count_three) begin
             read_phase <= (read_phase == 2'd2) ? 2'd0 : read_phase + 1'b1;
             if (read_phase == 2'd2) read_global <= read_global + 1'b1;
-            evt_rd_buf  <= buffer;
-            evt_rd_chan <= read_global[12:10];
-            evt_rd_addr <= {read_global[9:0], read_phase[0]};
+            read_buf  <= buffer;
+            read_chan <= read_global[12:10];
+            read_addr <= {read_global[9:0], read_phase[0]};
           end
 
-          if (last_fragment ? below(32'(count), 1184) : below(32'(count), 1472)) begin
+          if (byte_inside) begin
             tx_valid <= 1'b1;
-            if (count[10:3] == 8'd0) begin
+            if (byte_leading) begin
               tx_data <= lead_byte;
             end else begin
               emit_phase <= (emit_phase == 2'd2) ? 2'd0 : emit_phase + 1'b1;
-              if (fragment == 5'd0 && count[10:5] == 6'd0)
+              if (byte_header)
                 tx_data <= lead_byte;
               else
                 case (emit_phase)
                   2'd0: begin
-                    tx_data      <= evt_rd_data[11:4];
-                    first_low    <= evt_rd_data[3:0];
+                    tx_data      <= read_sample[11:4];
+                    first_low    <= read_sample[3:0];
                   end
                   2'd1: begin
-                    tx_data    <= {first_low, evt_rd_data[11:8]};
-                    second_low <= evt_rd_data[7:0];
+                    tx_data    <= {first_low, read_sample[11:8]};
+                    second_low <= read_sample[7:0];
                   end
                   default: tx_data <= second_low;
                 endcase

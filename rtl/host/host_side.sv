@@ -169,7 +169,7 @@ module host_side #(
   );
 
   // replies
-  logic        bus_req, bus_we, bus_ack, bus_ok, bus_ready;
+  logic        bus_req, bus_we, bus_continued, bus_ack, bus_ok, bus_ready;
   logic [31:0] bus_addr, bus_wdata, bus_rdata;
   logic        session_open;
   logic [47:0] session_mac;
@@ -186,28 +186,27 @@ module host_side #(
     .tx_src_port(build_src_port[0]), .tx_dst_port(build_dst_port[0]), .tx_length(build_length[0]),
     .tx_valid(build_valid[0]), .tx_data(build_data[0]),
     .core_ready, .capture_running(capture_control_q[0]),
-    .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_ok, .bus_rdata,
+    .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_continued, .bus_ack, .bus_ok, .bus_rdata,
     .session_open, .session_mac, .session_ip
   );
 
   // events
   logic [10:0] pretrigger;
   logic        loss, recovering;
+  logic [6:0]  status;
   logic [11:0] buffer_state;
   logic [31:0] events_sent, events_lost;
 
   assign build_kind[1]     = 2'd2;
-  assign build_mac[1]      = session_mac;
-  assign build_ip[1]       = session_ip;
   assign build_src_port[1] = 16'd7001;
-  assign build_dst_port[1] = event_port;
 
   event_streamer streamer (
     .clk(host_clk), .rst_n(host_rst_n),
     .buf_full, .buf_tag, .buf_beams, .buf_rfi, .buf_free,
     .evt_rd_buf, .evt_rd_chan, .evt_rd_addr, .evt_rd_data,
-    .session_open, .pretrigger,
-    .armed, .pps_second, .pps_latch, .pps_filled, .pps_alarm,
+    .session_open, .session_mac, .session_ip, .event_port,
+    .dst_mac(build_mac[1]), .dst_ip(build_ip[1]), .dst_port(build_dst_port[1]), .pretrigger,
+    .armed, .time_running(status[5]), .pps_second, .pps_latch, .pps_filled, .pps_alarm,
     .loss, .recovering, .clear_counters,
     .tx_req(build_req[1]), .tx_grant(build_grant[1]), .tx_done(build_done[1]),
     .tx_length(build_length[1]), .tx_valid(build_valid[1]), .tx_data(build_data[1]),
@@ -221,12 +220,11 @@ module host_side #(
   logic        replay_start, replay_done, replay_ok;
   logic        auto_recovery, hold;
   logic [4:0]  control_pulse;
-  logic [6:0]  status;
   logic [31:0] recovery_count;
 
   reg_bus registers (
     .clk(host_clk), .rst_n(host_rst_n),
-    .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_ok, .bus_rdata, .ready(bus_ready),
+    .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_continued, .bus_ack, .bus_ok, .bus_rdata, .ready(bus_ready),
     .replay_start, .replay_done, .replay_ok,
     .bridge_req, .bridge_we, .bridge_addr, .bridge_wdata, .bridge_ack, .bridge_ok, .bridge_rdata,
     .core_ready,

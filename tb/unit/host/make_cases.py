@@ -91,8 +91,14 @@ class Script:
         for index, value in sorted(self.registers.master.items()):
             self.add("check_core", f"{index:03x}", f"{self.registers.core[index]:08x}")
 
+    def unordered(self, frames):
+        """Expect frames whose order against each other is free."""
+        self.add("unordered", len(frames),
+                 " ".join(f"{len(frame)} " + " ".join(f"{byte:02x}" for byte in frame)
+                          for frame in frames))
+
     def event(self, buffer, tag, beams, rfi, second, latch, filled=False, alarm=False,
-              freeze=True, then=None, release=True):
+              freeze=True, then=None, release=True, collect=None):
         traces = [[sample_of(buffer, channel, address) for address in range(2048)]
                   for channel in range(8)]
         record = packets.EventRecord(number=self.events_sent, index=tag,
@@ -105,7 +111,10 @@ class Script:
             self.add(then)
         destination = self.port.event_destination()
         for frame in packets.event_frames(record, self.station, destination, destination.port):
-            self.frame_line("expect", frame)
+            if collect is None:
+                self.frame_line("expect", frame)
+            else:
+                collect.append(frame)
         if release:
             self.add("expect_free", "f", 20000)
         self.events_sent += 1
@@ -119,6 +128,7 @@ def build():
     s.note("ARP request in the first microseconds after the host reset")
     s.send(packets.arp_request(HOST.mac, HOST.ip, s.station.ip))
     s.add("wait_released")
+    s.add("replays", 1)
     s.add("core_writes", len(registers.master))
     s.check_core()
 
@@ -290,6 +300,9 @@ def build():
     sequence += 1
     s.status(s.request(WRITE, session, sequence, CORE_BASE + 4 * 0x090, data=[512]),
              protocol.NOT_READY, "a write during the core reset")
+    s.status(s.request(WRITE, session, sequence, CORE_BASE + 4 * 0x088, count=3,
+                       data=[0x4444, 0x5555, 0x6666, 0x7777]),
+             protocol.NOT_READY, "a burst write during the core reset")
     s.status(s.request(READ, session, sequence, CORE_BASE + 4 * 0x100), protocol.NOT_READY,
              "a status read during the core reset")
     s.status(s.request(READ, session, sequence, CORE_BASE + 4 * 0x090), protocol.OK,
@@ -305,6 +318,7 @@ def build():
     s.request(WRITE, session, sequence, CORE_BASE + 4 * 0x000, data=[0x35])
     registers.replay_step(len(registers.master))
     s.add("wait_released")
+    s.add("replays", 1)
     s.check_core()
 
     s.note("event after the replay carries the new pretrigger")
@@ -355,6 +369,84 @@ def build():
     registers.status["EVENTS_LOST"] = 1
     sequence += 1
     s.request(READ, session, sequence, 0x0304, count=1)
+    s.add("replays", 1)
+
+    s.note("core reset by CONTROL: station control waits for the core to be ready and replays once")
+    sequence += 1
+    s.request(WRITE, session, sequence, 0x000C, data=[0x2])
+    registers.core_reset()
+    registers.start_replay()
+    registers.replay_step(len(registers.master))
+    s.add("wait_released")
+    s.add("replays", 1)
+    s.check_core()
+
+    s.note("burst write that loses the core part-way: every word runs once, the rest by the replay")
+    s.add("pll_after", 1200, 0)
+    s.add("pll_after", 8000, 1)
+    sequence += 1
+    s.status(s.request(WRITE, session, sequence, CORE_BASE, count=63,
+                       data=[(0x21 + 3 * k) & 0x7F for k in range(64)]),
+             protocol.OK, "a burst write that loses the core")
+    registers.core_reset()
+    registers.start_replay()
+    registers.replay_step(len(registers.master))
+    s.add("wait_released")
+    s.add("replays", 1)
+    s.check_core()
+    sequence += 1
+    s.request(READ, session, sequence, CORE_BASE, count=63)
+
+    s.note("a new session during an event: the event keeps its destination, the next one moves")
+    frames = []
+    s.event(0, 0x3400, 0x01, 0x00, second=6, latch=0x3000, filled=True, release=False,
+            collect=frames)
+    s.add("wait", 300)
+    newer = session + 0x40
+    payload = Request(OPEN, 0, newer, 0x200, 0).to_bytes()
+    frame = packets.udp_frame(OTHER_HOST, s.station, payload)
+    s.frame_line("send", frame)
+    frames += s.port.receive(frame)
+    s.unordered(frames)
+    s.add("expect_free", "f", 20000)
+    s.event(1, 0x3500, 0x02, 0x00, second=6, latch=0x3000, filled=True)
+
+    s.note("an EVENT_PORT write during an event acts from the next event")
+    frames = []
+    s.event(2, 0x3600, 0x04, 0x00, second=6, latch=0x3000, filled=True, release=False,
+            collect=frames)
+    s.add("wait", 300)
+    payload = Request(WRITE, 0, newer, 0x201, 0x001C, [7100]).to_bytes()
+    frame = packets.udp_frame(OTHER_HOST, s.station, payload)
+    s.frame_line("send", frame)
+    frames += s.port.receive(frame)
+    s.unordered(frames)
+    s.add("expect_free", "f", 20000)
+    s.event(3, 0x3700, 0x08, 0x00, second=6, latch=0x3000, filled=True)
+
+    s.note("an event read out two PPS after its trace starts keeps its own second")
+    s.add("timebase", 1, 1)
+    s.add("freeze_after", 1000, 1, f"{0x4000:012x}", "10", "00")
+    s.add("pps_after", 3000, f"{7:08x}", f"{0x5000:012x}", 0)
+    s.add("pps_after", 6000, f"{8:08x}", f"{0x7000:012x}", 0)
+    s.event(0, 0x3800, 0x20, 0x00, second=6, latch=0x3000, filled=True, release=False)
+    s.event(1, 0x4000, 0x10, 0x00, second=6, latch=0x3000, filled=True, freeze=False)
+
+    s.note("a PPS record that arrives after the freeze and before sample 0 is taken")
+    s.add("freeze_after", 1000, 2, f"{0x8000:012x}", "40", "00")
+    s.add("pps_after", 3000, f"{9:08x}", f"{0x7C00:012x}", 1)
+    s.add("pps_after", 6000, f"{10:08x}", f"{0x9000:012x}", 0)
+    s.event(3, 0x7800, 0x80, 0x00, second=8, latch=0x7000, release=False)
+    s.event(2, 0x8000, 0x40, 0x00, second=9, latch=0x7C00, filled=True, freeze=False)
+
+    s.note("a re-arm while an event waits leaves its time as it was")
+    s.add("freeze_after", 1000, 1, f"{0xA000:012x}", "03", "00")
+    s.add("timebase_after", 3000, 0, 1)
+    s.add("pps_after", 4000, f"{11:08x}", f"{0:012x}", 0)
+    s.add("timebase_after", 5000, 1, 1)
+    s.event(0, 0x9800, 0x01, 0x00, second=10, latch=0x9000, release=False)
+    s.event(1, 0xA000, 0x03, 0x00, second=10, latch=0x9000, freeze=False)
+    s.add("timebase", 0, 0)
 
     s.add("end")
     return s.lines

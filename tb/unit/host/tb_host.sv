@@ -22,13 +22,14 @@ module tb_host #(
   logic core_force_reset = 1'b0;
   logic core_reset_req;
   logic core_rst_n;
-  logic [1:0] core_reset_sync;
+  logic [2:0] core_reset_sync;
 
+  // three core clocks of release, as in the shell's reset synchronizer
   always_ff @(posedge core_clk or negedge host_rst_n or posedge core_reset_req or posedge core_force_reset)
     if (!host_rst_n || core_reset_req || core_force_reset) core_reset_sync <= '0;
-    else                                                  core_reset_sync <= {core_reset_sync[0], 1'b1};
+    else                                                  core_reset_sync <= {core_reset_sync[1:0], 1'b1};
 
-  assign core_rst_n = core_reset_sync[1];
+  assign core_rst_n = core_reset_sync[2];
 
   // device under test
   logic        rgmii_txc, rgmii_tx_ctl, rgmii_rx_ctl = 1'b0, phy_reset_n;
@@ -144,6 +145,21 @@ module tb_host #(
     end
   end
 
+  // the core, out of reset, never sees hold low while station control has held it for a
+  // synchronizer's time
+  int hold_cycles = 0;
+
+  always @(posedge core_clk) begin
+    hold_cycles <= dut.hold ? hold_cycles + 1 : 0;
+    if (core_rst_n && hold_cycles >= 3)
+      check(core_hold, "core out of reset sees hold low while station control holds it");
+  end
+
+  // replays started by station control, checked and cleared by the script
+  int replays = 0;
+
+  always @(posedge host_clk) if (dut.control.replay_start) replays++;
+
   // the bridge holds its bus while the request level is high
   logic        req_level_seen = 1'b0;
   logic [43:0] held_seen;
@@ -229,6 +245,8 @@ module tb_host #(
       begin
         repeat (cycles) @(posedge host_clk);
         core_pll_locked = locked;
+        $display("[%0t ns] core PLL %s, request word %0d, engine state %0d", $time / 1000,
+                 locked ? "locked" : "lost", dut.engine.word, dut.engine.state);
       end
     join_none
   endtask
@@ -238,6 +256,28 @@ module tb_host #(
       begin
         repeat (cycles) @(posedge host_clk);
         core_clock_on = running;
+      end
+    join_none
+  endtask
+
+  task automatic later_pps(input int cycles, input logic [31:0] second, input logic [47:0] latch,
+                           input bit filled);
+    fork
+      begin
+        repeat (cycles) @(posedge host_clk);
+        pps_second = second;
+        pps_latch  = latch;
+        pps_filled = filled;
+      end
+    join_none
+  endtask
+
+  task automatic later_timebase(input int cycles, input bit now_armed, input bit running);
+    fork
+      begin
+        repeat (cycles) @(posedge host_clk);
+        armed        = now_armed;
+        time_running = running;
       end
     join_none
   endtask
@@ -276,6 +316,8 @@ module tb_host #(
   byte unsigned got[$];
   int          timeout_cycles;
   int          mismatch;
+  byte unsigned wanted[$][$];
+  int          found;
   logic [47:0] tag_value;
   logic [7:0]  beams_value, rfi_value;
 
@@ -338,6 +380,39 @@ module tb_host #(
           end
         end
 
+        // frames whose order against each other is free
+        "unordered": begin
+          void'($fscanf(fd, "%d", cycles));
+          wanted = {};
+          for (int k = 0; k < cycles; k++) begin
+            void'($fscanf(fd, "%d", count));
+            frame = {};
+            for (int i = 0; i < count; i++) begin
+              void'($fscanf(fd, "%h", value));
+              frame.push_back(8'(value));
+            end
+            wanted.push_back(frame);
+          end
+          timeout_cycles = 0;
+          while (tx_frames.size() < cycles && timeout_cycles < 200000 * cycles) begin
+            @(posedge host_clk);
+            timeout_cycles++;
+          end
+          check(tx_frames.size() >= cycles, $sformatf("%0d of %0d frames transmitted", tx_frames.size(), cycles));
+          for (int k = 0; k < cycles && tx_frames.size() > 0; k++) begin
+            got = tx_frames.pop_front();
+            found = -1;
+            foreach (wanted[w])
+              if (found < 0 && got.size() == wanted[w].size() + 8) begin
+                mismatch = 0;
+                for (int i = 8; i < got.size(); i++) if (got[i] != wanted[w][i - 8]) mismatch = 1;
+                if (!mismatch) found = w;
+              end
+            check(found >= 0, $sformatf("frame %0d of %0d bytes matches none expected", k, got.size() - 8));
+            if (found >= 0) wanted.delete(found);
+          end
+        end
+
         "quiet": begin
           void'($fscanf(fd, "%d", cycles));
           repeat (cycles) @(posedge host_clk);
@@ -368,6 +443,28 @@ module tb_host #(
         "core_clock_after": begin
           void'($fscanf(fd, "%d %d", cycles, value));
           later_core_clock(cycles, value != 0);
+        end
+
+        "pps_after": begin
+          void'($fscanf(fd, "%d %h %h %d", cycles, value, tag_value, count));
+          later_pps(cycles, 32'(value), tag_value, count != 0);
+        end
+
+        "timebase_after": begin
+          void'($fscanf(fd, "%d %d %d", cycles, value, count));
+          later_timebase(cycles, value != 0, count != 0);
+        end
+
+        "timebase": begin
+          void'($fscanf(fd, "%d %d", value, count));
+          armed        = value != 0;
+          time_running = count != 0;
+        end
+
+        "replays": begin
+          void'($fscanf(fd, "%d", value));
+          check(replays == value, $sformatf("%0d replays, expected %0d", replays, value));
+          replays = 0;
         end
 
         "freeze_after": begin
