@@ -9,8 +9,8 @@ BANKS_COEF := $(word 2,$(RTL_PKG))
 BANKS_VLT  := tb/unit/analysis/banks.vlt
 BANKS_SIM  := $(VERILATOR) --binary -O2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY
 
-.PHONY: test-banks lint-banks ooc-banks test-banks-engine test-banks-analysis \
-        test-banks-synthesis test-banks-dsp
+.PHONY: test-banks lint-banks ooc-banks ooc-analysis-group ooc-synthesis-group test-banks-engine \
+        test-banks-analysis test-banks-synthesis test-banks-dsp
 
 TEST_TARGETS += test-banks
 LINT_TARGETS += lint-banks
@@ -39,9 +39,10 @@ test-banks-analysis: $(BANKS_DIR)/analysis/analysis_tb
 test-banks-synthesis: $(BANKS_DIR)/synthesis/synthesis_tb
 	cd tb/unit/synthesis && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) run_synthesis.py $(abspath $<) $(abspath $(BANKS_DIR))/synthesis $(abspath $(BANKS_COEF))
 
+# Each group of four banks uses 16 multipliers per bank
 test-banks-dsp: $(BANKS_FPGA) rtl/core/analysis_bank.sv rtl/core/synthesis_bank.sv
-	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/analysis/check_dsp.py --top analysis_bank --expect 16 --workdir $(BANKS_DIR)/dsp $(BANKS_FPGA) rtl/core/analysis_bank.sv
-	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/analysis/check_dsp.py --top synthesis_bank --expect 16 --workdir $(BANKS_DIR)/dsp $(BANKS_FPGA) rtl/core/synthesis_bank.sv
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/analysis/check_dsp.py --top analysis_bank --expect 64 --workdir $(BANKS_DIR)/dsp $(BANKS_FPGA) rtl/core/analysis_bank.sv
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/analysis/check_dsp.py --top synthesis_bank --expect 64 --workdir $(BANKS_DIR)/dsp $(BANKS_FPGA) rtl/core/synthesis_bank.sv
 
 test-banks: test-banks-engine test-banks-analysis test-banks-synthesis test-banks-dsp
 
@@ -49,6 +50,13 @@ lint-banks: $(BANKS_SRC) rtl/core/analysis_bank.sv rtl/core/synthesis_bank.sv
 	$(VERILATOR) --lint-only -Wall --top-module analysis_bank $(BANKS_VLT) $(BANKS_SRC) rtl/core/analysis_bank.sv
 	$(VERILATOR) --lint-only -Wall --top-module synthesis_bank $(BANKS_VLT) $(BANKS_SRC) rtl/core/synthesis_bank.sv
 
-ooc-banks: $(BANKS_FPGA) rtl/core/analysis_bank.sv rtl/core/synthesis_bank.sv
-	scripts/ooc.sh analysis_bank 80 $(BANKS_DIR)/ooc-analysis $(BANKS_FPGA) rtl/core/analysis_bank.sv
-	scripts/ooc.sh synthesis_bank 80 $(BANKS_DIR)/ooc-synthesis $(BANKS_FPGA) rtl/core/synthesis_bank.sv
+# Out of context, each group of four banks at the core target, seed OOC_SEED
+OOC_SEED ?= 1
+
+ooc-analysis-group: $(BANKS_FPGA) rtl/core/analysis_bank.sv
+	scripts/ooc.sh analysis_bank 80 $(BANKS_DIR)/ooc-analysis-$(OOC_SEED) $^ -- $(OOC_SEED)
+
+ooc-synthesis-group: $(BANKS_FPGA) rtl/core/synthesis_bank.sv
+	scripts/ooc.sh synthesis_bank 80 $(BANKS_DIR)/ooc-synthesis-$(OOC_SEED) $^ -- $(OOC_SEED)
+
+ooc-banks: ooc-analysis-group ooc-synthesis-group

@@ -1,33 +1,32 @@
-// Polyphase analysis bank, one antenna
+// Polyphase analysis banks in lockstep, one per antenna
 module analysis_bank
   import station_pkg::*;
   import station_coeffs_pkg::*;
-(
-  input  logic                       clk,
-  input  logic                       rst_n,
+#(
+  parameter int BANKS = ANTENNAS
+) (
+  input  logic                                    clk,
+  input  logic                                    rst_n,
 
-  input  logic                       in_valid,
-  input  logic                       in_run_start,
-  input  logic signed [SAMPLE_W-1:0] in_h,
-  input  logic signed [SAMPLE_W-1:0] in_v,
+  input  logic                                    in_valid,
+  input  logic                                    in_run_start,
+  input  logic [2*BANKS-1:0][SAMPLE_W-1:0]        in_sample,
 
-  input  logic [GROUPS-1:0][3:0]     shift_h,
-  input  logic [GROUPS-1:0][3:0]     shift_v,
+  input  logic [2*BANKS-1:0][GROUPS-1:0][3:0]     shift,
 
-  output logic                       out_valid,
-  output logic                       out_run_start,
-  output logic                       out_hop_first,
-  output logic                       out_settled,
-  output logic [5:0]                 out_bin,
-  output logic [5:0]                 out_hop,
-  output logic signed [11:0]         out_h_re,
-  output logic signed [11:0]         out_h_im,
-  output logic                       out_h_bad,
-  output logic signed [11:0]         out_v_re,
-  output logic signed [11:0]         out_v_im,
-  output logic                       out_v_bad
+  output logic                                    out_valid,
+  output logic                                    out_run_start,
+  output logic                                    out_hop_first,
+  output logic                                    out_settled,
+  output logic [5:0]                              out_bin,
+  output logic [5:0]                              out_hop,
+  output logic [2*BANKS-1:0][11:0]                out_re,
+  output logic [2*BANKS-1:0][11:0]                out_im,
+  output logic [2*BANKS-1:0]                      out_bad
 );
 
+  // Channel 2 b is H and channel 2 b + 1 is V of bank b. One sequencer, one
+  // tap ROM and one FFT control serve every bank.
   localparam int S = SAMPLE_W;
 
   // Count in plain logic, because a short carry chain costs more cells
@@ -108,20 +107,22 @@ module analysis_bank
   logic [5:0] read_count;
   logic [3:1] read_older;
 
-  logic [2*S-1:0] fresh_pair;
+  logic [BANKS-1:0][2*S-1:0] fresh_pair;
 
   // The sweep reads the completed half for 64 cycles, and writes need 64
   // samples in the other half before they come back, so the ports never
   // meet while the sweep reads.
-  mem_sdp #(.WIDTH(2 * S), .DEPTH(128), .COLLISION_FREE(1'b1)) input_buffer (
-    .clk   (clk),
-    .we    (accept),
-    .waddr ({write_half, position}),
-    .wdata ({in_h, in_v}),
-    .re    (read_run),
-    .raddr ({read_half, read_count}),
-    .rdata (fresh_pair)
-  );
+  for (genvar b = 0; b < BANKS; b++) begin : input_buffers
+    mem_sdp #(.WIDTH(2 * S), .DEPTH(128), .COLLISION_FREE(1'b1)) input_buffer (
+      .clk   (clk),
+      .we    (accept),
+      .waddr ({write_half, position}),
+      .wdata ({in_sample[2*b], in_sample[2*b+1]}),
+      .re    (read_run),
+      .raddr ({read_half, read_count}),
+      .rdata (fresh_pair[b])
+    );
+  end
 
   // ---------------------------------------------------------------------
   // Filter sweep over the completed hop
@@ -145,10 +146,9 @@ module analysis_bank
   // Each history word holds the samples of one offset from the three
   // previous hops, newest first, and is rewritten one cycle after it is
   // read, while the next offset is read.
-  logic [3*S-1:0] history_h, history_v;
-  logic           sweep_1;
-  logic [5:0]     count_1;
-  logic [3:1]     older_1;
+  logic       sweep_1;
+  logic [5:0] count_1;
+  logic [3:1] older_1;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) sweep_1 <= 1'b0;
@@ -158,28 +158,6 @@ module analysis_bank
     count_1 <= read_count;
     older_1 <= read_older;
   end
-
-  // Keep the history in block RAM, which saves the logic of 36 LUT RAM
-  // blocks per store.
-  mem_sdp #(.WIDTH(3 * S), .DEPTH(64), .COLLISION_FREE(1'b1), .MACRO(1'b1)) history_h_buffer (
-    .clk   (clk),
-    .we    (sweep_1),
-    .waddr (count_1),
-    .wdata ({fresh_pair[2*S-1:S], history_h[3*S-1:S]}),
-    .re    (1'b1),
-    .raddr (read_count),
-    .rdata (history_h)
-  );
-
-  mem_sdp #(.WIDTH(3 * S), .DEPTH(64), .COLLISION_FREE(1'b1), .MACRO(1'b1)) history_v_buffer (
-    .clk   (clk),
-    .we    (sweep_1),
-    .waddr (count_1),
-    .wdata ({fresh_pair[S-1:0], history_v[3*S-1:S]}),
-    .re    (1'b1),
-    .raddr (read_count),
-    .rdata (history_v)
-  );
 
   // look up h[c], h[c + 64], h[c + 128] and h[c + 192]
   typedef logic [71:0] taps_t [64];
@@ -194,25 +172,13 @@ module analysis_bank
 
   localparam taps_t TAP_ROM = build_taps();
 
-  logic [71:0] taps_1;
+  logic [71:0]        taps_1;
+  logic signed [17:0] tap_2 [4];
 
   always_ff @(posedge clk) taps_1 <= TAP_ROM[read_count];
 
-  // register the multiplier operands, zero before the run start
-  logic signed [S-1:0]  sample_h [4], sample_v [4];
-  logic signed [17:0]   tap_2 [4];
-
-  always_ff @(posedge clk) begin
-    sample_h[3] <= $signed(fresh_pair[2*S-1:S]);
-    sample_v[3] <= $signed(fresh_pair[S-1:0]);
-    sample_h[2] <= older_1[1] ? $signed(history_h[3*S-1:2*S]) : '0;
-    sample_v[2] <= older_1[1] ? $signed(history_v[3*S-1:2*S]) : '0;
-    sample_h[1] <= older_1[2] ? $signed(history_h[2*S-1:S]) : '0;
-    sample_v[1] <= older_1[2] ? $signed(history_v[2*S-1:S]) : '0;
-    sample_h[0] <= older_1[3] ? $signed(history_h[S-1:0]) : '0;
-    sample_v[0] <= older_1[3] ? $signed(history_v[S-1:0]) : '0;
+  always_ff @(posedge clk)
     for (int k = 0; k < 4; k++) tap_2[k] <= $signed(taps_1[72-18*(k+1) +: 18]);
-  end
 
   // Size the sums from the taps. No branch sum can exceed the largest
   // |h[n]| + |h[n + 128]| times the largest sample.
@@ -220,15 +186,6 @@ module analysis_bank
   localparam int     SUM_W     = $clog2(SUM_BOUND + 1) + 1;
   localparam int     ROUND_W   = $clog2((SUM_BOUND >> 17) + 2) + 1;
   localparam int     CLIP_W    = ROUND_W > 15 ? ROUND_W : 15;
-
-  // multiply
-  logic signed [SUM_W-1:0] product_h [4], product_v [4];
-
-  always_ff @(posedge clk)
-    for (int k = 0; k < 4; k++) begin
-      product_h[k] <= SUM_W'(tap_2[k]) * SUM_W'(sample_h[k]);
-      product_v[k] <= SUM_W'(tap_2[k]) * SUM_W'(sample_v[k]);
-    end
 
   // sum tap pairs n and n + 128, round by 17 bits and clip to 12
   function automatic logic signed [S-1:0] requantize_branch(input logic signed [SUM_W-1:0] first,
@@ -244,13 +201,62 @@ module analysis_bank
     else                                                                         return S'(value);
   endfunction
 
-  logic signed [S-1:0] a_upper_re, a_upper_im, a_lower_re, a_lower_im;
+  logic signed [S-1:0] a_upper_re [BANKS], a_upper_im [BANKS], a_lower_re [BANKS], a_lower_im [BANKS];
 
-  always_ff @(posedge clk) begin
-    a_upper_re <= requantize_branch(product_h[0], product_h[2]);
-    a_upper_im <= requantize_branch(product_v[0], product_v[2]);
-    a_lower_re <= requantize_branch(product_h[1], product_h[3]);
-    a_lower_im <= requantize_branch(product_v[1], product_v[3]);
+  for (genvar b = 0; b < BANKS; b++) begin : filter
+    // Keep the history in block RAM, which saves the logic of 36 LUT RAM
+    // blocks per store.
+    logic [3*S-1:0] history_h, history_v;
+
+    mem_sdp #(.WIDTH(3 * S), .DEPTH(64), .COLLISION_FREE(1'b1), .MACRO(1'b1)) history_h_buffer (
+      .clk   (clk),
+      .we    (sweep_1),
+      .waddr (count_1),
+      .wdata ({fresh_pair[b][2*S-1:S], history_h[3*S-1:S]}),
+      .re    (1'b1),
+      .raddr (read_count),
+      .rdata (history_h)
+    );
+
+    mem_sdp #(.WIDTH(3 * S), .DEPTH(64), .COLLISION_FREE(1'b1), .MACRO(1'b1)) history_v_buffer (
+      .clk   (clk),
+      .we    (sweep_1),
+      .waddr (count_1),
+      .wdata ({fresh_pair[b][S-1:0], history_v[3*S-1:S]}),
+      .re    (1'b1),
+      .raddr (read_count),
+      .rdata (history_v)
+    );
+
+    // register the multiplier operands, zero before the run start
+    logic signed [S-1:0] sample_h [4], sample_v [4];
+
+    always_ff @(posedge clk) begin
+      sample_h[3] <= $signed(fresh_pair[b][2*S-1:S]);
+      sample_v[3] <= $signed(fresh_pair[b][S-1:0]);
+      sample_h[2] <= older_1[1] ? $signed(history_h[3*S-1:2*S]) : '0;
+      sample_v[2] <= older_1[1] ? $signed(history_v[3*S-1:2*S]) : '0;
+      sample_h[1] <= older_1[2] ? $signed(history_h[2*S-1:S]) : '0;
+      sample_v[1] <= older_1[2] ? $signed(history_v[2*S-1:S]) : '0;
+      sample_h[0] <= older_1[3] ? $signed(history_h[S-1:0]) : '0;
+      sample_v[0] <= older_1[3] ? $signed(history_v[S-1:0]) : '0;
+    end
+
+    // multiply
+    logic signed [SUM_W-1:0] product_h [4], product_v [4];
+
+    always_ff @(posedge clk)
+      for (int k = 0; k < 4; k++) begin
+        product_h[k] <= SUM_W'(tap_2[k]) * SUM_W'(sample_h[k]);
+        product_v[k] <= SUM_W'(tap_2[k]) * SUM_W'(sample_v[k]);
+      end
+
+    always_ff @(posedge clk) begin
+      a_upper_re[b] <= requantize_branch(product_h[0], product_h[2]);
+      a_upper_im[b] <= requantize_branch(product_v[0], product_v[2]);
+      a_lower_re[b] <= requantize_branch(product_h[1], product_h[3]);
+      a_lower_im[b] <= requantize_branch(product_v[1], product_v[3]);
+    end
   end
 
   // delay the sweep start to the filter output
@@ -271,9 +277,9 @@ module analysis_bank
 
   logic                     z_valid, z_last;
   logic [5:0]               z_address;
-  logic signed [19:0]       z_upper_re, z_upper_im, z_lower_re, z_lower_im;
+  logic signed [19:0]       z_upper_re [BANKS], z_upper_im [BANKS], z_lower_re [BANKS], z_lower_im [BANKS];
 
-  fft_engine #(.INVERSE(1'b0), .IN_WIDTH(S), .OUT_WIDTH(20)) fft (
+  fft_engine #(.INVERSE(1'b0), .IN_WIDTH(S), .OUT_WIDTH(20), .LANES(BANKS)) fft (
     .clk          (clk),
     .rst_n        (rst_n),
     .in_start     (sweep_start[4]),
@@ -315,65 +321,68 @@ module analysis_bank
   logic [5:0] bin_count;
   hop_info_t  bin_info;
 
-  logic [39:0] low_word, high_word;
-  logic [35:0] low_main, high_main;
-  logic [3:0]  low_rest [2], high_rest [2];
+  logic [39:0] low_word [BANKS], high_word [BANKS];
   logic        rest_half;
-
-  // The next frame goes to the other half and the one after it starts
-  // only when the 64-cycle sweep is over, so the halves never meet.
-  mem_sdp #(.WIDTH(36), .DEPTH(128), .COLLISION_FREE(1'b1)) lower_bank (
-    .clk   (clk),
-    .we    (z_valid),
-    .waddr ({z_half, z_address}),
-    .wdata ({z_upper_re[19:2], z_upper_im[19:2]}),
-    .re    (bin_run),
-    .raddr ({bin_half, bin_count}),
-    .rdata (low_main)
-  );
-
-  mem_sdp #(.WIDTH(36), .DEPTH(128), .COLLISION_FREE(1'b1)) upper_bank (
-    .clk   (clk),
-    .we    (z_valid),
-    .waddr ({z_half, z_address}),
-    .wdata ({z_lower_re[19:2], z_lower_im[19:2]}),
-    .re    (bin_run),
-    .raddr ({bin_half, step(~bin_count)}),
-    .rdata (high_main)
-  );
-
-  // Hold the two low bits of each part in LUT RAM, one store per half,
-  // because a 40-bit word would take two block RAMs per bank. Only the half
-  // being swept is read, so a read never meets the FFT writing the other.
-  for (genvar half = 0; half < 2; half++) begin : rest
-    mem_sdp #(.WIDTH(4), .DEPTH(64), .COLLISION_FREE(1'b1)) lower_rest (
-      .clk   (clk),
-      .we    (z_valid && z_half == 1'(half)),
-      .waddr (z_address),
-      .wdata ({z_upper_re[1:0], z_upper_im[1:0]}),
-      .re    (bin_run && bin_half == 1'(half)),
-      .raddr (bin_count),
-      .rdata (low_rest[half])
-    );
-
-    mem_sdp #(.WIDTH(4), .DEPTH(64), .COLLISION_FREE(1'b1)) upper_rest (
-      .clk   (clk),
-      .we    (z_valid && z_half == 1'(half)),
-      .waddr (z_address),
-      .wdata ({z_lower_re[1:0], z_lower_im[1:0]}),
-      .re    (bin_run && bin_half == 1'(half)),
-      .raddr (step(~bin_count)),
-      .rdata (high_rest[half])
-    );
-  end
 
   always_ff @(posedge clk)
     if (bin_run) rest_half <= bin_half;
 
-  assign low_word  = {low_main[35:18], low_rest[rest_half][3:2],
-                      low_main[17:0], low_rest[rest_half][1:0]};
-  assign high_word = {high_main[35:18], high_rest[rest_half][3:2],
-                      high_main[17:0], high_rest[rest_half][1:0]};
+  for (genvar b = 0; b < BANKS; b++) begin : reorder
+    logic [35:0] low_main, high_main;
+    logic [3:0]  low_rest [2], high_rest [2];
+
+    // The next frame goes to the other half and the one after it starts
+    // only when the 64-cycle sweep is over, so the halves never meet.
+    mem_sdp #(.WIDTH(36), .DEPTH(128), .COLLISION_FREE(1'b1)) lower_bank (
+      .clk   (clk),
+      .we    (z_valid),
+      .waddr ({z_half, z_address}),
+      .wdata ({z_upper_re[b][19:2], z_upper_im[b][19:2]}),
+      .re    (bin_run),
+      .raddr ({bin_half, bin_count}),
+      .rdata (low_main)
+    );
+
+    mem_sdp #(.WIDTH(36), .DEPTH(128), .COLLISION_FREE(1'b1)) upper_bank (
+      .clk   (clk),
+      .we    (z_valid),
+      .waddr ({z_half, z_address}),
+      .wdata ({z_lower_re[b][19:2], z_lower_im[b][19:2]}),
+      .re    (bin_run),
+      .raddr ({bin_half, step(~bin_count)}),
+      .rdata (high_main)
+    );
+
+    // Hold the two low bits of each part in LUT RAM, one store per half,
+    // because a 40-bit word would take two block RAMs per bank. Only the half
+    // being swept is read, so a read never meets the FFT writing the other.
+    for (genvar half = 0; half < 2; half++) begin : rest
+      mem_sdp #(.WIDTH(4), .DEPTH(64), .COLLISION_FREE(1'b1)) lower_rest (
+        .clk   (clk),
+        .we    (z_valid && z_half == 1'(half)),
+        .waddr (z_address),
+        .wdata ({z_upper_re[b][1:0], z_upper_im[b][1:0]}),
+        .re    (bin_run && bin_half == 1'(half)),
+        .raddr (bin_count),
+        .rdata (low_rest[half])
+      );
+
+      mem_sdp #(.WIDTH(4), .DEPTH(64), .COLLISION_FREE(1'b1)) upper_rest (
+        .clk   (clk),
+        .we    (z_valid && z_half == 1'(half)),
+        .waddr (z_address),
+        .wdata ({z_lower_re[b][1:0], z_lower_im[b][1:0]}),
+        .re    (bin_run && bin_half == 1'(half)),
+        .raddr (step(~bin_count)),
+        .rdata (high_rest[half])
+      );
+    end
+
+    assign low_word[b]  = {low_main[35:18], low_rest[rest_half][3:2],
+                           low_main[17:0], low_rest[rest_half][1:0]};
+    assign high_word[b] = {high_main[35:18], high_rest[rest_half][3:2],
+                           high_main[17:0], high_rest[rest_half][1:0]};
+  end
 
   // ---------------------------------------------------------------------
   // Bin sweep: separation, phase correction, requantization
@@ -414,41 +423,12 @@ module analysis_bank
       for (int k = 2; k <= BIN_STAGES; k++) bin_tag[k] <= bin_tag[k-1];
     end
 
-  // register the bank outputs, which have no register of their own
-  logic [39:0] low_word_2, high_word_2;
-
-  always_ff @(posedge clk) begin
-    low_word_2  <= low_word;
-    high_word_2 <= high_word;
-  end
-
   // pick the group shift q, held to 1 .. 8, and keep q - 1
   function automatic logic [2:0] group_shift(input logic [3:0] value);
     if (value == 4'd0)  return 3'd0;
     else if (value[3])  return 3'd7;
     else                return 3'(value - 4'd1);
   endfunction
-
-  // separate H and V from Z[k] and Z[128 - k]
-  logic signed [19:0] zk_re, zk_im, zm_re, zm_im;
-  logic signed [21:0] h_re_2, h_im_2, v_re_2, v_im_2;
-  logic               flip_2;
-  logic [2:0]         q_h_2, q_v_2;
-
-  assign zk_re = $signed(low_word_2[39:20]);
-  assign zk_im = $signed(low_word_2[19:0]);
-  assign zm_re = bin_tag[2].bin == 6'd0 ? zk_re : $signed(high_word_2[39:20]);
-  assign zm_im = bin_tag[2].bin == 6'd0 ? zk_im : $signed(high_word_2[19:0]);
-
-  always_ff @(posedge clk) begin
-    h_re_2 <= 22'(zk_re) + 22'(zm_re);
-    h_im_2 <= 22'(zk_im) - 22'(zm_im);
-    v_re_2 <= 22'(zk_im) + 22'(zm_im);
-    v_im_2 <= 22'(zm_re) - 22'(zk_re);
-    flip_2 <= bin_tag[2].bin[0] && bin_tag[2].info.hop[0];
-    q_h_2  <= group_shift(shift_h[bin_tag[2].bin[5:3]]);
-    q_v_2  <= group_shift(shift_v[bin_tag[2].bin[5:3]]);
-  end
 
   // Negate odd bins of odd hops and round to the 2^(q+1) step in one
   // shifter. With the sign change done as w = ~v plus one, the rounded value
@@ -472,25 +452,6 @@ module analysis_bank
     return '{value: moved[20:1], up: moved[0] || (flip && low_zero[shift_less_one])};
   endfunction
 
-  shifted_t h_re_3, h_im_3, v_re_3, v_im_3;
-
-  always_ff @(posedge clk) begin
-    h_re_3 <= flip_shift(h_re_2, flip_2, q_h_2);
-    h_im_3 <= flip_shift(h_im_2, flip_2, q_h_2);
-    v_re_3 <= flip_shift(v_re_2, flip_2, q_v_2);
-    v_im_3 <= flip_shift(v_im_2, flip_2, q_v_2);
-  end
-
-  // round
-  logic signed [19:0] h_re_4, h_im_4, v_re_4, v_im_4;
-
-  always_ff @(posedge clk) begin
-    h_re_4 <= h_re_3.value + 20'(h_re_3.up);
-    h_im_4 <= h_im_3.value + 20'(h_im_3.up);
-    v_re_4 <= v_re_3.value + 20'(v_re_3.up);
-    v_im_4 <= v_im_3.value + 20'(v_im_3.up);
-  end
-
   // Flag values beyond 13 bits and clip to 12. Both test the bits above
   // the limit, because a compare with a constant builds a carry chain.
   function automatic logic signed [11:0] clip(input logic signed [19:0] value);
@@ -503,13 +464,69 @@ module analysis_bank
     return upper != '0 && upper != '1;
   endfunction
 
-  always_ff @(posedge clk) begin
-    out_h_re  <= clip(h_re_4);
-    out_h_im  <= clip(h_im_4);
-    out_v_re  <= clip(v_re_4);
-    out_v_im  <= clip(v_im_4);
-    out_h_bad <= wide(h_re_4[19:12]) || wide(h_im_4[19:12]);
-    out_v_bad <= wide(v_re_4[19:12]) || wide(v_im_4[19:12]);
+  // take Z[k] alone for bin 0, and flip odd bins of odd hops
+  logic nyquist_1, flip_2;
+
+  assign nyquist_1 = bin_tag[2].bin == 6'd0;
+
+  always_ff @(posedge clk) flip_2 <= bin_tag[2].bin[0] && bin_tag[2].info.hop[0];
+
+  for (genvar b = 0; b < BANKS; b++) begin : separation
+    // register the bank outputs, which have no register of their own
+    logic [39:0] low_word_2, high_word_2;
+
+    always_ff @(posedge clk) begin
+      low_word_2  <= low_word[b];
+      high_word_2 <= high_word[b];
+    end
+
+    // separate H and V from Z[k] and Z[128 - k]
+    logic signed [19:0] zk_re, zk_im, zm_re, zm_im;
+    logic signed [21:0] h_re_2, h_im_2, v_re_2, v_im_2;
+    logic [2:0]         q_h_2, q_v_2;
+
+    assign zk_re = $signed(low_word_2[39:20]);
+    assign zk_im = $signed(low_word_2[19:0]);
+    assign zm_re = nyquist_1 ? zk_re : $signed(high_word_2[39:20]);
+    assign zm_im = nyquist_1 ? zk_im : $signed(high_word_2[19:0]);
+
+    always_ff @(posedge clk) begin
+      h_re_2 <= 22'(zk_re) + 22'(zm_re);
+      h_im_2 <= 22'(zk_im) - 22'(zm_im);
+      v_re_2 <= 22'(zk_im) + 22'(zm_im);
+      v_im_2 <= 22'(zm_re) - 22'(zk_re);
+      q_h_2  <= group_shift(shift[2*b][bin_tag[2].bin[5:3]]);
+      q_v_2  <= group_shift(shift[2*b+1][bin_tag[2].bin[5:3]]);
+    end
+
+    shifted_t h_re_3, h_im_3, v_re_3, v_im_3;
+
+    always_ff @(posedge clk) begin
+      h_re_3 <= flip_shift(h_re_2, flip_2, q_h_2);
+      h_im_3 <= flip_shift(h_im_2, flip_2, q_h_2);
+      v_re_3 <= flip_shift(v_re_2, flip_2, q_v_2);
+      v_im_3 <= flip_shift(v_im_2, flip_2, q_v_2);
+    end
+
+    // round
+    logic signed [19:0] h_re_4, h_im_4, v_re_4, v_im_4;
+
+    always_ff @(posedge clk) begin
+      h_re_4 <= h_re_3.value + 20'(h_re_3.up);
+      h_im_4 <= h_im_3.value + 20'(h_im_3.up);
+      v_re_4 <= v_re_3.value + 20'(v_re_3.up);
+      v_im_4 <= v_im_3.value + 20'(v_im_3.up);
+    end
+
+    // clip and flag
+    always_ff @(posedge clk) begin
+      out_re[2*b]    <= clip(h_re_4);
+      out_im[2*b]    <= clip(h_im_4);
+      out_re[2*b+1]  <= clip(v_re_4);
+      out_im[2*b+1]  <= clip(v_im_4);
+      out_bad[2*b]   <= wide(h_re_4[19:12]) || wide(h_im_4[19:12]);
+      out_bad[2*b+1] <= wide(v_re_4[19:12]) || wide(v_im_4[19:12]);
+    end
   end
 
   always_comb begin

@@ -1,30 +1,32 @@
-// Pipelined 128-point FFT, two points per cycle
+// Pipelined 128-point FFTs in lockstep, two points per cycle each
 module fft_engine #(
   parameter bit INVERSE   = 1'b0,
   parameter int IN_WIDTH  = 12,
-  parameter int OUT_WIDTH = 20
+  parameter int OUT_WIDTH = 20,
+  parameter int LANES     = 1
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
 
   input  logic                        in_start,
-  input  logic signed [IN_WIDTH-1:0]  in_upper_re,
-  input  logic signed [IN_WIDTH-1:0]  in_upper_im,
-  input  logic signed [IN_WIDTH-1:0]  in_lower_re,
-  input  logic signed [IN_WIDTH-1:0]  in_lower_im,
+  input  logic signed [IN_WIDTH-1:0]  in_upper_re [LANES],
+  input  logic signed [IN_WIDTH-1:0]  in_upper_im [LANES],
+  input  logic signed [IN_WIDTH-1:0]  in_lower_re [LANES],
+  input  logic signed [IN_WIDTH-1:0]  in_lower_im [LANES],
 
   output logic                        out_valid,
   output logic                        out_last,
   output logic [5:0]                  out_address,
-  output logic signed [OUT_WIDTH-1:0] out_upper_re,
-  output logic signed [OUT_WIDTH-1:0] out_upper_im,
-  output logic signed [OUT_WIDTH-1:0] out_lower_re,
-  output logic signed [OUT_WIDTH-1:0] out_lower_im
+  output logic signed [OUT_WIDTH-1:0] out_upper_re [LANES],
+  output logic signed [OUT_WIDTH-1:0] out_upper_im [LANES],
+  output logic signed [OUT_WIDTH-1:0] out_lower_re [LANES],
+  output logic signed [OUT_WIDTH-1:0] out_lower_im [LANES]
 );
 
   // The input at frame phase p is a[p] on the upper lane and a[p + 64] on
   // the lower lane, so n1 = p div 8 (+ 8) and n2 = p mod 8. Every stage
-  // keeps this interleave and the output leaves in bit-reversed order.
+  // keeps this interleave and the output leaves in bit-reversed order. One
+  // set of counters, kernel indices and twiddle tables serves every FFT.
 
   // Word widths. Each constant product is rounded at once, so the first
   // kernel output grows by one bit over its input in the analysis (2^14
@@ -142,19 +144,25 @@ module fft_engine #(
     end
 
   // first pass, butterfly n1 against n1 + 8
-  logic signed [W_A-1:0] e_re, e_im, d_re, d_im;
+  logic signed [W_A-1:0] e_re [LANES], e_im [LANES], d_re [LANES], d_im [LANES];
 
-  always_ff @(posedge clk) begin
-    e_re <= W_A'(in_upper_re) + W_A'(in_lower_re);
-    e_im <= W_A'(in_upper_im) + W_A'(in_lower_im);
-    d_re <= W_A'(in_upper_re) - W_A'(in_lower_re);
-    d_im <= W_A'(in_upper_im) - W_A'(in_lower_im);
-  end
+  always_ff @(posedge clk)
+    for (int l = 0; l < LANES; l++) begin
+      e_re[l] <= W_A'(in_upper_re[l]) + W_A'(in_lower_re[l]);
+      e_im[l] <= W_A'(in_upper_im[l]) + W_A'(in_lower_im[l]);
+      d_re[l] <= W_A'(in_upper_re[l]) - W_A'(in_lower_re[l]);
+      d_im[l] <= W_A'(in_upper_im[l]) - W_A'(in_lower_im[l]);
+    end
 
   // first pass, butterfly n1 against n1 + 4
-  logic signed [W_B-1:0] b_upper_re, b_upper_im, b_lower_re, b_lower_im;
+  logic signed [W_B-1:0] b_upper_re [LANES], b_upper_im [LANES], b_lower_re [LANES], b_lower_im [LANES];
 
-  fft_butterfly #(.WIDTH(W_A), .DEPTH(32), .ROTATE(1'b1), .INVERSE(INVERSE)) stage_b (
+  // Keep the inverse stage B lines in memory macros, with the low six bits
+  // of each 42-bit word in distributed memory so that one macro takes a line.
+  localparam int B_BLOCK = INVERSE && 2 * W_A > 36 ? 36 : 0;
+
+  fft_butterfly #(.WIDTH(W_A), .DEPTH(32), .ROTATE(1'b1), .INVERSE(INVERSE), .LANES(LANES),
+                  .BLOCK_WIDTH(B_BLOCK)) stage_b (
     .clk         (clk),
     .rst_n       (rst_n),
     .second_half (active[B] && phase[B][5]),
@@ -178,9 +186,10 @@ module fft_engine #(
   assign index_upper = r_odd ? {2'b00, q} : 4'd0;
   assign index_lower = r_odd ? 4'({q, 1'b0} + q) : {1'b0, q, 1'b0};
 
-  logic signed [W_C-1:0] c_upper_re, c_upper_im, c_lower_re, c_lower_im;
+  logic signed [W_C-1:0] c_upper_re [LANES], c_upper_im [LANES], c_lower_re [LANES], c_lower_im [LANES];
 
-  fft_k16_multiplier #(.WIDTH(W_B), .OUT_WIDTH(W_C), .SHIFT(SHIFT1), .INVERSE(INVERSE), .MULTIPLY(!INVERSE))
+  fft_k16_multiplier #(.WIDTH(W_B), .OUT_WIDTH(W_C), .SHIFT(SHIFT1), .INVERSE(INVERSE), .MULTIPLY(!INVERSE),
+                       .LANES(LANES))
   kernel_upper (
     .clk    (clk),
     .index  (index_upper),
@@ -190,7 +199,8 @@ module fft_engine #(
     .out_im (c_upper_im)
   );
 
-  fft_k16_multiplier #(.WIDTH(W_B), .OUT_WIDTH(W_C), .SHIFT(SHIFT1), .INVERSE(INVERSE), .MULTIPLY(!INVERSE))
+  fft_k16_multiplier #(.WIDTH(W_B), .OUT_WIDTH(W_C), .SHIFT(SHIFT1), .INVERSE(INVERSE), .MULTIPLY(!INVERSE),
+                       .LANES(LANES))
   kernel_lower (
     .clk    (clk),
     .index  (index_lower),
@@ -201,9 +211,9 @@ module fft_engine #(
   );
 
   // first pass, butterfly q against q + 2
-  logic signed [W_D-1:0] d_upper_re, d_upper_im, d_lower_re, d_lower_im;
+  logic signed [W_D-1:0] d_upper_re [LANES], d_upper_im [LANES], d_lower_re [LANES], d_lower_im [LANES];
 
-  fft_butterfly #(.WIDTH(W_C), .DEPTH(16)) stage_d (
+  fft_butterfly #(.WIDTH(W_C), .DEPTH(16), .LANES(LANES)) stage_d (
     .clk         (clk),
     .rst_n       (rst_n),
     .second_half (half_d[LATE_D-1]),
@@ -218,9 +228,9 @@ module fft_engine #(
   );
 
   // first pass, butterfly q against q + 1
-  logic signed [W_E-1:0] y_upper_re, y_upper_im, y_lower_re, y_lower_im;
+  logic signed [W_E-1:0] y_upper_re [LANES], y_upper_im [LANES], y_lower_re [LANES], y_lower_im [LANES];
 
-  fft_butterfly #(.WIDTH(W_D), .DEPTH(8), .ROTATE(1'b1), .INVERSE(INVERSE)) stage_e (
+  fft_butterfly #(.WIDTH(W_D), .DEPTH(8), .ROTATE(1'b1), .INVERSE(INVERSE), .LANES(LANES)) stage_e (
     .clk         (clk),
     .rst_n       (rst_n),
     .second_half (half_e[LATE_E-1]),
@@ -235,7 +245,7 @@ module fft_engine #(
   );
 
   // clip the inverse first pass
-  logic signed [16:0] r_upper_re, r_upper_im, r_lower_re, r_lower_im;
+  logic signed [16:0] r_upper_re [LANES], r_upper_im [LANES], r_lower_re [LANES], r_lower_im [LANES];
 
   if (INVERSE) begin : clip_first
     // Test the bits above the limit instead of comparing with a constant,
@@ -249,23 +259,26 @@ module fft_engine #(
       else            return 17'(value);
     endfunction
 
-    always_ff @(posedge clk) begin
-      r_upper_re <= clip(y_upper_re);
-      r_upper_im <= clip(y_upper_im);
-      r_lower_re <= clip(y_lower_re);
-      r_lower_im <= clip(y_lower_im);
-    end
+    always_ff @(posedge clk)
+      for (int l = 0; l < LANES; l++) begin
+        r_upper_re[l] <= clip(y_upper_re[l]);
+        r_upper_im[l] <= clip(y_upper_im[l]);
+        r_lower_re[l] <= clip(y_lower_re[l]);
+        r_lower_im[l] <= clip(y_lower_im[l]);
+      end
   end else begin : exact_first
-    assign r_upper_re = 17'(y_upper_re);
-    assign r_upper_im = 17'(y_upper_im);
-    assign r_lower_re = 17'(y_lower_re);
-    assign r_lower_im = 17'(y_lower_im);
+    for (genvar l = 0; l < LANES; l++) begin : lane
+      assign r_upper_re[l] = 17'(y_upper_re[l]);
+      assign r_upper_im[l] = 17'(y_upper_im[l]);
+      assign r_lower_re[l] = 17'(y_lower_re[l]);
+      assign r_lower_im[l] = 17'(y_lower_im[l]);
+    end
   end
 
   // twiddle T[n2 k1]
-  logic signed [16:0] t_upper_re, t_upper_im, t_lower_re, t_lower_im;
+  logic signed [16:0] t_upper_re [LANES], t_upper_im [LANES], t_lower_re [LANES], t_lower_im [LANES];
 
-  fft_twiddle #(.LANE(1'b0), .INVERSE(INVERSE)) twiddle_upper (
+  fft_twiddle #(.LANE(1'b0), .INVERSE(INVERSE), .LANES(LANES)) twiddle_upper (
     .clk        (clk),
     .next_phase (phase[TW]),
     .in_re      (r_upper_re),
@@ -274,7 +287,7 @@ module fft_engine #(
     .out_im     (t_upper_im)
   );
 
-  fft_twiddle #(.LANE(1'b1), .INVERSE(INVERSE)) twiddle_lower (
+  fft_twiddle #(.LANE(1'b1), .INVERSE(INVERSE), .LANES(LANES)) twiddle_lower (
     .clk        (clk),
     .next_phase (phase[TW]),
     .in_re      (r_lower_re),
@@ -284,9 +297,9 @@ module fft_engine #(
   );
 
   // second pass, butterfly n2 against n2 + 4
-  logic signed [17:0] f_upper_re, f_upper_im, f_lower_re, f_lower_im;
+  logic signed [17:0] f_upper_re [LANES], f_upper_im [LANES], f_lower_re [LANES], f_lower_im [LANES];
 
-  fft_butterfly #(.WIDTH(17), .DEPTH(4)) stage_f (
+  fft_butterfly #(.WIDTH(17), .DEPTH(4), .LANES(LANES)) stage_f (
     .clk         (clk),
     .rst_n       (rst_n),
     .second_half (half_f[LATE_F-1]),
@@ -303,21 +316,24 @@ module fft_engine #(
   // Second pass constants. The sum lane has K16[0] = 2^14, which the
   // rounding by 14 bits leaves exact, so it is only delayed. The difference
   // lane has K16[2 f] with f = n2 mod 4.
-  logic signed [W_W-1:0] w_upper_re, w_upper_im, w_lower_re, w_lower_im;
-  logic signed [17:0]    f_late_re, f_late_im;
+  logic signed [W_W-1:0] w_upper_re [LANES], w_upper_im [LANES], w_lower_re [LANES], w_lower_im [LANES];
+  logic [LANES-1:0][35:0]  f_upper_word, f_late_word;
 
-  fft_delay #(.WIDTH(36), .DEPTH(3)) kernel_unity (
+  fft_delay #(.WIDTH(36), .DEPTH(3), .LANES(LANES)) kernel_unity (
     .clk      (clk),
     .rst_n    (rst_n),
-    .in_data  ({f_upper_re, f_upper_im}),
-    .out_data ({f_late_re, f_late_im})
+    .in_data  (f_upper_word),
+    .out_data (f_late_word)
   );
 
-  assign w_upper_re = W_W'(f_late_re);
-  assign w_upper_im = W_W'(f_late_im);
+  for (genvar l = 0; l < LANES; l++) begin : unity
+    assign f_upper_word[l] = {f_upper_re[l], f_upper_im[l]};
+    assign w_upper_re[l]   = W_W'($signed(f_late_word[l][35:18]));
+    assign w_upper_im[l]   = W_W'($signed(f_late_word[l][17:0]));
+  end
 
   fft_k16_multiplier #(.WIDTH(18), .OUT_WIDTH(W_W), .SHIFT(14), .INVERSE(INVERSE), .EVEN(1'b1),
-                       .MULTIPLY(INVERSE))
+                       .MULTIPLY(INVERSE), .LANES(LANES))
   kernel_eighth (
     .clk    (clk),
     .index  ({1'b0, quarter_w8[LATE_W8-1], 1'b0}),
@@ -328,9 +344,9 @@ module fft_engine #(
   );
 
   // second pass, butterfly n2 against n2 + 2
-  logic signed [W_G-1:0] g_upper_re, g_upper_im, g_lower_re, g_lower_im;
+  logic signed [W_G-1:0] g_upper_re [LANES], g_upper_im [LANES], g_lower_re [LANES], g_lower_im [LANES];
 
-  fft_butterfly #(.WIDTH(W_W), .DEPTH(2)) stage_g (
+  fft_butterfly #(.WIDTH(W_W), .DEPTH(2), .LANES(LANES)) stage_g (
     .clk         (clk),
     .rst_n       (rst_n),
     .second_half (half_g[LATE_G-1]),
@@ -345,9 +361,9 @@ module fft_engine #(
   );
 
   // second pass, butterfly n2 against n2 + 1
-  logic signed [W_H-1:0] h_upper_re, h_upper_im, h_lower_re, h_lower_im;
+  logic signed [W_H-1:0] h_upper_re [LANES], h_upper_im [LANES], h_lower_re [LANES], h_lower_im [LANES];
 
-  fft_butterfly #(.WIDTH(W_G), .DEPTH(1), .ROTATE(1'b1), .INVERSE(INVERSE)) stage_h (
+  fft_butterfly #(.WIDTH(W_G), .DEPTH(1), .ROTATE(1'b1), .INVERSE(INVERSE), .LANES(LANES)) stage_h (
     .clk         (clk),
     .rst_n       (rst_n),
     .second_half (half_h[LATE_H-1]),
@@ -375,17 +391,20 @@ module fft_engine #(
       else            return OUT_WIDTH'(value);
     endfunction
 
-    always_ff @(posedge clk) begin
-      out_upper_re <= clip(h_upper_re);
-      out_upper_im <= clip(h_upper_im);
-      out_lower_re <= clip(h_lower_re);
-      out_lower_im <= clip(h_lower_im);
-    end
+    always_ff @(posedge clk)
+      for (int l = 0; l < LANES; l++) begin
+        out_upper_re[l] <= clip(h_upper_re[l]);
+        out_upper_im[l] <= clip(h_upper_im[l]);
+        out_lower_re[l] <= clip(h_lower_re[l]);
+        out_lower_im[l] <= clip(h_lower_im[l]);
+      end
   end else begin : exact_second
-    assign out_upper_re = OUT_WIDTH'(h_upper_re);
-    assign out_upper_im = OUT_WIDTH'(h_upper_im);
-    assign out_lower_re = OUT_WIDTH'(h_lower_re);
-    assign out_lower_im = OUT_WIDTH'(h_lower_im);
+    for (genvar l = 0; l < LANES; l++) begin : lane
+      assign out_upper_re[l] = OUT_WIDTH'(h_upper_re[l]);
+      assign out_upper_im[l] = OUT_WIDTH'(h_upper_im[l]);
+      assign out_lower_re[l] = OUT_WIDTH'(h_lower_re[l]);
+      assign out_lower_im[l] = OUT_WIDTH'(h_lower_im[l]);
+    end
   end
 
   // address Z[k] and Z[k + 64], k = bitrev(phase)

@@ -8,14 +8,15 @@ module fft_k16_multiplier
   parameter bit INVERSE   = 1'b0,
   parameter bit EVEN      = 1'b0,
   parameter bit MULTIPLY  = 1'b0,
+  parameter int LANES     = 1,
   localparam int OW       = WIDTH + 15
 ) (
-  input  logic                    clk,
-  input  logic [3:0]              index,
-  input  logic signed [WIDTH-1:0] in_re,
-  input  logic signed [WIDTH-1:0] in_im,
-  output logic signed [OUT_WIDTH-1:0] out_re,
-  output logic signed [OUT_WIDTH-1:0] out_im
+  input  logic                        clk,
+  input  logic [3:0]                  index,
+  input  logic signed [WIDTH-1:0]     in_re [LANES],
+  input  logic signed [WIDTH-1:0]     in_im [LANES],
+  output logic signed [OUT_WIDTH-1:0] out_re [LANES],
+  output logic signed [OUT_WIDTH-1:0] out_im [LANES]
 );
 
   localparam int N = WIDTH;
@@ -47,82 +48,87 @@ module fft_k16_multiplier
   if (EVEN) begin : even_only
     // Only even indices arrive here, so the constants are 2^14 and 11585.
     // The parts are swapped ahead and negated in the output rounding.
-    logic signed [N-1:0]  x1, y1, x2, y2;
-    logic                 base1, base2;
-    logic [1:0]           turns1, turns2;
+    logic       swap0, base1, base2;
+    logic [1:0] turns1, turns2;
+
+    assign swap0 = conjugated[2];
 
     always_ff @(posedge clk) begin
-      x1     <= conjugated[2] ? in_im : in_re;
-      y1     <= conjugated[2] ? in_re : in_im;
       base1  <= conjugated[1:0] != 2'd0;
       turns1 <= conjugated[3:2];
-    end
-
-    always_ff @(posedge clk) begin
-      x2     <= x1;
-      y2     <= y1;
       base2  <= base1;
       turns2 <= turns1;
     end
 
-    // Form 11585 (x + y) and 11585 (y - x), either from two multiplier
-    // blocks or with shift-add terms as 11585 = 45 * 2^8 + 65.
-    logic signed [OW-1:0] s11585, d11585;
-
-    if (MULTIPLY) begin : blocks
-      logic signed [OW-1:0] x11585, y11585;
+    for (genvar l = 0; l < LANES; l++) begin : lane
+      logic signed [N-1:0] x1, y1, x2, y2;
 
       always_ff @(posedge clk) begin
-        x11585 <= in_re * OW'(11585);
-        y11585 <= in_im * OW'(11585);
-        s11585 <= x11585 + y11585;
-        d11585 <= y11585 - x11585;
+        x1 <= swap0 ? in_im[l] : in_re[l];
+        y1 <= swap0 ? in_re[l] : in_im[l];
+        x2 <= x1;
+        y2 <= y1;
       end
-    end else begin : terms
-      logic signed [N:0]   s1, d1;
-      logic signed [N+2:0] s3, d3;
-      logic signed [N+6:0] s45, d45;
-      logic signed [N+7:0] s65, d65;
+
+      // Form 11585 (x + y) and 11585 (y - x), either from two multiplier
+      // blocks or with shift-add terms as 11585 = 45 * 2^8 + 65.
+      logic signed [OW-1:0] s11585, d11585;
+
+      if (MULTIPLY) begin : blocks
+        logic signed [OW-1:0] x11585, y11585;
+
+        always_ff @(posedge clk) begin
+          x11585 <= in_re[l] * OW'(11585);
+          y11585 <= in_im[l] * OW'(11585);
+          s11585 <= x11585 + y11585;
+          d11585 <= y11585 - x11585;
+        end
+      end else begin : terms
+        logic signed [N:0]   s1, d1;
+        logic signed [N+2:0] s3, d3;
+        logic signed [N+6:0] s45, d45;
+        logic signed [N+7:0] s65, d65;
+
+        always_ff @(posedge clk) begin
+          s1 <= (N+1)'(in_re[l]) + (N+1)'(in_im[l]);
+          d1 <= (N+1)'(in_im[l]) - (N+1)'(in_re[l]);
+        end
+
+        assign s3 = ((N+3)'(s1) <<< 1) + (N+3)'(s1);
+        assign d3 = ((N+3)'(d1) <<< 1) + (N+3)'(d1);
+
+        always_ff @(posedge clk) begin
+          s45 <= ((N+7)'(s3) <<< 4) - (N+7)'(s3);
+          d45 <= ((N+7)'(d3) <<< 4) - (N+7)'(d3);
+          s65 <= ((N+8)'(s1) <<< 6) + (N+8)'(s1);
+          d65 <= ((N+8)'(d1) <<< 6) + (N+8)'(d1);
+        end
+
+        logic signed [N+6:0] s45_upper, d45_upper;
+
+        assign s45_upper = s45 + (N+7)'(s65 >>> 8);
+        assign d45_upper = d45 + (N+7)'(d65 >>> 8);
+        assign s11585    = OW'($signed({s45_upper, s65[7:0]}));
+        assign d11585    = OW'($signed({d45_upper, d65[7:0]}));
+      end
+
+      // select, turn and round
+      logic signed [OW-1:0] exact_re, exact_im;
+
+      always_comb begin
+        if (base2) begin
+          exact_re = turns2[0] ? d11585 : s11585;
+          exact_im = turns2[0] ? s11585 : d11585;
+        end else begin
+          exact_re = OW'(x2) <<< 14;
+          exact_im = OW'(y2) <<< 14;
+        end
+      end
 
       always_ff @(posedge clk) begin
-        s1 <= (N+1)'(in_re) + (N+1)'(in_im);
-        d1 <= (N+1)'(in_im) - (N+1)'(in_re);
+        out_re[l] <= round(exact_re, turns2[1]);
+        out_im[l] <= round(exact_im, turns2[1] ^ turns2[0]);
       end
-
-      assign s3 = ((N+3)'(s1) <<< 1) + (N+3)'(s1);
-      assign d3 = ((N+3)'(d1) <<< 1) + (N+3)'(d1);
-
-      always_ff @(posedge clk) begin
-        s45 <= ((N+7)'(s3) <<< 4) - (N+7)'(s3);
-        d45 <= ((N+7)'(d3) <<< 4) - (N+7)'(d3);
-        s65 <= ((N+8)'(s1) <<< 6) + (N+8)'(s1);
-        d65 <= ((N+8)'(d1) <<< 6) + (N+8)'(d1);
-      end
-
-      logic signed [N+6:0] s45_upper, d45_upper;
-
-      assign s45_upper = s45 + (N+7)'(s65 >>> 8);
-      assign d45_upper = d45 + (N+7)'(d65 >>> 8);
-      assign s11585    = OW'($signed({s45_upper, s65[7:0]}));
-      assign d11585    = OW'($signed({d45_upper, d65[7:0]}));
-    end
-
-    // select, turn and round
-    logic signed [OW-1:0] exact_re, exact_im;
-
-    always_comb begin
-      if (base2) begin
-        exact_re = turns2[0] ? d11585 : s11585;
-        exact_im = turns2[0] ? s11585 : d11585;
-      end else begin
-        exact_re = OW'(x2) <<< 14;
-        exact_im = OW'(y2) <<< 14;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      out_re <= round(exact_re, turns2[1]);
-      out_im <= round(exact_im, turns2[1] ^ turns2[0]);
     end
   end else begin : general
     // Carry the rounding half LSB inside the products where it is free, so
@@ -140,141 +146,148 @@ module fft_k16_multiplier
     assign base  = conjugated[1:0];
     assign turns = conjugated[3:2] + 2'(base == 2'd3);
 
-    // rotate by a power of -j
-    logic signed [N-1:0] x1, y1;
-    logic [1:0]          base1;
+    // select the constant and the rotation by a power of -j
+    logic       swap, negate_x, negate_y;
+    logic [1:0] base1, base2;
+    logic [15:0] constant1;
 
-    logic signed [N-1:0] part_x, part_y;
-    logic                negate_x, negate_y;
-
-    assign part_x   = turns[0] ? in_im : in_re;
-    assign part_y   = turns[0] ? in_re : in_im;
+    assign swap     = turns[0];
     assign negate_x = turns[1];
     assign negate_y = turns[1] ^ turns[0];
 
     always_ff @(posedge clk) begin
-      x1    <= (part_x ^ {N{negate_x}}) + N'(negate_x);
-      y1    <= (part_y ^ {N{negate_y}}) + N'(negate_y);
-      base1 <= base;
+      base1     <= base;
+      base2     <= base1;
+      constant1 <= base == 2'd2 ? 16'd11585 : 16'd6270;
     end
 
-    // Form the small multiples with two-operand adders only, so that no
-    // multi-operand adder is built in LUTs.
-    logic signed [N+3:0] x15, y15;
-    logic signed [N+1:0] y3;
-    logic signed [N+4:0] y19;
+    for (genvar l = 0; l < LANES; l++) begin : lane
+      // rotate
+      logic signed [N-1:0] x1, y1;
+      logic signed [N-1:0] part_x, part_y;
 
-    assign x15 = (((N+4)'(x1) <<< 4) | HALF15) - (N+4)'(x1);
-    assign y15 = (((N+4)'(y1) <<< 4) | HALF15) - (N+4)'(y1);
-    assign y3  = ((N+2)'(y1) <<< 1) + (N+2)'(y1);
-    assign y19 = ((N+5)'(y1) <<< 4) + (N+5)'(y3);
-
-    // Select 59 y and 33 y, or 45 y and 65 y for K16[2], before the
-    // registers, so one adder completes either product of y.
-    logic signed [N+5:0] y63;
-    logic signed [N+6:0] y_high;
-    logic signed [N+7:0] y_low;
-    logic signed [N+1:0] y3_late;
-    logic signed [N-1:0] x2, y2;
-    logic [1:0]          base2;
-
-    always_ff @(posedge clk) begin
-      y63 <= ((N+6)'(y1) <<< 6) - (N+6)'(y1);
-      if (base1 == 2'd2) begin
-        y_high <= FOLD ? (((N+7)'(y1) <<< 6) | HALF45) - (N+7)'(y19) : ((N+7)'(y3) <<< 4) - (N+7)'(y3);
-        y_low  <= ((N+8)'(y1) <<< 6) + (N+8)'(y1);
-      end else begin
-        y_high <= ((N+7)'(y15) <<< 2) - (N+7)'(y1);
-        y_low  <= ((N+8)'(y1) <<< 5) + (N+8)'(y1);
-      end
-      y3_late <= y3;
-      x2    <= x1;
-      y2    <= y1;
-      base2 <= base1;
-    end
-
-    // Complete 15137 = 59 * 2^8 + 33, 6270 = 2 (3 * 2^10 + 63) and
-    // 11585 = 45 * 2^8 + 65, adding only the bits above each shift.
-    logic signed [N+6:0] y_upper;
-    logic signed [N+1:0] y3_upper;
-
-    assign y_upper  = y_high + (N+7)'(y_low >>> 8);
-    assign y3_upper = y3_late + (N+2)'(y63 >>> 10);
-
-    logic signed [OW-1:0] y_first, y6270;
-
-    assign y_first = OW'($signed({y_upper, y_low[7:0]}));
-    assign y6270   = OW'($signed({y3_upper, y63[9:0], 1'b0}));
-
-    // Form the x products, 15137 x or 11585 x for the real part and 6270 x
-    // or 11585 x for the imaginary part. A multiplier block can take the
-    // second, which leaves only 15137 x in shift-add terms.
-    logic signed [OW-1:0] x_first, x_other;
-
-    if (MULTIPLY) begin : block
-      logic [15:0]         constant1;
-      logic signed [N+5:0] x59, x33, x59_upper;
+      assign part_x = swap ? in_im[l] : in_re[l];
+      assign part_y = swap ? in_re[l] : in_im[l];
 
       always_ff @(posedge clk) begin
-        constant1 <= base == 2'd2 ? 16'd11585 : 16'd6270;
-        x_other   <= x1 * $signed({1'b0, constant1});
-        x59       <= ((N+6)'(x15) <<< 2) - (N+6)'(x1);
-        x33       <= ((N+6)'(x1) <<< 5) + (N+6)'(x1);
+        x1 <= (part_x ^ {N{negate_x}}) + N'(negate_x);
+        y1 <= (part_y ^ {N{negate_y}}) + N'(negate_y);
       end
 
-      assign x59_upper = x59 + (N+6)'(x33 >>> 8);
-      assign x_first   = base2 == 2'd2 ? x_other : OW'($signed({x59_upper, x33[7:0]}));
-    end else begin : terms
-      logic signed [N+1:0] x3, x3_late;
-      logic signed [N+5:0] x63;
-      logic signed [N+6:0] x_high;
-      logic signed [N+7:0] x_low;
+      // Form the small multiples with two-operand adders only, so that no
+      // multi-operand adder is built in LUTs.
+      logic signed [N+3:0] x15, y15;
+      logic signed [N+1:0] y3;
+      logic signed [N+4:0] y19;
 
-      assign x3 = ((N+2)'(x1) <<< 1) + (N+2)'(x1);
+      assign x15 = (((N+4)'(x1) <<< 4) | HALF15) - (N+4)'(x1);
+      assign y15 = (((N+4)'(y1) <<< 4) | HALF15) - (N+4)'(y1);
+      assign y3  = ((N+2)'(y1) <<< 1) + (N+2)'(y1);
+      assign y19 = ((N+5)'(y1) <<< 4) + (N+5)'(y3);
+
+      // Select 59 y and 33 y, or 45 y and 65 y for K16[2], before the
+      // registers, so one adder completes either product of y.
+      logic signed [N+5:0] y63;
+      logic signed [N+6:0] y_high;
+      logic signed [N+7:0] y_low;
+      logic signed [N+1:0] y3_late;
+      logic signed [N-1:0] x2, y2;
 
       always_ff @(posedge clk) begin
-        x63     <= ((N+6)'(x1) <<< 6) - (N+6)'(x1);
-        x3_late <= x3;
+        y63 <= ((N+6)'(y1) <<< 6) - (N+6)'(y1);
         if (base1 == 2'd2) begin
-          x_high <= ((N+7)'(x3) <<< 4) - (N+7)'(x3);
-          x_low  <= ((N+8)'(x1) <<< 6) + (N+8)'(x1);
+          y_high <= FOLD ? (((N+7)'(y1) <<< 6) | HALF45) - (N+7)'(y19) : ((N+7)'(y3) <<< 4) - (N+7)'(y3);
+          y_low  <= ((N+8)'(y1) <<< 6) + (N+8)'(y1);
         end else begin
-          x_high <= ((N+7)'(x15) <<< 2) - (N+7)'(x1);
-          x_low  <= ((N+8)'(x1) <<< 5) + (N+8)'(x1);
+          y_high <= ((N+7)'(y15) <<< 2) - (N+7)'(y1);
+          y_low  <= ((N+8)'(y1) <<< 5) + (N+8)'(y1);
         end
+        y3_late <= y3;
+        x2      <= x1;
+        y2      <= y1;
       end
 
-      logic signed [N+6:0] x_upper;
-      logic signed [N+1:0] x3_upper;
+      // Complete 15137 = 59 * 2^8 + 33, 6270 = 2 (3 * 2^10 + 63) and
+      // 11585 = 45 * 2^8 + 65, adding only the bits above each shift.
+      logic signed [N+6:0] y_upper;
+      logic signed [N+1:0] y3_upper;
 
-      assign x_upper  = x_high + (N+7)'(x_low >>> 8);
-      assign x3_upper = x3_late + (N+2)'(x63 >>> 10);
-      assign x_first  = OW'($signed({x_upper, x_low[7:0]}));
-      assign x_other  = base2 == 2'd2 ? x_first : OW'($signed({x3_upper, x63[9:0], 1'b0}));
-    end
+      assign y_upper  = y_high + (N+7)'(y_low >>> 8);
+      assign y3_upper = y3_late + (N+2)'(y63 >>> 10);
 
-    // Combine for the selected constant. K16[0] = 2^14 passes the rotated
-    // data to the rounding, which selects only the bits it keeps.
-    logic signed [OW-1:0] first_re, first_im, second_re, second_im;
-    logic                 subtract_re, subtract_im;
+      logic signed [OW-1:0] y_first, y6270;
 
-    assign first_re    = x_first;
-    assign second_re   = base2 == 2'd2 ? y_first : y6270;
-    assign first_im    = y_first;
-    assign second_im   = x_other;
-    assign subtract_re = base2 == 2'd3;
-    assign subtract_im = base2 != 2'd3;
+      assign y_first = OW'($signed({y_upper, y_low[7:0]}));
+      assign y6270   = OW'($signed({y3_upper, y63[9:0], 1'b0}));
 
-    logic signed [OW-1:0] exact_re, exact_im;
+      // Form the x products, 15137 x or 11585 x for the real part and 6270 x
+      // or 11585 x for the imaginary part. A multiplier block can take the
+      // second, which leaves only 15137 x in shift-add terms.
+      logic signed [OW-1:0] x_first, x_other;
 
-    assign exact_re = base2 == 2'd0 ? OW'(x2) <<< 14
-                                    : first_re + (second_re ^ {OW{subtract_re}}) + OW'(subtract_re);
-    assign exact_im = base2 == 2'd0 ? OW'(y2) <<< 14
-                                    : first_im + (second_im ^ {OW{subtract_im}}) + OW'(subtract_im);
+      if (MULTIPLY) begin : block
+        logic signed [N+5:0] x59, x33, x59_upper;
 
-    always_ff @(posedge clk) begin
-      out_re <= FOLD ? OUT_WIDTH'(exact_re >>> SHIFT) : round(exact_re, 1'b0);
-      out_im <= FOLD ? OUT_WIDTH'(exact_im >>> SHIFT) : round(exact_im, 1'b0);
+        always_ff @(posedge clk) begin
+          x_other <= x1 * $signed({1'b0, constant1});
+          x59     <= ((N+6)'(x15) <<< 2) - (N+6)'(x1);
+          x33     <= ((N+6)'(x1) <<< 5) + (N+6)'(x1);
+        end
+
+        assign x59_upper = x59 + (N+6)'(x33 >>> 8);
+        assign x_first   = base2 == 2'd2 ? x_other : OW'($signed({x59_upper, x33[7:0]}));
+      end else begin : terms
+        logic signed [N+1:0] x3, x3_late;
+        logic signed [N+5:0] x63;
+        logic signed [N+6:0] x_high;
+        logic signed [N+7:0] x_low;
+
+        assign x3 = ((N+2)'(x1) <<< 1) + (N+2)'(x1);
+
+        always_ff @(posedge clk) begin
+          x63     <= ((N+6)'(x1) <<< 6) - (N+6)'(x1);
+          x3_late <= x3;
+          if (base1 == 2'd2) begin
+            x_high <= ((N+7)'(x3) <<< 4) - (N+7)'(x3);
+            x_low  <= ((N+8)'(x1) <<< 6) + (N+8)'(x1);
+          end else begin
+            x_high <= ((N+7)'(x15) <<< 2) - (N+7)'(x1);
+            x_low  <= ((N+8)'(x1) <<< 5) + (N+8)'(x1);
+          end
+        end
+
+        logic signed [N+6:0] x_upper;
+        logic signed [N+1:0] x3_upper;
+
+        assign x_upper  = x_high + (N+7)'(x_low >>> 8);
+        assign x3_upper = x3_late + (N+2)'(x63 >>> 10);
+        assign x_first  = OW'($signed({x_upper, x_low[7:0]}));
+        assign x_other  = base2 == 2'd2 ? x_first : OW'($signed({x3_upper, x63[9:0], 1'b0}));
+      end
+
+      // Combine for the selected constant. K16[0] = 2^14 passes the rotated
+      // data to the rounding, which selects only the bits it keeps.
+      logic signed [OW-1:0] first_re, first_im, second_re, second_im;
+      logic                 subtract_re, subtract_im;
+
+      assign first_re    = x_first;
+      assign second_re   = base2 == 2'd2 ? y_first : y6270;
+      assign first_im    = y_first;
+      assign second_im   = x_other;
+      assign subtract_re = base2 == 2'd3;
+      assign subtract_im = base2 != 2'd3;
+
+      logic signed [OW-1:0] exact_re, exact_im;
+
+      assign exact_re = base2 == 2'd0 ? OW'(x2) <<< 14
+                                      : first_re + (second_re ^ {OW{subtract_re}}) + OW'(subtract_re);
+      assign exact_im = base2 == 2'd0 ? OW'(y2) <<< 14
+                                      : first_im + (second_im ^ {OW{subtract_im}}) + OW'(subtract_im);
+
+      always_ff @(posedge clk) begin
+        out_re[l] <= FOLD ? OUT_WIDTH'(exact_re >>> SHIFT) : round(exact_re, 1'b0);
+        out_im[l] <= FOLD ? OUT_WIDTH'(exact_im >>> SHIFT) : round(exact_im, 1'b0);
+      end
     end
   end
 

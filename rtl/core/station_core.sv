@@ -129,29 +129,32 @@ module station_core
   logic [CHANNELS-1:0][11:0]            bin_im;
   logic [CHANNELS-1:0]                  bin_bad;
 
-  for (genvar a = 0; a < ANTENNAS; a++) begin : analysis
-    analysis_bank bank (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .in_valid      (sample_valid),
-      .in_run_start  (sample_start),
-      .in_h          (sample[2*a]),
-      .in_v          (sample[2*a+1]),
-      .shift_h       (requant_shift[2*a]),
-      .shift_v       (requant_shift[2*a+1]),
-      .out_valid     (bin_valid[a]),
-      .out_run_start (bin_run_start[a]),
-      .out_hop_first (bin_hop_first[a]),
-      .out_settled   (bin_settled[a]),
-      .out_bin       (bin_number[a]),
-      .out_hop       (bin_hop[a]),
-      .out_h_re      (bin_re[2*a]),
-      .out_h_im      (bin_im[2*a]),
-      .out_h_bad     (bin_bad[2*a]),
-      .out_v_re      (bin_re[2*a+1]),
-      .out_v_im      (bin_im[2*a+1]),
-      .out_v_bad     (bin_bad[2*a+1])
-    );
+  // One group of four banks, so every antenna carries the same tags.
+  analysis_bank #(.BANKS(ANTENNAS)) analysis (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (sample_valid),
+    .in_run_start  (sample_start),
+    .in_sample     (sample),
+    .shift         (requant_shift),
+    .out_valid     (bin_valid[0]),
+    .out_run_start (bin_run_start[0]),
+    .out_hop_first (bin_hop_first[0]),
+    .out_settled   (bin_settled[0]),
+    .out_bin       (bin_number[0]),
+    .out_hop       (bin_hop[0]),
+    .out_re        (bin_re),
+    .out_im        (bin_im),
+    .out_bad       (bin_bad)
+  );
+
+  for (genvar a = 1; a < ANTENNAS; a++) begin : analysis_tags
+    assign bin_valid[a]     = bin_valid[0];
+    assign bin_run_start[a] = bin_run_start[0];
+    assign bin_hop_first[a] = bin_hop_first[0];
+    assign bin_settled[a]   = bin_settled[0];
+    assign bin_number[a]    = bin_number[0];
+    assign bin_hop[a]       = bin_hop[0];
   end
 
   // flaggers, one per channel
@@ -171,10 +174,9 @@ module station_core
   logic [CHANNELS-1:0]                  stat_ack;
   logic [CHANNELS-1:0][31:0]            stat_data;
 
-  // One flagger serves every channel. The four analysis banks take the same
-  // samples, clock and reset, so their bin streams carry the same tags in
-  // every cycle, and bank 0's tags stand for all of them. Set FLAGGER_LANES
-  // to 2 for one flagger per antenna if the banks ever leave step.
+  // One flagger serves every channel, because the analysis banks share one
+  // sequencer and give one set of tags. Set FLAGGER_LANES to 2 for one
+  // flagger per antenna.
   localparam int FLAGGER_LANES = CHANNELS;
 
   for (genvar f = 0; f < CHANNELS / FLAGGER_LANES; f++) begin : flagger
@@ -233,45 +235,38 @@ module station_core
   end
 
 `ifdef VERILATOR
-  // stop a simulation in which a bank's tags differ from bank 0's
+  // Stop a simulation in which a channel's flagger tags differ from channel
+  // 0's, because the synthesis banks share one sequencer driven by channel 0.
   always_ff @(posedge clk)
-    for (int a = 1; a < ANTENNAS; a++)
-      if (FLAGGER_LANES > 2
-          && {bin_valid[a], bin_run_start[a], bin_hop_first[a], bin_settled[a], bin_number[a], bin_hop[a]}
-          != {bin_valid[0], bin_run_start[0], bin_hop_first[0], bin_settled[0], bin_number[0], bin_hop[0]})
-        $error("station_core: analysis bank %0d left step with bank 0", a);
+    for (int c = 1; c < CHANNELS; c++)
+      if ({kept_valid[c], kept_run_start[c], kept_hop_first[c], kept_bin[c], kept_hop[c]}
+          != {kept_valid[0], kept_run_start[0], kept_hop_first[0], kept_bin[0], kept_hop[0]})
+        $error("station_core: flagger tags of channel %0d left step with channel 0", c);
 `endif
 
   // synthesis banks
-  logic [ANTENNAS-1:0]                      synth_valid;
-  logic [ANTENNAS-1:0]                      synth_run_start;
+  logic synth_valid;
+  logic synth_run_start;
   logic signed [CHANNELS-1:0][SAMPLE_W-1:0] clean_sample;
 
-  for (genvar a = 0; a < ANTENNAS; a++) begin : synthesis
-    synthesis_bank bank (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .in_valid      (kept_valid[2*a]),
-      .in_run_start  (kept_run_start[2*a]),
-      .in_hop_first  (kept_hop_first[2*a]),
-      .in_bin        (kept_bin[2*a]),
-      .in_hop        (kept_hop[2*a]),
-      .in_h_re       (kept_re[2*a]),
-      .in_h_im       (kept_im[2*a]),
-      .in_v_re       (kept_re[2*a+1]),
-      .in_v_im       (kept_im[2*a+1]),
-      .shift_h       (synthesis_shift[2*a]),
-      .shift_v       (synthesis_shift[2*a+1]),
-      .out_valid     (synth_valid[a]),
-      .out_run_start (synth_run_start[a]),
-      .out_h         (clean_sample[2*a]),
-      .out_v         (clean_sample[2*a+1])
-    );
-  end
+  synthesis_bank #(.BANKS(ANTENNAS)) synthesis (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (kept_valid[0]),
+    .in_run_start  (kept_run_start[0]),
+    .in_hop_first  (kept_hop_first[0]),
+    .in_bin        (kept_bin[0]),
+    .in_hop        (kept_hop[0]),
+    .in_re         (kept_re),
+    .in_im         (kept_im),
+    .shift         (synthesis_shift),
+    .out_valid     (synth_valid),
+    .out_run_start (synth_run_start),
+    .out_sample    (clean_sample)
+  );
 
-  // All antennas run in lockstep, so antenna 0 qualifies the cleaned stream.
-  assign clean_valid     = synth_valid[0];
-  assign clean_run_start = synth_run_start[0];
+  assign clean_valid     = synth_valid;
+  assign clean_run_start = synth_run_start;
 
   // envelopes and beams
   logic                         beam_valid;

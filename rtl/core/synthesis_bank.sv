@@ -1,29 +1,30 @@
-// Polyphase synthesis bank, one antenna
+// Polyphase synthesis banks in lockstep, one per antenna
 module synthesis_bank
   import station_pkg::*;
   import station_coeffs_pkg::*;
-(
-  input  logic                       clk,
-  input  logic                       rst_n,
+#(
+  parameter int BANKS = ANTENNAS
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
 
-  input  logic                       in_valid,
-  input  logic                       in_run_start,
-  input  logic                       in_hop_first,
-  input  logic [5:0]                 in_bin,
-  input  logic [5:0]                 in_hop,
-  input  logic signed [11:0]         in_h_re,
-  input  logic signed [11:0]         in_h_im,
-  input  logic signed [11:0]         in_v_re,
-  input  logic signed [11:0]         in_v_im,
+  input  logic                                in_valid,
+  input  logic                                in_run_start,
+  input  logic                                in_hop_first,
+  input  logic [5:0]                          in_bin,
+  input  logic [5:0]                          in_hop,
+  input  logic [2*BANKS-1:0][11:0]            in_re,
+  input  logic [2*BANKS-1:0][11:0]            in_im,
 
-  input  logic [GROUPS-1:0][2:0]     shift_h,
-  input  logic [GROUPS-1:0][2:0]     shift_v,
+  input  logic [2*BANKS-1:0][GROUPS-1:0][2:0] shift,
 
-  output logic                       out_valid,
-  output logic                       out_run_start,
-  output logic signed [SAMPLE_W-1:0] out_h,
-  output logic signed [SAMPLE_W-1:0] out_v
+  output logic                                out_valid,
+  output logic                                out_run_start,
+  output logic [2*BANKS-1:0][SAMPLE_W-1:0]    out_sample
 );
+
+  // Channel 2 b is H and channel 2 b + 1 is V of bank b. One sequencer, one
+  // tap ROM and one IFFT control serve every bank.
 
   localparam int ZW = 18;
 
@@ -97,38 +98,41 @@ module synthesis_bank
       end
     end
 
-  logic [47:0] bin_word;
-  logic [47:0] low_bin, high_bin;
-
-  assign bin_word = {in_h_re, in_h_im, in_v_re, in_v_im};
-
   logic       read_run;
   logic       read_half;
   logic [5:0] read_count;
   logic       read_odd;
 
+  logic [47:0] low_bin [BANKS], high_bin [BANKS];
+
   // The sweep reads the completed half for 64 cycles, and a full hop of 64
   // bins must go to the other half before writes come back, so the ports
   // never meet while the sweep reads.
-  mem_sdp #(.WIDTH(48), .DEPTH(128), .COLLISION_FREE(1'b1)) low_copy (
-    .clk   (clk),
-    .we    (accept),
-    .waddr ({write_half, in_bin}),
-    .wdata (bin_word),
-    .re    (read_run),
-    .raddr ({read_half, read_count}),
-    .rdata (low_bin)
-  );
+  for (genvar b = 0; b < BANKS; b++) begin : bin_buffers
+    logic [47:0] bin_word;
 
-  mem_sdp #(.WIDTH(48), .DEPTH(128), .COLLISION_FREE(1'b1)) high_copy (
-    .clk   (clk),
-    .we    (accept),
-    .waddr ({write_half, in_bin}),
-    .wdata (bin_word),
-    .re    (read_run),
-    .raddr ({read_half, step(~read_count)}),
-    .rdata (high_bin)
-  );
+    assign bin_word = {in_re[2*b], in_im[2*b], in_re[2*b+1], in_im[2*b+1]};
+
+    mem_sdp #(.WIDTH(48), .DEPTH(128), .COLLISION_FREE(1'b1)) low_copy (
+      .clk   (clk),
+      .we    (accept),
+      .waddr ({write_half, in_bin}),
+      .wdata (bin_word),
+      .re    (read_run),
+      .raddr ({read_half, read_count}),
+      .rdata (low_bin[b])
+    );
+
+    mem_sdp #(.WIDTH(48), .DEPTH(128), .COLLISION_FREE(1'b1)) high_copy (
+      .clk   (clk),
+      .we    (accept),
+      .waddr ({write_half, in_bin}),
+      .wdata (bin_word),
+      .re    (read_run),
+      .raddr ({read_half, step(~read_count)}),
+      .rdata (high_bin[b])
+    );
+  end
 
   // ---------------------------------------------------------------------
   // IFFT input sweep: Zs[p] from bin p and Zs[p + 64] from bin 64 - p
@@ -149,19 +153,16 @@ module synthesis_bank
       if (read_count == 6'd63) read_run <= 1'b0;
     end
 
-  // register the buffer outputs, which have no register of their own
+  // register the sweep position
   logic [5:0]  count_1, count_2;
   logic        odd_1, odd_2;
   logic        start_1;
-  logic [47:0] low_bin_2, high_bin_2;
 
   always_ff @(posedge clk) begin
-    count_1    <= read_count;
-    odd_1      <= read_odd;
-    count_2    <= count_1;
-    odd_2      <= odd_1;
-    low_bin_2  <= low_bin;
-    high_bin_2 <= high_bin;
+    count_1 <= read_count;
+    odd_1   <= read_odd;
+    count_2 <= count_1;
+    odd_2   <= odd_1;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -170,50 +171,64 @@ module synthesis_bank
 
   // scale by 2^(7 - r) and invert every bit for a flipped bin
   function automatic logic signed [19:0] restore(input logic signed [12:0] value,
-                                                 input logic [2:0] shift,
+                                                 input logic [2:0] right_shift,
                                                  input logic invert);
-    return (20'(value) <<< (3'd7 - shift)) ^ {20{invert}};
+    return (20'(value) <<< (3'd7 - right_shift)) ^ {20{invert}};
   endfunction
 
-  logic [2:0]         high_group;
-  logic [2:0]         high_unused;
-  logic               flip;
-  logic signed [12:0] lv_re_negated, hv_im_negated;
-  logic signed [19:0] lh_re, lh_im, lv_re, lv_im, hh_re, hh_im, hv_re, hv_im;
-  logic               nyquist_2;
+  logic [2:0] low_group, high_group;
+  logic [2:0] high_unused;
+  logic       flip;
+  logic       nyquist_2;
 
   // Bins p and 64 - p have the same parity
+  assign low_group = count_2[5:3];
   assign {high_group, high_unused} = step(~count_2);
   assign flip = odd_2 && count_2[0];
 
-  // Negate the V part that enters each pair as a sum, so that every pair
-  // below is a difference and the odd-hop sign change becomes an inversion
-  // of both operands, as ~a - ~b = b - a.
-  assign lv_re_negated = -13'($signed(low_bin_2[23:12]));
-  assign hv_im_negated = -13'($signed(high_bin_2[11:0]));
+  always_ff @(posedge clk) nyquist_2 <= count_2 == 6'd0;
 
-  always_ff @(posedge clk) begin
-    lh_re <= restore(13'($signed(low_bin_2[47:36])),  shift_h[count_2[5:3]], flip);
-    lh_im <= restore(13'($signed(low_bin_2[35:24])),  shift_h[count_2[5:3]], flip);
-    lv_re <= restore(lv_re_negated,                   shift_v[count_2[5:3]], flip);
-    lv_im <= restore(13'($signed(low_bin_2[11:0])),   shift_v[count_2[5:3]], flip);
-    hh_re <= restore(13'($signed(high_bin_2[47:36])), shift_h[high_group], flip);
-    hh_im <= restore(13'($signed(high_bin_2[35:24])), shift_h[high_group], flip);
-    hv_re <= restore(13'($signed(high_bin_2[23:12])), shift_v[high_group], flip);
-    hv_im <= restore(hv_im_negated,                   shift_v[high_group], flip);
-    nyquist_2 <= count_2 == 6'd0;
+  logic signed [19:0] zs_upper_re [BANKS], zs_upper_im [BANKS], zs_lower_re [BANKS], zs_lower_im [BANKS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : restore_pack
+    // register the buffer outputs, which have no register of their own
+    logic [47:0] low_bin_2, high_bin_2;
+
+    always_ff @(posedge clk) begin
+      low_bin_2  <= low_bin[b];
+      high_bin_2 <= high_bin[b];
+    end
+
+    // Negate the V part that enters each pair as a sum, so that every pair
+    // below is a difference and the odd-hop sign change becomes an inversion
+    // of both operands, as ~a - ~b = b - a.
+    logic signed [12:0] lv_re_negated, hv_im_negated;
+    logic signed [19:0] lh_re, lh_im, lv_re, lv_im, hh_re, hh_im, hv_re, hv_im;
+
+    assign lv_re_negated = -13'($signed(low_bin_2[23:12]));
+    assign hv_im_negated = -13'($signed(high_bin_2[11:0]));
+
+    always_ff @(posedge clk) begin
+      lh_re <= restore(13'($signed(low_bin_2[47:36])),  shift[2*b][low_group], flip);
+      lh_im <= restore(13'($signed(low_bin_2[35:24])),  shift[2*b][low_group], flip);
+      lv_re <= restore(lv_re_negated,                   shift[2*b+1][low_group], flip);
+      lv_im <= restore(13'($signed(low_bin_2[11:0])),   shift[2*b+1][low_group], flip);
+      hh_re <= restore(13'($signed(high_bin_2[47:36])), shift[2*b][high_group], flip);
+      hh_im <= restore(13'($signed(high_bin_2[35:24])), shift[2*b][high_group], flip);
+      hv_re <= restore(13'($signed(high_bin_2[23:12])), shift[2*b+1][high_group], flip);
+      hv_im <= restore(hv_im_negated,                   shift[2*b+1][high_group], flip);
+    end
+
+    // pack H and V with Hermitian symmetry
+    always_ff @(posedge clk) begin
+      zs_upper_re[b] <= lh_re - lv_im;
+      zs_upper_im[b] <= lh_im - lv_re;
+      zs_lower_re[b] <= nyquist_2 ? '0 : hh_re - hv_im;
+      zs_lower_im[b] <= nyquist_2 ? '0 : hv_re - hh_im;
+    end
   end
 
-  // pack H and V with Hermitian symmetry
-  logic signed [19:0] zs_upper_re, zs_upper_im, zs_lower_re, zs_lower_im;
-  logic               start_2, start_3, start_4;
-
-  always_ff @(posedge clk) begin
-    zs_upper_re <= lh_re - lv_im;
-    zs_upper_im <= lh_im - lv_re;
-    zs_lower_re <= nyquist_2 ? '0 : hh_re - hv_im;
-    zs_lower_im <= nyquist_2 ? '0 : hv_re - hh_im;
-  end
+  logic start_2, start_3, start_4;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) {start_2, start_3, start_4} <= '0;
@@ -224,9 +239,9 @@ module synthesis_bank
 
   logic                 z_valid, z_last;
   logic [5:0]           z_address;
-  logic signed [ZW-1:0] z_upper_re, z_upper_im, z_lower_re, z_lower_im;
+  logic signed [ZW-1:0] z_upper_re [BANKS], z_upper_im [BANKS], z_lower_re [BANKS], z_lower_im [BANKS];
 
-  fft_engine #(.INVERSE(1'b1), .IN_WIDTH(20), .OUT_WIDTH(ZW)) ifft (
+  fft_engine #(.INVERSE(1'b1), .IN_WIDTH(20), .OUT_WIDTH(ZW), .LANES(BANKS)) ifft (
     .clk          (clk),
     .rst_n        (rst_n),
     .in_start     (start_4),
@@ -271,48 +286,6 @@ module synthesis_bank
   logic       filter_first;
   logic [3:1] filter_older;
 
-  logic [2*ZW-1:0] now_low, back1_high, back2_low, back3_high;
-
-  mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512), .COLLISION_FREE(1'b1)) history_now (
-    .clk   (clk),
-    .we    (z_valid),
-    .waddr ({z_slot, z_address}),
-    .wdata ({z_upper_re, z_upper_im}),
-    .re    (filter_run),
-    .raddr ({filter_slot, filter_count}),
-    .rdata (now_low)
-  );
-
-  mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512), .COLLISION_FREE(1'b1)) history_back1 (
-    .clk   (clk),
-    .we    (z_valid),
-    .waddr ({z_slot, z_address}),
-    .wdata ({z_lower_re, z_lower_im}),
-    .re    (filter_run),
-    .raddr ({slot_before(filter_slot, 3'd1), filter_count}),
-    .rdata (back1_high)
-  );
-
-  mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512), .COLLISION_FREE(1'b1)) history_back2 (
-    .clk   (clk),
-    .we    (z_valid),
-    .waddr ({z_slot, z_address}),
-    .wdata ({z_upper_re, z_upper_im}),
-    .re    (filter_run),
-    .raddr ({slot_before(filter_slot, 3'd2), filter_count}),
-    .rdata (back2_low)
-  );
-
-  mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512), .COLLISION_FREE(1'b1)) history_back3 (
-    .clk   (clk),
-    .we    (z_valid),
-    .waddr ({z_slot, z_address}),
-    .wdata ({z_lower_re, z_lower_im}),
-    .re    (filter_run),
-    .raddr ({slot_before(filter_slot, 3'd3), filter_count}),
-    .rdata (back3_high)
-  );
-
   // ---------------------------------------------------------------------
   // Overlap-add filter sweep
 
@@ -349,14 +322,18 @@ module synthesis_bank
 
   localparam taps_t TAP_ROM = build_taps();
 
-  logic [71:0] taps_1;
-  logic [3:1]  older_1;
-  logic        sweep_1, first_1;
+  logic [71:0]        taps_1;
+  logic [3:1]         older_1;
+  logic               sweep_1, first_1;
+  logic signed [17:0] tap_2 [4];
 
   always_ff @(posedge clk) begin
-    taps_1       <= TAP_ROM[filter_count];
-    older_1      <= filter_older;
+    taps_1  <= TAP_ROM[filter_count];
+    older_1 <= filter_older;
   end
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 4; k++) tap_2[k] <= $signed(taps_1[72-18*(k+1) +: 18]);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) {sweep_1, first_1} <= '0;
@@ -364,22 +341,6 @@ module synthesis_bank
       sweep_1 <= filter_run;
       first_1 <= filter_run && filter_count == 6'd0 && filter_first;
     end
-
-  // register the multiplier operands, zero before the run start
-  logic signed [ZW-1:0] z_h [4], z_v [4];
-  logic signed [17:0]   tap_2 [4];
-
-  always_ff @(posedge clk) begin
-    z_h[0] <= $signed(now_low[2*ZW-1:ZW]);
-    z_v[0] <= $signed(now_low[ZW-1:0]);
-    z_h[1] <= older_1[1] ? $signed(back1_high[2*ZW-1:ZW]) : '0;
-    z_v[1] <= older_1[1] ? $signed(back1_high[ZW-1:0]) : '0;
-    z_h[2] <= older_1[2] ? $signed(back2_low[2*ZW-1:ZW]) : '0;
-    z_v[2] <= older_1[2] ? $signed(back2_low[ZW-1:0]) : '0;
-    z_h[3] <= older_1[3] ? $signed(back3_high[2*ZW-1:ZW]) : '0;
-    z_v[3] <= older_1[3] ? $signed(back3_high[ZW-1:0]) : '0;
-    for (int k = 0; k < 4; k++) tap_2[k] <= $signed(taps_1[72-18*(k+1) +: 18]);
-  end
 
   // Size the sums from the taps. No partial sum can exceed the largest
   // column of |g| times the largest IFFT output. With the present taps the
@@ -389,25 +350,7 @@ module synthesis_bank
   localparam int     ROUND_W   = $clog2((SUM_BOUND >> 25) + 2) + 1;
   localparam int     CLIP_W    = ROUND_W > 14 ? ROUND_W : 14;
 
-  // multiply
-  logic signed [SUM_W-1:0] product_h [4], product_v [4];
-
-  always_ff @(posedge clk)
-    for (int k = 0; k < 4; k++) begin
-      product_h[k] <= SUM_W'(tap_2[k]) * SUM_W'(z_h[k]);
-      product_v[k] <= SUM_W'(tap_2[k]) * SUM_W'(z_v[k]);
-    end
-
   // add the four overlapping hops, round by 25 bits and clip to 12
-  logic signed [SUM_W-1:0] pair_h [2], pair_v [2];
-
-  always_ff @(posedge clk) begin
-    pair_h[0] <= product_h[0] + product_h[1];
-    pair_h[1] <= product_h[2] + product_h[3];
-    pair_v[0] <= product_v[0] + product_v[1];
-    pair_v[1] <= product_v[2] + product_v[3];
-  end
-
   function automatic logic signed [SAMPLE_W-1:0] requantize(input logic signed [SUM_W-1:0] first,
                                                             input logic signed [SUM_W-1:0] second);
     logic signed [SUM_W-1:0]   total;
@@ -421,6 +364,88 @@ module synthesis_bank
     else                                                                         return SAMPLE_W'(value);
   endfunction
 
+  for (genvar b = 0; b < BANKS; b++) begin : filter
+    logic [2*ZW-1:0] now_low, back1_high, back2_low, back3_high;
+
+    mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512), .COLLISION_FREE(1'b1)) history_now (
+      .clk   (clk),
+      .we    (z_valid),
+      .waddr ({z_slot, z_address}),
+      .wdata ({z_upper_re[b], z_upper_im[b]}),
+      .re    (filter_run),
+      .raddr ({filter_slot, filter_count}),
+      .rdata (now_low)
+    );
+
+    mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512), .COLLISION_FREE(1'b1)) history_back1 (
+      .clk   (clk),
+      .we    (z_valid),
+      .waddr ({z_slot, z_address}),
+      .wdata ({z_lower_re[b], z_lower_im[b]}),
+      .re    (filter_run),
+      .raddr ({slot_before(filter_slot, 3'd1), filter_count}),
+      .rdata (back1_high)
+    );
+
+    mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512), .COLLISION_FREE(1'b1)) history_back2 (
+      .clk   (clk),
+      .we    (z_valid),
+      .waddr ({z_slot, z_address}),
+      .wdata ({z_upper_re[b], z_upper_im[b]}),
+      .re    (filter_run),
+      .raddr ({slot_before(filter_slot, 3'd2), filter_count}),
+      .rdata (back2_low)
+    );
+
+    mem_sdp #(.WIDTH(2 * ZW), .DEPTH(512), .COLLISION_FREE(1'b1)) history_back3 (
+      .clk   (clk),
+      .we    (z_valid),
+      .waddr ({z_slot, z_address}),
+      .wdata ({z_lower_re[b], z_lower_im[b]}),
+      .re    (filter_run),
+      .raddr ({slot_before(filter_slot, 3'd3), filter_count}),
+      .rdata (back3_high)
+    );
+
+    // register the multiplier operands, zero before the run start
+    logic signed [ZW-1:0] z_h [4], z_v [4];
+
+    always_ff @(posedge clk) begin
+      z_h[0] <= $signed(now_low[2*ZW-1:ZW]);
+      z_v[0] <= $signed(now_low[ZW-1:0]);
+      z_h[1] <= older_1[1] ? $signed(back1_high[2*ZW-1:ZW]) : '0;
+      z_v[1] <= older_1[1] ? $signed(back1_high[ZW-1:0]) : '0;
+      z_h[2] <= older_1[2] ? $signed(back2_low[2*ZW-1:ZW]) : '0;
+      z_v[2] <= older_1[2] ? $signed(back2_low[ZW-1:0]) : '0;
+      z_h[3] <= older_1[3] ? $signed(back3_high[2*ZW-1:ZW]) : '0;
+      z_v[3] <= older_1[3] ? $signed(back3_high[ZW-1:0]) : '0;
+    end
+
+    // multiply
+    logic signed [SUM_W-1:0] product_h [4], product_v [4];
+
+    always_ff @(posedge clk)
+      for (int k = 0; k < 4; k++) begin
+        product_h[k] <= SUM_W'(tap_2[k]) * SUM_W'(z_h[k]);
+        product_v[k] <= SUM_W'(tap_2[k]) * SUM_W'(z_v[k]);
+      end
+
+    // add the hops in pairs
+    logic signed [SUM_W-1:0] pair_h [2], pair_v [2];
+
+    always_ff @(posedge clk) begin
+      pair_h[0] <= product_h[0] + product_h[1];
+      pair_h[1] <= product_h[2] + product_h[3];
+      pair_v[0] <= product_v[0] + product_v[1];
+      pair_v[1] <= product_v[2] + product_v[3];
+    end
+
+    always_ff @(posedge clk) begin
+      out_sample[2*b]   <= requantize(pair_h[0], pair_h[1]);
+      out_sample[2*b+1] <= requantize(pair_v[0], pair_v[1]);
+    end
+  end
+
   localparam int FILTER_STAGES = 5;
   logic [FILTER_STAGES:2] sweep_line, first_line;
 
@@ -432,11 +457,6 @@ module synthesis_bank
       sweep_line <= {sweep_line[FILTER_STAGES-1:2], sweep_1};
       first_line <= {first_line[FILTER_STAGES-1:2], first_1};
     end
-
-  always_ff @(posedge clk) begin
-    out_h <= requantize(pair_h[0], pair_h[1]);
-    out_v <= requantize(pair_v[0], pair_v[1]);
-  end
 
   assign out_valid     = sweep_line[FILTER_STAGES];
   assign out_run_start = first_line[FILTER_STAGES];

@@ -3,31 +3,35 @@ module analysis_tb;
 
   import station_pkg::*;
 
+  localparam int BANKS = ANTENNAS;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
   always #5 clk = ~clk;
 
-  logic                       in_valid, in_run_start;
-  logic signed [SAMPLE_W-1:0] in_h, in_v;
-  logic [GROUPS-1:0][3:0]     shift_h, shift_v;
-  logic                       out_valid, out_run_start, out_hop_first, out_settled;
-  logic [5:0]                 out_bin, out_hop;
-  logic signed [11:0]         out_h_re, out_h_im, out_v_re, out_v_im;
-  logic                       out_h_bad, out_v_bad;
+  logic                                in_valid, in_run_start;
+  logic [2*BANKS-1:0][SAMPLE_W-1:0]    in_sample;
+  logic [2*BANKS-1:0][GROUPS-1:0][3:0] shift;
+  logic                                out_valid, out_run_start, out_hop_first, out_settled;
+  logic [5:0]                          out_bin, out_hop;
+  logic [2*BANKS-1:0][11:0]            out_re, out_im;
+  logic [2*BANKS-1:0]                  out_bad;
 
-  analysis_bank dut (.*);
+  analysis_bank #(.BANKS(BANKS)) dut (.*);
 
   int in_file, out_file, status, cycles;
-  int valid, first, h, v;
+  int valid, first, value;
   string in_name, out_name;
 
-  // record every bin
+  // record every bin, the tags and then each bank's H and V
   always @(posedge clk)
-    if (out_valid)
-      $fwrite(out_file, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n",
-              out_run_start, out_hop_first, out_settled, out_hop, out_bin,
-              out_h_re, out_h_im, out_h_bad, out_v_re, out_v_im, out_v_bad);
+    if (out_valid) begin
+      $fwrite(out_file, "%0d %0d %0d %0d %0d", out_run_start, out_hop_first, out_settled, out_hop, out_bin);
+      for (int c = 0; c < 2 * BANKS; c++)
+        $fwrite(out_file, " %0d %0d %0d", $signed(out_re[c]), $signed(out_im[c]), out_bad[c]);
+      $fwrite(out_file, "\n");
+    end
 
   // replay the stimulus, one line per cycle
   initial begin
@@ -36,26 +40,26 @@ module analysis_tb;
     in_file = $fopen(in_name, "r");
     out_file = $fopen(out_name, "w");
     if (in_file == 0 || out_file == 0) $fatal(1, "cannot open vector files");
-    for (int g = 0; g < GROUPS; g++) begin
-      status = $fscanf(in_file, "%d", h);
-      shift_h[g] = 4'(h);
-    end
-    for (int g = 0; g < GROUPS; g++) begin
-      status = $fscanf(in_file, "%d", v);
-      shift_v[g] = 4'(v);
-    end
+    for (int c = 0; c < 2 * BANKS; c++)
+      for (int g = 0; g < GROUPS; g++) begin
+        status = $fscanf(in_file, "%d", value);
+        shift[c][g] = 4'(value);
+      end
     status = $fscanf(in_file, "%d", cycles);
-    {in_valid, in_run_start, in_h, in_v} = '0;
+    {in_valid, in_run_start, in_sample} = '0;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
     for (int c = 0; c < cycles; c++) begin
-      status = $fscanf(in_file, "%d %d %d %d", valid, first, h, v);
-      if (status != 4) $fatal(1, "short stimulus at cycle %0d", c);
+      status = $fscanf(in_file, "%d %d", valid, first);
+      if (status != 2) $fatal(1, "short stimulus at cycle %0d", c);
+      for (int s = 0; s < 2 * BANKS; s++) begin
+        status = $fscanf(in_file, "%d", value);
+        if (status != 1) $fatal(1, "short stimulus at cycle %0d", c);
+        in_sample[s] <= SAMPLE_W'(value);
+      end
       in_valid     <= valid[0];
       in_run_start <= first[0];
-      in_h         <= SAMPLE_W'(h);
-      in_v         <= SAMPLE_W'(v);
       @(posedge clk);
     end
     in_valid <= 1'b0;

@@ -9,3 +9,5 @@ lint_off -rule UNUSEDSIGNAL -file "*synthesis_bank.sv" -match "*in_hop_first*"
 lint_off -rule UNUSEDSIGNAL -file "*synthesis_bank.sv" -match "*in_hop*"
 // An EVEN kernel multiplier selects one product and never subtracts
 lint_off -rule UNUSEDSIGNAL -file "*fft_k16_multiplier.sv" -match "*subtract_*"
+// Only the forward kernel multiplier selects a constant for its block
+lint_off -rule UNUSEDSIGNAL -file "*fft_k16_multiplier.sv" -match "*constant1*"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Drive the FFT engine testbench with random and edge frames and compare
-every output point with the two-pass reference."""
+"""Drive the FFT engine testbench with random and edge frames, a different
+frame on each lane, and compare every output point with the two-pass
+reference."""
 
 import math
 import random
@@ -8,6 +9,8 @@ import subprocess
 import sys
 
 from fft_reference import fft128
+
+LANES = 4
 
 
 def sign(value, zero):
@@ -43,35 +46,41 @@ def main():
     gaps = [0 if f % 3 else rng.randint(0, 90) for f in range(len(frames))]
     in_name = f"{workdir}/engine_in.txt"
     out_name = f"{workdir}/engine_out.txt"
+    # lane l takes frame f + l, so every lane sees different data
+    lane_frames = [[frames[(f + l) % len(frames)] for l in range(LANES)] for f in range(len(frames))]
     with open(in_name, "w") as handle:
         handle.write(f"{len(frames)}\n")
-        for pts, gap in zip(frames, gaps):
+        for f, gap in enumerate(gaps):
             handle.write(f"{gap}\n")
             for p in range(64):
-                handle.write(f"{pts[p][0]} {pts[p][1]} {pts[p + 64][0]} {pts[p + 64][1]}\n")
-    print(f"fft engine: {len(frames)} frames, inverse={int(inverse)}", flush=True)
+                for pts in lane_frames[f]:
+                    handle.write(f"{pts[p][0]} {pts[p][1]} {pts[p + 64][0]} {pts[p + 64][1]}\n")
+    print(f"fft engine: {len(frames)} frames on {LANES} lanes, inverse={int(inverse)}", flush=True)
     subprocess.run([binary, f"+in={in_name}", f"+out={out_name}"], check=True,
                    stdout=subprocess.DEVNULL)
     rows = [list(map(int, line.split())) for line in open(out_name)]
     passed = failed = 0
-    if len(rows) != 64 * len(frames):
-        print(f"FAIL: {len(rows)} output points, expected {64 * len(frames)}")
+    if len(rows) != 64 * LANES * len(frames):
+        print(f"FAIL: {len(rows)} output points, expected {64 * LANES * len(frames)}")
         failed += 1
-    for f, pts in enumerate(frames):
-        want = fft128(pts, inverse)
-        bad = 0
-        for row in rows[64 * f:64 * f + 64]:
-            last, addr, ur, ui, lr, li = row
-            if (ur, ui) != want[addr] or (lr, li) != want[addr + 64]:
-                bad += 1
-                if bad <= 3:
-                    print(f"  frame {f} address {addr}: got {(ur, ui)} {(lr, li)}, "
-                          f"want {want[addr]} {want[addr + 64]}")
-        if bad:
-            failed += 1
-            print(f"FAIL frame {f}: {bad} of 64 output pairs differ")
-        else:
-            passed += 1
+    for f in range(len(frames)):
+        for lane, pts in enumerate(lane_frames[f]):
+            want = fft128(pts, inverse)
+            bad = 0
+            for row in rows[64 * LANES * f:64 * LANES * (f + 1)]:
+                index, last, addr, ur, ui, lr, li = row
+                if index != lane:
+                    continue
+                if (ur, ui) != want[addr] or (lr, li) != want[addr + 64]:
+                    bad += 1
+                    if bad <= 3:
+                        print(f"  frame {f} lane {lane} address {addr}: got {(ur, ui)} {(lr, li)}, "
+                              f"want {want[addr]} {want[addr + 64]}")
+            if bad:
+                failed += 1
+                print(f"FAIL frame {f} lane {lane}: {bad} of 64 output pairs differ")
+            else:
+                passed += 1
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

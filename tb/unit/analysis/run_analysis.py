@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Analysis bank test: write stimulus cases, run the Verilator testbench and
-compare every bin with the reference, bit for bit."""
+"""Analysis bank test: write stimulus cases for the four banks, each bank with
+its own samples and shifts, run the Verilator testbench and compare every
+bin of every bank with the reference, bit for bit."""
 
 import argparse
 import math
@@ -12,6 +13,7 @@ import bank_reference
 import model_check
 
 FULL = 2047
+BANKS = 4
 
 
 def tone(bin_number, phase, count):
@@ -50,18 +52,33 @@ def make_cases(rng):
     return cases
 
 
+def bank_case(case, bank):
+    """Bank 0 takes the case as written. The others take the polarizations
+    swapped, the samples reversed or negated, and the shifts rotated, so
+    that every bank sees different data in the same runs."""
+    name, shift_h, shift_v, runs, gap = case
+    turn = lambda shifts: shifts[bank:] + shifts[:bank]
+    negate = lambda samples: [min(-x, 2047) for x in samples]
+    pick = [lambda h, v: (h, v), lambda h, v: (v, h),
+            lambda h, v: (h[::-1], v[::-1]), lambda h, v: (negate(v), negate(h))][bank]
+    return (name, turn(shift_h), turn(shift_v), [pick(h, v) for h, v in runs], gap)
+
+
 def write_stimulus(path, case, rng):
     name, shift_h, shift_v, runs, gap = case
+    banks = [bank_case(case, b) for b in range(BANKS)]
     lines = []
-    for h, v in runs:
+    for r, (h, v) in enumerate(runs):
         for n in range(len(h)):
             while rng.random() < gap:
-                lines.append(f"0 0 {rng.randint(-2048, 2047)} 0")
-            lines.append(f"1 {int(n == 0)} {h[n]} {v[n]}")
-        lines.extend(["0 0 0 0"] * rng.randint(0, 40))
+                lines.append("0 0 " + " ".join(str(rng.randint(-2048, 2047)) for _ in range(2 * BANKS)))
+            samples = [x for bank in banks for x in (bank[3][r][0][n], bank[3][r][1][n])]
+            lines.append(f"1 {int(n == 0)} " + " ".join(map(str, samples)))
+        lines.extend(["0 0 " + " ".join(["0"] * 2 * BANKS)] * rng.randint(0, 40))
     with open(path, "w") as handle:
-        handle.write(" ".join(map(str, shift_h)) + "\n")
-        handle.write(" ".join(map(str, shift_v)) + "\n")
+        for bank in banks:
+            handle.write(" ".join(map(str, bank[1])) + "\n")
+            handle.write(" ".join(map(str, bank[2])) + "\n")
         handle.write(f"{len(lines)}\n")
         handle.write("\n".join(lines) + "\n")
 
@@ -84,6 +101,11 @@ def model_rows(case):
     return rows
 
 
+def bank_rows(got, bank):
+    """Split one bank's columns from the testbench rows."""
+    return [row[:5] + row[5 + 6 * bank:11 + 6 * bank] for row in got]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("binary")
@@ -104,30 +126,34 @@ def main():
             print(f"FAIL {case[0]}: testbench exit {result.returncode}: {result.stderr[-300:]}")
             failed += 1
             continue
-        got = [tuple(int(f) for f in line.split()) for line in open(out)]
-        want = expected_rows(case, taps)
-        bad = [i for i in range(min(len(got), len(want))) if got[i] != want[i]]
-        settled = sum(1 for w in want if w[2])
-        if len(got) != len(want) or bad:
-            failed += 1
-            print(f"FAIL {case[0]}: {len(got)} bins, expected {len(want)}, {len(bad)} differ")
-            for i in bad[:4]:
-                print(f"  bin row {i}: got {got[i]}\n  {'':>{len(str(i)) + 9}}want {want[i]}")
-        else:
-            passed += 1
-            print(f"ok   {case[0]}: {len(want)} bins ({settled} settled) match", flush=True)
-        model = model_rows(case)
-        rtl = [(g[3],) + tuple(g[4:]) for g in got]
-        differ = [i for i in range(min(len(rtl), len(model))) if rtl[i] != model[i]]
-        if len(rtl) != len(model) or differ:
-            failed += 1
-            print(f"FAIL {case[0]}: {len(rtl)} bins, model has {len(model)}, "
-                  f"{len(differ)} differ from the model")
-            for i in differ[:4]:
-                print(f"  bin row {i}: rtl {rtl[i]}, model {model[i]}")
-        else:
-            passed += 1
-            print(f"ok   {case[0]}: {len(model)} bins ({settled} settled) match the model", flush=True)
+        rows = [tuple(int(f) for f in line.split()) for line in open(out)]
+        for b in range(BANKS):
+            label = f"{case[0]}, bank {b}"
+            bank = bank_case(case, b)
+            got = bank_rows(rows, b)
+            want = expected_rows(bank, taps)
+            bad = [i for i in range(min(len(got), len(want))) if got[i] != want[i]]
+            settled = sum(1 for w in want if w[2])
+            if len(got) != len(want) or bad:
+                failed += 1
+                print(f"FAIL {label}: {len(got)} bins, expected {len(want)}, {len(bad)} differ")
+                for i in bad[:4]:
+                    print(f"  bin row {i}: got {got[i]}\n  {'':>{len(str(i)) + 9}}want {want[i]}")
+            else:
+                passed += 1
+                print(f"ok   {label}: {len(want)} bins ({settled} settled) match", flush=True)
+            model = model_rows(bank)
+            rtl = [(g[3],) + tuple(g[4:]) for g in got]
+            differ = [i for i in range(min(len(rtl), len(model))) if rtl[i] != model[i]]
+            if len(rtl) != len(model) or differ:
+                failed += 1
+                print(f"FAIL {label}: {len(rtl)} bins, model has {len(model)}, "
+                      f"{len(differ)} differ from the model")
+                for i in differ[:4]:
+                    print(f"  bin row {i}: rtl {rtl[i]}, model {model[i]}")
+            else:
+                passed += 1
+                print(f"ok   {label}: {len(model)} bins ({settled} settled) match the model", flush=True)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

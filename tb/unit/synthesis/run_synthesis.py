@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Synthesis bank test: write bin-stream cases, run the Verilator testbench
-and compare every sample with the reference, bit for bit."""
+"""Synthesis bank test: write bin-stream cases for the four banks, each bank
+with its own bins and shifts, run the Verilator testbench and compare every
+sample of every bank with the reference, bit for bit."""
 
 import argparse
 import os
@@ -11,6 +12,8 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "analysis"))
 import bank_reference  # noqa: E402
 import model_check  # noqa: E402
+
+BANKS = 4
 
 
 def make_cases(rng):
@@ -40,19 +43,38 @@ def make_cases(rng):
     return cases
 
 
+def bank_case(case, bank):
+    """Bank 0 takes the case as written. The others take the polarizations
+    swapped, the bins negated or the hops reversed, and the shifts rotated,
+    so that every bank sees different bins in the same runs."""
+    name, shift_h, shift_v, runs, gap = case
+    turn = lambda shifts: shifts[bank:] + shifts[:bank]
+    if bank == 1:
+        runs = [[[(vr, vi, hr, hi) for hr, hi, vr, vi in bins] for bins in hops] for hops in runs]
+    elif bank == 2:
+        runs = [[[tuple(-x for x in b) for b in bins] for bins in hops] for hops in runs]
+    elif bank == 3:
+        runs = [hops[::-1] for hops in runs]
+    return (name, turn(shift_h), turn(shift_v), runs, gap)
+
+
 def write_stimulus(path, case, rng):
     name, shift_h, shift_v, runs, gap = case
+    banks = [bank_case(case, b) for b in range(BANKS)]
+    idle = " ".join(["0"] * (4 + 4 * BANKS))
     lines = []
-    for hops in runs:
-        for m, bins in enumerate(hops):
-            for k, (hr, hi, vr, vi) in enumerate(bins):
+    for r, hops in enumerate(runs):
+        for m in range(len(hops)):
+            for k in range(64):
                 while rng.random() < gap:
-                    lines.append("0 0 0 0 0 0 0 0")
-                lines.append(f"1 {int(m == 0 and k == 0)} {k} {m % 64} {hr} {hi} {vr} {vi}")
-        lines.extend(["0 0 0 0 0 0 0 0"] * rng.randint(0, 40))
+                    lines.append(idle)
+                parts = [x for bank in banks for x in bank[3][r][m][k]]
+                lines.append(f"1 {int(m == 0 and k == 0)} {k} {m % 64} " + " ".join(map(str, parts)))
+        lines.extend([idle] * rng.randint(0, 40))
     with open(path, "w") as handle:
-        handle.write(" ".join(map(str, shift_h)) + "\n")
-        handle.write(" ".join(map(str, shift_v)) + "\n")
+        for bank in banks:
+            handle.write(" ".join(map(str, bank[1])) + "\n")
+            handle.write(" ".join(map(str, bank[2])) + "\n")
         handle.write(f"{len(lines)}\n")
         handle.write("\n".join(lines) + "\n")
 
@@ -86,33 +108,37 @@ def main():
             print(f"FAIL {case[0]}: testbench exit {result.returncode}: {result.stderr[-300:]}")
             failed += 1
             continue
-        got = [tuple(int(f) for f in line.split()) for line in open(out)]
-        want = expected_rows(case, taps)
-        bad = [i for i in range(min(len(got), len(want))) if got[i] != want[i]]
-        if len(got) != len(want) or bad:
-            failed += 1
-            print(f"FAIL {case[0]}: {len(got)} samples, expected {len(want)}, {len(bad)} differ")
-            for i in bad[:4]:
-                print(f"  sample {i}: got {got[i]}, want {want[i]}")
-        else:
-            passed += 1
-            print(f"ok   {case[0]}: {len(want)} samples match", flush=True)
-        model = []
-        for hops in case[3]:
-            model += [(int(n == 0),) + row[1:] for n, row in
-                      enumerate(model_check.synthesis_rows(hops, case[1], case[2]))]
-        rtl = got
-        settled = sum(max(0, 64 * len(hops) - model_check.SETTLED_SAMPLE) for hops in case[3])
-        differ = [i for i in range(min(len(rtl), len(model))) if rtl[i] != model[i]]
-        if len(rtl) != len(model) or differ:
-            failed += 1
-            print(f"FAIL {case[0]}: {len(rtl)} samples, model has {len(model)}, "
-                  f"{len(differ)} differ from the model")
-            for i in differ[:4]:
-                print(f"  sample {i}: rtl {rtl[i]}, model {model[i]}")
-        else:
-            passed += 1
-            print(f"ok   {case[0]}: {len(model)} samples ({settled} settled) match the model", flush=True)
+        rows = [tuple(int(f) for f in line.split()) for line in open(out)]
+        for b in range(BANKS):
+            label = f"{case[0]}, bank {b}"
+            bank = bank_case(case, b)
+            got = [row[:1] + row[1 + 2 * b:3 + 2 * b] for row in rows]
+            want = expected_rows(bank, taps)
+            bad = [i for i in range(min(len(got), len(want))) if got[i] != want[i]]
+            if len(got) != len(want) or bad:
+                failed += 1
+                print(f"FAIL {label}: {len(got)} samples, expected {len(want)}, {len(bad)} differ")
+                for i in bad[:4]:
+                    print(f"  sample {i}: got {got[i]}, want {want[i]}")
+            else:
+                passed += 1
+                print(f"ok   {label}: {len(want)} samples match", flush=True)
+            model = []
+            for hops in bank[3]:
+                model += [(int(n == 0),) + row[1:] for n, row in
+                          enumerate(model_check.synthesis_rows(hops, bank[1], bank[2]))]
+            rtl = got
+            settled = sum(max(0, 64 * len(hops) - model_check.SETTLED_SAMPLE) for hops in bank[3])
+            differ = [i for i in range(min(len(rtl), len(model))) if rtl[i] != model[i]]
+            if len(rtl) != len(model) or differ:
+                failed += 1
+                print(f"FAIL {label}: {len(rtl)} samples, model has {len(model)}, "
+                      f"{len(differ)} differ from the model")
+                for i in differ[:4]:
+                    print(f"  sample {i}: rtl {rtl[i]}, model {model[i]}")
+            else:
+                passed += 1
+                print(f"ok   {label}: {len(model)} samples ({settled} settled) match the model", flush=True)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
