@@ -274,7 +274,7 @@ FFT
   one product of each kernel, and the inverse second pass both products
   of ``11585``, from a multiplier. The twiddles use two three-multiplier
   complex products. ``T[0] = 2^16`` and ``T[32] = -j 2^16`` go through
-  them too, as ``2^16`` and a quarter turn, and return the data exactly.
+  them too and return the data exactly.
   Every other twiddle part fits 17 bits. The first pass output fits 17
   bits and the output ``Z`` fits 20 bits (derived below).
 
@@ -427,6 +427,53 @@ Alignment
   reproduces ``x[s]`` within the round-trip ripple and alias level derived
   below. Cleaned sample ``s`` of a run is settled for ``s >= 192`` counted
   from the run start.
+
+Bank groups
+-----------
+
+The four analysis banks form one group, and so do the four synthesis
+banks. A group has one sequencer and four data lanes, one per antenna,
+which run in lockstep. The sequencer holds the input and bin ping-pong
+control, the filter and bin sweeps, the hop facts, the FFT frame counters
+with the kernel and twiddle indices, and the delay-line pointers. Each
+group also has one tap ROM and two twiddle tables, one for each of the two
+points that its FFT takes per cycle, and a group gives one set of tags
+with its bins or samples. Every lane gives the output of a separate bank,
+with the same arithmetic and latency.
+
+Each twiddle table holds, for every frame phase, both parts of the
+twiddle that its point needs at that phase, including the quarter turns,
+so the twiddle products need no turn after rounding. The sums of the
+parts that the three-multiplier product takes are formed once per group.
+
+The analysis group takes its samples on one valid qualifier and run
+marker, so its lanes cannot leave step. The synthesis group takes its
+tags from the flagger of channel 0. With one flagger per antenna
+(``FLAGGER_LANES`` of 2), the flaggers must give the same tags, and a
+simulation check in ``station_core`` stops a run in which any channel's
+flagger tags differ from channel 0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory per group
+     - Analysis
+     - Synthesis
+   * - Tap ROM, 64 x 72 bits
+     - 2 DP16KD
+     - 2 DP16KD
+   * - Twiddle tables, two of 64 x 36 bits
+     - 2 DP16KD
+     - 2 DP16KD
+   * - Data memories per lane
+     - 5 DP16KD
+     - 8 DP16KD
+   * - Stage B delay lines, 36 of 42 bits per line
+     - distributed
+     - 2 DP16KD per lane
+   * - Total
+     - 24 DP16KD
+     - 44 DP16KD
 
 Envelope beamformer
 -------------------

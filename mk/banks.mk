@@ -10,7 +10,7 @@ BANKS_VLT  := tb/unit/analysis/banks.vlt
 BANKS_SIM  := $(VERILATOR) --binary -O2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY
 
 .PHONY: test-banks lint-banks ooc-banks ooc-analysis-group ooc-synthesis-group test-banks-engine \
-        test-banks-analysis test-banks-synthesis test-banks-dsp
+        test-banks-analysis test-banks-synthesis test-banks-dsp test-banks-lockstep
 
 TEST_TARGETS += test-banks
 LINT_TARGETS += lint-banks
@@ -60,3 +60,25 @@ ooc-synthesis-group: $(BANKS_FPGA) rtl/core/synthesis_bank.sv
 	scripts/ooc.sh synthesis_bank 80 $(BANKS_DIR)/ooc-synthesis-$(OOC_SEED) $^ -- $(OOC_SEED)
 
 ooc-banks: ooc-analysis-group ooc-synthesis-group
+
+# The lockstep check in station_core is seen to stop the core-level bench
+# when one channel's flagger tags are altered in a copy of the core.
+BANKS_STEP := $(BANKS_DIR)/lockstep
+
+test-banks-lockstep: $(RTL_PKG) $(RTL_WRAP) $(RTL_CORE) tb/top/tb_core.sv
+	@mkdir -p $(BANKS_STEP)
+	sed 's/assign kept_hop\[c\]       = kept_hop\[FIRST\];/assign kept_hop[c]       = kept_hop[FIRST] ^ 6'"'"'(c == 5);/' \
+	  rtl/core/station_core.sv > $(BANKS_STEP)/station_core.sv
+	@if cmp -s rtl/core/station_core.sv $(BANKS_STEP)/station_core.sv; then \
+	  echo "test-banks-lockstep: the altered copy is unchanged, the mutation no longer applies"; exit 1; fi
+	verilator $(TOP_VFLAGS) --top-module tb_core -Mdir $(BANKS_STEP)/obj -o Vtb_core \
+	  $(RTL_PKG) $(RTL_WRAP) $(filter-out rtl/core/station_core.sv,$(RTL_CORE)) $(BANKS_STEP)/station_core.sv \
+	  tb/top/tb_core.sv > $(BANKS_STEP)/verilate.log 2>&1 || { tail -30 $(BANKS_STEP)/verilate.log; exit 1; }
+	@rc=0; PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model:tb/top $(PYTHON) tb/top/run_core.py \
+	  --binary $(BANKS_STEP)/obj/Vtb_core --work $(BANKS_STEP)/run > $(BANKS_STEP)/run.log 2>&1 || rc=$$?; \
+	grep -h "left step" $(BANKS_STEP)/run/*/*.log 2>/dev/null | head -2; \
+	if [ $$rc -ne 0 ] && grep -qs "flagger tags of channel 5 left step with channel 0" $(BANKS_STEP)/run/*/*; then \
+	  echo "test-banks-lockstep: the check stops a run whose tags leave step, as it must"; \
+	else echo "test-banks-lockstep: the check did not stop a run whose tags leave step (exit $$rc)"; exit 1; fi
+
+FULL_TARGETS += test-banks-lockstep

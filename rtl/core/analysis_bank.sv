@@ -464,12 +464,14 @@ module analysis_bank
     return upper != '0 && upper != '1;
   endfunction
 
-  // take Z[k] alone for bin 0, and flip odd bins of odd hops
-  logic nyquist_1, flip_2;
+  // Take Z[k] alone for bin 0, and flip odd bins of odd hops. The bin 0
+  // test is registered, because it selects in every bank.
+  logic bin_zero_2, flip_2;
 
-  assign nyquist_1 = bin_tag[2].bin == 6'd0;
-
-  always_ff @(posedge clk) flip_2 <= bin_tag[2].bin[0] && bin_tag[2].info.hop[0];
+  always_ff @(posedge clk) begin
+    bin_zero_2 <= bin_tag[1].bin == 6'd0;
+    flip_2     <= bin_tag[2].bin[0] && bin_tag[2].info.hop[0];
+  end
 
   for (genvar b = 0; b < BANKS; b++) begin : separation
     // register the bank outputs, which have no register of their own
@@ -487,8 +489,8 @@ module analysis_bank
 
     assign zk_re = $signed(low_word_2[39:20]);
     assign zk_im = $signed(low_word_2[19:0]);
-    assign zm_re = nyquist_1 ? zk_re : $signed(high_word_2[39:20]);
-    assign zm_im = nyquist_1 ? zk_im : $signed(high_word_2[19:0]);
+    assign zm_re = bin_zero_2 ? zk_re : $signed(high_word_2[39:20]);
+    assign zm_im = bin_zero_2 ? zk_im : $signed(high_word_2[19:0]);
 
     always_ff @(posedge clk) begin
       h_re_2 <= 22'(zk_re) + 22'(zm_re);
