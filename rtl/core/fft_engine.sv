@@ -45,14 +45,17 @@ module fft_engine #(
 
   // Stage input times after the frame start. A butterfly adds its depth
   // plus one cycle and a kernel multiplier three. Only the inverse has the
-  // clip registers after each pass.
+  // clip register after the second pass. Its first-pass clip feeds the
+  // twiddle input registers directly, and its twiddle products take that
+  // cycle as a second register instead, because the product registers of
+  // four lanes sit apart from their multipliers.
   localparam int CLIP = INVERSE ? 1 : 0;
   localparam int AT_B  = 1;
   localparam int AT_C  = AT_B + 32 + 1;
   localparam int AT_D  = AT_C + 3;
   localparam int AT_E  = AT_D + 16 + 1;
-  localparam int AT_TW = AT_E + 8 + 1 + CLIP;
-  localparam int AT_F  = AT_TW + 3;
+  localparam int AT_TW = AT_E + 8 + 1;
+  localparam int AT_F  = AT_TW + 3 + CLIP;
   localparam int AT_W8 = AT_F + 4 + 1;
   localparam int AT_G  = AT_W8 + 3;
   localparam int AT_H  = AT_G + 2 + 1;
@@ -259,12 +262,12 @@ module fft_engine #(
       else            return 17'(value);
     endfunction
 
-    always_ff @(posedge clk)
+    always_comb
       for (int l = 0; l < LANES; l++) begin
-        r_upper_re[l] <= clip(y_upper_re[l]);
-        r_upper_im[l] <= clip(y_upper_im[l]);
-        r_lower_re[l] <= clip(y_lower_re[l]);
-        r_lower_im[l] <= clip(y_lower_im[l]);
+        r_upper_re[l] = clip(y_upper_re[l]);
+        r_upper_im[l] = clip(y_upper_im[l]);
+        r_lower_re[l] = clip(y_lower_re[l]);
+        r_lower_im[l] = clip(y_lower_im[l]);
       end
   end else begin : exact_first
     for (genvar l = 0; l < LANES; l++) begin : lane
@@ -278,7 +281,7 @@ module fft_engine #(
   // twiddle T[n2 k1]
   logic signed [16:0] t_upper_re [LANES], t_upper_im [LANES], t_lower_re [LANES], t_lower_im [LANES];
 
-  fft_twiddle #(.LANE(1'b0), .INVERSE(INVERSE), .LANES(LANES)) twiddle_upper (
+  fft_twiddle #(.LANE(1'b0), .INVERSE(INVERSE), .LANES(LANES), .PRODUCT_STAGES(1 + CLIP)) twiddle_upper (
     .clk        (clk),
     .next_phase (phase[TW]),
     .in_re      (r_upper_re),
@@ -287,7 +290,7 @@ module fft_engine #(
     .out_im     (t_upper_im)
   );
 
-  fft_twiddle #(.LANE(1'b1), .INVERSE(INVERSE), .LANES(LANES)) twiddle_lower (
+  fft_twiddle #(.LANE(1'b1), .INVERSE(INVERSE), .LANES(LANES), .PRODUCT_STAGES(1 + CLIP)) twiddle_lower (
     .clk        (clk),
     .next_phase (phase[TW]),
     .in_re      (r_lower_re),

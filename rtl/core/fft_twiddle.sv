@@ -4,7 +4,8 @@ module fft_twiddle
 #(
   parameter bit LANE    = 1'b0,
   parameter bit INVERSE = 1'b0,
-  parameter int LANES   = 1
+  parameter int LANES   = 1,
+  parameter int PRODUCT_STAGES = 1
 ) (
   input  logic               clk,
   input  logic [5:0]         next_phase,
@@ -70,12 +71,14 @@ module fft_twiddle
 
     // multiply
     logic signed [33:0] k1_product, k2_product, k3_product;
+    logic [PRODUCT_STAGES-1:0][2:0][33:0] product_line;
 
     always_ff @(posedge clk) begin
-      k1_product <= 34'(c1) * 34'(sum1);
-      k2_product <= 34'(a1) * 34'(dmc1);
-      k3_product <= 34'(b1) * 34'(cpd1);
+      product_line[0] <= {34'(c1) * 34'(sum1), 34'(a1) * 34'(dmc1), 34'(b1) * 34'(cpd1)};
+      for (int k = 1; k < PRODUCT_STAGES; k++) product_line[k] <= product_line[k-1];
     end
+
+    assign {k1_product, k2_product, k3_product} = product_line[PRODUCT_STAGES-1];
 
     // Add the partial products modulo 2^34, which holds |Y T| < 2^33
     // exactly.
