@@ -22,16 +22,21 @@ module analysis_tb;
 
   int in_file, out_file, status, cycles;
   int valid, first, value;
+  int cycle = 0;
   string in_name, out_name;
 
-  // record every bin, the tags and then each bank's H and V
-  always @(posedge clk)
+  // Record every bin with its clock edge, the tags and then each bank's H
+  // and V. Stimulus line c is taken on edge c + 5.
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
     if (out_valid) begin
-      $fwrite(out_file, "%0d %0d %0d %0d %0d", out_run_start, out_hop_first, out_settled, out_hop, out_bin);
+      $fwrite(out_file, "%0d %0d %0d %0d %0d %0d", cycle, out_run_start, out_hop_first, out_settled,
+              out_hop, out_bin);
       for (int c = 0; c < 2 * BANKS; c++)
         $fwrite(out_file, " %0d %0d %0d", $signed(out_re[c]), $signed(out_im[c]), out_bad[c]);
       $fwrite(out_file, "\n");
     end
+  end
 
   // replay the stimulus, one line per cycle
   initial begin

@@ -14,6 +14,10 @@ import model_check
 
 FULL = 2047
 BANKS = 4
+# bin 0 of a hop leaves this many clock edges after the hop's last sample is taken
+LATENCY = 154
+# the testbench takes stimulus line c on clock edge c + FIRST_EDGE
+FIRST_EDGE = 5
 
 
 def tone(bin_number, phase, count):
@@ -68,12 +72,15 @@ def write_stimulus(path, case, rng):
     name, shift_h, shift_v, runs, gap = case
     banks = [bank_case(case, b) for b in range(BANKS)]
     lines = []
+    hop_ends = []
     for r, (h, v) in enumerate(runs):
         for n in range(len(h)):
             while rng.random() < gap:
                 lines.append("0 0 " + " ".join(str(rng.randint(-2048, 2047)) for _ in range(2 * BANKS)))
             samples = [x for bank in banks for x in (bank[3][r][0][n], bank[3][r][1][n])]
             lines.append(f"1 {int(n == 0)} " + " ".join(map(str, samples)))
+            if n % 64 == 63:
+                hop_ends.append(FIRST_EDGE + len(lines) - 1)
         lines.extend(["0 0 " + " ".join(["0"] * 2 * BANKS)] * rng.randint(0, 40))
     with open(path, "w") as handle:
         for bank in banks:
@@ -81,6 +88,7 @@ def write_stimulus(path, case, rng):
             handle.write(" ".join(map(str, bank[2])) + "\n")
         handle.write(f"{len(lines)}\n")
         handle.write("\n".join(lines) + "\n")
+    return hop_ends
 
 
 def expected_rows(case, taps):
@@ -118,7 +126,7 @@ def main():
     for index, case in enumerate(make_cases(rng)):
         stim = f"{args.workdir}/analysis_case{index}.txt"
         out = f"{args.workdir}/analysis_case{index}.out"
-        write_stimulus(stim, case, rng)
+        hop_ends = write_stimulus(stim, case, rng)
         print(f"analysis: case '{case[0]}' running", flush=True)
         result = subprocess.run([args.binary, f"+in={stim}", f"+out={out}"],
                                 stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True)
@@ -126,7 +134,18 @@ def main():
             print(f"FAIL {case[0]}: testbench exit {result.returncode}: {result.stderr[-300:]}")
             failed += 1
             continue
-        rows = [tuple(int(f) for f in line.split()) for line in open(out)]
+        timed = [tuple(int(f) for f in line.split()) for line in open(out)]
+        rows = [row[1:] for row in timed]
+        firsts = [row[0] for row in timed if row[2]]
+        late = [edge - end for edge, end in zip(firsts, hop_ends) if edge - end != LATENCY]
+        if len(firsts) != len(hop_ends) or late:
+            failed += 1
+            print(f"FAIL {case[0]}: {len(firsts)} hops out of {len(hop_ends)}, "
+                  f"{len(late)} not {LATENCY} edges after their last sample {late[:4]}")
+        else:
+            passed += 1
+            print(f"ok   {case[0]}: every hop's bin 0 leaves {LATENCY} edges after its last sample",
+                  flush=True)
         for b in range(BANKS):
             label = f"{case[0]}, bank {b}"
             bank = bank_case(case, b)

@@ -14,6 +14,10 @@ import bank_reference  # noqa: E402
 import model_check  # noqa: E402
 
 BANKS = 4
+# the first sample of a hop leaves this many clock edges after the hop's bin 63 is taken
+LATENCY = 155
+# the testbench takes stimulus line c on clock edge c + FIRST_EDGE
+FIRST_EDGE = 5
 
 
 def make_cases(rng):
@@ -63,6 +67,7 @@ def write_stimulus(path, case, rng):
     banks = [bank_case(case, b) for b in range(BANKS)]
     idle = " ".join(["0"] * (4 + 4 * BANKS))
     lines = []
+    hop_ends = []
     for r, hops in enumerate(runs):
         for m in range(len(hops)):
             for k in range(64):
@@ -70,6 +75,7 @@ def write_stimulus(path, case, rng):
                     lines.append(idle)
                 parts = [x for bank in banks for x in bank[3][r][m][k]]
                 lines.append(f"1 {int(m == 0 and k == 0)} {k} {m % 64} " + " ".join(map(str, parts)))
+            hop_ends.append(FIRST_EDGE + len(lines) - 1)
         lines.extend([idle] * rng.randint(0, 40))
     with open(path, "w") as handle:
         for bank in banks:
@@ -77,6 +83,7 @@ def write_stimulus(path, case, rng):
             handle.write(" ".join(map(str, bank[2])) + "\n")
         handle.write(f"{len(lines)}\n")
         handle.write("\n".join(lines) + "\n")
+    return hop_ends
 
 
 def expected_rows(case, taps):
@@ -100,7 +107,7 @@ def main():
     for index, case in enumerate(make_cases(rng)):
         stim = f"{args.workdir}/synthesis_case{index}.txt"
         out = f"{args.workdir}/synthesis_case{index}.out"
-        write_stimulus(stim, case, rng)
+        hop_ends = write_stimulus(stim, case, rng)
         print(f"synthesis: case '{case[0]}' running", flush=True)
         result = subprocess.run([args.binary, f"+in={stim}", f"+out={out}"],
                                 stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True)
@@ -108,7 +115,18 @@ def main():
             print(f"FAIL {case[0]}: testbench exit {result.returncode}: {result.stderr[-300:]}")
             failed += 1
             continue
-        rows = [tuple(int(f) for f in line.split()) for line in open(out)]
+        timed = [tuple(int(f) for f in line.split()) for line in open(out)]
+        rows = [row[1:] for row in timed]
+        firsts = [row[0] for row in timed[::64]]
+        late = [edge - end for edge, end in zip(firsts, hop_ends) if edge - end != LATENCY]
+        if len(firsts) != len(hop_ends) or late:
+            failed += 1
+            print(f"FAIL {case[0]}: {len(firsts)} hops out of {len(hop_ends)}, "
+                  f"{len(late)} not {LATENCY} edges after their bin 63 {late[:4]}")
+        else:
+            passed += 1
+            print(f"ok   {case[0]}: every hop's first sample leaves {LATENCY} edges after its bin 63",
+                  flush=True)
         for b in range(BANKS):
             label = f"{case[0]}, bank {b}"
             bank = bank_case(case, b)

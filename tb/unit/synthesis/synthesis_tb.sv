@@ -21,15 +21,19 @@ module synthesis_tb;
 
   int in_file, out_file, status, cycles;
   int valid, first, bin, hop, re, im, value;
+  int cycle = 0;
   string in_name, out_name;
 
-  // record every sample, the run marker and then each channel
-  always @(posedge clk)
+  // Record every sample with its clock edge, the run marker and then each
+  // channel. Stimulus line c is taken on edge c + 5.
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
     if (out_valid) begin
-      $fwrite(out_file, "%0d", out_run_start);
+      $fwrite(out_file, "%0d %0d", cycle, out_run_start);
       for (int c = 0; c < 2 * BANKS; c++) $fwrite(out_file, " %0d", $signed(out_sample[c]));
       $fwrite(out_file, "\n");
     end
+  end
 
   // replay the stimulus, one line per cycle
   initial begin
