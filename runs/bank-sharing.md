@@ -101,6 +101,20 @@ were equal. `make test-top` (21 core-level and 10 top-level checks) and
 alters the flagger tags of channel 5 in a copy of `station_core` and
 requires the core-level bench to stop on the lockstep check.
 
+## Tried and not kept
+
+Per-lane copies of the shared twiddle operands and, in a second step, of
+the filter taps were tried, with `(* keep *)` on the copies, because
+yosys merges registers with the same input. Seed 2 of the analysis group
+went from 92.4 MHz to 110.2 and 100.5 MHz with the twiddle copies (two
+netlists that differed by five LUTs) and to 84.1 MHz with the tap copies
+too, where the worst path became a lane's own twiddle
+input register, multiplier and product register placed 70 columns apart.
+Seed 1 of the synthesis group went from 95.2 to 84.7 MHz (shared taps into
+the filter multipliers) and then to 94.8 MHz. The result followed the
+placement of the multipliers more than the copies, and the copies cost
+about 650 flip-flops per group, so they were not kept.
+
 ## Not checked
 
 No full place and route was run on this netlist, so the routed fmax of
