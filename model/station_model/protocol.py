@@ -70,6 +70,9 @@ def host_registers():
         0x0404: Register("CAPTURE_POST", RW),
         0x0408: Register("CAPTURE_STATUS", RO),
         0x040C: Register("CAPTURE_POINTER", RO),
+        0x0500: Register("MDIO_COMMAND", W, 0, 0x07FFFFFF),
+        0x0504: Register("MDIO_STATUS", RO),
+        0x0508: Register("PHY_CONTROL", W, 0, 0x1),
     }
     for lane in range(32):
         table[0x0200 + 4 * lane] = Register(f"LANE_TRIM[{lane}]", RW, 0, 0xFF)
@@ -123,7 +126,7 @@ def core_registers():
 
 def block_of(address):
     """Block that holds a byte address, or None outside the map."""
-    if address < 0x0500:
+    if address < 0x0600:
         return address >> 8
     if CORE_BASE <= address < CORE_BASE + 4 * CORE_WORDS:
         return "core"
@@ -151,6 +154,7 @@ class RegisterFile:
         self.status = {}
         self.pulses = []
         self.latch_low = 0
+        self.mdio_busy = False
 
     # identity
     def endpoint(self):
@@ -225,6 +229,8 @@ class RegisterFile:
     def ready_for(self, addresses, write):
         if any(block_of(address) == "sdram" for address in addresses):
             return not self.host[0x0400] & 1
+        if write and self.mdio_busy and 0x0500 in addresses:
+            return False
         return self.core_ready or not any(self.needs_core(a, write) for a in addresses)
 
     # access

@@ -121,18 +121,20 @@ package host_pkg;
     return 4'd0;
   endfunction
 
-  // block of a byte address: 0 to 4 host pages, 5 core, 6 SDRAM, 7 none
-  function automatic logic [2:0] block_of(input logic [31:0] address);
-    if (below(address, 32'h0000_0500))                                  return address[10:8];
-    if (address[31:13] == 19'd8)                                        return 3'd5;
-    if (address[31:26] == 6'd4)                                         return 3'd6;
-    return 3'd7;
+  // block of a byte address: 0 to 4 host pages, 5 core, 6 SDRAM, 7 PHY management, 8 none
+  function automatic logic [3:0] block_of(input logic [31:0] address);
+    if (below(address, 32'h0000_0500))                                  return {1'b0, address[10:8]};
+    if (address[31:8] == 24'h5)                                         return 4'd7;
+    if (address[31:13] == 19'd8)                                        return 4'd5;
+    if (address[31:26] == 6'd4)                                         return 4'd6;
+    return 4'd8;
   endfunction
 
   // the same decode in two steps, to split it over two register stages
   typedef struct packed {
     logic       host;
     logic [2:0] page;
+    logic       mdio;
     logic       core;
     logic       sdram;
   } block_parts_t;
@@ -141,39 +143,42 @@ package host_pkg;
     block_parts_t parts;
     parts.host  = below(address, 32'h0000_0500);
     parts.page  = address[10:8];
+    parts.mdio  = address[31:8] == 24'h5;
     parts.core  = address[31:13] == 19'd8;
     parts.sdram = address[31:26] == 6'd4;
     return parts;
   endfunction
 
-  function automatic logic [2:0] block_from(input block_parts_t parts);
-    if (parts.host)  return parts.page;
-    if (parts.core)  return 3'd5;
-    if (parts.sdram) return 3'd6;
-    return 3'd7;
+  function automatic logic [3:0] block_from(input block_parts_t parts);
+    if (parts.host)  return {1'b0, parts.page};
+    if (parts.mdio)  return 4'd7;
+    if (parts.core)  return 4'd5;
+    if (parts.sdram) return 4'd6;
+    return 4'd8;
   endfunction
 
   // whether a word of a block holds a register that allows the access
-  function automatic logic address_valid(input logic [2:0] block, input logic [12:0] low,
+  function automatic logic address_valid(input logic [3:0] block, input logic [12:0] low,
                                          input logic write);
     logic [10:0] index;
     index = low[12:2];
     if (low[1:0] != 2'b00) return 1'b0;
     case (block)
-      3'd0: return below(32'(low[7:0]), 32'h29) &&
+      4'd0: return below(32'(low[7:0]), 32'h29) &&
                    (!write || low[7:0] == 8'h0C || low[7:0] == 8'h28 ||
                     (!below(32'(low[7:0]), 32'h10) && below(32'(low[7:0]), 32'h21)));
-      3'd1: return below(32'(low[7:0]), 32'h2D) &&
+      4'd1: return below(32'(low[7:0]), 32'h2D) &&
                    (!write || low[7:0] == 8'h00 || low[7:0] == 8'h04 || low[7:0] == 8'h28);
-      3'd2: return below(32'(low[7:0]), 32'hA1) && (!write || !low[7]);
-      3'd3: return below(32'(low[7:0]), 32'h09) && !write;
-      3'd4: return below(32'(low[7:0]), 32'h0D) && (!write || below(32'(low[7:0]), 32'h05));
-      3'd5: begin
+      4'd2: return below(32'(low[7:0]), 32'hA1) && (!write || !low[7]);
+      4'd3: return below(32'(low[7:0]), 32'h09) && !write;
+      4'd4: return below(32'(low[7:0]), 32'h0D) && (!write || below(32'(low[7:0]), 32'h05));
+      4'd5: begin
         if (index[10:8] == 3'd0) return setting_mask(index[7:0]) != 32'd0;
         if (write)               return 1'b0;
         return below(32'(index), 32'h106) || index[10:3] == 8'h21 || (index[10] ^ index[9]);
       end
-      3'd6: return !write;
+      4'd6: return !write;
+      4'd7: return (low[7:0] == 8'h00 || low[7:0] == 8'h08) || (!write && low[7:0] == 8'h04);
       default: return 1'b0;
     endcase
   endfunction

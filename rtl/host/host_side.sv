@@ -1,6 +1,9 @@
 // Host side of the station
 module host_side #(
-  parameter bit GENERIC_IO = 1'b0
+  parameter bit GENERIC_IO       = 1'b0,
+  parameter bit RGMII_RX_ALIGNED = 1'b0,
+  parameter int PHY_RESET_CLOCKS = 1_250_000,
+  parameter int PHY_WAIT_CLOCKS  = 6_250_000
 ) (
   // clocks and resets
   input  logic              host_clk,
@@ -17,6 +20,10 @@ module host_side #(
   input  logic              rgmii_rx_ctl,
   input  logic [3:0]        rgmii_rxd,
   output logic              phy_reset_n,
+  output logic              phy_mdc,
+  output logic              phy_mdio_out,
+  output logic              phy_mdio_oe,
+  input  logic              phy_mdio_in,
 
   // core register port and hold, core clock
   output logic              core_reg_req,
@@ -101,16 +108,12 @@ module host_side #(
 
   localparam int RX_FIFO_DEPTH = 2048;
 
-  // receive domain reset
-  logic rx_rst_n;
-
-  reset_sync rx_reset (.clk(rgmii_rxc), .rst_n_in(host_rst_n), .rst_n(rx_rst_n));
-
-  // pins
+  // pins, with the receive reset released on RXC
+  logic       rx_rst_n;
   logic [3:0] txd_rise, txd_fall, rxd_rise, rxd_fall;
   logic       tx_ctl_rise, tx_ctl_fall, rx_ctl_rise, rx_ctl_fall;
 
-  rgmii_io #(.GENERIC(GENERIC_IO)) pins (
+  rgmii_io #(.GENERIC(GENERIC_IO), .RX_ALIGNED(RGMII_RX_ALIGNED)) pins (
     .tx_clk(host_clk), .txc_clk(host_clk_txc), .tx_rst_n(host_rst_n),
     .txd_rise, .txd_fall, .tx_ctl_rise, .tx_ctl_fall,
     .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
@@ -166,6 +169,20 @@ module host_side #(
     .src_port(build_src_port), .dst_port(build_dst_port), .pay_length(build_length),
     .pay_valid(|build_valid), .pay_data(build_valid[0] ? build_data[0] : build_data[1]),
     .tx_start, .tx_length, .tx_busy, .tx_done, .tx_rd_en, .tx_rd_addr, .tx_rd_data
+  );
+
+  // PHY management
+  logic        mdio_command, phy_reset_request, mdio_busy;
+  logic [26:0] mdio_word;
+  logic [21:0] mdio_status;
+
+  mdio_control #(
+    .RESET_CLOCKS(PHY_RESET_CLOCKS), .WAIT_CLOCKS(PHY_WAIT_CLOCKS), .RX_ALIGNED(RGMII_RX_ALIGNED)
+  ) management (
+    .clk(host_clk), .rst_n(host_rst_n),
+    .command(mdio_command), .command_word(mdio_word), .phy_reset_request,
+    .busy(mdio_busy), .status(mdio_status),
+    .phy_reset_n, .mdc(phy_mdc), .mdio_out(phy_mdio_out), .mdio_oe(phy_mdio_oe), .mdio_in(phy_mdio_in)
   );
 
   // replies
@@ -238,7 +255,8 @@ module host_side #(
     .lane_trim, .fco_delay_left, .fco_delay_right, .fco_errors_left, .fco_errors_right,
     .overruns_left, .overruns_right, .lock_loss_left, .lock_loss_right, .tag_mismatch,
     .buffer_state, .events_sent, .events_lost, .pretrigger,
-    .capture_control(capture_control_q), .capture_post, .capture_status, .capture_pointer
+    .capture_control(capture_control_q), .capture_post, .capture_status, .capture_pointer,
+    .mdio_command, .mdio_word, .phy_reset_request, .mdio_busy, .mdio_status
   );
 
   assign capture_control = capture_control_q;
@@ -273,15 +291,6 @@ module host_side #(
     .clk(host_clk), .rst_n(host_rst_n), .pps_pin, .tolerance(pps_tolerance),
     .second_count, .running(time_counting)
   );
-
-  // PHY reset held for 2^20 host clocks (8.4 ms) after the host reset
-  logic [20:0] phy_timer;
-
-  always_ff @(posedge host_clk or negedge host_rst_n)
-    if (!host_rst_n) phy_timer <= '0;
-    else if (!phy_timer[20]) phy_timer <= phy_timer + 1'b1;
-
-  assign phy_reset_n = phy_timer[20];
 
   assign led = {recovering, session_open, status[3], time_counting};
 

@@ -396,10 +396,10 @@ module packet_engine
   logic        sort_open, sort_duplicate, sort_new;
   logic [7:0]  sort_status;
   logic        op_write, op_repeat;
-  logic [2:0]  first_block, check_block;
+  logic [3:0]  first_block, check_block;
   logic [3:0]  check_live;
   logic        check_good, check_core, check_sdram;
-  logic [2:0]  request_block;
+  logic [3:0]  request_block;
   logic [12:0] check_offset;
   logic        check_overflow;
   block_parts_t check_parts, request_parts;
@@ -740,8 +740,8 @@ module packet_engine
           check_wrapped  <= check_overflow;
           check_good     <= address_valid(check_block, check_low, op_write) &&
                             check_block == first_block && !check_wrapped;
-          check_core     <= check_block == 3'd5 && (op_write || check_low[12:10] != 3'd0);
-          check_sdram    <= check_block == 3'd6;
+          check_core     <= check_block == 4'd5 && (op_write || check_low[12:10] != 3'd0);
+          check_sdram    <= check_block == 4'd6;
           if (check_live[3]) begin
             if (!check_good) check_failed <= 1'b1;
             if (check_core)  needs_core   <= 1'b1;

@@ -80,7 +80,14 @@ module reg_bus
   output logic [1:0]        capture_control,
   output logic [31:0]       capture_post,
   input  logic [1:0]        capture_status,
-  input  logic [31:0]       capture_pointer
+  input  logic [31:0]       capture_pointer,
+
+  // PHY management
+  output logic              mdio_command,
+  output logic [26:0]       mdio_word,
+  output logic              phy_reset_request,
+  input  logic              mdio_busy,
+  input  logic [21:0]       mdio_status
 );
 
   typedef enum logic [3:0] {
@@ -211,7 +218,7 @@ module reg_bus
     READ_OVERRUNS_LEFT, READ_OVERRUNS_RIGHT, READ_LOCK_LOSS_LEFT, READ_LOCK_LOSS_RIGHT,
     READ_TAG_MISMATCH,
     READ_BUFFERS, READ_EVENTS_SENT, READ_EVENTS_LOST,
-    READ_CAPTURE_STATUS, READ_CAPTURE_POINTER,
+    READ_CAPTURE_STATUS, READ_CAPTURE_POINTER, READ_MDIO_STATUS,
     READ_SOURCES
   } read_source_t;
 
@@ -249,6 +256,7 @@ module reg_bus
       {3'd3, 4'h2}: read_select[READ_EVENTS_LOST]      <= 1'b1;
       {3'd4, 4'h2}: read_select[READ_CAPTURE_STATUS]   <= 1'b1;
       {3'd4, 4'h3}: read_select[READ_CAPTURE_POINTER]  <= 1'b1;
+      {3'd7, 4'h1}: read_select[READ_MDIO_STATUS]      <= 1'b1;
       default: ;
     endcase
   end
@@ -282,6 +290,7 @@ module reg_bus
     read_source[READ_EVENTS_LOST]      = events_lost;
     read_source[READ_CAPTURE_STATUS]   = 32'(capture_status);
     read_source[READ_CAPTURE_POINTER]  = capture_pointer;
+    read_source[READ_MDIO_STATUS]      = 32'(mdio_status);
   end
 
   always_comb begin
@@ -297,6 +306,7 @@ module reg_bus
   logic        write_control, write_ip, write_mac_high, write_mac_low, write_event_port;
   logic        write_recovery, write_tolerance, write_skew, write_delay;
   logic        write_capture_control, write_capture_post;
+  logic        write_mdio_command, write_phy_control;
   logic [31:0] write_trim;
   logic        read_latch_high, read_flags;
 
@@ -320,6 +330,8 @@ module reg_bus
     write_delay           <= host_write && pending_addr[10:2] == 9'h04A;
     write_capture_control <= host_write && pending_addr[10:2] == 9'h100;
     write_capture_post    <= host_write && pending_addr[10:2] == 9'h101;
+    write_mdio_command    <= host_write && pending_block == 3'd7 && pending_addr[7:2] == 6'h00;
+    write_phy_control     <= host_write && pending_block == 3'd7 && pending_addr[7:2] == 6'h02;
     for (int i = 0; i < 32; i++)
       write_trim[i] <= host_write && pending_addr[10:2] == 9'h080 + 9'(i);
   end
@@ -377,6 +389,9 @@ module reg_bus
       capture_control <= '0;
       capture_post    <= '0;
       pretrigger      <= 11'd1024;
+      mdio_command    <= 1'b0;
+      mdio_word       <= '0;
+      phy_reset_request <= 1'b0;
       latch_low       <= '0;
       pps_flags       <= '0;
     end else begin
@@ -385,6 +400,8 @@ module reg_bus
       sdram_rd_req  <= 1'b0;
       control_pulse <= '0;
       replay_done   <= 1'b0;
+      mdio_command      <= 1'b0;
+      phy_reset_request <= 1'b0;
 
       // PPS flags stay set until a read returns them
       pps_flags <= pps_flags | pps_flag_set;
@@ -395,7 +412,8 @@ module reg_bus
       if (bus_req) begin
         pending_we    <= bus_we;
         pending_addr  <= bus_addr[25:2];
-        pending_block <= block_of(bus_addr);
+        // Requests outside the map never reach the bus, so three bits name every block here.
+        pending_block <= 3'(block_of(bus_addr));
         pending_wdata <= bus_wdata;
       end
 
@@ -417,7 +435,8 @@ module reg_bus
         IDLE:
           if (pending) begin
             pending <= 1'b0;
-            bus_ok  <= 1'b1;
+            // refuse a management command while the PHY port is busy
+            bus_ok  <= !(write_mdio_command && mdio_busy);
             if (to_master) begin
               state <= MASTER_WAIT;
             end else if (to_core && !core_ready) begin
@@ -531,6 +550,9 @@ module reg_bus
         if (write_delay)           pps_delay          <= {pending_wdata[14:8], 1'b0, pending_wdata[6:0]};
         if (write_capture_control) capture_control    <= pending_wdata[1:0];
         if (write_capture_post)    capture_post       <= pending_wdata;
+        if (write_mdio_command)    mdio_command       <= !mdio_busy;
+        if (write_mdio_command)    mdio_word          <= pending_wdata[26:0];
+        if (write_phy_control)     phy_reset_request  <= pending_wdata[0];
         for (int i = 0; i < 32; i++)
           if (write_trim[i]) lane_trim[i] <= pending_wdata[7:0];
       end

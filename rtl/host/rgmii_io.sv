@@ -1,6 +1,10 @@
 // RGMII DDR input and output registers
 module rgmii_io #(
-  parameter bit GENERIC = 1'b0
+  parameter bit GENERIC       = 1'b0,
+  parameter bit RX_ALIGNED    = 1'b0,
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int RX_DELAY_TAPS = 80
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic       tx_clk,
   input  logic       txc_clk,
@@ -14,7 +18,7 @@ module rgmii_io #(
   output logic       rgmii_tx_ctl,
 
   input  logic       rgmii_rxc,
-  input  logic       rx_rst_n,
+  output logic       rx_rst_n,
   input  logic [3:0] rgmii_rxd,
   input  logic       rgmii_rx_ctl,
   output logic [3:0] rxd_rise,
@@ -24,6 +28,8 @@ module rgmii_io #(
 );
 
   logic [4:0] tx_rise, tx_fall, rx_rise, rx_fall, tx_pins, rx_pins;
+  logic [4:0] rx_sampled, in_first, in_second;
+  logic       txc_rst_n;
 
   assign tx_rise = {tx_ctl_rise, txd_rise};
   assign tx_fall = {tx_ctl_fall, txd_fall};
@@ -31,6 +37,37 @@ module rgmii_io #(
   assign rx_pins = {rgmii_rx_ctl, rgmii_rxd};
   assign {rx_ctl_rise, rxd_rise} = rx_rise;
   assign {rx_ctl_fall, rxd_fall} = rx_fall;
+
+  // release each reset on the clock of the registers it resets
+  (* async_reg = "true" *) logic [2:0] rx_reset_chain, txc_reset_chain;
+
+  always_ff @(posedge rgmii_rxc or negedge tx_rst_n)
+    if (!tx_rst_n) rx_reset_chain <= '0;
+    else           rx_reset_chain <= {rx_reset_chain[1:0], 1'b1};
+
+  always_ff @(posedge txc_clk or negedge tx_rst_n)
+    if (!tx_rst_n) txc_reset_chain <= '0;
+    else           txc_reset_chain <= {txc_reset_chain[1:0], 1'b1};
+
+  assign rx_rst_n  = rx_reset_chain[2];
+  assign txc_rst_n = txc_reset_chain[2];
+
+  // An aligned PHY changes its data at the RXC edges. The data are then delayed by about
+  // 2 ns, so each edge takes the nibble of the half period before it, and a nibble taken
+  // on a falling edge pairs with the one taken on the next rising edge.
+  if (RX_ALIGNED) begin : g_aligned
+    logic [4:0] first_held;
+
+    always_ff @(posedge rgmii_rxc or negedge rx_rst_n)
+      if (!rx_rst_n) first_held <= '0;
+      else           first_held <= in_second;
+
+    assign rx_rise = first_held;
+    assign rx_fall = in_first;
+  end else begin : g_delayed
+    assign rx_rise = in_first;
+    assign rx_fall = in_second;
+  end
 
   if (GENERIC) begin : g_generic
     logic [4:0] out_first, out_second, out_held, in_rise, in_fall;
@@ -52,41 +89,57 @@ module rgmii_io #(
 
     assign tx_pins = tx_clk ? out_first : out_held;
 
-    always_ff @(posedge txc_clk or negedge tx_rst_n)
-      if (!tx_rst_n) txc_first <= 1'b0;
-      else           txc_first <= 1'b1;
+    always_ff @(posedge txc_clk or negedge txc_rst_n)
+      if (!txc_rst_n) txc_first <= 1'b0;
+      else            txc_first <= 1'b1;
 
-    always_ff @(negedge txc_clk or negedge tx_rst_n)
-      if (!tx_rst_n) txc_held <= 1'b0;
-      else           txc_held <= 1'b0;
+    always_ff @(negedge txc_clk or negedge txc_rst_n)
+      if (!txc_rst_n) txc_held <= 1'b0;
+      else            txc_held <= 1'b0;
 
     assign rgmii_txc = txc_clk ? txc_first : txc_held;
 
     // Capture both edges and present them together on the rising edge. The falling-edge
     // register has no reset, because the release would have only half a period to reach
     // it, and the rising-edge register behind it is reset.
+    // The generic registers have no input delay, so they only suit a delayed RXC.
+    assign rx_sampled = rx_pins;
+
     always_ff @(posedge rgmii_rxc or negedge rx_rst_n)
       if (!rx_rst_n) in_rise <= '0;
-      else           in_rise <= rx_pins;
+      else           in_rise <= rx_sampled;
 
-    always_ff @(negedge rgmii_rxc) in_fall <= rx_pins;
+    always_ff @(negedge rgmii_rxc) in_fall <= rx_sampled;
 
     always_ff @(posedge rgmii_rxc or negedge rx_rst_n)
       if (!rx_rst_n) begin
-        rx_rise <= '0;
-        rx_fall <= '0;
+        in_first  <= '0;
+        in_second <= '0;
       end else begin
-        rx_rise <= in_rise;
-        rx_fall <= in_fall;
+        in_first  <= in_rise;
+        in_second <= in_fall;
       end
   end else begin : g_ecp5
     for (genvar i = 0; i < 5; i++) begin : g_pin
       ODDRX1F tx_ddr (.D0(tx_rise[i]), .D1(tx_fall[i]), .SCLK(tx_clk), .RST(!tx_rst_n), .Q(tx_pins[i]));
-      IDDRX1F rx_ddr (.D(rx_pins[i]), .SCLK(rgmii_rxc), .RST(!rx_rst_n), .Q0(rx_rise[i]), .Q1(rx_fall[i]));
+      IDDRX1F rx_ddr (.D(rx_sampled[i]), .SCLK(rgmii_rxc), .RST(!rx_rst_n), .Q0(in_first[i]), .Q1(in_second[i]));
+
+      // delay the data of an aligned PHY in the input cell
+      if (RX_ALIGNED) begin : g_delay
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic at_limit;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rx_delay (
+          .A(rx_pins[i]), .LOADN(1'b1), .MOVE(1'b0), .DIRECTION(1'b0), .Z(rx_sampled[i]), .CFLAG(at_limit)
+        );
+      end else begin : g_direct
+        assign rx_sampled[i] = rx_pins[i];
+      end
     end
 
     // TXC is a DDR output of constant 1 and 0 on the shifted clock
-    ODDRX1F txc_ddr (.D0(1'b1), .D1(1'b0), .SCLK(txc_clk), .RST(!tx_rst_n), .Q(rgmii_txc));
+    ODDRX1F txc_ddr (.D0(1'b1), .D1(1'b0), .SCLK(txc_clk), .RST(!txc_rst_n), .Q(rgmii_txc));
   end
 
 endmodule

@@ -1,5 +1,9 @@
 // Station prototype top level
-module station_top (
+module station_top #(
+  parameter bit RGMII_RX_ALIGNED = 1'b0,
+  parameter int PHY_RESET_CLOCKS = 1_250_000,
+  parameter int PHY_WAIT_CLOCKS  = 6_250_000
+) (
   input  logic [15:0] adc0_lane_p,
   input  logic        adc0_dco_p,
   input  logic        adc0_fco_p,
@@ -331,9 +335,17 @@ module station_top (
   logic        sdram_rd_req, sdram_rd_ack;
   logic [23:0] sdram_rd_addr;
 
-  host_side u_host (
+  // PHY management pin
+  logic phy_mdio_out, phy_mdio_oe;
+
+  assign phy_mdio = phy_mdio_oe ? phy_mdio_out : 1'bz;
+
+  host_side #(
+    .RGMII_RX_ALIGNED(RGMII_RX_ALIGNED), .PHY_RESET_CLOCKS(PHY_RESET_CLOCKS), .PHY_WAIT_CLOCKS(PHY_WAIT_CLOCKS)
+  ) u_host (
     .host_clk, .host_rst_n, .host_clk_txc, .core_clk, .core_rst_n,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .phy_reset_n,
+    .phy_mdc, .phy_mdio_out, .phy_mdio_oe, .phy_mdio_in(phy_mdio),
     .core_reg_req, .core_reg_we, .core_reg_addr, .core_reg_wdata, .core_reg_ack, .core_reg_rdata,
     .core_hold,
     .buf_free, .buf_full, .buf_tag, .buf_beams, .buf_rfi,
@@ -376,9 +388,7 @@ module station_top (
   assign sdram_dqm   = '1;
   assign sdram_dq    = 'z;
 
-  // management and ADC control pins idle
-  assign phy_mdc   = 1'b0;
-  assign phy_mdio  = 1'bz;
+  // ADC control pins idle
   assign adc_sclk  = 1'b0;
   assign adc_sdata = 1'b0;
   assign adc_cs_n  = 2'b11;
@@ -389,7 +399,7 @@ module station_top (
                     capture_control, capture_post, sdram_rd_addr, sdram_clk_core, flushed,
                     host_fco_delay, interval[1], missing[1], ignored[1], reacquired[1], latch[1],
                     host_filled[1], alarms_seen[1], host_latch[1], host_interval[1],
-                    host_missing[1], host_ignored[1], host_reacquired[1], host_alarms[1], phy_mdio,
+                    host_missing[1], host_ignored[1], host_reacquired[1], host_alarms[1],
                     sdram_dq, sdram_rst_n, pps_copy[1], pps_delay[7], side_skew[0], clear_counters};
 
 endmodule

@@ -8,8 +8,14 @@ module rgmii_phy #(
   output logic [3:0] rxd,
   input  logic       txc,
   input  logic       tx_ctl,
-  input  logic [3:0] txd
+  input  logic [3:0] txd,
+  input  logic       reset_n,
+  input  logic       mdc,
+  inout  wire        mdio
 );
+
+  // management registers, with the RGMII delays taken from the straps at reset
+  phy_management management (.reset_n, .mdc, .mdio);
 
   // receive clock runs 50 ppm fast against the station's oscillator
   real rxc_half_ps = 4000.0 * (1.0 - 50.0e-6);
@@ -18,6 +24,16 @@ module rgmii_phy #(
     rxc = 1'b0;
     forever #(rxc_half_ps) rxc = !rxc;
   end
+
+  // Data edges relative to the RXC edge that takes them: with the RX delay on they
+  // lead the edge by delayed_lead_ps (1.5 to 2.0 ns), and without it they follow the
+  // edge by aligned_skew_ps (within 0.5 ns either way).
+  real delayed_lead_ps = 2000.0;
+  real aligned_skew_ps = 0.0;
+
+  function automatic real edge_offset_ps();
+    return management.rx_delay ? rxc_half_ps - delayed_lead_ps : aligned_skew_ps;
+  endfunction
 
   // frames queued towards the station, preamble and SFD added here
   byte unsigned tx_queue [$];
@@ -31,25 +47,30 @@ module rgmii_phy #(
     tx_lengths.push_back(length + 8);
   endtask
 
-  // drive each nibble a quarter period before the clock edge that takes it
+  // Drive each nibble at the chosen offset from the edge before the one that takes it.
+  // A negative aligned skew is drawn as a late change from the previous edge, so the
+  // nibble still leads its own edge by the skew. Nothing is sent while the PHY is in reset.
   initial begin
     rx_ctl = 1'b0;
     rxd    = '0;
     forever begin
       @(negedge rxc);
-      if (tx_lengths.size() > 0) begin
+      if (tx_lengths.size() > 0 && reset_n === 1'b1) begin
         automatic int length = tx_lengths.pop_front();
+        automatic real offset = edge_offset_ps();
+        automatic real wait_ps = offset >= 0.0 ? offset : rxc_half_ps + offset;
+        if (offset < 0.0) @(posedge rxc);
         for (int i = 0; i < length; i++) begin
           automatic byte unsigned value = tx_queue.pop_front();
-          #(rxc_half_ps / 2.0);
+          #(wait_ps);
           rx_ctl = 1'b1;
           rxd    = value[3:0];
-          @(posedge rxc);
-          #(rxc_half_ps / 2.0);
+          if (offset >= 0.0) @(posedge rxc); else @(negedge rxc);
+          #(wait_ps);
           rxd    = value[7:4];
-          @(negedge rxc);
+          if (offset >= 0.0) @(negedge rxc); else @(posedge rxc);
         end
-        #(rxc_half_ps / 2.0);
+        #(wait_ps);
         rx_ctl = 1'b0;
         rxd    = '0;
         frames_sent++;
@@ -94,5 +115,146 @@ module rgmii_phy #(
       if (rx_length < MAX_FRAME) rx_frame[rx_length] = {txd, low_nibble};
       rx_length++;
     end
+
+endmodule
+
+// Clause 22 management of a PHY with paged RGMII delay registers
+`timescale 1ps/1fs
+module phy_management #(
+  parameter logic [4:0] ADDRESS = 5'd1
+) (
+  input  logic reset_n,
+  input  logic mdc,
+  inout  wire  mdio
+);
+
+  // Straps and the page, register and bits that switch the RGMII delays. TXCR and RXCR
+  // sit on page 0xD08 and the page is selected in register 31.
+  logic        strap_rx_delay = 1'b1;
+  logic        strap_tx_delay = 1'b0;
+  real         output_delay_ps = 150000.0;
+  bit          drive_early = 1'b0;
+  localparam logic [15:0] DELAY_PAGE = 16'h0D08;
+
+  logic [15:0] page0 [32];
+  logic [15:0] page;
+  logic [15:0] txcr, rxcr;
+  logic        rx_delay, tx_delay;
+
+  assign rx_delay = rxcr[3];
+  assign tx_delay = txcr[8];
+
+  // observed frames and faults
+  int          reads = 0, writes = 0, contentions = 0, bad_turnarounds = 0;
+  int          reset_count = 0;
+
+  logic drive_enable = 1'b0, drive_value = 1'b1;
+  assign mdio = drive_enable ? drive_value : 1'bz;
+
+  function automatic logic [15:0] read_register(input logic [4:0] register);
+    if (register == 5'd31) return page;
+    if (page == DELAY_PAGE && register == 5'h11) return txcr;
+    if (page == DELAY_PAGE && register == 5'h15) return rxcr;
+    return page0[register];
+  endfunction
+
+  task automatic write_register(input logic [4:0] register, input logic [15:0] value);
+    if (register == 5'd31) page = value;
+    else if (page == DELAY_PAGE && register == 5'h11) txcr = value;
+    else if (page == DELAY_PAGE && register == 5'h15) rxcr = value;
+    else page0[register] = value;
+  endtask
+
+  task automatic load_straps();
+    for (int i = 0; i < 32; i++) page0[i] = 16'h0000;
+    page0[0] = 16'h1140;
+    page0[1] = 16'h7949;
+    page0[2] = 16'h001C;
+    page0[3] = 16'hC916;
+    page = 16'h0000;
+    txcr = {7'd0, strap_tx_delay, 8'h09};
+    rxcr = {12'h000, strap_rx_delay, 3'b001};
+  endtask
+
+  initial load_straps();
+
+  always @(negedge reset_n) begin
+    reset_count++;
+    load_straps();
+  end
+
+  // Drive one bit a fixed delay after the rising edge, and check that nobody else drives.
+  task automatic drive_bit(input logic value);
+    #(output_delay_ps);
+    drive_enable = 1'b1;
+    drive_value  = value;
+  endtask
+
+  always @(mdio)
+    if (drive_enable && mdio !== drive_value) contentions++;
+
+  // frame receiver, one bit per rising edge of MDC
+  int          ones = 0;
+  logic [12:0] header;
+  int          header_bits = 0;
+
+  always @(posedge mdc) begin
+    automatic logic bit_in = mdio;
+    if (reset_n !== 1'b1 || drive_enable) begin
+      ones = 0;
+    end else if (bit_in === 1'b1 && header_bits == 0) begin
+      ones++;
+    end else if (bit_in === 1'b0 && header_bits == 0 && ones >= 32) begin
+      header      = 13'd0;
+      header_bits = 1;
+    end else if (header_bits > 0) begin
+      header = {header[11:0], bit_in === 1'b1};
+      header_bits++;
+      if (header_bits == 14) begin
+        header_bits = 0;
+        ones        = 0;
+        serve_frame(header);
+      end
+    end else begin
+      ones = 0;
+    end
+  end
+
+  // Header bits after the start zero: start one, opcode, PHY address, register.
+  task automatic serve_frame(input logic [12:0] bits);
+    automatic logic [1:0]  opcode   = bits[11:10];
+    automatic logic [4:0]  address  = bits[9:5];
+    automatic logic [4:0]  register = bits[4:0];
+    automatic logic [15:0] value;
+    if (bits[12] !== 1'b1 || address != ADDRESS) return;
+    if (opcode == 2'b10) begin
+      // release in the first turnaround bit, drive zero in the second, then the data
+      value = read_register(register);
+      if (drive_early) drive_bit(1'b0);
+      else begin
+        @(posedge mdc);
+        drive_bit(1'b0);
+      end
+      for (int i = 15; i >= 0; i--) begin
+        @(posedge mdc);
+        drive_bit(value[i]);
+      end
+      @(posedge mdc);
+      #(output_delay_ps);
+      drive_enable = 1'b0;
+      reads++;
+    end else if (opcode == 2'b01) begin
+      @(posedge mdc);
+      if (mdio !== 1'b1) bad_turnarounds++;
+      @(posedge mdc);
+      if (mdio !== 1'b0) bad_turnarounds++;
+      for (int i = 15; i >= 0; i--) begin
+        @(posedge mdc);
+        value[i] = mdio === 1'b1;
+      end
+      write_register(register, value);
+      writes++;
+    end
+  endtask
 
 endmodule

@@ -180,7 +180,13 @@ def build():
 
     s.note("bad address and bad request")
     sequence += 1
-    s.status(s.request(READ, session, sequence, 0x0500), protocol.BAD_ADDRESS, "a hole")
+    s.status(s.request(READ, session, sequence, 0x0600), protocol.BAD_ADDRESS, "a hole")
+    s.status(s.request(READ, session, sequence, 0x050C), protocol.BAD_ADDRESS,
+             "a hole in the PHY management block")
+    s.status(s.request(READ, session, sequence, 0x04FC, count=1), protocol.BAD_ADDRESS,
+             "a burst from the capture block into the PHY management block")
+    s.status(s.request(WRITE, session, sequence, 0x0504, data=[1]), protocol.BAD_ADDRESS,
+             "a write to MDIO_STATUS")
     s.status(s.request(READ, session, sequence, 0x0024, count=3), protocol.BAD_ADDRESS,
              "a burst past the station block")
     s.status(s.request(WRITE, session, sequence, 0x0000, data=[1]), protocol.BAD_ADDRESS,
