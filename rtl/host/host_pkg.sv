@@ -121,16 +121,8 @@ package host_pkg;
     return 4'd0;
   endfunction
 
-  // block of a byte address: 0 to 4 host pages, 5 core, 6 SDRAM, 7 PHY management, 8 none
-  function automatic logic [3:0] block_of(input logic [31:0] address);
-    if (below(address, 32'h0000_0500))                                  return {1'b0, address[10:8]};
-    if (address[31:8] == 24'h5)                                         return 4'd7;
-    if (address[31:13] == 19'd8)                                        return 4'd5;
-    if (address[31:26] == 6'd4)                                         return 4'd6;
-    return 4'd8;
-  endfunction
-
-  // the same decode in two steps, to split it over two register stages
+  // Blocks of a byte address: 0 to 4 host pages, 5 core, 6 SDRAM, 7 PHY management,
+  // 8 none. The decode is made in two steps, to split it over two register stages.
   typedef struct packed {
     logic       host;
     logic [2:0] page;

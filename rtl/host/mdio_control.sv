@@ -50,7 +50,11 @@ module mdio_control #(
     .mdc, .mdio_out, .mdio_oe, .mdio_in
   );
 
-  assign busy = state != IDLE;
+  // Busy is a register, set with any step away from IDLE, so the register bus reads it
+  // without decoding the state.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) busy <= 1'b1;
+    else        busy <= !(state == IDLE && !command && !(reset_pending || phy_reset_request));
 
   assign status = {startup_failed, startup_done, state inside {STEP_READ, STEP_WRITE, STEP_CHECK},
                    state inside {RESET, WAIT}, no_response, busy, frame_rdata};

@@ -26,9 +26,7 @@ module mdio_master #(
 
   logic [PHASE_W-1:0] phase;
   logic [6:0]         bit_count;
-  logic [63:0]        frame;
-  logic [63:0]        drive;
-  logic [15:0]        shift;
+  logic [31:0]        frame;
   logic               turnaround;
   logic               write_frame;
   logic [1:0]         mdio_sync;
@@ -56,8 +54,6 @@ module mdio_master #(
       phase       <= '0;
       bit_count   <= '0;
       frame       <= '0;
-      drive       <= '0;
-      shift       <= '0;
       turnaround  <= 1'b0;
       rdata       <= '0;
       no_response <= 1'b0;
@@ -74,30 +70,28 @@ module mdio_master #(
           busy        <= 1'b1;
           write_frame <= write;
           phase       <= '0;
-          bit_count <= '0;
-          // preamble, start, opcode, addresses, turnaround, data
-          frame     <= {32'hFFFF_FFFF, 2'b01, write ? 2'b01 : 2'b10, phy_address, register,
-                        write ? 2'b10 : 2'b11, write ? wdata : 16'hFFFF};
-          drive     <= {46'h3FFF_FFFF_FFFF, {18{write}}};
+          bit_count   <= '0;
+          // start, opcode, addresses, turnaround and data follow 32 preamble ones
+          frame       <= {2'b01, write ? 2'b01 : 2'b10, phy_address, register, write ? 2'b10 : 2'b11,
+                          write ? wdata : 16'hFFFF};
         end
       end else begin
         phase <= last_phase ? '0 : phase + 1'b1;
 
-        // present the next bit as MDC falls
+        // present the next bit as MDC falls, and release MDIO for the PHY's bits
         if (phase == '0) begin
           mdc      <= 1'b0;
-          mdio_out <= frame[63];
-          mdio_oe  <= drive[63];
-          frame    <= {frame[62:0], 1'b1};
-          drive    <= {drive[62:0], 1'b0};
+          mdio_out <= bit_count[6:5] == 2'b00 || frame[31];
+          mdio_oe  <= !bit_count[6] && (write_frame || bit_count < 7'd46);
+          if (bit_count[6:5] != 2'b00) frame <= {frame[30:0], 1'b1};
         end
 
         if (phase == PHASE_W'(HALF_PERIOD) && !bit_count[6]) mdc <= 1'b1;
 
-        // take the turnaround and data bits of a read
+        // take the turnaround and data bits of a read, the data into the frame's own end
         if (phase == PHASE_W'(SAMPLE_PHASE) && !mdio_oe) begin
           if (bit_count == 7'd47)        turnaround <= mdio_sync[1];
-          if (bit_count[6:4] == 3'b011) shift      <= {shift[14:0], mdio_sync[1]};
+          if (bit_count[6:4] == 3'b011) frame[0]   <= mdio_sync[1];
         end
 
         if (last_phase) begin
@@ -109,7 +103,7 @@ module mdio_master #(
             mdio_oe <= 1'b0;
             // a PHY drives the second turnaround bit low, the pull-up leaves it high
             if (!write_frame) begin
-              rdata       <= shift;
+              rdata       <= frame[16:1];
               no_response <= turnaround;
             end
           end

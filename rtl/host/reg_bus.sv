@@ -120,6 +120,10 @@ module reg_bus
   logic        request_seen;
 
   assign setting = pending_addr[9:2];
+
+  // the packet engine refuses unaligned addresses
+  logic unused_address;
+  assign unused_address = ^bus_addr[1:0];
   assign masked  = pending_wdata & setting_keep;
 
   // Keep a copy of every writable host register in the upper half of the master copy
@@ -402,6 +406,8 @@ module reg_bus
       replay_done   <= 1'b0;
       mdio_command      <= 1'b0;
       phy_reset_request <= 1'b0;
+      // the request's data are held until it is answered, so the word needs no enable
+      mdio_word         <= pending_wdata[26:0];
 
       // PPS flags stay set until a read returns them
       pps_flags <= pps_flags | pps_flag_set;
@@ -412,8 +418,10 @@ module reg_bus
       if (bus_req) begin
         pending_we    <= bus_we;
         pending_addr  <= bus_addr[25:2];
-        // Requests outside the map never reach the bus, so three bits name every block here.
-        pending_block <= 3'(block_of(bus_addr));
+        // Requests outside the map never reach the bus, so the host pages, the PHY
+        // management page (7), the core and the SDRAM window need no range check here.
+        pending_block <= bus_addr[31:13] == 19'd8 ? 3'd5 : bus_addr[31:26] == 6'd4 ? 3'd6 :
+                         bus_addr[10:8] == 3'd5 ? 3'd7 : bus_addr[10:8];
         pending_wdata <= bus_wdata;
       end
 
@@ -551,7 +559,6 @@ module reg_bus
         if (write_capture_control) capture_control    <= pending_wdata[1:0];
         if (write_capture_post)    capture_post       <= pending_wdata;
         if (write_mdio_command)    mdio_command       <= !mdio_busy;
-        if (write_mdio_command)    mdio_word          <= pending_wdata[26:0];
         if (write_phy_control)     phy_reset_request  <= pending_wdata[0];
         for (int i = 0; i < 32; i++)
           if (write_trim[i]) lane_trim[i] <= pending_wdata[7:0];

@@ -32,7 +32,8 @@ module second_counter #(
   logic [17:0] slack;
   logic [29:0] spread_base, slack_base, spread_offset, first_offset, second_offset;
   logic        above_low, below_high;
-  logic        in_window, overdue, spread_ok, first_ok, second_ok, half_gone, half_passed;
+  logic        in_window, overdue, spread_ok, first_ok, second_ok, half_passed;
+  logic        half_high_above, half_high_equal, half_low_reached;
   logic [1:0]  settle;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -51,7 +52,9 @@ module second_counter #(
       spread_offset <= '0;
       first_offset  <= '0;
       second_offset <= '0;
-      half_gone     <= 1'b0;
+      half_high_above  <= 1'b0;
+      half_high_equal  <= 1'b0;
+      half_low_reached <= 1'b0;
       in_window     <= 1'b0;
       overdue       <= 1'b0;
       spread_ok     <= 1'b0;
@@ -77,7 +80,10 @@ module second_counter #(
       spread_offset <= 30'(gap_timer) - spread_base;
       first_offset  <= 30'(gap_second) - slack_base;
       second_offset <= 30'(gap_timer) - slack_base;
-      half_gone     <= elapsed >= (interval >> 1);
+      // compare with half the interval in two halves, joined in stage two
+      half_high_above  <= elapsed[27:14] > {1'b0, interval[27:15]};
+      half_high_equal  <= elapsed[27:14] == {1'b0, interval[27:15]};
+      half_low_reached <= elapsed[13:0] >= interval[14:1];
 
       // stage two
       in_window   <= above_low && below_high;
@@ -86,7 +92,7 @@ module second_counter #(
       spread_ok   <= spread_offset[29:17] == '0 && spread_offset[16:0] <= {tolerance, 1'b0};
       first_ok    <= first_offset[29:19] == '0 && first_offset[18:0] <= {slack, 1'b0};
       second_ok   <= second_offset[29:19] == '0 && second_offset[18:0] <= {slack, 1'b0};
-      half_passed <= half_gone;
+      half_passed <= half_high_above || (half_high_equal && half_low_reached);
     end
 
   assign elapsed_next = elapsed + 1'b1;
