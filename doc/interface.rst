@@ -313,6 +313,27 @@ Address     Name              Access Reset         Fields and effects
 Until trace capture is built, CAPTURE_STATUS and CAPTURE_POINTER read 0
 and the SDRAM window reads 0.
 
+PHY management (host clock)
+
+=========== ================= ====== ============= =====================================================
+Address     Name              Access Reset         Fields and effects
+=========== ================= ====== ============= =====================================================
+0x0500      MDIO_COMMAND      W                    15..0 write data, 20..16 register, 25..21 PHY
+                                                   address, 26 write (1) or read (0). A write starts
+                                                   one management frame
+0x0504      MDIO_STATUS       RO     0x050000      15..0 data of the last read frame, 16 busy, 17 no
+                                                   response to the last read, 18 PHY reset or its wait
+                                                   running, 19 start-up writes running, 20 start-up
+                                                   writes done, 21 start-up check failed
+0x0508      PHY_CONTROL       W                    self-clearing pulse: 0 reset the PHY, then wait and
+                                                   run the start-up writes again
+=========== ================= ====== ============= =====================================================
+
+Bits 20 and 21 of MDIO_STATUS are cleared when a PHY reset begins. Bit 17
+is set when the second turnaround bit of a read is high, which is the
+pull-up of ``phy_mdio`` where no PHY answers, and the data then read
+0xFFFF.
+
 Core block (0x0001_0000 + 4 x index, core clock through the bridge)
 
 Indices 0x000 to 0x0FF are settings with a master copy in the host
@@ -430,6 +451,96 @@ Offset Bytes Field
 Register replies have priority over event datagrams at every frame
 boundary.
 
+PHY management and RGMII delays
+-------------------------------
+
+The station manages the PHY over ``phy_mdc`` and ``phy_mdio`` with
+clause 22 frames of IEEE 802.3. MDC runs only during a frame, at the host
+clock divided by 52 (2.40 MHz, 208 ns high and 208 ns low). A frame is 32
+preamble ones, the start bits, the opcode, the PHY address, the register,
+the turnaround and 16 data bits, followed by one bit period with MDC low
+and MDIO released, so it takes 65 MDC periods (27.0 µs). The extra period
+lets the PHY release MDIO, which it may drive for up to 300 ns after the
+last rising edge of a read.
+
+The station changes MDIO as MDC falls, which gives the PHY 208 ns of
+setup and hold. In a read it releases MDIO for the whole turnaround. It
+samples the PHY's bits through a two-flop synchronizer on the host clock,
+4 host clocks before MDC rises, which takes the pin about 48 ns before
+that edge, or 368 ns after the previous rising edge. A PHY output delay
+of up to about 360 ns is therefore read correctly, against the 300 ns
+that the standard allows.
+
+``phy_reset_n`` is held low while the host domain is in reset and for
+10 ms after it. The station then waits 50 ms and runs the start-up writes
+below before it accepts a command. A write of PHY_CONTROL bit 0 repeats
+the reset, the wait and the start-up writes. Both times are build
+parameters of ``station_top`` and are assumed until the PHY is chosen.
+On the board no frame passes while the PHY is in reset, so the response
+to the PHY_CONTROL write itself can be lost. Read MDIO_STATUS bit 20
+about 70 ms later instead.
+
+RGMII delays
+~~~~~~~~~~~~
+
+RGMII needs a delay of about 2 ns between each clock and its data. The
+PHY delays RXC and the station delays TXC:
+
+========= ======================= ===========================================================
+Clock     Delayed by              How
+========= ======================= ===========================================================
+RXC       PHY, 1.5 to 2.0 ns      RX delay of the PHY, set by its strap and by the start-up
+                                  writes
+TXC       station, 2.0 ns         ``host_clk_txc``, a PLL output 90° after ``host_clk``, so the
+                                  start-up writes switch the PHY's TX delay off
+========= ======================= ===========================================================
+
+The station delays TXC itself because its PLL gives an exact quarter
+period, and a PHY that also delays TXC would take the data at their edges.
+
+The receiver is built for one of two RXC modes by the ``station_top``
+parameter ``RGMII_RX_ALIGNED``:
+
+================ ======= ============================================================================
+Setting          Default Receiver
+================ ======= ============================================================================
+0                yes     RXC delayed by the PHY. RXD and RX_CTL go straight to the IDDRX1F input
+                         registers, and each rising edge of RXC takes the low nibble.
+1                        RXC aligned with the data (edges within 0.5 ns). Each RXD and RX_CTL input
+                         passes a DELAYF of 80 taps (about 2.0 ns), so each RXC edge takes the nibble
+                         of the half period before it, and the nibble of a falling edge is paired with
+                         that of the next rising edge. The start-up writes switch the PHY's RX delay off.
+================ ======= ============================================================================
+
+RXC itself is never delayed, so that it keeps the dedicated route from
+its PCLK pin to the primary clock network. The start-up writes set the
+PHY to the mode that the receiver was built for, whatever its straps, so
+a board with the other strap works as long as the writes reach the PHY.
+Where they cannot (another PHY), build the receiver for the PHY's strap.
+
+Start-up writes
+~~~~~~~~~~~~~~~
+
+The delay registers are vendor-specific. The defaults below are those of
+the RTL8211F and are assumed until the board's PHY is chosen. The PHY
+address, the registers and the bits are parameters of ``mdio_control``
+(``PHY_ADDRESS``, ``STEP_REGISTER``, ``STEP_MASK``, ``STEP_VALUE``).
+
+==== ======== =========== ================================================================
+Step Register Bits        Value
+==== ======== =========== ================================================================
+1    31       15..0       0x0D08, selects the page of the RGMII delay registers
+2    17       8           0, TX delay off
+3    21       3           1, RX delay on (0 when ``RGMII_RX_ALIGNED`` is 1)
+4    31       15..0       0x0000, back to page 0
+==== ======== =========== ================================================================
+
+The PHY address is 1 (assumed). A step that owns only some bits reads the
+register first and writes the read value with those bits replaced. Every
+step reads its register back. A readback whose owned bits differ, or a
+read without the turnaround zero, sets MDIO_STATUS bit 21, and the
+remaining steps still run. The sequence takes 10 frames (270 µs).
+
 Requests that meet
 ------------------
 
@@ -511,3 +622,22 @@ Host read of the PPS latch while a PPS arrives
 Flag set while PPS_FLAGS is read
   A flag set in the cycle of the read is not cleared by that read and
   shows in the next one.
+
+Management command while the PHY port is busy
+  A write to MDIO_COMMAND while MDIO_STATUS bit 16 is set (a frame, the
+  PHY reset, its wait or the start-up writes) is refused with
+  ``core not ready``, changes nothing and is not cached. Poll bit 16 and
+  write again. In a burst the words ahead of the refused one stay
+  executed.
+
+PHY reset request during a frame
+  The PHY_CONTROL write is accepted at once. The frame on the wire is
+  completed first (at most 27 µs), and a read still delivers its data to
+  MDIO_STATUS. Then ``phy_reset_n`` falls and the reset, the wait and the
+  start-up writes follow. A request during the reset, the wait or the
+  start-up writes starts the reset again.
+
+MDIO_STATUS read during a frame
+  The read returns bit 16 set and the data of the previous read frame. A
+  read frame's data are written in the cycle in which bit 16 clears, so a
+  read that sees bit 16 clear also sees the data of the last frame.

@@ -92,15 +92,30 @@ clocks after, which also serves as the power-on reset. Every other domain
 has its own synchronizer, asserted asynchronously and released after three
 clocks of its own.
 
-============= ========================================================================
-Reset         Asserted by
-============= ========================================================================
-host_rst_n    host PLL not locked
+============== ========================================================================
+Reset          Asserted by
+============== ========================================================================
+host_rst_n     host PLL not locked
 lane, per side host reset, or three host clocks after a rising edge of the side's
-              training request from station control
-core_rst_n    host reset, core PLL not locked, or the core reset request
-sdram_rst_n   host reset or SDRAM PLL not locked
-============= ========================================================================
+               training request from station control
+core_rst_n     host reset, core PLL not locked, or the core reset request
+sdram_rst_n    host reset or SDRAM PLL not locked
+rx_rst_n       host reset, released on RXC (RGMII receive registers, MAC RX, FIFO
+               write side)
+txc_rst_n      host reset, released on ``host_clk_txc`` (TXC output register)
+phy_reset_n    host reset, then held 10 ms, or a PHY_CONTROL write (a pin, see
+               the interface document)
+============== ========================================================================
+
+The RGMII data outputs are reset by ``host_rst_n`` on ``host_clk``, their own
+clock. Two kinds of register are exceptions to the release on their own
+clock edge. The falling-edge halves of IDDRX1F and ODDRX1F share the
+primitive's reset, which is released on the rising edge, so the release
+must reach them within half a period (4 ns). Read that routed delay from
+the routed design. The generic receive registers, used out of context and
+in the host unit tests, leave their falling-edge register without reset
+for the same reason, and its output is taken only through the reset
+rising-edge register behind it.
 
 Clock crossings of the shell
 ----------------------------

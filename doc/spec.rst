@@ -621,6 +621,24 @@ SDRAM window
   A read of the SDRAM window while capture runs is refused with
   ``core not ready``.
 
+PHY management
+--------------
+
+The host side resets and configures the Ethernet PHY itself, so the
+station brings up its link without a host. After the host reset it holds
+``phy_reset_n`` low for 10 ms, waits 50 ms and runs the start-up writes,
+which set the PHY's RGMII delays to the mode that the receiver was built
+for (by default the PHY delays RXC and the station delays TXC). After
+that you can read and write any PHY register through MDIO_COMMAND and
+MDIO_STATUS, and reset the PHY again through PHY_CONTROL. The frame
+format and timing, the registers, the delay modes and the outcome of
+requests that meet are given in the interface document.
+
+A host reset also resets the PHY. A PHY reset through PHY_CONTROL drops
+the link for the reset and the wait, so frames to and from the station
+are lost for about 60 ms, and the host's retries of its outstanding
+request cover that time.
+
 Trace capture and SDRAM
 -----------------------
 
@@ -829,6 +847,11 @@ the routed design and is given here once a place-and-route run exists.
      - PPS
      - IDDRX2F, then registered
      - from the routed design
+   * - pins (``phy_mdio``)
+     - host
+     - MDIO read bits
+     - two-flop synchronizer, taken 4 host clocks before MDC rises
+     - not needed, the PHY holds each bit for a whole MDC period
 
 nextpnr does not honour false paths, so every crossing above is timed as
 an ordinary path and its delay must be read from the routed report.

@@ -37,3 +37,20 @@ test-mdio-negative: $(MDIO_BUILD)/obj/Vtb_mdio
 
 TEST_TARGETS += test-mdio test-mdio-negative
 LINT_TARGETS += lint-mdio
+
+# The top-level bench with the receiver built for an aligned RXC. The sources are read
+# on the second expansion, because mk/top_tb.mk defines them after this file.
+.SECONDEXPANSION:
+$(BUILD)/top-aligned/obj/Vtb_top: $$(TOP_RTL) $$(TOP_TB)
+	@mkdir -p $(BUILD)/top-aligned
+	@echo "test-top-phy: verilating station_top built for a PHY that aligns RXC with its data"
+	verilator $(TOP_VFLAGS) --top-module tb_top -GRGMII_RX_ALIGNED=1 -Mdir $(BUILD)/top-aligned/obj -o Vtb_top \
+	  $(TOP_RTL) $(TOP_TB) > $(BUILD)/top-aligned/verilate.log 2>&1 || { tail -30 $(BUILD)/top-aligned/verilate.log; exit 1; }
+
+.PHONY: test-top-phy
+test-top-phy: $(BUILD)/top/obj/Vtb_top $(BUILD)/top-aligned/obj/Vtb_top
+	PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model:tb/top $(PYTHON) tb/top/run_phy_modes.py \
+	  --binary $(BUILD)/top/obj/Vtb_top --aligned-binary $(BUILD)/top-aligned/obj/Vtb_top \
+	  --work $(BUILD)/top-phy --jobs 3
+
+TEST_TARGETS += test-top-phy

@@ -25,14 +25,28 @@ module rgmii_phy #(
     forever #(rxc_half_ps) rxc = !rxc;
   end
 
-  // Data edges relative to the RXC edge that takes them: with the RX delay on they
+  // Data edges relative to the RXC edge of their nibble: with the RX delay on they
   // lead the edge by delayed_lead_ps (1.5 to 2.0 ns), and without it they follow the
   // edge by aligned_skew_ps (within 0.5 ns either way).
   real delayed_lead_ps = 2000.0;
   real aligned_skew_ps = 0.0;
 
+  // take the straps and skews of a run from its plusargs
+  initial begin
+    int strap;
+    if ($value$plusargs("phy_rx_delay=%d", strap)) management.strap_rx_delay = strap[0];
+    if ($value$plusargs("phy_tx_delay=%d", strap)) management.strap_tx_delay = strap[0];
+    if ($value$plusargs("phy_fixed_delays=%d", strap)) management.fixed_delays = strap[0];
+    void'($value$plusargs("phy_lead_ps=%f", delayed_lead_ps));
+    void'($value$plusargs("phy_skew_ps=%f", aligned_skew_ps));
+    management.load_straps();
+    $display("rgmii_phy: RX delay strap %0d, TX delay strap %0d, delay writes %0s, lead %0.0f ps, skew %0.0f ps",
+             management.strap_rx_delay, management.strap_tx_delay,
+             management.fixed_delays ? "ignored" : "taken", delayed_lead_ps, aligned_skew_ps);
+  end
+
   function automatic real edge_offset_ps();
-    return management.rx_delay ? rxc_half_ps - delayed_lead_ps : aligned_skew_ps;
+    return management.rx_delay ? -delayed_lead_ps : aligned_skew_ps;
   endfunction
 
   // frames queued towards the station, preamble and SFD added here
@@ -47,28 +61,28 @@ module rgmii_phy #(
     tx_lengths.push_back(length + 8);
   endtask
 
-  // Drive each nibble at the chosen offset from the edge before the one that takes it.
-  // A negative aligned skew is drawn as a late change from the previous edge, so the
-  // nibble still leads its own edge by the skew. Nothing is sent while the PHY is in reset.
+  // Drive each nibble at its offset from the edge that carries it. A change ahead of
+  // that edge is timed from the edge before it. Nothing is sent while in reset.
   initial begin
     rx_ctl = 1'b0;
     rxd    = '0;
     forever begin
       @(negedge rxc);
       if (tx_lengths.size() > 0 && reset_n === 1'b1) begin
-        automatic int length = tx_lengths.pop_front();
-        automatic real offset = edge_offset_ps();
-        automatic real wait_ps = offset >= 0.0 ? offset : rxc_half_ps + offset;
-        if (offset < 0.0) @(posedge rxc);
+        automatic int  length  = tx_lengths.pop_front();
+        automatic real offset  = edge_offset_ps();
+        automatic bit  ahead   = offset < 0.0;
+        automatic real wait_ps = ahead ? rxc_half_ps + offset : offset;
+        if (!ahead) @(posedge rxc);
         for (int i = 0; i < length; i++) begin
           automatic byte unsigned value = tx_queue.pop_front();
           #(wait_ps);
           rx_ctl = 1'b1;
           rxd    = value[3:0];
-          if (offset >= 0.0) @(posedge rxc); else @(negedge rxc);
+          if (ahead) @(posedge rxc); else @(negedge rxc);
           #(wait_ps);
           rxd    = value[7:4];
-          if (offset >= 0.0) @(negedge rxc); else @(posedge rxc);
+          if (ahead) @(negedge rxc); else @(posedge rxc);
         end
         #(wait_ps);
         rx_ctl = 1'b0;
@@ -81,7 +95,8 @@ module rgmii_phy #(
     end
   end
 
-  // collect the station's frames from both TXC edges
+  // Collect the station's frames from both TXC edges. With its TX delay on, the PHY
+  // takes TXD 2 ns after each edge, which is where the station's data change.
   byte unsigned rx_frame [MAX_FRAME];
   int           rx_length = 0;
   int           rx_count  = 0;
@@ -94,6 +109,7 @@ module rgmii_phy #(
   realtime      done_times [$];
 
   always @(posedge txc) begin
+    if (management.tx_delay) #2000;
     low_nibble = txd;
     low_valid  = tx_ctl;
     if (!tx_ctl && in_frame) begin
@@ -105,7 +121,8 @@ module rgmii_phy #(
     end
   end
 
-  always @(negedge txc)
+  always @(negedge txc) begin
+    if (management.tx_delay) #2000;
     if (low_valid) begin
       if (!tx_ctl) rx_errors++;
       if (!in_frame) begin
@@ -115,6 +132,7 @@ module rgmii_phy #(
       if (rx_length < MAX_FRAME) rx_frame[rx_length] = {txd, low_nibble};
       rx_length++;
     end
+  end
 
 endmodule
 
@@ -134,6 +152,7 @@ module phy_management #(
   logic        strap_tx_delay = 1'b0;
   real         output_delay_ps = 150000.0;
   bit          drive_early = 1'b0;
+  bit          fixed_delays = 1'b0;
   localparam logic [15:0] DELAY_PAGE = 16'h0D08;
 
   logic [15:0] page0 [32];
@@ -143,6 +162,11 @@ module phy_management #(
 
   assign rx_delay = rxcr[3];
   assign tx_delay = txcr[8];
+
+  // report each change of the delays
+  always @(rx_delay or tx_delay)
+    $display("rgmii_phy: RX delay %0s, TX delay %0s at %0.3f us", rx_delay ? "on" : "off",
+             tx_delay ? "on" : "off", $realtime / 1.0e6);
 
   // observed frames and faults
   int          reads = 0, writes = 0, contentions = 0, bad_turnarounds = 0;
@@ -160,8 +184,8 @@ module phy_management #(
 
   task automatic write_register(input logic [4:0] register, input logic [15:0] value);
     if (register == 5'd31) page = value;
-    else if (page == DELAY_PAGE && register == 5'h11) txcr = value;
-    else if (page == DELAY_PAGE && register == 5'h15) rxcr = value;
+    else if (page == DELAY_PAGE && register == 5'h11) txcr = fixed_delays ? txcr : value;
+    else if (page == DELAY_PAGE && register == 5'h15) rxcr = fixed_delays ? rxcr : value;
     else page0[register] = value;
   endtask
 
@@ -256,5 +280,42 @@ module phy_management #(
       writes++;
     end
   endtask
+
+endmodule
+
+// Setup and hold of the RGMII receive data at the station's input registers
+`timescale 1ps/1fs
+module rgmii_capture_check #(
+  parameter real SETUP_PS = 1000.0,
+  parameter real HOLD_PS  = 1000.0
+) (
+  input logic       rxc,
+  input logic [4:0] data
+);
+
+  realtime last_edge = -1.0e9, last_change = -1.0e9;
+  realtime min_setup = 1.0e12, min_hold = 1.0e12;
+  int      violations = 0, edges = 0;
+
+  // measure only while frames pass, from the first data change after time zero
+  always @(data)
+    if ($realtime > 0.0) begin
+      if ($realtime - last_edge < min_hold) min_hold = $realtime - last_edge;
+      if ($realtime - last_edge < HOLD_PS) violations++;
+      last_change = $realtime;
+    end
+
+  always @(rxc) begin
+    if (last_change > 0.0 && $realtime - last_change < 8000.0) begin
+      edges++;
+      if ($realtime - last_change < min_setup) min_setup = $realtime - last_change;
+      if ($realtime - last_change < SETUP_PS) violations++;
+    end
+    last_edge = $realtime;
+  end
+
+  final
+    $display("rgmii_capture_check: %0d edges near data, setup %0.0f ps, hold %0.0f ps, %0d violations of %0.0f and %0.0f ps",
+             edges, min_setup, min_hold, violations, SETUP_PS, HOLD_PS);
 
 endmodule

@@ -1,6 +1,8 @@
 // Station top-level testbench
 `timescale 1ps/1fs
-module tb_top;
+module tb_top #(
+  parameter bit RGMII_RX_ALIGNED = 1'b0
+);
 
   // board oscillators
   logic osc_125 = 1'b0, osc_100 = 1'b0;
@@ -20,11 +22,6 @@ module tb_top;
   logic       rgmii_rxc, rgmii_rx_ctl, rgmii_txc, rgmii_tx_ctl;
   logic [3:0] rgmii_rxd, rgmii_txd;
 
-  rgmii_phy u_phy (
-    .rxc(rgmii_rxc), .rx_ctl(rgmii_rx_ctl), .rxd(rgmii_rxd),
-    .txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd)
-  );
-
   // station
   wire         phy_mdio;
   wire  [31:0] sdram_dq;
@@ -34,7 +31,19 @@ module tb_top;
   logic [12:0] sdram_a;
   logic [3:0]  sdram_dqm, led;
 
-  station_top u_dut (
+  rgmii_phy u_phy (
+    .rxc(rgmii_rxc), .rx_ctl(rgmii_rx_ctl), .rxd(rgmii_rxd),
+    .txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd),
+    .reset_n(phy_reset_n), .mdc(phy_mdc), .mdio(phy_mdio)
+  );
+
+  // board pull-up of MDIO, and the timing of the data at the receive registers
+  pullup (phy_mdio);
+
+  rgmii_capture_check u_capture (.rxc(rgmii_rxc), .data(u_dut.u_host.pins.rx_sampled));
+
+  // PHY reset and wait of 10 us each, to keep the start-up writes inside the first 0.3 ms
+  station_top #(.RGMII_RX_ALIGNED(RGMII_RX_ALIGNED), .PHY_RESET_CLOCKS(1250), .PHY_WAIT_CLOCKS(1250)) u_dut (
     .adc0_lane_p(adc0_lane), .adc0_dco_p(adc0_dco), .adc0_fco_p(adc0_fco),
     .adc1_lane_p(adc1_lane), .adc1_dco_p(adc1_dco), .adc1_fco_p(adc1_fco),
     .pps_left, .pps_right, .osc_125, .osc_100,
