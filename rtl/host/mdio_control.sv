@@ -109,14 +109,21 @@ module mdio_control #(
           end
 
           // read the step's register unless the step sets every bit
-          STEP_READ: begin
-            frame_phy      <= PHY_ADDRESS;
-            frame_register <= STEP_REGISTER[step];
-            frame_write    <= STEP_MASK[step] == 16'hFFFF;
-            frame_wdata    <= STEP_VALUE[step];
-            frame_start    <= 1'b1;
-            state          <= STEP_WRITE;
-          end
+          STEP_READ:
+            if (!frame_running && !frame_start) begin
+              frame_phy      <= PHY_ADDRESS;
+              frame_register <= STEP_REGISTER[step];
+              if (STEP_MASK[step] == 16'hFFFF) begin
+                frame_write <= 1'b1;
+                frame_wdata <= STEP_VALUE[step];
+                frame_start <= 1'b1;
+                state       <= STEP_WRITE;
+              end else begin
+                frame_write <= 1'b0;
+                frame_start <= 1'b1;
+                state       <= STEP_WRITE;
+              end
+            end
 
           // merge the step's bits into what was read and write it back
           STEP_WRITE:

@@ -29,7 +29,7 @@ module mdio_master #(
   logic [31:0]        frame;
   logic               turnaround;
   logic               write_frame;
-  (* async_reg = "true" *) logic [1:0] mdio_sync;
+  logic [1:0]         mdio_sync;
   logic               last_phase, last_bit;
 
   // two-flop synchronizer on the pin

@@ -8,7 +8,9 @@ module reg_bus
   // protocol side
   input  logic              bus_req,
   input  logic              bus_we,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]       bus_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]       bus_wdata,
   output logic              bus_ack,
   output logic              bus_ok,
@@ -120,10 +122,6 @@ module reg_bus
   logic        request_seen;
 
   assign setting = pending_addr[9:2];
-
-  // the packet engine refuses unaligned addresses
-  logic unused_address;
-  assign unused_address = ^bus_addr[1:0];
   assign masked  = pending_wdata & setting_keep;
 
   // Keep a copy of every writable host register in the upper half of the master copy
