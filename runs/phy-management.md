@@ -77,11 +77,12 @@ counter's comparison split into two halves that its second stage joins
 took every seed back above 175 MHz. The MDIO logic itself was never on
 a worst path.
 
-The margin depends on placement more than on logic. Edits that changed
-no behaviour (a start-up state without repeated branches, the async_reg
-attribute on the MDIO synchronizer, the removal of the unused
-`reset_sync` module and `block_of` function, and a wire for the unused
-low address bits) gave 163.8, 157.5 and 161.7 MHz on seeds 1 to 3, on
-paths of the packet engine and the register bus state machines with five
-or six LUT levels. They were taken back, and the committed sources give
-the figures of the last column again, to the hundredth of a MHz.
+The margin depends on placement more than on logic. Three edits that
+changed no behaviour (a start-up state without repeated branches, the
+async_reg attribute on the MDIO synchronizer, and a wire for the unused
+low address bits of the register bus) gave 163.8, 157.5 and 161.7 MHz on
+seeds 1 to 3, on paths of the packet engine and the register bus state
+machines with five or six LUT levels. They were taken back, and the
+committed sources give the figures of the last column again, to the
+hundredth of a MHz. Removing the unused `reset_sync` module changes
+nothing in the netlist, and the three seeds give the same figures.
