@@ -48,8 +48,9 @@ $(BUILD)/top-aligned/obj/Vtb_top: $$(TOP_RTL) $$(TOP_TB)
 	  $(TOP_RTL) $(TOP_TB) > $(BUILD)/top-aligned/verilate.log 2>&1 || { tail -30 $(BUILD)/top-aligned/verilate.log; exit 1; }
 
 .PHONY: test-top-phy
+# a hung simulation fails the target after 15 minutes
 test-top-phy: $(BUILD)/top/obj/Vtb_top $(BUILD)/top-aligned/obj/Vtb_top
-	PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model:tb/top $(PYTHON) tb/top/run_phy_modes.py \
+	PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model:tb/top timeout 900 $(PYTHON) tb/top/run_phy_modes.py \
 	  --binary $(BUILD)/top/obj/Vtb_top --aligned-binary $(BUILD)/top-aligned/obj/Vtb_top \
 	  --work $(BUILD)/top-phy --jobs 3
 

@@ -90,7 +90,9 @@ class Case:
         self.plusargs = plusargs
         self.works = works
         self.early = early
-        self.work = os.path.abspath(os.path.join(args.work, re.sub(r"[^a-z0-9]+", "-", name.lower())))
+        # keep the sign of a skew in the folder name, so that no two cases share a folder
+        folder = name.lower().replace("+", "plus ").replace(" -", " minus ")
+        self.work = os.path.abspath(os.path.join(args.work, re.sub(r"[^a-z0-9]+", "-", folder)))
         self.session = 0x2000 + len(name)
         self.started = time.time()
 
@@ -170,6 +172,9 @@ def main():
             print(f"FAIL simulation binary {binary} missing\n0 passed, 1 failed")
             return 1
     listed = cases(args)
+    if len({case.work for case in listed}) != len(listed):
+        print("FAIL two cases share a work folder\n0 passed, 1 failed")
+        return 1
     started = time.time()
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(run_one, listed))
