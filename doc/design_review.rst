@@ -212,3 +212,13 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
      - Analysis bank test with that vector: RTL and model agree and
        nothing wraps.
      - Passed (``make test-banks``, ``make test-model``).
+
+   * - A3
+     - The specification's restore rule ``r = q - q_min`` gives a net gain
+       of ``2^(7 - 2q + q_min)``, which doubles the whitening.
+     - Low
+     - ``r = q_max - q``, a constant gain of ``2^(7 - q_max)``.
+     - Model and bank tests of a restored spectrum whose groups have
+       unequal shifts: every group's fitted gain equals the channel's
+       mean within five standard errors and 3 %.
+     - Passed (``make test-model``, ``make test-banks``).

@@ -393,8 +393,12 @@ Input
   ``b`` becomes ``b 2^(7 - r)``, up to 19 bits. The odd-hop sign change
   is undone by negating both channels' bins when ``k`` and ``m`` are odd.
 
-  Setting ``r = q - q_min`` per group, with ``q_min`` the smallest shift of
-  the channel, restores the spectrum at the scale of the loudest group.
+  Setting ``r = q_max - q`` per group, with ``q_max`` the largest
+  requantization shift of the channel, restores the spectrum. The stored
+  component ``rnd(v, q + 1)`` lies within half an LSB of ``v 2^-(q + 1)``,
+  so the restored component is ``v 2^(6 - q_max)`` within ``2^(6 - r)``
+  in every group. The channel thus has one gain, and the loudest group
+  (``q = q_max``) gets ``r = 0``.
   The IFFT scaling is set for whitened bins of about 300 RMS per
   component. The headroom that this leaves below the IFFT clipping levels
   is derived below. With ``q = 1`` and ``r = 0`` the IFFT output is 256

@@ -20,6 +20,50 @@ def restore(re, im, shifts, hops):
     return re * scale * sign, im * scale * sign
 
 
+def restore_shifts(requant):
+    """r = q_max - q per channel from q as (channels, 8), q clamped to 1 .. 8."""
+    q = np.clip(np.asarray(requant, dtype=np.int64), 1, 8)
+    return q.max(axis=-1, keepdims=True) - q
+
+
+def group_responses(re, im, hops):
+    """Exact linear synthesis of one channel's bins, group by group.
+
+    re and im are (H, 64) bins at any scale. Returns (8, 64 H) float
+    outputs, one row per group, from zero history and without rounding.
+    The sum of the rows is the channel's output up to one constant factor.
+    """
+    sign = phase_sign(hops)
+    taps = synthesis_taps().astype(float)
+    spectrum = (np.asarray(re, dtype=float) + 1j * np.asarray(im, dtype=float)) * sign
+    hops_count = spectrum.shape[0]
+    rows = np.zeros((BINS // GROUP_BINS, HOP * hops_count))
+    i = np.arange(HOP)
+    for group in range(BINS // GROUP_BINS):
+        full = np.zeros((hops_count, 128), dtype=complex)
+        part = slice(GROUP_BINS * group, GROUP_BINS * (group + 1))
+        full[:, part] = spectrum[:, part]
+        upper = 128 - np.arange(1, BINS)
+        full[:, upper] += np.conj(spectrum[:, 1:BINS]) * (np.arange(1, BINS) // GROUP_BINS == group)
+        z = np.concatenate([np.zeros((OVERLAP, 128)), np.fft.ifft(full, axis=1).real * 128])
+        for r in range(4):
+            index = i + HOP * r
+            rows[group] += (taps[index] * z[OVERLAP - r:OVERLAP - r + hops_count][:, index % 128]).ravel()
+    return rows
+
+
+def group_gains(samples, responses, first=0):
+    """Least-squares gain of each group's response in samples[first:], with
+    the standard error of each gain from the residual."""
+    design = responses[:, first:].T
+    target = np.asarray(samples[first:], dtype=float)
+    gains, *_ = np.linalg.lstsq(design, target, rcond=None)
+    residual = target - design @ gains
+    variance = residual @ residual / max(len(target) - len(gains), 1)
+    errors = np.sqrt(variance * np.diag(np.linalg.inv(design.T @ design)))
+    return gains, errors
+
+
 def pack(h_re, h_im, v_re, v_im):
     """Zs of one antenna from its H and V bins, (..., 64) each."""
     shape = h_re.shape[:-1] + (128,)

@@ -4,7 +4,7 @@ import numpy as np
 import pytest
 
 import reference as ref
-from station_model import synthesis
+from station_model import analysis, synthesis
 
 
 def random_bins(rng, hops, limit=2047):
@@ -123,3 +123,87 @@ def test_whole_bank_on_random_bins():
         for channel, frames in ((2 * antenna, z_h), (2 * antenna + 1, z_v)):
             expected = [ref.overlap_add(frames, h, i) for h in range(hops) for i in range(64)]
             assert out.samples[channel].tolist() == expected
+
+
+# Restore rule r = q_max - q
+WHITENED_H = [2, 4, 1, 3, 5, 2, 4, 3]
+WHITENED_V = [1, 1, 6, 2, 3, 1, 4, 2]
+
+
+def test_restore_shifts_from_requantization():
+    q = np.array([WHITENED_H, WHITENED_V, [0, 9, 8, 1, 1, 1, 1, 1]])
+    r = synthesis.restore_shifts(q)
+    assert r.tolist() == [[3, 1, 4, 2, 0, 3, 1, 2], [5, 5, 0, 4, 3, 5, 2, 4], [7, 0, 0, 7, 7, 7, 7, 7]]
+
+
+def whitened_spectrum(rng, hops, level=500):
+    """Bins of two channels whose groups differ in level by 2^(q + 1)."""
+    q = np.array([WHITENED_H, WHITENED_V])
+    scale = np.repeat(np.int64(1) << (q + 1), 8, axis=1)[:, None, :]
+    v_re = rng.integers(-level, level + 1, (2, hops, 64)) * scale + rng.integers(-3, 4, (2, hops, 64)) * scale // 8
+    v_im = rng.integers(-level, level + 1, (2, hops, 64)) * scale + rng.integers(-3, 4, (2, hops, 64)) * scale // 8
+    return q, v_re, v_im
+
+
+def restored_gains(rule, hops=64):
+    """Gain of every group of a whitened spectrum rebuilt with the given r."""
+    rng = np.random.default_rng(31)
+    q, v_re, v_im = whitened_spectrum(rng, hops)
+    per_bin = np.repeat(q, 8, axis=1)[:, None, :]
+    stored_re, stored_im, bad = analysis.requantize(v_re, v_im, per_bin)
+    assert not bad.any()
+    re = np.zeros((8, hops, 64), dtype=np.int64)
+    im = np.zeros_like(re)
+    re[:2], im[:2] = stored_re, stored_im
+    r = np.zeros((8, 8), dtype=np.int64)
+    r[:2] = rule(q)
+    history = (np.zeros((4, 3, 128), dtype=np.int64), np.zeros((4, 3, 128), dtype=np.int64))
+    out, _ = synthesis.synthesise(re, im, r, np.arange(hops), history)
+    assert np.abs(out.samples[:2]).max() < 2047
+    gains, errors = [], []
+    for channel in range(2):
+        responses = synthesis.group_responses(v_re[channel], v_im[channel], np.arange(hops))
+        gain, error = synthesis.group_gains(out.samples[channel], responses, first=2 * 192)
+        gains.append(gain)
+        errors.append(error)
+    return q, r[:2], np.array(gains), np.array(errors)
+
+
+def test_restored_bins_follow_one_scale():
+    rng = np.random.default_rng(30)
+    q, v_re, v_im = whitened_spectrum(rng, 6)
+    per_bin = np.repeat(q, 8, axis=1)[:, None, :]
+    stored_re, stored_im, _ = analysis.requantize(v_re, v_im, per_bin)
+    r = synthesis.restore_shifts(q)
+    b_re, b_im = synthesis.restore(stored_re, stored_im, r, np.arange(6))
+    sign = analysis.phase_sign(np.arange(6))
+
+    # b equals v 2^(6 - q_max) within the rounding of the stored bin, 2^(6 - r)
+    for channel in range(2):
+        scale = 2.0 ** (6 - q[channel].max())
+        bound = 2.0 ** (6 - np.repeat(r[channel], 8))
+        assert np.all(np.abs(b_re[channel] * sign - v_re[channel] * scale) <= bound)
+        assert np.all(np.abs(b_im[channel] * sign - v_im[channel] * scale) <= bound)
+
+
+# The quietest group lies 2^5 below the loudest, so its output is a few LSB
+# and the output rounding alone gives its gain a standard error near 1 %.
+def test_restored_spectrum_has_one_gain():
+    q, r, gains, errors = restored_gains(synthesis.restore_shifts)
+    for channel in range(2):
+        mean = gains[channel].mean()
+        spread = gains[channel] / mean - 1
+        print(f"channel {channel}: q {q[channel].tolist()}, r {r[channel].tolist()}, "
+              f"gain spread {np.abs(spread).max():.4f}, largest error {errors[channel].max() / mean:.4f}")
+        assert np.all(np.abs(gains[channel] - mean) <= 5 * errors[channel] + 0.002 * mean)
+        assert np.abs(spread).max() < 0.03
+    # the two channels differ only by their own 2^-q_max
+    ratio = gains[0].mean() / gains[1].mean()
+    assert abs(ratio / 2.0 ** (q[1].max() - q[0].max()) - 1) < 0.01
+
+
+def test_inverted_restore_rule_is_caught():
+    # r = q - q_min gives group g the gain 2^(q_min - 2q), which the check above must reject.
+    _, _, gains, _ = restored_gains(lambda q: q - q.min(axis=1, keepdims=True))
+    for channel in range(2):
+        assert np.abs(gains[channel] / gains[channel].mean() - 1).max() > 0.5

@@ -8,6 +8,8 @@ import random
 import subprocess
 import sys
 
+import numpy as np
+
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "analysis"))
 import bank_reference  # noqa: E402
 import model_check  # noqa: E402
@@ -37,7 +39,52 @@ def make_cases(rng):
     extreme = [[tuple(rng.choice((-2047, 2047)) for _ in range(4)) for _ in range(64)]
                for _ in range(6)]
     cases.append(("full-scale extremes", [0] * 8, [0] * 8, [extreme], 0.0))
+    cases.append(restored_case(rng))
     return cases
+
+
+# A whitened spectrum whose groups differ in level by 2^(q + 1), stored
+# with shift q and restored with r = q_max - q.
+RESTORED = "restored groups"
+RESTORED_Q = ([2, 4, 1, 3, 5, 2, 4, 3], [1, 1, 6, 2, 3, 1, 4, 2])
+RESTORED_HOPS = 64
+spectra = {}
+
+
+def restored_case(rng):
+    q = np.array(RESTORED_Q)
+    scale = np.repeat(np.int64(1) << (q + 1), 8, axis=1)[:, None, :]
+    draw = np.random.default_rng(rng.randrange(1 << 30))
+    shape = (2, RESTORED_HOPS, 64)
+    v_re = draw.integers(-500, 501, shape) * scale + draw.integers(-3, 4, shape) * scale // 8
+    v_im = draw.integers(-500, 501, shape) * scale + draw.integers(-3, 4, shape) * scale // 8
+    re, im, bad = model_check.analysis.requantize(v_re, v_im, np.repeat(q, 8, axis=1)[:, None, :])
+    assert not bad.any()
+    r = model_check.synthesis.restore_shifts(q)
+    hops = [[(int(re[0, m, k]), int(im[0, m, k]), int(re[1, m, k]), int(im[1, m, k])) for k in range(64)]
+            for m in range(RESTORED_HOPS)]
+    spectra[RESTORED] = (v_re, v_im)
+    return (RESTORED, r[0].tolist(), r[1].tolist(), [hops], 0.1)
+
+
+def check_restored_gains(got):
+    """Fit each group's exact response to the H and V outputs; every group
+    of a channel must show the same gain within five standard errors."""
+    v_re, v_im = spectra[RESTORED]
+    problems = []
+    for channel in range(2):
+        samples = np.array([row[1 + channel] for row in got], dtype=float)
+        responses = model_check.synthesis.group_responses(v_re[channel], v_im[channel],
+                                                          np.arange(RESTORED_HOPS))
+        gains, errors = model_check.synthesis.group_gains(samples, responses,
+                                                          first=model_check.SETTLED_SAMPLE)
+        mean = gains.mean()
+        spread = np.abs(gains / mean - 1)
+        print(f"     channel {'HV'[channel]}: q {RESTORED_Q[channel]}, gain spread {spread.max():.4f}, "
+              f"largest standard error {errors.max() / mean:.4f}", flush=True)
+        if np.any(np.abs(gains - mean) > 5 * errors + 0.002 * mean) or spread.max() >= 0.03:
+            problems.append(f"channel {'HV'[channel]} group gains {np.round(gains / mean, 4).tolist()}")
+    return problems
 
 
 def write_stimulus(path, case, rng):
@@ -113,6 +160,14 @@ def main():
         else:
             passed += 1
             print(f"ok   {case[0]}: {len(model)} samples ({settled} settled) match the model", flush=True)
+        if case[0] == RESTORED:
+            problems = check_restored_gains(got)
+            if problems:
+                failed += 1
+                print(f"FAIL {case[0]}: " + "; ".join(problems))
+            else:
+                passed += 1
+                print(f"ok   {case[0]}: one gain per channel", flush=True)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -88,6 +88,11 @@ pairs of arrays. Each step is also a function of its own:
 `synthesis.inverse_fft`, `synthesis.overlap_add`, `envelope.hilbert`,
 `envelope.envelope` and `envelope.beam_sums`.
 
+`synthesis.restore_shifts` gives the restore shifts `r = q_max - q` of each
+channel from its requantization shifts. `synthesis.group_responses` and
+`synthesis.group_gains` rebuild a spectrum group by group without rounding
+and fit the gain of each group in an output, which the restore tests use.
+
 The FFT checkpoints of both banks follow the steps of the specification.
 
 | Checkpoint | Shape per antenna and hop | Index | Contents |
