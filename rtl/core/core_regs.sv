@@ -117,13 +117,12 @@ module core_regs
         endcase
     end
 
-  // Flagger reads pass straight to the flagger and its acknowledge
-  // returns unregistered. Everything else answers in one cycle.
+  // Flagger reads pass straight to the flagger. Both kinds of access answer
+  // from one output register a clock later than the data is picked, so that
+  // no path runs from a distant status source or a flagger to the port.
   logic        flagger_read;
   logic        flagger_pending;
   logic [2:0]  flagger_channel;
-  logic        local_ack;
-  logic [31:0] local_rdata;
 
   assign flagger_read = reg_req && !reg_we && (reg_addr[10:9] == 2'b01 || reg_addr[10:9] == 2'b10);
 
@@ -135,44 +134,57 @@ module core_regs
 
   // Only status is read here. The host answers every read of a setting
   // from its master copy, so a setting read at this port returns 0.
-  logic        status_read;
-  logic [31:0] slot_data;
+  // Pick a counter and a channel, then choose between them.
+  logic        local_1;
+  logic        status_1;
+  logic        rfi_1;
+  logic [31:0] counter_1;
+  logic [31:0] channel_1;
 
-  assign status_read = reg_req && !reg_we && reg_addr[10:4] == 7'h10;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) local_1 <= 1'b0;
+    else local_1 <= reg_req && !flagger_read;
 
-  always_comb
-    case (reg_addr[3:0])
-      4'h0:    slot_data = triggers;
-      4'h1:    slot_data = refused;
-      4'h2:    slot_data = vetoed;
-      4'h3:    slot_data = truncated;
-      4'h4:    slot_data = windows;
-      4'h5:    slot_data = runs;
-      4'h6,
-      4'h7:    slot_data = '0;
-      default: slot_data = rfi_frames[reg_addr[2:0]];
+  always_ff @(posedge clk) begin
+    status_1 <= !reg_we && reg_addr[10:4] == 7'h10;
+    rfi_1    <= reg_addr[3];
+    case (reg_addr[2:0])
+      3'h0:    counter_1 <= triggers;
+      3'h1:    counter_1 <= refused;
+      3'h2:    counter_1 <= vetoed;
+      3'h3:    counter_1 <= truncated;
+      3'h4:    counter_1 <= windows;
+      3'h5:    counter_1 <= runs;
+      default: counter_1 <= '0;
     endcase
+    channel_1 <= rfi_frames[reg_addr[2:0]];
+  end
 
-  // The read data needs no reset, because local_ack is low until a request
-  // has loaded it.
-  always_ff @(posedge clk)
-    if (reg_req && !flagger_read) local_rdata <= status_read ? slot_data : '0;
+  // answer
+  logic flagger_done;
+
+  assign flagger_done = flagger_pending && stat_ack[flagger_channel];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      local_ack       <= 1'b0;
+      reg_ack         <= 1'b0;
       flagger_pending <= 1'b0;
       flagger_channel <= '0;
     end else begin
-      local_ack <= reg_req && !flagger_read;
+      reg_ack <= local_1 || flagger_done;
       if (flagger_read) begin
         flagger_pending <= 1'b1;
         flagger_channel <= reg_addr[8:6];
-      end else if (stat_ack[flagger_channel])
+      end else if (flagger_done)
         flagger_pending <= 1'b0;
     end
 
-  assign reg_ack   = local_ack || (flagger_pending && stat_ack[flagger_channel]);
-  assign reg_rdata = local_ack ? local_rdata : stat_data[flagger_channel];
+  // The read data needs no reset, because reg_ack is low until an access
+  // has loaded it.
+  always_ff @(posedge clk)
+    if (flagger_done)
+      reg_rdata <= stat_data[flagger_channel];
+    else if (local_1)
+      reg_rdata <= !status_1 ? 32'd0 : rfi_1 ? channel_1 : counter_1;
 
 endmodule

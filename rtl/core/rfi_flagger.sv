@@ -187,6 +187,20 @@ module rfi_flagger
     bin_3     <= bin_2;
   end
 
+  // stage 4, tracker write-back only
+  logic       write_4;
+  logic       bank_4;
+  logic [5:0] bin_4;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) write_4 <= 1'b0;
+    else write_4 <= valid_3 && settled_3;
+
+  always_ff @(posedge clk) begin
+    bank_4 <= bank_3;
+    bin_4  <= bin_3;
+  end
+
   // one-hop delay, written with the bins and read back as a burst
   logic        burst_active;
   logic [5:0]  burst_bin;
@@ -291,7 +305,7 @@ module rfi_flagger
 
   // Keep the trackers and sums of all lanes in one memory, because they share
   // addresses and timing, and every two lanes then fill three block RAMs.
-  // The read runs three bins ahead of the write-back, and the banks swap only
+  // The read runs four bins ahead of the write-back, and the banks swap only
   // after bin 63, so a read never meets the write of its own address.
   localparam int TRACK_W = 24 + SUM_W;
 
@@ -300,8 +314,8 @@ module rfi_flagger
 
   mem_sdp #(.WIDTH(LANES*TRACK_W), .DEPTH(2*BINS), .COLLISION_FREE(1'b1)) track_memory (
     .clk   (clk),
-    .we    (valid_3 && settled_3),
-    .waddr ({!bank_3, bin_3}),
+    .we    (write_4),
+    .waddr ({!bank_4, bin_4}),
     .wdata (track_wdata),
     .re    (in_valid),
     .raddr ({bank, in_bin}),
@@ -329,8 +343,10 @@ module rfi_flagger
     // that the first hop of a period can clear it in a register.
     logic [SUM_W-1:0] sum_1, sum_2;
 
+    logic [SUM_W-1:0] sum_4;
+
     assign {median_1, sum_1} = track_rdata[l];
-    assign track_wdata[l]    = {median_wdata, sum_3[l]};
+    assign track_wdata[l]    = {median_wdata, sum_4};
 
     // stage 2: power, seed value in place of the tracker
     logic [21:0] square_re, square_im;
@@ -358,24 +374,17 @@ module rfi_flagger
       median_2  <= seed_1 ? floor_level : median_1;
     end
 
-    // stage 3: step the tracker, integrate, multiply for the ratio test
+    // stage 3: tracker step and direction, integrate, multiply for the ratio test
     logic [24:0] excess;
-    logic        fall;
-    logic        hold;
     logic [23:0] shifted;
-    logic [23:0] step;
-    logic [24:0] moved;
-    logic [24:0] moved_3;
+    logic [23:0] step_3;
+    logic [23:0] median_3;
+    logic [22:0] power_3;
+    logic        fall_3;
+    logic        hold_3;
 
     assign excess  = {2'b00, power_2} - {1'b0, median_2};
-    assign fall    = excess[24];
-    assign hold    = excess == 25'd0;
     assign shifted = median_2 >> step_shift;
-    assign step    = {shifted[23:1], shifted[0] || shifted == 24'd0};
-
-    // a falling step adds the complement and a carry
-    assign moved = {1'b0, median_2} + ({25{hold ? 1'b0 : fall}} ^ {1'b0, hold ? 24'd0 : step})
-                 + 25'(fall && !hold);
 
     always_ff @(posedge clk) begin
       forced_3  <= forced_2;
@@ -383,9 +392,25 @@ module rfi_flagger
       re_3      <= re_2;
       im_3      <= im_2;
       powered_3 <= power_2 != 23'd0;
-      // the seeding hop takes p, and the clip below makes it max(p, F)
-      moved_3   <= seed_2 ? {2'b00, power_2} : moved;
+      step_3    <= {shifted[23:1], shifted[0] || shifted == 24'd0};
+      fall_3    <= excess[24];
+      hold_3    <= excess == 25'd0;
+      median_3  <= median_2;
+      power_3   <= power_2;
       sum_3[l]  <= sum_2 + SUM_W'(power_2 >> 8);
+    end
+
+    // stage 4: move the tracker, a falling step adding the complement and a carry
+    logic [24:0] moved;
+    logic [24:0] moved_4;
+
+    assign moved = {1'b0, median_3} + ({25{hold_3 ? 1'b0 : fall_3}} ^ {1'b0, hold_3 ? 24'd0 : step_3})
+                 + 25'(fall_3 && !hold_3);
+
+    always_ff @(posedge clk) begin
+      // the seeding hop takes p, and the clip below makes it max(p, F)
+      moved_4 <= seed_3 ? {2'b00, power_3} : moved;
+      sum_4   <= sum_3[l];
     end
 
     logic ratio_above;
@@ -399,8 +424,8 @@ module rfi_flagger
     );
 
     // clip to the floor and the top and write back
-    assign median_wdata = moved_3 < {1'b0, floor_level} ? floor_level
-                                                        : moved_3[23:0] | {24{moved_3[24]}};
+    assign median_wdata = moved_4 < {1'b0, floor_level} ? floor_level
+                                                        : moved_4[23:0] | {24{moved_4[24]}};
 
     // narrowband test, 16 p > R M
     logic outlier;

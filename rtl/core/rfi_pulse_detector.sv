@@ -221,17 +221,21 @@ module rfi_pulse_detector #(
         end
       end
 
-    // flag and count decided frames
+    // Count a flagged frame a clock after its decision, to keep the serial
+    // test's carry chains off the counter's enable. A clear in the decision
+    // clock still drops the frame, as it would without the extra stage.
+    logic count_step;
+
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
-        flag  <= 1'b0;
-        count <= '0;
+        flag       <= 1'b0;
+        count_step <= 1'b0;
+        count      <= '0;
       end else begin
+        if (decision) flag <= flagged;
+        count_step <= decision && flagged && !clear_counters;
         if (clear_counters) count <= '0;
-        if (decision) begin
-          flag <= flagged;
-          if (flagged && !clear_counters) count <= count + 32'd1;
-        end
+        else if (count_step) count <= count + 32'd1;
       end
 
     assign frame_flag[l]  = flag;

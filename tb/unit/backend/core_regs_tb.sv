@@ -166,7 +166,7 @@ module core_regs_tb;
     rst_n = 1'b1;
     access(1'b0, 11'h100, '0, data, cycles);
     check("first read after reset", data, $test$plusargs("plant") ? 32'h1000_0002 : 32'h1000_0001);
-    check("first read cycles", cycles, 1);
+    check("first read cycles", cycles, 2);
 
     $display("core_regs_tb: reset values");
     for (int index = 0; index < 'h93; index++) begin
@@ -179,7 +179,7 @@ module core_regs_tb;
     for (int index = 0; index < 'h93; index++) begin
       values[index] = $urandom() & field_mask(index);
       access(1'b1, 11'(index), values[index] | ~field_mask(index), data, cycles);
-      check($sformatf("write acknowledge 0x%03x", index), cycles, 1);
+      check($sformatf("write acknowledge 0x%03x", index), cycles, 2);
     end
     for (int index = 0; index < 'h93; index++) begin
       check($sformatf("written value 0x%03x", index), setting_word(index), values[index]);
@@ -201,7 +201,7 @@ module core_regs_tb;
     end
     access(1'b0, 11'h200 + 11'(64 * 3 + 17), '0, data, cycles);
     check("flag count 3 17", data, {8'hA5, 5'd0, 3'd3, 9'd0, 7'd17});
-    check("flag count cycles", cycles, 3);
+    check("flag count cycles", cycles, 4);
     access(1'b0, 11'h400 + 11'(64 * 7 + 63), '0, data, cycles);
     check("integrated 7 63", data, {8'hA5, 5'd0, 3'd7, 9'd0, 7'h7F});
 

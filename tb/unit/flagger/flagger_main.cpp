@@ -45,6 +45,9 @@ int main(int argc, char **argv) {
   uint64_t cycle = 0;
   uint64_t stat_cycle = 0;
   bool stat_open = false;
+  bool frame_pending = false;
+  uint64_t frame_cycle = 0;
+  unsigned frame_index = 0, frame_flag = 0;
   char line[512];
   long line_number = 0;
 
@@ -62,10 +65,16 @@ int main(int argc, char **argv) {
         fprintf(stderr, "line %ld: bad reset line\n", line_number);
         return 2;
       }
-      dut->rst_n = 0;
       dut->in_valid = 0;
       dut->stat_req = 0;
       dut->clear_counters = 0;
+      if (frame_pending) {
+        tick(dut.get(), context.get());
+        cycle++;
+        fprintf(out, "F %" PRIu64 " %d %d %u\n", frame_cycle, frame_index, frame_flag, dut->frame_count);
+        frame_pending = false;
+      }
+      dut->rst_n = 0;
       for (int i = 0; i < count; i++) { tick(dut.get(), context.get()); cycle++; }
       dut->rst_n = 1;
       stat_open = false;
@@ -134,9 +143,17 @@ int main(int argc, char **argv) {
       fprintf(out, "O %" PRIu64 " %d %d %d %d %d %d %d\n", cycle, dut->out_run_start,
               dut->out_hop_first, dut->out_settled, dut->out_bin, dut->out_hop, out_re, out_im);
     }
-    if (dut->frame_valid)
-      fprintf(out, "F %" PRIu64 " %d %d %u\n", cycle, dut->frame_index, dut->frame_flag,
-              dut->frame_count);
+    // the count steps a clock after the frame's flag
+    if (frame_pending) {
+      fprintf(out, "F %" PRIu64 " %d %d %u\n", frame_cycle, frame_index, frame_flag, dut->frame_count);
+      frame_pending = false;
+    }
+    if (dut->frame_valid) {
+      frame_pending = true;
+      frame_cycle = cycle;
+      frame_index = dut->frame_index;
+      frame_flag = dut->frame_flag;
+    }
     if (dut->stat_ack) {
       fprintf(out, "A %" PRIu64 " %" PRIu64 " %u\n", cycle, stat_open ? stat_cycle : 0,
               dut->stat_data);
@@ -144,6 +161,13 @@ int main(int argc, char **argv) {
     }
   }
 
+  if (frame_pending) {
+    dut->in_valid = 0;
+    dut->stat_req = 0;
+    dut->clear_counters = 0;
+    tick(dut.get(), context.get());
+    fprintf(out, "F %" PRIu64 " %d %d %u\n", frame_cycle, frame_index, frame_flag, dut->frame_count);
+  }
   dut->final();
   fclose(out);
   fclose(in);
