@@ -269,8 +269,28 @@ def false_alarm(eigen, ratio, slow_std):
     return total / math.sqrt(2 * math.pi)
 
 
+def gamma_false_alarm(shape, ratio, slow_std):
+    """P(F > 2 ratio S) with F / mean(F) of gamma shape k and S a normal variable."""
+    from scipy import stats
+    nodes, weights = np.polynomial.hermite_e.hermegauss(40)
+    tails = stats.gamma.sf(ratio * (1 + slow_std * nodes) * shape, shape)
+    return float(np.dot(weights, tails)) / math.sqrt(2 * math.pi)
+
+
+def lowest_ratio(rate, target):
+    """Smallest ratio whose false-alarm probability is at most target, by bisection."""
+    low, high = 1.0, 2.0
+    for _ in range(30):
+        middle = 0.5 * (low + high)
+        if rate(middle) > target:
+            low = middle
+        else:
+            high = middle
+    return high
+
+
 def pulsed_rfi(run_monte_carlo):
-    section("Pulsed-RFI detector, default band and ratio 32/27, n = 6")
+    section("Pulsed-RFI detector, default band, n = 6")
     bins = list(DEFAULT_BAND)
     start = time.time()
     pair = frame_quadratic_form(2 * FRAME_HOPS, bins)
@@ -283,40 +303,56 @@ def pulsed_rfi(run_monte_carlo):
     mean = eigen.sum()
     variance = 2 * np.sum(eigen ** 2)
     degrees = 2 * mean ** 2 / variance
+    shape = degrees / 2
     alpha = 2.0 ** -6
     slow_std = math.sqrt(alpha / (2 - alpha) * frame_var) / frame_mean
-    ratio = 32 / 27
     powers = 2 * FRAME_HOPS * len(bins)
     figure("Bin powers in the two-frame sum", grouped(powers), "35 bins x 32 hops")
     figure("Relative std of the two-frame sum", f"{math.sqrt(variance) / mean:.4f}",
            "sqrt(2 sum lambda^2) / sum lambda over the eigenvalues")
-    figure("Equivalent independent bin powers", f"{degrees / 2:.0f}", "(sum lambda)^2 / (2 sum lambda^2)")
+    figure("Equivalent independent bin powers", f"{shape:.0f}", "(sum lambda)^2 / (2 sum lambda^2)")
     figure("Relative std of the slow power", f"{slow_std:.4f}", "sqrt(2^-6 / (2 - 2^-6)) x frame std / mean")
-    rate = false_alarm(eigen, ratio, slow_std)
-    fixed = saddlepoint_tail(eigen, ratio * mean)
-    independent = saddlepoint_tail(np.full(2 * powers, 0.5), ratio * powers)
+
+    # the rate of LFAA tile beamformer signal processing, 5.1, per signal and frame
+    target = 7.4e-15
+    figure("Target false-alarm probability per frame", f"{target:.1e}", "LFAA tile beamformer signal processing, §5.1")
     frames_per_second = SAMPLE_HZ / (HOP * FRAME_HOPS)
     prototype_decisions = SAMPLE_HZ / (3 * WINDOW) * 2
-    figure("False-alarm probability per frame", f"{rate:.1e}", "saddle point over the eigenvalues, slow power varied")
-    figure("False-alarm probability, slow power fixed", f"{fixed:.1e}", "saddle point, slow power at its mean")
-    figure("False-alarm probability, independent bins", f"{independent:.1e}", "1,120 independent exponentials, saddle point")
     figure("Frame decisions per channel, silicon", f"{frames_per_second:,.0f} per s", "180 MHz / 1,024")
     figure("Frame decisions per channel, prototype", f"{prototype_decisions:,.0f} per s", "2 per taken window")
-    station = 8 * rate * frames_per_second
-    figure("False alarms per station, silicon", f"{station:.0f} per s", "8 channels x probability x decisions")
-    figure("False alarms per station, prototype", f"{8 * rate * prototype_decisions:.1f} per s",
-           "8 channels x probability x decisions")
 
-    # ratio for one false alarm per station per day in silicon
-    target = 1 / (86400 * 8 * frames_per_second)
-    low, high = 1.0, 2.0
-    for _ in range(14):
-        middle = 0.5 * (low + high)
-        if false_alarm(eigen, middle, slow_std) > target:
-            low = middle
-        else:
-            high = middle
-    figure("Ratio for one false alarm per station per day", f"{high:.2f}", "bisection on the saddle-point rate")
+    gamma_ratio = lowest_ratio(lambda ratio: gamma_false_alarm(shape, ratio, slow_std), target)
+    saddle_ratio = lowest_ratio(lambda ratio: false_alarm(eigen, ratio, slow_std), target)
+    figure("Lowest ratio, gamma tail", f"{gamma_ratio:.4f}", "bisection, gamma shape k, slow power varied")
+    figure("Lowest ratio, saddle point", f"{saddle_ratio:.4f}", "bisection, eigenvalues, slow power varied")
+
+    # smallest fraction with a denominator up to 8 that meets both
+    needed = max(gamma_ratio, saddle_ratio)
+    numerator, denominator = min(((math.ceil(needed * d), d) for d in range(1, 9)), key=lambda f: f[0] / f[1])
+    ratio = numerator / denominator
+    gamma_rate = gamma_false_alarm(shape, ratio, slow_std)
+    saddle_rate = false_alarm(eigen, ratio, slow_std)
+    worst = max(gamma_rate, saddle_rate)
+    figure("Reset ratio", f"{numerator}/{denominator} = {ratio:.4f}", "smallest num/den, den up to 8, above both lowest ratios")
+    figure("False-alarm probability at the reset ratio, gamma tail", f"{gamma_rate:.1e}",
+           "gamma shape k, slow power varied")
+    figure("False-alarm probability at the reset ratio, saddle point", f"{saddle_rate:.1e}",
+           "eigenvalues, slow power varied")
+    figure("False-alarm probability at the reset ratio, slow power fixed",
+           f"{gamma_false_alarm(shape, ratio, 0.0):.1e}", "gamma shape k, slow power at its mean")
+    figure("Years between false alarms per channel, silicon", f"{1 / (worst * frames_per_second * 3.156e7):.0f}",
+           "1 / (larger probability x decisions)")
+    figure("False alarms per station per year, silicon", f"{8 * worst * frames_per_second * 3.156e7:.2f}",
+           "8 channels x larger probability x decisions")
+    check("reset ratio meets the target", worst <= target, f"{worst:.2e} <= {target:.1e}")
+    check("gamma and saddle point agree", abs(gamma_ratio - saddle_ratio) < 0.01,
+          f"{gamma_ratio:.4f} and {saddle_ratio:.4f}")
+
+    former = 32 / 27
+    former_rate = false_alarm(eigen, former, slow_std)
+    figure("False-alarm probability at 32/27", f"{former_rate:.1e}", "saddle point, former reset ratio")
+    figure("False alarms per station at 32/27, silicon", f"{8 * former_rate * frames_per_second:.0f} per s",
+           "8 channels x probability x decisions")
 
     if not run_monte_carlo:
         print("  Monte Carlo skipped on request", flush=True)

@@ -336,7 +336,7 @@ Index           Name               Access Reset      Fields and effects
 0x053           BROADBAND_COUNT    RW     16         6..0 broadband count B
 0x054           INTEGRATION        RW     10         3..0 log2 of settled hops N
 0x055           PULSE_DETECTOR     RW     6          3..0 time constant n, 8 veto enable
-0x056           PULSE_RATIO        RW     0x1B20     7..0 num (32), 15..8 den (27)
+0x056           PULSE_RATIO        RW     0x080B     7..0 num (11), 15..8 den (8)
 0x060+a         ALIGN_DELAY[a]     RW     0          8..0 samples, antenna a = 0..3
 0x068+4b+a      BEAM_DELAY[b][a]   RW     0          5..0 samples, beam b, antenna a
 0x088+b         THRESHOLD[b]       RW     0xFFFF     15..0

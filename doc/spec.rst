@@ -360,8 +360,9 @@ core reset and then becomes ``S + ((P - S) >> n)`` at every settled frame,
 with ``n`` from the time-constant register (reset 6, so ``2^6`` frames).
 Frame ``j`` is flagged when ``den (P_j + P_(j-1)) > 2 num S``, using ``S``
 from before the update, with ``num/den`` from the ratio register (reset
-32/27). The factor 2 keeps the meaning of the ratio of §5.1, where the
-fast power is a two-frame sum. Flagged frames are counted per channel.
+11/8, derived below). The factor 2 keeps the meaning of the ratio of
+§5.1, where the fast power is a two-frame sum. Flagged frames are counted
+per channel, and the count steps one clock after the frame's flag.
 The slow power needs about ten time constants after a core reset to
 settle, so the veto has its own enable.
 
@@ -377,12 +378,11 @@ for a frame decision at a core reset, a run start or a hold is dropped
 like any event not yet frozen. The event header always carries the
 per-channel flag bits.
 
-Note that the reset ratio does not give the false-alarm rate of §5.1 on
-this detector. A frame here sums 35 bins of 16 hops, about 560
-independent powers, where §5.1 sums 1,728 samples of the whole band per
-frame. The derived rate at the reset settings is about 28 flagged frames
-per second per station in silicon. Raise the ratio (derived below) before
-you enable the veto.
+The reset ratio is higher than the 32/27 of §5.1 because a frame here
+sums 35 bins of 16 hops, 560 bin powers that overlap in time and
+frequency, where §5.1 sums 1,728 samples of the whole band. At 32/27 the
+detector would flag about 2e-5 of the frames of Gaussian noise, 28 frames
+a second for a silicon station.
 
 Synthesis bank
 --------------
@@ -1084,16 +1084,33 @@ of headroom.
 Pulsed-RFI false-alarm rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The reset ratio must keep the false-alarm probability per channel and
+frame at or below that of LFAA tile beamformer signal processing, §5.1,
+7.4e-15 per signal and frame. A frame here is 5.7 us long against 2.16 us
+there, so this also keeps the time between false alarms of one channel
+above the nine years of §5.1.
+
 The input is white Gaussian noise and the band mask is the reset mask.
-The two-frame sum is an exact quadratic form ``x^T M x`` of the 2,240 input
-samples that its 32 hops read, because neighbouring bins overlap through
-the prototype response and neighbouring hops share half their samples.
-Its tail is taken from the eigenvalues of ``M`` by the saddle-point
-(Lugannani-Rice) formula. The slow power is treated as a normal variable
-around the mean, independent of the fast power, with the variance of a
-single-pole average of independent frames. Rounding inside the bank is
-ignored. For comparison, 1,120 independent bin powers would give a far
-lower rate.
+The two-frame sum ``F`` is an exact quadratic form ``x^T M x`` of the
+2,240 input samples that its 32 hops read, because neighbouring bins
+overlap through the prototype response and neighbouring hops share half
+their samples. Its mean and variance come from the eigenvalues of ``M``.
+Two tails are computed and the larger is used:
+
+- a gamma tail, with ``F`` taken as a gamma variable of the same mean and
+  variance (shape ``k``, the equivalent number of independent bin powers),
+  so a chi-square variable with ``2k`` degrees of freedom;
+- a saddle-point (Lugannani-Rice) tail over the eigenvalues.
+
+In both, a frame is flagged when ``F > 2 (num/den) S``. The slow power
+``S`` is taken as a normal variable around the mean frame power, with the
+variance of a single-pole average of independent frames at the reset time
+constant (``n = 6``), and independent of ``F``. That is conservative,
+because ``S`` holds ``P_(j-1)`` with weight ``2^-6`` and so moves with the
+fast power. Rounding inside the bank and the truncation of the slow
+update, under ``2^n`` LSB, are ignored. The reset ratio is the smallest
+fraction with a denominator up to 8 that is not below either lowest
+ratio, and it keeps the 8-bit register fields.
 
 ``doc/derivations.py`` checks the method on the reference model. It runs
 three blocks of 4,096 hops of Gaussian noise (20 ADU RMS, ``q = 1``)
@@ -1102,6 +1119,13 @@ The spread of the two-frame sum must agree with the derived value within
 10 %, and the flagged fraction within four standard deviations plus 10 %.
 In the run of ``make test-docs`` the model gave a spread of 0.0420 and
 flagged 7.4 % of 3,584 frame decisions, against 0.0423 and 8.2 % derived.
+The reset ratio itself is checked by a model run of Gaussian noise
+(20 ADU RMS, ``q = 1``) through the analysis bank and the detector
+(``model/tests/test_pulse_detector.py``). After 320 frames of settling it
+must flag none of 194,048 frame decisions. That bounds the rate below
+1.5e-5 with 95 % confidence. The same run at 32/27 must flag at least
+one, so the run rules out the former reset ratio, but it cannot reach the
+target, which rests on the tails above.
 
 .. list-table::
    :header-rows: 1
@@ -1121,30 +1145,45 @@ flagged 7.4 % of 3,584 frame decisions, against 0.0423 and 8.2 % derived.
    * - Relative std of the slow power
      - 0.0053
      - sqrt(2^-6 / (2 - 2^-6)) x frame std / mean
-   * - False-alarm probability per frame
-     - 2.0e-05
-     - saddle point over the eigenvalues, slow power varied
-   * - False-alarm probability, slow power fixed
-     - 1.7e-05
-     - saddle point, slow power at its mean
-   * - False-alarm probability, independent bins
-     - 2.3e-09
-     - 1,120 independent exponentials, saddle point
+   * - Target false-alarm probability per frame
+     - 7.4e-15
+     - per signal and frame, reference 5.1
    * - Frame decisions per channel, silicon
      - 175,781 per s
      - 180 MHz / 1,024
    * - Frame decisions per channel, prototype
      - 29,297 per s
      - 2 per taken window
-   * - False alarms per station, silicon
+   * - Lowest ratio, gamma tail
+     - 1.3643
+     - bisection, gamma shape k, slow power varied
+   * - Lowest ratio, saddle point
+     - 1.3654
+     - bisection, eigenvalues, slow power varied
+   * - Reset ratio
+     - 11/8 = 1.3750
+     - smallest num/den, den up to 8, above both lowest ratios
+   * - False-alarm probability at the reset ratio, gamma tail
+     - 1.5e-15
+     - gamma shape k, slow power varied
+   * - False-alarm probability at the reset ratio, saddle point
+     - 1.8e-15
+     - eigenvalues, slow power varied
+   * - False-alarm probability at the reset ratio, slow power fixed
+     - 8.0e-16
+     - gamma shape k, slow power at its mean
+   * - Years between false alarms per channel, silicon
+     - 102
+     - 1 / (larger probability x decisions)
+   * - False alarms per station per year, silicon
+     - 0.08
+     - 8 channels x larger probability x decisions
+   * - False-alarm probability at 32/27
+     - 2.0e-05
+     - saddle point, former reset ratio
+   * - False alarms per station at 32/27, silicon
      - 28 per s
      - 8 channels x probability x decisions
-   * - False alarms per station, prototype
-     - 4.7 per s
-     - 8 channels x probability x decisions
-   * - Ratio for one false alarm per station per day
-     - 1.32
-     - bisection on the saddle-point rate
 
 Ethernet load and event loss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -100,7 +100,7 @@ def core_registers():
         0x053: Register("BROADBAND_COUNT", RW, 16, 0x7F),
         0x054: Register("INTEGRATION", RW, 10, 0xF),
         0x055: Register("PULSE_DETECTOR", RW, 6, 0x10F),
-        0x056: Register("PULSE_RATIO", RW, 0x1B20, 0xFFFF),
+        0x056: Register("PULSE_RATIO", RW, 0x080B, 0xFFFF),
         0x090: Register("PRETRIGGER", RW, 1024, 0x7FF),
         0x091: Register("TRIGGER_CONTROL", RW, 0x000, 0xFF01),
         0x092: Register("PROBE_SELECT", RW, 0, 0xF),

@@ -48,7 +48,7 @@ class Settings:
     broadband_count: int = 16
     integration: int = 10
     pulse_detector: int = 6
-    pulse_ratio: int = 0x1B20
+    pulse_ratio: int = 0x080B
     align_delay: list = _row(ANTENNAS, 0)
     beam_delay: list = _grid(BEAMS, ANTENNAS, 0)
     threshold: list = _row(BEAMS, 0xFFFF)

@@ -6,8 +6,10 @@ import numpy as np
 import pytest
 from scipy.stats import chi2, poisson
 
+from station_model import analysis
 from station_model.chain import CoreModel
-from station_model.flagger import Flagger
+from station_model.events import EventUnit, TriggerSettings, window_data
+from station_model.flagger import Flagger, power
 from station_model.settings import Settings
 
 CHANNELS = 8
@@ -66,12 +68,12 @@ def reference_flags(powers, num, den, shift):
 
 
 def test_edge_of_the_default_ratio():
-    # With S = P_1 = 27,000 the flag needs 27 (P_2 + 27,000) > 64 x 27,000.
-    for second, flagged in ((37000, False), (37001, True)):
-        frames = run_frames([5000, 27000, second], one_bin_settings())
-        assert [f.power for f in frames] == [5000, 27000, second]
+    # With S = P_1 = 8,000 the flag needs 8 (P_2 + 8,000) > 22 x 8,000.
+    for second, flagged in ((14000, False), (14001, True)):
+        frames = run_frames([5000, 8000, second], one_bin_settings())
+        assert [f.power for f in frames] == [5000, 8000, second]
         assert [f.flagged for f in frames] == [False, False, flagged]
-        assert frames[2].fast == second + 27000 and frames[2].slow == 27000
+        assert frames[2].fast == second + 8000 and frames[2].slow == 8000
 
 
 def test_quiet_sky_is_never_flagged():
@@ -144,7 +146,7 @@ def test_spark_early_in_a_frame():
     flags = {(f.channel, f.index): f.flagged for f in result.frames}
 
     # Every hop that sees the spark lies in frame 9.
-    expected = [reference_flags([int(powers[j][c]) for j in range(12)], 32, 27, 6)
+    expected = [reference_flags([int(powers[j][c]) for j in range(12)], 11, 8, 6)
                 for c in range(CHANNELS)]
     for c in range(CHANNELS):
         assert flags[(c, 9)] and not flags[(c, 8)]
@@ -197,7 +199,7 @@ def noise_flags(blocks, num, den):
 NU = 2048 * 35 // 64
 
 
-@pytest.mark.parametrize("num, den", [(32, 27), (20, 19), (1, 1)])
+@pytest.mark.parametrize("num, den", [(11, 8), (32, 27), (20, 19), (1, 1)])
 def test_false_alarm_rate_on_noise(noise_bins, num, den):
     flags = noise_flags(noise_bins, num, den)
     count, trials = sum(flags), len(flags)
@@ -210,3 +212,113 @@ def test_false_alarm_rate_on_noise(noise_bins, num, den):
         # Neighbouring fast powers share a frame, which doubles the variance.
         sigma = math.sqrt(2 * trials * rate * (1 - rate))
         assert abs(count - rate * trials) <= 5 * sigma, (count, rate * trials)
+
+
+def test_reset_ratio():
+    settings = Settings()
+    assert (settings.pulse_num, settings.pulse_den) == (11, 8)
+    assert settings.read(0x056) == 0x080B
+
+
+# Reset ratio on a long run of Gaussian noise. No flag in N decisions
+# bounds the rate below 3 / N with 95 % confidence (Poisson, -ln 0.05 = 3.0).
+LONG_BLOCKS = 96
+BLOCK_HOPS = 4096
+WARM_FRAMES = 320
+LONG_DECISIONS = 194048
+
+
+@pytest.fixture(scope="module")
+def long_frame_powers():
+    """Frame powers (8, frames) of 96 blocks of 4,096 hops, 20 ADU RMS, q = 1."""
+    rng = np.random.default_rng(2026)
+    history = np.zeros((CHANNELS, 192), dtype=np.int64)
+    blocks = []
+    for block in range(LONG_BLOCKS):
+        fresh = np.rint(rng.normal(0, 20, (CHANNELS, 64 * BLOCK_HOPS))).astype(np.int64)
+        stream = np.concatenate([history, fresh], axis=1)
+        history = stream[:, -192:]
+        hops = block * BLOCK_HOPS + np.arange(BLOCK_HOPS)
+        bins = analysis.analyse(stream, hops, np.ones((CHANNELS, 8), dtype=np.int64))
+        hop_power = power(bins.re, bins.im)[:, :, IN_BAND].sum(axis=2)
+        blocks.append(hop_power.reshape(CHANNELS, -1, FRAME_HOPS).sum(axis=2))
+        if block % 16 == 15:
+            print(f"long noise run: block {block + 1} of {LONG_BLOCKS}", flush=True)
+    return np.concatenate(blocks, axis=1)
+
+
+def long_run_flags(frame_powers, num, den):
+    """Flags of every decision after the warm-up, from the model's frame decision."""
+    settings = Settings()
+    settings.write(0x056, num | den << 8)
+    flagger = Flagger()
+    flags = []
+    for j in range(frame_powers.shape[1]):
+        flagger.frame_sum[:] = frame_powers[:, j]
+        frames = flagger.frame_end(j, j * FRAME_HOPS >= 3, settings)
+        if j >= WARM_FRAMES:
+            assert all(f.fast >= 0 and f.slow >= 0 for f in frames)
+            flags += [f.flagged for f in frames]
+    return flags
+
+
+def test_no_false_alarm_at_the_reset_ratio(long_frame_powers):
+    settings = Settings()
+    flags = long_run_flags(long_frame_powers, settings.pulse_num, settings.pulse_den)
+    print(f"reset ratio: {sum(flags)} of {len(flags)} decisions flagged, "
+          f"rate below {3 / len(flags):.1e} with 95 % confidence")
+    assert len(flags) == LONG_DECISIONS
+    assert sum(flags) == 0
+
+
+def test_long_run_catches_the_former_ratio(long_frame_powers):
+    # At 32/27 the derived rate is 2.0e-5, about four flags in this run.
+    flags = long_run_flags(long_frame_powers, 32, 27)
+    print(f"ratio 32/27: {sum(flags)} of {len(flags)} decisions flagged")
+    assert sum(flags) >= 1
+
+
+# One frame at ten times the noise power, with the trigger on the burst
+BURST_FRAME = 14
+BURST_THRESHOLD = 2500
+
+
+def burst_events(veto):
+    rng = np.random.default_rng(41)
+    core = CoreModel()
+    registers = {0x055: 6 | veto << 8, 0x090: 1024, 0x091: 0xFF01}
+    registers.update({0x088 + b: BURST_THRESHOLD for b in range(8)})
+    for index, value in registers.items():
+        core.write_register(index, value)
+    unit = EventUnit(TriggerSettings.from_registers(registers), continuous=True)
+    flags = {}
+    for w in range(6):
+        samples = rng.normal(0, 100, (CHANNELS, 4096))
+        first = BURST_FRAME * 1024 - 4096 * w
+        if 0 <= first < 4096:
+            samples[:, first:first + 1024] *= np.sqrt(10)
+        result = core.process_window(4096 * w, np.clip(np.rint(samples), -2048, 2047).astype(np.int64))
+        flags.update(result.frame_flags)
+        unit.process(window_data(result))
+    unit.finish()
+    return unit, flags, core
+
+
+@pytest.mark.parametrize("veto", [False, True])
+def test_burst_is_flagged_and_vetoed(veto):
+    unit, flags, core = burst_events(veto)
+    flagged = sorted({j for (c, j), flag in flags.items() if flag})
+    print(f"veto {veto}: flagged frames {flagged}, triggers {unit.counters.triggers}, "
+          f"vetoed {unit.counters.vetoed}, events {len(unit.events)}")
+
+    # every channel flags the burst frame and the next, which carry it in their sums
+    assert flagged == [BURST_FRAME, BURST_FRAME + 1]
+    assert all(flags[(c, BURST_FRAME)] and flags[(c, BURST_FRAME + 1)] for c in range(CHANNELS))
+    assert [core.read_register(0x108 + c) for c in range(CHANNELS)] == [2] * CHANNELS
+    assert unit.counters.triggers == 1
+    if veto:
+        assert unit.counters.vetoed == 1 and not unit.events
+        assert unit.counters.register(0x102) == 1
+    else:
+        assert unit.counters.vetoed == 0 and len(unit.events) == 1
+        assert unit.events[0].rfi == 0xFF

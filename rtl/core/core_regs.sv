@@ -68,8 +68,8 @@ module core_regs
       integration_log2 <= 4'd10;
       time_constant    <= 4'd6;
       veto_enable      <= 1'b0;
-      pulse_num        <= 8'd32;
-      pulse_den        <= 8'd27;
+      pulse_num        <= 8'd11;
+      pulse_den        <= 8'd8;
       align_delay      <= '0;
       beam_delay       <= '0;
       threshold        <= {BEAMS{16'hFFFF}};

@@ -59,7 +59,7 @@ package host_pkg;
       8'h53: return 32'd16;
       8'h54: return 32'd10;
       8'h55: return 32'd6;
-      8'h56: return 32'h0000_1B20;
+      8'h56: return 32'h0000_080B;
       8'h90: return 32'd1024;
       default: ;
     endcase

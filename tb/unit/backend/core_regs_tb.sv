@@ -99,7 +99,7 @@ module core_regs_tb;
       'h53: return 16;
       'h54: return 10;
       'h55: return 6;
-      'h56: return 32'h1B20;
+      'h56: return 32'h080B;
       'h90: return 1024;
       default: return (index >= 'h88 && index < 'h90) ? 32'hFFFF : 0;
     endcase

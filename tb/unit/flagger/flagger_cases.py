@@ -19,8 +19,8 @@ DEFAULTS = {
     "band_mask": BAND_MASK,
     "integration_log2": 10,
     "time_constant": 6,
-    "pulse_num": 32,
-    "pulse_den": 27,
+    "pulse_num": 11,
+    "pulse_den": 8,
 }
 
 
@@ -373,6 +373,30 @@ def case_spark():
     return Case("spark", stream.items, check)
 
 
+def case_burst():
+    # one frame at ten times the noise power, at the reset ratio
+    rng = np.random.default_rng(24)
+    sigma = spectrum(rng)
+    stream = Stream(rng)
+    stream.new_run()
+    burst_frame = 30
+    for hop in range(40 * 16):
+        in_burst = burst_frame * 16 <= hop < (burst_frame + 1) * 16
+        re, im = noise_hop(rng, sigma * (np.sqrt(10.0) if in_burst else 1.0))
+        stream.hop(re, im)
+
+    def check(hops, frames, expected):
+        flagged = [number for number, (cycle, index, flag, count) in enumerate(frames) if flag]
+        # the burst frame and the next one carry it in their two-frame sums
+        wanted = [burst_frame - 2, burst_frame - 1]
+        problems = [] if flagged == wanted else [f"flagged decisions {flagged}, expected {wanted}"]
+        if frames and frames[-1][3] != 2:
+            problems.append(f"flagged-frame count {frames[-1][3]}, expected 2")
+        return problems
+
+    return Case("burst", stream.items, check)
+
+
 def case_extremes():
     rng = np.random.default_rng(21)
     stream = Stream(rng, {"step_shift": 0, "floor_level": 5000, "ratio": 8, "broadband_count": 0,
@@ -488,10 +512,11 @@ CASES = [
     case_band_mask(),
     case_bad_flag(),
     case_spark(),
+    case_burst(),
     case_extremes(),
     case_seed_hop(),
     case_clear(),
-    false_alarm_case("noise_false_alarm", 1000, 32, 27, 19),
+    false_alarm_case("noise_false_alarm", 1000, 11, 8, 19),
     false_alarm_case("noise_lowered_ratio", 600, 28, 27, 20),
     false_alarm_case("noise_short_average", 300, 28, 27, 23, time_constant=2),
 ]
