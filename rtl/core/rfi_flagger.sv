@@ -378,8 +378,7 @@ module rfi_flagger
     logic [24:0] excess;
     logic [23:0] shifted;
     logic [23:0] step_3;
-    logic [23:0] median_3;
-    logic [22:0] power_3;
+    logic [23:0] base_3;
     logic        fall_3;
     logic        hold_3;
 
@@ -394,22 +393,18 @@ module rfi_flagger
       powered_3 <= power_2 != 23'd0;
       step_3    <= {shifted[23:1], shifted[0] || shifted == 24'd0};
       fall_3    <= excess[24];
-      hold_3    <= excess == 25'd0;
-      median_3  <= median_2;
-      power_3   <= power_2;
+      // the seeding hop holds p, and the clip below makes it max(p, F)
+      hold_3    <= seed_2 || excess == 25'd0;
+      base_3    <= seed_2 ? {1'b0, power_2} : median_2;
       sum_3[l]  <= sum_2 + SUM_W'(power_2 >> 8);
     end
 
     // stage 4: move the tracker, a falling step adding the complement and a carry
-    logic [24:0] moved;
     logic [24:0] moved_4;
 
-    assign moved = {1'b0, median_3} + ({25{hold_3 ? 1'b0 : fall_3}} ^ {1'b0, hold_3 ? 24'd0 : step_3})
-                 + 25'(fall_3 && !hold_3);
-
     always_ff @(posedge clk) begin
-      // the seeding hop takes p, and the clip below makes it max(p, F)
-      moved_4 <= seed_3 ? {2'b00, power_3} : moved;
+      moved_4 <= {1'b0, base_3} + ({25{hold_3 ? 1'b0 : fall_3}} ^ {1'b0, hold_3 ? 24'd0 : step_3})
+               + 25'(fall_3 && !hold_3);
       sum_4   <= sum_3[l];
     end
 
