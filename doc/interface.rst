@@ -351,13 +351,15 @@ Index           Name               Access Reset      Fields and effects
 0x103           TRUNCATED          RO     0          events whose run ended early
 0x104           WINDOWS            RO     0          windows processed
 0x105           RUNS               RO     0          runs started
+0x106           ALIGN_LOST         RO     0          cleaned samples dropped by the trigger's
+                                                     alignment queue (0 in normal operation)
 0x108+c         RFI_FRAMES[c]      RO     0          flagged frames, channel c
 0x200+64c+k     FLAG_COUNT[c][k]   RO     0          16-bit count of zeroed settled hops
 0x400+64c+k     INTEGRATED[c][k]   RO     0          integrated power of the last period
 =============== ================== ====== ========== ==========================================
 
 The status reset values hold after a core reset. The clear command
-clears every status register except WINDOWS and RUNS. CONTROL bit 4
+clears every status register except WINDOWS, RUNS and ALIGN_LOST. CONTROL bit 4
 clears RECOVERY_COUNT, EVENTS_SENT and EVENTS_LOST.
 
 Register protocol

@@ -521,7 +521,20 @@ Event numbers
 
 Core status counters
   The status counters are 32 bits and wrap. A core reset clears them. The
-  clear command clears all of them except ``WINDOWS`` and ``RUNS``.
+  clear command clears all of them except ``WINDOWS``, ``RUNS`` and
+  ``ALIGN_LOST``.
+
+Alignment queue
+  The cleaned samples wait in a queue of 48 items until their beam sums
+  arrive, so that the trigger sees each sample beside its own beam sums.
+  The beam stream lags by the Hilbert look-ahead and the beamformer
+  pipeline, at most 41 items in the unit bench and 35 in the core-level
+  bench. A sample that meets a full queue is dropped and counted in
+  ``ALIGN_LOST``. Every later trace is then taken from samples that no
+  longer match their beam sums, so only a core reset clears the count, and
+  you must reset the core when it is not 0. A Verilator simulation reports
+  an error for every dropped sample, and the benches record the peak
+  occupancy, which must stay below 48.
 
 Event format
 ------------

@@ -42,6 +42,7 @@ module core_regs
   input  logic [31:0]                           truncated,
   input  logic [31:0]                           windows,
   input  logic [31:0]                           runs,
+  input  logic [31:0]                           align_lost,
   input  logic [CHANNELS-1:0][31:0]             rfi_frames,
 
   // flagger status reads
@@ -155,6 +156,7 @@ module core_regs
       3'h3:    counter_1 <= truncated;
       3'h4:    counter_1 <= windows;
       3'h5:    counter_1 <= runs;
+      3'h6:    counter_1 <= align_lost;
       default: counter_1 <= '0;
     endcase
     channel_1 <= rfi_frames[reg_addr[2:0]];

@@ -298,6 +298,7 @@ module station_core
   logic [31:0] refused;
   logic [31:0] vetoed;
   logic [31:0] truncated;
+  logic [31:0] align_lost;
   logic        recording;
   logic [1:0]  recording_buffer;
   logic        committed;
@@ -341,6 +342,7 @@ module station_core
     .refused          (refused),
     .vetoed           (vetoed),
     .truncated        (truncated),
+    .align_lost       (align_lost),
     .recording        (recording),
     .recording_buffer (recording_buffer),
     .committed        (committed),
@@ -383,6 +385,7 @@ module station_core
     .truncated        (truncated),
     .windows          (windows),
     .runs             (runs),
+    .align_lost       (align_lost),
     .rfi_frames       (frame_count),
     .stat_req         (stat_req),
     .stat_addr        (stat_addr),

@@ -56,6 +56,7 @@ module trigger_events
   output logic [31:0]                              refused,
   output logic [31:0]                              vetoed,
   output logic [31:0]                              truncated,
+  output logic [31:0]                              align_lost,
   output logic                                     recording,
   output logic [1:0]                               recording_buffer,
   output logic                                     committed,
@@ -202,28 +203,53 @@ module trigger_events
   // pointers wrap at 48. It is read with the registered beam item, so the
   // sample arrives in step with the check stage.
   localparam int QUEUE_W = $clog2(ALIGN_DEPTH);
+  localparam int FILL_W  = $clog2(ALIGN_DEPTH + 1);
 
-  logic [QUEUE_W-1:0]             queue_write;
-  logic [QUEUE_W-1:0]             queue_read;
-  logic [WORD_W-1:0]              queue_data;
+  logic [QUEUE_W-1:0] queue_write;
+  logic [QUEUE_W-1:0] queue_read;
+  logic [WORD_W-1:0]  queue_data;
+  logic [FILL_W-1:0]  queue_fill;
+  logic               queue_full;
+  logic               queue_push;
+  logic               queue_pop;
+  logic               queue_drop;
+
+  // A sample that meets a full queue is dropped and counted. Every later
+  // sample then meets the beam item of a later sample, so the count is
+  // kept until a core reset and the clear command leaves it. The beam
+  // items of the dropped samples later find the queue empty and read
+  // nothing.
+  assign queue_full = queue_fill == FILL_W'(ALIGN_DEPTH);
+  assign queue_pop  = item_valid && queue_fill != '0;
+  assign queue_drop = clean_valid && queue_full && !queue_pop;
+  assign queue_push = clean_valid && !queue_drop;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       queue_write <= '0;
       queue_read  <= '0;
+      queue_fill  <= '0;
+      align_lost  <= '0;
       next_tag    <= '0;
     end else begin
-      if (clean_valid) queue_write <= queue_write == QUEUE_W'(ALIGN_DEPTH - 1) ? '0 : queue_write + 1'b1;
-      if (item_valid)  queue_read  <= queue_read == QUEUE_W'(ALIGN_DEPTH - 1) ? '0 : queue_read + 1'b1;
+      if (queue_push) queue_write <= queue_write == QUEUE_W'(ALIGN_DEPTH - 1) ? '0 : queue_write + 1'b1;
+      if (queue_pop)  queue_read  <= queue_read == QUEUE_W'(ALIGN_DEPTH - 1) ? '0 : queue_read + 1'b1;
+      if (queue_push != queue_pop) queue_fill <= queue_push ? queue_fill + 1'b1 : queue_fill - 1'b1;
+      if (queue_drop) align_lost <= align_lost + 32'd1;
       if (clean_valid && clean_run_start) next_tag <= clean_tag;
     end
 
+`ifdef VERILATOR
+  always_ff @(posedge clk)
+    if (queue_drop) $error("trigger_events: alignment queue full, cleaned sample dropped");
+`endif
+
   mem_sdp #(.WIDTH(WORD_W), .DEPTH(ALIGN_DEPTH)) queue (
     .clk   (clk),
-    .we    (clean_valid),
+    .we    (queue_push),
     .waddr (queue_write),
     .wdata (clean_sample),
-    .re    (item_valid),
+    .re    (queue_pop),
     .raddr (queue_read),
     .rdata (queue_data)
   );

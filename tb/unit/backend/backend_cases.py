@@ -147,7 +147,7 @@ def write_event_stimulus(path, settings, windows, rng, gaps=0.1):
 def read_event_output(path):
     events = []
     counters = None
-    queue = None
+    queue = lost = None
     lines = open(path).read().splitlines()
     k = 0
     while k < len(lines):
@@ -160,6 +160,6 @@ def read_event_output(path):
         if fields[0] == "COUNTERS":
             counters = tuple(int(v) for v in fields[1:])
         if fields[0] == "QUEUE":
-            queue = int(fields[1])
+            queue, lost = int(fields[1]), int(fields[2])
         k += 1
-    return events, counters, queue
+    return events, counters, queue, lost

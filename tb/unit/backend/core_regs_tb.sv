@@ -37,6 +37,7 @@ module core_regs_tb;
   logic [31:0]                          truncated = 32'h1000_0004;
   logic [31:0]                          windows = 32'h1000_0005;
   logic [31:0]                          runs = 32'h1000_0006;
+  logic [31:0]                          align_lost = 32'h1000_0007;
   logic [CHANNELS-1:0][31:0]            rfi_frames;
   logic [CHANNELS-1:0]                  stat_req;
   logic [6:0]                           stat_addr;
@@ -191,7 +192,7 @@ module core_regs_tb;
     check("threshold 4", threshold[4], values['h8C]);
 
     $display("core_regs_tb: status");
-    for (int index = 'h100; index < 'h106; index++) begin
+    for (int index = 'h100; index < 'h107; index++) begin
       access(1'b0, 11'(index), '0, data, cycles);
       check($sformatf("status 0x%03x", index), data, 32'h1000_0001 + index - 'h100);
     end

@@ -170,7 +170,7 @@ def event_case(binary, trace, name, settings, windows, seed, corrupt=False, expe
     output = os.path.join(directory, "output.txt")
     cases.write_event_stimulus(stimulus, settings, windows, rng)
     simulate(binary, ["+stimulus=" + stimulus, "+output=" + output], os.path.join(directory, "sim.log"))
-    got, counters, queue = cases.read_event_output(output)
+    got, counters, queue, lost = cases.read_event_output(output)
     expected, expected_counters = model_events(settings, windows, trace)
     if corrupt and expected:
         expected[0][3][5][7] ^= 1
@@ -179,8 +179,8 @@ def event_case(binary, trace, name, settings, windows, seed, corrupt=False, expe
         problems.append("no counters in the output")
     elif counters != expected_counters:
         problems.append("counters %s, model %s" % (counters, expected_counters))
-    if queue is None or queue >= 48:
-        problems.append("alignment queue peak %s" % queue)
+    if queue is None or queue >= 48 or lost != 0:
+        problems.append("alignment queue peak %s, %s samples lost" % (queue, lost))
     got_sorted = sorted(got, key=lambda event: event[0])
     expected_sorted = sorted(expected, key=lambda event: event[0])
     if [e[:3] for e in got_sorted] != [e[:3] for e in expected_sorted]:
@@ -195,6 +195,31 @@ def event_case(binary, trace, name, settings, windows, seed, corrupt=False, expe
     detail = "%d events, counters %s" % (len(got), counters)
     if problems:
         detail += "; " + "; ".join(problems[:3])
+    return not problems, detail
+
+
+def overflow_case(binary, name, windows, seed):
+    rng = np.random.default_rng(seed)
+    directory = os.path.join(BUILD, "cases", name)
+    os.makedirs(directory, exist_ok=True)
+    stimulus = os.path.join(directory, "stimulus.txt")
+    output = os.path.join(directory, "output.txt")
+    log = os.path.join(directory, "sim.log")
+    cases.write_event_stimulus(stimulus, event_settings(), windows, rng)
+    # let the simulation run on past the queue's error reports
+    simulate(binary, ["+stimulus=" + stimulus, "+output=" + output, "+verilator+error+limit+100000"], log)
+    _, _, queue, lost = cases.read_event_output(output)
+    reports = sum("alignment queue full" in line for line in open(log))
+    problems = []
+    if queue != 48:
+        problems.append("queue peak %s, expected 48" % queue)
+    if not lost:
+        problems.append("no lost samples counted")
+    if reports != lost:
+        problems.append("%d error reports for %s lost samples" % (reports, lost))
+    detail = "queue peak %s, %s samples lost, %d error reports" % (queue, lost, reports)
+    if problems:
+        detail += "; " + "; ".join(problems)
     return not problems, detail
 
 
@@ -312,6 +337,12 @@ def events_tests():
                                           run_end=(w == 2)))
     report("events_continuous", *event_case(full, 2048, "events_continuous",
            event_settings(continuous=1), windows, 11, expect=counted(2, 0, 0, 0)))
+
+    # A beam stream 60 items behind fills the 48-item queue: the probe must
+    # read it full, the lost samples must be counted and the check must fire.
+    late = build("trigger_events_tb", sources, ["LAG=60"], "trigger_events_tb_late")
+    windows = [cases.event_window(rng, tag, pulses=[(1500, 2, 5000, 6)])]
+    report("events_queue_overflow", *overflow_case(late, "events_queue_overflow", windows, 14))
 
     # the comparison must catch one wrong trace bit
     windows = [cases.event_window(rng, tag, pulses=[(1500, 2, 5000, 6)])]

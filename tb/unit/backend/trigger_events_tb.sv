@@ -3,8 +3,8 @@ module trigger_events_tb;
   import station_pkg::*;
 
   parameter int TRACE = 2048;
-  localparam int AW  = $clog2(TRACE);
-  localparam int LAG = 40;
+  parameter int LAG   = 40;
+  localparam int AW   = $clog2(TRACE);
 
   logic clk = 1'b0;
   logic host_clk = 1'b0;
@@ -44,6 +44,7 @@ module trigger_events_tb;
   logic [31:0]                              refused;
   logic [31:0]                              vetoed;
   logic [31:0]                              truncated;
+  logic [31:0]                              align_lost;
   logic                                     recording;
   logic [1:0]                               recording_buffer;
   logic                                     committed;
@@ -79,11 +80,8 @@ module trigger_events_tb;
 
   // queue occupancy must stay inside the alignment memory
   int unsigned queue_peak = 0;
-  always @(posedge clk) begin
-    int unsigned occupancy;
-    occupancy = (32'(dut.queue_write) + 48 - 32'(dut.queue_read)) % 48;
-    if (occupancy > queue_peak) queue_peak = occupancy;
-  end
+  always @(posedge clk)
+    if (32'(dut.queue_fill) > queue_peak) queue_peak = 32'(dut.queue_fill);
 
   // host side: take every frozen buffer, read it and keep it until released
   int               out_file;
@@ -215,7 +213,7 @@ module trigger_events_tb;
     while (host_busy || (full_sync[1] & buf_free) != '0) @(posedge host_clk);
     repeat (10) @(posedge clk);
     $fwrite(out_file, "COUNTERS %0d %0d %0d %0d\n", triggers, refused, vetoed, truncated);
-    $fwrite(out_file, "QUEUE %0d\n", queue_peak);
+    $fwrite(out_file, "QUEUE %0d %0d\n", queue_peak, align_lost);
     $fclose(out_file);
     $finish;
   end

@@ -159,7 +159,7 @@ def core_case(binary, name, tags, continuous, pulse_window, pulse_sample, seed, 
         problems.append("event traces differ")
     counters = unit.counters
     wanted = {0x100: counters.triggers, 0x101: counters.refused, 0x102: counters.vetoed,
-              0x103: counters.truncated, 0x104: core.windows, 0x105: core.runs}
+              0x103: counters.truncated, 0x104: core.windows, 0x105: core.runs, 0x106: 0}
     for index, value in wanted.items():
         if status.get(index) != value:
             problems.append("status 0x%03x is %s, model %d" % (index, status.get(index), value))

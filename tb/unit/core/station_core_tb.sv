@@ -57,11 +57,8 @@ module station_core_tb;
 
   // the trigger's alignment queue must never fill
   int unsigned queue_peak = 0;
-  always @(posedge clk) begin
-    int unsigned occupancy;
-    occupancy = (32'(dut.events.queue_write) + 48 - 32'(dut.events.queue_read)) % 48;
-    if (occupancy > queue_peak) queue_peak = occupancy;
-  end
+  always @(posedge clk)
+    if (32'(dut.events.queue_fill) > queue_peak) queue_peak = 32'(dut.events.queue_fill);
 
   // host side: take every frozen buffer and read it
   logic [BUFFERS-1:0] owned = '0;
@@ -173,7 +170,7 @@ module station_core_tb;
     in_valid = 1'b0;
     repeat (3000) @(negedge clk);
     while (host_busy || (buf_full & buf_free) != '0) @(posedge host_clk);
-    for (int i = 'h100; i < 'h106; i++) begin
+    for (int i = 'h100; i < 'h107; i++) begin
       access(1'b0, 11'(i), '0, data);
       $fwrite(out_file, "S %0d %0d\n", i, data);
     end
