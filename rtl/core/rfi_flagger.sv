@@ -300,6 +300,7 @@ module rfi_flagger
 
   // per-channel datapath
   logic [LANES-1:0]             zero;
+  logic [LANES-1:0]             out_zero;
   logic [LANES-1:0][SUM_W-1:0]  sum_3;
   logic [LANES-1:0][22:0]       enabled_power_2;
 
@@ -473,19 +474,21 @@ module rfi_flagger
     assign zero[l] = read_settled && (delayed[1] || (delayed[0] && !burst_broadband));
 
     always_ff @(posedge clk) begin
-      out_re[l] <= zero[l] ? 12'd0 : delayed[25:14];
-      out_im[l] <= zero[l] ? 12'd0 : delayed[13:2];
+      out_re[l]   <= zero[l] ? 12'd0 : delayed[25:14];
+      out_im[l]   <= zero[l] ? 12'd0 : delayed[13:2];
+      out_zero[l] <= zero[l];
     end
   end
 
-  // counters, status and pulse detector
+  // Count the zero decisions from the output registers, a clock after the
+  // delay memory's read, because that read has no output register.
   rfi_counters #(.LANES(LANES)) counters (
     .clk            (clk),
     .rst_n          (rst_n),
-    .flag_valid     (read_valid),
-    .flag_bin       (read_bin),
-    .flag_count     (read_settled),
-    .flag_zero      (zero),
+    .flag_valid     (out_valid),
+    .flag_bin       (out_bin),
+    .flag_count     (out_settled),
+    .flag_zero      (out_zero),
     .result_write   (valid_3 && settled_3 && last_3),
     .result_bin     (bin_3),
     .result_data    (sum_3),
