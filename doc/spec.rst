@@ -1160,7 +1160,7 @@ target, which rests on the tails above.
      - sqrt(2^-6 / (2 - 2^-6)) x frame std / mean
    * - Target false-alarm probability per frame
      - 7.4e-15
-     - per signal and frame, reference 5.1
+     - LFAA tile beamformer signal processing, §5.1
    * - Frame decisions per channel, silicon
      - 175,781 per s
      - 180 MHz / 1,024
