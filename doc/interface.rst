@@ -357,7 +357,7 @@ Index           Name               Access Reset      Fields and effects
 0x053           BROADBAND_COUNT    RW     16         6..0 broadband count B
 0x054           INTEGRATION        RW     10         3..0 log2 of settled hops N
 0x055           PULSE_DETECTOR     RW     6          3..0 time constant n, 8 veto enable
-0x056           PULSE_RATIO        RW     0x1B20     7..0 num (32), 15..8 den (27)
+0x056           PULSE_RATIO        RW     0x080B     7..0 num (11), 15..8 den (8)
 0x060+a         ALIGN_DELAY[a]     RW     0          8..0 samples, antenna a = 0..3
 0x068+4b+a      BEAM_DELAY[b][a]   RW     0          5..0 samples, beam b, antenna a
 0x088+b         THRESHOLD[b]       RW     0xFFFF     15..0
@@ -372,13 +372,15 @@ Index           Name               Access Reset      Fields and effects
 0x103           TRUNCATED          RO     0          events whose run ended early
 0x104           WINDOWS            RO     0          windows processed
 0x105           RUNS               RO     0          runs started
+0x106           ALIGN_LOST         RO     0          cleaned samples dropped by the trigger's
+                                                     alignment queue (0 in normal operation)
 0x108+c         RFI_FRAMES[c]      RO     0          flagged frames, channel c
 0x200+64c+k     FLAG_COUNT[c][k]   RO     0          16-bit count of zeroed settled hops
 0x400+64c+k     INTEGRATED[c][k]   RO     0          integrated power of the last period
 =============== ================== ====== ========== ==========================================
 
 The status reset values hold after a core reset. The clear command
-clears every status register except WINDOWS and RUNS. CONTROL bit 4
+clears every status register except WINDOWS, RUNS and ALIGN_LOST. CONTROL bit 4
 clears RECOVERY_COUNT, EVENTS_SENT and EVENTS_LOST.
 
 Register protocol

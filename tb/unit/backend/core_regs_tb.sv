@@ -37,6 +37,7 @@ module core_regs_tb;
   logic [31:0]                          truncated = 32'h1000_0004;
   logic [31:0]                          windows = 32'h1000_0005;
   logic [31:0]                          runs = 32'h1000_0006;
+  logic [31:0]                          align_lost = 32'h1000_0007;
   logic [CHANNELS-1:0][31:0]            rfi_frames;
   logic [CHANNELS-1:0]                  stat_req;
   logic [6:0]                           stat_addr;
@@ -99,7 +100,7 @@ module core_regs_tb;
       'h53: return 16;
       'h54: return 10;
       'h55: return 6;
-      'h56: return 32'h1B20;
+      'h56: return 32'h080B;
       'h90: return 1024;
       default: return (index >= 'h88 && index < 'h90) ? 32'hFFFF : 0;
     endcase
@@ -166,7 +167,7 @@ module core_regs_tb;
     rst_n = 1'b1;
     access(1'b0, 11'h100, '0, data, cycles);
     check("first read after reset", data, $test$plusargs("plant") ? 32'h1000_0002 : 32'h1000_0001);
-    check("first read cycles", cycles, 1);
+    check("first read cycles", cycles, 2);
 
     $display("core_regs_tb: reset values");
     for (int index = 0; index < 'h93; index++) begin
@@ -179,7 +180,7 @@ module core_regs_tb;
     for (int index = 0; index < 'h93; index++) begin
       values[index] = $urandom() & field_mask(index);
       access(1'b1, 11'(index), values[index] | ~field_mask(index), data, cycles);
-      check($sformatf("write acknowledge 0x%03x", index), cycles, 1);
+      check($sformatf("write acknowledge 0x%03x", index), cycles, 2);
     end
     for (int index = 0; index < 'h93; index++) begin
       check($sformatf("written value 0x%03x", index), setting_word(index), values[index]);
@@ -191,7 +192,7 @@ module core_regs_tb;
     check("threshold 4", threshold[4], values['h8C]);
 
     $display("core_regs_tb: status");
-    for (int index = 'h100; index < 'h106; index++) begin
+    for (int index = 'h100; index < 'h107; index++) begin
       access(1'b0, 11'(index), '0, data, cycles);
       check($sformatf("status 0x%03x", index), data, 32'h1000_0001 + index - 'h100);
     end
@@ -201,7 +202,7 @@ module core_regs_tb;
     end
     access(1'b0, 11'h200 + 11'(64 * 3 + 17), '0, data, cycles);
     check("flag count 3 17", data, {8'hA5, 5'd0, 3'd3, 9'd0, 7'd17});
-    check("flag count cycles", cycles, 3);
+    check("flag count cycles", cycles, 4);
     access(1'b0, 11'h400 + 11'(64 * 7 + 63), '0, data, cycles);
     check("integrated 7 63", data, {8'hA5, 5'd0, 3'd7, 9'd0, 7'h7F});
 
