@@ -103,9 +103,11 @@ module EHXPLLL #(
       if (LOCK && enable) out = ~out;
       else                out = 1'b0;
       #(divider * vco_period / 2.0 + 0.0);
+      // keep the output phases on relock
       if (!LOCK) begin
         out = 1'b0;
         wait (LOCK);
+        #((cphase - CLKOP_CPHASE + fphase / 8.0) * vco_period + 0.0);
       end
     end
   endtask

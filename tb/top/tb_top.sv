@@ -45,6 +45,43 @@ module tb_top;
     .adc_sclk, .adc_sdata, .adc_cs_n, .adc_reset, .coincidence_in(1'b0), .led
   );
 
+  // SDRAM part on the station pins, initialized with eight refreshes
+  sdram_model #(.INIT_REFRESHES(8)) u_sdram (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
+    .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq)
+  );
+
+  // log the probe word and the accepted trigger as the core clock samples them
+  int    probe_fd = 0;
+  string probe_path;
+
+  initial if ($value$plusargs("probe_log=%s", probe_path)) probe_fd = $fopen(probe_path, "w");
+
+  always @(posedge u_dut.core_clk)
+    if (probe_fd != 0)
+      $fwrite(probe_fd, "%08x %0d %0d\n", u_dut.u_core.probe, u_dut.u_core.trigger_pulse,
+              longint'($realtime / 1000.0));
+
+  // optional outage of the 100 MHz oscillator
+  real osc100_stop_ps, osc100_resume_ps;
+
+  initial begin
+    osc100_stop_ps   = plusarg_real("osc100_stop_us", -1.0) * 1.0e6;
+    osc100_resume_ps = plusarg_real("osc100_resume_us", -1.0) * 1.0e6;
+    if (osc100_stop_ps > 0.0 && osc100_resume_ps > osc100_stop_ps + 2.0e6) begin
+      #(osc100_stop_ps);
+      force osc_100 = 1'b0;
+      $display("tb_top: osc_100 stopped at %0.3f us", $realtime / 1.0e6);
+      // The PLL model holds LOCK without a reference, so the bench drops it as the device would.
+      #2.0e6;
+      force u_dut.u_clocks.u_sdram_pll.LOCK = 1'b0;
+      #(osc100_resume_ps - $realtime);
+      release osc_100;
+      release u_dut.u_clocks.u_sdram_pll.LOCK;
+      $display("tb_top: osc_100 running again at %0.3f us", $realtime / 1.0e6);
+    end
+  end
+
   // log every window that the core starts, from its input port
   longint core_valid_cycles = 0;
   longint core_windows      = 0;
