@@ -1315,3 +1315,132 @@ architecture (four event buffers) stands against the device's 208.
    * - Block RAMs, architecture
      - 174
      - 48 + 24 + 16 + 24 + 4 + 48 + 6 + 4
+
+SDRAM model
+-----------
+
+The top-level testbench connects ``tb/top/sdram_model.sv`` to the SDRAM
+pins. It models the assumed 16M x 32 part of "Trace capture and SDRAM"
+with sparse storage, the mode register (burst length 1, 2, 4, 8 and full
+page, sequential bursts, CAS latency 2 and 3, burst or single-location
+writes), every command, DQM and the output timing. Read data is valid
+from tAC (5.4 ns) after the clock edge before its own edge until tOH
+(2.5 ns) after it. In between, the model drives X in Icarus and the
+inverted word in Verilator, which has no X, so a controller that samples
+outside the valid window reads wrong data in both simulators. Words never
+written read X, or ``0xBD`` followed by the 24-bit bank, row and column
+in Verilator.
+
+Every broken rule is reported by name with its time and counted. In the
+top-level testbench the simulation stops with an error 2 us after the
+first violation, and the model's summary lists the count of each rule.
+``make test-sdram-model`` drives legal traffic and one bad sequence for
+each rule below, in Verilator and, for a subset, in Icarus, and fails
+unless the legal runs pass with their data read back and each bad
+sequence is caught by its own rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Checked on
+   * - tRCD, tRP, tRAS min, tRC, tRRD, tRFC
+     - READ or WRITE 18 ns after ACTIVE, ACTIVE 18 ns after the bank's
+       precharge, PRECHARGE 42 ns after ACTIVE, ACTIVE 60 ns after the
+       bank's last ACTIVE, ACTIVE 12 ns after another bank's ACTIVE, any
+       command 70 ns after AUTO REFRESH
+   * - tWR, tMRD
+     - PRECHARGE 2 clocks after the last unmasked write data of the bank,
+       any command 2 clocks after LOAD MODE REGISTER
+   * - tRAS max
+     - no row open longer than 100 us
+   * - refresh 64 ms
+     - on every clock, the 8,192nd most recent AUTO REFRESH (or the end
+       of initialization) no more than 64 ms ago
+   * - power-up wait, order and refreshes
+     - 200 us of clock with CKE high before the first command, which must
+       be PRECHARGE ALL, then AUTO REFRESH (eight in the testbench) and
+       LOAD MODE REGISTER before any other command
+   * - read/write to idle bank, active to open bank, banks not idle
+     - bank state at READ, WRITE and ACTIVE, and every bank precharged
+       for AUTO REFRESH and LOAD MODE REGISTER
+   * - read to write contention
+     - WRITE on an edge that carries unmasked read data (DQM two clocks
+       ahead), or write data while the model drives DQ
+   * - auto precharge burst interrupted, full page with auto precharge
+     - BURST TERMINATE, PRECHARGE or an access to the same bank during a
+       burst with auto precharge, and auto precharge in full page mode
+   * - mode register
+     - reserved burst length or CAS latency codes, interleaved bursts,
+       reserved bits
+   * - tIS, tIH
+     - 1.5 ns setup and 0.8 ns hold of CKE and CS# on every edge, of the
+       command and address with CS# low, of DQM during bursts and of DQ
+       on write data edges
+   * - CKE low while active, unknown input
+     - CKE low with a row open or a burst running, X on CKE or CS#, or on
+       the command, address or unmasked write data
+
+Refresh gaps longer than 7.8 us x 1.1 (8.58 us) are counted and the
+largest gap is reported, but they fail nothing, because the part only
+requires the 64 ms rule. Interrupted bursts follow the usual SDR rules: a
+READ or BURST TERMINATE ends read data CAS latency minus one clocks
+later, a WRITE ends it at once, and an auto precharge that another
+bank's access interrupts starts at that access (or tWR after the last
+write data). Auto precharge never starts before tRAS min.
+
+A clock that stops for more than 1 us, or CKE low after initialization,
+closes every bank, clears the storage and requires the power-up sequence
+again. This is how an SDRAM-domain reset appears at the pins, since the
+pin clock stops with the PLL. The EHXPLLL model keeps LOCK when its
+reference stops, so the testbench pulls the SDRAM PLL's LOCK low while it
+holds ``osc_100`` (plusargs ``+osc100_stop_us`` and ``+osc100_resume_us``).
+
+Power-down, self refresh, clock suspend and the DQ turnaround between the
+model's tHZ (5.4 ns) and the controller's first write data are not
+modelled. ``+sdram_dump=<file>`` writes every stored word (bank, row,
+column, data) when the simulation ends, ``+sdram_stats_us=<n>`` prints
+the clock classes used for the efficiency figures every n us, and
+``+sdram_trace`` prints every command.
+
+Trace capture cases
+~~~~~~~~~~~~~~~~~~~
+
+``make test-capture`` runs the top-level capture cases in two
+simulations, and ``make sim-capture-rate`` the sustained-rate case. With
+``+probe_log=<file>`` the testbench writes the core's probe word and the
+accepted-trigger pulse on every core clock, as the capture samples them.
+After the run, every word read back through the SDRAM window must equal
+the probe words of consecutive core clocks, starting between the
+request that started the capture and 2 us after its reply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Checks
+   * - C1 capture stopped by a trigger
+     - ``PROBE_SELECT`` 1, start with stop on trigger ahead of a pulse,
+       ``CAPTURE_POST`` 1,500. Busy alone after the start, then
+       triggered alone with ``CAPTURE_CONTROL`` 0x2, no overflow,
+       ``CAPTURE_POINTER`` equal to the trigger address plus 1,501, every
+       word equal to the probe words, the first accepted trigger at the
+       trigger address, and at least two refreshes inside the capture
+   * - C2 SDRAM read refused while capture runs
+     - a window read while busy answers status 3 with no data
+   * - C3 capture started right behind a readout
+     - a 256-word readout and a start sent back to back: the readout
+       returns the old words, the start is accepted, clears the status,
+       ``CAPTURE_TRIGGER`` and ``CAPTURE_OVERFLOWS``, and the window
+       refuses reads. The capture stopped by command equals the probe
+       words and holds no word probed after the stop's reply
+   * - C4 SDRAM-domain reset in mid-capture
+     - ``osc_100`` stops for 20 us during a capture. Every request is
+       answered, ``CAPTURE_STATUS`` shows the SDRAM reset alone,
+       ``CAPTURE_CONTROL`` bit 0 clears, and window reads are refused
+       until the SDRAM is ready again after a full power-up sequence. A
+       new capture then equals the probe words
+   * - R1 sustained capture at 1.92 Gb/s
+     - 900 us of capture (about 115 refreshes and 105 rows), no overflow,
+       every word equal to the probe words, and the share of SDRAM clocks
+       spent on data, refresh and row changes
