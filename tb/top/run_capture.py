@@ -250,6 +250,17 @@ def check_model(case, verdicts, names):
     return summary
 
 
+def failure_text(case, error):
+    """The failure text, with the SDRAM model's first violation when the simulation stopped on one."""
+    text = str(error)
+    path = os.path.join(case.work, "sim.log")
+    if isinstance(error, SimulationError) and os.path.exists(path):
+        found = re.search(r"sdram_model: (VIOLATION .*)", open(path).read())
+        if found:
+            text += f"; SDRAM model {found.group(1)}"
+    return text
+
+
 def armed_case(args, name, seed, plusargs=()):
     """A station armed on a PPS with one pulse three windows on, as in the top-level pulse case."""
     case = Case(name, args, [f"+probe_log=probe.txt", "+sdram_stats_us=5", *plusargs], seed=seed)
@@ -352,7 +363,7 @@ def scenario_trigger(args):
         except CheckError as error:
             verdicts.fail("restart", str(error))
     except (CheckError, SimulationError) as error:
-        verdicts.fail_open(str(error))
+        verdicts.fail_open(failure_text(case, error))
     finally:
         case.close()
 
@@ -456,7 +467,7 @@ def scenario_reset(args):
         case.log(f"capture after the recovery: CAPTURE_STATUS {status_text(status)}, POINTER {pointer}")
         plan["words"] = read_back(case, pointer)
     except (CheckError, SimulationError) as error:
-        verdicts.fail("reset", str(error))
+        verdicts.fail("reset", failure_text(case, error))
     finally:
         case.close()
 
@@ -498,7 +509,7 @@ def scenario_rate(args):
             raise CheckError(f"{overflows} probe words lost, CAPTURE_STATUS {status_text(status)}")
         plan["words"] = read_back(case, pointer)
     except (CheckError, SimulationError) as error:
-        verdicts.fail("rate", str(error))
+        verdicts.fail("rate", failure_text(case, error))
     finally:
         case.close()
 

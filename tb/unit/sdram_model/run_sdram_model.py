@@ -36,6 +36,7 @@ CASES = [
     ("CKE low while active", "CKE low while active", ("verilator",)),
     ("tIS", "tIS", ("verilator", "icarus")),
     ("tIH", "tIH", ("verilator", "icarus")),
+    ("write data setup", "tIS", ("verilator", "icarus")),
     # Verilator has no X, so only Icarus can see an unknown CS#
     ("unknown input", "unknown input", ("icarus",)),
 ]

@@ -476,6 +476,18 @@ module tb_sdram_model;
       #4000 {cs_n, ras_n, cas_n, we_n} = 4'b0011;
       @(negedge clk) {cs_n, ras_n, cas_n, we_n} = 4'b0111;
       idle(8);
+    end else if (name == "write data setup") begin
+      power_up(mode(0, 3));
+      command("ACTIVE", 0, 5);
+      idle(4);
+      command("WRITE", 0, 0);
+      dqm = 4'h0;
+      #4000 dq_enable = 1'b1;
+      dq_out = 32'h5A5A5A5A;
+      command("NOP");
+      dq_enable = 1'b0;
+      dqm       = 4'hF;
+      idle(8);
     end else if (name == "unknown input") begin
       power_up(mode(3, 3));
       @(negedge clk) cs_n = 1'bx;
