@@ -67,9 +67,11 @@ def host_registers():
         0x0304: Register("EVENTS_SENT", RO),
         0x0308: Register("EVENTS_LOST", RO),
         0x0400: Register("CAPTURE_CONTROL", RW, 0, 0x3),
-        0x0404: Register("CAPTURE_POST", RW),
+        0x0404: Register("CAPTURE_POST", RW, 0, 0xFFFFFF),
         0x0408: Register("CAPTURE_STATUS", RO),
         0x040C: Register("CAPTURE_POINTER", RO),
+        0x0410: Register("CAPTURE_OVERFLOWS", RO),
+        0x0414: Register("CAPTURE_TRIGGER", RO),
     }
     for lane in range(32):
         table[0x0200 + 4 * lane] = Register(f"LANE_TRIM[{lane}]", RW, 0, 0xFF)
@@ -103,7 +105,7 @@ def core_registers():
         0x056: Register("PULSE_RATIO", RW, 0x1B20, 0xFFFF),
         0x090: Register("PRETRIGGER", RW, 1024, 0x7FF),
         0x091: Register("TRIGGER_CONTROL", RW, 0x000, 0xFF01),
-        0x092: Register("PROBE_SELECT", RW, 0, 0xF),
+        0x092: Register("PROBE_SELECT", RW, 0, 0x7F),
         0x093: Register("COMMAND", W, 0, 0x1),
         0x100: Register("TRIGGERS", RO),
         0x101: Register("REFUSED", RO),

@@ -27,7 +27,7 @@ _SINGLE = {
     0x056: ("pulse_ratio", 0xFFFF),
     0x090: ("pretrigger", 0x7FF),
     0x091: ("trigger_control", 0xFF01),
-    0x092: ("probe_select", 0xF),
+    0x092: ("probe_select", 0x7F),
 }
 
 COMMAND = 0x093

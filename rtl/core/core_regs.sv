@@ -32,7 +32,7 @@ module core_regs
   output logic [10:0]                           pretrigger,
   output logic                                  trigger_enable,
   output logic [BEAMS-1:0]                      beam_enable,
-  output logic [3:0]                            probe_select,
+  output logic [6:0]                            probe_select,
   output logic                                  clear_counters,
 
   // status
@@ -111,7 +111,7 @@ module core_regs
             trigger_enable <= reg_wdata[0];
             beam_enable    <= reg_wdata[15:8];
           end
-          11'h092: probe_select   <= reg_wdata[3:0];
+          11'h092: probe_select   <= reg_wdata[6:0];
           11'h093: clear_counters <= reg_wdata[0];
           default: ;
         endcase

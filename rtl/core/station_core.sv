@@ -34,7 +34,8 @@ module station_core
   input  logic [$clog2(TRACE)-1:0]                 evt_rd_addr,
   output logic [SAMPLE_W-1:0]                      evt_rd_data,
 
-  output logic [31:0]                              probe
+  output logic [31:0]                              probe,
+  output logic                                     probe_trigger
 );
 
   localparam int WINDOW = 4096;
@@ -115,7 +116,7 @@ module station_core
   logic [10:0]                          pretrigger;
   logic                                 trigger_enable;
   logic [BEAMS-1:0]                     beam_enable;
-  logic [3:0]                           probe_select;
+  logic [6:0]                           probe_select;
   logic                                 clear_counters;
 
   // analysis banks
@@ -391,10 +392,19 @@ module station_core
   );
 
   // select the probe word
+  logic [2:0] probe_channel;
+  logic       kept_zero;
+
+  assign probe_channel = probe_select[6:4];
+  assign kept_zero     = kept_re[probe_channel] == '0 && kept_im[probe_channel] == '0;
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) probe <= '0;
-    else
-      case (probe_select)
+    if (!rst_n) begin
+      probe         <= '0;
+      probe_trigger <= 1'b0;
+    end else begin
+      probe_trigger <= trigger_pulse;
+      case (probe_select[3:0])
         4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7:
           probe <= {sample_valid, clean_valid, sample_start, clean_run_start, 4'd0,
                     sample[probe_select[2:0]], clean_sample[probe_select[2:0]]};
@@ -404,7 +414,12 @@ module station_core
         4'd11: probe <= {beam[7], beam[6]};
         4'd12: probe <= {beam_valid, beam_run_start, trigger_pulse, committed, recording,
                          recording_buffer, hold, buf_full, beam_settled, 12'd0};
+        4'd13: probe <= {bin_valid[probe_channel[2:1]], bin_bad[probe_channel], bin_number[probe_channel[2:1]],
+                         bin_re[probe_channel], bin_im[probe_channel]};
+        4'd14: probe <= {kept_valid[probe_channel], kept_valid[probe_channel] && kept_zero,
+                         kept_bin[probe_channel], kept_re[probe_channel], kept_im[probe_channel]};
         default: probe <= '0;
       endcase
+    end
 
 endmodule

@@ -82,7 +82,7 @@ package host_pkg;
       8'h60, 8'h61, 8'h62, 8'h63: return 32'h0000_01FF;
       8'h90: return 32'h0000_07FF;
       8'h91: return 32'h0000_FF01;
-      8'h92: return 32'h0000_000F;
+      8'h92: return 32'h0000_007F;
       8'h93: return 32'h0000_0001;
       default: ;
     endcase
@@ -104,7 +104,8 @@ package host_pkg;
     if (index[7:6] == 2'b00) return 4'd1;
     if (index[7:4] == 4'h4)  return 4'd2;
     case (index)
-      8'h50, 8'h54, 8'h92:        return 4'd3;
+      8'h50, 8'h54:               return 4'd3;
+      8'h92:                      return 4'd1;
       8'h51:                      return 4'd4;
       8'h52:                      return 4'd5;
       8'h53:                      return 4'd1;
@@ -167,7 +168,7 @@ package host_pkg;
                    (!write || low[7:0] == 8'h00 || low[7:0] == 8'h04 || low[7:0] == 8'h28);
       3'd2: return below(32'(low[7:0]), 32'hA1) && (!write || !low[7]);
       3'd3: return below(32'(low[7:0]), 32'h09) && !write;
-      3'd4: return below(32'(low[7:0]), 32'h0D) && (!write || below(32'(low[7:0]), 32'h05));
+      3'd4: return below(32'(low[7:0]), 32'h15) && (!write || below(32'(low[7:0]), 32'h05));
       3'd5: begin
         if (index[10:8] == 3'd0) return setting_mask(index[7:0]) != 32'd0;
         if (write)               return 1'b0;

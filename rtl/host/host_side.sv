@@ -88,9 +88,13 @@ module host_side #(
 
   // trace capture and SDRAM readout, host clock
   output logic [1:0]        capture_control,
+  output logic              capture_start,
+  input  logic              capture_stop,
   output logic [31:0]       capture_post,
-  input  logic [1:0]        capture_status,
+  input  logic [5:0]        capture_status,
   input  logic [31:0]       capture_pointer,
+  input  logic [31:0]       capture_overflows,
+  input  logic [31:0]       capture_trigger,
   output logic              sdram_rd_req,
   output logic [23:0]       sdram_rd_addr,
   input  logic              sdram_rd_ack,
@@ -185,7 +189,7 @@ module host_side #(
     .tx_kind(build_kind[0]), .tx_mac(build_mac[0]), .tx_ip(build_ip[0]),
     .tx_src_port(build_src_port[0]), .tx_dst_port(build_dst_port[0]), .tx_length(build_length[0]),
     .tx_valid(build_valid[0]), .tx_data(build_data[0]),
-    .core_ready, .capture_running(capture_control_q[0]),
+    .core_ready, .capture_running(capture_status[0] || !capture_status[5]),
     .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_ok, .bus_rdata,
     .session_open, .session_mac, .session_ip
   );
@@ -238,7 +242,8 @@ module host_side #(
     .lane_trim, .fco_delay_left, .fco_delay_right, .fco_errors_left, .fco_errors_right,
     .overruns_left, .overruns_right, .lock_loss_left, .lock_loss_right, .tag_mismatch,
     .buffer_state, .events_sent, .events_lost, .pretrigger,
-    .capture_control(capture_control_q), .capture_post, .capture_status, .capture_pointer
+    .capture_control(capture_control_q), .capture_start, .capture_stop, .capture_post, .capture_status,
+    .capture_pointer, .capture_overflows, .capture_trigger
   );
 
   assign capture_control = capture_control_q;

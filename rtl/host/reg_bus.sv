@@ -78,9 +78,13 @@ module reg_bus
 
   // trace capture
   output logic [1:0]        capture_control,
+  output logic              capture_start,
+  input  logic              capture_stop,
   output logic [31:0]       capture_post,
-  input  logic [1:0]        capture_status,
-  input  logic [31:0]       capture_pointer
+  input  logic [5:0]        capture_status,
+  input  logic [31:0]       capture_pointer,
+  input  logic [31:0]       capture_overflows,
+  input  logic [31:0]       capture_trigger
 );
 
   typedef enum logic [3:0] {
@@ -124,8 +128,7 @@ module reg_bus
       {3'd0, 6'h0A}:                              return 32'h0000_0001;
       {3'd1, 6'h01}:                              return 32'h0000_00FF;
       {3'd1, 6'h0A}:                              return 32'h0000_7F7F;
-      {3'd4, 6'h00}:                              return 32'h0000_0003;
-      {3'd4, 6'h01}:                              return 32'hFFFF_FFFF;
+      {3'd4, 6'h01}:                              return 32'h00FF_FFFF;
       default:                                    return (page == 3'd2 && !word[5]) ? 32'h0000_00FF : 32'd0;
     endcase
   endfunction
@@ -145,7 +148,7 @@ module reg_bus
   // Host register masks by pattern, the same masks in two steps as the setting masks
   localparam int HOST_PATTERNS = 7;
   localparam logic [HOST_PATTERNS-1:0][31:0] HOST_PATTERN_MASK = {
-    32'h0000_0003, 32'h0000_7F7F, 32'h0000_00FF, 32'h0000_0001, 32'h0000_FFFF, 32'hFFFF_FFFF,
+    32'h00FF_FFFF, 32'h0000_7F7F, 32'h0000_00FF, 32'h0000_0001, 32'h0000_FFFF, 32'hFFFF_FFFF,
     32'h0000_0000
   };
 
@@ -211,7 +214,8 @@ module reg_bus
     READ_OVERRUNS_LEFT, READ_OVERRUNS_RIGHT, READ_LOCK_LOSS_LEFT, READ_LOCK_LOSS_RIGHT,
     READ_TAG_MISMATCH,
     READ_BUFFERS, READ_EVENTS_SENT, READ_EVENTS_LOST,
-    READ_CAPTURE_STATUS, READ_CAPTURE_POINTER,
+    READ_CAPTURE_CONTROL, READ_CAPTURE_STATUS, READ_CAPTURE_POINTER, READ_CAPTURE_OVERFLOWS,
+    READ_CAPTURE_TRIGGER,
     READ_SOURCES
   } read_source_t;
 
@@ -247,8 +251,11 @@ module reg_bus
       {3'd3, 4'h0}: read_select[READ_BUFFERS]          <= 1'b1;
       {3'd3, 4'h1}: read_select[READ_EVENTS_SENT]      <= 1'b1;
       {3'd3, 4'h2}: read_select[READ_EVENTS_LOST]      <= 1'b1;
-      {3'd4, 4'h2}: read_select[READ_CAPTURE_STATUS]   <= 1'b1;
-      {3'd4, 4'h3}: read_select[READ_CAPTURE_POINTER]  <= 1'b1;
+      {3'd4, 4'h0}: read_select[READ_CAPTURE_CONTROL]   <= 1'b1;
+      {3'd4, 4'h2}: read_select[READ_CAPTURE_STATUS]    <= 1'b1;
+      {3'd4, 4'h3}: read_select[READ_CAPTURE_POINTER]   <= 1'b1;
+      {3'd4, 4'h4}: read_select[READ_CAPTURE_OVERFLOWS] <= 1'b1;
+      {3'd4, 4'h5}: read_select[READ_CAPTURE_TRIGGER]   <= 1'b1;
       default: ;
     endcase
   end
@@ -280,8 +287,11 @@ module reg_bus
     read_source[READ_BUFFERS]          = 32'(buffer_state);
     read_source[READ_EVENTS_SENT]      = events_sent;
     read_source[READ_EVENTS_LOST]      = events_lost;
-    read_source[READ_CAPTURE_STATUS]   = 32'(capture_status);
-    read_source[READ_CAPTURE_POINTER]  = capture_pointer;
+    read_source[READ_CAPTURE_CONTROL]   = 32'(capture_control);
+    read_source[READ_CAPTURE_STATUS]    = 32'(capture_status);
+    read_source[READ_CAPTURE_POINTER]   = capture_pointer;
+    read_source[READ_CAPTURE_OVERFLOWS] = capture_overflows;
+    read_source[READ_CAPTURE_TRIGGER]   = capture_trigger;
   end
 
   always_comb begin
@@ -375,6 +385,7 @@ module reg_bus
       pps_delay       <= '0;
       lane_trim       <= '0;
       capture_control <= '0;
+      capture_start   <= 1'b0;
       capture_post    <= '0;
       pretrigger      <= 11'd1024;
       latch_low       <= '0;
@@ -385,6 +396,10 @@ module reg_bus
       sdram_rd_req  <= 1'b0;
       control_pulse <= '0;
       replay_done   <= 1'b0;
+      capture_start <= 1'b0;
+
+      // the capture ends by itself on a stop on trigger or an SDRAM-domain reset
+      if (capture_stop && !(serve && write_capture_control)) capture_control[0] <= 1'b0;
 
       // PPS flags stay set until a read returns them
       pps_flags <= pps_flags | pps_flag_set;
@@ -530,7 +545,8 @@ module reg_bus
         if (write_skew)            pps_skew           <= pending_wdata[7:0];
         if (write_delay)           pps_delay          <= {pending_wdata[14:8], 1'b0, pending_wdata[6:0]};
         if (write_capture_control) capture_control    <= pending_wdata[1:0];
-        if (write_capture_post)    capture_post       <= pending_wdata;
+        if (write_capture_control) capture_start      <= pending_wdata[0] && !capture_control[0];
+        if (write_capture_post)    capture_post       <= 32'(pending_wdata[23:0]);
         for (int i = 0; i < 32; i++)
           if (write_trim[i]) lane_trim[i] <= pending_wdata[7:0];
       end

@@ -59,7 +59,8 @@ module clock_gen (
     .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
-  // SDRAM clock and its pin copy half a period later, VCO at 600 MHz
+  // SDRAM clock and its pin copy 187.5 degrees (5.21 ns) later, VCO at 600 MHz. The phase
+  // centres the read data window on the fourth clock after a READ leaves its I/O register.
   EHXPLLL #(
     .CLKI_DIV    (1),
     .CLKFB_DIV   (1),
@@ -68,6 +69,7 @@ module clock_gen (
     .CLKOS_ENABLE("ENABLED"),
     .CLKOS_DIV   (6),
     .CLKOS_CPHASE(8),
+    .CLKOS_FPHASE(1),
     .FEEDBK_PATH ("CLKOP")
   ) u_sdram_pll (
     .CLKI(osc_100), .CLKFB(sdram_clk), .RST(1'b0), .STDBY(1'b0),

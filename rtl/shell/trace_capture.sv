@@ -274,13 +274,14 @@ module trace_capture #(
   localparam int STATUS_W = 4 + 5 + 24 + 32 + 1 + 24;
 
   logic [STATUS_W-1:0] status_sdram, status_host;
+  logic                status_valid;
 
   assign status_sdram = {generation, state != IDLE, overflow, wrapped, trigger_stopped, initialized,
                          write_pointer, lost, trigger_valid, trigger_address};
 
   cdc_snapshot #(.WIDTH(STATUS_W)) u_status (
     .src_clk(sdram_clk), .src_rst_n(sdram_rst_n), .src_data(status_sdram),
-    .dst_clk(host_clk), .dst_rst_n(view_rst_n), .dst_data(status_host), .dst_valid()
+    .dst_clk(host_clk), .dst_rst_n(view_rst_n), .dst_data(status_host), .dst_valid(status_valid)
   );
 
   // host clock side
@@ -295,10 +296,11 @@ module trace_capture #(
           seen_pointer, seen_lost, seen_trigger_valid, seen_trigger} = status_host;
 
   // Until the SDRAM side reports the latest start, its fields belong to the previous
-  // capture, so they read as cleared and the capture as busy.
+  // capture, so they read as cleared and the capture as busy. The start itself masks
+  // the stop for the clock before the generation moves on.
   assign down    = !view_rst_n;
-  assign current = seen_generation == host_generation;
-  assign stop    = down || (current && seen_stopped);
+  assign current = status_valid && seen_generation == host_generation;
+  assign stop    = down || (current && seen_stopped && !start);
 
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin

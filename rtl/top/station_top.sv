@@ -201,6 +201,7 @@ module station_top (
   logic [10:0]                    evt_rd_addr;
   logic [SAMPLE_W-1:0]            evt_rd_data;
   logic [31:0]                    probe;
+  logic                           probe_trigger;
 
   station_core u_core (
     .clk(core_clk), .rst_n(core_rst_n), .host_clk, .host_rst_n,
@@ -209,7 +210,7 @@ module station_top (
     .reg_req(core_reg_req), .reg_we(core_reg_we), .reg_addr(core_reg_addr),
     .reg_wdata(core_reg_wdata), .reg_ack(core_reg_ack), .reg_rdata(core_reg_rdata),
     .buf_free, .buf_full, .buf_tag, .buf_beams, .buf_rfi,
-    .evt_rd_buf, .evt_rd_chan, .evt_rd_addr, .evt_rd_data, .probe
+    .evt_rd_buf, .evt_rd_chan, .evt_rd_addr, .evt_rd_data, .probe, .probe_trigger
   );
 
   // lane status into the host domain
@@ -327,9 +328,13 @@ module station_top (
   // host side
   logic [31:0] second_count;
   logic [1:0]  capture_control;
-  logic [31:0] capture_post;
-  logic        sdram_rd_req, sdram_rd_ack;
+  logic        capture_start, capture_stop;
+  logic [31:0] capture_post, capture_overflows, capture_trigger;
+  logic [5:0]  capture_status;
+  logic [23:0] capture_pointer;
+  logic        sdram_rd_req, sdram_rd_ack, sdram_rd_done, sdram_rd_ok;
   logic [23:0] sdram_rd_addr;
+  logic [31:0] sdram_rd_data;
 
   host_side u_host (
     .host_clk, .host_rst_n, .host_clk_txc, .core_clk, .core_rst_n,
@@ -353,28 +358,41 @@ module station_top (
     .fco_errors_left(host_fco_errors[0]), .fco_errors_right(host_fco_errors[1]),
     .overruns_left(host_overruns[0]), .overruns_right(host_overruns[1]),
     .lock_loss_left(lock_loss[0]), .lock_loss_right(lock_loss[1]), .tag_mismatch(mismatches_host),
-    .capture_control, .capture_post, .capture_status(2'b00), .capture_pointer(32'd0),
-    .sdram_rd_req, .sdram_rd_addr, .sdram_rd_ack, .sdram_rd_data(32'd0),
+    .capture_control, .capture_start, .capture_stop, .capture_post, .capture_status,
+    .capture_pointer(32'(capture_pointer)), .capture_overflows, .capture_trigger,
+    .sdram_rd_req, .sdram_rd_addr, .sdram_rd_ack, .sdram_rd_data,
     .led
   );
 
-  // Answer SDRAM reads with zero until the trace capture controller is in place.
-  always_ff @(posedge host_clk or negedge host_rst_n)
-    if (!host_rst_n) sdram_rd_ack <= 1'b0;
-    else             sdram_rd_ack <= sdram_rd_req && !sdram_rd_ack;
+  // trace capture and SDRAM
+  logic        pin_cke, pin_ras_n, pin_cas_n, pin_we_n, pin_dqm, pin_dq_oe;
+  logic [1:0]  pin_ba;
+  logic [12:0] pin_a;
+  logic [31:0] pin_dq_out, pin_dq_in;
 
-  // SDRAM pins held idle with the clock running
-  ODDRX1F u_sdram_clk (.SCLK(sdram_clk_pin), .RST(!sdram_rst_n), .D0(1'b1), .D1(1'b0), .Q(sdram_clk));
+  trace_capture u_capture (
+    .core_clk, .core_rst_n, .probe, .probe_trigger,
+    .sdram_clk(sdram_clk_core), .sdram_rst_n,
+    .host_clk, .host_rst_n, .control(capture_control), .start(capture_start), .post(capture_post[23:0]),
+    .stop(capture_stop), .status(capture_status), .pointer(capture_pointer), .overflows(capture_overflows),
+    .trigger(capture_trigger),
+    .rd_req(sdram_rd_req), .rd_addr(sdram_rd_addr), .rd_ack(sdram_rd_done), .rd_ok(sdram_rd_ok),
+    .rd_data(sdram_rd_data),
+    .pin_cke, .pin_ras_n, .pin_cas_n, .pin_we_n, .pin_ba, .pin_a, .pin_dqm, .pin_dq_out, .pin_dq_oe, .pin_dq_in
+  );
 
-  assign sdram_cke   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n  = 1'b1;
-  assign sdram_ba    = '0;
-  assign sdram_a     = '0;
-  assign sdram_dqm   = '1;
-  assign sdram_dq    = 'z;
+  // A refused SDRAM read is left to the register bus's time-out, which answers it as not
+  // ready. Reads are refused before a burst starts, so this only meets a burst that an
+  // SDRAM-domain reset cuts short.
+  assign sdram_rd_ack = sdram_rd_done && sdram_rd_ok;
+
+  sdram_pins u_sdram_pins (
+    .clk(sdram_clk_core), .rst_n(sdram_rst_n), .clk_pin(sdram_clk_pin),
+    .cke(pin_cke), .ras_n(pin_ras_n), .cas_n(pin_cas_n), .we_n(pin_we_n), .ba(pin_ba), .a(pin_a),
+    .dqm(pin_dqm), .dq_out(pin_dq_out), .dq_oe(pin_dq_oe), .dq_in(pin_dq_in),
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a,
+    .sdram_dqm, .sdram_dq
+  );
 
   // management and ADC control pins idle
   assign phy_mdc   = 1'b0;
@@ -385,11 +403,11 @@ module station_top (
   assign adc_reset = 1'b0;
 
   logic unused;
-  assign unused = ^{coincidence_in, decided[1], decided_bit[1], probe, windows, flush_core,
-                    capture_control, capture_post, sdram_rd_addr, sdram_clk_core, flushed,
+  assign unused = ^{coincidence_in, decided[1], decided_bit[1], windows, flush_core,
+                    capture_post[31:24], flushed,
                     host_fco_delay, interval[1], missing[1], ignored[1], reacquired[1], latch[1],
                     host_filled[1], alarms_seen[1], host_latch[1], host_interval[1],
                     host_missing[1], host_ignored[1], host_reacquired[1], host_alarms[1], phy_mdio,
-                    sdram_dq, sdram_rst_n, pps_copy[1], pps_delay[7], side_skew[0], clear_counters};
+                    pps_copy[1], pps_delay[7], side_skew[0], clear_counters};
 
 endmodule

@@ -79,7 +79,7 @@ module tb_host #(
     .lane_trim, .fco_delay_left(7'd0), .fco_delay_right(7'd0),
     .fco_errors_left(32'd0), .fco_errors_right(32'd0), .overruns_left(32'd0), .overruns_right(32'd0),
     .lock_loss_left(32'd0), .lock_loss_right(32'd0), .tag_mismatch(32'd0),
-    .capture_control, .capture_post, .capture_status(2'd0), .capture_pointer(32'd0),
+    .capture_control, .capture_post, .capture_status(6'h20), .capture_pointer(32'd0),
     .sdram_rd_req, .sdram_rd_addr, .sdram_rd_ack, .sdram_rd_data,
     .led
   );

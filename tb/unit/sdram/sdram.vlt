@@ -2,5 +2,3 @@
 // The read data delay of the pin registers exists in simulation only.
 lint_off -rule ASSIGNDLY -file "*rtl/shell/sdram_pins.sv"
 lint_off -rule STMTDLY -file "*rtl/shell/sdram_pins.sv"
-// The status snapshot is used whole, so its valid flag stays open.
-lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/trace_capture.sv" -match "*dst_valid*"
