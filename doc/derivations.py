@@ -464,33 +464,81 @@ def event_loss(send):
     check("periodic spacing", 1e-3 > send + TRACE / SAMPLE_HZ, f"{(send + TRACE / SAMPLE_HZ) * 1e6:.1f} us < 1 ms")
 
 
-# SDRAM efficiency and capture FIFO depth (assumed device timing)
+# SDRAM efficiency, capture FIFO depth and I/O timing (assumed device and board timing)
 def sdram():
     section("SDRAM and capture FIFO, assumed timing")
+    period = 1e9 / SDRAM_HZ
     peak = 32 * SDRAM_HZ
     need = 32 * CORE_HZ
+
+    def clocks(ns):
+        return math.ceil(ns / period - 1e-9)
+
+    t_rcd, t_rp, t_ras, t_rfc, t_wr = clocks(18), clocks(18), clocks(42), clocks(70), 2
+    figure("SDRAM clocks of tRCD, tRP, tRAS, tRFC, tWR", f"{t_rcd}, {t_rp}, {t_ras}, {t_rfc}, {t_wr}",
+           "18, 18, 42 and 70 ns rounded up to 10 ns clocks, tWR 2 clocks")
+    refresh_clocks = 750
+    figure("Refresh interval", us(refresh_clocks / SDRAM_HZ), "750 clocks, below 7.8 us with a refresh at most a few clocks late")
     row_words = 512
-    row_change = 2 + 2 + 2
-    refresh_interval = 64e-3 / 8192 * SDRAM_HZ
-    refresh_cost = 2 + 7 + 2
-    efficiency = 1 - row_change / (row_words + row_change) - refresh_cost / refresh_interval
-    stall = refresh_cost + row_change
-    fill = math.ceil(stall / SDRAM_HZ * CORE_HZ)
-    synchronizer = 3 + math.ceil(3 * CORE_HZ / SDRAM_HZ)
-    depth = 4 * 512
+    # a row change closes the row tWR after the last write and opens the next tRP later
+    row_change = t_wr + t_rp + t_rcd - 1
+    # a refresh closes the row, refreshes and opens the same row again
+    refresh_cost = t_wr + t_rp + t_rfc + t_rcd - 1
+    efficiency = 1 - row_change / (row_words + row_change) - refresh_cost / refresh_clocks
     figure("Capture rate", f"{need / 1e9:.2f} Gb/s", "32 bits x 60 MHz")
     figure("SDRAM peak", f"{peak / 1e9:.2f} Gb/s", "32 bits x 100 MHz")
     figure("Required efficiency", f"{100 * need / peak:.0f} %", "1.92 / 3.2")
-    figure("Planned write efficiency", f"{100 * efficiency:.1f} %", "row change 6 clocks per 512 words, refresh 11 clocks per 781")
+    figure("Row change", f"{row_change} clocks", "tWR + tRP + tRCD - 1 without a write")
+    figure("Refresh", f"{refresh_cost} clocks", "tWR + tRP + tRFC + tRCD - 1 without a write")
+    figure("Planned write efficiency", f"{100 * efficiency:.1f} %",
+           f"row change {row_change} clocks per 512 words, refresh {refresh_cost} clocks per 750")
     figure("Rate at 70 % efficiency", f"{0.7 * peak / 1e9:.2f} Gb/s", "0.7 x 3.2 Gb/s")
     figure("Capture depth", f"{2 ** 26 / (need / 8):.2f} s", "64 MB / 240 MB/s")
-    figure("Longest write stall", f"{stall} clocks", "refresh 11 + row change 6")
+    # a refresh that falls due at the end of a row replaces the row's ACTIVE
+    stall = refresh_cost + 1
+    fill = math.ceil(stall / SDRAM_HZ * CORE_HZ)
+    # read pointer to the core: 2 synchronizer and 2 decode stages and the level register,
+    # write pointer to the SDRAM side: 2 + 2 stages and 3 clocks of fetch
+    synchronizer = 5 + math.ceil(7 * CORE_HZ / SDRAM_HZ)
+    depth = 2048
+    figure("Longest write stall", f"{stall} clocks", f"refresh {refresh_cost} + 1 clock at the end of a row")
     figure("FIFO fill during a stall", f"{fill + synchronizer} words", f"{fill} words + {synchronizer} of pointer latency")
-    figure("Capture FIFO depth", f"{grouped(depth)} words", "4 DP16KD in 512 x 36 mode")
+    figure("Capture FIFO depth", f"{grouped(depth)} words", "4 DP16KD in 2,048 x 9 mode, 33 bits used")
+    figure("Stall covered by the FIFO", us(depth / CORE_HZ), "2,048 words at 60 MHz with no write at all")
     drain = (SDRAM_HZ * efficiency - CORE_HZ) / CORE_HZ
     figure("FIFO drain after a stall", f"{drain:.2f} words per word written", "(100 MHz x efficiency - 60 MHz) / 60 MHz")
+    drain70 = (0.7 * SDRAM_HZ - CORE_HZ) / CORE_HZ
+    figure("FIFO drain at 70 % efficiency", f"{drain70:.2f} words per word written", "(70 MHz - 60 MHz) / 60 MHz")
     check("FIFO depth", depth >= 10 * (fill + synchronizer), f"{depth} against {fill + synchronizer}")
-    check("SDRAM rate", efficiency > need / peak, f"{efficiency:.3f} > {need / peak:.3f}")
+    check("SDRAM rate", efficiency > 0.7 > need / peak, f"{efficiency:.3f} > 0.7 > {need / peak:.3f}")
+    check("refresh interval", refresh_clocks + refresh_cost < 7.8e-6 * SDRAM_HZ, f"{refresh_clocks} + {refresh_cost} clocks")
+
+    section("SDRAM I/O timing, assumed delays")
+    phase = period * (3 + 1 / 8) / 6
+    skew = 0.5                  # clock pin against command and data pins, both from I/O registers
+    out_min, out_max = 3.0, 4.5  # I/O register clock to pin, LVCMOS33 fast slew
+    board_min, board_max = 0.3, 0.6
+    in_min, in_max = 0.8, 1.5    # pin to input register
+    clock_skew = 0.3             # CLKOS against CLKOP at the I/O registers
+    setup_reg, hold_reg = 0.3, 0.3
+    t_is, t_ih, t_ac, t_oh = 1.5, 0.8, 5.4, 2.5
+    loop_min = out_min + 2 * board_min + in_min - clock_skew
+    loop_max = out_max + 2 * board_max + in_max + clock_skew
+    figure("Pin clock phase", f"{phase:.2f} ns", "CLKOS 3 1/8 VCO periods after CLKOP, 187.5 degrees")
+    figure("Write setup margin", f"{phase - skew - t_is:.2f} ns", "phase - 0.5 skew - tIS 1.5")
+    figure("Write hold margin", f"{period - phase - skew - t_ih:.2f} ns", "10 - phase - 0.5 skew - tIH 0.8")
+    figure("Read loop delay", f"{loop_min:.1f} to {loop_max:.1f} ns",
+           "clock out 3.0 to 4.5, board 2 x 0.3 to 0.6, data in 0.8 to 1.5, clock skew 0.3")
+    capture = 4 * period
+    first = 2 * period + phase + t_ac + loop_max
+    last = 3 * period + phase + t_oh + loop_min
+    figure("Read setup margin", f"{capture - first - setup_reg:.2f} ns",
+           "40 - (20 + phase + tAC 5.4 + loop max) - 0.3")
+    figure("Read hold margin", f"{last - capture - hold_reg:.2f} ns",
+           "(30 + phase + tOH 2.5 + loop min) - 40 - 0.3")
+    figure("Simulated read loop delay", f"{(loop_min + loop_max) / 2:.1f} ns", "middle of the loop delay range")
+    check("write timing", phase - skew - t_is > 0 and period - phase - skew - t_ih > 0, "both margins positive")
+    check("read timing", capture - first - setup_reg > 0 and last - capture - hold_reg > 0, "both margins positive")
 
 
 # Recovery detection time against one window

@@ -155,8 +155,11 @@ is written ``IO_TYPE=LVDS`` in the LPF. Lane ``i`` of an ADC carries lane
      - 2
      - D25, E26, E24, D26
 
-The SDRAM pins are held idle (``sdram_cke`` low, commands deselected)
-until the trace capture controller is built.
+``sdram_clk`` is the SDRAM domain's clock 187.5 degrees (5.21 ns) late,
+and the other SDRAM pins change on ``sdram_clk_core``. ``sdram_cs_n`` is
+held low, ``sdram_cke`` is low only while the SDRAM domain is in reset,
+and the station drives ``sdram_dq`` except around reads. The timing is
+given in the specification.
 
 Core module
 -----------
@@ -192,7 +195,8 @@ evt_rd_buf        in    2       host   event memory read: buffer
 evt_rd_chan       in    3       host   channel
 evt_rd_addr       in    11      host   sample offset from trace sample 0
 evt_rd_data       out   12      host   sample, two host cycles after the address
-probe             out   32      clk    trace-capture probe word
+probe             out   32      clk    trace-capture probe word (see "Probe words")
+probe_trigger     out   1       clk    accepted trigger of the clock whose word ``probe`` holds
 ================= ===== ======= ====== =====================================================
 
 The bridge that drives the register port treats a request that gets no
@@ -297,21 +301,86 @@ Address     Name              Access Reset         Fields and effects
 0x0308      EVENTS_LOST       RO     0             frozen events discarded after a loss of lock
 =========== ================= ====== ============= =====================================================
 
-Trace capture (host clock and SDRAM clock, not built)
+Trace capture (host clock, with status from the SDRAM clock)
 
 =========== ================= ====== ============= =====================================================
 Address     Name              Access Reset         Fields and effects
 =========== ================= ====== ============= =====================================================
-0x0400      CAPTURE_CONTROL   RW     0             0 run, 1 stop on trigger
-0x0404      CAPTURE_POST      RW     0             words after a trigger before stopping
-0x0408      CAPTURE_STATUS    RO     0             0 running, 1 FIFO overflow (sticky)
-0x040C      CAPTURE_POINTER   RO     0             next SDRAM word address
-0x1000_0000 SDRAM window      RO                   64 MB, word ``n`` at 0x1000_0000 + 4n, read while
-                                                   CAPTURE_CONTROL bit 0 is clear
+0x0400      CAPTURE_CONTROL   RW     0             0 run, 1 stop on trigger. Writing bit 0 from 0 to 1
+                                                   starts a new capture at SDRAM word 0 and clears
+                                                   CAPTURE_STATUS bits 1 to 4, CAPTURE_OVERFLOWS and
+                                                   CAPTURE_TRIGGER. Writing bit 0 as 0 stops the
+                                                   capture: no probe word after the write reaches the
+                                                   FIFO, and the words already in it are still
+                                                   written. Bit 0 clears itself when a stop on trigger
+                                                   completes or the SDRAM domain is reset
+0x0404      CAPTURE_POST      RW     0             23..0, words recorded after the trigger word
+                                                   before a stop on trigger
+0x0408      CAPTURE_STATUS    RO     0             0 busy (capture running or still draining the FIFO),
+                                                   1 overflow (sticky, a word was lost), 2 wrapped (the
+                                                   circular buffer has wrapped at least once), 3 stopped
+                                                   by a trigger, 4 stopped by an SDRAM-domain reset,
+                                                   5 SDRAM ready (initialized, not in reset)
+0x040C      CAPTURE_POINTER   RO     0             23..0, next SDRAM word address to be written. When
+                                                   busy is 0 the newest word is at POINTER - 1 (mod
+                                                   2^24), and the oldest at POINTER if wrapped, else 0
+0x0410      CAPTURE_OVERFLOWS RO     0             probe words lost because the FIFO was full,
+                                                   saturating at 2^32 - 1
+0x0414      CAPTURE_TRIGGER   RO     0             31 valid, 23..0 SDRAM word address of the probe word
+                                                   of the core clock on which the first accepted
+                                                   trigger of the capture was seen
+0x1000_0000 SDRAM window      RO                   word ``n`` of the SDRAM at 0x1000_0000 + 4n,
+                                                   ``n`` = 0 to 2^24 - 1, up to 256 words a request
 =========== ================= ====== ============= =====================================================
 
-Until trace capture is built, CAPTURE_STATUS and CAPTURE_POINTER read 0
-and the SDRAM window reads 0.
+The trigger is the core's accepted-trigger pulse, a trigger that froze an
+event buffer. With bit 1 set, the capture stops after the word of the
+trigger clock and ``CAPTURE_POST`` further words, and ``CAPTURE_POINTER``
+then equals ``(trigger address + CAPTURE_POST + 1) mod 2^24``. Bit 1 and
+``CAPTURE_POST`` are used as they stand when the trigger word is written,
+and only the first trigger of a capture is recorded. When the trigger
+word itself is lost to an overflow, the next word kept carries the trigger.
+
+A read of the SDRAM window while ``CAPTURE_STATUS`` bit 0 is set, or while
+the SDRAM domain is in reset or not yet initialized (bit 5 clear), is
+refused with status 3 (``core not ready``) and reads nothing. A write of
+``CAPTURE_CONTROL`` that starts a capture is accepted at any time.
+
+An SDRAM-domain reset (the SDRAM PLL losing lock, for example when
+``osc_100`` stops) stops the capture, sets bit 4, clears bit 0 of
+``CAPTURE_CONTROL`` and the SDRAM's contents become undefined. The
+controller initializes the SDRAM again (about 201 us) when the domain
+leaves reset. No other domain is affected, and the register bus keeps
+answering. A start written while the domain is in reset ends at once.
+
+Probe words
+~~~~~~~~~~~
+
+``PROBE_SELECT`` bits 3..0 choose the set and bits 6..4 the channel ``c``
+of sets 13 and 14. Every core clock gives one word, registered a clock
+after its sources. Antenna ``a = c / 2`` holds channels ``2a`` (H) and
+``2a + 1`` (V). Unlisted bits read 0.
+
+====== ====================== ============================================================
+Set    Contents               Bits
+====== ====================== ============================================================
+0-7    raw and cleaned        31 input sample valid, 30 cleaned sample valid, 29 input run
+       samples, channel = set start, 28 cleaned run start, 23..12 input sample, 11..0
+                              cleaned sample (both signed)
+8-11   beam sums, beams       31..16 beam 2s + 1, 15..0 beam 2s, ``s`` = set - 8
+       2s and 2s + 1
+12     trigger state          31 beam valid, 30 beam run start, 29 accepted trigger,
+                              28 trigger committed, 27 recording, 26..25 recording buffer,
+                              24 hold, 23..20 buffer full, 19..12 beam settled
+13     analysis bins,         31 bin valid, 30 bad-sample flag of the bin, 29..24 bin
+       channel ``c``          number, 23..12 real part, 11..0 imaginary part (signed,
+                              requantized), as the flagger takes them
+14     flagger output,        31 bin valid, 30 zero (the flagger's output is zero: the bin
+       channel ``c``          was zeroed as an outlier, a bad bin or a masked bin, or was
+                              zero at its input), 29..24 bin number, 23..12 real part,
+                              11..0 imaginary part
+15     zero                   0
+====== ====================== ============================================================
 
 Core block (0x0001_0000 + 4 x index, core clock through the bridge)
 
@@ -342,7 +411,8 @@ Index           Name               Access Reset      Fields and effects
 0x088+b         THRESHOLD[b]       RW     0xFFFF     15..0
 0x090           PRETRIGGER         RW     1024       10..0, clamped to 64 .. 1,984 when used
 0x091           TRIGGER_CONTROL    RW     0x0000     0 enable, 15..8 beam enable mask
-0x092           PROBE_SELECT       RW     0          3..0 trace-capture probe word
+0x092           PROBE_SELECT       RW     0          3..0 probe set, 6..4 channel of sets 13
+                                                     and 14 (see "Probe words")
 0x093           COMMAND            W                 0 clear counters (pulse, no master copy,
                                                      never replayed)
 0x100           TRIGGERS           RO     0          accepted triggers
@@ -470,10 +540,38 @@ A buffer release while the core freezes another buffer
   once and in freeze order. The event buffer model covers this case.
 
 SDRAM readout while capture runs
-  A read of the SDRAM window while CAPTURE_CONTROL bit 0 is set is
-  refused with ``core not ready`` and reads nothing. Clear bit 0, then
-  read. Requests are executed one at a time, so capture cannot restart in
-  the middle of a readout burst.
+  A read of the SDRAM window while ``CAPTURE_STATUS`` bit 0 is set, or
+  bit 5 is clear, is refused with ``core not ready`` and reads nothing.
+  Clear ``CAPTURE_CONTROL`` bit 0, wait for bit 0 of the status to fall,
+  then read. Requests are executed one at a time, so a start never meets a
+  readout burst: it is executed before or after the whole burst.
+
+SDRAM-domain reset during a readout burst
+  The words read before the reset stay read, and the word in flight and
+  the rest of the burst are refused with ``core not ready``, which is not
+  cached. The refusal comes from the register bus's time-out, about 8 us
+  after the word was requested. Read again once ``CAPTURE_STATUS`` bit 5
+  is set, but note that the SDRAM's contents are then undefined.
+
+A start while the previous capture drains
+  A start written right after a stop, or after a stop on trigger, is
+  accepted at once and ``CAPTURE_STATUS`` bit 0 stays set. The SDRAM side
+  first writes the words left in the FIFO to the old capture's addresses
+  and only then starts the new capture at word 0, so no old word is
+  written into the new one. Until it has started, the pointer, status bits
+  1 to 4, the overflow count and the trigger read as cleared.
+
+Stop written while a stop on trigger completes
+  Both end the capture, and which one ends it is free. If the trigger
+  stop completes first, bit 3 is set and ``CAPTURE_POINTER`` is the trigger
+  address plus ``CAPTURE_POST`` plus 1. Otherwise bit 3 stays clear and
+  the pointer lies before that. Either way bit 0 of both registers ends
+  at 0.
+
+Start written in the clock in which bit 0 clears itself
+  The write is executed against the bit as it read before the clear, so a
+  write of 1 over a bit still set is not a start and the bit then clears.
+  A start written once the bit reads 0 always starts a capture.
 
 Two host sessions
   Only one session is current. An open with a newer session number takes

@@ -74,7 +74,8 @@ host_clk        125 MHz   EHXPLLL from osc_125, CLKOP_DIV 5 (VCO 625 MHz)   FREQ
 host_clk_txc    125 MHz   same PLL, CLKOS 90° later (2.0 ns) for RGMII TXC   FREQUENCY NET host_clk_txc
 rgmii_rxc       125 MHz   PHY                                               FREQUENCY PORT rgmii_rxc
 sdram_clk_core  100 MHz   EHXPLLL from osc_100, CLKOP_DIV 6 (VCO 600 MHz)   FREQUENCY NET sdram_clk_core
-sdram_clk_pin   100 MHz   same PLL, CLKOS 180° later, to the pin by ODDRX1F FREQUENCY NET sdram_clk_pin
+sdram_clk_pin   100 MHz   same PLL, CLKOS 187.5° later, to the pin by       FREQUENCY NET sdram_clk_pin
+                          ODDRX1F
 =============== ========= ================================================= =========================
 
 The core contains no clock gate and no clock divider. Every core unit runs on
@@ -100,6 +101,10 @@ lane, per side host reset, or three host clocks after a rising edge of the side'
               training request from station control
 core_rst_n    host reset, core PLL not locked, or the core reset request
 sdram_rst_n   host reset or SDRAM PLL not locked
+pin_rst_n     ``sdram_rst_n``, released on ``sdram_clk_pin``, for the clock pin's ODDRX1F
+fifo_rst_n    ``sdram_rst_n``, released on ``core_clk``, for the capture FIFO's write side
+view_rst_n    ``sdram_rst_n``, released on ``host_clk``, for the host's view of the SDRAM
+              domain
 ============= ========================================================================
 
 Clock crossings of the shell

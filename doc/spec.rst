@@ -618,25 +618,181 @@ Register bus and core bridge
   copy first and is then forwarded, so the core ends with the host's value.
 
 SDRAM window
-  A read of the SDRAM window while capture runs is refused with
-  ``core not ready``.
+  A read of the SDRAM window is refused with ``core not ready`` while
+  capture is busy or the SDRAM is in reset or not yet initialized (see
+  "Trace capture and SDRAM").
 
 Trace capture and SDRAM
 -----------------------
 
-Trace capture is planned as follows and is not built yet. The top level
-answers SDRAM window reads with zeros and holds the SDRAM pins idle.
+Trace capture records one 32-bit probe word every core clock (1.92 Gb/s)
+into the SDRAM, which holds 2^24 words, 0.28 s of capture. A multiplexer
+at the end of the core selects the word (``PROBE_SELECT``, the probe sets
+are listed in the interface document). The words cross into the 100 MHz
+SDRAM domain through a dual-clock FIFO of 2,048 words in 4 DP16KD with
+Gray-coded pointers, and the SDRAM controller writes them to consecutive
+word addresses, wrapping from 2^24 - 1 to 0. The host starts and stops a
+capture through ``CAPTURE_CONTROL`` and reads the SDRAM through the SDRAM
+window once the capture has stopped.
 
-A debug multiplexer in the core (``PROBE_SELECT``) selects 32 probe bits
-every core clock. An asynchronous FIFO of 4 DP16KD with Gray-coded
-pointers carries them to the 100 MHz SDRAM domain. The SDRAM is a 16M x
-32 SDR part (64 MB, 4 banks of 8,192 rows of 512 words) with CAS latency
-3. Its timing (tRP, tRCD and tWR of 2 clocks, tRFC of 7 clocks, 8,192
-refreshes per 64 ms) is assumed until the part is chosen. The controller
-writes the SDRAM circularly in bursts that cross rows without stopping
-and refreshes between bursts. Capture stops on command or a programmed
-number of words after a trigger, and the host reads the SDRAM through the
-SDRAM window while capture is stopped. An SDRAM reset stops capture.
+SDRAM part and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The part is assumed until one is chosen. Every figure in this table is
+assumed, and the controller and its tests use exactly these.
+
+==================== ==========================================================
+Item                 Assumed value
+==================== ==========================================================
+Organization         16M x 32 SDR SDRAM, 512 Mbit, 4 banks of 8,192 rows of 512
+                     columns (A8..A0 column, A12..A0 row, BA1..0 bank)
+Clock, CAS latency   100 MHz, CL 3 (-6 grade)
+tRCD, tRP            18 ns each
+tRAS                 42 ns minimum, 100 us maximum
+tRC, tRRD            60 ns, 12 ns
+tRFC                 70 ns
+tWR, tMRD            2 clocks each
+Refresh              8,192 AUTO REFRESH per 64 ms, one every 7.8 us on average
+Power-up             200 us of NOP with a stable clock and CKE high, PRECHARGE
+                     ALL, at least 2 AUTO REFRESH, LOAD MODE REGISTER, tMRD
+Output timing        tAC 5.4 ns (CL 3), tOH 2.5 ns
+Input timing         tIS 1.5 ns, tIH 0.8 ns to the rising edge of ``sdram_clk``
+DQM                  masks read data 2 clocks later, write data on the same clock
+==================== ==========================================================
+
+Controller
+~~~~~~~~~~
+
+The controller runs on ``sdram_clk_core`` and programs the SDRAM for
+bursts of one word with CAS latency 3, so it issues one WRITE or READ
+with its own column every clock while a row is open. Word ``n`` is stored
+in bank ``n[10:9]``, row ``n[23:11]`` and column ``n[8:0]``, so
+consecutive rows of the capture fall in consecutive banks. Only one row is
+open at a time.
+
+After the SDRAM domain leaves reset the controller raises CKE, holds NOP
+for 20,100 clocks (201 us, which covers the three pin-clock cycles that
+the clock pin waits for its own reset), then issues PRECHARGE ALL, 8 AUTO
+REFRESH commands tRFC apart and LOAD MODE REGISTER (0x030: burst of 1,
+sequential, CL 3), and waits tMRD. ``CAPTURE_STATUS`` bit 5 (ready) is set
+from then on.
+
+A refresh falls due every 750 clocks (7.5 us) and takes priority over
+every access. The controller closes the open row with PRECHARGE ALL once
+tRAS and tWR allow it, refreshes, and opens the row of the next access
+again. A refresh is therefore issued at most a few clocks after it falls
+due, every interval stays below 7.8 us and every row is closed well within
+the tRAS maximum. A write to the last column of a row is followed by
+PRECHARGE tWR later and ACTIVE of the next row tRP after that. The
+controller decides each command on a row comparison made a clock earlier
+and waits a clock after ACTIVE, PRECHARGE and the end of a row, which
+keeps the decision short enough for 133 MHz.
+
+The controller drives the data bus whenever it is not reading, so a write
+never waits for the output enable. It releases the bus on the clock on
+which it decides a READ, a clock before the READ reaches the pins, and
+drives it again 7 clocks later, after the SDRAM has let go of it. No
+WRITE is issued in that time. DQM is held high until initialization ends
+and low after it.
+
+Capture
+~~~~~~~
+
+Writing ``CAPTURE_CONTROL`` bit 0 from 0 to 1 starts a new capture. The
+host counts starts in a generation number that travels to the SDRAM
+domain with the control bits and ``CAPTURE_POST`` through a repeated
+request and acknowledge. On a new generation the SDRAM side waits until
+the previous capture has drained, sets the write pointer to 0, clears the
+capture's status, counters and trigger, and then raises its accepting
+level, which reaches the core through a two-flop synchronizer and is
+combined there with the run bit. Until the
+SDRAM side reports the new generation back, the host shows the capture as
+busy with cleared status, pointer, overflow count and trigger. A start
+written while the SDRAM is still initializing is accepted, and words are
+taken once it is ready.
+
+Every core clock on which the synchronized accepting level is high, the
+probe word enters the FIFO with a trigger bit, the core's accepted-trigger
+pulse registered beside the word (``probe_trigger``). When the FIFO is
+full the word is lost, a Gray-coded count of lost words carries the loss
+to the SDRAM side, and ``CAPTURE_OVERFLOWS`` counts it and ``CAPTURE_STATUS``
+bit 1 is set until the next start. A lost word's trigger bit is carried to
+the next word kept. The FIFO is full when its write-side level, which is a
+clock old, reaches 2,047 words, so the last word of room covers that clock.
+
+The first word with its trigger bit set that is written after a start
+gives ``CAPTURE_TRIGGER``. When ``CAPTURE_CONTROL`` bit 1 is set as that
+word is written, the capture writes ``CAPTURE_POST`` further words (the
+value as it stands then) and stops. The SDRAM side then drops its
+accepting level, discards the words still in the FIFO, sets
+``CAPTURE_STATUS`` bit 3, and the host clears ``CAPTURE_CONTROL`` bit 0.
+``CAPTURE_POINTER`` then equals the trigger address plus ``CAPTURE_POST``
+plus 1, modulo 2^24.
+
+Writing bit 0 to 0 stops the capture. The core takes the run bit of
+``CAPTURE_CONTROL`` through its own two-flop synchronizer beside the
+accepting level and stops writing at most four core clocks after the
+register changes, so the last probe word in the SDRAM is at most that much
+younger than the write. The accepting level falls too once the command
+reaches the SDRAM side. The words already in the FIFO are written. The capture counts as drained, and
+``CAPTURE_STATUS`` bit 0 falls, once the core's enable is seen low and the
+FIFO has stayed empty for 15 SDRAM clocks, longer than the write pointer
+takes to cross. A core reset drops the core's enable at once, so a core
+whose clock has stopped never holds up the drain.
+
+Readout
+~~~~~~~
+
+A read of SDRAM window word ``n`` is one request and acknowledge from the
+host clock to the SDRAM domain, with the address held stable from the
+request toggle until the answer. The SDRAM side issues one READ to the
+open row, or opens the row first, and returns the word, held stable, with
+an answer toggle that the host synchronizes. A word takes about 20 SDRAM
+clocks and a few host clocks, so a burst of 256 words takes about 60 us
+and a readout of the whole SDRAM about 3.5 s of register-bus time. The row
+stays open between reads until a refresh or a read of another row.
+
+Reset of the SDRAM domain
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SDRAM domain is reset with the host reset and whenever the SDRAM PLL
+loses lock, for example when ``osc_100`` stops. The reset clears the
+controller, the capture state and the FIFO, whose write side is reset
+with it on the core clock, and stops the clock pin. The host domain sees
+the reset through its own synchronizer, sets ``CAPTURE_STATUS`` bit 4,
+clears ``CAPTURE_CONTROL`` bit 0 and bits 0 and 5 of the status, refuses
+SDRAM reads, and answers a read in flight as ``core not ready``. When the
+domain leaves reset the controller initializes the SDRAM again, whose
+contents are then undefined. No other domain is affected, and the register
+bus keeps answering.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+Command, address and write data leave from I/O registers on
+``sdram_clk_core``, and read data is taken by I/O registers on the same
+clock. The pin clock is ``sdram_clk_pin``, the PLL's CLKOS, 187.5 degrees
+(5.21 ns) after ``sdram_clk_core``, through an ODDRX1F. Because the clock
+pin and the command pins leave through the same kind of I/O cell, their
+delays cancel and only the phase and the skew between pins count for
+tIS and tIH. Read data is taken on the fourth clock after the READ leaves
+its I/O register, and the phase centres that clock in the window that tAC
+and tOH leave after the loop delay (pin clock out, board both ways, data
+in). The margins are derived in "SDRAM I/O timing", and every delay
+there is assumed.
+
+The 32 output enables and the four DQM pins are single registers in the
+fabric, because yosys merges equal registers and nextpnr places an I/O
+register only when it drives one pin. Both change only around
+initialization and reads, with at least one clock to spare, and the
+testbench checks on every clock that the station never drives the bus
+while the SDRAM does. CKE is a fabric register too and changes only at
+reset.
+
+Simulation delays the read data by 5.8 ns, the middle of the assumed loop
+delay, inside ``sdram_pins``, so that an SDRAM model at the pins with the
+assumed tAC and tOH checks the capture clock. A simulation without that
+delay reads the wrong words, and ``make test-sdram-checks`` confirms it.
 
 Station control and recovery
 ----------------------------
@@ -708,8 +864,9 @@ Core reset
   values and are replayed from the master copies.
 
 SDRAM reset
-  Follows the host reset and the SDRAM PLL lock. In the planned controller
-  it stops capture and holds the controller idle.
+  Follows the host reset and the SDRAM PLL lock. It stops capture and
+  resets the capture FIFO, the controller and the clock pin. The SDRAM is
+  initialized again when the reset ends (see "Trace capture and SDRAM").
 
 RGMII receive reset
   Follows the host reset, so a frame being received is lost.
@@ -801,19 +958,44 @@ the routed design and is given here once a place-and-route run exists.
      - from the routed design
    * - core
      - sdram
-     - probe words
-     - asynchronous FIFO with Gray pointers
-     - not built
-   * - sdram
-     - host
-     - readout words, capture status
-     - asynchronous FIFO, synchronizers
-     - not built
+     - probe words with trigger bit
+     - dual-clock FIFO, 4 DP16KD, Gray pointers
+     - below one SDRAM clock, not yet read from a routed design
+   * - core
+     - sdram
+     - lost-word count, core enable
+     - Gray counter and two-flop synchronizers
+     - below one SDRAM clock, not yet read from a routed design
+   * - sdram, host
+     - core
+     - accepting level, run bit
+     - two-flop synchronizers
+     - below one core clock, not yet read from a routed design
    * - host
      - sdram
-     - capture commands
-     - handshake
-     - not built
+     - capture generation, control bits, CAPTURE_POST
+     - repeated request and acknowledge, held bus
+     - below two SDRAM clocks, not yet read from a routed design
+   * - sdram
+     - host
+     - capture status, pointer, lost words, trigger
+     - repeated request and acknowledge, held bus
+     - below two host clocks, not yet read from a routed design
+   * - host
+     - sdram
+     - readout address and request toggle
+     - two-flop synchronizer, address held from the toggle
+     - below two SDRAM clocks, not yet read from a routed design
+   * - sdram
+     - host
+     - readout word and answer toggle
+     - two-flop synchronizer, word held from the toggle
+     - below two host clocks, not yet read from a routed design
+   * - sdram
+     - host, core
+     - SDRAM-domain reset
+     - reset synchronizers on the host and core clocks
+     - asserted asynchronously, released on the load's clock
    * - rgmii_rx
      - host
      - received frames
@@ -1213,11 +1395,12 @@ SDRAM and capture FIFO
 ~~~~~~~~~~~~~~~~~~~~~~
 
 These figures use the assumed SDRAM timing of "Trace capture and SDRAM".
-A row change costs write recovery, precharge and activate, and a refresh
-costs a precharge, the refresh and an activate. The requirements' 70 %
-efficiency is kept as the planning figure. The FIFO must absorb the longest
-stall, a refresh that meets a row change, plus the pointer synchronizer
-latency.
+A row change loses the clocks from the last write of a row to the first
+write of the next (tWR, tRP, tRCD), and a refresh also loses tRFC. The
+requirements' 70 % efficiency stays the planning figure, and the
+controller's own pattern is well above it. The FIFO must absorb the
+longest stall, a refresh that falls due at the end of a row, plus the
+pointer latencies, and its 2,048 words ride out 34 us without any write.
 
 .. list-table::
    :header-rows: 1
@@ -1225,6 +1408,12 @@ latency.
    * - Figure
      - Value
      - Arithmetic
+   * - SDRAM clocks of tRCD, tRP, tRAS, tRFC, tWR
+     - 2, 2, 5, 7, 2
+     - 18, 18, 42 and 70 ns rounded up to 10 ns clocks, tWR 2 clocks
+   * - Refresh interval
+     - 7.50 us
+     - 750 clocks, below 7.8 us with a refresh at most a few clocks late
    * - Capture rate
      - 1.92 Gb/s
      - 32 bits x 60 MHz
@@ -1234,9 +1423,15 @@ latency.
    * - Required efficiency
      - 60 %
      - 1.92 / 3.2
+   * - Row change
+     - 5 clocks
+     - tWR + tRP + tRCD - 1 without a write
+   * - Refresh
+     - 12 clocks
+     - tWR + tRP + tRFC + tRCD - 1 without a write
    * - Planned write efficiency
      - 97.4 %
-     - row change 6 clocks per 512 words, refresh 11 clocks per 781
+     - row change 5 clocks per 512 words, refresh 12 clocks per 750
    * - Rate at 70 % efficiency
      - 2.24 Gb/s
      - 0.7 x 3.2 Gb/s
@@ -1244,17 +1439,62 @@ latency.
      - 0.28 s
      - 64 MB / 240 MB/s
    * - Longest write stall
-     - 17 clocks
-     - refresh 11 + row change 6
+     - 13 clocks
+     - refresh 12 + 1 clock at the end of a row
    * - FIFO fill during a stall
-     - 16 words
-     - 11 words + 5 of pointer latency
+     - 18 words
+     - 8 words + 10 of pointer latency
    * - Capture FIFO depth
      - 2,048 words
-     - 4 DP16KD in 512 x 36 mode
+     - 4 DP16KD in 2,048 x 9 mode, 33 bits used
+   * - Stall covered by the FIFO
+     - 34.13 us
+     - 2,048 words at 60 MHz with no write at all
    * - FIFO drain after a stall
      - 0.62 words per word written
      - (100 MHz x efficiency - 60 MHz) / 60 MHz
+   * - FIFO drain at 70 % efficiency
+     - 0.17 words per word written
+     - (70 MHz - 60 MHz) / 60 MHz
+
+SDRAM I/O timing
+~~~~~~~~~~~~~~~~
+
+The delays below are assumed for the LFE5U-85F at speed grade 7 with
+LVCMOS33 fast-slew pins and a short board, and must be replaced by the
+data sheet and board figures before the part is chosen. Times are from the
+``sdram_clk_core`` edge at which a command leaves its I/O register. The
+write margins hold against tIS and tIH, and the read margins against the
+input register's assumed setup and hold of 0.3 ns each, for a read taken
+on the fourth clock (40 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Arithmetic
+   * - Pin clock phase
+     - 5.21 ns
+     - CLKOS 3 1/8 VCO periods after CLKOP, 187.5 degrees
+   * - Write setup margin
+     - 3.21 ns
+     - phase - 0.5 skew - tIS 1.5
+   * - Write hold margin
+     - 3.49 ns
+     - 10 - phase - 0.5 skew - tIH 0.8
+   * - Read loop delay
+     - 4.1 to 7.5 ns
+     - clock out 3.0 to 4.5, board 2 x 0.3 to 0.6, data in 0.8 to 1.5, clock skew 0.3
+   * - Read setup margin
+     - 1.59 ns
+     - 40 - (20 + phase + tAC 5.4 + loop max) - 0.3
+   * - Read hold margin
+     - 1.51 ns
+     - (30 + phase + tOH 2.5 + loop min) - 40 - 0.3
+   * - Simulated read loop delay
+     - 5.8 ns
+     - middle of the loop delay range
 
 Recovery detection
 ~~~~~~~~~~~~~~~~~~

@@ -57,14 +57,21 @@ module trace_capture #(
 
   // core clock side
 
-  // Follow the SDRAM side's accepting level. A core reset drops it, so a stopped core
+  // Follow the SDRAM side's accepting level and, to stop within a few core clocks of
+  // the host's write, the run bit itself. A core reset drops both, so a stopped core
   // clock, which always comes with a core reset, never holds up the drain.
-  logic                      accepting, enable;
+  logic                      accepting, accepting_core, run_core, enable;
   logic                      fifo_we, fifo_full, trigger_held;
   logic [$clog2(FIFO_DEPTH):0] fifo_level;
   logic [DROP_W-1:0]         drop_count, drop_gray;
 
-  sync_level u_enable (.clk(core_clk), .rst_n(core_rst_n), .async_in(accepting), .sync_out(enable));
+  sync_level #(.WIDTH(2)) u_enable (.clk(core_clk), .rst_n(core_rst_n), .async_in({control[0], accepting}),
+                                    .sync_out({run_core, accepting_core}));
+
+  // register the enable, because the SDRAM side synchronizes it
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) enable <= 1'b0;
+    else             enable <= run_core && accepting_core;
 
   // The level is a cycle old and the read side's pointer older still, so one word of
   // room is kept to cover the write of the last cycle.
