@@ -26,6 +26,7 @@ $(SDRAM_BUILD)/obj/Vtb_sdram: $(SDRAM_RTL) $(SDRAM_TB)
 test-sdram: $(SDRAM_BUILD)/obj/Vtb_sdram
 	$(SDRAM_BUILD)/obj/Vtb_sdram +case=all
 	$(SDRAM_BUILD)/obj/Vtb_sdram +case=overflow
+	$(SDRAM_BUILD)/obj/Vtb_sdram +case=wrap
 
 # the capture unit with its controller at 133 MHz, a third above the SDRAM clock
 ooc-sdram:

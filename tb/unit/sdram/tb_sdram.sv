@@ -174,7 +174,7 @@ module tb_sdram #(
   endtask
 
   logic        ok;
-  logic [31:0] value;
+  logic [31:0] value, newest;
   int          lost;
   int          stop_count;
   string       test_case = "all";
@@ -290,6 +290,23 @@ module tb_sdram #(
       check(lost == int'(overflows), $sformatf("%0d gaps in the words against %0d counted", lost, overflows));
     end
 
+    if (test_case == "wrap") begin
+      // a capture longer than the SDRAM wraps, and the oldest word follows the newest
+      $display("tb_sdram: capture of 2^24 + 20,000 words, 0.28 s");
+      write_control(2'b01);
+      repeat ((1 << 24) + 20000) @(posedge core_clk);
+      write_control(2'b00);
+      wait_idle("wrap");
+      check(status[2] && overflows == 0, $sformatf("wrapped, status %b, %0d overflows", status, overflows));
+      read_word(int'(pointer) - 1, ok, newest);
+      read_word(int'(pointer), ok, value);
+      check(newest - value == 32'((1 << 24) - 1), $sformatf("oldest word %0d, newest %0d", value, newest));
+      check_words(int'(pointer) - 200, 200, newest - 199, 1'b0, lost, "up to the newest word");
+      check_words(int'(pointer), 200, value, 1'b0, lost, "from the oldest word");
+      read_word((1 << 24) - 200, ok, value);
+      check_words((1 << 24) - 200, 400, value, 1'b0, lost, "across the end of the SDRAM");
+    end
+
     $display("tb_sdram: SDRAM model saw %0d writes, %0d reads, %0d refreshes, longest refresh gap %0.2f us",
              memory.writes, memory.reads, memory.refreshes, memory.longest_refresh_gap / 1us);
     check(memory.errors == 0, $sformatf("SDRAM model found %0d timing or protocol errors", memory.errors));
@@ -301,7 +318,7 @@ module tb_sdram #(
 
   // stop a run that hangs
   initial begin
-    #20ms;
+    #400ms;
     $fatal(1, "tb_sdram: time-out");
   end
 
