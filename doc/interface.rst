@@ -196,7 +196,8 @@ evt_rd_chan       in    3       host   channel
 evt_rd_addr       in    11      host   sample offset from trace sample 0
 evt_rd_data       out   12      host   sample, two host cycles after the address
 probe             out   32      clk    trace-capture probe word (see "Probe words")
-probe_trigger     out   1       clk    accepted trigger of the clock whose word ``probe`` holds
+probe_trigger     out   1       clk    accepted-trigger pulse, marks the ``probe`` word taken on the
+                                       same clock edge
 ================= ===== ======= ====== =====================================================
 
 The bridge that drives the register port treats a request that gets no
@@ -369,7 +370,8 @@ Set    Contents               Bits
                               cleaned sample (both signed)
 8-11   beam sums, beams       31..16 beam 2s + 1, 15..0 beam 2s, ``s`` = set - 8
        2s and 2s + 1
-12     trigger state          31 beam valid, 30 beam run start, 29 accepted trigger,
+12     trigger state          31 beam valid, 30 beam run start, 29 accepted trigger (one
+                              word after the word that CAPTURE_TRIGGER names),
                               28 trigger committed, 27 recording, 26..25 recording buffer,
                               24 hold, 23..20 buffer full, 19..12 beam settled
 13     analysis bins,         31 bin valid, 30 bad-sample flag of the bin, 29..24 bin

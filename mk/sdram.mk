@@ -5,7 +5,7 @@ SDRAM_RTL   := rtl/shell/shell_reset_sync.sv rtl/shell/sync_level.sv rtl/shell/c
                rtl/host/sync_bits.sv rtl/host/async_fifo.sv rtl/shell/sdram_controller.sv \
                rtl/shell/trace_capture.sv
 SDRAM_TB    := rtl/wrap/generic/mem_dp2.sv rtl/ecp5_models/oddrx1f.sv rtl/shell/sdram_pins.sv \
-               tb/unit/sdram/sdram_model.sv tb/unit/sdram/tb_sdram.sv
+               tb/unit/sdram/sdram_part.sv tb/unit/sdram/tb_sdram.sv
 
 .PHONY: test-sdram test-sdram-checks lint-sdram ooc-sdram
 
@@ -62,7 +62,7 @@ test-sdram-checks: $(SDRAM_BUILD)/no-delay/Vtb_sdram $(SDRAM_BUILD)/short-rfc/Vt
 	  echo "test-sdram-checks: reads captured without the I/O delays are caught, as they must be"; \
 	else echo "test-sdram-checks: reads captured without the I/O delays were not caught (exit $$rc)"; exit 1; fi
 	@rc=0; $(SDRAM_BUILD)/short-rfc/Vtb_sdram +case=all > $(SDRAM_BUILD)/short-rfc.txt 2>&1 || rc=$$?; \
-	grep -E "sdram model|passed" $(SDRAM_BUILD)/short-rfc.txt | head -4; \
+	grep -E "sdram part|passed" $(SDRAM_BUILD)/short-rfc.txt | head -4; \
 	if [ $$rc -ne 0 ] && grep -q "within tRFC" $(SDRAM_BUILD)/short-rfc.txt; then \
 	  echo "test-sdram-checks: a controller one clock short of tRFC is caught, as it must be"; \
 	else echo "test-sdram-checks: a controller one clock short of tRFC was not caught (exit $$rc)"; exit 1; fi

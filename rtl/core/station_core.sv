@@ -398,12 +398,13 @@ module station_core
   assign probe_channel = probe_select[6:4];
   assign kept_zero     = kept_re[probe_channel] == '0 && kept_im[probe_channel] == '0;
 
+  // Pass the accepted trigger on unregistered, so that it marks the probe word that
+  // the same clock edge takes.
+  assign probe_trigger = trigger_pulse;
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      probe         <= '0;
-      probe_trigger <= 1'b0;
-    end else begin
-      probe_trigger <= trigger_pulse;
+    if (!rst_n) probe <= '0;
+    else
       case (probe_select[3:0])
         4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7:
           probe <= {sample_valid, clean_valid, sample_start, clean_run_start, 4'd0,
@@ -420,6 +421,5 @@ module station_core
                          kept_bin[probe_channel], kept_re[probe_channel], kept_im[probe_channel]};
         default: probe <= '0;
       endcase
-    end
 
 endmodule

@@ -100,7 +100,7 @@ module tb_sdram #(
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
   );
 
-  sdram_model memory (
+  sdram_part memory (
     .clk(sdram_clk_pin), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
     .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq)
   );
@@ -307,9 +307,9 @@ module tb_sdram #(
       check_words((1 << 24) - 200, 400, value, 1'b0, lost, "across the end of the SDRAM");
     end
 
-    $display("tb_sdram: SDRAM model saw %0d writes, %0d reads, %0d refreshes, longest refresh gap %0.2f us",
+    $display("tb_sdram: SDRAM part model saw %0d writes, %0d reads, %0d refreshes, longest refresh gap %0.2f us",
              memory.writes, memory.reads, memory.refreshes, memory.longest_refresh_gap / 1us);
-    check(memory.errors == 0, $sformatf("SDRAM model found %0d timing or protocol errors", memory.errors));
+    check(memory.errors == 0, $sformatf("SDRAM part model found %0d timing or protocol errors", memory.errors));
     check(memory.refreshes > 0, "refreshes issued");
     $display("tb_sdram: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "tb_sdram: FAILED");

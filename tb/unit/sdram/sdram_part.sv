@@ -1,6 +1,6 @@
 // SDR SDRAM model with timing checks
 `timescale 1ps/1fs
-module sdram_model (
+module sdram_part (
   input  logic        clk,
   input  logic        cke,
   input  logic        cs_n,
@@ -37,7 +37,7 @@ module sdram_model (
 
   task automatic fail(input string what);
     errors++;
-    if (errors <= 20) $display("sdram model: %0t ps: %s", $realtime, what);
+    if (errors <= 20) $display("sdram part: %0t ps: %s", $realtime, what);
   endtask
 
   // storage, word address {row, bank, column}
@@ -116,7 +116,7 @@ module sdram_model (
 
     // a stopped clock or CKE low loses the contents, and initialization starts again
     if (init != POWERED && (!cke || now - last_edge > 5 * PERIOD)) begin
-      $display("sdram model: %0t ps: clock stopped or CKE low, contents lost", now);
+      $display("sdram part: %0t ps: clock stopped or CKE low, contents lost", now);
       init           = POWERED;
       cke_high       = -1;
       init_refreshes = 0;
