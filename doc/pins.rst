@@ -100,7 +100,8 @@ host_rst_n    host PLL not locked
 lane, per side host reset, or three host clocks after a rising edge of the side's
               training request from station control
 core_rst_n    host reset, core PLL not locked, or the core reset request
-sdram_rst_n   host reset or SDRAM PLL not locked
+sdram_rst_n   host reset or SDRAM PLL not locked (taken synchronously by the SDRAM pin
+              registers)
 pin_rst_n     ``sdram_rst_n``, released on ``sdram_clk_pin``, for the clock pin's ODDRX1F
 fifo_rst_n    ``sdram_rst_n``, released on ``core_clk``, for the capture FIFO's write side
 view_rst_n    ``sdram_rst_n``, released on ``host_clk``, for the host's view of the SDRAM

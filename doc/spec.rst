@@ -709,7 +709,9 @@ combined there with the run bit. Until the
 SDRAM side reports the new generation back, the host shows the capture as
 busy with cleared status, pointer, overflow count and trigger. A start
 written while the SDRAM is still initializing is accepted, and words are
-taken once it is ready.
+taken once it is ready. Two words are staged between the FIFO and the
+controller, and the FIFO is read on the staged count alone, so the
+controller's decision never reaches the FIFO's read logic.
 
 Every core clock on which the synchronized accepting level is high, the
 probe word enters the FIFO with a trigger bit, the core's accepted-trigger
@@ -758,7 +760,10 @@ Reset of the SDRAM domain
 The SDRAM domain is reset with the host reset and whenever the SDRAM PLL
 loses lock, for example when ``osc_100`` stops. The reset clears the
 controller, the capture state and the FIFO, whose write side is reset
-with it on the core clock, and stops the clock pin. The host domain sees
+with it on the core clock, and stops the clock pin. The registers that
+drive the SDRAM pins take the reset synchronously, so CKE, the command
+and DQM change only on a clock edge, clear of tIS and tIH, even when the
+reset is asserted between edges. The host domain sees
 the reset through its own synchronizer, sets ``CAPTURE_STATUS`` bit 4,
 clears ``CAPTURE_CONTROL`` bit 0 and bits 0 and 5 of the status, refuses
 SDRAM reads, and answers a read in flight as ``core not ready``. When the

@@ -236,8 +236,10 @@ module sdram_controller #(
 
   // Register every pin signal once here and again in the I/O cell. The data bus is
   // driven between reads, so a write never waits for the output enable, and released
-  // from the clock of a READ until the SDRAM has let go of it.
-  always_ff @(posedge clk or negedge rst_n)
+  // from the clock of a READ until the SDRAM has let go of it. The reset of these
+  // registers is synchronous, so that a reset asserted at any moment changes the pins
+  // only on a clock edge, clear of the SDRAM's hold time.
+  always_ff @(posedge clk)
     if (!rst_n) begin
       pin_cke   <= 1'b0;
       pin_ras_n <= 1'b1;

@@ -44,11 +44,8 @@ module sdram_pins #(
   (* syn_useioff *) logic [31:0] dq_q;
   (* syn_useioff *) logic [31:0] dq_in_q;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) {ras_q, cas_q, we_q} <= 3'b111;
-    else        {ras_q, cas_q, we_q} <= {ras_n, cas_n, we_n};
-
   always_ff @(posedge clk) begin
+    {ras_q, cas_q, we_q} <= {ras_n, cas_n, we_n};
     ba_q <= ba;
     a_q  <= a;
     dq_q <= dq_out;

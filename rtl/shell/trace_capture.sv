@@ -122,14 +122,17 @@ module trace_capture #(
   sync_level u_enable_seen (.clk(sdram_clk), .rst_n(sdram_rst_n), .async_in(enable), .sync_out(enable_seen));
   sync_bits #(.WIDTH(DROP_W)) u_drops (.clk(sdram_clk), .rst_n(sdram_rst_n), .in(drop_gray), .out(drop_seen));
 
-  // controller
+  // controller, fed from two staged words
+  logic [1:0][32:0] staged;
+  logic [1:0]       staged_count;
+  logic             keeping, fetch;
   logic        port_valid, port_write, port_accept, read_valid, initialized;
   logic [23:0] port_address;
   logic [31:0] read_data;
 
   sdram_controller #(.INIT_CLOCKS(INIT_CLOCKS)) u_controller (
     .clk(sdram_clk), .rst_n(sdram_rst_n),
-    .port_valid, .port_write, .port_address, .port_wdata(fifo_rdata[31:0]), .port_accept,
+    .port_valid, .port_write, .port_address, .port_wdata(staged[0][31:0]), .port_accept,
     .read_valid, .read_data, .initialized,
     .pin_cke, .pin_ras_n, .pin_cas_n, .pin_we_n, .pin_ba, .pin_a, .pin_dqm, .pin_dq_out, .pin_dq_oe,
     .pin_dq_in
@@ -159,14 +162,33 @@ module trace_capture #(
 
   // words go to the controller while capture runs or drains, and are dropped after a
   // stop on trigger
-  assign writing      = (state == RUN || state == DRAIN) && !fifo_empty;
+  // Stage two words between the FIFO and the controller. The FIFO is read on the
+  // staged count alone, which keeps the controller's accept out of the FIFO's read
+  // logic.
+  assign keeping      = state == RUN || state == DRAIN;
+  assign fetch        = keeping && !fifo_empty && staged_count != 2'd2;
+  assign writing      = keeping && staged_count != 2'd0;
   assign port_valid   = writing || reading;
   assign port_write   = writing;
   assign port_address = writing ? write_pointer : read_address;
   assign write_taken  = writing && port_accept;
-  assign fifo_re      = write_taken || (state == DISCARD && !fifo_empty);
-  assign trigger_word = write_taken && fifo_rdata[32] && !trigger_valid;
+  assign fifo_re      = fetch || (state == DISCARD && !fifo_empty);
+  assign trigger_word = write_taken && staged[0][32] && !trigger_valid;
   assign drained      = settle == 4'd15;
+
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n)
+    if (!sdram_rst_n) staged_count <= '0;
+    else if (!keeping) staged_count <= '0;
+    else               staged_count <= staged_count + 2'(fetch) - 2'(write_taken);
+
+  always_ff @(posedge sdram_clk)
+    if (write_taken) begin
+      if (staged_count == 2'd2) staged[0] <= staged[1];
+      else if (fetch)           staged[0] <= fifo_rdata;
+    end else if (fetch) begin
+      if (staged_count == 2'd0) staged[0] <= fifo_rdata;
+      else                      staged[1] <= fifo_rdata;
+    end
 
   logic [32:0] lost_sum;
 
@@ -202,7 +224,7 @@ module trace_capture #(
 
       // the FIFO is drained once the core has stopped writing and it has stayed empty
       // for longer than its pointer crossing takes
-      if (accepting || enable_seen || !fifo_empty) settle <= '0;
+      if (accepting || enable_seen || !fifo_empty || writing) settle <= '0;
       else if (!drained)                           settle <= settle + 1'b1;
 
       // advance the pointer and mark the first trigger word

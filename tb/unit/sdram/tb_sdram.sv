@@ -105,6 +105,12 @@ module tb_sdram #(
     .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq)
   );
 
+  // count the probe words offered to the FIFO since the last start
+  int offered = 0;
+
+  always @(posedge core_clk)
+    if (dut.enable) offered++;
+
   // the station never drives the data bus while the SDRAM does
   always @(posedge sdram_clk)
     if (memory.driving && dq_oe) check(1'b0, "data bus driven from both ends");
@@ -112,6 +118,7 @@ module tb_sdram #(
   // register accesses
   task automatic write_control(input logic [1:0] value);
     @(posedge host_clk);
+    if (value[0] && !control[0]) offered = 0;
     writing <= 1'b1;
     start   <= value[0] && !control[0];
     control <= value;
@@ -259,7 +266,8 @@ module tb_sdram #(
       $display("tb_sdram: SDRAM reset during capture");
       write_control(2'b01);
       repeat (1000) @(posedge core_clk);
-      sdram_async = 1'b0;
+      @(posedge sdram_clk_pin);
+      #0.3ns sdram_async = 1'b0;
       repeat (100) @(posedge host_clk);
       check(status[4] && !status[5] && !status[0], $sformatf("status %b during the SDRAM reset", status));
       check(control[0] == 1'b0, "run bit clears itself on an SDRAM reset");
@@ -287,7 +295,9 @@ module tb_sdram #(
       check(status[1] && overflows > 0, $sformatf("overflow flagged, %0d words lost", overflows));
       read_word(0, ok, value);
       check_words(0, int'(pointer), value, 1'b1, lost, "overflow");
-      check(lost == int'(overflows), $sformatf("%0d gaps in the words against %0d counted", lost, overflows));
+      check(offered - int'(pointer) == int'(overflows),
+            $sformatf("%0d words offered, %0d written, %0d counted lost", offered, pointer, overflows));
+      check(lost <= int'(overflows), $sformatf("%0d gaps in the words, %0d counted lost", lost, overflows));
     end
 
     if (test_case == "wrap") begin

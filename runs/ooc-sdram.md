@@ -23,21 +23,32 @@ comparison and the accept decision into the capture FIFO's read logic
 waits a clock after ACTIVE, PRECHARGE, the end of a row and a change
 between reads and writes, when that comparison is stale.
 
-| Clock | Target | First unit | Count split | Seed 1 | Seed 2 | Seed 3 |
-|---|---|---|---|---|---|---|
-| sdram_clk | 133 MHz | 105.4 MHz | 111.0 MHz | 141.0 MHz | 134.6 MHz | 147.3 MHz |
-| core_clk | 133 MHz | 193.2 MHz | 200.4 MHz | 221.0 MHz | 212.5 MHz | 257.3 MHz |
-| host_clk | 133 MHz | 231.1 MHz | 225.2 MHz | 195.5 MHz | 237.6 MHz | 190.5 MHz |
+| Clock | Target | First unit | Count split | Row compare ahead |
+|---|---|---|---|---|
+| sdram_clk | 133 MHz | 105.4 MHz | 111.0 MHz | 141.0, 134.6, 147.3 MHz |
+| core_clk | 133 MHz | 193.2 MHz | 200.4 MHz | 221.0, 212.5, 257.3 MHz |
+| host_clk | 133 MHz | 231.1 MHz | 225.2 MHz | 195.5, 237.6, 190.5 MHz |
+
+The pin registers then took the SDRAM reset synchronously, so that a reset
+asserted between clock edges cannot break the SDRAM's hold time (the unit
+bench now asserts it 0.3 ns after a pin clock edge, and failed with the
+asynchronous reset). With the reset in their logic, seeds 2 and 3 fell to
+121.1 and 124.5 MHz on a path from the capture state through the write
+decision and the controller's accept into the capture FIFO's read logic
+(8.26 ns). Two words are now staged between the FIFO and the controller,
+and the FIFO is read on the staged count alone.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| sdram_clk | 133 MHz | 156.3 MHz | 145.4 MHz | 144.2 MHz |
+| core_clk | 133 MHz | 197.6 MHz | 219.9 MHz | 218.8 MHz |
+| host_clk | 133 MHz | 228.2 MHz | 200.0 MHz | 218.3 MHz |
 
 | Resource | Seed 1 | Estimate in the requirements |
 |---|---|---|
-| Logic cells (TRELLIS_COMB) | 839 | 2,400 LUTs |
-| Flip-flops | 1,108 | |
+| Logic cells (TRELLIS_COMB) | 869 | 2,400 LUTs |
+| Flip-flops | 1,177 | |
 | DP16KD | 4 | 4 |
-
-The remaining worst path on seed 2 (7.43 ns) runs from the FIFO's fetch
-pipeline through the port's write decision and the command choice into
-the address register, six logic levels.
 
 ## Whole design
 
