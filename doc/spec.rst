@@ -749,10 +749,11 @@ A read of SDRAM window word ``n`` is one request and acknowledge from the
 host clock to the SDRAM domain, with the address held stable from the
 request toggle until the answer. The SDRAM side issues one READ to the
 open row, or opens the row first, and returns the word, held stable, with
-an answer toggle that the host synchronizes. A word takes about 20 SDRAM
-clocks and a few host clocks, so a burst of 256 words takes about 60 us
-and a readout of the whole SDRAM about 3.5 s of register-bus time. The row
-stays open between reads until a refresh or a read of another row.
+an answer toggle that the host synchronizes. A word takes about 140 ns in
+the unit testbench (3,000 consecutive words in 424 us), so a burst of 256
+words takes about 40 us and a readout of the whole SDRAM about 2.5 s of
+register-bus time. The row stays open between reads until a refresh or a
+read of another row.
 
 Reset of the SDRAM domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~
