@@ -53,8 +53,8 @@ and the FIFO is read on the staged count alone.
 ## Whole design
 
 `make synth pack` on the same sources gives 206 of 208 DP16KD (202 before),
-36,287 LUT4, 14,566 CCU2C and 62,819 flip-flops after synthesis (34,806,
-14,476 and 61,429 before), and 72,407 logic cells (TRELLIS_COMB) after
+36,294 LUT4, 14,566 CCU2C and 62,888 flip-flops after synthesis (34,806,
+14,476 and 61,429 before), and 72,414 logic cells (TRELLIS_COMB) after
 packing. nextpnr places 51 I/O logic cells for the SDRAM: command, bank
 and address registers, one output and one input register on each data
 pin, and the ODDRX1F of the clock pin. The 32 data output enables, the
