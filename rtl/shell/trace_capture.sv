@@ -160,11 +160,10 @@ module trace_capture #(
 
   assign reading = request_seen != done_toggle && !read_issued;
 
-  // words go to the controller while capture runs or drains, and are dropped after a
-  // stop on trigger
-  // Stage two words between the FIFO and the controller. The FIFO is read on the
-  // staged count alone, which keeps the controller's accept out of the FIFO's read
-  // logic.
+  // Words go to the controller while capture runs or drains, and are dropped after a
+  // stop on trigger. Two words are staged between the FIFO and the controller, and the
+  // FIFO is read on the staged count alone, which keeps the controller's accept out of
+  // the FIFO's read logic.
   assign keeping      = state == RUN || state == DRAIN;
   assign fetch        = keeping && !fifo_empty && staged_count != 2'd2;
   assign writing      = keeping && staged_count != 2'd0;
