@@ -29,7 +29,7 @@ module core_regs_tb;
   logic [10:0]                          pretrigger;
   logic                                 trigger_enable;
   logic [BEAMS-1:0]                     beam_enable;
-  logic [3:0]                           probe_select;
+  logic [6:0]                           probe_select;
   logic                                 clear_counters;
   logic [31:0]                          triggers = 32'h1000_0001;
   logic [31:0]                          refused = 32'h1000_0002;
@@ -117,7 +117,7 @@ module core_regs_tb;
       'h56: return 32'hFFFF;
       'h90: return 32'h7FF;
       'h91: return 32'hFF01;
-      'h92: return 32'hF;
+      'h92: return 32'h7F;
       default:
         if (index >= 'h60 && index < 'h64) return 32'h1FF;
         else if (index >= 'h68 && index < 'h88) return 32'h3F;
@@ -143,7 +143,7 @@ module core_regs_tb;
       'h56: return {16'd0, pulse_den, pulse_num};
       'h90: return {21'd0, pretrigger};
       'h91: return {16'd0, beam_enable, 7'd0, trigger_enable};
-      'h92: return {28'd0, probe_select};
+      'h92: return {25'd0, probe_select};
       default: return 0;
     endcase
   endfunction
