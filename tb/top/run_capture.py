@@ -261,16 +261,21 @@ def failure_text(case, error):
     return text
 
 
-def armed_case(args, name, seed, plusargs=()):
-    """A station armed on a PPS with one pulse three windows on, as in the top-level pulse case."""
+def armed_case(args, name, seed, plusargs=(), pulse=True):
+    """A station armed on a PPS, with one pulse three windows on as in the top-level pulse case.
+
+    Without the pulse the thresholds stay at their reset value, so no event
+    datagram holds up the register replies.
+    """
     case = Case(name, args, [f"+probe_log=probe.txt", "+sdram_stats_us=5", *plusargs], seed=seed)
     slot = sample_slot(FIRST_PPS_SLOT // 3, 1)
     zero, _ = planned_zero(slot)
-    case.stimulus.add_pulse(zero + 3 * WINDOW + PULSE_OFFSET)
     settings = dict(BASE_SETTINGS)
-    case.expect = Expectation(case.stimulus, settings)
-    case.expect.zero = (zero, zero)
-    threshold_between(case, [3 * WINDOW], [6 * WINDOW], settings)
+    if pulse:
+        case.stimulus.add_pulse(zero + 3 * WINDOW + PULSE_OFFSET)
+        case.expect = Expectation(case.stimulus, settings)
+        case.expect.zero = (zero, zero)
+        threshold_between(case, [3 * WINDOW], [6 * WINDOW], settings)
     case.settings = settings
     case.slot = slot
     return case
@@ -409,11 +414,15 @@ def scenario_trigger(args):
 # C4: osc_100 stops in mid-capture, the SDRAM domain resets alone
 STOP_US = 980.0
 RESUME_US = 1000.0
+# tb_top pulls the SDRAM PLL's LOCK low 2 us into the outage
+LOCK_LOST_US = STOP_US + 2.0
+RESET_SEEN_US = 5.0
 
 
 def scenario_reset(args):
     verdicts = Verdicts(["reset"])
-    case = armed_case(args, "capture-reset", 62, [f"+osc100_stop_us={STOP_US}", f"+osc100_resume_us={RESUME_US}"])
+    case = armed_case(args, "capture-reset", 62, [f"+osc100_stop_us={STOP_US}", f"+osc100_resume_us={RESUME_US}"],
+                      pulse=False)
     plan = {}
     try:
         bring_up(case, 0)
@@ -423,22 +432,33 @@ def scenario_reset(args):
         case.host.idle(STOP_US - 20 - case.sim.time_us)
         pointer = case.host.read1(CAPTURE_POINTER)
 
-        # the register bus answers through the outage, and the capture stops
-        seen = None
+        # the register bus answers through the outage, and the capture stops once the PLL
+        # has lost lock, without waiting for the SDRAM clock to return
+        history = []
         while case.sim.time_us < RESUME_US:
+            sent = case.sim.now() / 1e6
             status = case.host.read1(CAPTURE_STATUS)
-            if status & SDRAM_RESET and seen is None:
-                seen = case.sim.time_us
-                value = control(case)
-                if status & (BUSY | READY) or value & 1:
-                    raise CheckError(f"in the SDRAM reset CAPTURE_STATUS {status_text(status)}, CONTROL 0x{value:x}: "
-                                     f"SDRAM reset alone expected")
-                expect_refused(case, 0, 1, "in the SDRAM reset")
-            case.host.idle(2)
-        if seen is None:
-            raise CheckError(f"CAPTURE_STATUS never showed the SDRAM reset while osc_100 was stopped")
-        case.log(f"SDRAM reset seen at {seen:.1f} us, {seen - STOP_US:.1f} us after osc_100 stopped, "
-                 f"POINTER was {pointer} just before")
+            history.append((sent, status))
+            if sent >= LOCK_LOST_US + RESET_SEEN_US:
+                if status & 0x3F != SDRAM_RESET:
+                    changes = [f"{at:.1f} us {status_text(value)}" for number, (at, value) in enumerate(history)
+                               if number == 0 or value != history[number - 1][1]]
+                    raise CheckError(f"CAPTURE_STATUS {status_text(status)} on a read sent {sent - LOCK_LOST_US:.1f} us "
+                                     f"after the SDRAM PLL lost lock, SDRAM reset alone expected within "
+                                     f"{RESET_SEEN_US:.0f} us (reads sent at {'; '.join(changes)})")
+            case.host.idle(1)
+        changes = [f"{at:.1f} us {status_text(value)}" for number, (at, value) in enumerate(history)
+                   if number == 0 or value != history[number - 1][1]]
+        case.log(f"CAPTURE_STATUS reads sent during the outage: {'; '.join(changes)}")
+        late = [at for at, value in history if at >= LOCK_LOST_US + RESET_SEEN_US]
+        if not late:
+            raise CheckError("no CAPTURE_STATUS read in the outage after the reset should show")
+        value = control(case)
+        if value & 1:
+            raise CheckError(f"CAPTURE_CONTROL 0x{value:x} in the SDRAM reset, bit 0 clear expected")
+        expect_refused(case, 0, 1, "in the SDRAM reset")
+        case.log(f"in the SDRAM reset CAPTURE_CONTROL 0x{value:x} and the window refuses reads; "
+                 f"POINTER was {pointer} before the outage")
 
         # reads in the first cycles after the reset are refused until the SDRAM is ready again
         refused = 0
@@ -494,7 +514,7 @@ RATE_US = 900.0
 
 def scenario_rate(args):
     verdicts = Verdicts(["rate"])
-    case = armed_case(args, "capture-rate", 63)
+    case = armed_case(args, "capture-rate", 63, pulse=False)
     plan = {}
     try:
         bring_up(case, 1)
