@@ -267,6 +267,8 @@ def armed_case(args, name, seed, plusargs=(), pulse=True):
     Without the pulse the thresholds stay at their reset value, so no event
     datagram holds up the register replies.
     """
+    if args.plant_model:
+        plusargs = [*plusargs, "+sdram_trcd_ps=25000"]
     case = Case(name, args, [f"+probe_log=probe.txt", "+sdram_stats_us=5", *plusargs], seed=seed)
     slot = sample_slot(FIRST_PPS_SLOT // 3, 1)
     zero, _ = planned_zero(slot)
@@ -583,6 +585,8 @@ def main():
     parser.add_argument("--known", default="tb/top/known_capture_failures.txt")
     parser.add_argument("--plant", action="store_true",
                         help="flip a bit of one read-back word to show that the comparison fails")
+    parser.add_argument("--plant-model", action="store_true",
+                        help="raise the SDRAM model's tRCD to 25 ns to show that a violation fails every case")
     args = parser.parse_args()
     self_test()
     if not os.access(args.binary, os.X_OK):

@@ -79,6 +79,11 @@ module sdram_model #(
     endcase
   endfunction
 
+  // tRCD can be raised at run time to show that a top-level run stops on a violation
+  real t_rcd = T_RCD;
+
+  initial void'($value$plusargs("sdram_trcd_ps=%f", t_rcd));
+
   int  counts [RULE_COUNT];
   int  violations = 0;
   bit  stopping = 1'b0;
@@ -546,7 +551,7 @@ module sdram_model #(
       if (!open[bank]) begin
         violation(RULE_IDLE_BANK, $sformatf("%s to bank %0d, which is idle", name, bank));
       end else begin
-        if (now - activated[bank] < T_RCD)
+        if (now - activated[bank] < t_rcd)
           violation(RULE_TRCD, $sformatf("%s bank %0d %0.1f ns after ACTIVE", name, bank,
                                          (now - activated[bank]) / 1000.0));
         if (burst_running() && burst_auto && burst_bank == bank)
