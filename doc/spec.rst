@@ -1647,7 +1647,9 @@ model's tHZ (5.4 ns) and the controller's first write data are not
 modelled. ``+sdram_dump=<file>`` writes every stored word (bank, row,
 column, data) when the simulation ends, ``+sdram_stats_us=<n>`` prints
 the clock classes used for the efficiency figures every n us, and
-``+sdram_trace`` prints every command.
+``+sdram_trace`` prints every command. ``+sdram_trcd_ps=<ps>`` raises
+tRCD, and ``tb/top/run_capture.py --plant-model`` uses it to show that
+every capture case fails on the model's violation.
 
 Trace capture cases
 ~~~~~~~~~~~~~~~~~~~
@@ -1681,12 +1683,15 @@ request that started the capture and 2 us after its reply.
        refuses reads. The capture stopped by command equals the probe
        words and holds no word probed after the stop's reply
    * - C4 SDRAM-domain reset in mid-capture
-     - ``osc_100`` stops for 20 us during a capture. Every request is
-       answered, ``CAPTURE_STATUS`` shows the SDRAM reset alone,
+     - ``osc_100`` stops for 20 us during a capture, with no trigger so
+       that no event traffic delays the replies. Every request is
+       answered, every ``CAPTURE_STATUS`` read sent 5 us or more after
+       the PLL loses lock shows the SDRAM reset alone,
        ``CAPTURE_CONTROL`` bit 0 clears, and window reads are refused
        until the SDRAM is ready again after a full power-up sequence. A
        new capture then equals the probe words
    * - R1 sustained capture at 1.92 Gb/s
-     - 900 us of capture (about 115 refreshes and 105 rows), no overflow,
-       every word equal to the probe words, and the share of SDRAM clocks
-       spent on data, refresh and row changes
+     - 900 us of capture with at least 100 refreshes and 100 row
+       activations, no overflow, every word equal to the probe words, and
+       the share of SDRAM clocks spent on data, refresh and row changes
+       (``runs/capture-rate.md``)
