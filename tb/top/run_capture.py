@@ -27,7 +27,7 @@ BUSY, OVERFLOW, WRAPPED, TRIGGERED, SDRAM_RESET, READY = 0x01, 0x02, 0x04, 0x08,
 PROBE_SELECT = 0x092
 WORDS = 1 << 24
 CHUNK = 256
-# core clocks that a start or stop may take to reach the capture FIFO after its reply
+# time in ns that a start or stop may take to reach the capture FIFO after its reply
 CROSSING_NS = 2000
 
 CHECKS = {
