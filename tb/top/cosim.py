@@ -39,6 +39,10 @@ class Simulation:
         self.core_releases = 0
         self.first_cycle_requests = 0
         self.tx_count = 0
+        self.accesses = []          # (time in ps, write, index, data, acknowledged) at the core port
+        self.core_resets = []       # (time in ps, asserted)
+        self.holds = []             # (time in ps, station control hold level)
+        self.hold_lows = []         # times the core saw its hold low while station control held it
         self.started = time.time()
         if self.readline() != "ready":
             raise SimulationError("simulation did not start")
@@ -66,6 +70,17 @@ class Simulation:
             elif line.startswith("win "):
                 _, tag, at = line.split()
                 self.window_log.append((int(tag), int(at)))
+            elif line.startswith("reg "):
+                at, write, index, data, acknowledged = (int(field) for field in line.split()[1:])
+                self.accesses.append((at, bool(write), index, data, bool(acknowledged)))
+            elif line.startswith("core_reset "):
+                _, at, asserted = line.split()
+                self.core_resets.append((int(at), asserted == "1"))
+            elif line.startswith("hold "):
+                _, at, level = line.split()
+                self.holds.append((int(at), level == "1"))
+            elif line.startswith("hold_low "):
+                self.hold_lows.append(int(line.split()[1]))
             elif line.startswith("done "):
                 fields = [int(field) for field in line.split()[1:]]
                 self.time_ps, self.slot, self.valid_cycles, self.windows = fields[:4]
@@ -99,6 +114,14 @@ class Simulation:
 
     def pps(self, slot, fraction=0.0, right_extra_ps=0.0):
         self.command(f"pps {int(slot)} {fraction:.6f} {right_extra_ps:.3f}")
+
+    def outage(self, side, stop_us, resume_us):
+        """Stop one ADC's clock and lanes for a time, given in microseconds of simulation."""
+        self.command(f"outage {side} {stop_us:.6f} {resume_us:.6f}")
+
+    def frame_fault(self, side, start_us, end_us):
+        """Hold one ADC's frame clock low for a time, its bit clock running."""
+        self.command(f"frame_fault {side} {start_us:.6f} {end_us:.6f}")
 
     def take_frames(self):
         frames, self.frames = self.frames, []

@@ -32,6 +32,7 @@ class Host:
         self.reference = protocol.HostPort()
         self.session = None
         self.sequence = 0
+        self.source = HOST
         self.events = []            # (time in ps, frame) of event datagrams
         self.others = []
         self.responses = 0
@@ -79,12 +80,13 @@ class Host:
             raise CheckError(f"{len(rest)} unexpected frames while idle")
 
     # register protocol
-    def transact(self, request, live_data=False, accept=None, source=HOST, timeout_us=300.0):
+    def transact(self, request, live_data=False, accept=None, source=None, timeout_us=300.0):
         """One request and its response, compared with the model's port byte for byte.
 
         accept lists statuses that the hardware may give in place of the model's,
         for requests that meet a reset whose exact cycle the model does not know.
         """
+        source = source or self.source
         frame = self.request_frame(request, source)
         expected = self.reference.receive(frame)
         replies = self.exchange(frame, timeout_us, expect_reply=bool(expected) or accept is not None)

@@ -11,7 +11,7 @@ from concurrent.futures import ThreadPoolExecutor
 from station_model import packets, protocol
 from cosim import Simulation, SimulationError
 from host import HOST, STATION, CheckError, Host
-from scenario import BIT_PS, WINDOW, Expectation, Stimulus, bin_frequency
+from scenario import BIT_PS, WINDOW, Expectation, Stimulus, bin_frequency, expected_frames
 import top_checks as checks
 from top_checks import CONTROL, STATUS, core_address
 
@@ -502,6 +502,118 @@ def case_malformed(args):
         case.close()
 
 
+# Cases 10 and 11: a core reset and both retrains with the host quiet
+def case_restarts(args, check):
+    case = Case(check, args, seed=10)
+    settings = dict(BASE_SETTINGS)
+    settings.update({0x088 + b: 900 + 7 * b for b in range(8)})
+    settings.update({0x050: 5, 0x060: 3, 0x092: 2, 0x041: 0x00FFFFFF})
+    try:
+        case.start(settings)
+        reset_master = dict(case.host.reference.registers.master)
+        checks.boot(case)
+        problems = []
+        if check == "replay":
+            epochs = checks.core_epochs(case.sim)
+            problems += [f"at boot: {p}" for p in checks.check_replay(case, epochs[0], reset_master)]
+        checks.write_settings(case, settings)
+
+        for kind, bit in (("core reset", 0x2), ("left retrain", 0x4), ("right retrain", 0x8)):
+            since = case.sim.time_ps
+            case.host.write(CONTROL, bit)
+            case.log(f"{kind} requested at {since / 1e6:.1f} us")
+            case.host.idle(20)
+            case.host.poll(STATUS, 0x0F, 0x0F, 2500.0, step_us=20)
+            if check == "replay":
+                epochs = checks.core_epochs(case.sim, since)
+                if len(epochs) != 1:
+                    problems.append(f"{kind}: {len(epochs)} core reset releases, one expected")
+                for epoch in epochs:
+                    problems += [f"{kind}: {p}" for p in
+                                 checks.check_replay(case, epoch, case.host.reference.registers.master)]
+        if check == "hold":
+            checks.check_hold_level(case)
+        if problems:
+            raise CheckError(" | ".join(problems[:3]) + (f" | {len(problems) - 3} more" if len(problems) > 3 else ""))
+        checks.settle(case, 50)
+        return case
+    finally:
+        case.close()
+
+
+# Case 12: a second host opens a session while an event is being sent
+HOST2 = packets.Endpoint(bytes.fromhex("020000000077"), bytes([192, 168, 1, 101]), 5002)
+
+
+def case_destination(args):
+    case = Case("destination", args, seed=12)
+    slot = sample_slot(FIRST_PPS_SLOT // 3, 1)
+    zero, _ = planned_zero(slot)
+    taken = [3 * WINDOW * w for w in range(1, 4)]
+    for tag in taken:
+        case.stimulus.add_pulse(zero + tag + PULSE_OFFSET)
+    settings = dict(BASE_SETTINGS)
+    case.expect = Expectation(case.stimulus, settings)
+    case.expect.zero = (zero, zero)
+    threshold_between(case, taken, [3 * WINDOW * 5], settings)
+    try:
+        case.start(settings)
+        checks.boot(case)
+        checks.write_settings(case, settings)
+        checks.arm(case, slot)
+        host = case.host
+
+        def wait_datagrams(count, timeout_us=900.0):
+            deadline = case.sim.time_us + timeout_us
+            while len(host.events) < count:
+                if case.sim.time_us > deadline:
+                    raise CheckError(f"{len(host.events)} event datagrams by {case.sim.time_us:.0f} us, "
+                                     f"waited for {count}")
+                host.idle(4)
+                checks.feed_windows(case)
+
+        # the second host opens during fragment 3 of event 0 and sets the port during event 1
+        wait_datagrams(3)
+        host.source = HOST2
+        host.open(case.session + 1, 0)
+        case.log(f"second host opened a session at {case.sim.time_us:.1f} us, "
+                 f"after {len(host.events)} datagrams")
+        wait_datagrams(17 + 3)
+        host.write(0x001C, 7123)
+        case.log(f"EVENT_PORT set to 7123 at {case.sim.time_us:.1f} us, after {len(host.events)} datagrams")
+        checks.wait_events(case, 3, 900.0)
+        checks.feed_windows(case)
+        records = case.expect.records
+        if len(records) != 3:
+            raise CheckError(f"the model gives {len(records)} events, three planned")
+
+        # event 0 stays with the first host, the later ones follow the second
+        plan = [(HOST, 7001), (HOST2, 7001), (HOST2, 7123)]
+        problems = []
+        for number, (record, (endpoint, port)) in enumerate(zip(records, plan)):
+            wanted = expected_frames(record, endpoint, STATION, port)
+            got = [frame for _, frame in host.events[17 * number:17 * number + 17]]
+            for fragment, (a, b) in enumerate(zip(got, wanted)):
+                if a != b:
+                    parsed = packets.parse_frame(a)
+                    problems.append(f"event {number} fragment {fragment} went to "
+                                    f"{'.'.join(map(str, parsed.ip['destination']))} port "
+                                    f"{parsed.udp['destination_port']}, expected "
+                                    f"{'.'.join(map(str, endpoint.ip))} port {port}")
+                    break
+        if len(host.events) != 51:
+            problems.append(f"{len(host.events)} event datagrams, 51 expected")
+        if problems:
+            raise CheckError(" | ".join(problems))
+        case.log("event 0 went to the first host, events 1 and 2 to the second, event 2 on port 7123")
+        case.expect.records = []
+        host.events = []
+        checks.settle(case)
+        return case
+    finally:
+        case.close()
+
+
 def cases(args):
     listed = [("1 pulse at a known sample", lambda: case_pulse(args)),
               ("2 tone zeroed by the flagger", lambda: case_tone(args)),
@@ -512,7 +624,10 @@ def cases(args):
               ("6 clipped tones", lambda: case_clipped(args)),
               ("7 core and lane resets", lambda: case_resets(args)),
               ("8 host restart and duplicates", lambda: case_session(args)),
-              ("9 FCS error and malformed requests", lambda: case_malformed(args))]
+              ("9 FCS error and malformed requests", lambda: case_malformed(args)),
+              ("10 replay after a core reset", lambda: case_restarts(args, "replay")),
+              ("11 hold level after a core reset", lambda: case_restarts(args, "hold")),
+              ("12 event destination per event", lambda: case_destination(args))]
     if args.full:
         listed += [("4 ADC1 skew 0", lambda: case_skew(args, 0.0, 0, (0, 1, 2), "skew-0")),
                    ("4 ADC1 skew -1 ns", lambda: case_skew(args, -1000.0, 0, (0, 1, 2), "skew-m1ns")),

@@ -73,6 +73,55 @@ module tb_top;
     end
   end
 
+  // log every core register access with its acknowledge
+  string  monitor_lines [$];
+  int     access_wait = -1;
+  logic   access_we;
+  longint access_index, access_data, access_at;
+
+  always @(posedge u_dut.core_clk) begin
+    if (access_wait >= 0) begin
+      if (u_dut.core_reg_ack || !u_dut.core_rst_n || access_wait == 16) begin
+        monitor_lines.push_back($sformatf("reg %0d %0d %0d %0d %0d", access_at, access_we, access_index,
+                                          access_data, u_dut.core_reg_ack && u_dut.core_rst_n));
+        access_wait = -1;
+      end else begin
+        access_wait++;
+      end
+    end
+    if (u_dut.core_rst_n && u_dut.core_reg_req) begin
+      access_wait  = 0;
+      access_at    = longint'($realtime);
+      access_we    = u_dut.core_reg_we;
+      access_index = longint'(u_dut.core_reg_addr);
+      access_data  = longint'(u_dut.core_reg_wdata);
+    end
+  end
+
+  // Sample the core reset and station control's hold on the host clock and log their changes.
+  // The core's hold input may lag station control's by its synchronizer, so a low core hold
+  // counts only once station control has held for 13 host clocks (104 ns). The first low
+  // cycle of each hold period is logged.
+  logic   reset_seen = 1'b0, hold_seen = 1'b0, hold_reported = 1'b0;
+  longint hold_cycles = 0;
+
+  always @(posedge u_dut.host_clk) begin
+    if (u_dut.core_rst_n !== reset_seen)
+      monitor_lines.push_back($sformatf("core_reset %0d %0d", longint'($realtime), !u_dut.core_rst_n));
+    if (u_dut.u_host.hold !== hold_seen)
+      monitor_lines.push_back($sformatf("hold %0d %0d", longint'($realtime), u_dut.u_host.hold));
+    reset_seen  = u_dut.core_rst_n;
+    hold_seen   = u_dut.u_host.hold;
+    hold_cycles = hold_seen ? hold_cycles + 1 : 0;
+    if (hold_cycles == 0) hold_reported = 1'b0;
+  end
+
+  always @(posedge u_dut.core_clk)
+    if (u_dut.core_rst_n && hold_cycles >= 13 && !u_dut.core_hold && !hold_reported) begin
+      monitor_lines.push_back($sformatf("hold_low %0d", longint'($realtime)));
+      hold_reported = 1'b1;
+    end
+
   // PPS edges on both pins, placed on ADC0's bit grid
   task automatic schedule_pps(input longint slot, input real fraction, input real right_extra_ps);
     automatic real at_ps = u_adc0.slot_time(slot) + fraction * u_adc0.bit_ps + u_adc0.skew_ps[16];
@@ -98,6 +147,7 @@ module tb_top;
   string cmd_path, evt_path, path, line, command;
 
   task automatic drain_frames();
+    while (monitor_lines.size() > 0) $fwrite(evt_fd, "%s\n", monitor_lines.pop_front());
     while (window_tags.size() > 0)
       $fwrite(evt_fd, "win %0d %0d\n", window_tags.pop_front(), window_times.pop_front());
     while (u_phy.done_lengths.size() > 0) begin
@@ -184,6 +234,26 @@ module tb_top;
         "pps": begin
           void'($sscanf(line, "pps %d %f %f", slot, fraction, extra));
           schedule_pps(slot, fraction, extra);
+        end
+        "outage": begin
+          void'($sscanf(line, "outage %d %f %f", value, fraction, extra));
+          if (value == 0) begin
+            u_adc0.stop_ps   = fraction * 1.0e6;
+            u_adc0.resume_ps = extra * 1.0e6;
+          end else begin
+            u_adc1.stop_ps   = fraction * 1.0e6;
+            u_adc1.resume_ps = extra * 1.0e6;
+          end
+        end
+        "frame_fault": begin
+          void'($sscanf(line, "frame_fault %d %f %f", value, fraction, extra));
+          if (value == 0) begin
+            u_adc0.fault_ps     = fraction * 1.0e6;
+            u_adc0.fault_end_ps = extra * 1.0e6;
+          end else begin
+            u_adc1.fault_ps     = fraction * 1.0e6;
+            u_adc1.fault_end_ps = extra * 1.0e6;
+          end
         end
         "now": ;
         "quit": begin

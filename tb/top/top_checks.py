@@ -200,3 +200,97 @@ def summarize(outcomes, path, label, seconds, honour_list=True):
     print(f"{label}: {seconds:.0f} s, {expected} known failures listed in {path}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or not outcomes else 0
+
+
+# core register port: replays, bursts and the hold level
+
+def replayed_settings():
+    """Core settings that the replay writes: every index with a master copy."""
+    table = protocol.core_registers()
+    return sorted(index for index, register in table.items()
+                  if index < protocol.SETTINGS and register.access == protocol.RW)
+
+
+def core_epochs(sim, since_ps=0):
+    """Register accesses of every core reset release after a time.
+
+    Each epoch runs from a release to the next reset or the end of the log,
+    and lists the accesses in it and the first fall of station control's
+    hold after the release.
+    """
+    epochs = []
+    resets = sim.core_resets
+    for k, (at, asserted) in enumerate(resets):
+        if asserted or at < since_ps:
+            continue
+        end = next((t for t, a in resets[k + 1:] if a), None)
+        accesses = [a for a in sim.accesses if a[0] >= at and (end is None or a[0] < end)]
+        hold_off = next((t for t, level in sim.holds if t >= at and not level), None)
+        epochs.append({"release": at, "end": end, "accesses": accesses, "hold_off": hold_off})
+    return epochs
+
+
+def check_replay(case, epoch, master, host_writes=()):
+    """One replay: every setting written once with its master copy, every access acknowledged.
+
+    host_writes lists setting indices that the host wrote while the replay ran,
+    which the core may take in either order with the replay's own write.
+    """
+    problems = []
+    until = epoch["hold_off"] if epoch["hold_off"] is not None else epoch["end"]
+    accesses = [a for a in epoch["accesses"] if until is None or a[0] < until]
+    unanswered = [a for a in epoch["accesses"] if not a[4]]
+    if unanswered:
+        at, write, index, _, _ = unanswered[0]
+        problems.append(f"{len(unanswered)} of {len(epoch['accesses'])} core accesses unacknowledged, "
+                        f"first {'write' if write else 'read'} 0x{index:03x} at {at / 1e6:.3f} us")
+    counts, last = {}, {}
+    for at, write, index, data, _ in accesses:
+        if write:
+            counts[index] = counts.get(index, 0) + 1
+            last[index] = data
+    settings = replayed_settings()
+    if not counts and epoch["end"] is not None:
+        problems.append(f"core reset again {(epoch['end'] - epoch['release']) / 1e3:.0f} ns after its "
+                        f"release at {epoch['release'] / 1e6:.3f} us, before any setting reached the core")
+        return problems
+    missing = [i for i in settings if counts.get(i, 0) == 0]
+    twice = [i for i in settings if counts.get(i, 0) > 1 + (i in host_writes)]
+    wrong = [i for i in settings if i in last and i not in host_writes and last[i] != master[i]]
+    if missing:
+        problems.append(f"{len(missing)} settings not replayed, first 0x{missing[0]:03x}")
+    if twice:
+        problems.append(f"{len(twice)} settings written more than once, first 0x{twice[0]:03x} "
+                        f"{counts[twice[0]]} times")
+    if wrong:
+        problems.append(f"setting 0x{wrong[0]:03x} replayed as 0x{last[wrong[0]]:x}, "
+                        f"master copy 0x{master[wrong[0]]:x}")
+    writes = sum(counts.values())
+    hold_off = "never" if epoch["hold_off"] is None else f"at {epoch['hold_off'] / 1e6:.3f} us"
+    case.log(f"core release at {epoch['release'] / 1e6:.3f} us: {writes} setting writes, "
+             f"{len(unanswered)} unacknowledged, hold off {hold_off}")
+    return problems
+
+
+def check_hold_level(case):
+    lows = case.sim.hold_lows
+    if lows:
+        releases = [at for at, asserted in case.sim.core_resets if not asserted]
+        after = [min((t - r for r in releases if r <= t), default=None) for t in lows]
+        detail = ", ".join(f"{t / 1e6:.3f} us" + ("" if d is None else f" ({d / 1e3:.1f} ns after a core reset release)")
+                           for t, d in list(zip(lows, after))[:3])
+        raise CheckError(f"core hold input low while station control held the core, {len(lows)} times: {detail}")
+    case.log(f"core hold input high whenever station control held the core "
+             f"({sum(1 for _, a in case.sim.core_resets if not a)} core reset releases)")
+
+
+def settle(case, idle_us=450.0):
+    """Idle after the last check and count the events again, so a late or repeated one fails."""
+    before = len(case.host.events)
+    case.host.idle(idle_us)
+    feed_windows(case)
+    got, want = len(case.host.events), 17 * len(case.expect.records)
+    if got != want:
+        raise CheckError(f"{got - before} event datagrams in {idle_us:.0f} us of idling after the case: "
+                         f"{got} in all, the model gives {want} ({len(case.expect.records)} events)")
+    case.log(f"no further event datagram in {idle_us:.0f} us of idling")
