@@ -8,8 +8,9 @@ TOP_TB      := tb/top/adc_model.sv tb/top/rgmii_phy.sv tb/top/tb_top.sv
 TOP_JOBS    ?= 6
 TOP_CFLAGS  ?= -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0"
 TOP_VFLAGS   = --binary --timing -j $(TOP_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1fs -O2 $(TOP_CFLAGS)
+TOP_CASE_JOBS ?= 5
 TOP_RUN      = PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model:tb/top $(PYTHON) tb/top/run_top.py --binary $(TOP_BUILD)/obj/Vtb_top \
-               --work $(TOP_BUILD)/run --jobs 5
+               --pps-binary $(TOP_BUILD)/pps/Vtb_top --work $(TOP_BUILD)/run --jobs $(TOP_CASE_JOBS)
 
 .PHONY: test-top test-top-core sim-top-full
 
@@ -53,14 +54,14 @@ test-top-core: $(TOP_BUILD)/core/Vtb_core
 	$(TOP_CORE_RUN) --work $(TOP_BUILD)/core/run
 
 # run both benches and fail at the end, so that one failure does not hide the other's results
-test-top: $(TOP_BUILD)/obj/Vtb_top $(TOP_BUILD)/core/Vtb_core
+test-top: $(TOP_BUILD)/obj/Vtb_top $(TOP_BUILD)/pps/Vtb_top $(TOP_BUILD)/core/Vtb_core
 	@status=0; \
 	$(TOP_CORE_RUN) --work $(TOP_BUILD)/core/run || status=1; \
 	$(TOP_RUN) || status=1; \
 	exit $$status
 
 # every case with more windows, all PPS positions and both skew calibrations
-sim-top-full: $(TOP_BUILD)/obj/Vtb_top $(TOP_BUILD)/core/Vtb_core
+sim-top-full: $(TOP_BUILD)/obj/Vtb_top $(TOP_BUILD)/pps/Vtb_top $(TOP_BUILD)/core/Vtb_core
 	@status=0; \
 	$(TOP_CORE_RUN) --work $(TOP_BUILD)/core/run-full --full || status=1; \
 	$(TOP_RUN) --full || status=1; \

@@ -28,6 +28,10 @@ STOP_US = 1150.0
 RESUME_US = 1220.0
 # PPS edges inside an outage, scaled to microseconds apart (a second is far too long here)
 OUTAGE_PPS_US = (1170.0, 1195.0)
+# longest time from a loss to the core hold, one window
+LOSS_LIMIT_US = 22.76
+# checks to break on purpose, to show that they fail
+BREAK = set()
 # PPS on which station control re-arms after the recovery
 REARM_US = 1750.0
 OUTAGE_OPTIONS = (b"adc0_stop_us", b"adc0_resume_us", b"adc1_stop_us", b"adc1_resume_us")
@@ -72,9 +76,22 @@ def arm_on_pps(case, slot, seconds, command):
     case.epoch_start = len(sim.window_log)
     host.idle(max((slot * BIT_PS - sim.time_ps) / 1e6 + 40, 1))
     host.poll(STATUS, ARMED, ARMED, 200.0, step_us=10.0)
+    checks.check_pps_edges(case, slot, left_bit, right_bit)
     case.log(f"armed on left bit {left_bit}, sample zero at {placement.left_zero}, "
              f"model second count {seconds.second}")
     return placement
+
+
+def check_windows(case, when):
+    """No tag mismatch and no overrun: both sides agree and the core takes every taken window."""
+    mismatches = case.host.read1(TAG_MISMATCH)
+    overruns = case.host.read(0x0290, 2)
+    if "windows" in BREAK:
+        overruns[0] += 1
+    case.log(f"{when}: TAG_MISMATCH {mismatches}, overruns {overruns}")
+    if mismatches != 0 or overruns != [0, 0]:
+        case.failures.append(f"{when}: TAG_MISMATCH {mismatches} and overruns {overruns}, 0 and [0, 0] expected")
+        case.log(f"FAIL {case.failures[-1]}")
 
 
 def busy_until(case, until_us, step_us=5.0):
@@ -96,9 +113,9 @@ def busy_until(case, until_us, step_us=5.0):
     return answered, not_ready, seen
 
 
-def case_outage(args, name, side, outage_pps, seed):
-    """One ADC stops, station control retrains, replays and re-arms on its own."""
-    stop = [f"+adc{side}_stop_us={STOP_US}", f"+adc{side}_resume_us={RESUME_US}"]
+def case_outage(args, name, side, outage_pps, seed, fault="clock"):
+    """One ADC stops (or its frame clock fails), station control retrains, replays and re-arms on its own."""
+    stop = [f"+adc{side}_stop_us={STOP_US}", f"+adc{side}_resume_us={RESUME_US}"] if fault == "clock" else []
     case = Case(name, args, stop, seed=seed)
     first = 3 * (FIRST_PPS_SLOT // 3) + 1
     zero, _ = planned_zero(first)
@@ -116,6 +133,8 @@ def case_outage(args, name, side, outage_pps, seed):
             raise CheckError(f"the simulator lacks +{', +'.join(args.missing_options)}, "
                              f"so tb_top.sv cannot stop an ADC clock")
         case.start(settings)
+        if fault == "frame":
+            case.sim.frame_fault(side, STOP_US, RESUME_US)
         checks.boot(case)
         checks.write_settings(case, settings)
         arm_on_pps(case, first, seconds, command=True)
@@ -123,6 +142,7 @@ def case_outage(args, name, side, outage_pps, seed):
         if case.sim.time_us > STOP_US - 20:
             raise CheckError(f"first events done at {case.sim.time_us:.0f} us, after the planned outage")
         recoveries = case.host.read1(RECOVERY_COUNT)
+        check_windows(case, "before the loss")
 
         # PPS edges inside the outage reach only the host second counter and ADC1's side
         for us in outage_pps:
@@ -161,6 +181,17 @@ def case_outage(args, name, side, outage_pps, seed):
         if count != recoveries + 1:
             raise CheckError(f"RECOVERY_COUNT went from {recoveries} to {count}, one recovery expected")
 
+        # the core is held within one window of the loss
+        held = next((at for at, level in case.sim.holds if level and at >= loss_ps), None)
+        if held is None:
+            raise CheckError("station control never held the core after the loss")
+        delay_us = (held - loss_ps) / 1e6
+        what = "clock" if fault == "clock" else "frame clock"
+        case.log(f"core held {delay_us:.3f} us after the ADC{side} {what} failed (limit {LOSS_LIMIT_US} us)")
+        if delay_us > (0.1 if "loss-time" in BREAK else LOSS_LIMIT_US):
+            case.failures.append(f"core held {delay_us:.3f} us after the loss, above {LOSS_LIMIT_US} us")
+            case.log(f"FAIL {case.failures[-1]}")
+
         # the model drops what the loss cut short and restarts the core
         checks.feed_windows(case, until_ps=loss_ps - 69e6)
         log = case.sim.window_log
@@ -187,14 +218,124 @@ def case_outage(args, name, side, outage_pps, seed):
                  f"carry second {headers} (compared byte for byte)")
         if second != seconds.second:
             raise CheckError(f"SECOND_COUNT reads {second}, the host counter model gives {seconds.second}")
-        mismatches = case.host.read1(TAG_MISMATCH)
-        case.log(f"TAG_MISMATCH {mismatches}, overruns {case.host.read(0x0290, 2)}")
+        check_windows(case, "after the recovery")
 
         # one recovery only, and the station running rather than restarting
         final, status = case.host.read1(RECOVERY_COUNT), case.host.read1(STATUS)
         if final != count or status & 0x48 != 0x08:
             raise CheckError(f"after the events RECOVERY_COUNT {final} (was {count}), STATUS 0x{status:02x}: "
                              f"station control restarted or is not running")
+        checks.settle(case)
+        return case
+    finally:
+        case.close()
+
+
+def burst_values(first, count, table, salt):
+    """Burst data that differs from every reset value in each defined bit."""
+    values = []
+    for k in range(count):
+        register = table[first + k]
+        value = (register.reset ^ (salt + 0x01030507 * (k + 1))) & register.mask
+        if value == register.reset:
+            value = register.reset ^ (register.mask & -register.mask)
+        values.append(value)
+    return values
+
+
+def case_burst(args):
+    """A burst of core settings meets a loss of ADC0's clock in its middle."""
+    case = Case("burst-loss", args, seed=61)
+    table = protocol.core_registers()
+    first, count = 0x000, 0x057
+    try:
+        case.start(dict(BASE_SETTINGS))
+        checks.boot(case)
+        host, sim = case.host, case.sim
+
+        # time a burst with the core up, from the request to its first and last word at the core
+        calibration = burst_values(first, count, table, 0x11111111)
+        sent = sim.time_ps
+        host.write(core_address(first), *calibration)
+        words = [a for a in sim.accesses if a[0] >= sent and a[1]]
+        if len(words) != count:
+            raise CheckError(f"{len(words)} of {count} burst words reached the core with the core up")
+        start_us, end_us = (words[0][0] - sent) / 1e6, (words[-1][0] - sent) / 1e6
+        case.log(f"a {count}-word burst reaches the core {start_us:.2f} to {end_us:.2f} us after it is sent")
+
+        # stop ADC0 halfway through the next burst
+        values = burst_values(first, count, table, 0x5A5A5A5A)
+        sent = sim.time_ps + 1e6 * 2.0
+        stop_us = sent / 1e6 + (start_us + end_us) / 2
+        sim.outage(0, stop_us, stop_us + 70.0)
+        host.idle(2.0)
+        response = host.write(core_address(first), *values, accept={protocol.NOT_READY})
+        done_us = sim.time_us
+        direct = [a for a in sim.accesses if a[0] >= sent and a[1]]
+        case.log(f"ADC0 stopped at {stop_us:.2f} us, {len(direct)} of {count} words reached the core, "
+                 f"response {host.describe_response(response)} at {done_us:.2f} us")
+        if not 0 < len(direct) < count:
+            raise CheckError(f"the loss did not fall inside the burst: {len(direct)} of {count} words reached the core")
+        if response.status != protocol.OK:
+            case.failures.append(f"burst met by the loss after {len(direct)} of {count} words answered "
+                                 f"{protocol.STATUS_NAMES[response.status]}, ok expected")
+            case.log(f"FAIL {case.failures[-1]}")
+            # a refused request leaves L where it was, so the model follows to check the rest
+            host.reference.protocol.last = response.last
+            host.reference.protocol.cache = None
+
+        # a burst refused at its first word executes nothing
+        refused = burst_values(first, count, table, 0x3C3C3C3C)
+        before = len(sim.accesses)
+        host.reference.registers.core_no_clock()
+        reply = host.write(core_address(first), *refused)
+        host.reference.registers.core_state = "ready"
+        if len(sim.accesses) != before:
+            raise CheckError(f"a burst refused with {host.describe_response(reply)} put "
+                             f"{len(sim.accesses) - before} words on the core port")
+
+        # wait for the recovery, then repeat the burst if it was refused, as a host must
+        deadline = sim.time_us + 3000
+        while (host.read1(STATUS) & 0x4F) != 0x0F:
+            if sim.time_us > deadline:
+                raise CheckError("station not back 3 ms after the burst")
+            host.idle(20)
+        case.log(f"station back at {sim.time_us:.0f} us")
+        if response.status != protocol.OK:
+            host.write(core_address(first), *values)
+            case.log("burst repeated after the recovery")
+
+        # every word in the master copy, and at the core exactly once outside the replays
+        master = host.read(core_address(first), count)
+        if master != values:
+            k = next(k for k in range(count) if master[k] != values[k])
+            raise CheckError(f"master copy of 0x{first + k:03x} reads 0x{master[k]:x}, burst wrote 0x{values[k]:x}")
+        epochs = checks.core_epochs(sim, sent)
+        replaying = [(e["release"], e["hold_off"] or e["end"] or sim.time_ps) for e in epochs]
+        executed = {}
+        for at, write, index, data, acknowledged in sim.accesses:
+            if at < sent or not write or not first <= index < first + count or data != values[index - first]:
+                continue
+            if not any(a <= at < b for a, b in replaying):
+                executed[index] = executed.get(index, 0) + 1
+        twice = sorted(index for index, times in executed.items() if times > 1)
+        if twice:
+            case.failures.append(f"{len(twice)} burst words executed twice at the core, "
+                                 f"0x{twice[0]:03x} to 0x{twice[-1]:03x}")
+            case.log(f"FAIL {case.failures[-1]}")
+
+        # the core holds the burst after the recovery, written by the burst or by the replay
+        if not epochs:
+            raise CheckError("no core reset release after the loss")
+        final = {}
+        for at, write, index, data, acknowledged in epochs[-1]["accesses"]:
+            if write and acknowledged:
+                final[index] = data
+        wrong = [i for i in range(first, first + count) if final.get(i) != values[i - first]]
+        if wrong:
+            raise CheckError(f"{len(wrong)} core registers lack the burst after the recovery, first 0x{wrong[0]:03x} "
+                             f"holds {final.get(wrong[0])}")
+        case.log(f"{len(epochs)} core reset releases after the loss; the core holds every burst word")
         return case
     finally:
         case.close()
@@ -203,7 +344,10 @@ def case_outage(args, name, side, outage_pps, seed):
 def cases(args):
     listed = [("S4 ADC0 outage with PPS edges", lambda: case_outage(args, "outage-adc0-pps", 0, OUTAGE_PPS_US, 41)),
               ("S5 ADC1 lost alone", lambda: case_outage(args, "lost-adc1", 1, (), 51)),
-              ("S5 ADC0 lost alone", lambda: case_outage(args, "lost-adc0", 0, (), 52))]
+              ("S5 ADC0 lost alone", lambda: case_outage(args, "lost-adc0", 0, (), 52)),
+              ("S6 burst write meets a core loss", lambda: case_burst(args)),
+              ("S7 left lane lock lost", lambda: case_outage(args, "lock-left", 0, (), 71, fault="frame")),
+              ("S7 right lane lock lost", lambda: case_outage(args, "lock-right", 1, (), 72, fault="frame"))]
     if args.only:
         listed = [(name, run) for name, run in listed if any(key in name for key in args.only)]
     return listed
@@ -235,7 +379,12 @@ def main():
     parser.add_argument("--plant", action="store_true",
                         help="add a second to the model's host count during the outage "
                              "to show that the header and SECOND_COUNT compares fail")
+    parser.add_argument("--break", dest="broken", nargs="*", default=[], choices=("windows", "loss-time", "pps-edges", "settle"),
+                        help="expect an overrun that never happens, a loss time limit of 0.1 us, another "
+                             "PPS edge bit or one more event after idling, to show that those checks fail")
     args = parser.parse_args()
+    BREAK.update(args.broken)
+    checks.BREAK.update(args.broken)
     if not os.access(args.binary, os.X_OK):
         print(f"FAIL simulation binary {args.binary} missing\n0 passed, 1 failed")
         return 1

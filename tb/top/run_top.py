@@ -11,7 +11,7 @@ from concurrent.futures import ThreadPoolExecutor
 from station_model import packets, protocol
 from cosim import Simulation, SimulationError
 from host import HOST, STATION, CheckError, Host
-from scenario import BIT_PS, WINDOW, Expectation, Stimulus, bin_frequency, expected_frames
+from scenario import BIT_PS, WINDOW, Expectation, Stimulus, bin_frequency, edge_bits, expected_frames
 import top_checks as checks
 from top_checks import CONTROL, STATUS, core_address
 
@@ -48,7 +48,7 @@ class Case:
         path1 = os.path.join(self.work, "adc1.hex")
         self.stimulus.write(path0, path1)
         self.expect = Expectation(self.stimulus, settings)
-        self.sim = Simulation(self.args.binary, self.work,
+        self.sim = Simulation(getattr(self, "binary", None) or self.args.binary, self.work,
                               [f"+adc0={path0}", f"+adc1={path1}", *self.plusargs])
         self.host = Host(self.sim, self.log)
 
@@ -151,6 +151,7 @@ def case_pulse(args):
         if latch != [0, 0]:
             raise CheckError(f"PPS latch reads {latch}, sample zero expected")
         checks.check_counters(case)
+        checks.settle(case)
         return case
     finally:
         case.close()
@@ -186,6 +187,7 @@ def case_tone(args):
         want = int(case.expect.core.flagger.flag_count[0, tone_bin])
         if flagged != want:
             raise CheckError(f"FLAG_COUNT[0][{tone_bin}] reads {flagged}, the model counts {want}")
+        checks.settle(case)
         return case
     finally:
         case.close()
@@ -223,6 +225,7 @@ def case_late(args):
             raise CheckError(f"a window started {min(lag):.2f} us after the left side had it, "
                              f"before the right side could")
         case.log(f"windows start {min(lag):.2f} to {max(lag):.2f} us after the left side completes them")
+        checks.settle(case)
         return case
     finally:
         case.close()
@@ -265,6 +268,7 @@ def case_skew(args, delay_ps, skew, positions, name):
             run_events(case, [3 * WINDOW, 6 * WINDOW])
             if len(case.expect.records) == before:
                 raise CheckError("no event after this arming")
+        checks.settle(case)
         return case
     finally:
         case.close()
@@ -295,6 +299,7 @@ def case_double(args):
             raise CheckError("the model refused no trigger, so the case proves nothing")
         checks.check_counters(case)
         case.log(f"model and station: {counters.triggers} accepted, {counters.refused} refused")
+        checks.settle(case)
         return case
     finally:
         case.close()
@@ -326,6 +331,7 @@ def case_clipped(args):
         checks.arm(case, slot)
         run_events(case, taken)
         checks.check_counters(case)
+        checks.settle(case)
         return case
     finally:
         case.close()
@@ -392,6 +398,7 @@ def case_resets(args):
 
         case.log(f"{case.sim.core_releases} core reset releases, "
                  f"{case.sim.first_cycle_requests} with a register access in the first cycle")
+        checks.settle(case)
         return case
     finally:
         case.close()
@@ -443,6 +450,7 @@ def case_session(args):
         if host.sequence != 1 or host.read1(0x0020) != 0x88888888:
             raise CheckError("writes across the sequence wrap")
         case.log(f"{host.responses} responses equal to the model")
+        checks.settle(case, 100)
         return case
     finally:
         case.close()
@@ -497,6 +505,7 @@ def case_malformed(args):
         if host.read1(0x0020) != 0x1234:
             raise CheckError("SCRATCH after the malformed requests")
         case.log(f"{host.responses} responses equal to the model")
+        checks.settle(case, 100)
         return case
     finally:
         case.close()
@@ -614,6 +623,62 @@ def case_destination(args):
         case.close()
 
 
+# Case 13: events read out many PPS periods after their traces start, on the bench whose
+# nominal second is 50 us
+PPS_SAMPLES, PPS_HOST_CLOCKS = 9000, 6250
+
+
+def case_held_back(args):
+    case = Case("held-back", args, seed=13)
+    case.binary = args.pps_binary
+    case.pps_interval = (PPS_SAMPLES, PPS_HOST_CLOCKS)
+    slot = sample_slot(FIRST_PPS_SLOT // 3, 1)
+    zero, _ = planned_zero(slot)
+    taken = [3 * WINDOW * w for w in range(1, 4)]
+    for tag in taken:
+        case.stimulus.add_pulse(zero + tag + PULSE_OFFSET)
+    settings = dict(BASE_SETTINGS)
+    case.expect = Expectation(case.stimulus, settings)
+    case.expect.zero = (zero, zero)
+    threshold_between(case, taken, [3 * WINDOW * 6], settings)
+    try:
+        if not args.pps_binary or not os.access(args.pps_binary, os.X_OK):
+            raise CheckError(f"the bench with a 50 us PPS period ({args.pps_binary}) is missing")
+        case.start(settings)
+        checks.boot(case)
+        checks.write_settings(case, settings)
+        checks.arm(case, slot)
+
+        # a PPS edge every 9,000 samples through the case, each given to the model too
+        period = 3 * PPS_SAMPLES
+        edges = 48
+        for k in range(1, edges + 1):
+            edge = slot + k * period
+            case.sim.pps(edge)
+            left_bit, right_bit, _ = edge_bits(edge, 0.0, 0.0)
+            host_count = int((20000.0 + edge * BIT_PS) / 8000)
+            kind = case.expect.timebase.pps(left_bit, right_bit, host_count)
+            if kind != "accepted":
+                raise CheckError(f"the model classes PPS edge {k} as {kind}")
+        case.log(f"{edges} PPS edges {period * BIT_PS / 1e6:.1f} us apart scheduled after the arming")
+        count = run_events(case, taken)
+
+        # the readout of the later events starts several PPS periods after their traces
+        arm_ps = 20000.0 + slot * BIT_PS
+        delays = []
+        for number in range(count):
+            start_ps = arm_ps + case.expect.records[number].index * 3 * BIT_PS
+            readout_ps = case.host.events[17 * number][0]
+            delays.append((readout_ps - start_ps) / (period * BIT_PS))
+        case.log("readout starts " + ", ".join(f"{d:.1f}" for d in delays) + " PPS periods after the trace")
+        if max(delays, default=0) < 3:
+            raise CheckError("no readout held back beyond two PPS periods, so the case proves nothing")
+        checks.settle(case)
+        return case
+    finally:
+        case.close()
+
+
 def cases(args):
     listed = [("1 pulse at a known sample", lambda: case_pulse(args)),
               ("2 tone zeroed by the flagger", lambda: case_tone(args)),
@@ -627,7 +692,8 @@ def cases(args):
               ("9 FCS error and malformed requests", lambda: case_malformed(args)),
               ("10 replay after a core reset", lambda: case_restarts(args, "replay")),
               ("11 hold level after a core reset", lambda: case_restarts(args, "hold")),
-              ("12 event destination per event", lambda: case_destination(args))]
+              ("12 event destination per event", lambda: case_destination(args)),
+              ("13 event time for a readout held back", lambda: case_held_back(args))]
     if args.full:
         listed += [("4 ADC1 skew 0", lambda: case_skew(args, 0.0, 0, (0, 1, 2), "skew-0")),
                    ("4 ADC1 skew -1 ns", lambda: case_skew(args, -1000.0, 0, (0, 1, 2), "skew-m1ns")),
@@ -659,6 +725,7 @@ def main():
     parser.add_argument("--binary", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--pps-binary", help="the bench with a 50 us PPS period")
     parser.add_argument("--full", action="store_true")
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--known", default="tb/top/known_failures.txt")

@@ -18,6 +18,10 @@ def core_address(index):
     return CORE + 4 * index
 
 
+# checks to break on purpose, to show that they fail
+BREAK = set()
+
+
 def boot(case, timeout_us=3000.0):
     """ARP, open a session and wait for both sides locked and the core released."""
     host, sim = case.host, case.sim
@@ -57,17 +61,33 @@ def arm(case, slot, fraction=0.0, skew=0, right_extra_ps=0.0, adc1_delay_ps=0.0)
     host_count = int(sim.time_ps / 8000)
     from station_model.timebase import TimeBase
     case.expect.timebase = TimeBase(skew=skew)
+    scaled = getattr(case, "pps_interval", None)
+    if scaled is not None:
+        for tracker, nominal in ((case.expect.timebase.samples, scaled[0]), (case.expect.timebase.host, scaled[1])):
+            tracker.nominal = tracker.interval = nominal
     placement = case.expect.arm(left_bit, right_bit, skew, host_count)
     case.epoch_start = len(sim.window_log)
     wait_us = (slot * BIT_PS - sim.time_ps) / 1e6 + 40
     host.idle(max(wait_us, 1))
     host.poll(STATUS, ARMED, ARMED, 200.0, step_us=10.0)
-    edges = host.read1(0x0124)
-    case.log(f"PPS_EDGES 0x{edges:04x}: station saw the edge at left bit {edges & 0xF}, "
-             f"right bit {(edges >> 8) & 0xF}; the model expects {left_bit % 3} and {right_bit % 3}")
+    check_pps_edges(case, slot, left_bit, right_bit)
     case.log(f"armed on left bit {left_bit} (position {left_bit % 3}), right bit {right_bit}, "
              f"skew register {skew}, sample zero at ADC0 {placement.left_zero} and ADC1 {placement.right_zero}")
     return placement
+
+
+def check_pps_edges(case, slot, left_bit, right_bit):
+    """PPS_EDGES after an arming against the edge bits of the model."""
+    edges = case.host.read1(0x0124)
+    case.log(f"PPS_EDGES 0x{edges:04x}: station saw the edge at left bit {edges & 0xF}, "
+             f"right bit {(edges >> 8) & 0xF}; the model expects {left_bit % 3} and {right_bit % 3}")
+    expected = (left_bit % 3) | ((right_bit % 3) << 8)
+    if "pps-edges" in BREAK:
+        expected ^= 1
+    if edges != expected:
+        case.failures.append(f"PPS_EDGES 0x{edges:04x} after the arming on ADC0 bit {slot}, "
+                             f"the model gives 0x{expected:04x}")
+        case.log(f"FAIL {case.failures[-1]}")
 
 
 def feed_windows(case, until_ps=None, exclude_after_ps=None):
@@ -290,6 +310,8 @@ def settle(case, idle_us=450.0):
     case.host.idle(idle_us)
     feed_windows(case)
     got, want = len(case.host.events), 17 * len(case.expect.records)
+    if "settle" in BREAK:
+        want += 17
     if got != want:
         raise CheckError(f"{got - before} event datagrams in {idle_us:.0f} us of idling after the case: "
                          f"{got} in all, the model gives {want} ({len(case.expect.records)} events)")
