@@ -43,6 +43,7 @@ class Simulation:
         self.core_resets = []       # (time in ps, asserted)
         self.holds = []             # (time in ps, station control hold level)
         self.hold_lows = []         # times the core saw its hold low while station control held it
+        self.full_log = []          # (time in ps, full level of the four event buffers)
         self.started = time.time()
         if self.readline() != "ready":
             raise SimulationError("simulation did not start")
@@ -79,6 +80,9 @@ class Simulation:
             elif line.startswith("hold "):
                 _, at, level = line.split()
                 self.holds.append((int(at), level == "1"))
+            elif line.startswith("full "):
+                _, at, level = line.split()
+                self.full_log.append((int(at), int(level)))
             elif line.startswith("hold_low "):
                 self.hold_lows.append(int(line.split()[1]))
             elif line.startswith("done "):

@@ -8,6 +8,8 @@ import time
 import traceback
 from concurrent.futures import ThreadPoolExecutor
 
+import numpy as np
+
 from station_model import packets, protocol
 from cosim import Simulation, SimulationError
 from host import HOST, STATION, CheckError, Host
@@ -679,6 +681,187 @@ def case_held_back(args):
         case.close()
 
 
+# Case 14: triggers come faster than the host sends events, so buffers stay busy and
+# triggers are refused. The host model takes the oldest frozen buffer when the core's full
+# level rises or at the previous release, and frees it once the last of its 17 datagrams is
+# in the frame builder. The builder has two slots: a payload is written into a free slot
+# (a byte a host clock), frames leave one after the other, and a slot is free again when
+# its frame has left the MAC. The full level is taken from the core, because the model
+# decides a buffer's freeze earlier than the core raises it. The two latencies below are
+# read off the bench: the streamer's scan of the full levels and the MAC's pipeline.
+CORE_CLOCK_PS = 1e6 / 60.0
+HOST_CLOCK_PS = 8000.0
+PAYLOADS = [1472] * 16 + [1184]
+FRAME_OVERHEAD = 8 + 14 + 20 + 8 + 4 + 12
+STALL_MARGIN_PS = 5e6
+CLAIM_PS = 150e3
+MAC_PS = 470e3
+
+
+class Sender:
+    """Event datagrams through the frame builder's two slots."""
+
+    def __init__(self):
+        self.slots = [0.0, 0.0]
+        self.wire = 0.0
+        self.released = 0.0
+
+    def send(self, start):
+        """Send one event from a time, return when its buffer is released."""
+        at = start
+        for payload in PAYLOADS:
+            slot = min(range(2), key=lambda k: self.slots[k])
+            filled = max(at, self.slots[slot]) + HOST_CLOCK_PS * (payload + 3)
+            leaves = max(filled, self.wire)
+            self.wire = leaves + HOST_CLOCK_PS * (payload + FRAME_OVERHEAD + 3)
+            self.slots[slot] = self.wire + MAC_PS
+            at = filled
+        self.released = at
+        return at
+
+
+class WindowClock:
+    """Time of a sample index at the core's trigger, from the start times of the windows."""
+
+    def __init__(self, windows):
+        self.windows = sorted(windows)
+
+    def time_of(self, index):
+        for tag, at in reversed(self.windows):
+            if index >= tag - 192:
+                return at + (index - tag + 192) * CORE_CLOCK_PS
+        return self.windows[0][1]
+
+    def index_of(self, at):
+        """First index processed at or after a time."""
+        for k, (tag, start) in enumerate(self.windows):
+            end = start + WINDOW * CORE_CLOCK_PS
+            if at < start:
+                return tag - 192
+            if at < end:
+                return tag - 192 + int(np.ceil((at - start) / CORE_CLOCK_PS))
+        return self.windows[-1][0] + 3 * WINDOW * 1000
+
+
+def level_changes(log, rising):
+    """Times and buffers of the rises (or falls) of the full levels, in time order."""
+    changes, level = [], 0
+    for at, full in log:
+        for b in range(4):
+            if (full >> b & 1) != (level >> b & 1) and bool(full >> b & 1) == rising:
+                changes.append((at, b))
+        level = full
+    return changes
+
+
+def stall_model(case, settings, windows, shift_ps):
+    """Events and counters of the stall case with the host release model."""
+    from station_model import events as event_model
+    clock = WindowClock(windows)
+    rises = [at for at, b in level_changes(case.sim.full_log, rising=True)]
+    expect = Expectation(case.stimulus, settings)
+    expect.zeros = list(case.expect.zeros)
+    expect.timebases = list(case.expect.timebases)
+    sender = Sender()
+    plan = []
+
+    # Events are matched to the core's freezes in order. The buffer numbers can differ,
+    # because the model starts a run's recording at the window boundary a few microseconds
+    # away from the core, and no field of an event carries its buffer.
+    def schedule(event):
+        if not rises:
+            raise CheckError(f"the model freezes one buffer more than the core")
+        frozen = rises.pop(0)
+        if frozen < clock.time_of(event.frozen_at):
+            raise CheckError(f"the core froze a buffer at {frozen / 1e6:.1f} us, before the model's event at "
+                             f"{clock.time_of(event.frozen_at) / 1e6:.1f} us")
+        start = max(frozen, sender.released) + CLAIM_PS
+        release = sender.send(start) + shift_ps
+        sender.released = release
+        plan.append((event.buffer, frozen, start, release))
+        return clock.index_of(release)
+
+    expect.events = event_model.EventUnit(event_model.TriggerSettings.from_registers(settings),
+                                          free_schedule=schedule)
+    for tag, _ in sorted(windows):
+        expect.window(tag)
+    return expect, plan
+
+
+def case_stall(args):
+    case = Case("stall", args, seed=14)
+    slot = sample_slot(FIRST_PPS_SLOT // 3, 1)
+    zero, _ = planned_zero(slot)
+    offsets = [2700, 2200, 2300, 1800, 2400, 1800, 2300, 2400]
+    taken = [3 * WINDOW * w for w in range(1, 1 + len(offsets))]
+    for tag, offset in zip(taken, offsets):
+        case.stimulus.add_pulse(zero + tag + offset)
+    settings = dict(BASE_SETTINGS)
+    case.expect = Expectation(case.stimulus, settings)
+    case.expect.zero = (zero, zero)
+    threshold_between(case, taken, [3 * WINDOW * 12], settings)
+    try:
+        case.start(settings)
+        checks.boot(case)
+        checks.write_settings(case, settings)
+        checks.arm(case, slot)
+        host, sim = case.host, case.sim
+
+        # let every event out without a request, because a reply takes a slot of the builder
+        deadline = sim.time_us + 2500
+        while sim.time_us < deadline:
+            before = len(host.events)
+            host.idle(100)
+            if len(host.events) == before and len(sim.window_log) > len(taken) + 3 and not len(host.events) % 17:
+                break
+        windows = [(tag, at) for tag, at in sim.window_log[case.epoch_start:]]
+
+        # the model with the host release model, and with each release 5 us earlier and later
+        shift = 70e6 if "stall" in checks.BREAK else 0.0
+        expect, plan = stall_model(case, settings, windows, shift)
+        for margin in (-STALL_MARGIN_PS, STALL_MARGIN_PS):
+            try:
+                other, _ = stall_model(case, settings, windows, shift + margin)
+                same = ([e.index for e in other.events.events] == [e.index for e in expect.events.events]
+                        and other.events.counters.refused == expect.events.counters.refused)
+            except CheckError:
+                same = False
+            if not same:
+                raise CheckError(f"a release {margin / 1e6:+.0f} us off the host model changes the outcome, "
+                                 f"so the stimulus is too close to a release")
+        counters = expect.events.counters
+        case.log(f"host model: {len(plan)} events sent, {counters.triggers} triggers accepted, "
+                 f"{counters.refused} refused; releases at "
+                 + ", ".join(f"{release / 1e6:.1f}" for _, _, _, release in plan) + " us")
+        if counters.refused < 1 or len(plan) < 5:
+            raise CheckError("the model refuses no trigger, so the case proves nothing")
+
+        # every event and counter as the model gives them
+        case.expect = expect
+        count = checks.check_events(case)
+        checks.check_counters(case)
+
+        # the host model against the core's full levels: each buffer's full level falls when
+        # the host takes the buffer for sending, at its freeze or at the previous release
+        falls = [at for at, b in level_changes(sim.full_log, rising=False)]
+        for number, (buffer, frozen, start, release) in enumerate(plan[:count]):
+            taken_at = falls[number] if number < len(falls) else None
+            if taken_at is None or abs(taken_at - start) > 3e6:
+                raise CheckError(f"event {number}: taken for sending at "
+                                 f"{'never' if taken_at is None else f'{taken_at / 1e6:.1f} us'}, "
+                                 f"the host model gives {start / 1e6:.1f} us")
+
+        # every buffer free and none full once the events are out
+        state = host.read1(0x0300)
+        if state != 0x00F:
+            raise CheckError(f"BUFFER_STATE reads 0x{state:03x} after the events, 0x00f expected")
+        case.log(f"{count} events and {counters.refused} refused triggers as the host model predicts")
+        checks.settle(case)
+        return case
+    finally:
+        case.close()
+
+
 def cases(args):
     listed = [("1 pulse at a known sample", lambda: case_pulse(args)),
               ("2 tone zeroed by the flagger", lambda: case_tone(args)),
@@ -693,7 +876,8 @@ def cases(args):
               ("10 replay after a core reset", lambda: case_restarts(args, "replay")),
               ("11 hold level after a core reset", lambda: case_restarts(args, "hold")),
               ("12 event destination per event", lambda: case_destination(args)),
-              ("13 event time for a readout held back", lambda: case_held_back(args))]
+              ("13 event time for a readout held back", lambda: case_held_back(args)),
+              ("14 event buffers stalled by the host", lambda: case_stall(args))]
     if args.full:
         listed += [("4 ADC1 skew 0", lambda: case_skew(args, 0.0, 0, (0, 1, 2), "skew-0")),
                    ("4 ADC1 skew -1 ns", lambda: case_skew(args, -1000.0, 0, (0, 1, 2), "skew-m1ns")),
@@ -732,7 +916,12 @@ def main():
     parser.add_argument("--plant", action="store_true",
                         help="corrupt the first event datagram and the model's SCRATCH reset value "
                              "to show that the compares fail")
+    parser.add_argument("--break", dest="broken", nargs="*", default=[],
+                        choices=("pps-edges", "settle", "stall"),
+                        help="expect another PPS edge bit, one more event after idling, or a "
+                             "host release 30 us later than modelled, to show that those checks fail")
     args = parser.parse_args()
+    checks.BREAK.update(args.broken)
     if not os.access(args.binary, os.X_OK):
         print(f"FAIL simulation binary {args.binary} missing\n0 passed, 1 failed")
         return 1

@@ -122,6 +122,15 @@ module tb_top;
       hold_reported = 1'b1;
     end
 
+  // log the core's full level of the event buffers
+  logic [3:0] full_seen = '0;
+
+  always @(posedge u_dut.core_clk) begin
+    if (u_dut.buf_full !== full_seen)
+      monitor_lines.push_back($sformatf("full %0d %0d", longint'($realtime), u_dut.buf_full));
+    full_seen = u_dut.buf_full;
+  end
+
   // PPS edges on both pins, placed on ADC0's bit grid
   task automatic schedule_pps(input longint slot, input real fraction, input real right_extra_ps);
     automatic real at_ps = u_adc0.slot_time(slot) + fraction * u_adc0.bit_ps + u_adc0.skew_ps[16];
