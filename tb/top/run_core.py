@@ -16,24 +16,30 @@ from top_checks import known_failures
 
 WINDOW = 4096
 BASE_SETTINGS = {0x091: 0xFF01, 0x090: 1024}
+PLANT_WRITE = False
 
 
-def model_run(codes, windows, settings, reset_window=None):
-    """Model of the core on the concatenated stream, with an optional reset mid-window."""
-    def fresh():
+def model_run(codes, windows, settings, reset_window=None, after_reset=None):
+    """Model of the core on the concatenated stream, with an optional reset mid-window.
+
+    after_reset gives the settings written after the reset, the same as before when None.
+    """
+    def fresh(values):
         core = CoreModel()
-        for index, value in settings.items():
+        for index, value in values.items():
             core.write_register(index, value)
         return core
 
-    core = fresh()
+    core = fresh(settings)
     unit = event_model.EventUnit(event_model.TriggerSettings.from_registers(settings),
                                  continuous=True, free_after=0)
     results = []
     for w in range(windows):
         if reset_window is not None and w == reset_window:
-            core = fresh()
+            values = after_reset or settings
+            core = fresh(values)
             unit.core_reset()
+            unit.settings = event_model.TriggerSettings.from_registers(values)
             continue
         result = core.process_window(w * WINDOW, codes[:, w * WINDOW:(w + 1) * WINDOW])
         unit.process(result)
@@ -147,15 +153,21 @@ def main():
     parser.add_argument("--known", default="tb/top/known_core_failures.txt")
     parser.add_argument("--plant", action="store_true",
                         help="change one received trace sample to show that the compare fails")
+    parser.add_argument("--plant-write", action="store_true",
+                        help="expect PRETRIGGER 768 after the reset to show that the write check fails")
     args = parser.parse_args()
+    global PLANT_WRITE
+    PLANT_WRITE = args.plant_write
     results = []
     known = known_failures(args.known)
     expected = []
+    checked = set()
 
     # A listed check that fails is a known failure; one that passes fails
     # the run, so that the list is kept up to date.
     def check(name, ok, detail=""):
-        listed = next((key for key in known if name.startswith(key)), None)
+        checked.add(name)
+        listed = name if name in known else None
         if listed is not None and not ok:
             expected.append(name)
             print(f"known {name}: {detail} ({known[listed]})", flush=True)
@@ -202,13 +214,27 @@ def main():
             check("reset: register acknowledges", errors == 0, f"{errors} missing")
             check("reset: read in the first cycle after reset", reads.get("first_read") == 0,
                   f"RUNS read {reads.get('first_read')}, 0 expected after the reset")
-            check("reset: write and read right after reset", reads.get("second_read") == 0,
-                  f"TRIGGERS read {reads.get('second_read')}, 0 expected after the reset")
-            unit, _ = model_run(codes, 9, settings, reset_window=3)
+            # PRETRIGGER 512, written in the second access after the reset, sets the trace
+            # start of the events after it, which the settings before the reset would not
+            after = dict(settings)
+            after[0x090] = 768 if PLANT_WRITE else 512
+            unit, _ = model_run(codes, 9, settings, reset_window=3, after_reset=after)
+            unchanged, _ = model_run(codes, 9, settings, reset_window=3)
+            later = [e for e in unit.events if e.index >= 4 * WINDOW]
+            before = [e.index for e in unchanged.events if e.index >= 4 * WINDOW]
+            got_later = [e["index"] for e in got if e["index"] >= 4 * WINDOW]
+            check("reset: write right after the reset takes effect",
+                  bool(later) and [e.index for e in later] != before and got_later == [e.index for e in later],
+                  f"events after the reset start at samples {got_later}, PRETRIGGER {after[0x090]} gives "
+                  f"{[e.index for e in later]} and the old value {before}")
             compare("reset", got, unit, check)
             check("reset: RUNS after the reset", status.get(0x105) == 1,
                   f"reads {status.get(0x105)}, one run after the reset expected")
 
+    # a listed name that no check carries is stale and fails
+    for name in sorted(set(known) - checked):
+        results.append(False)
+        print(f"FAIL {name}: listed in {args.known}, but no check has this name", flush=True)
     passed = sum(results)
     print(f"{len(expected)} known failures listed in {args.known}")
     print(f"{passed} passed, {len(results) - passed} failed")

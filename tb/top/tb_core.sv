@@ -165,12 +165,14 @@ module tb_core;
       // serves them from its master copy)
       access(1'b0, 12'h105, 0, value);
       $fwrite(status_fd, "first_read %0d\n", value);
+
+      // write PRETRIGGER next and keep it out of the settings written again, so that the
+      // events after the reset show whether the write took effect
       access(1'b1, 12'h090, 32'd512, value);
-      access(1'b0, 12'h100, 0, value);
-      $fwrite(status_fd, "second_read %0d\n", value);
       if ($value$plusargs("settings=%s", path)) begin
         settings_fd = $fopen(path, "r");
-        while ($fscanf(settings_fd, "%h %h", index, data) == 2) access(1'b1, index, 32'(data), value);
+        while ($fscanf(settings_fd, "%h %h", index, data) == 2)
+          if (index != 12'h090) access(1'b1, index, 32'(data), value);
         $fclose(settings_fd);
       end
       feed(reset_window + 1, windows - reset_window - 1, -1);
