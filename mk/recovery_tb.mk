@@ -4,10 +4,16 @@ RECOVERY_BUILD := $(BUILD)/recovery
 RECOVERY_RUN    = PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model:tb/top $(PYTHON) tb/top/run_recovery.py \
                   --binary $(BUILD)/top/obj/Vtb_top --work $(RECOVERY_BUILD)/run --jobs 3
 
-.PHONY: test-recovery
+.PHONY: test-recovery sim-recovery-full
 
 test-recovery: $(BUILD)/top/obj/Vtb_top
 	@mkdir -p $(RECOVERY_BUILD)
 	$(RECOVERY_RUN)
 
+# the burst case with the loss early, late and on ADC1 as well
+sim-recovery-full: $(BUILD)/top/obj/Vtb_top
+	@mkdir -p $(RECOVERY_BUILD)
+	$(RECOVERY_RUN) --full
+
 TEST_TARGETS += test-recovery
+FULL_TARGETS += sim-recovery-full

@@ -12,7 +12,7 @@ TOP_CASE_JOBS ?= 5
 TOP_RUN      = PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model:tb/top $(PYTHON) tb/top/run_top.py --binary $(TOP_BUILD)/obj/Vtb_top \
                --pps-binary $(TOP_BUILD)/pps/Vtb_top --work $(TOP_BUILD)/run --jobs $(TOP_CASE_JOBS)
 
-.PHONY: test-top test-top-core sim-top-full
+.PHONY: test-top test-top-core sim-top-full test-top-negative
 
 $(TOP_BUILD)/obj/Vtb_top: $(TOP_RTL) $(TOP_TB)
 	@mkdir -p $(TOP_BUILD)
@@ -69,3 +69,28 @@ sim-top-full: $(TOP_BUILD)/obj/Vtb_top $(TOP_BUILD)/pps/Vtb_top $(TOP_BUILD)/cor
 
 TEST_TARGETS += test-top
 FULL_TARGETS += sim-top-full
+
+# Break each new check on purpose (a wrong expectation) and require its case to fail with
+# that check's message. Outside CI, because each run is a whole case.
+TOP_NEGATIVE_WORK = $(TOP_BUILD)/negative
+TOP_RECOVERY_RUN  = PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model:tb/top $(PYTHON) tb/top/run_recovery.py \
+                    --binary $(TOP_BUILD)/obj/Vtb_top --known /dev/null --jobs 1
+
+test-top-negative: $(TOP_BUILD)/obj/Vtb_top $(TOP_BUILD)/pps/Vtb_top $(TOP_BUILD)/core/Vtb_core
+	@mkdir -p $(TOP_NEGATIVE_WORK)
+	$(TOP_RUN) --known /dev/null --work $(TOP_NEGATIVE_WORK)/edges --only "1 pulse" --break pps-edges \
+	  | tee $(TOP_NEGATIVE_WORK)/edges.log | grep -q "FAIL 1 pulse.*PPS_EDGES 0x0101 after the arming"
+	$(TOP_RUN) --known /dev/null --work $(TOP_NEGATIVE_WORK)/settle --only "8 host" --break settle \
+	  | tee $(TOP_NEGATIVE_WORK)/settle.log | grep -q "FAIL 8 host.*of idling after the case"
+	$(TOP_RUN) --known /dev/null --work $(TOP_NEGATIVE_WORK)/stall --only "14 event" --break stall \
+	  | tee $(TOP_NEGATIVE_WORK)/stall.log | grep -q "FAIL 14 event"
+	$(TOP_RECOVERY_RUN) --work $(TOP_NEGATIVE_WORK)/windows --only "S7 left" --break windows \
+	  | tee $(TOP_NEGATIVE_WORK)/windows.log | grep -q "FAIL S7 left.*overruns \[1, 0\]"
+	$(TOP_RECOVERY_RUN) --work $(TOP_NEGATIVE_WORK)/loss --only "S5 ADC1" --break loss-time \
+	  | tee $(TOP_NEGATIVE_WORK)/loss.log | grep -q "FAIL S5 ADC1.*above 0.1 us"
+	$(TOP_CORE_RUN) --work $(TOP_NEGATIVE_WORK)/write --plant-write \
+	  | tee $(TOP_NEGATIVE_WORK)/write.log | grep -q "FAIL reset: write right after the reset takes effect"
+	printf 'reset: event | a prefix of real check names\n' > $(TOP_NEGATIVE_WORK)/prefix.txt
+	$(TOP_CORE_RUN) --work $(TOP_NEGATIVE_WORK)/prefix --known $(TOP_NEGATIVE_WORK)/prefix.txt \
+	  | tee $(TOP_NEGATIVE_WORK)/prefix.log | grep -q "FAIL reset: event: listed"
+	@echo "test-top-negative: every broken check failed its case"

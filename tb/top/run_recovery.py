@@ -188,8 +188,9 @@ def case_outage(args, name, side, outage_pps, seed, fault="clock"):
         delay_us = (held - loss_ps) / 1e6
         what = "clock" if fault == "clock" else "frame clock"
         case.log(f"core held {delay_us:.3f} us after the ADC{side} {what} failed (limit {LOSS_LIMIT_US} us)")
-        if delay_us > (0.1 if "loss-time" in BREAK else LOSS_LIMIT_US):
-            case.failures.append(f"core held {delay_us:.3f} us after the loss, above {LOSS_LIMIT_US} us")
+        limit = 0.1 if "loss-time" in BREAK else LOSS_LIMIT_US
+        if delay_us > limit:
+            case.failures.append(f"core held {delay_us:.3f} us after the loss, above {limit} us")
             case.log(f"FAIL {case.failures[-1]}")
 
         # the model drops what the loss cut short and restarts the core
@@ -243,9 +244,9 @@ def burst_values(first, count, table, salt):
     return values
 
 
-def case_burst(args):
-    """A burst of core settings meets a loss of ADC0's clock in its middle."""
-    case = Case("burst-loss", args, seed=61)
+def case_burst(args, name="burst-loss", side=0, fraction=0.5):
+    """A burst of core settings meets the loss of an ADC clock at a fraction of its words."""
+    case = Case(name, args, seed=61)
     table = protocol.core_registers()
     first, count = 0x000, 0x057
     try:
@@ -263,16 +264,16 @@ def case_burst(args):
         start_us, end_us = (words[0][0] - sent) / 1e6, (words[-1][0] - sent) / 1e6
         case.log(f"a {count}-word burst reaches the core {start_us:.2f} to {end_us:.2f} us after it is sent")
 
-        # stop ADC0 halfway through the next burst
+        # stop the ADC clock part way through the next burst
         values = burst_values(first, count, table, 0x5A5A5A5A)
         sent = sim.time_ps + 1e6 * 2.0
-        stop_us = sent / 1e6 + (start_us + end_us) / 2
-        sim.outage(0, stop_us, stop_us + 70.0)
+        stop_us = sent / 1e6 + start_us + fraction * (end_us - start_us)
+        sim.outage(side, stop_us, stop_us + 70.0)
         host.idle(2.0)
         response = host.write(core_address(first), *values, accept={protocol.NOT_READY})
         done_us = sim.time_us
         direct = [a for a in sim.accesses if a[0] >= sent and a[1]]
-        case.log(f"ADC0 stopped at {stop_us:.2f} us, {len(direct)} of {count} words reached the core, "
+        case.log(f"ADC{side} stopped at {stop_us:.2f} us, {len(direct)} of {count} words reached the core, "
                  f"response {host.describe_response(response)} at {done_us:.2f} us")
         if not 0 < len(direct) < count:
             raise CheckError(f"the loss did not fall inside the burst: {len(direct)} of {count} words reached the core")
@@ -348,6 +349,10 @@ def cases(args):
               ("S6 burst write meets a core loss", lambda: case_burst(args)),
               ("S7 left lane lock lost", lambda: case_outage(args, "lock-left", 0, (), 71, fault="frame")),
               ("S7 right lane lock lost", lambda: case_outage(args, "lock-right", 1, (), 72, fault="frame"))]
+    if args.full:
+        listed += [("S6 burst write meets a core loss early", lambda: case_burst(args, "burst-early", 0, 0.1)),
+                   ("S6 burst write meets a core loss late", lambda: case_burst(args, "burst-late", 0, 0.75)),
+                   ("S6 burst write meets an ADC1 loss", lambda: case_burst(args, "burst-adc1", 1, 0.5))]
     if args.only:
         listed = [(name, run) for name, run in listed if any(key in name for key in args.only)]
     return listed
@@ -375,6 +380,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--full", action="store_true")
     parser.add_argument("--known", default="tb/top/known_recovery_failures.txt")
     parser.add_argument("--plant", action="store_true",
                         help="add a second to the model's host count during the outage "
