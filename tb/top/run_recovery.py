@@ -113,7 +113,7 @@ def busy_until(case, until_us, step_us=5.0):
     return answered, not_ready, seen
 
 
-def case_outage(args, name, side, outage_pps, seed, fault="clock"):
+def case_outage(args, name, side, outage_pps, seed, fault="clock", replay=False):
     """One ADC stops (or its frame clock fails), station control retrains, replays and re-arms on its own."""
     stop = [f"+adc{side}_stop_us={STOP_US}", f"+adc{side}_resume_us={RESUME_US}"] if fault == "clock" else []
     case = Case(name, args, stop, seed=seed)
@@ -226,6 +226,16 @@ def case_outage(args, name, side, outage_pps, seed, fault="clock"):
         if final != count or status & 0x48 != 0x08:
             raise CheckError(f"after the events RECOVERY_COUNT {final} (was {count}), STATUS 0x{status:02x}: "
                              f"station control restarted or is not running")
+
+        # one replay of every setting after the loss, none refused, and the hold kept
+        if replay:
+            epochs = checks.core_epochs(case.sim, loss_ps)
+            problems = [] if len(epochs) == 1 else [f"{len(epochs)} core reset releases after one loss"]
+            for epoch in epochs:
+                problems += checks.check_replay(case, epoch, case.host.reference.registers.master)
+            if problems:
+                raise CheckError(" | ".join(problems[:3]))
+            checks.check_hold_level(case)
         checks.settle(case)
         return case
     finally:
@@ -348,11 +358,13 @@ def cases(args):
               ("S5 ADC0 lost alone", lambda: case_outage(args, "lost-adc0", 0, (), 52)),
               ("S6 burst write meets a core loss", lambda: case_burst(args)),
               ("S7 left lane lock lost", lambda: case_outage(args, "lock-left", 0, (), 71, fault="frame")),
-              ("S7 right lane lock lost", lambda: case_outage(args, "lock-right", 1, (), 72, fault="frame"))]
+              ("S7 right lane lock lost", lambda: case_outage(args, "lock-right", 1, (), 72, fault="frame")),
+              ("S8 replay after an ADC1 loss", lambda: case_outage(args, "replay-adc1", 1, (), 81, replay=True))]
     if args.full:
         listed += [("S6 burst write meets a core loss early", lambda: case_burst(args, "burst-early", 0, 0.1)),
                    ("S6 burst write meets a core loss late", lambda: case_burst(args, "burst-late", 0, 0.75)),
-                   ("S6 burst write meets an ADC1 loss", lambda: case_burst(args, "burst-adc1", 1, 0.5))]
+                   ("S6 burst write meets an ADC1 loss", lambda: case_burst(args, "burst-adc1", 1, 0.5)),
+                   ("S8 replay after an ADC0 loss", lambda: case_outage(args, "replay-adc0", 0, (), 82, replay=True))]
     if args.only:
         listed = [(name, run) for name, run in listed if any(key in name for key in args.only)]
     return listed
