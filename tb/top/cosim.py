@@ -44,6 +44,7 @@ class Simulation:
         self.holds = []             # (time in ps, station control hold level)
         self.hold_lows = []         # times the core saw its hold low while station control held it
         self.full_log = []          # (time in ps, full level of the four event buffers)
+        self.refusals = []          # (time in ps, write, index) of accesses the bridge refused
         self.started = time.time()
         if self.readline() != "ready":
             raise SimulationError("simulation did not start")
@@ -80,6 +81,9 @@ class Simulation:
             elif line.startswith("hold "):
                 _, at, level = line.split()
                 self.holds.append((int(at), level == "1"))
+            elif line.startswith("refused "):
+                at, write, index = (int(field) for field in line.split()[1:])
+                self.refusals.append((at, bool(write), index))
             elif line.startswith("full "):
                 _, at, level = line.split()
                 self.full_log.append((int(at), int(level)))

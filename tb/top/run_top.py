@@ -537,6 +537,12 @@ def case_restarts(args, check):
             case.host.poll(STATUS, 0x0F, 0x0F, 2500.0, step_us=20)
             if check == "replay":
                 epochs = checks.core_epochs(case.sim, since)
+                refused = [r for r in case.sim.refusals if r[0] >= since]
+                case.log(f"{kind}: {len(epochs)} core reset releases, {len(refused)} accesses refused "
+                         f"or timed out by the bridge")
+                if refused:
+                    problems.append(f"{kind}: {len(refused)} replay writes refused or timed out by the bridge, "
+                                    f"first to 0x{refused[0][2]:03x} at {refused[0][0] / 1e6:.3f} us")
                 if len(epochs) != 1:
                     problems.append(f"{kind}: {len(epochs)} core reset releases, one expected")
                 for epoch in epochs:

@@ -122,6 +122,20 @@ module tb_top;
       hold_reported = 1'b1;
     end
 
+  // log every access that the bridge answers as refused or timed out, with its request
+  logic        bridge_we_held;
+  logic [10:0] bridge_index_held;
+
+  always @(posedge u_dut.host_clk) begin
+    if (u_dut.u_host.bridge_ack && !u_dut.u_host.bridge_ok)
+      monitor_lines.push_back($sformatf("refused %0d %0d %0d", longint'($realtime), bridge_we_held,
+                                        bridge_index_held));
+    if (u_dut.u_host.bridge_req) begin
+      bridge_we_held    = u_dut.u_host.bridge_we;
+      bridge_index_held = u_dut.u_host.bridge_addr;
+    end
+  end
+
   // log the core's full level of the event buffers
   logic [3:0] full_seen = '0;
 
