@@ -142,6 +142,7 @@ def case_outage(args, name, side, outage_pps, seed, fault="clock", replay=False)
         if case.sim.time_us > STOP_US - 20:
             raise CheckError(f"first events done at {case.sim.time_us:.0f} us, after the planned outage")
         recoveries = case.host.read1(RECOVERY_COUNT)
+        lock_losses = case.host.read(0x0298, 2)
         check_windows(case, "before the loss")
 
         # PPS edges inside the outage reach only the host second counter and ADC1's side
@@ -188,6 +189,12 @@ def case_outage(args, name, side, outage_pps, seed, fault="clock", replay=False)
         delay_us = (held - loss_ps) / 1e6
         what = "clock" if fault == "clock" else "frame clock"
         case.log(f"core held {delay_us:.3f} us after the ADC{side} {what} failed (limit {LOSS_LIMIT_US} us)")
+        if fault == "frame":
+            after = case.host.read(0x0298, 2)
+            case.log(f"LOCK_LOSS went from {lock_losses} to {after}")
+            if after[side] <= lock_losses[side]:
+                raise CheckError(f"LOCK_LOSS of side {side} stayed {after[side]}: the frame clock fault "
+                                 f"did not drop the lane lock")
         limit = 0.1 if "loss-time" in BREAK else LOSS_LIMIT_US
         if delay_us > limit:
             case.failures.append(f"core held {delay_us:.3f} us after the loss, above {limit} us")
