@@ -20,24 +20,24 @@ $(TOP_BUILD)/obj/Vtb_top: $(TOP_RTL) $(TOP_TB)
 	verilator $(TOP_VFLAGS) --top-module tb_top -Mdir $(TOP_BUILD)/obj -o Vtb_top \
 	  $(TOP_RTL) $(TOP_TB) > $(TOP_BUILD)/verilate.log 2>&1 || { tail -30 $(TOP_BUILD)/verilate.log; exit 1; }
 
-# The same bench with the nominal second scaled to 50 us (9,000 samples, 6,250 host clocks),
+# The same bench with the nominal second scaled to 100 us (18,000 samples, 12,500 host clocks),
 # for cases that span many PPS periods. Verilator takes no defparam below the top, so the
 # two modules are copied with the new defaults, and the build stops if a copy is unchanged.
 TOP_PPS_SCALED = $(TOP_BUILD)/pps/time_base.sv $(TOP_BUILD)/pps/second_counter.sv
 TOP_PPS_RTL    = $(filter-out rtl/shell/time_base.sv rtl/host/second_counter.sv,$(TOP_RTL)) $(TOP_PPS_SCALED)
 
-$(TOP_BUILD)/pps/time_base.sv: rtl/shell/time_base.sv
+$(TOP_BUILD)/pps/time_base.sv: rtl/shell/time_base.sv mk/top_tb.mk
 	@mkdir -p $(@D)
-	sed 's/parameter int INTERVAL = 180_000_000/parameter int INTERVAL = 9000/' $< > $@
-	grep -q 'INTERVAL = 9000' $@
+	sed 's/parameter int INTERVAL = 180_000_000/parameter int INTERVAL = 18000/' $< > $@
+	grep -q 'INTERVAL = 18000' $@
 
-$(TOP_BUILD)/pps/second_counter.sv: rtl/host/second_counter.sv
+$(TOP_BUILD)/pps/second_counter.sv: rtl/host/second_counter.sv mk/top_tb.mk
 	@mkdir -p $(@D)
-	sed 's/parameter int NOMINAL = 125_000_000/parameter int NOMINAL = 6250/' $< > $@
-	grep -q 'NOMINAL = 6250' $@
+	sed 's/parameter int NOMINAL = 125_000_000/parameter int NOMINAL = 12500/' $< > $@
+	grep -q 'NOMINAL = 12500' $@
 
 $(TOP_BUILD)/pps/Vtb_top: $(TOP_PPS_RTL) $(TOP_TB)
-	@echo "test-top: verilating station_top with a 50 us PPS period"
+	@echo "test-top: verilating station_top with a 100 us PPS period"
 	verilator $(TOP_VFLAGS) --top-module tb_top -Mdir $(TOP_BUILD)/pps -o Vtb_top \
 	  $(TOP_PPS_RTL) $(TOP_TB) > $(TOP_BUILD)/pps.verilate.log 2>&1 || { tail -30 $(TOP_BUILD)/pps.verilate.log; exit 1; }
 

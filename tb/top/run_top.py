@@ -631,9 +631,11 @@ def case_destination(args):
         case.close()
 
 
-# Case 13: events read out many PPS periods after their traces start, on the bench whose
-# nominal second is 50 us
-PPS_SAMPLES, PPS_HOST_CLOCKS = 9000, 6250
+# Case 13: events read out several PPS periods after their traces start, on the bench whose
+# nominal second is 100 us. The core raises a buffer's full level about one window (68 us)
+# after the trace ends, and a second is far longer in the field, so the period is kept above
+# that delay: at most one PPS falls between trace sample 0 and the freeze, as in the field.
+PPS_SAMPLES, PPS_HOST_CLOCKS = 18000, 12500
 
 
 def case_held_back(args):
@@ -651,15 +653,15 @@ def case_held_back(args):
     threshold_between(case, taken, [3 * WINDOW * 6], settings)
     try:
         if not args.pps_binary or not os.access(args.pps_binary, os.X_OK):
-            raise CheckError(f"the bench with a 50 us PPS period ({args.pps_binary}) is missing")
+            raise CheckError(f"the bench with a 100 us PPS period ({args.pps_binary}) is missing")
         case.start(settings)
         checks.boot(case)
         checks.write_settings(case, settings)
         checks.arm(case, slot)
 
-        # a PPS edge every 9,000 samples through the case, each given to the model too
+        # a PPS edge every 18,000 samples through the case, each given to the model too
         period = 3 * PPS_SAMPLES
-        edges = 48
+        edges = 24
         for k in range(1, edges + 1):
             edge = slot + k * period
             case.sim.pps(edge)
@@ -680,7 +682,7 @@ def case_held_back(args):
             delays.append((readout_ps - start_ps) / (period * BIT_PS))
         case.log("readout starts " + ", ".join(f"{d:.1f}" for d in delays) + " PPS periods after the trace")
         if max(delays, default=0) < 3:
-            raise CheckError("no readout held back beyond two PPS periods, so the case proves nothing")
+            raise CheckError("no readout held back beyond three PPS periods, so the case proves nothing")
         checks.settle(case)
         return case
     finally:
@@ -915,7 +917,7 @@ def main():
     parser.add_argument("--binary", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--pps-binary", help="the bench with a 50 us PPS period")
+    parser.add_argument("--pps-binary", help="the bench with a 100 us PPS period")
     parser.add_argument("--full", action="store_true")
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--known", default="tb/top/known_failures.txt")
