@@ -8,10 +8,12 @@ import time
 import traceback
 from concurrent.futures import ThreadPoolExecutor
 
+import numpy as np
+
 from station_model import packets, protocol
 from cosim import Simulation, SimulationError
 from host import HOST, STATION, CheckError, Host
-from scenario import BIT_PS, WINDOW, Expectation, Stimulus, bin_frequency
+from scenario import BIT_PS, WINDOW, Expectation, Stimulus, bin_frequency, edge_bits, expected_frames
 import top_checks as checks
 from top_checks import CONTROL, STATUS, core_address
 
@@ -48,7 +50,7 @@ class Case:
         path1 = os.path.join(self.work, "adc1.hex")
         self.stimulus.write(path0, path1)
         self.expect = Expectation(self.stimulus, settings)
-        self.sim = Simulation(self.args.binary, self.work,
+        self.sim = Simulation(getattr(self, "binary", None) or self.args.binary, self.work,
                               [f"+adc0={path0}", f"+adc1={path1}", *self.plusargs])
         self.host = Host(self.sim, self.log)
 
@@ -151,6 +153,7 @@ def case_pulse(args):
         if latch != [0, 0]:
             raise CheckError(f"PPS latch reads {latch}, sample zero expected")
         checks.check_counters(case)
+        checks.settle(case)
         return case
     finally:
         case.close()
@@ -186,6 +189,7 @@ def case_tone(args):
         want = int(case.expect.core.flagger.flag_count[0, tone_bin])
         if flagged != want:
             raise CheckError(f"FLAG_COUNT[0][{tone_bin}] reads {flagged}, the model counts {want}")
+        checks.settle(case)
         return case
     finally:
         case.close()
@@ -223,6 +227,7 @@ def case_late(args):
             raise CheckError(f"a window started {min(lag):.2f} us after the left side had it, "
                              f"before the right side could")
         case.log(f"windows start {min(lag):.2f} to {max(lag):.2f} us after the left side completes them")
+        checks.settle(case)
         return case
     finally:
         case.close()
@@ -265,6 +270,7 @@ def case_skew(args, delay_ps, skew, positions, name):
             run_events(case, [3 * WINDOW, 6 * WINDOW])
             if len(case.expect.records) == before:
                 raise CheckError("no event after this arming")
+        checks.settle(case)
         return case
     finally:
         case.close()
@@ -295,6 +301,7 @@ def case_double(args):
             raise CheckError("the model refused no trigger, so the case proves nothing")
         checks.check_counters(case)
         case.log(f"model and station: {counters.triggers} accepted, {counters.refused} refused")
+        checks.settle(case)
         return case
     finally:
         case.close()
@@ -326,6 +333,7 @@ def case_clipped(args):
         checks.arm(case, slot)
         run_events(case, taken)
         checks.check_counters(case)
+        checks.settle(case)
         return case
     finally:
         case.close()
@@ -392,6 +400,7 @@ def case_resets(args):
 
         case.log(f"{case.sim.core_releases} core reset releases, "
                  f"{case.sim.first_cycle_requests} with a register access in the first cycle")
+        checks.settle(case)
         return case
     finally:
         case.close()
@@ -443,6 +452,7 @@ def case_session(args):
         if host.sequence != 1 or host.read1(0x0020) != 0x88888888:
             raise CheckError("writes across the sequence wrap")
         case.log(f"{host.responses} responses equal to the model")
+        checks.settle(case, 100)
         return case
     finally:
         case.close()
@@ -497,6 +507,364 @@ def case_malformed(args):
         if host.read1(0x0020) != 0x1234:
             raise CheckError("SCRATCH after the malformed requests")
         case.log(f"{host.responses} responses equal to the model")
+        checks.settle(case, 100)
+        return case
+    finally:
+        case.close()
+
+
+# Cases 10 and 11: a core reset and both retrains with the host quiet
+def case_restarts(args, check):
+    case = Case(check, args, seed=10)
+    settings = dict(BASE_SETTINGS)
+    settings.update({0x088 + b: 900 + 7 * b for b in range(8)})
+    settings.update({0x050: 5, 0x060: 3, 0x092: 2, 0x041: 0x00FFFFFF})
+    try:
+        case.start(settings)
+        reset_master = dict(case.host.reference.registers.master)
+        checks.boot(case)
+        problems = []
+        if check == "replay":
+            epochs = checks.core_epochs(case.sim)
+            problems += [f"at boot: {p}" for p in checks.check_replay(case, epochs[0], reset_master)]
+        checks.write_settings(case, settings)
+
+        for kind, bit in (("core reset", 0x2), ("left retrain", 0x4), ("right retrain", 0x8)):
+            since = case.sim.time_ps
+            case.host.write(CONTROL, bit)
+            case.log(f"{kind} requested at {since / 1e6:.1f} us")
+            case.host.idle(20)
+            case.host.poll(STATUS, 0x0F, 0x0F, 2500.0, step_us=20)
+            if check == "replay":
+                epochs = checks.core_epochs(case.sim, since)
+                refused = [r for r in case.sim.refusals if r[0] >= since]
+                case.log(f"{kind}: {len(epochs)} core reset releases, {len(refused)} accesses refused "
+                         f"or timed out by the bridge")
+                if refused:
+                    problems.append(f"{kind}: {len(refused)} replay writes refused or timed out by the bridge, "
+                                    f"first to 0x{refused[0][2]:03x} at {refused[0][0] / 1e6:.3f} us")
+                if len(epochs) != 1:
+                    problems.append(f"{kind}: {len(epochs)} core reset releases, one expected")
+                for epoch in epochs:
+                    problems += [f"{kind}: {p}" for p in
+                                 checks.check_replay(case, epoch, case.host.reference.registers.master)]
+        if check == "hold":
+            checks.check_hold_level(case)
+        if problems:
+            raise CheckError(" | ".join(problems[:3]) + (f" | {len(problems) - 3} more" if len(problems) > 3 else ""))
+        checks.settle(case, 50)
+        return case
+    finally:
+        case.close()
+
+
+# Case 12: a second host opens a session while an event is being sent
+HOST2 = packets.Endpoint(bytes.fromhex("020000000077"), bytes([192, 168, 1, 101]), 5002)
+
+
+def case_destination(args):
+    case = Case("destination", args, seed=12)
+    slot = sample_slot(FIRST_PPS_SLOT // 3, 1)
+    zero, _ = planned_zero(slot)
+    taken = [3 * WINDOW * w for w in range(1, 4)]
+    for tag in taken:
+        case.stimulus.add_pulse(zero + tag + PULSE_OFFSET)
+    settings = dict(BASE_SETTINGS)
+    case.expect = Expectation(case.stimulus, settings)
+    case.expect.zero = (zero, zero)
+    threshold_between(case, taken, [3 * WINDOW * 5], settings)
+    try:
+        case.start(settings)
+        checks.boot(case)
+        checks.write_settings(case, settings)
+        checks.arm(case, slot)
+        host = case.host
+
+        def wait_datagrams(count, timeout_us=900.0):
+            deadline = case.sim.time_us + timeout_us
+            while len(host.events) < count:
+                if case.sim.time_us > deadline:
+                    raise CheckError(f"{len(host.events)} event datagrams by {case.sim.time_us:.0f} us, "
+                                     f"waited for {count}")
+                host.idle(4)
+                checks.feed_windows(case)
+
+        # the second host opens during fragment 3 of event 0 and sets the port during event 1
+        wait_datagrams(3)
+        host.source = HOST2
+        host.open(case.session + 1, 0)
+        case.log(f"second host opened a session at {case.sim.time_us:.1f} us, "
+                 f"after {len(host.events)} datagrams")
+        wait_datagrams(17 + 3)
+        host.write(0x001C, 7123)
+        case.log(f"EVENT_PORT set to 7123 at {case.sim.time_us:.1f} us, after {len(host.events)} datagrams")
+        checks.wait_events(case, 3, 900.0)
+        checks.feed_windows(case)
+        records = case.expect.records
+        if len(records) != 3:
+            raise CheckError(f"the model gives {len(records)} events, three planned")
+
+        # event 0 stays with the first host, the later ones follow the second
+        plan = [(HOST, 7001), (HOST2, 7001), (HOST2, 7123)]
+        problems = []
+        for number, (record, (endpoint, port)) in enumerate(zip(records, plan)):
+            wanted = expected_frames(record, endpoint, STATION, port)
+            got = [frame for _, frame in host.events[17 * number:17 * number + 17]]
+            for fragment, (a, b) in enumerate(zip(got, wanted)):
+                if a != b:
+                    parsed = packets.parse_frame(a)
+                    problems.append(f"event {number} fragment {fragment} went to "
+                                    f"{'.'.join(map(str, parsed.ip['destination']))} port "
+                                    f"{parsed.udp['destination_port']}, expected "
+                                    f"{'.'.join(map(str, endpoint.ip))} port {port}")
+                    break
+        if len(host.events) != 51:
+            problems.append(f"{len(host.events)} event datagrams, 51 expected")
+        if problems:
+            raise CheckError(" | ".join(problems))
+        case.log("event 0 went to the first host, events 1 and 2 to the second, event 2 on port 7123")
+        case.expect.records = []
+        host.events = []
+        checks.settle(case)
+        return case
+    finally:
+        case.close()
+
+
+# Case 13: events read out several PPS periods after their traces start, on the bench whose
+# nominal second is 100 us. The core raises a buffer's full level about one window (68 us)
+# after the trace ends, and a second is far longer in the field, so the period is kept above
+# that delay: at most one PPS falls between trace sample 0 and the freeze, as in the field.
+PPS_SAMPLES, PPS_HOST_CLOCKS = 18000, 12500
+
+
+def case_held_back(args):
+    case = Case("held-back", args, seed=13)
+    case.binary = args.pps_binary
+    case.pps_interval = (PPS_SAMPLES, PPS_HOST_CLOCKS)
+    slot = sample_slot(FIRST_PPS_SLOT // 3, 1)
+    zero, _ = planned_zero(slot)
+    taken = [3 * WINDOW * w for w in range(1, 4)]
+    for tag in taken:
+        case.stimulus.add_pulse(zero + tag + PULSE_OFFSET)
+    settings = dict(BASE_SETTINGS)
+    case.expect = Expectation(case.stimulus, settings)
+    case.expect.zero = (zero, zero)
+    threshold_between(case, taken, [3 * WINDOW * 6], settings)
+    try:
+        if not args.pps_binary or not os.access(args.pps_binary, os.X_OK):
+            raise CheckError(f"the bench with a 100 us PPS period ({args.pps_binary}) is missing")
+        case.start(settings)
+        checks.boot(case)
+        checks.write_settings(case, settings)
+        checks.arm(case, slot)
+
+        # a PPS edge every 18,000 samples through the case, each given to the model too
+        period = 3 * PPS_SAMPLES
+        edges = 24
+        for k in range(1, edges + 1):
+            edge = slot + k * period
+            case.sim.pps(edge)
+            left_bit, right_bit, _ = edge_bits(edge, 0.0, 0.0)
+            host_count = int((20000.0 + edge * BIT_PS) / 8000)
+            kind = case.expect.timebase.pps(left_bit, right_bit, host_count)
+            if kind != "accepted":
+                raise CheckError(f"the model classes PPS edge {k} as {kind}")
+        case.log(f"{edges} PPS edges {period * BIT_PS / 1e6:.1f} us apart scheduled after the arming")
+        count = run_events(case, taken)
+
+        # the readout of the later events starts several PPS periods after their traces
+        arm_ps = 20000.0 + slot * BIT_PS
+        delays = []
+        for number in range(count):
+            start_ps = arm_ps + case.expect.records[number].index * 3 * BIT_PS
+            readout_ps = case.host.events[17 * number][0]
+            delays.append((readout_ps - start_ps) / (period * BIT_PS))
+        case.log("readout starts " + ", ".join(f"{d:.1f}" for d in delays) + " PPS periods after the trace")
+        if max(delays, default=0) < 3:
+            raise CheckError("no readout held back beyond three PPS periods, so the case proves nothing")
+        checks.settle(case)
+        return case
+    finally:
+        case.close()
+
+
+# Case 14: triggers come faster than the host sends events, so buffers stay busy and
+# triggers are refused. The host model takes the oldest frozen buffer when the core's full
+# level rises or at the previous release, and frees it once the last of its 17 datagrams is
+# in the frame builder. The builder has two slots: a payload is written into a free slot
+# (a byte a host clock), frames leave one after the other, and a slot is free again when
+# its frame has left the MAC. The full level is taken from the core, because the model
+# decides a buffer's freeze earlier than the core raises it. The two latencies below are
+# read off the bench: the streamer's scan of the full levels and the MAC's pipeline.
+CORE_CLOCK_PS = 1e6 / 60.0
+HOST_CLOCK_PS = 8000.0
+PAYLOADS = [1472] * 16 + [1184]
+FRAME_OVERHEAD = 8 + 14 + 20 + 8 + 4 + 12
+STALL_MARGIN_PS = 5e6
+CLAIM_PS = 150e3
+MAC_PS = 470e3
+
+
+class Sender:
+    """Event datagrams through the frame builder's two slots."""
+
+    def __init__(self):
+        self.slots = [0.0, 0.0]
+        self.wire = 0.0
+        self.released = 0.0
+
+    def send(self, start):
+        """Send one event from a time, return when its buffer is released."""
+        at = start
+        for payload in PAYLOADS:
+            slot = min(range(2), key=lambda k: self.slots[k])
+            filled = max(at, self.slots[slot]) + HOST_CLOCK_PS * (payload + 3)
+            leaves = max(filled, self.wire)
+            self.wire = leaves + HOST_CLOCK_PS * (payload + FRAME_OVERHEAD + 3)
+            self.slots[slot] = self.wire + MAC_PS
+            at = filled
+        self.released = at
+        return at
+
+
+class WindowClock:
+    """Time of a sample index at the core's trigger, from the start times of the windows."""
+
+    def __init__(self, windows):
+        self.windows = sorted(windows)
+
+    def time_of(self, index):
+        for tag, at in reversed(self.windows):
+            if index >= tag - 192:
+                return at + (index - tag + 192) * CORE_CLOCK_PS
+        return self.windows[0][1]
+
+    def index_of(self, at):
+        """First index processed at or after a time."""
+        for k, (tag, start) in enumerate(self.windows):
+            end = start + WINDOW * CORE_CLOCK_PS
+            if at < start:
+                return tag - 192
+            if at < end:
+                return tag - 192 + int(np.ceil((at - start) / CORE_CLOCK_PS))
+        return self.windows[-1][0] + 3 * WINDOW * 1000
+
+
+def level_changes(log, rising):
+    """Times and buffers of the rises (or falls) of the full levels, in time order."""
+    changes, level = [], 0
+    for at, full in log:
+        for b in range(4):
+            if (full >> b & 1) != (level >> b & 1) and bool(full >> b & 1) == rising:
+                changes.append((at, b))
+        level = full
+    return changes
+
+
+def stall_model(case, settings, windows, shift_ps):
+    """Events and counters of the stall case with the host release model."""
+    from station_model import events as event_model
+    clock = WindowClock(windows)
+    rises = [at for at, b in level_changes(case.sim.full_log, rising=True)]
+    expect = Expectation(case.stimulus, settings)
+    expect.zeros = list(case.expect.zeros)
+    expect.timebases = list(case.expect.timebases)
+    sender = Sender()
+    plan = []
+
+    # Events are matched to the core's freezes in order. The buffer numbers can differ,
+    # because the model starts a run's recording at the window boundary a few microseconds
+    # away from the core, and no field of an event carries its buffer.
+    def schedule(event):
+        if not rises:
+            raise CheckError(f"the model freezes one buffer more than the core")
+        frozen = rises.pop(0)
+        if frozen < clock.time_of(event.frozen_at):
+            raise CheckError(f"the core froze a buffer at {frozen / 1e6:.1f} us, before the model's event at "
+                             f"{clock.time_of(event.frozen_at) / 1e6:.1f} us")
+        start = max(frozen, sender.released) + CLAIM_PS
+        release = sender.send(start) + shift_ps
+        sender.released = release
+        plan.append((event.buffer, frozen, start, release))
+        return clock.index_of(release)
+
+    expect.events = event_model.EventUnit(event_model.TriggerSettings.from_registers(settings),
+                                          free_schedule=schedule)
+    for tag, _ in sorted(windows):
+        expect.window(tag)
+    return expect, plan
+
+
+def case_stall(args):
+    case = Case("stall", args, seed=14)
+    slot = sample_slot(FIRST_PPS_SLOT // 3, 1)
+    zero, _ = planned_zero(slot)
+    offsets = [2700, 2200, 2300, 1800, 2400, 1800, 2300, 2400]
+    taken = [3 * WINDOW * w for w in range(1, 1 + len(offsets))]
+    for tag, offset in zip(taken, offsets):
+        case.stimulus.add_pulse(zero + tag + offset)
+    settings = dict(BASE_SETTINGS)
+    case.expect = Expectation(case.stimulus, settings)
+    case.expect.zero = (zero, zero)
+    threshold_between(case, taken, [3 * WINDOW * 12], settings)
+    try:
+        case.start(settings)
+        checks.boot(case)
+        checks.write_settings(case, settings)
+        checks.arm(case, slot)
+        host, sim = case.host, case.sim
+
+        # let every event out without a request, because a reply takes a slot of the builder
+        deadline = sim.time_us + 2500
+        while sim.time_us < deadline:
+            before = len(host.events)
+            host.idle(100)
+            if len(host.events) == before and len(sim.window_log) > len(taken) + 3 and not len(host.events) % 17:
+                break
+        windows = [(tag, at) for tag, at in sim.window_log[case.epoch_start:]]
+
+        # the model with the host release model, and with each release 5 us earlier and later
+        shift = 70e6 if "stall" in checks.BREAK else 0.0
+        expect, plan = stall_model(case, settings, windows, shift)
+        for margin in (-STALL_MARGIN_PS, STALL_MARGIN_PS):
+            try:
+                other, _ = stall_model(case, settings, windows, shift + margin)
+                same = ([e.index for e in other.events.events] == [e.index for e in expect.events.events]
+                        and other.events.counters.refused == expect.events.counters.refused)
+            except CheckError:
+                same = False
+            if not same:
+                raise CheckError(f"a release {margin / 1e6:+.0f} us off the host model changes the outcome, "
+                                 f"so the stimulus is too close to a release")
+        counters = expect.events.counters
+        case.log(f"host model: {len(plan)} events sent, {counters.triggers} triggers accepted, "
+                 f"{counters.refused} refused; releases at "
+                 + ", ".join(f"{release / 1e6:.1f}" for _, _, _, release in plan) + " us")
+        if counters.refused < 1 or len(plan) < 5:
+            raise CheckError("the model refuses no trigger, so the case proves nothing")
+
+        # every event and counter as the model gives them
+        case.expect = expect
+        count = checks.check_events(case)
+        checks.check_counters(case)
+
+        # the host model against the core's full levels: each buffer's full level falls when
+        # the host takes the buffer for sending, at its freeze or at the previous release
+        falls = [at for at, b in level_changes(sim.full_log, rising=False)]
+        for number, (buffer, frozen, start, release) in enumerate(plan[:count]):
+            taken_at = falls[number] if number < len(falls) else None
+            if taken_at is None or abs(taken_at - start) > 3e6:
+                raise CheckError(f"event {number}: taken for sending at "
+                                 f"{'never' if taken_at is None else f'{taken_at / 1e6:.1f} us'}, "
+                                 f"the host model gives {start / 1e6:.1f} us")
+
+        # every buffer free and none full once the events are out
+        state = host.read1(0x0300)
+        if state != 0x00F:
+            raise CheckError(f"BUFFER_STATE reads 0x{state:03x} after the events, 0x00f expected")
+        case.log(f"{count} events and {counters.refused} refused triggers as the host model predicts")
+        checks.settle(case)
         return case
     finally:
         case.close()
@@ -512,7 +880,12 @@ def cases(args):
               ("6 clipped tones", lambda: case_clipped(args)),
               ("7 core and lane resets", lambda: case_resets(args)),
               ("8 host restart and duplicates", lambda: case_session(args)),
-              ("9 FCS error and malformed requests", lambda: case_malformed(args))]
+              ("9 FCS error and malformed requests", lambda: case_malformed(args)),
+              ("10 replay after a core reset", lambda: case_restarts(args, "replay")),
+              ("11 hold level after a core reset", lambda: case_restarts(args, "hold")),
+              ("12 event destination per event", lambda: case_destination(args)),
+              ("13 event time for a readout held back", lambda: case_held_back(args)),
+              ("14 event buffers stalled by the host", lambda: case_stall(args))]
     if args.full:
         listed += [("4 ADC1 skew 0", lambda: case_skew(args, 0.0, 0, (0, 1, 2), "skew-0")),
                    ("4 ADC1 skew -1 ns", lambda: case_skew(args, -1000.0, 0, (0, 1, 2), "skew-m1ns")),
@@ -544,13 +917,19 @@ def main():
     parser.add_argument("--binary", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--pps-binary", help="the bench with a 100 us PPS period")
     parser.add_argument("--full", action="store_true")
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--known", default="tb/top/known_failures.txt")
     parser.add_argument("--plant", action="store_true",
                         help="corrupt the first event datagram and the model's SCRATCH reset value "
                              "to show that the compares fail")
+    parser.add_argument("--break", dest="broken", nargs="*", default=[],
+                        choices=("pps-edges", "settle", "stall"),
+                        help="expect another PPS edge bit, one more event after idling, or a "
+                             "host release 30 us later than modelled, to show that those checks fail")
     args = parser.parse_args()
+    checks.BREAK.update(args.broken)
     if not os.access(args.binary, os.X_OK):
         print(f"FAIL simulation binary {args.binary} missing\n0 passed, 1 failed")
         return 1
