@@ -113,7 +113,7 @@ lane, core                     full level and window tag          two-flop synch
 core, lane                     busy level                         two-flop synchronizer
 host, lane                     trims, PPS delay, skew, tolerance  repeated request and acknowledge, held bus
 host, lane and core            arm and flush levels               two-flop synchronizers
-lane_left, lane_right          left PPS decision and bit          two-flop synchronizer, bit registered first
+lane_left, lane_right          left PPS decision and bit          two-flop synchronizer, bit loaded once seen
 lane and core, host            counters, latch, edge positions    repeated request and acknowledge, held bus
 lane and core, host            lock, running, flushed, beats      two-flop synchronizers in station control
 ============================== ================================== ==========================================
@@ -127,11 +127,14 @@ that no half is written while the core owns it and that the core never reads
 a half that is being written.
 
 The left decision bit changes with the left decision and then holds. The
-right side registers it on its own clock and uses the registered copy only
-after the synchronized decision is high, at least two right clocks after the
-bit changed, so the routed delay of the bit into that register must stay
-below one lane clock (7.4 ns). A simulation check in the time base stops a
-run in which the bit differs from its registered copy when it is used.
+right side loads it into its own register once, on the first right clock at
+which the synchronized decision is high, and uses the copy from the next
+clock on. By then the bit has held for at least two right clocks, so it has
+been stable for at least one whole right clock when it is loaded, and its
+routed delay needs only the bound that every held bus has (two destination
+clocks less 1 ns, see the clock crossing table in doc/spec.rst). A
+simulation check in the time base stops a run in which the bit changed
+within the right clock before the load.
 
 Station control must raise ``arm_req`` soon after a PPS, so that the left
 decision of one arming can never be mistaken for the next one.

@@ -107,14 +107,18 @@ module time_base #(
   logic signed [4:0] offset_held;
   logic [1:0]        reference_bit;
 
-  // Retime the left side's bit on this clock before the arithmetic. It changes with the
-  // left decision, at least two clocks before the synchronized ref_valid is seen, so the
-  // crossing is one net that must settle within a lane clock.
+  // Load the left side's bit once, on the first clock the synchronized decision is seen, and
+  // use the copy from the next clock on. The bit changed with the decision at least two clocks
+  // earlier, so it has held for a whole lane clock when it is loaded and the crossing needs no
+  // bound beyond the usual skew limit.
   logic [1:0] ref_bit_held;
+  logic       ref_load;
+
+  assign ref_load = !LEFT && place == WAIT_REF && ref_low_seen && ref_valid && settle == 2'd0;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) ref_bit_held <= '0;
-    else        ref_bit_held <= ref_bit;
+    if (!rst_n)        ref_bit_held <= '0;
+    else if (ref_load) ref_bit_held <= ref_bit;
 
   assign reference_bit = LEFT ? mod3(edge_index) : ref_bit_held;
   assign biased        = 6'($signed({5'b00000, edge_index}) - $signed({6'b000000, reference_bit}) + skew_used + 8'sd28);
@@ -122,7 +126,7 @@ module time_base #(
   assign zero_offset   = 5'(biased_times[11:7]) - 5'sd9;
 
   // Register the offset in two steps. WAIT_REF takes it two clocks after its inputs settle,
-  // which the 32-clock delay of the pairs leaves room for.
+  // three on the right side after the load, which the 32-clock delay of the pairs leaves room for.
   always_ff @(posedge clk) begin
     biased_held <= biased;
     offset_held <= zero_offset;
@@ -156,7 +160,7 @@ module time_base #(
         WAIT_REF:
           if (LEFT || (ref_low_seen && ref_valid)) begin
             settle <= settle + 2'd1;
-            if (settle == 2'd2) begin
+            if (settle == (LEFT ? 2'd2 : 2'd3)) begin
               zero_local <= {edge_pair, 1'b0} + 9'($signed(offset_held));
               place      <= PLACED;
             end
@@ -172,10 +176,14 @@ module time_base #(
     end
 
 `ifdef VERILATOR
-  // stop a simulation in which the left bit was still moving when it was used
-  always_ff @(posedge clk)
-    if (!LEFT && place == WAIT_REF && ref_low_seen && ref_valid && ref_bit_held != ref_bit)
+  // stop a simulation in which the left bit had not held for a clock when it was loaded
+  logic [1:0] ref_bit_before;
+
+  always_ff @(posedge clk) begin
+    ref_bit_before <= ref_bit;
+    if (ref_load && ref_bit_before != ref_bit)
       $error("time_base: left decision bit changed within a clock of its use");
+  end
 `endif
 
   // Delay every pair by 32 lane clocks, so sample zero is known before it leaves. Two LUT RAMs
