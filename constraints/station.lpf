@@ -1,8 +1,5 @@
 # Station prototype pins and clocks, LFE5U-85F CABGA554
 
-BLOCK RESETPATHS;
-BLOCK ASYNCPATHS;
-
 # Clocks
 FREQUENCY PORT "adc0_dco_p" 270 MHZ;
 FREQUENCY PORT "adc1_dco_p" 270 MHZ;
