@@ -2,7 +2,7 @@
 
 SYN_BUILD := $(BUILD)/syn-checks
 
-.PHONY: test-alu-map test-global-buffers
+.PHONY: test-alu-map test-global-buffers test-synth-abc-abort
 
 # The carry-chain mapping is proved equal to $alu, and the proof is seen to
 # fail on a copy of the mapping with its constant-1 carry generator broken.
@@ -33,3 +33,26 @@ test-global-buffers:
 	else echo "test-global-buffers: the check did not reject a broken insertion (exit $$rc)"; exit 1; fi
 
 TEST_TARGETS += test-global-buffers
+
+# The synthesis flow must stop when yosys-abc aborts after writing its mapping. A copy of the
+# yosys binary runs beside a stand-in yosys-abc that maps as usual and then aborts, because
+# yosys looks for yosys-abc in its own folder.
+ABC_ABORT_DIR := $(SYN_BUILD)/abc-abort
+
+test-synth-abc-abort:
+	@rm -rf $(ABC_ABORT_DIR) && mkdir -p $(ABC_ABORT_DIR)/bin
+	@bindir=$$(yosys-config --bindir); binary=$$bindir/yosys.bin; [ -f $$binary ] || binary=$$bindir/yosys; \
+	if ! head -c 4 $$binary | grep -q ELF; then echo "test-synth-abc-abort: no yosys binary found in $$bindir"; exit 1; fi; \
+	cp $$binary $(ABC_ABORT_DIR)/bin/yosys.bin; \
+	ln -s $$bindir/../share $(ABC_ABORT_DIR)/share; \
+	sed "s|/usr/local/bin/yosys-abc|$$bindir/yosys-abc|" tests/cases/abc_abort/yosys-abc > $(ABC_ABORT_DIR)/bin/yosys-abc
+	@chmod +x $(ABC_ABORT_DIR)/bin/yosys-abc
+	@rc=0; YOSYS=$(ABC_ABORT_DIR)/bin/yosys.bin syn/synth.sh $(ABC_ABORT_DIR)/syn tests/cases/abc_abort/station_top.sv \
+	  > $(ABC_ABORT_DIR)/synth.txt 2>&1 || rc=$$?; \
+	cat $(ABC_ABORT_DIR)/synth.txt; \
+	if [ $$rc -ne 0 ] && grep -q "synth: FAIL, yosys-abc aborted" $(ABC_ABORT_DIR)/synth.txt \
+	  && [ ! -e $(ABC_ABORT_DIR)/syn/station_top.json ]; then \
+	  echo "test-synth-abc-abort: the aborted ABC run stops synthesis, as it must"; \
+	else echo "test-synth-abc-abort: synthesis went on after an ABC abort (exit $$rc)"; exit 1; fi
+
+TEST_TARGETS += test-synth-abc-abort

@@ -22,19 +22,23 @@ start=$(date +%s)
 # synth_ecp5 runs in two parts around its gate mapping, which here takes the
 # project's carry-chain mapping (syn/ccu2c_alu_map.v) instead of the stock one
 opts="-top station_top -nowidelut -cmp2softlogic"
-yosys -q -l "$out/yosys.log" -p "read_slang $* --top station_top; synth_ecp5 $opts -run begin:map_gates; \
+"${YOSYS:-yosys}" -q -l "$out/yosys.log" -p "read_slang $* --top station_top; synth_ecp5 $opts -run begin:map_gates; \
   techmap -map +/techmap.v -map $alu_map; opt -fast; \
   synth_ecp5 $opts -run map_ffs: -json $out/station_top.json; tee -q -o $out/utilization.txt stat"
+
+# Fail on an ABC abort, which yosys only warns about when the aborted run had already written
+# its mapping. The netlist is moved aside so that no later step takes it.
+if grep -q "ABC: execution of command" "$out/yosys.log"; then
+  echo "synth: FAIL, yosys-abc aborted and yosys kept its partial mapping:"
+  grep -E "ABC: .*Assertion|ABC: execution of command" "$out/yosys.log" | sed 's/^/synth:   /'
+  mv "$out/station_top.json" "$out/station_top.aborted.json"
+  exit 1
+fi
+
 # free the carry-chain ends that nextpnr would otherwise feed (see the script)
 "${PYTHON:-/usr/bin/python3}" "$release" "$out/station_top.json" | sed 's/^/synth: /'
 # put the clocks and the widest resets and enables on global networks (see the script)
 "${PYTHON:-/usr/bin/python3}" "$globals" "$out/station_top.json" | sed 's/^/synth: /'
 echo "synth: done in $(( $(date +%s) - start )) s"
-
-# report an ABC abort, which yosys only warns about
-if grep -q "ABC: execution of command" "$out/yosys.log"; then
-  echo "synth: yosys-abc aborted in a pass after writing its mapping, and yosys used that mapping:"
-  grep -E "ABC: .*Assertion|ABC: execution of command" "$out/yosys.log" | sed 's/^/synth:   /'
-fi
 grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|MULT18X18D|EHXPLLL|IDDRX2F|DELAYF)$" "$out/utilization.txt" | tail -n 9
 echo "$hash" > "$out/inputs.sha256"
