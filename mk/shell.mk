@@ -18,7 +18,7 @@ PPS_SCALED    := 1800000
 # every unit's waivers apply when the whole design is linted
 UNIT_VLT      := coeffs/lint.vlt $(sort $(wildcard tb/unit/*/*.vlt))
 
-.PHONY: lint-shell test-shell test-shell-bridge test-shell-time-base test-shell-ref-check test-shell-lanes test-shell-full ooc-lanes synth pack place pnr
+.PHONY: lint-shell test-shell test-shell-bridge test-shell-time-base test-shell-ref-check test-shell-lanes test-shell-full ooc-lanes test-pnr-summary synth pack place pnr
 
 lint-shell:
 	@echo "lint-shell: shell modules"
@@ -95,6 +95,10 @@ ooc-lanes:
 	  rtl/shell/sync_level.sv rtl/shell/lane_gearbox.sv rtl/shell/lane_train.sv rtl/shell/time_base.sv \
 	  rtl/shell/bridge_write.sv rtl/shell/lane_logic.sv
 
+# the summary's seed verdicts on a small routed design, with bad bounds and an edited report
+test-pnr-summary:
+	pnr/check_summary.sh $(SHELL_BUILD)/pnr-summary
+
 synth:
 	syn/synth.sh $(SHELL_BUILD)/syn $(TOP_SYN_SRC)
 
@@ -107,6 +111,6 @@ place: synth
 pnr: synth
 	pnr/pnr.sh $(SHELL_BUILD)/syn/station_top.json constraints/station.lpf $(SHELL_BUILD)/pnr
 
-TEST_TARGETS += test-shell synth pack
+TEST_TARGETS += test-shell test-pnr-summary synth pack
 LINT_TARGETS += lint-shell
 FULL_TARGETS += test-shell-full ooc-lanes pnr

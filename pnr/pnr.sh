@@ -7,7 +7,7 @@ netlist=$1; lpf=$2; out=$3
 mkdir -p "$out"
 
 seeds=${PNR_SEEDS:-1 2 3 4 5 6 7 8}
-hash=$( (cat "$0" pnr/summary.py "$netlist" "$lpf"; echo "$seeds") | sha256sum | cut -d' ' -f1)
+hash=$( (cat "$0" pnr/summary.py pnr/crossings.txt "$netlist" "$lpf"; echo "$seeds") | sha256sum | cut -d' ' -f1)
 if [ "$(cat "$out/inputs.sha256" 2>/dev/null)" = "$hash" ]; then
   echo "pnr: inputs unchanged, see $out/summary.md"
   exit 0
@@ -35,5 +35,5 @@ run_seed() {
 for s in $seeds; do run_seed "$s" & done
 wait
 
-"${PYTHON:-/usr/bin/python3}" pnr/summary.py "$out" $seeds
+"${PYTHON:-/usr/bin/python3}" pnr/summary.py --lpf "$lpf" --bounds pnr/crossings.txt "$out" $seeds
 echo "$hash" > "$out/inputs.sha256"

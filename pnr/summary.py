@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Summary of the place-and-route seeds and a placement picture."""
+import argparse
 import json
 import os
 import re
@@ -46,13 +47,67 @@ def plot(routed, path):
     write_png(path, columns * scale, rows * scale, pixels)
 
 
-def seed_report(out, seed):
+def clock_name(name):
+    return name.removeprefix("$glbnet$").removesuffix("$TRELLIS_IO_IN")
+
+
+def lpf_clocks(path):
+    clocks = {}
+    for kind, name, value in re.findall(r'^FREQUENCY (PORT|NET) "([^"]+)" ([\d.]+) MHZ;', open(path).read(), re.M):
+        clocks[name] = float(value)
+    if not clocks:
+        raise ValueError(f"no FREQUENCY constraint in {path}")
+    return clocks
+
+
+def read_bounds(path):
+    """Crossing bounds in ns by (from, to) clock, and the LPF clocks that reach no flip-flop."""
+    bounds, untimed = {}, set()
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if words[0] == "untimed" and len(words) == 2:
+            untimed.add(words[1])
+        elif words[0] == "crossing" and len(words) == 4:
+            bounds[(words[1], words[2])] = float(words[3])
+        else:
+            raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
+    return bounds, untimed
+
+
+def timing_checks(clocks, crossings, expected, bounds, untimed):
+    """Failures of the clock set against the LPF and of the routed crossings against their bounds."""
+    # nextpnr keeps periods in whole picoseconds, so 135 MHz is reported as 135.01 MHz
+    failures = []
+    for name, target in sorted(expected.items()):
+        if name not in clocks:
+            if name not in untimed:
+                failures.append(f"clock {name} of the LPF ({target:.2f} MHz) is missing from the timing report")
+        elif abs(1000 / clocks[name][2] - 1000 / target) > 0.002:
+            failures.append(f"clock {name} is timed at {clocks[name][2]:.2f} MHz, the LPF gives {target:.2f} MHz")
+    for name in sorted(set(clocks) - set(expected)):
+        failures.append(f"clock {name} is timed but has no FREQUENCY constraint in the LPF")
+    seen = set()
+    for source, sink, delay in crossings:
+        pair = (source, sink)
+        seen.add(pair)
+        if pair not in bounds:
+            failures.append(f"crossing {source} -> {sink} ({delay:.2f} ns) has no bound")
+        elif delay > bounds[pair]:
+            failures.append(f"crossing {source} -> {sink} is {delay:.2f} ns, over its bound of {bounds[pair]:.2f} ns")
+    for source, sink in sorted(set(bounds) - seen):
+        failures.append(f"crossing {source} -> {sink} has a bound but is missing from the timing report")
+    return failures
+
+
+def seed_report(out, seed, expected, bounds, untimed):
     log = open(f"{out}/nextpnr-{seed}.log").read()
     finished = "Program finished normally" in log
     clocks = {}
     for name, fmax, verdict, target in re.findall(
             r"Max frequency for clock +'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", log):
-        clocks[name.removeprefix("$glbnet$")] = (float(fmax), verdict, float(target))
+        clocks[clock_name(name)] = (float(fmax), verdict, float(target))
     holds = re.findall(r"Hold/min time violation for (?:path|clock) .*", log)
     utilization = {}
     for kind, used, available in re.findall(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)", log):
@@ -62,11 +117,21 @@ def seed_report(out, seed):
     promoted = {n.removeprefix("$glbnet$") for n in re.findall(r"promoting clock net (\S+) to global network", log)}
     networks = {n.removeprefix("$glbnet$") for n in re.findall(r"routing clock net (\S+) using global \d+", log)}
     stranded = sorted(promoted - networks)
-    passed = finished and clocks and all(v[1] == "PASS" for v in clocks.values()) and not holds and not stranded
+    # the last timing report, after routing, holds the routed crossings
+    routed = log[log.rfind("Routing complete"):] if "Routing complete" in log else ""
+    crossings = [(clock_name(a.split()[1]), clock_name(b.split()[1]), float(d))
+                 for a, b, d in re.findall(r"Max delay (\S+ \S+) +-> (\S+ \S+) *: ([\d.]+) ns", routed)]
+    crossings = [c for c in crossings if c[0] != c[1]]
+    failures = timing_checks(clocks, crossings, expected, bounds, untimed) if routed else []
+    passed = (finished and clocks and all(v[1] == "PASS" for v in clocks.values()) and not holds
+              and not stranded and not failures)
     seconds = open(f"{out}/seconds-{seed}").read().strip()
     errors = re.findall(r"ERROR: .*", log)
 
-    lines = [f"## Seed {seed}", "", f"Result: {'pass' if passed else 'fail'}, {seconds} s of run time.", ""]
+    lines = [f"## Seed {seed}", "", f"Result: {'PASS' if passed else 'FAIL'}, {seconds} s of run time.", ""]
+    if failures:
+        lines += [f"Clock and crossing checks against the LPF and the bounds: {len(failures)} failed.", ""]
+        lines += [f"- FAIL: {failure}" for failure in failures] + [""]
     if errors:
         lines += ["```"] + errors[:5] + ["```", ""]
     if stranded:
@@ -85,38 +150,50 @@ def seed_report(out, seed):
         steps = path["path"]
         logic = sum(step["delay"] for step in steps if step["type"] != "routing")
         routing = sum(step["delay"] for step in steps if step["type"] == "routing")
-        clock = path["from"].split()[-1].removeprefix("$glbnet$")
+        clock = clock_name(path["from"].split()[-1])
         lines.append(f"| {clock} | {steps[0]['from']['cell'][:60]} | {steps[-1]['to']['cell'][:60]} "
                      f"| {logic:.2f} | {routing:.2f} |")
-    routed = log[log.rfind("Routing complete"):] if "Routing complete" in log else ""
-    crossings = re.findall(r"Max delay (\S+ \S+) +-> (\S+ \S+) *: ([\d.]+) ns", routed)
     if crossings:
         lines += ["", "Routed clock crossings (longest path from one clock to the other):", "",
-                  "| From | To | Delay (ns) |", "|---|---|---|"]
-        lines += [f"| {a.replace('$glbnet$', '')} | {b.replace('$glbnet$', '')} | {d} |" for a, b, d in crossings]
+                  "| From | To | Delay (ns) | Bound (ns) |", "|---|---|---|---|"]
+        lines += [f"| {a} | {b} | {d:.2f} | {bounds[(a, b)]:.2f} |" if (a, b) in bounds else f"| {a} | {b} | {d:.2f} | none |"
+                  for a, b, d in crossings]
     lines.append("")
-    return passed, clocks, lines
+    return passed, clocks, lines, failures
 
 
-def main(out, seeds):
-    table = ["# Place and route summary", "", "| Seed | Result | Run time (s) | Slowest clock against target |", "|---|---|---|---|"]
+def main(argv):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lpf", required=True, help="constraints whose FREQUENCY lines every seed must time")
+    parser.add_argument("--bounds", default="pnr/crossings.txt", help="routed delay bounds of the clock crossings")
+    parser.add_argument("out")
+    parser.add_argument("seeds", nargs="+")
+    args = parser.parse_args(argv)
+    out, seeds = args.out, args.seeds
+    expected = lpf_clocks(args.lpf)
+    bounds, untimed = read_bounds(args.bounds)
+
+    table = ["# Place and route summary", "", "| Seed | Result | Run time (s) | Slowest clock against target | Checks failed |",
+             "|---|---|---|---|---|"]
     sections = []
     verdicts = {}
     for seed in seeds:
         try:
-            passed, clocks, lines = seed_report(out, seed)
+            passed, clocks, lines, failures = seed_report(out, seed, expected, bounds, untimed)
         except (OSError, ValueError, KeyError) as error:
-            passed, clocks, lines = False, {}, [f"## Seed {seed}", "", f"No result ({error}).", ""]
+            passed, clocks, lines, failures = False, {}, [f"## Seed {seed}", "", f"Result: FAIL, no result ({error}).", ""], []
         verdicts[seed] = passed
         worst = min(clocks.items(), key=lambda item: item[1][0] / item[1][2], default=None)
         text = f"{worst[0]} {worst[1][0]:.1f} of {worst[1][2]:.1f} MHz" if worst else "no timing report"
         seconds = open(f"{out}/seconds-{seed}").read().strip() if passed or clocks else "-"
-        table.append(f"| {seed} | {'pass' if passed else 'fail'} | {seconds} | {text} |")
+        table.append(f"| {seed} | {'PASS' if passed else 'FAIL'} | {seconds} | {text} | {len(failures)} |")
         sections += lines
+        for failure in failures:
+            print(f"summary: seed {seed} FAIL: {failure}")
     committed, others = seeds[0], seeds[1:]
     accepted = verdicts[committed] and any(verdicts[s] for s in others)
-    table += ["", f"Release rule (seed {committed} and one other meet every clock and hold): "
-              f"{'met' if accepted else 'not met'}.", ""]
+    table += ["", f"Release rule (seed {committed} and one other meet every clock, hold, clock check and crossing "
+              f"bound): {'met' if accepted else 'not met'}.", ""]
     open(f"{out}/summary.md", "w").write("\n".join(table + sections) + "\n")
     print("\n".join(table))
     # the picture is of the committed seed, or of the first other seed that routed
@@ -131,4 +208,4 @@ def main(out, seeds):
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1], sys.argv[2:]))
+    sys.exit(main(sys.argv[1:]))
