@@ -717,8 +717,9 @@ RGMII receive reset
 Clock crossings
 ---------------
 
-Every crossing is listed here. The routed-delay bound of each is read from
-the routed design and is given here once a place-and-route run exists.
+Every crossing is listed here with the bound on its routed delay. A bound
+covers the longest path from a register of one clock to a register of the
+other, clock-to-out and routing included.
 
 .. list-table::
    :header-rows: 1
@@ -733,72 +734,77 @@ the routed design and is given here once a place-and-route run exists.
      - core
      - window samples
      - dual-clock DP16KD, read only while owned
-     - from the routed design
+     - none, no path through a block RAM
    * - lane_left, lane_right
      - core
      - half full, window tag
      - two-flop synchronizer, tag stable while full
-     - from the routed design
+     - 32.3 ns
    * - core
      - lane_left, lane_right
      - half busy
      - two-flop synchronizer
-     - from the routed design
+     - 13.8 ns
    * - lane_left
      - lane_right
      - left PPS decision and edge bit
-     - two-flop synchronizer, bit stable while high
-     - from the routed design
+     - two-flop synchronizer, bit loaded once the decision is seen
+     - 13.8 ns
    * - host
      - lane_left, lane_right
      - lane trims, PPS delay, skew, tolerance
      - repeated request and acknowledge, held bus
-     - from the routed design
+     - 13.8 ns
    * - host
      - lane_left, lane_right, core
      - arm and flush requests
      - two-flop synchronizers
-     - from the routed design
+     - 13.8 ns into a lane, 32.3 ns into the core
    * - lane_left, lane_right, core
      - host
-     - counters, latch, edge positions
+     - counters, latch, edge positions (314 bits a side, 32 from the core)
      - repeated request and acknowledge, held bus
-     - from the routed design
+     - 15.0 ns
    * - lane_left, lane_right, core
      - host
      - lock, running, flushed, DCO beats
      - two-flop synchronizers
-     - from the routed design
+     - 15.0 ns
    * - host
      - core
      - settings, commands, status reads
      - request and acknowledge levels, held bus
-     - from the routed design
+     - 32.3 ns
    * - host
      - core
      - station control hold
      - two-flop synchronizer
-     - from the routed design
+     - 32.3 ns
    * - core
      - host
-     - core alive beat, reset state
-     - two-flop synchronizers
-     - from the routed design
+     - core alive beat, reset state, read data
+     - two-flop synchronizers, read data held with the acknowledge
+     - 15.0 ns
    * - core
      - host
      - event samples
      - dual-clock DP16KD, read only while full
-     - from the routed design
+     - none, no path through a block RAM
    * - core
      - host
      - buffer full, tag, beams, RFI mask
      - two-flop synchronizer, fields stable while full
-     - from the routed design
+     - 15.0 ns
    * - host
      - core
      - buffer free
      - two-flop synchronizer
-     - from the routed design
+     - 32.3 ns
+   * - host
+     - sdram
+     - reset request
+     - reset synchronizer
+     - 19.0 ns
    * - core
      - sdram
      - probe words
@@ -818,20 +824,67 @@ the routed design and is given here once a place-and-route run exists.
      - host
      - received frames
      - asynchronous FIFO with Gray pointers
-     - from the routed design
+     - 7.0 ns each way
+   * - host
+     - host_clk_txc
+     - reset of the TXC output register
+     - released once, before any frame
+     - 15.0 ns
+   * - sdram
+     - sdram_clk_pin
+     - reset of the SDRAM clock output register
+     - released once, before any command
+     - 19.0 ns
    * - PLL locks
      - host
      - lock monitors
      - two-flop synchronizers
-     - from the routed design
+     - none, the lock outputs are not clocked
    * - pins
      - lane_left, lane_right
      - PPS
      - IDDRX2F, then registered
-     - from the routed design
+     - none, an input of the lane clock
 
-nextpnr does not honour false paths, so every crossing above is timed as
-an ordinary path and its delay must be read from the routed report.
+Every held bus in the table changes no later than the level that announces
+it, and the destination takes the bus at the first of its clock edges at
+which the synchronized level is high. The level passes two synchronizer
+flops first, so the bus has more than two destination clocks to arrive. The
+bound is therefore two destination periods less 1 ns, which covers the setup
+time and leaves margin: 13.8 ns into a lane clock (135 MHz), 15.0 ns into
+the host clock (125 MHz), 19.0 ns into the SDRAM clock (100 MHz) and 32.3 ns
+into the core clock (60 MHz). A level into a synchronizer gets the same
+bound, so that its latency stays within the two clocks that the handshakes
+count on.
+
+The settings snapshot into each lane and the 314-bit status bus from each
+lane into the host are such held buses. The source loads its copy at the
+clock edge at which it raises the request and keeps it until the
+acknowledge has come back, so the destination reads a copy that has held
+for two of its own clocks. The status bus crosses from the lane logic beside
+the ADC pins to the host side beside bank 7, so its 15.0 ns bound is the one
+most likely to be reached. The left decision bit is loaded by the right side
+on the first right clock at which the synchronized decision is high and used
+a clock later, so it needs only the 13.8 ns of a held bus.
+
+The Gray pointers of the received-frame FIFO may change once every source
+clock, and the bits of one pointer must not be sampled across two changes.
+Their bound is one source period less 1 ns (7.0 ns each way). The resets of
+the two clock output registers (RGMII TXC and the SDRAM clock) are released
+once, at least 16 clocks before the first frame or command, and a release in
+the next cycle only moves the first output edge, so they take the held-bus
+bound of their destination clock.
+
+nextpnr ignores false paths and maximum delays, and it cannot relate two
+clocks that come from different pins, so it checks none of these crossings
+against a requirement. It reports only the longest path between each pair
+of clocks. ``pnr/summary.py`` compares each reported pair with the tightest
+bound of the crossings between those clocks (``pnr/crossings.txt``) and
+fails a seed in which a pair exceeds its bound, a pair is missing from the
+report, or a pair has no bound. It also fails a seed whose report misses a
+clock of the LPF or times one at another frequency. The clocks that reach no
+fabric flip-flop (the DCO pins, the two oscillators, ``host_clk_txc`` and
+``sdram_clk_pin``) are listed there as untimed.
 
 Derived figures
 ---------------
