@@ -94,6 +94,27 @@ module lane_logic #(
           samples[c][12 + 11 - 3 * l - k] = pair[4 * c + l][3 + k];
         end
 
+  // Register the time base inputs once, so the gearbox and the training lock reach it through
+  // one flop each instead of the lock gate. Pairs, PPS bits and the arm level are delayed alike.
+  logic                      base_arm;
+  logic                      base_valid;
+  logic [5:0]                base_pps;
+  logic [CHANNELS*24-1:0]    base_data;
+
+  always_ff @(posedge lane_clk or negedge lane_rst_n)
+    if (!lane_rst_n) begin
+      base_arm   <= 1'b0;
+      base_valid <= 1'b0;
+    end else begin
+      base_arm   <= arm && locked;
+      base_valid <= pair_valid && locked;
+    end
+
+  always_ff @(posedge lane_clk) begin
+    base_pps  <= pair[PPS];
+    base_data <= samples;
+  end
+
   // time base
   logic                      count_valid;
   logic [CHANNELS*24-1:0]    count_data;
@@ -104,10 +125,10 @@ module lane_logic #(
   time_base #(.LEFT(LEFT), .DATA_W(CHANNELS * 24)) u_time_base (
     .clk        (lane_clk),
     .rst_n      (lane_rst_n),
-    .arm        (arm && locked),
-    .pair_valid (pair_valid && locked),
-    .pair_pps   (pair[PPS]),
-    .pair_data  (samples),
+    .arm        (base_arm),
+    .pair_valid (base_valid),
+    .pair_pps   (base_pps),
+    .pair_data  (base_data),
     .ref_valid  (ref_valid),
     .ref_bit    (ref_bit),
     .skew       (skew),

@@ -102,7 +102,6 @@ module time_base #(
   // offset = floor((index - reference + skew + 1) / 3), taken as (v * 43) >> 7 with v biased by 27.
   logic [5:0]        biased;
   logic [5:0]        biased_held;
-  logic [11:0]       biased_times;
   logic signed [4:0] zero_offset;
   logic signed [4:0] offset_held;
   logic [1:0]        reference_bit;
@@ -122,8 +121,20 @@ module time_base #(
 
   assign reference_bit = LEFT ? mod3(edge_index) : ref_bit_held;
   assign biased        = 6'($signed({5'b00000, edge_index}) - $signed({6'b000000, reference_bit}) + skew_used + 8'sd28);
-  assign biased_times  = (12'(biased_held) << 5) + (12'(biased_held) << 3) + (12'(biased_held) << 1) + 12'(biased_held);
-  assign zero_offset   = 5'(biased_times[11:7]) - 5'sd9;
+
+  // Select the offset from the 64 constant results instead of multiplying, because the three
+  // adders and the subtract in series did not fit a lane clock.
+  function automatic logic signed [4:0] offset_of(input logic [5:0] value);
+    logic [11:0] times;
+    times = 12'(value) * 12'd43;
+    return 5'(times[11:7]) - 5'sd9;
+  endfunction
+
+  always_comb begin
+    zero_offset = '0;
+    for (int v = 0; v < 64; v++)
+      if (biased_held == 6'(v)) zero_offset = offset_of(6'(v));
+  end
 
   // Register the offset in two steps. WAIT_REF takes it two clocks after its inputs settle,
   // three on the right side after the load, which the 32-clock delay of the pairs leaves room for.
