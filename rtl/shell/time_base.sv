@@ -125,9 +125,7 @@ module time_base #(
   // Select the offset from the 64 constant results instead of multiplying, because the three
   // adders and the subtract in series did not fit a lane clock.
   function automatic logic signed [4:0] offset_of(input logic [5:0] value);
-    logic [11:0] times;
-    times = 12'(value) * 12'd43;
-    return 5'(times[11:7]) - 5'sd9;
+    return 5'((12'(value) * 12'd43) >> 7) - 5'sd9;
   endfunction
 
   always_comb begin
