@@ -123,16 +123,21 @@ module time_base #(
   assign biased        = 6'($signed({5'b00000, edge_index}) - $signed({6'b000000, reference_bit}) + skew_used + 8'sd28);
 
   // Select the offset from the 64 constant results instead of multiplying, because the three
-  // adders and the subtract in series did not fit a lane clock.
+  // adders and the subtract in series did not fit a lane clock. The table is a constant array,
+  // since the same selection written as a loop of compares made yosys-abc abort in the whole design.
   function automatic logic signed [4:0] offset_of(input logic [5:0] value);
     return 5'((12'(value) * 12'd43) >> 7) - 5'sd9;
   endfunction
 
-  always_comb begin
-    zero_offset = '0;
-    for (int v = 0; v < 64; v++)
-      if (biased_held == 6'(v)) zero_offset = offset_of(6'(v));
-  end
+  typedef logic signed [4:0] offsets_t [64];
+
+  function automatic offsets_t offset_table();
+    for (int v = 0; v < 64; v++) offset_table[v] = offset_of(6'(v));
+  endfunction
+
+  localparam offsets_t OFFSETS = offset_table();
+
+  assign zero_offset = OFFSETS[biased_held];
 
   // Register the offset in two steps. WAIT_REF takes it two clocks after its inputs settle,
   // three on the right side after the load, which the 32-clock delay of the pairs leaves room for.
