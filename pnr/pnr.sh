@@ -7,7 +7,11 @@ netlist=$1; lpf=$2; out=$3
 mkdir -p "$out"
 
 seeds=${PNR_SEEDS:-1 2 3 4 5 6 7 8}
-hash=$( (cat "$0" pnr/summary.py pnr/crossings.txt "$netlist" "$lpf"; echo "$seeds") | sha256sum | cut -d' ' -f1)
+# apply the placement regions unless PNR_FLOORPLAN is set empty
+floorplan=${PNR_FLOORPLAN-pnr/floorplan.py}
+regions=()
+[ -n "$floorplan" ] && regions=(--pre-place "$floorplan")
+hash=$( (cat "$0" pnr/summary.py pnr/crossings.txt $floorplan "$netlist" "$lpf"; echo "$seeds") | sha256sum | cut -d' ' -f1)
 if [ "$(cat "$out/inputs.sha256" 2>/dev/null)" = "$hash" ]; then
   echo "pnr: inputs unchanged, see $out/summary.md"
   exit 0
@@ -25,8 +29,8 @@ run_seed() {
   local start; start=$(date +%s)
   echo "pnr: seed $seed started"
   timeout "${PNR_SECONDS:-21600}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --no-tmdriv --seed "$seed" \
-    --json "$netlist" --lpf "$lpf" --report "$out/report-$seed.json" \
-    --write "$out/routed-$seed.json" -l "$out/nextpnr-$seed.log" > /dev/null 2>&1 || true
+    --json "$netlist" --lpf "$lpf" "${regions[@]}" --report "$out/report-$seed.json" \
+    --write "$out/routed-$seed.json" -l "$out/nextpnr-$seed.log" > "$out/console-$seed.txt" 2>&1 || true
   echo $(( $(date +%s) - start )) > "$out/seconds-$seed"
   echo "pnr: seed $seed finished in $(cat "$out/seconds-$seed") s"
 }
@@ -35,5 +39,6 @@ run_seed() {
 for s in $seeds; do run_seed "$s" & done
 wait
 
-"${PYTHON:-/usr/bin/python3}" pnr/summary.py --lpf "$lpf" --bounds pnr/crossings.txt "$out" $seeds
+echo "pnr: floorplan ${floorplan:-none}"
+"${PYTHON:-/usr/bin/python3}" pnr/summary.py --lpf "$lpf" --bounds pnr/crossings.txt --floorplan "$floorplan" "$out" $seeds
 echo "$hash" > "$out/inputs.sha256"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Summary of the place-and-route seeds and a placement picture."""
 import argparse
+import importlib.util
 import json
 import os
 import re
@@ -28,7 +29,7 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
-def plot(routed, path):
+def plot(routed, path, regions=None):
     scale, columns, rows = 3, 128, 96
     pixels = [255] * (columns * scale * rows * scale * 3)
     modules = json.load(open(routed))["modules"]
@@ -44,6 +45,12 @@ def plot(routed, path):
         for dy in range(scale - 1):
             start = ((y * scale + dy) * columns * scale + x * scale) * 3
             pixels[start:start + (scale - 1) * 3] = colour * (scale - 1)
+    # outline each placement region in black
+    for x0, y0, x1, y1 in regions or []:
+        for y in range(y0 * scale, (y1 + 1) * scale):
+            for x in range(x0 * scale, (x1 + 1) * scale):
+                if y in (y0 * scale, (y1 + 1) * scale - 1) or x in (x0 * scale, (x1 + 1) * scale - 1):
+                    pixels[(y * columns * scale + x) * 3:(y * columns * scale + x) * 3 + 3] = [0, 0, 0]
     write_png(path, columns * scale, rows * scale, pixels)
 
 
@@ -99,6 +106,16 @@ def timing_checks(clocks, crossings, expected, bounds, untimed):
     for source, sink in sorted(set(bounds) - seen):
         failures.append(f"crossing {source} -> {sink} has a bound but is missing from the timing report")
     return failures
+
+
+def floorplan_regions(path):
+    """Rectangles of a floorplan file, or none when no floorplan was applied."""
+    if not path:
+        return []
+    spec = importlib.util.spec_from_file_location("floorplan", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return sorted({corners for corners, _ in module.REGIONS.values()})
 
 
 def seed_report(out, seed, expected, bounds, untimed):
@@ -166,6 +183,7 @@ def main(argv):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lpf", required=True, help="constraints whose FREQUENCY lines every seed must time")
     parser.add_argument("--bounds", default="pnr/crossings.txt", help="routed delay bounds of the clock crossings")
+    parser.add_argument("--floorplan", default="", help="placement regions to outline in the picture")
     parser.add_argument("out")
     parser.add_argument("seeds", nargs="+")
     args = parser.parse_args(argv)
@@ -199,7 +217,7 @@ def main(argv):
     # the picture is of the committed seed, or of the first other seed that routed
     pictured = next((s for s in seeds if os.path.exists(f"{out}/routed-{s}.json")), committed)
     try:
-        plot(f"{out}/routed-{pictured}.json", f"{out}/placement.png")
+        plot(f"{out}/routed-{pictured}.json", f"{out}/placement.png", floorplan_regions(args.floorplan))
         print(f"summary: placement of seed {pictured} in {out}/placement.png")
     except (OSError, ValueError, KeyError) as error:
         print(f"summary: no placement picture ({error})")
