@@ -138,3 +138,96 @@ within the right clock before the load.
 
 Station control must raise ``arm_req`` soon after a PPS, so that the left
 decision of one arming can never be mistaken for the next one.
+
+Floorplan
+---------
+
+The floorplan keeps the block RAMs of the shell beside the pins that they
+serve. ``pnr/floorplan.py`` creates one placement region per unit and
+constrains the unit's block RAMs to it. nextpnr-ecp5 runs the file after
+packing (``--pre-place``), and both ``make place`` and ``make pnr`` apply
+it. You can place without it by setting ``PNR_FLOORPLAN`` empty, for
+example ``PNR_FLOORPLAN= make place``. Every region prints its cell count
+when the run starts, and a region that finds no cell stops the run, so a
+renamed instance cannot drop out of the floorplan unnoticed.
+
+In the device grid, columns run from 0 (left pins) to 126 (right pins) and
+rows from 0 (top pins) to 95. Block RAMs sit in rows 22, 46, 70 and 82, 52
+to a row, and multipliers in rows 10, 34 and 58. The pins of the LPF lie as
+follows:
+
+============== ============= ==========================
+Bank           Edge          Station pins
+============== ============= ==========================
+6 (ADC0)       left          rows 47 to 86
+3 (ADC1)       right         rows 47 to 86
+7 (RGMII)      left          rows 11 to 44
+2              right         rows 11 to 17
+0 (SDRAM data) top           columns 4 to 65
+1 (SDRAM)      top           columns 69 to 105
+============== ============= ==========================
+
+================ ========= ======== ===================================== =============== ====
+Region           Columns   Rows     Block RAMs of                         Block RAM sites Held
+================ ========= ======== ===================================== =============== ====
+lane_left        2 to 34   44 to 93 ``u_left.u_logic`` (window buffers)   42              24
+lane_right       92 to 124 44 to 93 ``u_right.u_logic`` (window buffers)  39              24
+host             2 to 72   2 to 50  ``u_host``                            60              6
+event_memories   2 to 100  2 to 50  ``u_core.events.channel``             86              48
+sdram            30 to 110 2 to 24  ``u_sdram`` (controller to come)      35              0
+================ ========= ======== ===================================== =============== ====
+
+Each region leaves at least 38 % of its block RAM sites to other units,
+because the design uses 202 of the 208 block RAMs and the core's own
+memories must still find sites. The regions overlap where the host and the
+event memories meet. The SDRAM region is empty until the controller is
+added. Its instance must then be named ``u_sdram`` (or start with it), and
+``sdram`` comes off the list of regions that may be empty.
+
+Only the block RAMs are held. The logic of each unit follows them and its
+pins by wire length. With the logic cells of the lanes or the host held in
+the same regions as well, the static placer's strict legaliser did not
+finish within 12 to 20 minutes at the present fill (84 % of the logic
+cells), and the HeAP placer stopped with no legal site for a lane cell.
+Carry chains and LUT RAM cannot be ripped up by that legaliser, which is
+one likely cause. Logic regions should be tried again once the bank
+restructure brings the fill towards 75 %.
+
+Placement estimates of the whole design (``pnr/place.sh``, nextpnr's
+figures after placement, before routing) show no consistent gain yet. The
+runs below placed two netlists with and without the floorplan. Estimates
+move by up to 45 MHz between seeds of one netlist, so a few
+seeds rank only large effects. Netlist A was synthesized from commit
+ea8da54 and netlist B from commit 8a1ce80, and B was placed by ``make
+place`` at commit 25ea6aa with and without the floorplan.
+
+======= ==== ========== ======== ========= ========== ======== ========= ===========
+Netlist Seed Floorplan  core_clk lane_left lane_right host_clk rgmii_rxc Wire length
+======= ==== ========== ======== ========= ========== ======== ========= ===========
+A       1    none       54.2     109.8     79.9       52.9     148.0     663,928
+A       1    block RAMs 45.1     112.4     70.7       52.9     163.4     708,450
+A       2    none       46.0     65.4      81.3       63.4     126.6     718,080
+A       2    block RAMs 48.4     104.9     63.1       61.4     146.5     752,228
+B       1    none       37.7     89.3      97.0       56.1     177.3     775,663
+B       1    block RAMs 34.2     97.5      68.3       60.9     169.3     752,852
+======= ==== ========== ======== ========= ========== ======== ========= ===========
+
+The clock columns are in MHz against targets of 60, 135, 135, 125 and 125
+MHz, and the wire length is the placer's figure after annealing. A run that
+held only the two lane sides' block RAMs (netlist A, seed 1) gave 42.5,
+68.6, 72.7, 52.0 and 101.3 MHz.
+
+The left lane logic was faster with the floorplan in all three pairs (by 3
+to 40 MHz) and the right lane logic slower in all three (by 9 to 29 MHz).
+The core, host and RGMII clocks moved both ways, within the spread of the
+seeds. The cause of the right side's loss was not found, and the routed
+paths of one seed are in ``runs/pnr-full.md``.
+
+.. image:: ../runs/placement-25ea6aa-floorplan.png
+
+The picture shows the placement of netlist B, seed 1, with the floorplan,
+one pixel block per tile: left lane logic blue, right lane logic dark blue,
+bridge reader green, host purple, analysis banks yellow, synthesis banks
+cyan, flagger red, beamformer light green, trigger and events brown, the
+rest of the core grey, and the regions outlined in black. It is written by
+``pnr/place.sh`` (``build/shell/place/placement.png``).

@@ -36,3 +36,79 @@ Not checked: other seeds, and the whole-design place and route with the real cor
 
 Later figures of this unit, after the area pass, are in
 `runs/area-pass.md`.
+
+## Runs 16 to 18: offset table and registered time base inputs
+
+`make ooc-lanes` (seed 1, 180 MHz) on commit ea8da54 gave 166.5 MHz. Its
+worst path was the once-per-arming placement arithmetic of the time base:
+the biased index through the multiply by 43 (three adders) and the
+subtract of 9 into the offset register, 2.47 ns of logic and 3.53 ns of
+routing.
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_time_base.biased_held_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  6.01 Source u_time_base.offset_held_TRELLIS_FF_Q_1.DI
+ERROR: Max frequency for clock 'lane_clk': 166.47 MHz (FAIL at 180.00 MHz)
+```
+
+The offset now comes from a table of its 64 constant values, which
+synthesis builds as a few levels of LUTs with no carry chain. At full size
+the worst lane paths ran from the gearbox outputs and the training lock,
+through the lock gate, into the time base (`runs/pnr-full.md`, attempts 7
+and 8). The lane logic now registers the gated pair valid, the gated arm
+level, the PPS bits and the samples once before the time base. All of them
+are delayed by the same lane clock, so the windows, counts and positions
+are unchanged and reach the bridge one lane clock later on both sides. The
+time-base, lane and top-level benches pass unchanged.
+
+| Run | Change | fmax lane_clk | TRELLIS_COMB | TRELLIS_FF | Worst path after the change |
+|---|---|---|---|---|---|
+| 15a | commit ea8da54, as found | 166.5 MHz | 2,433 | 2,453 | biased index through the multiply by 43 into the offset |
+| 16 | offset selected by a loop of 64 compares | 176.6 MHz | 2,460 | 2,453 | (not examined) |
+| 17 | time base inputs registered | 183.3 MHz | 2,460 | 2,557 | training timer through the run-length compare into its enables |
+| 18 | offset from a constant array instead of the loop | 195.9 MHz | 2,413 | 2,557 | (not examined) |
+
+Run 18 is commit 8a1ce80 and meets 180 MHz on seed 1. The loop of run 16
+made yosys-abc abort in its `&mfs` pass (`Lit >= 0`) when the whole design
+was synthesized, which `syn/synth.sh` now stops on, so the table became a
+constant array indexed by the biased value. In run 17 the worst path was in
+the training scan, 1.50 ns of logic and 3.96 ns of routing over five LUT
+levels. Other seeds were not run.
+
+## Where the lane logic spends its cells
+
+A hierarchical synthesis of `lane_logic` (run 15a sources, `read_slang
+--keep-hierarchy`, `synth_ecp5 -noflatten`, the options of
+`scripts/ooc.sh`) splits the cells as follows. Logic cells count LUT4 plus
+two per CCU2C. nextpnr adds about 390 cells for the 56 LUT RAM blocks and
+for flip-flops without a LUT of their own, which brings the total to 2,433.
+
+| Unit | LUT4 | CCU2C | Logic cells | FF | LUT RAM |
+|---|---|---|---|---|---|
+| Time base | 481 | 367 | 1,215 | 1,378 | 56 |
+| Training | 272 | 120 | 512 | 437 | 0 |
+| Gearbox | 240 | 0 | 240 | 348 | 0 |
+| Bridge writer | 34 | 19 | 72 | 303 | 0 |
+| Top of `lane_logic` | 5 | 0 | 5 | 2 | 0 |
+| Total | 1,032 | 506 | 2,044 | 2,468 | 56 |
+
+Most of the time base is the PPS acceptance of `doc/spec.rst`: the 48-bit
+expected count, window floor and deadline, the window, spacing and interval
+compares, and the five 32-bit status counters (missing, ignored,
+reacquired, alarms, moved), about 860 logic cells by the difference
+between the two sides below. Every one of
+them is a register-map function of the left side. The right side's copy is
+built from the same source, but `station_top` reads only the left side's
+latch, interval and counters, so synthesis removes the right side's
+acceptance logic. In the whole-design netlist of commit ea8da54 the left
+lane logic packs into 2,345 logic cells and the right into 1,481, 3,826 for
+both sides against the estimate of 3,600. The out-of-context figure of
+about 2,400 holds for the left side only.
+
+No logic was taken out. The remaining items that could go are small and
+each trades a function or a timing margin: the 8-bit pair index in the
+delay line could be counted again at its output (about 8 cells), the
+acceptance sums could share one 48-bit adder (about 20 cells net of its
+operand multiplexers, with a longer path) and the two trim registers of
+the training (256 flip-flops, no logic cells) repeat the latency of a sum
+that is no longer built.
