@@ -875,7 +875,7 @@ once, at least 16 clocks before the first frame or command, and a release in
 the next cycle only moves the first output edge, so they take the held-bus
 bound of their destination clock.
 
-nextpnr ignores false paths and maximum delays, and it cannot relate two
+nextpnr ignores false paths (the LPF BLOCK commands), and it cannot relate two
 clocks that come from different pins, so it checks none of these crossings
 against a requirement. It reports only the longest path between each pair
 of clocks. ``pnr/summary.py`` compares each reported pair with the tightest
