@@ -121,9 +121,11 @@ def floorplan_regions(path):
 def seed_report(out, seed, expected, bounds, untimed):
     log = open(f"{out}/nextpnr-{seed}.log").read()
     finished = "Program finished normally" in log
+    # the last timing report, after routing, holds the routed clocks and crossings
+    routed = log[log.rfind("Routing complete"):] if "Routing complete" in log else ""
     clocks = {}
     for name, fmax, verdict, target in re.findall(
-            r"Max frequency for clock +'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", log):
+            r"Max frequency for clock +'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", routed or log):
         clocks[clock_name(name)] = (float(fmax), verdict, float(target))
     holds = re.findall(r"Hold/min time violation for (?:path|clock) .*", log)
     utilization = {}
@@ -134,8 +136,6 @@ def seed_report(out, seed, expected, bounds, untimed):
     promoted = {n.removeprefix("$glbnet$") for n in re.findall(r"promoting clock net (\S+) to global network", log)}
     networks = {n.removeprefix("$glbnet$") for n in re.findall(r"routing clock net (\S+) using global \d+", log)}
     stranded = sorted(promoted - networks)
-    # the last timing report, after routing, holds the routed crossings
-    routed = log[log.rfind("Routing complete"):] if "Routing complete" in log else ""
     crossings = [(clock_name(a.split()[1]), clock_name(b.split()[1]), float(d))
                  for a, b, d in re.findall(r"Max delay (\S+ \S+) +-> (\S+ \S+) *: ([\d.]+) ns", routed)]
     crossings = [c for c in crossings if c[0] != c[1]]
