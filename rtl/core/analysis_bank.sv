@@ -531,12 +531,27 @@ module analysis_bank
     end
   end
 
+  // Decide the hop and run markers a stage early, so that every tag leaves
+  // the group from a register, because the flagger that takes them can be
+  // placed across the device.
+  logic hop_first_late, run_start_late;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      hop_first_late <= 1'b0;
+      run_start_late <= 1'b0;
+    end else begin
+      hop_first_late <= bin_tag[BIN_STAGES-1].valid && bin_tag[BIN_STAGES-1].bin == 6'd0;
+      run_start_late <= bin_tag[BIN_STAGES-1].valid && bin_tag[BIN_STAGES-1].bin == 6'd0
+                        && bin_tag[BIN_STAGES-1].info.first;
+    end
+
   always_comb begin
     out_valid     = bin_tag[BIN_STAGES].valid;
     out_bin       = bin_tag[BIN_STAGES].bin;
     out_hop       = bin_tag[BIN_STAGES].info.hop;
-    out_hop_first = out_valid && bin_tag[BIN_STAGES].bin == 6'd0;
-    out_run_start = out_hop_first && bin_tag[BIN_STAGES].info.first;
+    out_hop_first = hop_first_late;
+    out_run_start = run_start_late;
     out_settled   = bin_tag[BIN_STAGES].info.settled;
   end
 

@@ -63,13 +63,14 @@ Out of context, 80 MHz, `TRELLIS_COMB` as packed and routed fmax:
 | Synthesis, fmax | 1 / 2 / 3 | 93.9 / 94.4 / 99.7 MHz | | 95.2 / 94.0 / 98.1 MHz |
 
 The eight banks take 5,599 fewer logic cells out of context. The whole
-design (`make synth pack`, commit ea8da54 against this branch):
+design (`make synth pack`, commit ea8da54 against the final commit of
+this change):
 
 | Item | Before | After |
 |---|---|---|
-| Logic cells (`TRELLIS_COMB`, pack) | 70,816 (84.7%) | 65,162 (77.9%) |
-| LUT4 / CCU2C (yosys) | 34,908 / 14,476 | 30,676 / 14,215 |
-| TRELLIS_FF | 61,429 | 58,960 |
+| Logic cells (`TRELLIS_COMB`, pack) | 70,816 (84.7%) | 65,147 (77.9%) |
+| LUT4 / CCU2C (yosys) | 34,908 / 14,476 | 30,661 / 14,215 |
+| TRELLIS_FF | 61,429 | 58,961 |
 | TRELLIS_DPR16X4 | 1,131 | 981 |
 | DP16KD | 202 | 202 |
 | MULT18X18D | 152 | 152 |
@@ -115,10 +116,36 @@ the filter multipliers) and then to 94.8 MHz. The result followed the
 placement of the multipliers more than the copies, and the copies cost
 about 650 flip-flops per group, so they were not kept.
 
+## Full size
+
+`make pnr PNR_SEEDS="1 4"` on the netlist of commit 6d97d97 (the groups
+without the registered markers below) routed both seeds, in 4,015 s and
+2,610 s, with no hold violation reported:
+
+| Clock | Target | Attempt 8, seed 1 / 4 | This netlist, seed 1 / 4 |
+|---|---|---|---|
+| core_clk | 60 MHz | 50.1 / 60.9 | 50.1 / 50.3 |
+| lane_left | 135 MHz | 124.7 / 133.1 | 117.6 / 114.3 |
+| lane_right | 135 MHz | 94.6 / 111.6 | 108.9 / 106.5 |
+| host_clk | 125 MHz | 72.0 / 86.2 | 68.4 / 85.4 |
+
+On both seeds the worst core path now starts at the bin tags of the
+analysis group and crosses the device into the flagger, where the bin 0
+marker was decoded again from the bin number:
+
+    Info:   clk-to-q  0.46  0.46 Source u_core.analysis.bin_tag_TRELLIS_FF_Q_28.Q
+    Info:    routing  7.14  7.60 Net u_core.bin_number[11] (15,85) -> (48,5)
+    ...
+    Info: 2.33 ns logic, 17.56 ns routing
+
+The group therefore decides its hop and run markers a stage early and
+gives every tag from a register, with the same values and latency. That
+change was synthesized and packed but not placed and routed.
+
 ## Not checked
 
-No full place and route was run on this netlist, so the routed fmax of
-the core clock at full size is not known. The shared twiddle operands
-still fan out to four lanes in the analysis group, where seed 2 ends on
-them; the forward engine has no clip register whose cycle could be
-traded for a second product register.
+The routed core fmax after the registered markers is not known. The
+shared twiddle operands still fan out to four lanes in the analysis
+group, where out-of-context seed 2 ends on them; the forward engine has
+no clip register whose cycle could be traded for a second product
+register.
