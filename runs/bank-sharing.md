@@ -51,18 +51,18 @@ Out of context, 80 MHz, `TRELLIS_COMB` as packed and routed fmax:
 
 | Unit | Seeds | Before, one bank | Before, four banks | After, group |
 |---|---|---|---|---|
-| Analysis, logic cells | 1 to 3 | 4,777 | 19,108 | 16,594 |
-| Analysis, flip-flops | 1 to 3 | 3,620 | 14,480 | 12,965 |
+| Analysis, logic cells | 1 to 3 | 4,777 | 19,108 | 16,600 |
+| Analysis, flip-flops | 1 to 3 | 3,620 | 14,480 | 12,966 |
 | Analysis, DP16KD | | 7 | 28 | 24 |
 | Analysis, MULT18X18D | | 16 | 64 | 64 |
-| Analysis, fmax | 1 / 2 / 3 | 103.9 / 104.9 / 106.8 MHz | | 105.5 / 92.4 / 104.3 MHz |
+| Analysis, fmax | 1 / 2 / 3 | 103.9 / 104.9 / 106.8 MHz | | 109.2 / 105.8 / 98.4 MHz |
 | Synthesis, logic cells | 1 to 3 | 5,675 | 22,700 | 19,615 |
 | Synthesis, flip-flops | 1 to 3 | 4,242 | 16,968 | 15,711 |
 | Synthesis, DP16KD | | 10 | 40 | 44 |
 | Synthesis, MULT18X18D | | 16 | 64 | 64 |
 | Synthesis, fmax | 1 / 2 / 3 | 93.9 / 94.4 / 99.7 MHz | | 95.2 / 94.0 / 98.1 MHz |
 
-The eight banks take 5,599 fewer logic cells out of context. The whole
+The eight banks take 5,593 fewer logic cells out of context. The whole
 design (`make synth pack`, commit ea8da54 against the final commit of
 this change):
 
@@ -78,11 +78,15 @@ this change):
 The tap ROMs free 12 DP16KD, the twiddle tables take 4 and the stage B
 lines 8, so 4 remain for the capture FIFO (206 of 208 with it).
 
-The worst paths after the change, out of context:
+The analysis figures are those of the final commit, with the registered
+markers described under Full size. Before the markers, at commit 2986428,
+the analysis group took 16,594 cells and reached 105.5, 92.4 and 104.3 MHz,
+and seed 2 ended on the shared twiddle operand into a lane's multiplier.
+The worst paths of the final groups, out of context:
 
-    analysis seed 1, 105.50 MHz: filter[1] product -> tap-pair sum and rounding
-    analysis seed 2, 92.42 MHz: fft.twiddle_upper.dmc1 -> lane[0] multiplier -> product register
-    analysis seed 3, 104.33 MHz: filter[0] product -> tap-pair sum and rounding
+    analysis seed 1, 109.17 MHz: filter[2] product -> tap-pair sum and rounding
+    analysis seed 2, 105.81 MHz: filter[0] product -> tap-pair sum and rounding
+    analysis seed 3, 98.37 MHz: FFT phase counter -> kernel_upper rotation select into lane[3]
     synthesis seed 1, 95.16 MHz: kernel_lower base2 -> kernel_upper combine of four lanes
     synthesis seed 2, 94.03 MHz: stage F -> second-pass 11585 multiplier -> product register
     synthesis seed 3, 98.05 MHz: kernel_upper lane[0] 63 x term -> 6270 x sum and rounding
@@ -145,7 +149,6 @@ change was synthesized and packed but not placed and routed.
 ## Not checked
 
 The routed core fmax after the registered markers is not known. The
-shared twiddle operands still fan out to four lanes in the analysis
-group, where out-of-context seed 2 ends on them; the forward engine has
-no clip register whose cycle could be traded for a second product
-register.
+shared twiddle operands and taps still fan out to four lanes, and the
+forward engine has no clip register whose cycle could be traded for a
+second product register.
