@@ -532,3 +532,46 @@ The placement of seed 1:
 
 ![placement](placement-ec8695d.png)
 
+
+## Trial: block RAM floorplan, one seed
+
+`PNR_SEEDS=1 make pnr` at commit 25ea6aa, started at 16:28 UTC, with the
+netlist of commit 8a1ce80 (`make synth`, 355 s, no ABC abort). The flow is
+that of attempt 8 plus the floorplan of `pnr/floorplan.py`, which held the
+lane window buffers, the host memories and the event memories in their
+regions (`doc/pins.rst`, section Floorplan), and the clock and crossing
+checks of `pnr/summary.py`.
+
+```
+floorplan: lane_left X2-34 Y44-93 (u_left.u_logic.): 24 DP16KD
+floorplan: event_memories X2-100 Y2-50 (u_core.events.channel[): 48 DP16KD
+Info: 	        TRELLIS_COMB:   70728/  83640    84%
+Info: 	          TRELLIS_FF:   61637/  83640    73%
+Info: SA placement time 371.91s
+Info: Routing 318064 arcs.
+```
+
+The estimates after placement were 34.2 MHz for the core clock, 97.5 and
+68.3 MHz for the left and right lane clocks, 60.9 MHz for the host clock
+and 169.3 MHz for the RGMII receive clock, the same as `make place` at the
+same commit, and the wire length after annealing was 752,852. Among the
+crossing estimates the receive FIFO's pair from the host clock into
+`rgmii_rxc` was 8.48 ns, over its 7.0 ns bound, and the core's pair into
+the host clock 14.86 ns, just under its 15.0 ns bound. Every other pair
+was at most 8.6 ns and under its bound.
+
+Routing left 43,656 arcs after 2,606 s and 6,883 after 4,432 s, and then
+slowed in its last thousand arcs, as several seeds of attempts 4 to 8 did:
+
+```
+Info:     814000 |   265496     533993 |  512   488 |       903|      16.62    4869.79|
+Info:     823000 |   270112     538375 |  533   466 |       767|      81.06    5289.88|
+Info:     841000 |   279108     547362 |  564   436 |       528|     126.19    6360.92|
+```
+
+The run was stopped by hand at 18:25 UTC, after 6,361 s of routing with
+528 arcs left, so that it could be recorded. The summary then
+reported the seed failed with no timing report, as it must, so there is no
+routed fmax, crossing figure or worst path from this trial. Whether the
+floorplan helps routing, and whether the receive FIFO crossing stays over
+its bound after routing, remain to be seen on a seed that finishes.
