@@ -166,9 +166,10 @@ Floorplan
 The floorplan keeps the block RAMs of the shell beside the pins that they
 serve. ``pnr/floorplan.py`` creates one placement region per unit and
 constrains the unit's block RAMs to it. nextpnr-ecp5 runs the file after
-packing (``--pre-place``), and both ``make place`` and ``make pnr`` apply
-it. You can place without it by setting ``PNR_FLOORPLAN`` empty, for
-example ``PNR_FLOORPLAN= make place``. Every region prints its cell count
+packing (``--pre-place``) when you name it in ``PNR_FLOORPLAN``, for
+example ``PNR_FLOORPLAN=pnr/floorplan.py make pnr``. It is off by default,
+because the placements below slowed the right lane clock and the first
+routed trial with it did not finish (``runs/pnr-full.md``). Every region prints its cell count
 when the run starts, and a region that finds no cell stops the run, so a
 renamed instance cannot drop out of the floorplan unnoticed.
 

@@ -5,9 +5,9 @@ set -euo pipefail
 netlist=$1; lpf=$2; out=$3; seed=${4:-1}
 mkdir -p "$out"
 
-# Apply the placement regions unless PNR_FLOORPLAN is set empty. A placement that runs past
+# Apply the placement regions when PNR_FLOORPLAN names them. A placement that runs past
 # PLACE_SECONDS (an hour by default) is stopped and has no result.
-floorplan=${PNR_FLOORPLAN-pnr/floorplan.py}
+floorplan=${PNR_FLOORPLAN-}
 regions=()
 [ -n "$floorplan" ] && regions=(--pre-place "$floorplan")
 echo "place: seed $seed, static placer, no routing, floorplan ${floorplan:-none}"

@@ -7,8 +7,8 @@ netlist=$1; lpf=$2; out=$3
 mkdir -p "$out"
 
 seeds=${PNR_SEEDS:-1 2 3 4 5 6 7 8}
-# apply the placement regions unless PNR_FLOORPLAN is set empty
-floorplan=${PNR_FLOORPLAN-pnr/floorplan.py}
+# apply the placement regions when PNR_FLOORPLAN names them (pnr/floorplan.py)
+floorplan=${PNR_FLOORPLAN-}
 regions=()
 [ -n "$floorplan" ] && regions=(--pre-place "$floorplan")
 hash=$( (cat "$0" pnr/summary.py pnr/crossings.txt $floorplan "$netlist" "$lpf"; echo "$seeds") | sha256sum | cut -d' ' -f1)
