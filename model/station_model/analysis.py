@@ -4,7 +4,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from . import fft
+from . import fft, revised
 from .arith import rnd_var, rnd, sat
 from .coeffs import analysis_taps
 
@@ -29,8 +29,13 @@ def filter_frames(frames):
     return sat(rnd(total, 17), 2047)
 
 
-def forward_steps(a_re, a_im):
-    """B, Y, Y', D and Z of the forward FFT, each a (re, im) pair."""
+def forward_steps(a_re, a_im, revision=None):
+    """B, Y, Y', D and Z of the forward FFT, each a (re, im) pair.
+
+    With a revision the revised arithmetic is used and B holds the W8 lane
+    output W instead."""
+    if revision is not None:
+        return revised.forward_steps(a_re, a_im, revision)
     _, first_products, y = fft.first_pass_steps(a_re, a_im)
     y_twiddled = fft.twiddle(*y)
     _, second_products, z = fft.second_pass_steps(*y_twiddled)
@@ -83,17 +88,19 @@ class AnalysisOutput:
     second_products: tuple  # re, im (4, H, 16, 4, 2), D[k1][f][g]
 
 
-def analyse(stream, hops, shifts):
+def analyse(stream, hops, shifts, revision=None):
     """Run hops through the bank.
 
     stream is (8, 192 + 64 H), the last 192 samples before the first hop
     followed by its samples. hops gives the run hop index of each hop and
     shifts the requantization shift q as an (8, 8) array of channel, group.
+    A revision (station_model.revised.Revision) selects the revised
+    arithmetic, and None the arithmetic that the RTL implements.
     """
     hops = np.asarray(hops, dtype=np.int64)
     u = filter_frames(hop_frames(stream, len(hops)))
     a_re, a_im = u[0::2], u[1::2]
-    first_products, y, y_twiddled, second_products, z = forward_steps(a_re, a_im)
+    first_products, y, y_twiddled, second_products, z = forward_steps(a_re, a_im, revision)
     two_h, two_v = separate(*z)
     sign = phase_sign(hops)
 

@@ -4,7 +4,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from . import fft
+from . import fft, revised
 from .analysis import BINS, GROUP_BINS, HOP, phase_sign
 from .arith import rnd, sat
 from .coeffs import synthesis_taps
@@ -114,16 +114,24 @@ class SynthesisOutput:
     second_products: tuple  # re, im (4, H, 16, 4, 2), D[k1][f][g]
 
 
-def synthesise(re, im, shifts, hops, history):
+def synthesise(re, im, shifts, hops, history, revision=None):
     """Rebuild the samples of a block of hops.
 
     re and im are the cleaned bins (8, H, 64), shifts r as (8, 8), hops the
     run hop indices and history the (re, im) IFFT outputs of the three
     hops before, each (4, 3, 128). Returns the output and the new history.
+    A revision selects the revised arithmetic, in which first_products
+    holds the W8 lane output W.
     """
-    b_re, b_im = restore(re, im, shifts, hops)
-    zs = pack(b_re[0::2], b_im[0::2], b_re[1::2], b_im[1::2])
-    first_products, y, y_twiddled, second_products, z = inverse_steps(*zs)
+    if revision is None:
+        b_re, b_im = restore(re, im, shifts, hops)
+        zs = pack(b_re[0::2], b_im[0::2], b_re[1::2], b_im[1::2])
+        first_products, y, y_twiddled, second_products, z = inverse_steps(*zs)
+    else:
+        per_bin = np.repeat(np.asarray(shifts, dtype=np.int64), GROUP_BINS, axis=1)[:, None, :]
+        b_re, b_im = revised.restore(re, im, per_bin, phase_sign(hops))
+        zs = pack(b_re[0::2], b_im[0::2], b_re[1::2], b_im[1::2])
+        first_products, _, y, y_twiddled, second_products, z = revised.inverse_steps(*zs, revision)
     out_h = overlap_add(history[0], z[0])
     out_v = overlap_add(history[1], z[1])
     samples = np.empty((re.shape[0], re.shape[1] * HOP), dtype=np.int64)
