@@ -493,6 +493,239 @@ flagger tags differ from channel 0's.
      - 24 DP16KD
      - 44 DP16KD
 
+Revised bank arithmetic
+-----------------------
+
+Half of the design's logic is in the eight FFT engines, and most of that
+is carry chains in the two general kernel lanes of the first pass and in
+exact sums kept for one rounding bit. The revision below removes one
+general lane per engine and truncates the kernel and twiddle products.
+The RTL still implements the arithmetic of the two sections above, and
+every bank test compares against that. The reference model implements
+the revision in ``model/station_model/revised.py``. ``analyse`` and
+``synthesise`` take it as their ``revision`` argument and keep today's
+arithmetic without it. Its unit tests (``model/tests/test_bank_revision.py``)
+check every figure of this section.
+
+Split first pass
+~~~~~~~~~~~~~~~~
+
+With ``b = 2 b1 + b0`` the kernel constant splits exactly as
+``K16[b c] = W8^(b1 c) W16^(b0 c)``, so each radix-2 step of the radix-4
+step over ``b`` rotates only its second operand. The first pass of the
+FFT becomes, for each ``n2`` and with ``P`` the kernel product defined
+below:
+
+- ``A[b][c] = sum_a a[8 (4 a + b) + n2] (-j)^(a c)``, exact as before
+- ``W[b][c] = A[b][c]`` for ``b = 0, 1`` and ``W[b][c] = P(A[b][c], K16[2 c])``
+  for ``b = 2, 3`` (the W8 lane)
+- ``E[b0][c][d0] = W[b0][c] + (-1)^d0 W[2 + b0][c]`` (stage D)
+- ``G[c][d0] = P(E[1][c][d0], K16[c + 4 d0])`` (the general lane)
+- ``Y[n2][c + 4 (d0 + 2 d1)] = E[0][c][d0] + (-1)^d1 G[c][d0]`` (stage E)
+
+with ``b0, d0, d1 = 0, 1``. The IFFT uses the same steps with every
+constant conjugated and ``+j`` in the radix steps. It clips each
+component of ``E`` to ``sat(E, 131071)`` and of ``Y`` to
+``sat(Y, 65535)``. The twiddle and the second pass keep their steps,
+shifts and clips. The second-pass W8 products of the IFFT return from
+multiplier blocks to shift-add terms, with the same results.
+
+The IFFT rounds at 14 bits in every kernel product, like the FFT,
+because the ``b = 0`` operands no longer pass a product that could
+divide by ``2^5``. The restore takes that factor instead. Bin value
+``b`` becomes ``rnd(s b 2^(7 - r), 5)``, where ``s`` is the odd-hop sign,
+applied first. That is ``s b 2^(2 - r)`` exactly for ``r <= 2``.
+
+The clip ahead of the general lane must be 18 bits. The two operands of
+stage E equal ``(Y[k] + Y[k + 8]) / 2`` and, rotated, ``(Y[k] - Y[k + 8]) / 2``,
+so while ``Y`` is in range no component of ``E`` exceeds
+``sqrt(2) 65,535 = 92,680`` plus the rounding, and the clip never fires.
+A 16-bit clip does fire on such spectra. With ``r = 0`` and full-scale
+bins 30, 34, 46 and 50, which all land in ``n2 = 6``, today's IFFT gives
+a largest ``Y`` component of 60,518 without clipping, while a component
+of ``E[1]`` reaches 79,069. Clipped at 65,535 and then rotated by a
+non-right angle, it puts ``Y[6][1]`` 15.8 % off. The vector is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin
+     - Hr
+     - Hi
+     - Vr
+     - Vi
+   * - 30
+     - -2047
+     - -2047
+     - -2047
+     - 2047
+   * - 34
+     - 2047
+     - -2047
+     - 2047
+     - 2047
+   * - 46
+     - -2047
+     - -2047
+     - -2047
+     - 2047
+   * - 50
+     - -2047
+     - -2047
+     - 2047
+     - -2047
+
+The word widths of the split first pass follow. The bounds take every
+component of ``u`` or of a restored bin at full scale, and the largest
+values that the model reached are given beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Bound
+     - Largest in the model tests
+   * - FFT, ``E`` ahead of the general lane
+     - 16
+     - ``2 x 4 sqrt(2) 2,047`` plus rounding, 23,160
+     - 19,767 (random full-scale signs)
+   * - FFT, ``Y``
+     - 17
+     - ``16 sqrt(2) 2,047`` plus three roundings, 46,320
+     - \|Y\| = 46,318.3 (clipped quadrature)
+   * - IFFT, restored bin and ``Zs``
+     - 14 and 15
+     - 8,188 and 16,376 at ``r = 0``
+     - 8,188 and 16,376 (the vector above)
+   * - IFFT, ``A`` and W8 lane output
+     - 18
+     - 65,504 and ``sqrt(2) 65,504`` plus rounding, 92,637
+     - not recorded
+   * - IFFT, ``E`` (general lane operand)
+     - 18
+     - clip 131,071
+     - 79,069 unclipped (the vector above)
+   * - IFFT, ``G``
+     - 19
+     - ``sqrt(2) 131,071``, 185,363
+     - not recorded
+
+The first pass gains one kernel stage, the general lane between stages D
+and E, while the W8 lane takes the place of today's kernel stage. With
+the present three-cycle kernel multipliers the engine latency grows by
+three core cycles, plus one if the IFFT registers its clip of ``E``. The
+order of the engine outputs does not change, and the round-trip latency
+stays at 192 samples as long as the hop rings absorb the extra cycles,
+which the RTL must confirm.
+
+Truncated products
+~~~~~~~~~~~~~~~~~~
+
+Every kernel product ``P`` of both passes, forward and inverse, and every
+twiddle product sums its partial products only from three bits below
+its rounding point (bit 11 for the kernels, bit 13 for the twiddles),
+adds a bias constant and drops the three guard bits. The analysis and
+synthesis filter products keep their exact sums.
+
+Kernel product
+  ``P(x + jy, K16[q])`` first turns the data exactly by
+  ``(-j)^(q div 4)`` and then multiplies by ``K16[q mod 4]``, where ``q``
+  is the index of the constant in use (``(16 - q) mod 16`` for a
+  conjugated constant). ``K16[0]`` passes the data unchanged. For the
+  other three, each output part is a sum of signed terms
+  ``t 2^e v`` with ``v`` one of ``x``, ``y``, ``x + y`` or ``y - x``,
+  taken from the signed digits of the constants below. A term with
+  ``e < 11`` contributes ``t floor(v 2^(e - 11))``, an arithmetic right
+  shift by ``11 - e`` that is then added or subtracted, and a term with
+  ``e >= 11`` contributes ``t v 2^(e - 11)``. The part is
+  ``(sum + bias) >> 3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Signed digits
+   * - 15137
+     - ``2^14 - 2^10 - 2^8 + 2^5 + 2^0``
+   * - 6270
+     - ``2^13 - 2^11 + 2^7 - 2^1``
+   * - 11585
+     - ``2^14 - 2^12 - 2^10 + 2^8 + 2^6 + 2^0``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Real part
+     - Imaginary part
+     - Bias, real and imaginary
+   * - ``K16[1] = 15137 - 6270 j``
+     - ``15137 x + 6270 y``
+     - ``15137 y - 6270 x``
+     - 4 and 4
+   * - ``K16[2] = 11585 - 11585 j``
+     - ``11585 (x + y)``
+     - ``11585 (y - x)``
+     - 5 and 5
+   * - ``K16[3] = 6270 - 15137 j``
+     - ``6270 x + 15137 y``
+     - ``6270 y - 15137 x``
+     - 4 and 3
+
+Twiddle product
+  With the data ``a + jb`` and ``c + jd`` the parts of ``T[n2 k1]`` (of
+  ``T*`` in the IFFT), the products ``k1 = c (a + b)``, ``k2 = a (d - c)``
+  and ``k3 = b (c + d)`` are each taken as ``floor(k / 2^13)``. The real
+  part is ``(k1' - k3' + 4) >> 3`` and the imaginary part
+  ``(k1' + k2' + 4) >> 3``, where ``k'`` is the floored product.
+  ``T[0]`` and ``T[32]`` still return the data exactly.
+
+Each bias is 4 (half an output LSB in guard bits) plus the mean loss of
+the truncated terms, ``sum t (1 - 2^(e - c)) / 2`` over the terms below
+the cut ``c``, rounded down. That leaves a mean error within 1/16 LSB.
+The table gives the error of each product against the exact product, in
+output LSB, for data uniform over 16 bits (kernels) or 17 bits
+(twiddles). Exact rounding has a variance of 1/12 (0.083).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Mean error, real and imaginary
+     - Error variance
+     - Added variance
+     - Largest error
+   * - ``K16[1]``
+     - +0.028 and +0.021
+     - 0.090
+     - 0.006
+     - 0.78
+   * - ``K16[2]``
+     - +0.041 and +0.041
+     - 0.087
+     - 0.004
+     - 0.67
+   * - ``K16[3]``
+     - +0.028 and -0.021
+     - 0.090
+     - 0.006
+     - 0.78
+   * - Twiddle
+     - +0.060 and -0.060
+     - 0.082
+     - 0.001
+     - 0.625
+
+The added noise hardly shows at the bank output. For Gaussian noise of
+20 LSB RMS through the analysis and synthesis banks (``q = 1``, ``r = 0``,
+no bin zeroed), the model's error against exact arithmetic has a power
+of 0.175 LSB^2 with today's arithmetic, 0.174 with the split first pass
+alone and 0.176 with the whole revision. Against a full-scale sine that
+is a noise floor of -70.78 dB today and -70.75 dB revised. The part in
+30 to 80 MHz is 0.098 LSB^2 in all three. ``runs/bank-arithmetic.md``
+gives the run and the tone measurements.
+
 Envelope beamformer
 -------------------
 
