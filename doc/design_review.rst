@@ -222,3 +222,56 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        unequal shifts: every group's fitted gain equals the channel's
        mean within five standard errors and 3 %.
      - Passed (``make test-model``, ``make test-banks``).
+
+Bank-area revision
+------------------
+
+The revision of the bank arithmetic (``doc/spec.rst``, "Revised bank
+arithmetic") was read in the same way before its RTL was written. The
+reading confirmed the split ``K16[b c] = W8^(b1 c) W16^(b0 c)``, the
+forward widths (16 bits ahead of the general lane, ``|Y|`` within
+46,320) and the noise of the rounded restore and of the truncated
+products. The restore rule is row A3 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 28 22 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - A1
+     - IFFT with ``r = 0``, full-scale bins 30, 34, 46 and 50 in both
+       polarizations (all in ``n2 = 6``). Today's largest ``Y``
+       component is 60,518 and exact. With only the second operand
+       rotated, a component of that operand reaches 79,069. A clip at
+       65,535 ahead of the non-right-angle rotation puts ``Y[6][1]``
+       15.8 % off.
+     - Medium
+     - Clip ahead of the general rotation at 131,071 (18 bits). The two
+       operands equal ``(Y[k] + Y[k + 8]) / 2`` and, rotated,
+       ``(Y[k] - Y[k + 8]) / 2``, so while ``Y`` is in range no component
+       exceeds ``sqrt(2) 65,535 = 92,680`` and the clip never fires. The
+       general lane takes 18-bit operands.
+     - Model tests with this vector under both clips and with random
+       in-range vectors. Bank test with the same vectors, bit-exact
+       against the revised model and with no clip count, once the RTL
+       is revised.
+     - Model tests passed (``make test-model``). The RTL of the revision
+       is not written, so the bank test has not run.
+   * - A2
+     - Block RAMs: 202 in use plus 4 for capture is 206 of 208. Sharing
+       the tap ROMs frees 12, the shared twiddle tables need two 36-bit
+       reads a clock and so at least 4, and the 24 IFFT delay lines of
+       stages B, D and E cannot all move to block RAM.
+     - Low
+     - Only the 8 stage B lines move to block RAM. Stages D and E stay in
+       LUT RAM.
+     - Pack report of the complete design: DP16KD at or below 208 with
+       the capture FIFO.
+     - The pack of the shared banks shows 202 DP16KD without capture
+       (``runs/bank-sharing.md``). The capture FIFO is not built, so the
+       complete count has not been packed.

@@ -321,3 +321,21 @@ def test_round_trip_with_the_revised_arithmetic():
         assert rms < 0.5
     # the two arithmetics differ by rounding only
     assert np.sqrt(((errors["revised"] - errors["present"]) ** 2).mean()) < 0.5
+
+
+def test_rounded_restore():
+    rng = np.random.default_rng(23)
+    re = rng.integers(-FULL, FULL + 1, (8, 64))
+    im = rng.integers(-FULL, FULL + 1, (8, 64))
+    shifts = np.repeat(np.arange(8), 8)[None, :]
+    sign = np.where(rng.random(64) < 0.5, -1, 1)
+    out_re, out_im = revised.restore(re, im, shifts, sign)
+    for c in range(8):
+        for k in range(64):
+            r = int(shifts[0, k])
+            for value, out in ((re[c, k], out_re[c, k]), (im[c, k], out_im[c, k])):
+                v = int(sign[k] * value) * 2 ** (7 - r)
+                assert out == (v + 16) // 32
+                if r <= 2:
+                    assert out == int(sign[k] * value) * 2 ** (2 - r)
+    assert np.abs(out_re).max() <= 4 * FULL
