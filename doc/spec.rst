@@ -723,8 +723,10 @@ no bin zeroed), the model's error against exact arithmetic has a power
 of 0.175 LSB^2 with today's arithmetic, 0.174 with the split first pass
 alone and 0.176 with the whole revision. Against a full-scale sine that
 is a noise floor of -70.78 dB today and -70.75 dB revised. The part in
-30 to 80 MHz is 0.098 LSB^2 in all three. ``runs/bank-arithmetic.md``
-gives the run and the tone measurements.
+30 to 80 MHz is 0.098 LSB^2 in all three. Small signals do not have
+uniform low bits, so there the truncation errors follow the signal. On
+tones of 60 LSB the revision adds about 0.003 dB to the measured
+round-trip ripple. ``runs/bank-arithmetic.md`` gives the runs.
 
 Envelope beamformer
 -------------------
