@@ -71,12 +71,24 @@ module EHXPLLL #(
   realtime vco_period = 0.0;
   int      stable = 0;
   logic    running = 1'b0;
+  logic    lock_raw = 1'b0;
+  logic    reference_alive = 1'b0;
+
+  // Lock falls when no reference edge has come for two periods, as the part's lock detector
+  // does when its input clock stops. The first periods after the reference returns differ, so
+  // the count of equal periods restarts and the outputs wait for a new lock.
+  assign LOCK = lock_raw && reference_alive;
+
+  always begin
+    #(input_period > 0.0 ? input_period : 1000.0);
+    reference_alive = last_edge > 0.0 && $realtime - last_edge <= 2.0 * input_period;
+  end
 
   // measure the reference and declare lock after a run of equal periods
   always @(posedge CLKI or posedge RST)
     if (RST) begin
       stable = 0;
-      LOCK <= 1'b0;
+      lock_raw <= 1'b0;
     end else begin
       if (last_edge > 0.0) begin
         if (input_period > 0.0 && ($realtime - last_edge - input_period) < 1.0
@@ -88,7 +100,7 @@ module EHXPLLL #(
       end
       last_edge = $realtime;
       vco_period = input_period * CLKI_DIV / (CLKFB_DIV * CLKOP_DIV);
-      LOCK <= stable >= LOCK_CYCLES;
+      lock_raw <= stable >= LOCK_CYCLES;
     end
 
   // stop the outputs when the reference stops
