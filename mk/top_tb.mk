@@ -4,7 +4,7 @@ TOP_BUILD   := $(BUILD)/top
 TOP_RTL      = $(RTL_PKG) rtl/host/host_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard rtl/host/*.sv))) \
                $(RTL_WRAP) $(sort $(wildcard rtl/ecp5_models/*.sv)) $(sort $(wildcard rtl/shell/*.sv)) \
                $(RTL_CORE) rtl/top/station_top.sv
-TOP_TB      := tb/top/adc_model.sv tb/top/rgmii_phy.sv tb/top/tb_top.sv
+TOP_TB      := tb/top/adc_model.sv tb/top/rgmii_phy.sv tb/top/reset_hooks.sv tb/top/tb_top.sv
 TOP_JOBS    ?= 6
 TOP_CFLAGS  ?= -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0"
 TOP_VFLAGS   = --binary --timing -j $(TOP_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1fs -O2 $(TOP_CFLAGS)

@@ -14,9 +14,25 @@ module rgmii_phy #(
   // receive clock runs 50 ppm fast against the station's oscillator
   real rxc_half_ps = 4000.0 * (1.0 - 50.0e-6);
 
+  // RXC outage, off when negative. The clock stops low, and a frame under way is cut there.
+  real rxc_stop_ps   = -1.0;
+  real rxc_resume_ps = -1.0;
+  int  frames_cut    = 0;
+  bit  cut           = 1'b0;
+
   initial begin
     rxc = 1'b0;
-    forever #(rxc_half_ps) rxc = !rxc;
+    forever begin
+      #(rxc_half_ps);
+      if (!rxc && rxc_stop_ps >= 0.0 && $realtime >= rxc_stop_ps && $realtime < rxc_resume_ps) begin
+        cut    = rx_ctl;
+        rx_ctl = 1'b0;
+        rxd    = '0;
+        #(rxc_resume_ps - $realtime);
+      end else begin
+        rxc = !rxc;
+      end
+    end
   end
 
   // frames queued towards the station, preamble and SFD added here
@@ -45,6 +61,13 @@ module rgmii_phy #(
           rx_ctl = 1'b1;
           rxd    = value[3:0];
           @(posedge rxc);
+          // drop the rest of a frame cut by an RXC outage
+          if (cut) begin
+            for (int j = i + 1; j < length; j++) void'(tx_queue.pop_front());
+            frames_cut++;
+            cut = 1'b0;
+            break;
+          end
           #(rxc_half_ps / 2.0);
           rxd    = value[7:4];
           @(negedge rxc);

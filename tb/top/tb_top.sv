@@ -5,8 +5,10 @@ module tb_top;
   // board oscillators
   logic osc_125 = 1'b0, osc_100 = 1'b0;
 
-  always #4000 osc_125 = !osc_125;
-  always #5000 osc_100 = !osc_100;
+  always #4000 osc_125 = u_resets.osc_125_stopped() ? 1'b0 : !osc_125;
+  always #5000 osc_100 = u_resets.osc_100_stopped() ? 1'b0 : !osc_100;
+
+  reset_hooks u_resets ();
 
   // ADCs and PPS
   logic [15:0] adc0_lane, adc1_lane;
@@ -186,6 +188,18 @@ module tb_top;
           schedule_pps(slot, fraction, extra);
         end
         "now": ;
+        "outage": begin
+          void'($sscanf(line, "outage %s %f %f", path, fraction, extra));
+          u_resets.outage(path, fraction, extra);
+        end
+        "release_frame": begin
+          void'($sscanf(line, "release_frame %d %s", count, path));
+          u_resets.arm_release_frame(path, int'(count));
+        end
+        "counts": begin
+          void'($sscanf(line, "counts %s", path));
+          u_resets.write_counts(path);
+        end
         "quit": begin
           $fwrite(evt_fd, "done %0d %0d %0d %0d %0d %0d\n", longint'($realtime), u_adc0.slot, core_valid_cycles, core_windows, core_releases, first_cycle_requests);
           $fflush(evt_fd);

@@ -1,0 +1,148 @@
+// Reset hooks of the top-level testbench
+`timescale 1ps/1fs
+module reset_hooks;
+
+  // oscillator outages, off when negative
+  real osc_125_stop_ps = -1.0, osc_125_resume_ps = -1.0;
+  real osc_100_stop_ps = -1.0, osc_100_resume_ps = -1.0;
+
+  function automatic logic osc_125_stopped();
+    return osc_125_stop_ps >= 0.0 && $realtime >= osc_125_stop_ps && $realtime < osc_125_resume_ps;
+  endfunction
+
+  function automatic logic osc_100_stopped();
+    return osc_100_stop_ps >= 0.0 && $realtime >= osc_100_stop_ps && $realtime < osc_100_resume_ps;
+  endfunction
+
+  task automatic outage(input string name, input real stop_ps, input real resume_ps);
+    case (name)
+      "osc_125": begin osc_125_stop_ps = stop_ps; osc_125_resume_ps = resume_ps; end
+      "osc_100": begin osc_100_stop_ps = stop_ps; osc_100_resume_ps = resume_ps; end
+      "rxc":     begin tb_top.u_phy.rxc_stop_ps = stop_ps; tb_top.u_phy.rxc_resume_ps = resume_ps; end
+      default: $fatal(1, "reset_hooks: no outage of %s", name);
+    endcase
+  endtask
+
+  // Core register port. The bridge's synchronizers keep its own requests at least three core
+  // clocks away from a release, so a read of TRIGGERS is driven on the port itself for the first
+  // clock after each release. The core must acknowledge it within four clocks with the cleared
+  // count, and the bridge ignores the acknowledge because it has nothing pending.
+  logic   core_probe = 1'b0;
+  longint core_releases = 0, core_first_reads = 0, core_first_good = 0;
+  logic   core_rst_seen = 1'b0;
+
+  always @(posedge tb_top.u_dut.core_clk) core_rst_seen <= tb_top.u_dut.core_rst_n;
+
+  always @(posedge tb_top.u_dut.core_rst_n) begin
+    automatic logic answered = 1'b0;
+    automatic logic [31:0] data = '1;
+    core_releases++;
+    if (core_probe) begin
+      force tb_top.u_dut.core_reg_req  = 1'b1;
+      force tb_top.u_dut.core_reg_we   = 1'b0;
+      force tb_top.u_dut.core_reg_addr = 11'h100;
+      @(posedge tb_top.u_dut.core_clk);
+      if (tb_top.u_dut.core_rst_n && !core_rst_seen) core_first_reads++;
+      #1;
+      release tb_top.u_dut.core_reg_req;
+      release tb_top.u_dut.core_reg_we;
+      release tb_top.u_dut.core_reg_addr;
+      for (int k = 0; k < 4 && !answered; k++) begin
+        @(posedge tb_top.u_dut.core_clk);
+        if (tb_top.u_dut.core_reg_ack) begin
+          answered = 1'b1;
+          data     = tb_top.u_dut.core_reg_rdata;
+        end
+      end
+      if (answered && data == 32'd0) core_first_good++;
+      else $display("reset_hooks: first-cycle core read at %0t: %s, data 0x%08x", $realtime,
+                    answered ? "answered" : "not answered", data);
+    end
+  end
+
+  // Lane sides. Their port is the ADC interface, which sends without a handshake, so the
+  // access in the first lane clock is the ADC word on the pins; the bench counts the DCO edges
+  // inside that clock.
+  longint lane_releases [2] = '{0, 0}, lane_first_words [2] = '{0, 0};
+  longint dco_edges [2] = '{0, 0};
+
+  always @(tb_top.adc0_dco) dco_edges[0]++;
+  always @(tb_top.adc1_dco) dco_edges[1]++;
+
+  always @(posedge tb_top.u_dut.lane_left_rst_n) begin
+    automatic longint edges_then = dco_edges[0];
+    lane_releases[0]++;
+    @(posedge tb_top.u_dut.lane_left);
+    if (dco_edges[0] > edges_then && tb_top.u_dut.lane_left_rst_n) lane_first_words[0]++;
+    else $display("reset_hooks: lane_left release at %0t: %0d DCO edges, reset %b at the next lane clock",
+                  $realtime, dco_edges[0] - edges_then, tb_top.u_dut.lane_left_rst_n);
+  end
+
+  always @(posedge tb_top.u_dut.lane_right_rst_n) begin
+    automatic longint edges_then = dco_edges[1];
+    lane_releases[1]++;
+    @(posedge tb_top.u_dut.lane_right);
+    if (dco_edges[1] > edges_then && tb_top.u_dut.lane_right_rst_n) lane_first_words[1]++;
+    else $display("reset_hooks: lane_right release at %0t: %0d DCO edges, reset %b at the next lane clock",
+                  $realtime, dco_edges[1] - edges_then, tb_top.u_dut.lane_right_rst_n);
+  end
+
+  // Host and receive domains. A frame armed by the case is queued at the release of the
+  // receive reset, so that the PHY starts its preamble on the first RXC edge out of reset.
+  logic [7:0] release_frame [2048];
+  int         release_length = 0;
+  longint     host_releases = 0, rx_releases = 0, rx_first_frames = 0;
+
+  task automatic arm_release_frame(input string path, input int length);
+    $readmemh(path, release_frame, 0, length - 1);
+    release_length = length;
+  endtask
+
+  always @(posedge tb_top.u_dut.host_rst_n) host_releases++;
+
+  always @(posedge tb_top.u_dut.u_host.rx_rst_n) begin
+    rx_releases++;
+    if (release_length > 0) begin
+      tb_top.u_phy.queue_frame(release_frame, release_length);
+      release_length = 0;
+      @(posedge tb_top.rgmii_rxc);
+      if (tb_top.rgmii_rx_ctl && tb_top.u_dut.u_host.rx_rst_n) rx_first_frames++;
+      else $display("reset_hooks: armed frame missed the first RXC edge at %0t", $realtime);
+    end
+  end
+
+  // SDRAM domain: releases, and window reads held at the first SDRAM clock out of reset
+  longint sdram_releases = 0, sdram_first_reads = 0;
+
+  always @(posedge tb_top.u_dut.sdram_rst_n) begin
+    sdram_releases++;
+    @(posedge tb_top.u_dut.sdram_clk_core);
+    if (tb_top.u_dut.sdram_rd_req && tb_top.u_dut.sdram_rst_n) sdram_first_reads++;
+  end
+
+  // host writes waiting on the register bus while the replay after a core reset runs
+  longint replay_writes = 0;
+  logic   replay_meet_seen = 1'b0;
+
+  always @(posedge tb_top.u_dut.host_clk) begin
+    automatic logic meet = tb_top.u_dut.u_host.registers.pending && tb_top.u_dut.u_host.registers.pending_we
+                           && tb_top.u_dut.u_host.registers.replay_pending;
+    if (meet && !replay_meet_seen) replay_writes++;
+    replay_meet_seen <= meet;
+  end
+
+  task automatic write_counts(input string path);
+    automatic int fd = $fopen(path, "w");
+    $fwrite(fd, "core %0d %0d %0d\n", core_releases, core_first_reads, core_first_good);
+    $fwrite(fd, "lane_left %0d %0d\n", lane_releases[0], lane_first_words[0]);
+    $fwrite(fd, "lane_right %0d %0d\n", lane_releases[1], lane_first_words[1]);
+    $fwrite(fd, "host %0d\n", host_releases);
+    $fwrite(fd, "rgmii_rx %0d %0d %0d\n", rx_releases, rx_first_frames, tb_top.u_phy.frames_cut);
+    $fwrite(fd, "sdram %0d %0d\n", sdram_releases, sdram_first_reads);
+    $fwrite(fd, "replay %0d\n", replay_writes);
+    $fclose(fd);
+  endtask
+
+  initial core_probe = $test$plusargs("core_probe");
+
+endmodule
