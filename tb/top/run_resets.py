@@ -1,0 +1,715 @@
+#!/usr/bin/env python3
+# Top-level reset cases: each clock domain reset alone, idle and in mid-traffic
+
+import argparse
+import os
+import sys
+import time
+import traceback
+from concurrent.futures import ThreadPoolExecutor
+
+from station_model import packets, protocol
+from cosim import SimulationError
+from host import HOST, STATION, CheckError
+from scenario import WINDOW, Expectation
+import top_checks as checks
+from top_checks import CONTROL, STATUS, core_address
+from run_top import BASE_SETTINGS, FIRST_PPS_SLOT, PULSE_OFFSET, Case, planned_zero, run_events, \
+    threshold_between
+
+CORE_RESET, RETRAIN_LEFT, RETRAIN_RIGHT = 0x2, 0x4, 0x8
+TRIGGERS = core_address(0x100)
+THRESHOLDS = core_address(0x088)
+SCRATCH, RECOVERY_COUNT, EVENTS_SENT = 0x0020, 0x0024, 0x0304
+CAPTURE_CONTROL, CAPTURE_STATUS, CAPTURE_POINTER = 0x0400, 0x0408, 0x040C
+SDRAM_READY, SDRAM_RESET_STOP, CAPTURE_BUSY = 0x20, 0x10, 0x01
+# 16 slots of 12,288 samples between armings leave room for a reset and its recovery
+ARM_SPACING = 3 * WINDOW * 16
+# a taken window is processed for 68.3 us, so one started later than this before a reset met it
+WINDOW_PS = 3 * WINDOW / 180.0 * 1e6
+PLANT = None
+
+
+class ResetCase(Case):
+    """A case with the reset hooks on and its own armings planned ahead."""
+
+    def __init__(self, name, args, seed, arms=3, plusargs=()):
+        super().__init__(name, args, ["+core_probe", *plusargs], seed=seed)
+        first = FIRST_PPS_SLOT // 3
+        self.slots = [3 * (first + k * ARM_SPACING) + 1 for k in range(arms)]
+        self.zeros = [planned_zero(slot)[0] for slot in self.slots]
+        self.arming = 0
+        self.refused = 0
+
+    def plan(self, pulse=True):
+        settings = dict(BASE_SETTINGS)
+        if pulse:
+            for zero in self.zeros:
+                self.stimulus.add_pulse(zero + 3 * WINDOW + PULSE_OFFSET)
+            self.expect = Expectation(self.stimulus, settings)
+            self.expect.zero = (self.zeros[0], self.zeros[0])
+            threshold_between(self, [3 * WINDOW], [6 * WINDOW], settings)
+        return settings
+
+    def counts(self):
+        """Release and first-cycle counts of every domain, from the bench."""
+        path = os.path.join(self.work, "counts.txt")
+        if os.path.exists(path):
+            os.unlink(path)
+        self.sim.command(f"counts {path}")
+        if not os.path.exists(path):
+            raise CheckError("the bench wrote no reset counts")
+        found = {}
+        for line in open(path):
+            name, *values = line.split()
+            found[name] = [int(value) for value in values]
+        return found
+
+    def outage(self, name, stop_us, resume_us):
+        self.sim.command(f"outage {name} {stop_us * 1e6:.0f} {resume_us * 1e6:.0f}")
+
+    def release_frame(self, frame):
+        path = os.path.join(self.work, "release.hex")
+        with open(path, "w") as handle:
+            handle.write("\n".join(f"{byte:02x}" for byte in frame) + "\n")
+        self.sim.command(f"release_frame {len(frame)} {path}")
+
+
+def expect_equal(case, what, got, want):
+    """Record a differing value and go on, so that the later checks of the case still report."""
+    if PLANT == what:
+        want = want + 1 if isinstance(want, int) else want
+    if got != want:
+        case.failures.append(f"{what}: {got}, expected {want}")
+        case.log(f"FAIL {case.failures[-1]}")
+
+
+def check_first_cycle(case, domain, minimum=1):
+    """Every release of the domain met an access in its first cycle, and at least one happened.
+
+    A miss is recorded and the case goes on, so that its later checks still report."""
+    counts = case.counts()
+    releases, accesses = counts[domain][0], counts[domain][1]
+    case.log(f"{domain}: {releases} releases, {accesses} accesses in the first cycle after them"
+             + (f", {counts[domain][2]} answered as specified" if domain == "core" else ""))
+    if PLANT == "first cycle":
+        accesses -= 1
+    problems = []
+    if releases < minimum:
+        problems.append(f"{domain} released {releases} times, at least {minimum} expected")
+    if accesses != releases:
+        problems.append(f"{domain}: {accesses} first-cycle accesses for {releases} releases")
+    if domain == "core" and counts["core"][2] != releases:
+        problems.append(f"core: {counts['core'][2]} of {releases} first-cycle reads of TRIGGERS "
+                        f"acknowledged within four clocks with 0")
+    for problem in problems:
+        if problem not in case.failures:
+            case.failures.append(problem)
+            case.log(f"FAIL {problem}")
+    return counts
+
+
+def boot_with_frame(case, settings):
+    """Start with an ARP request armed for the power-up receive release, then boot and arm."""
+    case.start(settings)
+    arp = packets.arp_request(HOST.mac, HOST.ip, STATION.ip)
+    expected = case.host.reference.receive(arp)
+    case.release_frame(arp)
+    case.sim.run_us(20)
+    replies = case.host.sort(case.sim.take_frames())
+    if len(replies) != 1 or replies[0][1] != expected[0]:
+        raise CheckError(f"{len(replies)} replies to the ARP request sent on the first RXC edge after "
+                         f"power-up, one ARP reply expected")
+    checks.boot(case)
+    checks.write_settings(case, settings)
+
+
+def arm_next(case):
+    placement = checks.arm(case, case.slots[case.arming])
+    if placement.left_zero != case.zeros[case.arming]:
+        raise CheckError(f"arming {case.arming} placed sample zero at {placement.left_zero}, "
+                         f"planned {case.zeros[case.arming]}")
+    case.arming += 1
+    return placement
+
+
+def events_and_idle(case):
+    before = len(case.expect.records)
+    run_events(case, [3 * WINDOW, 6 * WINDOW])
+    if len(case.expect.records) == before:
+        raise CheckError(f"no event from arming {case.arming - 1}")
+
+
+def after_core_reset(case, reset_ps):
+    """Wait for the station to run again, fix the model up to the reset and arm again."""
+    case.host.poll(STATUS, 0x0F, 0x0F, 2000.0, step_us=20)
+    left, right = case.host.read(0x0280, 2)
+    case.host.write(checks.PPS_DELAY, (left & 0x7F) | ((right & 0x7F) << 8))
+
+    # windows finished before the reset count, the one it cut is lost
+    checks.feed_windows(case, until_ps=reset_ps - WINDOW_PS)
+    log = case.sim.window_log
+    while case.fed < len(log) and log[case.fed][1] <= reset_ps:
+        case.fed += 1
+    case.expect.core_reset()
+    case.last_tag = None
+    checks.feed_windows(case)
+    del case.arm_times[len(case.expect.zeros):]
+    arm_next(case)
+    events_and_idle(case)
+
+
+def retrying(case, request, accept=frozenset({protocol.NOT_READY}), limit_us=3000.0):
+    """Send one request, and again unchanged after each refusal, until it is executed.
+
+    Returns the number of refusals. The model executes it on the first send, so the
+    retries are duplicates for the model and answered from its cache, which holds the
+    same bytes as the station's answer when it finally executes the request."""
+    refused = 0
+    deadline = case.sim.time_us + limit_us
+    while True:
+        response = case.host.transact(request, accept=set(accept),
+                                      live_data=request.opcode == protocol.READ)
+        if response is not None and response.status == protocol.OK:
+            return refused
+        refused += 1
+        if case.sim.time_us > deadline:
+            raise CheckError(f"{case.host.describe(request)} refused for {limit_us:.0f} us")
+        case.host.idle(2)
+
+
+def burst_request(case, address, words):
+    host = case.host
+    return protocol.Request(protocol.WRITE, len(words) - 1, host.session, host.next_sequence(), address,
+                            list(words))
+
+
+def core_traffic_until(case, done, limit_us=3000.0):
+    """Bursts of core threshold writes and TRIGGERS reads until done() holds.
+
+    Each request is retried unchanged until executed, so none is lost, and the
+    protocol executes none twice. Returns refusals and requests."""
+    thresholds = [case.expect.core_settings[0x088 + b] for b in range(8)]
+    refused = requests = 0
+    deadline = case.sim.time_us + limit_us
+    while not done():
+        refused += retrying(case, burst_request(case, THRESHOLDS, thresholds))
+        read = protocol.Request(protocol.READ, 0, case.host.session, case.host.next_sequence(), TRIGGERS)
+        refused += retrying(case, read)
+        requests += 2
+        if case.sim.time_us > deadline:
+            raise CheckError(f"traffic ran {limit_us:.0f} us without the awaited state")
+    return refused, requests
+
+
+def wait_readout(case, timeout_us=1500.0):
+    """Idle until an event is partly sent: its fourth datagram has left and its last has not."""
+    deadline = case.sim.time_us + timeout_us
+    while case.sim.time_us < deadline:
+        case.host.idle(4)
+        checks.feed_windows(case)
+        if 4 <= len(case.host.events) % 17 <= 12:
+            return len(case.host.events)
+    raise CheckError(f"no event readout under way within {timeout_us:.0f} us")
+
+
+def check_model_events(case):
+    checks.feed_windows(case)
+    want = len(case.expect.records)
+    checks.wait_events(case, want, 260.0 * want + 200)
+    count = checks.check_events(case)
+    case.log(f"{count} events, each once and equal to the model")
+    return count
+
+
+# core: reset while idle, with the first-cycle read at every release
+def case_core_idle(args):
+    case = ResetCase("core-idle", args, seed=71)
+    settings = case.plan()
+    try:
+        boot_with_frame(case, settings)
+        arm_next(case)
+        events_and_idle(case)
+        for _ in range(2):
+            case.host.idle(30)
+            case.host.write(CONTROL, CORE_RESET)
+            reset_ps = case.sim.time_ps
+            case.log(f"core reset at {reset_ps / 1e6:.1f} us with no request or event under way")
+            case.host.idle(20)
+            counts = check_first_cycle(case, "core", minimum=2)
+            after_core_reset(case, reset_ps)
+        counts = check_first_cycle(case, "core", minimum=3)
+        expect_equal(case, "core releases", counts["core"][0], 3)
+        check_model_events(case)
+        return case
+    finally:
+        case.close()
+
+
+# core: the reset meets a stream of threshold writes, which then land during the replay
+def case_core_burst(args):
+    case = ResetCase("core-burst", args, seed=72)
+    settings = case.plan()
+    thresholds = [settings[0x088 + b] for b in range(8)]
+    start = dict(settings)
+    start.update({0x088 + b: 0xFFFF for b in range(8)})
+    try:
+        boot_with_frame(case, start)
+        case.expect = Expectation(case.stimulus, settings)
+        host = case.host
+
+        # Queue the core reset and a threshold burst back to back, so that the burst reaches
+        # the bridge while the core is in reset or its settings are being replayed.
+        met = []
+        for attempt in range(4):
+            control = protocol.Request(protocol.WRITE, 0, host.session, host.next_sequence(), CONTROL,
+                                       [CORE_RESET])
+            burst = burst_request(case, THRESHOLDS, thresholds)
+            expected = [host.reference.receive(host.request_frame(r)) for r in (control, burst)]
+            host.sim.send(host.request_frame(control))
+            host.sim.send(host.request_frame(burst))
+            reset_ps = case.sim.time_ps
+            replies = []
+            deadline = case.sim.time_us + 300
+            while len(replies) < 2 and case.sim.time_us < deadline:
+                case.sim.wait_frames(1, 20)
+                replies += host.sort(case.sim.take_frames())
+            if len(replies) != 2:
+                raise CheckError(f"{len(replies)} replies to the core reset and the burst behind it")
+            if replies[0][1] != expected[0][0]:
+                raise CheckError("reply to the core reset differs from the model")
+            answer = protocol.parse_response(replies[1][2].udp["payload"])
+            if answer.status == protocol.NOT_READY:
+                met.append("refused")
+                retrying(case, burst)
+            elif replies[1][1] == expected[1][0]:
+                met.append("executed")
+            else:
+                raise CheckError(f"burst behind the core reset answered {host.describe_response(answer)}")
+            counts = case.counts()
+            case.log(f"core reset {attempt + 1} at {reset_ps / 1e6:.1f} us: burst {met[-1]}, "
+                     f"{counts['replay'][0] if 'replay' in counts else 0} host writes met the replay")
+            host.poll(STATUS, 0x0F, 0x0F, 2000.0, step_us=20)
+        counts = case.counts()
+        during = counts["replay"][0]
+        if PLANT == "replay":
+            during = 0
+        if during == 0 and "refused" not in met:
+            raise CheckError("no burst met the core reset or the replay after it, so the case proves nothing")
+        expect_equal(case, "master copies of THRESHOLD", host.read(THRESHOLDS, 8), thresholds)
+
+        # the core must hold the host's thresholds: its events match the model's
+        left, right = host.read(0x0280, 2)
+        host.write(checks.PPS_DELAY, (left & 0x7F) | ((right & 0x7F) << 8))
+        case.fed = len(case.sim.window_log)
+        case.arming = 1
+        arm_next(case)
+        events_and_idle(case)
+        check_first_cycle(case, "core", minimum=5)
+        check_model_events(case)
+        return case
+    finally:
+        case.close()
+
+
+# core: the reset meets an event readout; the frozen event is sent whole and once
+def case_core_readout(args):
+    case = ResetCase("core-readout", args, seed=73)
+    settings = case.plan()
+    try:
+        boot_with_frame(case, settings)
+        arm_next(case)
+        sent = wait_readout(case)
+        case.host.write(CONTROL, CORE_RESET)
+        reset_ps = case.sim.time_ps
+        case.log(f"core reset at {reset_ps / 1e6:.1f} us with datagram {sent % 17} of event {sent // 17} sent")
+        after_core_reset(case, reset_ps)
+        check_first_cycle(case, "core", minimum=2)
+        check_model_events(case)
+        expect_equal(case, "EVENTS_SENT", case.host.read1(EVENTS_SENT), len(case.expect.records))
+        return case
+    finally:
+        case.close()
+
+
+# lanes: retrain one side while idle; the core is held and released with it
+def case_lane_idle(args, side):
+    name = ("lane_left", "lane_right")[side]
+    case = ResetCase(f"{name.replace('_', '-')}-idle", args, seed=74 + side)
+    settings = case.plan()
+    try:
+        boot_with_frame(case, settings)
+        arm_next(case)
+        events_and_idle(case)
+        lost = case.host.read(0x0298, 2)
+        case.host.write(CONTROL, (RETRAIN_LEFT, RETRAIN_RIGHT)[side])
+        reset_ps = case.sim.time_ps
+        case.log(f"{name} retrain at {reset_ps / 1e6:.1f} us")
+        after_core_reset(case, reset_ps)
+        counts = check_first_cycle(case, name, minimum=2)
+
+        # LOCK_LOSS counts the falling lock of the retrained side once; a right retrain
+        # leaves the left side alone, while a left one may take both
+        lost[side] += 1
+        expect_equal(case, "LOCK_LOSS", case.host.read(0x0298, 2)[side], lost[side])
+        if side == 1:
+            expect_equal(case, "lane_left releases", counts["lane_left"][0], 1)
+        check_model_events(case)
+        return case
+    finally:
+        case.close()
+
+
+# lanes: retrain one side while the host streams core requests, which meet the held core
+def case_lane_burst(args, side):
+    name = ("lane_left", "lane_right")[side]
+    case = ResetCase(f"{name.replace('_', '-')}-burst", args, seed=76 + side)
+    settings = case.plan()
+    try:
+        boot_with_frame(case, settings)
+        arm_next(case)
+        events_and_idle(case)
+        releases = case.counts()[name][0]
+        case.host.write(CONTROL, (RETRAIN_LEFT, RETRAIN_RIGHT)[side])
+        reset_ps = case.sim.time_ps
+        refused, requests = core_traffic_until(case, lambda: case.counts()[name][0] > releases
+                                               and case.host.read1(STATUS) & 0x0F == 0x0F)
+        case.log(f"{requests} requests during the {name} retrain, {refused} refusals, each retried until executed")
+        if PLANT == "refused":
+            refused = 0
+        if refused == 0:
+            raise CheckError("no request met the held core, so the case proves nothing")
+        after_core_reset(case, reset_ps)
+        check_first_cycle(case, name, minimum=2)
+        check_model_events(case)
+        return case
+    finally:
+        case.close()
+
+
+# lanes: retrain one side during an event readout
+def case_lane_readout(args, side):
+    name = ("lane_left", "lane_right")[side]
+    case = ResetCase(f"{name.replace('_', '-')}-readout", args, seed=78 + side)
+    settings = case.plan()
+    try:
+        boot_with_frame(case, settings)
+        arm_next(case)
+        sent = wait_readout(case)
+        case.host.write(CONTROL, (RETRAIN_LEFT, RETRAIN_RIGHT)[side])
+        reset_ps = case.sim.time_ps
+        case.log(f"{name} retrain at {reset_ps / 1e6:.1f} us with datagram {sent % 17} of event {sent // 17} sent")
+        after_core_reset(case, reset_ps)
+        check_first_cycle(case, name, minimum=2)
+        check_model_events(case)
+        return case
+    finally:
+        case.close()
+
+
+def reopen_after_host_reset(case, session):
+    """The session died with the host reset: a fresh model, an open on the first RXC edge."""
+    host = case.host
+    host.reference = protocol.HostPort()
+    host.session, host.sequence = session, 0
+    request = protocol.Request(protocol.OPEN, 0, session, 0, 0)
+    frame = host.request_frame(request)
+    expected = host.reference.receive(frame)
+    case.release_frame(frame)
+    return expected
+
+
+# host: the oscillator stops under a request; the receive release takes an open
+def case_host_burst(args):
+    case = ResetCase("host-burst", args, seed=81)
+    settings = case.plan(pulse=False)
+    try:
+        boot_with_frame(case, settings)
+        host = case.host
+        for k in range(6):
+            host.write(SCRATCH, 0x5A5A0000 + k)
+
+        # stop the oscillator while the next request is still arriving, before any reply can start
+        request = protocol.Request(protocol.WRITE, 0, host.session, host.next_sequence(), SCRATCH, [0xCAFE])
+        host.sim.send(host.request_frame(request))
+        stop_us = case.sim.time_us + 0.3
+        case.outage("osc_125", stop_us, stop_us + 100.0)
+        expected = reopen_after_host_reset(case, case.session + 0x100)
+        case.sim.run_us(160)
+
+        # the open placed on the first RXC edge after the receive release is answered once,
+        # and the request that met the reset is not
+        replies = host.sort(case.sim.take_frames())
+        if PLANT == "SCRATCH":
+            replies = replies * 2
+        if len(replies) != 1 or replies[0][1] != expected[0]:
+            raise CheckError(f"{len(replies)} replies after the host reset, one to the open sent on the "
+                             f"first RXC edge expected")
+        counts = check_first_cycle(case, "rgmii_rx", minimum=2)
+        expect_equal(case, "host releases", counts["host"][0], 2)
+
+        # registers are back at their reset values, and the retry in the new session runs once
+        expect_equal(case, "SCRATCH after the host reset", host.read1(SCRATCH), 0)
+        host.write(SCRATCH, 0xCAFE)
+        expect_equal(case, "SCRATCH", host.read1(SCRATCH), 0xCAFE)
+        status = host.poll(STATUS, 0x0F, 0x0F, 3000.0, step_us=50.0)
+        case.log(f"station up again at {case.sim.time_us:.0f} us, STATUS 0x{status:02x}")
+        check_first_cycle(case, "core", minimum=2)
+        return case
+    finally:
+        case.close()
+
+
+# rgmii_rx: RXC stops in the middle of a request; the cut request is lost and its retry runs once
+def case_rx_cut(args):
+    case = ResetCase("rgmii-rx-cut", args, seed=82)
+    settings = case.plan(pulse=False)
+    try:
+        boot_with_frame(case, settings)
+        host = case.host
+        host.write(SCRATCH, 7)
+        words = [1 + k % 8 + ((k % 5) << 4) for k in range(64)]
+        request = protocol.Request(protocol.WRITE, 63, host.session, host.next_sequence(),
+                                   core_address(0x000), words)
+        frame = host.request_frame(request)
+        expected = host.reference.receive(frame)
+
+        # stop RXC about a third of the way into the 330-byte frame
+        start_us = case.sim.time_us
+        host.sim.send(frame)
+        case.outage("rxc", start_us + 1.0, start_us + 6.0)
+        host.sim.run_us(30)
+        replies = host.sort(host.sim.take_frames())
+        cut = case.counts()["rgmii_rx"][2]
+        if PLANT == "cut":
+            replies = [None]
+        if cut != 1:
+            raise CheckError(f"{cut} frames cut by the RXC outage, one expected")
+        if replies:
+            raise CheckError("the request cut by the RXC outage was answered")
+
+        # the retry of the same request is executed once
+        response = host.transact(request)
+        if host.sim.take_frames():
+            raise CheckError("a second reply to the retry")
+        expect_equal(case, "retry answer", response.to_bytes(), protocol.parse_response(
+            packets.parse_frame(expected[0]).udp["payload"]).to_bytes())
+        expect_equal(case, "settings written by the retry", host.read(core_address(0x000), 64), words)
+        host.write(SCRATCH, 8)
+        expect_equal(case, "SCRATCH", host.read1(SCRATCH), 8)
+        case.log("the cut request was lost whole and its retry executed once")
+        return case
+    finally:
+        case.close()
+
+
+def sdram_ready(case, timeout_us=600.0):
+    status = case.host.poll(CAPTURE_STATUS, SDRAM_READY, SDRAM_READY, timeout_us, step_us=20.0)
+    return status
+
+
+def sdram_outage(case, length_us=30.0):
+    stop_us = case.sim.time_us + 5
+    case.outage("osc_100", stop_us, stop_us + length_us)
+    return stop_us, stop_us + length_us
+
+
+def window_reads_until_ready(case, limit_us=800.0):
+    """Back-to-back SDRAM window reads: refused while the domain is down, then answered."""
+    refused = 0
+    deadline = case.sim.time_us + limit_us
+    while case.sim.time_us < deadline:
+        response = case.host.read(protocol.SDRAM_BASE, 1, accept={protocol.NOT_READY})
+        if isinstance(response, list):
+            if refused:
+                return refused
+        else:
+            refused += 1
+    raise CheckError(f"SDRAM window still refused {limit_us:.0f} us after the outage")
+
+
+def other_domains_untouched(case, before):
+    after = [case.host.read1(STATUS) & 0x4F, case.host.read1(RECOVERY_COUNT), case.host.read(0x0298, 2)]
+    expect_equal(case, "STATUS, RECOVERY_COUNT and LOCK_LOSS across the SDRAM reset", after, before)
+
+
+# sdram: reset while idle, with window reads around the release
+def case_sdram_idle(args):
+    case = ResetCase("sdram-idle", args, seed=83)
+    settings = case.plan(pulse=False)
+    try:
+        boot_with_frame(case, settings)
+        sdram_ready(case)
+        before = [case.host.read1(STATUS) & 0x4F, case.host.read1(RECOVERY_COUNT), case.host.read(0x0298, 2)]
+        sdram_outage(case)
+        refused = window_reads_until_ready(case)
+        case.log(f"{refused} window reads refused around the SDRAM reset")
+        check_first_cycle(case, "sdram", minimum=2)
+        status = case.host.read1(CAPTURE_STATUS)
+        if status & (SDRAM_READY | CAPTURE_BUSY) != SDRAM_READY:
+            raise CheckError(f"CAPTURE_STATUS 0x{status:02x} after the SDRAM came back")
+        other_domains_untouched(case, before)
+        return case
+    finally:
+        case.close()
+
+
+# sdram: reset during a trace capture stops it, flags it and leaves the other domains alone
+def case_sdram_capture(args):
+    case = ResetCase("sdram-capture", args, seed=84)
+    settings = case.plan()
+    try:
+        boot_with_frame(case, settings)
+        sdram_ready(case)
+        arm_next(case)
+        case.host.write(CAPTURE_CONTROL, 0x1)
+        case.host.idle(20)
+        if not case.host.read1(CAPTURE_STATUS) & CAPTURE_BUSY:
+            raise CheckError("capture not running after CAPTURE_CONTROL bit 0 was set")
+        before = [case.host.read1(STATUS) & 0x4F, case.host.read1(RECOVERY_COUNT), case.host.read(0x0298, 2)]
+        stop_us, resume_us = sdram_outage(case)
+        case.host.idle(resume_us - case.sim.time_us + 5)
+        control, status = case.host.read1(CAPTURE_CONTROL), case.host.read1(CAPTURE_STATUS)
+        case.log(f"after the SDRAM reset CAPTURE_CONTROL 0x{control:x}, CAPTURE_STATUS 0x{status:02x}")
+        expect_equal(case, "CAPTURE_CONTROL bit 0", control & 1, 0)
+        expect_equal(case, "CAPTURE_STATUS bits 4 and 0", status & (SDRAM_RESET_STOP | CAPTURE_BUSY),
+                     SDRAM_RESET_STOP)
+        sdram_ready(case)
+
+        # a new capture starts at word 0 and runs
+        case.host.write(CAPTURE_CONTROL, 0x1)
+        case.host.idle(20)
+        pointer = case.host.read1(CAPTURE_POINTER)
+        if pointer == 0:
+            raise CheckError("CAPTURE_POINTER stays 0 in the capture after the SDRAM reset")
+        other_domains_untouched(case, before)
+        events_and_idle(case)
+        check_model_events(case)
+        return case
+    finally:
+        case.close()
+
+
+# sdram: reset while the host reads the SDRAM window in bursts
+def case_sdram_readout(args):
+    case = ResetCase("sdram-readout", args, seed=85)
+    settings = case.plan(pulse=False)
+    try:
+        boot_with_frame(case, settings)
+        sdram_ready(case)
+        case.host.write(CAPTURE_CONTROL, 0x1)
+        case.host.idle(30)
+        case.host.write(CAPTURE_CONTROL, 0x0)
+        case.host.poll(CAPTURE_STATUS, CAPTURE_BUSY, 0, 200.0, step_us=5.0)
+        stop_us, resume_us = sdram_outage(case)
+        refused = answered = 0
+        address = protocol.SDRAM_BASE
+        while case.sim.time_us < resume_us + 400:
+            response = case.host.read(address, 256, accept={protocol.NOT_READY})
+            if isinstance(response, list):
+                answered += 1
+                if refused:
+                    break
+            else:
+                refused += 1
+            address += 4 * 256
+        case.log(f"{answered} window bursts answered, {refused} refused around the SDRAM reset")
+        if refused == 0:
+            raise CheckError("no window burst met the SDRAM reset")
+        check_first_cycle(case, "sdram", minimum=2)
+        return case
+    finally:
+        case.close()
+
+
+# core: reset during a trace capture; the capture keeps running and is not flagged
+def case_core_capture(args):
+    case = ResetCase("core-capture", args, seed=86)
+    settings = case.plan()
+    try:
+        boot_with_frame(case, settings)
+        sdram_ready(case)
+        arm_next(case)
+        case.host.write(CAPTURE_CONTROL, 0x1)
+        case.host.idle(20)
+        case.host.write(CONTROL, CORE_RESET)
+        reset_ps = case.sim.time_ps
+        pointer = case.host.read1(CAPTURE_POINTER)
+        case.host.idle(20)
+        status = case.host.read1(CAPTURE_STATUS)
+        if status & (CAPTURE_BUSY | SDRAM_RESET_STOP) != CAPTURE_BUSY:
+            raise CheckError(f"CAPTURE_STATUS 0x{status:02x} after a core reset, capture running expected")
+        if case.host.read1(CAPTURE_POINTER) == pointer:
+            raise CheckError("CAPTURE_POINTER stopped at the core reset")
+        after_core_reset(case, reset_ps)
+        check_first_cycle(case, "core", minimum=2)
+        return case
+    finally:
+        case.close()
+
+
+def cases(args):
+    short = [("core reset idle, read in the first cycle", lambda: case_core_idle(args)),
+             ("core reset under a register burst", lambda: case_core_burst(args)),
+             ("lane_left retrain idle, first lane cycle", lambda: case_lane_idle(args, 0)),
+             ("lane_left retrain during an event readout", lambda: case_lane_readout(args, 0)),
+             ("lane_right retrain idle, first lane cycle", lambda: case_lane_idle(args, 1)),
+             ("lane_right retrain under a register burst", lambda: case_lane_burst(args, 1)),
+             ("host reset under a register burst, open in the first RXC cycle", lambda: case_host_burst(args)),
+             ("rgmii_rx clock stop in a request", lambda: case_rx_cut(args)),
+             ("sdram reset idle, window reads at the release", lambda: case_sdram_idle(args)),
+             ("sdram reset during a trace capture", lambda: case_sdram_capture(args))]
+    full = [("core reset during an event readout", lambda: case_core_readout(args)),
+            ("core reset during a trace capture", lambda: case_core_capture(args)),
+            ("lane_left retrain under a register burst", lambda: case_lane_burst(args, 0)),
+            ("lane_right retrain during an event readout", lambda: case_lane_readout(args, 1)),
+            ("sdram reset during a window readout", lambda: case_sdram_readout(args))]
+    listed = short + (full if args.full else [])
+    if args.only:
+        listed = [(name, run) for name, run in listed if any(key in name for key in args.only)]
+    return listed
+
+
+def run_one(name, run):
+    started = time.time()
+    try:
+        case = run()
+        if case.failures:
+            raise CheckError(f"{len(case.failures)} failed checks, first: {case.failures[0]}")
+        print(f"PASS {name} ({time.time() - started:.0f} s)", flush=True)
+        return True
+    except (CheckError, SimulationError) as error:
+        print(f"FAIL {name}: {error} ({time.time() - started:.0f} s)", flush=True)
+    except Exception:
+        print(f"FAIL {name}: testbench error\n{traceback.format_exc()}", flush=True)
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--binary", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--full", action="store_true")
+    parser.add_argument("--only", nargs="*")
+    parser.add_argument("--known", default="tb/top/known_reset_failures.txt")
+    parser.add_argument("--plant", choices=("first cycle", "replay", "refused", "cut", "core releases",
+                                            "EVENTS_SENT", "SCRATCH"),
+                        help="spoil one check to show that it fails")
+    args = parser.parse_args()
+    if not os.access(args.binary, os.X_OK):
+        print(f"FAIL simulation binary {args.binary} missing\n0 passed, 1 failed")
+        return 1
+    global PLANT
+    PLANT = args.plant
+    listed = cases(args)
+    started = time.time()
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda item: run_one(*item), listed))
+    outcomes = [(name, ok) for (name, _), ok in zip(listed, results)]
+    return checks.summarize(outcomes, args.known, "test-resets", time.time() - started,
+                            honour_list=not args.plant)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
