@@ -460,6 +460,133 @@ def case_host_burst(args):
         case.close()
 
 
+def frames_after_outage(case):
+    """Frames taken after a host reset: event datagrams, replies and at most one cut frame."""
+    good, cut = [], 0
+    for at, frame in case.sim.take_frames():
+        try:
+            packets.parse_frame(frame)
+            good.append((at, frame))
+        except packets.FrameError:
+            cut += 1
+    if cut > 1:
+        raise CheckError(f"{cut} broken frames around the host reset, at most the one it cut expected")
+    return case.host.sort(good), cut
+
+
+# host: the oscillator stops during an event readout; the numbering starts again from 0
+def case_host_readout(args):
+    case = ResetCase("host-readout", args, seed=87)
+    settings = case.plan()
+    try:
+        boot_with_frame(case, settings)
+        host = case.host
+        arm_next(case)
+        sent = wait_readout(case)
+        stop_us = case.sim.time_us + 0.5
+        case.outage("osc_125", stop_us, stop_us + 100.0)
+        expected = reopen_after_host_reset(case, case.session + 0x100)
+        case.log(f"host reset at {stop_us:.1f} us with datagram {sent % 17} of event {sent // 17} sent")
+        case.sim.run_us(160)
+        replies, cut = frames_after_outage(case)
+        if len(replies) != 1 or replies[0][1] != expected[0]:
+            raise CheckError(f"{len(replies)} replies after the host reset, one to the open sent on the "
+                             f"first RXC edge expected")
+
+        # the datagrams sent before the reset are the model's, in order, up to the cut
+        checks.feed_windows(case, until_ps=stop_us * 1e6 - WINDOW_PS)
+        wanted = [frame for record in case.expect.records
+                  for frame in checks.expected_frames(record, HOST, STATION, 7001)]
+        received = [frame for _, frame in host.events]
+        if PLANT == "EVENTS_SENT":
+            received = received[1:]
+        if received != wanted[:len(received)] or len(received) < sent:
+            raise CheckError(f"the {len(received)} datagrams sent before the host reset differ from the model's")
+        case.log(f"{len(received)} datagrams before the host reset equal to the model's, {cut} frame cut")
+        check_first_cycle(case, "rgmii_rx", minimum=2)
+
+        # after the restart the station is armed again and numbers its events from 0
+        host.poll(STATUS, 0x0F, 0x0F, 3000.0, step_us=50.0)
+        left, right = host.read(0x0280, 2)
+        host.write(checks.PPS_DELAY, (left & 0x7F) | ((right & 0x7F) << 8))
+        checks.write_settings(case, settings)
+        host.events = []
+        case.checked_events = 0
+        case.expect = Expectation(case.stimulus, settings)
+        case.fed = len(case.sim.window_log)
+        case.last_tag = None
+        case.arm_times = []
+        arm_next(case)
+        events_and_idle(case)
+        check_model_events(case)
+        expect_equal(case, "EVENTS_SENT after the host reset", host.read1(EVENTS_SENT), len(case.expect.records))
+        check_first_cycle(case, "core", minimum=2)
+        return case
+    finally:
+        case.close()
+
+
+# rgmii_rx: RXC stops during an event readout; the datagrams go on and requests are answered after
+def case_rx_readout(args):
+    case = ResetCase("rgmii-rx-readout", args, seed=88)
+    settings = case.plan()
+    try:
+        boot_with_frame(case, settings)
+        arm_next(case)
+        sent = wait_readout(case)
+        case.outage("rxc", case.sim.time_us + 0.5, case.sim.time_us + 40.5)
+        case.log(f"RXC stopped for 40 us with datagram {sent % 17} of event {sent // 17} sent")
+        case.host.idle(50)
+        if len(case.host.events) <= sent:
+            raise CheckError("no event datagram left while RXC was stopped")
+        run_events(case, [3 * WINDOW, 6 * WINDOW])
+        check_model_events(case)
+        case.host.write(SCRATCH, 9)
+        expect_equal(case, "SCRATCH", case.host.read1(SCRATCH), 9)
+        return case
+    finally:
+        case.close()
+
+
+# lanes and host during a trace capture: a retrain keeps the capture running, a host reset stops it
+def case_capture_reset(args, kind):
+    case = ResetCase(f"{kind}-capture", args, seed=89 if kind == "lane-right" else 90)
+    settings = case.plan(pulse=False)
+    try:
+        boot_with_frame(case, settings)
+        host = case.host
+        sdram_ready(case)
+        host.write(CAPTURE_CONTROL, 0x1)
+        host.idle(20)
+        if kind == "lane-right":
+            host.write(CONTROL, RETRAIN_RIGHT)
+            host.idle(20)
+            pointer = host.read1(CAPTURE_POINTER)
+            host.idle(20)
+            status = host.read1(CAPTURE_STATUS)
+            expect_equal(case, "CAPTURE_STATUS bits 4 and 0 during a retrain",
+                         status & (SDRAM_RESET_STOP | CAPTURE_BUSY), CAPTURE_BUSY)
+            if host.read1(CAPTURE_POINTER) == pointer:
+                case.failures.append("CAPTURE_POINTER stopped during a retrain")
+            host.poll(STATUS, 0x0F, 0x0F, 2000.0, step_us=20)
+            check_first_cycle(case, "lane_right", minimum=2)
+        else:
+            stop_us = case.sim.time_us + 1.0
+            case.outage("osc_125", stop_us, stop_us + 100.0)
+            expected = reopen_after_host_reset(case, case.session + 0x100)
+            case.sim.run_us(160)
+            replies, _ = frames_after_outage(case)
+            if len(replies) != 1 or replies[0][1] != expected[0]:
+                raise CheckError(f"{len(replies)} replies after the host reset, one to the open expected")
+            expect_equal(case, "CAPTURE_CONTROL after the host reset", host.read1(CAPTURE_CONTROL), 0)
+            status = sdram_ready(case)
+            expect_equal(case, "CAPTURE_STATUS bit 0 after the host reset", status & CAPTURE_BUSY, 0)
+            check_first_cycle(case, "sdram", minimum=2)
+        return case
+    finally:
+        case.close()
+
+
 # rgmii_rx: RXC stops in the middle of a request; the cut request is lost and its retry runs once
 def case_rx_cut(args):
     case = ResetCase("rgmii-rx-cut", args, seed=82)
@@ -663,7 +790,11 @@ def cases(args):
             ("core reset during a trace capture", lambda: case_core_capture(args)),
             ("lane_left retrain under a register burst", lambda: case_lane_burst(args, 0)),
             ("lane_right retrain during an event readout", lambda: case_lane_readout(args, 1)),
-            ("sdram reset during a window readout", lambda: case_sdram_readout(args))]
+            ("sdram reset during a window readout", lambda: case_sdram_readout(args)),
+            ("host reset during an event readout", lambda: case_host_readout(args)),
+            ("rgmii_rx clock stop during an event readout", lambda: case_rx_readout(args)),
+            ("lane_right retrain during a trace capture", lambda: case_capture_reset(args, "lane-right")),
+            ("host reset during a trace capture", lambda: case_capture_reset(args, "host"))]
     listed = short + (full if args.full else [])
     if args.only:
         listed = [(name, run) for name, run in listed if any(key in name for key in args.only)]
