@@ -1,0 +1,144 @@
+# Top-level reset cases
+
+The reset cases run `station_top` on the top-level testbench (`runs/top-tb.md`)
+and reset one clock domain at a time, idle and in the middle of a register
+burst, an event readout or a trace capture. Every reply and every event
+datagram is compared with the model as in the other top-level cases, and a
+request refused with `core not ready` is sent again unchanged until it is
+executed, so a request that is lost or executed twice shows as a
+difference. You run the short set with `make test-resets` (part of
+`make test`) and every case with `make sim-resets-full`. Cases that fail on
+the current RTL are listed with their cause in
+`tb/top/known_reset_failures.txt`.
+
+## How each domain is reset
+
+| Domain | Reset by | Access in the first cycle after the release |
+|---|---|---|
+| core | CONTROL bit 1 | a read of TRIGGERS driven on the core register port by the bench, which must be acknowledged within four core clocks with 0 |
+| lane_left, lane_right | CONTROL bits 2 and 3 | the ADC word on the pins (DCO edges inside the first lane clock) |
+| host | 125 MHz oscillator stopped for 100 us, so the host PLL loses lock | the request frame of the receive release below |
+| rgmii_rx | only with the host reset; RXC stopped for the clock loss | an open or ARP request whose preamble the PHY starts on the first RXC edge after the receive release |
+| sdram | 100 MHz oscillator stopped for 30 us, so the SDRAM PLL loses lock | an SDRAM window read held at the first SDRAM clock |
+
+The bridge synchronizes its request into the core clock, so none of its
+requests can reach the core port before the third core clock after a
+release. The bench therefore forces `core_reg_req`, `core_reg_we` and
+`core_reg_addr` for one clock at each release (`tb/top/reset_hooks.sv`),
+which is a real handshake on the port. The bridge has nothing pending then
+and ignores the acknowledge. Each case checks that the count of first-cycle
+accesses equals the count of releases and is above 0.
+
+The PLL model now drops its lock when no reference edge has come for two
+periods, and the outputs stop until it locks again. Before this change a
+stopped oscillator left its PLL locked and running, so no host or SDRAM
+reset could happen after power-up. The recovery cases and the ten
+top-level cases pass with the new model.
+
+## Results
+
+`make sim-resets-full` took 217 s with three cases side by side, and
+`make test-resets` took 125 s, the simulator already built.
+
+| Case | Set | Result | Run time |
+|---|---|---|---|
+| core reset idle, read in the first cycle | short | known failure | 68 s |
+| core reset under a register burst | short | known failure | 46 s |
+| core reset during an event readout | full | known failure | 42 s |
+| core reset during a trace capture | full | known failure, not built | 20 s |
+| lane_left retrain idle, first lane cycle | short | known failure | 46 s |
+| lane_left retrain during an event readout | short | known failure | 42 s |
+| lane_left retrain under a register burst | full | known failure | 42 s |
+| lane_right retrain idle, first lane cycle | short | known failure | 46 s |
+| lane_right retrain under a register burst | short | known failure | 42 s |
+| lane_right retrain during an event readout | full | known failure | 40 s |
+| lane_right retrain during a trace capture | full | known failure, not built | 22 s |
+| host reset under a register burst, open in the first RXC cycle | short | pass | 14 s |
+| host reset during an event readout | full | pass | 45 s |
+| host reset during a trace capture | full | known failure, not built | 23 s |
+| rgmii_rx clock stop in a request | short | pass | 10 s |
+| rgmii_rx clock stop during an event readout | full | pass | 22 s |
+| sdram reset idle, window reads at the release | short | known failure, not built | 24 s |
+| sdram reset during a trace capture | short | known failure, not built | 21 s |
+| sdram reset during a window readout | full | known failure, not built | 21 s |
+
+Apart from the first-cycle checks, the core and lane cases pass: the event
+frozen before a core reset or retrain in the middle of its readout is sent
+whole and once, the events after the re-arm equal the model's, and the
+threshold writes that meet the settings replay after a core reset stay in
+the core (8 writes met the replay after each of the four resets). During a
+retrain the core requests were refused 50 times and each was executed once
+on its retry. After the host reset the open placed on the first RXC edge is
+answered, SCRATCH reads 0 again and event numbers start from 0, and the
+datagrams sent before the reset equal the model's up to the one it cut. A
+request cut by an RXC stop gets no reply, and its retry is executed once.
+
+## Causes of the failures
+
+Core. A core reset command resets the core about eight times, 88 ns apart.
+Station control releases the core reset in PLL_WAIT and then finds in
+RELEASE the synchronized `core_ready` that still shows the core from before
+the reset, so it starts the replay at once. The replay's first access meets
+the core in reset and fails, and station control starts again. A probe in a
+copy of the bench logged the station-control states on the host clock
+(0 START, 2 PLL_WAIT, 3 RELEASE, 4 REPLAY; times in ps) for the first reset
+of the burst case:
+
+    362972000000 state 2 core_ready 1 replay_start 0 done 0 ok 1 core_rst_n 0 side_lost 0 req 1
+    362980000000 state 3 core_ready 1 replay_start 0 done 0 ok 1 core_rst_n 0 side_lost 0 req 0
+    362988000000 state 4 core_ready 1 replay_start 1 done 0 ok 1 core_rst_n 0 side_lost 0 req 0
+    362996000000 state 4 core_ready 0 replay_start 0 done 0 ok 1 core_rst_n 0 side_lost 0 req 0
+    363044000000 state 4 core_ready 1 replay_start 0 done 1 ok 0 core_rst_n 1 side_lost 0 req 0
+    363052000000 state 0 core_ready 1 replay_start 0 done 0 ok 0 core_rst_n 1 side_lost 0 req 0
+
+Some of the releases last two core clocks, so the read in their first clock
+is not acknowledged (6 of 8 releases answered in the idle case, 24 of 30
+over the four resets of the burst case). The idle case also counts 16 core
+releases for two commands, where 3 are expected with power-up.
+
+Lanes. A retrain raises the training request in START, and TRAIN leaves at
+once on the side's synchronized lock from before the lane reset. The lock
+then falls, station control takes it as a loss during the restart and
+trains the side again (1 TRAIN, right retrain of the idle case):
+
+    1011084000000 state 1 right_ready 1 lock_right_sync 1 train_right 1 side_lost 0 lane_right_rst_n 1 sides 10
+    1011092000000 state 2 right_ready 1 lock_right_sync 1 train_right 0 side_lost 0 lane_right_rst_n 0 sides 10
+    1011116000000 state 4 right_ready 0 lock_right_sync 0 train_right 0 side_lost 1 lane_right_rst_n 0 sides 10
+    1011132000000 state 1 right_ready 0 lock_right_sync 0 train_right 1 side_lost 0 lane_right_rst_n 1 sides 10
+    1011140000000 state 1 right_ready 0 lock_right_sync 0 train_right 1 side_lost 0 lane_right_rst_n 0 sides 10
+
+The first lane reset is released less than one lane clock before the
+second one arrives, so it has no first cycle (2 accesses for 3 releases in
+every lane case). A left retrain then trains the right side too, and
+LOCK_LOSS counts both sides.
+
+Trace capture is not built, so CAPTURE_STATUS never shows the SDRAM ready
+and every case that needs it stops there.
+
+## Not covered
+
+- The design has no reset of the RGMII receive domain alone. It follows the
+  host reset only, and a stopped RXC resets nothing. The RXC cases show
+  what a clock loss does instead.
+- A lane reset never comes alone: every retrain also holds and resets the
+  core, so the specification's lane reset with the core running is not
+  exercised.
+- A core reset by command lasts a few core clocks, shorter than one request
+  frame, so no request can meet the reset itself. The burst case meets the
+  settings replay that follows it instead, and the lane cases meet a core
+  held in reset during training.
+- The first-cycle access of the host domain is the frame at the receive
+  release, two RXC clocks after the host release, because the receive FIFO
+  is empty at the host release.
+- The SDRAM cases follow the trace capture register contract and have not
+  run against a controller.
+
+## Checks seen failing
+
+Each check was run once with a spoiled input (`--plant`): a first-cycle
+count one short (`make test-resets-plant`, kept as a target), no refusal
+during a retrain, no host write meeting the replay, a second reply after
+the host reset, a reply to the request cut by RXC, and the first datagram
+of the host readout case dropped. Every one of those runs failed. The host
+case also fails with the earlier PLL model, because the host never resets
+and the request under the outage is answered.
