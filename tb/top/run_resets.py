@@ -39,7 +39,6 @@ class ResetCase(Case):
         self.slots = [3 * (first + k * ARM_SPACING) + 1 for k in range(arms)]
         self.zeros = [planned_zero(slot)[0] for slot in self.slots]
         self.arming = 0
-        self.refused = 0
 
     def plan(self, pulse=True):
         settings = dict(BASE_SETTINGS)
@@ -110,7 +109,7 @@ def check_first_cycle(case, domain, minimum=1):
 
 
 def boot_with_frame(case, settings):
-    """Start with an ARP request armed for the power-up receive release, then boot and arm."""
+    """Start with an ARP request armed for the power-up receive release, boot and write the settings."""
     case.start(settings)
     arp = packets.arp_request(HOST.mac, HOST.ip, STATION.ip)
     expected = case.host.reference.receive(arp)
@@ -259,12 +258,14 @@ def case_core_burst(args):
         host = case.host
 
         # Queue the core reset and a threshold burst back to back, so that the burst reaches
-        # the bridge while the core is in reset or its settings are being replayed.
+        # the bridge while the core is in reset or its settings are being replayed. The
+        # thresholds alternate with 0xFFFF, so a replay that overwrote the last burst would
+        # leave the core without events.
         met = []
-        for attempt in range(4):
+        for attempt, value in enumerate((None, 0xFFFF, None, 0xFFFF, None)):
             control = protocol.Request(protocol.WRITE, 0, host.session, host.next_sequence(), CONTROL,
                                        [CORE_RESET])
-            burst = burst_request(case, THRESHOLDS, thresholds)
+            burst = burst_request(case, THRESHOLDS, thresholds if value is None else [value] * 8)
             expected = [host.reference.receive(host.request_frame(r)) for r in (control, burst)]
             host.sim.send(host.request_frame(control))
             host.sim.send(host.request_frame(burst))

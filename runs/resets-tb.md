@@ -43,7 +43,7 @@ top-level cases pass with the new model.
 | Case | Set | Result | Run time |
 |---|---|---|---|
 | core reset idle, read in the first cycle | short | known failure | 68 s |
-| core reset under a register burst | short | known failure | 46 s |
+| core reset under a register burst | short | known failure | 53 s |
 | core reset during an event readout | full | known failure | 42 s |
 | core reset during a trace capture | full | known failure, not built | 20 s |
 | lane_left retrain idle, first lane cycle | short | known failure | 46 s |
@@ -66,7 +66,8 @@ Apart from the first-cycle checks, the core and lane cases pass: the event
 frozen before a core reset or retrain in the middle of its readout is sent
 whole and once, the events after the re-arm equal the model's, and the
 threshold writes that meet the settings replay after a core reset stay in
-the core (8 writes met the replay after each of the four resets). During a
+the core (8 writes met the replay after each of five resets, and the last
+burst turned thresholds of 0xFFFF back into the ones that give events). During a
 retrain the core requests were refused 50 times and each was executed once
 on its retry. After the host reset the open placed on the first RXC edge is
 answered, SCRATCH reads 0 again and event numbers start from 0, and the
@@ -92,8 +93,8 @@ of the burst case:
     363052000000 state 0 core_ready 1 replay_start 0 done 0 ok 0 core_rst_n 1 side_lost 0 req 0
 
 Some of the releases last two core clocks, so the read in their first clock
-is not acknowledged (6 of 8 releases answered in the idle case, 24 of 30
-over the four resets of the burst case). The idle case also counts 16 core
+is not acknowledged (6 of 8 releases answered in the idle case, 30 of 37
+over the five resets of the burst case). The idle case also counts 16 core
 releases for two commands, where 3 are expected with power-up.
 
 Lanes. A retrain raises the training request in START, and TRAIN leaves at
