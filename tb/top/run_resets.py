@@ -76,8 +76,10 @@ class ResetCase(Case):
 
 def expect_equal(case, what, got, want):
     """Record a differing value and go on, so that the later checks of the case still report."""
-    if PLANT == what:
-        want = want + 1 if isinstance(want, int) else want
+    if PLANT == what and isinstance(want, int):
+        want += 1
+    elif PLANT == what:
+        want = type(want)([want[0] ^ 1]) + want[1:]
     if got != want:
         case.failures.append(f"{what}: {got}, expected {want}")
         case.log(f"FAIL {case.failures[-1]}")
@@ -825,9 +827,9 @@ def main():
     parser.add_argument("--full", action="store_true")
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--known", default="tb/top/known_reset_failures.txt")
-    parser.add_argument("--plant", choices=("first cycle", "replay", "refused", "cut", "core releases",
-                                            "EVENTS_SENT", "SCRATCH"),
-                        help="spoil one check to show that it fails")
+    parser.add_argument("--plant",
+                        help="spoil one check to show that it fails: 'first cycle', 'replay', 'refused', "
+                             "'cut', 'EVENTS_SENT', 'SCRATCH' or the name of a compared value")
     args = parser.parse_args()
     if not os.access(args.binary, os.X_OK):
         print(f"FAIL simulation binary {args.binary} missing\n0 passed, 1 failed")

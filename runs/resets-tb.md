@@ -136,10 +136,26 @@ and every case that needs it stops there.
 
 ## Checks seen failing
 
-Each check was run once with a spoiled input (`--plant`): a first-cycle
-count one short (`make test-resets-plant`, kept as a target), no refusal
-during a retrain, no host write meeting the replay, a second reply after
-the host reset, a reply to the request cut by RXC, and the first datagram
-of the host readout case dropped. Every one of those runs failed. The host
-case also fails with the earlier PLL model, because the host never resets
-and the request under the outage is answered.
+Each check was run once with a spoiled input (`--plant`), and every one of
+those runs failed:
+
+| Check | Case | Spoiled input |
+|---|---|---|
+| first-cycle count | host reset under a register burst | count one short (`make test-resets-plant`, kept as a target) |
+| a request met the held core | lane_right retrain under a register burst | refusals taken as 0 |
+| a host write met the replay | core reset under a register burst | writes counted as 0 |
+| one reply after the host reset | host reset under a register burst | the reply taken twice |
+| SCRATCH back at its reset value | host reset under a register burst | 1 expected |
+| datagrams before the host reset | host reset during an event readout | first datagram dropped |
+| no reply to the cut request | rgmii_rx clock stop in a request | a reply taken as received |
+| retry answer and settings | rgmii_rx clock stop in a request | first byte or word flipped |
+| LOCK_LOSS of the retrained side | lane_right retrain idle | one more expected |
+| SCRATCH after the RXC stop | rgmii_rx clock stop during an event readout | 10 expected |
+
+The core and lane first-cycle checks fail on the current RTL and pass on
+the power-up and host-reset releases. The host case also fails with the
+earlier PLL model, because the host never resets and the request under the
+outage is answered.
+
+`make test` with these cases took 17 min 3 s on three cores and passed,
+the reset cases taking about two minutes of it.
