@@ -581,7 +581,7 @@ def case_capture_reset(args, kind):
             replies, _ = frames_after_outage(case)
             if len(replies) != 1 or replies[0][1] != expected[0]:
                 raise CheckError(f"{len(replies)} replies after the host reset, one to the open expected")
-            expect_equal(case, "CAPTURE_CONTROL after the host reset", host.read1(CAPTURE_CONTROL), 0)
+            expect_equal(case, "CAPTURE_CONTROL after the host reset", read_live(case, CAPTURE_CONTROL)[0], 0)
             status = sdram_ready(case)
             expect_equal(case, "CAPTURE_STATUS bit 0 after the host reset", status & CAPTURE_BUSY, 0)
             check_first_cycle(case, "sdram", minimum=2)
@@ -633,6 +633,15 @@ def case_rx_cut(args):
         case.close()
 
 
+def read_live(case, address, count=1, accept=None):
+    """A read whose data come from the station, for capture registers and SDRAM words that
+    change under the model (an SDRAM-domain reset clears CAPTURE_CONTROL bit 0)."""
+    host = case.host
+    request = protocol.Request(protocol.READ, count - 1, host.session, host.next_sequence(), address)
+    response = host.transact(request, live_data=True, accept=accept)
+    return response.data if response.status == protocol.OK else response
+
+
 def sdram_ready(case, timeout_us=600.0):
     status = case.host.poll(CAPTURE_STATUS, SDRAM_READY, SDRAM_READY, timeout_us, step_us=20.0)
     return status
@@ -649,7 +658,7 @@ def window_reads_until_ready(case, limit_us=800.0):
     refused = 0
     deadline = case.sim.time_us + limit_us
     while case.sim.time_us < deadline:
-        response = case.host.read(protocol.SDRAM_BASE, 1, accept={protocol.NOT_READY})
+        response = read_live(case, protocol.SDRAM_BASE, 1, accept={protocol.NOT_READY})
         if isinstance(response, list):
             if refused:
                 return refused
@@ -699,7 +708,7 @@ def case_sdram_capture(args):
         before = [case.host.read1(STATUS) & 0x4F, case.host.read1(RECOVERY_COUNT), case.host.read(0x0298, 2)]
         stop_us, resume_us = sdram_outage(case)
         case.host.idle(resume_us - case.sim.time_us + 5)
-        control, status = case.host.read1(CAPTURE_CONTROL), case.host.read1(CAPTURE_STATUS)
+        control, status = read_live(case, CAPTURE_CONTROL)[0], case.host.read1(CAPTURE_STATUS)
         case.log(f"after the SDRAM reset CAPTURE_CONTROL 0x{control:x}, CAPTURE_STATUS 0x{status:02x}")
         expect_equal(case, "CAPTURE_CONTROL bit 0", control & 1, 0)
         expect_equal(case, "CAPTURE_STATUS bits 4 and 0", status & (SDRAM_RESET_STOP | CAPTURE_BUSY),
@@ -735,7 +744,7 @@ def case_sdram_readout(args):
         refused = answered = 0
         address = protocol.SDRAM_BASE
         while case.sim.time_us < resume_us + 400:
-            response = case.host.read(address, 256, accept={protocol.NOT_READY})
+            response = read_live(case, address, 256, accept={protocol.NOT_READY})
             if isinstance(response, list):
                 answered += 1
                 if refused:
