@@ -463,6 +463,60 @@ def case_host_burst(args):
         case.close()
 
 
+# lanes: one ADC's clock stops under a register burst; station control retrains and re-arms
+def case_adc_stop(args, side):
+    from station_model.timebase import TimeBase
+    from run_recovery import REARM_US, RESUME_US, STOP_US, arm_on_pps, slot_at
+
+    name = ("lane_left", "lane_right")[side]
+    case = ResetCase(f"adc{side}-stop", args, seed=91 + side,
+                     plusargs=(f"+adc{side}_stop_us={STOP_US}", f"+adc{side}_resume_us={RESUME_US}"))
+    rearm = slot_at(REARM_US)
+    case.stimulus.add_pulse(planned_zero(rearm)[0] + 3 * WINDOW + PULSE_OFFSET)
+    settings = case.plan()
+    seconds = TimeBase().host
+    try:
+        boot_with_frame(case, settings)
+        arm_on_pps(case, case.slots[0], seconds, command=True)
+        run_events(case, [3 * WINDOW, 6 * WINDOW])
+        if case.sim.time_us > STOP_US - 20:
+            raise CheckError(f"first events done at {case.sim.time_us:.0f} us, after the planned outage")
+        releases = case.counts()[name][0]
+
+        # core requests from before the outage until the core answers again after it
+        def back():
+            if case.sim.time_us < RESUME_US or case.counts()[name][0] == releases:
+                return False
+            return case.host.read1(STATUS) & 0x07 == 0x07
+        refused, requests = core_traffic_until(case, back, limit_us=3000.0)
+        case.log(f"{requests} requests across the ADC{side} outage, {refused} refusals, each retried until executed")
+        if PLANT == "refused":
+            refused = 0
+        if refused == 0:
+            raise CheckError("no request met the outage, so the case proves nothing")
+
+        # the model drops what the loss cut short, then station control re-arms on the next PPS
+        checks.feed_windows(case, until_ps=STOP_US * 1e6 - WINDOW_PS)
+        log = case.sim.window_log
+        while case.fed < len(log) and log[case.fed][1] <= case.sim.time_ps:
+            case.fed += 1
+        case.expect.core_reset()
+        case.last_tag = None
+        if case.sim.time_us > REARM_US - 40:
+            raise CheckError(f"station back at {case.sim.time_us:.0f} us, too late for the PPS at {REARM_US} us")
+        arm_on_pps(case, rearm, seconds, command=False)
+        before = len(case.expect.records)
+        run_events(case, [3 * WINDOW, 6 * WINDOW])
+        if len(case.expect.records) == before:
+            raise CheckError("no event after the recovery")
+        check_first_cycle(case, name, minimum=2)
+        check_first_cycle(case, "core", minimum=2)
+        check_model_events(case)
+        return case
+    finally:
+        case.close()
+
+
 def frames_after_outage(case):
     """Frames taken after a host reset: event datagrams, replies and at most one cut frame."""
     good, cut = [], 0
@@ -794,6 +848,7 @@ def cases(args):
              ("lane_left retrain during an event readout", lambda: case_lane_readout(args, 0)),
              ("lane_right retrain idle, first lane cycle", lambda: case_lane_idle(args, 1)),
              ("lane_right retrain under a register burst", lambda: case_lane_burst(args, 1)),
+             ("lane_right ADC clock stop under a register burst", lambda: case_adc_stop(args, 1)),
              ("host reset under a register burst, open in the first RXC cycle", lambda: case_host_burst(args)),
              ("rgmii_rx clock stop in a request", lambda: case_rx_cut(args)),
              ("sdram reset idle, window reads at the release", lambda: case_sdram_idle(args)),
@@ -806,7 +861,8 @@ def cases(args):
             ("host reset during an event readout", lambda: case_host_readout(args)),
             ("rgmii_rx clock stop during an event readout", lambda: case_rx_readout(args)),
             ("lane_right retrain during a trace capture", lambda: case_capture_reset(args, "lane-right")),
-            ("host reset during a trace capture", lambda: case_capture_reset(args, "host"))]
+            ("host reset during a trace capture", lambda: case_capture_reset(args, "host")),
+            ("lane_left ADC clock stop under a register burst", lambda: case_adc_stop(args, 0))]
     listed = short + (full if args.full else [])
     if args.only:
         listed = [(name, run) for name, run in listed if any(key in name for key in args.only)]

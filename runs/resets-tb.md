@@ -16,7 +16,7 @@ the current RTL are listed with their cause in
 | Domain | Reset by | Access in the first cycle after the release |
 |---|---|---|
 | core | CONTROL bit 1 | a read of TRIGGERS driven on the core register port by the bench, which must be acknowledged within four core clocks with 0 |
-| lane_left, lane_right | CONTROL bits 2 and 3 | the ADC word on the pins (DCO edges inside the first lane clock) |
+| lane_left, lane_right | CONTROL bits 2 and 3, or the side's ADC clock stopped for 70 us | the ADC word on the pins (DCO edges inside the first lane clock) |
 | host | 125 MHz oscillator stopped for 100 us, so the host PLL loses lock | the request frame of the receive release below |
 | rgmii_rx | only with the host reset; RXC stopped for the clock loss | an open or ARP request whose preamble the PHY starts on the first RXC edge after the receive release |
 | sdram | 100 MHz oscillator stopped for 30 us, so the SDRAM PLL loses lock | an SDRAM window read held at the first SDRAM clock |
@@ -53,6 +53,8 @@ top-level cases pass with the new model.
 | lane_right retrain under a register burst | short | known failure | 42 s |
 | lane_right retrain during an event readout | full | known failure | 40 s |
 | lane_right retrain during a trace capture | full | known failure, not built | 22 s |
+| lane_left ADC clock stop under a register burst | full | pass | 49 s |
+| lane_right ADC clock stop under a register burst | short | pass | 45 s |
 | host reset under a register burst, open in the first RXC cycle | short | pass | 14 s |
 | host reset during an event readout | full | pass | 45 s |
 | host reset during a trace capture | full | known failure, not built | 23 s |
@@ -69,7 +71,11 @@ threshold writes that meet the settings replay after a core reset stay in
 the core (8 writes met the replay after each of five resets, and the last
 burst turned thresholds of 0xFFFF back into the ones that give events). During a
 retrain the core requests were refused 50 times and each was executed once
-on its retry. After the host reset the open placed on the first RXC edge is
+on its retry. When an ADC's clock stops, station control recovers with one
+lane reset and one core reset, and both first-cycle checks pass (the left
+ADC's outage also takes the core PLL's lock and the core clock). The 38
+requests across each outage met 64 and 65 refusals and were each executed
+once. After the host reset the open placed on the first RXC edge is
 answered, SCRATCH reads 0 again and event numbers start from 0, and the
 datagrams sent before the reset equal the model's up to the one it cut. A
 request cut by an RXC stop gets no reply, and its retry is executed once.
