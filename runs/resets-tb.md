@@ -37,8 +37,8 @@ top-level cases pass with the new model.
 
 ## Results
 
-`make sim-resets-full` took 217 s with three cases side by side, and
-`make test-resets` took 125 s, the simulator already built.
+`make sim-resets-full` took 263 s with three cases side by side, and
+`make test-resets` took 156 s, the simulator already built.
 
 | Case | Set | Result | Run time |
 |---|---|---|---|
@@ -118,6 +118,11 @@ The first lane reset is released less than one lane clock before the
 second one arrives, so it has no first cycle (2 accesses for 3 releases in
 every lane case). A left retrain then trains the right side too, and
 LOCK_LOSS counts both sides.
+
+Both faults come from commands given while the station runs, when the
+synchronized `core_ready` and lock levels still show the state from before
+the reset. After a loss (the ADC clock cases) those levels have already
+fallen, and the core and the lane are each reset and released once.
 
 Trace capture is not built, so CAPTURE_STATUS never shows the SDRAM ready
 and every case that needs it stops there.
