@@ -111,13 +111,26 @@ module reset_hooks;
     end
   end
 
-  // SDRAM domain: releases, and window reads held at the first SDRAM clock out of reset
-  longint sdram_releases = 0, sdram_first_reads = 0;
+  // SDRAM controller port. The register bus refuses window reads before they reach the SDRAM
+  // domain while it is not ready, so a read is driven on the controller's port itself for the
+  // first SDRAM clock after each release. The controller must not take it, because its
+  // power-up sequence has not run.
+  longint sdram_releases = 0, sdram_first_reads = 0, sdram_first_refused = 0;
+  logic   sdram_rst_seen = 1'b0;
+
+  always @(posedge tb_top.u_dut.sdram_clk_core) sdram_rst_seen <= tb_top.u_dut.sdram_rst_n;
 
   always @(posedge tb_top.u_dut.sdram_rst_n) begin
     sdram_releases++;
+    force tb_top.u_dut.u_capture.port_valid = 1'b1;
+    force tb_top.u_dut.u_capture.port_write = 1'b0;
     @(posedge tb_top.u_dut.sdram_clk_core);
-    if (tb_top.u_dut.sdram_rd_req && tb_top.u_dut.sdram_rst_n) sdram_first_reads++;
+    if (tb_top.u_dut.sdram_rst_n && !sdram_rst_seen) sdram_first_reads++;
+    if (!tb_top.u_dut.u_capture.port_accept) sdram_first_refused++;
+    else $display("reset_hooks: SDRAM controller took a read in its first clock at %0t", $realtime);
+    #1;
+    release tb_top.u_dut.u_capture.port_valid;
+    release tb_top.u_dut.u_capture.port_write;
   end
 
   // host writes waiting on the register bus while the replay after a core reset runs
@@ -138,7 +151,7 @@ module reset_hooks;
     $fwrite(fd, "lane_right %0d %0d\n", lane_releases[1], lane_first_words[1]);
     $fwrite(fd, "host %0d\n", host_releases);
     $fwrite(fd, "rgmii_rx %0d %0d %0d\n", rx_releases, rx_first_frames, tb_top.u_phy.frames_cut);
-    $fwrite(fd, "sdram %0d %0d\n", sdram_releases, sdram_first_reads);
+    $fwrite(fd, "sdram %0d %0d %0d\n", sdram_releases, sdram_first_reads, sdram_first_refused);
     $fwrite(fd, "replay %0d\n", replay_writes);
     $fclose(fd);
   endtask

@@ -92,7 +92,7 @@ def check_first_cycle(case, domain, minimum=1):
     counts = case.counts()
     releases, accesses = counts[domain][0], counts[domain][1]
     case.log(f"{domain}: {releases} releases, {accesses} accesses in the first cycle after them"
-             + (f", {counts[domain][2]} answered as specified" if domain == "core" else ""))
+             + (f", {counts[domain][2]} answered as specified" if domain in ("core", "sdram") else ""))
     if PLANT == "first cycle":
         accesses -= 1
     problems = []
@@ -103,6 +103,9 @@ def check_first_cycle(case, domain, minimum=1):
     if domain == "core" and counts["core"][2] != releases:
         problems.append(f"core: {counts['core'][2]} of {releases} first-cycle reads of TRIGGERS "
                         f"acknowledged within four clocks with 0")
+    if domain == "sdram" and counts["sdram"][2] != releases:
+        problems.append(f"sdram: {releases - counts['sdram'][2]} of {releases} first-cycle reads taken "
+                        f"by the controller before its power-up sequence")
     for problem in problems:
         if problem not in case.failures:
             case.failures.append(problem)
@@ -618,14 +621,16 @@ def case_capture_reset(args, kind):
         if kind == "lane-right":
             host.write(CONTROL, RETRAIN_RIGHT)
             host.idle(20)
-            pointer = host.read1(CAPTURE_POINTER)
-            host.idle(20)
             status = host.read1(CAPTURE_STATUS)
             expect_equal(case, "CAPTURE_STATUS bits 4 and 0 during a retrain",
                          status & (SDRAM_RESET_STOP | CAPTURE_BUSY), CAPTURE_BUSY)
-            if host.read1(CAPTURE_POINTER) == pointer:
-                case.failures.append("CAPTURE_POINTER stopped during a retrain")
             host.poll(STATUS, 0x0F, 0x0F, 2000.0, step_us=20)
+
+            # the core gives probe words again, and the capture that kept running records them
+            pointer = host.read1(CAPTURE_POINTER)
+            host.idle(20)
+            if host.read1(CAPTURE_POINTER) == pointer:
+                case.failures.append("CAPTURE_POINTER stands still after the retrain")
             check_first_cycle(case, "lane_right", minimum=2)
         else:
             stop_us = case.sim.time_us + 1.0
@@ -823,6 +828,7 @@ def case_core_capture(args):
         boot_with_frame(case, settings)
         sdram_ready(case)
         arm_next(case)
+        events_and_idle(case)
         case.host.write(CAPTURE_CONTROL, 0x1)
         case.host.idle(20)
         case.host.write(CONTROL, CORE_RESET)
