@@ -19,7 +19,12 @@ the current RTL are listed with their cause in
 | lane_left, lane_right | CONTROL bits 2 and 3, or the side's ADC clock stopped for 70 us | the ADC word on the pins (DCO edges inside the first lane clock) |
 | host | 125 MHz oscillator stopped for 100 us, so the host PLL loses lock | the request frame of the receive release below |
 | rgmii_rx | only with the host reset; RXC stopped for the clock loss | an open or ARP request whose preamble the PHY starts on the first RXC edge after the receive release |
-| sdram | 100 MHz oscillator stopped for 30 us, so the SDRAM PLL loses lock | an SDRAM window read held at the first SDRAM clock |
+| sdram | 100 MHz oscillator stopped for 30 us, so the SDRAM PLL loses lock | a read driven on the SDRAM controller's port by the bench, which the controller must refuse before its power-up sequence |
+
+The register bus refuses SDRAM window reads before they reach the SDRAM
+domain while it is not ready, so the bench also forces `port_valid` and
+`port_write` of the trace capture's controller port for one SDRAM clock at
+each release.
 
 The bridge synchronizes its request into the core clock, so none of its
 requests can reach the core port before the third core clock after a
@@ -37,32 +42,35 @@ top-level cases pass with the new model.
 
 ## Results
 
-`make sim-resets-full` took 263 s with three cases side by side, and
-`make test-resets` took 156 s, the simulator already built.
+The results below are on the design with trace capture merged in.
+`make sim-resets-full` took 283 s with three cases side by side, the
+simulator already built. Before trace capture was merged, every case that
+needs the SDRAM stopped at CAPTURE_STATUS never showing it ready and was
+listed as not built.
 
 | Case | Set | Result | Run time |
 |---|---|---|---|
-| core reset idle, read in the first cycle | short | known failure | 68 s |
-| core reset under a register burst | short | known failure | 53 s |
-| core reset during an event readout | full | known failure | 42 s |
-| core reset during a trace capture | full | known failure, not built | 20 s |
-| lane_left retrain idle, first lane cycle | short | known failure | 46 s |
-| lane_left retrain during an event readout | short | known failure | 42 s |
-| lane_left retrain under a register burst | full | known failure | 42 s |
-| lane_right retrain idle, first lane cycle | short | known failure | 46 s |
-| lane_right retrain under a register burst | short | known failure | 42 s |
-| lane_right retrain during an event readout | full | known failure | 40 s |
-| lane_right retrain during a trace capture | full | known failure, not built | 22 s |
-| lane_left ADC clock stop under a register burst | full | pass | 49 s |
-| lane_right ADC clock stop under a register burst | short | pass | 45 s |
-| host reset under a register burst, open in the first RXC cycle | short | pass | 14 s |
+| core reset idle, read in the first cycle | short | known failure | 73 s |
+| core reset under a register burst | short | known failure | 47 s |
+| core reset during an event readout | full | known failure | 44 s |
+| core reset during a trace capture | full | known failure | 46 s |
+| lane_left retrain idle, first lane cycle | short | known failure | 48 s |
+| lane_left retrain during an event readout | short | known failure | 46 s |
+| lane_left retrain under a register burst | full | known failure | 44 s |
+| lane_left ADC clock stop under a register burst | full | pass | 46 s |
+| lane_right retrain idle, first lane cycle | short | known failure | 47 s |
+| lane_right retrain under a register burst | short | known failure | 46 s |
+| lane_right retrain during an event readout | full | known failure | 46 s |
+| lane_right retrain during a trace capture | full | known failure | 15 s |
+| lane_right ADC clock stop under a register burst | short | pass | 48 s |
+| host reset under a register burst, open in the first RXC cycle | short | pass | 15 s |
 | host reset during an event readout | full | pass | 45 s |
-| host reset during a trace capture | full | known failure, not built | 23 s |
+| host reset during a trace capture | full | pass | 15 s |
 | rgmii_rx clock stop in a request | short | pass | 10 s |
 | rgmii_rx clock stop during an event readout | full | pass | 22 s |
-| sdram reset idle, window reads at the release | short | known failure, not built | 24 s |
-| sdram reset during a trace capture | short | known failure, not built | 21 s |
-| sdram reset during a window readout | full | known failure, not built | 21 s |
+| sdram reset idle, window reads at the release | short | pass | 17 s |
+| sdram reset during a trace capture | short | pass | 28 s |
+| sdram reset during a window readout | full | pass | 15 s |
 
 Apart from the first-cycle checks, the core and lane cases pass: the event
 frozen before a core reset or retrain in the middle of its readout is sent
@@ -79,6 +87,12 @@ once. After the host reset the open placed on the first RXC edge is
 answered, SCRATCH reads 0 again and event numbers start from 0, and the
 datagrams sent before the reset equal the model's up to the one it cut. A
 request cut by an RXC stop gets no reply, and its retry is executed once.
+An SDRAM-domain reset in mid-capture clears CAPTURE_CONTROL bit 0 and sets
+CAPTURE_STATUS bit 4 (0x10), window reads are refused until the SDRAM is
+initialized again (77 refusals in the idle case, 45 in the readout case,
+whose first burst the reset cut), a new capture runs, and the other domains
+keep their state. A retrain or a core reset leaves the capture running,
+and it records again once the core is back.
 
 ## Causes of the failures
 
@@ -124,9 +138,6 @@ synchronized `core_ready` and lock levels still show the state from before
 the reset. After a loss (the ADC clock cases) those levels have already
 fallen, and the core and the lane are each reset and released once.
 
-Trace capture is not built, so CAPTURE_STATUS never shows the SDRAM ready
-and every case that needs it stops there.
-
 ## Not covered
 
 - The design has no reset of the RGMII receive domain alone. It follows the
@@ -142,8 +153,9 @@ and every case that needs it stops there.
 - The first-cycle access of the host domain is the frame at the receive
   release, two RXC clocks after the host release, because the receive FIFO
   is empty at the host release.
-- The SDRAM cases follow the trace capture register contract and have not
-  run against a controller.
+- The bench drops the SDRAM PLL's lock itself during the trace capture
+  cases' oscillator outage, which the PLL model now also does, so the two
+  agree but the force is redundant.
 
 ## Checks seen failing
 
@@ -168,5 +180,6 @@ the power-up and host-reset releases. The host case also fails with the
 earlier PLL model, because the host never resets and the request under the
 outage is answered.
 
-`make test` with these cases took 17 min 3 s on three cores and passed,
-the reset cases taking about two minutes of it.
+`make test` with these cases, before trace capture was merged, took
+17 min 3 s on three cores and passed, the reset cases taking about two
+minutes of it.
