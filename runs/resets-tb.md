@@ -43,34 +43,35 @@ top-level cases pass with the new model.
 ## Results
 
 The results below are on the design with trace capture merged in.
-`make sim-resets-full` took 283 s with three cases side by side, the
-simulator already built. Before trace capture was merged, every case that
+`make sim-resets-full` took 315 s with three cases side by side, the
+simulator already built, and `make test-capture` still passes with the
+reset hooks and the new PLL model in the bench. Before trace capture was merged, every case that
 needs the SDRAM stopped at CAPTURE_STATUS never showing it ready and was
 listed as not built.
 
 | Case | Set | Result | Run time |
 |---|---|---|---|
-| core reset idle, read in the first cycle | short | known failure | 73 s |
-| core reset under a register burst | short | known failure | 47 s |
-| core reset during an event readout | full | known failure | 44 s |
-| core reset during a trace capture | full | known failure | 46 s |
-| lane_left retrain idle, first lane cycle | short | known failure | 48 s |
-| lane_left retrain during an event readout | short | known failure | 46 s |
-| lane_left retrain under a register burst | full | known failure | 44 s |
+| core reset idle, read in the first cycle | short | known failure | 79 s |
+| core reset under a register burst | short | known failure | 55 s |
+| core reset during an event readout | full | known failure | 52 s |
+| core reset during a trace capture | full | known failure | 58 s |
+| lane_left retrain idle, first lane cycle | short | known failure | 60 s |
+| lane_left retrain during an event readout | short | known failure | 49 s |
+| lane_left retrain under a register burst | full | known failure | 50 s |
 | lane_left ADC clock stop under a register burst | full | pass | 46 s |
-| lane_right retrain idle, first lane cycle | short | known failure | 47 s |
-| lane_right retrain under a register burst | short | known failure | 46 s |
-| lane_right retrain during an event readout | full | known failure | 46 s |
-| lane_right retrain during a trace capture | full | known failure | 15 s |
-| lane_right ADC clock stop under a register burst | short | pass | 48 s |
-| host reset under a register burst, open in the first RXC cycle | short | pass | 15 s |
-| host reset during an event readout | full | pass | 45 s |
-| host reset during a trace capture | full | pass | 15 s |
-| rgmii_rx clock stop in a request | short | pass | 10 s |
-| rgmii_rx clock stop during an event readout | full | pass | 22 s |
-| sdram reset idle, window reads at the release | short | pass | 17 s |
-| sdram reset during a trace capture | short | pass | 28 s |
-| sdram reset during a window readout | full | pass | 15 s |
+| lane_right retrain idle, first lane cycle | short | known failure | 57 s |
+| lane_right retrain under a register burst | short | known failure | 52 s |
+| lane_right retrain during an event readout | full | known failure | 49 s |
+| lane_right retrain during a trace capture | full | known failure | 18 s |
+| lane_right ADC clock stop under a register burst | short | pass | 56 s |
+| host reset under a register burst, open in the first RXC cycle | short | pass | 18 s |
+| host reset during an event readout | full | pass | 48 s |
+| host reset during a trace capture | full | pass | 17 s |
+| rgmii_rx clock stop in a request | short | pass | 11 s |
+| rgmii_rx clock stop during an event readout | full | pass | 27 s |
+| sdram reset idle, window reads at the release | short | pass | 16 s |
+| sdram reset during a trace capture | short | pass | 31 s |
+| sdram reset during a window readout | full | pass | 20 s |
 
 Apart from the first-cycle checks, the core and lane cases pass: the event
 frozen before a core reset or retrain in the middle of its readout is sent
