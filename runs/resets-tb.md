@@ -175,6 +175,7 @@ those runs failed:
 | retry answer and settings | rgmii_rx clock stop in a request | first byte or word flipped |
 | LOCK_LOSS of the retrained side | lane_right retrain idle | one more expected |
 | SCRATCH after the RXC stop | rgmii_rx clock stop during an event readout | 10 expected |
+| SDRAM first-cycle count | sdram reset idle, window reads at the release | count one short |
 
 The core and lane first-cycle checks fail on the current RTL and pass on
 the power-up and host-reset releases. The host case also fails with the
