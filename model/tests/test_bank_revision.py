@@ -21,6 +21,13 @@ TWIDDLE_BIAS = (4, 4)
 A1_BINS = (30, 34, 46, 50)
 A1_SIGNS = ((-1, -1, -1, 1), (1, -1, 1, 1), (-1, -1, -1, 1), (-1, -1, 1, -1))
 
+# A4: the sixteen bins of first-pass column n2 = 1 at full scale
+A4_BINS = (1, 7, 9, 15, 17, 23, 25, 31, 33, 39, 41, 47, 49, 55, 57, 63)
+A4_SIGNS = ((1, 1, 1, -1), (1, 1, -1, 1), (1, -1, -1, -1), (-1, 1, -1, -1), (1, -1, -1, -1), (1, 1, -1, 1),
+            (-1, -1, -1, 1), (1, 1, -1, 1), (-1, -1, -1, 1), (-1, -1, 1, -1), (-1, 1, 1, 1), (-1, -1, 1, -1),
+            (1, 1, 1, -1), (-1, 1, -1, -1), (1, -1, -1, -1), (1, 1, -1, 1))
+A4_OUTPUTS = 11 + 16 * np.arange(8)
+
 
 def truncated(parts, shift, bias):
     """Sum of (sign, constant, operand) with every term floored at shift - 3."""
@@ -89,12 +96,16 @@ def dft16(points, conjugate):
     return np.exp(sign * 2j * np.pi * np.outer(n, n) / 16) @ points
 
 
-def a1_bins():
+def full_scale_bins(bins, signs):
     re = np.zeros((2, 64), dtype=np.int64)
     im = np.zeros((2, 64), dtype=np.int64)
-    for k, signs in zip(A1_BINS, A1_SIGNS):
-        re[0, k], im[0, k], re[1, k], im[1, k] = (FULL * s for s in signs)
+    for k, sign in zip(bins, signs):
+        re[0, k], im[0, k], re[1, k], im[1, k] = (FULL * s for s in sign)
     return re, im
+
+
+def a1_bins():
+    return full_scale_bins(A1_BINS, A1_SIGNS)
 
 
 def inverse_inputs(re, im, shifts, revision):
@@ -284,6 +295,44 @@ def test_random_inverse_vectors_in_range_never_clip():
             assert np.abs(r_re + 1j * r_im - exact).max() <= 3.0
     print(f"{checked} in-range vectors, largest split component {largest}")
     assert largest <= 92682
+
+
+def a4_outputs(split_clip):
+    """Today's and the revised IFFT output of the A4 vector, and the largest E."""
+    re, im = full_scale_bins(A4_BINS, A4_SIGNS)
+    present, zs = inverse_inputs(re, im, np.zeros(64, dtype=np.int64), revised.Revision())
+    *_, z = synthesis.inverse_steps(*present)
+    revision = revised.Revision(split_clip=split_clip)
+    _, _, (e_re, e_im), _ = revised.first_pass_steps(*zs, conjugate=True, revision=revision, limit=65535)
+    *_, z_revised = revised.inverse_steps(*zs, revision)
+    return z, z_revised, int(max(np.abs(e_re).max(), np.abs(e_im).max()))
+
+
+def test_a4_overflow_of_the_partner_output():
+    re, im = full_scale_bins(A4_BINS, A4_SIGNS)
+    present, _ = inverse_inputs(re, im, np.zeros(64, dtype=np.int64), revised.Revision())
+    _, _, (y_re, y_im) = fft.first_pass_steps(*present, conjugate=True, shift=19)
+    print(f"A4 today: Y[1][3] = ({y_re[1, 3]}, {y_im[1, 3]}), Y[1][11] = ({y_re[1, 11]}, {y_im[1, 11]})")
+    assert y_im[1, 3] == 261450
+    assert max(abs(y_re[1, 11]), abs(y_im[1, 11])) <= 65535
+
+    # without the split clip E needs 19 bits and the in-range outputs stay
+    z, z_revised, largest = a4_outputs(10 ** 9)
+    error = max(np.abs(z_revised[0][A4_OUTPUTS] - z[0][A4_OUTPUTS]).max(),
+                np.abs(z_revised[1][A4_OUTPUTS] - z[1][A4_OUTPUTS]).max())
+    print(f"A4 without the clip: largest E {largest}, outputs 11 + 16 k2 off by {error}")
+    assert 131071 < largest <= 158141
+    assert error <= 4
+
+
+@pytest.mark.xfail(strict=True, reason="A4: the 18-bit clip of E fires when the partner Y overflows "
+                                       "and moves the in-range outputs z[11 + 16 k2] by up to 26,257")
+def test_a4_split_clip_keeps_in_range_outputs():
+    z, z_revised, _ = a4_outputs(131071)
+    error = max(np.abs(z_revised[0][A4_OUTPUTS] - z[0][A4_OUTPUTS]).max(),
+                np.abs(z_revised[1][A4_OUTPUTS] - z[1][A4_OUTPUTS]).max())
+    print(f"A4 with the 18-bit clip: outputs 11 + 16 k2 off by {error}")
+    assert error <= 4
 
 
 def test_switch_off_keeps_the_present_arithmetic():
