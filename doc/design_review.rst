@@ -275,3 +275,66 @@ products. The restore rule is row A3 above.
      - The pack of the shared banks shows 202 DP16KD without capture
        (``runs/bank-sharing.md``). The capture FIFO is not built, so the
        complete count has not been packed.
+   * - A4
+     - IFFT with ``r = 0`` and full-scale bins 1, 7, 9, 15 and so on to
+       57 and 63, the sixteen bins of first-pass column ``n2 = 1``. Today
+       ``Y[1][3]`` overflows (261,450 before its clip), while ``Y[1][11]``
+       is (17,725, 54,828), in range and exact. Stage E pairs them, a
+       component of ``E`` reaches 158,139 ahead of its 18-bit clip, and
+       the clip moves ``Y[1][11]`` to (17,725, 27,759). The eight outputs
+       ``z[11 + 16 k2]``, which today's arithmetic gives within rounding,
+       are off by up to 26,257. An overflow thus spoils 16 outputs of the
+       hop instead of 8. The stage D sum also needs 19 bits ahead of the
+       clip. With the reset band mask no vector of full-scale bins in
+       columns 1 to 3 takes ``E`` above 95,445, so the case needs bins
+       outside 22 to 56.
+     - Low
+     - Carry ``E`` at 19 bits without a clip (at most
+       ``65,504 + 92,637`` plus rounding, 158,141) and ``G`` at 19 bits
+       (``sqrt(2) 158,141 = 223,646``). The general lane is built from
+       shift-add terms, so no multiplier port limits it. The revised IFFT
+       then matches today's within 2 on this vector. If the clip stays,
+       the specification must say that it fires when the partner ``Y``
+       overflows, and the stage D adder must be 19 bits.
+     - Model test with this vector: the revised IFFT output against
+       today's on ``z[11 + 16 k2]``, and the largest ``E`` ahead of the
+       clip.
+     - Expected failure in ``make test-model`` until the clip is removed.
+   * - A5
+     - Today the forward first pass takes one product of each kernel lane
+       from a MULT18X18D. The revision keeps one general lane but defines
+       every kernel product by truncated terms, which an exact product
+       cannot give. For the real part of ``K16[1]`` with ``x = 4,080`` and
+       ``y = 3,614`` the exact product is 5,152.511 LSB and rounds to
+       5,153, while ``P`` gives 5,152. The two differ on 6.8 % of 16-bit
+       data. The revision moves only the inverse second pass to shift-add
+       terms, and the multiplier table still counts 16 per bank.
+     - Low
+     - Build every kernel product of the revision from shift-add terms.
+       Each bank then uses 14 multipliers (8 filter, 6 twiddle), 136 in
+       the design instead of 152, and the count that ``make test-banks``
+       expects changes with the revised RTL.
+     - Synthesis of each revised bank: 14 MULT18X18D and no other DSP
+       primitive, and the bank bit-exact against the revised model.
+     - Not run. The RTL of the revision is not written.
+
+A second reading of the revision worked the following checks through and
+found them sound. The forward words hold: ``E`` ahead of the general lane
+reaches at most ``8,188 + 11,579 = 19,767`` and ``Y`` stays within 17
+bits, so the data sums of the twiddle product still fit 17 bits. In the
+IFFT the restored bin, ``Zs``, ``A``, the W8 lane output and ``G`` stay
+within their stated widths, and no operand of a MULT18X18D grows. The
+vector of A1 gives 60,518 and 15.8 % again. Every kernel product was
+checked over a whole period of its inputs (``2^14`` values of each part),
+which reproduces the mean, variance and largest error of the table, and
+the biases 4, 5 and 4 and 3 follow from the stated rule. The twiddle
+product gives +0.062 and -0.061 in the mean and at most 0.625. The
+restore ``rnd(s b 2^(7 - r), 5)`` with ``r = q_max - q`` keeps the fitted
+gain of every group at ``2^(1 - q_max)`` within 0.01 % for bins of 300 RMS
+(``q_max = 8``, ``q = 1`` to 8), and its error stays within
+``2^(1 - r) + 1/2``. For ``r >= 3`` it adds a mean of ``2^-(r - 1)``
+restore LSB, whose effect at the output was not computed. The stated noise powers
+and dB figures agree with each other, but the round-trip runs behind them
+were not repeated. The specification gives no depth for the hop rings, so
+whether they absorb the three or four added cycles could not be checked
+from the text, and it stays with the RTL as the specification says.
