@@ -4,7 +4,7 @@ RATE_BUILD := $(BUILD)/rates
 RATE_TB    := tb/rates/rate_adc.sv tb/top/rgmii_phy.sv tb/top/tb_top.sv tb/rates/tb_rates.sv
 RATE_JOBS  ?= 4
 RATE_RUN    = PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model:tb/top:tb/rates $(PYTHON) tb/rates/run_rates.py \
-              --binary $(RATE_BUILD)/obj/Vtb_rates --work $(RATE_BUILD)/run
+              --binary $(RATE_BUILD)/obj/Vtb_rates
 
 .PHONY: sim-rates sim-rates-wrap sim-rates-check
 
@@ -17,13 +17,13 @@ $(RATE_BUILD)/obj/Vtb_rates: $(TOP_RTL) $(RATE_TB)
 
 # random and periodic events side by side, then the wrap
 sim-rates: $(RATE_BUILD)/obj/Vtb_rates
-	$(RATE_RUN) --cases random periodic wrap
+	$(RATE_RUN) --work $(RATE_BUILD)/run --cases random periodic wrap
 
 sim-rates-wrap: $(RATE_BUILD)/obj/Vtb_rates
-	$(RATE_RUN) --cases wrap
+	$(RATE_RUN) --work $(RATE_BUILD)/run --cases wrap
 
-# the same checks on planted faults, each of which must fail
+# a short random run and the wrap, then the same checks on planted faults, each of which must fail
 sim-rates-check: $(RATE_BUILD)/obj/Vtb_rates
-	$(RATE_RUN) --cases short --plant
+	$(RATE_RUN) --work $(RATE_BUILD)/check --cases short wrap --plant
 
 FULL_TARGETS += sim-rates

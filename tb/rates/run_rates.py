@@ -17,7 +17,7 @@ import numpy as np
 from station_model import packets
 from station_model import events as event_model
 from cosim import Simulation, SimulationError
-from host import CheckError, Host
+from host import HOST, STATION, CheckError, Host
 from scenario import Expectation, Stimulus, band_pulse
 import top_checks as checks
 from top_checks import core_address
@@ -421,10 +421,21 @@ def plant_faults(run, arrivals, periodic):
     """Bad inputs that the checks must catch: each returns failures, or the check is broken."""
     planted = []
     received = list(run.received)
+    # flip one trace bit of the second event and rebuild its frame, so that the FCS still holds
     at, frame = received[20]
-    planted.append(("one trace byte flipped", None,
-                    received[:20] + [(at, frame[:200] + bytes([frame[200] ^ 0x04]) + frame[201:])]
-                    + received[21:]))
+    payload = bytearray(packets.parse_frame(frame).udp["payload"])
+    payload[200] ^= 0x04
+    source = packets.Endpoint(STATION.mac, STATION.ip, packets.EVENT_SOURCE_PORT)
+    destination = packets.Endpoint(HOST.mac, HOST.ip, packets.EVENT_SOURCE_PORT)
+    rebuilt = packets.udp_frame(source, destination, bytes(payload))
+    planted.append(("one trace bit flipped", None, received[:20] + [(at, rebuilt)] + received[21:]))
+    # move the time of the third event by one sample
+    at, frame = received[34]
+    payload = bytearray(packets.parse_frame(frame).udp["payload"])
+    payload[8 + 9] ^= 0x01
+    planted.append(("event time one sample off", None,
+                    received[:34] + [(at, packets.udp_frame(source, destination, bytes(payload)))]
+                    + received[35:]))
     planted.append(("last event dropped", None, received[:-17]))
     log = list(run.window_log)
     tag, at = log[4]
