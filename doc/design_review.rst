@@ -126,9 +126,14 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        events arriving at random at 1,000 per second.
      - Medium
      - Four buffers, six DP16KD per channel in 8K x 2.
-     - Full-length Verilator run at 1,000 random and 1,000 periodic
-       events per second.
-     - Not yet run. The loss figures are derived in the specification only.
+     - Full-length Verilator runs of the whole station at 1,000 random
+       and 1,000 periodic events per second (``make sim-rates``,
+       ``runs/rate-runs.md``).
+     - Passed. 200 periodic events in 0.2 s lost none. Of 210 random
+       arrivals, 5 (2.4 %) fell inside an earlier trace or its
+       pre-trigger span and none was lost for want of a buffer, exactly
+       as the model predicts. Event datagrams took 20.8 % and 19.9 % of
+       the link, and at most three buffers were full or being sent.
 
    * - R10
      - 2^36 windows is 1 modulo 3, so at the 48-bit wrap two adjacent
@@ -138,7 +143,12 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        differences are taken modulo 2^48.
      - Test started just before the wrap: no overrun, event times
        correct across it.
-     - Model test across the wrap passed. RTL test not yet run.
+     - Model test across the wrap passed. Top-level run with both sample
+       counts moved by a hierarchical write to 10 windows before the wrap
+       passed (``make sim-rates-wrap``): taken windows stayed 12,288
+       samples apart, no overrun, and event indices on both sides of the
+       wrap equal the model. The PPS fields of events before the wrap are
+       not checked, because no port preloads the count.
 
    * - S1
      - A 50-sigma shower pulse puts about 14 times the median power into
