@@ -2,9 +2,7 @@
 # Rate runs of the whole station at full window length, and the sample count wrap
 
 import argparse
-import copy
 import json
-import math
 import os
 import pickle
 import sys
@@ -183,7 +181,6 @@ def simulate(run, arrivals, wrap=False):
     run.expect = RateExpectation(run.stimulus, settings)
     run.sim = Simulation(run.args.binary, run.work, plusargs)
     run.host = Host(run.sim, run.log)
-    run.case_like = run
     run.fed = 0
     run.last_tag = None
     run.epoch_start = 0
@@ -202,6 +199,8 @@ def simulate(run, arrivals, wrap=False):
     wall = time.time()
     while run.sim.time_us < end_us:
         run.host.idle(min(step_us, end_us - run.sim.time_us + 1))
+        if time.time() - wall > run.args.timeout:
+            raise CheckError(f"time-out after {run.args.timeout} s of wall time at {run.sim.time_us / 1000:.1f} ms")
         if int(run.sim.time_us / step_us) % 10 == 0 or run.sim.time_us >= end_us:
             run.log(f"at {run.sim.time_us / 1000:.1f} ms of {end_us / 1000:.1f} ms: "
                     f"{run.sim.windows} windows, {len(run.host.events) // 17} events, "
@@ -494,6 +493,7 @@ def main():
     parser.add_argument("--binary", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--cases", nargs="+", default=["random", "periodic", "wrap"])
+    parser.add_argument("--timeout", type=int, default=7200, help="wall time limit of each simulation in seconds")
     parser.add_argument("--reuse", action="store_true",
                         help="run the checks again on the saved results of earlier simulations")
     parser.add_argument("--plant", action="store_true",
