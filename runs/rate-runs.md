@@ -153,7 +153,7 @@ positions.
 
 ## Planted faults
 
-`make sim-rates-check` ran a short random case (eight arrivals, 8.4 ms,
+`make sim-rates-check` (commit e8b41dd) ran a short random case (eight arrivals, 8.4 ms,
 150 s of simulation) and the wrap case, whose unplanted checks passed,
 and then ran the same checks on altered copies of their results. Each
 planted fault failed a check in both cases.
@@ -164,6 +164,11 @@ planted fault failed a check in both cases.
 | Index of the third event one sample off | headers of all 8 events: event 2, index 345392 expected 345393 |
 | Last event dropped | event count against the model, losses equal the model's, every loss in a trace span |
 | A window 4,096 samples after a taken one inserted into the window log | taken windows 12,288 samples apart |
+
+A run that cannot finish fails as well. A missing simulator binary, a
+missing saved result under `--reuse` and a simulation that exceeds its
+wall-time limit (`--timeout`, 7,200 s by default, tried with 5 s) each
+end with a failed case.
 
 ## What these runs leave out
 
