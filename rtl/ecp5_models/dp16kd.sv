@@ -10,7 +10,25 @@ module DP16KD #(
   parameter string CSDECODE_B          = "0b000",
   parameter string RESETMODE           = "SYNC",
   parameter string ASYNC_RESET_RELEASE = "SYNC",
-  parameter string GSR                 = "ENABLED"
+  parameter string GSR                 = "ENABLED",
+  parameter string CLKAMUX             = "CLKA",
+  parameter string CLKBMUX             = "CLKB",
+  parameter logic [319:0] INITVAL_00 = '0, INITVAL_01 = '0, INITVAL_02 = '0, INITVAL_03 = '0,
+  parameter logic [319:0] INITVAL_04 = '0, INITVAL_05 = '0, INITVAL_06 = '0, INITVAL_07 = '0,
+  parameter logic [319:0] INITVAL_08 = '0, INITVAL_09 = '0, INITVAL_0A = '0, INITVAL_0B = '0,
+  parameter logic [319:0] INITVAL_0C = '0, INITVAL_0D = '0, INITVAL_0E = '0, INITVAL_0F = '0,
+  parameter logic [319:0] INITVAL_10 = '0, INITVAL_11 = '0, INITVAL_12 = '0, INITVAL_13 = '0,
+  parameter logic [319:0] INITVAL_14 = '0, INITVAL_15 = '0, INITVAL_16 = '0, INITVAL_17 = '0,
+  parameter logic [319:0] INITVAL_18 = '0, INITVAL_19 = '0, INITVAL_1A = '0, INITVAL_1B = '0,
+  parameter logic [319:0] INITVAL_1C = '0, INITVAL_1D = '0, INITVAL_1E = '0, INITVAL_1F = '0,
+  parameter logic [319:0] INITVAL_20 = '0, INITVAL_21 = '0, INITVAL_22 = '0, INITVAL_23 = '0,
+  parameter logic [319:0] INITVAL_24 = '0, INITVAL_25 = '0, INITVAL_26 = '0, INITVAL_27 = '0,
+  parameter logic [319:0] INITVAL_28 = '0, INITVAL_29 = '0, INITVAL_2A = '0, INITVAL_2B = '0,
+  parameter logic [319:0] INITVAL_2C = '0, INITVAL_2D = '0, INITVAL_2E = '0, INITVAL_2F = '0,
+  parameter logic [319:0] INITVAL_30 = '0, INITVAL_31 = '0, INITVAL_32 = '0, INITVAL_33 = '0,
+  parameter logic [319:0] INITVAL_34 = '0, INITVAL_35 = '0, INITVAL_36 = '0, INITVAL_37 = '0,
+  parameter logic [319:0] INITVAL_38 = '0, INITVAL_39 = '0, INITVAL_3A = '0, INITVAL_3B = '0,
+  parameter logic [319:0] INITVAL_3C = '0, INITVAL_3D = '0, INITVAL_3E = '0, INITVAL_3F = '0
 ) (
   input  logic DIA0, DIA1, DIA2, DIA3, DIA4, DIA5, DIA6, DIA7, DIA8, DIA9, DIA10, DIA11, DIA12, DIA13, DIA14, DIA15, DIA16, DIA17,
   input  logic ADA0, ADA1, ADA2, ADA3, ADA4, ADA5, ADA6, ADA7, ADA8, ADA9, ADA10, ADA11, ADA12, ADA13,
@@ -23,7 +41,8 @@ module DP16KD #(
 );
 
   // The model keeps 1,024 rows of 18 bits in a bit order of its own, so it holds for
-  // ports of equal width, chip select decode 0b000 and a synchronous reset. A 36-bit
+  // ports of equal width, chip select decode 0b000 and a reset that is synchronous or
+  // never asserted. A 36-bit
   // word is written through port A and read through port B, and takes two rows.
   localparam bit WIDE = DATA_WIDTH_A == 36;
 
@@ -31,9 +50,38 @@ module DP16KD #(
   logic [17:0] latch_a, latch_b, out_a, out_b;
 
   initial
-    if (DATA_WIDTH_A != DATA_WIDTH_B || CSDECODE_A != "0b000" || CSDECODE_B != "0b000" || RESETMODE != "SYNC" ||
-        (WIDE && REGMODE_A != REGMODE_B))
+    if (DATA_WIDTH_A != DATA_WIDTH_B || CSDECODE_A != "0b000" || CSDECODE_B != "0b000" ||
+        (RESETMODE != "SYNC" && RESETMODE != "ASYNC") || (WIDE && REGMODE_A != REGMODE_B) || CLKAMUX != "CLKA" ||
+        CLKBMUX != "CLKB")
       $fatal(1, "DP16KD model: mode not modelled");
+
+  // The asynchronous reset mode comes from the yosys block RAM mapping, whose memories
+  // never assert the reset, so the model stops rather than guess its timing.
+  always @(posedge RSTA or posedge RSTB)
+    if (RESETMODE == "ASYNC") $fatal(1, "DP16KD model: asynchronous reset not modelled");
+
+  // load the initial contents, 16 rows of 18 bits in 20 per INITVAL word
+  localparam logic [64*320-1:0] INITVAL = {
+    INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C,
+    INITVAL_3B, INITVAL_3A, INITVAL_39, INITVAL_38,
+    INITVAL_37, INITVAL_36, INITVAL_35, INITVAL_34,
+    INITVAL_33, INITVAL_32, INITVAL_31, INITVAL_30,
+    INITVAL_2F, INITVAL_2E, INITVAL_2D, INITVAL_2C,
+    INITVAL_2B, INITVAL_2A, INITVAL_29, INITVAL_28,
+    INITVAL_27, INITVAL_26, INITVAL_25, INITVAL_24,
+    INITVAL_23, INITVAL_22, INITVAL_21, INITVAL_20,
+    INITVAL_1F, INITVAL_1E, INITVAL_1D, INITVAL_1C,
+    INITVAL_1B, INITVAL_1A, INITVAL_19, INITVAL_18,
+    INITVAL_17, INITVAL_16, INITVAL_15, INITVAL_14,
+    INITVAL_13, INITVAL_12, INITVAL_11, INITVAL_10,
+    INITVAL_0F, INITVAL_0E, INITVAL_0D, INITVAL_0C,
+    INITVAL_0B, INITVAL_0A, INITVAL_09, INITVAL_08,
+    INITVAL_07, INITVAL_06, INITVAL_05, INITVAL_04,
+    INITVAL_03, INITVAL_02, INITVAL_01, INITVAL_00
+  };
+
+  initial
+    for (int row = 0; row < 1024; row++) rows[row] = INITVAL[row * 20 +: 18];
 
   // place of a word inside its row
   function automatic int offset(input int width, input logic [13:0] address);
