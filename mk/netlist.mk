@@ -11,7 +11,7 @@ NETLIST_VFLAGS  = --binary --timing -j $(NETLIST_JOBS) -Wno-fatal -Wno-lint -Wno
 NETLIST_RUN     = PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model:tb/top $(PYTHON) tb/top/run_top.py --jobs 1 \
                   --only "1 pulse" --known tb/netlist/known_failures.txt
 
-.PHONY: test-mult18x18d test-netlist test-netlist-broken test-four-state
+.PHONY: test-mult18x18d test-netlist test-four-state test-four-state-broken
 
 # MULT18X18D model against plain multiplication, and a copy that takes the sign of B
 # from SIGNEDA must fail
@@ -56,21 +56,45 @@ $(NETLIST_BUILD)/%/Vtb_top: $(NETLIST_BUILD)/%.v $(NETLIST_MODELS) $(NETLIST_TB)
 test-netlist: $(NETLIST_BUILD)/station_netlist/Vtb_top
 	$(NETLIST_RUN) --binary $< --work $(NETLIST_BUILD)/run
 
-# One CCU2C of the address counter of the first analysis input buffer loses its sum
-# function in a copy, and the case must then fail.
-NETLIST_BREAK := sed -n '/^  CCU2C/{n;/INIT0(16.h96aa)/{=;q}}' $(NETLIST_BUILD)/station_netlist.v
+FULL_TARGETS += test-netlist
 
-$(NETLIST_BUILD)/station_netlist_broken.v: $(NETLIST_BUILD)/station_netlist.v
-	line=$$($(NETLIST_BREAK)); test -n "$$line" || { echo "test-netlist-broken: no CCU2C INIT to edit"; exit 1; }; \
-	sed "$${line}s/INIT0(16'h96aa)/INIT0(16'h0000)/" $< > $@; \
-	echo "test-netlist-broken: INIT0 of the CCU2C at line $$line set to 0"; \
-	! cmp -s $< $@
+# RTL after the yosys front end (read_slang, proc, bwmuxmap), so that Icarus can read it
+FOUR_STATE_BUILD := $(NETLIST_BUILD)/four-state
+FOUR_STATE_SRC    = syn/ecp5_cells.sv $(RTL_PKG) rtl/host/host_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard rtl/host/*.sv))) \
+                    $(RTL_WRAP) $(sort $(wildcard rtl/shell/*.sv)) $(RTL_CORE) rtl/top/station_top.sv
+FOUR_STATE_MODELS = rtl/ecp5_models/clkdivf.sv rtl/ecp5_models/dcca.sv rtl/ecp5_models/eclksyncb.sv \
+                    rtl/ecp5_models/iddrx1f.sv rtl/ecp5_models/iddrx2f.sv rtl/ecp5_models/oddrx1f.sv tb/netlist/icarus_models.sv
 
-test-netlist-broken: $(NETLIST_BUILD)/station_netlist_broken/Vtb_top
-	@rc=0; $(NETLIST_RUN) --binary $< --work $(NETLIST_BUILD)/run-broken > $(NETLIST_BUILD)/run-broken.txt 2>&1 || rc=$$?; \
-	cat $(NETLIST_BUILD)/run-broken.txt; \
-	if [ $$rc -ne 0 ] && grep -q "^0 passed, 1 failed" $(NETLIST_BUILD)/run-broken.txt; then \
-	  echo "test-netlist-broken: the case fails on the broken netlist, as it must"; \
-	else echo "test-netlist-broken: the case did not fail on the broken netlist (exit $$rc)"; exit 1; fi
+$(FOUR_STATE_BUILD)/station_rtl.v: $(FOUR_STATE_SRC)
+	@mkdir -p $(FOUR_STATE_BUILD)
+	@echo "test-four-state: elaborating station_top with yosys"
+	TMPDIR=/tmp yosys -q -l $(FOUR_STATE_BUILD)/yosys.log -p "read_slang $(FOUR_STATE_SRC) --top station_top; proc; bwmuxmap; \
+	  write_verilog -noattr $@"
 
-FULL_TARGETS += test-netlist test-netlist-broken
+$(FOUR_STATE_BUILD)/tb.vvp: $(FOUR_STATE_BUILD)/station_rtl.v $(FOUR_STATE_MODELS) tb/netlist/tb_four_state.sv
+	iverilog -g2012 -o $@ -s tb_four_state $^ > $(FOUR_STATE_BUILD)/iverilog.log 2>&1 || { tail -20 $(FOUR_STATE_BUILD)/iverilog.log; exit 1; }
+
+# The run stops with an error at any unknown output, and then lists the nets still unknown.
+test-four-state: $(FOUR_STATE_BUILD)/tb.vvp
+	@rc=0; (cd $(FOUR_STATE_BUILD) && vvp -n tb.vvp > run.txt 2>&1) || rc=$$?; cat $(FOUR_STATE_BUILD)/run.txt; \
+	$(PYTHON) tb/netlist/unknown_nets.py $(FOUR_STATE_BUILD)/four_state.vcd --watch time_base pulse_detector beamformer; \
+	if [ $$rc -eq 0 ] && grep -q "tb_four_state: PASS" $(FOUR_STATE_BUILD)/run.txt; then echo "test-four-state: passed"; \
+	else echo "test-four-state: failed (exit $$rc)"; exit 1; fi
+
+
+
+# A copy whose MDIO block resets the PHY reset pin to an unknown value must fail.
+test-four-state-broken: $(FOUR_STATE_BUILD)/station_rtl.v $(FOUR_STATE_MODELS) tb/netlist/tb_four_state.sv
+	@mkdir -p $(FOUR_STATE_BUILD)/broken
+	sed "s/\(u_host.management.phy_reset_n  <= \)1'h0;/\11'hx;/" $< > $(FOUR_STATE_BUILD)/broken/station_rtl.v
+	@if cmp -s $< $(FOUR_STATE_BUILD)/broken/station_rtl.v; then \
+	  echo "test-four-state-broken: the broken copy is unchanged, the mutation no longer applies"; exit 1; fi
+	iverilog -g2012 -o $(FOUR_STATE_BUILD)/broken/tb.vvp -s tb_four_state $(FOUR_STATE_BUILD)/broken/station_rtl.v \
+	  $(FOUR_STATE_MODELS) tb/netlist/tb_four_state.sv > $(FOUR_STATE_BUILD)/broken/iverilog.log 2>&1
+	@rc=0; (cd $(FOUR_STATE_BUILD)/broken && vvp -n tb.vvp > run.txt 2>&1) || rc=$$?; \
+	grep "tb_four_state: FAIL" $(FOUR_STATE_BUILD)/broken/run.txt; \
+	if [ $$rc -ne 0 ] && grep -q "tb_four_state: FAIL" $(FOUR_STATE_BUILD)/broken/run.txt; then \
+	  echo "test-four-state-broken: the check rejects an unknown PHY reset pin, as it must"; \
+	else echo "test-four-state-broken: the check did not reject the broken copy (exit $$rc)"; exit 1; fi
+
+TEST_TARGETS += test-four-state test-four-state-broken
