@@ -40,11 +40,11 @@ test-mult18x18d: $(NETLIST_BUILD)/mult/tb_mult $(NETLIST_BUILD)/mult-broken/tb_m
 TEST_TARGETS += test-mult18x18d
 
 # Verilog of the netlist that make synth writes
-$(NETLIST_BUILD)/station_netlist.v: $(SHELL_BUILD)/syn/station_top.json tb/netlist/netlist_verilog.py
+$(NETLIST_BUILD)/station_netlist.v: $(BUILD)/shell/syn/station_top.json tb/netlist/netlist_verilog.py
 	@mkdir -p $(NETLIST_BUILD)
 	$(PYTHON) tb/netlist/netlist_verilog.py $< $@
 
-$(SHELL_BUILD)/syn/station_top.json: synth
+$(BUILD)/shell/syn/station_top.json: synth
 
 # Verilating the netlist takes about 15 minutes on four threads, so these stay outside CI.
 $(NETLIST_BUILD)/%/Vtb_top: $(NETLIST_BUILD)/%.v $(NETLIST_MODELS) $(NETLIST_TB)
