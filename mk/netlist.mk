@@ -1,0 +1,100 @@
+# Synthesized netlist in the top-level bench, and the four-state run after reset
+
+NETLIST_BUILD  := $(BUILD)/netlist
+YOSYS_SHARE     = $(shell yosys-config --datdir)
+NETLIST_CELLS   = $(YOSYS_SHARE)/ecp5/common_sim.vh $(YOSYS_SHARE)/ecp5/ccu2c_sim.vh
+NETLIST_MODELS := $(sort $(wildcard rtl/ecp5_models/*.sv)) tb/netlist/tristate.sv
+NETLIST_TB     := tb/netlist/station_top.sv tb/top/adc_model.sv tb/top/rgmii_phy.sv tb/top/tb_top.sv
+NETLIST_JOBS   ?= 4
+NETLIST_VFLAGS  = --binary --timing -j $(NETLIST_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1fs -O2 \
+                  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -DNO_INCLUDES -I$(YOSYS_SHARE)/ecp5
+NETLIST_RUN     = PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model:tb/top $(PYTHON) tb/top/run_top.py --jobs 1 \
+                  --only "1 pulse" --known tb/netlist/known_failures.txt
+
+.PHONY: test-mult18x18d test-netlist test-four-state test-four-state-broken
+
+# MULT18X18D model against plain multiplication, and a copy that takes the sign of B
+# from SIGNEDA must fail
+$(NETLIST_BUILD)/mult/tb_mult: rtl/ecp5_models/mult18x18d.sv tb/netlist/tb_mult18x18d.sv
+	@mkdir -p $(NETLIST_BUILD)
+	verilator --binary -Wno-fatal -Wno-lint -Wno-style --top-module tb_mult18x18d -Mdir $(NETLIST_BUILD)/mult \
+	  -o tb_mult $^ > $(NETLIST_BUILD)/mult.log 2>&1 || { tail -20 $(NETLIST_BUILD)/mult.log; exit 1; }
+
+$(NETLIST_BUILD)/mult-broken/tb_mult: rtl/ecp5_models/mult18x18d.sv tb/netlist/tb_mult18x18d.sv
+	@mkdir -p $(NETLIST_BUILD)/mult-broken
+	sed 's/SIGNEDB & b\[17\]/SIGNEDA \& b[17]/' rtl/ecp5_models/mult18x18d.sv > $(NETLIST_BUILD)/mult-broken/mult18x18d.sv
+	@if cmp -s rtl/ecp5_models/mult18x18d.sv $(NETLIST_BUILD)/mult-broken/mult18x18d.sv; then \
+	  echo "test-mult18x18d: the broken copy is unchanged, the mutation no longer applies"; exit 1; fi
+	verilator --binary -Wno-fatal -Wno-lint -Wno-style --top-module tb_mult18x18d -Mdir $(NETLIST_BUILD)/mult-broken \
+	  -o tb_mult $(NETLIST_BUILD)/mult-broken/mult18x18d.sv tb/netlist/tb_mult18x18d.sv \
+	  > $(NETLIST_BUILD)/mult-broken.log 2>&1 || { tail -20 $(NETLIST_BUILD)/mult-broken.log; exit 1; }
+
+test-mult18x18d: $(NETLIST_BUILD)/mult/tb_mult $(NETLIST_BUILD)/mult-broken/tb_mult
+	$(NETLIST_BUILD)/mult/tb_mult
+	@rc=0; $(NETLIST_BUILD)/mult-broken/tb_mult > $(NETLIST_BUILD)/mult-broken.txt 2>&1 || rc=$$?; \
+	grep "tb_mult18x18d: FAIL" $(NETLIST_BUILD)/mult-broken.txt; \
+	if [ $$rc -ne 0 ] && grep -q "tb_mult18x18d: FAIL" $(NETLIST_BUILD)/mult-broken.txt; then \
+	  echo "test-mult18x18d: the check rejects a broken model, as it must"; \
+	else echo "test-mult18x18d: the check did not reject a broken model (exit $$rc)"; exit 1; fi
+
+TEST_TARGETS += test-mult18x18d
+
+# Verilog of the netlist that make synth writes
+$(NETLIST_BUILD)/station_netlist.v: $(BUILD)/shell/syn/station_top.json tb/netlist/netlist_verilog.py
+	@mkdir -p $(NETLIST_BUILD)
+	$(PYTHON) tb/netlist/netlist_verilog.py $< $@
+
+$(BUILD)/shell/syn/station_top.json: synth
+
+# Verilating the netlist takes about 15 minutes on four threads, so these stay outside CI.
+$(NETLIST_BUILD)/%/Vtb_top: $(NETLIST_BUILD)/%.v $(NETLIST_MODELS) $(NETLIST_TB)
+	@echo "test-netlist: verilating $< with the top-level testbench"
+	verilator $(NETLIST_VFLAGS) --top-module tb_top -Mdir $(NETLIST_BUILD)/$* -o Vtb_top \
+	  $(NETLIST_CELLS) $(NETLIST_MODELS) $< $(NETLIST_TB) > $(NETLIST_BUILD)/$*.verilate.log 2>&1 \
+	  || { tail -30 $(NETLIST_BUILD)/$*.verilate.log; exit 1; }
+
+test-netlist: $(NETLIST_BUILD)/station_netlist/Vtb_top
+	$(NETLIST_RUN) --binary $< --work $(NETLIST_BUILD)/run
+
+FULL_TARGETS += test-netlist
+
+# RTL after the yosys front end (read_slang, proc, bwmuxmap), so that Icarus can read it
+FOUR_STATE_BUILD := $(NETLIST_BUILD)/four-state
+FOUR_STATE_SRC    = syn/ecp5_cells.sv $(RTL_PKG) rtl/host/host_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard rtl/host/*.sv))) \
+                    $(RTL_WRAP) $(sort $(wildcard rtl/shell/*.sv)) $(RTL_CORE) rtl/top/station_top.sv
+FOUR_STATE_MODELS = rtl/ecp5_models/clkdivf.sv rtl/ecp5_models/dcca.sv rtl/ecp5_models/eclksyncb.sv \
+                    rtl/ecp5_models/iddrx1f.sv rtl/ecp5_models/iddrx2f.sv rtl/ecp5_models/oddrx1f.sv tb/netlist/icarus_models.sv
+
+$(FOUR_STATE_BUILD)/station_rtl.v: $(FOUR_STATE_SRC)
+	@mkdir -p $(FOUR_STATE_BUILD)
+	@echo "test-four-state: elaborating station_top with yosys"
+	TMPDIR=/tmp yosys -q -l $(FOUR_STATE_BUILD)/yosys.log -p "read_slang $(FOUR_STATE_SRC) --top station_top; proc; bwmuxmap; \
+	  write_verilog -noattr $@"
+
+$(FOUR_STATE_BUILD)/tb.vvp: $(FOUR_STATE_BUILD)/station_rtl.v $(FOUR_STATE_MODELS) tb/netlist/tb_four_state.sv
+	iverilog -g2012 -o $@ -s tb_four_state $^ > $(FOUR_STATE_BUILD)/iverilog.log 2>&1 || { tail -20 $(FOUR_STATE_BUILD)/iverilog.log; exit 1; }
+
+# The run stops with an error at any unknown output, and then lists the nets still unknown.
+test-four-state: $(FOUR_STATE_BUILD)/tb.vvp
+	@rc=0; (cd $(FOUR_STATE_BUILD) && vvp -n tb.vvp > run.txt 2>&1) || rc=$$?; cat $(FOUR_STATE_BUILD)/run.txt; \
+	$(PYTHON) tb/netlist/unknown_nets.py $(FOUR_STATE_BUILD)/four_state.vcd --watch time_base pulse_detector beamformer; \
+	if [ $$rc -eq 0 ] && grep -q "tb_four_state: PASS" $(FOUR_STATE_BUILD)/run.txt; then echo "test-four-state: passed"; \
+	else echo "test-four-state: failed (exit $$rc)"; exit 1; fi
+
+
+
+# A copy whose MDIO block resets the PHY reset pin to an unknown value must fail.
+test-four-state-broken: $(FOUR_STATE_BUILD)/station_rtl.v $(FOUR_STATE_MODELS) tb/netlist/tb_four_state.sv
+	@mkdir -p $(FOUR_STATE_BUILD)/broken
+	sed "s/\(u_host.management.phy_reset_n  <= \)1'h0;/\11'hx;/" $< > $(FOUR_STATE_BUILD)/broken/station_rtl.v
+	@if cmp -s $< $(FOUR_STATE_BUILD)/broken/station_rtl.v; then \
+	  echo "test-four-state-broken: the broken copy is unchanged, the mutation no longer applies"; exit 1; fi
+	iverilog -g2012 -o $(FOUR_STATE_BUILD)/broken/tb.vvp -s tb_four_state $(FOUR_STATE_BUILD)/broken/station_rtl.v \
+	  $(FOUR_STATE_MODELS) tb/netlist/tb_four_state.sv > $(FOUR_STATE_BUILD)/broken/iverilog.log 2>&1
+	@rc=0; (cd $(FOUR_STATE_BUILD)/broken && vvp -n tb.vvp > run.txt 2>&1) || rc=$$?; \
+	grep "tb_four_state: FAIL" $(FOUR_STATE_BUILD)/broken/run.txt; \
+	if [ $$rc -ne 0 ] && grep -q "tb_four_state: FAIL" $(FOUR_STATE_BUILD)/broken/run.txt; then \
+	  echo "test-four-state-broken: the check rejects an unknown PHY reset pin, as it must"; \
+	else echo "test-four-state-broken: the check did not reject the broken copy (exit $$rc)"; exit 1; fi
+
+TEST_TARGETS += test-four-state test-four-state-broken
