@@ -281,7 +281,6 @@ module event_streamer
   // constant of the magic.
   logic        count_three;
   logic        byte_inside, byte_leading, byte_header;
-  logic [10:0] count_next;
   logic [4:0]  group_ahead;
   logic [1:0]  lead_low;
   logic [31:0] lead_group;
@@ -289,7 +288,6 @@ module event_streamer
   logic [7:0][31:0] lead_groups;
 
   assign lead_groups = leading;
-  assign count_next  = (state == STREAM) ? count + 1'b1 : 11'd0;
   assign lead_low    = (state == STREAM) ? count[1:0] + 2'd1 : 2'd0;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -312,10 +310,12 @@ module event_streamer
         default: lead_byte <= lead_group[7:0];
       endcase
 
-      // sort the next byte a cycle ahead: inside the datagram, leading, or event header
-      byte_inside  <= last_fragment ? below(32'(count_next), 1184) : below(32'(count_next), 1472);
-      byte_leading <= count_next[10:3] == 8'd0;
-      byte_header  <= fragment == 5'd0 && count_next[10:5] == 6'd0;
+      // Sort the next byte a cycle ahead: inside the datagram, leading, or event header.
+      // The limits are taken one lower against the count, to keep the increment off the compare.
+      byte_inside  <= state != STREAM ||
+                      (last_fragment ? below(32'(count), 1183) : below(32'(count), 1471));
+      byte_leading <= state != STREAM || below(32'(count), 7);
+      byte_header  <= fragment == 5'd0 && (state != STREAM || below(32'(count), 31));
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -484,7 +484,7 @@ module event_streamer
             fragment      <= fragment + 1'b1;
             fragment_base <= fragment_base + 13'(FRAGMENT_GROUPS);
             state         <= REQUEST;
-            if (fragment == 5'(FRAGMENTS - 1)) begin
+            if (last_fragment) begin
               fragment      <= '0;
               fragment_base <= FIRST_BASE;
               event_number <= event_number + 1'b1;

@@ -70,6 +70,7 @@ module frame_builder
   // AND-OR. ICMP echo reply sums only its identifier and sequence, carried in the port
   // fields, so its transport words stop after step 1.
   logic [8:0] sum_at;
+  logic       step_last;
   logic       sum_l4_rest;
   logic       ip_protocol_udp;
 
@@ -266,6 +267,7 @@ module frame_builder
       l4_word_held     <= '0;
       count            <= '0;
       sum_at           <= '0;
+      step_last        <= 1'b0;
       pay_sum          <= '0;
       l4_sum           <= '0;
       ip_sum           <= '0;
@@ -312,6 +314,10 @@ module frame_builder
       // take the payload stream through a register, the clients sit far from the slots
       pay_held_valid <= pay_valid && state == PAYLOAD;
       pay_held       <= pay_data;
+
+      // Flag the last step of the sum and of the header a cycle ahead, and take the first
+      // step of the sum from sum_at, to keep the count comparisons off the sum enables.
+      step_last <= (state == SUM && sum_at[8]) || (state == HEADER && count == 11'd40);
 
       // pick the field bytes, build the header byte and write it, one cycle each
       header_step    <= 1'b0;
@@ -370,13 +376,13 @@ module frame_builder
         SUM: begin
           ip_word_held <= ip_word;
           l4_word_held <= l4_word;
-          if (count != 11'd0) begin
+          if (!sum_at[0]) begin
             ip_sum <= ip_next;
             l4_sum <= l4_next;
           end
           count    <= count + 1'b1;
           sum_at   <= sum_at << 1;
-          if (count == 11'd9) begin
+          if (step_last) begin
             count <= '0;
             state <= FOLD;
           end
@@ -413,7 +419,7 @@ module frame_builder
           word_held         <= word_field;
           constant_held     <= constant_part;
           count             <= count + 1'b1;
-          if (count == 11'd41) state <= COMMIT;
+          if (step_last) state <= COMMIT;
         end
 
         COMMIT: begin

@@ -27,18 +27,18 @@ module second_counter #(
   // A pulse is delayed to match, and the counters restart at 3 to make up for it.
   // A spacing check |x - y| <= c is made as 0 <= x - (y - c) <= 2c, with y - c kept in a
   // register because y only changes at a decision.
-  logic [1:0]  pulse_delay;
+  logic        pulse_late;
   logic [27:0] low, high, elapsed_late, elapsed_later, gap_late;
   logic [17:0] slack;
   logic [29:0] spread_base, slack_base, spread_offset, first_offset, second_offset;
   logic        above_low, below_high;
-  logic        in_window, overdue, spread_ok, first_ok, second_ok, half_passed;
+  logic        overdue, spread_ok, first_ok, second_ok, half_passed;
   logic        half_high_above, half_high_equal, half_low_reached;
   logic [1:0]  settle;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      pulse_delay   <= '0;
+      pulse_late    <= 1'b0;
       low           <= '0;
       high          <= '0;
       slack         <= '0;
@@ -55,14 +55,13 @@ module second_counter #(
       half_high_above  <= 1'b0;
       half_high_equal  <= 1'b0;
       half_low_reached <= 1'b0;
-      in_window     <= 1'b0;
       overdue       <= 1'b0;
       spread_ok     <= 1'b0;
       first_ok      <= 1'b0;
       second_ok     <= 1'b0;
       half_passed   <= 1'b0;
     end else begin
-      pulse_delay <= {pulse_delay[0], pulse};
+      pulse_late <= pulse;
 
       // move the lower ends of the spacing ranges with their references
       spread_base <= 30'(gap_second) - 30'(tolerance);
@@ -86,7 +85,6 @@ module second_counter #(
       half_low_reached <= elapsed[13:0] >= interval[14:1];
 
       // stage two
-      in_window   <= above_low && below_high;
       overdue     <= !below_high;
       // the limits are 17 and 19 bits wide, so compare only that many low bits
       spread_ok   <= spread_offset[29:17] == '0 && spread_offset[16:0] <= {tolerance, 1'b0};
@@ -114,6 +112,33 @@ module second_counter #(
     if (!rst_n)           second_count <= '0;
     else if (second_tick) second_count <= second_count + 1'b1;
 
+  // Sort the decision a cycle ahead into flags, to keep the wide registers off a deep
+  // decision. A pulse never follows a pulse, so in the cycle before a pulse's decision only
+  // a fill-in can happen, and running, ignored and the state of settle are known then.
+  logic start_ahead, accept_ahead, ignore_ahead, reacquire_ahead, fill_ahead;
+  logic reacquire, fill, restart, settle_done_next;
+
+  assign reacquire        = reacquire_ahead && spread_ok && first_ok && second_ok;
+  assign fill             = fill_ahead && overdue;
+  assign restart          = start_ahead || accept_ahead || reacquire;
+  assign settle_done_next = !fill && !settle[1];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      start_ahead     <= 1'b0;
+      accept_ahead    <= 1'b0;
+      ignore_ahead    <= 1'b0;
+      reacquire_ahead <= 1'b0;
+      fill_ahead      <= 1'b0;
+    end else begin
+      start_ahead     <= pulse_late && !running;
+      accept_ahead    <= pulse_late && running && above_low && below_high && settle_done_next;
+      ignore_ahead    <= pulse_late && running && !(above_low && below_high && settle_done_next);
+      reacquire_ahead <= pulse_late && running && !(above_low && below_high && settle_done_next) &&
+                         ignored[1];
+      fill_ahead      <= !pulse_late && running && !restart && !fill && !settle[1];
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       second_tick  <= 1'b0;
@@ -127,52 +152,48 @@ module second_counter #(
       ignored      <= '0;
       settle       <= '0;
     end else begin
-      second_tick <= 1'b0;
-      elapsed     <= elapsed_next;
+      second_tick <= start_ahead || accept_ahead || (reacquire && half_passed) || fill;
       gap_timer   <= gap_timer + 1'b1;
       if (settle != 2'd0) settle <= settle - 1'b1;
 
-      if (!running) begin
-        if (pulse_delay[1]) begin
-          running      <= 1'b1;
-          second_tick  <= 1'b1;
-          elapsed      <= 28'd3;
-          window       <= 28'(tolerance);
-          settle       <= 2'd3;
-        end
-      end else if (pulse_delay[1] && in_window && settle == 2'd0) begin
-        // accept, and measure the interval when the last second was not filled in
-        // Every restart of the count also sets settle, which holds off acceptance for three
-        // cycles, so the count of a cycle earlier is the late count minus one.
+      // restart the count at a first, accepted or reacquiring pulse
+      if (restart) begin
+        elapsed <= 28'd3;
+        window  <= 28'(tolerance);
+        settle  <= 2'd3;
+      end else if (fill) begin
+        elapsed <= fill_elapsed;
+        window  <= window + 28'(tolerance);
+        settle  <= 2'd3;
+      end else begin
+        elapsed <= elapsed_next;
+      end
+
+      if (start_ahead) running <= 1'b1;
+
+      // accept, and measure the interval when the last second was not filled in
+      // Every restart of the count also sets settle, which holds off acceptance for three
+      // cycles, so the count of a cycle earlier is the late count minus one.
+      if (accept_ahead) begin
         if (!missed) interval <= elapsed_later;
-        second_tick  <= 1'b1;
-        elapsed      <= 28'd3;
-        window       <= 28'(tolerance);
-        missed       <= 1'b0;
-        ignored      <= '0;
-        settle       <= 2'd3;
-      end else if (pulse_delay[1]) begin
-        // three ignored pulses in step with one another reacquire
+        missed  <= 1'b0;
+        ignored <= '0;
+      end
+
+      // three ignored pulses in step with one another reacquire
+      if (ignore_ahead) begin
         gap_timer  <= 28'd3;
         gap_second <= gap_late - 28'd1;
         if (ignored != 2'd3) ignored <= ignored + 1'b1;
-        if (ignored >= 2'd2 && spread_ok && first_ok && second_ok) begin
-          if (half_passed) second_tick <= 1'b1;
-          interval <= gap_late - 28'd1;
-          elapsed  <= 28'd3;
-          window   <= 28'(tolerance);
-          missed   <= 1'b0;
-          ignored  <= '0;
-          settle   <= 2'd3;
-        end
-      end else if (overdue && settle == 2'd0) begin
-        // fill in a missing second and widen the window
-        second_tick  <= 1'b1;
-        elapsed      <= fill_elapsed;
-        window       <= window + 28'(tolerance);
-        missed       <= 1'b1;
-        settle       <= 2'd3;
       end
+      if (reacquire) begin
+        interval <= gap_late - 28'd1;
+        missed   <= 1'b0;
+        ignored  <= '0;
+      end
+
+      // fill in a missing second and widen the window
+      if (fill) missed <= 1'b1;
     end
 
 endmodule
