@@ -393,6 +393,7 @@ module packet_engine
   logic [2:0]  part;
   logic [31:0] write_word;
   logic        needs_core, needs_sdram, check_failed;
+  logic        verdict_bad, verdict_busy;
   logic [31:0] word_address;
   logic [32:0] word_sum;
   logic        sort_open, sort_duplicate, sort_new;
@@ -558,6 +559,8 @@ module packet_engine
       needs_core     <= 1'b0;
       needs_sdram    <= 1'b0;
       check_failed   <= 1'b0;
+      verdict_bad    <= 1'b0;
+      verdict_busy   <= 1'b0;
       sort_open      <= 1'b0;
       sort_duplicate <= 1'b0;
       sort_new       <= 1'b0;
@@ -752,6 +755,12 @@ module packet_engine
             if (check_core)  needs_core   <= 1'b1;
             if (check_sdram) needs_sdram  <= 1'b1;
           end
+
+          // Take the verdict a cycle ahead with the last check folded in, to keep the
+          // ready levels off the state decision. They are a host clock older for it.
+          verdict_bad  <= check_failed || (check_live[3] && !check_good);
+          verdict_busy <= ((needs_core || (check_live[3] && check_core)) && !core_ready) ||
+                          ((needs_sdram || (check_live[3] && check_sdram)) && capture_running);
           word <= word + 1'b1;
           if (check_live == 4'b1000) begin
             word  <= '0;
@@ -761,10 +770,10 @@ module packet_engine
 
         VERDICT: begin
           state <= op_write ? FETCH : ADDRESS;
-          if (check_failed) begin
+          if (verdict_bad) begin
             reply_status <= ST_BAD_ADDR;
             state        <= SEND;
-          end else if ((needs_core && !core_ready) || (needs_sdram && capture_running)) begin
+          end else if (verdict_busy) begin
             reply_status <= ST_NOT_READY;
             state        <= SEND;
           end
