@@ -1180,6 +1180,17 @@ answering throughout. An event with any sample after the loss is
 discarded and counted, and a frozen event that is already complete is
 still sent.
 
+A retrain command trains only the side it names, and a core reset command
+trains no side, so each command gives the core one reset and each named
+side one lane reset. The side's lock reaches the host clock through
+synchronizers and still shows the side from before the lane reset for a
+few host clocks. Station control therefore takes a side as trained only
+when it has seen the side's lock low since the training request and then
+high again with the DCO active. The lock from before the lane reset is
+never taken as trained, and its fall during training is never taken as a
+loss. Only a lock that falls after training is a loss, and it retrains the
+sides given above.
+
 Clocks and resets
 -----------------
 

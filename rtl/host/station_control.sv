@@ -62,6 +62,7 @@ module station_control (
   logic        was_armed;
   logic        recovery_started;
   logic        left_lost, right_lost, tag_lost, side_lost, any_lost;
+  logic        left_fell, right_fell, left_trained, right_trained;
 
   sync_bits #(.WIDTH(9)) monitor_sync (
     .clk(clk), .rst_n(rst_n),
@@ -121,6 +122,26 @@ module station_control (
                      (pll_seen && !pll_sync) || tag_sync != tag_seen;
       left_ready  <= lock_left_sync && dco_left_ok;
       right_ready <= lock_right_sync && dco_right_ok;
+    end
+
+  // A side counts as trained only once its lock has been seen low since the request, because
+  // the synchronized lock still shows the side of before the lane reset for a few cycles.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      left_fell     <= 1'b0;
+      right_fell    <= 1'b0;
+      left_trained  <= 1'b0;
+      right_trained <= 1'b0;
+    end else if (state != TRAIN) begin
+      left_fell     <= 1'b0;
+      right_fell    <= 1'b0;
+      left_trained  <= 1'b0;
+      right_trained <= 1'b0;
+    end else begin
+      if (!lock_left_sync)  left_fell  <= 1'b1;
+      if (!lock_right_sync) right_fell <= 1'b1;
+      left_trained  <= left_fell && left_ready;
+      right_trained <= right_fell && right_ready;
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -183,9 +204,9 @@ module station_control (
         end
 
         TRAIN: begin
-          if (left_ready)  train_left  <= 1'b0;
-          if (right_ready) train_right <= 1'b0;
-          if ((!sides[0] || left_ready) && (!sides[1] || right_ready)) begin
+          if (left_trained)  train_left  <= 1'b0;
+          if (right_trained) train_right <= 1'b0;
+          if ((!sides[0] || left_trained) && (!sides[1] || right_trained)) begin
             train_left  <= 1'b0;
             train_right <= 1'b0;
             timer       <= '0;
