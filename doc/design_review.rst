@@ -64,7 +64,7 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        Top-level tests of a core reset at each phase of a readout, lane
        and core resets in mid-window, and an access in the first cycle
        after each.
-     - Not passed. The bridge tests (``make test-shell-bridge``) and the core-level reset case (``make test-top-core``) pass, and the Murphi models (``make model``) were not run again. In the top-level reset cases (``make test-resets``, all of them with ``make sim-resets-full``, ``runs/resets-tb.md``) every event is sent once and equal to the model across core resets and retrains, but a core reset command resets the core about eight times, some releases lasting under four core clocks, and the first lane reset of a retrain is released for less than one lane clock, so the first-cycle checks of every core and lane case given by command fail (``tb/top/known_reset_failures.txt``). The cases in which an ADC clock stops, the host resets, RXC stops or the SDRAM domain resets pass. Top-level case 7 counts first-cycle accesses without checking them.
+     - Passed for the core and lane resets, not passed for the host and SDRAM resets. The bridge tests (``make test-shell-bridge``) and the core-level reset case (``make test-top-core``) pass, and the Murphi models (``make model``) were not run again. In the top-level reset cases (``make test-resets``, all of them with ``make sim-resets-full``, ``runs/resets-tb.md``) every core and lane case passes: each core reset command and each retrain gives one release, every release is met by an access in its first cycle, and every event is sent once and equal to the model. The cases that reset the host or the SDRAM domain by stopping its oscillator, and one RXC case, fail on the merged design also without the station-control fix, and their cause was not found (``tb/top/known_reset_failures.txt``). Top-level case 7 counts first-cycle accesses without checking them.
 
    * - R4
      - The median tracker stepped by M >> s, so from M = 0, or after a

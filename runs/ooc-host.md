@@ -592,3 +592,114 @@ The bytes of every frame are as before. These steps now take longer:
   worst host paths of the full design (`runs/pnr-full.md`) needs a
   `make pnr` run, which was not made. The read address still passes the
   core's tag addition between the new register and the block RAMs.
+
+## Timing pass after the integration
+
+The integrated host side of commit 754846e, with the event-memory read
+pipeline, the per-event destinations and PPS records, PHY management and
+the trace-capture registers, missed 166 MHz on seeds 1 and 3 of
+`make ooc-host`. The flow, the target and the nextpnr options are
+unchanged. Seeds 2 and 3 are the same command with `-- 2` and `-- 3`,
+each written to a folder of its own.
+
+| Clock | Target | Before, seed 1 | Seed 2 | Seed 3 | After, seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|
+| host_clk | 166 MHz | 162.18 (fails) | 170.18 | 159.39 (fails) | 168.38 | 170.42 | 168.29 |
+| rgmii_rxc | 166 MHz | 210.48 | 227.27 | 222.77 | 227.53 | 214.45 | 233.15 |
+| core_clk | 166 MHz | 232.02 | 265.75 | 252.59 | 223.46 | 310.08 | 280.98 |
+| host_clk_txc | 166 MHz | 499.00 | 449.24 | 578.37 | 540.54 | 578.37 | 637.76 |
+
+| Resource | Before | After |
+|---|---|---|
+| TRELLIS_COMB | 6,559 | 6,557 |
+| TRELLIS_FF | 4,883 | 4,893 |
+| TRELLIS_RAMW | 21 | 21 |
+| DP16KD | 6 | 6 |
+
+### Cause and fix
+
+The worst paths before the pass were decisions of four to six LUT levels
+that end on the enable or the data input of a wide register, each with
+4.7 to 5.2 ns of routing. Seed 1 ran from the second counter's stage
+registers through its decision into the 28-bit count:
+
+```
+Info:   clk-to-q  0.46  0.46 Source seconds.second_tick_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_D_...
+Info:      setup  0.00  6.17 Source seconds.elapsed_TRELLIS_FF_Q_10.DI
+Info: 1.50 ns logic, 4.67 ns routing
+```
+
+Seed 3 ran inside the state block of the event streamer, three LUT levels
+into the clock enable of a counter (6.27 ns, 5.19 ns of it routing), and
+seed 2, which passed, from the streamer's byte count through its
+increment into the byte-kind flags (5.88 ns). The net names of the
+report do not name the registers, so the ends were found from the source
+line that yosys keeps on each flip-flop.
+
+Each decision now takes its inputs from flags registered a cycle ahead:
+
+- The second counter sorts every decision into five flags (start,
+  accept, ignore, reacquire, fill-in) in the cycle before it. A pulse
+  never follows a pulse, so in that cycle only a fill-in can happen, and
+  `running`, the ignored count and the state of `settle` are already
+  known. Only the three spacing checks and the overdue flag remain on the
+  decision, which sets the count, the interval and the window.
+- The streamer compares its byte count with limits one lower instead of
+  comparing the incremented count, and counts a sent event on the
+  last-datagram flag instead of comparing the datagram number.
+- The frame builder takes the first sum step from `sum_at` and flags the
+  last step of the sum and of the header a cycle ahead, which took the
+  11-bit count comparisons off the enables of the checksum sums. These
+  were the worst paths of seeds 1 and 2 after the first two changes
+  (161.84 and 165.13 MHz).
+- The packet engine registers its burst verdict (bad address, core or
+  SDRAM not ready) in the last cycle of VALIDATE, with the last address
+  check folded in. This was the worst path of seed 1 after the frame
+  builder change (157.68 MHz), from `op_write` and the ready levels into
+  the one-hot state.
+
+| Run | Change | host_clk seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| before | commit 754846e | 162.18 | 170.18 | 159.39 |
+| 1 | second counter flags, streamer limits and event-count flag | 161.84 | 165.13 | 168.80 |
+| 2 | frame builder sum and header steps from flags | 157.68 | 170.53 | 178.25 |
+| 3 | packet engine verdict registered | 168.38 | 170.42 | 168.29 |
+
+Every run also has the station-control change of `runs/resets-tb.md`,
+which adds four flip-flops. The worst paths after the pass are in the
+register bus, from its read decode and master-copy read address into
+the page value and the SDRAM read answer (5.87 to 5.94 ns):
+
+```
+Info:   clk-to-q  0.46  0.46 Source registers.read_select_TRELLIS_FF_Q_12.Q
+Info:      setup  0.00  5.87 Source registers.page_value_TRELLIS_FF_Q_10.DI
+Info: 1.50 ns logic, 4.37 ns routing
+```
+
+### Later responses
+
+The bytes of every frame and every register value are as before, and so
+is the time of every step, except this one:
+
+| Block | Change |
+|---|---|
+| packet_engine | the core ready and capture levels that refuse a burst are sampled a host clock earlier |
+
+The second count gives the same count and `running` on every clock as
+before. A throw-away bench compared the new and the old module side by
+side for 20,000 pulses with a 1,000-clock second, random gaps (including
+pulses 1 to 8 clocks apart, missing, extra and moved pulses) and changing
+tolerances, and found no difference. With `!settle[1]` left out of the
+new settle check it found a difference within the first 1,500 seconds.
+The bench is not kept, because it needs the old module.
+
+### Tests
+
+`make test-host` passed (747,614 host checks with each I/O model, the 14
+second count cases with the short second, the memory wrappers).
+
+### Open items
+
+- The margin is 1.4% to 2.7% on the three seeds, and every seed ends on
+  a different routing-bound path. No seed beyond 3 was run.
+- `make test-host-seconds` (the full second) was not run.

@@ -42,102 +42,81 @@ top-level cases pass with the new model.
 
 ## Results
 
-The results below are on the design with trace capture merged in.
-`make sim-resets-full` took 315 s with three cases side by side, the
-simulator already built, and `make test-capture` still passes with the
-reset hooks and the new PLL model in the bench. Before trace capture was merged, every case that
-needs the SDRAM stopped at CAPTURE_STATUS never showing it ready and was
-listed as not built.
+The results below are on the merged design of commit 754846e with the
+station-control fix below. `make sim-resets-full` took 268 s with three
+cases side by side, the simulator already built.
 
 | Case | Set | Result | Run time |
 |---|---|---|---|
-| core reset idle, read in the first cycle | short | known failure | 79 s |
-| core reset under a register burst | short | known failure | 55 s |
-| core reset during an event readout | full | known failure | 52 s |
-| core reset during a trace capture | full | known failure | 58 s |
-| lane_left retrain idle, first lane cycle | short | known failure | 60 s |
-| lane_left retrain during an event readout | short | known failure | 49 s |
-| lane_left retrain under a register burst | full | known failure | 50 s |
-| lane_left ADC clock stop under a register burst | full | pass | 46 s |
-| lane_right retrain idle, first lane cycle | short | known failure | 57 s |
-| lane_right retrain under a register burst | short | known failure | 52 s |
-| lane_right retrain during an event readout | full | known failure | 49 s |
-| lane_right retrain during a trace capture | full | known failure | 18 s |
-| lane_right ADC clock stop under a register burst | short | pass | 56 s |
-| host reset under a register burst, open in the first RXC cycle | short | pass | 18 s |
-| host reset during an event readout | full | pass | 48 s |
-| host reset during a trace capture | full | pass | 17 s |
-| rgmii_rx clock stop in a request | short | pass | 11 s |
-| rgmii_rx clock stop during an event readout | full | pass | 27 s |
-| sdram reset idle, window reads at the release | short | pass | 16 s |
-| sdram reset during a trace capture | short | pass | 31 s |
-| sdram reset during a window readout | full | pass | 20 s |
+| core reset idle, read in the first cycle | short | pass | 76 s |
+| core reset under a register burst | short | pass | 55 s |
+| core reset during an event readout | full | pass | 43 s |
+| core reset during a trace capture | full | pass | 43 s |
+| lane_left retrain idle, first lane cycle | short | pass | 56 s |
+| lane_left retrain during an event readout | short | pass | 43 s |
+| lane_left retrain under a register burst | full | pass | 42 s |
+| lane_left ADC clock stop under a register burst | full | pass | 43 s |
+| lane_right retrain idle, first lane cycle | short | pass | 43 s |
+| lane_right retrain under a register burst | short | pass | 43 s |
+| lane_right retrain during an event readout | full | pass | 43 s |
+| lane_right retrain during a trace capture | full | pass | 14 s |
+| lane_right ADC clock stop under a register burst | short | pass | 43 s |
+| host reset under a register burst, open in the first RXC cycle | short | known failure | 11 s |
+| host reset during an event readout | full | known failure | 21 s |
+| host reset during a trace capture | full | known failure | 11 s |
+| rgmii_rx clock stop in a request | short | known failure | 8 s |
+| rgmii_rx clock stop during an event readout | full | pass | 23 s |
+| sdram reset idle, window reads at the release | short | known failure | 24 s |
+| sdram reset during a trace capture | short | known failure | 22 s |
+| sdram reset during a window readout | full | known failure | 18 s |
 
-Apart from the first-cycle checks, the core and lane cases pass: the event
-frozen before a core reset or retrain in the middle of its readout is sent
-whole and once, the events after the re-arm equal the model's, and the
-threshold writes that meet the settings replay after a core reset stay in
-the core (8 writes met the replay after each of five resets, and the last
-burst turned thresholds of 0xFFFF back into the ones that give events). During a
-retrain the core requests were refused 50 times and each was executed once
-on its retry. When an ADC's clock stops, station control recovers with one
-lane reset and one core reset, and both first-cycle checks pass (the left
-ADC's outage also takes the core PLL's lock and the core clock). The 38
-requests across each outage met 64 and 65 refusals and were each executed
-once. After the host reset the open placed on the first RXC edge is
-answered, SCRATCH reads 0 again and event numbers start from 0, and the
-datagrams sent before the reset equal the model's up to the one it cut. A
-request cut by an RXC stop gets no reply, and its retry is executed once.
-An SDRAM-domain reset in mid-capture clears CAPTURE_CONTROL bit 0 and sets
-CAPTURE_STATUS bit 4 (0x10), window reads are refused until the SDRAM is
-initialized again (77 refusals in the idle case, 45 in the readout case,
-whose first burst the reset cut), a new capture runs, and the other domains
-keep their state. A retrain or a core reset leaves the capture running,
-and it records again once the core is back.
+Every core and lane case passes, the first-cycle checks included. Each
+core reset command now gives exactly one core release (3 releases for
+power-up and two commands in the idle case, 6 for power-up and five
+commands in the burst case), every release is met by the first-cycle read
+of TRIGGERS, and every read is answered as specified. Each retrain gives
+the named side one lane reset, a right retrain leaves the left side
+untouched, and LOCK_LOSS counts the retrained side once.
 
-## Causes of the failures
+The host, RXC and SDRAM cases that passed before the merge now fail, and
+they fail in the same way with the simulator built from commit 754846e
+itself, before any change below. In every one of them the reset hooks log
+`armed frame missed the first RXC edge`, and the SDRAM model counts one
+initialization and no restart, so the oscillator outages no longer reset
+the host and SDRAM domains on the merged design. The cause was not looked
+for, and the seven cases are listed in `tb/top/known_reset_failures.txt`.
 
-Core. A core reset command resets the core about eight times, 88 ns apart.
-Station control releases the core reset in PLL_WAIT and then finds in
-RELEASE the synchronized `core_ready` that still shows the core from before
-the reset, so it starts the replay at once. The replay's first access meets
-the core in reset and fails, and station control starts again. A probe in a
-copy of the bench logged the station-control states on the host clock
-(0 START, 2 PLL_WAIT, 3 RELEASE, 4 REPLAY; times in ps) for the first reset
-of the burst case:
+## Causes and fixes
 
-    362972000000 state 2 core_ready 1 replay_start 0 done 0 ok 1 core_rst_n 0 side_lost 0 req 1
-    362980000000 state 3 core_ready 1 replay_start 0 done 0 ok 1 core_rst_n 0 side_lost 0 req 0
-    362988000000 state 4 core_ready 1 replay_start 1 done 0 ok 1 core_rst_n 0 side_lost 0 req 0
-    362996000000 state 4 core_ready 0 replay_start 0 done 0 ok 1 core_rst_n 0 side_lost 0 req 0
-    363044000000 state 4 core_ready 1 replay_start 0 done 1 ok 0 core_rst_n 1 side_lost 0 req 0
-    363052000000 state 0 core_ready 1 replay_start 0 done 0 ok 0 core_rst_n 1 side_lost 0 req 0
+Core. The record made before the present RELEASE fix showed each core
+reset command resetting the core about eight times, because RELEASE
+started the replay on a `core_ready` level left from before the reset.
+The fix that is now merged releases the core reset in PLL_WAIT only once
+that level has been seen low. The four core cases were run again with the
+simulator built from commit 754846e, before any change of this pass, and
+all four passed with one release per command, so no further change was
+needed there.
 
-Some of the releases last two core clocks, so the read in their first clock
-is not acknowledged (6 of 8 releases answered in the idle case, 30 of 37
-over the five resets of the burst case). The idle case also counts 16 core
-releases for two commands, where 3 are expected with power-up.
-
-Lanes. A retrain raises the training request in START, and TRAIN leaves at
+Lanes. A retrain raised the training request in START, and TRAIN left at
 once on the side's synchronized lock from before the lane reset. The lock
-then falls, station control takes it as a loss during the restart and
-trains the side again (1 TRAIN, right retrain of the idle case):
+then fell, station control took it as a loss during the restart and
+trained the side again, and because a left loss retrains both sides, a
+left retrain also retrained the right side (1 TRAIN, right retrain of the
+idle case, before the fix):
 
     1011084000000 state 1 right_ready 1 lock_right_sync 1 train_right 1 side_lost 0 lane_right_rst_n 1 sides 10
     1011092000000 state 2 right_ready 1 lock_right_sync 1 train_right 0 side_lost 0 lane_right_rst_n 0 sides 10
     1011116000000 state 4 right_ready 0 lock_right_sync 0 train_right 0 side_lost 1 lane_right_rst_n 0 sides 10
     1011132000000 state 1 right_ready 0 lock_right_sync 0 train_right 1 side_lost 0 lane_right_rst_n 1 sides 10
-    1011140000000 state 1 right_ready 0 lock_right_sync 0 train_right 1 side_lost 0 lane_right_rst_n 0 sides 10
 
-The first lane reset is released less than one lane clock before the
-second one arrives, so it has no first cycle (2 accesses for 3 releases in
-every lane case). A left retrain then trains the right side too, and
-LOCK_LOSS counts both sides.
-
-Both faults come from commands given while the station runs, when the
-synchronized `core_ready` and lock levels still show the state from before
-the reset. After a loss (the ADC clock cases) those levels have already
-fallen, and the core and the lane are each reset and released once.
+Station control now keeps a flag per side in TRAIN that is set when the
+synchronized lock is seen low, and takes the side as trained only when
+that flag is set and the side is ready again. The flags are cleared in
+every other state. The lock of before the lane reset therefore never ends
+TRAIN, its fall happens inside TRAIN, where it is not a loss, and each
+request gives one lane reset. The rule is stated in the station control
+section of `doc/spec.rst`. A lock that falls after training is still a
+loss and retrains the sides that the specification gives.
 
 ## Not covered
 
@@ -147,6 +126,8 @@ fallen, and the core and the lane are each reset and released once.
 - A lane reset never comes alone: every retrain also holds and resets the
   core, so the specification's lane reset with the core running is not
   exercised.
+- The host, RXC and SDRAM cases fail on the merged design (see Results),
+  so the host and SDRAM resets are not checked there at present.
 - A core reset by command lasts a few core clocks, shorter than one request
   frame, so no request can meet the reset itself. The burst case meets the
   settings replay that follows it instead, and the lane cases meet a core
