@@ -118,6 +118,13 @@ request gives one lane reset. The rule is stated in the station control
 section of `doc/spec.rst`. A lock that falls after training is still a
 loss and retrains the sides that the specification gives.
 
+The lane first-cycle check was run once more on the simulator of commit
+754846e, with the old station control and the case no longer listed, and
+it failed as it must (`lane_right retrain idle, first lane cycle`: 3
+releases, 2 first-cycle accesses). With the fix the same case gives 2
+releases (power-up and the retrain) and 2 accesses, and so does the left
+one.
+
 ## Not covered
 
 - The design has no reset of the RGMII receive domain alone. It follows the
