@@ -695,8 +695,13 @@ The bench is not kept, because it needs the old module.
 
 ### Tests
 
-`make test-host` passed (747,614 host checks with each I/O model, the 14
-second count cases with the short second, the memory wrappers).
+On the final tree these passed: `make lint`, `make test-host` (747,614
+host checks with each I/O model, the 14 second count cases with the short
+second, the memory wrappers), `make test-top` (21 core-bench checks and
+15 top-level cases), `make test-recovery` (7 cases), `make test-resets`
+(7 cases and the 4 listed failures), `make test-mdio`, `make test-top-phy`
+(7 cases) and `make test-capture` (4 cases). `make ooc-host` gave
+168.38 MHz on the host clock again, as in the table.
 
 ### Open items
 
