@@ -575,3 +575,60 @@ reported the seed failed with no timing report, as it must, so there is no
 routed fmax, crossing figure or worst path from this trial. Whether the
 floorplan helps routing, and whether the receive FIFO crossing stays over
 its bound after routing, remain to be seen on a seed that finishes.
+
+## Attempt 9: the complete design
+
+The netlist is that of commit 4e7c45a, the first with every unit in: the
+shared bank groups, trace capture and the SDRAM controller, PHY
+management, the host fixes with the event memory read pipeline, the core
+path pipelining and the lane changes. The RTL of the later commits of this
+record changes the host side only. `PNR_SEEDS="1 2 3 4" make pnr` ran
+without the floorplan, and `PNR_FLOORPLAN=pnr/floorplan.py` with
+`PNR_SEEDS="1 2"` ran beside it into a folder of its own, six seeds on six
+cores.
+
+```
+Info: 	        TRELLIS_COMB:   67503/  83640    80%
+Info: 	          TRELLIS_FF:   61542/  83640    73%
+Info: 	        TRELLIS_RAMW:    1002/  10455     9%
+Info: 	              DP16KD:     206/    208    99%
+Info: 	          MULT18X18D:     152/    156    97%
+Info: 	                DCCA:      10/     56    17%
+```
+
+The estimates after placement (MHz, static placer by wire length) were
+poor on every clock but the RGMII receive clock:
+
+| Seed | Floorplan | core_clk | lane_left | lane_right | host_clk | sdram_clk_core | rgmii_rxc |
+|---|---|---|---|---|---|---|---|
+| 1 | none | 42.4 | 62.3 | 80.4 | 47.2 | 60.8 | 169.2 |
+| 2 | none | 41.1 | 59.1 | 101.8 | 59.3 | 73.8 | 158.2 |
+| 3 | none | 39.2 | 60.1 | 86.8 | 56.3 | 58.8 | 173.5 |
+| 4 | none | 46.9 | 82.2 | 60.1 | 76.8 | 57.3 | 153.0 |
+| 1 | block RAMs | 36.4 | 60.9 | 60.9 | 61.9 | 68.5 | 143.6 |
+| 2 | block RAMs | 43.5 | 91.8 | 63.6 | 59.4 | 87.6 | 135.1 |
+
+Placement took 520 s per seed and routing started with 307,876 arcs.
+Routing went far more slowly than in attempt 8, whose seeds routed in 25
+to 110 minutes. At 20:30 UTC, after about 6,000 s of routing, the four
+seeds without the floorplan still had 88,387, 57,815, 60,866 and 54,378
+arcs left (seeds 2, 1, 3 and 4) and the two with it 46,494 and 48,649,
+falling by about 5,000 arcs in 1,000 s:
+
+```
+Info:     826000 |   268830     546046 |  360   640 |     57815|      10.08    6001.73|
+Info:     807000 |   266359     529346 |  431   569 |     54378|      12.46    5518.60|
+```
+
+The seeds were still routing when this record was written and end with
+the session, so attempt 9 gives no routed fmax, crossing figure, hold
+check or worst path. The placement picture of the final netlist is
+`runs/placement-00d7609.png` (`make place`, seed 1). With more logic in
+the host and SDRAM corner than before and 80.7% fill, routing congestion
+rather than the banks now limits the run; the next attempt needs the
+revised bank arithmetic's area first.
+
+The SDRAM clock, idle until this netlist, now has logic between the
+capture FIFO and the pins in banks 0 and 1, and its estimates of 57 to 88
+MHz against 100 MHz put it among the clocks to close. No routed worst
+path is available for any clock of this netlist.
