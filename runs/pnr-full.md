@@ -623,7 +623,13 @@ Info:     807000 |   266359     529346 |  431   569 |     54378|      12.46    5
 The seeds were still routing when this record was written and end with
 the session, so attempt 9 gives no routed fmax, crossing figure, hold
 check or worst path. The placement picture of the final netlist is
-`runs/placement-00d7609.png` (`make place`, seed 1). With more logic in
+`runs/placement-00d7609.png` (`make place`, seed 1, netlist of commit
+00d7609, whose estimates were 42.3 MHz for the core clock, 86.2 and 69.9
+MHz for the lane clocks, 56.3 MHz for the host clock and 67.4 MHz for the
+SDRAM clock). The colours follow the floorplan picture of `doc/pins.rst`:
+the synthesis banks (cyan) fill the lower left and the analysis banks
+(yellow) the lower right, and the flagger (red) and the host (purple)
+share the upper half. With more logic in
 the host and SDRAM corner than before and 80.7% fill, routing congestion
 rather than the banks now limits the run; the next attempt needs the
 revised bank arithmetic's area first.
