@@ -152,7 +152,8 @@ finished routing after about 6,000 s, with 46,000 to 88,000 arcs left,
 so it has no routed figure yet (known issue 1). The placement estimates
 of the four seeds were 39 to 47 MHz for the core clock, 59 to 102 MHz for
 the lane clocks, 47 to 77 MHz for the host clock and 57 to 74 MHz for the
-SDRAM clock (`runs/placement-00d7609.png`).
+SDRAM clock. The placement of the final netlist (commit 00d7609, seed 1)
+is pictured in `runs/placement-00d7609.png`.
 
 The earlier attempts routed the design without trace capture and PHY
 management; their routed fmax of the committed seed 1 and of the best
