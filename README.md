@@ -112,8 +112,7 @@ What is met:
 - Each clock domain's reset has top-level cases alone, in mid-traffic
   and with an access in the first cycle after it ends. The core, both
   lane and the ADC-clock cases pass (`runs/resets-tb.md`); the host,
-  receive and SDRAM outage cases are listed as known failures (known
-  issue 6).
+  receive and SDRAM outage cases are listed as known failures (see Known issues).
 - Trace capture sustains 1.92 Gb/s: 54,536 words in 909 us on the whole
   top level with no overflow and every word equal to its probe word, 122
   refreshes and 228 row activations inside, 0.93% of SDRAM clocks in
@@ -149,7 +148,7 @@ Place and route of the complete design (attempt 9, `runs/pnr-full.md`):
 the complete design packs into 80.7% of the logic cells and places, but
 none of its four seeds (and two more with the block RAM floorplan) had
 finished routing after about 6,000 s, with 46,000 to 88,000 arcs left,
-so it has no routed figure yet (known issue 1). The placement estimates
+so it has no routed figure yet (see Known issues). The placement estimates
 of the four seeds were 39 to 47 MHz for the core clock, 59 to 102 MHz for
 the lane clocks, 47 to 77 MHz for the host clock and 57 to 74 MHz for the
 SDRAM clock. The placement of the final netlist (commit 00d7609, seed 1)
