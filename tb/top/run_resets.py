@@ -5,17 +5,15 @@ import argparse
 import os
 import sys
 import time
-import traceback
 from concurrent.futures import ThreadPoolExecutor
 
 from station_model import packets, protocol
-from cosim import SimulationError
 from host import HOST, STATION, CheckError
 from scenario import WINDOW, Expectation
 import top_checks as checks
 from top_checks import CONTROL, STATUS, core_address
 from run_top import BASE_SETTINGS, FIRST_PPS_SLOT, PULSE_OFFSET, Case, planned_zero, run_events, \
-    threshold_between
+    run_one, threshold_between
 
 CORE_RESET, RETRAIN_LEFT, RETRAIN_RIGHT = 0x2, 0x4, 0x8
 TRIGGERS = core_address(0x100)
@@ -873,21 +871,6 @@ def cases(args):
     if args.only:
         listed = [(name, run) for name, run in listed if any(key in name for key in args.only)]
     return listed
-
-
-def run_one(name, run):
-    started = time.time()
-    try:
-        case = run()
-        if case.failures:
-            raise CheckError(f"{len(case.failures)} failed checks, first: {case.failures[0]}")
-        print(f"PASS {name} ({time.time() - started:.0f} s)", flush=True)
-        return True
-    except (CheckError, SimulationError) as error:
-        print(f"FAIL {name}: {error} ({time.time() - started:.0f} s)", flush=True)
-    except Exception:
-        print(f"FAIL {name}: testbench error\n{traceback.format_exc()}", flush=True)
-    return False
 
 
 def main():
