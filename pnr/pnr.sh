@@ -11,7 +11,12 @@ seeds=${PNR_SEEDS:-1 2 3 4 5 6 7 8}
 floorplan=${PNR_FLOORPLAN-}
 regions=()
 [ -n "$floorplan" ] && regions=(--pre-place "$floorplan")
-hash=$( (cat "$0" pnr/summary.py pnr/crossings.txt $floorplan "$netlist" "$lpf"; echo "$seeds") | sha256sum | cut -d' ' -f1)
+# PNR_ROUTER picks nextpnr's router (router1 by default, or router2, which
+# negotiates congestion over the whole design at once and can use
+# PNR_THREADS threads per seed)
+router=${PNR_ROUTER:-router1}
+threads=${PNR_THREADS:-1}
+hash=$( (cat "$0" pnr/summary.py pnr/crossings.txt $floorplan "$netlist" "$lpf"; echo "$seeds $router $threads") | sha256sum | cut -d' ' -f1)
 if [ "$(cat "$out/inputs.sha256" 2>/dev/null)" = "$hash" ]; then
   echo "pnr: inputs unchanged, see $out/summary.md"
   exit 0
@@ -29,7 +34,7 @@ run_seed() {
   local start; start=$(date +%s)
   echo "pnr: seed $seed started"
   timeout "${PNR_SECONDS:-21600}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --no-tmdriv --seed "$seed" \
-    --json "$netlist" --lpf "$lpf" "${regions[@]}" --report "$out/report-$seed.json" \
+    --router "$router" --threads "$threads" --json "$netlist" --lpf "$lpf" "${regions[@]}" --report "$out/report-$seed.json" \
     --write "$out/routed-$seed.json" -l "$out/nextpnr-$seed.log" > "$out/console-$seed.txt" 2>&1 || true
   echo $(( $(date +%s) - start )) > "$out/seconds-$seed"
   echo "pnr: seed $seed finished in $(cat "$out/seconds-$seed") s"
@@ -39,6 +44,6 @@ run_seed() {
 for s in $seeds; do run_seed "$s" & done
 wait
 
-echo "pnr: floorplan ${floorplan:-none}"
+echo "pnr: floorplan ${floorplan:-none}, $router, $threads thread(s) per seed"
 "${PYTHON:-/usr/bin/python3}" pnr/summary.py --lpf "$lpf" --bounds pnr/crossings.txt --floorplan "$floorplan" "$out" $seeds
 echo "$hash" > "$out/inputs.sha256"
