@@ -12,6 +12,8 @@ POINTS = 128
 BIN_MHZ = 1.40625
 SAMPLE_MHZ = 180.0
 LATENCY = 192
+# outputs depend on inputs up to 63 samples after the main tap minus 192
+EARLY = HOP
 BAND_MHZ = (30.0, 80.0)
 CENTRE = np.arange(TAPS) - (TAPS - 1) / 2.0
 
@@ -62,11 +64,12 @@ def prototype_figures(name, taps):
 def round_trip(analysis, synthesis):
     """Linear round trip with exact arithmetic and the Nyquist bin dropped.
 
-    Returns t[i, d], the weight of x[P - d] in output P = 64 M + i.
+    Returns t[i, d + EARLY], the weight of x[P - d] in output P = 64 M + i,
+    for d from -EARLY.
     """
     h = analysis.astype(float)
     g = synthesis.astype(float)
-    span = TAPS + 3 * HOP
+    span = EARLY + TAPS + 3 * HOP
     weights = np.zeros((HOP, span))
     alternate = (-1.0) ** np.arange(POINTS)
     for i in range(HOP):
@@ -77,7 +80,8 @@ def round_trip(analysis, synthesis):
             u_weight = np.zeros((POINTS, span))
             for n_prime in range(POINTS):
                 for half in (0, 1):
-                    offset = HOP * r + 192 + i - n_prime - 128 * half
+                    offset = EARLY + HOP * r + 192 + i - n_prime - 128 * half
+                    assert offset >= 0, "round-trip tap before the first stored delay"
                     u_weight[n_prime, offset] += h[n_prime + 128 * half] / 2 ** 17
             nyquist = alternate @ u_weight / POINTS
             z_weight = 256 * (u_weight[n] - alternate[n] * nyquist)
@@ -87,7 +91,7 @@ def round_trip(analysis, synthesis):
 
 def alias_transfers(weights, freqs_mhz):
     """A_l(f) for l = 0 .. 63, moving input frequency f to f + l fs/64."""
-    delays = np.arange(weights.shape[1])
+    delays = np.arange(weights.shape[1]) - EARLY
     spectra = np.exp(-2j * np.pi * np.outer(freqs_mhz / SAMPLE_MHZ, delays)) @ weights.T
     return np.fft.fft(spectra, axis=1) / HOP
 
@@ -171,12 +175,12 @@ def main():
     # Round trip as a periodically time-varying system
     print("Round trip, q = 1 and r = 0, no bin zeroed, exact arithmetic", flush=True)
     weights = round_trip(analysis, synthesis)
-    main_tap = int(np.argmax(np.abs(weights.mean(axis=0))))
+    main_tap = int(np.argmax(np.abs(weights.mean(axis=0)))) - EARLY
     check("latency", main_tap == LATENCY, f"{main_tap} samples")
-    others = np.abs(np.delete(weights, main_tap, axis=1)).max()
+    others = np.abs(np.delete(weights, EARLY + main_tap, axis=1)).max()
     print(f"  largest tap other than the main   : {db(others):.1f} dB")
-    print(f"  echo at -128 and +128 samples     : {db(np.abs(weights[:, main_tap - 128]).max()):.1f} dB, "
-          f"{db(np.abs(weights[:, main_tap + 128]).max()):.1f} dB")
+    print(f"  echo at -128 and +128 samples     : {db(np.abs(weights[:, EARLY + main_tap - 128]).max()):.1f} dB, "
+          f"{db(np.abs(weights[:, EARLY + main_tap + 128]).max()):.1f} dB")
     freqs = np.linspace(*BAND_MHZ, 501)
     transfers = alias_transfers(weights, freqs)
     through = np.abs(transfers[:, 0])

@@ -1602,7 +1602,10 @@ Filter banks
 
 The round trip is computed as a periodically time-varying system with
 exact arithmetic, ``q = 1``, ``r = 0`` and no bin zeroed. The ripple and
-alias level are taken over 30 to 80 MHz.
+alias level are taken over 30 to 80 MHz. The integer banks add their
+rounding to these figures. Measured with tones of 60 LSB, today's
+arithmetic gives 0.0029 to 0.0045 dB of ripple and alias spurs of -65.6
+to -66.8 dB, which are set by the rounding (``runs/bank-arithmetic.md``).
 
 .. list-table::
    :header-rows: 1
@@ -1623,10 +1626,10 @@ alias level are taken over 30 to 80 MHz.
      - 192 samples
      - largest tap of the round-trip response
    * - Round-trip ripple, 30 to 80 MHz
-     - 0.0046 dB
+     - 0.00005 dB
      - peak to peak, exact arithmetic
    * - Alias level, 30 to 80 MHz
-     - -75.3 dB
+     - -75.9 dB
      - largest of the 63 alias transfers
    * - Hilbert gain, 30 to 80 MHz
      - 0.9945 to 1.0057

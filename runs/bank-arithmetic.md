@@ -87,8 +87,9 @@ of the model's exact chain equals the script's weights once the wrapped
 taps are moved back (largest difference 2.2e-16), and with them at the
 right delay the exact figures are a ripple of 0.00005 dB and an alias
 level of -75.9 dB. The stated figures are thus larger than the true
-ones. `coeffs/figures.py` and the Filter banks table of the
-specification were not changed here.
+ones. `coeffs/figures.py` now stores the round-trip taps from delay -64
+and stops if a tap would fall before it, and it gives 0.00005 dB and
+-75.9 dB, which the Filter banks table of the specification now states.
 
 ## Checks
 
