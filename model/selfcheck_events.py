@@ -32,8 +32,9 @@ def part_placement():
     print("time base: sample zero placement and phase alarm", flush=True)
     bit_ns = 1e3 / 540
     sample_ns = 3 * bit_ns
-    for offset_ns in (0.0, 1.0, -1.0, bit_ns, -bit_ns):
-        skew = round(offset_ns / bit_ns)
+    cases = [(offset_ns, round(offset_ns / bit_ns)) for offset_ns in (0.0, 1.0, -1.0, bit_ns, -bit_ns)]
+    cases += [(1.0, 0), (-1.0, 0), (0.97 * bit_ns, 0), (-0.97 * bit_ns, 0)]
+    for offset_ns, skew in cases:
         misplaced = alarms_wrong = 0
         for step in range(600):
             edge = 1000 * sample_ns + step * sample_ns / 200
@@ -45,7 +46,7 @@ def part_placement():
             # right sample zero must be the right sample nearest left sample zero
             left_time = place.left_zero * sample_ns
             right_time = offset_ns + place.right_zero * sample_ns
-            if not place.alarm and abs(right_time - left_time) > sample_ns / 2:
+            if abs(right_time - left_time) > sample_ns / 2:
                 misplaced += 1
         check(f"right side {offset_ns:+.2f} ns, skew {skew:+d}: one index per instant",
               misplaced == 0, f"{misplaced} misplaced")
@@ -637,6 +638,9 @@ def plant(name):
         original = packets.pack_samples
         packets.pack_samples = lambda samples: original(
             [v for pair in zip(samples[1::2], samples[0::2]) for v in pair])
+    elif name == "right-floor":
+        timebase.place_zero = lambda left_bit, right_bit, skew: timebase.Placement(
+            left_bit // 3, (right_bit + skew) // 3, left_bit % 3, right_bit % 3, left_bit % 3 != 1)
     elif name == "open-any":
         protocol.RegisterProtocol.opens = lambda self, request: True
     else:
@@ -644,7 +648,7 @@ def plant(name):
 
 
 FAULTS = ["no-widening", "no-written-check", "fcs-byte-order", "serial-no-wrap", "sample-order",
-          "open-any"]
+          "open-any", "right-floor"]
 
 
 def run_parts():

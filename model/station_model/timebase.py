@@ -9,6 +9,7 @@ HOST_RATE = 125_000_000
 BITS_PER_SAMPLE = 3
 WINDOW = 4096
 WINDOW_PERIOD = 3
+SKEW_LIMIT = 24
 
 
 @dataclass
@@ -160,9 +161,14 @@ class Placement:
 
 def place_zero(left_bit, right_bit, skew):
     """Sample zero on both sides from the edge bit index on each side's grid."""
+    # The right side takes the right sample boundary nearest to the left side's sample
+    # boundary, carried over by the edge. A residual skew of one bit, calibrated or not,
+    # therefore still gives both sides the same instant.
+    skew = max(-SKEW_LIMIT, min(SKEW_LIMIT, skew))
+    boundary = right_bit - left_bit % BITS_PER_SAMPLE + skew
     return Placement(
         left_zero=left_bit // BITS_PER_SAMPLE,
-        right_zero=(right_bit + skew) // BITS_PER_SAMPLE,
+        right_zero=(boundary + 1) // BITS_PER_SAMPLE,
         left_bit=left_bit % BITS_PER_SAMPLE,
         right_bit=right_bit % BITS_PER_SAMPLE,
         alarm=left_bit % BITS_PER_SAMPLE != 1,

@@ -102,11 +102,12 @@ def test_reacquisition_after_three_consistent_pulses():
     assert "reacquired" not in outcomes
 
 
-@pytest.mark.parametrize("offset_ns", [0.0, 1.0, -1.0, 1.852, -1.852])
-def test_right_side_placement(offset_ns):
+@pytest.mark.parametrize("offset_ns, skew", [
+    (0.0, 0), (1.0, 1), (-1.0, -1), (1.852, 1), (-1.852, -1),
+    (1.0, 0), (-1.0, 0), (1.8, 0), (-1.8, 0)])
+def test_right_side_placement(offset_ns, skew):
     bit_ns = 1e3 / 540
     sample_ns = 3 * bit_ns
-    skew = round(offset_ns / bit_ns)
     for step in range(300):
         edge = 2000 * sample_ns + step * sample_ns / 100
         left_bit = int(edge // bit_ns)
@@ -116,17 +117,34 @@ def test_right_side_placement(offset_ns):
         base.pps(left_bit, right_bit)
         place = base.placement
 
-        # the right side's sample zero holds right bit b + skew
-        assert place.right_zero == (right_bit + skew) // 3
+        # the right boundary nearest the left one, carried over by the edge
+        assert place.right_zero == (right_bit - left_bit % 3 + skew + 1) // 3
         assert place.alarm == (left_bit % 3 != 1)
-        if place.alarm:
-            continue
 
-        # away from the boundary both sides give one index to one instant
+        # both sides give one index to one instant, at every edge bit
         left_time = place.left_zero * sample_ns
         right_time = offset_ns + place.right_zero * sample_ns
         assert abs(right_time - left_time) < sample_ns / 2
         assert base.left_index(place.left_zero + 7) == base.right_index(place.right_zero + 7) == 7
+
+
+def test_uncalibrated_bit_of_skew():
+    # ADC1 frames one bit late and the skew register at 0, edge in the first left bit
+    base = TimeBase(skew=0)
+    base.arm()
+    base.pps(3 * 306608, 3 * 306608 - 1)
+    assert base.placement.alarm
+    assert base.placement.left_zero == base.placement.right_zero == 306608
+
+    # two bits late is beyond the rule, so the register must be set
+    base = TimeBase(skew=0)
+    base.arm()
+    base.pps(3 * 306608 + 1, 3 * 306608 - 1)
+    assert base.placement.right_zero == 306607
+    base = TimeBase(skew=2)
+    base.arm()
+    base.pps(3 * 306608 + 1, 3 * 306608 - 1)
+    assert base.placement.right_zero == 306608
 
 
 def test_phase_alarm_and_moved_edge():
