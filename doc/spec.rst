@@ -86,17 +86,34 @@ Arming and sample zero
   After the host arms the station, the left side sets its 48-bit sample
   count to zero at the sample that holds the next PPS rising edge. It
   reports the bit position of the edge within that sample (0, 1 or 2).
-  The right side places its sample zero at the sample that holds its own
-  capture of the same edge, moved by the signed inter-side skew register
-  (in bits, reset 0). Both sides therefore give the same index to samples
-  taken at the same instant. The right side's sample zero holds right bit
-  ``b + skew``, where ``b`` is its own edge bit.
+  The right side places its sample zero from its own capture of the same
+  edge at right bit ``r``, the left side's edge position ``p`` and the
+  signed inter-side skew register ``s`` (in bits, reset 0, clamped to
+  ±24). Its sample zero is the right sample whose first bit lies nearest
+  to right bit ``r - p + s``, the left side's sample boundary carried over
+  to the right grid. In right bits that sample starts at
+  ``3 floor((r - p + s + 1) / 3)``.
+
+  Both sides therefore give the same index to samples taken at the same
+  instant as long as the skew left over after the register is no more
+  than one bit (1.85 ns). This holds at every edge position, whether or not the
+  phase alarm is raised. For example, with ADC1's frames one bit behind
+  ADC0's and ``s = 0``, an edge in the first bit of left sample ``n`` is
+  captured in the last bit of right sample ``n - 1``, and the right side
+  still places sample zero on its sample ``n``. You must write the
+  measured skew, rounded to the nearest bit, into ``PPS_SKEW`` before
+  arming when it can exceed one bit. A larger error puts channels 4 to 7
+  a sample off, and no flag shows it, because the relation of the two
+  edge bits stays constant.
 
 Phase alarm
   An edge in the first or last bit of a sample on the left side sets the
-  sticky PPS phase alarm. The alarm is tested on the arming edge only,
-  and header bit 15 carries the alarm of the arming in force. A DELAYF on
-  each PPS pin can move the edge. At every PPS after arming,
+  sticky PPS phase alarm, because on another arming or another station
+  the same edge can fall in the neighbouring sample. It marks sample zero
+  as uncertain by one sample against the PPS, for all eight channels
+  alike, and says nothing about the right side's placement. The alarm is
+  tested on the arming edge only, and header bit 15 carries the alarm of
+  the arming in force. A DELAYF on each PPS pin can move the edge. At every PPS after arming,
   ``(right bit - left bit) mod 3`` is compared with its value at arming,
   and a change sets the sticky "edge moved" flag.
 
