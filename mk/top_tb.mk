@@ -84,6 +84,8 @@ test-top-negative: $(TOP_BUILD)/obj/Vtb_top $(TOP_BUILD)/pps/Vtb_top $(TOP_BUILD
 	  | tee $(TOP_NEGATIVE_WORK)/settle.log | grep -q "FAIL 8 host.*of idling after the case"
 	$(TOP_RUN) --known /dev/null --work $(TOP_NEGATIVE_WORK)/stall --only "14 event" --break stall \
 	  | tee $(TOP_NEGATIVE_WORK)/stall.log | grep -q "FAIL 14 event"
+	$(TOP_RUN) --known /dev/null --work $(TOP_NEGATIVE_WORK)/placement --full --only "uncalibrated" --break right-floor \
+	  | tee $(TOP_NEGATIVE_WORK)/placement.log | grep -q "FAIL 4 ADC1 skew +1 bit uncalibrated.*model places sample zero at ADC0 306608 and ADC1 306607"
 	$(TOP_RECOVERY_RUN) --work $(TOP_NEGATIVE_WORK)/windows --only "S7 left" --break windows \
 	  | tee $(TOP_NEGATIVE_WORK)/windows.log | grep -q "FAIL S7 left.*overruns \[1, 0\]"
 	$(TOP_RECOVERY_RUN) --work $(TOP_NEGATIVE_WORK)/loss --only "S5 ADC1" --break loss-time \

@@ -10,7 +10,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 import numpy as np
 
-from station_model import packets, protocol
+from station_model import packets, protocol, timebase
 from cosim import Simulation, SimulationError
 from host import HOST, STATION, CheckError, Host
 from scenario import BIT_PS, WINDOW, Expectation, Stimulus, bin_frequency, edge_bits, expected_frames
@@ -83,10 +83,18 @@ def threshold_between(case, tags, quiet_tags, settings):
 def planned_zero(slot, adc1_delay_ps=0.0, fraction=0.0, skew=0):
     from scenario import edge_bits
     left, right, _ = edge_bits(slot, fraction, adc1_delay_ps)
-    return left // 3, (right + skew) // 3
+
+    # take the ADC1 boundary nearest the ADC0 one that the edge carries over
+    return left // 3, (right - left % 3 + skew + 1) // 3
 
 
 PLANT = False
+
+
+# the ADC1 rule that ignores the ADC0 edge bit, for the skew case to reject
+def floor_placement(left_bit, right_bit, skew):
+    return timebase.Placement(left_bit // 3, (right_bit + skew) // 3, left_bit % 3, right_bit % 3,
+                              left_bit % 3 != 1)
 
 
 def run_events(case, taken, timeout_us=None):
@@ -261,11 +269,14 @@ def case_skew(args, delay_ps, skew, positions, name):
             if bool(flags & 1) != alarm:
                 case.failures.append(f"PPS at bit {slot % 3}: phase alarm {bool(flags & 1)}, expected {alarm}")
                 case.log(f"FAIL {case.failures[-1]}")
-            same = placement.left_zero - slot // 3 == 0 and placement.right_zero == placement.left_zero
-            case.log(f"bit {slot % 3}: alarm {alarm}, model gives {'the same' if same else 'different'} "
-                     f"sample zero on both sides")
-            if not alarm and not same:
-                raise CheckError("model places the sides apart without an alarm")
+            # Samples of one instant share an index at every edge bit, because the residual skew is
+            # at most one bit. The phase alarm does not excuse a split.
+            zeros = (placement.left_zero, placement.right_zero)
+            case.log(f"bit {slot % 3}: alarm {alarm}, model gives sample zero {zeros[0]} on ADC0 "
+                     f"and {zeros[1]} on ADC1")
+            if zeros != (slot // 3, slot // 3) or zeros != (left, right):
+                raise CheckError(f"model places sample zero at ADC0 {zeros[0]} and ADC1 {zeros[1]}, "
+                                 f"the bench plans {left} and {right} for the edge at ADC0 bit {slot}")
             before = len(case.expect.records)
             run_events(case, [3 * WINDOW, 6 * WINDOW])
             if len(case.expect.records) == before:
@@ -925,11 +936,14 @@ def main():
                         help="corrupt the first event datagram and the model's SCRATCH reset value "
                              "to show that the compares fail")
     parser.add_argument("--break", dest="broken", nargs="*", default=[],
-                        choices=("pps-edges", "settle", "stall"),
-                        help="expect another PPS edge bit, one more event after idling, or a "
-                             "host release 30 us later than modelled, to show that those checks fail")
+                        choices=("pps-edges", "settle", "stall", "right-floor"),
+                        help="expect another PPS edge bit, one more event after idling, a "
+                             "host release 30 us later than modelled, or an ADC1 sample zero placed "
+                             "from its own edge bit alone, to show that those checks fail")
     args = parser.parse_args()
     checks.BREAK.update(args.broken)
+    if "right-floor" in checks.BREAK:
+        timebase.place_zero = floor_placement
     if not os.access(args.binary, os.X_OK):
         print(f"FAIL simulation binary {args.binary} missing\n0 passed, 1 failed")
         return 1
