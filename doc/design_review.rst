@@ -38,7 +38,11 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
      - Time base test with ADC1 skewed by 0, +-1 ns and +-1 bit and PPS at
        every bit position: simultaneous samples carry one index on all
        channels, and the alarm fires at the boundary.
-     - Passed: time base test (60 cases, ``make test-shell``) and top-level case 4 with re-arms (``make test-top``).
+     - Passed: time base test (27 placements, 108 checks, the skew
+       register calibrated and at 0, ``make test-shell``), top-level
+       case 4 with re-arms (``make test-top``) and its full runs, ADC1
+       one bit late with the register at 0 included
+       (``make sim-top-full``).
 
    * - R2
      - The PPS check demanded exactly 180,000,000 samples between

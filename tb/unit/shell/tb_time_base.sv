@@ -181,12 +181,12 @@ module tb_time_base #(
     repeat (40) @(posedge clk_left);
 
     if (test_case == "skew") begin
-      // right frames 0, +-1 ns and +-1 bit late, calibrated skew, edge in every bit
-      int delays [5] = '{0, 54, -54, 100, -100};
-      int skews  [5] = '{0, 1, -1, 1, -1};
-      for (int d = 0; d < 5; d++)
+      // right frames 0, +-1 ns and +-1 bit late, skew calibrated and left at 0, edge in every bit
+      int delays [9] = '{0, 54, -54, 100, -100, 54, -54, 100, -100};
+      int skews  [9] = '{0, 1, -1, 1, -1, 0, 0, 0, 0};
+      for (int d = 0; d < 9; d++)
         for (int k = 0; k < 3; k++) begin
-          $display("time base: right frames %0d/100 bit late, edge in bit %0d", delays[d], k);
+          $display("time base: right frames %0d/100 bit late, skew %0d, edge in bit %0d", delays[d], skews[d], k);
           skew_case(delays[d], skews[d], k);
         end
     end else begin
