@@ -172,3 +172,82 @@ frame without preamble and a case that times out are reported as failures.
 - The SDRAM, trace capture and ICMP echo are not exercised.
 - Skews are limited to three values per ADC, because the simulation speed
   falls by a factor of five when every lane has its own time step.
+
+## ADC1 one bit late with the skew register at 0
+
+The full-run case `4 ADC1 skew +1 bit uncalibrated` delays ADC1 and its
+PPS pin by one bit (1.85 ns), leaves `PPS_SKEW` at 0 and arms three times,
+on ADC0 bits 1, 2 and 0 of a sample. The first two events matched the
+model. After the third arming every trace of channels 4 to 7 differed:
+
+```
+armed on left bit 919824 (position 0), right bit 919823, skew register 0, sample zero at ADC0 306608 and ADC1 306607
+FAIL event 2: channel 4 sample 0: -9 expected 10 (2021 of 2048 differ); channel 5 sample 0: 17 expected -47 (2025 of 2048 differ); ...
+```
+
+To find which side was wrong, a copy of `tb_top.sv` in the build folder
+logged the first eight samples of every window at the core input, and
+these were matched against the stimulus. ADC0 started at the model's
+sample zero in all 25 windows. ADC1 started at 306608 in all 13 windows of
+the third arming, one sample after the model's 306607, so the station gave
+one index to samples of one instant and the model did not. The copy was
+not committed.
+
+The cause was in the model. `place_zero` took the ADC1 sample that holds
+ADC1's own edge bit moved by the skew register, as the specification then
+said. The RTL instead takes the ADC1 sample boundary nearest to the ADC0
+sample boundary, carried over by the edge, using the ADC0 edge bit. With
+the ADC1 edge at right bit `r`, the ADC0 edge in bit `p` of its sample and
+the register at `s`, ADC1 sample zero starts at right bit
+`3 floor((r - p + s + 1) / 3)`.
+With ADC1 one bit late, an edge in ADC0 bit 0 lands in the last bit of the
+previous ADC1 sample, so the two rules differ by one sample at that edge
+position only. The traces matched no shift because the filter banks
+hop by 64 samples, and one sample of input shift changes every cleaned
+sample instead of moving them.
+
+The RTL rule was kept, because it gives exact event times on all eight
+channels for any skew left over after the register of up to one bit, with
+or without a phase alarm. The model now uses it, the time-base section of
+the specification states it with this case as its example, and the phase
+alarm is described as covering the PPS sample only. The skew case now
+requires the model to put both sides on the sample of the ADC0 edge at
+every arming, and the case left `tb/top/known_failures.txt`. No RTL was
+changed. The time base unit bench gained the same skews with the register
+at 0 (27 placements, 108 checks).
+
+| Arming, ADC0 edge bit | Phase alarm | ADC1 zero, model before | ADC1 zero, RTL | Event before | Event after |
+|---|---|---|---|---|---|
+| 1 | no | 110000 | 110000 | match | match |
+| 2 | yes | 208304 | 208304 | match | match |
+| 0 | yes | 306607 | 306608 | 2,017 to 2,025 of 2,048 samples differ on channels 4 to 7 | match |
+
+| Case (`run_top.py --full --only "4 ADC1 skew"`, two at a time, commit 1d7302d) | After the fix |
+|---|---|
+| 4 ADC1 skew +1 ns | pass, 72 s |
+| 4 ADC1 skew -1 bit | pass, 73 s |
+| 4 ADC1 skew 0 | pass, 66 s |
+| 4 ADC1 skew -1 ns | pass, 67 s |
+| 4 ADC1 skew +1 bit | pass, 78 s |
+| 4 ADC1 skew +1 bit uncalibrated | pass, 69 s (failed in 73 s before) |
+
+`make test-top` on the branch passed 15 of 15 top-level cases and 21 of
+21 core-bench checks in 331 s, two cases at a time, and
+`make test-shell-time-base test-shell-ref-check` passed.
+
+The old rule was planted in four places and each check failed. The time
+base bench, built on a copy of `time_base.sv` whose right side ignores the
+ADC0 edge bit, gave 104 passed and 4 failed, among them "same index on both sides (delay 100,
+skew 0, bit 0: 102, 101)". The model tests failed 9 of 20, the model
+self-check fault `right-floor` failed 7 checks, and the top-level case
+with `--break right-floor` failed with "model places sample zero at ADC0
+306608 and ADC1 306607", which `make test-top-negative` now requires.
+
+Not covered: a skew of more than one bit with the register left at 0,
+which the specification leaves to the register and which no flag detects.
+The top-level ±1 ns cases still put the edge where both sides see the
+same bit, so their one-bit residual is covered only by the unit bench and
+the model tests. The rest of `make sim-top-full` and of
+`make test-top-negative` was not run, only the six skew cases and the new
+negative line. Synthesis and place and route were not run again, because
+no RTL changed.
