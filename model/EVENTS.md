@@ -89,7 +89,7 @@ the specification says otherwise.
 | Reacquired pulse | Counted as reacquired, not ignored. `I` becomes the last spacing. The second count advances only when the pulse lies at least `I / 2` after the last latch, otherwise it replaces that filled-in second |
 | Host second count | Same rules on host clock counts, nominal 125,000,000, tolerance `T` host clocks. The first pulse after a host reset is accepted and counts 1 |
 | Header PPS fields | The last accepted, filled-in or reacquired PPS whose latch is at or before trace sample 0. Bit 14 is set when that PPS was filled in |
-| `PPS_SKEW` | Bits 7..0, signed. The right side's sample zero holds right bit `b + skew` |
+| `PPS_SKEW` | Bits 7..0, signed, clamped to ±24. With the right edge in right bit `r` and the left edge in bit `p` of its sample, the right side's sample zero starts at right bit `3 floor((r - p + skew + 1) / 3)`, the right boundary nearest the left one |
 | `PPS_TOLERANCE` | Bits 15..0 |
 | `PPS_LATCH_HIGH`, `PPS_LATCH_LOW` | `L`, the last accepted, filled-in or reacquired latch. LOW returns the value snapshotted by the last read of HIGH |
 | `PPS_EDGES` | Bit positions of the last edge seen on each side |
