@@ -63,7 +63,7 @@ class ResetCase(Case):
         return found
 
     def outage(self, name, stop_us, resume_us):
-        self.sim.command(f"outage {name} {stop_us * 1e6:.0f} {resume_us * 1e6:.0f}")
+        self.sim.command(f"clock_outage {name} {stop_us * 1e6:.0f} {resume_us * 1e6:.0f}")
 
     def release_frame(self, frame):
         path = os.path.join(self.work, "release.hex")

@@ -307,7 +307,7 @@ module tb_top #(
           schedule_pps(slot, fraction, extra);
         end
         "outage": begin
-          void'($sscanf(line, "outage %d %f %f", value, fraction, extra));
+          if ($sscanf(line, "outage %d %f %f", value, fraction, extra) != 3) $fatal(1, "tb_top: cannot parse %s", line);
           if (value == 0) begin
             u_adc0.stop_ps   = fraction * 1.0e6;
             u_adc0.resume_ps = extra * 1.0e6;
@@ -327,8 +327,10 @@ module tb_top #(
           end
         end
         "now": ;
-        "outage": begin
-          void'($sscanf(line, "outage %s %f %f", path, fraction, extra));
+        // A case item named like the ADC outage above is never reached, because the first
+        // matching item wins, so the clock outages keep a command name of their own.
+        "clock_outage": begin
+          if ($sscanf(line, "clock_outage %s %f %f", path, fraction, extra) != 3) $fatal(1, "tb_top: cannot parse %s", line);
           u_resets.outage(path, fraction, extra);
         end
         "release_frame": begin
