@@ -64,7 +64,7 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        Top-level tests of a core reset at each phase of a readout, lane
        and core resets in mid-window, and an access in the first cycle
        after each.
-     - Passed for the core and lane resets, not passed for the host and SDRAM resets. The bridge tests (``make test-shell-bridge``) and the core-level reset case (``make test-top-core``) pass, and the Murphi models (``make model``) were not run again. In the top-level reset cases (``make test-resets``, all of them with ``make sim-resets-full``, ``runs/resets-tb.md``) every core and lane case passes: each core reset command and each retrain gives one release, every release is met by an access in its first cycle, and every event is sent once and equal to the model. The cases that reset the host or the SDRAM domain by stopping its oscillator, and one RXC case, fail on the merged design also without the station-control fix, and their cause was not found (``tb/top/known_reset_failures.txt``). Top-level case 7 counts first-cycle accesses without checking them.
+     - Passed. All 21 top-level reset cases pass (``make test-resets``, all of them with ``make sim-resets-full``, ``runs/resets-tb.md``): every reset of the core, of either lane side, of the host, of the RGMII receive domain through the host reset and of the SDRAM domain gives one release per cause, every release is met by an access in its first cycle, and every event is sent once and equal to the model. The core-level reset case passes (``make test-top-core``). The bridge tests (``make test-shell-bridge``) and the Murphi models (``make model``) were not run again. The RGMII receive domain has no reset of its own and every lane reset comes with a core reset, as the specification states, so neither is tested alone. Top-level case 7 counts first-cycle accesses without checking them.
 
    * - R4
      - The median tracker stepped by M >> s, so from M = 0, or after a

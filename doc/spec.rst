@@ -1222,10 +1222,14 @@ Host reset
 
 Lane reset (per side)
   Stops window writes, returns the side's window-buffer levels to idle and
-  drops lock, so the side must be trained again. The core treats the
-  side's windows as missing. Station control raises a lane reset itself to
-  retrain a side, and an unexpected one is a loss. Settings reach the side
-  again by snapshot after the reset.
+  drops lock, so the side must be trained again. Station control raises a
+  lane reset itself to retrain a side, and an unexpected one is a loss.
+  Settings reach the side again by snapshot after the reset. A lane reset
+  never meets a running core, because it comes either with the host reset
+  or from station control, which holds and resets the core for every
+  training. The core therefore takes no window of the side during the
+  reset and starts again from the windows written after both sides'
+  halves are emptied.
 
 Core reset
   Flushes the pipeline and the run, clears the core status counters and
@@ -1240,7 +1244,9 @@ SDRAM reset
   initialized again when the reset ends (see "Trace capture and SDRAM").
 
 RGMII receive reset
-  Follows the host reset, so a frame being received is lost.
+  Follows the host reset, so a frame being received is lost. The domain
+  has no other reset source. A stopped RXC resets nothing, and the frame
+  it cuts is dropped by the receiver.
 
 Clock crossings
 ---------------

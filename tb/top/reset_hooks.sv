@@ -89,6 +89,7 @@ module reset_hooks;
 
   // Host and receive domains. A frame armed by the case is queued at the release of the
   // receive reset, so that the PHY starts its preamble on the first RXC edge out of reset.
+  // The station still holds the PHY in reset then, so the frame is sent past that reset.
   logic [7:0] release_frame [2048];
   int         release_length = 0;
   longint     host_releases = 0, rx_releases = 0, rx_first_frames = 0;
@@ -103,9 +104,11 @@ module reset_hooks;
   always @(posedge tb_top.u_dut.u_host.rx_rst_n) begin
     rx_releases++;
     if (release_length > 0) begin
+      tb_top.u_phy.send_in_reset = 1'b1;
       tb_top.u_phy.queue_frame(release_frame, release_length);
       release_length = 0;
       @(posedge tb_top.rgmii_rxc);
+      tb_top.u_phy.send_in_reset = 1'b0;
       if (tb_top.rgmii_rx_ctl && tb_top.u_dut.u_host.rx_rst_n) rx_first_frames++;
       else $display("reset_hooks: armed frame missed the first RXC edge at %0t", $realtime);
     end

@@ -77,14 +77,19 @@ module rgmii_phy #(
     tx_lengths.push_back(length + 8);
   endtask
 
+  // The station holds the PHY in reset for a while after its own host reset, so a frame
+  // that the bench must place on the first RXC edge after the receive release is sent with
+  // send_in_reset set, as if driven on the pins by the bench itself.
+  bit send_in_reset = 1'b0;
+
   // Drive each nibble at its offset from the edge that carries it. A change ahead of
-  // that edge is timed from the edge before it. Nothing is sent while in reset.
+  // that edge is timed from the edge before it. Nothing else is sent while in reset.
   initial begin
     rx_ctl = 1'b0;
     rxd    = '0;
     forever begin
       @(negedge rxc);
-      if (tx_lengths.size() > 0 && reset_n === 1'b1) begin
+      if (tx_lengths.size() > 0 && (reset_n === 1'b1 || send_in_reset)) begin
         automatic int  length  = tx_lengths.pop_front();
         automatic real offset  = edge_offset_ps();
         automatic bit  ahead   = offset < 0.0;

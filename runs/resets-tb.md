@@ -18,8 +18,12 @@ the current RTL are listed with their cause in
 | core | CONTROL bit 1 | a read of TRIGGERS driven on the core register port by the bench, which must be acknowledged within four core clocks with 0 |
 | lane_left, lane_right | CONTROL bits 2 and 3, or the side's ADC clock stopped for 70 us | the ADC word on the pins (DCO edges inside the first lane clock) |
 | host | 125 MHz oscillator stopped for 100 us, so the host PLL loses lock | the request frame of the receive release below |
-| rgmii_rx | only with the host reset; RXC stopped for the clock loss | an open or ARP request whose preamble the PHY starts on the first RXC edge after the receive release |
+| rgmii_rx | only with the host reset; RXC stopped for the clock loss | an open or ARP request whose preamble the PHY model starts on the first RXC edge after the receive release, past its own reset |
 | sdram | 100 MHz oscillator stopped for 30 us, so the SDRAM PLL loses lock | a read driven on the SDRAM controller's port by the bench, which the controller must refuse before its power-up sequence |
+
+The oscillator and RXC outages are given to the bench with the
+`clock_outage` command (`tb/top/reset_hooks.sv`), the ADC outages of the
+recovery cases with `outage`.
 
 The register bus refuses SDRAM window reads before they reach the SDRAM
 domain while it is not ready, so the bench also forces `port_valid` and
@@ -42,51 +46,81 @@ top-level cases pass with the new model.
 
 ## Results
 
-The results below are on the merged design of commit 754846e with the
-station-control fix below. `make sim-resets-full` took 268 s with three
-cases side by side, the simulator already built.
+The results below are on commit ae60b2d with the two bench fixes below
+(host, receive and SDRAM cases). `make sim-resets-full` took 300 s with
+three cases side by side, the simulator already built (52 s with
+`TOP_JOBS=3`).
 
-| Case | Set | Result | Run time |
-|---|---|---|---|
-| core reset idle, read in the first cycle | short | pass | 76 s |
-| core reset under a register burst | short | pass | 55 s |
-| core reset during an event readout | full | pass | 43 s |
-| core reset during a trace capture | full | pass | 43 s |
-| lane_left retrain idle, first lane cycle | short | pass | 56 s |
-| lane_left retrain during an event readout | short | pass | 43 s |
-| lane_left retrain under a register burst | full | pass | 42 s |
-| lane_left ADC clock stop under a register burst | full | pass | 43 s |
-| lane_right retrain idle, first lane cycle | short | pass | 43 s |
-| lane_right retrain under a register burst | short | pass | 43 s |
-| lane_right retrain during an event readout | full | pass | 43 s |
-| lane_right retrain during a trace capture | full | pass | 14 s |
-| lane_right ADC clock stop under a register burst | short | pass | 43 s |
-| host reset under a register burst, open in the first RXC cycle | short | known failure | 11 s |
-| host reset during an event readout | full | known failure | 21 s |
-| host reset during a trace capture | full | known failure | 11 s |
-| rgmii_rx clock stop in a request | short | known failure | 8 s |
-| rgmii_rx clock stop during an event readout | full | pass | 23 s |
-| sdram reset idle, window reads at the release | short | known failure | 24 s |
-| sdram reset during a trace capture | short | known failure | 22 s |
-| sdram reset during a window readout | full | known failure | 18 s |
+| Case | Set | Before | After | Run time |
+|---|---|---|---|---|
+| core reset idle, read in the first cycle | short | pass | pass | 70 s |
+| core reset under a register burst | short | pass | pass | 48 s |
+| core reset during an event readout | full | pass | pass | 54 s |
+| core reset during a trace capture | full | pass | pass | 54 s |
+| lane_left retrain idle, first lane cycle | short | pass | pass | 47 s |
+| lane_left retrain during an event readout | short | pass | pass | 45 s |
+| lane_left retrain under a register burst | full | pass | pass | 57 s |
+| lane_left ADC clock stop under a register burst | full | pass | pass | 46 s |
+| lane_right retrain idle, first lane cycle | short | pass | pass | 46 s |
+| lane_right retrain under a register burst | short | pass | pass | 47 s |
+| lane_right retrain during an event readout | full | pass | pass | 47 s |
+| lane_right retrain during a trace capture | full | pass | pass | 16 s |
+| lane_right ADC clock stop under a register burst | short | pass | pass | 53 s |
+| host reset under a register burst, open in the first RXC cycle | short | known failure | pass | 15 s |
+| host reset during an event readout | full | known failure | pass | 48 s |
+| host reset during a trace capture | full | known failure | pass | 16 s |
+| rgmii_rx clock stop in a request | short | known failure | pass | 12 s |
+| rgmii_rx clock stop during an event readout | full | pass | pass | 26 s |
+| sdram reset idle, window reads at the release | short | known failure | pass | 20 s |
+| sdram reset during a trace capture | short | known failure | pass | 32 s |
+| sdram reset during a window readout | full | known failure | pass | 14 s |
 
-Every core and lane case passes, the first-cycle checks included. Each
-core reset command now gives exactly one core release (3 releases for
-power-up and two commands in the idle case, 6 for power-up and five
-commands in the burst case), every release is met by the first-cycle read
-of TRIGGERS, and every read is answered as specified. Each retrain gives
-the named side one lane reset, a right retrain leaves the left side
-untouched, and LOCK_LOSS counts the retrained side once.
+All 21 cases pass and `tb/top/known_reset_failures.txt` lists none. Each
+host reset gives one host release and one receive release after power-up,
+and the open placed on the first RXC edge after the receive release is
+answered once:
 
-The host, RXC and SDRAM cases that passed before the merge now fail, and
-they fail in the same way with the simulator built from commit 754846e
-itself, before any change below. In every one of them the reset hooks log
-`armed frame missed the first RXC edge`, and the SDRAM model counts one
-initialization and no restart, so the oscillator outages no longer reset
-the host and SDRAM domains on the merged design. The cause was not looked
-for, and the seven cases are listed in `tb/top/known_reset_failures.txt`.
+    [host-burst   11.4 s] rgmii_rx: 2 releases, 2 accesses in the first cycle after them
+    [host-burst   15.2 s] core: 2 releases, 2 accesses in the first cycle after them, 2 answered as specified
+    [sdram-idle   19.1 s] 77 window reads refused around the SDRAM reset
+    [sdram-idle   19.1 s] sdram: 2 releases, 2 accesses in the first cycle after them, 2 answered as specified
+    [sdram-capture   18.6 s] after the SDRAM reset CAPTURE_CONTROL 0x0, CAPTURE_STATUS 0x10
+
+The SDRAM model now counts 2 initializations and 1 restart in every SDRAM
+and host case, where it counted 1 and 0 before.
 
 ## Causes and fixes
+
+Oscillator and RXC outages. None of the seven failing cases ever stopped
+a clock. The bench has two commands named `outage`: the ADC outage of the
+recovery cases (`outage SIDE STOP RESUME`, in microseconds) and the clock
+outage of the reset hooks (`outage NAME STOP RESUME`, in picoseconds),
+which came from two branches merged on the same day. In the command
+`case` of `tb_top.sv` the first matching item is taken, so every
+`outage osc_125`, `outage osc_100` and `outage rxc` went to the ADC
+branch, whose `%d` did not match and left the outage unset. The host and
+SDRAM domains were therefore never reset and RXC never stopped, which is
+what the listed symptoms show (no restart in the SDRAM model, no frame
+cut). The clock outages now have their own command, `clock_outage`, and
+both outage commands stop the bench with an error when their arguments do
+not parse. This was a bench fault. With it fixed, the RXC and SDRAM cases
+pass and so does the host case during a trace capture.
+
+First RXC cycle after a host reset. The two remaining host cases then
+failed only their first-cycle check (`rgmii_rx: 0 first-cycle accesses
+for 2 releases`, and `armed frame missed the first RXC edge` in the log,
+also at the power-up release). As the specification states, the station
+holds `phy_reset_n` low for `PHY_RESET_CLOCKS` after the host reset, and
+the receive release comes two RXC clocks after the host release, so the
+PHY model, which passes no frame while in reset, sent the armed frame
+10 us late. A real PHY would behave the same way, so the RTL is right and
+the check could not be met through the PHY. The frame armed for the
+receive release is now sent with the PHY model's `send_in_reset` set for
+that frame alone, as if the bench drove the RGMII pins itself, in the
+same way as the forced accesses on the core and SDRAM ports. Frames sent
+later still wait for the PHY reset to end. This was also a bench fault,
+and the check is unchanged.
+
 
 Core. The record made before the present RELEASE fix showed each core
 reset command resetting the core about eight times, because RELEASE
@@ -133,15 +167,15 @@ one.
 - A lane reset never comes alone: every retrain also holds and resets the
   core, so the specification's lane reset with the core running is not
   exercised.
-- The host, RXC and SDRAM cases fail on the merged design (see Results),
-  so the host and SDRAM resets are not checked there at present.
 - A core reset by command lasts a few core clocks, shorter than one request
   frame, so no request can meet the reset itself. The burst case meets the
   settings replay that follows it instead, and the lane cases meet a core
   held in reset during training.
 - The first-cycle access of the host domain is the frame at the receive
   release, two RXC clocks after the host release, because the receive FIFO
-  is empty at the host release.
+  is empty at the host release. It reaches the pins past the PHY model's
+  reset, so the PHY's own behaviour in the first 60 ms after a host reset
+  (no frame passes) is taken from the specification, not from this case.
 - The bench drops the SDRAM PLL's lock itself during the trace capture
   cases' oscillator outage, which the PLL model now also does, so the two
   agree but the force is redundant.
@@ -164,9 +198,11 @@ those runs failed:
 | LOCK_LOSS of the retrained side | lane_right retrain idle | one more expected |
 | SCRATCH after the RXC stop | rgmii_rx clock stop during an event readout | 10 expected |
 | SDRAM first-cycle count | sdram reset idle, window reads at the release | count one short |
+| outage arguments parsed | a bench run by hand | `outage osc_125 5000000 105000000`, the old form, stops the bench (`tb_top: cannot parse outage osc_125 ...`) |
+| receive first-cycle count | host reset under a register burst and during an event readout | frame armed through the PHY model held in reset (before the fix above): 0 accesses for 2 releases |
 
-The core and lane first-cycle checks fail on the current RTL and pass on
-the power-up and host-reset releases. The host case also fails with the
+`make test-resets-plant` was run again after the fixes and fails as it
+must (`rgmii_rx: 1 first-cycle accesses for 2 releases`). The host case also fails with the
 earlier PLL model, because the host never resets and the request under the
 outage is answered.
 
