@@ -4,14 +4,15 @@ NETLIST_BUILD  := $(BUILD)/netlist
 YOSYS_SHARE     = $(shell yosys-config --datdir)
 NETLIST_CELLS   = $(YOSYS_SHARE)/ecp5/common_sim.vh $(YOSYS_SHARE)/ecp5/ccu2c_sim.vh
 NETLIST_MODELS := $(sort $(wildcard rtl/ecp5_models/*.sv)) tb/netlist/tristate.sv
-NETLIST_TB     := tb/netlist/station_top.sv tb/top/adc_model.sv tb/top/rgmii_phy.sv tb/top/tb_top.sv
+NETLIST_TB     := tb/netlist/station_top.sv tb/netlist/reset_hooks.sv tb/top/adc_model.sv tb/top/rgmii_phy.sv \
+                  tb/top/sdram_model.sv tb/top/tb_top.sv
 NETLIST_JOBS   ?= 4
 NETLIST_VFLAGS  = --binary --timing -j $(NETLIST_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1fs -O2 \
                   -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -DNO_INCLUDES -I$(YOSYS_SHARE)/ecp5
 NETLIST_RUN     = PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model:tb/top $(PYTHON) tb/top/run_top.py --jobs 1 \
                   --only "1 pulse" --known tb/netlist/known_failures.txt
 
-.PHONY: test-mult18x18d test-netlist test-four-state test-four-state-broken
+.PHONY: test-mult18x18d test-netlist test-netlist-broken test-four-state test-four-state-broken
 
 # MULT18X18D model against plain multiplication, and a copy that takes the sign of B
 # from SIGNEDA must fail
@@ -56,7 +57,20 @@ $(NETLIST_BUILD)/%/Vtb_top: $(NETLIST_BUILD)/%.v $(NETLIST_MODELS) $(NETLIST_TB)
 test-netlist: $(NETLIST_BUILD)/station_netlist/Vtb_top
 	$(NETLIST_RUN) --binary $< --work $(NETLIST_BUILD)/run
 
-FULL_TARGETS += test-netlist
+# A copy of the netlist with the LUT before rgmii_txd[0] inverted must fail the same case.
+$(NETLIST_BUILD)/spoiled.v: $(BUILD)/shell/syn/station_top.json tb/netlist/spoil_netlist.py tb/netlist/netlist_verilog.py
+	@mkdir -p $(NETLIST_BUILD)
+	$(PYTHON) tb/netlist/spoil_netlist.py $< $(NETLIST_BUILD)/spoiled.json
+	$(PYTHON) tb/netlist/netlist_verilog.py $(NETLIST_BUILD)/spoiled.json $@
+
+test-netlist-broken: $(NETLIST_BUILD)/spoiled/Vtb_top
+	@rc=0; $(NETLIST_RUN) --binary $< --work $(NETLIST_BUILD)/run-spoiled > $(NETLIST_BUILD)/spoiled.txt 2>&1 || rc=$$?; \
+	grep "^FAIL 1 pulse" $(NETLIST_BUILD)/spoiled.txt; \
+	if [ $$rc -ne 0 ] && grep -q "^FAIL 1 pulse" $(NETLIST_BUILD)/spoiled.txt; then \
+	  echo "test-netlist-broken: the smoke test rejects the spoiled netlist, as it must"; \
+	else echo "test-netlist-broken: the smoke test did not reject the spoiled netlist (exit $$rc)"; exit 1; fi
+
+FULL_TARGETS += test-netlist test-netlist-broken
 
 # RTL after the yosys front end (read_slang, proc, bwmuxmap), so that Icarus can read it
 FOUR_STATE_BUILD := $(NETLIST_BUILD)/four-state

@@ -40,6 +40,21 @@ def main():
                     freed += 1
     print(f"netlist_verilog: {len(top['cells'])} cells, {freed} constant outputs given open nets", flush=True)
 
+    # Drop the names whose bits no cell or port drives or reads. Synthesis keeps some of
+    # them after moving their logic to other nets, and a bench that probed one would read
+    # a constant instead of failing to build.
+    used = set()
+    for port in top["ports"].values():
+        used.update(bit for bit in port["bits"] if isinstance(bit, int))
+    for cell in top["cells"].values():
+        for bits in cell["connections"].values():
+            used.update(bit for bit in bits if isinstance(bit, int))
+    stale = [name for name, net in top["netnames"].items()
+             if all(isinstance(bit, int) and bit not in used for bit in net["bits"])]
+    for name in stale:
+        del top["netnames"][name]
+    print(f"netlist_verilog: {len(stale)} names without a driver or load dropped", flush=True)
+
     # keep only the top module, renamed, and write it with yosys
     design["modules"] = {args.module: top}
     scratch = args.verilog + ".json"

@@ -8,7 +8,7 @@
 `tb/netlist/netlist_verilog.py` and runs case 1 of the top-level bench
 (pulse at a known sample) on it. The script renames the module to
 `station_netlist` and gives each cell output that the netlist leaves at a
-constant a net of its own, because the carry-chain release leaves 1,343
+constant a net of its own, because the carry-chain release leaves about 1,350
 COUT ends at `x`, which Verilator rejects as an output shorted to a
 constant. `tb/netlist/station_top.sv` wraps the netlist under the name and
 parameters that `tb_top.sv` instantiates.
@@ -36,40 +36,79 @@ The netlist keeps the default PHY reset of 10 ms and start-up wait of
 50 ms. The wrapper releases the PHY model's reset after the bench's
 `PHY_RESET_CLOCKS`, because the straps of the PHY model already give the
 delays that the start-up writes select. The start-up MDIO writes are
-therefore not run on the netlist. The names of the core's first-sample
-flag and register request are lost in synthesis, so the wrapper takes a
-window start as a valid sample with a new tag and counts no first-cycle
-requests.
+therefore not run on the netlist, and the `$_TBUF_` model of MDIO is
+not exercised.
 
-| Step | Time |
+Synthesis keeps many names on bits that no cell drives or reads: 1,525
+whole names, among them `host_rst_n`, `lane_left_rst_n`,
+`lane_right_rst_n` and `u_host.rx_rst_n`, while the flip-flops behind
+them drive nets with generated names. `netlist_verilog.py` drops these
+names, so that a wrapper probing one fails to build instead of reading a
+constant. The wrapper takes the host reset from its own copy of the last
+synchronizer stage, clocked by `host_clk` from `u_host_reset.chain[14]`
+and cleared by `host_locked`, and gives the bench these probes:
+
+| Probe | Source in the wrapper |
 |---|---|
-| `make synth` | 271 s |
-| JSON to Verilog (84 MB, 106,908 cells) | 15 s |
-| Verilator, four threads | 902 s (elaboration 31 s, conversion 422 s, C++ 421 s) |
-| Simulation speed | 7.6 µs of simulated time a second |
+| `host_clk`, `core_clk`, `core_rst_n`, `in_valid`, `in_tag`, `buf_full`, `core_reg_addr`, `core_reg_wdata`, `core_reg_rdata`, `u_host.hold`, `u_host.bridge_we`, `u_host.bridge_addr`, `u_core.probe`, `u_host.pins.rx_sampled` | netlist nets of the same name |
+| `host_rst_n` | copy of the last host reset stage |
+| `in_first` | a valid sample with a new tag |
+| `core_reg_req`, `core_reg_we`, `core_reg_ack`, `u_host.bridge_req`, `u_host.bridge_ack`, `u_host.bridge_ok`, `u_core.trigger_pulse` | held at 0, no name in the netlist |
+| `core_hold`, `u_clocks.u_sdram_pll.LOCK` | held at 1, no name in the netlist |
+
+The register-access, refusal and hold-level logs of the bench are
+therefore empty on the netlist. `tb/netlist/reset_hooks.sv` replaces the
+reset hooks and stops the bench if a case asks for an outage, a release
+frame or the reset counts, so only cases without them can run there.
+
+| Step | Time, earlier build | Time, commit 0c8e7c4 |
+|---|---|---|
+| `make synth` | 271 s | 272 s |
+| JSON to Verilog | 15 s (106,908 cells) | 13 s (110,056 cells) |
+| Verilator | 902 s on four threads (elaboration 31 s, conversion 422 s, C++ 421 s) | 1,054 s on two threads (elaboration 27 s, conversion 349 s, C++ 651 s) |
+| Simulation speed | 7.6 µs of simulated time a second | 6.4 µs of simulated time a second |
 
 Because the build alone takes 15 minutes, `test-netlist` is a full-size
 target outside `make test`.
 
 ### Result
 
-Case 1 fails on the netlist and is listed in
-`tb/netlist/known_failures.txt`. The station never answers the first ARP
-request, 30 µs after start:
+Case 1 passes on the netlist of commit 0c8e7c4 (RTL unchanged since
+ae60b2d), 262 s of run time after a build of 1,054 s on two threads. It
+was listed as a known failure before:
+
+| Run | Result |
+|---|---|
+| Before, netlist bench of ae60b2d | does not build (40 errors, names of `tb_top.sv` and the reset hooks missing in the wrapper) |
+| Before, as recorded earlier | FAIL, no ARP reply at 30 us, no start-up message |
+| After | PASS 1 pulse at a known sample (262 s) |
+| Spoiled copy, LUT before `rgmii_txd[0]` inverted (`make test-netlist-broken`) | not yet run |
+
+The start-up messages of the passing run:
 
 ```
-FAIL 1 pulse at a known sample: ARP reply differs from the model (32 s)
+station_top netlist: host reset released at 0.644 us
+station_top netlist: PHY reset released at 10.652 us
+station_top netlist: first receive nibble at 30.026 us
+station_top netlist: first transmit nibble at 31.278 us
+station_top netlist: core reset released at 254.070 us
+sdram_model: summary at 1669.1120 us: 0 violations, 1 initializations, 0 restarts, ...
 ```
 
-A second build with start-up messages in the wrapper printed none of
-them, not even the release of the host reset, so the host domain of the
-netlist is not seen leaving reset. The cause was not found. The
-connections of the host PLL, the reset synchronizer and the global
-buffers read correctly in the Verilog. A run of the netlist in Icarus,
-to trace the reset, was started but not finished. Because the case does
-not pass, the check on a broken netlist (a CCU2C INIT or a DP16KD
-parameter edited in a copy) was not run either, and no such target is
-kept.
+The cause of the earlier failure was the bench. The wrapper took the host
+reset from `u_host.management.rst_n`, one of the names without a driver,
+so it saw the host domain held in reset for ever and never released the
+PHY model's reset. The netlist itself then held `phy_reset_n` low for
+its full 10 ms, and the PHY model passed no frame, so the ARP request at
+30 us went unanswered and no start-up message appeared. The netlist was
+sound: its host PLL and DCCA models run, the host reset is released
+31 ns earlier than the 0.675 us of the four-state RTL run, and the
+1,435 carry-chain heads that `release_cin.py` leaves with an unknown CIN
+read it only in a sum output that nothing uses.
+
+The four-state RTL run and the netlist run were not compared signal by
+signal. The netlist run covers one case, ends 1.67 ms after start, and
+never reaches the start-up MDIO writes.
 
 ## Four-state run after reset
 
