@@ -82,7 +82,7 @@ was listed as a known failure before:
 | Before, netlist bench of ae60b2d | does not build (40 errors, names of `tb_top.sv` and the reset hooks missing in the wrapper) |
 | Before, as recorded earlier | FAIL, no ARP reply at 30 us, no start-up message |
 | After | PASS 1 pulse at a known sample (262 s) |
-| Spoiled copy, LUT before `rgmii_txd[0]` inverted (`make test-netlist-broken`) | not yet run |
+| Spoiled copy, LUT before `rgmii_txd[0]` inverted (`make test-netlist-broken`) | FAIL, `frame at 31.854 us without preamble and SFD` (7 s), as it must |
 
 The start-up messages of the passing run:
 
@@ -105,6 +105,14 @@ sound: its host PLL and DCCA models run, the host reset is released
 31 ns earlier than the 0.675 us of the four-state RTL run, and the
 1,435 carry-chain heads that `release_cin.py` leaves with an unknown CIN
 read it only in a sum output that nothing uses.
+
+Two checks were seen failing on a bad input. The spoiled copy above
+fails the case at the first reply, and a copy of the wrapper that reads
+`netlist.host_rst_n` again stops Verilator at elaboration (`Can't find
+definition of 'host_rst_n' in dotted variable/method: 'netlist.host_rst_n'`),
+since that name is now dropped. The spoiled build took 820 s on
+three threads, so `make test-netlist-broken` is a full-size target like
+`make test-netlist`.
 
 The four-state RTL run and the netlist run were not compared signal by
 signal. The netlist run covers one case, ends 1.67 ms after start, and
