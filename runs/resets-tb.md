@@ -75,7 +75,10 @@ three cases side by side, the simulator already built (52 s with
 | sdram reset during a trace capture | short | known failure | pass | 32 s |
 | sdram reset during a window readout | full | known failure | pass | 14 s |
 
-All 21 cases pass and `tb/top/known_reset_failures.txt` lists none. Each
+All 21 cases pass and `tb/top/known_reset_failures.txt` lists none.
+`make test-resets` (the 11 cases of the short set) then took 194 s and
+passed, and so did `make test-top` (15 top-level and 21 core-level
+checks) and the 7 recovery cases, which use the ADC outage command. Each
 host reset gives one host release and one receive release after power-up,
 and the open placed on the first RXC edge after the receive release is
 answered once:
