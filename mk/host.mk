@@ -8,7 +8,7 @@ HOST_TB    := tb/unit/host/tb_host.sv
 HOST_ECP5_MEMS := rtl/wrap/ecp5/ebr_block.sv rtl/wrap/ecp5/mem_sdp.sv rtl/wrap/ecp5/mem_dp2.sv
 HOST_EBR_MODELS := rtl/ecp5_models/dp16kd.sv
 
-.PHONY: test-host lint-host ooc-host test-host-seconds test-host-planted
+.PHONY: test-host lint-host ooc-host area-host test-host-seconds test-host-planted
 
 lint-host:
 	@echo "lint-host: ECP5 I/O primitives and generic I/O"
@@ -78,6 +78,22 @@ test-host-planted: $(HOST_BUILD)/cases.txt
 # the ECP5 memory wrappers, as in the device build
 ooc-host:
 	scripts/ooc.sh host_side 166 $(HOST_BUILD)/ooc -GGENERIC_IO=1 syn/ecp5_cells.sv $(HOST_ECP5_MEMS) $(HOST_RTL)
+
+# logic cells per module, synthesized as for ooc-host but with the hierarchy kept
+HOST_AREA := $(HOST_BUILD)/area
+HOST_AREA_OPTS := -top host_side -nowidelut -cmp2softlogic -noflatten
+
+area-host:
+	@mkdir -p $(HOST_AREA)
+	@echo "area-host: synthesizing host_side with its hierarchy"
+	TMPDIR=/tmp yosys -q -l $(HOST_AREA)/yosys.log -p "read_slang -GGENERIC_IO=1 syn/ecp5_cells.sv \
+	  $(HOST_ECP5_MEMS) $(HOST_RTL) --top host_side --keep-hierarchy; \
+	  synth_ecp5 $(HOST_AREA_OPTS) -run begin:map_gates; techmap -map +/techmap.v -map syn/ccu2c_alu_map.v; \
+	  opt -fast; synth_ecp5 $(HOST_AREA_OPTS) -run map_ffs:; tee -q -o $(HOST_AREA)/stat.txt stat"
+	$(PYTHON) syn/module_cells.py $(HOST_AREA)/stat.txt | tee $(HOST_AREA)/cells.txt
+	@echo "area-host: the table parser must refuse a report with an unknown cell type"
+	sed '0,/ LUT4$$/s/ LUT4$$/ PFUMX/' $(HOST_AREA)/stat.txt > $(HOST_AREA)/stat-broken.txt
+	! $(PYTHON) syn/module_cells.py $(HOST_AREA)/stat-broken.txt
 
 TEST_TARGETS += test-host
 LINT_TARGETS += lint-host
