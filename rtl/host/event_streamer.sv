@@ -72,7 +72,6 @@ module event_streamer
   logic [1:0]  emit_phase, read_phase;
   logic        issuing;
   logic [12:0] fragment_base, read_global;
-  logic [47:0] tag_selected;
   logic [3:0]  first_low;
   logic [7:0]  second_low;
 
@@ -101,14 +100,13 @@ module event_streamer
   logic [31:0] second_now, second_before;
   logic [47:0] latch_now, latch_before;
   logic        filled_now, filled_before;
-  logic [47:0] tag_chosen;
   logic        armed_seen, arming;
 
-  // scan the buffers one per cycle for the frozen one with the oldest tag, in two register stages
+  // scan the buffers for the frozen one with the oldest tag, in two register stages
   logic        candidate_found, scan_eligible, scan_last, claim;
-  logic [1:0]  candidate, scan, scanned;
-  logic [47:0] candidate_tag, scanned_tag;
-  logic        scan_step, take, take_last;
+  logic [1:0]  candidate, round;
+  logic [47:0] candidate_tag;
+  logic        take, take_last;
 
   function automatic logic older(input logic [47:0] tag, input logic [47:0] than);
     return ((than - tag) >> 47) == 48'd0;
@@ -169,15 +167,33 @@ module event_streamer
     return ((tag - latch) >> 47) == 48'd0;
   endfunction
 
-  // Share one tag multiplexer between the scan and the chosen buffer. The chosen tag
-  // is only used once the scan has stopped.
-  assign tag_selected = buf_tag[(state == IDLE) ? scan : buffer];
+  // Look at one buffer every second cycle, for the scan and the PPS records alike, so that
+  // one tag multiplexer and one latch comparison serve all four buffers. The tag is taken
+  // in the first cycle, compared with the latest latch in the second, and acted on in the
+  // first cycle of the next look.
+  logic        look_step, looked_full, now_ok;
+  logic [1:0]  look, looked;
+  logic [47:0] looked_tag;
 
-  // Register the tag of the chosen buffer. The header is loaded on every cycle until the
-  // grant, which comes two cycles after the claim at the earliest, so it is valid by then.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) tag_chosen <= '0;
-    else        tag_chosen <= tag_selected;
+    if (!rst_n) begin
+      look_step   <= 1'b0;
+      look        <= '0;
+      looked      <= '0;
+      looked_tag  <= '0;
+      looked_full <= 1'b0;
+      now_ok      <= 1'b0;
+    end else begin
+      look_step <= !look_step;
+      if (!look_step) begin
+        look        <= look + 1'b1;
+        looked      <= look;
+        looked_tag  <= buf_tag[look];
+        looked_full <= full_sync[look];
+      end else begin
+        now_ok <= at_or_after(looked_tag, latch_now);
+      end
+    end
 
   // Keep the PPS record of every frozen buffer, so that its header time does not depend
   // on how long the event waits. A buffer takes the latest record once its tag has been
@@ -185,26 +201,25 @@ module event_streamer
   // then follows the latest record until a PPS after its trace sample 0 comes in. Every
   // buffer stops following while the station is not armed or its time base is not running,
   // because the latch of a new arming or of a retrained side belongs to a new count.
-  logic [3:0]  full_seen, now_ok, tracked, settled, event_alarm;
+  logic [3:0]  full_seen, tracked, settled, event_alarm;
   logic        record_moved, follow, records_still;
-  logic [1:0]  visit, write_buffer;
+  logic [1:0]  write_buffer;
   logic        visit_start, visit_track, write_record, write_before;
   logic [80:0] event_record [4];
   logic [80:0] record_read;
 
-  // Visit one buffer a cycle and write its record a cycle later, only while the records stay
+  // Visit the looked buffer and write its record a cycle later, only while the records stay
   // put over both cycles. The comparison is a cycle old, so the cycle after a move is skipped.
-  assign records_still = !record_moved && !record_take && !record_arming;
-  assign visit_start   = !tracked[visit] && full_sync[visit] && full_seen[visit];
-  assign visit_track   = tracked[visit] && !settled[visit];
+  // A buffer is started only if it was full when its tag was taken.
+  assign records_still = !record_moved && !record_take && !record_arming && !look_step;
+  assign visit_start   = !tracked[looked] && looked_full && full_sync[looked] && full_seen[looked];
+  assign visit_track   = tracked[looked] && !settled[looked];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       full_seen    <= '0;
-      now_ok       <= '0;
       record_moved <= 1'b0;
       follow       <= 1'b0;
-      visit        <= '0;
       tracked      <= '0;
       settled      <= '0;
       event_alarm  <= '0;
@@ -215,24 +230,22 @@ module event_streamer
       full_seen    <= full_sync;
       record_moved <= record_arming || record_take;
       follow       <= armed && time_running;
-      visit        <= visit + 1'b1;
       write_record <= 1'b0;
-      write_buffer <= visit;
-      write_before <= visit_start && !now_ok[visit];
+      write_buffer <= looked;
+      write_before <= visit_start && !now_ok;
 
       if (records_still && visit_start) begin
-        tracked[visit]     <= 1'b1;
-        settled[visit]     <= !now_ok[visit] || !follow;
-        event_alarm[visit] <= pps_alarm;
-        write_record       <= 1'b1;
+        tracked[looked]     <= 1'b1;
+        settled[looked]     <= !now_ok || !follow;
+        event_alarm[looked] <= pps_alarm;
+        write_record        <= 1'b1;
       end else if (records_still && visit_track) begin
-        if (!now_ok[visit] || !follow) settled[visit] <= 1'b1;
-        else                           write_record   <= 1'b1;
+        if (!now_ok || !follow) settled[looked] <= 1'b1;
+        else                    write_record    <= 1'b1;
       end
 
       // forget a buffer once it is free and empty again
       for (int b = 0; b < 4; b++) begin
-        now_ok[b] <= at_or_after(buf_tag[b], latch_now);
         if (buf_free[b] && !full_sync[b]) begin
           tracked[b] <= 1'b0;
           settled[b] <= 1'b0;
@@ -325,12 +338,9 @@ module event_streamer
       sending       <= '0;
       keep          <= '0;
       doomed        <= '0;
-      scan            <= '0;
-      scanned         <= '0;
-      scanned_tag     <= '0;
+      round           <= '0;
       scan_eligible   <= 1'b0;
       scan_last       <= 1'b0;
-      scan_step       <= 1'b0;
       take            <= 1'b0;
       take_last       <= 1'b0;
       claim           <= 1'b0;
@@ -376,34 +386,30 @@ module event_streamer
       case (state)
         // take the frozen buffer with the oldest tag once every buffer was looked at
         IDLE: begin
-          // step through a buffer every second cycle, so the tag comparison has a cycle of its own
-          scan_step <= !scan_step;
-          claim     <= 1'b0;
-          if (!scan_step) begin
-            scan          <= scan + 1'b1;
-            scanned       <= scan;
-            scanned_tag   <= tag_selected;
-            scan_eligible <= full_sync[scan] && buf_free[scan] && (session_open || doomed[scan]);
-            scan_last     <= scan == 2'd3;
+          // follow the looks, with the tag comparison in the second cycle of each
+          claim <= 1'b0;
+          if (!look_step) begin
+            round         <= round + 1'b1;
+            scan_eligible <= full_sync[look] && buf_free[look] && (session_open || doomed[look]);
+            scan_last     <= round == 2'd3;
             if (take) begin
               candidate_found <= 1'b1;
-              candidate       <= scanned;
-              candidate_tag   <= scanned_tag;
+              candidate       <= looked;
+              candidate_tag   <= looked_tag;
             end
             if (take_last) claim <= 1'b1;
           end else begin
-            take      <= scan_eligible && (!candidate_found || older(scanned_tag, candidate_tag));
+            take      <= scan_eligible && (!candidate_found || older(looked_tag, candidate_tag));
             take_last <= scan_last;
           end
 
           // the buffers only become more eligible while waiting, so the choice still holds
-          // restart the scan at buffer 0 so that the next choice sees a whole round
+          // restart the round so that the next choice sees all four buffers
           if (claim && candidate_found) begin
             candidate_found     <= 1'b0;
             scan_eligible       <= 1'b0;
             scan_last           <= 1'b0;
-            scan                <= '0;
-            scan_step           <= 1'b0;
+            round               <= '0;
             take                <= 1'b0;
             take_last           <= 1'b0;
             buffer              <= candidate;
@@ -420,7 +426,7 @@ module event_streamer
           end else begin
             if (fragment == 5'd0) begin
               sending[buffer] <= 1'b1;
-              header <= {tag_chosen,
+              header <= {candidate_tag,
                          event_alarm[buffer], record_read[80], 3'd0, pretrigger,
                          buf_beams[buffer], buf_rfi[buffer], record_read[79:0]};
             end
