@@ -35,7 +35,7 @@ module frame_builder
   localparam logic [1:0] KIND_ICMP = 2'd1;
   localparam logic [1:0] KIND_UDP  = 2'd2;
 
-  typedef enum logic [2:0] {IDLE, PAYLOAD, SUM, FOLD, HEADER, COMMIT} state_t;
+  typedef enum logic [2:0] {IDLE, PAYLOAD, HEADER, FOLD, CHECKSUM, COMMIT} state_t;
 
   state_t      state;
   logic        client;
@@ -46,10 +46,10 @@ module frame_builder
   logic [10:0] frame_end, frame_last;
   logic        payload_done;
   logic [10:0] count;
-  logic [16:0] pay_sum, l4_sum, ip_sum, l4_next, ip_next;
+  logic [16:0] l4_sum, ip_sum, l4_next, ip_next;
   logic [15:0] l4_check, ip_check;
   logic [15:0] ip_length, udp_length;
-  logic [15:0] ip_word, l4_word, ip_word_held, l4_word_held;
+  logic [15:0] ip_addend, l4_addend;
   logic [7:0]  header_byte, header_held, pay_held;
   logic        pay_held_valid;
   logic [6:0]  header_at;
@@ -65,41 +65,28 @@ module frame_builder
   logic [7:0]  wdata;
 
 
-  // IP header words and transport checksum words, one of each per step. Each step has
-  // a flag of its own, shifted along as the steps go, so that the words are a plain
-  // AND-OR. ICMP echo reply sums only its identifier and sequence, carried in the port
-  // fields, so its transport words stop after step 1.
-  logic [8:0] sum_at;
+  // Sum the checksums from the bytes as they are written, the payload into the transport
+  // sum first and then the header bytes that each checksum covers. The checksum fields
+  // are left out and written last. The pseudo header of UDP is the IP protocol byte, the
+  // two IP addresses of the header and the UDP length, which starts the sum at the grant.
+  logic       ip_summed, l4_summed, ip_summed_taken, l4_summed_taken, ip_summed_held, l4_summed_held;
+  logic [7:0] l4_byte;
+  logic       l4_odd, l4_add;
   logic       step_last;
-  logic       sum_l4_rest;
-  logic       ip_protocol_udp;
 
-  assign sum_l4_rest     = frame_kind != KIND_ICMP;
-  assign ip_protocol_udp = frame_kind == KIND_UDP;
+  assign l4_byte = header_pending ? header_held : pay_held;
+  assign l4_odd  = header_pending ? header_at[0] : count[0];
+  assign l4_add  = header_pending ? l4_summed_held : (state == PAYLOAD && pay_held_valid && !payload_done);
 
   always_comb begin
-    ip_word = ({16{sum_at[0]}} & 16'h4500) |
-              ({16{sum_at[1]}} & ip_length) |
-              ({16{sum_at[3]}} & 16'h4000) |
-              ({16{sum_at[4]}} & {8'd64, ip_protocol_udp ? 8'd17 : 8'd1}) |
-              ({16{sum_at[5]}} & station_ip[31:16]) |
-              ({16{sum_at[6]}} & station_ip[15:0]) |
-              ({16{sum_at[7]}} & frame_ip[31:16]) |
-              ({16{sum_at[8]}} & frame_ip[15:0]);
-    l4_word = ({16{sum_at[0]}} & frame_src_port) |
-              ({16{sum_at[1]}} & frame_dst_port);
-    if (sum_l4_rest)
-      l4_word = l4_word |
-                ({16{sum_at[2] || sum_at[8]}} & udp_length) |
-                ({16{sum_at[3]}} & station_ip[31:16]) |
-                ({16{sum_at[4]}} & station_ip[15:0]) |
-                ({16{sum_at[5]}} & frame_ip[31:16]) |
-                ({16{sum_at[6]}} & frame_ip[15:0]) |
-                ({16{sum_at[7]}} & 16'd17);
+    ip_addend = '0;
+    l4_addend = '0;
+    if (header_pending && ip_summed_held) ip_addend = header_at[0] ? {8'd0, header_held} : {header_held, 8'd0};
+    if (l4_add)                           l4_addend = l4_odd ? {8'd0, l4_byte} : {l4_byte, 8'd0};
   end
 
-  assign ip_next = 17'(ip_sum[15:0]) + 17'(ip_sum[16]) + 17'(ip_word_held);
-  assign l4_next = 17'(l4_sum[15:0]) + 17'(l4_sum[16]) + 17'(l4_word_held);
+  assign ip_next = 17'(ip_sum[15:0]) + 17'(ip_sum[16]) + 17'(ip_addend);
+  assign l4_next = 17'(l4_sum[15:0]) + 17'(l4_sum[16]) + 17'(l4_addend);
 
   // Pick the byte of each address field once for all of its places in the header. The
   // two MAC fields fall on the same low count bits wherever they appear, and so do the IP
@@ -115,7 +102,7 @@ module frame_builder
 
   // Pick the client and its payload length when the slot is found, a cycle before the
   // grant. An ARP reply carries no payload.
-  logic        pick;
+  logic        pick, granted_udp;
   logic [10:0] granted_length;
 
   // Header bytes of the three frame kinds. Each byte comes from an address field, a
@@ -124,8 +111,7 @@ module frame_builder
   // later, to split the selection over two register stages. The 16-bit field is chosen
   // by flags that are set a cycle ahead.
   logic        take_frame_mac, take_station_mac, take_frame_ip, take_station_ip;
-  logic        take_ip_length, take_ip_check, take_src_port, take_dst_port;
-  logic        take_udp_length, take_l4_check;
+  logic        take_ip_length, take_src_port, take_dst_port, take_udp_length;
   logic [15:0] word_field;
   logic [7:0]  constant_part;
   logic        frame_mac_taken, station_mac_taken, frame_ip_taken, station_ip_taken;
@@ -136,6 +122,8 @@ module frame_builder
   // 42 bytes, so they are kept as constant columns indexed by the kind and the low six
   // count bits. Each source bit is then one lookup of eight bits.
   typedef struct packed {
+    logic       ip_summed;
+    logic       l4_summed;
     logic       frame_mac;
     logic       station_mac;
     logic       frame_ip;
@@ -146,6 +134,12 @@ module frame_builder
   function automatic source_t header_source(input logic [1:0] header_kind, input logic [5:0] position);
     source_t result;
     result = '0;
+    result.ip_summed = header_kind != KIND_ARP && position >= 6'd14 && position <= 6'd33 &&
+                       position != 6'd24 && position != 6'd25;
+    if (header_kind == KIND_UDP)
+      result.l4_summed = position == 6'd23 || (position >= 6'd26 && position <= 6'd39);
+    else if (header_kind == KIND_ICMP)
+      result.l4_summed = position >= 6'd34 && position <= 6'd41 && position != 6'd36 && position != 6'd37;
     if (position < 6'd6)       result.frame_mac   = 1'b1;
     else if (position < 6'd12) result.station_mac = 1'b1;
     else if (header_kind == KIND_ARP)
@@ -198,13 +192,13 @@ module frame_builder
     take_frame_ip    = byte_source.frame_ip;
     take_station_ip  = byte_source.station_ip;
     constant_part    = byte_source.constant;
+    ip_summed        = byte_source.ip_summed;
+    l4_summed        = byte_source.l4_summed;
 
     word_field = ({16{take_ip_length}}  & ip_length) |
-                 ({16{take_ip_check}}   & ip_check) |
                  ({16{take_src_port}}   & frame_src_port) |
                  ({16{take_dst_port}}   & frame_dst_port) |
-                 ({16{take_udp_length}} & udp_length) |
-                 ({16{take_l4_check}}   & l4_check);
+                 ({16{take_udp_length}} & udp_length);
   end
 
   // Choose the 16-bit field a cycle ahead, from the count of the next header step. The
@@ -222,21 +216,16 @@ module frame_builder
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       take_ip_length  <= 1'b0;
-      take_ip_check   <= 1'b0;
       take_src_port   <= 1'b0;
       take_dst_port   <= 1'b0;
       take_udp_length <= 1'b0;
-      take_l4_check   <= 1'b0;
     end else begin
       take_ip_length  <= (header_udp || header_other) && next_in_pair(count[5:0], 8);
-      take_ip_check   <= (header_udp || header_other) && next_in_pair(count[5:0], 12);
       take_src_port   <= (header_udp && next_in_pair(count[5:0], 17)) ||
                          (header_other && next_in_pair(count[5:0], 19));
       take_dst_port   <= (header_udp && next_in_pair(count[5:0], 18)) ||
                          (header_other && next_in_pair(count[5:0], 20));
       take_udp_length <= header_udp && next_in_pair(count[5:0], 19);
-      take_l4_check   <= (header_udp && next_in_pair(count[5:0], 20)) ||
-                         (header_other && next_in_pair(count[5:0], 18));
     end
 
   // the count of the held parts is in header_count, and its low bit picks the word byte
@@ -263,12 +252,8 @@ module frame_builder
       payload_done     <= 1'b0;
       ip_length        <= '0;
       udp_length       <= '0;
-      ip_word_held     <= '0;
-      l4_word_held     <= '0;
       count            <= '0;
-      sum_at           <= '0;
       step_last        <= 1'b0;
-      pay_sum          <= '0;
       l4_sum           <= '0;
       ip_sum           <= '0;
       l4_check         <= '0;
@@ -280,12 +265,17 @@ module frame_builder
       header_pending   <= 1'b0;
       slot_open        <= 1'b0;
       pick             <= 1'b0;
+      granted_udp      <= 1'b0;
       granted_length   <= '0;
       pay_held_valid   <= 1'b0;
       pay_held         <= '0;
       header_at        <= '0;
       header_count     <= '0;
       header_step      <= 1'b0;
+      ip_summed_taken   <= 1'b0;
+      l4_summed_taken   <= 1'b0;
+      ip_summed_held    <= 1'b0;
+      l4_summed_held    <= 1'b0;
       frame_mac_taken   <= 1'b0;
       station_mac_taken <= 1'b0;
       frame_ip_taken    <= 1'b0;
@@ -310,26 +300,30 @@ module frame_builder
       slot_open      <= state == IDLE && !slot_open && !slot_ready[write_slot] && req != 2'b00;
       pick           <= !req[0];
       granted_length <= (kind[!req[0]] == KIND_ARP) ? 11'd0 : pay_length[!req[0]];
+      granted_udp    <= kind[!req[0]] == KIND_UDP;
 
       // take the payload stream through a register, the clients sit far from the slots
       pay_held_valid <= pay_valid && state == PAYLOAD;
       pay_held       <= pay_data;
 
-      // Flag the last step of the sum and of the header a cycle ahead, and take the first
-      // step of the sum from sum_at, to keep the count comparisons off the sum enables.
-      step_last <= (state == SUM && sum_at[8]) || (state == HEADER && count == 11'd40);
+      // flag the last step of the header a cycle ahead, to keep the count comparison off the enables
+      step_last <= state == HEADER && count == 11'd40;
 
       // pick the field bytes, build the header byte and write it, one cycle each
       header_step    <= 1'b0;
       header_pending <= header_step;
       if (header_step) begin
-        header_at   <= {write_slot, header_count};
-        header_held <= header_byte;
+        header_at      <= {write_slot, header_count};
+        header_held    <= header_byte;
+        ip_summed_held <= ip_summed_taken;
+        l4_summed_held <= l4_summed_taken;
       end
       if (header_pending) begin
-        we    <= 1'b1;
-        waddr <= {header_at[6], 5'd0, header_at[5:0]};
-        wdata <= header_held;
+        we     <= 1'b1;
+        waddr  <= {header_at[6], 5'd0, header_at[5:0]};
+        wdata  <= header_held;
+        ip_sum <= ip_next;
+        l4_sum <= l4_next;
       end
 
       case (state)
@@ -349,7 +343,8 @@ module frame_builder
             ip_length        <= 16'd28 + 16'(granted_length);
             udp_length       <= 16'd8 + 16'(granted_length);
             count            <= 11'd42;
-            pay_sum          <= '0;
+            ip_sum           <= '0;
+            l4_sum           <= granted_udp ? 17'(16'd8 + 16'(granted_length)) : '0;
             state            <= PAYLOAD;
           end
 
@@ -358,56 +353,22 @@ module frame_builder
         // comparison off the enables of the slot write.
         PAYLOAD:
           if (payload_done) begin
-            count  <= '0;
-            l4_sum <= pay_sum;
-            ip_sum <= '0;
-            sum_at <= 9'd1;
-            state  <= SUM;
+            count <= '0;
+            state <= HEADER;
           end else if (pay_held_valid) begin
-            we      <= 1'b1;
-            waddr   <= {write_slot, count};
-            wdata   <= pay_held;
-            pay_sum <= 17'(pay_sum[15:0]) + 17'(pay_sum[16]) + (count[0] ? {9'd0, pay_held} : {1'b0, pay_held, 8'd0});
-            count   <= count + 1'b1;
+            we     <= 1'b1;
+            waddr  <= {write_slot, count};
+            wdata  <= pay_held;
+            l4_sum <= l4_next;
+            count  <= count + 1'b1;
             payload_done <= count == frame_last;
           end
 
-        // add each word one cycle after it was selected
-        SUM: begin
-          ip_word_held <= ip_word;
-          l4_word_held <= l4_word;
-          if (!sum_at[0]) begin
-            ip_sum <= ip_next;
-            l4_sum <= l4_next;
-          end
-          count    <= count + 1'b1;
-          sum_at   <= sum_at << 1;
-          if (step_last) begin
-            count <= '0;
-            state <= FOLD;
-          end
-        end
-
-        // Fold the last carry, then complement. The held words are zero from step 9 of
-        // the sum on, so the sum adders do the folding.
-        FOLD: begin
-          count <= count + 1'b1;
-          if (count[0] == 1'b0) begin
-            ip_sum <= ip_next;
-            l4_sum <= l4_next;
-          end else begin
-            ip_check <= ~ip_next[15:0];
-            l4_check <= ~l4_next[15:0];
-            count    <= '0;
-            state    <= HEADER;
-          end
-        end
-
         HEADER: begin
-          // a computed UDP checksum of zero goes out as all ones
-          if (frame_kind == KIND_UDP && l4_check == 16'h0000) l4_check <= 16'hFFFF;
           header_step       <= 1'b1;
           header_count      <= count[5:0];
+          ip_summed_taken   <= ip_summed;
+          l4_summed_taken   <= l4_summed;
           frame_mac_taken   <= take_frame_mac;
           station_mac_taken <= take_station_mac;
           frame_ip_taken    <= take_frame_ip;
@@ -419,7 +380,47 @@ module frame_builder
           word_held         <= word_field;
           constant_held     <= constant_part;
           count             <= count + 1'b1;
-          if (step_last) state <= COMMIT;
+          if (step_last) begin
+            count <= '0;
+            state <= (frame_kind == KIND_ARP) ? COMMIT : FOLD;
+          end
+        end
+
+        // Wait two cycles for the last header byte to be summed, fold the last carry, then
+        // complement. The addends are zero outside the header writes, so the sum adders fold.
+        FOLD: begin
+          count <= count + 1'b1;
+          if (count[1:0] == 2'd2) begin
+            ip_sum <= ip_next;
+            l4_sum <= l4_next;
+          end
+          if (count[1:0] == 2'd3) begin
+            ip_check <= ~ip_next[15:0];
+            l4_check <= ~l4_next[15:0];
+            count    <= '0;
+            state    <= CHECKSUM;
+          end
+        end
+
+        // write the checksums into the header, the IP one first
+        CHECKSUM: begin
+          // a computed UDP checksum of zero goes out as all ones
+          if (frame_kind == KIND_UDP && l4_check == 16'h0000) l4_check <= 16'hFFFF;
+          count <= count + 1'b1;
+          we    <= 1'b1;
+          case (count[1:0])
+            2'd0:    begin waddr <= {write_slot, 11'd24}; wdata <= ip_check[15:8]; end
+            2'd1:    begin waddr <= {write_slot, 11'd25}; wdata <= ip_check[7:0]; end
+            2'd2:    begin
+              waddr <= {write_slot, (frame_kind == KIND_UDP) ? 11'd40 : 11'd36};
+              wdata <= l4_check[15:8];
+            end
+            default: begin
+              waddr <= {write_slot, (frame_kind == KIND_UDP) ? 11'd41 : 11'd37};
+              wdata <= l4_check[7:0];
+              state <= COMMIT;
+            end
+          endcase
         end
 
         COMMIT: begin
