@@ -28,7 +28,7 @@ FAULTS = [
      "matches none expected"),
     ("header-time-at-readout", "event_streamer.sv",
      "buf_rfi[buffer], record_read[79:0]};",
-     "buf_rfi[buffer], at_or_after(tag_chosen, latch_now) ? {second_now, latch_now}\n"
+     "buf_rfi[buffer], at_or_after(candidate_tag, latch_now) ? {second_now, latch_now}\n"
      "                                                                    : {second_before, latch_before}};",
      "symbols byte"),
 ]
