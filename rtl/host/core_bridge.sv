@@ -182,7 +182,8 @@ module core_bridge (
       if (pending) begin
         guard <= guard + 1'b1;
         if (reg_ack || guard == 4'd15) begin
-          core_rdata_held <= reg_ack ? reg_rdata : 32'd0;
+          // a read without an answer is refused, so its data need not be cleared
+          core_rdata_held <= reg_rdata;
           core_missed     <= !reg_ack;
           ack_level       <= 1'b1;
           pending         <= 1'b0;
