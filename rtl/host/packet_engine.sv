@@ -106,7 +106,7 @@ module packet_engine
 
   // sum the checksummed words one cycle behind the byte
   logic [7:0]  sum_byte;
-  logic        sum_odd, sum_ip, sum_l4;
+  logic        sum_odd, sum_ip, sum_l4, udp_seen;
   logic        capture;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -116,12 +116,17 @@ module packet_engine
       sum_odd  <= 1'b0;
       sum_ip   <= 1'b0;
       sum_l4   <= 1'b0;
+      udp_seen <= 1'b0;
     end else begin
       sum_byte <= rx_data[7:0];
       capture  <= rx_pop && !rx_data[8] && below(32'(index), 58);
       sum_odd  <= index[0];
       sum_ip   <= rx_pop && !rx_data[8] && !below(32'(index), 14) && below(32'(index), 34);
-      sum_l4   <= rx_pop && !rx_data[8] && !below(32'(index), 34) && l4_open && index != l4_end;
+      // The addresses of a UDP frame are summed as they pass, for its pseudo header. A
+      // destination other than the station's drops the frame anyway.
+      sum_l4   <= rx_pop && !rx_data[8] && ((!below(32'(index), 34) && l4_open && index != l4_end) ||
+                                            (udp_seen && !below(32'(index), 26) && below(32'(index), 34)));
+      if (rx_pop && !rx_data[8] && index == 12'd23) udp_seen <= rx_data[7:0] == 8'd17;
     end
 
   // Look up the expected bytes and the field windows from the index as the byte is
@@ -314,27 +319,21 @@ module packet_engine
   assign udp_ok   = protocol_udp && !udp_miss && udp_length_ok &&
                     (udp_check == 16'd0 || l4_sum[15:0] == 16'hFFFF);
 
-  // Flag the check steps 1 to 6 of a UDP frame a step ahead, so that the pseudo header
-  // word is a plain AND-OR. The step count rises by one in every cycle of CHECK. A flag
-  // set as the frame leaves CHECK at step 0 adds a word in SKIP, and RESTART clears
-  // the sums after it.
-  logic [6:1] pseudo_at;
+  // Flag the check steps 5 and 6 of a UDP frame a step ahead, for the protocol and length
+  // words of the pseudo header. The step count rises by one in every cycle of CHECK.
+  logic [6:5] pseudo_at;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) pseudo_at <= '0;
     else
-      for (int k = 1; k <= 6; k++) pseudo_at[k] <= state == CHECK && protocol_udp && step == 4'(k - 1);
+      for (int k = 5; k <= 6; k++) pseudo_at[k] <= state == CHECK && protocol_udp && step == 4'(k - 1);
 
   always_comb begin
     ip_addend = '0;
     l4_addend = '0;
     if (sum_ip) ip_addend = sum_odd ? {8'd0, sum_byte} : {sum_byte, 8'd0};
     if (sum_l4) l4_addend = sum_odd ? {8'd0, sum_byte} : {sum_byte, 8'd0};
-    l4_pseudo = ({16{pseudo_at[1]}} & src_ip[31:16]) |
-                ({16{pseudo_at[2]}} & src_ip[15:0]) |
-                ({16{pseudo_at[3]}} & station_ip[31:16]) |
-                ({16{pseudo_at[4]}} & station_ip[15:0]) |
-                ({16{pseudo_at[5]}} & 16'd17) |
+    l4_pseudo = ({16{pseudo_at[5]}} & 16'd17) |
                 ({16{pseudo_at[6]}} & udp_length);
   end
 
@@ -345,7 +344,7 @@ module packet_engine
   // the request is sorted, so compare them on every cycle and take the results in PREPARE.
   // A number is newer than another where it differs and their difference is below 2^31.
   logic request_bad, session_equal, session_ahead, sequence_equal, sequence_ahead;
-  logic [1:0] session_halves, sequence_halves;
+  logic [31:0] session_difference, sequence_difference;
 
   // check the request in three register stages, which the twelve steps of CHECK leave time for
   logic        opcode_bad, opcode_write, opcode_open, length_write, length_plain;
@@ -361,18 +360,16 @@ module packet_engine
     length_write   <= udp_length == write_length;
     length_plain   <= udp_length == 16'd24;
     request_bad    <= opcode_bad || !(opcode_write ? length_write : length_plain);
-    session_equal  <= &session_halves;
-    session_ahead  <= ((request_session - session_id) >> 31) == 32'd0;
-    sequence_equal <= &sequence_halves;
-    sequence_ahead <= ((request_sequence - last_sequence) >> 31) == 32'd0;
+    session_equal  <= session_difference == 32'd0;
+    session_ahead  <= !session_difference[31];
+    sequence_equal <= sequence_difference == 32'd0;
+    sequence_ahead <= !sequence_difference[31];
   end
 
-  // compare the numbers in halves a cycle before the equalities
+  // subtract the numbers a cycle before the comparisons, which share the difference
   always_ff @(posedge clk) begin
-    session_halves  <= {request_session[31:16] == session_id[31:16],
-                        request_session[15:0] == session_id[15:0]};
-    sequence_halves <= {request_sequence[31:16] == last_sequence[31:16],
-                        request_sequence[15:0] == last_sequence[15:0]};
+    session_difference  <= request_session - session_id;
+    sequence_difference <= request_sequence - last_sequence;
   end
 
   logic [7:0]  cache_opcode, cache_count;
