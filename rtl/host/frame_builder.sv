@@ -49,7 +49,7 @@ module frame_builder
   logic [16:0] l4_sum, ip_sum, l4_next, ip_next;
   logic [15:0] l4_check, ip_check;
   logic [15:0] ip_length, udp_length;
-  logic [15:0] ip_addend, l4_addend;
+  logic [15:0] ip_addend, l4_addend, ip_addend_held, l4_addend_held;
   logic [7:0]  header_byte, header_held, pay_held;
   logic        pay_held_valid;
   logic [6:0]  header_at;
@@ -69,6 +69,7 @@ module frame_builder
   // sum first and then the header bytes that each checksum covers. The checksum fields
   // are left out and written last. The pseudo header of UDP is the IP protocol byte, the
   // two IP addresses of the header and the UDP length, which starts the sum at the grant.
+  // Each addend is registered before its adder, and the sums add and fold on every cycle.
   logic       ip_summed, l4_summed, ip_summed_taken, l4_summed_taken, ip_summed_held, l4_summed_held;
   logic [7:0] l4_byte;
   logic       l4_odd, l4_add;
@@ -85,8 +86,8 @@ module frame_builder
     if (l4_add)                           l4_addend = l4_odd ? {8'd0, l4_byte} : {l4_byte, 8'd0};
   end
 
-  assign ip_next = 17'(ip_sum[15:0]) + 17'(ip_sum[16]) + 17'(ip_addend);
-  assign l4_next = 17'(l4_sum[15:0]) + 17'(l4_sum[16]) + 17'(l4_addend);
+  assign ip_next = 17'(ip_sum[15:0]) + 17'(ip_sum[16]) + 17'(ip_addend_held);
+  assign l4_next = 17'(l4_sum[15:0]) + 17'(l4_sum[16]) + 17'(l4_addend_held);
 
   // Pick the byte of each address field once for all of its places in the header. The
   // two MAC fields fall on the same low count bits wherever they appear, and so do the IP
@@ -256,6 +257,8 @@ module frame_builder
       step_last        <= 1'b0;
       l4_sum           <= '0;
       ip_sum           <= '0;
+      ip_addend_held   <= '0;
+      l4_addend_held   <= '0;
       l4_check         <= '0;
       ip_check         <= '0;
       write_slot       <= 1'b0;
@@ -319,12 +322,15 @@ module frame_builder
         l4_summed_held <= l4_summed_taken;
       end
       if (header_pending) begin
-        we     <= 1'b1;
-        waddr  <= {header_at[6], 5'd0, header_at[5:0]};
-        wdata  <= header_held;
-        ip_sum <= ip_next;
-        l4_sum <= l4_next;
+        we    <= 1'b1;
+        waddr <= {header_at[6], 5'd0, header_at[5:0]};
+        wdata <= header_held;
       end
+
+      ip_addend_held <= ip_addend;
+      l4_addend_held <= l4_addend;
+      ip_sum         <= ip_next;
+      l4_sum         <= l4_next;
 
       case (state)
         // grant the next frame once its slot is free
@@ -356,11 +362,10 @@ module frame_builder
             count <= '0;
             state <= HEADER;
           end else if (pay_held_valid) begin
-            we     <= 1'b1;
-            waddr  <= {write_slot, count};
-            wdata  <= pay_held;
-            l4_sum <= l4_next;
-            count  <= count + 1'b1;
+            we    <= 1'b1;
+            waddr <= {write_slot, count};
+            wdata <= pay_held;
+            count <= count + 1'b1;
             payload_done <= count == frame_last;
           end
 
@@ -386,15 +391,11 @@ module frame_builder
           end
         end
 
-        // Wait two cycles for the last header byte to be summed, fold the last carry, then
-        // complement. The addends are zero outside the header writes, so the sum adders fold.
+        // Wait for the last header byte to be added and its carry folded, then complement
+        // after the second fold.
         FOLD: begin
           count <= count + 1'b1;
-          if (count[1:0] == 2'd2) begin
-            ip_sum <= ip_next;
-            l4_sum <= l4_next;
-          end
-          if (count[1:0] == 2'd3) begin
+          if (count[2:0] == 3'd4) begin
             ip_check <= ~ip_next[15:0];
             l4_check <= ~l4_next[15:0];
             count    <= '0;
