@@ -98,7 +98,7 @@ module reg_bus
 );
 
   typedef enum logic [3:0] {
-    INIT, IDLE, HOST, MASTER_WAIT, MASTER_HOLD, MASTER, BRIDGE, SDRAM,
+    INIT, IDLE, HOST_WAIT, HOST, MASTER_WAIT, MASTER_HOLD, MASTER, BRIDGE, SDRAM,
     REPLAY_FETCH, REPLAY_HOLD, REPLAY_READ, REPLAY_WAIT
   } state_t;
 
@@ -213,9 +213,9 @@ module reg_bus
   end
 
   // Read-only host registers. The source is decoded into one flag per register a cycle
-  // after the request is taken, and the register is sampled a cycle later, as it was
-  // with a multiplexer per page. A word that the address check refuses, or that is
-  // answered from the master copy, never reaches this path, so it selects nothing.
+  // after the request is taken, and the register is sampled a cycle later. A word that
+  // the address check refuses, or that is answered from the master copy, never reaches
+  // this path, so it selects nothing.
   typedef enum int {
     READ_ID, READ_VERSION, READ_STATUS, READ_RECOVERIES,
     READ_SECOND, READ_LATCH_HIGH, READ_LATCH_LOW, READ_FLAGS, READ_MISSING, READ_IGNORED,
@@ -230,7 +230,7 @@ module reg_bus
   } read_source_t;
 
   logic [READ_SOURCES-1:0]       read_select;
-  logic [READ_SOURCES-1:0][31:0] read_source;
+  logic [READ_SOURCES-1:0][31:0] read_source, read_gated;
   logic [31:0]                   page_value, page_selected;
 
   always_ff @(posedge clk) begin
@@ -306,10 +306,15 @@ module reg_bus
     read_source[READ_MDIO_STATUS]       = 32'(mdio_status);
   end
 
+  // Take every source into a register of its own that its select clears, which maps to
+  // the synchronous reset of the flip-flops, so that only an OR of the registers is left
+  // in LUTs. The value is one host clock later for it.
+  always_ff @(posedge clk)
+    for (int i = 0; i < READ_SOURCES; i++) read_gated[i] <= read_select[i] ? read_source[i] : 32'd0;
+
   always_comb begin
     page_selected = '0;
-    for (int i = 0; i < READ_SOURCES; i++)
-      if (read_select[i]) page_selected = page_selected | read_source[i];
+    for (int i = 0; i < READ_SOURCES; i++) page_selected = page_selected | read_gated[i];
   end
 
   always_ff @(posedge clk) page_value <= page_selected;
@@ -485,7 +490,7 @@ module reg_bus
               timer_last    <= 1'b0;
               state         <= SDRAM;
             end else begin
-              state <= (host_copy && !pending_we) ? MASTER_WAIT : HOST;
+              state <= (host_copy && !pending_we) ? MASTER_WAIT : HOST_WAIT;
             end
           end else if (replay_pending) begin
             if (replay_index == CORE_COMMAND_INDEX || setting_mask(replay_index) == 32'd0) begin
@@ -499,6 +504,8 @@ module reg_bus
               state <= REPLAY_FETCH;
             end
           end
+
+        HOST_WAIT: state <= HOST;
 
         HOST: begin
           bus_ack   <= 1'b1;
