@@ -295,13 +295,30 @@ module event_streamer
   logic        count_three;
   logic        byte_inside, byte_leading, byte_header;
   logic [4:0]  group_ahead;
+  logic [2:0]  lead_position;
   logic [1:0]  lead_low;
   logic [31:0] lead_group;
   logic [7:0]  lead_byte;
   logic [7:0][31:0] lead_groups;
+  logic [6:0][31:0] lead_gated;
 
-  assign lead_groups = leading;
-  assign lead_low    = (state == STREAM) ? count[1:0] + 2'd1 : 2'd0;
+  assign lead_groups   = leading;
+  assign lead_low      = (state == STREAM) ? count[1:0] + 2'd1 : 2'd0;
+  assign lead_position = (state == STREAM) ? group_ahead[4:2] : 3'd0;
+
+  // Take each group into a register of its own that the flip-flop reset clears unless the
+  // group is the next one, so that the choice is an OR. Both copies of the event number
+  // share one register.
+  always_ff @(posedge clk) begin
+    lead_gated[0] <= (lead_position == 3'd0) ? lead_groups[7] : 32'd0;
+    lead_gated[1] <= (lead_position == 3'd1 || lead_position == 3'd2) ? event_number : 32'd0;
+    for (int g = 2; g < 7; g++) lead_gated[g] <= (lead_position == 3'(g + 1)) ? lead_groups[6 - g] : 32'd0;
+  end
+
+  always_comb begin
+    lead_group = '0;
+    for (int g = 0; g < 7; g++) lead_group = lead_group | lead_gated[g];
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -310,12 +327,10 @@ module event_streamer
       byte_leading <= 1'b0;
       byte_header  <= 1'b0;
       group_ahead  <= 5'd2;
-      lead_group   <= '0;
       lead_byte    <= '0;
     end else begin
       count_three <= state == STREAM && count == 11'd2;
       group_ahead <= (state == STREAM) ? group_ahead + 5'd1 : 5'd2;
-      lead_group  <= lead_groups[3'd7 - ((state == STREAM) ? group_ahead[4:2] : 3'd0)];
       case (lead_low)
         2'd0:    lead_byte <= lead_group[31:24];
         2'd1:    lead_byte <= lead_group[23:16];
