@@ -319,6 +319,20 @@ module reg_bus
 
   always_ff @(posedge clk) page_value <= page_selected;
 
+  // Take each answer into a register of its own that the flip-flop reset clears outside the
+  // state that answers, so that the read data is an OR. It is valid with bus_ack only, which
+  // is where the packet engine takes it, and a write may return any value.
+  logic [31:0] answer_page, answer_master, answer_bridge, answer_sdram;
+
+  always_ff @(posedge clk) begin
+    answer_page   <= (state == HOST) ? page_value : 32'd0;
+    answer_master <= (state == MASTER) ? master_stored : 32'd0;
+    answer_bridge <= (state == BRIDGE) ? bridge_rdata : 32'd0;
+    answer_sdram  <= (state == SDRAM) ? sdram_rd_data : 32'd0;
+  end
+
+  assign bus_rdata = answer_page | answer_master | answer_bridge | answer_sdram;
+
   // Decode the host register writes the same way, one flag per register a cycle after
   // the request is taken, so the write enables of the wide settings are a single gate.
   logic        write_control, write_ip, write_mac_high, write_mac_low, write_event_port;
@@ -389,7 +403,6 @@ module reg_bus
       replay_ok       <= 1'b0;
       bus_ack         <= 1'b0;
       bus_ok          <= 1'b0;
-      bus_rdata       <= '0;
       bridge_req      <= 1'b0;
       bridge_we       <= 1'b0;
       bridge_addr     <= '0;
@@ -508,9 +521,8 @@ module reg_bus
         HOST_WAIT: state <= HOST;
 
         HOST: begin
-          bus_ack   <= 1'b1;
-          bus_rdata <= pending_we ? 32'd0 : page_value;
-          state     <= IDLE;
+          bus_ack <= 1'b1;
+          state   <= IDLE;
         end
 
         // the master copy of the command index is never written, so it reads 0
@@ -519,18 +531,16 @@ module reg_bus
         MASTER_HOLD: state <= MASTER;
 
         MASTER: begin
-          bus_ack   <= 1'b1;
-          bus_rdata <= master_stored;
-          state     <= IDLE;
+          bus_ack <= 1'b1;
+          state   <= IDLE;
         end
 
         // a write that the core misses has its master copy, which the replay after the core reset takes
         BRIDGE:
           if (bridge_ack) begin
-            bus_ack   <= 1'b1;
-            bus_ok    <= bridge_ok || pending_we;
-            bus_rdata <= bridge_rdata;
-            state     <= IDLE;
+            bus_ack <= 1'b1;
+            bus_ok  <= bridge_ok || pending_we;
+            state   <= IDLE;
           end
 
         SDRAM: begin
@@ -538,10 +548,9 @@ module reg_bus
           timer      <= timer + 1'b1;
           timer_last <= timer == 10'd1022;
           if (sdram_rd_ack || timer_last) begin
-            bus_ack   <= 1'b1;
-            bus_ok    <= sdram_rd_ack;
-            bus_rdata <= sdram_rd_data;
-            state     <= IDLE;
+            bus_ack <= 1'b1;
+            bus_ok  <= sdram_rd_ack;
+            state   <= IDLE;
           end
         end
 
