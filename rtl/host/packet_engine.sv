@@ -129,17 +129,24 @@ module packet_engine
       if (rx_pop && !rx_data[8] && index == 12'd23) udp_seen <= rx_data[7:0] == 8'd17;
     end
 
+  // Keep the low three index bits as a one-hot lane that steps with the index, so that the
+  // station MAC byte is picked by an AND-OR of flip-flops and not from the index count.
+  logic [7:0] mac_lane;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                                           mac_lane <= 8'd1;
+    else if (state == RESTART)                            mac_lane <= 8'd1;
+    else if (state == RECEIVE && !rx_empty && !rx_data[8] && !index[11]) mac_lane <= {mac_lane[6:0], mac_lane[7]};
+
   // Look up the expected bytes and the field windows from the index as the byte is
   // taken, so that they arrive in the register stage of the byte itself.
   always_ff @(posedge clk) begin
-    case (index[2:0])
-      3'd0:    station_mac_byte <= station_mac[47:40];
-      3'd1:    station_mac_byte <= station_mac[39:32];
-      3'd2:    station_mac_byte <= station_mac[31:24];
-      3'd3:    station_mac_byte <= station_mac[23:16];
-      3'd4:    station_mac_byte <= station_mac[15:8];
-      default: station_mac_byte <= station_mac[7:0];
-    endcase
+    station_mac_byte <= ({8{mac_lane[0]}} & station_mac[47:40]) |
+                        ({8{mac_lane[1]}} & station_mac[39:32]) |
+                        ({8{mac_lane[2]}} & station_mac[31:24]) |
+                        ({8{mac_lane[3]}} & station_mac[23:16]) |
+                        ({8{mac_lane[4]}} & station_mac[15:8]) |
+                        ({8{|mac_lane[7:5]}} & station_mac[7:0]);
     // the address bytes sit at 30 to 33 and 38 to 41, so the low index bits pick the same byte
     case (index[1:0])
       2'd2:    station_ip_byte <= station_ip[31:24];
@@ -239,13 +246,30 @@ module packet_engine
   assign in_arp_ip  = position.in_arp_ip;
   assign in_request = position.in_request;
 
-  // Check each header byte against its expected value as it arrives, and fold the
-  // results into the frame flags a cycle later. The last byte is checked long before
-  // the flags are read in the check steps or cleared for the next frame.
+  // Check each header byte against its expected value as it arrives, sort the results by
+  // field a cycle later and fold them into the frame flags a cycle after that. The last
+  // byte is checked long before the flags are read in the check steps or cleared for the
+  // next frame.
   logic station_mismatch, broadcast_mismatch, arp_mismatch, ip_mismatch, icmp_mismatch, udp_mismatch;
+  logic mac_equal, ones_equal, arp_equal, ip_address_equal, ip_equal;
+  logic checked, in_mac_dst_checked, in_arp_checked, in_arp_ip_checked, ip_checked_checked;
+  logic in_ip_dst_checked, in_icmp_checked, in_udp_checked;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      mac_equal          <= 1'b0;
+      ones_equal         <= 1'b0;
+      arp_equal          <= 1'b0;
+      ip_address_equal   <= 1'b0;
+      ip_equal           <= 1'b0;
+      checked            <= 1'b0;
+      in_mac_dst_checked <= 1'b0;
+      in_arp_checked     <= 1'b0;
+      in_arp_ip_checked  <= 1'b0;
+      ip_checked_checked <= 1'b0;
+      in_ip_dst_checked  <= 1'b0;
+      in_icmp_checked    <= 1'b0;
+      in_udp_checked     <= 1'b0;
       station_mismatch   <= 1'b0;
       broadcast_mismatch <= 1'b0;
       arp_mismatch       <= 1'b0;
@@ -253,14 +277,26 @@ module packet_engine
       icmp_mismatch      <= 1'b0;
       udp_mismatch       <= 1'b0;
     end else begin
-      station_mismatch   <= capture && in_mac_dst && sum_byte != station_mac_byte;
-      broadcast_mismatch <= capture && in_mac_dst && sum_byte != 8'hFF;
-      arp_mismatch       <= capture && ((in_arp && sum_byte != arp_byte) ||
-                                        (in_arp_ip && sum_byte != station_ip_byte));
-      ip_mismatch        <= capture && ((ip_checked && (sum_byte & ip_mask) != ip_byte) ||
-                                        (in_ip_dst && sum_byte != station_ip_byte));
-      icmp_mismatch      <= capture && in_icmp && sum_byte != arp_byte;
-      udp_mismatch       <= capture && in_udp && sum_byte != arp_byte;
+      mac_equal          <= sum_byte == station_mac_byte;
+      ones_equal         <= sum_byte == 8'hFF;
+      arp_equal          <= sum_byte == arp_byte;
+      ip_address_equal   <= sum_byte == station_ip_byte;
+      ip_equal           <= (sum_byte & ip_mask) == ip_byte;
+      checked            <= capture;
+      in_mac_dst_checked <= in_mac_dst;
+      in_arp_checked     <= in_arp;
+      in_arp_ip_checked  <= in_arp_ip;
+      ip_checked_checked <= ip_checked;
+      in_ip_dst_checked  <= in_ip_dst;
+      in_icmp_checked    <= in_icmp;
+      in_udp_checked     <= in_udp;
+
+      station_mismatch   <= checked && in_mac_dst_checked && !mac_equal;
+      broadcast_mismatch <= checked && in_mac_dst_checked && !ones_equal;
+      arp_mismatch       <= checked && ((in_arp_checked && !arp_equal) || (in_arp_ip_checked && !ip_address_equal));
+      ip_mismatch        <= checked && ((ip_checked_checked && !ip_equal) || (in_ip_dst_checked && !ip_address_equal));
+      icmp_mismatch      <= checked && in_icmp_checked && !arp_equal;
+      udp_mismatch       <= checked && in_udp_checked && !arp_equal;
     end
 
   always_ff @(posedge clk or negedge rst_n)
