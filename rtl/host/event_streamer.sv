@@ -288,16 +288,16 @@ module event_streamer
   assign leading = {EVENT_MAGIC, 8'(fragment), 8'(FRAGMENTS), event_number, event_number, header};
 
   // Flag the fourth byte of a datagram a cycle ahead, where the reads start, and pick
-  // the leading byte a cycle ahead too, from a group of four taken a cycle before. The
+  // the leading byte a cycle ahead too, from a group of four taken two cycles before. The
   // count starts at 0 with the stream and then steps once a cycle, so the group position
-  // runs two bytes ahead of the count, and outside the stream both pick byte 0, a
+  // runs three bytes ahead of the count, and outside the stream both pick byte 0, a
   // constant of the magic.
   logic        count_three;
   logic        byte_inside, byte_leading, byte_header;
   logic [4:0]  group_ahead;
   logic [2:0]  lead_position;
   logic [1:0]  lead_low;
-  logic [31:0] lead_group;
+  logic [31:0] lead_group, lead_any;
   logic [7:0]  lead_byte;
   logic [7:0][31:0] lead_groups;
   logic [6:0][31:0] lead_gated;
@@ -316,9 +316,11 @@ module event_streamer
   end
 
   always_comb begin
-    lead_group = '0;
-    for (int g = 0; g < 7; g++) lead_group = lead_group | lead_gated[g];
+    lead_any = '0;
+    for (int g = 0; g < 7; g++) lead_any = lead_any | lead_gated[g];
   end
+
+  always_ff @(posedge clk) lead_group <= lead_any;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -326,11 +328,11 @@ module event_streamer
       byte_inside  <= 1'b0;
       byte_leading <= 1'b0;
       byte_header  <= 1'b0;
-      group_ahead  <= 5'd2;
+      group_ahead  <= 5'd3;
       lead_byte    <= '0;
     end else begin
       count_three <= state == STREAM && count == 11'd2;
-      group_ahead <= (state == STREAM) ? group_ahead + 5'd1 : 5'd2;
+      group_ahead <= (state == STREAM) ? group_ahead + 5'd1 : 5'd3;
       case (lead_low)
         2'd0:    lead_byte <= lead_group[31:24];
         2'd1:    lead_byte <= lead_group[23:16];
