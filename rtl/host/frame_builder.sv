@@ -107,17 +107,12 @@ module frame_builder
   logic [10:0] granted_length;
 
   // Header bytes of the three frame kinds. Each byte comes from an address field, a
-  // 16-bit field or a constant. The bytes of the address fields, the 16-bit field, the
-  // constant and the choice of address field are registered apart and combined a cycle
+  // 16-bit field or a constant. The sources are registered apart and combined a cycle
   // later, to split the selection over two register stages. The 16-bit field is chosen
   // by flags that are set a cycle ahead.
   logic        take_frame_mac, take_station_mac, take_frame_ip, take_station_ip;
   logic        take_ip_length, take_src_port, take_dst_port, take_udp_length;
-  logic [15:0] word_field;
-  logic [7:0]  constant_part;
-  logic        frame_mac_taken, station_mac_taken, frame_ip_taken, station_ip_taken;
-  logic [7:0]  frame_mac_held, station_mac_held, frame_ip_held, station_ip_held, constant_held;
-  logic [15:0] word_held;
+  logic [7:0]  constant_part, constant_held;
 
   // The byte sources depend on the frame kind and the byte alone, and the header has
   // 42 bytes, so they are kept as constant columns indexed by the kind and the low six
@@ -196,10 +191,6 @@ module frame_builder
     ip_summed        = byte_source.ip_summed;
     l4_summed        = byte_source.l4_summed;
 
-    word_field = ({16{take_ip_length}}  & ip_length) |
-                 ({16{take_src_port}}   & frame_src_port) |
-                 ({16{take_dst_port}}   & frame_dst_port) |
-                 ({16{take_udp_length}} & udp_length);
   end
 
   // Choose the 16-bit field a cycle ahead, from the count of the next header step. The
@@ -229,13 +220,25 @@ module frame_builder
       take_udp_length <= header_udp && next_in_pair(count[5:0], 19);
     end
 
-  // the count of the held parts is in header_count, and its low bit picks the word byte
-  assign header_byte = ({8{frame_mac_taken}}   & frame_mac_held) |
-                       ({8{station_mac_taken}} & station_mac_held) |
-                       ({8{frame_ip_taken}}    & frame_ip_held) |
-                       ({8{station_ip_taken}}  & station_ip_held) |
-                       (header_count[0] ? word_held[7:0] : word_held[15:8]) |
-                       constant_held;
+  // Take every byte source of the step into a register of its own that the flip-flop reset
+  // clears unless the source is chosen, so that the header byte is an OR. The low count
+  // bit picks the byte of a 16-bit field.
+  logic [7:0] frame_mac_gated, station_mac_gated, frame_ip_gated, station_ip_gated;
+  logic [3:0][7:0] word_gated;
+
+  always_ff @(posedge clk) begin
+    frame_mac_gated   <= take_frame_mac   ? frame_mac_byte   : 8'd0;
+    station_mac_gated <= take_station_mac ? station_mac_byte : 8'd0;
+    frame_ip_gated    <= take_frame_ip    ? frame_ip_byte    : 8'd0;
+    station_ip_gated  <= take_station_ip  ? station_ip_byte  : 8'd0;
+    word_gated[0] <= take_ip_length  ? (count[0] ? ip_length[7:0]      : ip_length[15:8])      : 8'd0;
+    word_gated[1] <= take_src_port   ? (count[0] ? frame_src_port[7:0] : frame_src_port[15:8]) : 8'd0;
+    word_gated[2] <= take_dst_port   ? (count[0] ? frame_dst_port[7:0] : frame_dst_port[15:8]) : 8'd0;
+    word_gated[3] <= take_udp_length ? (count[0] ? udp_length[7:0]     : udp_length[15:8])     : 8'd0;
+  end
+
+  assign header_byte = frame_mac_gated | station_mac_gated | frame_ip_gated | station_ip_gated |
+                       word_gated[0] | word_gated[1] | word_gated[2] | word_gated[3] | constant_held;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -279,15 +282,6 @@ module frame_builder
       l4_summed_taken   <= 1'b0;
       ip_summed_held    <= 1'b0;
       l4_summed_held    <= 1'b0;
-      frame_mac_taken   <= 1'b0;
-      station_mac_taken <= 1'b0;
-      frame_ip_taken    <= 1'b0;
-      station_ip_taken  <= 1'b0;
-      frame_mac_held    <= '0;
-      station_mac_held  <= '0;
-      frame_ip_held     <= '0;
-      station_ip_held   <= '0;
-      word_held         <= '0;
       constant_held     <= '0;
       header_held      <= '0;
       waddr            <= '0;
@@ -374,15 +368,6 @@ module frame_builder
           header_count      <= count[5:0];
           ip_summed_taken   <= ip_summed;
           l4_summed_taken   <= l4_summed;
-          frame_mac_taken   <= take_frame_mac;
-          station_mac_taken <= take_station_mac;
-          frame_ip_taken    <= take_frame_ip;
-          station_ip_taken  <= take_station_ip;
-          frame_mac_held    <= frame_mac_byte;
-          station_mac_held  <= station_mac_byte;
-          frame_ip_held     <= frame_ip_byte;
-          station_ip_held   <= station_ip_byte;
-          word_held         <= word_field;
           constant_held     <= constant_part;
           count             <= count + 1'b1;
           if (step_last) begin
