@@ -303,7 +303,8 @@ module event_streamer
   logic [6:0][31:0] lead_gated;
 
   assign lead_groups   = leading;
-  assign lead_low      = (state == STREAM) ? count[1:0] + 2'd1 : 2'd0;
+  // the byte after the count, written out so that it maps to LUTs rather than a carry chain
+  assign lead_low      = (state == STREAM) ? {count[1] ^ count[0], !count[0]} : 2'd0;
   assign lead_position = (state == STREAM) ? group_ahead[4:2] : 3'd0;
 
   // Take each group into a register of its own that the flip-flop reset clears unless the
