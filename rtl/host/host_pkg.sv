@@ -150,9 +150,10 @@ package host_pkg;
     return 4'd8;
   endfunction
 
-  // whether a word of a block holds a register that allows the access
+  // Whether a word of a block holds a register that allows the access. Whether a core
+  // settings index is defined is looked up ahead by the caller (setting_defined).
   function automatic logic address_valid(input logic [3:0] block, input logic [12:0] low,
-                                         input logic write);
+                                         input logic write, input logic setting_defined);
     logic [10:0] index;
     index = low[12:2];
     if (low[1:0] != 2'b00) return 1'b0;
@@ -166,7 +167,7 @@ package host_pkg;
       4'd3: return below(32'(low[7:0]), 32'h09) && !write;
       4'd4: return below(32'(low[7:0]), 32'h15) && (!write || below(32'(low[7:0]), 32'h05));
       4'd5: begin
-        if (index[10:8] == 3'd0) return setting_mask(index[7:0]) != 32'd0;
+        if (index[10:8] == 3'd0) return setting_defined;
         if (write)               return 1'b0;
         return below(32'(index), 32'h106) || index[10:3] == 8'h21 || (index[10] ^ index[9]);
       end

@@ -437,6 +437,7 @@ module packet_engine
   logic        check_good, check_core, check_sdram;
   logic [3:0]  request_block;
   logic [12:0] check_offset;
+  logic        check_setting, check_defined;
   logic        check_overflow;
   block_parts_t check_parts, request_parts;
   logic        word_passed;
@@ -611,6 +612,8 @@ module packet_engine
       check_good     <= 1'b0;
       check_parts    <= '0;
       check_offset   <= '0;
+      check_setting  <= 1'b0;
+      check_defined  <= 1'b0;
       check_overflow <= 1'b0;
       check_core     <= 1'b0;
       check_sdram    <= 1'b0;
@@ -775,11 +778,14 @@ module packet_engine
           check_carry    <= word_sum[32];
           check_parts    <= block_parts(check_address);
           check_offset   <= check_address[12:0];
+          // look the settings index up a stage ahead of the address check
+          check_setting  <= setting_mask(check_address[9:2]) != 32'd0;
+          check_defined  <= check_setting;
           check_overflow <= check_carry;
           check_block    <= block_from(check_parts);
           check_low      <= check_offset;
           check_wrapped  <= check_overflow;
-          check_good     <= address_valid(check_block, check_low, op_write) &&
+          check_good     <= address_valid(check_block, check_low, op_write, check_defined) &&
                             check_block == first_block && !check_wrapped;
           check_core     <= check_block == 4'd5 && (op_write || check_low[12:10] != 3'd0);
           check_sdram    <= check_block == 4'd6;
