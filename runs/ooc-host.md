@@ -708,3 +708,234 @@ second, the memory wrappers), `make test-top` (21 core-bench checks and
 - The margin is 1.4% to 2.7% on the three seeds, and every seed ends on
   a different routing-bound path. No seed beyond 3 was run.
 - `make test-host-seconds` (the full second) was not run.
+
+## Area pass on the host side
+
+This pass cuts the logic cells of the host side at commit ae60b2d, 6,557
+TRELLIS_COMB out of context against the 2,600 LUTs that the requirements
+estimate for the Ethernet host port and register bus. Nothing changes on
+the wire, at the registers or at the ports of `host_side`. The flow, the
+target and the nextpnr options of `make ooc-host` are unchanged, and
+seeds 2 and 3 are the same command with `-- 2` and `-- 3`.
+
+You can table the cells of every module with `make area-host`. It runs
+the synthesis of `make ooc-host` with the hierarchy kept (`read_slang
+--keep-hierarchy`, `synth_ecp5 -noflatten`) and counts LUT4 plus two per
+CCU2C, as nextpnr counts TRELLIS_COMB before it adds feed-through cells.
+The target fails when a module's cell types do not add up to its cell
+count, and it checks that on a copy of the report with one LUT4 renamed.
+
+### Cause
+
+A count of the LUT4 and CCU2C cells behind each register of the
+flattened netlist of commit ae60b2d showed where the cells went:
+
+| Structure | Cells |
+|---|---|
+| read multiplexer of the 31 read-only host registers (`page_value`) | 504 |
+| read answer multiplexer of the register bus (`bus_rdata`) | 99 |
+| four-way multiplexer of the 48-bit buffer tags in the streamer | 146 |
+| four 48-bit comparisons of the buffer tags with the latest latch | 210 |
+| eight-way multiplexer of the leading datagram bytes, with the header loads behind it | 237 |
+| 20 carry chains of the second count | 514 |
+
+The comparisons and the leading multiplexer were measured by taking them
+out of a copy and synthesizing it again.
+
+Most of these are one-hot multiplexers over registered sources. In a
+LUT4 fabric without wide-function multiplexers (`-nowidelut`), a
+one-hot AND-OR takes two sources per LUT4 and then an OR tree, which is
+about two thirds of a cell per source bit.
+
+### Fix
+
+Where the select of such a multiplexer is known a cycle before the value
+is needed, each source now goes into a register of its own, which the
+synchronous reset of the flip-flop clears unless the source is chosen.
+Only an OR of the registers is left in LUTs, four registers per LUT4. The
+32 flip-flops of one source share one reset net, so they pack in pairs.
+The changes, by module:
+
+- `reg_bus`: the 31 read-only sources and the four read answers (host
+  page, master copy, bridge, SDRAM) are gated this way. A read of a
+  read-only register takes one host clock more, and `bus_rdata` is valid
+  with `bus_ack` only, which is where the packet engine takes it.
+- `event_streamer`: the buffers are looked at one every second cycle by a
+  single counter, for the scan and for the PPS records alike, so one tag
+  multiplexer and one latch comparison serve all four buffers. The chosen
+  buffer's tag is the candidate tag of the scan. The leading groups of a
+  datagram are gated into registers and ORed, a byte earlier than before.
+- `frame_builder`: the checksums are summed from the payload and header
+  bytes as they are written, and the checksum fields are written last.
+  The UDP pseudo header is the protocol byte, the two address fields of
+  the header and the UDP length, which starts the transport sum at the
+  grant. One adder serves the payload and the transport sum, and both
+  sums add and fold on every cycle from registered addends. The byte
+  sources of each header step are gated and ORed.
+- `packet_engine`: the addresses of a UDP frame are summed as they pass,
+  which leaves two pseudo header words. The session and sequence numbers
+  are compared through one registered difference each. The station MAC
+  byte comes from a one-hot lane that steps with the index, and the
+  header byte comparisons are registered before they are sorted by field.
+- `core_bridge`: the core read data is no longer cleared on a missing
+  answer, which is refused anyway.
+
+The byte-lane and comparison registers of the packet engine and the
+extra register on the leading groups save no cells. They took the worst
+paths of seeds 1 to 3 off the enables after the first changes (the
+station MAC byte from the index through five LUT levels, 6.16 ns, and
+the leading byte from the stream count, 6.29 ns).
+
+### Results
+
+Cells by module, from `make area-host` before and after:
+
+| Module | Cells before | Cells after | FF before | FF after |
+|---|---|---|---|---|
+| `packet_engine` | 1,318 | 1,262 | 1,107 | 1,187 |
+| `event_streamer` | 1,192 | 974 | 968 | 1,113 |
+| `reg_bus` | 1,142 | 867 | 937 | 1,744 |
+| `frame_builder` | 859 | 702 | 473 | 462 |
+| `second_counter` | 814 | 819 | 530 | 530 |
+| `station_control` | 248 | 248 | 117 | 117 |
+| `mac_tx` | 221 | 221 | 89 | 89 |
+| `async_fifo` | 158 | 158 | 161 | 161 |
+| `mdio_control` | 152 | 152 | 67 | 67 |
+| `mac_rx` | 111 | 111 | 64 | 64 |
+| `core_bridge` | 109 | 77 | 188 | 188 |
+| `mdio_master` | 96 | 96 | 71 | 71 |
+| `host_side` | 11 | 11 | 0 | 0 |
+| `rgmii_io` | 9 | 9 | 42 | 42 |
+| `sync_bits` | 8 | 8 | 86 | 86 |
+| Total | 6,448 | 5,715 | 4,900 | 5,921 |
+
+Out of context, `make ooc-host` and seeds 2 and 3:
+
+| Clock | Target | Before, seed 1 | Seed 2 | Seed 3 | After, seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|
+| host_clk | 166 MHz | 168.38 | 170.42 | 168.29 | 161.55 (fails) | 171.38 | 167.81 |
+| rgmii_rxc | 166 MHz | 227.53 | 214.45 | 233.15 | 215.29 | 213.77 | 218.39 |
+| core_clk | 166 MHz | 223.46 | 310.08 | 280.98 | 256.08 | 200.48 | 279.80 |
+| host_clk_txc | 166 MHz | 540.54 | 578.37 | 637.76 | 422.48 | 527.43 | 521.92 |
+
+| Resource | Before | After |
+|---|---|---|
+| TRELLIS_COMB | 6,557 | 5,755 |
+| TRELLIS_FF | 4,893 | 5,914 |
+| TRELLIS_RAMW | 21 | 21 |
+| DP16KD | 6 | 6 |
+| MULT18X18D | 0 | 0 |
+
+The crossings stay well inside a period (seed 1):
+
+```
+Info: Max delay posedge core_clk  -> posedge host_clk : 1.85 ns
+Info: Max delay posedge host_clk  -> posedge core_clk : 1.86 ns
+Info: Max delay posedge host_clk  -> posedge rgmii_rxc: 1.34 ns
+Info: Max delay posedge rgmii_rxc -> posedge host_clk : 1.29 ns
+```
+
+Seed 1 misses by 2.7% on the receive index of the packet engine into its
+state register, a path that the pass did not change and that the timing
+pass to 166 MHz already named:
+
+```
+Info:   clk-to-q  0.46  0.46 Source engine.index_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  6.19 Source engine.capture_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_1_Z_TRELLIS_FF_CE_Q_LUT4_C_B
+Info: 1.50 ns logic, 4.69 ns routing
+```
+
+The flip-flop count grows by about 1,000, because every gated source
+has its own register. The host side then needs 5,914 of the device's
+83,640 flip-flops.
+
+### Runs
+
+Each run is the tree of the named commit, seeds 1 to 3 side by side.
+
+| Run | Commit | Change | host_clk seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB |
+|---|---|---|---|---|---|---|
+| before | ae60b2d | | 168.38 | 170.42 | 168.29 | 6,557 |
+| 1 | dcfac16 | one look at the buffers for scan and records | 166.44 | 163.64 | 171.12 | 6,424 |
+| 2 | bcfbea2 | checksums summed from the written bytes | 160.15 | 163.11 | 157.83 | 6,336 |
+| 3 | 606e3d8 | registered addends, bridge data, serial-number differences, pseudo header | stopped | 159.29 | 157.28 | 6,178 |
+| 4 | 96bfa24 | read sources and leading groups gated | 164.23 | 169.98 | 166.00 | 5,871 |
+| 5 | 8caa83d | read answers gated | 164.20 | 180.41 | 162.26 | 5,810 |
+| 6 | a18fa16 | MAC byte lane, header comparisons registered | 171.56 | 159.06 | 169.41 | 5,799 |
+| 7 | 0a39cd3 | leading groups registered after the OR | 152.39 | 159.26 | 174.86 | 5,825 |
+| 8 | 4711495 | header byte sources gated, byte lane in logic | 165.45 | 164.69 | 156.91 | 5,804 |
+| 9 | 2588e4e | settings index looked up a stage ahead | 161.55 | 171.38 | 167.81 | 5,755 |
+
+Run 2 failed on the new checksum adder, which took its addend through the
+sum enables (6.24 ns), and run 3 fixed that. The other failing seeds ended
+on paths of four to six LUT levels with 4.2 to 4.7 ns of routing, in
+modules that the run had not changed as often as in those it had (the
+second count decision, the receive index, the leading byte, the burst
+address check). As in the earlier passes, each fix moved the worst path
+of one seed elsewhere, and the margin stays within a few percent.
+
+### Later responses
+
+The bytes of every frame and every register value are as before. These
+steps now take longer or shorter:
+
+| Block | Change |
+|---|---|
+| reg_bus | a read of a read-only host register is answered one host clock later |
+| event_streamer | each buffer is looked at every eighth host clock instead of every fourth, and takes its first PPS record only if it was already full when its tag was sampled, so the record of a buffer that is seen full is taken up to 16 host clocks after it (4 before), and the first datagram waits for it |
+| frame_builder | a frame is complete two host clocks sooner (42 header steps, 5 fold steps and 4 checksum writes instead of 9 sum steps, 2 fold steps and 42 header steps) |
+| packet_engine | a header byte reaches the frame flags one host clock later, long before the checks read them |
+
+### What is left
+
+The host side still needs about 2.2 times the estimate. The cells are
+spread over many structures of 50 to 250 cells, each sized by a field of
+the fixed formats:
+
+| Module | Cells | Main users |
+|---|---|---|
+| `packet_engine` | 1,262 | receive checks of the ARP, IP, ICMP and UDP headers, two 17-bit checksum sums, the 112-bit request and 32-bit reply fields, the two 32-bit serial-number differences, the burst address check, frame store and cache addressing |
+| `event_streamer` | 974 | the 48-bit tag multiplexer and two 48-bit comparisons modulo 2^48, the 81-bit PPS records and their two-deep history, the 160-bit event header, two 32-bit counters, read address arithmetic |
+| `reg_bus` | 867 | the OR of the 31 gated read sources, the master copy write path with its masks and reset tables, the 32 lane trims, the request decode |
+| `second_counter` | 819 | 20 carry chains of 17 to 32 bits, evaluated on every clock so that a tolerance write acts at once |
+| `frame_builder` | 702 | header byte sources of three frame kinds, two 17-bit checksum sums, client fields, slot control |
+| the rest | 1,091 | MAC CRC, receive FIFO, station control, PHY management, core bridge |
+
+A further cut of this size needs another structure rather than narrower
+logic, for example a byte sequencer that reads the header layouts from a
+table in block RAM, and block RAM is full (206 of 208). The out-of-context
+count also keeps every read source at 32 bits, while the complete design
+removes the constant upper bits that `station_top` ties off (capture
+pointer, PPS edges).
+
+### Tests
+
+On commit 2588e4e these passed: `make lint-host`, `make area-host`,
+`make test-host` (747,471 host checks with each I/O model, the 14 second
+count cases with the short second, the memory wrappers), `make test-top`
+(21 core-bench checks and 15 top-level cases, with `TOP_JOBS=3
+TOP_CASE_JOBS=3`), `make test-recovery` (7 cases) and `make test-resets`
+(7 cases and the 4 listed failures). `make test-host-planted` caught all six planted faults, the header-time fault now written with the candidate tag. `make test-four-state`
+passed, with no unknown output in 5,000 samples after the resets.
+
+The host bench was seen to fail on two broken copies made during the
+pass and not kept: the leading groups gated a byte late (`group_ahead`
+restarting at 2, "symbols byte 48 is 7a") and every core settings index
+taken as defined ("symbols byte 24 is 01").
+
+### Open items
+
+- Seed 1 misses 166 MHz by 2.7% on the receive index path of the packet
+  engine, and seeds 2 and 3 pass by 3.2% and 1.1%. No seed beyond 3 was
+  run.
+- The flip-flops out of context grow from 4,893 to 5,914. The complete
+  design was not synthesized, packed or placed again after the pass, so
+  its fill (67,503 logic cells at commit ae60b2d) and its flip-flop count
+  with these changes were not measured.
+- The gated registers have no reset. They hold an unknown value in a
+  four-state simulation until the first host clock edge, and nothing
+  reads them before a request.
+- `make test-host-seconds` (the full second) was not run. The second
+  counter was not changed.
+- The host side stays about 2.2 times above the estimate of the
+  requirements, for the reasons given above.
