@@ -132,6 +132,10 @@ def build():
     s.add("core_writes", len(registers.master))
     s.check_core()
 
+    s.note("ARP request sent through another MAC is answered to its sender")
+    s.send(packets.ethernet_frame(packets.BROADCAST, OTHER_HOST.mac, packets.ETHERTYPE_ARP,
+                                  packets.arp_packet(1, HOST.mac, HOST.ip, b"\x00" * 6, s.station.ip)))
+
     s.note("ARP for another address is ignored")
     s.send(packets.arp_request(HOST.mac, HOST.ip, bytes([192, 168, 1, 11])))
     s.add("quiet", 3000)
