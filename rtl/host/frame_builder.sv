@@ -15,6 +15,8 @@ module frame_builder
   input  logic [1:0][1:0]  kind,
   input  logic [1:0][47:0] dst_mac,
   input  logic [1:0][31:0] dst_ip,
+  input  logic [47:0]  arp_mac,
+  input  logic [31:0]  arp_ip,
   input  logic [1:0][15:0] src_port,
   input  logic [1:0][15:0] dst_port,
   input  logic [1:0][10:0] pay_length,
@@ -105,6 +107,25 @@ module frame_builder
   // grant. An ARP reply carries no payload.
   logic        pick, granted_udp;
   logic [10:0] granted_length;
+
+  // Take the destination of the granted frame into one register per source, which the
+  // flip-flop reset clears unless the source is chosen, so that the address is an OR
+  // where the header bytes are picked. Client 0 answers an ARP request to its sender.
+  logic [47:0] mac_reply, mac_arp, mac_event;
+  logic [31:0] ip_reply, ip_arp, ip_event;
+
+  always_ff @(posedge clk)
+    if (state == IDLE && slot_open) begin
+      mac_reply <= (!pick && kind[0] != KIND_ARP) ? dst_mac[0] : 48'd0;
+      mac_arp   <= (!pick && kind[0] == KIND_ARP) ? arp_mac    : 48'd0;
+      mac_event <= pick                           ? dst_mac[1] : 48'd0;
+      ip_reply  <= (!pick && kind[0] != KIND_ARP) ? dst_ip[0]  : 32'd0;
+      ip_arp    <= (!pick && kind[0] == KIND_ARP) ? arp_ip     : 32'd0;
+      ip_event  <= pick                           ? dst_ip[1]  : 32'd0;
+    end
+
+  assign frame_mac = mac_reply | mac_arp | mac_event;
+  assign frame_ip  = ip_reply | ip_arp | ip_event;
 
   // Header bytes of the three frame kinds. Each byte comes from an address field, a
   // 16-bit field or a constant. The sources are registered apart and combined a cycle
@@ -247,8 +268,6 @@ module frame_builder
       grant            <= '0;
       done             <= '0;
       frame_kind       <= KIND_ARP;
-      frame_mac        <= '0;
-      frame_ip         <= '0;
       frame_src_port   <= '0;
       frame_dst_port   <= '0;
       frame_end        <= '0;
@@ -333,8 +352,6 @@ module frame_builder
             client           <= pick;
             grant            <= pick ? 2'b10 : 2'b01;
             frame_kind       <= kind[pick];
-            frame_mac        <= dst_mac[pick];
-            frame_ip         <= dst_ip[pick];
             frame_src_port   <= src_port[pick];
             frame_dst_port   <= dst_port[pick];
             frame_end        <= 11'd42 + granted_length;

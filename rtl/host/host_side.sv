@@ -160,6 +160,8 @@ module host_side #(
   logic [1:0][1:0]  build_kind;
   logic [1:0][47:0] build_mac;
   logic [1:0][31:0] build_ip;
+  logic [47:0]      arp_mac;
+  logic [31:0]      arp_ip;
   logic [1:0][15:0] build_src_port, build_dst_port;
   logic [1:0][10:0] build_length;
   logic [1:0]       build_valid;
@@ -169,7 +171,7 @@ module host_side #(
     .clk(host_clk), .rst_n(host_rst_n),
     .station_mac, .station_ip,
     .req(build_req), .grant(build_grant), .done(build_done),
-    .kind(build_kind), .dst_mac(build_mac), .dst_ip(build_ip),
+    .kind(build_kind), .dst_mac(build_mac), .dst_ip(build_ip), .arp_mac, .arp_ip,
     .src_port(build_src_port), .dst_port(build_dst_port), .pay_length(build_length),
     .pay_valid(|build_valid), .pay_data(build_valid[0] ? build_data[0] : build_data[1]),
     .tx_start, .tx_length, .tx_busy, .tx_done, .tx_rd_en, .tx_rd_addr, .tx_rd_data
@@ -203,7 +205,7 @@ module host_side #(
     .station_mac, .station_ip,
     .rx_data(fifo_rdata), .rx_empty(fifo_empty || !bus_ready), .rx_pop(fifo_pop),
     .tx_req(build_req[0]), .tx_grant(build_grant[0]), .tx_done(build_done[0]),
-    .tx_kind(build_kind[0]), .tx_mac(build_mac[0]), .tx_ip(build_ip[0]),
+    .tx_kind(build_kind[0]), .tx_mac(build_mac[0]), .tx_ip(build_ip[0]), .tx_arp_mac(arp_mac), .tx_arp_ip(arp_ip),
     .tx_src_port(build_src_port[0]), .tx_dst_port(build_dst_port[0]), .tx_length(build_length[0]),
     .tx_valid(build_valid[0]), .tx_data(build_data[0]),
     .core_ready, .capture_running(capture_status[0] || !capture_status[5]),

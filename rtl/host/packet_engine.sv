@@ -20,6 +20,8 @@ module packet_engine
   output logic [1:0]   tx_kind,
   output logic [47:0]  tx_mac,
   output logic [31:0]  tx_ip,
+  output logic [47:0]  tx_arp_mac,
+  output logic [31:0]  tx_arp_ip,
   output logic [15:0]  tx_src_port,
   output logic [15:0]  tx_dst_port,
   output logic [10:0]  tx_length,
@@ -526,8 +528,11 @@ module packet_engine
 
   // Address the reply from the received headers, which stay in place until the next frame.
   // The frame builder takes these fields at its grant.
-  assign tx_mac      = (tx_kind == KIND_ARP) ? arp_sender_mac : src_mac;
-  assign tx_ip       = (tx_kind == KIND_ARP) ? arp_sender_ip : src_ip;
+  // The frame builder chooses between the ARP sender and the frame source by the kind.
+  assign tx_mac      = src_mac;
+  assign tx_ip       = src_ip;
+  assign tx_arp_mac  = arp_sender_mac;
+  assign tx_arp_ip   = arp_sender_ip;
   assign tx_src_port = (tx_kind == KIND_ICMP) ? transport[31:16] : REG_UDP_PORT;
   assign tx_dst_port = (tx_kind == KIND_ICMP) ? transport[15:0] : src_port;
 
