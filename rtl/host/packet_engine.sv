@@ -101,8 +101,8 @@ module packet_engine
   // checks on the whole frame
   logic arp_ok, ip_ok, icmp_ok, udp_ok;
   logic fcs_good, frame_good, arp_good, ip_good, icmp_good, udp_good;
-  logic [11:0] l4_end;
-  logic        l4_open;
+  logic [11:0] l4_end, l4_end_before;
+  logic        l4_open, l4_match;
   logic [2:0]  l4_tail;
   logic [15:0] ip_addend, l4_addend, l4_pseudo, ip_addend_held, l4_addend_held, l4_pseudo_held;
 
@@ -126,7 +126,7 @@ module packet_engine
       sum_ip   <= rx_pop && !rx_data[8] && !below(32'(index), 14) && below(32'(index), 34);
       // The addresses of a UDP frame are summed as they pass, for its pseudo header. A
       // destination other than the station's drops the frame anyway.
-      sum_l4   <= rx_pop && !rx_data[8] && ((!below(32'(index), 34) && l4_open && index != l4_end) ||
+      sum_l4   <= rx_pop && !rx_data[8] && ((!below(32'(index), 34) && l4_open && !l4_match) ||
                                             (udp_seen && !below(32'(index), 26) && below(32'(index), 34)));
       if (rx_pop && !rx_data[8] && index == 12'd23) udp_seen <= rx_data[7:0] == 8'd17;
     end
@@ -324,6 +324,14 @@ module packet_engine
       if (icmp_mismatch)      icmp_miss    <= 1'b1;
       if (udp_mismatch)       udp_miss     <= 1'b1;
     end
+
+  // Track whether the index equals the transport end, a pop ahead, so that the end is a
+  // flag where the byte is taken. The end is set at byte 20 and only looked for from
+  // byte 34 on.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) l4_match <= 1'b0;
+    else        l4_match <= (state == RECEIVE && !rx_empty && !rx_data[8] && !index[11]) ? index == l4_end_before
+                                                                                           : index == l4_end;
 
   // keep the fields that the reply needs
   always_ff @(posedge clk)
@@ -543,10 +551,21 @@ module packet_engine
   always_ff @(posedge clk) word_last <= word == {1'b0, count};
 
   // The request address stays put from the end of the frame, so its block is decoded
-  // in two register stages and taken in PREPARE.
+  // in three register stages and taken in PREPARE.
+  logic [4:0] request_middle;
+  logic       request_high_zero, request_core, request_sdram;
+
   always_ff @(posedge clk) begin
-    request_parts <= block_parts(address);
-    request_block <= block_from(request_parts);
+    request_high_zero       <= address[31:13] == 19'd0;
+    request_core            <= address[31:13] == 19'd8;
+    request_sdram           <= address[31:26] == 6'd4;
+    request_middle          <= address[12:8];
+    request_parts.host      <= request_high_zero && request_middle < 5'd5;
+    request_parts.page      <= request_middle[2:0];
+    request_parts.mdio      <= request_high_zero && request_middle == 5'd5;
+    request_parts.core      <= request_core;
+    request_parts.sdram     <= request_sdram;
+    request_block           <= block_from(request_parts);
   end
 
   // a repeated read stays on its one address
@@ -562,6 +581,7 @@ module packet_engine
       l4_sum         <= '0;
       step           <= '0;
       l4_end         <= '0;
+      l4_end_before  <= '0;
       l4_open        <= 1'b1;
       l4_tail        <= '0;
       fcs_good       <= 1'b0;
@@ -662,12 +682,15 @@ module packet_engine
               state    <= CHECK;
             end else begin
               // the length bytes reach the header registers two pops later
-              if (index == 12'd20) l4_end <= 12'd14 + ip_length[11:0];
+              if (index == 12'd20) begin
+                l4_end        <= 12'd14 + ip_length[11:0];
+                l4_end_before <= 12'd13 + ip_length[11:0];
+              end
 
               // Mark the end of the transport bytes and count four bytes past it for the
               // FCS. Only an IP length from 28 to 2033 passes, and then the end lies
               // between bytes 42 and 2047, so it is looked for from byte 34 on.
-              if (!l4_open || (!below(32'(index), 34) && index == l4_end)) begin
+              if (!l4_open || (!below(32'(index), 34) && l4_match)) begin
                 l4_open <= 1'b0;
                 if (!l4_tail[2]) l4_tail <= l4_tail + 1'b1;
               end
