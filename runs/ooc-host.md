@@ -771,20 +771,27 @@ The changes, by module:
   the header and the UDP length, which starts the transport sum at the
   grant. One adder serves the payload and the transport sum, and both
   sums add and fold on every cycle from registered addends. The byte
-  sources of each header step are gated and ORed.
+  sources of each header step are gated and ORed, and so are the
+  destinations of a reply, of an ARP answer and of an event, which are
+  taken into one register each at the grant. That replaces the kind
+  multiplexer of the packet engine and the client multiplexer of the
+  builder.
 - `packet_engine`: the addresses of a UDP frame are summed as they pass,
   which leaves two pseudo header words. The session and sequence numbers
   are compared through one registered difference each. The station MAC
-  byte comes from a one-hot lane that steps with the index, and the
-  header byte comparisons are registered before they are sorted by field.
+  byte comes from a one-hot lane that steps with the index, the header
+  byte comparisons are registered before they are sorted by field, the
+  end of the transport bytes is flagged a pop ahead, and the request
+  block is decoded in three register stages. Whether a core settings
+  index is defined is looked up a stage ahead of the burst address check.
 - `core_bridge`: the core read data is no longer cleared on a missing
   answer, which is refused anyway.
 
-The byte-lane and comparison registers of the packet engine and the
-extra register on the leading groups save no cells. They took the worst
-paths of seeds 1 to 3 off the enables after the first changes (the
-station MAC byte from the index through five LUT levels, 6.16 ns, and
-the leading byte from the stream count, 6.29 ns).
+The last five changes to the packet engine and the extra register on the
+leading groups save no cells (the transport end flag adds 26). They took
+worst paths of the runs below off the enables, for example the station
+MAC byte from the index through five LUT levels (6.16 ns) and the leading
+byte from the stream count (6.29 ns).
 
 ### Results
 
@@ -792,11 +799,11 @@ Cells by module, from `make area-host` before and after:
 
 | Module | Cells before | Cells after | FF before | FF after |
 |---|---|---|---|---|
-| `packet_engine` | 1,318 | 1,262 | 1,107 | 1,187 |
-| `event_streamer` | 1,192 | 974 | 968 | 1,113 |
-| `reg_bus` | 1,142 | 867 | 937 | 1,744 |
-| `frame_builder` | 859 | 702 | 473 | 462 |
-| `second_counter` | 814 | 819 | 530 | 530 |
+| `packet_engine` | 1,318 | 1,199 | 1,107 | 1,208 |
+| `event_streamer` | 1,192 | 966 | 968 | 1,113 |
+| `reg_bus` | 1,142 | 864 | 937 | 1,744 |
+| `frame_builder` | 859 | 677 | 473 | 622 |
+| `second_counter` | 814 | 817 | 530 | 530 |
 | `station_control` | 248 | 248 | 117 | 117 |
 | `mac_tx` | 221 | 221 | 89 | 89 |
 | `async_fifo` | 158 | 158 | 161 | 161 |
@@ -807,21 +814,24 @@ Cells by module, from `make area-host` before and after:
 | `host_side` | 11 | 11 | 0 | 0 |
 | `rgmii_io` | 9 | 9 | 42 | 42 |
 | `sync_bits` | 8 | 8 | 86 | 86 |
-| Total | 6,448 | 5,715 | 4,900 | 5,921 |
+| Total | 6,448 | 5,614 | 4,900 | 6,102 |
+
+An unchanged module can move by a few cells between runs, because abc
+does not map it the same way every time (`second_counter`).
 
 Out of context, `make ooc-host` and seeds 2 and 3:
 
 | Clock | Target | Before, seed 1 | Seed 2 | Seed 3 | After, seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|---|---|---|
-| host_clk | 166 MHz | 168.38 | 170.42 | 168.29 | 161.55 (fails) | 171.38 | 167.81 |
-| rgmii_rxc | 166 MHz | 227.53 | 214.45 | 233.15 | 215.29 | 213.77 | 218.39 |
-| core_clk | 166 MHz | 223.46 | 310.08 | 280.98 | 256.08 | 200.48 | 279.80 |
-| host_clk_txc | 166 MHz | 540.54 | 578.37 | 637.76 | 422.48 | 527.43 | 521.92 |
+| host_clk | 166 MHz | 168.38 | 170.42 | 168.29 | 166.11 | 170.15 | 159.69 (fails) |
+| rgmii_rxc | 166 MHz | 227.53 | 214.45 | 233.15 | 231.64 | 221.88 | 215.38 |
+| core_clk | 166 MHz | 223.46 | 310.08 | 280.98 | 258.67 | 267.81 | 233.10 |
+| host_clk_txc | 166 MHz | 540.54 | 578.37 | 637.76 | 578.37 | 574.05 | 524.11 |
 
 | Resource | Before | After |
 |---|---|---|
-| TRELLIS_COMB | 6,557 | 5,755 |
-| TRELLIS_FF | 4,893 | 5,914 |
+| TRELLIS_COMB | 6,557 | 5,683 |
+| TRELLIS_FF | 4,893 | 6,095 |
 | TRELLIS_RAMW | 21 | 21 |
 | DP16KD | 6 | 6 |
 | MULT18X18D | 0 | 0 |
@@ -829,25 +839,31 @@ Out of context, `make ooc-host` and seeds 2 and 3:
 The crossings stay well inside a period (seed 1):
 
 ```
-Info: Max delay posedge core_clk  -> posedge host_clk : 1.85 ns
-Info: Max delay posedge host_clk  -> posedge core_clk : 1.86 ns
-Info: Max delay posedge host_clk  -> posedge rgmii_rxc: 1.34 ns
-Info: Max delay posedge rgmii_rxc -> posedge host_clk : 1.29 ns
+Info: Max delay posedge core_clk  -> posedge host_clk : 2.01 ns
+Info: Max delay posedge host_clk  -> posedge core_clk : 1.65 ns
+Info: Max delay posedge host_clk  -> posedge rgmii_rxc: 1.32 ns
+Info: Max delay posedge rgmii_rxc -> posedge host_clk : 1.22 ns
 ```
 
-Seed 1 misses by 2.7% on the receive index of the packet engine into its
-state register, a path that the pass did not change and that the timing
-pass to 166 MHz already named:
+Seed 3 misses by 3.8%, from the step count of the frame builder through
+the source lookup into the reset of a gated header byte register:
 
 ```
-Info:   clk-to-q  0.46  0.46 Source engine.index_TRELLIS_FF_Q_1.Q
-Info:      setup  0.00  6.19 Source engine.capture_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_D_1_Z_TRELLIS_FF_CE_Q_LUT4_C_B
-Info: 1.50 ns logic, 4.69 ns routing
+Info:   clk-to-q  0.46  0.46 Source builder.count_TRELLIS_FF_Q_1.Q
+Info:      setup  0.36  6.26 Source builder.frame_ip_gated_TRELLIS_FF_Q_4.LSR
+Info: 1.86 ns logic, 4.41 ns routing
 ```
 
-The flip-flop count grows by about 1,000, because every gated source
-has its own register. The host side then needs 5,914 of the device's
-83,640 flip-flops.
+The flip-flop count grows by 1,202, because every gated source has its
+own register. The host side then needs 6,095 of the device's 83,640
+flip-flops.
+
+`make pack` of the complete design on commit 2588e4e (run 9) gives
+66,695 of 83,640 logic cells (79.7%) and 62,546 flip-flops (74.8%), with
+206 DP16KD, 152 MULT18X18D and 1,002 TRELLIS_RAMW. The 67,503 logic cells
+and 61,542 flip-flops of `runs/pnr-full.md` are those of commit 4e7c45a,
+whose host side differed from ae60b2d by a few cells. The two changes
+after run 9 were not packed in the complete design.
 
 ### Runs
 
@@ -865,13 +881,16 @@ Each run is the tree of the named commit, seeds 1 to 3 side by side.
 | 7 | 0a39cd3 | leading groups registered after the OR | 152.39 | 159.26 | 174.86 | 5,825 |
 | 8 | 4711495 | header byte sources gated, byte lane in logic | 165.45 | 164.69 | 156.91 | 5,804 |
 | 9 | 2588e4e | settings index looked up a stage ahead | 161.55 | 171.38 | 167.81 | 5,755 |
+| 10 | 915da3d | destinations gated at the grant | 165.18 | 162.87 | 154.34 | 5,657 |
+| 11 | 3e63ffe | transport end flagged ahead, request block in three stages | 166.11 | 170.15 | 159.69 | 5,683 |
 
 Run 2 failed on the new checksum adder, which took its addend through the
-sum enables (6.24 ns), and run 3 fixed that. The other failing seeds ended
-on paths of four to six LUT levels with 4.2 to 4.7 ns of routing, in
-modules that the run had not changed as often as in those it had (the
-second count decision, the receive index, the leading byte, the burst
-address check). As in the earlier passes, each fix moved the worst path
+sum enables (6.24 ns), and run 3 fixed that. Run 10 failed on the receive
+index and the request block decode of the packet engine, which run 11
+took into registers of their own. The other failing seeds ended on
+paths of four to six LUT levels with 4.2 to 4.7 ns of routing, in changed
+and unchanged modules alike (the second count decision, the receive
+index, the leading byte, the burst address check). As in the earlier passes, each fix moved the worst path
 of one seed elsewhere, and the margin stays within a few percent.
 
 ### Later responses
@@ -884,21 +903,22 @@ steps now take longer or shorter:
 | reg_bus | a read of a read-only host register is answered one host clock later |
 | event_streamer | each buffer is looked at every eighth host clock instead of every fourth, and takes its first PPS record only if it was already full when its tag was sampled, so the record of a buffer that is seen full is taken up to 16 host clocks after it (4 before), and the first datagram waits for it |
 | frame_builder | a frame is complete two host clocks sooner (42 header steps, 5 fold steps and 4 checksum writes instead of 9 sum steps, 2 fold steps and 42 header steps) |
-| packet_engine | a header byte reaches the frame flags one host clock later, long before the checks read them |
+| packet_engine | a header byte reaches the frame flags one host clock later, and the request block is known one host clock later, both long before they are read |
 
 ### What is left
 
-The host side still needs about 2.2 times the estimate. The cells are
+The host side still needs about 2.2 times the estimate (5,683 against
+2,600). The cells are
 spread over many structures of 50 to 250 cells, each sized by a field of
 the fixed formats:
 
 | Module | Cells | Main users |
 |---|---|---|
-| `packet_engine` | 1,262 | receive checks of the ARP, IP, ICMP and UDP headers, two 17-bit checksum sums, the 112-bit request and 32-bit reply fields, the two 32-bit serial-number differences, the burst address check, frame store and cache addressing |
-| `event_streamer` | 974 | the 48-bit tag multiplexer and two 48-bit comparisons modulo 2^48, the 81-bit PPS records and their two-deep history, the 160-bit event header, two 32-bit counters, read address arithmetic |
-| `reg_bus` | 867 | the OR of the 31 gated read sources, the master copy write path with its masks and reset tables, the 32 lane trims, the request decode |
-| `second_counter` | 819 | 20 carry chains of 17 to 32 bits, evaluated on every clock so that a tolerance write acts at once |
-| `frame_builder` | 702 | header byte sources of three frame kinds, two 17-bit checksum sums, client fields, slot control |
+| `packet_engine` | 1,199 | receive checks of the ARP, IP, ICMP and UDP headers, two 17-bit checksum sums, the 112-bit request and 32-bit reply fields, the two 32-bit serial-number differences, the burst address check, frame store and cache addressing |
+| `event_streamer` | 966 | the 48-bit tag multiplexer and two 48-bit comparisons modulo 2^48, the 81-bit PPS records and their two-deep history, the 160-bit event header, two 32-bit counters, read address arithmetic |
+| `reg_bus` | 864 | the OR of the 31 gated read sources, the master copy write path with its masks and reset tables, the 32 lane trims, the request decode |
+| `second_counter` | 817 | 20 carry chains of 17 to 32 bits, evaluated on every clock so that a tolerance write acts at once |
+| `frame_builder` | 677 | header byte sources of three frame kinds, two 17-bit checksum sums, client fields, slot control |
 | the rest | 1,091 | MAC CRC, receive FIFO, station control, PHY management, core bridge |
 
 A further cut of this size needs another structure rather than narrower
@@ -910,28 +930,33 @@ pointer, PPS edges).
 
 ### Tests
 
-On commit 2588e4e these passed: `make lint-host`, `make area-host`,
-`make test-host` (747,471 host checks with each I/O model, the 14 second
+On commit 3e63ffe these passed: `make lint-host`, `make area-host`,
+`make test-host` (747,290 host checks with each I/O model, the 14 second
 count cases with the short second, the memory wrappers), `make test-top`
 (21 core-bench checks and 15 top-level cases, with `TOP_JOBS=3
-TOP_CASE_JOBS=3`), `make test-recovery` (7 cases) and `make test-resets`
-(7 cases and the 4 listed failures). `make test-host-planted` caught all six planted faults, the header-time fault now written with the candidate tag. `make test-four-state`
-passed, with no unknown output in 5,000 samples after the resets.
+TOP_CASE_JOBS=3`), `make test-recovery` (7 cases), `make test-resets`
+(7 cases and the 4 listed failures), `make test-host-planted` (all six
+planted faults caught, the header-time fault now written with the
+candidate tag) and `make test-four-state` (no unknown output in 5,000
+samples after the resets). The same set passed on commit 2588e4e.
 
-The host bench was seen to fail on two broken copies made during the
-pass and not kept: the leading groups gated a byte late (`group_ahead`
-restarting at 2, "symbols byte 48 is 7a") and every core settings index
-taken as defined ("symbols byte 24 is 01").
+The host bench gained a case in which an ARP request arrives through
+another MAC, so that the reply must go to the ARP sender. The bench was
+seen to fail on three broken copies made during the pass and not kept:
+the ARP destination taken from the frame source ("symbols byte 13 is
+aa", which passed before the new case), the leading groups gated a byte
+late ("symbols byte 48 is 7a") and every core settings index taken as
+defined ("symbols byte 24 is 01").
 
 ### Open items
 
-- Seed 1 misses 166 MHz by 2.7% on the receive index path of the packet
-  engine, and seeds 2 and 3 pass by 3.2% and 1.1%. No seed beyond 3 was
-  run.
-- The flip-flops out of context grow from 4,893 to 5,914. The complete
-  design was not synthesized, packed or placed again after the pass, so
-  its fill (67,503 logic cells at commit ae60b2d) and its flip-flop count
-  with these changes were not measured.
+- Seed 3 misses 166 MHz by 3.8% on the source lookup of the frame
+  builder's header bytes, and seeds 1 and 2 pass by 0.1% and 2.5%. No
+  seed beyond 3 was run, and every run of the pass ended with each seed
+  on a different routing-bound path.
+- The flip-flops out of context grow from 4,893 to 6,095. The complete
+  design was packed on commit 2588e4e only and was not placed or routed
+  after the pass.
 - The gated registers have no reset. They hold an unknown value in a
   four-state simulation until the first host clock edge, and nothing
   reads them before a request.
