@@ -20,6 +20,8 @@ module packet_engine
   output logic [1:0]   tx_kind,
   output logic [47:0]  tx_mac,
   output logic [31:0]  tx_ip,
+  output logic [47:0]  tx_arp_mac,
+  output logic [31:0]  tx_arp_ip,
   output logic [15:0]  tx_src_port,
   output logic [15:0]  tx_dst_port,
   output logic [10:0]  tx_length,
@@ -99,14 +101,14 @@ module packet_engine
   // checks on the whole frame
   logic arp_ok, ip_ok, icmp_ok, udp_ok;
   logic fcs_good, frame_good, arp_good, ip_good, icmp_good, udp_good;
-  logic [11:0] l4_end;
-  logic        l4_open;
+  logic [11:0] l4_end, l4_end_before;
+  logic        l4_open, l4_match;
   logic [2:0]  l4_tail;
   logic [15:0] ip_addend, l4_addend, l4_pseudo, ip_addend_held, l4_addend_held, l4_pseudo_held;
 
   // sum the checksummed words one cycle behind the byte
   logic [7:0]  sum_byte;
-  logic        sum_odd, sum_ip, sum_l4;
+  logic        sum_odd, sum_ip, sum_l4, udp_seen;
   logic        capture;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -116,25 +118,37 @@ module packet_engine
       sum_odd  <= 1'b0;
       sum_ip   <= 1'b0;
       sum_l4   <= 1'b0;
+      udp_seen <= 1'b0;
     end else begin
       sum_byte <= rx_data[7:0];
       capture  <= rx_pop && !rx_data[8] && below(32'(index), 58);
       sum_odd  <= index[0];
       sum_ip   <= rx_pop && !rx_data[8] && !below(32'(index), 14) && below(32'(index), 34);
-      sum_l4   <= rx_pop && !rx_data[8] && !below(32'(index), 34) && l4_open && index != l4_end;
+      // The addresses of a UDP frame are summed as they pass, for its pseudo header. A
+      // destination other than the station's drops the frame anyway.
+      sum_l4   <= rx_pop && !rx_data[8] && ((!below(32'(index), 34) && l4_open && !l4_match) ||
+                                            (udp_seen && !below(32'(index), 26) && below(32'(index), 34)));
+      if (rx_pop && !rx_data[8] && index == 12'd23) udp_seen <= rx_data[7:0] == 8'd17;
     end
+
+  // Keep the low three index bits as a one-hot lane that steps with the index, so that the
+  // station MAC byte is picked by an AND-OR of flip-flops and not from the index count.
+  logic [7:0] mac_lane;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                                           mac_lane <= 8'd1;
+    else if (state == RESTART)                            mac_lane <= 8'd1;
+    else if (state == RECEIVE && !rx_empty && !rx_data[8] && !index[11]) mac_lane <= {mac_lane[6:0], mac_lane[7]};
 
   // Look up the expected bytes and the field windows from the index as the byte is
   // taken, so that they arrive in the register stage of the byte itself.
   always_ff @(posedge clk) begin
-    case (index[2:0])
-      3'd0:    station_mac_byte <= station_mac[47:40];
-      3'd1:    station_mac_byte <= station_mac[39:32];
-      3'd2:    station_mac_byte <= station_mac[31:24];
-      3'd3:    station_mac_byte <= station_mac[23:16];
-      3'd4:    station_mac_byte <= station_mac[15:8];
-      default: station_mac_byte <= station_mac[7:0];
-    endcase
+    station_mac_byte <= ({8{mac_lane[0]}} & station_mac[47:40]) |
+                        ({8{mac_lane[1]}} & station_mac[39:32]) |
+                        ({8{mac_lane[2]}} & station_mac[31:24]) |
+                        ({8{mac_lane[3]}} & station_mac[23:16]) |
+                        ({8{mac_lane[4]}} & station_mac[15:8]) |
+                        ({8{|mac_lane[7:5]}} & station_mac[7:0]);
     // the address bytes sit at 30 to 33 and 38 to 41, so the low index bits pick the same byte
     case (index[1:0])
       2'd2:    station_ip_byte <= station_ip[31:24];
@@ -234,13 +248,30 @@ module packet_engine
   assign in_arp_ip  = position.in_arp_ip;
   assign in_request = position.in_request;
 
-  // Check each header byte against its expected value as it arrives, and fold the
-  // results into the frame flags a cycle later. The last byte is checked long before
-  // the flags are read in the check steps or cleared for the next frame.
+  // Check each header byte against its expected value as it arrives, sort the results by
+  // field a cycle later and fold them into the frame flags a cycle after that. The last
+  // byte is checked long before the flags are read in the check steps or cleared for the
+  // next frame.
   logic station_mismatch, broadcast_mismatch, arp_mismatch, ip_mismatch, icmp_mismatch, udp_mismatch;
+  logic mac_equal, ones_equal, arp_equal, ip_address_equal, ip_equal;
+  logic checked, in_mac_dst_checked, in_arp_checked, in_arp_ip_checked, ip_checked_checked;
+  logic in_ip_dst_checked, in_icmp_checked, in_udp_checked;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      mac_equal          <= 1'b0;
+      ones_equal         <= 1'b0;
+      arp_equal          <= 1'b0;
+      ip_address_equal   <= 1'b0;
+      ip_equal           <= 1'b0;
+      checked            <= 1'b0;
+      in_mac_dst_checked <= 1'b0;
+      in_arp_checked     <= 1'b0;
+      in_arp_ip_checked  <= 1'b0;
+      ip_checked_checked <= 1'b0;
+      in_ip_dst_checked  <= 1'b0;
+      in_icmp_checked    <= 1'b0;
+      in_udp_checked     <= 1'b0;
       station_mismatch   <= 1'b0;
       broadcast_mismatch <= 1'b0;
       arp_mismatch       <= 1'b0;
@@ -248,14 +279,26 @@ module packet_engine
       icmp_mismatch      <= 1'b0;
       udp_mismatch       <= 1'b0;
     end else begin
-      station_mismatch   <= capture && in_mac_dst && sum_byte != station_mac_byte;
-      broadcast_mismatch <= capture && in_mac_dst && sum_byte != 8'hFF;
-      arp_mismatch       <= capture && ((in_arp && sum_byte != arp_byte) ||
-                                        (in_arp_ip && sum_byte != station_ip_byte));
-      ip_mismatch        <= capture && ((ip_checked && (sum_byte & ip_mask) != ip_byte) ||
-                                        (in_ip_dst && sum_byte != station_ip_byte));
-      icmp_mismatch      <= capture && in_icmp && sum_byte != arp_byte;
-      udp_mismatch       <= capture && in_udp && sum_byte != arp_byte;
+      mac_equal          <= sum_byte == station_mac_byte;
+      ones_equal         <= sum_byte == 8'hFF;
+      arp_equal          <= sum_byte == arp_byte;
+      ip_address_equal   <= sum_byte == station_ip_byte;
+      ip_equal           <= (sum_byte & ip_mask) == ip_byte;
+      checked            <= capture;
+      in_mac_dst_checked <= in_mac_dst;
+      in_arp_checked     <= in_arp;
+      in_arp_ip_checked  <= in_arp_ip;
+      ip_checked_checked <= ip_checked;
+      in_ip_dst_checked  <= in_ip_dst;
+      in_icmp_checked    <= in_icmp;
+      in_udp_checked     <= in_udp;
+
+      station_mismatch   <= checked && in_mac_dst_checked && !mac_equal;
+      broadcast_mismatch <= checked && in_mac_dst_checked && !ones_equal;
+      arp_mismatch       <= checked && ((in_arp_checked && !arp_equal) || (in_arp_ip_checked && !ip_address_equal));
+      ip_mismatch        <= checked && ((ip_checked_checked && !ip_equal) || (in_ip_dst_checked && !ip_address_equal));
+      icmp_mismatch      <= checked && in_icmp_checked && !arp_equal;
+      udp_mismatch       <= checked && in_udp_checked && !arp_equal;
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -281,6 +324,14 @@ module packet_engine
       if (icmp_mismatch)      icmp_miss    <= 1'b1;
       if (udp_mismatch)       udp_miss     <= 1'b1;
     end
+
+  // Track whether the index equals the transport end, a pop ahead, so that the end is a
+  // flag where the byte is taken. The end is set at byte 20 and only looked for from
+  // byte 34 on.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) l4_match <= 1'b0;
+    else        l4_match <= (state == RECEIVE && !rx_empty && !rx_data[8] && !index[11]) ? index == l4_end_before
+                                                                                           : index == l4_end;
 
   // keep the fields that the reply needs
   always_ff @(posedge clk)
@@ -314,27 +365,21 @@ module packet_engine
   assign udp_ok   = protocol_udp && !udp_miss && udp_length_ok &&
                     (udp_check == 16'd0 || l4_sum[15:0] == 16'hFFFF);
 
-  // Flag the check steps 1 to 6 of a UDP frame a step ahead, so that the pseudo header
-  // word is a plain AND-OR. The step count rises by one in every cycle of CHECK. A flag
-  // set as the frame leaves CHECK at step 0 adds a word in SKIP, and RESTART clears
-  // the sums after it.
-  logic [6:1] pseudo_at;
+  // Flag the check steps 5 and 6 of a UDP frame a step ahead, for the protocol and length
+  // words of the pseudo header. The step count rises by one in every cycle of CHECK.
+  logic [6:5] pseudo_at;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) pseudo_at <= '0;
     else
-      for (int k = 1; k <= 6; k++) pseudo_at[k] <= state == CHECK && protocol_udp && step == 4'(k - 1);
+      for (int k = 5; k <= 6; k++) pseudo_at[k] <= state == CHECK && protocol_udp && step == 4'(k - 1);
 
   always_comb begin
     ip_addend = '0;
     l4_addend = '0;
     if (sum_ip) ip_addend = sum_odd ? {8'd0, sum_byte} : {sum_byte, 8'd0};
     if (sum_l4) l4_addend = sum_odd ? {8'd0, sum_byte} : {sum_byte, 8'd0};
-    l4_pseudo = ({16{pseudo_at[1]}} & src_ip[31:16]) |
-                ({16{pseudo_at[2]}} & src_ip[15:0]) |
-                ({16{pseudo_at[3]}} & station_ip[31:16]) |
-                ({16{pseudo_at[4]}} & station_ip[15:0]) |
-                ({16{pseudo_at[5]}} & 16'd17) |
+    l4_pseudo = ({16{pseudo_at[5]}} & 16'd17) |
                 ({16{pseudo_at[6]}} & udp_length);
   end
 
@@ -345,7 +390,7 @@ module packet_engine
   // the request is sorted, so compare them on every cycle and take the results in PREPARE.
   // A number is newer than another where it differs and their difference is below 2^31.
   logic request_bad, session_equal, session_ahead, sequence_equal, sequence_ahead;
-  logic [1:0] session_halves, sequence_halves;
+  logic [31:0] session_difference, sequence_difference;
 
   // check the request in three register stages, which the twelve steps of CHECK leave time for
   logic        opcode_bad, opcode_write, opcode_open, length_write, length_plain;
@@ -361,18 +406,16 @@ module packet_engine
     length_write   <= udp_length == write_length;
     length_plain   <= udp_length == 16'd24;
     request_bad    <= opcode_bad || !(opcode_write ? length_write : length_plain);
-    session_equal  <= &session_halves;
-    session_ahead  <= ((request_session - session_id) >> 31) == 32'd0;
-    sequence_equal <= &sequence_halves;
-    sequence_ahead <= ((request_sequence - last_sequence) >> 31) == 32'd0;
+    session_equal  <= session_difference == 32'd0;
+    session_ahead  <= !session_difference[31];
+    sequence_equal <= sequence_difference == 32'd0;
+    sequence_ahead <= !sequence_difference[31];
   end
 
-  // compare the numbers in halves a cycle before the equalities
+  // subtract the numbers a cycle before the comparisons, which share the difference
   always_ff @(posedge clk) begin
-    session_halves  <= {request_session[31:16] == session_id[31:16],
-                        request_session[15:0] == session_id[15:0]};
-    sequence_halves <= {request_sequence[31:16] == last_sequence[31:16],
-                        request_sequence[15:0] == last_sequence[15:0]};
+    session_difference  <= request_session - session_id;
+    sequence_difference <= request_sequence - last_sequence;
   end
 
   logic [7:0]  cache_opcode, cache_count;
@@ -404,6 +447,7 @@ module packet_engine
   logic        check_good, check_core, check_sdram;
   logic [3:0]  request_block;
   logic [12:0] check_offset;
+  logic        check_setting, check_defined;
   logic        check_overflow;
   block_parts_t check_parts, request_parts;
   logic        word_passed;
@@ -492,8 +536,11 @@ module packet_engine
 
   // Address the reply from the received headers, which stay in place until the next frame.
   // The frame builder takes these fields at its grant.
-  assign tx_mac      = (tx_kind == KIND_ARP) ? arp_sender_mac : src_mac;
-  assign tx_ip       = (tx_kind == KIND_ARP) ? arp_sender_ip : src_ip;
+  // The frame builder chooses between the ARP sender and the frame source by the kind.
+  assign tx_mac      = src_mac;
+  assign tx_ip       = src_ip;
+  assign tx_arp_mac  = arp_sender_mac;
+  assign tx_arp_ip   = arp_sender_ip;
   assign tx_src_port = (tx_kind == KIND_ICMP) ? transport[31:16] : REG_UDP_PORT;
   assign tx_dst_port = (tx_kind == KIND_ICMP) ? transport[15:0] : src_port;
 
@@ -504,10 +551,21 @@ module packet_engine
   always_ff @(posedge clk) word_last <= word == {1'b0, count};
 
   // The request address stays put from the end of the frame, so its block is decoded
-  // in two register stages and taken in PREPARE.
+  // in three register stages and taken in PREPARE.
+  logic [4:0] request_middle;
+  logic       request_high_zero, request_core, request_sdram;
+
   always_ff @(posedge clk) begin
-    request_parts <= block_parts(address);
-    request_block <= block_from(request_parts);
+    request_high_zero       <= address[31:13] == 19'd0;
+    request_core            <= address[31:13] == 19'd8;
+    request_sdram           <= address[31:26] == 6'd4;
+    request_middle          <= address[12:8];
+    request_parts.host      <= request_high_zero && request_middle < 5'd5;
+    request_parts.page      <= request_middle[2:0];
+    request_parts.mdio      <= request_high_zero && request_middle == 5'd5;
+    request_parts.core      <= request_core;
+    request_parts.sdram     <= request_sdram;
+    request_block           <= block_from(request_parts);
   end
 
   // a repeated read stays on its one address
@@ -523,6 +581,7 @@ module packet_engine
       l4_sum         <= '0;
       step           <= '0;
       l4_end         <= '0;
+      l4_end_before  <= '0;
       l4_open        <= 1'b1;
       l4_tail        <= '0;
       fcs_good       <= 1'b0;
@@ -578,6 +637,8 @@ module packet_engine
       check_good     <= 1'b0;
       check_parts    <= '0;
       check_offset   <= '0;
+      check_setting  <= 1'b0;
+      check_defined  <= 1'b0;
       check_overflow <= 1'b0;
       check_core     <= 1'b0;
       check_sdram    <= 1'b0;
@@ -621,12 +682,15 @@ module packet_engine
               state    <= CHECK;
             end else begin
               // the length bytes reach the header registers two pops later
-              if (index == 12'd20) l4_end <= 12'd14 + ip_length[11:0];
+              if (index == 12'd20) begin
+                l4_end        <= 12'd14 + ip_length[11:0];
+                l4_end_before <= 12'd13 + ip_length[11:0];
+              end
 
               // Mark the end of the transport bytes and count four bytes past it for the
               // FCS. Only an IP length from 28 to 2033 passes, and then the end lies
               // between bytes 42 and 2047, so it is looked for from byte 34 on.
-              if (!l4_open || (!below(32'(index), 34) && index == l4_end)) begin
+              if (!l4_open || (!below(32'(index), 34) && l4_match)) begin
                 l4_open <= 1'b0;
                 if (!l4_tail[2]) l4_tail <= l4_tail + 1'b1;
               end
@@ -742,11 +806,14 @@ module packet_engine
           check_carry    <= word_sum[32];
           check_parts    <= block_parts(check_address);
           check_offset   <= check_address[12:0];
+          // look the settings index up a stage ahead of the address check
+          check_setting  <= setting_mask(check_address[9:2]) != 32'd0;
+          check_defined  <= check_setting;
           check_overflow <= check_carry;
           check_block    <= block_from(check_parts);
           check_low      <= check_offset;
           check_wrapped  <= check_overflow;
-          check_good     <= address_valid(check_block, check_low, op_write) &&
+          check_good     <= address_valid(check_block, check_low, op_write, check_defined) &&
                             check_block == first_block && !check_wrapped;
           check_core     <= check_block == 4'd5 && (op_write || check_low[12:10] != 3'd0);
           check_sdram    <= check_block == 4'd6;

@@ -98,7 +98,7 @@ module reg_bus
 );
 
   typedef enum logic [3:0] {
-    INIT, IDLE, HOST, MASTER_WAIT, MASTER_HOLD, MASTER, BRIDGE, SDRAM,
+    INIT, IDLE, HOST_WAIT, HOST, MASTER_WAIT, MASTER_HOLD, MASTER, BRIDGE, SDRAM,
     REPLAY_FETCH, REPLAY_HOLD, REPLAY_READ, REPLAY_WAIT
   } state_t;
 
@@ -213,9 +213,9 @@ module reg_bus
   end
 
   // Read-only host registers. The source is decoded into one flag per register a cycle
-  // after the request is taken, and the register is sampled a cycle later, as it was
-  // with a multiplexer per page. A word that the address check refuses, or that is
-  // answered from the master copy, never reaches this path, so it selects nothing.
+  // after the request is taken, and the register is sampled a cycle later. A word that
+  // the address check refuses, or that is answered from the master copy, never reaches
+  // this path, so it selects nothing.
   typedef enum int {
     READ_ID, READ_VERSION, READ_STATUS, READ_RECOVERIES,
     READ_SECOND, READ_LATCH_HIGH, READ_LATCH_LOW, READ_FLAGS, READ_MISSING, READ_IGNORED,
@@ -230,7 +230,7 @@ module reg_bus
   } read_source_t;
 
   logic [READ_SOURCES-1:0]       read_select;
-  logic [READ_SOURCES-1:0][31:0] read_source;
+  logic [READ_SOURCES-1:0][31:0] read_source, read_gated;
   logic [31:0]                   page_value, page_selected;
 
   always_ff @(posedge clk) begin
@@ -306,13 +306,32 @@ module reg_bus
     read_source[READ_MDIO_STATUS]       = 32'(mdio_status);
   end
 
+  // Take every source into a register of its own that its select clears, which maps to
+  // the synchronous reset of the flip-flops, so that only an OR of the registers is left
+  // in LUTs. The value is one host clock later for it.
+  always_ff @(posedge clk)
+    for (int i = 0; i < READ_SOURCES; i++) read_gated[i] <= read_select[i] ? read_source[i] : 32'd0;
+
   always_comb begin
     page_selected = '0;
-    for (int i = 0; i < READ_SOURCES; i++)
-      if (read_select[i]) page_selected = page_selected | read_source[i];
+    for (int i = 0; i < READ_SOURCES; i++) page_selected = page_selected | read_gated[i];
   end
 
   always_ff @(posedge clk) page_value <= page_selected;
+
+  // Take each answer into a register of its own that the flip-flop reset clears outside the
+  // state that answers, so that the read data is an OR. It is valid with bus_ack only, which
+  // is where the packet engine takes it, and a write may return any value.
+  logic [31:0] answer_page, answer_master, answer_bridge, answer_sdram;
+
+  always_ff @(posedge clk) begin
+    answer_page   <= (state == HOST) ? page_value : 32'd0;
+    answer_master <= (state == MASTER) ? master_stored : 32'd0;
+    answer_bridge <= (state == BRIDGE) ? bridge_rdata : 32'd0;
+    answer_sdram  <= (state == SDRAM) ? sdram_rd_data : 32'd0;
+  end
+
+  assign bus_rdata = answer_page | answer_master | answer_bridge | answer_sdram;
 
   // Decode the host register writes the same way, one flag per register a cycle after
   // the request is taken, so the write enables of the wide settings are a single gate.
@@ -384,7 +403,6 @@ module reg_bus
       replay_ok       <= 1'b0;
       bus_ack         <= 1'b0;
       bus_ok          <= 1'b0;
-      bus_rdata       <= '0;
       bridge_req      <= 1'b0;
       bridge_we       <= 1'b0;
       bridge_addr     <= '0;
@@ -485,7 +503,7 @@ module reg_bus
               timer_last    <= 1'b0;
               state         <= SDRAM;
             end else begin
-              state <= (host_copy && !pending_we) ? MASTER_WAIT : HOST;
+              state <= (host_copy && !pending_we) ? MASTER_WAIT : HOST_WAIT;
             end
           end else if (replay_pending) begin
             if (replay_index == CORE_COMMAND_INDEX || setting_mask(replay_index) == 32'd0) begin
@@ -500,10 +518,11 @@ module reg_bus
             end
           end
 
+        HOST_WAIT: state <= HOST;
+
         HOST: begin
-          bus_ack   <= 1'b1;
-          bus_rdata <= pending_we ? 32'd0 : page_value;
-          state     <= IDLE;
+          bus_ack <= 1'b1;
+          state   <= IDLE;
         end
 
         // the master copy of the command index is never written, so it reads 0
@@ -512,18 +531,16 @@ module reg_bus
         MASTER_HOLD: state <= MASTER;
 
         MASTER: begin
-          bus_ack   <= 1'b1;
-          bus_rdata <= master_stored;
-          state     <= IDLE;
+          bus_ack <= 1'b1;
+          state   <= IDLE;
         end
 
         // a write that the core misses has its master copy, which the replay after the core reset takes
         BRIDGE:
           if (bridge_ack) begin
-            bus_ack   <= 1'b1;
-            bus_ok    <= bridge_ok || pending_we;
-            bus_rdata <= bridge_rdata;
-            state     <= IDLE;
+            bus_ack <= 1'b1;
+            bus_ok  <= bridge_ok || pending_we;
+            state   <= IDLE;
           end
 
         SDRAM: begin
@@ -531,10 +548,9 @@ module reg_bus
           timer      <= timer + 1'b1;
           timer_last <= timer == 10'd1022;
           if (sdram_rd_ack || timer_last) begin
-            bus_ack   <= 1'b1;
-            bus_ok    <= sdram_rd_ack;
-            bus_rdata <= sdram_rd_data;
-            state     <= IDLE;
+            bus_ack <= 1'b1;
+            bus_ok  <= sdram_rd_ack;
+            state   <= IDLE;
           end
         end
 
