@@ -40,6 +40,7 @@ int main(int argc, char **argv) {
   }
 
   auto context = std::make_unique<VerilatedContext>();
+  context->commandArgs(argc, argv);
   auto dut = std::make_unique<Vrfi_flagger>(context.get());
 
   uint64_t cycle = 0;
@@ -169,6 +170,9 @@ int main(int argc, char **argv) {
     fprintf(out, "F %" PRIu64 " %d %d %u\n", frame_cycle, frame_index, frame_flag, dut->frame_count);
   }
   dut->final();
+#if VM_COVERAGE
+  context->coveragep()->write();
+#endif
   fclose(out);
   fclose(in);
   return 0;

@@ -36,5 +36,8 @@ int main(int argc, char** argv) {
         top->eval();
     }
     top->final();
+#if VM_COVERAGE
+    context->coveragep()->write();
+#endif
     return 0;
 }
