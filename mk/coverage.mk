@@ -257,3 +257,44 @@ coverage-check:
 	  --synthesis $(filter rtl/%,$(TOP_SYN_SRC)) --gaps $(COVERAGE_REPORT)/gaps.txt
 
 FULL_TARGETS += coverage
+
+# The checker must pass the small committed case and fail each broken copy of it
+# with its own message. Each copy has one fault: a file's records removed from the
+# merge, a run's data file missing, a garbled data line, or too few lines reached.
+COVERAGE_CASE     := tests/cases/coverage
+COVERAGE_NEGATIVE := $(COVERAGE_BUILD)/negative
+COVERAGE_CASE_RUN  = $(PYTHON) scripts/coverage_summary.py --benches unit \
+                     --synthesis rtl/core/counter.sv rtl/core/level_flag.sv
+
+# expect_coverage_failure: copy, info file, message
+define expect_coverage_failure
+	@rc=0; $(COVERAGE_CASE_RUN) --root $(COVERAGE_NEGATIVE)/$(1) --data $(COVERAGE_NEGATIVE)/$(1)/data \
+	  --info $(COVERAGE_NEGATIVE)/$(1)/$(2) > $(COVERAGE_NEGATIVE)/$(1).txt 2>&1 || rc=$$?; \
+	grep "FAIL" $(COVERAGE_NEGATIVE)/$(1).txt; \
+	if [ $$rc -eq 1 ] && grep -q "$(3)" $(COVERAGE_NEGATIVE)/$(1).txt; then \
+	  echo "coverage-check-negative: $(1) is rejected, as it must be"; \
+	else echo "coverage-check-negative: $(1) was not rejected (exit $$rc)"; exit 1; fi
+endef
+
+coverage-check-negative:
+	@rm -rf $(COVERAGE_NEGATIVE) && mkdir -p $(COVERAGE_NEGATIVE)
+	@echo "coverage-check-negative: the committed case must pass"
+	$(COVERAGE_CASE_RUN) --root $(COVERAGE_CASE) --data $(COVERAGE_CASE)/data --info $(COVERAGE_CASE)/merged.info \
+	  > $(COVERAGE_NEGATIVE)/good.txt
+	@tail -1 $(COVERAGE_NEGATIVE)/good.txt
+	cp -r $(COVERAGE_CASE) $(COVERAGE_NEGATIVE)/removed
+	sed -i '/level_flag.sv/d' $(COVERAGE_NEGATIVE)/removed/data/unit/run-1.dat $(COVERAGE_NEGATIVE)/removed/data/unit/run-2.dat
+	$(call expect_coverage_failure,removed,merged-without-level_flag.info,level_flag.sv is read by synthesis and has no coverage data)
+	cp -r $(COVERAGE_CASE) $(COVERAGE_NEGATIVE)/missing
+	rm $(COVERAGE_NEGATIVE)/missing/data/unit/run-2.dat
+	$(call expect_coverage_failure,missing,merged.info,wrote no data file)
+	cp -r $(COVERAGE_CASE) $(COVERAGE_NEGATIVE)/garbled
+	printf "C 'garbled\n" >> $(COVERAGE_NEGATIVE)/garbled/data/unit/run-1.dat
+	$(call expect_coverage_failure,garbled,merged.info,unparsed line)
+	cp -r $(COVERAGE_CASE) $(COVERAGE_NEGATIVE)/short
+	rm $(COVERAGE_NEGATIVE)/short/data/unit/run-2.dat
+	printf 'run-1.dat bench\n' > $(COVERAGE_NEGATIVE)/short/data/unit/runs.txt
+	verilator_coverage --write-info $(COVERAGE_NEGATIVE)/short/merged.info $(COVERAGE_NEGATIVE)/short/data/unit/run-1.dat
+	$(call expect_coverage_failure,short,merged.info,below 90%)
+
+TEST_TARGETS += coverage-check-negative

@@ -146,7 +146,7 @@ def main():
             raise CoverageError(f"{args.info} lacks files the runs cover: {', '.join(missing[:5])}")
 
         synthesis = {normal(path, root) for path in args.synthesis}
-        rtl = sorted(normal(os.path.join(folder, name), root)
+        rtl = sorted(normal(os.path.abspath(os.path.join(folder, name)), root)
                      for folder, _, names in os.walk(os.path.join(root, "rtl")) for name in names
                      if name.endswith((".sv", ".v")))
         if not rtl:
@@ -176,16 +176,19 @@ def main():
             gaps.append(f"{path}: {ranges(never)}")
 
     width = max(len(path) for path in rtl)
+    figure, design = 0.0, (0, 0)
     for group, title in (("design", "Design RTL"), ("models", "ECP5 simulation models, not in the total")):
+        if not rows[group]:
+            continue
         print(f"\n{title}\n")
-        print(f"| {'File':<{width}} | Covered | Lines |     % |")
-        print(f"|{'-' * (width + 2)}|---------|-------|-------|")
+        print(f"| {'File':<{width}} | Covered | Lines |       % |")
+        print(f"|{'-' * (width + 2)}|---------|-------|---------|")
         for path, covered, total, note in rows[group]:
             shown = note or percent(covered, total)
-            print(f"| {path:<{width}} | {covered:7d} | {total:5d} | {shown:>5} |")
+            print(f"| {path:<{width}} | {covered:7d} | {total:5d} | {shown:>7} |")
         covered = sum(row[1] for row in rows[group])
         total = sum(row[2] for row in rows[group])
-        print(f"| {'Total':<{width}} | {covered:7d} | {total:5d} | {percent(covered, total):>5} |")
+        print(f"| {'Total':<{width}} | {covered:7d} | {total:5d} | {percent(covered, total):>7} |")
         if group == "design":
             figure = 100.0 * covered / total if total else 0.0
             design = (covered, total)
