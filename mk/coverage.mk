@@ -10,7 +10,7 @@ COVERAGE_TOOL  := tb/coverage/verilator tb/coverage/rtl_only.vlt
 COVERAGE_JOBS  := 3
 COVERAGE_RUN    = PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model:tb/top $(PYTHON)
 
-COVERAGE_BENCHES := top core banks flagger backend host mdio sdram shell
+COVERAGE_BENCHES := top resets recovery capture core banks flagger backend host memories mdio sdram shell
 COVERAGE_MINIMUM := 90
 
 .PHONY: coverage coverage-steps coverage-clean coverage-check coverage-check-negative \
@@ -72,14 +72,27 @@ coverage-run-top: $(COVERAGE_TOP)/obj/Vtb_top $(COVERAGE_TOP)/pps/Vtb_top
 	@echo "coverage: top-level cases"
 	COVERAGE_DATA=$(COVERAGE_DATA)/top $(COVERAGE_RUN) tb/top/run_top.py --binary $(COVERAGE_TOP)/obj/Vtb_top \
 	  --pps-binary $(COVERAGE_TOP)/pps/Vtb_top --work $(COVERAGE_TOP)/run --jobs $(COVERAGE_JOBS)
+
+coverage-run-resets: $(COVERAGE_TOP)/obj/Vtb_top
 	@echo "coverage: reset cases"
-	COVERAGE_DATA=$(COVERAGE_DATA)/top $(COVERAGE_RUN) tb/top/run_resets.py --binary $(COVERAGE_TOP)/obj/Vtb_top \
+	COVERAGE_DATA=$(COVERAGE_DATA)/resets $(COVERAGE_RUN) tb/top/run_resets.py --binary $(COVERAGE_TOP)/obj/Vtb_top \
 	  --work $(COVERAGE_TOP)/resets --jobs $(COVERAGE_JOBS)
+
+# run_recovery.py looks for its outage options in the simulator image, so it
+# gets the covered binary itself. Every case runs once in its own folder, and
+# the data file that the binary leaves there is listed as that case's run.
+coverage-run-recovery: $(COVERAGE_TOP)/obj/Vtb_top
 	@echo "coverage: recovery cases"
-	COVERAGE_DATA=$(COVERAGE_DATA)/top $(COVERAGE_RUN) tb/top/run_recovery.py --binary $(COVERAGE_TOP)/obj/Vtb_top \
+	rm -rf $(COVERAGE_TOP)/recovery
+	$(COVERAGE_RUN) tb/top/run_recovery.py --binary $(COVERAGE_TOP)/obj/Vtb_top.bin \
 	  --work $(COVERAGE_TOP)/recovery --jobs $(COVERAGE_JOBS)
+	@mkdir -p $(COVERAGE_DATA)/recovery
+	for folder in $(abspath $(COVERAGE_TOP))/recovery/*/; do \
+	  echo "$${folder}coverage.dat $$(basename $$folder)" >> $(COVERAGE_DATA)/recovery/runs.txt; done
+
+coverage-run-capture: $(COVERAGE_TOP)/obj/Vtb_top
 	@echo "coverage: trace capture cases"
-	COVERAGE_DATA=$(COVERAGE_DATA)/top $(COVERAGE_RUN) tb/top/run_capture.py --binary $(COVERAGE_TOP)/obj/Vtb_top \
+	COVERAGE_DATA=$(COVERAGE_DATA)/capture $(COVERAGE_RUN) tb/top/run_capture.py --binary $(COVERAGE_TOP)/obj/Vtb_top \
 	  --work $(COVERAGE_TOP)/capture --jobs $(COVERAGE_JOBS)
 
 coverage-run-core: $(COVERAGE_TOP)/core/Vtb_core
@@ -180,6 +193,16 @@ coverage-run-host: $(COVERAGE_HOST)/obj/Vtb_host $(COVERAGE_HOST)/generic/Vtb_ho
 	@echo "coverage: second count and ECP5 memory wrappers"
 	COVERAGE_DATA=$(COVERAGE_DATA)/host $(COVERAGE_HOST)/seconds/Vtb_second_counter
 	COVERAGE_DATA=$(COVERAGE_DATA)/host $(COVERAGE_HOST)/memories/Vtb_memories
+
+# ECP5 memory wrappers in every style
+$(COVERAGE_BUILD)/memory_styles/Vtb_memory_styles: $$(MEMORY_STYLES_SRC) $(COVERAGE_TOOL)
+	@mkdir -p $(@D)
+	$(COVERAGE_VLT) $(COVERAGE_HOST_FLAGS) --timescale 1ns/1ps --top-module tb_memory_styles -Mdir $(@D) \
+	  -o Vtb_memory_styles $(MEMORY_STYLES_SRC) > $(@D)/verilate.log 2>&1 || { tail -30 $(@D)/verilate.log; exit 1; }
+
+coverage-run-memories: $(COVERAGE_BUILD)/memory_styles/Vtb_memory_styles
+	@echo "coverage: ECP5 memory wrappers in every style"
+	COVERAGE_DATA=$(COVERAGE_DATA)/memories $<
 
 # PHY management
 $(COVERAGE_BUILD)/mdio/Vtb_mdio: $$(MDIO_RTL) $$(MDIO_TB) $(COVERAGE_TOOL)

@@ -8,6 +8,7 @@ import sys
 
 MODELS = "rtl/ecp5_models/"
 RECORD = re.compile(r"^C '(.*)' (\d+)$")
+PROCEDURAL = re.compile(r"\b(always|always_ff|always_comb|always_latch|initial|final|function|task)\b")
 
 
 class CoverageError(RuntimeError):
@@ -100,6 +101,19 @@ def read_info(path):
     return counts
 
 
+def statements(path):
+    """How Verilator can place line points in a source: package, structural or procedural."""
+    with open(path) as handle:
+        text = handle.read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    if re.match(r"\s*package\b", text):
+        return "package"
+    if PROCEDURAL.search(text):
+        return "procedural"
+    return "structural"
+
+
 def ranges(lines):
     """Compact text of sorted line numbers, such as 12-15, 40."""
     spans = []
@@ -164,12 +178,17 @@ def main():
         total = len(lines)
         covered = sum(1 for count in lines.values() if count > 0)
         group = "models" if path.startswith(MODELS) else "design"
+        note = ""
         if not lines:
-            if path in synthesis:
+            # Verilator places no line points in packages or in a module without procedural code.
+            kind = statements(os.path.join(root, path))
+            if kind != "procedural":
+                note = kind
+            elif path in synthesis:
                 failures.append(f"{path} is read by synthesis and has no coverage data")
-            note = "no data"
-        else:
-            note = ""
+                note = "no data"
+            else:
+                note = "no data"
         rows[group].append((path, covered, total, note))
         never = sorted(line for line, count in lines.items() if count == 0)
         if never:
@@ -181,14 +200,14 @@ def main():
         if not rows[group]:
             continue
         print(f"\n{title}\n")
-        print(f"| {'File':<{width}} | Covered | Lines |       % |")
-        print(f"|{'-' * (width + 2)}|---------|-------|---------|")
+        print(f"| {'File':<{width}} | Covered | Lines |          % |")
+        print(f"|{'-' * (width + 2)}|---------|-------|------------|")
         for path, covered, total, note in rows[group]:
             shown = note or percent(covered, total)
-            print(f"| {path:<{width}} | {covered:7d} | {total:5d} | {shown:>7} |")
+            print(f"| {path:<{width}} | {covered:7d} | {total:5d} | {shown:>10} |")
         covered = sum(row[1] for row in rows[group])
         total = sum(row[2] for row in rows[group])
-        print(f"| {'Total':<{width}} | {covered:7d} | {total:5d} | {percent(covered, total):>7} |")
+        print(f"| {'Total':<{width}} | {covered:7d} | {total:5d} | {percent(covered, total):>10} |")
         if group == "design":
             figure = 100.0 * covered / total if total else 0.0
             design = (covered, total)
