@@ -10,7 +10,7 @@ COVERAGE_TOOL  := tb/coverage/verilator tb/coverage/rtl_only.vlt
 COVERAGE_JOBS  := 3
 COVERAGE_RUN    = PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model:tb/top $(PYTHON)
 
-COVERAGE_BENCHES := top resets recovery capture core banks flagger backend host memories mdio sdram shell
+COVERAGE_BENCHES := top resets recovery capture phy core banks flagger backend host memories mdio sdram shell
 COVERAGE_MINIMUM := 90
 
 .PHONY: coverage coverage-steps coverage-clean coverage-check coverage-check-negative \
@@ -94,6 +94,17 @@ coverage-run-capture: $(COVERAGE_TOP)/obj/Vtb_top
 	@echo "coverage: trace capture cases"
 	COVERAGE_DATA=$(COVERAGE_DATA)/capture $(COVERAGE_RUN) tb/top/run_capture.py --binary $(COVERAGE_TOP)/obj/Vtb_top \
 	  --work $(COVERAGE_TOP)/capture --jobs $(COVERAGE_JOBS)
+
+$(COVERAGE_TOP)/aligned/Vtb_top: $$(TOP_RTL) $$(TOP_TB) $(COVERAGE_TOOL)
+	@mkdir -p $(@D)
+	@echo "coverage: verilating station_top built for a PHY that aligns RXC with its data"
+	$(COVERAGE_VLT) $(COVERAGE_TOP_FLAGS) --top-module tb_top -GRGMII_RX_ALIGNED=1 -Mdir $(@D) -o Vtb_top \
+	  $(TOP_RTL) $(TOP_TB) > $(COVERAGE_TOP)/aligned.verilate.log 2>&1 || { tail -30 $(COVERAGE_TOP)/aligned.verilate.log; exit 1; }
+
+coverage-run-phy: $(COVERAGE_TOP)/obj/Vtb_top $(COVERAGE_TOP)/aligned/Vtb_top
+	@echo "coverage: both RGMII delay modes"
+	COVERAGE_DATA=$(COVERAGE_DATA)/phy $(COVERAGE_RUN) tb/top/run_phy_modes.py --binary $(COVERAGE_TOP)/obj/Vtb_top \
+	  --aligned-binary $(COVERAGE_TOP)/aligned/Vtb_top --work $(COVERAGE_TOP)/phy --jobs $(COVERAGE_JOBS)
 
 coverage-run-core: $(COVERAGE_TOP)/core/Vtb_core
 	@echo "coverage: core-level cases"
