@@ -1,5 +1,4 @@
 `verilator_config
 
-// Count only the RTL. Coverage points in the top-level bench change its
-// timing-controlled processes, so every case fails with them in.
+// Count only the RTL
 coverage_off -file "*tb/*"

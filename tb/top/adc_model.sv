@@ -13,7 +13,7 @@ module adc_model #(
   real    start_ps        = 20000.0;
   real    drift_ppm       = 0.0;
   real    drift_period_ps = 100.0e6;
-  real    skew_ps [17];
+  real    skew_ps [17]    = '{default: 0.0};
   logic   start           = 1'b0;
   longint slot            = -1;
   int     samples_loaded  = 0;
@@ -24,12 +24,9 @@ module adc_model #(
   real    fault_ps        = -1.0;
   real    fault_end_ps    = -1.0;
 
-  logic [47:0] samples [DEPTH];
-
-  initial begin
-    for (int i = 0; i < 17; i++) skew_ps[i] = 0.0;
-    for (int m = 0; m < DEPTH; m++) samples[m] = '0;
-  end
+  // Clear the samples and skews in their declarations, which take effect before any
+  // initial block, because the testbench loads both at time 0.
+  logic [47:0] samples [DEPTH] = '{default: '0};
 
   // Slot k starts at k bits plus the integral of a sinusoidal period deviation.
   function automatic real slot_time(longint k);
