@@ -211,6 +211,19 @@ def main():
         if group == "design":
             figure = 100.0 * covered / total if total else 0.0
             design = (covered, total)
+
+    # subtotals per folder of the design
+    folders = {}
+    for path, covered, total, _ in rows["design"]:
+        folder = os.path.dirname(path)
+        got = folders.setdefault(folder, [0, 0])
+        got[0] += covered
+        got[1] += total
+    print("\nDesign RTL by folder\n")
+    print(f"| {'Folder':<{width}} | Covered | Lines |          % |")
+    print(f"|{'-' * (width + 2)}|---------|-------|------------|")
+    for folder, (covered, total) in sorted(folders.items()):
+        print(f"| {folder:<{width}} | {covered:7d} | {total:5d} | {percent(covered, total):>10} |")
     print()
 
     if args.gaps:
