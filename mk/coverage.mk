@@ -80,15 +80,16 @@ coverage-run-resets: $(COVERAGE_TOP)/obj/Vtb_top
 
 # run_recovery.py looks for its outage options in the simulator image, so it
 # gets the covered binary itself. Every case runs once in its own folder, and
-# the data file that the binary leaves there is listed as that case's run.
+# the data file that the binary leaves there is taken as that case's run.
 coverage-run-recovery: $(COVERAGE_TOP)/obj/Vtb_top
 	@echo "coverage: recovery cases"
 	rm -rf $(COVERAGE_TOP)/recovery
 	$(COVERAGE_RUN) tb/top/run_recovery.py --binary $(COVERAGE_TOP)/obj/Vtb_top.bin \
 	  --work $(COVERAGE_TOP)/recovery --jobs $(COVERAGE_JOBS)
 	@mkdir -p $(COVERAGE_DATA)/recovery
-	for folder in $(abspath $(COVERAGE_TOP))/recovery/*/; do \
-	  echo "$${folder}coverage.dat $$(basename $$folder)" >> $(COVERAGE_DATA)/recovery/runs.txt; done
+	for folder in $(COVERAGE_TOP)/recovery/*/; do name=$$(basename $$folder); \
+	  if [ -f $$folder/coverage.dat ]; then cp $$folder/coverage.dat $(COVERAGE_DATA)/recovery/$$name.dat; fi; \
+	  echo "$(COVERAGE_DATA)/recovery/$$name.dat $$name" >> $(COVERAGE_DATA)/recovery/runs.txt; done
 
 coverage-run-capture: $(COVERAGE_TOP)/obj/Vtb_top
 	@echo "coverage: trace capture cases"
@@ -275,13 +276,13 @@ coverage-run-shell: $(COVERAGE_SHELL)/bridge/tb_bridge $(COVERAGE_SHELL)/time_ba
 	COVERAGE_DATA=$(COVERAGE_DATA)/shell $(COVERAGE_SHELL)/time_base_scaled/tb_time_base +case=ppm +single
 	COVERAGE_DATA=$(COVERAGE_DATA)/shell $(COVERAGE_SHELL)/lanes/tb_lanes
 
-# Merge every run, then check the figure per file. The two scaled PPS copies
-# keep the line numbers of their sources, so their lines count for them.
+# Merge every recorded run, then check the figure per file. The two scaled PPS
+# copies keep the line numbers of their sources, so their lines count for them.
 COVERAGE_REPORT := $(COVERAGE_BUILD)/report
 
 coverage-check:
 	@mkdir -p $(COVERAGE_REPORT)
-	verilator_coverage --write $(COVERAGE_REPORT)/merged.dat $$(find $(COVERAGE_DATA) -name '*.dat' | sort)
+	verilator_coverage --write $(COVERAGE_REPORT)/merged.dat $$(cat $(COVERAGE_DATA)/*/runs.txt | cut -d' ' -f1)
 	verilator_coverage --write-info $(COVERAGE_REPORT)/merged.info $(COVERAGE_REPORT)/merged.dat
 	verilator_coverage --annotate $(COVERAGE_REPORT)/annotated $(COVERAGE_REPORT)/merged.dat > /dev/null
 	$(PYTHON) scripts/coverage_summary.py --data $(COVERAGE_DATA) --benches $(COVERAGE_BENCHES) \
