@@ -18,7 +18,7 @@ files) and puts a small script in place of the executable. The script gives
 every run its own data file under `build/coverage/data/<bench>` and lists it
 in `runs.txt` there. The recovery runner reads the simulator image for its
 outage options, so it gets the real executable, and the data file that each
-case leaves in its own folder is listed instead.
+case leaves in its own folder is copied into the data folder as its run.
 
 | Bench | Runner | Runs |
 |---|---|---|
@@ -56,15 +56,16 @@ and are not in the figure.
 
 ## Result
 
-The run was made on commit 598c53f, whose `rtl/` is that of commit ae60b2d.
-`time make coverage` from an empty `build/coverage` took 28 min 7 s of wall
-time (57 min of CPU) and passed. Every case passed, apart from the four reset
+The run was made on commit 6a8cfa0, whose `rtl/` is that of commit ae60b2d.
+`time make coverage` from an empty `build/coverage` took 22 min 14 s of wall
+time (46 min of CPU) and passed. An earlier cold run on a busier machine took
+28 min 7 s. Every case passed, apart from the four reset
 cases listed in `tb/top/known_reset_failures.txt`, which still leave their
 data.
 
 ```
 coverage: 110 runs of 14 benches merged
-coverage: PASS, 93.2% of the design RTL lines (4311 of 4625), at least 90% required
+coverage: PASS, 93.3% of the design RTL lines (4316 of 4625), at least 90% required
 ```
 
 | File | Covered | Lines | % |
@@ -100,10 +101,10 @@ coverage: PASS, 93.2% of the design RTL lines (4311 of 4625), at least 90% requi
 | rtl/host/mdio_control.sv | 87 | 88 | 98.9 |
 | rtl/host/mdio_master.sv | 50 | 50 | 100.0 |
 | rtl/host/packet_engine.sv | 426 | 466 | 91.4 |
-| rtl/host/reg_bus.sv | 292 | 344 | 84.9 |
+| rtl/host/reg_bus.sv | 294 | 344 | 85.5 |
 | rtl/host/rgmii_io.sv | 38 | 38 | 100.0 |
 | rtl/host/second_counter.sv | 109 | 109 | 100.0 |
-| rtl/host/station_control.sv | 164 | 187 | 87.7 |
+| rtl/host/station_control.sv | 167 | 187 | 89.3 |
 | rtl/host/sync_bits.sv | 7 | 7 | 100.0 |
 | rtl/shell/bridge_read.sv | 112 | 112 | 100.0 |
 | rtl/shell/bridge_write.sv | 47 | 47 | 100.0 |
@@ -126,12 +127,12 @@ coverage: PASS, 93.2% of the design RTL lines (4311 of 4625), at least 90% requi
 | rtl/wrap/ecp5/mem_sdp.sv | 7 | 7 | 100.0 |
 | rtl/wrap/generic/mem_dp2.sv | 5 | 5 | 100.0 |
 | rtl/wrap/generic/mem_sdp.sv | 6 | 6 | 100.0 |
-| Total | 4311 | 4625 | 93.2 |
+| Total | 4316 | 4625 | 93.3 |
 
 | Folder | Covered | Lines | % |
 |---|---|---|---|
 | rtl/core | 1409 | 1549 | 91.0 |
-| rtl/host | 1896 | 2060 | 92.0 |
+| rtl/host | 1901 | 2060 | 92.3 |
 | rtl/shell | 927 | 937 | 98.9 |
 | rtl/top | 55 | 55 | 100.0 |
 | rtl/wrap | 24 | 24 | 100.0 |
@@ -142,7 +143,7 @@ sources and `gaps.txt`, the list of lines never reached.
 
 ## Lines never reached
 
-Of the 314 lines never reached, 242 are lines that Verilator counts but that
+Of the 309 lines never reached, 242 are lines that Verilator counts but that
 cannot be reached in a simulation:
 
 | Kind | Lines | Where |
@@ -153,16 +154,16 @@ cannot be reached in a simulation:
 
 Verilator 5.046 counts neither kind of function line. A four-line function
 that returns from both branches of an `if` shows both lines at 0 after ten
-calls. Without the two function kinds the figure would be 98.4% (4311 of
-4383), but the checker keeps them in, so the 93.2% is a lower bound.
+calls. Without the two function kinds the figure would be 98.5% (4316 of
+4383), but the checker keeps them in, so the 93.3% is a lower bound.
 
-The 59 lines left are behaviour that no case reaches:
+The 54 lines left are behaviour that no case reaches:
 
 | Lines | What | Test that would reach them |
 |---|---|---|
-| `station_control.sv` 217-219, 239-240, 249-251, 281-282, 298-306, 314-316 | the held state with `AUTO_RECOVERY` off, a host command from it, a loss during training | a recovery case with automatic recovery off, then a retrain command |
+| `station_control.sv` 217-219, 239-240, 249-251, 281-282, 298-306 | the held state with `AUTO_RECOVERY` off, a host command from it, a loss during training | a recovery case with automatic recovery off, then a retrain command |
 | `station_core.sv` 410-419 | probe selections 8 to 14 (beams, trigger state, bins) | a capture case that steps `PROBE_SELECT` through 8 to 14 |
-| `reg_bus.sv` 243-260 | reads of `SECOND_COUNT`, `PPS_MISSING`, `PPS_IGNORED`, `PPS_REACQUIRED`, `PPS_INTERVAL`, `FCO_ERRORS_LEFT`, `FCO_ERRORS_RIGHT` and `TAG_MISMATCH` | a top-level read of every host register after arming |
+| `reg_bus.sv` 247-255 | reads of `PPS_MISSING`, `PPS_IGNORED`, `PPS_REACQUIRED`, `PPS_INTERVAL`, `FCO_ERRORS_LEFT` and `FCO_ERRORS_RIGHT` | a top-level read of every host register after arming |
 | `reg_bus.sv` 466-468, 559-561 | a core write refused outside a burst while the core is held, a replay that fails | a register write during a lane retrain, a replay cut by a second core reset |
 | `core_bridge.sv` 104-105, 113-116 | a request refused, or timed out, when the core is not ready | the same write during a retrain |
 | `event_streamer.sv` 372-373 | `EVENTS_SENT` and `EVENTS_LOST` cleared by `CONTROL` bit 4 | a write of `CONTROL` bit 4 after events |
@@ -198,13 +199,18 @@ such when their source holds no procedural block, function or task.
 
 The recovery cases first failed at once ("the simulator lacks
 +adc0_stop_us"), because the runner searched the wrapper script for the
-outage options. They now run on the executable itself.
+outage options. They now run on the executable itself. Their data files were
+then checked but not merged, because the merge took only the files found in
+`build/coverage/data`, and the first version of this record gave 93.2%
+(4311 lines). The files are now copied into the data folder, and the merge
+takes exactly the runs that `runs.txt` lists.
 
 | File | Before | After |
 |---|---|---|
 | rtl/wrap/ecp5/mem_sdp.sv | no data | 7 of 7 |
 | rtl/wrap/ecp5/mem_dp2.sv | no data | 5 of 5 |
 | rtl/host/rgmii_io.sv | 35 of 35 | 38 of 38, with the aligned RXC build |
+| rtl/host/station_control.sv | 164 of 187 | 167 of 187, with the recovery runs merged |
 | Top-level cases passing with line points in the bench | 4 of 15 | 15 of 15 |
 
 ## Checks seen to fail
