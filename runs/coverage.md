@@ -7,8 +7,8 @@ left alone. It then runs the same cases as CI, merges the data files with
 The release needs at least 90% of the RTL lines. The target is in `make full`,
 because a cold run takes 22 to 28 minutes on three cores.
 
-You run it without `-j`, since the target runs its steps one at a time and
-gives Verilator and the case runners three jobs each.
+The target runs its steps one at a time, even under `make -j`, and gives
+Verilator and the case runners three jobs each.
 
 ## How it is measured
 
