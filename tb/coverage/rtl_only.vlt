@@ -1,0 +1,4 @@
+`verilator_config
+
+// Count only the RTL
+coverage_off -file "*tb/*"
