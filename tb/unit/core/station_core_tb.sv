@@ -32,6 +32,7 @@ module station_core_tb;
   logic [AW-1:0]                            evt_rd_addr = '0;
   logic [SAMPLE_W-1:0]                      evt_rd_data;
   logic [31:0]                              probe;
+  logic                                     probe_trigger;
 
   station_core #(.TRACE(TRACE)) dut (.*);
 
