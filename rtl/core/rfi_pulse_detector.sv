@@ -136,6 +136,13 @@ module rfi_pulse_detector #(
       end
     end
 
+  // high from a core reset to the first clock after it
+  logic reset_hold;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) reset_hold <= 1'b1;
+    else        reset_hold <= 1'b0;
+
   for (genvar l = 0; l < LANES; l++) begin : lane
     // accumulate frame power
     logic [FRAME_W-1:0] frame_sum;
@@ -230,13 +237,17 @@ module rfi_pulse_detector #(
       if (!rst_n) begin
         flag       <= 1'b0;
         count_step <= 1'b0;
-        count      <= '0;
       end else begin
         if (decision) flag <= flagged;
         count_step <= decision && flagged && !clear_counters;
-        if (clear_counters) count <= '0;
-        else if (count_step) count <= count + 32'd1;
       end
+
+    // Clear the count through the flip-flops' synchronous reset, because an
+    // asynchronous reset would leave the clear to 32 gates. The count is
+    // zeroed on the first clock after a core reset, while count_step is low.
+    always_ff @(posedge clk)
+      if (reset_hold || clear_counters) count <= '0;
+      else if (count_step) count <= count + 32'd1;
 
     assign frame_flag[l]  = flag;
     assign frame_count[l] = count;
