@@ -57,17 +57,22 @@ module envelope_channel
   end
 
   // Share digits between pairs before the tree. Pair 1 has twice the tap of
-  // pair 2 here, and pairs 0 and 2 and pairs 4 and 6 have common digits, so
-  // three extra sources replace seven terms:
-  //   twin  = 2 d1 + d2
-  //   outer = d0 + twin
-  //   inner = d4 + d6
+  // pair 2 here, pair 3 has about four times the tap of pair 5, and pairs 0
+  // and 2, pairs 4 and 6, and the inner and middle sources have common
+  // digits, so five extra sources replace twelve terms:
+  //   twin   = 2 d1 + d2
+  //   inner  = d4 + d6
+  //   middle = 4 d3 + d5
+  //   outer  = d0 + twin
+  //   lower  = middle + inner
   // The coefficient left on each pair is its tap less what the shared sources
   // carry, so the sum is exact for any set of taps.
   localparam int TWIN    = PAIRS;
   localparam int INNER   = PAIRS + 1;
-  localparam int OUTER   = PAIRS + 2;
-  localparam int SOURCES = PAIRS + 3;
+  localparam int MIDDLE  = PAIRS + 2;
+  localparam int OUTER   = PAIRS + 3;
+  localparam int LOWER   = PAIRS + 4;
+  localparam int SOURCES = PAIRS + 5;
 
   // digits that two constants have in common
   function automatic int common_digits(input int first, input int second);
@@ -80,14 +85,22 @@ module envelope_channel
   endfunction
 
   function automatic int coefficient(input int index);
+    int inner_part;
+    int middle_part;
+    inner_part  = common_digits(int'(HILBERT_TAPS[4]), int'(HILBERT_TAPS[6]));
+    middle_part = int'(HILBERT_TAPS[3]) / 4;
     case (index)
       0:       return int'(HILBERT_TAPS[0]) - common_digits(int'(HILBERT_TAPS[0]), int'(HILBERT_TAPS[2]));
       1:       return int'(HILBERT_TAPS[1]) - 2 * int'(HILBERT_TAPS[2]);
       2:       return 0;
+      3:       return int'(HILBERT_TAPS[3]) - 4 * middle_part;
+      5:       return int'(HILBERT_TAPS[5]) - middle_part;
       4:       return int'(HILBERT_TAPS[4]) - common_digits(int'(HILBERT_TAPS[4]), int'(HILBERT_TAPS[6]));
       6:       return int'(HILBERT_TAPS[6]) - common_digits(int'(HILBERT_TAPS[4]), int'(HILBERT_TAPS[6]));
       TWIN:    return int'(HILBERT_TAPS[2]) - common_digits(int'(HILBERT_TAPS[0]), int'(HILBERT_TAPS[2]));
-      INNER:   return common_digits(int'(HILBERT_TAPS[4]), int'(HILBERT_TAPS[6]));
+      INNER:   return inner_part - common_digits(middle_part, inner_part);
+      MIDDLE:  return middle_part - common_digits(middle_part, inner_part);
+      LOWER:   return common_digits(middle_part, inner_part);
       OUTER:   return common_digits(int'(HILBERT_TAPS[0]), int'(HILBERT_TAPS[2]));
       default: return int'(HILBERT_TAPS[index]);
     endcase
@@ -100,6 +113,8 @@ module envelope_channel
     case (index)
       TWIN:    return 3 * unit;
       INNER:   return 2 * unit;
+      MIDDLE:  return 5 * unit;
+      LOWER:   return 7 * unit;
       OUTER:   return 4 * unit;
       default: return unit;
     endcase
@@ -174,7 +189,7 @@ module envelope_channel
   endfunction
 
   // form the shared sources in two registered steps
-  localparam int SOURCE_W = DIFF_W + 2;
+  localparam int SOURCE_W = DIFF_W + 3;
 
   logic signed [SOURCE_W-1:0] early [OUTER];
   logic signed [SOURCE_W-1:0] source [SOURCES];
@@ -183,9 +198,11 @@ module envelope_channel
     for (int p = 0; p < PAIRS; p++) early[p] <= SOURCE_W'(diff[p]);
     early[TWIN]  <= (SOURCE_W'(diff[1]) <<< 1) + SOURCE_W'(diff[2]);
     early[INNER] <= SOURCE_W'(diff[4]) + SOURCE_W'(diff[6]);
+    early[MIDDLE] <= (SOURCE_W'(diff[3]) <<< 2) + SOURCE_W'(diff[5]);
 
     for (int k = 0; k < OUTER; k++) source[k] <= early[k];
     source[OUTER] <= early[0] + early[TWIN];
+    source[LOWER] <= early[MIDDLE] + early[INNER];
   end
 
   // Add the terms in a binary tree with a register after every level.
