@@ -95,6 +95,13 @@ module rfi_counters #(
       if (clear_counters) results_ready <= 1'b0;
     end
 
+  // high from a core reset to the first clock after it
+  logic reset_hold;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) reset_hold <= 1'b1;
+    else        reset_hold <= 1'b0;
+
   // a >= b on five bits, in LUTs rather than a carry chain
   function automatic logic at_least(input logic [4:0] a, input logic [4:0] b);
     at_least = 1'b1;
@@ -180,7 +187,6 @@ module rfi_counters #(
         stat_addr_q      <= '0;
         stat_wait        <= 1'b0;
         ack              <= 1'b0;
-        data             <= '0;
         status_cleared_q <= 1'b1;
       end else begin
         ack       <= 1'b0;
@@ -194,16 +200,29 @@ module rfi_counters #(
           stat_wait        <= 1'b1;
           status_cleared_q <= status_cleared;
         end
-        if (stat_wait) begin
-          ack <= 1'b1;
-          if (stat_addr_q[6])
-            data <= results_ready ? {2'b00, result_rdata} : 32'd0;
-          else if (status_cleared_q)
-            data <= 32'd0;
-          else
-            data <= {16'd0, stat_addr_q[0] ? count_rdata[31:16] : count_rdata[15:0]};
-        end
+        if (stat_wait) ack <= 1'b1;
       end
+
+    // Zero the read data through the flip-flops' synchronous reset, so that
+    // the upper half needs no gates and the lower half only its selection.
+    logic upper_zero;
+    logic lower_zero;
+
+    assign upper_zero = !(stat_addr_q[6] && results_ready);
+    assign lower_zero = stat_addr_q[6] ? !results_ready : status_cleared_q;
+
+    always_ff @(posedge clk)
+      if (reset_hold || (stat_wait && upper_zero))
+        data[31:16] <= '0;
+      else if (stat_wait)
+        data[31:16] <= {2'b00, result_rdata[29:16]};
+
+    always_ff @(posedge clk)
+      if (reset_hold || (stat_wait && lower_zero))
+        data[15:0] <= '0;
+      else if (stat_wait)
+        data[15:0] <= stat_addr_q[6] ? result_rdata[15:0]
+                    : stat_addr_q[0] ? count_rdata[31:16] : count_rdata[15:0];
 
     assign stat_ack[l]  = ack;
     assign stat_data[l] = data;
