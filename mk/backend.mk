@@ -28,6 +28,12 @@ ooc-backend:
 	scripts/ooc.sh core_regs 80 $(BACKEND_BUILD)/ooc-core_regs \
 	  rtl/core/station_pkg.sv rtl/core/core_regs.sv
 
+# Logic cells of each module of the beamformer, with the ECP5 memory wrapper
+.PHONY: area-beamformer
+area-beamformer:
+	scripts/unit_area.sh envelope_beamformer $(BACKEND_BUILD)/area \
+	  $(RTL_PKG) rtl/wrap/ecp5/mem_sdp.sv $(BACKEND_BEAM)
+
 TEST_TARGETS += test-backend
 LINT_TARGETS += lint-backend
 FULL_TARGETS += lint-station-core ooc-backend

@@ -28,6 +28,11 @@ test-flagger: $(FLAGGER_SIM)
 ooc-flagger:
 	scripts/ooc.sh rfi_flagger 80 $(FLAGGER_BUILD)/ooc -GLANES=8 $(FLAGGER_OOC)
 
+# Logic cells of each module, synthesized with its hierarchy kept
+.PHONY: area-flagger
+area-flagger:
+	scripts/unit_area.sh rfi_flagger $(FLAGGER_BUILD)/area $(FLAGGER_OOC) -- -GLANES=8
+
 TEST_TARGETS += test-flagger
 LINT_TARGETS += lint-flagger
 FULL_TARGETS += ooc-flagger
