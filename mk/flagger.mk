@@ -28,6 +28,40 @@ test-flagger: $(FLAGGER_SIM)
 ooc-flagger:
 	scripts/ooc.sh rfi_flagger 80 $(FLAGGER_BUILD)/ooc -GLANES=8 $(FLAGGER_OOC)
 
+# Plant one fault in a copy of a flagger file and require the unit test to fail on it:
+# status reads that zero the wrong counters, flagged-frame counts that the clear
+# command leaves, and flagged-frame counts that a core reset leaves.
+FLAGGER_FILE_counters := rfi_counters.sv
+FLAGGER_EDIT_counters := s/: status_cleared_q;/: !status_cleared_q;/
+FLAGGER_FILE_clear    := rfi_pulse_detector.sv
+FLAGGER_EDIT_clear    := s/reset_hold || clear_counters) count/reset_hold) count/
+FLAGGER_FILE_reset    := rfi_pulse_detector.sv
+FLAGGER_EDIT_reset    := s/\((!rst_n) reset_hold <= 1.b\)1/\10/
+
+.PHONY: test-flagger-planted
+test-flagger-planted:
+	@for plant in counters clear reset; do \
+	  dir=$(FLAGGER_BUILD)/plant-$$plant; mkdir -p $$dir; \
+	  case $$plant in \
+	    counters) file=$(FLAGGER_FILE_counters); edit="$(FLAGGER_EDIT_counters)";; \
+	    clear)    file=$(FLAGGER_FILE_clear);    edit="$(FLAGGER_EDIT_clear)";; \
+	    reset)    file=$(FLAGGER_FILE_reset);    edit="$(FLAGGER_EDIT_reset)";; \
+	  esac; \
+	  sed "$$edit" rtl/core/$$file > $$dir/$$file; \
+	  if cmp -s rtl/core/$$file $$dir/$$file; then \
+	    echo "test-flagger-planted: the $$plant fault did not apply"; exit 1; fi; \
+	  echo "test-flagger-planted: building with the $$plant fault"; \
+	  sources=$$(echo $(FLAGGER_RTL) | sed "s|rtl/core/$$file|$$dir/$$file|"); \
+	  $(VERILATOR) --cc --exe --build -j 2 -O2 -Wall $(FLAGGER_TB)/flagger.vlt $$sources \
+	    $(FLAGGER_TB)/flagger_main.cpp --top-module rfi_flagger -Mdir $$dir/obj >$$dir/build.log 2>&1 || { \
+	    echo "test-flagger-planted: build failed, see $$dir/build.log"; exit 1; }; \
+	  if PYTHONPATH=model $(PYTHON) $(FLAGGER_TB)/run_flagger.py --sim $$dir/obj/Vrfi_flagger \
+	       --work $$dir/cases > $$dir/run.log 2>&1; then \
+	    echo "test-flagger-planted: the unit test passed with the $$plant fault"; exit 1; fi; \
+	  echo "test-flagger-planted: $$plant fault caught:"; \
+	  grep -m 3 -A 1 "FAIL" $$dir/run.log | cut -c 1-160 | sed 's/^/  /'; \
+	done
+
 # Logic cells of each module, synthesized with its hierarchy kept
 .PHONY: area-flagger
 area-flagger:
@@ -35,4 +69,4 @@ area-flagger:
 
 TEST_TARGETS += test-flagger
 LINT_TARGETS += lint-flagger
-FULL_TARGETS += ooc-flagger
+FULL_TARGETS += ooc-flagger test-flagger-planted

@@ -456,6 +456,33 @@ def case_clear():
     return Case("clear", stream.items, stat_during=True)
 
 
+def case_count_clear():
+    # flagged frames before a clear and before a reset, so that both must zero the counts
+    rng = np.random.default_rng(25)
+    sigma = spectrum(rng)
+    stream = Stream(rng)
+
+    def run_with_burst(frames, burst_frame):
+        stream.new_run()
+        for hop in range(frames * 16):
+            in_burst = burst_frame * 16 <= hop < (burst_frame + 1) * 16
+            stream.hop(*noise_hop(rng, sigma * (np.sqrt(10.0) if in_burst else 1.0)))
+
+    run_with_burst(40, 30)
+    stream.idle(100)
+    stream.clear()
+    run_with_burst(16, 10)
+    stream.idle(100)
+    stream.reset()
+    run_with_burst(40, 30)
+
+    def check(hops, frames, expected):
+        counts = [count for cycle, index, flag, count in frames]
+        return [] if counts and counts[-1] == 2 else [f"flagged-frame counts after the reset {counts[-4:]}"]
+
+    return Case("count_clear", stream.items, check)
+
+
 def false_alarm_case(name, frames, num, den, seed, time_constant=DEFAULTS["time_constant"]):
     rng = np.random.default_rng(seed)
     stream = Stream(rng, {"pulse_num": num, "pulse_den": den, "time_constant": time_constant})
@@ -516,6 +543,7 @@ CASES = [
     case_extremes(),
     case_seed_hop(),
     case_clear(),
+    case_count_clear(),
     false_alarm_case("noise_false_alarm", 1000, 11, 8, 19),
     false_alarm_case("noise_lowered_ratio", 600, 28, 27, 20),
     false_alarm_case("noise_short_average", 300, 28, 27, 23, time_constant=2),
