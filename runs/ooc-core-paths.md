@@ -89,3 +89,90 @@ times the target. Out of context the unit ports are not placed, so the
 cross-unit paths above, which were the reason for the change, are not
 timed by these runs. Only a full-size `make pnr` can show them, and none
 was run for this change.
+
+## Logic cell pass of the envelope beamformer
+
+You can count the beamformer's logic cells module by module with:
+
+    make area-beamformer
+
+which synthesizes the unit with its hierarchy kept and the ECP5 memory
+wrapper, and counts LUT4 plus two per CCU2C (see `runs/ooc-flagger.md`
+for the flagger and the method). The before column is commit 40bd5ee.
+
+| Module | LUT4 before | CCU2C before | Cells before | LUT4 after | CCU2C after | Cells after |
+|---|---|---|---|---|---|---|
+| `envelope_beamformer` without submodules | 1,485 | 255 | 1,995 | 1,485 | 255 | 1,995 |
+| `envelope_channel`, 8 instances | 456 | 1,856 | 4,168 | 456 | 1,736 | 3,928 |
+| `beam_delay`, 4 instances | 72 | 20 | 112 | 72 | 20 | 112 |
+| Alignment memories, 4 instances | 96 | 0 | 96 | 96 | 0 | 96 |
+| Total | 2,109 | 2,131 | 6,371 | 2,109 | 2,011 | 6,131 |
+
+### Cause and fix
+
+Two thirds of the unit is the eight Hilbert filters, and nine tenths of each
+filter is carry chains. The filter sums 16 shift-add terms in a registered
+binary tree, after 8 pair differences and 3 shared sources. Two more shared
+sources now take out four terms. The tap of pair 3 (216) is four times 54
+and that of pair 5 (58) is 54 plus 4, so `middle = 4 d3 + d5` carries both
+with 54 and leaves 4 on pair 5. The middle and inner sources then share their common digits (-8 and
+-2) through `lower = middle + inner`. The filter has 12 terms and 16 adders
+instead of 16 and 18, and its tree keeps its 4 levels, so the latency is
+unchanged. The coefficients left on the pairs are still their taps less what
+the shared sources carry, so the sum stays exact for any set of taps. Each
+channel falls from 521 to 491 cells, 240 over the unit. The shared sources
+are 16 bits wide instead of 15, because `lower` reaches 7 × 4,095.
+
+### What the rest is
+
+The steering step select takes 958 LUT4, two for each of the 15 bits of the
+32 beam and antenna pairs, which is the least a LUT4-only 4-to-1 multiplexer
+needs. The settled test's 6-bit margin compares take 269 LUT4 and the
+remainder read addresses 194. Two changes measured no gain and were not kept:
+writing the read address as `pointer + ~delay` left the count unchanged, and
+keeping `|I|` as its folded bits with the sign as a carry input saved 5 CCU2C
+per channel but added 15 LUT4.
+
+### Timing
+
+`make ooc-backend` (beamformer part, generic memory wrapper as in that
+target), seed 1, 80 MHz:
+
+    Info: Max frequency for clock 'clk': 108.59 MHz (PASS at 80.00 MHz)
+    Info:           TRELLIS_FF:   10983/  83640    13%
+    Info:         TRELLIS_COMB:    7196/  83640     8%
+
+| Unit | Run | Fmax | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|
+| Envelope beamformer | before, commit 40bd5ee | 111.48 MHz | 7,438 | 11,279 |
+| Envelope beamformer | after | 108.59 MHz | 7,196 | 10,983 |
+| Envelope beamformer | after, seed 2 | 97.40 MHz | 7,196 | 10,983 |
+| RFI flagger, eight lanes | before, commit 40bd5ee | 105.08 MHz | 8,257 | 5,906 |
+| RFI flagger, eight lanes | after | 101.26 MHz | 7,895 | 5,907 |
+| RFI flagger, eight lanes | after, seed 2 | 108.17 MHz | 7,895 | 5,907 |
+
+The beamformer's longest path runs from an alignment block RAM's output
+(5.05 ns clock to out) into the first half of the step select (9.21 ns,
+5.67 ns logic). The Hilbert filters are not on it. The flagger's changes are
+described in `runs/ooc-flagger.md`.
+
+### Checks
+
+`make test-backend` passes its 22 cases with every settled beam sample equal
+to the model. With the lower source planted as `middle - inner` in a copy of
+the tree, the four envelope cases fail:
+
+    FAIL: envelope_default_delays (88368 settled beam samples compared, 82472 mismatches)
+    FAIL: envelope_no_gaps (58108 settled beam samples compared, 54548 mismatches)
+
+An earlier form of the `|I|` change, which let two carries of the final sum
+meet, failed the same four cases (19,288 of 88,368 samples in the first).
+
+`make test-top TOP_JOBS=2 TOP_CASE_JOBS=2` passes the core-level bench (21
+cases) and the top-level bench (15 cases, no known failures) on the final
+sources of both units. The whole design was not synthesized or placed with
+these changes, so their effect on the packed total is not measured.
+`make lint-station-core` reports five unused-signal warnings in
+`synthesis_bank.sv`, `rfi_ratio_product.sv`, `fft_k16_multiplier.sv` and
+`fft_delay.sv`, the same five as at commit 40bd5ee, so it fails before and
+after this change.

@@ -152,3 +152,102 @@ passed, because their seeding hops are broadband or have a ratio below 16, and
 
 Later figures of this unit, after the area pass, are in
 `runs/area-pass.md`.
+
+## Logic cell pass
+
+You can count the flagger's logic cells module by module with:
+
+    make area-flagger
+
+which runs `scripts/unit_area.sh` on the same sources as `make ooc-flagger`.
+It keeps the hierarchy (`read_slang --keep-hierarchy`, `synth_ecp5
+-noflatten -nowidelut -cmp2softlogic`, the project's carry-chain mapping)
+and counts LUT4 plus two per CCU2C. Kept hierarchy stops yosys from merging
+logic that is equal in several instances, such as the ratio product's `3 R`,
+so the totals run a little above the flattened design. The before column is
+commit 40bd5ee.
+
+| Module, eight channels | LUT4 before | CCU2C before | Cells before | LUT4 after | CCU2C after | Cells after |
+|---|---|---|---|---|---|---|
+| `rfi_flagger` without submodules | 2,550 | 536 | 3,622 | 2,550 | 536 | 3,622 |
+| `rfi_pulse_detector` | 911 | 344 | 1,599 | 656 | 344 | 1,344 |
+| `rfi_counters` | 641 | 128 | 897 | 537 | 128 | 793 |
+| `rfi_ratio_product`, 8 instances | 616 | 280 | 1,176 | 616 | 280 | 1,176 |
+| Flag counter memories, 8 instances | 272 | 0 | 272 | 272 | 0 | 272 |
+| Total | 4,990 | 1,288 | 7,566 | 4,631 | 1,288 | 7,207 |
+
+### Cause
+
+An ECP5 slice has one set or reset input for its flip-flops, and it is either
+synchronous or asynchronous. A register with an asynchronous reset therefore
+takes every other clear or zero load through a LUT per bit. Two registers per
+channel paid for this. The flagged-frame count (32 bits) is cleared by the
+clear command, and the status read data (32 bits) is zero for a cleared
+counter or an integrated power read before the first period ends.
+
+### Fix
+
+Both now clear through the synchronous reset. In each module a shared flop is
+set by the core reset and drops on the first clock after it, and it joins the
+synchronous clear, so the counts and the read data are zero from the first
+clock after a core reset as before. During the reset they keep their value
+until a clock edge arrives, and no register of the core reads them then. The
+read data is cleared in two halves. The upper half needs no gates at all, and
+the lower half only its three-way selection.
+
+The pulse detector fell by 255 cells and the counters by 104, 359 in all or
+5% of the unit. By this count the flagger is at the requirements' estimate
+of 7,200 LUTs, but packed out of context it still takes 7,895 logic cells.
+
+### What the rest is
+
+Measured on one channel, the tracker's variable step `M >> s` takes 97 LUT4
+and the band mask select `band_mask[in_bin]` 58. Both are as small as a
+LUT4-only mapping allows, because a 4-to-1 multiplexer needs two LUT4. The
+ratio product (147 cells per channel) spends 60 LUT4 on the radix-4 partial
+products of the low six tracker bits and three carry chains on the sum and
+the compare. The rest is the exact arithmetic of the specification. Loading
+the frame power once and reading it by bit index, instead of shifting it,
+saved only 15 cells over eight channels and lengthens the serial test's
+path, so it was not kept.
+
+### Timing
+
+`make ooc-flagger`, seed 1, 80 MHz:
+
+    Info: Max frequency for clock 'clk': 101.26 MHz (PASS at 80.00 MHz)
+    Info:           TRELLIS_FF:    5907/  83640     7%
+    Info:         TRELLIS_COMB:    7895/  83640     9%
+
+| Run | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D | Fmax |
+|---|---|---|---|---|---|
+| Before, commit 40bd5ee | 8,257 | 5,906 | 28 | 24 | 105.08 MHz |
+| After | 7,895 | 5,907 | 28 | 24 | 101.26 MHz |
+| After, seed 2 | 7,895 | 5,907 | 28 | 24 | 108.17 MHz |
+
+The longest path is the one of the last record, from the ratio product
+through the outlier test into the delay memory's write data (9.88 ns, 3.36 ns
+logic). None of the changed registers is on it, and the drop on seed 1 is a
+placement difference.
+
+### Checks
+
+`make test-flagger` passes all 18 cases against the model. The new case
+`count_clear` flags two frames before a clear and two before a core reset.
+No earlier case did, so the bench passed with counts that neither the clear
+nor the reset zeroed. `make test-flagger-planted` now builds three faulty
+copies and requires the unit test to fail on each:
+
+    test-flagger-planted: counters fault caught:
+      FAIL reset_start (0.9 s)
+           status read in the first cycle after a reset returned 244
+    test-flagger-planted: clear fault caught:
+      FAIL count_clear (0.9 s)
+           segment 0: frames differ from entry 38: rtl [(2, 0, 2), (3, 0, 2), (4, 0, 2)] model [(2, 0, 0), ...
+    test-flagger-planted: reset fault caught:
+      FAIL count_clear (0.9 s)
+           segment 1: frames differ from entry 0: rtl [(2, 0, 2), (3, 0, 2), (4, 0, 2)] model [(2, 0, 0), ...
+
+The core-level and top-level benches (`make test-top`) pass unchanged, see
+`runs/ooc-core-paths.md`. The whole design was not synthesized or placed
+with these changes, and hold timing is not reported out of context.
