@@ -59,7 +59,7 @@ module envelope_channel
   // Share digits between pairs before the tree. Pair 1 has twice the tap of
   // pair 2 here, pair 3 has about four times the tap of pair 5, and pairs 0
   // and 2, pairs 4 and 6, and the inner and middle sources have common
-  // digits, so five extra sources replace twelve terms:
+  // digits, so five extra sources replace eleven terms:
   //   twin   = 2 d1 + d2
   //   inner  = d4 + d6
   //   middle = 4 d3 + d5
@@ -94,8 +94,8 @@ module envelope_channel
       1:       return int'(HILBERT_TAPS[1]) - 2 * int'(HILBERT_TAPS[2]);
       2:       return 0;
       3:       return int'(HILBERT_TAPS[3]) - 4 * middle_part;
-      5:       return int'(HILBERT_TAPS[5]) - middle_part;
       4:       return int'(HILBERT_TAPS[4]) - common_digits(int'(HILBERT_TAPS[4]), int'(HILBERT_TAPS[6]));
+      5:       return int'(HILBERT_TAPS[5]) - middle_part;
       6:       return int'(HILBERT_TAPS[6]) - common_digits(int'(HILBERT_TAPS[4]), int'(HILBERT_TAPS[6]));
       TWIN:    return int'(HILBERT_TAPS[2]) - common_digits(int'(HILBERT_TAPS[0]), int'(HILBERT_TAPS[2]));
       INNER:   return inner_part - common_digits(middle_part, inner_part);
@@ -196,8 +196,8 @@ module envelope_channel
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PAIRS; p++) early[p] <= SOURCE_W'(diff[p]);
-    early[TWIN]  <= (SOURCE_W'(diff[1]) <<< 1) + SOURCE_W'(diff[2]);
-    early[INNER] <= SOURCE_W'(diff[4]) + SOURCE_W'(diff[6]);
+    early[TWIN]   <= (SOURCE_W'(diff[1]) <<< 1) + SOURCE_W'(diff[2]);
+    early[INNER]  <= SOURCE_W'(diff[4]) + SOURCE_W'(diff[6]);
     early[MIDDLE] <= (SOURCE_W'(diff[3]) <<< 2) + SOURCE_W'(diff[5]);
 
     for (int k = 0; k < OUTER; k++) source[k] <= early[k];
