@@ -115,8 +115,9 @@ filter is carry chains. The filter sums 16 shift-add terms in a registered
 binary tree, after 8 pair differences and 3 shared sources. Two more shared
 sources now take out four terms. The tap of pair 3 (216) is four times 54
 and that of pair 5 (58) is 54 plus 4, so `middle = 4 d3 + d5` carries both
-with 54 and leaves 4 on pair 5. The middle and inner sources then share their common digits (-8 and
--2) through `lower = middle + inner`. The filter has 12 terms and 16 adders
+with 54 and leaves 4 on pair 5. The middle and inner sources then share
+their common digits (-8 and -2) through `lower = middle + inner`. The
+filter has 12 terms and 16 adders
 instead of 16 and 18, and its tree keeps its 4 levels, so the latency is
 unchanged. The coefficients left on the pairs are still their taps less what
 the shared sources carry, so the sum stays exact for any set of taps. Each
@@ -128,15 +129,17 @@ are 16 bits wide instead of 15, because `lower` reaches 7 × 4,095.
 The steering step select takes 958 LUT4, two for each of the 15 bits of the
 32 beam and antenna pairs, which is the least a LUT4-only 4-to-1 multiplexer
 needs. The settled test's 6-bit margin compares take 269 LUT4 and the
-remainder read addresses 194. Two changes measured no gain and were not kept:
-writing the read address as `pointer + ~delay` left the count unchanged, and
-keeping `|I|` as its folded bits with the sign as a carry input saved 5 CCU2C
-per channel but added 15 LUT4.
+remainder read addresses 194. Four changes measured no gain and were not
+kept. Writing the read address as `pointer + ~delay` left the count
+unchanged. Keeping `|I|` as its folded bits with the sign as a carry input
+saved 5 CCU2C per channel but added 15 LUT4, and doing the same with the
+rounding carry of `|Q|` saved 6 CCU2C and added 26 LUT4. A sixth shared
+source `d5 + d7` gave 492 cells per channel against 491.
 
 ### Timing
 
-`make ooc-backend` (beamformer part, generic memory wrapper as in that
-target), seed 1, 80 MHz:
+The beamformer step of `make ooc-backend` (with the generic memory wrapper,
+as in that target), seed 1, 80 MHz:
 
     Info: Max frequency for clock 'clk': 108.59 MHz (PASS at 80.00 MHz)
     Info:           TRELLIS_FF:   10983/  83640    13%
@@ -151,7 +154,8 @@ target), seed 1, 80 MHz:
 | RFI flagger, eight lanes | after | 101.26 MHz | 7,895 | 5,907 |
 | RFI flagger, eight lanes | after, seed 2 | 108.17 MHz | 7,895 | 5,907 |
 
-The beamformer's longest path runs from an alignment block RAM's output
+Seed 2 was not run on the sources before the change. The beamformer's
+longest path runs from an alignment block RAM's output
 (5.05 ns clock to out) into the first half of the step select (9.21 ns,
 5.67 ns logic). The Hilbert filters are not on it. The flagger's changes are
 described in `runs/ooc-flagger.md`.

@@ -236,17 +236,19 @@ placement difference.
 `count_clear` flags two frames before a clear and two before a core reset.
 No earlier case did, so the bench passed with counts that neither the clear
 nor the reset zeroed. `make test-flagger-planted` now builds three faulty
-copies and requires the unit test to fail on each:
+copies and requires the unit test to fail on each (report lines wrapped):
 
     test-flagger-planted: counters fault caught:
       FAIL reset_start (0.9 s)
            status read in the first cycle after a reset returned 244
     test-flagger-planted: clear fault caught:
       FAIL count_clear (0.9 s)
-           segment 0: frames differ from entry 38: rtl [(2, 0, 2), (3, 0, 2), (4, 0, 2)] model [(2, 0, 0), ...
+           segment 0: frames differ from entry 38: rtl [(2, 0, 2), (3, 0, 2), (4, 0, 2)]
+           model [(2, 0, 0), (3, 0, 0), (4, 0, 0)] (52 vs 52)
     test-flagger-planted: reset fault caught:
       FAIL count_clear (0.9 s)
-           segment 1: frames differ from entry 0: rtl [(2, 0, 2), (3, 0, 2), (4, 0, 2)] model [(2, 0, 0), ...
+           segment 1: frames differ from entry 0: rtl [(2, 0, 2), (3, 0, 2), (4, 0, 2)]
+           model [(2, 0, 0), (3, 0, 0), (4, 0, 0)] (38 vs 38)
 
 The core-level and top-level benches (`make test-top`) pass unchanged, see
 `runs/ooc-core-paths.md`. The whole design was not synthesized or placed
