@@ -174,8 +174,9 @@ meet, failed the same four cases (19,288 of 88,368 samples in the first).
 
 `make test-top TOP_JOBS=2 TOP_CASE_JOBS=2` passes the core-level bench (21
 cases) and the top-level bench (15 cases, no known failures) on the final
-sources of both units. The whole design was not synthesized or placed with
-these changes, so their effect on the packed total is not measured.
+sources of both units, and `make test-four-state` passes. The whole design
+was not synthesized or placed with these changes, so their effect on the
+packed total is not measured.
 `make lint-station-core` reports five unused-signal warnings in
 `synthesis_bank.sv`, `rfi_ratio_product.sv`, `fft_k16_multiplier.sv` and
 `fft_delay.sv`, the same five as at commit 40bd5ee, so it fails before and
