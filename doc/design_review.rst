@@ -306,10 +306,15 @@ products. The restore rule is row A3 above.
        then matches today's within 2 on this vector. If the clip stays,
        the specification must say that it fires when the partner ``Y``
        overflows, and the stage D adder must be 19 bits.
-     - Model test with this vector: the revised IFFT output against
-       today's on ``z[11 + 16 k2]``, and the largest ``E`` ahead of the
-       clip.
-     - Expected failure in ``make test-model`` until the clip is removed.
+       Taken: ``E`` and ``G`` are 19 bits with no clip, and the stage D
+       adder is 19 bits.
+     - Model test with this vector (``test_a4_split_clip_keeps_in_range_outputs``):
+       the revised IFFT output against today's on ``z[11 + 16 k2]``, and
+       the largest ``E``. A planted 18-bit clip of ``E`` must fail it.
+     - Passed (``make test-model``). The outputs equal today's with exact
+       products and are within 1 with truncated ones, and ``E`` reaches
+       158,139. ``make test-model-revision-planted`` catches the planted
+       18-bit clip.
    * - A5
      - Today the forward first pass takes one product of each kernel lane
        from a MULT18X18D. The revision keeps one general lane but defines

@@ -524,8 +524,8 @@ below:
 - ``Y[n2][c + 4 (d0 + 2 d1)] = E[0][c][d0] + (-1)^d1 G[c][d0]`` (stage E)
 
 with ``b0, d0, d1 = 0, 1``. The IFFT uses the same steps with every
-constant conjugated and ``+j`` in the radix steps. It clips each
-component of ``E`` to ``sat(E, 131071)`` and of ``Y`` to
+constant conjugated and ``+j`` in the radix steps. It carries ``E`` and
+``G`` at 19 bits without a clip and clips each component of ``Y`` to
 ``sat(Y, 65535)``. The twiddle and the second pass keep their steps,
 shifts and clips. The second-pass W8 products of the IFFT return from
 multiplier blocks to shift-add terms, with the same results.
@@ -536,15 +536,21 @@ divide by ``2^5``. The restore takes that factor instead. Bin value
 ``b`` becomes ``rnd(s b 2^(7 - r), 5)``, where ``s`` is the odd-hop sign,
 applied first. That is ``s b 2^(2 - r)`` exactly for ``r <= 2``.
 
-The clip ahead of the general lane must be 18 bits. The two operands of
-stage E equal ``(Y[k] + Y[k + 8]) / 2`` and, rotated, ``(Y[k] - Y[k + 8]) / 2``,
-so while ``Y`` is in range no component of ``E`` exceeds
-``sqrt(2) 65,535 = 92,680`` plus the rounding, and the clip never fires.
-A 16-bit clip does fire on such spectra. With ``r = 0`` and full-scale
-bins 30, 34, 46 and 50, which all land in ``n2 = 6``, today's IFFT gives
-a largest ``Y`` component of 60,518 without clipping, while a component
-of ``E[1]`` reaches 79,069. Clipped at 65,535 and then rotated by a
-non-right angle, it puts ``Y[6][1]`` 15.8 % off. The vector is:
+``E`` is not clipped, because a clip there spreads an overflow. The two
+operands of stage E equal ``(Y[k] + Y[k + 8]) / 2`` and, rotated,
+``(Y[k] - Y[k + 8]) / 2``. While ``Y`` is in range no component of ``E``
+exceeds ``sqrt(2) 65,535 = 92,680`` plus the rounding, but when one
+output of the pair overflows, a clip of ``E`` also moves its partner.
+With ``r = 0`` and full-scale bins 1, 7, 9, 15 and so on to 57 and 63
+(the sixteen bins of ``n2 = 1``), ``Y[1][3]`` overflows (261,450 before
+its clip) while ``Y[1][11]`` is in range. ``E`` reaches 158,139, and a
+clip at 131,071 would move the outputs ``z[11 + 16 k2]`` by up to
+26,257. Without it they stay within 1 of today's outputs. A 16-bit clip fires even
+on in-range spectra. With ``r = 0`` and full-scale bins 30, 34, 46 and
+50, which all land in ``n2 = 6``, today's IFFT gives a largest ``Y``
+component of 60,518 without clipping, while a component of ``E[1]``
+reaches 79,069. Clipped at 65,535 and then rotated by a non-right
+angle, it puts ``Y[6][1]`` 15.8 % off. The vector is:
 
 .. list-table::
    :header-rows: 1
@@ -603,13 +609,17 @@ values that the model reached are given beside them.
      - 65,504 and ``sqrt(2) 65,504`` plus rounding, 92,637
      - not recorded
    * - IFFT, ``E`` (general lane operand)
-     - 18
-     - clip 131,071
-     - 79,069 unclipped (the vector above)
+     - 19
+     - ``65,504 + 92,637``, 158,141
+     - 158,139 (bins of ``n2 = 1``)
    * - IFFT, ``G``
      - 19
-     - ``sqrt(2) 131,071``, 185,363
+     - ``sqrt(2) 158,141``, 223,646
      - not recorded
+   * - IFFT, ``Y`` ahead of its clip
+     - 20
+     - ``158,141 + 223,646``, 381,787
+     - 261,450 (bins of ``n2 = 1``)
 
 The first pass gains one kernel stage, the general lane between stages D
 and E, while the W8 lane takes the place of today's kernel stage. With

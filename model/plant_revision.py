@@ -13,8 +13,11 @@ TESTS = os.path.join(HERE, "tests", "test_bank_revision.py")
 # Each fault replaces one exact line of revised.py and must make a test fail.
 FAULTS = [
     ("16-bit clip ahead of the general lane",
-     "    split_clip: int = 131071",
-     "    split_clip: int = 65535"),
+     "    split_clip: Optional[int] = None",
+     "    split_clip: Optional[int] = 65535"),
+    ("18-bit clip ahead of the general lane",
+     "    split_clip: Optional[int] = None",
+     "    split_clip: Optional[int] = 131071"),
     ("bias rounded to nearest",
      "    return int(np.floor((1 << (GUARD - 1)) + loss))",
      "    return (1 << (GUARD - 1)) + int(np.floor(loss + 0.5))"),

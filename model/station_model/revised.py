@@ -2,6 +2,7 @@
 
 from dataclasses import dataclass
 from functools import lru_cache
+from typing import Optional
 
 import numpy as np
 
@@ -18,11 +19,12 @@ GUARD = 3
 class Revision:
     """Switches of the revised arithmetic.
 
-    truncate selects the truncated kernel and twiddle products, and
-    split_clip is the clip after the first radix-2 step of the inverse first
-    pass (131,071 as specified, 65,535 only to show why not)."""
+    truncate selects the truncated kernel and twiddle products. split_clip
+    clips E after the first radix-2 step of the inverse first pass. The
+    specification carries E at 19 bits without a clip, so None is the
+    revision, and 131,071 or 65,535 only show why."""
     truncate: bool = True
-    split_clip: int = 131071
+    split_clip: Optional[int] = None
 
 
 def signed_digits(constant):
@@ -167,7 +169,7 @@ def first_pass_steps(a_re, a_im, conjugate=False, revision=Revision(), limit=Non
 
     A and W are (..., 8, 4, 4) as [n2][b][c], with W the b1 = 1 operands
     rotated by W8^c. E is (..., 8, 2, 4, 2) as [n2][b0][c][d0] after the
-    radix-2 step over b1 and its clip, and Y is (..., 8, 16) as [n2][k1]."""
+    radix-2 step over b1, and Y is (..., 8, 16) as [n2][k1]."""
     shape = np.shape(a_re)[:-1]
     x_re = np.asarray(a_re, dtype=np.int64).reshape(*shape, 4, 4, 8)
     x_im = np.asarray(a_im, dtype=np.int64).reshape(*shape, 4, 4, 8)
@@ -187,7 +189,7 @@ def first_pass_steps(a_re, a_im, conjugate=False, revision=Revision(), limit=Non
     sign = np.array([1, -1], dtype=np.int64)
     e_re = w_re[..., :2, :, None] + sign * w_re[..., 2:, :, None]
     e_im = w_im[..., :2, :, None] + sign * w_im[..., 2:, :, None]
-    if conjugate:
+    if conjugate and revision.split_clip is not None:
         e_re = sat(e_re, revision.split_clip)
         e_im = sat(e_im, revision.split_clip)
 

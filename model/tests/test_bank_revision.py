@@ -239,22 +239,20 @@ def test_forward_widths_at_full_scale():
     assert 46000 <= largest_y <= 46320
 
 
-def test_a1_vector_with_the_18_bit_clip():
+def test_a1_vector_in_19_bits():
     re, im = a1_bins()
     present, zs = inverse_inputs(re, im, np.zeros(64, dtype=np.int64), revised.Revision())
     _, _, (y_re, y_im) = fft.first_pass_steps(*present, conjugate=True, shift=19)
     assert max(np.abs(y_re[6]).max(), np.abs(y_im[6]).max()) == 60518
 
-    # without a clip the second operand reaches 79,069
-    _, _, (e_re, e_im), _ = revised.first_pass_steps(*zs, conjugate=True, revision=revised.Revision(split_clip=10 ** 9))
-    operand = max(np.abs(e_re[6, 1]).max(), np.abs(e_im[6, 1]).max())
-    assert operand == 79069
-
+    # the second operand reaches 79,069, inside 19 bits
     for truncate in (False, True):
         revision = revised.Revision(truncate=truncate)
         _, _, (e_re, e_im), (r_re, r_im) = revised.first_pass_steps(*zs, conjugate=True, revision=revision,
                                                                     limit=65535)
-        assert np.count_nonzero(np.abs(e_re) >= 131071) + np.count_nonzero(np.abs(e_im) >= 131071) == 0
+        operand = max(np.abs(e_re[6, 1]).max(), np.abs(e_im[6, 1]).max())
+        assert abs(operand - 79069) <= 1
+        assert max(np.abs(e_re).max(), np.abs(e_im).max()) <= 158141
         assert np.abs(r_re - y_re).max() <= 3 and np.abs(r_im - y_im).max() <= 3
 
 
@@ -297,15 +295,16 @@ def test_random_inverse_vectors_in_range_never_clip():
     assert largest <= 92682
 
 
-def a4_outputs(split_clip):
+def a4_outputs(revision):
     """Today's and the revised IFFT output of the A4 vector, and the largest E."""
     re, im = full_scale_bins(A4_BINS, A4_SIGNS)
     present, zs = inverse_inputs(re, im, np.zeros(64, dtype=np.int64), revised.Revision())
     *_, z = synthesis.inverse_steps(*present)
-    revision = revised.Revision(split_clip=split_clip)
     _, _, (e_re, e_im), _ = revised.first_pass_steps(*zs, conjugate=True, revision=revision, limit=65535)
     *_, z_revised = revised.inverse_steps(*zs, revision)
-    return z, z_revised, int(max(np.abs(e_re).max(), np.abs(e_im).max()))
+    error = max(np.abs(z_revised[0][A4_OUTPUTS] - z[0][A4_OUTPUTS]).max(),
+                np.abs(z_revised[1][A4_OUTPUTS] - z[1][A4_OUTPUTS]).max())
+    return error, int(max(np.abs(e_re).max(), np.abs(e_im).max()))
 
 
 def test_a4_overflow_of_the_partner_output():
@@ -316,22 +315,17 @@ def test_a4_overflow_of_the_partner_output():
     assert y_im[1, 3] == 261450
     assert max(abs(y_re[1, 11]), abs(y_im[1, 11])) <= 65535
 
-    # without the split clip E needs 19 bits and the in-range outputs stay
-    z, z_revised, largest = a4_outputs(10 ** 9)
-    error = max(np.abs(z_revised[0][A4_OUTPUTS] - z[0][A4_OUTPUTS]).max(),
-                np.abs(z_revised[1][A4_OUTPUTS] - z[1][A4_OUTPUTS]).max())
-    print(f"A4 without the clip: largest E {largest}, outputs 11 + 16 k2 off by {error}")
+    # an 18-bit clip of E moves the outputs that today's arithmetic gets right
+    error, largest = a4_outputs(revised.Revision(split_clip=131071))
+    print(f"A4 with an 18-bit clip of E: outputs 11 + 16 k2 off by {error}")
+    assert error > 20000
+
+
+@pytest.mark.parametrize("truncate", [False, True])
+def test_a4_split_clip_keeps_in_range_outputs(truncate):
+    error, largest = a4_outputs(revised.Revision(truncate=truncate))
+    print(f"A4 with E in 19 bits, truncate={truncate}: largest E {largest}, outputs 11 + 16 k2 off by {error}")
     assert 131071 < largest <= 158141
-    assert error <= 4
-
-
-@pytest.mark.xfail(strict=True, reason="A4: the 18-bit clip of E fires when the partner Y overflows "
-                                       "and moves the in-range outputs z[11 + 16 k2] by up to 26,257")
-def test_a4_split_clip_keeps_in_range_outputs():
-    z, z_revised, _ = a4_outputs(131071)
-    error = max(np.abs(z_revised[0][A4_OUTPUTS] - z[0][A4_OUTPUTS]).max(),
-                np.abs(z_revised[1][A4_OUTPUTS] - z[1][A4_OUTPUTS]).max())
-    print(f"A4 with the 18-bit clip: outputs 11 + 16 k2 off by {error}")
     assert error <= 4
 
 
