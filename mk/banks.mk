@@ -2,7 +2,8 @@
 
 BANKS_DIR  := $(BUILD)/banks
 BANKS_FFT  := rtl/wrap/generic/mem_sdp.sv rtl/core/fft_delay.sv rtl/core/fft_butterfly.sv \
-              rtl/core/fft_k16_multiplier.sv rtl/core/fft_twiddle.sv rtl/core/fft_engine.sv
+              rtl/core/fft_kernel_butterfly.sv rtl/core/fft_k16_multiplier.sv rtl/core/fft_twiddle.sv \
+              rtl/core/fft_engine.sv
 BANKS_SRC  := $(RTL_PKG) $(BANKS_FFT)
 BANKS_FPGA := $(RTL_PKG) rtl/wrap/ecp5/mem_sdp.sv $(filter-out rtl/wrap/generic/mem_sdp.sv,$(BANKS_FFT))
 BANKS_COEF := $(word 2,$(RTL_PKG))
@@ -20,7 +21,7 @@ $(BANKS_DIR)/engine/forward/fft_engine_tb: $(BANKS_SRC) tb/unit/analysis/fft_eng
 	mkdir -p $(@D) && $(BANKS_SIM) --top-module fft_engine_tb -Mdir $(@D) -o fft_engine_tb $^ > $(@D)/build.log
 
 $(BANKS_DIR)/engine/inverse/fft_engine_tb: $(BANKS_SRC) tb/unit/analysis/fft_engine_tb.sv
-	mkdir -p $(@D) && $(BANKS_SIM) -GINVERSE=1 -GIN_WIDTH=20 -GOUT_WIDTH=18 --top-module fft_engine_tb \
+	mkdir -p $(@D) && $(BANKS_SIM) -GINVERSE=1 -GIN_WIDTH=15 -GOUT_WIDTH=18 --top-module fft_engine_tb \
 	  -Mdir $(@D) -o fft_engine_tb $^ > $(@D)/build.log
 
 $(BANKS_DIR)/analysis/analysis_tb: $(BANKS_SRC) rtl/core/analysis_bank.sv tb/unit/analysis/analysis_tb.sv
@@ -39,10 +40,10 @@ test-banks-analysis: $(BANKS_DIR)/analysis/analysis_tb
 test-banks-synthesis: $(BANKS_DIR)/synthesis/synthesis_tb
 	cd tb/unit/synthesis && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) run_synthesis.py $(abspath $<) $(abspath $(BANKS_DIR))/synthesis $(abspath $(BANKS_COEF))
 
-# Each group of four banks uses 16 multipliers per bank
+# Each analysis bank uses 15 multipliers and each synthesis bank 14
 test-banks-dsp: $(BANKS_FPGA) rtl/core/analysis_bank.sv rtl/core/synthesis_bank.sv
-	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/analysis/check_dsp.py --top analysis_bank --expect 64 --workdir $(BANKS_DIR)/dsp $(BANKS_FPGA) rtl/core/analysis_bank.sv
-	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/analysis/check_dsp.py --top synthesis_bank --expect 64 --workdir $(BANKS_DIR)/dsp $(BANKS_FPGA) rtl/core/synthesis_bank.sv
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/analysis/check_dsp.py --top analysis_bank --expect 60 --workdir $(BANKS_DIR)/dsp $(BANKS_FPGA) rtl/core/analysis_bank.sv
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/analysis/check_dsp.py --top synthesis_bank --expect 56 --workdir $(BANKS_DIR)/dsp $(BANKS_FPGA) rtl/core/synthesis_bank.sv
 
 test-banks: test-banks-engine test-banks-analysis test-banks-synthesis test-banks-dsp
 

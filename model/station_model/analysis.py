@@ -29,11 +29,11 @@ def filter_frames(frames):
     return sat(rnd(total, 17), 2047)
 
 
-def forward_steps(a_re, a_im, revision=None):
+def forward_steps(a_re, a_im, revision=revised.ARITHMETIC):
     """B, Y, Y', D and Z of the forward FFT, each a (re, im) pair.
 
     With a revision the revised arithmetic is used and B holds the W8 lane
-    output W instead."""
+    output W instead. None selects the replaced arithmetic."""
     if revision is not None:
         return revised.forward_steps(a_re, a_im, revision)
     _, first_products, y = fft.first_pass_steps(a_re, a_im)
@@ -88,14 +88,15 @@ class AnalysisOutput:
     second_products: tuple  # re, im (4, H, 16, 4, 2), D[k1][f][g]
 
 
-def analyse(stream, hops, shifts, revision=None):
+def analyse(stream, hops, shifts, revision=revised.ARITHMETIC):
     """Run hops through the bank.
 
     stream is (8, 192 + 64 H), the last 192 samples before the first hop
     followed by its samples. hops gives the run hop index of each hop and
     shifts the requantization shift q as an (8, 8) array of channel, group.
-    A revision (station_model.revised.Revision) selects the revised
-    arithmetic, and None the arithmetic that the RTL implements.
+    The revision (station_model.revised.Revision) defaults to the
+    arithmetic of the RTL, and None selects the replaced arithmetic with
+    two general kernel lanes.
     """
     hops = np.asarray(hops, dtype=np.int64)
     u = filter_frames(hop_frames(stream, len(hops)))

@@ -27,6 +27,11 @@ class Revision:
     split_clip: Optional[int] = None
 
 
+# The arithmetic of the RTL, which analyse and synthesise use by default.
+# None selects the replaced arithmetic of two general kernel lanes.
+ARITHMETIC = Revision(truncate=False)
+
+
 def signed_digits(constant):
     """Non-adjacent form of a positive constant as (sign, exponent) pairs."""
     digits = []

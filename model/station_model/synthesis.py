@@ -114,14 +114,15 @@ class SynthesisOutput:
     second_products: tuple  # re, im (4, H, 16, 4, 2), D[k1][f][g]
 
 
-def synthesise(re, im, shifts, hops, history, revision=None):
+def synthesise(re, im, shifts, hops, history, revision=revised.ARITHMETIC):
     """Rebuild the samples of a block of hops.
 
     re and im are the cleaned bins (8, H, 64), shifts r as (8, 8), hops the
     run hop indices and history the (re, im) IFFT outputs of the three
     hops before, each (4, 3, 128). Returns the output and the new history.
-    A revision selects the revised arithmetic, in which first_products
-    holds the W8 lane output W.
+    The revision defaults to the arithmetic of the RTL, in which
+    first_products holds the W8 lane output W, and None selects the
+    replaced arithmetic.
     """
     if revision is None:
         b_re, b_im = restore(re, im, shifts, hops)

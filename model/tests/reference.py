@@ -57,10 +57,12 @@ def cadd(a, b):
     return (a[0] + b[0], a[1] + b[1])
 
 
-def two_pass(a, inverse=False, shifts=(14, 16, 14), limits=(None, None, None)):
+def two_pass(a, inverse=False, shifts=(14, 16, 14), limits=(None, None, None), split=True):
     """Y, Y' and Z of the two-pass transform.
 
-    shifts round B, Y' and D, and limits clip Y, Y' and Z.
+    shifts round B, Y' and D, and limits clip Y, Y' and Z. With split the
+    first pass rotates only the second operand of its radix-2 steps, by
+    K16[2 c] and then K16[c + 4 d0], each product rounded by 14 bits.
     """
     def k16(q):
         return conj(K16[q]) if inverse else K16[q]
@@ -83,12 +85,25 @@ def two_pass(a, inverse=False, shifts=(14, 16, 14), limits=(None, None, None)):
     y = [[None] * 16 for _ in range(8)]
     for n2 in range(8):
         products = {}
+        sums = {}
         for b in range(4):
             for c in range(4):
                 total = (0, 0)
                 for step in range(4):
                     total = cadd(total, cmul(a[8 * (4 * step + b) + n2], turn(step * c)))
+                sums[b, c] = total
                 products[b, c] = rounded(cmul(total, k16(b * c)), shifts[0])
+        if split:
+            for c in range(4):
+                rotated = [sums[b, c] if b < 2 else rounded(cmul(sums[b, c], k16(2 * c)), 14) for b in range(4)]
+                for d0 in range(2):
+                    sign = -1 if d0 else 1
+                    e = [cadd(rotated[b0], (sign * rotated[2 + b0][0], sign * rotated[2 + b0][1])) for b0 in range(2)]
+                    g = rounded(cmul(e[1], k16(c + 4 * d0)), 14)
+                    for d1 in range(2):
+                        sign = -1 if d1 else 1
+                        y[n2][c + 4 * (d0 + 2 * d1)] = clipped(cadd(e[0], (sign * g[0], sign * g[1])), limits[0])
+            continue
         for c in range(4):
             for d in range(4):
                 total = (0, 0)
@@ -180,7 +195,18 @@ def pack(h, v):
 
 
 def inverse(zs):
-    return two_pass(zs, inverse=True, shifts=(19, 16, 14), limits=(65535, 65535, 131071))
+    return two_pass(zs, inverse=True, shifts=(19, 16, 14), limits=(65535, 65535, 131071), split=False)
+
+
+def restore_rounded(bin_value, r, k, m):
+    """rnd(s b 2^(7 - r), 5) of the split first pass."""
+    scale = 1 << (7 - r)
+    sign = -1 if (k % 2 and m % 2) else 1
+    return (rnd(sign * bin_value[0] * scale, 5), rnd(sign * bin_value[1] * scale, 5))
+
+
+def inverse_split(zs):
+    return two_pass(zs, inverse=True, limits=(65535, 65535, 131071))
 
 
 def overlap_add(z_hops, hop, i):

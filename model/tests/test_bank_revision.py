@@ -334,11 +334,13 @@ def test_switch_off_keeps_the_present_arithmetic():
     stream = rng.integers(-600, 601, (8, 192 + 64 * 4))
     shifts = rng.integers(1, 9, (8, 8))
     hops = np.arange(4)
+    present = analysis.analyse(stream, hops, shifts, None)
+    y = fft.first_pass(present.u[0::2], present.u[1::2])
+    assert np.array_equal(present.y[0], y[0]) and np.array_equal(present.y[1], y[1])
     default = analysis.analyse(stream, hops, shifts)
-    y = fft.first_pass(default.u[0::2], default.u[1::2])
-    assert np.array_equal(default.y[0], y[0]) and np.array_equal(default.y[1], y[1])
-    changed = analysis.analyse(stream, hops, shifts, revised.Revision())
-    assert not np.array_equal(default.z[0], changed.z[0])
+    assert not np.array_equal(present.z[0], default.z[0])
+    chosen = analysis.analyse(stream, hops, shifts, revised.ARITHMETIC)
+    assert np.array_equal(default.z[0], chosen.z[0])
 
 
 def test_round_trip_with_the_revised_arithmetic():

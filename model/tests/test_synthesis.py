@@ -115,9 +115,9 @@ def test_whole_bank_on_random_bins():
         for h, m in enumerate(hop_index):
             bins = []
             for c in (2 * antenna, 2 * antenna + 1):
-                bins.append([ref.restore((int(re[c, h, k]), int(im[c, h, k])), int(shifts[c, k // 8]), k, int(m))
-                             for k in range(64)])
-            _, _, z = ref.inverse(ref.pack(bins[0], bins[1]))
+                bins.append([ref.restore_rounded((int(re[c, h, k]), int(im[c, h, k])), int(shifts[c, k // 8]), k,
+                                                 int(m)) for k in range(64)])
+            _, _, z = ref.inverse_split(ref.pack(bins[0], bins[1]))
             z_h.append([v[0] for v in z])
             z_v.append([v[1] for v in z])
         for channel, frames in ((2 * antenna, z_h), (2 * antenna + 1, z_v)):

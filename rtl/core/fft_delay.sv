@@ -17,20 +17,23 @@ module fft_delay #(
     // distributed memory needs no read multiplexer. Each segment reads one
     // slot ahead of the write pointer, so the one-cycle read latency makes
     // its delay exactly its depth. The read and write addresses always
-    // differ, so the memory needs no read-during-write bypass.
+    // differ, so the memory needs no read-during-write bypass. A single
+    // segment of another depth up to 16 reads DEPTH - 1 slots behind the
+    // pointer in a memory of the next power of two.
     localparam int SEGMENTS = (DEPTH + 15) / 16;
     localparam int SEGMENT  = DEPTH / SEGMENTS;
     localparam int SW       = $clog2(SEGMENT);
     localparam int AW       = BLOCK_WIDTH > 0 ? $clog2(DEPTH) : SW;
     localparam int LUT_W    = WIDTH - BLOCK_WIDTH;
 
-    if (SEGMENT * SEGMENTS != DEPTH || (1 << SW) != SEGMENT || (BLOCK_WIDTH > 0 && (1 << AW) != DEPTH))
+    if (SEGMENT * SEGMENTS != DEPTH || (SEGMENTS > 1 && (1 << SW) != SEGMENT) ||
+        (BLOCK_WIDTH > 0 && (1 << AW) != DEPTH))
     begin : depth_check
       $error("a delay line must split into equal power-of-two segments");
     end
 
-    if (BLOCK_WIDTH < 0 || BLOCK_WIDTH >= WIDTH) begin : width_check
-      $error("a delay line keeps at least one bit in distributed memory");
+    if (BLOCK_WIDTH < 0 || BLOCK_WIDTH > WIDTH) begin : width_check
+      $error("a delay line cannot keep more bits in a macro than its width");
     end
 
     // One pointer serves every lane and segment, and a segment uses its low bits.
@@ -40,24 +43,26 @@ module fft_delay #(
       if (!rst_n) pointer <= '0;
       else        pointer <= pointer + 1'b1;
 
-    assign next = pointer + 1'b1;
+    assign next = pointer + AW'((1 << SW) + 1 - SEGMENT);
 
     for (genvar l = 0; l < LANES; l++) begin : lane
-      logic [SEGMENTS:0][LUT_W-1:0] tap;
+      if (LUT_W > 0) begin : distributed
+        logic [SEGMENTS:0][LUT_W-1:0] tap;
 
-      assign tap[0] = in_data[l][LUT_W-1:0];
-      assign out_data[l][LUT_W-1:0] = tap[SEGMENTS];
+        assign tap[0] = in_data[l][LUT_W-1:0];
+        assign out_data[l][LUT_W-1:0] = tap[SEGMENTS];
 
-      for (genvar k = 0; k < SEGMENTS; k++) begin : segment
-        mem_sdp #(.WIDTH(LUT_W), .DEPTH(SEGMENT), .COLLISION_FREE(1'b1)) line (
-          .clk   (clk),
-          .we    (1'b1),
-          .waddr (pointer[SW-1:0]),
-          .wdata (tap[k]),
-          .re    (1'b1),
-          .raddr (next[SW-1:0]),
-          .rdata (tap[k+1])
-        );
+        for (genvar k = 0; k < SEGMENTS; k++) begin : segment
+          mem_sdp #(.WIDTH(LUT_W), .DEPTH(1 << SW), .COLLISION_FREE(1'b1)) line (
+            .clk   (clk),
+            .we    (1'b1),
+            .waddr (pointer[SW-1:0]),
+            .wdata (tap[k]),
+            .re    (1'b1),
+            .raddr (next[SW-1:0]),
+            .rdata (tap[k+1])
+          );
+        end
       end
 
       if (BLOCK_WIDTH > 0) begin : block

@@ -28,33 +28,36 @@ module fft_engine #(
   // keeps this interleave and the output leaves in bit-reversed order. One
   // set of counters, kernel indices and twiddle tables serves every FFT.
 
-  // Word widths. Each constant product is rounded at once, so the first
-  // kernel output grows by one bit over its input in the analysis (2^14
-  // scale) and loses four in the inverse (2^19 scale). The second kernel
-  // output needs 18 bits in the analysis because |Y'| <= 46,323, and 19 in
-  // the inverse, where Y' is only bounded by its clip.
-  localparam int SHIFT1 = INVERSE ? 19 : 14;
+  // Word widths. Every kernel product is rounded at once by 14 bits. The
+  // first pass rotates only the second operand of its radix-2 steps, so
+  // the W8 lane output grows by one bit, and the sum of stage D by one
+  // more. The general lane keeps the width of its operand, which holds
+  // because |E| stays below 2^(W_E - 1) / sqrt(2) in both directions. The
+  // second kernel output needs 18 bits in the analysis because
+  // |Y'| <= 46,323, and 19 in the inverse, where Y' is only bounded by its
+  // clip.
   localparam int W_A = IN_WIDTH + 1;
   localparam int W_B = IN_WIDTH + 2;
-  localparam int W_C = W_B + 15 - SHIFT1;
-  localparam int W_D = W_C + 1;
-  localparam int W_E = W_C + 2;
+  localparam int W_C = W_B + 1;
+  localparam int W_E = W_C + 1;
+  localparam int W_Y = W_E + 1;
   localparam int W_W = INVERSE ? 19 : 18;
   localparam int W_G = W_W + 1;
   localparam int W_H = W_W + 2;
 
   // Stage input times after the frame start. A butterfly adds its depth
-  // plus one cycle and a kernel multiplier three. Only the inverse has the
-  // clip register after the second pass. Its first-pass clip feeds the
-  // twiddle input registers directly, and its twiddle products take that
-  // cycle as a second register instead, because the product registers of
-  // four lanes sit apart from their multipliers.
+  // plus one cycle and a kernel multiplier three. Stages D and E carry
+  // their kernel product inside, between the commutator and the adders.
+  // Only the inverse has the clip register after the second pass. Its
+  // first-pass clip feeds the twiddle input registers directly, and its
+  // twiddle products take that cycle as a second register instead,
+  // because the product registers of four lanes sit apart from their
+  // multipliers.
   localparam int CLIP = INVERSE ? 1 : 0;
   localparam int AT_B  = 1;
-  localparam int AT_C  = AT_B + 32 + 1;
-  localparam int AT_D  = AT_C + 3;
-  localparam int AT_E  = AT_D + 16 + 1;
-  localparam int AT_TW = AT_E + 8 + 1;
+  localparam int AT_D  = AT_B + 32 + 1;
+  localparam int AT_E  = AT_D + 16 + 3 + 1;
+  localparam int AT_TW = AT_E + 8 + 3 + 1;
   localparam int AT_F  = AT_TW + 3 + CLIP;
   localparam int AT_W8 = AT_F + 4 + 1;
   localparam int AT_G  = AT_W8 + 3;
@@ -64,8 +67,8 @@ module fft_engine #(
   localparam int TAPS = 4;
   // The twiddle tap runs one cycle ahead, because the twiddle registers its
   // table index before the data arrive.
-  localparam int TAP_AT [TAPS] = '{AT_B, AT_C, AT_TW - 1, AT_Z};
-  localparam int B = 0, C = 1, TW = 2, Z = 3;
+  localparam int TAP_AT [TAPS] = '{AT_B, AT_D, AT_TW - 1, AT_Z};
+  localparam int B = 0, D = 1, TW = 2, Z = 3;
 
   // Run a frame phase counter at the stages that need the whole phase or
   // a long gap. Each starts from the counter before it, which is safe
@@ -115,15 +118,13 @@ module fft_engine #(
 
   // Delay the few phase bits that the stages between the counters need.
   // Each delayed bit equals what a counter of its own would give.
-  localparam int LATE_D  = AT_D - AT_C;
-  localparam int LATE_E  = AT_E - AT_C;
+  localparam int LATE_E  = AT_E - AT_D;
   localparam int LATE_F  = AT_F - (AT_TW - 1);
   localparam int LATE_W8 = AT_W8 - (AT_TW - 1);
   localparam int LATE_G  = AT_G - (AT_TW - 1);
   localparam int LATE_H  = AT_H - (AT_TW - 1);
 
-  logic [LATE_D-1:0]       half_d;
-  logic [LATE_E-1:0]       half_e;
+  logic [LATE_E-1:0][2:0]  phase_e;
   logic [LATE_F-1:0]       half_f;
   logic [LATE_W8-1:0][1:0] quarter_w8;
   logic [LATE_G-1:0]       half_g;
@@ -131,15 +132,13 @@ module fft_engine #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      half_d     <= '0;
-      half_e     <= '0;
+      phase_e    <= '0;
       half_f     <= '0;
       quarter_w8 <= '0;
       half_g     <= '0;
       half_h     <= '0;
     end else begin
-      half_d     <= {half_d[LATE_D-2:0], active[C] && phase[C][4]};
-      half_e     <= {half_e[LATE_E-2:0], active[C] && phase[C][3]};
+      phase_e    <= {phase_e[LATE_E-2:0], active[D] ? phase[D][5:3] : 3'd0};
       half_f     <= {half_f[LATE_F-2:0], active[TW] && phase[TW][2]};
       quarter_w8 <= {quarter_w8[LATE_W8-2:0], phase[TW][1:0]};
       half_g     <= {half_g[LATE_G-2:0], active[TW] && phase[TW][1]};
@@ -160,9 +159,10 @@ module fft_engine #(
   // first pass, butterfly n1 against n1 + 4
   logic signed [W_B-1:0] b_upper_re [LANES], b_upper_im [LANES], b_lower_re [LANES], b_lower_im [LANES];
 
-  // Keep the inverse stage B lines in memory macros, with the low six bits
-  // of each 42-bit word in distributed memory so that one macro takes a line.
-  localparam int B_BLOCK = INVERSE && 2 * W_A > 36 ? 36 : 0;
+  // Keep the inverse stage B lines in memory macros. A word wider than 36
+  // bits leaves its low bits in distributed memory, so that one macro
+  // takes a line.
+  localparam int B_BLOCK = !INVERSE ? 0 : 2 * W_A > 36 ? 36 : 2 * W_A;
 
   fft_butterfly #(.WIDTH(W_A), .DEPTH(32), .ROTATE(1'b1), .INVERSE(INVERSE), .LANES(LANES),
                   .BLOCK_WIDTH(B_BLOCK)) stage_b (
@@ -179,64 +179,61 @@ module fft_engine #(
     .diff_im     (b_lower_im)
   );
 
-  // first pass, inner constants K16[q r]
-  logic [1:0] q;
-  logic       r_odd;
-  logic [3:0] index_upper, index_lower;
+  // After stage B the phase holds c0 in bit 5, b = 2 b1 + b0 in bits 4 and
+  // 3 and n2 below, and the upper lane carries c = c0, the lower c0 + 2.
+  // Pairs leave the commutator of stage D from the upper lane while bit 4
+  // is set and from the lower lane, 16 and 32 cycles late, while it is
+  // clear, so bit 5 is inverted then. Their second operand has b1 = 1 and
+  // turns by K16[2 c].
+  logic       upper_pair_d;
+  logic [3:0] index_d;
 
-  assign q = phase[C][4:3];
-  assign r_odd = phase[C][5];
-  assign index_upper = r_odd ? {2'b00, q} : 4'd0;
-  assign index_lower = r_odd ? 4'({q, 1'b0} + q) : {1'b0, q, 1'b0};
+  assign upper_pair_d = active[D] && phase[D][4];
+  assign index_d      = {1'b0, !upper_pair_d, phase[D][5] ^ !upper_pair_d, 1'b0};
 
-  logic signed [W_C-1:0] c_upper_re [LANES], c_upper_im [LANES], c_lower_re [LANES], c_lower_im [LANES];
+  // first pass, W8 lane and butterfly b1
+  logic signed [W_E-1:0] d_upper_re [LANES], d_upper_im [LANES], d_lower_re [LANES], d_lower_im [LANES];
 
-  fft_k16_multiplier #(.WIDTH(W_B), .OUT_WIDTH(W_C), .SHIFT(SHIFT1), .INVERSE(INVERSE), .MULTIPLY(!INVERSE),
-                       .LANES(LANES))
-  kernel_upper (
-    .clk    (clk),
-    .index  (index_upper),
-    .in_re  (b_upper_re),
-    .in_im  (b_upper_im),
-    .out_re (c_upper_re),
-    .out_im (c_upper_im)
-  );
-
-  fft_k16_multiplier #(.WIDTH(W_B), .OUT_WIDTH(W_C), .SHIFT(SHIFT1), .INVERSE(INVERSE), .MULTIPLY(!INVERSE),
-                       .LANES(LANES))
-  kernel_lower (
-    .clk    (clk),
-    .index  (index_lower),
-    .in_re  (b_lower_re),
-    .in_im  (b_lower_im),
-    .out_re (c_lower_re),
-    .out_im (c_lower_im)
-  );
-
-  // first pass, butterfly q against q + 2
-  logic signed [W_D-1:0] d_upper_re [LANES], d_upper_im [LANES], d_lower_re [LANES], d_lower_im [LANES];
-
-  fft_butterfly #(.WIDTH(W_C), .DEPTH(16), .LANES(LANES)) stage_d (
+  fft_kernel_butterfly #(.WIDTH(W_B), .PRODUCT_WIDTH(W_C), .DEPTH(16), .INVERSE(INVERSE), .EVEN(1'b1),
+                         .LANES(LANES))
+  stage_d (
     .clk         (clk),
     .rst_n       (rst_n),
-    .second_half (half_d[LATE_D-1]),
-    .upper_re    (c_upper_re),
-    .upper_im    (c_upper_im),
-    .lower_re    (c_lower_re),
-    .lower_im    (c_lower_im),
+    .second_half (upper_pair_d),
+    .index       (index_d),
+    .upper_re    (b_upper_re),
+    .upper_im    (b_upper_im),
+    .lower_re    (b_lower_re),
+    .lower_im    (b_lower_im),
     .sum_re      (d_upper_re),
     .sum_im      (d_upper_im),
     .diff_re     (d_lower_re),
     .diff_im     (d_lower_im)
   );
 
-  // first pass, butterfly q against q + 1
-  logic signed [W_E-1:0] y_upper_re [LANES], y_upper_im [LANES], y_lower_re [LANES], y_lower_im [LANES];
+  // After stage D bit 4 holds c1 and the lane d0. Pairs of stage E come
+  // from the upper lane while bit 3 is set and from the lower lane, 8 and
+  // 16 cycles late, while it is clear, so c is taken from the phase 8
+  // cycles back. Their second operand has b0 = 1 and turns by
+  // K16[c + 4 d0].
+  logic       upper_pair_e;
+  logic [1:0] back_e;
+  logic [3:0] index_e;
 
-  fft_butterfly #(.WIDTH(W_D), .DEPTH(8), .ROTATE(1'b1), .INVERSE(INVERSE), .LANES(LANES)) stage_e (
+  assign upper_pair_e = phase_e[LATE_E-1][0];
+  assign back_e       = phase_e[LATE_E-1][2:1] - 2'(!upper_pair_e);
+  assign index_e      = {1'b0, !upper_pair_e, back_e[0], back_e[1]};
+
+  // first pass, general lane and butterfly b0
+  logic signed [W_Y-1:0] y_upper_re [LANES], y_upper_im [LANES], y_lower_re [LANES], y_lower_im [LANES];
+
+  fft_kernel_butterfly #(.WIDTH(W_E), .PRODUCT_WIDTH(W_E), .DEPTH(8), .INVERSE(INVERSE), .EVEN(1'b0),
+                         .MULTIPLY(!INVERSE), .LANES(LANES))
+  stage_e (
     .clk         (clk),
     .rst_n       (rst_n),
-    .second_half (half_e[LATE_E-1]),
+    .second_half (upper_pair_e),
+    .index       (index_e),
     .upper_re    (d_upper_re),
     .upper_im    (d_upper_im),
     .lower_re    (d_lower_re),
@@ -253,10 +250,10 @@ module fft_engine #(
   if (INVERSE) begin : clip_first
     // Test the bits above the limit instead of comparing with a constant,
     // which would build two carry chains per clip.
-    function automatic logic signed [16:0] clip(input logic signed [W_E-1:0] value);
+    function automatic logic signed [16:0] clip(input logic signed [W_Y-1:0] value);
       logic over, under;
-      over  = !value[W_E-1] && value[W_E-2:16] != '0;
-      under = value[W_E-1] && (value[W_E-2:16] != '1 || value[15:0] == '0);
+      over  = !value[W_Y-1] && value[W_Y-2:16] != '0;
+      under = value[W_Y-1] && (value[W_Y-2:16] != '1 || value[15:0] == '0);
       if (over)       return 17'sd65535;
       else if (under) return -17'sd65535;
       else            return 17'(value);
@@ -336,7 +333,7 @@ module fft_engine #(
   end
 
   fft_k16_multiplier #(.WIDTH(18), .OUT_WIDTH(W_W), .SHIFT(14), .INVERSE(INVERSE), .EVEN(1'b1),
-                       .MULTIPLY(INVERSE), .LANES(LANES))
+                       .LANES(LANES))
   kernel_eighth (
     .clk    (clk),
     .index  ({1'b0, quarter_w8[LATE_W8-1], 1'b0}),

@@ -169,11 +169,16 @@ module synthesis_bank
     if (!rst_n) start_1 <= 1'b0;
     else        start_1 <= read_run && read_count == 6'd0;
 
-  // scale by 2^(7 - r) and invert every bit for a flipped bin
-  function automatic logic signed [19:0] restore(input logic signed [12:0] value,
+  // Scale by 2^(7 - r) and round by 5 bits, negating a flipped bin first.
+  // The negation is an inversion plus one, which the rounding constant
+  // takes. Bins stay within 2047 because the analysis saturates them, so
+  // the restored value fits 14 bits.
+  function automatic logic signed [13:0] restore(input logic signed [11:0] value,
                                                  input logic [2:0] right_shift,
                                                  input logic invert);
-    return (20'(value) <<< (3'd7 - right_shift)) ^ {20{invert}};
+    logic signed [19:0] scaled;
+    scaled = (20'(value) <<< (3'd7 - right_shift)) ^ {20{invert}};
+    return 14'((scaled + 20'(5'd16 + {4'd0, invert})) >>> 5);
   endfunction
 
   logic [2:0] low_group, high_group;
@@ -188,7 +193,7 @@ module synthesis_bank
 
   always_ff @(posedge clk) nyquist_2 <= count_2 == 6'd0;
 
-  logic signed [19:0] zs_upper_re [BANKS], zs_upper_im [BANKS], zs_lower_re [BANKS], zs_lower_im [BANKS];
+  logic signed [14:0] zs_upper_re [BANKS], zs_upper_im [BANKS], zs_lower_re [BANKS], zs_lower_im [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : restore_pack
     // register the buffer outputs, which have no register of their own
@@ -199,32 +204,25 @@ module synthesis_bank
       high_bin_2 <= high_bin[b];
     end
 
-    // Negate the V part that enters each pair as a sum, so that every pair
-    // below is a difference and the odd-hop sign change becomes an inversion
-    // of both operands, as ~a - ~b = b - a.
-    logic signed [12:0] lv_re_negated, hv_im_negated;
-    logic signed [19:0] lh_re, lh_im, lv_re, lv_im, hh_re, hh_im, hv_re, hv_im;
-
-    assign lv_re_negated = -13'($signed(low_bin_2[23:12]));
-    assign hv_im_negated = -13'($signed(high_bin_2[11:0]));
+    logic signed [13:0] lh_re, lh_im, lv_re, lv_im, hh_re, hh_im, hv_re, hv_im;
 
     always_ff @(posedge clk) begin
-      lh_re <= restore(13'($signed(low_bin_2[47:36])),  shift[2*b][low_group], flip);
-      lh_im <= restore(13'($signed(low_bin_2[35:24])),  shift[2*b][low_group], flip);
-      lv_re <= restore(lv_re_negated,                   shift[2*b+1][low_group], flip);
-      lv_im <= restore(13'($signed(low_bin_2[11:0])),   shift[2*b+1][low_group], flip);
-      hh_re <= restore(13'($signed(high_bin_2[47:36])), shift[2*b][high_group], flip);
-      hh_im <= restore(13'($signed(high_bin_2[35:24])), shift[2*b][high_group], flip);
-      hv_re <= restore(13'($signed(high_bin_2[23:12])), shift[2*b+1][high_group], flip);
-      hv_im <= restore(hv_im_negated,                   shift[2*b+1][high_group], flip);
+      lh_re <= restore($signed(low_bin_2[47:36]),  shift[2*b][low_group], flip);
+      lh_im <= restore($signed(low_bin_2[35:24]),  shift[2*b][low_group], flip);
+      lv_re <= restore($signed(low_bin_2[23:12]),  shift[2*b+1][low_group], flip);
+      lv_im <= restore($signed(low_bin_2[11:0]),   shift[2*b+1][low_group], flip);
+      hh_re <= restore($signed(high_bin_2[47:36]), shift[2*b][high_group], flip);
+      hh_im <= restore($signed(high_bin_2[35:24]), shift[2*b][high_group], flip);
+      hv_re <= restore($signed(high_bin_2[23:12]), shift[2*b+1][high_group], flip);
+      hv_im <= restore($signed(high_bin_2[11:0]),  shift[2*b+1][high_group], flip);
     end
 
     // pack H and V with Hermitian symmetry
     always_ff @(posedge clk) begin
-      zs_upper_re[b] <= lh_re - lv_im;
-      zs_upper_im[b] <= lh_im - lv_re;
-      zs_lower_re[b] <= nyquist_2 ? '0 : hh_re - hv_im;
-      zs_lower_im[b] <= nyquist_2 ? '0 : hv_re - hh_im;
+      zs_upper_re[b] <= 15'(lh_re) - 15'(lv_im);
+      zs_upper_im[b] <= 15'(lh_im) + 15'(lv_re);
+      zs_lower_re[b] <= nyquist_2 ? '0 : 15'(hh_re) + 15'(hv_im);
+      zs_lower_im[b] <= nyquist_2 ? '0 : 15'(hv_re) - 15'(hh_im);
     end
   end
 
@@ -241,7 +239,7 @@ module synthesis_bank
   logic [5:0]           z_address;
   logic signed [ZW-1:0] z_upper_re [BANKS], z_upper_im [BANKS], z_lower_re [BANKS], z_lower_im [BANKS];
 
-  fft_engine #(.INVERSE(1'b1), .IN_WIDTH(20), .OUT_WIDTH(ZW), .LANES(BANKS)) ifft (
+  fft_engine #(.INVERSE(1'b1), .IN_WIDTH(15), .OUT_WIDTH(ZW), .LANES(BANKS)) ifft (
     .clk          (clk),
     .rst_n        (rst_n),
     .in_start     (start_4),

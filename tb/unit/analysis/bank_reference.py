@@ -64,8 +64,8 @@ def synthesis(hops, shift_h, shift_v, taps):
         zs = [(0, 0)] * 128
         for k, (hr, hi, vr, vi) in enumerate(bins):
             sign = -1 if (k % 2 and m % 2) else 1
-            hr, hi = (sign * c * 2 ** (7 - shift_h[k // 8]) for c in (hr, hi))
-            vr, vi = (sign * c * 2 ** (7 - shift_v[k // 8]) for c in (vr, vi))
+            hr, hi = (rnd(sign * c * 2 ** (7 - shift_h[k // 8]), 5) for c in (hr, hi))
+            vr, vi = (rnd(sign * c * 2 ** (7 - shift_v[k // 8]), 5) for c in (vr, vi))
             zs[k] = (hr - vi, hi + vr)
             if k:
                 zs[128 - k] = (hr + vi, vr - hi)

@@ -26,7 +26,7 @@ def quadrature(zero):
 
 def main():
     binary, workdir, inverse = sys.argv[1], sys.argv[2], sys.argv[3] == "1"
-    limit = 524032 if inverse else 2047
+    limit = 16376 if inverse else 2047
     rng = random.Random(11)
     frames = []
     for f in range(12):

@@ -15,7 +15,7 @@ import model_check
 FULL = 2047
 BANKS = 4
 # bin 0 of a hop leaves this many clock edges after the hop's last sample is taken
-LATENCY = 154
+LATENCY = 157
 # the testbench takes stimulus line c on clock edge c + FIRST_EDGE
 FIRST_EDGE = 5
 

@@ -17,7 +17,7 @@ import model_check  # noqa: E402
 
 BANKS = 4
 # the first sample of a hop leaves this many clock edges after the hop's bin 63 is taken
-LATENCY = 155
+LATENCY = 158
 # the testbench takes stimulus line c on clock edge c + FIRST_EDGE
 FIRST_EDGE = 5
 
