@@ -138,7 +138,7 @@ def word_widths():
         ("Bin power", f"{bits_unsigned(2 * 2047 ** 2)} bits unsigned", "2 x 2,047^2"),
         ("Ratio product operands", "8 x 18 bits", "upper 18 of the 24 tracker bits, lower 6 by shift-add"),
         ("Frame power", f"{bits_unsigned(2 * 2047 ** 2 * 64 * FRAME_HOPS)} bits unsigned", "64 bins x 16 hops x 2 x 2,047^2"),
-        ("Restored bin", f"{bits_signed(2047 * 128)} bits", "2,047 x 2^7"),
+        ("Restored bin", f"{bits_signed(2047 * 4)} bits", "rnd(2,047 x 2^7, 5) = 2,047 x 2^2"),
         ("IFFT data sum operands", f"{bits_signed(ifft_sum)} bits", "two 17-bit parts of a clipped first-pass value"),
         ("Synthesis filter operands", f"{bits_signed(131071)} x {bits_signed(int(np.abs(synthesis).max()))} bits",
          "18-bit IFFT output times 18-bit taps"),
@@ -641,9 +641,9 @@ def budgets():
     section("Multiplier and block RAM budgets")
     figure("Multipliers, requirements table", "112", "56 + 8 + 48")
     figure("Multipliers, architecture", "128", "56 + 16 + 56")
-    figure("Multipliers, as built", "152", "4 x 16 + 8 x 3 + 4 x 16")
+    figure("Multipliers, as built", "140", "4 x 15 + 8 x 3 + 4 x 14")
     figure("Block RAMs, architecture", "174", "48 + 24 + 16 + 24 + 4 + 48 + 6 + 4")
-    check("multipliers fit", 152 <= 156, "152 of 156")
+    check("multipliers fit", 140 <= 156, "140 of 156")
     check("block RAMs fit", 174 <= 208, "174 of 208")
 
 

@@ -262,12 +262,11 @@ FFT
   is computed in two passes with ``n = 8 n1 + n2`` and
   ``k = k1 + 16 k2``.
 
-  1. First pass, 16 points for each ``n2``, in two radix-4 steps with
-     ``n1 = 4 a + b`` and ``k1 = c + 4 d`` (``a, b, c, d = 0 .. 3``):
-
-     - ``A[b][c] = sum_a a[8 (4 a + b) + n2] (-j)^(a c)``
-     - ``B[b][c] = rnd(A[b][c] K16[b c], 14)``
-     - ``Y[n2][c + 4 d] = sum_b B[b][c] (-j)^(b d)``
+  1. First pass, 16 points for each ``n2``, with ``n1 = 4 a + b`` and
+     ``k1 = c + 4 d`` (``a, b, c, d = 0 .. 3``): a radix-4 step over ``a``
+     and two radix-2 steps over ``b``, as given under "Split first pass"
+     below. It replaces the radix-4 step over ``b`` after the products
+     ``rnd(A[b][c] K16[b c], 14)`` of two general kernel lanes.
 
   2. Twiddle: ``Y'[n2][k1] = rnd(Y[n2][k1] T[n2 k1], 16)``.
   3. Second pass, 8 points for each ``k1``, a radix-2 step and a radix-4
@@ -284,10 +283,9 @@ FFT
   with a constant is rounded at once, so the words after each constant
   multiplier stay close to the data width. ``K16[0] = 2^14``, so the
   rounding leaves those terms exact. The kernel constant products are
-  built from shift-add terms, except that the forward first pass takes
-  one product of each kernel, and the inverse second pass both products
-  of ``11585``, from a multiplier. The twiddles use two three-multiplier
-  complex products. ``T[0] = 2^16`` and ``T[32] = -j 2^16`` go through
+  built from shift-add terms, except that the general lane of the forward
+  first pass takes one product from a multiplier. The twiddles use two
+  three-multiplier complex products. ``T[0] = 2^16`` and ``T[32] = -j 2^16`` go through
   them too and return the data exactly.
   Every other twiddle part fits 17 bits. The first pass output fits 17
   bits and the output ``Z`` fits 20 bits (derived below).
@@ -404,15 +402,18 @@ Synthesis bank
 Input
   The cleaned bins, zeroed bins as 0. Each channel and group has a right
   shift ``r`` from 0 to 7 (reset 0, the whitened spectrum). A bin value
-  ``b`` becomes ``b 2^(7 - r)``, up to 19 bits. The odd-hop sign change
-  is undone by negating both channels' bins when ``k`` and ``m`` are odd.
+  ``b`` becomes ``rnd(s b 2^(7 - r), 5)``, up to 14 bits, where ``s`` is
+  -1 when ``k`` and ``m`` are both odd and undoes the odd-hop sign change.
+  That is ``s b 2^(2 - r)`` exactly for ``r <= 2``. The restore replaces
+  ``s b 2^(7 - r)``, which the IFFT divided by ``2^5`` in its first kernel
+  products.
 
   Setting ``r = q_max - q`` per group, with ``q_max`` the largest
   requantization shift of the channel, restores the spectrum. The stored
   component ``rnd(v, q + 1)`` lies within half an LSB of ``v 2^-(q + 1)``,
-  so the restored component is ``v 2^(6 - q_max)`` within ``2^(6 - r)``
-  in every group. The channel thus has one gain, and the loudest group
-  (``q = q_max``) gets ``r = 0``.
+  so the restored component is ``v 2^(1 - q_max)`` within
+  ``2^(1 - r) + 1/2`` in every group. The channel thus has one gain, and
+  the loudest group (``q = q_max``) gets ``r = 0``.
   The IFFT scaling is set for whitened bins of about 300 RMS per
   component. The headroom that this leaves below the IFFT clipping levels
   is derived below. With ``q = 1`` and ``r = 0`` the IFFT output is 256
@@ -426,12 +427,13 @@ Packing
 IFFT
   The same steps as the analysis FFT with every constant conjugated
   (``K16*``, ``T*``, and ``+j`` in place of ``-j`` in the radix steps) and
-  inputs ``Zs[8 n1 + n2]``, with these roundings and
-  clips: ``B = rnd(A K16*[b c], 19)`` and ``Y = sat(sum_b ..., 65535)`` in
-  the first pass, ``Y' = sat(rnd(Y T*, 16), 65535)`` at the twiddle, and
+  inputs ``Zs[8 n1 + n2]``, with these roundings and clips: every kernel
+  product rounded by 14 bits and ``Y = sat(Y, 65535)`` in the first pass,
+  ``Y' = sat(rnd(Y T*, 16), 65535)`` at the twiddle, and
   ``D = rnd(C K16*[2 f g], 14)`` and ``z = sat(sum_f ..., 131071)`` in the
   second pass. The output ``z[n]`` is 18 bits, with H in the real part and
-  V in the imaginary part.
+  V in the imaginary part. No kernel product of the IFFT uses a
+  multiplier.
 
 Filter
   Output sample ``P = 64 M + i`` (``i = 0 .. 63``), counted from the run
@@ -486,7 +488,7 @@ flagger tags differ from channel 0's.
    * - Data memories per lane
      - 5 DP16KD
      - 8 DP16KD
-   * - Stage B delay lines, 36 of 42 bits per line
+   * - Stage B delay lines, 32 bits per line
      - distributed
      - 2 DP16KD per lane
    * - Total
@@ -496,16 +498,19 @@ flagger tags differ from channel 0's.
 Revised bank arithmetic
 -----------------------
 
-Half of the design's logic is in the eight FFT engines, and most of that
-is carry chains in the two general kernel lanes of the first pass and in
+Half of the design's logic was in the eight FFT engines, and most of that
+was carry chains in the two general kernel lanes of the first pass and in
 exact sums kept for one rounding bit. The revision below removes one
 general lane per engine and truncates the kernel and twiddle products.
-The RTL still implements the arithmetic of the two sections above, and
-every bank test compares against that. The reference model implements
-the revision in ``model/station_model/revised.py``. ``analyse`` and
-``synthesise`` take it as their ``revision`` argument and keep today's
-arithmetic without it. Its unit tests (``model/tests/test_bank_revision.py``)
-check every figure of this section.
+The RTL implements the split first pass with exactly rounded products.
+The truncated products are not in the RTL yet. The reference model
+implements the revision in ``model/station_model/revised.py``.
+``analyse`` and ``synthesise`` take the arithmetic of the RTL
+(``revised.ARITHMETIC``, the split first pass with exact products) by
+default, any ``Revision`` as their ``revision`` argument, and the
+replaced arithmetic with ``None``. Its unit tests
+(``model/tests/test_bank_revision.py``) check every figure of this
+section.
 
 Split first pass
 ~~~~~~~~~~~~~~~~
@@ -621,13 +626,16 @@ values that the model reached are given beside them.
      - ``158,141 + 223,646``, 381,787
      - 261,450 (bins of ``n2 = 1``)
 
-The first pass gains one kernel stage, the general lane between stages D
-and E, while the W8 lane takes the place of today's kernel stage. With
-the present three-cycle kernel multipliers the engine latency grows by
-three core cycles, plus one if the IFFT registers its clip of ``E``. The
-order of the engine outputs does not change, and the round-trip latency
-stays at 192 samples as long as the hop rings absorb the extra cycles,
-which the RTL must confirm.
+Stages D and E of the engine each carry their kernel product between the
+commutator and the adders, so that the operands that need a rotation
+pass one multiplier in turn. The W8 lane of stage D takes the three
+cycles of the replaced kernel stage, and the general lane of stage E
+adds three core cycles to the engine. The order of the engine outputs
+does not change. Bin 0 of a hop now leaves the analysis group 157 clock
+edges after the hop's last sample, and the first sample of a hop leaves
+the synthesis group 158 edges after its bin 63. The hop rings hold four
+hops, 256 cycles at one sample a cycle, which covers these latencies, so
+the round-trip latency stays 192 samples.
 
 Truncated products
 ~~~~~~~~~~~~~~~~~~
@@ -1544,8 +1552,8 @@ whose operands include sums of twiddle parts and sums of data parts.
      - 33 bits unsigned
      - 64 bins x 16 hops x 2 x 2,047^2
    * - Restored bin
-     - 19 bits
-     - 2,047 x 2^7
+     - 14 bits
+     - rnd(2,047 x 2^7, 5) = 2,047 x 2^2
    * - IFFT data sum operands
      - 18 bits
      - two 17-bit parts of a clipped first-pass value
@@ -2008,8 +2016,9 @@ The requirements' table and the architecture disagree on the multiplier
 count. The requirements give 8 multipliers for the flagger and 48 for the
 synthesis banks. The architecture gives 16 and 56, because each channel
 squares two components and each synthesis bank uses 8 filter and 6 IFFT
-multipliers. The RTL uses 16 per bank, 8 filter and 8 FFT multipliers
-(checked by ``make test-banks``), and 3 per flagger channel (two squares
+multipliers. The RTL uses 15 per analysis bank (8 filter, 6 twiddle and
+one for the general kernel lane) and 14 per synthesis bank (8 filter and 6
+twiddle), checked by ``make test-banks``, and 3 per flagger channel (two squares
 and the ratio product, counted from the source, not from a synthesis
 run). The external limit is the device's 156
 multipliers, which every count meets. The block RAM count of the
@@ -2028,8 +2037,8 @@ architecture (four event buffers) stands against the device's 208.
      - 128
      - 56 + 16 + 56
    * - Multipliers, as built
-     - 152
-     - 4 x 16 + 8 x 3 + 4 x 16
+     - 140
+     - 4 x 15 + 8 x 3 + 4 x 14
    * - Block RAMs, architecture
      - 174
      - 48 + 24 + 16 + 24 + 4 + 48 + 6 + 4
