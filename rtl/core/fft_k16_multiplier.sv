@@ -8,6 +8,7 @@ module fft_k16_multiplier
   parameter bit INVERSE   = 1'b0,
   parameter bit EVEN      = 1'b0,
   parameter bit MULTIPLY  = 1'b0,
+  parameter bit TRUNCATE  = 1'b0,
   parameter int LANES     = 1,
   localparam int OW       = WIDTH + 15
 ) (
@@ -45,7 +46,123 @@ module fft_k16_multiplier
 
   assign conjugated = INVERSE ? 4'(5'd16 - {1'b0, index}) : index;
 
-  if (EVEN) begin : even_only
+  if (TRUNCATE && (SHIFT != 14 || MULTIPLY)) begin : truncate_check
+    $error("truncated kernel products are built for SHIFT 14 from shift-add terms only");
+  end
+
+  if (TRUNCATE) begin : truncated
+    // Sums are kept from bit 11 of the exact product up, so every term
+    // below it is floored on its own and the three guard bits carry the bias.
+    localparam int V = WIDTH + 1;
+    localparam int T = WIDTH + 4;
+
+    function automatic logic signed [T-1:0] times15137(input logic signed [V:0] value,
+                                                       input logic [2:0] bias);
+      logic signed [T-1:0] high, low;
+      high = ((T'(value) <<< 3) | T'(bias)) - T'(value >>> 1);
+      low  = T'(value >>> 6) - T'(value >>> 3);
+      return high + low + T'(value >>> 11);
+    endfunction
+
+    function automatic logic signed [T-1:0] times6270(input logic signed [V:0] value,
+                                                      input logic [1:0] bias);
+      logic signed [T-1:0] high, low;
+      high = ((T'(value) <<< 2) | T'(bias)) - T'(value);
+      low  = T'(value >>> 4) - T'(value >>> 10);
+      return high + low;
+    endfunction
+
+    // Turn exactly by (-j)^(q div 4). K16[3] takes the operands of K16[1]
+    // swapped, so both share one real and one imaginary form.
+    logic [1:0] base, turns;
+    logic       swap, select_a, negate_a, negate_b;
+
+    assign base     = conjugated[1:0];
+    assign turns    = conjugated[3:2];
+    assign swap     = !EVEN && base == 2'd3;
+    assign select_a = turns[0] ^ swap;
+    assign negate_a = turns[1] ^ (swap & turns[0]);
+    assign negate_b = turns[1] ^ (!swap & turns[0]);
+
+    logic [1:0] base1, base2;
+
+    always_ff @(posedge clk) begin
+      base1 <= base;
+      base2 <= base1;
+    end
+
+    for (genvar l = 0; l < LANES; l++) begin : lane
+      // turn
+      logic signed [V-1:0] a1, b1, a2, b2;
+
+      always_ff @(posedge clk) begin
+        a1 <= (V'(select_a ? in_im[l] : in_re[l]) ^ {V{negate_a}}) + V'(negate_a);
+        b1 <= (V'(select_a ? in_re[l] : in_im[l]) ^ {V{negate_b}}) + V'(negate_b);
+        a2 <= a1;
+        b2 <= b1;
+      end
+
+      // form 11585 (a + b) and 11585 (b - a) in three parts each
+      logic signed [V:0]   sum, difference;
+      logic signed [T-1:0] sum_high, sum_middle, sum_low;
+      logic signed [T-1:0] difference_high, difference_middle, difference_low;
+
+      assign sum        = (V+1)'(a1) + (V+1)'(b1);
+      assign difference = (V+1)'(b1) - (V+1)'(a1);
+
+      always_ff @(posedge clk) begin
+        sum_high          <= ((T'(sum) <<< 3) | T'(5)) - (T'(sum) <<< 1);
+        sum_middle        <= T'(sum >>> 3) - T'(sum >>> 1);
+        sum_low           <= T'(sum >>> 5) + T'(sum >>> 11);
+        difference_high   <= ((T'(difference) <<< 3) | T'(5)) - (T'(difference) <<< 1);
+        difference_middle <= T'(difference >>> 3) - T'(difference >>> 1);
+        difference_low    <= T'(difference >>> 5) + T'(difference >>> 11);
+      end
+
+      logic signed [T-1:0] even_re, even_im;
+
+      assign even_re = sum_high + sum_middle + sum_low;
+      assign even_im = difference_high + difference_middle + difference_low;
+
+      // form 15137 and 6270 products for K16[1] and K16[3]
+      logic signed [T-1:0] odd_re, odd_im;
+
+      if (EVEN) begin : no_odd
+        assign odd_re = '0;
+        assign odd_im = '0;
+      end else begin : odd
+        logic signed [T-1:0] re_first, re_second, im_first, im_second;
+
+        always_ff @(posedge clk) begin
+          re_first  <= times15137((V+1)'(a1), 3'd4);
+          re_second <= times6270((V+1)'(b1), 2'd0);
+          im_first  <= times15137((V+1)'(b1), base1 == 2'd3 ? 3'd0 : 3'd4);
+          im_second <= times6270((V+1)'(a1), base1 == 2'd3 ? 2'd3 : 2'd0);
+        end
+
+        assign odd_re = re_first + re_second;
+        assign odd_im = base2 == 2'd3 ? im_second - im_first : im_first - im_second;
+      end
+
+      // select and drop the guard bits
+      always_ff @(posedge clk) begin
+        case (base2)
+          2'd0: begin
+            out_re[l] <= OUT_WIDTH'(a2);
+            out_im[l] <= OUT_WIDTH'(b2);
+          end
+          2'd2: begin
+            out_re[l] <= OUT_WIDTH'(even_re >>> 3);
+            out_im[l] <= OUT_WIDTH'(even_im >>> 3);
+          end
+          default: begin
+            out_re[l] <= OUT_WIDTH'(odd_re >>> 3);
+            out_im[l] <= OUT_WIDTH'(odd_im >>> 3);
+          end
+        endcase
+      end
+    end
+  end else if (EVEN) begin : even_only
     // Only even indices arrive here, so the constants are 2^14 and 11585.
     // The parts are swapped ahead and negated in the output rounding.
     logic       swap0, base1, base2;
@@ -162,16 +279,16 @@ module fft_k16_multiplier
     end
 
     for (genvar l = 0; l < LANES; l++) begin : lane
-      // rotate
-      logic signed [N-1:0] x1, y1;
+      // Rotate one bit wider than the data, so that -2^(N-1) turns exactly.
+      logic signed [N:0]   x1, y1;
       logic signed [N-1:0] part_x, part_y;
 
       assign part_x = swap ? in_im[l] : in_re[l];
       assign part_y = swap ? in_re[l] : in_im[l];
 
       always_ff @(posedge clk) begin
-        x1 <= (part_x ^ {N{negate_x}}) + N'(negate_x);
-        y1 <= (part_y ^ {N{negate_y}}) + N'(negate_y);
+        x1 <= ((N+1)'(part_x) ^ {(N+1){negate_x}}) + (N+1)'(negate_x);
+        y1 <= ((N+1)'(part_y) ^ {(N+1){negate_y}}) + (N+1)'(negate_y);
       end
 
       // Form the small multiples with two-operand adders only, so that no
@@ -191,7 +308,7 @@ module fft_k16_multiplier
       logic signed [N+6:0] y_high;
       logic signed [N+7:0] y_low;
       logic signed [N+1:0] y3_late;
-      logic signed [N-1:0] x2, y2;
+      logic signed [N:0]   x2, y2;
 
       always_ff @(posedge clk) begin
         y63 <= ((N+6)'(y1) <<< 6) - (N+6)'(y1);

@@ -5,7 +5,8 @@ module fft_twiddle
   parameter bit LANE    = 1'b0,
   parameter bit INVERSE = 1'b0,
   parameter int LANES   = 1,
-  parameter int PRODUCT_STAGES = 1
+  parameter int PRODUCT_STAGES = 1,
+  parameter bit TRUNCATE = 1'b0
 ) (
   input  logic               clk,
   input  logic [5:0]         next_phase,
@@ -69,20 +70,26 @@ module fft_twiddle
       sum1 <= 18'(in_re[l]) + 18'(in_im[l]);
     end
 
-    // multiply
-    logic signed [33:0] k1_product, k2_product, k3_product;
-    logic [PRODUCT_STAGES-1:0][2:0][33:0] product_line;
+    // Multiply. A truncated product keeps each partial product from bit 13
+    // up, which leaves three guard bits below the rounding point.
+    localparam int CUT = TRUNCATE ? 13 : 0;
+    localparam int PW  = 34 - CUT;
+    localparam int RP  = 16 - CUT;
+
+    logic signed [PW-1:0] k1_product, k2_product, k3_product;
+    logic [PRODUCT_STAGES-1:0][2:0][PW-1:0] product_line;
 
     always_ff @(posedge clk) begin
-      product_line[0] <= {34'(c1) * 34'(sum1), 34'(a1) * 34'(dmc1), 34'(b1) * 34'(cpd1)};
+      product_line[0] <= {PW'((34'(c1) * 34'(sum1)) >>> CUT), PW'((34'(a1) * 34'(dmc1)) >>> CUT),
+                          PW'((34'(b1) * 34'(cpd1)) >>> CUT)};
       for (int k = 1; k < PRODUCT_STAGES; k++) product_line[k] <= product_line[k-1];
     end
 
     assign {k1_product, k2_product, k3_product} = product_line[PRODUCT_STAGES-1];
 
     // Add the partial products modulo 2^34, which holds |Y T| < 2^33
-    // exactly.
-    logic signed [33:0] re_sum, im_sum;
+    // exactly. The truncated sums wrap the same way at 2^21.
+    logic signed [PW-1:0] re_sum, im_sum;
 
     assign re_sum = k1_product - k3_product;
     assign im_sum = k1_product + k2_product;
@@ -91,10 +98,10 @@ module fft_twiddle
     logic signed [17:0] kept_re, kept_im, rounded_re, rounded_im;
     logic               carry_re, carry_im;
 
-    assign kept_re    = 18'(re_sum >>> 16);
-    assign kept_im    = 18'(im_sum >>> 16);
-    assign carry_re   = re_sum[15];
-    assign carry_im   = im_sum[15];
+    assign kept_re    = 18'(re_sum >>> RP);
+    assign kept_im    = 18'(im_sum >>> RP);
+    assign carry_re   = re_sum[RP-1];
+    assign carry_im   = im_sum[RP-1];
     assign rounded_re = kept_re + 18'(carry_re);
     assign rounded_im = kept_im + 18'(carry_im);
 

@@ -1,0 +1,53 @@
+# Kernel and twiddle product units
+
+PRODUCTS_DIR := $(BUILD)/products
+PRODUCTS_RTL := rtl/core/station_coeffs_pkg.sv rtl/core/fft_k16_multiplier.sv rtl/core/fft_twiddle.sv
+PRODUCTS_TB  := tb/unit/products/products_tb.sv
+PRODUCTS_SIM := $(VERILATOR) --binary -O2 -j 2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-ASCRANGE
+PRODUCTS_RUN := PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/products/run_products.py
+
+.PHONY: test-banks-products test-banks-products-planted lint-products
+
+TEST_TARGETS += test-banks-products test-banks-products-planted
+LINT_TARGETS += lint-products
+
+$(PRODUCTS_DIR)/sim/products_tb: $(PRODUCTS_RTL) $(PRODUCTS_TB)
+	@mkdir -p $(@D)
+	$(PRODUCTS_SIM) --top-module products_tb -Mdir $(@D) -o products_tb $^ > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
+test-banks-products: $(PRODUCTS_DIR)/sim/products_tb
+	$(PRODUCTS_RUN) $< $(PRODUCTS_DIR)/run
+
+# Plant a kernel bias one too high and a twiddle cut one bit too low in
+# copies of the units. Every truncated unit must fail and every exact one pass.
+PRODUCTS_PLANT := $(PRODUCTS_DIR)/planted
+
+test-banks-products-planted: $(PRODUCTS_RTL) $(PRODUCTS_TB)
+	@mkdir -p $(PRODUCTS_PLANT)/sim
+	sed "s/re_first  <= times15137((V+1)'(a1), 3'd4);/re_first  <= times15137((V+1)'(a1), 3'd5);/" \
+	  rtl/core/fft_k16_multiplier.sv > $(PRODUCTS_PLANT)/fft_k16_multiplier.sv
+	sed 's/localparam int CUT = TRUNCATE ? 13 : 0;/localparam int CUT = TRUNCATE ? 14 : 0;/' \
+	  rtl/core/fft_twiddle.sv > $(PRODUCTS_PLANT)/fft_twiddle.sv
+	@for unit in fft_k16_multiplier fft_twiddle; do \
+	  if cmp -s rtl/core/$$unit.sv $(PRODUCTS_PLANT)/$$unit.sv; then \
+	    echo "test-banks-products-planted: the copy of $$unit is unchanged, the fault no longer applies"; exit 1; fi; done
+	$(PRODUCTS_SIM) --top-module products_tb -Mdir $(PRODUCTS_PLANT)/sim -o products_tb \
+	  rtl/core/station_coeffs_pkg.sv $(PRODUCTS_PLANT)/fft_k16_multiplier.sv $(PRODUCTS_PLANT)/fft_twiddle.sv \
+	  $(PRODUCTS_TB) > $(PRODUCTS_PLANT)/build.log 2>&1 || { tail -30 $(PRODUCTS_PLANT)/build.log; exit 1; }
+	@rc=0; $(PRODUCTS_RUN) $(PRODUCTS_PLANT)/sim/products_tb $(PRODUCTS_PLANT)/run > $(PRODUCTS_PLANT)/run.log 2>&1 || rc=$$?; \
+	grep -E "^(ok|FAIL) " $(PRODUCTS_PLANT)/run.log | cut -c1-100; \
+	caught=$$(grep -cE "^FAIL (kernel general|twiddle) .*truncated" $(PRODUCTS_PLANT)/run.log); \
+	spared=$$(grep -cE "^ok   .*exact" $(PRODUCTS_PLANT)/run.log); \
+	if [ $$rc -ne 0 ] && [ $$caught -eq 8 ] && [ $$spared -eq 8 ]; then \
+	  echo "test-banks-products-planted: both faults caught, exact units unaffected"; \
+	else \
+	  echo "test-banks-products-planted: FAIL, exit $$rc, $$caught of 8 faulty units caught, $$spared of 8 exact units passed"; exit 1; fi
+
+lint-products: $(PRODUCTS_RTL)
+	$(VERILATOR) --lint-only -Wall -GTRUNCATE=1 -GWIDTH=16 -GOUT_WIDTH=17 -GLANES=4 --top-module fft_k16_multiplier \
+	  $(BANKS_VLT) $(PRODUCTS_RTL)
+	$(VERILATOR) --lint-only -Wall -GTRUNCATE=1 -GEVEN=1 -GINVERSE=1 -GWIDTH=18 -GOUT_WIDTH=19 --top-module fft_k16_multiplier \
+	  $(BANKS_VLT) $(PRODUCTS_RTL)
+	$(VERILATOR) --lint-only -Wall -GTRUNCATE=1 -GINVERSE=1 -GPRODUCT_STAGES=2 -GLANES=4 --top-module fft_twiddle \
+	  $(BANKS_VLT) $(PRODUCTS_RTL)
