@@ -56,22 +56,6 @@ module fft_k16_multiplier
     localparam int V = WIDTH + 1;
     localparam int T = WIDTH + 4;
 
-    function automatic logic signed [T-1:0] times15137(input logic signed [V:0] value,
-                                                       input logic [2:0] bias);
-      logic signed [T-1:0] high, low;
-      high = ((T'(value) <<< 3) | T'(bias)) - T'(value >>> 1);
-      low  = T'(value >>> 6) - T'(value >>> 3);
-      return high + low + T'(value >>> 11);
-    endfunction
-
-    function automatic logic signed [T-1:0] times6270(input logic signed [V:0] value,
-                                                      input logic [1:0] bias);
-      logic signed [T-1:0] high, low;
-      high = ((T'(value) <<< 2) | T'(bias)) - T'(value);
-      low  = T'(value >>> 4) - T'(value >>> 10);
-      return high + low;
-    endfunction
-
     // Turn exactly by (-j)^(q div 4). K16[3] takes the operands of K16[1]
     // swapped, so both share one real and one imaginary form.
     logic [1:0] base, turns;
@@ -102,64 +86,105 @@ module fft_k16_multiplier
         b2 <= b1;
       end
 
-      // form 11585 (a + b) and 11585 (b - a) in three parts each
+      // Form 11585 (a + b) and 11585 (b - a) as 6 s + 5 with four floored
+      // terms each. Partial sums are added one bit up (a constant 1 below
+      // one of them), because yosys merges chained adders whose sum feeds
+      // another adder unshifted into a carry-save tree in LUTs, which costs
+      // more than the carry chains.
       logic signed [V:0]   sum, difference;
-      logic signed [T-1:0] sum_high, sum_middle, sum_low;
-      logic signed [T-1:0] difference_high, difference_middle, difference_low;
+      logic signed [T-1:0] sum_high, difference_high;
+      logic signed [V-1:0] sum_middle, difference_middle;
+      logic signed [V-4:0] sum_low, difference_low;
 
       assign sum        = (V+1)'(a1) + (V+1)'(b1);
       assign difference = (V+1)'(b1) - (V+1)'(a1);
 
       always_ff @(posedge clk) begin
-        sum_high          <= ((T'(sum) <<< 3) | T'(5)) - (T'(sum) <<< 1);
-        sum_middle        <= T'(sum >>> 3) - T'(sum >>> 1);
-        sum_low           <= T'(sum >>> 5) + T'(sum >>> 11);
-        difference_high   <= ((T'(difference) <<< 3) | T'(5)) - (T'(difference) <<< 1);
-        difference_middle <= T'(difference >>> 3) - T'(difference >>> 1);
-        difference_low    <= T'(difference >>> 5) + T'(difference >>> 11);
+        sum_high          <= {(T-1)'((((T-1)'(sum) <<< 2) | (T-1)'(2)) - (T-1)'(sum)), 1'b1};
+        sum_middle        <= V'(sum >>> 3) - V'(sum >>> 1);
+        sum_low           <= (V-3)'(sum >>> 5) + (V-3)'(sum >>> 11);
+        difference_high   <= {(T-1)'((((T-1)'(difference) <<< 2) | (T-1)'(2)) - (T-1)'(difference)), 1'b1};
+        difference_middle <= V'(difference >>> 3) - V'(difference >>> 1);
+        difference_low    <= (V-3)'(difference >>> 5) + (V-3)'(difference >>> 11);
       end
 
-      logic signed [T-1:0] even_re, even_im;
+      logic signed [T-1:0] sum_upper, difference_upper;
+      logic signed [T:0]   sum_total, difference_total;
 
-      assign even_re = sum_high + sum_middle + sum_low;
-      assign even_im = difference_high + difference_middle + difference_low;
+      assign sum_upper        = sum_high + T'(sum_middle);
+      assign difference_upper = difference_high + T'(difference_middle);
+      assign sum_total        = {sum_upper, 1'b1} + {T'(sum_low), 1'b0};
+      assign difference_total = {difference_upper, 1'b1} + {T'(difference_low), 1'b0};
 
-      // form 15137 and 6270 products for K16[1] and K16[3]
-      logic signed [T-1:0] odd_re, odd_im;
+      logic signed [V:0] even_re, even_im;
+
+      assign even_re = (V+1)'(sum_total >>> 4);
+      assign even_im = (V+1)'(difference_total >>> 4);
+
+      // Form 15137 a + 6270 b and 15137 b - 6270 a for K16[1] and K16[3].
+      // The imaginary part of K16[3] is the negated part of K16[1] with
+      // its bias of 4, because (3 - v) >> 3 = -((v + 4) >> 3).
+      logic signed [V:0] odd_re, odd_im;
+      logic              negate_im;
 
       if (EVEN) begin : no_odd
-        assign odd_re = '0;
-        assign odd_im = '0;
+        assign odd_re    = '0;
+        assign odd_im    = '0;
+        assign negate_im = 1'b0;
       end else begin : odd
-        logic signed [T-1:0] re_first, re_second, im_first, im_second;
+        logic signed [T-1:0] re_high, im_high;
+        logic signed [V+1:0] re_middle, im_middle;
+        logic signed [V-3:0] re_low, im_low;
+        logic signed [V-10:0] re_tail, im_tail;
+
+        // Split each part into a high pair, a middle pair, one sum of four
+        // small floored terms and one tail term, all from registers.
+        logic signed [V-4:0] re_small1, re_small2, im_small1, im_small2;
+        logic signed [V-2:0] re_small, im_small;
+
+        assign re_small1 = (V-3)'(a1 >>> 6) - (V-3)'(a1 >>> 3);
+        assign re_small2 = (V-3)'(a1 >>> 11) + (V-3)'(b1 >>> 4);
+        assign re_small  = {(V-2)'(re_small1), 1'b1} + {(V-2)'(re_small2), 1'b0};
+        assign im_small1 = (V-3)'(b1 >>> 6) - (V-3)'(b1 >>> 3);
+        assign im_small2 = (V-3)'(b1 >>> 11) - (V-3)'(a1 >>> 4);
+        assign im_small  = {(V-2)'(im_small1), 1'b1} + {(V-2)'(im_small2), 1'b0};
 
         always_ff @(posedge clk) begin
-          re_first  <= times15137((V+1)'(a1), 3'd4);
-          re_second <= times6270((V+1)'(b1), 2'd0);
-          im_first  <= times15137((V+1)'(b1), base1 == 2'd3 ? 3'd0 : 3'd4);
-          im_second <= times6270((V+1)'(a1), base1 == 2'd3 ? 2'd3 : 2'd0);
+          re_high   <= ((T'(a1) <<< 3) | T'(4)) - T'(a1 >>> 1);
+          re_middle <= ((V+2)'(b1) <<< 1) + (V+2)'(b1);
+          re_low    <= (V-2)'(re_small >>> 1);
+          re_tail   <= (V-9)'(b1 >>> 10);
+          im_high   <= ((T'(b1) <<< 3) | T'(4)) - T'(b1 >>> 1);
+          im_middle <= ((V+2)'(a1) <<< 1) + (V+2)'(a1);
+          im_low    <= (V-2)'(im_small >>> 1);
+          im_tail   <= (V-9)'(a1 >>> 10);
         end
 
-        assign odd_re = re_first + re_second;
-        assign odd_im = base2 == 2'd3 ? im_second - im_first : im_first - im_second;
+        logic signed [T-1:0] re_upper, im_upper;
+        logic signed [V-2:0] re_lower, im_lower;
+        logic signed [T:0]   re_total, im_total;
+
+        assign re_upper = re_high + T'(re_middle);
+        assign re_lower = (V-1)'(re_low) - (V-1)'(re_tail);
+        assign re_total = {re_upper, 1'b1} + {T'(re_lower), 1'b0};
+        assign im_upper = im_high - T'(im_middle);
+        assign im_lower = (V-1)'(im_low) + (V-1)'(im_tail);
+        assign im_total = {im_upper, 1'b1} + {T'(im_lower), 1'b0};
+
+        assign odd_re    = (V+1)'(re_total >>> 4);
+        assign odd_im    = (V+1)'(im_total >>> 4);
+        assign negate_im = base2 == 2'd3;
       end
 
       // select and drop the guard bits
+      logic signed [V:0] product_re, product_im;
+
+      assign product_re = base2[1:0] == 2'd2 ? even_re : odd_re;
+      assign product_im = ((base2 == 2'd2 ? even_im : odd_im) ^ {(V+1){negate_im}}) + (V+1)'(negate_im);
+
       always_ff @(posedge clk) begin
-        case (base2)
-          2'd0: begin
-            out_re[l] <= OUT_WIDTH'(a2);
-            out_im[l] <= OUT_WIDTH'(b2);
-          end
-          2'd2: begin
-            out_re[l] <= OUT_WIDTH'(even_re >>> 3);
-            out_im[l] <= OUT_WIDTH'(even_im >>> 3);
-          end
-          default: begin
-            out_re[l] <= OUT_WIDTH'(odd_re >>> 3);
-            out_im[l] <= OUT_WIDTH'(odd_im >>> 3);
-          end
-        endcase
+        out_re[l] <= OUT_WIDTH'(base2 == 2'd0 ? (V+1)'(a2) : product_re);
+        out_im[l] <= OUT_WIDTH'(base2 == 2'd0 ? (V+1)'(b2) : product_im);
       end
     end
   end else if (EVEN) begin : even_only
