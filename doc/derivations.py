@@ -641,9 +641,9 @@ def budgets():
     section("Multiplier and block RAM budgets")
     figure("Multipliers, requirements table", "112", "56 + 8 + 48")
     figure("Multipliers, architecture", "128", "56 + 16 + 56")
-    figure("Multipliers, as built", "140", "4 x 15 + 8 x 3 + 4 x 14")
+    figure("Multipliers, as built", "136", "4 x 14 + 8 x 3 + 4 x 14")
     figure("Block RAMs, architecture", "174", "48 + 24 + 16 + 24 + 4 + 48 + 6 + 4")
-    check("multipliers fit", 140 <= 156, "140 of 156")
+    check("multipliers fit", 136 <= 156, "136 of 156")
     check("block RAMs fit", 174 <= 208, "174 of 208")
 
 

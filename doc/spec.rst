@@ -282,11 +282,12 @@ FFT
   The sums over ``a``, ``b``, ``e`` and ``f`` are exact, and every product
   with a constant is rounded at once, so the words after each constant
   multiplier stay close to the data width. ``K16[0] = 2^14``, so the
-  rounding leaves those terms exact. The kernel constant products are
-  built from shift-add terms, except that the general lane of the forward
-  first pass takes one product from a multiplier. The twiddles use two
-  three-multiplier complex products. ``T[0] = 2^16`` and ``T[32] = -j 2^16`` go through
-  them too and return the data exactly.
+  rounding leaves those terms exact. The RTL forms every kernel and
+  twiddle product with the truncated sums of "Truncated products" below,
+  in place of the exact rounding ``rnd( , 14)`` and ``rnd( , 16)`` written
+  here. The kernel products are built from shift-add terms, and the
+  twiddles use two three-multiplier complex products. ``T[0] = 2^16`` and
+  ``T[32] = -j 2^16`` go through them too and return the data exactly.
   Every other twiddle part fits 17 bits. The first pass output fits 17
   bits and the output ``Z`` fits 20 bits (derived below).
 
@@ -428,7 +429,7 @@ IFFT
   The same steps as the analysis FFT with every constant conjugated
   (``K16*``, ``T*``, and ``+j`` in place of ``-j`` in the radix steps) and
   inputs ``Zs[8 n1 + n2]``, with these roundings and clips: every kernel
-  product rounded by 14 bits and ``Y = sat(Y, 65535)`` in the first pass,
+  product scaled by ``2^-14`` and ``Y = sat(Y, 65535)`` in the first pass,
   ``Y' = sat(rnd(Y T*, 16), 65535)`` at the twiddle, and
   ``D = rnd(C K16*[2 f g], 14)`` and ``z = sat(sum_f ..., 131071)`` in the
   second pass. The output ``z[n]`` is 18 bits, with H in the real part and
@@ -502,13 +503,11 @@ Half of the design's logic was in the eight FFT engines, and most of that
 was carry chains in the two general kernel lanes of the first pass and in
 exact sums kept for one rounding bit. The revision below removes one
 general lane per engine and truncates the kernel and twiddle products.
-The RTL implements the split first pass with exactly rounded products.
-The truncated products are not in the RTL yet. The reference model
-implements the revision in ``model/station_model/revised.py``.
-``analyse`` and ``synthesise`` take the arithmetic of the RTL
-(``revised.ARITHMETIC``, the split first pass with exact products) by
-default, any ``Revision`` as their ``revision`` argument, and the
-replaced arithmetic with ``None``. Its unit tests
+The RTL implements the whole revision. The reference model implements
+it in ``model/station_model/revised.py``. ``analyse`` and ``synthesise``
+take the arithmetic of the RTL (``revised.ARITHMETIC``) by default, any
+other ``Revision`` as their ``revision`` argument, and the replaced
+arithmetic with ``None``. Its unit tests
 (``model/tests/test_bank_revision.py``) check every figure of this
 section.
 
@@ -2016,9 +2015,8 @@ The requirements' table and the architecture disagree on the multiplier
 count. The requirements give 8 multipliers for the flagger and 48 for the
 synthesis banks. The architecture gives 16 and 56, because each channel
 squares two components and each synthesis bank uses 8 filter and 6 IFFT
-multipliers. The RTL uses 15 per analysis bank (8 filter, 6 twiddle and
-one for the general kernel lane) and 14 per synthesis bank (8 filter and 6
-twiddle), checked by ``make test-banks``, and 3 per flagger channel (two squares
+multipliers. The RTL uses 14 per bank, 8 filter and 6 twiddle
+multipliers (checked by ``make test-banks``), and 3 per flagger channel (two squares
 and the ratio product, counted from the source, not from a synthesis
 run). The external limit is the device's 156
 multipliers, which every count meets. The block RAM count of the
@@ -2037,8 +2035,8 @@ architecture (four event buffers) stands against the device's 208.
      - 128
      - 56 + 16 + 56
    * - Multipliers, as built
-     - 140
-     - 4 x 15 + 8 x 3 + 4 x 14
+     - 136
+     - 4 x 14 + 8 x 3 + 4 x 14
    * - Block RAMs, architecture
      - 174
      - 48 + 24 + 16 + 24 + 4 + 48 + 6 + 4

@@ -29,7 +29,7 @@ class Revision:
 
 # The arithmetic of the RTL, which analyse and synthesise use by default.
 # None selects the replaced arithmetic of two general kernel lanes.
-ARITHMETIC = Revision(truncate=False)
+ARITHMETIC = Revision()
 
 
 def signed_digits(constant):

@@ -57,15 +57,66 @@ def cadd(a, b):
     return (a[0] + b[0], a[1] + b[1])
 
 
-def two_pass(a, inverse=False, shifts=(14, 16, 14), limits=(None, None, None), split=True):
+# Signed digits of the kernel constants and the bias of each truncated part
+DIGITS = {
+    15137: [(1, 14), (-1, 10), (-1, 8), (1, 5), (1, 0)],
+    6270: [(1, 13), (-1, 11), (1, 7), (-1, 1)],
+    11585: [(1, 14), (-1, 12), (-1, 10), (1, 8), (1, 6), (1, 0)],
+}
+KERNEL_FORMS = {
+    1: (((1, 15137, "x"), (1, 6270, "y")), ((-1, 6270, "x"), (1, 15137, "y"))),
+    2: (((1, 11585, "s"),), ((1, 11585, "d"),)),
+    3: (((1, 6270, "x"), (1, 15137, "y")), ((-1, 15137, "x"), (1, 6270, "y"))),
+}
+KERNEL_BIAS = {1: (4, 4), 2: (5, 5), 3: (4, 3)}
+
+
+def truncated_kernel(value, q):
+    """value K16[q] by 2^-14 with every term floored at bit 11, after the turn by (-j)^(q div 4)."""
+    x, y = value
+    for _ in range(q // 4):
+        x, y = y, -x
+    r = q % 4
+    if r == 0:
+        return (x, y)
+    operands = {"x": x, "y": y, "s": x + y, "d": y - x}
+    parts = []
+    for form, bias in zip(KERNEL_FORMS[r], KERNEL_BIAS[r]):
+        total = 0
+        for sign, constant, name in form:
+            for digit, exponent in DIGITS[constant]:
+                total += sign * digit * ((operands[name] << exponent) >> 11)
+        parts.append((total + bias) >> 3)
+    return tuple(parts)
+
+
+def truncated_twiddle(value, t):
+    """value t by 2^-16 from the three products floored at bit 13."""
+    (a, b), (c, d) = value, t
+    k1, k2, k3 = c * (a + b) >> 13, a * (d - c) >> 13, b * (c + d) >> 13
+    return ((k1 - k3 + 4) >> 3, (k1 + k2 + 4) >> 3)
+
+
+def two_pass(a, inverse=False, shifts=(14, 16, 14), limits=(None, None, None), split=True, truncate=True):
     """Y, Y' and Z of the two-pass transform.
 
     shifts round B, Y' and D, and limits clip Y, Y' and Z. With split the
     first pass rotates only the second operand of its radix-2 steps, by
-    K16[2 c] and then K16[c + 4 d0], each product rounded by 14 bits.
+    K16[2 c] and then K16[c + 4 d0], each product scaled by 2^-14. With
+    truncate every kernel and twiddle product uses the truncated sums.
     """
     def k16(q):
         return conj(K16[q]) if inverse else K16[q]
+
+    def kernel(value, q, shift):
+        if truncate:
+            return truncated_kernel(value, (16 - q) % 16 if inverse else q % 16)
+        return rounded(cmul(value, k16(q)), shift)
+
+    def turned(value, q):
+        if truncate:
+            return truncated_twiddle(value, twiddle(q))
+        return rounded(cmul(value, twiddle(q)), shifts[1])
 
     def twiddle(q):
         return conj(TWIDDLE[q]) if inverse else TWIDDLE[q]
@@ -95,11 +146,11 @@ def two_pass(a, inverse=False, shifts=(14, 16, 14), limits=(None, None, None), s
                 products[b, c] = rounded(cmul(total, k16(b * c)), shifts[0])
         if split:
             for c in range(4):
-                rotated = [sums[b, c] if b < 2 else rounded(cmul(sums[b, c], k16(2 * c)), 14) for b in range(4)]
+                rotated = [sums[b, c] if b < 2 else kernel(sums[b, c], 2 * c, 14) for b in range(4)]
                 for d0 in range(2):
                     sign = -1 if d0 else 1
                     e = [cadd(rotated[b0], (sign * rotated[2 + b0][0], sign * rotated[2 + b0][1])) for b0 in range(2)]
-                    g = rounded(cmul(e[1], k16(c + 4 * d0)), 14)
+                    g = kernel(e[1], c + 4 * d0, 14)
                     for d1 in range(2):
                         sign = -1 if d1 else 1
                         y[n2][c + 4 * (d0 + 2 * d1)] = clipped(cadd(e[0], (sign * g[0], sign * g[1])), limits[0])
@@ -112,8 +163,7 @@ def two_pass(a, inverse=False, shifts=(14, 16, 14), limits=(None, None, None), s
                 y[n2][c + 4 * d] = clipped(total, limits[0])
 
     # twiddle
-    yt = [[clipped(rounded(cmul(y[n2][k1], twiddle(n2 * k1)), shifts[1]), limits[1])
-           for k1 in range(16)] for n2 in range(8)]
+    yt = [[clipped(turned(y[n2][k1], n2 * k1), limits[1]) for k1 in range(16)] for n2 in range(8)]
 
     # second pass, radix-2 over e then radix-4 over f
     z = [None] * 128
@@ -125,7 +175,7 @@ def two_pass(a, inverse=False, shifts=(14, 16, 14), limits=(None, None, None), s
                 for e in range(2):
                     sign = -1 if e * g else 1
                     total = cadd(total, (sign * yt[4 * e + f][k1][0], sign * yt[4 * e + f][k1][1]))
-                products[f, g] = rounded(cmul(total, k16(2 * f * g)), shifts[2])
+                products[f, g] = kernel(total, 2 * f * g, shifts[2])
         for g in range(2):
             for h in range(4):
                 total = (0, 0)
@@ -195,7 +245,8 @@ def pack(h, v):
 
 
 def inverse(zs):
-    return two_pass(zs, inverse=True, shifts=(19, 16, 14), limits=(65535, 65535, 131071), split=False)
+    return two_pass(zs, inverse=True, shifts=(19, 16, 14), limits=(65535, 65535, 131071), split=False,
+                    truncate=False)
 
 
 def restore_rounded(bin_value, r, k, m):

@@ -3,7 +3,8 @@ module fft_engine #(
   parameter bit INVERSE   = 1'b0,
   parameter int IN_WIDTH  = 12,
   parameter int OUT_WIDTH = 20,
-  parameter int LANES     = 1
+  parameter int LANES     = 1,
+  parameter bit TRUNCATE  = 1'b1
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -195,7 +196,7 @@ module fft_engine #(
   logic signed [W_E-1:0] d_upper_re [LANES], d_upper_im [LANES], d_lower_re [LANES], d_lower_im [LANES];
 
   fft_kernel_butterfly #(.WIDTH(W_B), .PRODUCT_WIDTH(W_C), .DEPTH(16), .INVERSE(INVERSE), .EVEN(1'b1),
-                         .LANES(LANES))
+                         .TRUNCATE(TRUNCATE), .LANES(LANES))
   stage_d (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -228,7 +229,7 @@ module fft_engine #(
   logic signed [W_Y-1:0] y_upper_re [LANES], y_upper_im [LANES], y_lower_re [LANES], y_lower_im [LANES];
 
   fft_kernel_butterfly #(.WIDTH(W_E), .PRODUCT_WIDTH(W_E), .DEPTH(8), .INVERSE(INVERSE), .EVEN(1'b0),
-                         .MULTIPLY(!INVERSE), .LANES(LANES))
+                         .MULTIPLY(!INVERSE && !TRUNCATE), .TRUNCATE(TRUNCATE), .LANES(LANES))
   stage_e (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -278,7 +279,8 @@ module fft_engine #(
   // twiddle T[n2 k1]
   logic signed [16:0] t_upper_re [LANES], t_upper_im [LANES], t_lower_re [LANES], t_lower_im [LANES];
 
-  fft_twiddle #(.LANE(1'b0), .INVERSE(INVERSE), .LANES(LANES), .PRODUCT_STAGES(1 + CLIP)) twiddle_upper (
+  fft_twiddle #(.LANE(1'b0), .INVERSE(INVERSE), .LANES(LANES), .PRODUCT_STAGES(1 + CLIP),
+                .TRUNCATE(TRUNCATE)) twiddle_upper (
     .clk        (clk),
     .next_phase (phase[TW]),
     .in_re      (r_upper_re),
@@ -287,7 +289,8 @@ module fft_engine #(
     .out_im     (t_upper_im)
   );
 
-  fft_twiddle #(.LANE(1'b1), .INVERSE(INVERSE), .LANES(LANES), .PRODUCT_STAGES(1 + CLIP)) twiddle_lower (
+  fft_twiddle #(.LANE(1'b1), .INVERSE(INVERSE), .LANES(LANES), .PRODUCT_STAGES(1 + CLIP),
+                .TRUNCATE(TRUNCATE)) twiddle_lower (
     .clk        (clk),
     .next_phase (phase[TW]),
     .in_re      (r_lower_re),
@@ -333,7 +336,7 @@ module fft_engine #(
   end
 
   fft_k16_multiplier #(.WIDTH(18), .OUT_WIDTH(W_W), .SHIFT(14), .INVERSE(INVERSE), .EVEN(1'b1),
-                       .LANES(LANES))
+                       .TRUNCATE(TRUNCATE), .LANES(LANES))
   kernel_eighth (
     .clk    (clk),
     .index  ({1'b0, quarter_w8[LATE_W8-1], 1'b0}),

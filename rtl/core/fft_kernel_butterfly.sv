@@ -6,6 +6,7 @@ module fft_kernel_butterfly #(
   parameter bit INVERSE       = 1'b0,
   parameter bit EVEN          = 1'b0,
   parameter bit MULTIPLY      = 1'b0,
+  parameter bit TRUNCATE      = 1'b0,
   parameter int LANES         = 1
 ) (
   input  logic                            clk,
@@ -87,7 +88,7 @@ module fft_kernel_butterfly #(
   logic signed [PRODUCT_WIDTH-1:0] rotated_re [LANES], rotated_im [LANES];
 
   fft_k16_multiplier #(.WIDTH(WIDTH), .OUT_WIDTH(PRODUCT_WIDTH), .SHIFT(14), .INVERSE(INVERSE), .EVEN(EVEN),
-                       .MULTIPLY(MULTIPLY), .LANES(LANES))
+                       .MULTIPLY(MULTIPLY), .TRUNCATE(TRUNCATE), .LANES(LANES))
   kernel (
     .clk    (clk),
     .index  (index),

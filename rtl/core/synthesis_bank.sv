@@ -186,9 +186,10 @@ module synthesis_bank
   logic       flip;
   logic       nyquist_2;
 
-  // Bins p and 64 - p have the same parity
-  assign low_group = count_2[5:3];
-  assign {high_group, high_unused} = step(~count_2);
+  // Select the group shifts a cycle ahead, so that the restore starts
+  // from registers. Bins p and 64 - p have the same parity.
+  assign low_group = count_1[5:3];
+  assign {high_group, high_unused} = step(~count_1);
   assign flip = odd_2 && count_2[0];
 
   always_ff @(posedge clk) nyquist_2 <= count_2 == 6'd0;
@@ -198,23 +199,28 @@ module synthesis_bank
   for (genvar b = 0; b < BANKS; b++) begin : restore_pack
     // register the buffer outputs, which have no register of their own
     logic [47:0] low_bin_2, high_bin_2;
+    logic [2:0]  low_h_2, low_v_2, high_h_2, high_v_2;
 
     always_ff @(posedge clk) begin
       low_bin_2  <= low_bin[b];
       high_bin_2 <= high_bin[b];
+      low_h_2    <= shift[2*b][low_group];
+      low_v_2    <= shift[2*b+1][low_group];
+      high_h_2   <= shift[2*b][high_group];
+      high_v_2   <= shift[2*b+1][high_group];
     end
 
     logic signed [13:0] lh_re, lh_im, lv_re, lv_im, hh_re, hh_im, hv_re, hv_im;
 
     always_ff @(posedge clk) begin
-      lh_re <= restore($signed(low_bin_2[47:36]),  shift[2*b][low_group], flip);
-      lh_im <= restore($signed(low_bin_2[35:24]),  shift[2*b][low_group], flip);
-      lv_re <= restore($signed(low_bin_2[23:12]),  shift[2*b+1][low_group], flip);
-      lv_im <= restore($signed(low_bin_2[11:0]),   shift[2*b+1][low_group], flip);
-      hh_re <= restore($signed(high_bin_2[47:36]), shift[2*b][high_group], flip);
-      hh_im <= restore($signed(high_bin_2[35:24]), shift[2*b][high_group], flip);
-      hv_re <= restore($signed(high_bin_2[23:12]), shift[2*b+1][high_group], flip);
-      hv_im <= restore($signed(high_bin_2[11:0]),  shift[2*b+1][high_group], flip);
+      lh_re <= restore($signed(low_bin_2[47:36]),  low_h_2, flip);
+      lh_im <= restore($signed(low_bin_2[35:24]),  low_h_2, flip);
+      lv_re <= restore($signed(low_bin_2[23:12]),  low_v_2, flip);
+      lv_im <= restore($signed(low_bin_2[11:0]),   low_v_2, flip);
+      hh_re <= restore($signed(high_bin_2[47:36]), high_h_2, flip);
+      hh_im <= restore($signed(high_bin_2[35:24]), high_h_2, flip);
+      hv_re <= restore($signed(high_bin_2[23:12]), high_v_2, flip);
+      hv_im <= restore($signed(high_bin_2[11:0]),  high_v_2, flip);
     end
 
     // pack H and V with Hermitian symmetry

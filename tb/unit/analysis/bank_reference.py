@@ -36,7 +36,7 @@ def analysis(xh, xv, shift_h, shift_v, taps):
             uh = sat(rnd(taps[n] * wh[n] + taps[n + 128] * wh[n + 128], 17), 2047)
             uv = sat(rnd(taps[n] * wv[n] + taps[n + 128] * wv[n + 128], 17), 2047)
             a.append((uh, uv))
-        z = fft128(a)
+        z = fft128(a, truncate=True)
         bins = []
         for k in range(64):
             kp = (128 - k) % 128
@@ -69,7 +69,7 @@ def synthesis(hops, shift_h, shift_v, taps):
             zs[k] = (hr - vi, hi + vr)
             if k:
                 zs[128 - k] = (hr + vi, vr - hi)
-        z_history.insert(0, fft128(zs, inverse=True))
+        z_history.insert(0, fft128(zs, inverse=True, truncate=True))
         for i in range(64):
             acc_h = acc_v = 0
             for r in range(4):

@@ -65,7 +65,7 @@ def main():
         failed += 1
     for f in range(len(frames)):
         for lane, pts in enumerate(lane_frames[f]):
-            want = fft128(pts, inverse)
+            want = fft128(pts, inverse, truncate=True)
             bad = 0
             for row in rows[64 * LANES * f:64 * LANES * (f + 1)]:
                 index, last, addr, ur, ui, lr, li = row
