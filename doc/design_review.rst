@@ -270,8 +270,10 @@ products. The restore rule is row A3 above.
        in-range vectors. Bank test with the same vectors, bit-exact
        against the revised model and with no clip count, once the RTL
        is revised.
-     - Model tests passed (``make test-model``). The RTL of the revision
-       is not written, so the bank test has not run.
+     - Model tests passed (``make test-model``). The clip was then removed
+       altogether (A4), so ``E`` is 19 bits. The revised RTL is bit-exact
+       against the model on random and full-scale vectors
+       (``make test-banks``), but no bank test drives this vector yet.
    * - A2
      - Block RAMs: 202 in use plus 4 for capture is 206 of 208. Sharing
        the tap ROMs frees 12, the shared twiddle tables need two 36-bit
@@ -314,7 +316,9 @@ products. The restore rule is row A3 above.
      - Passed (``make test-model``). The outputs equal today's with exact
        products and are within 1 with truncated ones, and ``E`` reaches
        158,139. ``make test-model-revision-planted`` catches the planted
-       18-bit clip.
+       18-bit clip. The RTL carries ``E`` and ``G`` at 19 bits and is
+       bit-exact against the model (``make test-banks``), but no bank test
+       drives this vector yet.
    * - A5
      - Today the forward first pass takes one product of each kernel lane
        from a MULT18X18D. The revision keeps one general lane but defines
