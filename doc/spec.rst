@@ -536,9 +536,8 @@ multiplier blocks to shift-add terms, with the same results.
 
 The IFFT rounds at 14 bits in every kernel product, like the FFT,
 because the ``b = 0`` operands no longer pass a product that could
-divide by ``2^5``. The restore takes that factor instead. Bin value
-``b`` becomes ``rnd(s b 2^(7 - r), 5)``, where ``s`` is the odd-hop sign,
-applied first. That is ``s b 2^(2 - r)`` exactly for ``r <= 2``.
+divide by ``2^5``. The rounded restore of the synthesis bank (section
+Synthesis bank, Input) takes that factor instead.
 
 ``E`` is not clipped, because a clip there spreads an overflow. The two
 operands of stage E equal ``(Y[k] + Y[k + 8]) / 2`` and, rotated,
@@ -549,9 +548,10 @@ With ``r = 0`` and full-scale bins 1, 7, 9, 15 and so on to 57 and 63
 (the sixteen bins of ``n2 = 1``), ``Y[1][3]`` overflows (261,450 before
 its clip) while ``Y[1][11]`` is in range. ``E`` reaches 158,139, and a
 clip at 131,071 would move the outputs ``z[11 + 16 k2]`` by up to
-26,257. Without it they stay within 1 of today's outputs. A 16-bit clip fires even
-on in-range spectra. With ``r = 0`` and full-scale bins 30, 34, 46 and
-50, which all land in ``n2 = 6``, today's IFFT gives a largest ``Y``
+26,257. Without it they stay within 1 of the replaced arithmetic's
+outputs. A 16-bit clip fires even on in-range spectra. With ``r = 0``
+and full-scale bins 30, 34, 46 and 50, which all land in ``n2 = 6``, the
+replaced IFFT gives a largest ``Y``
 component of 60,518 without clipping, while a component of ``E[1]``
 reaches 79,069. Clipped at 65,535 and then rotated by a non-right
 angle, it puts ``Y[6][1]`` 15.8 % off. The vector is:
@@ -737,9 +737,9 @@ output LSB, for data uniform over 16 bits (kernels) or 17 bits
 The added noise hardly shows at the bank output. For Gaussian noise of
 20 LSB RMS through the analysis and synthesis banks (``q = 1``, ``r = 0``,
 no bin zeroed), the model's error against exact arithmetic has a power
-of 0.175 LSB^2 with today's arithmetic, 0.174 with the split first pass
-alone and 0.176 with the whole revision. Against a full-scale sine that
-is a noise floor of -70.78 dB today and -70.75 dB revised. The part in
+of 0.175 LSB^2 with the replaced arithmetic, 0.174 with the split first
+pass alone and 0.176 with the whole revision. Against a full-scale sine
+that is a noise floor of -70.78 dB and -70.75 dB. The part in
 30 to 80 MHz is 0.098 LSB^2 in all three. Small signals do not have
 uniform low bits, so there the truncation errors follow the signal. On
 tones of 60 LSB the revision adds about 0.003 dB to the measured
