@@ -19,13 +19,15 @@ $(PRODUCTS_DIR)/sim/products_tb: $(PRODUCTS_RTL) $(PRODUCTS_TB)
 test-banks-products: $(PRODUCTS_DIR)/sim/products_tb
 	$(PRODUCTS_RUN) $< $(PRODUCTS_DIR)/run
 
-# Plant a kernel bias one too high and a twiddle cut one bit too low in
-# copies of the units. Every truncated unit must fail and every exact one pass.
+# Plant a kernel bias one too high in each truncated general form and a
+# twiddle cut one bit too low in copies of the units. Every truncated general
+# kernel and every truncated twiddle must fail, and every exact unit pass.
 PRODUCTS_PLANT := $(PRODUCTS_DIR)/planted
 
 test-banks-products-planted: $(PRODUCTS_RTL) $(PRODUCTS_TB)
 	@mkdir -p $(PRODUCTS_PLANT)/sim
-	sed "s/re_first  <= times15137((V+1)'(a1), 3'd4);/re_first  <= times15137((V+1)'(a1), 3'd5);/" \
+	sed -e "s/re_high   <= ((T'(a1) <<< 3) | T'(4))/re_high   <= ((T'(a1) <<< 3) | T'(5))/" \
+	  -e "s/assign constant_im = 3'(4 + int'(difference_exact)/assign constant_im = 3'(5 + int'(difference_exact)/" \
 	  rtl/core/fft_k16_multiplier.sv > $(PRODUCTS_PLANT)/fft_k16_multiplier.sv
 	sed 's/localparam int CUT = TRUNCATE ? 13 : 0;/localparam int CUT = TRUNCATE ? 14 : 0;/' \
 	  rtl/core/fft_twiddle.sv > $(PRODUCTS_PLANT)/fft_twiddle.sv
@@ -39,13 +41,15 @@ test-banks-products-planted: $(PRODUCTS_RTL) $(PRODUCTS_TB)
 	grep -E "^(ok|FAIL) " $(PRODUCTS_PLANT)/run.log | cut -c1-100; \
 	caught=$$(grep -cE "^FAIL (kernel general|twiddle) .*truncated" $(PRODUCTS_PLANT)/run.log); \
 	spared=$$(grep -cE "^ok   .*exact" $(PRODUCTS_PLANT)/run.log); \
-	if [ $$rc -ne 0 ] && [ $$caught -eq 8 ] && [ $$spared -eq 8 ]; then \
-	  echo "test-banks-products-planted: both faults caught, exact units unaffected"; \
+	if [ $$rc -ne 0 ] && [ $$caught -eq 10 ] && [ $$spared -eq 8 ]; then \
+	  echo "test-banks-products-planted: all three faults caught, exact units unaffected"; \
 	else \
-	  echo "test-banks-products-planted: FAIL, exit $$rc, $$caught of 8 faulty units caught, $$spared of 8 exact units passed"; exit 1; fi
+	  echo "test-banks-products-planted: FAIL, exit $$rc, $$caught of 10 faulty units caught, $$spared of 8 exact units passed"; exit 1; fi
 
 lint-products: $(PRODUCTS_RTL)
 	$(VERILATOR) --lint-only -Wall -GTRUNCATE=1 -GWIDTH=16 -GOUT_WIDTH=17 -GLANES=4 --top-module fft_k16_multiplier \
+	  $(BANKS_VLT) $(PRODUCTS_RTL)
+	$(VERILATOR) --lint-only -Wall -GTRUNCATE=1 -GMULTIPLY=1 -GWIDTH=16 -GOUT_WIDTH=17 -GLANES=4 --top-module fft_k16_multiplier \
 	  $(BANKS_VLT) $(PRODUCTS_RTL)
 	$(VERILATOR) --lint-only -Wall -GTRUNCATE=1 -GEVEN=1 -GINVERSE=1 -GWIDTH=18 -GOUT_WIDTH=19 --top-module fft_k16_multiplier \
 	  $(BANKS_VLT) $(PRODUCTS_RTL)

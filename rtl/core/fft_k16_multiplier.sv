@@ -46,11 +46,147 @@ module fft_k16_multiplier
 
   assign conjugated = INVERSE ? 4'(5'd16 - {1'b0, index}) : index;
 
-  if (TRUNCATE && (SHIFT != 14 || MULTIPLY)) begin : truncate_check
-    $error("truncated kernel products are built for SHIFT 14 from shift-add terms only");
+  if (TRUNCATE && (SHIFT != 14 || (MULTIPLY && (EVEN || WIDTH > 16)))) begin : truncate_check
+    $error("truncated kernel products need SHIFT 14, and multiplier blocks only in the general form up to 16 bits");
   end
 
-  if (TRUNCATE) begin : truncated
+  if (TRUNCATE && MULTIPLY) begin : truncated_blocks
+    // Two multiplier blocks per lane form 6270 b and 6270 a for K16[1] and
+    // K16[3], or 11585 (a + b) and 11585 (a - b) for K16[2]. Each exact
+    // product is 2^11 times its sum of floored terms plus a remainder that
+    // depends only on the low bits of the operand, so a part takes the
+    // product from bit 11 up and a middle correction from those bits.
+    localparam int V = WIDTH + 1;
+    localparam int T = WIDTH + 4;
+    localparam int M = WIDTH + 2;
+
+    // Sum of the floored terms of 15137 v with the bias, in three chains
+    function automatic logic signed [T-1:0] times15137(input logic signed [V-1:0] value);
+      logic signed [T-1:0] high;
+      logic signed [V-3:0] middle;
+      logic signed [V-1:0] low;
+      logic signed [T:0]   total;
+      high   = ((T'(value) <<< 3) | T'(4)) - T'(value >>> 1);
+      middle = (V-2)'(value >>> 6) - (V-2)'(value >>> 3);
+      low    = {(V-1)'(middle), 1'b1} + {(V-1)'(value >>> 11), 1'b0};
+      total  = {high, 1'b1} + {T'(low >>> 1), 1'b0};
+      return T'(total >>> 1);
+    endfunction
+
+    // 11585 v = 2^11 (sum of floored terms) + 64 q + v[5:0], with q formed
+    // from v[10:6] and v[4:0] below. The sum is floor(11585 v / 2^11) -
+    // (q >> 5), and the remainder is zero when q[4:0] and v[5:0] are.
+    function automatic logic signed [7:0] remainder11585(input logic [4:0] upper, input logic [4:0] lower);
+      return 8'(upper) + 8'(lower) + 8'({lower[2:0], 2'b00}) - 8'({lower[0], 4'b0000});
+    endfunction
+
+    // 6270 v = 2^11 (sum of floored terms) + 128 v[3:0] - 2 v[9:0], so the
+    // sum exceeds floor(6270 v / 2^11) by one when v[9:0] > 64 v[3:0].
+    function automatic logic below6270(input logic [9:0] value);
+      return value[9:6] > value[3:0] || (value[9:6] == value[3:0] && value[5:0] != '0);
+    endfunction
+
+    // turn as in the shift-add form
+    logic [1:0] base, turns;
+    logic       swap, select_a, negate_a, negate_b;
+
+    assign base     = conjugated[1:0];
+    assign turns    = conjugated[3:2];
+    assign swap     = base == 2'd3;
+    assign select_a = turns[0] ^ swap;
+    assign negate_a = turns[1] ^ (swap & turns[0]);
+    assign negate_b = turns[1] ^ (!swap & turns[0]);
+
+    logic [1:0]  base1, base2;
+    logic        pair1;
+    logic [15:0] constant1;
+
+    always_ff @(posedge clk) begin
+      base1     <= base;
+      base2     <= base1;
+      pair1     <= base == 2'd2;
+      constant1 <= base == 2'd2 ? 16'd11585 : 16'd6270;
+    end
+
+    for (genvar l = 0; l < LANES; l++) begin : lane
+      // turn
+      logic signed [V-1:0] a1, b1, a2, b2;
+
+      always_ff @(posedge clk) begin
+        a1 <= (V'(select_a ? in_im[l] : in_re[l]) ^ {V{negate_a}}) + V'(negate_a);
+        b1 <= (V'(select_a ? in_re[l] : in_im[l]) ^ {V{negate_b}}) + V'(negate_b);
+        a2 <= a1;
+        b2 <= b1;
+      end
+
+      // multiply
+      logic signed [M-1:0] operand_re, operand_im;
+      logic signed [T-1:0] product_re, product_im;
+
+      assign operand_re = M'(b1) + (pair1 ? M'(a1) : '0);
+      assign operand_im = M'(a1) - (pair1 ? M'(b1) : '0);
+
+      always_ff @(posedge clk) begin
+        product_re <= T'(((M+16)'(operand_re) * (M+16)'($signed({1'b0, constant1}))) >>> 11);
+        product_im <= T'(((M+16)'(operand_im) * (M+16)'($signed({1'b0, constant1}))) >>> 11);
+      end
+
+      // Correct the products. For K16[2] the imaginary part takes
+      // -11585 (b - a), whose floor is one below the negated floor of
+      // 11585 (b - a) unless the product is a multiple of 2^11.
+      logic [10:0]        difference;
+      logic signed [7:0]  sum_remainder, difference_remainder;
+      logic               difference_exact;
+      logic signed [T-1:0] first_re, first_im;
+      logic               carry_re, carry_im;
+
+      assign difference           = b1[10:0] - a1[10:0];
+      assign sum_remainder        = remainder11585(operand_re[10:6], operand_re[4:0]);
+      assign difference_remainder = remainder11585(difference[10:6], difference[4:0]);
+      assign difference_exact     = difference[5:0] == '0 && difference_remainder[4:0] == '0;
+
+      // Clear the upper bits of the 15137 sums for K16[2] with the
+      // synchronous reset of their registers, so that only three bits
+      // need a multiplexer for the small constants.
+      logic signed [T-1:0] forms_re, forms_im;
+      logic [2:0]          constant_re, constant_im;
+
+      assign forms_re    = times15137(a1);
+      assign forms_im    = times15137(b1);
+      assign constant_re = 3'(5 - (int'(sum_remainder) >>> 5));
+      assign constant_im = 3'(4 + int'(difference_exact) - (int'(difference_remainder) >>> 5));
+
+      always_ff @(posedge clk) begin
+        if (pair1) begin
+          first_re[T-1:3] <= '0;
+          first_im[T-1:3] <= '0;
+        end else begin
+          first_re[T-1:3] <= forms_re[T-1:3];
+          first_im[T-1:3] <= forms_im[T-1:3];
+        end
+        first_re[2:0] <= pair1 ? constant_re : forms_re[2:0];
+        first_im[2:0] <= pair1 ? constant_im : forms_im[2:0];
+        carry_re      <= !pair1 && below6270(b1[9:0]);
+        carry_im      <= pair1 || !below6270(a1[9:0]);
+      end
+
+      // add, negate the imaginary part of K16[3] and drop the guard bits
+      logic signed [T-1:0] total_re, total_im;
+      logic signed [V:0]   part_re, part_im;
+      logic                negate_im;
+
+      assign total_re  = first_re + product_re + T'(carry_re);
+      assign total_im  = first_im + ~product_im + T'(carry_im);
+      assign negate_im = base2 == 2'd3;
+      assign part_re   = (V+1)'(total_re >>> 3);
+      assign part_im   = ((V+1)'(total_im >>> 3) ^ {(V+1){negate_im}}) + (V+1)'(negate_im);
+
+      always_ff @(posedge clk) begin
+        out_re[l] <= OUT_WIDTH'(base2 == 2'd0 ? (V+1)'(a2) : part_re);
+        out_im[l] <= OUT_WIDTH'(base2 == 2'd0 ? (V+1)'(b2) : part_im);
+      end
+    end
+  end else if (TRUNCATE) begin : truncated
     // Sums are kept from bit 11 of the exact product up, so every term
     // below it is floored on its own and the three guard bits carry the bias.
     localparam int V = WIDTH + 1;

@@ -18,6 +18,8 @@ UNITS = [
      dict(WIDTH=16, OUT_WIDTH=17, MULTIPLY=1)),
     ("forward general lane, exact", "fft_k16_multiplier", dict(WIDTH=16, OUT_WIDTH=17)),
     ("forward general lane, truncated", "fft_k16_multiplier", dict(WIDTH=16, OUT_WIDTH=17, TRUNCATE=1)),
+    ("forward general lane, truncated, multiplier", "fft_k16_multiplier",
+     dict(WIDTH=16, OUT_WIDTH=17, TRUNCATE=1, MULTIPLY=1)),
     ("inverse general lane, exact", "fft_k16_multiplier", dict(WIDTH=18, OUT_WIDTH=19, INVERSE=1)),
     ("inverse general lane, truncated", "fft_k16_multiplier",
      dict(WIDTH=18, OUT_WIDTH=19, INVERSE=1, TRUNCATE=1)),

@@ -21,6 +21,7 @@ from station_model.coeffs import k16, twiddles  # noqa: E402
 KERNEL_LATENCY = 3
 RANDOM_FULL = 160
 RANDOM_SMALL = 64
+SWEPT = (1, 2, 3, 10)
 SHOWN = 5
 
 
@@ -55,7 +56,7 @@ def list_units(binary):
 def kernel_name(unit):
     kind = "even" if unit["even"] else "general"
     direction = "inverse" if unit["inverse"] else "forward"
-    form = "truncated" if unit["truncate"] else ("exact, multiplier" if unit["multiply"] else "exact")
+    form = ("truncated" if unit["truncate"] else "exact") + (", multiplier" if unit["multiply"] else "")
     return f"kernel {kind} {unit['width']}->{unit['out_width']} bits, shift {unit['shift']}, {direction}, {form}"
 
 
@@ -76,6 +77,13 @@ def kernel_operands(unit, rng):
         rows += [(index, re, im) for re in corners(width) for im in corners(width)]
         rows += [(index, rng.randint(-top - 1, top), rng.randint(-top - 1, top)) for _ in range(RANDOM_FULL)]
         rows += [(index, rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(RANDOM_SMALL)]
+    # every value of the low 11 bits of one operand, on which the floored
+    # terms and the corrections of the multiplier form depend
+    if not unit["even"]:
+        for index in SWEPT:
+            for low in range(2048):
+                high = rng.randint(-(top + 1) >> 11, top >> 11)
+                rows.append((index, rng.randint(-top - 1, top), (high << 11) + low))
     rng.shuffle(rows)
     return rows
 
