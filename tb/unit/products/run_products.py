@@ -79,11 +79,11 @@ def kernel_operands(unit, rng):
         rows += [(index, rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(RANDOM_SMALL)]
     # every value of the low 11 bits of one operand, on which the floored
     # terms and the corrections of the multiplier form depend
-    if not unit["even"]:
-        for index in SWEPT:
-            for low in range(2048):
-                high = rng.randint(-(top + 1) >> 11, top >> 11)
-                rows.append((index, rng.randint(-top - 1, top), (high << 11) + low))
+    for index in SWEPT:
+        if index % 2 == 0 or not unit["even"]:
+                for low in range(2048):
+                    high = rng.randint(-(top + 1) >> 11, top >> 11)
+                    rows.append((index, rng.randint(-top - 1, top), (high << 11) + low))
     rng.shuffle(rows)
     return rows
 
