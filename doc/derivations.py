@@ -642,8 +642,9 @@ def budgets():
     figure("Multipliers, requirements table", "112", "56 + 8 + 48")
     figure("Multipliers, architecture", "128", "56 + 16 + 56")
     figure("Multipliers, as built", "152", "4 x 16 + 8 x 3 + 4 x 16")
+    figure("Multipliers, revised banks", "144", "4 x 16 + 8 x 3 + 4 x 14")
     figure("Block RAMs, architecture", "174", "48 + 24 + 16 + 24 + 4 + 48 + 6 + 4")
-    check("multipliers fit", 152 <= 156, "152 of 156")
+    check("multipliers fit", max(152, 144) <= 156, "152 of 156 as built, 144 revised")
     check("block RAMs fit", 174 <= 208, "174 of 208")
 
 

@@ -320,13 +320,24 @@ products. The restore rule is row A3 above.
        data. The revision moves only the inverse second pass to shift-add
        terms, and the multiplier table still counts 16 per bank.
      - Low
-     - Build every kernel product of the revision from shift-add terms.
-       Each bank then uses 14 multipliers (8 filter, 6 twiddle), 136 in
-       the design instead of 152, and the count that ``make test-banks``
-       expects changes with the revised RTL.
-     - Synthesis of each revised bank: 14 MULT18X18D and no other DSP
-       primitive, and the bank bit-exact against the revised model.
-     - Not run. The RTL of the revision is not written.
+     - Form every kernel product of the revision as the truncated product.
+       A multiplier block gives it exactly with a correction from the low
+       11 bits of its operand, so the forward general lane takes its
+       products by 6270 and 11585 from two MULT18X18D per lane and only
+       those by 15137 from shift-add terms. Out of context that lane takes
+       505 logic cells, against 671 from shift-add terms alone and 597 for
+       today's exactly rounded lane with one multiplier, which would also
+       need an exception in the model. An analysis bank then uses 16
+       multipliers (8 filter, 6 twiddle, 2 kernel) and a synthesis bank
+       14, 144 in the design.
+     - Product test of every form against the model, every index in both
+       directions (``make test-banks-products``). Synthesis of each
+       revised bank: 16 MULT18X18D per analysis bank and 14 per synthesis
+       bank, no other DSP primitive, and the bank bit-exact against the
+       revised model.
+     - The product test passes and catches its planted faults
+       (``runs/bank-products.md``). The engine is not revised yet, so the
+       bank count and the bank test have not run.
 
 A second reading of the revision worked the following checks through and
 found them sound. The forward words hold: ``E`` ahead of the general lane

@@ -728,6 +728,35 @@ uniform low bits, so there the truncation errors follow the signal. On
 tones of 60 LSB the revision adds about 0.003 dB to the measured
 round-trip ripple. ``runs/bank-arithmetic.md`` gives the runs.
 
+A multiplier block can form a truncated product bit for bit, because an
+exact constant product is ``2^11`` times the sum of its floored terms
+plus a remainder that depends only on the low 11 bits of the operand
+``v``. With ``S`` the sum of the floored terms of one constant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Remainder
+     - Sum of the floored terms
+   * - ``6270 v``
+     - ``128 (v mod 16) - 2 (v mod 1024)``
+     - ``floor(6270 v / 2^11)``, plus 1 when ``(v mod 1024) > 64 (v mod 16)``
+   * - ``11585 v``
+     - ``64 q + (v mod 64)``, with ``q = v[10:6] + v[4:0] + 4 v[2:0] - 16 v[0]``
+     - ``floor(11585 v / 2^11) - floor(q / 32)``
+
+The forward general lane, whose data fit 16 bits, therefore takes its
+products by 6270, or by 11585 for ``K16[2]``, from two MULT18X18D per
+lane, and only the products by 15137 from shift-add terms. The operand
+``x + y`` of ``K16[2]`` takes 18 bits at 16-bit data, so the 18-bit inverse
+general lane cannot use this form. It and every W8 lane build all their
+products from shift-add terms. The
+twiddle products keep their three multipliers and drop the bits of each
+partial product below ``2^13``. An analysis bank then uses 16 multipliers
+(8 filter, 6 twiddle and 2 kernel) and a synthesis bank 14.
+``runs/bank-products.md`` compares the forms.
+
 Envelope beamformer
 -------------------
 
@@ -2020,6 +2049,9 @@ architecture (four event buffers) stands against the device's 208.
    * - Multipliers, as built
      - 152
      - 4 x 16 + 8 x 3 + 4 x 16
+   * - Multipliers, revised banks
+     - 144
+     - 4 x 16 + 8 x 3 + 4 x 14
    * - Block RAMs, architecture
      - 174
      - 48 + 24 + 16 + 24 + 4 + 48 + 6 + 4

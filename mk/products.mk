@@ -38,7 +38,7 @@ test-banks-products-planted: $(PRODUCTS_RTL) $(PRODUCTS_TB)
 	  rtl/core/station_coeffs_pkg.sv $(PRODUCTS_PLANT)/fft_k16_multiplier.sv $(PRODUCTS_PLANT)/fft_twiddle.sv \
 	  $(PRODUCTS_TB) > $(PRODUCTS_PLANT)/build.log 2>&1 || { tail -30 $(PRODUCTS_PLANT)/build.log; exit 1; }
 	@rc=0; $(PRODUCTS_RUN) $(PRODUCTS_PLANT)/sim/products_tb $(PRODUCTS_PLANT)/run > $(PRODUCTS_PLANT)/run.log 2>&1 || rc=$$?; \
-	grep -E "^(ok|FAIL) " $(PRODUCTS_PLANT)/run.log | cut -c1-100; \
+	grep -E "^(ok|FAIL) " $(PRODUCTS_PLANT)/run.log; \
 	caught=$$(grep -cE "^FAIL (kernel general|twiddle) .*truncated" $(PRODUCTS_PLANT)/run.log); \
 	spared=$$(grep -cE "^ok   .*exact" $(PRODUCTS_PLANT)/run.log); \
 	if [ $$rc -ne 0 ] && [ $$caught -eq 10 ] && [ $$spared -eq 8 ]; then \
@@ -55,3 +55,19 @@ lint-products: $(PRODUCTS_RTL)
 	  $(BANKS_VLT) $(PRODUCTS_RTL)
 	$(VERILATOR) --lint-only -Wall -GTRUNCATE=1 -GINVERSE=1 -GPRODUCT_STAGES=2 -GLANES=4 --top-module fft_twiddle \
 	  $(BANKS_VLT) $(PRODUCTS_RTL)
+
+# Cells of each product form on its own, and the forward general lane of
+# four banks out of context at the core target, seeds 1 to 3
+.PHONY: area-products ooc-products
+
+FULL_TARGETS += ooc-products
+
+area-products: $(PRODUCTS_RTL)
+	$(PYTHON) tb/unit/products/area.py $(PRODUCTS_DIR)/area
+
+PRODUCTS_OOC := $(foreach form,blocks terms exact,$(foreach seed,1 2 3,ooc-products-$(form)-$(seed)))
+
+ooc-products: $(PRODUCTS_OOC)
+
+ooc-products-%: $(PRODUCTS_RTL) tb/unit/products/kernel_ooc.sv
+	scripts/ooc.sh kernel_ooc_$(word 1,$(subst -, ,$*)) 80 $(PRODUCTS_DIR)/ooc-$* $^ -- $(word 2,$(subst -, ,$*))

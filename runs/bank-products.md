@@ -1,0 +1,153 @@
+# Truncated kernel and twiddle products
+
+The kernel and twiddle multipliers of the FFT engines
+(`rtl/core/fft_k16_multiplier.sv`, `rtl/core/fft_twiddle.sv`) take a
+parameter `TRUNCATE`. At 0 they keep today's exact rounding, and at 1 they
+form the truncated products of `doc/spec.rst`, section Revised bank
+arithmetic, Truncated products. Ports and latency are the same for both
+settings, so the engine switches by parameter.
+
+| Unit | Parameters | Product | Latency |
+|---|---|---|---|
+| `fft_k16_multiplier` | `TRUNCATE` 1, `MULTIPLY` 0 | every index from shift-add terms, any width | 3 cycles |
+| `fft_k16_multiplier` | `TRUNCATE` 1, `MULTIPLY` 1 | products by 6270 and 11585 from two MULT18X18D per lane, by 15137 from shift-add terms, data of at most 16 bits | 3 cycles |
+| `fft_k16_multiplier` | `TRUNCATE` 1, `EVEN` 1 | even indices from shift-add terms | 3 cycles |
+| `fft_twiddle` | `TRUNCATE` 1 | three MULT18X18D, each product kept from bit 13 | 2 + `PRODUCT_STAGES` cycles |
+
+With `TRUNCATE` set, the kernel multiplier needs `SHIFT` 14, which is the
+rounding of every kernel product in both directions under the revision.
+Other settings stop elaboration with an error.
+
+You repeat the runs with
+
+    make test-banks-products test-banks-products-planted
+    make area-products
+    make ooc-products
+
+## Cause of the two fixes made on the way
+
+The first truncated general lane took 846 logic cells, more than the
+exact lane. Yosys merges adders whose sum feeds another adder unshifted
+into one multi-operand sum and maps it as a carry-save tree of full adders
+in LUTs, at two LUTs per bit and operand, where a carry chain costs one
+cell per bit. The truncated sums now enter a second adder only from a
+register or one bit up with a constant 1 below them, which keeps every
+adder a carry chain. The lane dropped to 671 cells, and the W8 lanes from
+326 and 406 to 295 and 367.
+
+The exact general lane (today's unit) negated its rotated data in `WIDTH`
+bits, so an operand of `-2^(WIDTH-1)` at an index with a negating turn
+wrapped and gave a wrong product. The unit test showed it on 92 of 4,160
+outputs in each of four configurations, all with that operand:
+
+    FAIL kernel general 16->17 bits, shift 14, forward, exact: 4160 outputs, 92 mismatches
+         operands (4, -32768, 1): expected (1, 32768), got (1, -32768)
+
+The rotation is now one bit wider. Today's engine never reaches that
+operand (the stage B words stay within their bounds), and `make test-banks`
+passes unchanged with the fix.
+
+## Area
+
+Each unit alone with one lane, synthesized with the project's flow
+(`synth_ecp5 -nowidelut` with the carry-chain mapping, `make
+area-products`). Logic cells count a LUT4 as one and a CCU2C as two.
+
+| Lane | Exact, logic cells / FF / MULT | Truncated, logic cells / FF / MULT |
+|---|---|---|
+| Forward general, 16 bits | 707 / 266 / 0 (597 / 257 / 1 with a multiplier) | 671 / 310 / 0 (505 / 190 / 2 with multipliers) |
+| Inverse general, 18 bits | 773 / 294 / 0 | 746 / 346 / 0 |
+| Forward W8, 14 bits | 329 / 208 / 0 | 295 / 182 / 0 |
+| Inverse W8, 18 bits | 389 / 250 / 0 | 363 / 224 / 0 |
+| Second pass W8, 18 bits | 421 / 256 / 0 (242 / 248 / 2 with multipliers) | 367 / 230 / 0 |
+| Twiddle, inverse, two product stages | 220 / 344 / 3 | 206 / 266 / 3 |
+
+The truncated sums are narrower, but the exact lanes already added only
+the bits above each shift, so truncation alone saves 4 to 13% of the
+kernel logic. The twiddle saves 78 flip-flops, because its product
+registers keep 21 instead of 34 bits per partial product.
+
+The forward general lane of four banks out of context at 80 MHz
+(`make ooc-products`, `TRELLIS_COMB` and routed fmax on seeds 1, 2 and 3):
+
+| Form | Logic cells | FF | MULT18X18D | fmax |
+|---|---|---|---|---|
+| Exact, one multiplier per lane | 2,361 | 1,010 | 4 | 127.4 / 126.6 / 127.9 MHz |
+| Truncated, shift-add terms | 2,679 | 1,228 | 0 | 114.5 / 113.9 / 116.1 MHz |
+| Truncated, two multipliers per lane | 2,003 | 742 | 8 | 97.5 / 98.4 / 95.4 MHz |
+
+The form with multipliers ends on the operand sum of K16[2] into its
+multiplier block (seed 3):
+
+    Info:   clk-to-q  0.46  0.46 Source lanes.unit.truncated_blocks.pair1_TRELLIS_FF_Q.Q
+    Info:    routing  2.03  2.49 Net lanes.unit.truncated_blocks.constant1[0] (64,39) -> ...
+    Info:      logic  3.50  9.45 Source lanes.unit.truncated_blocks.lane[1].operand_im_MULT18X18D_A9.P16
+    Info:    routing  1.04 10.49 Net lanes.unit.truncated_blocks.lane[1].operand_im_MULT18X18D_A9_P9[16] ...
+
+## Design review row A5
+
+Row A5 asked whether the forward general lane keeps a multiplier with
+exact rounding, which needs an exception in the model, or builds every
+product from shift-add terms. The two give 597 and 671 logic cells. A
+third form keeps the truncated product bit for bit in multiplier blocks:
+each exact product by 6270 or 11585 is `2^11` times its sum of floored
+terms plus a remainder of the low 11 bits of the operand, so the lane
+takes the product from bit 11 up and adds a correction of one or two bits.
+It takes 505 logic cells and two multipliers per lane, the fewest cells,
+with no change to the model. It was chosen.
+
+| Option | Logic cells per lane | Multipliers in the design | Model |
+|---|---|---|---|
+| Shift-add terms only | 671 | 136 | as written |
+| One multiplier, exact rounding | 597 | 140 | needs an exception |
+| Two multipliers, truncated | 505 | 144 | as written |
+
+The 18-bit inverse general lane cannot take this form, because the sum
+`x + y` of K16[2] needs 20 bits. A W8 lane with two multipliers was also
+built for 14-bit data and took 277 logic cells against 295, which did not
+justify two more multipliers per bank, so it was not kept. An analysis
+bank thus uses 16 multipliers and a synthesis bank 14.
+
+## Checks
+
+`make test-banks-products` drives 16 kernel and 6 twiddle units in one
+Verilator testbench, every index 0 to 15 (even indices for the EVEN form)
+in both directions, with all pairs of the corner values 0, 1, -1,
+`2^(W-1) - 1`, `-(2^(W-1) - 1)` and `-2^(W-1)`, 160 random full-scale and
+64 random small operands per index, and every value of the low 11 bits of
+one operand at indices 1, 2, 3 and 10. The twiddle units take every frame
+phase of both lanes. Each output is compared with
+`revised.kernel_product` and `revised.twiddle_product` of the model, or
+with exact rounding for `TRUNCATE` 0, including today's configurations
+(forward 14 bits with a multiplier, inverse 22 bits at shift 19, second
+pass W8 in both directions):
+
+    products: 16 kernel and 6 twiddle units, 12356 cycles
+    ok   kernel general 16->17 bits, shift 14, forward, truncated, multiplier: 12352 outputs, 0 mismatches
+    ok   kernel general 16->17 bits, shift 14, inverse, truncated, multiplier: 12352 outputs, 0 mismatches
+    ok   twiddle lane 1, 2 product stages, inverse, truncated: 4864 outputs, 0 mismatches
+    products: 22 of 22 units match, 0 failed
+
+`make test-banks-products-planted` plants three faults in copies of the
+units (the K16[1] real bias of the shift-add form 5 instead of 4, the
+K16[2] imaginary constant of the multiplier form one too high, the
+twiddle cut at bit 14) and requires every truncated general kernel and
+every truncated twiddle to fail while the exact units pass:
+
+    FAIL kernel general 16->17 bits, shift 14, forward, truncated: 12352 outputs, 827 mismatches
+    FAIL kernel general 16->17 bits, shift 14, forward, truncated, multiplier: 12352 outputs, 577 mismatches
+    FAIL twiddle lane 0, 1 product stages, forward, truncated: 4864 outputs, 438 mismatches
+    test-banks-products-planted: all three faults caught, exact units unaffected
+
+`make lint-products` lints both units with `TRUNCATE` set, and `make
+test-banks` (engine, analysis and synthesis banks and their multiplier
+count) still passes with `TRUNCATE` 0.
+
+## Not checked
+
+The engine of the revision is not written yet, so no bank has run with
+truncated products, and the bank multiplier counts of 16 and 14 and the
+routed timing in the whole design are not measured. The multiplier form
+was timed only out of context, where it is the slowest form at 95.4 MHz.
+The corrections were checked by simulation over every low-bit pattern of
+one operand at a time, not proved.
