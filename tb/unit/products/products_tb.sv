@@ -39,24 +39,27 @@ module products_tb;
   always #5 clk = !clk;
 
   int kernel_index [KERNELS], kernel_re [KERNELS], kernel_im [KERNELS];
-  int kernel_out_re [KERNELS], kernel_out_im [KERNELS];
+  int kernel_out_re [KERNELS], kernel_out_im [KERNELS], kernel_swap_re [KERNELS], kernel_swap_im [KERNELS];
   int twiddle_phase [TWIDDLES], twiddle_re [TWIDDLES], twiddle_im [TWIDDLES];
-  int twiddle_out_re [TWIDDLES], twiddle_out_im [TWIDDLES];
+  int twiddle_out_re [TWIDDLES], twiddle_out_im [TWIDDLES], twiddle_swap_re [TWIDDLES], twiddle_swap_im [TWIDDLES];
 
   // kernel units
   for (genvar k = 0; k < KERNELS; k++) begin : kernel
     localparam int W = int'(KERNEL[k][0]);
     localparam int O = int'(KERNEL[k][1]);
 
-    logic signed [W-1:0] in_re [1], in_im [1];
-    logic signed [O-1:0] out_re [1], out_im [1];
+    logic signed [W-1:0] in_re [2], in_im [2];
+    logic signed [O-1:0] out_re [2], out_im [2];
 
+    // lane 1 takes the parts swapped
     assign in_re[0] = W'(kernel_re[k]);
     assign in_im[0] = W'(kernel_im[k]);
+    assign in_re[1] = W'(kernel_im[k]);
+    assign in_im[1] = W'(kernel_re[k]);
 
     fft_k16_multiplier #(.WIDTH(W), .OUT_WIDTH(O), .SHIFT(int'(KERNEL[k][2])), .INVERSE(KERNEL[k][3] != 0),
                          .EVEN(KERNEL[k][4] != 0), .MULTIPLY(KERNEL[k][5] != 0),
-                         .TRUNCATE(KERNEL[k][6] != 0)) unit (
+                         .TRUNCATE(KERNEL[k][6] != 0), .LANES(2)) unit (
       .clk    (clk),
       .index  (4'(kernel_index[k])),
       .in_re  (in_re),
@@ -65,19 +68,23 @@ module products_tb;
       .out_im (out_im)
     );
 
-    assign kernel_out_re[k] = int'(out_re[0]);
-    assign kernel_out_im[k] = int'(out_im[0]);
+    assign kernel_out_re[k]  = int'(out_re[0]);
+    assign kernel_out_im[k]  = int'(out_im[0]);
+    assign kernel_swap_re[k] = int'(out_re[1]);
+    assign kernel_swap_im[k] = int'(out_im[1]);
   end
 
   // twiddle units
   for (genvar t = 0; t < TWIDDLES; t++) begin : twiddle
-    logic signed [16:0] in_re [1], in_im [1], out_re [1], out_im [1];
+    logic signed [16:0] in_re [2], in_im [2], out_re [2], out_im [2];
 
     assign in_re[0] = 17'(twiddle_re[t]);
     assign in_im[0] = 17'(twiddle_im[t]);
+    assign in_re[1] = 17'(twiddle_im[t]);
+    assign in_im[1] = 17'(twiddle_re[t]);
 
     fft_twiddle #(.LANE(TWIDDLE[t][0] != 0), .INVERSE(TWIDDLE[t][1] != 0),
-                  .PRODUCT_STAGES(int'(TWIDDLE[t][2])), .TRUNCATE(TWIDDLE[t][3] != 0)) unit (
+                  .PRODUCT_STAGES(int'(TWIDDLE[t][2])), .TRUNCATE(TWIDDLE[t][3] != 0), .LANES(2)) unit (
       .clk        (clk),
       .next_phase (6'(twiddle_phase[t])),
       .in_re      (in_re),
@@ -86,8 +93,10 @@ module products_tb;
       .out_im     (out_im)
     );
 
-    assign twiddle_out_re[t] = int'(out_re[0]);
-    assign twiddle_out_im[t] = int'(out_im[0]);
+    assign twiddle_out_re[t]  = int'(out_re[0]);
+    assign twiddle_out_im[t]  = int'(out_im[0]);
+    assign twiddle_swap_re[t] = int'(out_re[1]);
+    assign twiddle_swap_im[t] = int'(out_im[1]);
   end
 
   // List the units for the runner, or drive one line of operands each
@@ -119,8 +128,11 @@ module products_tb;
 
     for (int c = 0; c < cycles; c++) begin
       @(negedge clk);
-      for (int k = 0; k < KERNELS; k++) $fwrite(out_file, "%0d %0d ", kernel_out_re[k], kernel_out_im[k]);
-      for (int t = 0; t < TWIDDLES; t++) $fwrite(out_file, "%0d %0d ", twiddle_out_re[t], twiddle_out_im[t]);
+      for (int k = 0; k < KERNELS; k++)
+        $fwrite(out_file, "%0d %0d %0d %0d ", kernel_out_re[k], kernel_out_im[k], kernel_swap_re[k], kernel_swap_im[k]);
+      for (int t = 0; t < TWIDDLES; t++)
+        $fwrite(out_file, "%0d %0d %0d %0d ", twiddle_out_re[t], twiddle_out_im[t], twiddle_swap_re[t],
+                twiddle_swap_im[t]);
       $fwrite(out_file, "\n");
       for (int k = 0; k < KERNELS; k++) begin
         fields = $fscanf(in_file, "%d %d %d", kernel_index[k], kernel_re[k], kernel_im[k]);

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Kernel and twiddle product test: drive every unit of the product
 testbench with corner and random operands for every index or frame phase,
-and compare each output with the reference model bit for bit."""
+and compare each output of both lanes with the reference model bit for
+bit. Lane 1 of every unit takes the two parts of lane 0 swapped."""
 
 import argparse
 import os
@@ -63,7 +64,8 @@ def kernel_name(unit):
 def twiddle_name(unit):
     direction = "inverse" if unit["inverse"] else "forward"
     form = "truncated" if unit["truncate"] else "exact"
-    return f"twiddle lane {unit['lane']}, {unit['stages']} product stages, {direction}, {form}"
+    point = "lower" if unit["lane"] else "upper"
+    return f"twiddle {point}, {unit['stages']} product stages, {direction}, {form}"
 
 
 def kernel_operands(unit, rng):
@@ -88,10 +90,10 @@ def kernel_operands(unit, rng):
     return rows
 
 
-def kernel_reference(unit, rows):
+def kernel_reference(unit, rows, swapped=False):
     index = np.array([row[0] for row in rows])
-    x = np.array([row[1] for row in rows], dtype=np.int64)
-    y = np.array([row[2] for row in rows], dtype=np.int64)
+    x = np.array([row[2 if swapped else 1] for row in rows], dtype=np.int64)
+    y = np.array([row[1 if swapped else 2] for row in rows], dtype=np.int64)
     if unit["truncate"]:
         re, im = revised.kernel_product(x, y, index, conjugate=unit["inverse"], truncate=True)
     else:
@@ -117,11 +119,11 @@ def twiddle_operands(rng):
     return rows
 
 
-def twiddle_reference(unit, rows):
+def twiddle_reference(unit, rows, swapped=False):
     t_re, t_im = twiddles()
     phase = np.array([row[0] for row in rows[:-1]])
-    a = np.array([row[1] for row in rows[1:]], dtype=np.int64)
-    b = np.array([row[2] for row in rows[1:]], dtype=np.int64)
+    a = np.array([row[2 if swapped else 1] for row in rows[1:]], dtype=np.int64)
+    b = np.array([row[1 if swapped else 2] for row in rows[1:]], dtype=np.int64)
     block = phase // 8
     k1 = ((block & 1) << 2) | (block & 2) | (block >> 2)
     q = (phase % 8) * (k1 + 8 * unit["lane"])
@@ -179,24 +181,33 @@ def main():
         outputs = np.array([[int(v) for v in line.split()] for line in handle if line.strip()],
                            dtype=np.int64)
     units = len(kernels) + len(twiddle_units)
-    if outputs.shape != (cycles, 2 * units):
-        print(f"FAIL products: output is {outputs.shape}, expected ({cycles}, {2 * units})")
+    if outputs.shape != (cycles, 4 * units):
+        print(f"FAIL products: output is {outputs.shape}, expected ({cycles}, {4 * units})")
         return 1
 
     failures = 0
     for k, unit in enumerate(kernels):
         rows = kernel_rows[k]
         span = slice(KERNEL_LATENCY, KERNEL_LATENCY + len(rows))
-        got = outputs[span, 2 * k], outputs[span, 2 * k + 1]
-        failures += compare(kernel_name(unit), kernel_reference(unit, rows), got, rows) != 0
+        bad = 0
+        for lane in (0, 1):
+            column = 4 * k + 2 * lane
+            got = outputs[span, column], outputs[span, column + 1]
+            bad += compare(f"{kernel_name(unit)}, lane {lane}", kernel_reference(unit, rows, lane == 1),
+                           got, rows)
+        failures += bad != 0
     for t, unit in enumerate(twiddle_units):
         rows = twiddle_rows[t]
-        column = 2 * (len(kernels) + t)
         start = 1 + 2 + unit["stages"]
         span = slice(start, start + len(rows) - 1)
-        got = outputs[span, column], outputs[span, column + 1]
-        failures += compare(twiddle_name(unit), twiddle_reference(unit, rows), got,
-                            [(rows[n][0],) + rows[n + 1][1:] for n in range(len(rows) - 1)]) != 0
+        operands = [(rows[n][0],) + rows[n + 1][1:] for n in range(len(rows) - 1)]
+        bad = 0
+        for lane in (0, 1):
+            column = 4 * (len(kernels) + t) + 2 * lane
+            got = outputs[span, column], outputs[span, column + 1]
+            bad += compare(f"{twiddle_name(unit)}, lane {lane}", twiddle_reference(unit, rows, lane == 1),
+                           got, operands)
+        failures += bad != 0
     print(f"products: {units - failures} of {units} units match, {failures} failed")
     return 1 if failures else 0
 

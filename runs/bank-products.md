@@ -110,8 +110,9 @@ bank thus uses 16 multipliers and a synthesis bank 14.
 
 ## Checks
 
-`make test-banks-products` drives 16 kernel and 6 twiddle units in one
-Verilator testbench, every index 0 to 15 (even indices for the EVEN form)
+`make test-banks-products` drives 16 kernel and 6 twiddle units of two
+lanes each in one Verilator testbench, lane 1 with the two parts of lane
+0 swapped. It takes every index 0 to 15 (even indices for the EVEN form)
 in both directions, with all pairs of the corner values 0, 1, -1,
 `2^(W-1) - 1`, `-(2^(W-1) - 1)` and `-2^(W-1)`, 160 random full-scale and
 64 random small operands per index, and every value of the low 11 bits of
@@ -123,9 +124,9 @@ with exact rounding for `TRUNCATE` 0, including today's configurations
 pass W8 in both directions):
 
     products: 16 kernel and 6 twiddle units, 12356 cycles
-    ok   kernel general 16->17 bits, shift 14, forward, truncated, multiplier: 12352 outputs, 0 mismatches
-    ok   kernel general 16->17 bits, shift 14, inverse, truncated, multiplier: 12352 outputs, 0 mismatches
-    ok   twiddle lane 1, 2 product stages, inverse, truncated: 4864 outputs, 0 mismatches
+    ok   kernel general 16->17 bits, shift 14, forward, truncated, multiplier, lane 0: 12352 outputs, 0 mismatches
+    ok   kernel general 16->17 bits, shift 14, forward, truncated, multiplier, lane 1: 12352 outputs, 0 mismatches
+    ok   twiddle lower, 2 product stages, inverse, truncated, lane 1: 4864 outputs, 0 mismatches
     products: 22 of 22 units match, 0 failed
 
 `make test-banks-products-planted` plants three faults in copies of the
@@ -134,9 +135,9 @@ K16[2] imaginary constant of the multiplier form one too high, the
 twiddle cut at bit 14) and requires every truncated general kernel and
 every truncated twiddle to fail while the exact units pass:
 
-    FAIL kernel general 16->17 bits, shift 14, forward, truncated: 12352 outputs, 827 mismatches
-    FAIL kernel general 16->17 bits, shift 14, forward, truncated, multiplier: 12352 outputs, 577 mismatches
-    FAIL twiddle lane 0, 1 product stages, forward, truncated: 4864 outputs, 438 mismatches
+    FAIL kernel general 16->17 bits, shift 14, forward, truncated, lane 0: 12352 outputs, 827 mismatches
+    FAIL kernel general 16->17 bits, shift 14, forward, truncated, multiplier, lane 0: 12352 outputs, 577 mismatches
+    FAIL twiddle upper, 1 product stages, forward, truncated, lane 0: 4864 outputs, 438 mismatches
     test-banks-products-planted: all three faults caught, exact units unaffected
 
 `make lint-products` lints both units with `TRUNCATE` set, and `make
