@@ -55,7 +55,7 @@ module fft_k16_multiplier
     // K16[3], or 11585 (a + b) and 11585 (a - b) for K16[2]. Each exact
     // product is 2^11 times its sum of floored terms plus a remainder that
     // depends only on the low bits of the operand, so a part takes the
-    // product from bit 11 up and a middle correction from those bits.
+    // product from bit 11 up and a correction of one or two bits from those.
     localparam int V = WIDTH + 1;
     localparam int T = WIDTH + 4;
     localparam int M = WIDTH + 2;
@@ -86,7 +86,7 @@ module fft_k16_multiplier
       return value[9:6] > value[3:0] || (value[9:6] == value[3:0] && value[5:0] != '0);
     endfunction
 
-    // turn as in the shift-add form
+    // turn, as in the shift-add form below
     logic [1:0] base, turns;
     logic       swap, select_a, negate_a, negate_b;
 
@@ -315,7 +315,7 @@ module fft_k16_multiplier
       // select and drop the guard bits
       logic signed [V:0] product_re, product_im;
 
-      assign product_re = base2[1:0] == 2'd2 ? even_re : odd_re;
+      assign product_re = base2 == 2'd2 ? even_re : odd_re;
       assign product_im = ((base2 == 2'd2 ? even_im : odd_im) ^ {(V+1){negate_im}}) + (V+1)'(negate_im);
 
       always_ff @(posedge clk) begin
