@@ -41,10 +41,10 @@ test-banks-products-planted: $(PRODUCTS_RTL) $(PRODUCTS_TB)
 	grep -E "^(ok|FAIL) " $(PRODUCTS_PLANT)/run.log; \
 	caught=$$(grep -cE "^FAIL (kernel general|twiddle) .*truncated" $(PRODUCTS_PLANT)/run.log); \
 	spared=$$(grep -cE "^ok   .*exact" $(PRODUCTS_PLANT)/run.log); \
-	if [ $$rc -ne 0 ] && [ $$caught -eq 20 ] && [ $$spared -eq 16 ]; then \
+	if [ $$rc -ne 0 ] && [ $$caught -eq 22 ] && [ $$spared -eq 16 ]; then \
 	  echo "test-banks-products-planted: all three faults caught, exact units unaffected"; \
 	else \
-	  echo "test-banks-products-planted: FAIL, exit $$rc, $$caught of 20 faulty unit lanes caught, $$spared of 16 exact unit lanes passed"; exit 1; fi
+	  echo "test-banks-products-planted: FAIL, exit $$rc, $$caught of 22 faulty unit lanes caught, $$spared of 16 exact unit lanes passed"; exit 1; fi
 
 lint-products: $(PRODUCTS_RTL)
 	$(VERILATOR) --lint-only -Wall -GTRUNCATE=1 -GWIDTH=16 -GOUT_WIDTH=17 -GLANES=4 --top-module fft_k16_multiplier \

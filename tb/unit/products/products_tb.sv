@@ -3,7 +3,7 @@ module products_tb;
 
   // WIDTH, OUT_WIDTH, SHIFT, INVERSE, EVEN, MULTIPLY, TRUNCATE of each
   // kernel unit, one byte each
-  localparam int KERNELS = 16;
+  localparam int KERNELS = 17;
   localparam logic [0:KERNELS-1][0:6][7:0] KERNEL = {
     {8'd16, 8'd17, 8'd14, 8'd0, 8'd0, 8'd0, 8'd1},
     {8'd16, 8'd17, 8'd14, 8'd1, 8'd0, 8'd0, 8'd1},
@@ -20,7 +20,8 @@ module products_tb;
     {8'd16, 8'd17, 8'd14, 8'd0, 8'd0, 8'd1, 8'd0},
     {8'd16, 8'd17, 8'd14, 8'd0, 8'd0, 8'd0, 8'd0},
     {8'd16, 8'd17, 8'd14, 8'd0, 8'd0, 8'd1, 8'd1},
-    {8'd16, 8'd17, 8'd14, 8'd1, 8'd0, 8'd1, 8'd1}
+    {8'd16, 8'd17, 8'd14, 8'd1, 8'd0, 8'd1, 8'd1},
+    {8'd19, 8'd20, 8'd14, 8'd1, 8'd0, 8'd0, 8'd1}
   };
 
   // LANE, INVERSE, PRODUCT_STAGES, TRUNCATE of each twiddle unit

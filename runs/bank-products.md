@@ -110,7 +110,7 @@ bank thus uses 16 multipliers and a synthesis bank 14.
 
 ## Checks
 
-`make test-banks-products` drives 16 kernel and 6 twiddle units of two
+`make test-banks-products` drives 17 kernel and 6 twiddle units of two
 lanes each in one Verilator testbench, lane 1 with the two parts of lane
 0 swapped. It takes every index 0 to 15 (even indices for the EVEN form)
 in both directions, with all pairs of the corner values 0, 1, -1,
@@ -121,13 +121,14 @@ phase of both lanes. Each output is compared with
 `revised.kernel_product` and `revised.twiddle_product` of the model, or
 with exact rounding for `TRUNCATE` 0, including today's configurations
 (forward 14 bits with a multiplier, inverse 22 bits at shift 19, second
-pass W8 in both directions):
+pass W8 in both directions). A 19-bit inverse general lane is among them,
+for an engine that carries `E` at 19 bits:
 
-    products: 16 kernel and 6 twiddle units, 12356 cycles
+    products: 17 kernel and 6 twiddle units, 12356 cycles
     ok   kernel general 16->17 bits, shift 14, forward, truncated, multiplier, lane 0: 12352 outputs, 0 mismatches
     ok   kernel general 16->17 bits, shift 14, forward, truncated, multiplier, lane 1: 12352 outputs, 0 mismatches
     ok   twiddle lower, 2 product stages, inverse, truncated, lane 1: 4864 outputs, 0 mismatches
-    products: 22 of 22 units match, 0 failed
+    products: 23 of 23 units match, 0 failed
 
 `make test-banks-products-planted` plants three faults in copies of the
 units (the K16[1] real bias of the shift-add form 5 instead of 4, the
