@@ -32,8 +32,8 @@ into one multi-operand sum and maps it as a carry-save tree of full adders
 in LUTs, at two LUTs per bit and operand, where a carry chain costs one
 cell per bit. The truncated sums now enter a second adder only from a
 register or one bit up with a constant 1 below them, which keeps every
-adder a carry chain. The lane dropped to 671 cells, and the W8 lanes from
-326 and 406 to 295 and 367.
+adder a carry chain. The lane dropped to 671 cells, and the forward and
+second-pass W8 lanes from 326 and 406 to 295 and 367.
 
 The exact general lane (today's unit) negated its rotated data in `WIDTH`
 bits, so an operand of `-2^(WIDTH-1)` at an index with a negating turn
@@ -44,8 +44,9 @@ outputs in each of four configurations, all with that operand:
          operands (4, -32768, 1): expected (1, 32768), got (1, -32768)
 
 The rotation is now one bit wider. Today's engine never reaches that
-operand (the stage B words stay within their bounds), and `make test-banks`
-passes unchanged with the fix.
+operand, because its kernel inputs stay within 8,188 (forward, 14 bits)
+and 65,504 (inverse, 22 bits), and `make test-banks` passes unchanged
+with the fix.
 
 ## Area
 
@@ -141,9 +142,10 @@ every truncated twiddle to fail while the exact units pass:
     FAIL twiddle upper, 1 product stages, forward, truncated, lane 0: 4864 outputs, 438 mismatches
     test-banks-products-planted: all three faults caught, exact units unaffected
 
-`make lint-products` lints both units with `TRUNCATE` set, and `make
-test-banks` (engine, analysis and synthesis banks and their multiplier
-count) still passes with `TRUNCATE` 0.
+`make lint-products` lints both units with `TRUNCATE` set. With `TRUNCATE`
+0 and the wider rotation, `make test-banks` (engine, analysis and synthesis
+banks and their multiplier count) and `make test-top` (21 core-level and 15
+top-level cases) still pass.
 
 ## Not checked
 
