@@ -46,7 +46,15 @@ outputs in each of four configurations, all with that operand:
 The rotation is now one bit wider. Today's engine never reaches that
 operand, because its kernel inputs stay within 8,188 (forward, 14 bits)
 and 65,504 (inverse, 22 bits), and `make test-banks` passes unchanged
-with the fix.
+with the fix. The whole design (`make synth pack`, every unit at `TRUNCATE`
+0) against commit ae60b2d:
+
+| Item | ae60b2d | This branch |
+|---|---|---|
+| Logic cells (`TRELLIS_COMB`, pack) | 67,533 | 67,539 |
+| LUT4 / CCU2C (yosys) | 32,538 / 14,389 | 32,320 / 14,501 |
+| TRELLIS_FF | 61,552 | 61,632 |
+| MULT18X18D / DP16KD | 152 / 206 | 152 / 206 |
 
 ## Area
 
