@@ -285,8 +285,10 @@ FFT
   rounding leaves those terms exact. The RTL forms every kernel and
   twiddle product with the truncated sums of "Truncated products" below,
   in place of the exact rounding ``rnd( , 14)`` and ``rnd( , 16)`` written
-  here. The kernel products are built from shift-add terms, and the
-  twiddles use two three-multiplier complex products. ``T[0] = 2^16`` and
+  here. The kernel products are built from shift-add terms, except that
+  the general lane of the forward first pass takes its products by 6270
+  and 11585 from two multipliers per lane. The twiddles use two
+  three-multiplier complex products. ``T[0] = 2^16`` and
   ``T[32] = -j 2^16`` go through them too and return the data exactly.
   Every other twiddle part fits 17 bits. The first pass output fits 17
   bits and the output ``Z`` fits 20 bits (derived below).
@@ -744,6 +746,35 @@ that is a noise floor of -70.78 dB and -70.75 dB. The part in
 uniform low bits, so there the truncation errors follow the signal. On
 tones of 60 LSB the revision adds about 0.003 dB to the measured
 round-trip ripple. ``runs/bank-arithmetic.md`` gives the runs.
+
+A multiplier block can form a truncated product bit for bit, because an
+exact constant product is ``2^11`` times the sum of its floored terms
+plus a remainder that depends only on the low 11 bits of the operand
+``v``. With ``S`` the sum of the floored terms of one constant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Remainder
+     - Sum of the floored terms
+   * - ``6270 v``
+     - ``128 (v mod 16) - 2 (v mod 1024)``
+     - ``floor(6270 v / 2^11)``, plus 1 when ``(v mod 1024) > 64 (v mod 16)``
+   * - ``11585 v``
+     - ``64 q + (v mod 64)``, with ``q = v[10:6] + v[4:0] + 4 v[2:0] - 16 v[0]``
+     - ``floor(11585 v / 2^11) - floor(q / 32)``
+
+The forward general lane, whose data fit 16 bits, therefore takes its
+products by 6270, or by 11585 for ``K16[2]``, from two MULT18X18D per
+lane, and only the products by 15137 from shift-add terms. The operand
+``x + y`` of ``K16[2]`` takes 18 bits at 16-bit data, so the 18-bit inverse
+general lane cannot use this form. It and every W8 lane build all their
+products from shift-add terms. The
+twiddle products keep their three multipliers and drop the bits of each
+partial product below ``2^13``. An analysis bank then uses 16 multipliers
+(8 filter, 6 twiddle and 2 kernel) and a synthesis bank 14.
+``runs/bank-products.md`` compares the forms.
 
 Envelope beamformer
 -------------------
@@ -2015,8 +2046,9 @@ The requirements' table and the architecture disagree on the multiplier
 count. The requirements give 8 multipliers for the flagger and 48 for the
 synthesis banks. The architecture gives 16 and 56, because each channel
 squares two components and each synthesis bank uses 8 filter and 6 IFFT
-multipliers. The RTL uses 14 per bank, 8 filter and 6 twiddle
-multipliers (checked by ``make test-banks``), and 3 per flagger channel (two squares
+multipliers. The RTL uses 16 per analysis bank (8 filter, 6 twiddle and
+2 kernel multipliers) and 14 per synthesis bank (checked by
+``make test-banks``), and 3 per flagger channel (two squares
 and the ratio product, counted from the source, not from a synthesis
 run). The external limit is the device's 156
 multipliers, which every count meets. The block RAM count of the
@@ -2035,8 +2067,8 @@ architecture (four event buffers) stands against the device's 208.
      - 128
      - 56 + 16 + 56
    * - Multipliers, as built
-     - 136
-     - 4 x 14 + 8 x 3 + 4 x 14
+     - 144
+     - 4 x 16 + 8 x 3 + 4 x 14
    * - Block RAMs, architecture
      - 174
      - 48 + 24 + 16 + 24 + 4 + 48 + 6 + 4

@@ -19,13 +19,15 @@ $(PRODUCTS_DIR)/sim/products_tb: $(PRODUCTS_RTL) $(PRODUCTS_TB)
 test-banks-products: $(PRODUCTS_DIR)/sim/products_tb
 	$(PRODUCTS_RUN) $< $(PRODUCTS_DIR)/run
 
-# Plant a kernel bias one too high and a twiddle cut one bit too low in
-# copies of the units. Every truncated unit must fail and every exact one pass.
+# Plant a kernel bias one too high in each truncated general form and a
+# twiddle cut one bit too low in copies of the units. Every truncated general
+# kernel and every truncated twiddle must fail, and every exact unit pass.
 PRODUCTS_PLANT := $(PRODUCTS_DIR)/planted
 
 test-banks-products-planted: $(PRODUCTS_RTL) $(PRODUCTS_TB)
 	@mkdir -p $(PRODUCTS_PLANT)/sim
-	sed "s/re_first  <= times15137((V+1)'(a1), 3'd4);/re_first  <= times15137((V+1)'(a1), 3'd5);/" \
+	sed -e "s/re_high   <= ((T'(a1) <<< 3) | T'(4))/re_high   <= ((T'(a1) <<< 3) | T'(5))/" \
+	  -e "s/assign constant_im = 3'(4 + int'(difference_exact)/assign constant_im = 3'(5 + int'(difference_exact)/" \
 	  rtl/core/fft_k16_multiplier.sv > $(PRODUCTS_PLANT)/fft_k16_multiplier.sv
 	sed 's/localparam int CUT = TRUNCATE ? 13 : 0;/localparam int CUT = TRUNCATE ? 14 : 0;/' \
 	  rtl/core/fft_twiddle.sv > $(PRODUCTS_PLANT)/fft_twiddle.sv
@@ -36,18 +38,36 @@ test-banks-products-planted: $(PRODUCTS_RTL) $(PRODUCTS_TB)
 	  rtl/core/station_coeffs_pkg.sv $(PRODUCTS_PLANT)/fft_k16_multiplier.sv $(PRODUCTS_PLANT)/fft_twiddle.sv \
 	  $(PRODUCTS_TB) > $(PRODUCTS_PLANT)/build.log 2>&1 || { tail -30 $(PRODUCTS_PLANT)/build.log; exit 1; }
 	@rc=0; $(PRODUCTS_RUN) $(PRODUCTS_PLANT)/sim/products_tb $(PRODUCTS_PLANT)/run > $(PRODUCTS_PLANT)/run.log 2>&1 || rc=$$?; \
-	grep -E "^(ok|FAIL) " $(PRODUCTS_PLANT)/run.log | cut -c1-100; \
+	grep -E "^(ok|FAIL) " $(PRODUCTS_PLANT)/run.log; \
 	caught=$$(grep -cE "^FAIL (kernel general|twiddle) .*truncated" $(PRODUCTS_PLANT)/run.log); \
 	spared=$$(grep -cE "^ok   .*exact" $(PRODUCTS_PLANT)/run.log); \
-	if [ $$rc -ne 0 ] && [ $$caught -eq 8 ] && [ $$spared -eq 8 ]; then \
-	  echo "test-banks-products-planted: both faults caught, exact units unaffected"; \
+	if [ $$rc -ne 0 ] && [ $$caught -eq 22 ] && [ $$spared -eq 16 ]; then \
+	  echo "test-banks-products-planted: all three faults caught, exact units unaffected"; \
 	else \
-	  echo "test-banks-products-planted: FAIL, exit $$rc, $$caught of 8 faulty units caught, $$spared of 8 exact units passed"; exit 1; fi
+	  echo "test-banks-products-planted: FAIL, exit $$rc, $$caught of 22 faulty unit lanes caught, $$spared of 16 exact unit lanes passed"; exit 1; fi
 
 lint-products: $(PRODUCTS_RTL)
 	$(VERILATOR) --lint-only -Wall -GTRUNCATE=1 -GWIDTH=16 -GOUT_WIDTH=17 -GLANES=4 --top-module fft_k16_multiplier \
+	  $(BANKS_VLT) $(PRODUCTS_RTL)
+	$(VERILATOR) --lint-only -Wall -GTRUNCATE=1 -GMULTIPLY=1 -GWIDTH=16 -GOUT_WIDTH=17 -GLANES=4 --top-module fft_k16_multiplier \
 	  $(BANKS_VLT) $(PRODUCTS_RTL)
 	$(VERILATOR) --lint-only -Wall -GTRUNCATE=1 -GEVEN=1 -GINVERSE=1 -GWIDTH=18 -GOUT_WIDTH=19 --top-module fft_k16_multiplier \
 	  $(BANKS_VLT) $(PRODUCTS_RTL)
 	$(VERILATOR) --lint-only -Wall -GTRUNCATE=1 -GINVERSE=1 -GPRODUCT_STAGES=2 -GLANES=4 --top-module fft_twiddle \
 	  $(BANKS_VLT) $(PRODUCTS_RTL)
+
+# Cells of each product form on its own, and the forward general lane of
+# four banks out of context at the core target, seeds 1 to 3
+.PHONY: area-products ooc-products
+
+FULL_TARGETS += ooc-products
+
+area-products: $(PRODUCTS_RTL)
+	$(PYTHON) tb/unit/products/area.py $(PRODUCTS_DIR)/area
+
+PRODUCTS_OOC := $(foreach form,blocks terms exact,$(foreach seed,1 2 3,ooc-products-$(form)-$(seed)))
+
+ooc-products: $(PRODUCTS_OOC)
+
+ooc-products-%: $(PRODUCTS_RTL) tb/unit/products/kernel_ooc.sv
+	scripts/ooc.sh kernel_ooc_$(word 1,$(subst -, ,$*)) 80 $(PRODUCTS_DIR)/ooc-$* $^ -- $(word 2,$(subst -, ,$*))

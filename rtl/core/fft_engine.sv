@@ -229,7 +229,7 @@ module fft_engine #(
   logic signed [W_Y-1:0] y_upper_re [LANES], y_upper_im [LANES], y_lower_re [LANES], y_lower_im [LANES];
 
   fft_kernel_butterfly #(.WIDTH(W_E), .PRODUCT_WIDTH(W_E), .DEPTH(8), .INVERSE(INVERSE), .EVEN(1'b0),
-                         .MULTIPLY(!INVERSE && !TRUNCATE), .TRUNCATE(TRUNCATE), .LANES(LANES))
+                         .MULTIPLY(!INVERSE), .TRUNCATE(TRUNCATE), .LANES(LANES))
   stage_e (
     .clk         (clk),
     .rst_n       (rst_n),
