@@ -33,8 +33,8 @@ takes 15-bit `Zs` and restores the bins with `rnd(s b 2^(7 - r), 5)`. The
 sign is applied as an inversion whose one is folded into the rounding
 constant. Its stage B lines are 32 bits wide and sit wholly in DP16KD,
 two per lane as before. Every kernel and twiddle product uses the
-`TRUNCATE` units, so no kernel product takes a multiplier and each bank
-has 14.
+`TRUNCATE` units. Only the forward general lane takes multipliers, two
+per lane, so an analysis bank has 16 and a synthesis bank 14.
 
 The first synthesis run, with the split first pass and exact products,
 ended on the restore (92.6 MHz): the group number of the high bin, the
@@ -52,43 +52,51 @@ registered beside the buffer outputs.
 ## Result
 
 Out of context at 80 MHz, `TRELLIS_COMB` as packed and routed fmax. The
-middle column is the split first pass with exact products (one multiplier
-left in each forward general lane) before the restore change, seed 1 only.
+columns after the baseline are the split first pass with exact products
+(one multiplier left in each forward general lane, before the restore
+change, seed 1 only), the whole revision with every kernel product from
+shift-add terms, and the final form, in which the forward general lane
+takes its truncated products by 6270 and 11585 from two multipliers per
+lane (review row A5). The synthesis group is the same netlist in the last
+two columns.
 
-| Unit | Before | Split, exact products | Revised |
-|---|---|---|---|
-| Analysis, logic cells | 16,600 | 15,840 | 15,297 |
-| Analysis, flip-flops | 12,966 | 13,311 | 13,093 |
-| Analysis, DP16KD | 24 | 24 | 24 |
-| Analysis, MULT18X18D | 64 | 60 | 56 |
-| Analysis, fmax seed 1 / 2 / 3 | 109.2 / 105.8 / 98.4 MHz | 106.6 MHz | 95.9 / 101.8 / 89.3 MHz |
-| Synthesis, logic cells | 19,615 | 17,678 | 17,112 |
-| Synthesis, flip-flops | 15,711 | 15,168 | 14,632 |
-| Synthesis, DP16KD | 44 | 44 | 44 |
-| Synthesis, MULT18X18D | 64 | 56 | 56 |
-| Synthesis, fmax seed 1 / 2 / 3 | 95.2 / 94.0 / 98.1 MHz | 92.6 MHz | 99.3 / 104.3 / 92.5 MHz |
+| Unit | Before | Split, exact | Revised, shift-add | Revised |
+|---|---|---|---|---|
+| Analysis, logic cells | 16,600 | 15,840 | 15,297 | 14,623 |
+| Analysis, flip-flops | 12,966 | 13,311 | 13,093 | 12,591 |
+| Analysis, DP16KD | 24 | 24 | 24 | 24 |
+| Analysis, MULT18X18D | 64 | 60 | 56 | 64 |
+| Analysis, fmax seed 1 / 2 / 3 (MHz) | 109.2 / 105.8 / 98.4 | 106.6 | 95.9 / 101.8 / 89.3 | 92.7 / 91.8 / 92.4 |
+| Synthesis, logic cells | 19,615 | 17,678 | 17,112 | 17,112 |
+| Synthesis, flip-flops | 15,711 | 15,168 | 14,632 | 14,632 |
+| Synthesis, DP16KD | 44 | 44 | 44 | 44 |
+| Synthesis, MULT18X18D | 64 | 56 | 56 | 56 |
+| Synthesis, fmax seed 1 / 2 / 3 (MHz) | 95.2 / 94.0 / 98.1 | 92.6 | 99.3 / 104.3 / 92.5 | 99.3 / 104.3 / 92.5 |
 
-The two groups, which hold all eight banks of the design, take 3,806
-fewer logic cells and 16 fewer multipliers. Every seed meets 80 MHz. The
-analysis group is slower on seeds 1 and 3 and the synthesis group faster
-on every seed, and the spread between seeds is as large as either
-change. The analysis group has 127
-more flip-flops, because the first operand of stage D waits in 336 of
-them, while the synthesis group saves 1,079 on its narrower first-pass
-words. The worst paths of five runs lie outside the new first pass:
+The two groups, which hold all eight banks of the design, take 4,480
+fewer logic cells and 8 fewer multipliers (120 against 128). Every seed
+meets 80 MHz. The analysis group is slower on every seed and the
+synthesis group faster on two, and the spread between seeds is about as
+large as either change. The final analysis group has 375 fewer
+flip-flops, although the first operand of stage D waits in 336 of them.
+The synthesis group saves 1,079 on its narrower first-pass words.
 
-    analysis seed 1, 95.88 MHz: shared tap register -> filter[3] product_v multiplier
-    Info:   clk-to-q  0.46  0.46 Source tap_2[3]_TRELLIS_FF_Q_5.Q
-    Info: 3.96 ns logic, 6.47 ns routing
+The worst paths of the final analysis group are the shared operands of
+the group, as in `runs/bank-sharing.md`:
+
+    analysis seed 1, 92.70 MHz: shared twiddle sum cpd1 -> lane[1] twiddle multiplier -> product register
+    Info:    routing  3.35  3.81 Net fft.twiddle_upper.cpd1[0] (79,57) -> (18,58)
+    Info:    routing  3.48  10.79 Net fft.twiddle_upper.lane[1].b1_MULT18X18D_B9_P9[27] (18,58) -> (79,57)
+    analysis seed 2, 91.78 MHz: shared constant select of the stage E kernel -> lane[3] operand adder
+    Info:    routing  2.63  3.09 Net fft.stage_e.kernel.truncated_blocks.constant1[0] (58,35) -> (79,13)
+    analysis seed 3, 92.39 MHz: the same select -> lane[1] operand adder
+    Info:    routing  2.56  3.02 Net fft.stage_e.kernel.truncated_blocks.constant1[0] (82,45) -> (110,57)
+
+The synthesis group ends on the stage B block RAM read on seeds 1 and 2:
+
     synthesis seed 1, 99.32 MHz: stage B DP16KD read -> stage B adder
     Info:   clk-to-q  4.85  4.85 Source ifft.stage_b.lines.ram.lane[0].block.line.free.store.0.0.DOA3
     Info: 6.12 ns logic, 3.95 ns routing
-
-    analysis seed 2, 101.79 MHz: filter[1] product -> tap-pair sum and rounding
-    analysis seed 3, 89.33 MHz: shared twiddle operand -> lane[3] twiddle multiplier -> product register
-    Info:    routing  3.34  3.80 Net fft.twiddle_upper.dmc1[9] (49,57) -> (82,58)
-    Info:    routing  3.90  11.19 Net fft.twiddle_upper.lane[3].a1_MULT18X18D_B9_P9[21] (82,58) -> (42,59)
-    synthesis seed 2, 104.30 MHz: stage B DP16KD read -> stage B adder
 
 Synthesis seed 3 (92.47 MHz) ends in the new stage D. The commutator
 select and the W8 index are decoded from the phase counter and steer the
@@ -124,7 +132,8 @@ The model and the test references take the whole revision by default.
 |---|---|
 | `make test-model` | 189 passed |
 | `make test-model-revision-planted` | 5 of 5 planted faults caught, the 18-bit clip of `E` among them |
-| `make test-banks` | engine 56 and 48 frame checks, analysis 45 of 45, synthesis 55 of 55, 56 MULT18X18D in each group |
+| `make test-banks` | engine 56 and 48 frame checks, analysis 45 of 45, synthesis 55 of 55, 64 and 56 MULT18X18D |
+| `make test-banks-products` | 20 of 20 product units match |
 | `make test-banks-revision-planted` | stage E index fault and exact products each fail 36 of 56 frame checks |
 | `make test-top` | core bench 21 passed, top bench 15 passed |
 | `tb/top/run_recovery.py --jobs 2` | 7 passed |
