@@ -111,6 +111,19 @@ unit in the same cycle:
 A select registered from the phase a cycle earlier would take it out, and
 was not tried.
 
+The whole design (`make pack`) against commit ae60b2d, the start of this
+change, whose figures are those of `runs/bank-products.md`:
+
+| Item | ae60b2d | Revised banks |
+|---|---|---|
+| Logic cells (`TRELLIS_COMB`, pack) | 67,533 | 63,127 (75.5 %) |
+| LUT4 / CCU2C (yosys) | 32,538 / 14,389 | 29,604 / 13,773 |
+| TRELLIS_FF (yosys) | 61,552 | 60,180 |
+| MULT18X18D / DP16KD | 152 / 206 | 144 / 206 |
+
+The design is 4,406 cells smaller and still 7,367 cells above the
+two-thirds fill (55,760) at which the requirements ask for closure.
+
 ## Latency
 
 The W8 lane takes the three cycles of the replaced kernel stage and the
@@ -135,7 +148,8 @@ The model and the test references take the whole revision by default.
 | `make test-banks` | engine 56 and 48 frame checks, analysis 45 of 45, synthesis 55 of 55, 64 and 56 MULT18X18D |
 | `make test-banks-products` | 20 of 20 product units match |
 | `make test-banks-revision-planted` | stage E index fault and exact products each fail 36 of 56 frame checks |
-| `make test-top` | core bench 21 passed, top bench 15 passed |
+| `make test-top` | core bench 21 passed, top bench 15 passed, before and after the merge of the multiplier form |
+| `make pack` | passed, 122 pins placed |
 | `tb/top/run_recovery.py --jobs 2` | 7 passed |
 | `tb/top/run_resets.py --jobs 2` | 7 passed, the 4 listed known failures unchanged |
 | `make test-docs` | 22 passed |
@@ -146,9 +160,8 @@ output pairs of every frame matched the reference and the model.
 
 ## Not checked
 
-The whole design was not synthesized, packed or routed with the revised
-banks, so the complete cell count and the routed core clock are not
-known. No committed bank test drives the A1 or A4 vector. The round-trip
+The whole design was packed but not placed or routed with the revised
+banks, so the routed core clock is not known. No committed bank test drives the A1 or A4 vector. The round-trip
 measurements of `runs/bank-arithmetic.md` were not repeated. The only
 later change to `Revision()` is the removed clip of `E`, which cannot fire
 on their tones and noise, because `E` stays below 92,680 while `Y` is in
