@@ -108,8 +108,8 @@ unit in the same cycle:
     Info:      setup  0.00  10.81 Source ifft.stage_d.kernel.truncated.lane[1].b1_TRELLIS_FF_Q.DI
     Info: 2.63 ns logic, 8.19 ns routing
 
-A select registered from the phase a cycle earlier would take it out, and
-was not tried.
+A select registered from the phase a cycle earlier takes it out, but was
+not kept (see below).
 
 The whole design (`make pack`) against commit ae60b2d, the start of this
 change, whose figures are those of `runs/bank-products.md`:
@@ -157,6 +157,23 @@ The model and the test references take the whole revision by default.
 The inverse engine was also driven, outside the repository, with the `Zs`
 of the A1 and A4 vectors of the design review on every lane. All 64
 output pairs of every frame matched the reference and the model.
+
+## Tried and not kept
+
+The stage D select and index were taken from a phase counter one cycle
+ahead and a register, which left the banks bit-exact with the same
+latency and cost 30 logic cells in the synthesis group and one in the
+analysis group. The worst paths then moved to the shared twiddle
+operands (synthesis seed 1, 6.40 ns of routing to one lane's multiplier)
+and to the stage E kernel operands (analysis seed 1):
+
+| Group | Seed 1 / 2 / 3 without | Seed 1 / 2 / 3 with the registered select |
+|---|---|---|
+| Analysis | 92.7 / 91.8 / 92.4 MHz | 85.5 / 92.4 / 87.7 MHz |
+| Synthesis | 99.3 / 104.3 / 92.5 MHz | 86.1 / 103.2 / 104.5 MHz |
+
+The result followed the placement of the multipliers more than the
+change, so it was not kept.
 
 ## Not checked
 
