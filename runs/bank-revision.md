@@ -148,7 +148,7 @@ The model and the test references take the whole revision by default.
 | `make test-banks` | engine 56 and 48 frame checks, analysis 45 of 45, synthesis 55 of 55, 64 and 56 MULT18X18D |
 | `make test-banks-products` | 20 of 20 product units match |
 | `make test-banks-revision-planted` | stage E index fault and exact products each fail 36 of 56 frame checks |
-| `make test-top` | core bench 21 passed, top bench 15 passed, before and after the merge of the multiplier form |
+| `make test-top` | core bench 21 passed, top bench 15 passed |
 | `make pack` | passed, 122 pins placed |
 | `tb/top/run_recovery.py --jobs 2` | 7 passed |
 | `tb/top/run_resets.py --jobs 2` | 7 passed, the 4 listed known failures unchanged |
@@ -178,8 +178,9 @@ change, so it was not kept.
 ## Not checked
 
 The whole design was packed but not placed or routed with the revised
-banks, so the routed core clock is not known. No committed bank test drives the A1 or A4 vector. The round-trip
-measurements of `runs/bank-arithmetic.md` were not repeated. The only
+banks, so the routed core clock is not known. No committed bank test
+drives the A1 or A4 vector. The round-trip measurements of
+`runs/bank-arithmetic.md` were not repeated. The only
 later change to `Revision()` is the removed clip of `E`, which cannot fire
 on their tones and noise, because `E` stays below 92,680 while `Y` is in
 range.
