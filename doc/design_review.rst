@@ -274,8 +274,10 @@ products. The restore rule is row A3 above.
        in-range vectors. Bank test with the same vectors, bit-exact
        against the revised model and with no clip count, once the RTL
        is revised.
-     - Model tests passed (``make test-model``). The RTL of the revision
-       is not written, so the bank test has not run.
+     - Model tests passed (``make test-model``). The clip was then removed
+       altogether (A4), so ``E`` is 19 bits. The revised RTL is bit-exact
+       against the model on random and full-scale vectors
+       (``make test-banks``), but no bank test drives this vector yet.
    * - A2
      - Block RAMs: 202 in use plus 4 for capture is 206 of 208. Sharing
        the tap ROMs frees 12, the shared twiddle tables need two 36-bit
@@ -310,10 +312,17 @@ products. The restore rule is row A3 above.
        then matches today's within 2 on this vector. If the clip stays,
        the specification must say that it fires when the partner ``Y``
        overflows, and the stage D adder must be 19 bits.
-     - Model test with this vector: the revised IFFT output against
-       today's on ``z[11 + 16 k2]``, and the largest ``E`` ahead of the
-       clip.
-     - Expected failure in ``make test-model`` until the clip is removed.
+       Taken: ``E`` and ``G`` are 19 bits with no clip, and the stage D
+       adder is 19 bits.
+     - Model test with this vector (``test_a4_split_clip_keeps_in_range_outputs``):
+       the revised IFFT output against today's on ``z[11 + 16 k2]``, and
+       the largest ``E``. A planted 18-bit clip of ``E`` must fail it.
+     - Passed (``make test-model``). The outputs equal today's with exact
+       products and are within 1 with truncated ones, and ``E`` reaches
+       158,139. ``make test-model-revision-planted`` catches the planted
+       18-bit clip. The RTL carries ``E`` and ``G`` at 19 bits and is
+       bit-exact against the model (``make test-banks``), but no bank test
+       drives this vector yet.
    * - A5
      - Today the forward first pass takes one product of each kernel lane
        from a MULT18X18D. The revision keeps one general lane but defines
@@ -324,13 +333,24 @@ products. The restore rule is row A3 above.
        data. The revision moves only the inverse second pass to shift-add
        terms, and the multiplier table still counts 16 per bank.
      - Low
-     - Build every kernel product of the revision from shift-add terms.
-       Each bank then uses 14 multipliers (8 filter, 6 twiddle), 136 in
-       the design instead of 152, and the count that ``make test-banks``
-       expects changes with the revised RTL.
-     - Synthesis of each revised bank: 14 MULT18X18D and no other DSP
-       primitive, and the bank bit-exact against the revised model.
-     - Not run. The RTL of the revision is not written.
+     - Form every kernel product of the revision as the truncated product.
+       A multiplier block gives it exactly with a correction from the low
+       11 bits of its operand, so the forward general lane takes its
+       products by 6270 and 11585 from two MULT18X18D per lane and only
+       those by 15137 from shift-add terms. Out of context that lane takes
+       505 logic cells, against 671 from shift-add terms alone and 597 for
+       today's exactly rounded lane with one multiplier, which would also
+       need an exception in the model. An analysis bank then uses 16
+       multipliers (8 filter, 6 twiddle, 2 kernel) and a synthesis bank
+       14, 144 in the design.
+     - Product test of every form against the model, every index in both
+       directions (``make test-banks-products``). Synthesis of each
+       revised bank: 16 MULT18X18D per analysis bank and 14 per synthesis
+       bank, no other DSP primitive, and the bank bit-exact against the
+       revised model.
+     - The product test passes and catches its planted faults
+       (``runs/bank-products.md``). The engine is not revised yet, so the
+       bank count and the bank test have not run.
 
 A second reading of the revision worked the following checks through and
 found them sound. The forward words hold: ``E`` ahead of the general lane

@@ -36,7 +36,7 @@ def analysis(xh, xv, shift_h, shift_v, taps):
             uh = sat(rnd(taps[n] * wh[n] + taps[n + 128] * wh[n + 128], 17), 2047)
             uv = sat(rnd(taps[n] * wv[n] + taps[n + 128] * wv[n + 128], 17), 2047)
             a.append((uh, uv))
-        z = fft128(a)
+        z = fft128(a, truncate=True)
         bins = []
         for k in range(64):
             kp = (128 - k) % 128
@@ -64,12 +64,12 @@ def synthesis(hops, shift_h, shift_v, taps):
         zs = [(0, 0)] * 128
         for k, (hr, hi, vr, vi) in enumerate(bins):
             sign = -1 if (k % 2 and m % 2) else 1
-            hr, hi = (sign * c * 2 ** (7 - shift_h[k // 8]) for c in (hr, hi))
-            vr, vi = (sign * c * 2 ** (7 - shift_v[k // 8]) for c in (vr, vi))
+            hr, hi = (rnd(sign * c * 2 ** (7 - shift_h[k // 8]), 5) for c in (hr, hi))
+            vr, vi = (rnd(sign * c * 2 ** (7 - shift_v[k // 8]), 5) for c in (vr, vi))
             zs[k] = (hr - vi, hi + vr)
             if k:
                 zs[128 - k] = (hr + vi, vr - hi)
-        z_history.insert(0, fft128(zs, inverse=True))
+        z_history.insert(0, fft128(zs, inverse=True, truncate=True))
         for i in range(64):
             acc_h = acc_v = 0
             for r in range(4):

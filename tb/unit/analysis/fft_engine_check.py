@@ -26,7 +26,7 @@ def quadrature(zero):
 
 def main():
     binary, workdir, inverse = sys.argv[1], sys.argv[2], sys.argv[3] == "1"
-    limit = 524032 if inverse else 2047
+    limit = 16376 if inverse else 2047
     rng = random.Random(11)
     frames = []
     for f in range(12):
@@ -65,7 +65,7 @@ def main():
         failed += 1
     for f in range(len(frames)):
         for lane, pts in enumerate(lane_frames[f]):
-            want = fft128(pts, inverse)
+            want = fft128(pts, inverse, truncate=True)
             bad = 0
             for row in rows[64 * LANES * f:64 * LANES * (f + 1)]:
                 index, last, addr, ur, ui, lr, li = row
