@@ -38,3 +38,26 @@ test-banks-vectors-negative-present test-banks-vectors-negative-revised: test-ba
 # Switch both lines to the revised targets with that merge.
 TEST_TARGETS += test-banks-vectors-present
 TEST_TARGETS += test-banks-vectors-negative-present
+
+# A copy of the synthesis bank that never undoes the odd-hop sign must fail the odd-hop vectors
+BANK_VECTORS_MUTANT := $(BANK_VECTORS_DIR)/mutant
+
+.PHONY: test-banks-vectors-rtl-negative
+
+test-banks-vectors-rtl-negative: $(BANK_VECTORS_ANALYSIS)
+	@mkdir -p $(BANK_VECTORS_MUTANT)
+	sed "s/assign flip = odd_2 && count_2\[0\];/assign flip = 1'b0;/" rtl/core/synthesis_bank.sv \
+	  > $(BANK_VECTORS_MUTANT)/synthesis_bank.sv
+	@if cmp -s rtl/core/synthesis_bank.sv $(BANK_VECTORS_MUTANT)/synthesis_bank.sv; then \
+	  echo "test-banks-vectors-rtl-negative: the mutant is unchanged, the mutation no longer applies"; exit 1; fi
+	$(BANKS_SIM) --top-module synthesis_tb -Mdir $(BANK_VECTORS_MUTANT)/obj -o synthesis_tb $(BANKS_SRC) \
+	  $(BANK_VECTORS_MUTANT)/synthesis_bank.sv tb/unit/synthesis/synthesis_tb.sv > $(BANK_VECTORS_MUTANT)/build.log
+	@rc=0; PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/bank_vectors/run_vectors.py --analysis $(BANK_VECTORS_ANALYSIS) \
+	  --synthesis $(BANK_VECTORS_MUTANT)/obj/synthesis_tb --work $(BANK_VECTORS_MUTANT)/run --revision present \
+	  --only odd_hop_bins odd_hop_tones > $(BANK_VECTORS_MUTANT)/run.log 2>&1 || rc=$$?; \
+	grep -E "FAIL  odd_hop" $(BANK_VECTORS_MUTANT)/run.log | cut -c1-160; \
+	if [ $$rc -ne 0 ] && grep -q "FAIL  odd_hop_bins: steady" $(BANK_VECTORS_MUTANT)/run.log; then \
+	  echo "test-banks-vectors-rtl-negative: the odd-hop vectors fail on the mutant, as they must"; \
+	else echo "test-banks-vectors-rtl-negative: the mutant passed the odd-hop vectors (exit $$rc)"; exit 1; fi
+
+FULL_TARGETS += test-banks-vectors-rtl-negative

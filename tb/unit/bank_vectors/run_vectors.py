@@ -99,6 +99,8 @@ def run_bench(binary, stimulus, output):
                                 stderr=subprocess.PIPE, text=True, timeout=BENCH_SECONDS)
     except subprocess.TimeoutExpired:
         raise Failure(f"{os.path.basename(binary)} ran past {BENCH_SECONDS} s")
+    except OSError as error:
+        raise Failure(f"{binary} cannot run: {error}")
     if result.returncode != 0:
         raise Failure(f"{os.path.basename(binary)} exit {result.returncode}: {result.stderr.strip()[-300:]}")
     rows = [[int(v) for v in line.split()] for line in open(output) if line.strip()]
@@ -440,7 +442,7 @@ def plant_output(run, plant):
         run["rtl_samples"] = run["rtl_samples"] + np.random.default_rng(1).integers(-2, 3, run["rtl_samples"].shape)
     if plant == "split-clip" and "rtl_samples" in run:
         re, im = case_bins(run["case"])
-        run["rtl_samples"] = model_synthesis(re, im, run["case"]["restore"], revised.Revision())
+        run["rtl_samples"] = model_synthesis(re, im, run["case"]["restore"], revised.Revision(split_clip=131071))
 
 
 # One case
