@@ -33,6 +33,8 @@ FIRST_PASS_BOUND = 46320
 A1_LARGEST_Y = 60518
 A1_LARGEST_E = 79069
 NOISE_FLOOR = {"present": 0.175, "revised": 0.176}
+
+# Limits of the checks, in LSB, LSB^2 or amplitude ratios
 NOISE_FLOOR_LIMIT = 0.20
 ROUND_TRIP_LARGEST = 3
 ROUND_TRIP_POWER = 0.20
@@ -402,7 +404,7 @@ PLANTS = {
     "model-sign": (["odd_hop_tones", "odd_hop_bins"], ["odd_hop_tones: analysis", "odd_hop_bins: synthesis"]),
     "late-sample": (["noise_20"], ["noise_20: latency", "noise_20: floor"]),
     "restore-shift": (["restore_gains"], ["restore_gains: gains"]),
-    "keep-flagged": (["zeroed_bins"], ["zeroed_bins: removed"]),
+    "unmasked-bins": (["zeroed_bins"], ["zeroed_bins: removed"]),
     "split-clip": (["ifft_a4"], ["ifft_a4: a4"]),
     "rtl-sign": (["odd_hop_tones", "odd_hop_bins"], ["odd_hop_tones: odd-sign", "odd_hop_bins: steady"]),
     "noisy-output": (["tone_60"], ["tone_60: round-trip"]),
@@ -421,7 +423,7 @@ def plant_model_sign():
 def plant_case(case, plant):
     if plant == "restore-shift":
         case["restore"][:, 2] = np.minimum(case["restore"][:, 2] + 1, 7)
-    if plant == "keep-flagged":
+    if plant == "unmasked-bins":
         case["zero"] = case["zero"][:1]
     if plant == "vector-sign":
         if case["input"] == "bins":
