@@ -303,6 +303,91 @@ def round_trip_cases(rng):
                ["analysis", "synthesis", "round-trip"])
 
 
+# Rounding ties in the IFFT
+
+def complex_floor(values):
+    return np.floor(values.real) + 1j * np.floor(values.imag)
+
+
+def halves(values, shift):
+    """Parts of exact products that lie half an output LSB above a multiple."""
+    step = 2.0 ** shift
+    return int((np.mod(values.real, step) == step / 2).sum() + (np.mod(values.imag, step) == step / 2).sum())
+
+
+def inverse_ties(zs):
+    """Ties of the IFFT kernel, twiddle and second-pass products for one antenna's Zs (128 complex points).
+
+    Integer parts are carried in complex doubles, which hold every product exactly."""
+    quarter = np.arange(4)
+    half = np.arange(2)
+    kernel = rounded(2 ** 14 * np.cos(2 * np.pi * np.arange(16) / 16)) \
+        + 1j * rounded(2 ** 14 * np.sin(2 * np.pi * np.arange(16) / 16))
+    twiddle = rounded(2 ** 16 * np.cos(2 * np.pi * np.arange(128) / 128)) \
+        + 1j * rounded(2 ** 16 * np.sin(2 * np.pi * np.arange(128) / 128))
+    turn = 1j ** (quarter[:, None] * quarter[None, :])
+
+    # first pass, B = rnd(A K16*[b c], 19) and Y = sat(sum_b B (+j)^(b d), 65535)
+    a = np.einsum("abn,ac->nbc", zs.reshape(4, 4, 8), turn)
+    product = a * kernel[quarter[:, None] * quarter[None, :]]
+    first = halves(product, 19)
+    b = complex_floor((product + 2 ** 18) / 2 ** 19)
+    y = np.einsum("nbc,bd->ndc", b, turn).reshape(8, 16)
+    y = np.clip(y.real, -65535, 65535) + 1j * np.clip(y.imag, -65535, 65535)
+
+    # twiddle, Y' = sat(rnd(Y T*, 16), 65535)
+    product = y * twiddle[np.arange(8)[:, None] * np.arange(16)[None, :]]
+    middle = halves(product, 16)
+    y = complex_floor((product + 2 ** 15) / 2 ** 16)
+    y = np.clip(y.real, -65535, 65535) + 1j * np.clip(y.imag, -65535, 65535)
+
+    # second pass, D = rnd(C K16*[2 f g], 14)
+    c = np.einsum("efk,eg->kfg", y.reshape(2, 4, 16), 1 - 2 * (half[:, None] * half[None, :]))
+    last = halves(c * kernel[2 * quarter[:, None] * half[None, :]], 14)
+    return first, middle, last
+
+
+def ties_case(rng):
+    hops = 16
+    tries = 150
+
+    # Sparse bins at multiples of 2^6 to 2^10 put kernel and twiddle products on exact halves, where rounding
+    # half up differs from rounding a negated part
+    re = np.zeros((CHANNELS, hops, 64), dtype=np.int64)
+    im = np.zeros_like(re)
+    totals = np.zeros(3, dtype=np.int64)
+    for antenna in range(4):
+        for m in range(hops):
+            best = None
+            for _ in range(tries):
+                bins = np.zeros((4, 64), dtype=np.int64)
+                chosen = rng.choice(np.arange(1, 64), rng.integers(1, 5), replace=False)
+                step = int(rng.integers(6, 11))
+                bins[:, chosen] = rng.integers(-(HIGH >> step), (HIGH >> step) + 1, (4, len(chosen))) << step
+                h = (bins[0] + 1j * bins[1]) * 2 ** 7
+                v = (bins[2] + 1j * bins[3]) * 2 ** 7
+                zs = np.zeros(128, dtype=complex)
+                zs[:64] = h + 1j * v
+                zs[128 - np.arange(1, 64)] = np.conj(h[1:]) + 1j * np.conj(v[1:])
+                counts = inverse_ties(zs)
+                score = counts[0] + counts[1] + 3 * counts[2]
+                if best is None or score > best[0]:
+                    best = (score, bins, counts)
+            _, bins, counts = best
+            totals += counts
+
+            # store the bins with the odd-hop sign, which the bank undoes
+            sign = np.where((np.arange(64) % 2 == 1) & (m % 2 == 1), -1, 1)
+            re[2 * antenna, m], im[2 * antenna, m] = bins[0] * sign, bins[1] * sign
+            re[2 * antenna + 1, m], im[2 * antenna + 1, m] = bins[2] * sign, bins[3] * sign
+    print(f"rounding ties: {totals[0]} kernel, {totals[1]} twiddle and {totals[2]} second-pass products "
+          f"on exact halves", flush=True)
+    write_case("rounding_ties", "IFFT rounding ties",
+               f"Exact halves in {totals[0]} first-pass, {totals[1]} twiddle and {totals[2]} second-pass products, "
+               "r = 0", "bins", hops, bin_rows(re, im), np.ones((CHANNELS, GROUPS)), np.zeros((CHANNELS, GROUPS)),
+               ["synthesis"])
+
+
 def main():
     global OUT
     parser = argparse.ArgumentParser()
@@ -318,6 +403,7 @@ def main():
     zeroed_case(rng)
     odd_hop_cases(rng)
     round_trip_cases(rng)
+    ties_case(rng)
 
 
 if __name__ == "__main__":

@@ -39,6 +39,7 @@ the generator, you run it with no arguments to rewrite the cases.
 | `odd_hop_bins` | Bins | Constant bins at odd and even k |
 | `noise_20` | ADC codes | Gaussian noise of 20 LSB RMS |
 | `tone_60` | ADC codes | Tones of 60 LSB from 30.5 to 79.5 MHz |
+| `rounding_ties` | Bins | Sparse bins at multiples of 2^6 to 2^10, chosen so that 635 kernel, 531 twiddle and 220 second-pass products of the IFFT fall on exact halves |
 
 The signs of the A4 vector are derived in `make_vectors.py`. Each bin
 puts one point into column n2 = 1 and none into column 7, so that
@@ -84,12 +85,14 @@ A check that fails on the current RTL is listed in `known_failures.txt`
 with the arithmetic it fails under and its cause. A listed check that
 passes fails the run until you remove its line.
 
-`make test-banks-vectors-negative-present` plants eight faults, each of
+`make test-banks-vectors-negative-present` plants nine faults, each of
 which must turn its named checks from pass to fail. They are a model
 without the odd-hop sign, a rebuilt stream one sample late, a restore
 shift one too large, a missing bin mask, the 18-bit clip of E, RTL bins
-with the odd-hop sign undone twice, noisy output samples and one sign
-changed in a vector. `make test-banks-vectors-rtl-negative` builds a copy
+with the odd-hop sign undone twice, noisy output samples, one sign
+changed in a vector and a model that rounds today's products half down.
+The last one is not planted with the revised arithmetic, whose truncated
+products have no ties. `make test-banks-vectors-rtl-negative` builds a copy
 of the synthesis bank that never undoes the odd-hop sign and requires the
 odd-hop vectors to fail on it. It runs outside CI, because its edit
 follows one line of `rtl/core/synthesis_bank.sv`.
