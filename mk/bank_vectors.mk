@@ -9,11 +9,14 @@ BANK_VECTORS_BENCHES  := $(BANK_VECTORS_ANALYSIS) $(BANK_VECTORS_SYNTHESIS)
 BANK_VECTORS_RUN      := PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/bank_vectors/run_vectors.py \
                          --analysis $(BANK_VECTORS_ANALYSIS) --synthesis $(BANK_VECTORS_SYNTHESIS)
 
-# Model arithmetic of the comparison, present or revised
+# Model arithmetic of the comparison: present, split (split first pass with exactly rounded
+# products) or revised (split first pass and truncated products)
 BANK_REVISION ?= revised
 
-.PHONY: test-banks-vectors test-banks-vectors-present test-banks-vectors-revised test-banks-vectors-cases \
-        test-banks-vectors-negative test-banks-vectors-negative-present test-banks-vectors-negative-revised
+BANK_ARITHMETICS := present split revised
+
+.PHONY: test-banks-vectors test-banks-vectors-cases test-banks-vectors-negative \
+        $(addprefix test-banks-vectors-,$(BANK_ARITHMETICS)) $(addprefix test-banks-vectors-negative-,$(BANK_ARITHMETICS))
 
 test-banks-vectors: test-banks-vectors-$(BANK_REVISION)
 
@@ -27,11 +30,11 @@ test-banks-vectors-cases:
 	  { echo "test-banks-vectors-cases: tests/cases/bank_vectors differs from make_vectors.py output"; exit 1; }
 	@echo "test-banks-vectors-cases: committed cases match their generator"
 
-test-banks-vectors-present test-banks-vectors-revised: test-banks-vectors-%: test-banks-vectors-cases $(BANK_VECTORS_BENCHES)
+$(addprefix test-banks-vectors-,$(BANK_ARITHMETICS)): test-banks-vectors-%: test-banks-vectors-cases $(BANK_VECTORS_BENCHES)
 	$(BANK_VECTORS_RUN) --revision $* --work $(BANK_VECTORS_DIR)/$*
 
 # Each planted fault must turn its checks from pass to fail
-test-banks-vectors-negative-present test-banks-vectors-negative-revised: test-banks-vectors-negative-%: $(BANK_VECTORS_BENCHES)
+$(addprefix test-banks-vectors-negative-,$(BANK_ARITHMETICS)): test-banks-vectors-negative-%: $(BANK_VECTORS_BENCHES)
 	$(BANK_VECTORS_RUN) --revision $* --work $(BANK_VECTORS_DIR)/negative-$* --negative
 
 # The bank RTL implements the present arithmetic until the revised banks are merged, so CI runs that one.

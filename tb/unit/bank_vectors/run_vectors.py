@@ -32,7 +32,7 @@ BENCH_SECONDS = 120
 FIRST_PASS_BOUND = 46320
 A1_LARGEST_Y = 60518
 A1_LARGEST_E = 79069
-NOISE_FLOOR = {"present": 0.175, "revised": 0.176}
+NOISE_FLOOR = {"present": 0.175, "split": 0.174, "revised": 0.176}
 
 # Limits of the checks, in LSB, LSB^2 or amplitude ratios
 NOISE_FLOOR_LIMIT = 0.20
@@ -40,6 +40,13 @@ ROUND_TRIP_LARGEST = 3
 ROUND_TRIP_POWER = 0.20
 REMOVED_RATIO = 0.01
 STEADY_RESIDUAL = 0.2
+
+
+# Model arithmetic by name: the replaced one, the split first pass with exactly rounded products, and
+# the whole revision
+ARITHMETICS = {"present": lambda: None,
+               "split": lambda: revised.Revision(truncate=False),
+               "revised": lambda: revised.Revision()}
 
 
 class Failure(Exception):
@@ -413,7 +420,7 @@ PLANTS = {
 }
 
 # The truncated products of the revision have no ties to round
-PRESENT_ONLY = {"half-down"}
+EXACT_PRODUCTS_ONLY = {"half-down"}
 
 
 def plant_model_sign():
@@ -425,10 +432,9 @@ def plant_model_sign():
 
 
 def plant_half_down():
-    """Expected data with today's products rounded half down."""
+    """Expected data with exactly rounded products rounded half down."""
     exact = fft.rnd
-    fft.rnd = lambda value, shift: -exact(-np.asarray(value, dtype=np.int64), shift)
-    return exact
+    fft.rnd = revised.rnd = lambda value, shift: -exact(-np.asarray(value, dtype=np.int64), shift)
 
 
 def plant_case(case, plant):
@@ -462,7 +468,7 @@ def plant_output(run, plant):
 
 def run_case(case, args, revision, plant):
     rng = random.Random(case["name"])
-    model_revision = revised.Revision() if revision == "revised" else None
+    model_revision = ARITHMETICS[revision]()
     results = []
     run = {"case": case, "revision": revision}
 
@@ -591,12 +597,12 @@ def negative(args):
         if unproven:
             print(f"negative: {plant} cannot be shown, {', '.join(unproven)} already fails unplanted")
             continue
-        if plant in PRESENT_ONLY and args.revision != "present":
+        if plant in EXACT_PRODUCTS_ONLY and args.revision == "revised":
             caught += 1
-            print(f"negative: {plant} applies to the present arithmetic only, not planted")
+            print(f"negative: {plant} applies to exactly rounded products only, not planted")
             continue
         print(f"negative: planting {plant}", flush=True)
-        saved = (analysis.phase_sign, synthesis.phase_sign, fft.rnd)
+        saved = (analysis.phase_sign, synthesis.phase_sign, fft.rnd, revised.rnd)
         if plant == "model-sign":
             plant_model_sign()
         if plant == "half-down":
@@ -604,7 +610,7 @@ def negative(args):
         try:
             results = run_cases(args, args.revision, plant, cases)
         finally:
-            analysis.phase_sign, synthesis.phase_sign, fft.rnd = saved
+            analysis.phase_sign, synthesis.phase_sign, fft.rnd, revised.rnd = saved
         failing = {label for label, ok, _ in results if not ok}
         missed = [label for label in must_fail if label not in failing]
         if missed:
@@ -621,7 +627,7 @@ def main():
     parser.add_argument("--analysis", required=True, help="analysis_tb binary")
     parser.add_argument("--synthesis", required=True, help="synthesis_tb binary")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--revision", choices=("present", "revised"), default="revised")
+    parser.add_argument("--revision", choices=tuple(ARITHMETICS), default="revised")
     parser.add_argument("--known", default=KNOWN)
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--negative", action="store_true")
