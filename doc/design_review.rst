@@ -270,8 +270,10 @@ products. The restore rule is row A3 above.
        in-range vectors. Bank test with the same vectors, bit-exact
        against the revised model and with no clip count, once the RTL
        is revised.
-     - Model tests passed (``make test-model``). The RTL of the revision
-       is not written, so the bank test has not run.
+     - Model tests passed (``make test-model``). The clip was then removed
+       altogether (A4), so ``E`` is 19 bits. The revised RTL is bit-exact
+       against the model on random and full-scale vectors
+       (``make test-banks``), but no bank test drives this vector yet.
    * - A2
      - Block RAMs: 202 in use plus 4 for capture is 206 of 208. Sharing
        the tap ROMs frees 12, the shared twiddle tables need two 36-bit
@@ -306,10 +308,17 @@ products. The restore rule is row A3 above.
        then matches today's within 2 on this vector. If the clip stays,
        the specification must say that it fires when the partner ``Y``
        overflows, and the stage D adder must be 19 bits.
-     - Model test with this vector: the revised IFFT output against
-       today's on ``z[11 + 16 k2]``, and the largest ``E`` ahead of the
-       clip.
-     - Expected failure in ``make test-model`` until the clip is removed.
+       Taken: ``E`` and ``G`` are 19 bits with no clip, and the stage D
+       adder is 19 bits.
+     - Model test with this vector (``test_a4_split_clip_keeps_in_range_outputs``):
+       the revised IFFT output against today's on ``z[11 + 16 k2]``, and
+       the largest ``E``. A planted 18-bit clip of ``E`` must fail it.
+     - Passed (``make test-model``). The outputs equal today's with exact
+       products and are within 1 with truncated ones, and ``E`` reaches
+       158,139. ``make test-model-revision-planted`` catches the planted
+       18-bit clip. The RTL carries ``E`` and ``G`` at 19 bits and is
+       bit-exact against the model (``make test-banks``), but no bank test
+       drives this vector yet.
    * - A5
      - Today the forward first pass takes one product of each kernel lane
        from a MULT18X18D. The revision keeps one general lane but defines

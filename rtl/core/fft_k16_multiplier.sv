@@ -8,6 +8,7 @@ module fft_k16_multiplier
   parameter bit INVERSE   = 1'b0,
   parameter bit EVEN      = 1'b0,
   parameter bit MULTIPLY  = 1'b0,
+  parameter bit TRUNCATE  = 1'b0,
   parameter int LANES     = 1,
   localparam int OW       = WIDTH + 15
 ) (
@@ -45,7 +46,148 @@ module fft_k16_multiplier
 
   assign conjugated = INVERSE ? 4'(5'd16 - {1'b0, index}) : index;
 
-  if (EVEN) begin : even_only
+  if (TRUNCATE && (SHIFT != 14 || MULTIPLY)) begin : truncate_check
+    $error("truncated kernel products are built for SHIFT 14 from shift-add terms only");
+  end
+
+  if (TRUNCATE) begin : truncated
+    // Sums are kept from bit 11 of the exact product up, so every term
+    // below it is floored on its own and the three guard bits carry the bias.
+    localparam int V = WIDTH + 1;
+    localparam int T = WIDTH + 4;
+
+    // Turn exactly by (-j)^(q div 4). K16[3] takes the operands of K16[1]
+    // swapped, so both share one real and one imaginary form.
+    logic [1:0] base, turns;
+    logic       swap, select_a, negate_a, negate_b;
+
+    assign base     = conjugated[1:0];
+    assign turns    = conjugated[3:2];
+    assign swap     = !EVEN && base == 2'd3;
+    assign select_a = turns[0] ^ swap;
+    assign negate_a = turns[1] ^ (swap & turns[0]);
+    assign negate_b = turns[1] ^ (!swap & turns[0]);
+
+    logic [1:0] base1, base2;
+
+    always_ff @(posedge clk) begin
+      base1 <= base;
+      base2 <= base1;
+    end
+
+    for (genvar l = 0; l < LANES; l++) begin : lane
+      // turn
+      logic signed [V-1:0] a1, b1, a2, b2;
+
+      always_ff @(posedge clk) begin
+        a1 <= (V'(select_a ? in_im[l] : in_re[l]) ^ {V{negate_a}}) + V'(negate_a);
+        b1 <= (V'(select_a ? in_re[l] : in_im[l]) ^ {V{negate_b}}) + V'(negate_b);
+        a2 <= a1;
+        b2 <= b1;
+      end
+
+      // Form 11585 (a + b) and 11585 (b - a) as 6 s + 5 with four floored
+      // terms each. Partial sums are added one bit up (a constant 1 below
+      // one of them), because yosys merges chained adders whose sum feeds
+      // another adder unshifted into a carry-save tree in LUTs, which costs
+      // more than the carry chains.
+      logic signed [V:0]   sum, difference;
+      logic signed [T-1:0] sum_high, difference_high;
+      logic signed [V-1:0] sum_middle, difference_middle;
+      logic signed [V-4:0] sum_low, difference_low;
+
+      assign sum        = (V+1)'(a1) + (V+1)'(b1);
+      assign difference = (V+1)'(b1) - (V+1)'(a1);
+
+      always_ff @(posedge clk) begin
+        sum_high          <= {(T-1)'((((T-1)'(sum) <<< 2) | (T-1)'(2)) - (T-1)'(sum)), 1'b1};
+        sum_middle        <= V'(sum >>> 3) - V'(sum >>> 1);
+        sum_low           <= (V-3)'(sum >>> 5) + (V-3)'(sum >>> 11);
+        difference_high   <= {(T-1)'((((T-1)'(difference) <<< 2) | (T-1)'(2)) - (T-1)'(difference)), 1'b1};
+        difference_middle <= V'(difference >>> 3) - V'(difference >>> 1);
+        difference_low    <= (V-3)'(difference >>> 5) + (V-3)'(difference >>> 11);
+      end
+
+      logic signed [T-1:0] sum_upper, difference_upper;
+      logic signed [T:0]   sum_total, difference_total;
+
+      assign sum_upper        = sum_high + T'(sum_middle);
+      assign difference_upper = difference_high + T'(difference_middle);
+      assign sum_total        = {sum_upper, 1'b1} + {T'(sum_low), 1'b0};
+      assign difference_total = {difference_upper, 1'b1} + {T'(difference_low), 1'b0};
+
+      logic signed [V:0] even_re, even_im;
+
+      assign even_re = (V+1)'(sum_total >>> 4);
+      assign even_im = (V+1)'(difference_total >>> 4);
+
+      // Form 15137 a + 6270 b and 15137 b - 6270 a for K16[1] and K16[3].
+      // The imaginary part of K16[3] is the negated part of K16[1] with
+      // its bias of 4, because (3 - v) >> 3 = -((v + 4) >> 3).
+      logic signed [V:0] odd_re, odd_im;
+      logic              negate_im;
+
+      if (EVEN) begin : no_odd
+        assign odd_re    = '0;
+        assign odd_im    = '0;
+        assign negate_im = 1'b0;
+      end else begin : odd
+        logic signed [T-1:0] re_high, im_high;
+        logic signed [V+1:0] re_middle, im_middle;
+        logic signed [V-3:0] re_low, im_low;
+        logic signed [V-10:0] re_tail, im_tail;
+
+        // Split each part into a high pair, a middle pair, one sum of four
+        // small floored terms and one tail term, all from registers.
+        logic signed [V-4:0] re_small1, re_small2, im_small1, im_small2;
+        logic signed [V-2:0] re_small, im_small;
+
+        assign re_small1 = (V-3)'(a1 >>> 6) - (V-3)'(a1 >>> 3);
+        assign re_small2 = (V-3)'(a1 >>> 11) + (V-3)'(b1 >>> 4);
+        assign re_small  = {(V-2)'(re_small1), 1'b1} + {(V-2)'(re_small2), 1'b0};
+        assign im_small1 = (V-3)'(b1 >>> 6) - (V-3)'(b1 >>> 3);
+        assign im_small2 = (V-3)'(b1 >>> 11) - (V-3)'(a1 >>> 4);
+        assign im_small  = {(V-2)'(im_small1), 1'b1} + {(V-2)'(im_small2), 1'b0};
+
+        always_ff @(posedge clk) begin
+          re_high   <= ((T'(a1) <<< 3) | T'(4)) - T'(a1 >>> 1);
+          re_middle <= ((V+2)'(b1) <<< 1) + (V+2)'(b1);
+          re_low    <= (V-2)'(re_small >>> 1);
+          re_tail   <= (V-9)'(b1 >>> 10);
+          im_high   <= ((T'(b1) <<< 3) | T'(4)) - T'(b1 >>> 1);
+          im_middle <= ((V+2)'(a1) <<< 1) + (V+2)'(a1);
+          im_low    <= (V-2)'(im_small >>> 1);
+          im_tail   <= (V-9)'(a1 >>> 10);
+        end
+
+        logic signed [T-1:0] re_upper, im_upper;
+        logic signed [V-2:0] re_lower, im_lower;
+        logic signed [T:0]   re_total, im_total;
+
+        assign re_upper = re_high + T'(re_middle);
+        assign re_lower = (V-1)'(re_low) - (V-1)'(re_tail);
+        assign re_total = {re_upper, 1'b1} + {T'(re_lower), 1'b0};
+        assign im_upper = im_high - T'(im_middle);
+        assign im_lower = (V-1)'(im_low) + (V-1)'(im_tail);
+        assign im_total = {im_upper, 1'b1} + {T'(im_lower), 1'b0};
+
+        assign odd_re    = (V+1)'(re_total >>> 4);
+        assign odd_im    = (V+1)'(im_total >>> 4);
+        assign negate_im = base2 == 2'd3;
+      end
+
+      // select and drop the guard bits
+      logic signed [V:0] product_re, product_im;
+
+      assign product_re = base2[1:0] == 2'd2 ? even_re : odd_re;
+      assign product_im = ((base2 == 2'd2 ? even_im : odd_im) ^ {(V+1){negate_im}}) + (V+1)'(negate_im);
+
+      always_ff @(posedge clk) begin
+        out_re[l] <= OUT_WIDTH'(base2 == 2'd0 ? (V+1)'(a2) : product_re);
+        out_im[l] <= OUT_WIDTH'(base2 == 2'd0 ? (V+1)'(b2) : product_im);
+      end
+    end
+  end else if (EVEN) begin : even_only
     // Only even indices arrive here, so the constants are 2^14 and 11585.
     // The parts are swapped ahead and negated in the output rounding.
     logic       swap0, base1, base2;
@@ -162,16 +304,16 @@ module fft_k16_multiplier
     end
 
     for (genvar l = 0; l < LANES; l++) begin : lane
-      // rotate
-      logic signed [N-1:0] x1, y1;
+      // Rotate one bit wider than the data, so that -2^(N-1) turns exactly.
+      logic signed [N:0]   x1, y1;
       logic signed [N-1:0] part_x, part_y;
 
       assign part_x = swap ? in_im[l] : in_re[l];
       assign part_y = swap ? in_re[l] : in_im[l];
 
       always_ff @(posedge clk) begin
-        x1 <= (part_x ^ {N{negate_x}}) + N'(negate_x);
-        y1 <= (part_y ^ {N{negate_y}}) + N'(negate_y);
+        x1 <= ((N+1)'(part_x) ^ {(N+1){negate_x}}) + (N+1)'(negate_x);
+        y1 <= ((N+1)'(part_y) ^ {(N+1){negate_y}}) + (N+1)'(negate_y);
       end
 
       // Form the small multiples with two-operand adders only, so that no
@@ -191,7 +333,7 @@ module fft_k16_multiplier
       logic signed [N+6:0] y_high;
       logic signed [N+7:0] y_low;
       logic signed [N+1:0] y3_late;
-      logic signed [N-1:0] x2, y2;
+      logic signed [N:0]   x2, y2;
 
       always_ff @(posedge clk) begin
         y63 <= ((N+6)'(y1) <<< 6) - (N+6)'(y1);
