@@ -37,10 +37,11 @@ $(addprefix test-banks-vectors-,$(BANK_ARITHMETICS)): test-banks-vectors-%: test
 $(addprefix test-banks-vectors-negative-,$(BANK_ARITHMETICS)): test-banks-vectors-negative-%: $(BANK_VECTORS_BENCHES)
 	$(BANK_VECTORS_RUN) --revision $* --work $(BANK_VECTORS_DIR)/negative-$* --negative
 
-# The bank RTL implements the present arithmetic until the revised banks are merged, so CI runs that one.
-# Switch both lines to the revised targets with that merge.
-TEST_TARGETS += test-banks-vectors-present
-TEST_TARGETS += test-banks-vectors-negative-present
+# CI compares with the arithmetic that the bank RTL implements
+BANK_RTL_ARITHMETIC := revised
+
+TEST_TARGETS += test-banks-vectors-$(BANK_RTL_ARITHMETIC)
+TEST_TARGETS += test-banks-vectors-negative-$(BANK_RTL_ARITHMETIC)
 
 # A copy of the synthesis bank that never undoes the odd-hop sign must fail the odd-hop vectors
 BANK_VECTORS_MUTANT := $(BANK_VECTORS_DIR)/mutant
@@ -56,7 +57,7 @@ test-banks-vectors-rtl-negative: $(BANK_VECTORS_ANALYSIS)
 	$(BANKS_SIM) --top-module synthesis_tb -Mdir $(BANK_VECTORS_MUTANT)/obj -o synthesis_tb $(BANKS_SRC) \
 	  $(BANK_VECTORS_MUTANT)/synthesis_bank.sv tb/unit/synthesis/synthesis_tb.sv > $(BANK_VECTORS_MUTANT)/build.log
 	@rc=0; PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/bank_vectors/run_vectors.py --analysis $(BANK_VECTORS_ANALYSIS) \
-	  --synthesis $(BANK_VECTORS_MUTANT)/obj/synthesis_tb --work $(BANK_VECTORS_MUTANT)/run --revision present \
+	  --synthesis $(BANK_VECTORS_MUTANT)/obj/synthesis_tb --work $(BANK_VECTORS_MUTANT)/run --revision $(BANK_RTL_ARITHMETIC) \
 	  --only odd_hop_bins odd_hop_tones > $(BANK_VECTORS_MUTANT)/run.log 2>&1 || rc=$$?; \
 	grep -E "FAIL  odd_hop" $(BANK_VECTORS_MUTANT)/run.log | cut -c1-160; \
 	if [ $$rc -ne 0 ] && grep -q "FAIL  odd_hop_bins: steady" $(BANK_VECTORS_MUTANT)/run.log; then \

@@ -156,7 +156,7 @@ def a1_case():
     # Bins 30, 34, 46 and 50 of the split first pass table all land in n2 = 6 of the IFFT
     re, im = spread(A1_SIGNS, hops)
     write_case("ifft_a1", "IFFT split first pass vector",
-               "Bins 30, 34, 46 and 50 at full scale with r = 0, today's largest Y component 60,518",
+               "Bins 30, 34, 46 and 50 at full scale with r = 0, largest Y component 60,518 in the replaced arithmetic",
                "bins", hops, bin_rows(re, im), np.ones((CHANNELS, GROUPS)), np.zeros((CHANNELS, GROUPS)),
                ["synthesis", "vector"])
 

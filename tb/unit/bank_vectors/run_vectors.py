@@ -383,15 +383,15 @@ def check_vector(run):
             if over <= 65535 or partner > 65535 or largest_e <= 131071:
                 raise Failure(f"antenna {antenna}: Y[1][3] {over} must overflow 65,535 while Y[1][11] {partner} "
                               f"stays within it, and E {largest_e} must pass 131,071")
-    return "today's first pass " + "; ".join(notes)
+    return "replaced first pass " + "; ".join(notes)
 
 
 def check_a4(run):
-    """Outputs that take only z[11 + 16 k2] must stay within one LSB of today's arithmetic."""
+    """Outputs that take only z[11 + 16 k2] must stay within one LSB of the replaced arithmetic."""
     present = run["present_samples"]
     picked = np.arange(present.shape[1]) % 16 == 11
     error = int(np.abs(run["rtl_samples"][:, picked] - present[:, picked]).max())
-    text = f"samples P = 11 mod 16, made of z[11 + 16 k2] only, within {error} LSB of today's arithmetic"
+    text = f"samples P = 11 mod 16, made of z[11 + 16 k2] only, within {error} LSB of the replaced arithmetic"
     if error > 1:
         raise Failure(text + ", limit 1")
     return text
@@ -591,14 +591,14 @@ def negative(args):
     needed = sorted({name for cases, _ in PLANTS.values() for name in cases})
     print("negative: unplanted run", flush=True)
     baseline = {label for label, ok, _ in run_cases(args, args.revision, only=needed) if ok}
-    caught = 0
+    caught = skipped = 0
     for plant, (cases, must_fail) in PLANTS.items():
         unproven = [label for label in must_fail if label not in baseline]
         if unproven:
             print(f"negative: {plant} cannot be shown, {', '.join(unproven)} already fails unplanted")
             continue
         if plant in EXACT_PRODUCTS_ONLY and args.revision == "revised":
-            caught += 1
+            skipped += 1
             print(f"negative: {plant} applies to exactly rounded products only, not planted")
             continue
         print(f"negative: planting {plant}", flush=True)
@@ -618,8 +618,9 @@ def negative(args):
         else:
             caught += 1
             print(f"negative: {plant} caught by {', '.join(must_fail)}")
-    print(f"bank vectors, negative run with {args.revision} arithmetic: {caught} of {len(PLANTS)} planted faults caught")
-    return 0 if caught == len(PLANTS) else 1
+    planted = len(PLANTS) - skipped
+    print(f"bank vectors, negative run with {args.revision} arithmetic: {caught} of {planted} planted faults caught")
+    return 0 if caught == planted else 1
 
 
 def main():

@@ -1,64 +1,69 @@
-# Bank vectors on today's bank RTL
+# Bank vectors on the bank RTL
 
 The bank vectors (`tb/unit/bank_vectors`, cases in `tests/cases/bank_vectors`)
-were run through the analysis and synthesis bank testbenches of today's
-RTL, once against the model's present arithmetic and once against its
-revised arithmetic. You repeat the runs with
+were run through the analysis and synthesis bank testbenches twice: on
+the RTL of commit ae60b2d, which implements the replaced arithmetic with
+two general kernel lanes, and on the RTL of commit f26d306, which
+implements the revised bank arithmetic (split first pass, no clip of E,
+truncated kernel and twiddle products). Each RTL was compared with the
+model's present, split and revised arithmetic. You repeat the runs with
 
-    make test-banks-vectors BANK_REVISION=present
     make test-banks-vectors BANK_REVISION=revised
-    make test-banks-vectors-negative-present
+    make test-banks-vectors BANK_REVISION=split
+    make test-banks-vectors BANK_REVISION=present
+    make test-banks-vectors-negative-revised
     make test-banks-vectors-rtl-negative
 
-## Present arithmetic
+## Results
 
-Every check passes (32 passed, 0 failed, 0 known failures). The target
-takes 22 s from a clean build folder with `make -j2`, most of it the
-Verilator build of the two testbenches that `make test-banks` shares, and
-about 1.5 s once they are built, so it runs in CI as
-`test-banks-vectors-present`. The figures of the checks:
+Every check passes when the model arithmetic matches the RTL (32 of 32).
+The bit-exact comparisons fail against every other arithmetic, and the
+checks that take their rule from the specification alone pass in all
+runs.
+
+| RTL | Model arithmetic | Passed | Failed |
+|---|---|---|---|
+| ae60b2d (replaced) | present | 32 | 0 |
+| ae60b2d (replaced) | split | 11 | 21 |
+| ae60b2d (replaced) | revised | 11 | 21 |
+| f26d306 (revised) | revised | 32 | 0 |
+| f26d306 (revised) | split | 12 | 20 |
+| f26d306 (revised) | present | 12 | 20 |
+
+The revised RTL fails one check fewer against the other arithmetics
+because its output of the A4 vector happens to equal theirs. The failing
+checks of the mismatched runs are the analysis comparisons of the eight
+sample cases (66 to 2,921 bins differ) and the synthesis comparisons of
+the thirteen cases (1 to 306 samples differ). No line is listed in
+`tb/unit/bank_vectors/known_failures.txt`.
+
+The target takes 29 s from a clean build folder with `make -j2`, most of
+it the Verilator build of the two testbenches that `make test-banks`
+shares, and under 2 s once they are built, so CI runs it. The figures of
+the revised RTL against the revised arithmetic:
 
     pass  noise_20: latency: rebuilt samples follow the ADC samples by 192 in every channel
-    pass  noise_20: floor: error power against exact arithmetic 0.175 LSB^2 (specification 0.175, limit 0.2)
-    pass  tone_60: round-trip: c[s] - x[s] at most 1 LSB, power 0.094 LSB^2
-    pass  zeroed_bins: removed: tone -74.5 dB after zeroing at worst, 104 bins flagged bad and zeroed
-    pass  ifft_a1: vector: today's first pass antenna 0: Y 60518, E 79069; ...
-    pass  ifft_a4: vector: today's first pass antenna 0: Y[1][3] 304243, Y[1][11] 60519, E 158139; ...
+    pass  noise_20: floor: error power against exact arithmetic 0.176 LSB^2 (specification 0.176, limit 0.2)
+    pass  tone_60: round-trip: c[s] - x[s] at most 1 LSB, power 0.101 LSB^2
+    pass  zeroed_bins: removed: tone -74.6 dB after zeroing at worst, 104 bins flagged bad and zeroed
+    pass  ifft_a4: a4: samples P = 11 mod 16, made of z[11 + 16 k2] only, within 0 LSB of the replaced arithmetic
     pass  clipped_quadrature: bound: largest |Y| 38987.0 (bound 46320), every settled column within 0.0 of its aligned sum
-    pass  odd_hop_tones: odd-sign: settled bins of each tone vary by 0 (bin 23), 0 (bin 41), ... 1 (bin 31), ...
+    pass  odd_hop_tones: odd-sign: settled bins of each tone vary by 0 (bin 23), 0 (bin 41), ... 0 (bin 1)
     pass  odd_hop_bins: steady: residual after one tone 0.075 (bin 23), 0.033 (bin 41), ... 0.023 (bin 1)
 
-The restore gains, fitted per group against exact arithmetic, stay within
-2.5 % of 2^(1 - q_max) for the groups restored with r = 7 (standard error
-up to 2.5 %, because those groups contribute 1/128 of the output) and
-within 0.02 % where q_max is 1.
-
-## Revised arithmetic
-
-Against the revised model, today's RTL fails every bit-exact comparison
-(21 of 32 checks), as expected while the RTL implements the present
-arithmetic. The checks that take their rule from the specification alone
-still pass, because they hold for both arithmetics. The A4 vector also
-differs in 32 samples, because the revised model of this commit clips E
-at 18 bits.
-
-| Case | Present | Revised |
-|---|---|---|
-| Analysis bins, 8 sample cases | 8 pass | 8 fail (66 to 2,921 bins differ) |
-| Synthesis samples, 13 cases | 13 pass | 13 fail (1 to 306 samples differ) |
-| Latency, floor, round trip, removed, odd sign, steady, gains | 7 pass | 7 pass |
-| Bound, vector (A1 and A4), a4 | 4 pass | 4 pass |
-
-No line is listed in `tb/unit/bank_vectors/known_failures.txt`. The
-`a4` check passes on today's RTL under both settings, since it compares
-with today's arithmetic. A revised bank that keeps the 18-bit clip of E
-will fail it, because the revised model with that clip moves the samples
-built only from `z[11 + 16 k2]` by up to 127 LSB.
+On the replaced RTL the noise floor was 0.175 LSB^2 and the round-trip
+error power 0.094 LSB^2. The restore gains, fitted per group against
+exact arithmetic, stay within 3 % of 2^(1 - q_max) for the groups restored
+with r = 7, whose standard error is up to 2.5 % because they give 1/128 of
+the output, and within 0.02 % where q_max is 1.
 
 ## Negative runs
 
 The negative run plants nine faults, and each turns its named checks from
-pass to fail (`9 of 9 planted faults caught`):
+pass to fail. On the replaced RTL with the present arithmetic all nine
+were caught (`9 of 9 planted faults caught`). On the revised RTL with the
+revised arithmetic eight were planted and caught (`8 of 8`), because the
+rounding-tie fault applies to exactly rounded products only.
 
     negative: model-sign caught by odd_hop_tones: analysis, odd_hop_bins: synthesis
     negative: late-sample caught by noise_20: latency, noise_20: floor
@@ -70,8 +75,11 @@ pass to fail (`9 of 9 planted faults caught`):
     negative: vector-sign caught by ifft_a1: vector, clipped_quadrature: bound
     negative: half-down caught by rounding_ties: synthesis
 
-A synthesis bank copy whose odd-hop sign is never undone fails the
-synthesis comparison of both odd-hop cases and the steady-tone check
+The 18-bit clip of E in the model (plant `split-clip`) moves the samples
+that take only `z[11 + 16 k2]` by 127 LSB, so the `a4` check would catch a
+revised bank that kept the clip. A synthesis bank copy whose odd-hop sign
+is never undone fails the synthesis comparison of both odd-hop cases and
+the steady-tone check on both RTL versions
 (`make test-banks-vectors-rtl-negative`, 13 s). A changed sample in a
 committed case makes `test-banks-vectors-cases` fail against its
 generator. A testbench binary that does not exist fails its check.
@@ -82,5 +90,7 @@ The clipped quadrature case reaches |Y| = 38,987 and not the 46,318 of
 the word width table, because the filter output cannot be at full scale
 on every point. The testbenches give no clip count, so the absence of a
 clip on the A1 vector is seen only through the bit-exact output. The
-revised run used today's RTL, and the negative run under the revised
-arithmetic was not repeated on a passing revised bank.
+rounding-tie case was chosen for the replaced IFFT (635 kernel, 531
+twiddle and 220 second-pass products on exact halves), and the revised
+IFFT has no ties in its truncated products. The analysis bank is driven
+only from ADC codes, so no forward vector puts products on exact halves.

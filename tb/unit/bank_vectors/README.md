@@ -13,12 +13,15 @@ and some cases insert idle cycles between valid items.
 
 You run the vectors with
 
-    make test-banks-vectors BANK_REVISION=present
+    make test-banks-vectors BANK_REVISION=revised
 
-`BANK_REVISION` selects the model arithmetic, `present` for the
-arithmetic that the RTL implements today and `revised` (the default) for
-the revised bank arithmetic. CI runs `test-banks-vectors-present`, and
-the revised target is meant for the revised RTL. The cases in
+`BANK_REVISION` selects the model arithmetic. `revised` (the default) is
+the revised bank arithmetic, with the split first pass and the truncated
+products, `split` is the split first pass with exactly rounded products,
+and `present` is the replaced arithmetic with two general kernel lanes
+(the model's `revision=None`). CI runs the arithmetic that the bank RTL
+implements, named by `BANK_RTL_ARITHMETIC` in `mk/bank_vectors.mk`
+(`revised`). The cases in
 `tests/cases/bank_vectors` are written by `make_vectors.py`, and the target
 first checks that they are what the generator writes. After you change
 the generator, you run it with no arguments to rewrite the cases.
@@ -62,7 +65,7 @@ specification.
 | Check | Rule |
 |---|---|
 | `latency` | The cross-correlation of rebuilt and ADC samples peaks at 192 samples in every channel |
-| `floor` | Error power against exact arithmetic at most 0.20 LSB^2 (specification 0.175 today, 0.176 revised) |
+| `floor` | Error power against exact arithmetic at most 0.20 LSB^2 (specification 0.175 replaced, 0.174 split, 0.176 revised) |
 | `round-trip` | Settled `c[s] - x[s]` at most 3 LSB, power at most 0.20 LSB^2 |
 | `removed` | The zeroed tone is at least 40 dB down after the round trip, and some bins were flagged bad |
 | `odd-sign` | The settled bins of a tone centred on a bin vary by at most 1 LSB from hop to hop |
@@ -70,7 +73,7 @@ specification.
 | `gains` | Each group's fitted gain equals 2^(1 - q_max) within five standard errors and 0.1 % |
 | `bound` | The model's largest \|Y\| stays within 46,320, and each settled column reaches its aligned sum within 3 |
 | `vector` | The IFFT vectors give the figures that the specification and the review state |
-| `a4` | Samples that take only `z[11 + 16 k2]` stay within 1 LSB of today's arithmetic |
+| `a4` | Samples that take only `z[11 + 16 k2]` stay within 1 LSB of the replaced arithmetic |
 
 Settled means ADC sample 192 onwards, which is rebuilt sample 384 and
 later. The `a4` check compares samples `P = 11 mod 16`, because the
@@ -85,14 +88,14 @@ A check that fails on the current RTL is listed in `known_failures.txt`
 with the arithmetic it fails under and its cause. A listed check that
 passes fails the run until you remove its line.
 
-`make test-banks-vectors-negative-present` plants nine faults, each of
+`make test-banks-vectors-negative-revised` plants nine faults, each of
 which must turn its named checks from pass to fail. They are a model
 without the odd-hop sign, a rebuilt stream one sample late, a restore
 shift one too large, a missing bin mask, the 18-bit clip of E, RTL bins
 with the odd-hop sign undone twice, noisy output samples, one sign
-changed in a vector and a model that rounds today's products half down.
-The last one is not planted with the revised arithmetic, whose truncated
-products have no ties. `make test-banks-vectors-rtl-negative` builds a copy
+changed in a vector and a model that rounds exactly rounded products half down.
+The last one is planted only with the present and split arithmetic,
+because the truncated products of the revision have no ties. `make test-banks-vectors-rtl-negative` builds a copy
 of the synthesis bank that never undoes the odd-hop sign and requires the
 odd-hop vectors to fail on it. It runs outside CI, because its edit
 follows one line of `rtl/core/synthesis_bank.sv`.
