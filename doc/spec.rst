@@ -285,8 +285,10 @@ FFT
   rounding leaves those terms exact. The RTL forms every kernel and
   twiddle product with the truncated sums of "Truncated products" below,
   in place of the exact rounding ``rnd( , 14)`` and ``rnd( , 16)`` written
-  here. The kernel products are built from shift-add terms, and the
-  twiddles use two three-multiplier complex products. ``T[0] = 2^16`` and
+  here. The kernel products are built from shift-add terms, except that
+  the general lane of the forward first pass takes its products by 6270
+  and 11585 from two multipliers per lane. The twiddles use two
+  three-multiplier complex products. ``T[0] = 2^16`` and
   ``T[32] = -j 2^16`` go through them too and return the data exactly.
   Every other twiddle part fits 17 bits. The first pass output fits 17
   bits and the output ``Z`` fits 20 bits (derived below).
@@ -536,9 +538,8 @@ multiplier blocks to shift-add terms, with the same results.
 
 The IFFT rounds at 14 bits in every kernel product, like the FFT,
 because the ``b = 0`` operands no longer pass a product that could
-divide by ``2^5``. The restore takes that factor instead. Bin value
-``b`` becomes ``rnd(s b 2^(7 - r), 5)``, where ``s`` is the odd-hop sign,
-applied first. That is ``s b 2^(2 - r)`` exactly for ``r <= 2``.
+divide by ``2^5``. The rounded restore of the synthesis bank (section
+Synthesis bank, Input) takes that factor instead.
 
 ``E`` is not clipped, because a clip there spreads an overflow. The two
 operands of stage E equal ``(Y[k] + Y[k + 8]) / 2`` and, rotated,
@@ -549,9 +550,10 @@ With ``r = 0`` and full-scale bins 1, 7, 9, 15 and so on to 57 and 63
 (the sixteen bins of ``n2 = 1``), ``Y[1][3]`` overflows (261,450 before
 its clip) while ``Y[1][11]`` is in range. ``E`` reaches 158,139, and a
 clip at 131,071 would move the outputs ``z[11 + 16 k2]`` by up to
-26,257. Without it they stay within 1 of today's outputs. A 16-bit clip fires even
-on in-range spectra. With ``r = 0`` and full-scale bins 30, 34, 46 and
-50, which all land in ``n2 = 6``, today's IFFT gives a largest ``Y``
+26,257. Without it they stay within 1 of the replaced arithmetic's
+outputs. A 16-bit clip fires even on in-range spectra. With ``r = 0``
+and full-scale bins 30, 34, 46 and 50, which all land in ``n2 = 6``, the
+replaced IFFT gives a largest ``Y``
 component of 60,518 without clipping, while a component of ``E[1]``
 reaches 79,069. Clipped at 65,535 and then rotated by a non-right
 angle, it puts ``Y[6][1]`` 15.8 % off. The vector is:
@@ -737,13 +739,42 @@ output LSB, for data uniform over 16 bits (kernels) or 17 bits
 The added noise hardly shows at the bank output. For Gaussian noise of
 20 LSB RMS through the analysis and synthesis banks (``q = 1``, ``r = 0``,
 no bin zeroed), the model's error against exact arithmetic has a power
-of 0.175 LSB^2 with today's arithmetic, 0.174 with the split first pass
-alone and 0.176 with the whole revision. Against a full-scale sine that
-is a noise floor of -70.78 dB today and -70.75 dB revised. The part in
+of 0.175 LSB^2 with the replaced arithmetic, 0.174 with the split first
+pass alone and 0.176 with the whole revision. Against a full-scale sine
+that is a noise floor of -70.78 dB and -70.75 dB. The part in
 30 to 80 MHz is 0.098 LSB^2 in all three. Small signals do not have
 uniform low bits, so there the truncation errors follow the signal. On
 tones of 60 LSB the revision adds about 0.003 dB to the measured
 round-trip ripple. ``runs/bank-arithmetic.md`` gives the runs.
+
+A multiplier block can form a truncated product bit for bit, because an
+exact constant product is ``2^11`` times the sum of its floored terms
+plus a remainder that depends only on the low 11 bits of the operand
+``v``. With ``S`` the sum of the floored terms of one constant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Remainder
+     - Sum of the floored terms
+   * - ``6270 v``
+     - ``128 (v mod 16) - 2 (v mod 1024)``
+     - ``floor(6270 v / 2^11)``, plus 1 when ``(v mod 1024) > 64 (v mod 16)``
+   * - ``11585 v``
+     - ``64 q + (v mod 64)``, with ``q = v[10:6] + v[4:0] + 4 v[2:0] - 16 v[0]``
+     - ``floor(11585 v / 2^11) - floor(q / 32)``
+
+The forward general lane, whose data fit 16 bits, therefore takes its
+products by 6270, or by 11585 for ``K16[2]``, from two MULT18X18D per
+lane, and only the products by 15137 from shift-add terms. The operand
+``x + y`` of ``K16[2]`` takes 18 bits at 16-bit data, so the 18-bit inverse
+general lane cannot use this form. It and every W8 lane build all their
+products from shift-add terms. The
+twiddle products keep their three multipliers and drop the bits of each
+partial product below ``2^13``. An analysis bank then uses 16 multipliers
+(8 filter, 6 twiddle and 2 kernel) and a synthesis bank 14.
+``runs/bank-products.md`` compares the forms.
 
 Envelope beamformer
 -------------------
@@ -2015,8 +2046,9 @@ The requirements' table and the architecture disagree on the multiplier
 count. The requirements give 8 multipliers for the flagger and 48 for the
 synthesis banks. The architecture gives 16 and 56, because each channel
 squares two components and each synthesis bank uses 8 filter and 6 IFFT
-multipliers. The RTL uses 14 per bank, 8 filter and 6 twiddle
-multipliers (checked by ``make test-banks``), and 3 per flagger channel (two squares
+multipliers. The RTL uses 16 per analysis bank (8 filter, 6 twiddle and
+2 kernel multipliers) and 14 per synthesis bank (checked by
+``make test-banks``), and 3 per flagger channel (two squares
 and the ratio product, counted from the source, not from a synthesis
 run). The external limit is the device's 156
 multipliers, which every count meets. The block RAM count of the
@@ -2035,8 +2067,8 @@ architecture (four event buffers) stands against the device's 208.
      - 128
      - 56 + 16 + 56
    * - Multipliers, as built
-     - 136
-     - 4 x 14 + 8 x 3 + 4 x 14
+     - 144
+     - 4 x 16 + 8 x 3 + 4 x 14
    * - Block RAMs, architecture
      - 174
      - 48 + 24 + 16 + 24 + 4 + 48 + 6 + 4
