@@ -3,7 +3,7 @@
 The bank vectors (`tb/unit/bank_vectors`, cases in `tests/cases/bank_vectors`)
 were run through the analysis and synthesis bank testbenches twice: on
 the RTL of commit ae60b2d, which implements the replaced arithmetic with
-two general kernel lanes, and on the RTL of commit f26d306, which
+two general kernel lanes, and on the RTL of commit fa3f3b3, which
 implements the revised bank arithmetic (split first pass, no clip of E,
 truncated kernel and twiddle products). Each RTL was compared with the
 model's present, split and revised arithmetic. You repeat the runs with
@@ -26,11 +26,12 @@ runs.
 | ae60b2d (replaced) | present | 32 | 0 |
 | ae60b2d (replaced) | split | 11 | 21 |
 | ae60b2d (replaced) | revised | 11 | 21 |
-| f26d306 (revised) | revised | 32 | 0 |
-| f26d306 (revised) | split | 12 | 20 |
-| f26d306 (revised) | present | 12 | 20 |
+| fa3f3b3 (revised) | revised | 32 | 0 |
+| fa3f3b3 (revised) | split | 12 | 20 |
+| fa3f3b3 (revised) | present | 12 | 20 |
 
-The revised RTL fails one check fewer against the other arithmetics
+The RTL of commit f26d306, an earlier state of the revised banks, gave
+the same counts. The revised RTL fails one check fewer against the other arithmetics
 because its output of the A4 vector happens to equal theirs. The failing
 checks of the mismatched runs are the analysis comparisons of the eight
 sample cases (66 to 2,921 bins differ) and the synthesis comparisons of
@@ -56,6 +57,9 @@ error power 0.094 LSB^2. The restore gains, fitted per group against
 exact arithmetic, stay within 3 % of 2^(1 - q_max) for the groups restored
 with r = 7, whose standard error is up to 2.5 % because they give 1/128 of
 the output, and within 0.02 % where q_max is 1.
+
+The whole test command (`make -k -j2 test`) passed on the tree of
+commit b7f177e, the vectors on the revised RTL included, in 1,594 s.
 
 ## Negative runs
 
