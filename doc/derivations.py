@@ -187,11 +187,11 @@ def filter_figures():
     figure("Analysis -3 dB half width", f"{bins[np.argmax(h_mag < 10 ** (-3 / 20))]:.3f} bin", "prototype response")
     figure("Synthesis stopband", f"{-db(g_mag[bins >= 1.5].max()):.1f} dB", "prototype from 1.5 bins")
     weights = coeff_figures.round_trip(analysis, synthesis)
-    main_tap = int(np.argmax(np.abs(weights.mean(axis=0))))
+    main_tap = int(np.argmax(np.abs(weights.mean(axis=0)))) - coeff_figures.EARLY
     figure("Round-trip latency", f"{main_tap} samples", "largest tap of the round-trip response")
     transfers = coeff_figures.alias_transfers(weights, np.linspace(30.0, 80.0, 501))
     through = np.abs(transfers[:, 0])
-    figure("Round-trip ripple, 30 to 80 MHz", f"{db(through.max()) - db(through.min()):.4f} dB", "peak to peak, exact arithmetic")
+    figure("Round-trip ripple, 30 to 80 MHz", f"{db(through.max()) - db(through.min()):.5f} dB", "peak to peak, exact arithmetic")
     figure("Alias level, 30 to 80 MHz", f"{db(np.abs(transfers[:, 1:]).max()):.1f} dB", "largest of the 63 alias transfers")
     freqs = np.linspace(30.0, 80.0, 2001) / 180.0
     gain = 2 * np.sin(2 * np.pi * np.outer(freqs, np.arange(1, 16, 2))) @ hilbert / 4096

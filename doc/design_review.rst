@@ -277,7 +277,9 @@ products. The restore rule is row A3 above.
      - Model tests passed (``make test-model``). The clip was then removed
        altogether (A4), so ``E`` is 19 bits. The revised RTL is bit-exact
        against the model on random and full-scale vectors
-       (``make test-banks``), but no bank test drives this vector yet.
+       (``make test-banks``), and ``make test-banks-vectors`` drives this
+       vector through the synthesis bank, bit-exact against the revised
+       model (``runs/bank-vectors.md``). The testbench counts no clips.
    * - A2
      - Block RAMs: 202 in use plus 4 for capture is 206 of 208. Sharing
        the tap ROMs frees 12, the shared twiddle tables need two 36-bit
@@ -289,8 +291,8 @@ products. The restore rule is row A3 above.
      - Pack report of the complete design: DP16KD at or below 208 with
        the capture FIFO.
      - The pack of the shared banks shows 202 DP16KD without capture
-       (``runs/bank-sharing.md``). The capture FIFO is not built, so the
-       complete count has not been packed.
+       (``runs/bank-sharing.md``). The complete design with the capture
+       FIFO packs 206 of 208 (``runs/bank-revision.md``).
    * - A4
      - IFFT with ``r = 0`` and full-scale bins 1, 7, 9, 15 and so on to
        57 and 63, the sixteen bins of first-pass column ``n2 = 1``. Today
@@ -321,8 +323,10 @@ products. The restore rule is row A3 above.
        products and are within 1 with truncated ones, and ``E`` reaches
        158,139. ``make test-model-revision-planted`` catches the planted
        18-bit clip. The RTL carries ``E`` and ``G`` at 19 bits and is
-       bit-exact against the model (``make test-banks``), but no bank test
-       drives this vector yet.
+       bit-exact against the model (``make test-banks``).
+       ``make test-banks-vectors`` drives this vector through the
+       synthesis bank, and the outputs built from ``z[11 + 16 k2]`` are
+       within 1 LSB of today's arithmetic.
    * - A5
      - Today the forward first pass takes one product of each kernel lane
        from a MULT18X18D. The revision keeps one general lane but defines
@@ -349,8 +353,9 @@ products. The restore rule is row A3 above.
        bank, no other DSP primitive, and the bank bit-exact against the
        revised model.
      - The product test passes and catches its planted faults
-       (``runs/bank-products.md``). The engine is not revised yet, so the
-       bank count and the bank test have not run.
+       (``runs/bank-products.md``). ``make test-banks`` counts 64
+       multipliers in the analysis group and 56 in the synthesis group and
+       is bit-exact against the revised model (``runs/bank-revision.md``).
 
 A second reading of the revision worked the following checks through and
 found them sound. The forward words hold: ``E`` ahead of the general lane
