@@ -74,13 +74,14 @@ Runs outside CI:
 | `make place` | Placement of seed 1 without routing, with the estimates and a placement picture |
 | `make pnr` | Full-size place and route on eight seeds side by side (`PNR_SEEDS`); `PNR_FLOORPLAN=pnr/floorplan.py` adds the block RAM regions |
 | `make model` | Murphi model checks (needs the rumur package) |
+| `make coverage` | Line coverage of the RTL by every bench, checked against 90% (about 22 minutes) |
 
 ## Status
 
 Figures below come from the runs that each line names. The test command
-passed in CI's clean clone on commit 00d7609 (9 min 4 s; `.ci/run` with an empty HOME). The place-and-route
-record of the complete design is attempt 9 of `runs/pnr-full.md`
-(netlist of commit 4e7c45a). The design is built at full size: eight
+passed on commit 3bb8895 in a clean clone with an empty HOME (`.ci/run`,
+10 min 12 s); the commits after it change README.md and runs/ only. The place-and-route record of the complete design is
+attempt 10 of `runs/pnr-full.md`. The design is built at full size: eight
 channels, 64 bins, 256-tap prototypes, eight beams, four event buffers,
 the 16M x 32 SDRAM and the full clock rates.
 
@@ -91,28 +92,43 @@ What is met:
 - The specification, interface and review documents cover every unit,
   and `make test-docs` checks the specification's derived figures against
   `doc/derivations.py`. The review table has the findings of the bank-area
-  revision (A1 to A5).
-- The bit-exact reference model passes its unit tests, written from the
-  specification (187 passed and the expected failure of review case A4),
-  including the revised bank arithmetic behind its switch.
+  revision (A1 to A5), each with its covering test.
+- The banks implement the revised arithmetic of `doc/spec.rst` (split
+  first pass, truncated kernel and twiddle products, rounded restore,
+  19-bit inverse operands without a clip), bit-exact against the model,
+  which now takes it by default (`runs/bank-revision.md`,
+  `runs/bank-products.md`). The reference model passes its 194 unit tests,
+  written from the specification, the revision's planted faults among
+  them.
 - Every unit testbench passes against the model or its own reference:
-  banks (four lanes per group, every hop's latency), flagger, backend,
-  host, PHY management (29 frames checked bit by bit), SDRAM controller,
-  and the SDRAM model, whose 24 bad command sequences are each caught by
-  the timing rule they break.
-- The top-level benches match the model byte for byte: 15 main cases
-  (among them the burst across a core loss, the event destination and
-  time for a held-back readout, the replay and hold level after a core
-  reset, and stalled event buffers), 7 recovery cases, 4 trace-capture
-  cases (capture stopped by a trigger and read back word for word, a read
-  during capture, a start behind a readout and an SDRAM-domain reset), 7
-  RGMII delay-mode cases and the CI set of the reset cases. The time from
-  a lost ADC clock to the core hold is 1.95 us and from a lost lane lock
-  0.08 us on each side, against one window (22.76 us).
+  banks (four lanes per group, every hop's latency, 64 and 56 multipliers
+  per group), the product units (23 forms against the model's products),
+  13 bank vector cases written from the specification (full scale,
+  clipped quadrature, review vectors A1 and A4, restore gains, zeroed
+  bins, odd-hop sign, noise, tones and rounding ties; 32 of 32 checks,
+  latency 192 samples, noise floor 0.176 LSB^2, `runs/bank-vectors.md`),
+  flagger, backend, host, PHY management, SDRAM controller, the SDRAM
+  model (24 bad command sequences each caught by its timing rule), the
+  ECP5 memory wrappers in every style, lanes and time base.
+- The top-level benches match the model byte for byte: 15 main cases, 7
+  recovery cases, 4 trace-capture cases, 7 RGMII delay-mode cases and the
+  reset cases. The full-run skew cases pass, the uncalibrated one-bit
+  case included, since the model takes the right side's sample zero from
+  the boundary nearest the left one as the RTL does (`runs/top-tb.md`).
+  The time from a lost ADC clock to the core hold is 1.95 us and from a
+  lost lane lock 0.08 us on each side, against one window (22.76 us).
 - Each clock domain's reset has top-level cases alone, in mid-traffic
-  and with an access in the first cycle after it ends. The core, both
-  lane and the ADC-clock cases pass (`runs/resets-tb.md`); the host,
-  receive and SDRAM outage cases are listed as known failures (see Known issues).
+  and with an access in the first cycle after it ends, and all 21 cases
+  of `make sim-resets-full` pass (`runs/resets-tb.md`, review finding R3
+  passed).
+- The smoke test passes on the synthesized netlist (`make test-netlist`,
+  case 1, `runs/netlist-smoke.md`), and `make test-netlist-broken`
+  rejects a spoiled copy.
+- The testbenches cover 93.3% of the design RTL lines (4,316 of 4,625,
+  `make coverage` on commit 6a8cfa0, whose RTL equals that of ae60b2d,
+  `runs/coverage.md`). The ECP5 simulation models are reported apart.
+- The Murphi models pass (`make model`, 19 of 19 cases, planted rules
+  and faults caught, rumur 2025.02.02, commit ae60b2d).
 - Trace capture sustains 1.92 Gb/s: 54,536 words in 909 us on the whole
   top level with no overflow and every word equal to its probe word, 122
   refreshes and 228 row activations inside, 0.93% of SDRAM clocks in
@@ -124,16 +140,16 @@ What is met:
   lost exactly as the model's trigger rules predict and 19.9% of the
   link; the 48-bit sample count crosses its wrap with the windows still
   12,288 samples apart (review cases R9 and R10).
-- The whole design synthesizes and packs: 67,503 of 83,640 logic cells
-  (80.7%), 61,542 flip-flops, 206 of 208 DP16KD and 152 of 156
-  multipliers (commit 4e7c45a). Every port has its pin and I/O standard
+- The whole design synthesizes and packs: 61,733 of 83,640 logic cells
+  (73.8%), 60,978 flip-flops, 206 of 208 DP16KD and 144 of 156
+  multipliers (commit 3bb8895). Every port has its pin and I/O standard
   (122 ports), and `make test-constraints` checks every clock and I/O
   standard of the LPF against the clock plan and the port table.
 - CI plants the faults of `tests/cases/planted_bugs.csv` (a changed LPF
   clock, an inverted reset condition, a widened Gray-pointer
   synchronizer) in copies of the design and requires each to be caught
-  (`make test-planted`); the host, model-revision and SDRAM benches have
-  planted-fault targets of their own.
+  (`make test-planted`); the host, model-revision, engine, product,
+  bank-vector and SDRAM benches have planted-fault targets of their own.
 - Synthesis fails when yosys-abc aborts, `pnr/summary.py` fails a seed
   whose routed crossing exceeds its bound (`pnr/crossings.txt`, derived
   in `doc/spec.rst`) or whose report misses or retimes an LPF clock, and
@@ -141,18 +157,20 @@ What is met:
   synchronized level is high, so it needs only a held-bus bound.
 - A four-state Icarus run of `station_top` shows no unknown control output
   in 5 us after the power-on resets (`make test-four-state`).
-- Every core unit meets 80 MHz, the lane logic 180 MHz, the host side
-  166 MHz and trace capture 133 MHz out of context (table below).
+- Every core unit meets 80 MHz, the lane logic 180 MHz and trace capture
+  133 MHz out of context, and the host side 166 MHz on two of three seeds
+  (table below).
 
-Place and route of the complete design (attempt 9, `runs/pnr-full.md`):
-the complete design packs into 80.7% of the logic cells and places, but
-none of its four seeds (and two more with the block RAM floorplan) had
-finished routing after about 6,000 s, with 46,000 to 88,000 arcs left,
-so it has no routed figure yet (see Known issues). The placement estimates
-of the four seeds were 39 to 47 MHz for the core clock, 59 to 102 MHz for
-the lane clocks, 47 to 77 MHz for the host clock and 57 to 74 MHz for the
-SDRAM clock. The placement of the final netlist (commit 00d7609, seed 1)
-is pictured in `runs/placement-00d7609.png`.
+Place and route of the complete design (attempt 10, `runs/pnr-full.md`):
+the netlist with the revised banks and the host area pass packs into
+62,348 logic cells (74%) and placed on four seeds in 357 to 466 s. The
+placement estimates were 38 to 44 MHz for the core clock, 59 to 101 MHz
+for the lane clocks, 58 to 71 MHz for the host clock and 55 to 69 MHz for
+the SDRAM clock. Routing had 84,724 to 135,095 of about 290,300 arcs left
+after about 3,600 s and was still running when this was written, so there
+is no routed figure of the complete design yet (see Known issues). The
+placement of the final netlist (commit 3bb8895, seed 1) is pictured in
+`runs/placement-3bb8895.png`.
 
 The earlier attempts routed the design without trace capture and PHY
 management; their routed fmax of the committed seed 1 and of the best
@@ -166,22 +184,19 @@ seed:
 | host_clk | 125 MHz | 72.0 / 86.2 |
 | rgmii_rxc | 125 MHz | 130.7 / 182.9 |
 
-The shared-bank netlist of commit 6d97d97 routed the core clock at 50.1
-and 50.3 MHz on seeds 1 and 4 (`runs/bank-sharing.md`).
-
 Out of context (seed 1 unless named, packed TRELLIS_COMB count; each row
 names its commit and record):
 
 | Unit | Target | Fmax | Logic cells | Estimate (LUTs) | Commit, record |
 |---|---|---|---|---|---|
-| Analysis banks, group of four | 80 MHz | 109.2 MHz | 16,600 | 14,400 | 8a2bc8c, `runs/bank-sharing.md` |
-| Synthesis banks, group of four | 80 MHz | 95.2 MHz | 19,615 | 14,400 | 6d97d97, `runs/bank-sharing.md` |
-| RFI flagger, all eight channels | 80 MHz | 105.1 MHz | 8,257 | 7,200 | d2db8cf, `runs/ooc-core-paths.md` |
-| Envelope beamformer | 80 MHz | 111.5 MHz | 7,438 | 7,000 | d2db8cf, `runs/ooc-core-paths.md` |
+| Analysis banks, group of four | 80 MHz | 92.7, 91.8, 92.4 MHz | 14,623 | 14,400 | fa3f3b3, `runs/bank-revision.md` |
+| Synthesis banks, group of four | 80 MHz | 99.3, 104.3, 92.5 MHz | 17,112 | 14,400 | fa3f3b3, `runs/bank-revision.md` |
+| RFI flagger, all eight channels | 80 MHz | 101.3, 108.2 MHz | 7,895 | 7,200 | 0aec06f, `runs/ooc-flagger.md` |
+| Envelope beamformer | 80 MHz | 108.6, 97.4 MHz | 7,196 | 7,000 | 0aec06f, `runs/ooc-core-paths.md` |
 | Trigger and event memory | 80 MHz | 106.3 MHz | 2,012 | 1,800 | d2db8cf, `runs/ooc-core-paths.md` |
 | Core registers | 80 MHz | 223.2 MHz | 840 | | d2db8cf, `runs/ooc-core-paths.md` |
 | Lane logic, one side | 180 MHz | 195.9 MHz | 2,413 | 1,800 | 8a1ce80, `runs/ooc-lanes.md` |
-| Host side, seeds 1 to 3 | 166 MHz | 168.4, 170.4, 168.3 MHz | 6,557 | 2,600 | 1981b85, `runs/ooc-host.md` |
+| Host side, seeds 1 to 3 | 166 MHz | 166.1, 170.2, 159.7 MHz | 5,683 | 2,600 | 3e63ffe, `runs/ooc-host.md` |
 | Trace capture, seeds 1 to 3 | 133 MHz | 156.3, 145.4, 144.2 MHz | 869 | 2,400 | 44840af, `runs/ooc-sdram.md` |
 
 ## Known issues
@@ -190,93 +205,83 @@ Missed targets, failing tests and parts not yet built, each with its
 reason:
 
 1. **Timing is not closed at full size.** No seed meets every clock, so the
-   release rule is not met. The complete design of attempt 9 (commit
-   4e7c45a, `runs/pnr-full.md`) placed on four seeds without and two with
-   the floorplan, but none finished routing within the session (46,000
-   to 88,000 arcs left after about 6,000 s), and the placement estimates
-   were 39 to 47 MHz for the core clock, 59 to 102 MHz for the lane
-   clocks, 47 to 77 MHz for the host clock and 57 to 74 MHz for the SDRAM
-   clock. The last routed attempt (attempt 8, before trace capture and
-   PHY management) met the core clock on one seed (60.9 MHz) and reached
-   133.1 and 122.1 MHz for the lane clocks and 86.2 MHz for the host clock
-   at best. The receive FIFO crossing from the host clock into
-   `rgmii_rxc` was estimated at 8.48 ns against its 7.0 ns bound in an
-   earlier placement, so `pnr/summary.py` is expected to fail seeds on it
-   until that path is identified.
-   The worst paths are mostly routing, because placement by wire length
-   at 81% fill spreads each unit over the device. The block RAM
-   floorplan (`doc/pins.rst`, section Floorplan) holds only the shell's
-   block RAMs, because regions for logic cells stalled the static
-   placer's legaliser at this fill; in three placements it sped up the
-   left lane clock and slowed the right one, so it is off by default.
-   Without a seed that meets every clock no bitstream was packed.
-2. **Fill.** The complete design needs 67,503 of 83,640 logic cells
-   (80.7%, `make pack` at commit 754846e), against the two-thirds fill
-   (55,760 cells) at which the requirements ask the core to close at
-   60 MHz. Sharing the sequencing, tables and tap ROMs of the banks saved
-   about 5,600 cells (`runs/bank-sharing.md`); trace capture and PHY
-   management added about 2,400. The revised bank arithmetic (split first
-   pass and truncated products) is in the specification and the model
-   only, with an estimated saving of about 5,800 cells that has not been
-   built. The host side takes 6,559 cells against its estimate of 2,600,
-   most of them in the register bus (about 1,060 LUTs and 910 flip-flops),
-   the packet engine (about 1,050 LUTs and 1,100 flip-flops), the event
-   streamer, the frame builder and the second counter's wide comparisons
-   (read from a hierarchical synthesis of commit ea8da54); nothing was
-   taken from them yet. The left lane logic packs into 2,345 cells and
-   the right into 1,481, because the right side's PPS acceptance logic is
-   unused and removed (`runs/ooc-lanes.md`).
-3. **Revised bank arithmetic is not in the RTL.** `doc/spec.rst`
-   (section Revised bank arithmetic) and the model (switch off by
-   default) hold it, and `doc/design_review.rst` lists its review rows
-   A1 to A5. Two are open: the 18-bit clip ahead of the inverse general
-   rotation spreads an IFFT overflow to in-range outputs (A4, test
-   `test_a4_split_clip_keeps_in_range_outputs` listed as an expected
-   failure), and every kernel product must become shift-add terms because
-   a multiplier cannot give the truncated product (A5). The truncated
-   products raise the round-trip ripple on 60 LSB tones to 0.0056 to
-   0.0075 dB (`runs/bank-arithmetic.md`). `coeffs/figures.py` wraps the
-   round-trip taps at delays -63 to -1 to delays 385 to 447, so the
-   specification's exact-arithmetic ripple (0.0046 dB) and alias level
-   (-75.3 dB) are pessimistic; placed correctly they are 0.00005 dB and
-   -75.9 dB. The generator was not corrected.
+   release rule is not met. Attempt 10 (the revised banks and the host
+   area pass, 62,348 logic cells, `runs/pnr-full.md`) placed on four
+   seeds, and its placement estimates were 38 to 44 MHz for the core
+   clock, 59 to 101 MHz for the lane clocks, 58 to 71 MHz for the host
+   clock and 55 to 69 MHz for the SDRAM clock. Its routing was not
+   finished when this was written. Attempt 9 (80.7% fill) did not finish
+   routing on any of six seeds, and nextpnr's router2 diverged on it
+   after its fifth iteration. The last routed attempt (attempt 8, before
+   trace capture and PHY management) met the core clock on one seed
+   (60.9 MHz) and reached 133.1 and 122.1 MHz for the lane clocks and
+   86.2 MHz for the host clock at best. The worst paths are mostly
+   routing, because placement by wire length at this fill spreads each
+   unit over the device, and the wire length after annealing (about
+   800,000) did not fall with the cell count, since the bank groups' shared
+   tap, twiddle and kernel buses cross the device. The receive FIFO
+   crossing from the host clock into `rgmii_rxc` was estimated at 8.48 ns
+   against its 7.0 ns bound in an earlier placement, so `pnr/summary.py`
+   may fail seeds on it. The block RAM floorplan (`doc/pins.rst`, section
+   Floorplan) is off by default, because in three placements it sped up
+   the left lane clock and slowed the right one. Without a seed that
+   meets every clock no bitstream was packed.
+2. **Fill.** The complete design needs 61,733 of 83,640 logic cells
+   (73.8%, commit 3bb8895) against the two-thirds fill (55,760 cells) at
+   which the requirements ask the core to close at 60 MHz. The revised
+   bank arithmetic saved 4,406 cells, the host area pass 874 out of
+   context and the flagger and beamformer pass 604. The host side takes
+   5,683 cells against its estimate of 2,600, spread over structures that
+   the fixed protocol and register formats size (`runs/ooc-host.md`). The
+   flagger (7,895) and beamformer (7,196) are above their estimates of
+   7,200 and 7,000; most of the rest is specified arithmetic and 4-to-1
+   multiplexers that take two LUT4 each (`runs/ooc-flagger.md`,
+   `runs/ooc-core-paths.md`). The bank groups take 31,735 against 28,800.
+3. **Revised bank arithmetic, remaining points.** The truncated products
+   raise the round-trip ripple measured on 60 LSB tones to 0.0056 to
+   0.0075 dB, against 0.0029 to 0.0045 dB for the replaced arithmetic and
+   the 0.0046 dB that the specification stated for exact arithmetic
+   before `coeffs/figures.py` placed the round trip's early taps
+   correctly (0.00005 dB now; `runs/bank-arithmetic.md`). The measurement
+   of `model/measure_bank_arithmetic.py` was not repeated after the A4
+   change, which cannot fire on its inputs. The analysis group reaches
+   only 92 MHz out of context, limited by shared twiddle and kernel
+   operands that drive four lanes. The multiplier-block corrections of
+   the truncated general kernel are checked by simulation over every
+   low-bit pattern of each operand, not by proof. The bank testbenches
+   give no clip count, the clipped quadrature case reaches |Y| 38,987
+   from ADC codes rather than the 46,318 of the width table, no forward
+   vector drives rounding ties, and the restore gain check allows about
+   12% for groups restored with r = 7.
 4. **Block RAMs with the output register are mapped by hand.** The ECP5
    memory wrappers build every memory that sets `OUTPUT_REG` from DP16KD
    primitives, because yosys leaves that register in the fabric behind
-   the block RAM's 5 ns clock-to-out. `tb_memories` checks the shapes in
-   use against the project's DP16KD model only, since no hardware was
-   run. In the 36-bit mode the low half of a read leaves on the write
-   port, whose output register is also on.
-5. **Host side margins are thin.** The host side meets 166 MHz out of
-   context on seeds 1 to 3 by 1.4 to 2.7% only (168.4, 170.4 and 168.3
-   MHz, commit 1981b85, `runs/ooc-host.md`), each seed ending on a
-   different routing-bound path, and changes that altered no behaviour
-   have moved seeds below the target before. A packet-engine burst is now
-   refused on a core-ready level one host clock older than before.
-6. **Reset cases of the host, receive and SDRAM domains fail.** Seven
-   top-level reset cases (three host resets by a stop of the 125 MHz
-   oscillator, the RXC stop in a request and three SDRAM resets by a stop
-   of the 100 MHz oscillator) passed on their own branch but fail on the
-   integrated design, and are listed in `tb/top/known_reset_failures.txt`.
-   In the host cases the frame armed for the receive release goes out
-   late, probably because the PHY model now stays silent while the
-   station holds `phy_reset_n` low after a host reset; the SDRAM cases
-   see no restart of the SDRAM model although `make test-capture`'s own
-   SDRAM reset case passes. The causes were not established.
-   The RGMII receive domain has no reset of its own (it follows the host
-   reset, and a stopped RXC resets nothing), and every lane reset also
-   resets the core, so those two resets are not tested alone. Review
-   finding R3 stays open until the listed reset cases pass
-   (`runs/resets-tb.md`).
-7. **Multiplier count.** The banks use 16 multipliers each, against 14
-   in the architecture and 12 in the requirements' table. The total of
-   152 stays within the device's 156.
+   the block RAM's 5 ns clock-to-out. The wrappers are checked against
+   the project's DP16KD model only (`tb_memories`, `tb_memory_styles`),
+   since no hardware was run. In the 36-bit mode the low half of a read
+   leaves on the write port, whose output register is also on.
+5. **Host side margins are thin.** Out of context the host side meets
+   166 MHz on seeds 1 and 2 only (166.1 and 170.2 MHz); seed 3 reaches
+   159.7 MHz on a routing-bound path from the frame builder's step count
+   into a gated header byte register (commit 3e63ffe, `runs/ooc-host.md`).
+   The gated read and header registers have no reset and are unknown for
+   one host clock after power-up, before any request can read them.
+6. **Resets not tested alone.** The RGMII receive domain has no reset of
+   its own (it follows the host reset, and a stopped RXC resets nothing),
+   and every lane reset also resets the core, as the specification
+   states, so neither is tested alone. After a host reset the first-cycle
+   receive frame is driven past the PHY reset that the station holds, so
+   the PHY's silence in reset is taken from the specification.
+7. **Multiplier count.** An analysis bank uses 16 multipliers and a
+   synthesis bank 14, 144 in the design, against 14 in the architecture
+   and 12 in the requirements' table for the analysis banks. The total
+   stays within the device's 156.
 8. **Recovery is tested only at short time scales.** The top-level
    recovery cases stop one ADC's clock for 70 us, and the PPS edges in
    the outage are microseconds apart; the held-back event case runs on a
    bench whose second is scaled to 100 us. Filling in a missing second on
    the host clock across a real outage is covered by the host unit test
-   only. The ECP5 PLL model now drops LOCK when its reference stops.
+   only.
 9. **Trace capture.** The SDRAM I/O timing budget (`doc/spec.rst`,
    SDRAM I/O timing) uses assumed ECP5 and board delays. Readout takes
    one word per register access, about 140 ns a word (about 2.5 s for
@@ -304,27 +309,28 @@ reason:
    1.8e-15 derived, `doc/derivations.py`). Simulation bounds the rate
    only below 1.5e-5 (194,048 model decisions). The veto is disabled by
    default.
-12. **Failing top-level case.** The full-run case `4 ADC1 skew +1 bit
-   uncalibrated` (`make sim-top-full`) fails: after the arming on bit 0,
-   channels 4 to 7 of the event differ from the model. The cause is not
-   yet found, and the case is listed in `tb/top/known_failures.txt`.
-13. **Release checks not yet in place:** line coverage of the
-   testbenches, the external interface budgets from a routed design and
-   a packed bitstream of a placed design. The smoke test on the
-   synthesized netlist (`make test-netlist`, outside CI because its
-   Verilator build takes about 15 minutes) builds and runs but fails: the
-   netlist never answers the first ARP request and its host reset is not
-   seen to release (`runs/netlist-smoke.md`, listed in
-   `tb/netlist/known_failures.txt`), so the check on an edited netlist
-   was not run either. The four-state run covers the host and SDRAM
-   domains for 5 us after the power-on resets, with the core still held
-   while the lanes train. The full-length rate runs (`make sim-rates`,
-   about 67 minutes) use a repeating noise pool and identical pulses on
-   all channels, no PPS follows the arming, and the wrap case moves the
-   sample count by a hierarchical write, because no port preloads it.
-   The Murphi models (`make model`) were not rerun after the changes to
-   station control and the burst rule, because rumur is not installed on
-   this machine.
+12. **ADC1 skew beyond one bit needs `PPS_SKEW`.** If more than one bit
+   (1.85 ns) of ADC1 skew is left after the skew register, channels 4 to
+   7 are placed one sample off and no flag shows it. The skew must be
+   measured and written before arming (`doc/spec.rst`, Time base). No
+   testbench covers this case.
+13. **Release checks not yet in place:** the external interface budgets
+   from a routed design and a packed bitstream of a routed design. On
+   the netlist only case 1 runs, without the register-access, hold-level
+   and reset probes, because synthesis leaves many internal names
+   without a driver (15,626 bits in 2,440 names, not traced), and the
+   start-up MDIO writes are not reached. The four-state run covers the
+   host and SDRAM domains for 5 us after the power-on resets, with the
+   core still held while the lanes train. The full-length rate runs
+   (`make sim-rates`, about 67 minutes) use a repeating noise pool and
+   identical pulses on all channels, no PPS follows the arming, and the
+   wrap case moves the sample count by a hierarchical write, because no
+   port preloads it. The line coverage counts elaboration-time functions
+   as unreached lines (242 of the 309), and code in generate branches
+   that no bench builds is invisible to it. `make lint-station-core`
+   fails on five unused-signal warnings in the filter banks and the ratio
+   product. `sim-top-full`, `sim-rates` and `sim-capture-rate` were not
+   rerun on the revised banks.
 14. **Weaknesses found by reading and probes, not yet fixed:**
     - The header's N_pre is read from the host copy of PRETRIGGER when
       the event is sent, so a PRETRIGGER write while an event waits
@@ -340,8 +346,6 @@ reason:
       and timed out of context only (`runs/ooc-core-paths.md`). Core
       status reads and writes now answer two core clocks after the
       request.
-    - Rounding ties after a negated twiddle part are not driven by the
-      bank tests.
     - Some registers have no reset where their value cannot reach an
       output before it is loaded (the time base's sample count, the pulse
       detector's serial state, two beamformer enables).
@@ -357,3 +361,7 @@ reason:
       (`u_dut.u_host.hold`, `bridge_*`), and the core and SDRAM
       first-cycle accesses of the reset cases are forced onto the ports
       by the testbench at the release.
+    - The flagger unit test does not read the integrated power's upper
+      bits before the first period ends, so a fault there is not caught.
+    - An event buffer's first PPS record is taken up to 16 host clocks
+      after the buffer is seen full (4 before the host area pass).

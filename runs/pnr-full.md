@@ -638,3 +638,87 @@ The SDRAM clock, idle until this netlist, now has logic between the
 capture FIFO and the pins in banks 0 and 1, and its estimates of 57 to 88
 MHz against 100 MHz put it among the clocks to close. No routed worst
 path is available for any clock of this netlist.
+
+## Trial: router2 on the netlist of attempt 9
+
+Router1 had not finished any seed of attempt 9 in about 6,000 s, so
+nextpnr's second router, which negotiates congestion over the whole
+design in each iteration, was tried on the same netlist (commit 1040274,
+the RTL of attempt 9 with the later host changes). `PNR_ROUTER=router2
+PNR_THREADS=2 PNR_SEEDS="1 2 3 4" make pnr` placed every seed as before
+and then routed for about 44 minutes. The overused wires fell to a least
+of 44,441 to 51,861 at the fifth iteration and then rose again on every
+seed:
+
+| Seed | Iteration 1 | Least (iteration) | Last (iteration) |
+|---|---|---|---|
+| 1 | 114,452 | 48,950 (5) | 61,121 (9) |
+| 2 | 116,090 | 51,718 (5) | 74,264 (10) |
+| 3 | 114,663 | 51,861 (5) | 60,794 (8) |
+| 4 | 112,117 | 44,441 (5) | 62,867 (10) |
+
+The runs were stopped, since a router whose overuse grows after its
+fifth pass does not converge at this fill. Router1 on seeds 1 and 2 of
+the same netlist was started beside it. Seed 2 still had 263,000 of
+308,000 arcs after 3,347 s and was stopped, and seed 1 had 74,893 left
+after 8,033 s of routing when it was stopped for attempt 10, whose
+netlist is smaller. `PNR_ROUTER` and `PNR_THREADS` stay in `pnr/pnr.sh`,
+with router1 as the default.
+
+A congestion estimate of the attempt 9 placement (each net's length
+spread over its bounding box) put the densest tiles among the shared
+twiddle and tap-ROM nets of the bank groups. The longest buses on average
+were the shared tap registers of both groups (111 to 129 tiles a net),
+the flagger's kept bins into the synthesis group (75 tiles) and the
+cleaned samples (64 tiles). The wire length after annealing stayed near
+800,000 although the netlist lost 5,000 logic cells, so these shared
+buses, not the cell count alone, set the routing demand.
+
+## Attempt 10: revised banks and host area pass
+
+The netlist joins the revised bank arithmetic (split first pass,
+truncated products, 144 multipliers) and the host area pass as of their
+branches' commits fa3f3b3 and 2588e4e onto commit 40bd5ee. It leaves out
+the flagger and beamformer pass and the last three host commits, which
+the final netlist of commit 3bb8895 has (61,733 logic cells).
+`PNR_SEEDS="1 2 3 4" make pnr` ran with router1, the flow of attempt 9.
+
+```
+Info: 	        TRELLIS_COMB:   62348/  83640    74%
+Info: 	          TRELLIS_FF:   61092/  83640    73%
+Info: 	        TRELLIS_RAMW:     962/  10455     9%
+Info: 	              DP16KD:     206/    208    99%
+Info: 	          MULT18X18D:     144/    156    92%
+```
+
+| Seed | SA placement (s) | Wire length after annealing | core_clk | lane_left | lane_right | host_clk | sdram_clk_core | rgmii_rxc |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 373 | 825,108 | 42.1 | 71.8 | 70.8 | 71.2 | 60.7 | 159.7 |
+| 2 | 451 | 816,817 | 38.0 | 69.8 | 86.3 | 67.4 | 67.1 | 171.4 |
+| 3 | 466 | 788,819 | 44.2 | 60.9 | 101.1 | 58.2 | 55.2 | 182.5 |
+| 4 | 357 | 876,902 | 37.7 | 71.0 | 58.6 | 58.9 | 69.3 | 139.2 |
+
+The clock columns are nextpnr's estimates after placement, in MHz.
+Routing started with about 290,300 arcs and left these after about an
+hour:
+
+```
+Info:     516000 |   141584     366773 |  344   656 |     84724|      23.36    3617.15|
+Info:     366000 |    87900     274759 |  434   566 |    123914|      18.36    3555.37|
+Info:     407000 |    97211     303568 |  365   615 |     94119|      11.33    3588.09|
+Info:     410000 |   102116     305187 |  417   569 |    135095|      16.72    3667.56|
+```
+
+That is the pace of attempt 9 rather than of attempt 8, whose seeds
+routed in 25 to 110 minutes at 84% fill. The seeds were still routing
+when this record was written.
+
+The final netlist (commit 3bb8895, 61,733 logic cells) was placed alone
+(`make place`, seed 1). Its estimates were 37.6 MHz for the core clock,
+93.0 and 64.8 MHz for the lane clocks, 69.6 MHz for the host clock, 70.5
+MHz for the SDRAM clock and 173.5 MHz for the RGMII receive clock. The
+synthesis banks (cyan) fill the lower left, the analysis banks (yellow)
+the right half, and the flagger (red) and the host (purple) the upper
+left:
+
+![placement](placement-3bb8895.png)
