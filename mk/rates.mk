@@ -1,7 +1,7 @@
 # Full-length rate runs and the sample count wrap, outside CI
 
 RATE_BUILD := $(BUILD)/rates
-RATE_TB    := tb/rates/rate_adc.sv tb/top/rgmii_phy.sv tb/top/tb_top.sv tb/rates/tb_rates.sv
+RATE_TB    := tb/rates/rate_adc.sv tb/top/rgmii_phy.sv tb/top/reset_hooks.sv tb/top/sdram_model.sv tb/top/tb_top.sv tb/rates/tb_rates.sv
 RATE_JOBS  ?= 4
 RATE_RUN    = PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model:tb/top:tb/rates $(PYTHON) tb/rates/run_rates.py \
               --binary $(RATE_BUILD)/obj/Vtb_rates

@@ -20,6 +20,10 @@ module adc_model #(
   real    stop_ps         = -1.0;
   real    resume_ps       = -1.0;
 
+  // frame clock fault: FCO held low from fault_ps until fault_end_ps
+  real    fault_ps        = -1.0;
+  real    fault_end_ps    = -1.0;
+
   // Sample m is noise word m mod POOL, with the pulse value of sample m added to every
   // channel and clipped to 12 bits, so the stimulus has no end.
   logic [47:0] pool [POOL];
@@ -84,6 +88,10 @@ module adc_model #(
     return stop_ps >= 0.0 && $realtime >= stop_ps && $realtime < resume_ps;
   endfunction
 
+  function automatic logic frame_faulted();
+    return fault_ps >= 0.0 && $realtime >= fault_ps && $realtime < fault_end_ps;
+  endfunction
+
   function automatic real wait_until(real at_ps);
     return at_ps > $realtime ? at_ps - $realtime : 0.0;
   endfunction
@@ -107,6 +115,7 @@ module adc_model #(
           while (slot_time(k + 1) + skew_ps[i] <= $realtime) k++;
           value = line_bit(i, k);
         end
+        if (i == 16 && frame_faulted()) value = 1'b0;
         line[i] = value;
         k++;
         while (line_bit(i, k) == value) k++;

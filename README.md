@@ -110,7 +110,9 @@ What is met:
   flagger, backend, host, PHY management, SDRAM controller, the SDRAM
   model (24 bad command sequences each caught by its timing rule), the
   ECP5 memory wrappers in every style, lanes and time base.
-- The top-level benches match the model byte for byte: 15 main cases, 7
+- The top-level benches match the model byte for byte: 15 main cases
+  (19 and 25 core-level checks in the full run, `make sim-top-full` on
+  commit 7c62f80), 7
   recovery cases, 4 trace-capture cases, 7 RGMII delay-mode cases and the
   reset cases. The full-run skew cases pass, the uncalibrated one-bit
   case included, since the model takes the right side's sample zero from
@@ -124,9 +126,10 @@ What is met:
 - The smoke test passes on the synthesized netlist (`make test-netlist`,
   case 1, `runs/netlist-smoke.md`), and `make test-netlist-broken`
   rejects a spoiled copy.
-- The testbenches cover 93.3% of the design RTL lines (4,316 of 4,625,
-  `make coverage` on commit 6a8cfa0, whose RTL equals that of ae60b2d,
-  `runs/coverage.md`). The ECP5 simulation models are reported apart.
+- The testbenches cover 93.0% of the design RTL lines (4,387 of 4,718,
+  `make coverage` on commit 7c62f80, whose RTL equals that of 3bb8895;
+  93.3% on the RTL of ae60b2d, `runs/coverage.md`). The ECP5 simulation
+  models are reported apart.
 - The Murphi models pass (`make model`, 19 of 19 cases, planted rules
   and faults caught, rumur 2025.02.02, commit ae60b2d).
 - Trace capture sustains 1.92 Gb/s: 54,536 words in 909 us on the whole
@@ -329,8 +332,7 @@ reason:
    as unreached lines (242 of the 309), and code in generate branches
    that no bench builds is invisible to it. `make lint-station-core`
    fails on five unused-signal warnings in the filter banks and the ratio
-   product. `sim-top-full`, `sim-rates` and `sim-capture-rate` were not
-   rerun on the revised banks.
+   product. `make sim-capture-rate` was not rerun on the revised banks.
 14. **Weaknesses found by reading and probes, not yet fixed:**
     - The header's N_pre is read from the host copy of PRETRIGGER when
       the event is sent, so a PRETRIGGER write while an event waits

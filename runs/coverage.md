@@ -247,3 +247,29 @@ the memory bench to fail when its reference drops one write.
   source, and nothing shows that a bench elaborated it.
 - The DCCA and MULT18X18D models are used by no RTL bench, so they have no
   data. Both are outside the figure.
+
+## Rerun on the revised banks
+
+`make coverage` was run again on commit 7c62f80, whose RTL is that of
+commit 3bb8895 with the revised bank arithmetic, the host area pass and
+the flagger and beamformer pass, and with the reset cases all passing.
+It passed:
+
+```
+coverage: 111 runs of 14 benches merged
+coverage: PASS, 93.0% of the design RTL lines (4387 of 4718), at least 90% required
+```
+
+| Folder | Covered | Lines | % |
+|---|---|---|---|
+| rtl/core | 1,425 | 1,581 | 90.1 |
+| rtl/host | 1,956 | 2,121 | 92.2 |
+| rtl/shell | 927 | 937 | 98.9 |
+| rtl/top | 55 | 55 | 100.0 |
+| rtl/wrap/ecp5 | 13 | 13 | 100.0 |
+| rtl/wrap/generic | 11 | 11 | 100.0 |
+
+The new kernel butterfly is covered in full, the FFT engine at 90.5% and
+the kernel multiplier at 92.3%. The core folder is now just above 90%,
+mostly because the host area pass and the revised banks added lines to
+files that were already below it.
