@@ -270,6 +270,6 @@ coverage: PASS, 93.0% of the design RTL lines (4387 of 4718), at least 90% requi
 | rtl/wrap/generic | 11 | 11 | 100.0 |
 
 The new kernel butterfly is covered in full, the FFT engine at 90.5% and
-the kernel multiplier at 92.3%. The core folder is now just above 90%,
-mostly because the host area pass and the revised banks added lines to
-files that were already below it.
+the kernel multiplier at 92.3%. The core folder fell from 91.0% to
+90.1%, just above the target; which lines account for the drop was not
+analysed.
