@@ -12,3 +12,9 @@ lint_off -rule UNUSEDSIGNAL -file "*/station_core.sv" -match "*kept_*"
 lint_off -rule UNUSEDSIGNAL -file "*/station_core.sv" -match "*synth_*"
 // A right operand that is as wide as its node keeps a top bit that the shifted sum drops.
 lint_off -rule UNUSEDSIGNAL -file "*/envelope_channel.sv" -match "*right_value*"
+// The synthesis bank needs only the odd-hop bit of the stream's hop fields.
+lint_off -rule UNUSEDSIGNAL -file "*/synthesis_bank.sv" -match "*in_hop*"
+// Only (R M) >> 4 is kept, so the low four bits of the low product drop out.
+lint_off -rule UNUSEDSIGNAL -file "*/rfi_ratio_product.sv" -match "*low_product*"
+// Delay lines hold data only and take no reset; the port keeps every instance alike.
+lint_off -rule UNUSEDSIGNAL -file "*/fft_delay.sv" -match "*rst_n*"
