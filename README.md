@@ -222,7 +222,10 @@ reason:
    routing, because placement by wire length at this fill spreads each
    unit over the device, and the wire length after annealing (about
    800,000) did not fall with the cell count, since the bank groups' shared
-   tap, twiddle and kernel buses cross the device. The receive FIFO
+   tap, twiddle and kernel buses cross the device. A congestion map of
+   router2 on the final netlist puts 21% of the overuse in the flagger,
+   which has 13% of the cells (`runs/pnr-full.md`, Where the router meets
+   congestion). The receive FIFO
    crossing from the host clock into `rgmii_rxc` was estimated at 8.48 ns
    against its 7.0 ns bound in an earlier placement, so `pnr/summary.py`
    may fail seeds on it. The block RAM floorplan (`doc/pins.rst`, section

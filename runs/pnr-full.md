@@ -722,3 +722,33 @@ the right half, and the flagger (red) and the host (purple) the upper
 left:
 
 ![placement](placement-3bb8895.png)
+
+## Where the router meets congestion
+
+To see where the routing demand lies, the final netlist (commit 3bb8895)
+was placed with seed 1 and routed by router2 with its congestion maps
+(`--router2-heatmap`) for six iterations, which took about 25 minutes.
+The overused wires fell to 42,341 at the fifth iteration and rose to
+42,950 at the sixth, as in the trial on the netlist of attempt 9. The
+overuse of the fifth iteration, summed over the nets of each unit:
+
+| Unit | Share of overuse | Share of logic cells |
+|---|---|---|
+| Synthesis bank group | 25.1% | 27.7% |
+| RFI flagger | 21.4% | 12.8% |
+| Analysis bank group | 14.6% | 23.7% |
+| Envelope beamformer | 8.6% | 11.7% |
+| Trigger and events | 5.7% | 3.3% |
+| Top-level nets | 5.1% | |
+| Left lane logic | 2.4% | 3.9% |
+| Register bus | 2.2% | 1.4% |
+
+The cell shares are the out-of-context counts of README.md against the
+61,733 cells of the whole design. The flagger takes two-thirds more of
+the overuse than its share of the cells would give, spread over its whole datapath (the eight lanes' median and
+power words, the tracker memory data and the frame sums), and the
+quarter of the device that holds the flagger and the host has 41% of the
+overuse. The analysis group, whose logic is mostly local carry chains,
+takes less than its share. Spreading the flagger and cutting its wide
+shared buses is therefore the next routing fix to try, together with the
+two-thirds fill.
