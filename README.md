@@ -140,7 +140,7 @@ What is met:
   refresh and 1.00% in row changes (`make sim-capture-rate`, commit
   da53c0c, `runs/capture-rate.md`).
 - The full-length rate runs at 1,000 events per second (`make sim-rates`,
-  RTL of commit 35adeb2, `runs/rate-runs.md`): 200 periodic events with
+  RTL of commit 35adeb2, passed again on commit f5da9d0, `runs/rate-runs.md`): 200 periodic events with
   none lost and 20.8% of the link in use, and 210 random arrivals with 5
   lost exactly as the model's trigger rules predict and 19.9% of the
   link; the 48-bit sample count crosses its wrap with the windows still

@@ -189,3 +189,21 @@ end with a failed case.
   the specification's figure, not a measurement of it. The exact check
   is that the station loses the same arrivals as the model's trigger and
   buffer rules.
+
+## Rerun on the revised banks
+
+`make sim-rates` was run again on commit f5da9d0 (the RTL of commit
+3bb8895, with the revised bank arithmetic and the area passes), after the
+rate bench was brought up to date with the top-level bench (reset hooks,
+SDRAM model and the ADC model's frame-clock fault). All three runs passed
+in 4,974 s of wall time:
+
+```
+[random  4973.8 s] 205 events in 213.2 ms, 962 per s, event datagrams 19.9 % of the link, buffers held at most 3
+PASS random (4974 s)
+sim-rates: 3 passed, 0 failed
+```
+
+The random run gives the same 205 events, 962 per second and 19.9% of
+the link as before, the periodic run delivered its 200 events, and the
+wrap case passed.
