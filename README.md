@@ -171,9 +171,9 @@ the netlist with the revised banks and the host area pass packs into
 62,348 logic cells (74%) and placed on four seeds in 357 to 466 s. The
 placement estimates were 38 to 44 MHz for the core clock, 59 to 101 MHz
 for the lane clocks, 58 to 71 MHz for the host clock and 55 to 69 MHz for
-the SDRAM clock. Routing had 84,724 to 135,095 of about 290,300 arcs left
-after about 3,600 s and was still running when this was written, so there
-is no routed figure of the complete design yet (see Known issues). The
+the SDRAM clock. Routing had 32,929 to 82,691 of about 290,300 arcs left
+after about 12,100 s and was still running when this was written, so
+there is no routed figure of the complete design yet (see Known issues). The
 placement of the final netlist (commit 3bb8895, seed 1) is pictured in
 `runs/placement-3bb8895.png`.
 

@@ -710,8 +710,18 @@ Info:     410000 |   102116     305187 |  417   569 |    135095|      16.72    3
 ```
 
 That is the pace of attempt 9 rather than of attempt 8, whose seeds
-routed in 25 to 110 minutes at 84% fill. The seeds were still routing
-when this record was written.
+routed in 25 to 110 minutes at 84% fill. After about 12,100 s of routing
+the seeds still had these arcs left, falling by about 3,000 in 1,000 s:
+
+```
+Info:     944000 |   334307     597181 |  454   546 |     36919|      23.68   12126.67|
+Info:     656000 |   209339     438894 |  515   485 |     82691|      33.82   12087.53|
+Info:     828000 |   271871     543220 |  448   540 |     32929|      24.49   12119.77|
+Info:     846000 |   272332     565937 |  501   499 |     82524|      16.87   12208.95|
+```
+
+The seeds were still routing when this record was written and end with
+the session, so attempt 10 gives no routed figure.
 
 The final netlist (commit 3bb8895, 61,733 logic cells) was placed alone
 (`make place`, seed 1). Its estimates were 37.6 MHz for the core clock,
