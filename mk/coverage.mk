@@ -86,7 +86,7 @@ coverage-run-recovery: $(COVERAGE_TOP)/obj/Vtb_top
 	rm -rf $(COVERAGE_TOP)/recovery
 	$(COVERAGE_RUN) tb/top/run_recovery.py --binary $(COVERAGE_TOP)/obj/Vtb_top.bin \
 	  --work $(COVERAGE_TOP)/recovery --jobs $(COVERAGE_JOBS)
-	@mkdir -p $(COVERAGE_DATA)/recovery
+	@rm -rf $(COVERAGE_DATA)/recovery && mkdir -p $(COVERAGE_DATA)/recovery
 	for folder in $(COVERAGE_TOP)/recovery/*/; do name=$$(basename $$folder); \
 	  if [ -f $$folder/coverage.dat ]; then cp $$folder/coverage.dat $(COVERAGE_DATA)/recovery/$$name.dat; fi; \
 	  echo "$(COVERAGE_DATA)/recovery/$$name.dat $$name" >> $(COVERAGE_DATA)/recovery/runs.txt; done
