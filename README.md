@@ -80,8 +80,9 @@ Runs outside CI:
 
 Figures below come from the runs that each line names. The test command
 passed on commit f7c4e35 in a clean clone with an empty HOME (`.ci/run`,
-7 min 14 s, and 10 min 12 s on commit 3bb8895). The commit after it
-changes README.md and runs/ only. The place-and-route record of the complete design is attempt 10
+7 min 14 s, and 10 min 12 s on commit 3bb8895). The commits after it
+change README.md, runs/ and the recovery step of `make coverage`
+(outside CI). The place-and-route record of the complete design is attempt 10
 of `runs/pnr-full.md`. The design is built at full size: eight
 channels, 64 bins, 256-tap prototypes, eight beams, four event buffers,
 the 16M x 32 SDRAM and the full clock rates.
