@@ -60,4 +60,21 @@ expect edited-report "$out/edited" "$cases/crossings.txt" FAIL \
 : > "$out/none.txt"
 expect no-bound "$out/good" "$out/none.txt" FAIL "crossing clk_a -> clk_b"
 
+# the placement screen ranks two placed seeds and refuses a placement that did not finish
+mkdir -p "$out/screen"
+for seed in 1 2; do
+  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --no-tmdriv --seed "$seed" --no-route \
+    --json "$out/crossing.json" --lpf "$cases/crossing.lpf" -l "$out/screen/place-$seed.log" > /dev/null 2>&1
+done
+chosen=$("$python" pnr/screen.py "$out/screen" 2 1 2) || { echo "check-summary: screen: failed on two placed seeds"; exit 1; }
+[ "$(echo "$chosen" | wc -w)" = 2 ] || { echo "check-summary: screen: chose '$chosen' of two placed seeds"; exit 1; }
+grep -q "^| 1 | [12] | " "$out/screen/screen.md" || { echo "check-summary: screen: no ranking in screen.md"; exit 1; }
+echo "check-summary: screen: seeds $chosen ranked, as expected"
+sed -i '/Program finished normally/d' "$out/screen/place-2.log"
+if "$python" pnr/screen.py "$out/screen" 2 1 2 > "$out/screen.txt" 2>&1; then
+  echo "check-summary: screen: accepted a placement that did not finish"; exit 1
+fi
+grep -q "seed 2 FAILED: placement did not finish" "$out/screen.txt" || { echo "check-summary: screen: no failure line"; exit 1; }
+echo "check-summary: screen: unfinished placement refused, as expected"
+
 echo "check-summary: every verdict as expected"

@@ -1,12 +1,21 @@
 #!/usr/bin/env bash
-# Full place and route on several seeds side by side (PNR_SEEDS, eight by
-# default; seed 1 is the committed seed)
+# Full place and route: a placement screen of several seeds, then routing of
+# the seeds with the least wire
 # usage: pnr/pnr.sh NETLIST LPF OUTDIR
+#
+# PNR_SEEDS are placed side by side (seeds 1 to 16 by default, PNR_JOBS at a
+# time, one core each), and the PNR_ROUTE placements with the least wire
+# length after annealing (4 by default) are routed. The least-wire seed is
+# the committed seed of the release rule. On the complete design the wire
+# length after placement foretells the router's work (runs/pnr-full.md,
+# attempt 11), and a seed is deterministic, so the ranking is repeatable.
 set -euo pipefail
 netlist=$1; lpf=$2; out=$3
 mkdir -p "$out"
 
-seeds=${PNR_SEEDS:-1 2 3 4 5 6 7 8}
+seeds=${PNR_SEEDS:-$(seq -s ' ' 1 16)}
+count=${PNR_ROUTE:-4}
+jobs=${PNR_JOBS:-$(nproc)}
 # apply the placement regions when PNR_FLOORPLAN names them (pnr/floorplan.py)
 floorplan=${PNR_FLOORPLAN-}
 regions=()
@@ -16,34 +25,58 @@ regions=()
 # PNR_THREADS threads per seed)
 router=${PNR_ROUTER:-router1}
 threads=${PNR_THREADS:-1}
-hash=$( (cat "$0" pnr/summary.py pnr/crossings.txt $floorplan "$netlist" "$lpf"; echo "$seeds $router $threads") | sha256sum | cut -d' ' -f1)
+hash=$( (cat "$0" pnr/summary.py pnr/screen.py pnr/crossings.txt $floorplan "$netlist" "$lpf"; \
+  echo "$seeds $count $router $threads") | sha256sum | cut -d' ' -f1)
 if [ "$(cat "$out/inputs.sha256" 2>/dev/null)" = "$hash" ]; then
   echo "pnr: inputs unchanged, see $out/summary.md"
   exit 0
 fi
 rm -f "$out/inputs.sha256"
+python=${PYTHON:-/usr/bin/python3}
 
-# Run one seed, keeping its log, report and run time even when timing
-# fails. Placement is driven by wire length alone (--no-tmdriv): at this
-# fill the timing-driven placement left the router too congested to finish
-# (runs/pnr-full.md, attempts 2 and 3). Every clock is still constrained and
-# timed. A seed that runs past PNR_SECONDS (six hours by default; seed 1
-# of attempt 4 routed for more than three) is stopped and has no result.
-run_seed() {
+# Place one seed without routing. Placement is driven by wire length alone
+# (--no-tmdriv): at this fill the timing-driven placement left the router
+# too congested to finish (runs/pnr-full.md, attempts 2 and 3). Every clock
+# is still constrained and timed. A placement that runs past PLACE_SECONDS
+# (an hour by default) has no result.
+place_seed() {
+  local seed=$1
+  echo "pnr: placing seed $seed"
+  timeout "${PLACE_SECONDS:-3600}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --no-tmdriv \
+    --seed "$seed" --no-route --json "$netlist" --lpf "$lpf" "${regions[@]}" --write "$out/placed-$seed.json" \
+    -l "$out/place-$seed.log" > "$out/place-console-$seed.txt" 2>&1 || true
+}
+
+# Route one placed seed, keeping its log, report and run time even when
+# timing fails. A route that runs past PNR_SECONDS (six hours by default)
+# is stopped and has no result. The seed's log is the placement log
+# followed by the routing log.
+route_seed() {
   local seed=$1
   local start; start=$(date +%s)
-  echo "pnr: seed $seed started"
-  timeout "${PNR_SECONDS:-21600}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --no-tmdriv --seed "$seed" \
-    --router "$router" --threads "$threads" --json "$netlist" --lpf "$lpf" "${regions[@]}" --report "$out/report-$seed.json" \
-    --write "$out/routed-$seed.json" -l "$out/nextpnr-$seed.log" > "$out/console-$seed.txt" 2>&1 || true
-  echo $(( $(date +%s) - start )) > "$out/seconds-$seed"
+  echo "pnr: routing seed $seed"
+  timeout "${PNR_SECONDS:-21600}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --no-pack --no-place \
+    --router "$router" --threads "$threads" --json "$out/placed-$seed.json" --lpf "$lpf" --report "$out/report-$seed.json" \
+    --write "$out/routed-$seed.json" -l "$out/route-$seed.log" > "$out/console-$seed.txt" 2>&1 || true
+  cat "$out/place-$seed.log" "$out/route-$seed.log" > "$out/nextpnr-$seed.log"
+  echo $(( $(date +%s) - start + $(cat "$out/place-seconds-$seed") )) > "$out/seconds-$seed"
   echo "pnr: seed $seed finished in $(cat "$out/seconds-$seed") s"
 }
 
-# seed 1 is the committed seed; one core per seed
-for s in $seeds; do run_seed "$s" & done
+rm -f "$out"/place-*.log "$out"/route-*.log "$out"/nextpnr-*.log "$out"/screen.md
+running=0
+for s in $seeds; do
+  ( start=$(date +%s); place_seed "$s"; echo $(( $(date +%s) - start )) > "$out/place-seconds-$s" ) &
+  running=$((running + 1))
+  if [ "$running" -ge "$jobs" ]; then wait -n; running=$((running - 1)); fi
+done
+wait
+
+chosen=$("$python" pnr/screen.py "$out" "$count" $seeds)
+echo "pnr: routing seeds $chosen, the $count of least wire (see $out/screen.md)"
+for s in $chosen; do route_seed "$s" & done
 wait
 
 echo "pnr: floorplan ${floorplan:-none}, $router, $threads thread(s) per seed"
-"${PYTHON:-/usr/bin/python3}" pnr/summary.py --lpf "$lpf" --bounds pnr/crossings.txt --floorplan "$floorplan" "$out" $seeds
+"$python" pnr/summary.py --lpf "$lpf" --bounds pnr/crossings.txt --floorplan "$floorplan" "$out" $chosen
 echo "$hash" > "$out/inputs.sha256"
