@@ -335,8 +335,7 @@ reason:
    wrap case moves the sample count by a hierarchical write, because no
    port preloads it. The line coverage counts elaboration-time functions
    as unreached lines (242 of the 309), and code in generate branches
-   that no bench builds is invisible to it. `make sim-capture-rate` was
-   not rerun on the revised banks.
+   that no bench builds is invisible to it.
 14. **Weaknesses found by reading and probes, not yet fixed:**
     - The header's N_pre is read from the host copy of PRETRIGGER when
       the event is sent, so a PRETRIGGER write while an event waits

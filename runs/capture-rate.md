@@ -56,3 +56,16 @@ The fill level of the capture FIFO was not recorded, so the margin of its
 never overflowed. The run covers one probe set and one stretch of 900 us
 (122 refreshes, about 106 row ends); it does not reach the wrap of the 2^24-word
 buffer, which the controller's own unit bench covers.
+
+## Rerun on the revised banks
+
+`make sim-capture-rate` was run again at commit 774466f, whose RTL is that
+of commit 3bb8895 with the revised bank arithmetic and the host area pass.
+It passed in 320 s with the same figures as above:
+
+```
+capture of 900 us stopped: CAPTURE_STATUS 0x20 (ready), POINTER 54536, OVERFLOWS 0
+54536 words equal the probe words of 54536 consecutive core clocks (908.9 us)
+SDRAM model: 0 violations, 1 initializations, 0 restarts, largest refresh gap 7.53 us, 0 gaps above 8.58 us
+PASS R1 sustained capture at 1.92 Gb/s (320 s)
+```
