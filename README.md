@@ -250,9 +250,8 @@ reason:
    0.0075 dB, against 0.0029 to 0.0045 dB for the replaced arithmetic and
    the 0.0046 dB that the specification stated for exact arithmetic
    before `coeffs/figures.py` placed the round trip's early taps
-   correctly (0.00005 dB now; `runs/bank-arithmetic.md`). The measurement
-   of `model/measure_bank_arithmetic.py` was not repeated after the A4
-   change, which cannot fire on its inputs. The analysis group reaches
+   correctly (0.00005 dB now; `runs/bank-arithmetic.md`, rerun with the
+   RTL's arithmetic at commit ec59523 with the same figures). The analysis group reaches
    only 92 MHz out of context, limited by shared twiddle and kernel
    operands that drive four lanes. The multiplier-block corrections of
    the truncated general kernel are checked by simulation over every

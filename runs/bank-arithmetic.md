@@ -129,3 +129,18 @@ reproduced. The random in-range IFFT vectors reached only 33,873 in the
 clipped operand, so the margin up to 92,680 rests on the argument in the
 specification and the A1 vector. The noise figures assume data uniform
 in their low bits, which small signals do not meet.
+
+## Rerun with the RTL's arithmetic
+
+The three measurements were run again at commit ec59523, with the model as
+the RTL now has it: the inverse E and G words at 19 bits without a clip
+(review row A4) and the forward general lane's products from two
+multipliers (row A5). Every figure of the three tables above came out the
+same to the printed digit, as expected, since the A4 clip never fired on
+these inputs and row A5 leaves the products bit-exact. Seed 6, amplitude 60:
+
+    arithmetic          ripple dB  alias dB  error mean  error power   in band  floor dBFS
+    exact                  0.0000     -75.9
+    present                0.0029     -66.8      0.0047       0.1749    0.0976       -70.8
+    split first pass       0.0028     -65.8      0.0049       0.1739    0.0968       -70.8
+    revised                0.0056     -66.1      0.0055       0.1763    0.0980       -70.7
