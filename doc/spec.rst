@@ -1123,7 +1123,9 @@ controller's decision never reaches the FIFO's read logic.
 
 Every core clock on which the synchronized accepting level is high, the
 probe word enters the FIFO with a trigger bit, the core's accepted-trigger
-pulse on the same clock edge (``probe_trigger``). When the FIFO is
+pulse on the same clock edge (``probe_trigger``). The core chooses the word
+within each probe group and then between the groups, one core clock each,
+and delays the trigger pulse by the same clock. When the FIFO is
 full the word is lost, a Gray-coded count of lost words carries the loss
 to the SDRAM side, and ``CAPTURE_OVERFLOWS`` counts it and ``CAPTURE_STATUS``
 bit 1 is set until the next start. A lost word's trigger bit is carried to

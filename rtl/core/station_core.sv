@@ -396,28 +396,45 @@ module station_core
   assign probe_channel = probe_select[6:4];
   assign kept_zero     = kept_re[probe_channel] == '0 && kept_im[probe_channel] == '0;
 
-  // Pass the accepted trigger on unregistered, so that it marks the probe word that
-  // the same clock edge takes.
-  assign probe_trigger = trigger_pulse;
+  // Choose within each probe group first and between the groups a clock later, so that no
+  // path runs from the select register through the whole core into one word. The trigger
+  // is delayed by the same clock to stay with the word it marks.
+  logic [31:0] probe_lanes, probe_beams, probe_state, probe_bins, probe_kept;
+  logic [3:0]  probe_group;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      probe_lanes   <= '0;
+      probe_beams   <= '0;
+      probe_state   <= '0;
+      probe_bins    <= '0;
+      probe_kept    <= '0;
+      probe_group   <= '0;
+      probe_trigger <= 1'b0;
+    end else begin
+      probe_lanes   <= {sample_valid, clean_valid, sample_start, clean_run_start, 4'd0,
+                        sample[probe_select[2:0]], clean_sample[probe_select[2:0]]};
+      probe_beams   <= {beam[{probe_select[1:0], 1'b1}], beam[{probe_select[1:0], 1'b0}]};
+      probe_state   <= {beam_valid, beam_run_start, trigger_pulse, committed, recording,
+                        recording_buffer, hold, buf_full, beam_settled, 12'd0};
+      probe_bins    <= {bin_valid[probe_channel[2:1]], bin_bad[probe_channel], bin_number[probe_channel[2:1]],
+                        bin_re[probe_channel], bin_im[probe_channel]};
+      probe_kept    <= {kept_valid[probe_channel], kept_valid[probe_channel] && kept_zero,
+                        kept_bin[probe_channel], kept_re[probe_channel], kept_im[probe_channel]};
+      probe_group   <= probe_select[3:0];
+      probe_trigger <= trigger_pulse;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) probe <= '0;
     else
-      case (probe_select[3:0])
-        4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7:
-          probe <= {sample_valid, clean_valid, sample_start, clean_run_start, 4'd0,
-                    sample[probe_select[2:0]], clean_sample[probe_select[2:0]]};
-        4'd8:  probe <= {beam[1], beam[0]};
-        4'd9:  probe <= {beam[3], beam[2]};
-        4'd10: probe <= {beam[5], beam[4]};
-        4'd11: probe <= {beam[7], beam[6]};
-        4'd12: probe <= {beam_valid, beam_run_start, trigger_pulse, committed, recording,
-                         recording_buffer, hold, buf_full, beam_settled, 12'd0};
-        4'd13: probe <= {bin_valid[probe_channel[2:1]], bin_bad[probe_channel], bin_number[probe_channel[2:1]],
-                         bin_re[probe_channel], bin_im[probe_channel]};
-        4'd14: probe <= {kept_valid[probe_channel], kept_valid[probe_channel] && kept_zero,
-                         kept_bin[probe_channel], kept_re[probe_channel], kept_im[probe_channel]};
-        default: probe <= '0;
+      case (probe_group)
+        4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7: probe <= probe_lanes;
+        4'd8, 4'd9, 4'd10, 4'd11:                       probe <= probe_beams;
+        4'd12:                                          probe <= probe_state;
+        4'd13:                                          probe <= probe_bins;
+        4'd14:                                          probe <= probe_kept;
+        default:                                        probe <= '0;
       endcase
 
 endmodule

@@ -372,6 +372,27 @@ module reg_bus
   logic serve;
   assign serve = state == IDLE && pending;
 
+  // Write the lane settings a clock after the request is served, from registered enables
+  // and data, because these registers sit beside the lane snapshots across the device.
+  logic        lane_write_tolerance, lane_write_skew, lane_write_delay;
+  logic [31:0] lane_write_trim;
+  logic [15:0] lane_wdata;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      lane_write_tolerance <= 1'b0;
+      lane_write_skew      <= 1'b0;
+      lane_write_delay     <= 1'b0;
+      lane_write_trim      <= '0;
+    end else begin
+      lane_write_tolerance <= serve && write_tolerance;
+      lane_write_skew      <= serve && write_skew;
+      lane_write_delay     <= serve && write_delay;
+      lane_write_trim      <= serve ? write_trim : '0;
+    end
+
+  always_ff @(posedge clk) lane_wdata <= pending_wdata[15:0];
+
   // Decode where the request goes a cycle ahead. Its fields are taken a cycle before
   // pending is set and stay put until the answer.
   logic to_master, to_core, to_sdram, to_pretrigger;
@@ -591,17 +612,19 @@ module reg_bus
         if (write_mac_low)         station_mac[31:0]  <= pending_wdata;
         if (write_event_port)      event_port         <= pending_wdata[15:0];
         if (write_recovery)        auto_recovery      <= pending_wdata[0];
-        if (write_tolerance)       pps_tolerance      <= pending_wdata[15:0];
-        if (write_skew)            pps_skew           <= pending_wdata[7:0];
-        if (write_delay)           pps_delay          <= {pending_wdata[14:8], 1'b0, pending_wdata[6:0]};
         if (write_capture_control) capture_control    <= pending_wdata[1:0];
         if (write_capture_control) capture_start      <= pending_wdata[0] && !capture_control[0];
         if (write_capture_post)    capture_post       <= 32'(pending_wdata[23:0]);
         if (write_mdio_command)    mdio_command       <= !mdio_busy;
         if (write_phy_control)     phy_reset_request  <= pending_wdata[0];
-        for (int i = 0; i < 32; i++)
-          if (write_trim[i]) lane_trim[i] <= pending_wdata[7:0];
       end
+
+      // lane settings
+      if (lane_write_tolerance) pps_tolerance <= lane_wdata;
+      if (lane_write_skew)      pps_skew      <= lane_wdata[7:0];
+      if (lane_write_delay)     pps_delay     <= {lane_wdata[14:8], 1'b0, lane_wdata[6:0]};
+      for (int i = 0; i < 32; i++)
+        if (lane_write_trim[i]) lane_trim[i] <= lane_wdata[7:0];
     end
 
   // Look the reset values up two cycles ahead of their write, the two tables in the

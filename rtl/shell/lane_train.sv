@@ -113,7 +113,6 @@ module lane_train #(
       best_start      <= '0;
       best_length     <= '0;
       fco_delay       <= '0;
-      fco_errors      <= '0;
       pps_taps        <= '0;
       delay_loadn     <= 1'b0;
       delay_move      <= '0;
@@ -216,9 +215,8 @@ module lane_train #(
         // check every pair and follow the PPS delay register
         LOCKED: begin
           if (pair_valid && fco_pair != FRAME) begin
-            fco_errors <= fco_errors + 32'd1;
-            locked     <= 1'b0;
-            state      <= FAILED;
+            locked <= 1'b0;
+            state  <= FAILED;
           end
           toggle <= !toggle;
           if (!toggle && pps_taps != pps_delay) begin
@@ -229,11 +227,22 @@ module lane_train #(
           end
         end
 
-        // keep counting until retrained
-        default: begin
-          if (pair_valid && fco_pair != FRAME) fco_errors <= fco_errors + 32'd1;
-        end
+        // wait for retraining
+        default: ;
       endcase
+    end
+
+  // Count frame errors a clock after they are seen, so that the counter, which sits with
+  // the status it feeds, takes its enable from one flip-flop.
+  logic frame_error;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      frame_error <= 1'b0;
+      fco_errors  <= '0;
+    end else begin
+      frame_error <= pair_valid && fco_pair != FRAME && (state == LOCKED || state == FAILED);
+      if (frame_error) fco_errors <= fco_errors + 32'd1;
     end
 
 endmodule

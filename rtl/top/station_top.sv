@@ -86,6 +86,13 @@ module station_top #(
 
   shell_reset_sync u_lane_left_reset  (.clk(lane_left),  .async_rst_n(host_rst_n && !train_pulse[0][2]), .rst_n(lane_left_rst_n));
   shell_reset_sync u_lane_right_reset (.clk(lane_right), .async_rst_n(host_rst_n && !train_pulse[1][2]), .rst_n(lane_right_rst_n));
+
+  // Give the status snapshots their own copies of the lane resets, because they sit with
+  // the host while the lane logic sits at its pins. A copy may release a lane clock apart.
+  logic lane_left_status_rst_n, lane_right_status_rst_n;
+
+  shell_reset_sync u_lane_left_status_reset  (.clk(lane_left),  .async_rst_n(host_rst_n && !train_pulse[0][2]), .rst_n(lane_left_status_rst_n));
+  shell_reset_sync u_lane_right_status_reset (.clk(lane_right), .async_rst_n(host_rst_n && !train_pulse[1][2]), .rst_n(lane_right_status_rst_n));
   shell_reset_sync u_core_reset       (.clk(core_clk),   .async_rst_n(host_rst_n && core_locked && !core_reset_req), .rst_n(core_rst_n));
   shell_reset_sync u_sdram_reset      (.clk(sdram_clk_core), .async_rst_n(host_rst_n && sdram_locked), .rst_n(sdram_rst_n));
 
@@ -229,12 +236,12 @@ module station_top #(
   end
 
   cdc_snapshot #(.WIDTH(STATUS_W)) u_status_left (
-    .src_clk(lane_left), .src_rst_n(lane_left_rst_n), .src_data(status_lane[0]),
+    .src_clk(lane_left), .src_rst_n(lane_left_status_rst_n), .src_data(status_lane[0]),
     .dst_clk(host_clk), .dst_rst_n(host_rst_n), .dst_data(status_host[0]), .dst_valid()
   );
 
   cdc_snapshot #(.WIDTH(STATUS_W)) u_status_right (
-    .src_clk(lane_right), .src_rst_n(lane_right_rst_n), .src_data(status_lane[1]),
+    .src_clk(lane_right), .src_rst_n(lane_right_status_rst_n), .src_data(status_lane[1]),
     .dst_clk(host_clk), .dst_rst_n(host_rst_n), .dst_data(status_host[1]), .dst_valid()
   );
 

@@ -174,7 +174,7 @@ module station_top #(
 
   if (1) begin : u_core
     logic [31:0] probe;
-    logic        trigger_pulse = 1'b0;
+    logic        probe_trigger = 1'b0;
 
     assign probe = netlist.\u_core.probe ;
   end

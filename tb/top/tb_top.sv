@@ -70,7 +70,7 @@ module tb_top #(
 
   always @(posedge u_dut.core_clk)
     if (probe_fd != 0)
-      $fwrite(probe_fd, "%08x %0d %0d\n", u_dut.u_core.probe, u_dut.u_core.trigger_pulse,
+      $fwrite(probe_fd, "%08x %0d %0d\n", u_dut.u_core.probe, u_dut.u_core.probe_trigger,
               longint'($realtime / 1000.0));
 
   // optional outage of the 100 MHz oscillator
