@@ -38,6 +38,56 @@ module analysis_tb;
     end
   end
 
+  // Count the clip events of each channel at the filter output and at the
+  // stored bin. The filter sums are probed three edges after the sweep
+  // reads their taps, and the rounded bins while their tag is one stage
+  // from the output register.
+  int         filter_clips [2*BANKS] = '{default: 0};
+  int         store_clips [2*BANKS] = '{default: 0};
+  logic [1:0] sweep_late = '0;
+
+  function automatic bit filter_clip(input longint first, input longint second);
+    longint rounded;
+    rounded = (first + second + (longint'(1) <<< 16)) >>> 17;
+    return rounded > 2047 || rounded < -2047;
+  endfunction
+
+  function automatic bit store_clip(input logic signed [19:0] value);
+    return value > 20'sd2047 || value < -20'sd2047;
+  endfunction
+
+  always @(posedge clk) sweep_late <= {sweep_late[0], dut.sweep_1};
+
+  for (genvar b = 0; b < BANKS; b++) begin : clip_count
+    always @(posedge clk) begin
+      if (sweep_late[1])
+        for (int k = 0; k < 2; k++) begin
+          filter_clips[2*b]   += int'(filter_clip(longint'(dut.filter[b].product_h[k]),
+                                                  longint'(dut.filter[b].product_h[k+2])));
+          filter_clips[2*b+1] += int'(filter_clip(longint'(dut.filter[b].product_v[k]),
+                                                  longint'(dut.filter[b].product_v[k+2])));
+        end
+      if (dut.bin_tag[5].valid) begin
+        store_clips[2*b]   += int'(store_clip(dut.separation[b].h_re_4)) + int'(store_clip(dut.separation[b].h_im_4));
+        store_clips[2*b+1] += int'(store_clip(dut.separation[b].v_re_4)) + int'(store_clip(dut.separation[b].v_im_4));
+      end
+    end
+  end
+
+  // report the counts, and write them when asked
+  task automatic report_clips();
+    int clip_file;
+    string clip_name;
+    $display("analysis_tb: filter clips %p, stored-bin clips %p", filter_clips, store_clips);
+    if ($value$plusargs("clips=%s", clip_name)) begin
+      clip_file = $fopen(clip_name, "w");
+      if (clip_file == 0) $fatal(1, "cannot open %s", clip_name);
+      for (int c = 0; c < 2 * BANKS; c++) $fwrite(clip_file, "filter %0d %0d\n", c, filter_clips[c]);
+      for (int c = 0; c < 2 * BANKS; c++) $fwrite(clip_file, "store %0d %0d\n", c, store_clips[c]);
+      $fclose(clip_file);
+    end
+  endtask
+
   // replay the stimulus, one line per cycle
   initial begin
     if (!$value$plusargs("in=%s", in_name) || !$value$plusargs("out=%s", out_name))
@@ -70,6 +120,7 @@ module analysis_tb;
     in_valid <= 1'b0;
     repeat (400) @(posedge clk);
     $fclose(out_file);
+    report_clips();
     $finish;
   end
 

@@ -21,7 +21,7 @@ def full_scale(signs):
     return np.where(np.asarray(signs) > 0, HIGH, LOW)
 
 
-def write_case(name, title, reason, kind, hops, data, requant, restore, checks, gap=0.0, zero=()):
+def write_case(name, title, reason, kind, hops, data, requant, restore, checks, gap=0.0, zero=(), clips=()):
     path = os.path.join(OUT, name + ".txt")
     lines = [f"# {title}",
              f"# {reason}",
@@ -34,6 +34,7 @@ def write_case(name, title, reason, kind, hops, data, requant, restore, checks, 
              "requant " + " ".join(str(int(v)) for v in np.ravel(requant)),
              "restore " + " ".join(str(int(v)) for v in np.ravel(restore)),
              "zero " + " ".join(str(k) for k in zero),
+             "clips " + " ".join(clips),
              "data"]
     rows = np.asarray(data, dtype=np.int64)
     lines += [" ".join(map(str, row)) for row in rows.tolist()]
@@ -84,7 +85,8 @@ def fullscale_cases(rng):
     requant[:, 0] = [1, 8, 0, 15, 4, 5, 9, 7]
     write_case("fullscale_held", "Full-scale held codes", "Filter clip and the 20-bit FFT bound at bin 0; "
                "group 0 also takes the field values 0, 9 and 15, which act as 1 and 8",
-               "samples", hops, sample_rows(x), requant, np.zeros((CHANNELS, GROUPS)), ["analysis", "synthesis"])
+               "samples", hops, sample_rows(x), requant, np.zeros((CHANNELS, GROUPS)), ["analysis", "synthesis"],
+               clips=("filter", "store"))
 
     # Full-scale square waves of periods 2 to 128 samples put the largest bins at 64, 32, 16 and below
     periods = [2, 4, 8, 16, 6, 10, 128, 2]
@@ -95,7 +97,7 @@ def fullscale_cases(rng):
     write_case("fullscale_alternating", "Full-scale alternating codes",
                "Odd harmonics of full-scale square waves reach every requantizer clip and bad flag",
                "samples", hops, sample_rows(x), rng.integers(1, 9, (CHANNELS, GROUPS)),
-               rng.integers(0, 8, (CHANNELS, GROUPS)), ["analysis", "synthesis"])
+               rng.integers(0, 8, (CHANNELS, GROUPS)), ["analysis", "synthesis"], clips=("filter", "store"))
 
     # Random full-scale signs give the largest white input, so every bin is near its clip at q = 1
     hops = 16
@@ -105,7 +107,7 @@ def fullscale_cases(rng):
     write_case("fullscale_random", "Random full-scale signs",
                "Every bin of channel 0 at q = 1 needs more than 13 bits or clips, with valid gaps",
                "samples", hops, sample_rows(x), requant, rng.integers(0, 8, (CHANNELS, GROUPS)),
-               ["analysis", "synthesis"], gap=0.15)
+               ["analysis", "synthesis"], gap=0.15, clips=("filter", "store"))
 
 
 def quadrature_case():
@@ -130,7 +132,7 @@ def quadrature_case():
     write_case("clipped_quadrature", "Clipped quadrature",
                "Largest first-pass |Y| (word-width table, clipped quadrature) from ADC codes",
                "samples", hops, sample_rows(np.array(x)), requant, np.zeros((CHANNELS, GROUPS)),
-               ["analysis", "synthesis", "bound"])
+               ["analysis", "synthesis", "bound"], clips=("filter", "store"))
 
 
 # IFFT vectors at r = 0
@@ -158,7 +160,7 @@ def a1_case():
     write_case("ifft_a1", "IFFT split first pass vector",
                "Bins 30, 34, 46 and 50 at full scale with r = 0, largest Y component 60,518 in the replaced arithmetic",
                "bins", hops, bin_rows(re, im), np.ones((CHANNELS, GROUPS)), np.zeros((CHANNELS, GROUPS)),
-               ["synthesis", "vector"])
+               ["synthesis", "vector"], clips=("twiddle",))
 
 
 def a4_signs():
@@ -214,7 +216,24 @@ def a4_case():
     write_case("ifft_a4", "IFFT overflow of column n2 = 1",
                "Bins 1, 7, 9, 15 to 57, 63 at full scale with r = 0, outputs z[11 + 16 k2] in range",
                "bins", hops, bin_rows(re, im), np.ones((CHANNELS, GROUPS)), np.zeros((CHANNELS, GROUPS)),
-               ["synthesis", "vector", "a4"])
+               ["synthesis", "vector", "a4"], clips=("first", "twiddle"))
+
+
+def clipped_ifft_case():
+    hops = 8
+
+    # Full-scale bins of one sign add up in every column, so that Y passes its clip and the second pass
+    # then passes the output clip of 131,071
+    re = np.zeros((CHANNELS, hops, 64), dtype=np.int64)
+    im = np.zeros_like(re)
+    re[0] = HIGH
+    im[2] = HIGH
+    re[4, :, 1::2], re[4, :, 0::2] = HIGH, -HIGH
+    re[6] = -HIGH
+    im[7] = HIGH
+    write_case("clipped_ifft", "Clipped IFFT", "Every bin at full scale with r = 0, reaching all three IFFT clips",
+               "bins", hops, bin_rows(re, im), np.ones((CHANNELS, GROUPS)), np.zeros((CHANNELS, GROUPS)),
+               ["synthesis"], clips=("first", "twiddle", "inverse"))
 
 
 # Restore and zeroed bins
@@ -257,7 +276,7 @@ def zeroed_case(rng):
     requant[1::2, 5] = 8
     write_case("zeroed_bins", "Zeroed bins", "Bins 39 to 41 of a 1,000 LSB tone zeroed, bad bins flagged and zeroed",
                "samples", hops, sample_rows(x), requant, np.zeros((CHANNELS, GROUPS)),
-               ["analysis", "synthesis", "removed"], gap=0.05, zero=(39, 40, 41))
+               ["analysis", "synthesis", "removed"], gap=0.05, zero=(39, 40, 41), clips=("store",))
 
 
 def odd_hop_cases(rng):
@@ -399,6 +418,7 @@ def main():
     quadrature_case()
     a1_case()
     a4_case()
+    clipped_ifft_case()
     restore_case(rng)
     zeroed_case(rng)
     odd_hop_cases(rng)

@@ -34,6 +34,10 @@ A1_LARGEST_Y = 60518
 A1_LARGEST_E = 79069
 NOISE_FLOOR = {"present": 0.175, "split": 0.174, "revised": 0.176}
 
+# Clip points of the banks, as the testbenches name them, with their limits
+CLIP_POINTS = {"filter": 2047, "store": 2047, "first": 65535, "twiddle": 65535, "inverse": 131071, "output": 2047}
+ANALYSIS_POINTS = ("filter", "store")
+
 # Limits of the checks, in LSB, LSB^2 or amplitude ratios
 NOISE_FLOOR_LIMIT = 0.20
 ROUND_TRIP_LARGEST = 3
@@ -56,7 +60,7 @@ class Failure(Exception):
 # Case files
 
 def load_case(path):
-    case = {"path": path, "zero": []}
+    case = {"path": path, "zero": [], "clips": []}
     with open(path) as handle:
         lines = handle.read().splitlines()
     case["title"] = lines[0].lstrip("# ")
@@ -76,6 +80,9 @@ def load_case(path):
     case["requant"] = np.array(case["requant"], dtype=np.int64).reshape(CHANNELS, GROUPS)
     case["restore"] = np.array(case["restore"], dtype=np.int64).reshape(CHANNELS, GROUPS)
     case["zero"] = [int(k) for k in case["zero"]]
+    unknown = set(case["clips"]) - set(CLIP_POINTS)
+    if unknown:
+        raise ValueError(f"{path}: unknown clip points {', '.join(sorted(unknown))}")
     width = CHANNELS if case["input"] == "samples" else 2 * CHANNELS
     if case["data"].shape != (HOP * case["hops"], width):
         raise ValueError(f"{path}: data is {case['data'].shape}, expected {(HOP * case['hops'], width)}")
@@ -102,10 +109,26 @@ def known_failures(path, revision):
 
 # Testbench runs
 
+def read_clips(path):
+    """Clip counts that a testbench wrote, as {point: counts per channel or antenna}."""
+    counts = {}
+    if not os.path.exists(path):
+        raise Failure(f"the testbench wrote no clip counts ({path})")
+    for line in open(path):
+        fields = line.split()
+        if len(fields) != 3 or fields[0] not in CLIP_POINTS:
+            raise Failure(f"unreadable clip count line {line.strip()!r} in {path}")
+        counts.setdefault(fields[0], {})[int(fields[1])] = int(fields[2])
+    return {point: np.array([units[u] for u in sorted(units)], dtype=np.int64) for point, units in counts.items()}
+
+
 def run_bench(binary, stimulus, output):
+    clips = output + ".clips"
+    if os.path.exists(clips):
+        os.remove(clips)
     try:
-        result = subprocess.run([binary, f"+in={stimulus}", f"+out={output}"], stdout=subprocess.DEVNULL,
-                                stderr=subprocess.PIPE, text=True, timeout=BENCH_SECONDS)
+        result = subprocess.run([binary, f"+in={stimulus}", f"+out={output}", f"+clips={clips}"],
+                                stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True, timeout=BENCH_SECONDS)
     except subprocess.TimeoutExpired:
         raise Failure(f"{os.path.basename(binary)} ran past {BENCH_SECONDS} s")
     except OSError as error:
@@ -113,7 +136,7 @@ def run_bench(binary, stimulus, output):
     if result.returncode != 0:
         raise Failure(f"{os.path.basename(binary)} exit {result.returncode}: {result.stderr.strip()[-300:]}")
     rows = [[int(v) for v in line.split()] for line in open(output) if line.strip()]
-    return np.array(rows, dtype=np.int64).reshape(len(rows), -1)
+    return np.array(rows, dtype=np.int64).reshape(len(rows), -1), read_clips(clips)
 
 
 def analysis_bench(binary, work, case, rng):
@@ -168,6 +191,95 @@ def model_synthesis(re, im, restore, revision):
     history = (np.zeros((4, 3, 128), dtype=np.int64), np.zeros((4, 3, 128), dtype=np.int64))
     out, _ = synthesis.synthesise(re, im, restore, np.arange(re.shape[1]), history, revision)
     return out.samples
+
+
+# Clip events of the model, counted from the values ahead of each clip
+
+def beyond(values, limit, axes):
+    return (np.abs(np.asarray(values)) > limit).sum(axis=axes)
+
+
+def analysis_clips(case):
+    """Filter and stored-bin clips per channel."""
+    stream = np.zeros((CHANNELS, LATENCY + HOP * case["hops"]), dtype=np.int64)
+    stream[:, LATENCY:] = case["data"].T
+    frames = analysis.hop_frames(stream, case["hops"])
+    taps = analysis_taps()
+    filtered = analysis.rnd(frames[..., :128] * taps[:128] + frames[..., 128:] * taps[128:], 17)
+    return {"filter": beyond(filtered, CLIP_POINTS["filter"], (1, 2))}
+
+
+def store_clips(out, requant):
+    shifts = np.repeat(np.clip(requant, 1, 8), 8, axis=1)[:, None, :]
+    stored = [analysis.rnd_var(part, shifts + 1) for part in out.two]
+    return beyond(stored[0], CLIP_POINTS["store"], (1, 2)) + beyond(stored[1], CLIP_POINTS["store"], (1, 2))
+
+
+def synthesis_clips(re, im, restore, revision):
+    """IFFT clips per antenna and output clips per channel, from zero history."""
+    hops = np.arange(re.shape[1])
+    counts = {}
+
+    def clip(point, pair, axes):
+        counts[point] = beyond(pair[0], CLIP_POINTS[point], axes) + beyond(pair[1], CLIP_POINTS[point], axes)
+        return tuple(revised.sat(part, CLIP_POINTS[point]) for part in pair)
+
+    if revision is None:
+        b_re, b_im = synthesis.restore(re, im, restore, hops)
+        zs = synthesis.pack(b_re[0::2], b_im[0::2], b_re[1::2], b_im[1::2])
+        y = clip("first", fft.first_pass_steps(*zs, conjugate=True, shift=19)[2], (1, 2, 3))
+        y = clip("twiddle", fft.twiddle(*y, conjugate=True, shift=16), (1, 2, 3))
+        z = clip("inverse", fft.second_pass_steps(*y, conjugate=True, shift=14)[2], (1, 2))
+    else:
+        per_bin = np.repeat(np.asarray(restore, dtype=np.int64), 8, axis=1)[:, None, :]
+        b_re, b_im = revised.restore(re, im, per_bin, analysis.phase_sign(hops))
+        zs = synthesis.pack(b_re[0::2], b_im[0::2], b_re[1::2], b_im[1::2])
+        y = clip("first", revised.first_pass_steps(*zs, conjugate=True, revision=revision)[3], (1, 2, 3))
+        y = clip("twiddle", revised.twiddle(*y, conjugate=True, revision=revision), (1, 2, 3))
+        z = clip("inverse", revised.second_pass_steps(*y, conjugate=True, revision=revision)[2], (1, 2))
+
+    # overlap-add ahead of its clip, H from the real and V from the imaginary part
+    taps = synthesis_taps()
+    i = np.arange(HOP)
+    output = np.zeros((CHANNELS, re.shape[1], HOP), dtype=np.int64)
+    for part, channels in ((z[0], slice(0, None, 2)), (z[1], slice(1, None, 2))):
+        frames = np.concatenate([np.zeros((4, 3, 128), dtype=np.int64), part], axis=1)
+        total = np.zeros((4, re.shape[1], HOP), dtype=np.int64)
+        for r in range(4):
+            total += taps[i + HOP * r] * frames[:, 3 - r:3 - r + re.shape[1]][..., (i + HOP * r) % 128]
+        output[channels] = synthesis.rnd(total, 25)
+    counts["output"] = beyond(output, CLIP_POINTS["output"], (1, 2))
+    return counts
+
+
+def check_clips(run):
+    """Each clip point must count what the model counts, and clip exactly where the case expects."""
+    expected = set(run["case"]["clips"])
+    notes = []
+    faults = []
+    for point in CLIP_POINTS:
+        if point not in run["model_clips"]:
+            continue
+        want = run["model_clips"][point]
+        got = run["rtl_clips"].get(point)
+        if got is None or got.shape != want.shape:
+            faults.append(f"{point}: the testbench gave {got}, the model {want.tolist()}")
+            continue
+        notes.append(f"{point} {int(got.sum())}")
+        if (got != want).any():
+            faults.append(f"{point}: testbench {got.tolist()}, model {want.tolist()}")
+        if point in expected and got.sum() == 0:
+            faults.append(f"{point}: no clip, the case expects some")
+        if point not in expected and got.sum() != 0:
+            faults.append(f"{point}: {int(got.sum())} clips, the case expects none")
+    missing = expected - set(run["model_clips"])
+    if missing:
+        faults.append(f"expected clip points without a count: {', '.join(sorted(missing))}")
+    text = "clip events " + ", ".join(notes)
+    if faults:
+        raise Failure(text + "; " + "; ".join(faults))
+    return text + (f", clips expected at {', '.join(p for p in CLIP_POINTS if p in expected)}" if expected
+                   else ", none expected")
 
 
 def compare(label, got, want, what):
@@ -417,6 +529,8 @@ PLANTS = {
     "noisy-output": (["tone_60"], ["tone_60: round-trip"]),
     "vector-sign": (["ifft_a1", "clipped_quadrature"], ["ifft_a1: vector", "clipped_quadrature: bound"]),
     "half-down": (["rounding_ties"], ["rounding_ties: synthesis"]),
+    "missed-clip": (["ifft_a4"], ["ifft_a4: clips"]),
+    "spurious-clip": (["noise_20"], ["noise_20: clips"]),
 }
 
 # The truncated products of the revision have no ties to round
@@ -464,6 +578,13 @@ def plant_output(run, plant):
         run["rtl_samples"] = model_synthesis(re, im, run["case"]["restore"], revised.Revision(split_clip=131071))
 
 
+def plant_clips(run, plant):
+    if plant == "missed-clip":
+        run["rtl_clips"]["first"][0] -= 1
+    if plant == "spurious-clip":
+        run["rtl_clips"]["filter"][3] += 1
+
+
 # One case
 
 def run_case(case, args, revision, plant):
@@ -487,10 +608,12 @@ def run_case(case, args, revision, plant):
         run["x"] = case["data"].T
         out = model_analysis(case, model_revision)
         run["model_bins"] = out
+        run["model_clips"] = analysis_clips(case)
+        run["model_clips"]["store"] = store_clips(out, case["requant"])
         want = analysis_rows(out)
         rows = None
         try:
-            rows = analysis_bench(args.analysis, args.work, case, rng)
+            rows, run["rtl_clips"] = analysis_bench(args.analysis, args.work, case, rng)
         except Failure as failure:
             results.append((f"{case['name']}: analysis", False, str(failure)))
         if rows is not None:
@@ -519,17 +642,26 @@ def run_case(case, args, revision, plant):
 
     # synthesis bank
     samples = model_synthesis(bins_re, bins_im, case["restore"], model_revision)
+    run.setdefault("model_clips", {}).update(synthesis_clips(bins_re, bins_im, case["restore"], model_revision))
     if "a4" in case["checks"]:
         run["present_samples"] = model_synthesis(bins_re, bins_im, case["restore"], None)
     want = np.concatenate([(np.arange(samples.shape[1]) == 0)[:, None], samples.T], axis=1).astype(np.int64)
     try:
-        rows = synthesis_bench(args.synthesis, args.work, case, tags, re, im, case["restore"], rng)
+        rows, clips = synthesis_bench(args.synthesis, args.work, case, tags, re, im, case["restore"], rng)
+        run.setdefault("rtl_clips", {}).update(clips)
         run["rtl_samples"] = rows[:, 2:].T
         plant_output(run, plant)
         got = np.concatenate([rows[:, 1:2], run["rtl_samples"].T], axis=1)
         record("synthesis", lambda: compare("synthesis", got, want, "samples"))
     except Failure as failure:
         results.append((f"{case['name']}: synthesis", False, str(failure)))
+
+    # clip events of both banks
+    if "rtl_clips" in run and (case["input"] == "bins" or all(p in run["rtl_clips"] for p in ANALYSIS_POINTS)):
+        plant_clips(run, plant)
+        record("clips", lambda: check_clips(run))
+    else:
+        results.append((f"{case['name']}: clips", False, "check could not run, no clip counts from a testbench"))
 
     # properties stated by the specification
     for check in case["checks"]:

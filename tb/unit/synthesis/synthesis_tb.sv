@@ -35,6 +35,69 @@ module synthesis_tb;
     end
   end
 
+  // Count the clip events of each IFFT at its three clips and of each
+  // channel at the output. The twiddle table index runs a cycle ahead of
+  // the first-pass clip and four ahead of the twiddle clip, and the output
+  // clip is confirmed when its register is valid on the next edge.
+  int         first_clips [BANKS] = '{default: 0};
+  int         twiddle_clips [BANKS] = '{default: 0};
+  int         ifft_clips [BANKS] = '{default: 0};
+  int         output_clips [2*BANKS] = '{default: 0};
+  logic [3:0] twiddle_late = '0;
+
+  function automatic bit limit_clip(input longint value, input longint limit);
+    return value > limit || value < -limit;
+  endfunction
+
+  function automatic bit output_clip(input longint first, input longint second);
+    return limit_clip((first + second + (longint'(1) <<< 24)) >>> 25, 2047);
+  endfunction
+
+  always @(posedge clk) twiddle_late <= {twiddle_late[2:0], dut.ifft.active[2]};
+
+  for (genvar b = 0; b < BANKS; b++) begin : clip_count
+    int ifft_pending = 0;
+
+    always @(posedge clk) begin
+      if (twiddle_late[0])
+        first_clips[b] += int'(limit_clip(longint'(dut.ifft.y_upper_re[b]), 65535))
+                        + int'(limit_clip(longint'(dut.ifft.y_upper_im[b]), 65535))
+                        + int'(limit_clip(longint'(dut.ifft.y_lower_re[b]), 65535))
+                        + int'(limit_clip(longint'(dut.ifft.y_lower_im[b]), 65535));
+      if (twiddle_late[3])
+        twiddle_clips[b] += int'(limit_clip(longint'(dut.ifft.twiddle_upper.lane[b].rounded_re), 65535))
+                          + int'(limit_clip(longint'(dut.ifft.twiddle_upper.lane[b].rounded_im), 65535))
+                          + int'(limit_clip(longint'(dut.ifft.twiddle_lower.lane[b].rounded_re), 65535))
+                          + int'(limit_clip(longint'(dut.ifft.twiddle_lower.lane[b].rounded_im), 65535));
+      ifft_pending <= int'(limit_clip(longint'(dut.ifft.h_upper_re[b]), 131071))
+                    + int'(limit_clip(longint'(dut.ifft.h_upper_im[b]), 131071))
+                    + int'(limit_clip(longint'(dut.ifft.h_lower_re[b]), 131071))
+                    + int'(limit_clip(longint'(dut.ifft.h_lower_im[b]), 131071));
+      if (dut.ifft.active[3]) ifft_clips[b] += ifft_pending;
+      if (dut.sweep_line[4]) begin
+        output_clips[2*b]   += int'(output_clip(longint'(dut.filter[b].pair_h[0]), longint'(dut.filter[b].pair_h[1])));
+        output_clips[2*b+1] += int'(output_clip(longint'(dut.filter[b].pair_v[0]), longint'(dut.filter[b].pair_v[1])));
+      end
+    end
+  end
+
+  // report the counts, and write them when asked
+  task automatic report_clips();
+    int clip_file;
+    string clip_name;
+    $display("synthesis_tb: first-pass clips %p, twiddle clips %p, IFFT output clips %p, output clips %p",
+             first_clips, twiddle_clips, ifft_clips, output_clips);
+    if ($value$plusargs("clips=%s", clip_name)) begin
+      clip_file = $fopen(clip_name, "w");
+      if (clip_file == 0) $fatal(1, "cannot open %s", clip_name);
+      for (int b = 0; b < BANKS; b++) $fwrite(clip_file, "first %0d %0d\n", b, first_clips[b]);
+      for (int b = 0; b < BANKS; b++) $fwrite(clip_file, "twiddle %0d %0d\n", b, twiddle_clips[b]);
+      for (int b = 0; b < BANKS; b++) $fwrite(clip_file, "inverse %0d %0d\n", b, ifft_clips[b]);
+      for (int c = 0; c < 2 * BANKS; c++) $fwrite(clip_file, "output %0d %0d\n", c, output_clips[c]);
+      $fclose(clip_file);
+    end
+  endtask
+
   // replay the stimulus, one line per cycle
   initial begin
     if (!$value$plusargs("in=%s", in_name) || !$value$plusargs("out=%s", out_name))
@@ -72,6 +135,7 @@ module synthesis_tb;
     in_valid <= 1'b0;
     repeat (500) @(posedge clk);
     $fclose(out_file);
+    report_clips();
     $finish;
   end
 
