@@ -21,7 +21,7 @@ def full_scale(signs):
     return np.where(np.asarray(signs) > 0, HIGH, LOW)
 
 
-def write_case(name, title, reason, kind, hops, data, requant, restore, checks, gap=0.0, zero=(), clips=()):
+def write_case(name, title, reason, kind, hops, data, requant, restore, checks, gap=0.0, zero=(), clips=(), ties=()):
     path = os.path.join(OUT, name + ".txt")
     lines = [f"# {title}",
              f"# {reason}",
@@ -35,6 +35,7 @@ def write_case(name, title, reason, kind, hops, data, requant, restore, checks, 
              "restore " + " ".join(str(int(v)) for v in np.ravel(restore)),
              "zero " + " ".join(str(k) for k in zero),
              "clips " + " ".join(clips),
+             *(["ties " + " ".join(ties)] if ties else []),
              "data"]
     rows = np.asarray(data, dtype=np.int64)
     lines += [" ".join(map(str, row)) for row in rows.tolist()]
@@ -262,7 +263,8 @@ def restore_case(rng):
     assert not (bad_re | bad_im).any() and np.abs(re).max() < HIGH and np.abs(im).max() < HIGH
     write_case("restore_gains", "Restored spectrum",
                "Every r from 0 to 7 with r = q_max - q, q_max of 8, 5, 3 and 1, bins of 300 RMS",
-               "bins", hops, bin_rows(re, im), requant, restore, ["synthesis", "gains"], gap=0.05)
+               "bins", hops, bin_rows(re, im), requant, restore, ["synthesis", "gains", "ties"], gap=0.05,
+               ties=("restore",))
 
 
 def zeroed_case(rng):
@@ -404,7 +406,88 @@ def ties_case(rng):
     write_case("rounding_ties", "IFFT rounding ties",
                f"Exact halves in {totals[0]} first-pass, {totals[1]} twiddle and {totals[2]} second-pass products, "
                "r = 0", "bins", hops, bin_rows(re, im), np.ones((CHANNELS, GROUPS)), np.zeros((CHANNELS, GROUPS)),
-               ["synthesis"])
+               ["synthesis", "ties"], ties=("inverse-w8", "inverse-general", "inverse-twiddle", "inverse-second"))
+
+
+# Rounding ties in the analysis bank
+
+def filter_codes(taps, target, rng):
+    """Sample pairs (X[n], X[n + 128]) whose filter output is target, on a rounding tie where one exists."""
+    first = np.arange(LOW, HIGH + 1, dtype=np.int64)
+    pairs = np.empty((2, len(target)), dtype=np.int64)
+    ties = 0
+    for n, value in enumerate(target):
+        low_tap, high_tap = int(taps[n]), int(taps[n + 128])
+        needed = (value << 17) - (1 << 16) - low_tap * first
+        second = needed // high_tap
+        exact = np.flatnonzero((needed % high_tap == 0) & (second >= LOW) & (second <= HIGH))
+        if len(exact):
+            pick = rng.choice(exact)
+            ties += 1
+        else:
+            # any pair that rounds to the target
+            second = -(-needed // high_tap)
+            inside = np.flatnonzero((second >= LOW) & (second <= HIGH) & (high_tap * second < needed + (1 << 17)))
+            pick = rng.choice(inside)
+        pairs[:, n] = first[pick], second[pick]
+    return pairs, ties
+
+
+def forward_ties_case(rng):
+    import ties
+    from station_model.coeffs import analysis_taps
+
+    taps = analysis_taps()
+    reach = np.minimum((taps[:128] + taps[128:]) * 2048 >> 17, HIGH)
+    step = 512
+    weight = np.array([4, 1, 1, 2])
+    targets = 4
+    hops = 4 * targets
+    x = np.zeros((CHANNELS, 64 * hops), dtype=np.int64)
+    found = np.zeros(4, dtype=np.int64)
+    filter_ties = 0
+
+    def draw(n):
+        return rng.integers(-(reach[n] // step), reach[n] // step + 1) * step
+
+    # Hop 4 i + 3 takes blocks 4 i to 4 i + 3 alone, so its filter outputs are free. Multiples of 512 climb
+    # towards exact halves in the truncated products of the FFT.
+    for target in range(targets):
+        for antenna in range(4):
+            u = draw(np.tile(np.arange(128), (2, 1)))
+            score = np.array(ties.fft_halves(u[0][None], u[1][None], False, ties.revised.Revision(), batch=True))[:, 0]
+            for _ in range(60):
+                trial = np.repeat(u[None], 64, axis=0)
+                part, n = rng.integers(0, 2, 64), rng.integers(0, 128, 64)
+                trial[np.arange(64), part, n] = draw(n)
+                counts = np.array(ties.fft_halves(trial[:, 0], trial[:, 1], False, ties.revised.Revision(),
+                                                  batch=True))
+                best = int(np.argmax(weight @ counts))
+                if weight @ counts[:, best] >= weight @ score:
+                    u, score = trial[best], counts[:, best]
+            found += score
+
+            # the filter output of a free hop is h[n] X[n] + h[n + 128] X[n + 128], with X from blocks 4 i to 4 i + 3
+            for part in range(2):
+                pairs, count = filter_codes(taps, u[part], rng)
+                filter_ties += count
+                start = 64 * 4 * target
+                channel = x[2 * antenna + part]
+                channel[start:start + 64] = pairs[0, :64]
+                channel[start + 64:start + 128] = pairs[0, 64:]
+                channel[start + 128:start + 192] = pairs[1, :64]
+                channel[start + 192:start + 256] = pairs[1, 64:]
+    print(f"forward ties: {filter_ties} filter outputs, {found[0]} W8 lane, {found[1]} general lane, "
+          f"{found[2]} twiddle and {found[3]} second-pass product parts on exact halves", flush=True)
+
+    # every q and r, so that the stored bins and the restore round ties of both signs
+    requant = rng.integers(1, 9, (CHANNELS, GROUPS))
+    restore = rng.integers(0, 8, (CHANNELS, GROUPS))
+    write_case("forward_ties", "Analysis rounding ties",
+               f"Exact halves in {filter_ties} filter outputs and {found.sum()} W8 lane, general lane, twiddle and "
+               "second-pass product parts of the FFT, every q and r", "samples", hops, sample_rows(x),
+               requant, restore, ["analysis", "synthesis", "ties"], clips=("store", "inverse"),
+               ties=("filter", "w8", "general", "twiddle", "second", "requantizer", "restore"))
 
 
 def main():
@@ -424,6 +507,7 @@ def main():
     odd_hop_cases(rng)
     round_trip_cases(rng)
     ties_case(rng)
+    forward_ties_case(rng)
 
 
 if __name__ == "__main__":

@@ -18,6 +18,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from station_model import analysis, fft, revised, synthesis  # noqa: E402
 from station_model.coeffs import analysis_taps, synthesis_taps  # noqa: E402
 
+import ties  # noqa: E402
+
 CASES = os.path.join(ROOT, "tests", "cases", "bank_vectors")
 KNOWN = os.path.join(HERE, "known_failures.txt")
 
@@ -60,7 +62,7 @@ class Failure(Exception):
 # Case files
 
 def load_case(path):
-    case = {"path": path, "zero": [], "clips": []}
+    case = {"path": path, "zero": [], "clips": [], "ties": []}
     with open(path) as handle:
         lines = handle.read().splitlines()
     case["title"] = lines[0].lstrip("# ")
@@ -80,9 +82,9 @@ def load_case(path):
     case["requant"] = np.array(case["requant"], dtype=np.int64).reshape(CHANNELS, GROUPS)
     case["restore"] = np.array(case["restore"], dtype=np.int64).reshape(CHANNELS, GROUPS)
     case["zero"] = [int(k) for k in case["zero"]]
-    unknown = set(case["clips"]) - set(CLIP_POINTS)
+    unknown = set(case["clips"]) - set(CLIP_POINTS) | set(case["ties"]) - set(ties.POINTS)
     if unknown:
-        raise ValueError(f"{path}: unknown clip points {', '.join(sorted(unknown))}")
+        raise ValueError(f"{path}: unknown clip or tie points {', '.join(sorted(unknown))}")
     width = CHANNELS if case["input"] == "samples" else 2 * CHANNELS
     if case["data"].shape != (HOP * case["hops"], width):
         raise ValueError(f"{path}: data is {case['data'].shape}, expected {(HOP * case['hops'], width)}")
@@ -250,6 +252,21 @@ def synthesis_clips(re, im, restore, revision):
         output[channels] = synthesis.rnd(total, 25)
     counts["output"] = beyond(output, CLIP_POINTS["output"], (1, 2))
     return counts
+
+
+def check_ties(run):
+    """Each rounding point that the case names must round exact halves."""
+    case = run["case"]
+    revision = ARITHMETICS[run["revision"]]() or revised.Revision()
+    counts = {}
+    if case["input"] == "samples":
+        counts.update(ties.forward_ties(run["x"], case["requant"], revision))
+    counts.update(ties.inverse_ties(run["bins_re"], run["bins_im"], case["restore"], revision))
+    text = "exact halves " + ", ".join(f"{point} {counts[point]}" for point in ties.POINTS if point in counts)
+    missing = [point for point in case["ties"] if counts.get(point, 0) == 0]
+    if missing:
+        raise Failure(text + f"; none at {', '.join(missing)}")
+    return text
 
 
 def check_clips(run):
@@ -511,10 +528,11 @@ def check_a4(run):
 
 NEEDS = {"latency": "rtl_samples", "floor": "rtl_samples", "round-trip": "rtl_samples", "removed": "rtl_samples",
          "odd-sign": "rtl_bins", "steady": "rtl_samples", "gains": "rtl_samples", "bound": "model_bins",
-         "a4": "rtl_samples"}
+         "a4": "rtl_samples", "ties": "bins_re"}
 PROPERTY_CHECKS = {"latency": check_latency, "floor": check_floor, "round-trip": check_round_trip,
                    "removed": check_removed, "odd-sign": check_odd_sign, "steady": check_steady,
-                   "gains": check_gains, "bound": check_bound, "vector": check_vector, "a4": check_a4}
+                   "gains": check_gains, "bound": check_bound, "vector": check_vector, "a4": check_a4,
+                   "ties": check_ties}
 
 
 # Planted faults for the negative run, each with the checks that must catch it
@@ -528,13 +546,15 @@ PLANTS = {
     "rtl-sign": (["odd_hop_tones", "odd_hop_bins"], ["odd_hop_tones: odd-sign", "odd_hop_bins: steady"]),
     "noisy-output": (["tone_60"], ["tone_60: round-trip"]),
     "vector-sign": (["ifft_a1", "clipped_quadrature"], ["ifft_a1: vector", "clipped_quadrature: bound"]),
-    "half-down": (["rounding_ties"], ["rounding_ties: synthesis"]),
+    "half-down": (["forward_ties"], ["forward_ties: analysis", "forward_ties: synthesis"]),
+    "exact-halves": (["forward_ties", "rounding_ties"], ["forward_ties: analysis", "rounding_ties: synthesis"]),
+    "no-ties": (["forward_ties"], ["forward_ties: ties"]),
     "missed-clip": (["ifft_a4"], ["ifft_a4: clips"]),
     "spurious-clip": (["noise_20"], ["noise_20: clips"]),
 }
 
-# The truncated products of the revision have no ties to round
-EXACT_PRODUCTS_ONLY = {"half-down"}
+# Exact halves of a truncated product are rounded by its own sum, which only the revision has
+TRUNCATED_ONLY = {"exact-halves"}
 
 
 def plant_model_sign():
@@ -546,12 +566,40 @@ def plant_model_sign():
 
 
 def plant_half_down():
-    """Expected data with exactly rounded products rounded half down."""
-    exact = fft.rnd
-    fft.rnd = revised.rnd = lambda value, shift: -exact(-np.asarray(value, dtype=np.int64), shift)
+    """Expected data with every exact rounding (filter, stored bins, restore, products) rounded half down."""
+    exact, exact_var = fft.rnd, analysis.rnd_var
+    fft.rnd = revised.rnd = analysis.rnd = synthesis.rnd = \
+        lambda value, shift: -exact(-np.asarray(value, dtype=np.int64), shift)
+    analysis.rnd_var = lambda value, shift: -exact_var(-np.asarray(value, dtype=np.int64), shift)
+
+
+def plant_exact_halves():
+    """Expected data whose truncated products round an exact half up, as exact rounding would."""
+    kernel, twiddle = revised.kernel_product, revised.twiddle_product
+
+    def halves_up(result, exact, shift):
+        tie = np.mod(exact, 1 << shift) == 1 << (shift - 1)
+        return np.where(tie, (exact + (1 << (shift - 1))) >> shift, result)
+
+    def kernel_product(x, y, index, conjugate=False, truncate=True):
+        re, im = kernel(x, y, index, conjugate, truncate)
+        x, y = np.asarray(x, dtype=np.int64), np.asarray(y, dtype=np.int64)
+        index = np.broadcast_to(np.asarray(index) % 16, np.broadcast_shapes(np.shape(index), x.shape))
+        q = (16 - index) % 16 if conjugate else index
+        c, d = revised.k16()[0][q], revised.k16()[1][q]
+        return (halves_up(re, x * c - y * d, revised.KERNEL_SHIFT), halves_up(im, x * d + y * c, revised.KERNEL_SHIFT))
+
+    def twiddle_product(a, b, c, d, truncate=True):
+        re, im = twiddle(a, b, c, d, truncate)
+        a, b = np.asarray(a, dtype=np.int64), np.asarray(b, dtype=np.int64)
+        return (halves_up(re, a * c - b * d, revised.TWIDDLE_SHIFT), halves_up(im, a * d + b * c, revised.TWIDDLE_SHIFT))
+
+    revised.kernel_product, revised.twiddle_product = kernel_product, twiddle_product
 
 
 def plant_case(case, plant):
+    if plant == "no-ties":
+        case["data"] = np.minimum(case["data"] + 1, 2047)
     if plant == "restore-shift":
         case["restore"][:, 2] = np.minimum(case["restore"][:, 2] + 1, 7)
     if plant == "unmasked-bins":
@@ -641,6 +689,7 @@ def run_case(case, args, revision, plant):
         im = bins_im.reshape(CHANNELS, -1)
 
     # synthesis bank
+    run["bins_re"], run["bins_im"] = bins_re, bins_im
     samples = model_synthesis(bins_re, bins_im, case["restore"], model_revision)
     run.setdefault("model_clips", {}).update(synthesis_clips(bins_re, bins_im, case["restore"], model_revision))
     if "a4" in case["checks"]:
@@ -729,20 +778,24 @@ def negative(args):
         if unproven:
             print(f"negative: {plant} cannot be shown, {', '.join(unproven)} already fails unplanted")
             continue
-        if plant in EXACT_PRODUCTS_ONLY and args.revision == "revised":
+        if plant in TRUNCATED_ONLY and args.revision != "revised":
             skipped += 1
-            print(f"negative: {plant} applies to exactly rounded products only, not planted")
+            print(f"negative: {plant} applies to truncated products only, not planted")
             continue
         print(f"negative: planting {plant}", flush=True)
-        saved = (analysis.phase_sign, synthesis.phase_sign, fft.rnd, revised.rnd)
+        saved = (analysis.phase_sign, synthesis.phase_sign, fft.rnd, revised.rnd, analysis.rnd, analysis.rnd_var,
+                 synthesis.rnd, revised.kernel_product, revised.twiddle_product)
         if plant == "model-sign":
             plant_model_sign()
         if plant == "half-down":
             plant_half_down()
+        if plant == "exact-halves":
+            plant_exact_halves()
         try:
             results = run_cases(args, args.revision, plant, cases)
         finally:
-            analysis.phase_sign, synthesis.phase_sign, fft.rnd, revised.rnd = saved
+            (analysis.phase_sign, synthesis.phase_sign, fft.rnd, revised.rnd, analysis.rnd, analysis.rnd_var,
+             synthesis.rnd, revised.kernel_product, revised.twiddle_product) = saved
         failing = {label for label, ok, _ in results if not ok}
         missed = [label for label in must_fail if label not in failing]
         if missed:
