@@ -126,12 +126,17 @@ def quadrature_case():
 
         x += [full_scale(sign(np.cos(angle))), full_scale(sign(conjugate * np.sin(angle)))]
 
+    # Hold antenna 3 at -2048 on both polarizations. Every point of a column then has u_H = u_V, aligned at
+    # k1 = 0, and -2048 gives a larger |u| than +2047, so the columns n2 = 0 and 7 reach the largest |Y|
+    # of any ADC input, sqrt(2) times their sum of |u|.
+    x[6] = x[7] = np.full(len(n), LOW)
+
     # The prototype taps are all positive, so this input gives the clipped quadrature pattern of the
-    # word-width table at the filter output, scaled by the taps, and the largest |Y| the bank can reach
+    # word-width table at the filter output, scaled by the taps
     requant = np.full((CHANNELS, GROUPS), 8)
     requant[0::4, 1] = 1
     write_case("clipped_quadrature", "Clipped quadrature",
-               "Largest first-pass |Y| (word-width table, clipped quadrature) from ADC codes",
+               "Largest first-pass |Y| (word-width table, clipped quadrature) from ADC codes, 38,995.5 on antenna 3",
                "samples", hops, sample_rows(np.array(x)), requant, np.zeros((CHANNELS, GROUPS)),
                ["analysis", "synthesis", "bound"], clips=("filter", "store"))
 

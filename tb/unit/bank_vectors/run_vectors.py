@@ -30,7 +30,7 @@ LATENCY = 192
 SETTLED = 2 * LATENCY
 BENCH_SECONDS = 120
 
-# Figures of the specification
+# Figures of the specification, and the largest first-pass |Y| from ADC codes derived from the taps
 FIRST_PASS_BOUND = 46320
 A1_LARGEST_Y = 60518
 A1_LARGEST_E = 79069
@@ -46,6 +46,8 @@ ROUND_TRIP_LARGEST = 3
 ROUND_TRIP_POWER = 0.20
 REMOVED_RATIO = 0.01
 STEADY_RESIDUAL = 0.2
+GAIN_ERRORS = 5
+GAIN_MARGIN = 0.001
 
 
 # Model arithmetic by name: the replaced one, the split first pass with exactly rounded products, and
@@ -124,12 +126,12 @@ def read_clips(path):
     return {point: np.array([units[u] for u in sorted(units)], dtype=np.int64) for point, units in counts.items()}
 
 
-def run_bench(binary, stimulus, output):
+def run_bench(binary, stimulus, output, extra=()):
     clips = output + ".clips"
     if os.path.exists(clips):
         os.remove(clips)
     try:
-        result = subprocess.run([binary, f"+in={stimulus}", f"+out={output}", f"+clips={clips}"],
+        result = subprocess.run([binary, f"+in={stimulus}", f"+out={output}", f"+clips={clips}", *extra],
                                 stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True, timeout=BENCH_SECONDS)
     except subprocess.TimeoutExpired:
         raise Failure(f"{os.path.basename(binary)} ran past {BENCH_SECONDS} s")
@@ -168,7 +170,29 @@ def synthesis_bench(binary, work, case, tags, re, im, restore, rng):
     with open(stimulus, "w") as handle:
         handle.write("\n".join(" ".join(map(str, shifts)) for shifts in restore) + "\n")
         handle.write(f"{len(lines)}\n" + "\n".join(lines) + "\n")
-    return run_bench(binary, stimulus, os.path.join(work, case["name"] + ".synthesis.out"))
+    output = os.path.join(work, case["name"] + ".synthesis.out")
+    ifft = output + ".ifft"
+    rows, clips = run_bench(binary, stimulus, output, [f"+ifft={ifft}"])
+    return rows, clips, read_ifft(ifft)
+
+
+def read_ifft(path):
+    """IFFT outputs that the synthesis testbench wrote, as re and im (antenna, frame, n)."""
+    if not os.path.exists(path):
+        raise Failure(f"the testbench wrote no IFFT outputs ({path})")
+    rows = np.array([[int(v) for v in line.split()] for line in open(path) if line.strip()], dtype=np.int64)
+    if rows.ndim != 2 or rows.shape[1] != 1 + 4 * 4 or len(rows) % 64:
+        raise Failure(f"unreadable IFFT outputs in {path}, {rows.shape}")
+    frames = len(rows) // 64
+    address = rows[:, 0].reshape(frames, 64)
+    z_re = np.zeros((4, frames, 128), dtype=np.int64)
+    z_im = np.zeros_like(z_re)
+    for bank in range(4):
+        for part, (re, im) in enumerate(((1, 2), (3, 4))):
+            columns = address + 64 * part
+            np.put_along_axis(z_re[bank], columns, rows[:, 4 * bank + re].reshape(frames, 64), axis=1)
+            np.put_along_axis(z_im[bank], columns, rows[:, 4 * bank + im].reshape(frames, 64), axis=1)
+    return z_re, z_im
 
 
 # Model expectations
@@ -251,7 +275,7 @@ def synthesis_clips(re, im, restore, revision):
             total += taps[i + HOP * r] * frames[:, 3 - r:3 - r + re.shape[1]][..., (i + HOP * r) % 128]
         output[channels] = synthesis.rnd(total, 25)
     counts["output"] = beyond(output, CLIP_POINTS["output"], (1, 2))
-    return counts
+    return counts, z
 
 
 def check_ties(run):
@@ -328,9 +352,8 @@ def exact_analysis(x, requant):
     return bins / 2.0 ** (np.repeat(np.clip(requant, 1, 8), 8, axis=1)[:, None, :] + 1)
 
 
-def exact_synthesis(bins, restore):
-    """Output of complex stored bins (channel, hop, bin) with b 2^(7 - r) and every product exact."""
-    taps = synthesis_taps().astype(float)
+def exact_inverse(bins, restore):
+    """IFFT outputs (antenna, hop, n) of complex stored bins (channel, hop, bin) with b 2^(7 - r), exactly."""
     hops = bins.shape[1]
     scale = 2.0 ** (7 - np.repeat(restore, 8, axis=1)[:, None, :])
     restored = bins * scale * analysis.phase_sign(np.arange(hops))
@@ -338,7 +361,14 @@ def exact_synthesis(bins, restore):
     spectrum = np.zeros((4, hops, 128), dtype=complex)
     spectrum[..., :64] = h + 1j * v
     spectrum[..., 128 - np.arange(1, 64)] = np.conj(h[..., 1:]) + 1j * np.conj(v[..., 1:])
-    z = np.concatenate([np.zeros((4, 3, 128)), np.fft.ifft(spectrum, axis=-1) * 128 / 32], axis=1)
+    return np.fft.ifft(spectrum, axis=-1) * 128 / 32
+
+
+def exact_synthesis(bins, restore):
+    """Output of complex stored bins (channel, hop, bin) with b 2^(7 - r) and every product exact."""
+    taps = synthesis_taps().astype(float)
+    hops = bins.shape[1]
+    z = np.concatenate([np.zeros((4, 3, 128)), exact_inverse(bins, restore)], axis=1)
     i = np.arange(HOP)
     out = np.zeros((4, hops, HOP), dtype=complex)
     for r in range(4):
@@ -436,50 +466,77 @@ def check_steady(run):
     return text
 
 
+def fit_gains(design, target):
+    """Least-squares gains of the design columns in target, with their standard errors."""
+    gains, *_ = np.linalg.lstsq(design, target, rcond=None)
+    residual = target - design @ gains
+    variance = residual @ residual / (len(target) - design.shape[1])
+    return gains, np.sqrt(variance * np.diag(np.linalg.inv(design.T @ design)))
+
+
 def check_gains(run):
+    """Each group's gain at the IFFT output, and each channel's gain at the bank output, is 2^(1 - q_max).
+
+    The IFFT output of a hop takes that hop's bins alone and carries 18 bits, so a group restored with r = 7
+    is measured there to about 0.1 %, most of which is the restore's own rounding."""
     case = run["case"]
     re, im = case_bins(case)
     q = np.clip(case["requant"], 1, 8)
     per_bin = np.repeat(q, 8, axis=1)[:, None, :]
-    unity = (re + 1j * im) * 2.0 ** (per_bin + 1)
-    columns = []
+    unity = (re + 1j * im) * 2.0 ** (per_bin + 1) / 4
+    unrestored = np.zeros((CHANNELS, GROUPS), dtype=np.int64)
+    groups = []
     for group in range(GROUPS):
         part = np.zeros_like(unity)
         part[..., 8 * group:8 * group + 8] = unity[..., 8 * group:8 * group + 8]
-        columns.append(exact_synthesis(part / 4, np.zeros((CHANNELS, GROUPS), dtype=np.int64)))
+        groups.append(exact_inverse(part, unrestored))
+    whole = exact_synthesis(unity, unrestored)
+    rtl = run["rtl_ifft"]
     worst = 0.0
     lines = []
     for c in range(CHANNELS):
-        design = np.stack([column[c, LATENCY:] for column in columns], axis=1)
-        target = run["rtl_samples"][c, LATENCY:].astype(float)
-        gains, *_ = np.linalg.lstsq(design, target, rcond=None)
-        residual = target - design @ gains
-        variance = residual @ residual / (len(target) - GROUPS)
-        errors = np.sqrt(variance * np.diag(np.linalg.inv(design.T @ design)))
+        antenna, part = divmod(c, 2)
+        design = np.stack([(column[antenna].imag if part else column[antenna].real).ravel() for column in groups],
+                          axis=1)
+        gains, errors = fit_gains(design, rtl[part][antenna].ravel().astype(float))
         expected = 2.0 ** (1 - q[c].max())
-        deviation = np.abs(gains / expected - 1)
-        allowed = 5 * errors / expected + 0.001
-        worst = max(worst, float((deviation / allowed).max()))
-        lines.append(f"channel {c} (q_max {q[c].max()}): gain / 2^(1 - q_max) "
-                     f"{np.round(gains / expected, 4).tolist()}, std error up to {(errors / expected).max():.4f}")
+        allowed = GAIN_ERRORS * errors / expected + GAIN_MARGIN
+        worst = max(worst, float((np.abs(gains / expected - 1) / allowed).max()))
+        output, output_error = fit_gains(whole[c, LATENCY:, None], run["rtl_samples"][c, LATENCY:].astype(float))
+        output, output_error = output[0] / expected, output_error[0] / expected
+        worst = max(worst, float(abs(output - 1) / (GAIN_ERRORS * output_error + GAIN_MARGIN)))
+        lines.append(f"channel {c} (q_max {q[c].max()}): IFFT gain / 2^(1 - q_max) "
+                     f"{np.round(gains / expected, 4).tolist()}, std error up to {(errors / expected).max():.4f}, "
+                     f"allowed up to {allowed.max():.4f}; output gain / 2^(1 - q_max) {output:.4f} "
+                     f"(std error {output_error:.4f})")
     text = "\n      ".join(lines)
     if worst > 1:
-        raise Failure("a group gain is off 2^(1 - q_max) by more than five standard errors and 0.1 %\n      " + text)
+        raise Failure(f"a gain is off 2^(1 - q_max) by more than {GAIN_ERRORS} standard errors and "
+                      f"{100 * GAIN_MARGIN} %\n      " + text)
     return text
 
 
+def largest_from_codes():
+    """sqrt(2) times the largest column sum of |u|, each |u| at the code -2048 (taps all positive)."""
+    taps = analysis_taps()
+    largest = np.minimum(-analysis.rnd(-2048 * (taps[:128] + taps[128:]), 17), 2047)
+    return float(np.sqrt(2) * largest.reshape(16, 8).sum(axis=0).max())
+
+
 def check_bound(run):
-    """Columns n2 whose points all carry the quadrature signs must reach their aligned sum."""
+    """Columns n2 whose points all carry the quadrature signs must reach their aligned sum, and the case must
+    reach the largest |Y| that ADC codes can give."""
     out = run["model_bins"]
     y = np.hypot(*out.y)
     columns = np.abs(out.u).reshape(CHANNELS, out.u.shape[1], 16, 8).sum(axis=2)
     aligned = np.hypot(columns[0::2], columns[1::2])
     signed = [1, 2, 3, 5, 6, 7]
     short = float((aligned[:, 3:, signed] - y.max(axis=3)[:, 3:, signed]).max())
-    text = (f"largest |Y| {y.max():.1f} (bound {FIRST_PASS_BOUND}), every settled column within {max(short, 0):.1f} "
-            f"of its aligned sum")
-    if y.max() > FIRST_PASS_BOUND or short > 3:
-        raise Failure(text + ", limit 3")
+    reachable = largest_from_codes()
+    text = (f"largest |Y| {y.max():.1f} (from ADC codes at most {reachable:.1f}, bound {FIRST_PASS_BOUND}), "
+            f"every settled column within {max(short, 0):.1f} of its aligned sum")
+    if y.max() > FIRST_PASS_BOUND or short > 3 or abs(y.max() - reachable) > 0.5:
+        raise Failure(text + ", limit 3, and the largest |Y| must be reached")
     return text
 
 
@@ -527,7 +584,7 @@ def check_a4(run):
 
 
 NEEDS = {"latency": "rtl_samples", "floor": "rtl_samples", "round-trip": "rtl_samples", "removed": "rtl_samples",
-         "odd-sign": "rtl_bins", "steady": "rtl_samples", "gains": "rtl_samples", "bound": "model_bins",
+         "odd-sign": "rtl_bins", "steady": "rtl_samples", "gains": "rtl_ifft", "bound": "model_bins",
          "a4": "rtl_samples", "ties": "bins_re"}
 PROPERTY_CHECKS = {"latency": check_latency, "floor": check_floor, "round-trip": check_round_trip,
                    "removed": check_removed, "odd-sign": check_odd_sign, "steady": check_steady,
@@ -541,6 +598,7 @@ PLANTS = {
     "model-sign": (["odd_hop_tones", "odd_hop_bins"], ["odd_hop_tones: analysis", "odd_hop_bins: synthesis"]),
     "late-sample": (["noise_20"], ["noise_20: latency", "noise_20: floor"]),
     "restore-shift": (["restore_gains"], ["restore_gains: gains"]),
+    "quiet-gain": (["restore_gains"], ["restore_gains: gains"]),
     "unmasked-bins": (["zeroed_bins"], ["zeroed_bins: removed"]),
     "split-clip": (["ifft_a4"], ["ifft_a4: a4"]),
     "rtl-sign": (["odd_hop_tones", "odd_hop_bins"], ["odd_hop_tones: odd-sign", "odd_hop_bins: steady"]),
@@ -549,6 +607,7 @@ PLANTS = {
     "half-down": (["forward_ties"], ["forward_ties: analysis", "forward_ties: synthesis"]),
     "exact-halves": (["forward_ties", "rounding_ties"], ["forward_ties: analysis", "rounding_ties: synthesis"]),
     "no-ties": (["forward_ties"], ["forward_ties: ties"]),
+    "positive-hold": (["clipped_quadrature"], ["clipped_quadrature: bound"]),
     "missed-clip": (["ifft_a4"], ["ifft_a4: clips"]),
     "spurious-clip": (["noise_20"], ["noise_20: clips"]),
 }
@@ -598,6 +657,8 @@ def plant_exact_halves():
 
 
 def plant_case(case, plant):
+    if plant == "positive-hold" and case["name"] == "clipped_quadrature":
+        case["data"][:, 6:] = np.where(case["data"][:, 6:] == -2048, 2047, case["data"][:, 6:])
     if plant == "no-ties":
         case["data"] = np.minimum(case["data"] + 1, 2047)
     if plant == "restore-shift":
@@ -624,6 +685,13 @@ def plant_output(run, plant):
     if plant == "split-clip" and "rtl_samples" in run:
         re, im = case_bins(run["case"])
         run["rtl_samples"] = model_synthesis(re, im, run["case"]["restore"], revised.Revision(split_clip=131071))
+
+
+def plant_quiet_gain(case, re, im):
+    """Bins for the testbench with the groups restored with r = 7 raised by 2 %, which the model does not see."""
+    quiet = (np.repeat(case["restore"], 8, axis=1) == 7)[:, None, :]
+    raised = [np.where(quiet, np.rint(part * 1.02), part).astype(np.int64).reshape(CHANNELS, -1) for part in (re, im)]
+    return raised[0], raised[1]
 
 
 def plant_clips(run, plant):
@@ -687,16 +755,20 @@ def run_case(case, args, revision, plant):
         tags = np.stack([(m == 0) & (k == 0), k, m % 64], axis=1).astype(np.int64)
         re = bins_re.reshape(CHANNELS, -1)
         im = bins_im.reshape(CHANNELS, -1)
+        if plant == "quiet-gain":
+            re, im = plant_quiet_gain(case, bins_re, bins_im)
 
     # synthesis bank
     run["bins_re"], run["bins_im"] = bins_re, bins_im
     samples = model_synthesis(bins_re, bins_im, case["restore"], model_revision)
-    run.setdefault("model_clips", {}).update(synthesis_clips(bins_re, bins_im, case["restore"], model_revision))
+    counts, run["model_ifft"] = synthesis_clips(bins_re, bins_im, case["restore"], model_revision)
+    run.setdefault("model_clips", {}).update(counts)
     if "a4" in case["checks"]:
         run["present_samples"] = model_synthesis(bins_re, bins_im, case["restore"], None)
     want = np.concatenate([(np.arange(samples.shape[1]) == 0)[:, None], samples.T], axis=1).astype(np.int64)
     try:
-        rows, clips = synthesis_bench(args.synthesis, args.work, case, tags, re, im, case["restore"], rng)
+        rows, clips, run["rtl_ifft"] = synthesis_bench(args.synthesis, args.work, case, tags, re, im, case["restore"],
+                                                       rng)
         run.setdefault("rtl_clips", {}).update(clips)
         run["rtl_samples"] = rows[:, 2:].T
         plant_output(run, plant)
@@ -704,6 +776,13 @@ def run_case(case, args, revision, plant):
         record("synthesis", lambda: compare("synthesis", got, want, "samples"))
     except Failure as failure:
         results.append((f"{case['name']}: synthesis", False, str(failure)))
+
+    # IFFT outputs
+    if "rtl_ifft" in run:
+        record("ifft", lambda: compare("ifft", np.concatenate(run["rtl_ifft"], axis=-1).reshape(-1, 256),
+                                       np.concatenate(run["model_ifft"], axis=-1).reshape(-1, 256), "IFFT frames"))
+    else:
+        results.append((f"{case['name']}: ifft", False, "check could not run, no IFFT outputs from the testbench"))
 
     # clip events of both banks
     if "rtl_clips" in run and (case["input"] == "bins" or all(p in run["rtl_clips"] for p in ANALYSIS_POINTS)):

@@ -81,6 +81,25 @@ module synthesis_tb;
     end
   end
 
+  // Record the IFFT outputs when asked, each frame as 64 lines of the
+  // address and each bank's z[k] and z[k + 64]
+  int ifft_file = 0;
+  string ifft_name;
+
+  initial if ($value$plusargs("ifft=%s", ifft_name)) begin
+    ifft_file = $fopen(ifft_name, "w");
+    if (ifft_file == 0) $fatal(1, "cannot open %s", ifft_name);
+  end
+
+  always @(posedge clk)
+    if (ifft_file != 0 && dut.z_valid) begin
+      $fwrite(ifft_file, "%0d", dut.z_address);
+      for (int b = 0; b < BANKS; b++)
+        $fwrite(ifft_file, " %0d %0d %0d %0d", dut.z_upper_re[b], dut.z_upper_im[b], dut.z_lower_re[b],
+                dut.z_lower_im[b]);
+      $fwrite(ifft_file, "\n");
+    end
+
   // report the counts, and write them when asked
   task automatic report_clips();
     int clip_file;
@@ -135,6 +154,7 @@ module synthesis_tb;
     in_valid <= 1'b0;
     repeat (500) @(posedge clk);
     $fclose(out_file);
+    if (ifft_file != 0) $fclose(ifft_file);
     report_clips();
     $finish;
   end
