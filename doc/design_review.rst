@@ -236,6 +236,8 @@ the SDRAM rate (1.92 of 2.24 Gb/s) and depth (0.28 s), the core PLL (PFD
        unequal shifts: every group's fitted gain equals the channel's
        mean within five standard errors and 3 %.
      - Passed (``make test-model``, ``make test-banks``).
+       ``make test-banks-vectors`` fits each group's gain at the IFFT
+       output within 0.55 % for r = 7 (``runs/bank-vectors.md``).
 
 Bank-area revision
 ------------------
@@ -279,7 +281,10 @@ products. The restore rule is row A3 above.
        against the model on random and full-scale vectors
        (``make test-banks``), and ``make test-banks-vectors`` drives this
        vector through the synthesis bank, bit-exact against the revised
-       model (``runs/bank-vectors.md``). The testbench counts no clips.
+       model (``runs/bank-vectors.md``). The testbench counts the clips
+       and finds none ahead of the twiddle, but the twiddle clips
+       ``Y[6][1]`` and ``Y[6][9]`` (75,479 and -81,900 ahead of the clip)
+       in both arithmetics.
    * - A2
      - Block RAMs: 202 in use plus 4 for capture is 206 of 208. Sharing
        the tap ROMs frees 12, the shared twiddle tables need two 36-bit

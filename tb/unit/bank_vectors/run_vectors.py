@@ -646,12 +646,14 @@ def plant_exact_halves():
         index = np.broadcast_to(np.asarray(index) % 16, np.broadcast_shapes(np.shape(index), x.shape))
         q = (16 - index) % 16 if conjugate else index
         c, d = revised.k16()[0][q], revised.k16()[1][q]
-        return (halves_up(re, x * c - y * d, revised.KERNEL_SHIFT), halves_up(im, x * d + y * c, revised.KERNEL_SHIFT))
+        return (halves_up(re, x * c - y * d, revised.KERNEL_SHIFT),
+                halves_up(im, x * d + y * c, revised.KERNEL_SHIFT))
 
     def twiddle_product(a, b, c, d, truncate=True):
         re, im = twiddle(a, b, c, d, truncate)
         a, b = np.asarray(a, dtype=np.int64), np.asarray(b, dtype=np.int64)
-        return (halves_up(re, a * c - b * d, revised.TWIDDLE_SHIFT), halves_up(im, a * d + b * c, revised.TWIDDLE_SHIFT))
+        return (halves_up(re, a * c - b * d, revised.TWIDDLE_SHIFT),
+                halves_up(im, a * d + b * c, revised.TWIDDLE_SHIFT))
 
     revised.kernel_product, revised.twiddle_product = kernel_product, twiddle_product
 

@@ -98,3 +98,142 @@ rounding-tie case was chosen for the replaced IFFT (635 kernel, 531
 twiddle and 220 second-pass products on exact halves), and the revised
 IFFT has no ties in its truncated products. The analysis bank is driven
 only from ADC codes, so no forward vector puts products on exact halves.
+
+# Clip counts, rounding ties, reachable |Y| and restore gains
+
+The bank testbenches now count every clip event of the banks, one per
+clipped component, at the six clip points of the specification: the
+analysis filter output and the stored bin per channel, the IFFT first
+pass, twiddle and output per antenna, and the synthesis output per
+channel. The runner counts the same events in the model and requires
+equal counts, and each case names the points where it must clip and
+must clip nowhere else. The synthesis testbench also records the IFFT
+outputs, which every case now compares with the model. A new bin case,
+`clipped_ifft`, reaches the three IFFT clips, and a new sample case,
+`forward_ties`, drives rounding ties from ADC codes. The commands are
+those above, run on the RTL of this branch, which is that of commit
+774466f:
+
+    make -j2 test-banks-vectors
+    make test-banks-vectors BANK_REVISION=split
+    make test-banks-vectors BANK_REVISION=present
+    make test-banks-vectors-negative
+    make -j2 test-banks
+
+| Run | Before | After |
+|---|---|---|
+| Cases | 13 | 15 |
+| Checks, revised arithmetic | 32 passed | 68 passed, 0 failed, 0 known failures |
+| Checks, split arithmetic | 12 passed, 20 failed | 31 passed, 37 failed |
+| Checks, present arithmetic | 12 passed, 20 failed | 30 passed, 38 failed |
+| Planted faults caught, revised arithmetic | 8 of 8 | 15 of 15 |
+| Largest first-pass \|Y\| of the clipped quadrature case | 38,987.0 | 38,995.5 |
+| Gain allowance for groups restored with r = 7 | about 12.5 % | 0.55 % |
+
+The clip counts of the RTL equal the model's in every case and in every
+arithmetic. The runs against the split and present arithmetic fail only
+the bit-exact comparisons (9 analysis, 13 or 14 synthesis and 15 IFFT
+comparisons), as before. The full run from a clean build folder takes
+27 s with `make -j2`, of which the case generator takes 9 s, and the
+negative run 5 s.
+
+    pass  clipped_ifft: clips: clip events first 448, twiddle 160, inverse 120, output 0, clips expected at first, twiddle, inverse
+    pass  ifft_a1: clips: clip events first 0, twiddle 64, inverse 0, output 0, clips expected at twiddle
+    pass  ifft_a4: clips: clip events first 96, twiddle 64, inverse 0, output 0, clips expected at first, twiddle
+    pass  clipped_quadrature: clips: clip events filter 53, store 60, first 0, twiddle 0, inverse 0, output 0, clips expected at filter, store
+    pass  noise_20: clips: clip events filter 0, store 0, first 0, twiddle 0, inverse 0, output 0, none expected
+    pass  forward_ties: ties: exact halves filter 290, w8 37, general 59, twiddle 54, second 27, requantizer 957, restore 2574, ...
+    pass  clipped_quadrature: bound: largest |Y| 38995.5 (from ADC codes at most 38995.5, bound 46320), every settled column within 0.0 of its aligned sum
+
+The A1 vector clips at the twiddle. Its `Y[6][1]` is (60,518, -60,517),
+within the first-pass clip, and the rotation by `T*[6]` takes it to
+(75,479, -40,344), so the twiddle clips it, and `Y[6][9]` likewise (two
+components per frame). The model of the replaced arithmetic clips the
+same two outputs (75,479 and -81,900 ahead of the clip), so `Y[6][1]`,
+which review row A1 finds 15.8 % off under a clip of `E`, is clipped at
+the twiddle in either arithmetic. The A4 vector clips 24 first-pass and
+16 twiddle components per antenna in both arithmetics.
+
+## Clip counts
+
+The probes take the values ahead of each clip in the RTL at the cycle
+when they belong to a frame or a sweep. A copy of the testbenches whose
+filter and first-pass probes were one cycle early gave different counts
+from the model in five cases (for example `first: testbench [63, 128, 63,
+191], model [64, 128, 64, 192]`), so the qualification matters and the
+check sees it. The planted faults `missed-clip` (one clip fewer in
+`ifft_a4`) and `spurious-clip` (one clip added in `noise_20`) are caught.
+The synthesis output clip cannot fire, because the largest column of
+`|g|`, 229,211, gives at most 895 LSB from an 18-bit IFFT output, so its
+count is zero in every case by design.
+
+## Rounding ties
+
+`forward_ties` frees the filter outputs of hops 3, 7, 11 and 15, which
+each read four sample blocks that no other of them reads. Its generator
+climbs to exact halves of the truncated FFT products with filter outputs
+at multiples of 512, and picks each sample pair so that the filter output
+has that value, on a filter tie where one exists. Every rounding point of
+the analysis bank is reached from ADC codes: the filter (290), the W8
+lane (37), the general lane (59, every constant but `K16[0]` and
+`K16[4]`, so the multiplier form of the products by 6270 and 11585 as
+well), the twiddle (54) and the second pass (27), and the stored bins
+(957). The restore rounds 2,574 ties of both signs in this case, and it
+can tie only for r >= 3. The IFFT products tie by chance in sample cases
+(`zeroed_bins`, `noise_20`, `tone_60`, 1 to 4 each) and from the
+`rounding_ties` bins 380 to 554 times each. The overlap-add rounding by
+25 bits has no tie in any case. A tie there needs 25 exact low bits of a
+sum of four tap products of IFFT outputs, which no vector steers, and the
+chance is about one in 2^25 outputs against 163,000 in a run.
+
+Three planted faults show that the ties are seen. A model that rounds
+every exact rounding half down fails the analysis and synthesis
+comparisons of `forward_ties` (613 bins and 142 samples differ), which
+the old rounding-tie case could not show with the revised arithmetic. A
+model whose truncated products round exact halves up, as exact rounding
+would, fails `forward_ties: analysis` (15 bins) and `rounding_ties:
+synthesis` (3 samples), so the truncated products give a different value
+at some ties and the RTL matches the specification there. ADC codes one
+LSB higher leave the filter no tie and fail the `ties` check.
+
+## Reachable first-pass |Y|
+
+The word width table gives |Y| = 46,318.3 for the clipped quadrature
+pattern with every filter output at 2047. From ADC codes that is not
+reachable, because `|u[n]|` is at most `rnd(2048 (h[n] + h[n + 128]), 17)`
+and the branch sum of the taps reaches 2^17 in two of the 128 branches.
+A first-pass output is at most sqrt(2) times its column's sum of `|u|`,
+and the best columns (n2 = 0 and 7) sum to 27,574, so the largest |Y| is
+38,995.5. Codes held at -2048 reach it at k1 = 0, where every point has
+`u_H = u_V` and no product is rounded. The case now holds antenna 3 at
+-2048, and the `bound` check requires the largest |Y| to equal the value
+derived from the taps within 0.5. With antenna 3 held at +2047 instead
+(plant `positive-hold`) it reaches 38,977 and fails.
+
+## Restore gains
+
+The old check fitted the group gains at the 12-bit bank output. There a
+group restored with r = 7 gives 1/128 of the loudest group's level, the
+output rounding left its gain a standard error of up to 2.5 %, and five
+standard errors allowed about 12.5 %. The check now fits each group at
+the IFFT output, which has 18 bits and takes each hop's bins alone. The
+standard error there is at most 0.09 %, and it comes mostly from the
+restore's own rounding (error variance 1/12 on components of 300/32 =
+9.4 RMS over 1,024 components gives 0.096 %), so it cannot be made much
+tighter without louder or longer cases. Five standard errors and 0.1 %
+allow 0.55 %, and the largest deviation measured is 0.09 %. One gain per
+channel is also fitted at the bank output, within 0.02 %. A 2 % gain
+error in the groups restored with r = 7 (plant `quiet-gain`) fails the
+new check, and the old check passed it (group gains 0.9936 to 1.0198).
+
+## Not checked
+
+The negative run was repeated only with the revised arithmetic. With the
+split and present arithmetic the revised RTL fails the comparisons that
+the planted faults need, and the replaced RTL of commit ae60b2d was not
+rebuilt with the new testbenches. The clip probes and the IFFT record
+follow the internal names of `rtl/core/analysis_bank.sv`,
+`rtl/core/synthesis_bank.sv` and `rtl/core/fft_engine.sv`, so a renamed
+signal stops the testbench build, and a retimed stage shows as a count
+that differs from the model. The overlap-add rounding is not driven at a
+tie.
