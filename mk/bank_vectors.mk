@@ -65,3 +65,32 @@ test-banks-vectors-rtl-negative: $(BANK_VECTORS_ANALYSIS)
 	else echo "test-banks-vectors-rtl-negative: the mutant passed the odd-hop vectors (exit $$rc)"; exit 1; fi
 
 FULL_TARGETS += test-banks-vectors-rtl-negative
+
+# Testbench copies whose filter and first-pass clip probes look one edge early must fail the clip counts
+BANK_VECTORS_EARLY := $(BANK_VECTORS_DIR)/early
+
+.PHONY: test-banks-vectors-clip-negative
+
+test-banks-vectors-clip-negative: rtl/core/analysis_bank.sv rtl/core/synthesis_bank.sv tb/unit/analysis/analysis_tb.sv \
+                                  tb/unit/synthesis/synthesis_tb.sv
+	@mkdir -p $(BANK_VECTORS_EARLY)
+	sed "s/if (sweep_late\[1\])/if (sweep_late[0])/" tb/unit/analysis/analysis_tb.sv > $(BANK_VECTORS_EARLY)/analysis_tb.sv
+	sed "s/if (twiddle_late\[0\])/if (twiddle_late[1])/" tb/unit/synthesis/synthesis_tb.sv > $(BANK_VECTORS_EARLY)/synthesis_tb.sv
+	@if cmp -s tb/unit/analysis/analysis_tb.sv $(BANK_VECTORS_EARLY)/analysis_tb.sv || \
+	    cmp -s tb/unit/synthesis/synthesis_tb.sv $(BANK_VECTORS_EARLY)/synthesis_tb.sv; then \
+	  echo "test-banks-vectors-clip-negative: a probe edit no longer applies"; exit 1; fi
+	$(BANKS_SIM) --top-module analysis_tb -Mdir $(BANK_VECTORS_EARLY)/analysis -o analysis_tb $(BANKS_SRC) \
+	  rtl/core/analysis_bank.sv $(BANK_VECTORS_EARLY)/analysis_tb.sv > $(BANK_VECTORS_EARLY)/analysis.log
+	$(BANKS_SIM) --top-module synthesis_tb -Mdir $(BANK_VECTORS_EARLY)/synthesis -o synthesis_tb $(BANKS_SRC) \
+	  rtl/core/synthesis_bank.sv $(BANK_VECTORS_EARLY)/synthesis_tb.sv > $(BANK_VECTORS_EARLY)/synthesis.log
+	@rc=0; PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/unit/bank_vectors/run_vectors.py \
+	  --analysis $(BANK_VECTORS_EARLY)/analysis/analysis_tb --synthesis $(BANK_VECTORS_EARLY)/synthesis/synthesis_tb \
+	  --work $(BANK_VECTORS_EARLY)/run --revision $(BANK_RTL_ARITHMETIC) --only clipped_ifft fullscale_held \
+	  > $(BANK_VECTORS_EARLY)/run.log 2>&1 || rc=$$?; \
+	grep -E "FAIL  .*: clips" $(BANK_VECTORS_EARLY)/run.log | cut -c1-160; \
+	if [ $$rc -ne 0 ] && grep -q "FAIL  clipped_ifft: clips: .*first: testbench" $(BANK_VECTORS_EARLY)/run.log && \
+	   grep -q "FAIL  fullscale_held: clips: .*filter: testbench" $(BANK_VECTORS_EARLY)/run.log; then \
+	  echo "test-banks-vectors-clip-negative: the early probes miscount, as they must"; \
+	else echo "test-banks-vectors-clip-negative: the early probes passed the clip counts (exit $$rc)"; exit 1; fi
+
+FULL_TARGETS += test-banks-vectors-clip-negative

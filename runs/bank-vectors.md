@@ -161,7 +161,8 @@ when they belong to a frame or a sweep. A copy of the testbenches whose
 filter and first-pass probes were one cycle early gave different counts
 from the model in five cases (for example `first: testbench [63, 128, 63,
 191], model [64, 128, 64, 192]`), so the qualification matters and the
-check sees it. The planted faults `missed-clip` (one clip fewer in
+check sees it (`make test-banks-vectors-clip-negative`, 43 s, outside
+CI). The planted faults `missed-clip` (one clip fewer in
 `ifft_a4`) and `spurious-clip` (one clip added in `noise_20`) are caught.
 The synthesis output clip cannot fire, because the largest column of
 `|g|`, 229,211, gives at most 895 LSB from an 18-bit IFFT output, so its

@@ -180,3 +180,7 @@ no truncated products. `make test-banks-vectors-rtl-negative` builds a copy
 of the synthesis bank that never undoes the odd-hop sign and requires the
 odd-hop vectors to fail on it. It runs outside CI, because its edit
 follows one line of `rtl/core/synthesis_bank.sv`.
+`make test-banks-vectors-clip-negative` builds copies of both testbenches
+whose filter and first-pass clip probes look one edge early, and requires
+the clip counts of `clipped_ifft` and `fullscale_held` to differ from the
+model. It also runs outside CI, because its edits follow the probe lines.
