@@ -7,6 +7,9 @@ import os
 
 import numpy as np
 
+import ties
+from station_model.coeffs import analysis_taps
+
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
 SCRIPT = "tb/unit/bank_vectors/make_vectors.py"
 OUT = None
@@ -420,7 +423,7 @@ def filter_codes(taps, target, rng):
     """Sample pairs (X[n], X[n + 128]) whose filter output is target, on a rounding tie where one exists."""
     first = np.arange(LOW, HIGH + 1, dtype=np.int64)
     pairs = np.empty((2, len(target)), dtype=np.int64)
-    ties = 0
+    tied = 0
     for n, value in enumerate(target):
         low_tap, high_tap = int(taps[n]), int(taps[n + 128])
         needed = (value << 17) - (1 << 16) - low_tap * first
@@ -428,20 +431,17 @@ def filter_codes(taps, target, rng):
         exact = np.flatnonzero((needed % high_tap == 0) & (second >= LOW) & (second <= HIGH))
         if len(exact):
             pick = rng.choice(exact)
-            ties += 1
+            tied += 1
         else:
             # any pair that rounds to the target
             second = -(-needed // high_tap)
             inside = np.flatnonzero((second >= LOW) & (second <= HIGH) & (high_tap * second < needed + (1 << 17)))
             pick = rng.choice(inside)
         pairs[:, n] = first[pick], second[pick]
-    return pairs, ties
+    return pairs, tied
 
 
 def forward_ties_case(rng):
-    import ties
-    from station_model.coeffs import analysis_taps
-
     taps = analysis_taps()
     reach = np.minimum((taps[:128] + taps[128:]) * 2048 >> 17, HIGH)
     step = 512

@@ -1,8 +1,4 @@
 # Rounding ties of the bank arithmetic
-#
-# A tie is a value that lies exactly half an output LSB above a multiple
-# before its rounding. For the truncated kernel and twiddle products the
-# value is the exact product, which the truncated sum rounds its own way.
 
 import os
 import sys
@@ -23,7 +19,10 @@ POINTS = FORWARD_POINTS + INVERSE_POINTS
 
 
 def halves(values, shift, batch=False):
-    """Values on an exact half at 2^shift, in all or per item of the first axis."""
+    """Values exactly half an output LSB above a multiple of 2^shift, in all or per item of the first axis.
+
+    For a truncated kernel or twiddle product the value is the exact product, which the truncated sum
+    rounds its own way."""
     hits = np.mod(np.asarray(values, dtype=np.int64), 1 << shift) == 1 << (shift - 1)
     return hits.reshape(len(hits), -1).sum(axis=1) if batch else int(hits.sum())
 
