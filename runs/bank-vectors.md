@@ -135,7 +135,8 @@ arithmetic. The runs against the split and present arithmetic fail only
 the bit-exact comparisons (9 analysis, 13 or 14 synthesis and 15 IFFT
 comparisons), as before. The full run from a clean build folder takes
 27 s with `make -j2`, of which the case generator takes 9 s, and the
-negative run 5 s.
+negative run 5 s. The whole test command (`make -k -j2 test`) passed on
+the tree of commit 66f174e in 1,392 s.
 
     pass  clipped_ifft: clips: clip events first 448, twiddle 160, inverse 120, output 0, clips expected at first, twiddle, inverse
     pass  ifft_a1: clips: clip events first 0, twiddle 64, inverse 0, output 0, clips expected at twiddle
