@@ -7,6 +7,9 @@ import os
 
 import numpy as np
 
+import ties
+from station_model.coeffs import analysis_taps
+
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
 SCRIPT = "tb/unit/bank_vectors/make_vectors.py"
 OUT = None
@@ -21,7 +24,7 @@ def full_scale(signs):
     return np.where(np.asarray(signs) > 0, HIGH, LOW)
 
 
-def write_case(name, title, reason, kind, hops, data, requant, restore, checks, gap=0.0, zero=()):
+def write_case(name, title, reason, kind, hops, data, requant, restore, checks, gap=0.0, zero=(), clips=(), ties=()):
     path = os.path.join(OUT, name + ".txt")
     lines = [f"# {title}",
              f"# {reason}",
@@ -34,6 +37,8 @@ def write_case(name, title, reason, kind, hops, data, requant, restore, checks, 
              "requant " + " ".join(str(int(v)) for v in np.ravel(requant)),
              "restore " + " ".join(str(int(v)) for v in np.ravel(restore)),
              "zero " + " ".join(str(k) for k in zero),
+             "clips " + " ".join(clips),
+             *(["ties " + " ".join(ties)] if ties else []),
              "data"]
     rows = np.asarray(data, dtype=np.int64)
     lines += [" ".join(map(str, row)) for row in rows.tolist()]
@@ -84,7 +89,8 @@ def fullscale_cases(rng):
     requant[:, 0] = [1, 8, 0, 15, 4, 5, 9, 7]
     write_case("fullscale_held", "Full-scale held codes", "Filter clip and the 20-bit FFT bound at bin 0; "
                "group 0 also takes the field values 0, 9 and 15, which act as 1 and 8",
-               "samples", hops, sample_rows(x), requant, np.zeros((CHANNELS, GROUPS)), ["analysis", "synthesis"])
+               "samples", hops, sample_rows(x), requant, np.zeros((CHANNELS, GROUPS)), ["analysis", "synthesis"],
+               clips=("filter", "store"))
 
     # Full-scale square waves of periods 2 to 128 samples put the largest bins at 64, 32, 16 and below
     periods = [2, 4, 8, 16, 6, 10, 128, 2]
@@ -95,7 +101,7 @@ def fullscale_cases(rng):
     write_case("fullscale_alternating", "Full-scale alternating codes",
                "Odd harmonics of full-scale square waves reach every requantizer clip and bad flag",
                "samples", hops, sample_rows(x), rng.integers(1, 9, (CHANNELS, GROUPS)),
-               rng.integers(0, 8, (CHANNELS, GROUPS)), ["analysis", "synthesis"])
+               rng.integers(0, 8, (CHANNELS, GROUPS)), ["analysis", "synthesis"], clips=("filter", "store"))
 
     # Random full-scale signs give the largest white input, so every bin is near its clip at q = 1
     hops = 16
@@ -105,7 +111,7 @@ def fullscale_cases(rng):
     write_case("fullscale_random", "Random full-scale signs",
                "Every bin of channel 0 at q = 1 needs more than 13 bits or clips, with valid gaps",
                "samples", hops, sample_rows(x), requant, rng.integers(0, 8, (CHANNELS, GROUPS)),
-               ["analysis", "synthesis"], gap=0.15)
+               ["analysis", "synthesis"], gap=0.15, clips=("filter", "store"))
 
 
 def quadrature_case():
@@ -123,14 +129,19 @@ def quadrature_case():
 
         x += [full_scale(sign(np.cos(angle))), full_scale(sign(conjugate * np.sin(angle)))]
 
+    # Hold antenna 3 at -2048 on both polarizations. Every point of a column then has u_H = u_V, aligned at
+    # k1 = 0, and -2048 gives a larger |u| than +2047, so the columns n2 = 0 and 7 reach the largest |Y|
+    # of any ADC input, sqrt(2) times their sum of |u|.
+    x[6] = x[7] = np.full(len(n), LOW)
+
     # The prototype taps are all positive, so this input gives the clipped quadrature pattern of the
-    # word-width table at the filter output, scaled by the taps, and the largest |Y| the bank can reach
+    # word-width table at the filter output, scaled by the taps
     requant = np.full((CHANNELS, GROUPS), 8)
     requant[0::4, 1] = 1
     write_case("clipped_quadrature", "Clipped quadrature",
-               "Largest first-pass |Y| (word-width table, clipped quadrature) from ADC codes",
+               "Largest first-pass |Y| (word-width table, clipped quadrature) from ADC codes, 38,995.5 on antenna 3",
                "samples", hops, sample_rows(np.array(x)), requant, np.zeros((CHANNELS, GROUPS)),
-               ["analysis", "synthesis", "bound"])
+               ["analysis", "synthesis", "bound"], clips=("filter", "store"))
 
 
 # IFFT vectors at r = 0
@@ -158,7 +169,7 @@ def a1_case():
     write_case("ifft_a1", "IFFT split first pass vector",
                "Bins 30, 34, 46 and 50 at full scale with r = 0, largest Y component 60,518 in the replaced arithmetic",
                "bins", hops, bin_rows(re, im), np.ones((CHANNELS, GROUPS)), np.zeros((CHANNELS, GROUPS)),
-               ["synthesis", "vector"])
+               ["synthesis", "vector"], clips=("twiddle",))
 
 
 def a4_signs():
@@ -214,7 +225,24 @@ def a4_case():
     write_case("ifft_a4", "IFFT overflow of column n2 = 1",
                "Bins 1, 7, 9, 15 to 57, 63 at full scale with r = 0, outputs z[11 + 16 k2] in range",
                "bins", hops, bin_rows(re, im), np.ones((CHANNELS, GROUPS)), np.zeros((CHANNELS, GROUPS)),
-               ["synthesis", "vector", "a4"])
+               ["synthesis", "vector", "a4"], clips=("first", "twiddle"))
+
+
+def clipped_ifft_case():
+    hops = 8
+
+    # Full-scale bins of one sign add up in every column, so that Y passes its clip and the second pass
+    # then passes the output clip of 131,071
+    re = np.zeros((CHANNELS, hops, 64), dtype=np.int64)
+    im = np.zeros_like(re)
+    re[0] = HIGH
+    im[2] = HIGH
+    re[4, :, 1::2], re[4, :, 0::2] = HIGH, -HIGH
+    re[6] = -HIGH
+    im[7] = HIGH
+    write_case("clipped_ifft", "Clipped IFFT", "Every bin at full scale with r = 0, reaching all three IFFT clips",
+               "bins", hops, bin_rows(re, im), np.ones((CHANNELS, GROUPS)), np.zeros((CHANNELS, GROUPS)),
+               ["synthesis"], clips=("first", "twiddle", "inverse"))
 
 
 # Restore and zeroed bins
@@ -243,7 +271,8 @@ def restore_case(rng):
     assert not (bad_re | bad_im).any() and np.abs(re).max() < HIGH and np.abs(im).max() < HIGH
     write_case("restore_gains", "Restored spectrum",
                "Every r from 0 to 7 with r = q_max - q, q_max of 8, 5, 3 and 1, bins of 300 RMS",
-               "bins", hops, bin_rows(re, im), requant, restore, ["synthesis", "gains"], gap=0.05)
+               "bins", hops, bin_rows(re, im), requant, restore, ["synthesis", "gains", "ties"], gap=0.05,
+               ties=("restore",))
 
 
 def zeroed_case(rng):
@@ -257,7 +286,7 @@ def zeroed_case(rng):
     requant[1::2, 5] = 8
     write_case("zeroed_bins", "Zeroed bins", "Bins 39 to 41 of a 1,000 LSB tone zeroed, bad bins flagged and zeroed",
                "samples", hops, sample_rows(x), requant, np.zeros((CHANNELS, GROUPS)),
-               ["analysis", "synthesis", "removed"], gap=0.05, zero=(39, 40, 41))
+               ["analysis", "synthesis", "removed"], gap=0.05, zero=(39, 40, 41), clips=("store",))
 
 
 def odd_hop_cases(rng):
@@ -385,7 +414,85 @@ def ties_case(rng):
     write_case("rounding_ties", "IFFT rounding ties",
                f"Exact halves in {totals[0]} first-pass, {totals[1]} twiddle and {totals[2]} second-pass products, "
                "r = 0", "bins", hops, bin_rows(re, im), np.ones((CHANNELS, GROUPS)), np.zeros((CHANNELS, GROUPS)),
-               ["synthesis"])
+               ["synthesis", "ties"], ties=("inverse-w8", "inverse-general", "inverse-twiddle", "inverse-second"))
+
+
+# Rounding ties in the analysis bank
+
+def filter_codes(taps, target, rng):
+    """Sample pairs (X[n], X[n + 128]) whose filter output is target, on a rounding tie where one exists."""
+    first = np.arange(LOW, HIGH + 1, dtype=np.int64)
+    pairs = np.empty((2, len(target)), dtype=np.int64)
+    tied = 0
+    for n, value in enumerate(target):
+        low_tap, high_tap = int(taps[n]), int(taps[n + 128])
+        needed = (value << 17) - (1 << 16) - low_tap * first
+        second = needed // high_tap
+        exact = np.flatnonzero((needed % high_tap == 0) & (second >= LOW) & (second <= HIGH))
+        if len(exact):
+            pick = rng.choice(exact)
+            tied += 1
+        else:
+            # any pair that rounds to the target
+            second = -(-needed // high_tap)
+            inside = np.flatnonzero((second >= LOW) & (second <= HIGH) & (high_tap * second < needed + (1 << 17)))
+            pick = rng.choice(inside)
+        pairs[:, n] = first[pick], second[pick]
+    return pairs, tied
+
+
+def forward_ties_case(rng):
+    taps = analysis_taps()
+    reach = np.minimum((taps[:128] + taps[128:]) * 2048 >> 17, HIGH)
+    step = 512
+    weight = np.array([4, 1, 1, 2])
+    targets = 4
+    hops = 4 * targets
+    x = np.zeros((CHANNELS, 64 * hops), dtype=np.int64)
+    found = np.zeros(4, dtype=np.int64)
+    filter_ties = 0
+
+    def draw(n):
+        return rng.integers(-(reach[n] // step), reach[n] // step + 1) * step
+
+    # Hop 4 i + 3 takes blocks 4 i to 4 i + 3 alone, so its filter outputs are free. Multiples of 512 climb
+    # towards exact halves in the truncated products of the FFT.
+    for target in range(targets):
+        for antenna in range(4):
+            u = draw(np.tile(np.arange(128), (2, 1)))
+            score = np.array(ties.fft_halves(u[0][None], u[1][None], False, ties.revised.Revision(), batch=True))[:, 0]
+            for _ in range(60):
+                trial = np.repeat(u[None], 64, axis=0)
+                part, n = rng.integers(0, 2, 64), rng.integers(0, 128, 64)
+                trial[np.arange(64), part, n] = draw(n)
+                counts = np.array(ties.fft_halves(trial[:, 0], trial[:, 1], False, ties.revised.Revision(),
+                                                  batch=True))
+                best = int(np.argmax(weight @ counts))
+                if weight @ counts[:, best] >= weight @ score:
+                    u, score = trial[best], counts[:, best]
+            found += score
+
+            # the filter output of a free hop is h[n] X[n] + h[n + 128] X[n + 128], with X from blocks 4 i to 4 i + 3
+            for part in range(2):
+                pairs, count = filter_codes(taps, u[part], rng)
+                filter_ties += count
+                start = 64 * 4 * target
+                channel = x[2 * antenna + part]
+                channel[start:start + 64] = pairs[0, :64]
+                channel[start + 64:start + 128] = pairs[0, 64:]
+                channel[start + 128:start + 192] = pairs[1, :64]
+                channel[start + 192:start + 256] = pairs[1, 64:]
+    print(f"forward ties: {filter_ties} filter outputs, {found[0]} W8 lane, {found[1]} general lane, "
+          f"{found[2]} twiddle and {found[3]} second-pass product parts on exact halves", flush=True)
+
+    # every q and r, so that the stored bins and the restore round ties of both signs
+    requant = rng.integers(1, 9, (CHANNELS, GROUPS))
+    restore = rng.integers(0, 8, (CHANNELS, GROUPS))
+    write_case("forward_ties", "Analysis rounding ties",
+               f"Exact halves in {filter_ties} filter outputs and {found.sum()} W8 lane, general lane, twiddle and "
+               "second-pass product parts of the FFT, every q and r", "samples", hops, sample_rows(x),
+               requant, restore, ["analysis", "synthesis", "ties"], clips=("store", "inverse"),
+               ties=("filter", "w8", "general", "twiddle", "second", "requantizer", "restore"))
 
 
 def main():
@@ -399,11 +506,13 @@ def main():
     quadrature_case()
     a1_case()
     a4_case()
+    clipped_ifft_case()
     restore_case(rng)
     zeroed_case(rng)
     odd_hop_cases(rng)
     round_trip_cases(rng)
     ties_case(rng)
+    forward_ties_case(rng)
 
 
 if __name__ == "__main__":

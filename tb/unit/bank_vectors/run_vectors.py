@@ -18,6 +18,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from station_model import analysis, fft, revised, synthesis  # noqa: E402
 from station_model.coeffs import analysis_taps, synthesis_taps  # noqa: E402
 
+import ties  # noqa: E402
+
 CASES = os.path.join(ROOT, "tests", "cases", "bank_vectors")
 KNOWN = os.path.join(HERE, "known_failures.txt")
 
@@ -28,11 +30,15 @@ LATENCY = 192
 SETTLED = 2 * LATENCY
 BENCH_SECONDS = 120
 
-# Figures of the specification
+# Figures of the specification, and the largest first-pass |Y| from ADC codes derived from the taps
 FIRST_PASS_BOUND = 46320
 A1_LARGEST_Y = 60518
 A1_LARGEST_E = 79069
 NOISE_FLOOR = {"present": 0.175, "split": 0.174, "revised": 0.176}
+
+# Clip points of the banks, as the testbenches name them, with their limits
+CLIP_POINTS = {"filter": 2047, "store": 2047, "first": 65535, "twiddle": 65535, "inverse": 131071, "output": 2047}
+ANALYSIS_POINTS = ("filter", "store")
 
 # Limits of the checks, in LSB, LSB^2 or amplitude ratios
 NOISE_FLOOR_LIMIT = 0.20
@@ -40,6 +46,8 @@ ROUND_TRIP_LARGEST = 3
 ROUND_TRIP_POWER = 0.20
 REMOVED_RATIO = 0.01
 STEADY_RESIDUAL = 0.2
+GAIN_ERRORS = 5
+GAIN_MARGIN = 0.001
 
 
 # Model arithmetic by name: the replaced one, the split first pass with exactly rounded products, and
@@ -56,7 +64,7 @@ class Failure(Exception):
 # Case files
 
 def load_case(path):
-    case = {"path": path, "zero": []}
+    case = {"path": path, "zero": [], "clips": [], "ties": []}
     with open(path) as handle:
         lines = handle.read().splitlines()
     case["title"] = lines[0].lstrip("# ")
@@ -76,6 +84,9 @@ def load_case(path):
     case["requant"] = np.array(case["requant"], dtype=np.int64).reshape(CHANNELS, GROUPS)
     case["restore"] = np.array(case["restore"], dtype=np.int64).reshape(CHANNELS, GROUPS)
     case["zero"] = [int(k) for k in case["zero"]]
+    unknown = set(case["clips"]) - set(CLIP_POINTS) | set(case["ties"]) - set(ties.POINTS)
+    if unknown:
+        raise ValueError(f"{path}: unknown clip or tie points {', '.join(sorted(unknown))}")
     width = CHANNELS if case["input"] == "samples" else 2 * CHANNELS
     if case["data"].shape != (HOP * case["hops"], width):
         raise ValueError(f"{path}: data is {case['data'].shape}, expected {(HOP * case['hops'], width)}")
@@ -102,10 +113,26 @@ def known_failures(path, revision):
 
 # Testbench runs
 
-def run_bench(binary, stimulus, output):
+def read_clips(path):
+    """Clip counts that a testbench wrote, as {point: counts per channel or antenna}."""
+    counts = {}
+    if not os.path.exists(path):
+        raise Failure(f"the testbench wrote no clip counts ({path})")
+    for line in open(path):
+        fields = line.split()
+        if len(fields) != 3 or fields[0] not in CLIP_POINTS:
+            raise Failure(f"unreadable clip count line {line.strip()!r} in {path}")
+        counts.setdefault(fields[0], {})[int(fields[1])] = int(fields[2])
+    return {point: np.array([units[u] for u in sorted(units)], dtype=np.int64) for point, units in counts.items()}
+
+
+def run_bench(binary, stimulus, output, extra=()):
+    clips = output + ".clips"
+    if os.path.exists(clips):
+        os.remove(clips)
     try:
-        result = subprocess.run([binary, f"+in={stimulus}", f"+out={output}"], stdout=subprocess.DEVNULL,
-                                stderr=subprocess.PIPE, text=True, timeout=BENCH_SECONDS)
+        result = subprocess.run([binary, f"+in={stimulus}", f"+out={output}", f"+clips={clips}", *extra],
+                                stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True, timeout=BENCH_SECONDS)
     except subprocess.TimeoutExpired:
         raise Failure(f"{os.path.basename(binary)} ran past {BENCH_SECONDS} s")
     except OSError as error:
@@ -113,7 +140,7 @@ def run_bench(binary, stimulus, output):
     if result.returncode != 0:
         raise Failure(f"{os.path.basename(binary)} exit {result.returncode}: {result.stderr.strip()[-300:]}")
     rows = [[int(v) for v in line.split()] for line in open(output) if line.strip()]
-    return np.array(rows, dtype=np.int64).reshape(len(rows), -1)
+    return np.array(rows, dtype=np.int64).reshape(len(rows), -1), read_clips(clips)
 
 
 def analysis_bench(binary, work, case, rng):
@@ -143,7 +170,29 @@ def synthesis_bench(binary, work, case, tags, re, im, restore, rng):
     with open(stimulus, "w") as handle:
         handle.write("\n".join(" ".join(map(str, shifts)) for shifts in restore) + "\n")
         handle.write(f"{len(lines)}\n" + "\n".join(lines) + "\n")
-    return run_bench(binary, stimulus, os.path.join(work, case["name"] + ".synthesis.out"))
+    output = os.path.join(work, case["name"] + ".synthesis.out")
+    ifft = output + ".ifft"
+    rows, clips = run_bench(binary, stimulus, output, [f"+ifft={ifft}"])
+    return rows, clips, read_ifft(ifft)
+
+
+def read_ifft(path):
+    """IFFT outputs that the synthesis testbench wrote, as re and im (antenna, frame, n)."""
+    if not os.path.exists(path):
+        raise Failure(f"the testbench wrote no IFFT outputs ({path})")
+    rows = np.array([[int(v) for v in line.split()] for line in open(path) if line.strip()], dtype=np.int64)
+    if rows.ndim != 2 or rows.shape[1] != 1 + 4 * 4 or len(rows) % 64:
+        raise Failure(f"unreadable IFFT outputs in {path}, {rows.shape}")
+    frames = len(rows) // 64
+    address = rows[:, 0].reshape(frames, 64)
+    z_re = np.zeros((4, frames, 128), dtype=np.int64)
+    z_im = np.zeros_like(z_re)
+    for bank in range(4):
+        for part, (re, im) in enumerate(((1, 2), (3, 4))):
+            columns = address + 64 * part
+            np.put_along_axis(z_re[bank], columns, rows[:, 4 * bank + re].reshape(frames, 64), axis=1)
+            np.put_along_axis(z_im[bank], columns, rows[:, 4 * bank + im].reshape(frames, 64), axis=1)
+    return z_re, z_im
 
 
 # Model expectations
@@ -168,6 +217,110 @@ def model_synthesis(re, im, restore, revision):
     history = (np.zeros((4, 3, 128), dtype=np.int64), np.zeros((4, 3, 128), dtype=np.int64))
     out, _ = synthesis.synthesise(re, im, restore, np.arange(re.shape[1]), history, revision)
     return out.samples
+
+
+# Clip events of the model, counted from the values ahead of each clip
+
+def beyond(values, limit, axes):
+    return (np.abs(np.asarray(values)) > limit).sum(axis=axes)
+
+
+def analysis_clips(case):
+    """Filter and stored-bin clips per channel."""
+    stream = np.zeros((CHANNELS, LATENCY + HOP * case["hops"]), dtype=np.int64)
+    stream[:, LATENCY:] = case["data"].T
+    frames = analysis.hop_frames(stream, case["hops"])
+    taps = analysis_taps()
+    filtered = analysis.rnd(frames[..., :128] * taps[:128] + frames[..., 128:] * taps[128:], 17)
+    return {"filter": beyond(filtered, CLIP_POINTS["filter"], (1, 2))}
+
+
+def store_clips(out, requant):
+    shifts = np.repeat(np.clip(requant, 1, 8), 8, axis=1)[:, None, :]
+    stored = [analysis.rnd_var(part, shifts + 1) for part in out.two]
+    return beyond(stored[0], CLIP_POINTS["store"], (1, 2)) + beyond(stored[1], CLIP_POINTS["store"], (1, 2))
+
+
+def synthesis_clips(re, im, restore, revision):
+    """IFFT clips per antenna and output clips per channel, from zero history."""
+    hops = np.arange(re.shape[1])
+    counts = {}
+
+    def clip(point, pair, axes):
+        counts[point] = beyond(pair[0], CLIP_POINTS[point], axes) + beyond(pair[1], CLIP_POINTS[point], axes)
+        return tuple(revised.sat(part, CLIP_POINTS[point]) for part in pair)
+
+    if revision is None:
+        b_re, b_im = synthesis.restore(re, im, restore, hops)
+        zs = synthesis.pack(b_re[0::2], b_im[0::2], b_re[1::2], b_im[1::2])
+        y = clip("first", fft.first_pass_steps(*zs, conjugate=True, shift=19)[2], (1, 2, 3))
+        y = clip("twiddle", fft.twiddle(*y, conjugate=True, shift=16), (1, 2, 3))
+        z = clip("inverse", fft.second_pass_steps(*y, conjugate=True, shift=14)[2], (1, 2))
+    else:
+        per_bin = np.repeat(np.asarray(restore, dtype=np.int64), 8, axis=1)[:, None, :]
+        b_re, b_im = revised.restore(re, im, per_bin, analysis.phase_sign(hops))
+        zs = synthesis.pack(b_re[0::2], b_im[0::2], b_re[1::2], b_im[1::2])
+        y = clip("first", revised.first_pass_steps(*zs, conjugate=True, revision=revision)[3], (1, 2, 3))
+        y = clip("twiddle", revised.twiddle(*y, conjugate=True, revision=revision), (1, 2, 3))
+        z = clip("inverse", revised.second_pass_steps(*y, conjugate=True, revision=revision)[2], (1, 2))
+
+    # overlap-add ahead of its clip, H from the real and V from the imaginary part
+    taps = synthesis_taps()
+    i = np.arange(HOP)
+    output = np.zeros((CHANNELS, re.shape[1], HOP), dtype=np.int64)
+    for part, channels in ((z[0], slice(0, None, 2)), (z[1], slice(1, None, 2))):
+        frames = np.concatenate([np.zeros((4, 3, 128), dtype=np.int64), part], axis=1)
+        total = np.zeros((4, re.shape[1], HOP), dtype=np.int64)
+        for r in range(4):
+            total += taps[i + HOP * r] * frames[:, 3 - r:3 - r + re.shape[1]][..., (i + HOP * r) % 128]
+        output[channels] = synthesis.rnd(total, 25)
+    counts["output"] = beyond(output, CLIP_POINTS["output"], (1, 2))
+    return counts, z
+
+
+def check_ties(run):
+    """Each rounding point that the case names must round exact halves."""
+    case = run["case"]
+    revision = ARITHMETICS[run["revision"]]() or revised.Revision()
+    counts = {}
+    if case["input"] == "samples":
+        counts.update(ties.forward_ties(run["x"], case["requant"], revision))
+    counts.update(ties.inverse_ties(run["bins_re"], run["bins_im"], case["restore"], revision))
+    text = "exact halves " + ", ".join(f"{point} {counts[point]}" for point in ties.POINTS if point in counts)
+    missing = [point for point in case["ties"] if counts.get(point, 0) == 0]
+    if missing:
+        raise Failure(text + f"; none at {', '.join(missing)}")
+    return text
+
+
+def check_clips(run):
+    """Each clip point must count what the model counts, and clip exactly where the case expects."""
+    expected = set(run["case"]["clips"])
+    notes = []
+    faults = []
+    for point in CLIP_POINTS:
+        if point not in run["model_clips"]:
+            continue
+        want = run["model_clips"][point]
+        got = run["rtl_clips"].get(point)
+        if got is None or got.shape != want.shape:
+            faults.append(f"{point}: the testbench gave {got}, the model {want.tolist()}")
+            continue
+        notes.append(f"{point} {int(got.sum())}")
+        if (got != want).any():
+            faults.append(f"{point}: testbench {got.tolist()}, model {want.tolist()}")
+        if point in expected and got.sum() == 0:
+            faults.append(f"{point}: no clip, the case expects some")
+        if point not in expected and got.sum() != 0:
+            faults.append(f"{point}: {int(got.sum())} clips, the case expects none")
+    missing = expected - set(run["model_clips"])
+    if missing:
+        faults.append(f"expected clip points without a count: {', '.join(sorted(missing))}")
+    text = "clip events " + ", ".join(notes)
+    if faults:
+        raise Failure(text + "; " + "; ".join(faults))
+    return text + (f", clips expected at {', '.join(p for p in CLIP_POINTS if p in expected)}" if expected
+                   else ", none expected")
 
 
 def compare(label, got, want, what):
@@ -199,9 +352,8 @@ def exact_analysis(x, requant):
     return bins / 2.0 ** (np.repeat(np.clip(requant, 1, 8), 8, axis=1)[:, None, :] + 1)
 
 
-def exact_synthesis(bins, restore):
-    """Output of complex stored bins (channel, hop, bin) with b 2^(7 - r) and every product exact."""
-    taps = synthesis_taps().astype(float)
+def exact_inverse(bins, restore):
+    """IFFT outputs (antenna, hop, n) of complex stored bins (channel, hop, bin) with b 2^(7 - r), exactly."""
     hops = bins.shape[1]
     scale = 2.0 ** (7 - np.repeat(restore, 8, axis=1)[:, None, :])
     restored = bins * scale * analysis.phase_sign(np.arange(hops))
@@ -209,7 +361,14 @@ def exact_synthesis(bins, restore):
     spectrum = np.zeros((4, hops, 128), dtype=complex)
     spectrum[..., :64] = h + 1j * v
     spectrum[..., 128 - np.arange(1, 64)] = np.conj(h[..., 1:]) + 1j * np.conj(v[..., 1:])
-    z = np.concatenate([np.zeros((4, 3, 128)), np.fft.ifft(spectrum, axis=-1) * 128 / 32], axis=1)
+    return np.fft.ifft(spectrum, axis=-1) * 128 / 32
+
+
+def exact_synthesis(bins, restore):
+    """Output of complex stored bins (channel, hop, bin) with b 2^(7 - r) and every product exact."""
+    taps = synthesis_taps().astype(float)
+    hops = bins.shape[1]
+    z = np.concatenate([np.zeros((4, 3, 128)), exact_inverse(bins, restore)], axis=1)
     i = np.arange(HOP)
     out = np.zeros((4, hops, HOP), dtype=complex)
     for r in range(4):
@@ -307,50 +466,77 @@ def check_steady(run):
     return text
 
 
+def fit_gains(design, target):
+    """Least-squares gains of the design columns in target, with their standard errors."""
+    gains, *_ = np.linalg.lstsq(design, target, rcond=None)
+    residual = target - design @ gains
+    variance = residual @ residual / (len(target) - design.shape[1])
+    return gains, np.sqrt(variance * np.diag(np.linalg.inv(design.T @ design)))
+
+
 def check_gains(run):
+    """Each group's gain at the IFFT output, and each channel's gain at the bank output, is 2^(1 - q_max).
+
+    The IFFT output of a hop takes that hop's bins alone and carries 18 bits, so a group restored with r = 7
+    is measured there to about 0.1 %, most of which is the restore's own rounding."""
     case = run["case"]
     re, im = case_bins(case)
     q = np.clip(case["requant"], 1, 8)
     per_bin = np.repeat(q, 8, axis=1)[:, None, :]
-    unity = (re + 1j * im) * 2.0 ** (per_bin + 1)
-    columns = []
+    unity = (re + 1j * im) * 2.0 ** (per_bin + 1) / 4
+    unrestored = np.zeros((CHANNELS, GROUPS), dtype=np.int64)
+    groups = []
     for group in range(GROUPS):
         part = np.zeros_like(unity)
         part[..., 8 * group:8 * group + 8] = unity[..., 8 * group:8 * group + 8]
-        columns.append(exact_synthesis(part / 4, np.zeros((CHANNELS, GROUPS), dtype=np.int64)))
+        groups.append(exact_inverse(part, unrestored))
+    whole = exact_synthesis(unity, unrestored)
+    rtl = run["rtl_ifft"]
     worst = 0.0
     lines = []
     for c in range(CHANNELS):
-        design = np.stack([column[c, LATENCY:] for column in columns], axis=1)
-        target = run["rtl_samples"][c, LATENCY:].astype(float)
-        gains, *_ = np.linalg.lstsq(design, target, rcond=None)
-        residual = target - design @ gains
-        variance = residual @ residual / (len(target) - GROUPS)
-        errors = np.sqrt(variance * np.diag(np.linalg.inv(design.T @ design)))
+        antenna, part = divmod(c, 2)
+        design = np.stack([(column[antenna].imag if part else column[antenna].real).ravel() for column in groups],
+                          axis=1)
+        gains, errors = fit_gains(design, rtl[part][antenna].ravel().astype(float))
         expected = 2.0 ** (1 - q[c].max())
-        deviation = np.abs(gains / expected - 1)
-        allowed = 5 * errors / expected + 0.001
-        worst = max(worst, float((deviation / allowed).max()))
-        lines.append(f"channel {c} (q_max {q[c].max()}): gain / 2^(1 - q_max) "
-                     f"{np.round(gains / expected, 4).tolist()}, std error up to {(errors / expected).max():.4f}")
+        allowed = GAIN_ERRORS * errors / expected + GAIN_MARGIN
+        worst = max(worst, float((np.abs(gains / expected - 1) / allowed).max()))
+        output, output_error = fit_gains(whole[c, LATENCY:, None], run["rtl_samples"][c, LATENCY:].astype(float))
+        output, output_error = output[0] / expected, output_error[0] / expected
+        worst = max(worst, float(abs(output - 1) / (GAIN_ERRORS * output_error + GAIN_MARGIN)))
+        lines.append(f"channel {c} (q_max {q[c].max()}): IFFT gain / 2^(1 - q_max) "
+                     f"{np.round(gains / expected, 4).tolist()}, std error up to {(errors / expected).max():.4f}, "
+                     f"allowed up to {allowed.max():.4f}; output gain / 2^(1 - q_max) {output:.4f} "
+                     f"(std error {output_error:.4f})")
     text = "\n      ".join(lines)
     if worst > 1:
-        raise Failure("a group gain is off 2^(1 - q_max) by more than five standard errors and 0.1 %\n      " + text)
+        raise Failure(f"a gain is off 2^(1 - q_max) by more than {GAIN_ERRORS} standard errors and "
+                      f"{100 * GAIN_MARGIN} %\n      " + text)
     return text
 
 
+def largest_from_codes():
+    """sqrt(2) times the largest column sum of |u|, each |u| at the code -2048 (taps all positive)."""
+    taps = analysis_taps()
+    largest = np.minimum(-analysis.rnd(-2048 * (taps[:128] + taps[128:]), 17), 2047)
+    return float(np.sqrt(2) * largest.reshape(16, 8).sum(axis=0).max())
+
+
 def check_bound(run):
-    """Columns n2 whose points all carry the quadrature signs must reach their aligned sum."""
+    """Columns n2 whose points all carry the quadrature signs must reach their aligned sum, and the case must
+    reach the largest |Y| that ADC codes can give."""
     out = run["model_bins"]
     y = np.hypot(*out.y)
     columns = np.abs(out.u).reshape(CHANNELS, out.u.shape[1], 16, 8).sum(axis=2)
     aligned = np.hypot(columns[0::2], columns[1::2])
     signed = [1, 2, 3, 5, 6, 7]
     short = float((aligned[:, 3:, signed] - y.max(axis=3)[:, 3:, signed]).max())
-    text = (f"largest |Y| {y.max():.1f} (bound {FIRST_PASS_BOUND}), every settled column within {max(short, 0):.1f} "
-            f"of its aligned sum")
-    if y.max() > FIRST_PASS_BOUND or short > 3:
-        raise Failure(text + ", limit 3")
+    reachable = largest_from_codes()
+    text = (f"largest |Y| {y.max():.1f} (from ADC codes at most {reachable:.1f}, bound {FIRST_PASS_BOUND}), "
+            f"every settled column within {max(short, 0):.1f} of its aligned sum")
+    if y.max() > FIRST_PASS_BOUND or short > 3 or abs(y.max() - reachable) > 0.5:
+        raise Failure(text + ", limit 3, and the largest |Y| must be reached")
     return text
 
 
@@ -398,11 +584,12 @@ def check_a4(run):
 
 
 NEEDS = {"latency": "rtl_samples", "floor": "rtl_samples", "round-trip": "rtl_samples", "removed": "rtl_samples",
-         "odd-sign": "rtl_bins", "steady": "rtl_samples", "gains": "rtl_samples", "bound": "model_bins",
-         "a4": "rtl_samples"}
+         "odd-sign": "rtl_bins", "steady": "rtl_samples", "gains": "rtl_ifft", "bound": "model_bins",
+         "a4": "rtl_samples", "ties": "bins_re"}
 PROPERTY_CHECKS = {"latency": check_latency, "floor": check_floor, "round-trip": check_round_trip,
                    "removed": check_removed, "odd-sign": check_odd_sign, "steady": check_steady,
-                   "gains": check_gains, "bound": check_bound, "vector": check_vector, "a4": check_a4}
+                   "gains": check_gains, "bound": check_bound, "vector": check_vector, "a4": check_a4,
+                   "ties": check_ties}
 
 
 # Planted faults for the negative run, each with the checks that must catch it
@@ -411,16 +598,22 @@ PLANTS = {
     "model-sign": (["odd_hop_tones", "odd_hop_bins"], ["odd_hop_tones: analysis", "odd_hop_bins: synthesis"]),
     "late-sample": (["noise_20"], ["noise_20: latency", "noise_20: floor"]),
     "restore-shift": (["restore_gains"], ["restore_gains: gains"]),
+    "quiet-gain": (["restore_gains"], ["restore_gains: gains"]),
     "unmasked-bins": (["zeroed_bins"], ["zeroed_bins: removed"]),
     "split-clip": (["ifft_a4"], ["ifft_a4: a4"]),
     "rtl-sign": (["odd_hop_tones", "odd_hop_bins"], ["odd_hop_tones: odd-sign", "odd_hop_bins: steady"]),
     "noisy-output": (["tone_60"], ["tone_60: round-trip"]),
     "vector-sign": (["ifft_a1", "clipped_quadrature"], ["ifft_a1: vector", "clipped_quadrature: bound"]),
-    "half-down": (["rounding_ties"], ["rounding_ties: synthesis"]),
+    "half-down": (["forward_ties"], ["forward_ties: analysis", "forward_ties: synthesis"]),
+    "exact-halves": (["forward_ties", "rounding_ties"], ["forward_ties: analysis", "rounding_ties: synthesis"]),
+    "no-ties": (["forward_ties"], ["forward_ties: ties"]),
+    "positive-hold": (["clipped_quadrature"], ["clipped_quadrature: bound"]),
+    "missed-clip": (["ifft_a4"], ["ifft_a4: clips"]),
+    "spurious-clip": (["noise_20"], ["noise_20: clips"]),
 }
 
-# The truncated products of the revision have no ties to round
-EXACT_PRODUCTS_ONLY = {"half-down"}
+# Exact halves of a truncated product are rounded by its own sum, which only the revision has
+TRUNCATED_ONLY = {"exact-halves"}
 
 
 def plant_model_sign():
@@ -432,12 +625,44 @@ def plant_model_sign():
 
 
 def plant_half_down():
-    """Expected data with exactly rounded products rounded half down."""
-    exact = fft.rnd
-    fft.rnd = revised.rnd = lambda value, shift: -exact(-np.asarray(value, dtype=np.int64), shift)
+    """Expected data with every exact rounding (filter, stored bins, restore, products) rounded half down."""
+    exact, exact_var = fft.rnd, analysis.rnd_var
+    fft.rnd = revised.rnd = analysis.rnd = synthesis.rnd = \
+        lambda value, shift: -exact(-np.asarray(value, dtype=np.int64), shift)
+    analysis.rnd_var = lambda value, shift: -exact_var(-np.asarray(value, dtype=np.int64), shift)
+
+
+def plant_exact_halves():
+    """Expected data whose truncated products round an exact half up, as exact rounding would."""
+    kernel, twiddle = revised.kernel_product, revised.twiddle_product
+
+    def halves_up(result, exact, shift):
+        tie = np.mod(exact, 1 << shift) == 1 << (shift - 1)
+        return np.where(tie, (exact + (1 << (shift - 1))) >> shift, result)
+
+    def kernel_product(x, y, index, conjugate=False, truncate=True):
+        re, im = kernel(x, y, index, conjugate, truncate)
+        x, y = np.asarray(x, dtype=np.int64), np.asarray(y, dtype=np.int64)
+        index = np.broadcast_to(np.asarray(index) % 16, np.broadcast_shapes(np.shape(index), x.shape))
+        q = (16 - index) % 16 if conjugate else index
+        c, d = revised.k16()[0][q], revised.k16()[1][q]
+        return (halves_up(re, x * c - y * d, revised.KERNEL_SHIFT),
+                halves_up(im, x * d + y * c, revised.KERNEL_SHIFT))
+
+    def twiddle_product(a, b, c, d, truncate=True):
+        re, im = twiddle(a, b, c, d, truncate)
+        a, b = np.asarray(a, dtype=np.int64), np.asarray(b, dtype=np.int64)
+        return (halves_up(re, a * c - b * d, revised.TWIDDLE_SHIFT),
+                halves_up(im, a * d + b * c, revised.TWIDDLE_SHIFT))
+
+    revised.kernel_product, revised.twiddle_product = kernel_product, twiddle_product
 
 
 def plant_case(case, plant):
+    if plant == "positive-hold" and case["name"] == "clipped_quadrature":
+        case["data"][:, 6:] = np.where(case["data"][:, 6:] == -2048, 2047, case["data"][:, 6:])
+    if plant == "no-ties":
+        case["data"] = np.minimum(case["data"] + 1, 2047)
     if plant == "restore-shift":
         case["restore"][:, 2] = np.minimum(case["restore"][:, 2] + 1, 7)
     if plant == "unmasked-bins":
@@ -464,6 +689,20 @@ def plant_output(run, plant):
         run["rtl_samples"] = model_synthesis(re, im, run["case"]["restore"], revised.Revision(split_clip=131071))
 
 
+def plant_quiet_gain(case, re, im):
+    """Bins for the testbench with the groups restored with r = 7 raised by 2 %, which the model does not see."""
+    quiet = (np.repeat(case["restore"], 8, axis=1) == 7)[:, None, :]
+    raised = [np.where(quiet, np.rint(part * 1.02), part).astype(np.int64).reshape(CHANNELS, -1) for part in (re, im)]
+    return raised[0], raised[1]
+
+
+def plant_clips(run, plant):
+    if plant == "missed-clip":
+        run["rtl_clips"]["first"][0] -= 1
+    if plant == "spurious-clip":
+        run["rtl_clips"]["filter"][3] += 1
+
+
 # One case
 
 def run_case(case, args, revision, plant):
@@ -487,10 +726,12 @@ def run_case(case, args, revision, plant):
         run["x"] = case["data"].T
         out = model_analysis(case, model_revision)
         run["model_bins"] = out
+        run["model_clips"] = analysis_clips(case)
+        run["model_clips"]["store"] = store_clips(out, case["requant"])
         want = analysis_rows(out)
         rows = None
         try:
-            rows = analysis_bench(args.analysis, args.work, case, rng)
+            rows, run["rtl_clips"] = analysis_bench(args.analysis, args.work, case, rng)
         except Failure as failure:
             results.append((f"{case['name']}: analysis", False, str(failure)))
         if rows is not None:
@@ -516,20 +757,41 @@ def run_case(case, args, revision, plant):
         tags = np.stack([(m == 0) & (k == 0), k, m % 64], axis=1).astype(np.int64)
         re = bins_re.reshape(CHANNELS, -1)
         im = bins_im.reshape(CHANNELS, -1)
+        if plant == "quiet-gain":
+            re, im = plant_quiet_gain(case, bins_re, bins_im)
 
     # synthesis bank
+    run["bins_re"], run["bins_im"] = bins_re, bins_im
     samples = model_synthesis(bins_re, bins_im, case["restore"], model_revision)
+    counts, run["model_ifft"] = synthesis_clips(bins_re, bins_im, case["restore"], model_revision)
+    run.setdefault("model_clips", {}).update(counts)
     if "a4" in case["checks"]:
         run["present_samples"] = model_synthesis(bins_re, bins_im, case["restore"], None)
     want = np.concatenate([(np.arange(samples.shape[1]) == 0)[:, None], samples.T], axis=1).astype(np.int64)
     try:
-        rows = synthesis_bench(args.synthesis, args.work, case, tags, re, im, case["restore"], rng)
+        rows, clips, run["rtl_ifft"] = synthesis_bench(args.synthesis, args.work, case, tags, re, im, case["restore"],
+                                                       rng)
+        run.setdefault("rtl_clips", {}).update(clips)
         run["rtl_samples"] = rows[:, 2:].T
         plant_output(run, plant)
         got = np.concatenate([rows[:, 1:2], run["rtl_samples"].T], axis=1)
         record("synthesis", lambda: compare("synthesis", got, want, "samples"))
     except Failure as failure:
         results.append((f"{case['name']}: synthesis", False, str(failure)))
+
+    # IFFT outputs
+    if "rtl_ifft" in run:
+        record("ifft", lambda: compare("ifft", np.concatenate(run["rtl_ifft"], axis=-1).reshape(-1, 256),
+                                       np.concatenate(run["model_ifft"], axis=-1).reshape(-1, 256), "IFFT frames"))
+    else:
+        results.append((f"{case['name']}: ifft", False, "check could not run, no IFFT outputs from the testbench"))
+
+    # clip events of both banks
+    if "rtl_clips" in run and (case["input"] == "bins" or all(p in run["rtl_clips"] for p in ANALYSIS_POINTS)):
+        plant_clips(run, plant)
+        record("clips", lambda: check_clips(run))
+    else:
+        results.append((f"{case['name']}: clips", False, "check could not run, no clip counts from a testbench"))
 
     # properties stated by the specification
     for check in case["checks"]:
@@ -597,20 +859,24 @@ def negative(args):
         if unproven:
             print(f"negative: {plant} cannot be shown, {', '.join(unproven)} already fails unplanted")
             continue
-        if plant in EXACT_PRODUCTS_ONLY and args.revision == "revised":
+        if plant in TRUNCATED_ONLY and args.revision != "revised":
             skipped += 1
-            print(f"negative: {plant} applies to exactly rounded products only, not planted")
+            print(f"negative: {plant} applies to truncated products only, not planted")
             continue
         print(f"negative: planting {plant}", flush=True)
-        saved = (analysis.phase_sign, synthesis.phase_sign, fft.rnd, revised.rnd)
+        saved = (analysis.phase_sign, synthesis.phase_sign, fft.rnd, revised.rnd, analysis.rnd, analysis.rnd_var,
+                 synthesis.rnd, revised.kernel_product, revised.twiddle_product)
         if plant == "model-sign":
             plant_model_sign()
         if plant == "half-down":
             plant_half_down()
+        if plant == "exact-halves":
+            plant_exact_halves()
         try:
             results = run_cases(args, args.revision, plant, cases)
         finally:
-            analysis.phase_sign, synthesis.phase_sign, fft.rnd, revised.rnd = saved
+            (analysis.phase_sign, synthesis.phase_sign, fft.rnd, revised.rnd, analysis.rnd, analysis.rnd_var,
+             synthesis.rnd, revised.kernel_product, revised.twiddle_product) = saved
         failing = {label for label, ok, _ in results if not ok}
         missed = [label for label in must_fail if label not in failing]
         if missed:
