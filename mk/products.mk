@@ -46,6 +46,56 @@ test-banks-products-planted: $(PRODUCTS_RTL) $(PRODUCTS_TB)
 	else \
 	  echo "test-banks-products-planted: FAIL, exit $$rc, $$caught of 22 faulty unit lanes caught, $$spared of 16 exact unit lanes passed"; exit 1; fi
 
+# Every operand value of the forward general lane with multiplier blocks,
+# and the same check on copies with one correction changed. Each copy must
+# fail on the constants that use the correction and pass on the others.
+BLOCKS_RTL    := rtl/core/station_coeffs_pkg.sv rtl/core/fft_k16_multiplier.sv
+BLOCKS_TB     := tb/unit/products/kernel_blocks_tb.sv
+BLOCKS_DIR    := $(PRODUCTS_DIR)/blocks
+BLOCKS_FAULTS := remainder below
+
+BLOCKS_FAULT_remainder   := s/- 8'({lower\[0\], 4'b0000})/+ 8'({lower[0], 4'b0000})/
+BLOCKS_CAUGHT_remainder  := 2
+BLOCKS_FAILING_remainder := 6
+BLOCKS_FAULT_below       := s/value\[5:0\] != '0);/value[5:1] != '0);/
+BLOCKS_CAUGHT_below      := 13
+BLOCKS_FAILING_below     := 12
+
+.PHONY: test-banks-products-proof test-banks-products-proof-planted
+
+TEST_TARGETS += test-banks-products-proof test-banks-products-proof-planted
+
+$(BLOCKS_DIR)/sim/kernel_blocks_tb: $(BLOCKS_RTL) $(BLOCKS_TB)
+	@mkdir -p $(@D)
+	$(PRODUCTS_SIM) --top-module kernel_blocks_tb -Mdir $(@D) -o kernel_blocks_tb $^ > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
+test-banks-products-proof: $(BLOCKS_DIR)/sim/kernel_blocks_tb
+	@{ $<; echo "exit $$?"; } 2>&1 | tee $(BLOCKS_DIR)/run.log
+	@grep -q "^exit 0$$" $(BLOCKS_DIR)/run.log && grep -q "^kernel_blocks: complete" $(BLOCKS_DIR)/run.log \
+	  || { echo "test-banks-products-proof: FAIL"; exit 1; }
+
+test-banks-products-proof-planted: $(addprefix test-banks-products-proof-planted-,$(BLOCKS_FAULTS))
+
+test-banks-products-proof-planted-%: $(BLOCKS_RTL) $(BLOCKS_TB)
+	@mkdir -p $(BLOCKS_DIR)/planted-$*/sim
+	sed "$(BLOCKS_FAULT_$*)" rtl/core/fft_k16_multiplier.sv > $(BLOCKS_DIR)/planted-$*/fft_k16_multiplier.sv
+	@if cmp -s rtl/core/fft_k16_multiplier.sv $(BLOCKS_DIR)/planted-$*/fft_k16_multiplier.sv; then \
+	  echo "$@: the copy is unchanged, the fault no longer applies"; exit 1; fi
+	$(PRODUCTS_SIM) --top-module kernel_blocks_tb -Mdir $(BLOCKS_DIR)/planted-$*/sim -o kernel_blocks_tb \
+	  rtl/core/station_coeffs_pkg.sv $(BLOCKS_DIR)/planted-$*/fft_k16_multiplier.sv $(BLOCKS_TB) \
+	  > $(BLOCKS_DIR)/planted-$*/build.log 2>&1 || { tail -30 $(BLOCKS_DIR)/planted-$*/build.log; exit 1; }
+	@log=$(BLOCKS_DIR)/planted-$*/run.log; \
+	{ $(BLOCKS_DIR)/planted-$*/sim/kernel_blocks_tb; echo "exit $$?"; } > $$log 2>&1; \
+	grep -E "^(FAIL|ok  ) " $$log | sort | uniq -c; grep -m 2 "^     " $$log; \
+	caught=$$(grep -cE "^FAIL K16\[[$(BLOCKS_CAUGHT_$*)]\] " $$log); \
+	spared=$$(grep -cE "^ok   K16" $$log); \
+	if ! grep -q "^exit 0$$" $$log && ! grep -q "^kernel_blocks: complete" $$log \
+	  && [ $$caught -eq $(BLOCKS_FAILING_$*) ] && [ $$spared -eq $$((18 - $(BLOCKS_FAILING_$*))) ]; then \
+	  echo "$@: caught on all $(BLOCKS_FAILING_$*) unit lanes of the constants that use the correction, the others pass"; \
+	else \
+	  echo "$@: FAIL, $$caught of $(BLOCKS_FAILING_$*) unit lanes caught, $$spared passed"; exit 1; fi
+
 lint-products: $(PRODUCTS_RTL)
 	$(VERILATOR) --lint-only -Wall -GTRUNCATE=1 -GWIDTH=16 -GOUT_WIDTH=17 -GLANES=4 --top-module fft_k16_multiplier \
 	  $(BANKS_VLT) $(PRODUCTS_RTL)
