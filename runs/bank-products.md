@@ -155,11 +155,83 @@ every truncated twiddle to fail while the exact units pass:
 banks and their multiplier count) and `make test-top` (21 core-level and 15
 top-level cases) still pass.
 
+## Every operand value of the multiplier form
+
+`make test-banks-products-proof` checks the forward general lane with
+multiplier blocks (`TRUNCATE` 1, `MULTIPLY` 1, `WIDTH` 16) over every
+operand value. Stage E of the analysis FFT is its only instance, with
+`OUT_WIDTH` 16. The testbench (`tb/unit/products/kernel_blocks_tb.sv`)
+also runs the lane with a 17-bit output and with `INVERSE` set, each unit
+with two lanes and lane 1 taking the parts swapped.
+
+The check rests on the form of the sum ahead of the guard bits. For
+`K16[1]` and `K16[3]` each part adds a term in the turned operand `a`
+to a term in `b`, which are the 15137 chain of one and the block product
+with its carry of the other. For `K16[2]` the real sum depends only on
+`a + b` and the imaginary sum only on `b - a`. The part keeps bits 3 to 19
+of the 20-bit sum, so a sum that is right modulo `2^20` for every value of
+each term is right for every pair of operands.
+
+The testbench drives `x` over all 65,536 values with `y` at 0, -32,768 and
+32,767, then `y` in the same way, and then `2^20` random pairs, with the
+index stepping through 0 to 15 on every cycle. It reads the sums
+`total_re` and `total_im` of each lane two cycles after the operands and
+the output one cycle later. Both are compared with the sum of floored
+terms from the signed digits of the specification, written afresh in the
+testbench. For every index the run then requires each value of `a` (with
+`b` at 0) and of `b` (with `a` at 0) for `K16[1]` and `K16[3]`, and each
+value of `a + b` and `b - a` for `K16[2]`, that the index can produce.
+You repeat the run and its negative check with
+
+    make test-banks-products-proof test-banks-products-proof-planted
+
+| Item | Each unit lane |
+|---|---|
+| Pairs driven, outputs compared | 7,340,032 |
+| Sums compared (indices other than 0, 4, 8, 12) | 5,505,024 |
+| Values of `a` and of `b`, `K16[1]` and `K16[3]` | 65,536 per index, 262,144 per constant |
+| Values of `a + b` and of `b - a`, `K16[2]` | 131,071 per index, 524,284 per constant |
+
+No sum and no output differs in any of the six unit lanes:
+
+    kernel_blocks: forward, 16 -> 16 bits, lane 0: 7340032 outputs and 5505024 sums, 0 and 0 mismatches
+    ok   K16[1] 15137 a + 6270 b and 15137 b - 6270 a: 262144 of 262144 and 262144 of 262144 operand values
+    ok   K16[2] 11585 (a + b) and 11585 (b - a): 524284 of 524284 and 524284 of 524284 operand values
+    ok   K16[3] 6270 a + 15137 b and 6270 b - 15137 a: 262144 of 262144 and 262144 of 262144 operand values
+    kernel_blocks: complete, 7340032 pairs on 3 units of 2 lanes, every operand value covered
+
+The testbench builds in about 17 s and runs in 12 s, so both targets are
+in the test list. `make test-banks-products-proof-planted` changes one
+correction in each of two copies of the unit and requires the run to fail
+on exactly the constants that use it:
+
+| Fault in the copy | Failing | Operand values left passing | Sum and output mismatches, stage E lane 0 |
+|---|---|---|---|
+| `remainder11585` adds the term `16 v[0]` | `K16[2]` | 262,142 of 524,284 | 917,344 and 161,776 |
+| `below6270` tests `v[5:1]` instead of `v[5:0]` | `K16[1]`, `K16[3]` | 261,888 of 262,144 | 4,099 and 498 |
+
+    forward, 16 -> 16 bits, lane 0, q 1, operands (-32703, 0): sums expected (-241707, 100125), got (-241707, 100126)
+    test-banks-products-proof-planted-below: caught on all 12 unit lanes of the constants that use the correction, the others pass
+
+The second fault moves the sum only where `v mod 1024` is 65, which is 64
+operand values per index, and most of those errors vanish in the guard
+bits. The testbench compares the sums for that reason, not only the
+outputs.
+
+Verilator 5.046 loses the updates to a variable made inside a nested loop
+whose inner loop waits on the clock. After the loops the variable holds
+its value from before them, at `-O1` to `-O3` (`-O0` is right). A
+module of 16 lines shows it, and the first version of this testbench
+compiled its check of the pair count as always failing. The testbench
+therefore drives every pair from one flat loop. The other testbenches of
+the project were not searched for this pattern.
+
 ## Not checked
 
 The engine of the revision is not written yet, so no bank has run with
 truncated products, and the bank multiplier counts of 16 and 14 and the
 routed timing in the whole design are not measured. The multiplier form
 was timed only out of context, where it is the slowest form at 95.4 MHz.
-The corrections were checked by simulation over every low-bit pattern of
-one operand at a time, not proved.
+The corrections are checked over every operand value, but the split of
+each sum into one term per operand, on which that check rests, was read
+from the RTL and is only sampled on pairs.
