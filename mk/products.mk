@@ -46,13 +46,18 @@ test-banks-products-planted: $(PRODUCTS_RTL) $(PRODUCTS_TB)
 	else \
 	  echo "test-banks-products-planted: FAIL, exit $$rc, $$caught of 22 faulty unit lanes caught, $$spared of 16 exact unit lanes passed"; exit 1; fi
 
-# Every operand value of the forward general lane with multiplier blocks,
-# and the same check on copies with one correction changed. Each copy must
-# fail on the constants that use the correction and pass on the others.
+# The forward general lane with multiplier blocks, proved in two parts.
+# Simulation covers every operand value of each term of the sums, and
+# yosys with ABC proves at every index that the sums split into those
+# terms. Copies with one correction changed must fail the first part on
+# exactly the constants that use it, and copies with a term that mixes the
+# operands must fail the second.
 BLOCKS_RTL    := rtl/core/station_coeffs_pkg.sv rtl/core/fft_k16_multiplier.sv
 BLOCKS_TB     := tb/unit/products/kernel_blocks_tb.sv
+BLOCKS_SPLIT  := tb/unit/products/prove_split.py tb/unit/products/kernel_blocks_split.sv tb/unit/products/dff_wire.v
 BLOCKS_DIR    := $(PRODUCTS_DIR)/blocks
 BLOCKS_FAULTS := remainder below
+SPLIT_FAULTS  := carry difference
 
 BLOCKS_FAULT_remainder   := s/- 8'({lower\[0\], 4'b0000})/+ 8'({lower[0], 4'b0000})/
 BLOCKS_CAUGHT_remainder  := 2
@@ -61,23 +66,37 @@ BLOCKS_FAULT_below       := s/value\[5:0\] != '0);/value[5:1] != '0);/
 BLOCKS_CAUGHT_below      := 13
 BLOCKS_FAILING_below     := 12
 
-.PHONY: test-banks-products-proof test-banks-products-proof-planted
+SPLIT_FAULT_carry        := s/below6270(b1\[9:0\]);/below6270(b1[9:0] | 10'(a1[0]));/
+SPLIT_CAUGHT_carry       := 13
+SPLIT_FAILING_carry      := 8
+SPLIT_FAULT_difference   := s/remainder11585(difference\[10:6\], difference\[4:0\])/remainder11585(difference[10:6], operand_re[4:0])/
+SPLIT_CAUGHT_difference  := 2
+SPLIT_FAILING_difference := 4
+
+.PHONY: test-banks-products-proof test-banks-products-values test-banks-products-split
+.PHONY: test-banks-products-proof-planted
 
 TEST_TARGETS += test-banks-products-proof test-banks-products-proof-planted
+
+test-banks-products-proof: test-banks-products-values test-banks-products-split
+
+test-banks-products-proof-planted: $(addprefix test-banks-products-values-planted-,$(BLOCKS_FAULTS)) \
+  $(addprefix test-banks-products-split-planted-,$(SPLIT_FAULTS))
 
 $(BLOCKS_DIR)/sim/kernel_blocks_tb: $(BLOCKS_RTL) $(BLOCKS_TB)
 	@mkdir -p $(@D)
 	$(PRODUCTS_SIM) --top-module kernel_blocks_tb -Mdir $(@D) -o kernel_blocks_tb $^ > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
-test-banks-products-proof: $(BLOCKS_DIR)/sim/kernel_blocks_tb
+test-banks-products-values: $(BLOCKS_DIR)/sim/kernel_blocks_tb
 	@{ $<; echo "exit $$?"; } 2>&1 | tee $(BLOCKS_DIR)/run.log
 	@grep -q "^exit 0$$" $(BLOCKS_DIR)/run.log && grep -q "^kernel_blocks: complete" $(BLOCKS_DIR)/run.log \
-	  || { echo "test-banks-products-proof: FAIL"; exit 1; }
+	  || { echo "$@: FAIL"; exit 1; }
 
-test-banks-products-proof-planted: $(addprefix test-banks-products-proof-planted-,$(BLOCKS_FAULTS))
+test-banks-products-split: $(BLOCKS_RTL) $(BLOCKS_SPLIT)
+	$(PYTHON) tb/unit/products/prove_split.py $(BLOCKS_DIR)/split
 
-test-banks-products-proof-planted-%: $(BLOCKS_RTL) $(BLOCKS_TB)
+test-banks-products-values-planted-%: $(BLOCKS_RTL) $(BLOCKS_TB)
 	@mkdir -p $(BLOCKS_DIR)/planted-$*/sim
 	sed "$(BLOCKS_FAULT_$*)" rtl/core/fft_k16_multiplier.sv > $(BLOCKS_DIR)/planted-$*/fft_k16_multiplier.sv
 	@if cmp -s rtl/core/fft_k16_multiplier.sv $(BLOCKS_DIR)/planted-$*/fft_k16_multiplier.sv; then \
@@ -95,6 +114,22 @@ test-banks-products-proof-planted-%: $(BLOCKS_RTL) $(BLOCKS_TB)
 	  echo "$@: caught on all $(BLOCKS_FAILING_$*) unit lanes of the constants that use the correction, the others pass"; \
 	else \
 	  echo "$@: FAIL, $$caught of $(BLOCKS_FAILING_$*) unit lanes caught, $$spared passed"; exit 1; fi
+
+test-banks-products-split-planted-%: $(BLOCKS_RTL) $(BLOCKS_SPLIT)
+	@mkdir -p $(BLOCKS_DIR)/split-$*
+	sed "$(SPLIT_FAULT_$*)" rtl/core/fft_k16_multiplier.sv > $(BLOCKS_DIR)/split-$*/fft_k16_multiplier.sv
+	@if cmp -s rtl/core/fft_k16_multiplier.sv $(BLOCKS_DIR)/split-$*/fft_k16_multiplier.sv; then \
+	  echo "$@: the copy is unchanged, the fault no longer applies"; exit 1; fi
+	@log=$(BLOCKS_DIR)/split-$*/run.log; rc=0; \
+	$(PYTHON) tb/unit/products/prove_split.py $(BLOCKS_DIR)/split-$* --forward-only \
+	  --multiplier $(BLOCKS_DIR)/split-$*/fft_k16_multiplier.sv > $$log 2>&1 || rc=$$?; \
+	grep -m 2 "^FAIL" $$log; \
+	caught=$$(grep -cE "^FAIL .*K16\[[$(SPLIT_CAUGHT_$*)]\].*fails at x" $$log); \
+	spared=$$(grep -c "^ok   " $$log); \
+	if [ $$rc -ne 0 ] && [ $$caught -eq $(SPLIT_FAILING_$*) ] && [ $$spared -eq $$((16 - $(SPLIT_FAILING_$*))) ]; then \
+	  echo "$@: refuted at all $(SPLIT_FAILING_$*) indices of the constants that use the term, the others proved"; \
+	else \
+	  echo "$@: FAIL, exit $$rc, $$caught of $(SPLIT_FAILING_$*) indices refuted, $$spared proved"; exit 1; fi
 
 lint-products: $(PRODUCTS_RTL)
 	$(VERILATOR) --lint-only -Wall -GTRUNCATE=1 -GWIDTH=16 -GOUT_WIDTH=17 -GLANES=4 --top-module fft_k16_multiplier \
