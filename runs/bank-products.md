@@ -157,33 +157,57 @@ top-level cases) still pass.
 
 ## Every operand value of the multiplier form
 
-`make test-banks-products-proof` checks the forward general lane with
-multiplier blocks (`TRUNCATE` 1, `MULTIPLY` 1, `WIDTH` 16) over every
-operand value. Stage E of the analysis FFT is its only instance, with
-`OUT_WIDTH` 16. The testbench (`tb/unit/products/kernel_blocks_tb.sv`)
-also runs the lane with a 17-bit output and with `INVERSE` set, each unit
-with two lanes and lane 1 taking the parts swapped.
-
-The check rests on the form of the sum ahead of the guard bits. For
-`K16[1]` and `K16[3]` each part adds a term in the turned operand `a`
-to a term in `b`, which are the 15137 chain of one and the block product
-with its carry of the other. For `K16[2]` the real sum depends only on
-`a + b` and the imaginary sum only on `b - a`. The part keeps bits 3 to 19
-of the 20-bit sum, so a sum that is right modulo `2^20` for every value of
-each term is right for every pair of operands.
-
-The testbench drives `x` over all 65,536 values with `y` at 0, -32,768 and
-32,767, then `y` in the same way, and then `2^20` random pairs, with the
-index stepping through 0 to 15 on every cycle. It reads the sums
-`total_re` and `total_im` of each lane two cycles after the operands and
-the output one cycle later. Both are compared with the sum of floored
-terms from the signed digits of the specification, written afresh in the
-testbench. For every index the run then requires each value of `a` (with
-`b` at 0) and of `b` (with `a` at 0) for `K16[1]` and `K16[3]`, and each
-value of `a + b` and `b - a` for `K16[2]`, that the index can produce.
-You repeat the run and its negative check with
+`make test-banks-products-proof` proves that the forward general lane with
+multiplier blocks (`TRUNCATE` 1, `MULTIPLY` 1, `WIDTH` 16) gives the
+truncated products of the specification for every pair of operands at
+every index. Stage E of the analysis FFT is its only instance, with
+`OUT_WIDTH` 16. The proof has two parts, and you repeat both with their
+negative checks with
 
     make test-banks-products-proof test-banks-products-proof-planted
+
+The first part (`make test-banks-products-split`,
+`tb/unit/products/prove_split.py`) proves the form of the sums ahead of
+the guard bits. For `K16[1]` and `K16[3]` each sum adds a term in the
+turned operand `a` to a term in `b`, and for `K16[2]` the real sum depends
+only on `a + b` and the imaginary sum only on `b - a`. Yosys elaborates
+the unit with six lanes at one index and maps every flip-flop to a wire,
+which keeps the function because every path of the lane passes three
+registers. ABC (`iprove`) then proves a miter for each index:
+
+| Constant | Asserted for every `x` and `y` |
+|---|---|
+| `K16[0]` | the output is the turned data |
+| `K16[1]`, `K16[3]` | the sum of `(x, y)` equals those of `(x, 0)` and `(0, y)` less that of `(0, 0)`, modulo `2^20` |
+| `K16[2]` | the real sum stays the same from `(x, y)` to the neighbour that keeps `a + b`, and the imaginary sum to the one that keeps `b - a` |
+| `K16[1]` to `K16[3]` | the output is bits 3 to 19 of the sum, negated for the imaginary part of `K16[3]` |
+
+All 32 miters (16 indices, forward with a 16-bit and inverse with a 17-bit
+output) are proved in 45 s on two cores:
+
+    ok   forward, index  1, K16[1] turned 0, sums split by operand: proved on 4841 AND nodes
+    ok   forward, index  2, K16[2] turned 0, sums kept along a + b and b - a: proved on 6244 AND nodes
+    split: all 32 miters proved
+
+A direct miter of the lane against the signed-digit sums at index 1 was
+tried first. The SAT solver of yosys found no answer in 10 min, and neither did
+ABC in 15 min, which is why the proof is split.
+
+The second part (`make test-banks-products-values`,
+`tb/unit/products/kernel_blocks_tb.sv`) covers every value of each term
+in simulation. It also runs the lane with a 17-bit output and with
+`INVERSE` set, each unit with two lanes and lane 1 taking the parts
+swapped. The testbench drives `x` over all 65,536 values with `y` at 0,
+-32,768 and 32,767, then `y` in the same way, and then `2^20` random
+pairs, with the index stepping through 0 to 15 on every cycle. It reads
+the sums `total_re` and `total_im` of each lane two cycles after the
+operands and the output one cycle later. Both are compared with the sum of
+floored terms from the signed digits of the specification, written afresh
+in the testbench. For every index the run then requires each value of `a`
+(with `b` at 0) and of `b` (with `a` at 0) for `K16[1]` and `K16[3]`, and
+each value of `a + b` and `b - a` for `K16[2]`, that the index can
+produce. With the split, a sum that is right for every such value is
+right for every pair.
 
 | Item | Each unit lane |
 |---|---|
@@ -200,20 +224,28 @@ No sum and no output differs in any of the six unit lanes:
     ok   K16[3] 6270 a + 15137 b and 6270 b - 15137 a: 262144 of 262144 and 262144 of 262144 operand values
     kernel_blocks: complete, 7340032 pairs on 3 units of 2 lanes, every operand value covered
 
-The testbench builds in about 17 s and runs in 12 s, so both targets are
-in the test list. `make test-banks-products-proof-planted` changes one
-correction in each of two copies of the unit and requires the run to fail
-on exactly the constants that use it:
+The testbench builds in about 17 s and runs in 12 s. Both parts with
+their negative checks take 60 s with `make -j2`, so they are in the test
+list. `make test-banks-products-proof-planted` changes the unit in four
+copies. The first two change one correction each, and the simulation must
+fail on exactly the constants that use it. The other two let a term of a
+sum depend on the other operand, and the proof of the split must fail at
+exactly the indices of the constants that use the term (forward unit
+only):
 
-| Fault in the copy | Failing | Operand values left passing | Sum and output mismatches, stage E lane 0 |
+| Fault in the copy | Part | Failing | Result |
 |---|---|---|---|
-| `remainder11585` adds the term `16 v[0]` | `K16[2]` | 262,142 of 524,284 | 917,344 and 161,776 |
-| `below6270` tests `v[5:1]` instead of `v[5:0]` | `K16[1]`, `K16[3]` | 261,888 of 262,144 | 4,099 and 498 |
+| `remainder11585` adds the term `16 v[0]` | values | `K16[2]` | 262,142 of 524,284 values pass, 917,344 sum and 161,776 output mismatches (stage E, lane 0) |
+| `below6270` tests `v[5:1]` instead of `v[5:0]` | values | `K16[1]`, `K16[3]` | 261,888 of 262,144 values pass, 4,099 sum and 498 output mismatches |
+| the real carry takes `below6270(b[9:0] \| a[0])` | split | `K16[1]`, `K16[3]` | refuted at all 8 indices |
+| the imaginary remainder of `K16[2]` takes bits 4 to 0 of `a + b` | split | `K16[2]` | refuted at all 4 indices |
 
     forward, 16 -> 16 bits, lane 0, q 1, operands (-32703, 0): sums expected (-241707, 100125), got (-241707, 100126)
-    test-banks-products-proof-planted-below: caught on all 12 unit lanes of the constants that use the correction, the others pass
+    test-banks-products-values-planted-below: caught on all 12 unit lanes of the constants that use the correction, the others pass
+    FAIL forward, index  1, K16[1] turned 0, sums split by operand: fails at x = -31197, y = -31176
+    test-banks-products-split-planted-carry: refuted at all 8 indices of the constants that use the term, the others proved
 
-The second fault moves the sum only where `v mod 1024` is 65, which is 64
+The `below6270` fault moves the sum only where `v mod 1024` is 65, which is 64
 operand values per index, and most of those errors vanish in the guard
 bits. The testbench compares the sums for that reason, not only the
 outputs.
@@ -232,6 +264,6 @@ The engine of the revision is not written yet, so no bank has run with
 truncated products, and the bank multiplier counts of 16 and 14 and the
 routed timing in the whole design are not measured. The multiplier form
 was timed only out of context, where it is the slowest form at 95.4 MHz.
-The corrections are checked over every operand value, but the split of
-each sum into one term per operand, on which that check rests, was read
-from the RTL and is only sampled on pairs.
+The proof of the split holds the index constant and takes every
+flip-flop as a wire. That the lane keeps its three stages aligned while
+the index changes every cycle is shown only by simulation.
