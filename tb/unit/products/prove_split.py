@@ -72,9 +72,14 @@ def prove(job):
         return False, f"FAIL {name}: no answer within {TIMEOUT} s"
     verdicts = [line for line in solved.stdout.splitlines() if line.split()[:1] in (["UNSATISFIABLE"],
                                                                                 ["SATISFIABLE"])]
-    nodes = next((line.split("and =")[1].split()[0] for line in solved.stdout.splitlines() if "and =" in line), "?")
+    stats = next((line for line in solved.stdout.splitlines() if "and =" in line), "")
+    nodes = stats.split("and =")[1].split()[0] if stats else "?"
     if solved.returncode != 0 or len(verdicts) != 1:
         return False, f"FAIL {name}: undecided, see {stem}_abc.log"
+
+    # A latch left in the miter would make the proof cover one cycle only.
+    if "lat =" not in stats or stats.split("lat =")[1].split()[0] != "0":
+        return False, f"FAIL {name}: the miter keeps flip-flops, see {stem}_abc.log"
     if verdicts[0].startswith("UNSATISFIABLE"):
         return True, f"ok   {name}, {CLAIMS[q % 4]}: proved on {nodes} AND nodes"
     x, y = counterexample(stem + ".cex", stem + ".map")

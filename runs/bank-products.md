@@ -189,9 +189,9 @@ output) are proved in 45 s on two cores:
     ok   forward, index  2, K16[2] turned 0, sums kept along a + b and b - a: proved on 6244 AND nodes
     split: all 32 miters proved
 
-A direct miter of the lane against the signed-digit sums at index 1 was
-tried first. The SAT solver of yosys found no answer in 10 min, and neither did
-ABC in 15 min, which is why the proof is split.
+A direct miter of the real sum at index 1 against the signed-digit sums
+was tried first. The SAT solver of yosys found no answer in 10 min, and
+neither did ABC in 15 min, which is why the proof is split.
 
 The second part (`make test-banks-products-values`,
 `tb/unit/products/kernel_blocks_tb.sv`) covers every value of each term
