@@ -260,10 +260,11 @@ the project were not searched for this pattern.
 
 ## Not checked
 
-The engine of the revision is not written yet, so no bank has run with
-truncated products, and the bank multiplier counts of 16 and 14 and the
-routed timing in the whole design are not measured. The multiplier form
-was timed only out of context, where it is the slowest form at 95.4 MHz.
+The multiplier form was timed out of context, where it is the slowest
+form at 95.4 MHz, and in the banks of the whole design
+(`runs/pnr-full.md`, attempts 11 and 12), where no routed worst path of
+the core clock ran through it. The bank tests with the truncated products
+and the multiplier counts of 16 and 14 are in `runs/bank-revision.md`.
 The proof of the split holds the index constant and takes every
 flip-flop as a wire. That the lane keeps its three stages aligned while
 the index changes every cycle is shown only by simulation.
