@@ -254,12 +254,21 @@ reason:
    RTL's arithmetic at commit ec59523 with the same figures). The analysis group reaches
    only 92 MHz out of context, limited by shared twiddle and kernel
    operands that drive four lanes. The multiplier-block corrections of
-   the truncated general kernel are checked by simulation over every
-   low-bit pattern of each operand, not by proof. The bank testbenches
-   give no clip count, the clipped quadrature case reaches |Y| 38,987
-   from ADC codes rather than the 46,318 of the width table, no forward
-   vector drives rounding ties, and the restore gain check allows about
-   12% for groups restored with r = 7.
+   the truncated general kernel are proved for every operand pair at
+   every index (`make test-banks-products-proof`, `runs/bank-products.md`):
+   simulation covers every operand value of each term, and yosys with ABC
+   proves that the sums split into those terms, with the index held
+   constant, so the lane's alignment while the index changes rests on
+   simulation. The bank vectors (`runs/bank-vectors.md`) count the clips
+   at all six clip points against the model, drive exact rounding ties
+   from ADC codes at the filter, the four truncated FFT products, the
+   stored bins and the restore, and fit the restore gain of groups with
+   r = 7 within 0.55%. The clipped quadrature case reaches |Y| 38,995.5,
+   the largest that ADC codes allow, against the width table's 46,318,
+   which needs every filter output at 2047. No vector drives a tie of
+   the overlap-add rounding, the review's A1 vector is clipped at the
+   twiddle in both arithmetics, and the new checks were not run on the
+   replaced RTL.
 4. **Block RAMs with the output register are mapped by hand.** The ECP5
    memory wrappers build every memory that sets `OUTPUT_REG` from DP16KD
    primitives, because yosys leaves that register in the fabric behind
@@ -369,3 +378,8 @@ reason:
       bits before the first period ends, so a fault there is not caught.
     - An event buffer's first PPS record is taken up to 16 host clocks
       after the buffer is seen full (4 before the host area pass).
+    - Verilator 5.046 with `--timing` at `-O1` to `-O3` loses the updates
+      to a variable made inside a nested loop whose inner loop waits on
+      the clock (`runs/bank-products.md`). Only the kernel product bench
+      was written to avoid it; the other testbenches were not searched
+      for the pattern.
