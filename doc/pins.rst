@@ -210,8 +210,15 @@ the same regions as well, the static placer's strict legaliser did not
 finish within 12 to 20 minutes at the present fill (84 % of the logic
 cells), and the HeAP placer stopped with no legal site for a lane cell.
 Carry chains and LUT RAM cannot be ripped up by that legaliser, which is
-one likely cause. Logic regions should be tried again once the bank
-restructure brings the fill towards 75 %.
+one likely cause.
+
+At 73.8 % fill (the netlist of commit 3bb8895, seed 12) the legaliser
+finished with the lane logic held as well. Both forms of the floorplan
+raised the wire length after annealing from 753,925 to about 793,200,
+which at this fill costs more routing time than the lanes gain
+(``runs/pnr-full.md``, attempt 11). The left lane clock's estimate rose
+from 74.8 to 102.5 MHz with the lane logic held, and the right one fell
+from 80.3 to 76.0 MHz.
 
 Placement estimates of the whole design (``pnr/place.sh``, nextpnr's
 figures after placement, before routing) show no consistent gain yet. The

@@ -762,3 +762,130 @@ overuse. The analysis group, whose logic is mostly local carry chains,
 takes less than its share. Spreading the flagger and cutting its wide
 shared buses is therefore the next routing fix to try, together with the
 two-thirds fill.
+
+## Attempt 11: the final netlist, and what sets the routing time
+
+The netlist is that of commit 774466f, whose RTL is that of commit
+3bb8895 (61,733 logic cells, 73.8%). Seeds 1 to 6 ran with the flow of
+attempt 10 (placement and routing in one run, router1, no floorplan).
+Seeds 7 to 15 were placed alone to compare their wire length, and seeds
+10, 12 and 13 were then placed again and routed.
+
+Routing time follows the placer's wire length after annealing. After
+about 45 minutes of routing, the six seeds had these arcs left of about
+289,000:
+
+| Seed | Wire length after annealing | Arcs left after about 2,700 s of routing |
+|---|---|---|
+| 2 | 760,154 | 38,462 |
+| 6 | 777,883 | 54,566 |
+| 3 | 781,262 | 83,097 |
+| 5 | 800,278 | 96,988 |
+| 4 | 823,064 | 125,039 |
+| 1 | 826,977 | 138,662 |
+
+Seeds 1 and 4 were stopped there. The placements of seeds 7 to 15 had
+wire lengths from 753,925 (seed 12) to 835,948 (seed 11): 753,925,
+765,626, 784,727, 792,458, 817,060, 817,220, 825,787, 828,184 and 835,948
+for seeds 12, 10, 13, 15, 8, 14, 9, 7 and 11.
+
+The same relation holds for the netlist of attempt 8, which routed on
+seven of eight seeds. Its seeds 1 and 4 were placed again and routed by
+router2 for up to 13 iterations to count the overused wires, against the
+final netlist's seed 1 of the section Where the router meets congestion:
+
+| Netlist, seed | Wire length | Fewest overused wires (iteration) | Router1 time of the seed |
+|---|---|---|---|
+| Attempt 8, seed 4 | 664,540 | 19,816 (9) | 2,702 s |
+| Attempt 8, seed 1 | 784,438 | 34,149 (6) | 6,004 s |
+| Final netlist, seed 1 | 826,977 | 42,341 (5) | not routed after 2,300 s with 139,000 arcs left |
+
+A routing-demand estimate (each net's half-perimeter spread over its
+bounding box) of the final netlist's seed 1 and of attempt 8's seed 1 is
+about the same on average (94.7 and 93.2 wire tiles a tile) but has a hot
+spot at columns 32 to 64 and rows 16 to 40 in the final netlist (147 to
+172), where the flagger and the beamformer sit (2,139 and 1,259 of the
+4,069 logic cells there). The overused wires of router2 lie in the same
+area. Per logic cell, the flagger's nets now take 15.6 tiles of wire
+against 11.8 in attempt 8, the host's 13.3 against 8.9, and the shell
+units are spread over the device: in the placement of seed 12 the left
+lane logic covers columns 2 to 124 (standard deviation 31 columns), where
+attempt 8's seed 4 kept it within 10.
+
+`make pnr` therefore now places 16 seeds side by side (`PNR_SEEDS`,
+`PNR_JOBS` at a time), ranks them by wire length (`pnr/screen.py`,
+`screen.md`) and routes the 4 with the least (`PNR_ROUTE`) from their
+placed netlists, so that a seed is not left routing for hours because of
+an unlucky placement.
+
+Two placer changes were tried on the final netlist and not kept. HeAP
+(`--placer heap --no-tmdriv`) ended seed 1 at 934,601, against 826,977
+for the static placer, and `--placer-heap-beta 0.75` gave the same
+placement as the default 0.9. The block RAM floorplan of
+`pnr/floorplan.py`, alone or with the lane logic held in the lane regions
+as well, raised seed 12 from 753,925 to 793,156 and 793,254. With the lane
+logic held, the legaliser finished at this fill, and the left lane clock's
+estimate rose from 74.8 to 102.5 MHz while the right one fell from 80.3 to
+76.0 MHz.
+
+### Routed seeds of attempt 11
+
+Seed 2 routed in 4,802 s and seed 6 in 6,816 s of routing, with the clock
+checks and crossing bounds of `pnr/summary.py` passing and no hold
+violation reported:
+
+ROUTED_A11_TABLE
+
+The worst paths of seed 2 (`summary.md` of the run) show what attempt 12
+changes:
+
+| Clock | Worst path | Logic / routing (ns) |
+|---|---|---|
+| core_clk | `PROBE_SELECT` register through the probe multiplexer, six levels spread over the core, into the probe word | 1.92 / 20.99 |
+| host_clk | request decode and the lane settings' write enable into `pps_delay`, which sits with the lane snapshots | 0.88 / 13.25 |
+| lane_left | lane reset synchronizer (column 77, row 8) into the settings snapshot's reset at column 4, row 88 | 1.02 / 9.23 |
+| lane_right | gearbox and training state into the frame-error counter's enable, which sits with the lane status | 1.08 / 9.93 |
+| sdram_clk_core | capture stop decision behind the controller's accept, eleven levels along the top edge | 2.54 / 12.77 |
+
+```
+Info: Critical path report for clock '$glbnet$core_clk' (posedge -> posedge):
+Info:    routing  4.45  4.91 Net u_core.registers.status_1_..._Q[1] (63,39) -> (106,33)
+Info:    routing  4.03 17.62 Net u_capture.u_fifo.memory...write_data_..._D[2] (52,42) -> (74,20)
+Info:      setup  0.00 22.90 Source u_core.probe_TRELLIS_FF_Q_27.DI
+Info: 1.92 ns logic, 20.99 ns routing
+```
+
+The worst core path of seed 6 (45.98 MHz) runs from the synthesis group's
+shared tap register at column 14, row 68 to a multiplier at column 96,
+row 10 (10.28 ns) and from the multiplier's product to its adder at column
+36, row 48 (7.51 ns). The multipliers are not registered inside the
+MULT18X18D, since yosys does not pack registers into the ECP5 multiplier,
+so a product crosses the device twice in one core clock wherever the
+placer puts its multiplier.
+
+## Attempt 12: the worst paths of attempt 11 pipelined
+
+Commit a438f60 changes four of the paths above, each without changing
+what a user of the station sees:
+
+- The probe word is chosen within each probe group and between the groups
+  a core clock later, and `probe_trigger` is delayed by the same clock, so
+  the capture pairs word and trigger as before.
+- The lane settings (PPS tolerance, skew, delay and the lane trims) are
+  written a host clock after the request is served, from registered
+  enables and data.
+- The status snapshots take their own copies of the lane resets, so that
+  each lane reset synchronizer serves only logic at its pins.
+- The training counts frame errors a lane clock after it sees them.
+
+`make -j6 test`, `make sim-top-full` (25 core-level checks and 19
+top-level cases) and `make sim-resets-full` (21 cases) pass on this RTL.
+The SDRAM clock's path was left for a change of the capture's stop logic.
+The netlist packs into 61,820 logic cells (73.9%), 61,179 flip-flops, 206
+DP16KD and 144 MULT18X18D.
+
+`make pnr` (the flow of commit 774466f, `PNR_JOBS=7`) placed seeds 1 to
+16 and routed the four with the least wire. The placements ranged from
+755,352 (seed 2) to 865,952 (seed 15):
+
+SCREEN_A12_TABLE
