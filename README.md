@@ -105,10 +105,13 @@ What is met:
 - Every unit testbench passes against the model or its own reference:
   banks (four lanes per group, every hop's latency, 64 and 56 multipliers
   per group), the product units (23 forms against the model's products),
-  13 bank vector cases written from the specification (full scale,
-  clipped quadrature, review vectors A1 and A4, restore gains, zeroed
-  bins, odd-hop sign, noise, tones and rounding ties; 32 of 32 checks,
-  latency 192 samples, noise floor 0.176 LSB^2, `runs/bank-vectors.md`),
+  15 bank vector cases (full scale, clipped quadrature, clipped IFFT,
+  review vectors A1 and A4, restore gains, zeroed bins, odd-hop sign,
+  noise, tones and rounding ties in both banks; 68 of 68 checks, with
+  every clip counted against the model, latency 192 samples, noise floor
+  0.176 LSB^2, `runs/bank-vectors.md`), the truncated kernel's
+  multiplier form over every operand value with a proof that its sums
+  split by operand (`runs/bank-products.md`),
   flagger, backend, host, PHY management, SDRAM controller, the SDRAM
   model (24 bad command sequences each caught by its timing rule), the
   ECP5 memory wrappers in every style, lanes and time base.
@@ -138,7 +141,8 @@ What is met:
   top level with no overflow and every word equal to its probe word, 122
   refreshes and 228 row activations inside, 0.93% of SDRAM clocks in
   refresh and 1.00% in row changes (`make sim-capture-rate`, commit
-  da53c0c, `runs/capture-rate.md`).
+  da53c0c, and the same figures at commit 774466f on the revised banks,
+  `runs/capture-rate.md`).
 - The full-length rate runs at 1,000 events per second (`make sim-rates`,
   RTL of commit 35adeb2, passed again on commit f5da9d0, `runs/rate-runs.md`): 200 periodic events with
   none lost and 20.8% of the link in use, and 210 random arrivals with 5

@@ -884,8 +884,27 @@ The SDRAM clock's path was left for a change of the capture's stop logic.
 The netlist packs into 61,820 logic cells (73.9%), 61,179 flip-flops, 206
 DP16KD and 144 MULT18X18D.
 
-`make pnr` (the flow of commit 774466f, `PNR_JOBS=7`) placed seeds 1 to
+`pnr/pnr.sh`, the flow of `make pnr` since commit 774466f, run into a folder of its own with `PNR_JOBS=7`, placed seeds 1 to
 16 and routed the four with the least wire. The placements ranged from
 755,352 (seed 2) to 865,952 (seed 15):
 
-SCREEN_A12_TABLE
+| Rank | Seed | Wire length | core_clk | lane_left | lane_right | host_clk | sdram_clk_core | rgmii_rxc |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 2 | 755,352 | 42.4 | 82.7 | 71.0 | 66.6 | 79.4 | 200.6 |
+| 2 | 9 | 767,674 | 43.8 | 72.1 | 66.4 | 57.6 | 83.5 | 187.3 |
+| 3 | 4 | 774,720 | 37.3 | 79.8 | 82.2 | 59.4 | 67.5 | 157.9 |
+| 4 | 13 | 782,136 | 45.8 | 108.1 | 72.4 | 61.2 | 86.4 | 159.7 |
+| 5 | 14 | 783,961 | 45.9 | 83.6 | 82.2 | 69.3 | 83.0 | 171.3 |
+| 6 | 12 | 785,294 | 43.5 | 71.3 | 67.6 | 69.2 | 75.8 | 161.5 |
+| 7 | 11 | 796,642 | 42.5 | 74.0 | 58.9 | 68.6 | 76.9 | 151.1 |
+| 8 | 5 | 801,766 | 47.5 | 64.2 | 88.4 | 74.0 | 70.0 | 200.6 |
+| 9 | 6 | 802,253 | 43.5 | 72.1 | 77.6 | 65.1 | 63.2 | 197.8 |
+| 10 | 1 | 803,582 | 38.6 | 88.1 | 78.3 | 74.9 | 94.3 | 206.5 |
+| 11 | 10 | 810,085 | 42.2 | 78.8 | 80.6 | 68.0 | 56.4 | 187.3 |
+| 12 | 7 | 818,239 | 39.4 | 69.9 | 81.2 | 55.2 | 60.5 | 206.5 |
+| 13 | 16 | 826,238 | 41.7 | 82.7 | 72.9 | 68.7 | 75.3 | 147.2 |
+| 14 | 3 | 828,032 | 39.6 | 101.0 | 65.7 | 67.6 | 76.1 | 74.0 |
+| 15 | 8 | 854,997 | 34.2 | 65.1 | 95.0 | 45.8 | 73.8 | 177.8 |
+| 16 | 15 | 865,952 | 37.2 | 74.0 | 75.2 | 49.4 | 62.5 | 161.5 |
+
+The clock columns are nextpnr's estimates after placement, in MHz.
