@@ -66,6 +66,7 @@ module sdram_controller #(
   logic [12:0] open_row;
   logic [READ_RETURN-1:0] reads;
   logic        reads_busy;
+  logic        running;
 
   // split the word address into row, bank and column
   logic [12:0] port_row;
@@ -77,12 +78,12 @@ module sdram_controller #(
   logic [12:0] address;
   logic [1:0]  bank;
   logic        issue_read;
+  logic        precharge, refresh, mode, activate, issue_write;
 
   assign port_column = port_address[8:0];
   assign port_bank   = port_address[10:9];
   assign port_row    = port_address[23:11];
   assign may_close   = ras_count == 3'd0 && write_count == 2'd0;
-  assign reads_busy  = |reads;
 
   // Compare the row a clock ahead. The comparison is stale for one clock after ACTIVE or
   // PRECHARGE, after a write to the last column of a row and when the port changes
@@ -99,11 +100,21 @@ module sdram_controller #(
       hit_q        <= row_open && port_bank == open_bank && port_row == open_row;
       row_end      <= port_accept && port_write && port_column == 9'h1FF;
       port_write_q <= port_write;
-      row_changed  <= command == ACTIVE || command == PRECHARGE;
+      row_changed  <= activate || precharge;
     end
 
   assign hit_known = !row_end && !row_changed && port_write == port_write_q;
   assign row_hit   = hit_q;
+
+  // Decide whether a write or a read would be taken from registers alone, so that the
+  // accept is one gate after port_valid and port_write. The trace capture's stop
+  // decision follows the accept within the same clock.
+  logic open_ready, write_ready, read_ready;
+
+  assign open_ready  = waited && running && !refresh_due && !row_end && !row_changed && row_hit;
+  assign write_ready = open_ready && port_write_q && !reads_busy;
+  assign read_ready  = open_ready && !port_write_q;
+  assign port_accept = port_valid && (port_write ? write_ready : read_ready);
 
   // decide the command of this clock
 
@@ -111,43 +122,51 @@ module sdram_controller #(
     command     = NOP;
     address     = port_row;
     bank        = port_bank;
-    port_accept = 1'b0;
     issue_read  = 1'b0;
+    issue_write = 1'b0;
+    precharge   = 1'b0;
+    refresh     = 1'b0;
+    mode        = 1'b0;
+    activate    = 1'b0;
 
     if (waited)
       case (phase)
         INIT_PRECHARGE: begin
-          command = PRECHARGE;
-          address = 13'h0400;
+          command   = PRECHARGE;
+          address   = 13'h0400;
+          precharge = 1'b1;
         end
-        INIT_REFRESH: command = REFRESH;
+        INIT_REFRESH: begin
+          command = REFRESH;
+          refresh = 1'b1;
+        end
         INIT_MODE: begin
           command = MODE;
+          mode    = 1'b1;
           address = MODE_WORD;
           bank    = 2'd0;
         end
         RUN:
-          if (refresh_due || (port_valid && hit_known && !row_hit)) begin
+          if (port_accept) begin
+            command     = port_write ? WRITE : READ;
+            address     = {4'd0, port_column};
+            issue_read  = !port_write;
+            issue_write = port_write;
+          end else if (refresh_due || (port_valid && hit_known && !row_hit)) begin
             // close the row first, then refresh or open the next row
             if (row_open) begin
               if (may_close) begin
-                command = PRECHARGE;
-                address = 13'h0400;
+                command   = PRECHARGE;
+                address   = 13'h0400;
+                precharge = 1'b1;
               end
             end else if (refresh_due) begin
               command = REFRESH;
+              refresh = 1'b1;
             end else begin
-              command = ACTIVE;
+              command  = ACTIVE;
+              activate = 1'b1;
             end
-          end else if (port_valid && hit_known && port_write && !reads_busy) begin
-            command     = WRITE;
-            address     = {4'd0, port_column};
-            port_accept = 1'b1;
-          end else if (port_valid && hit_known && !port_write) begin
-            command     = READ;
-            address     = {4'd0, port_column};
-            port_accept = 1'b1;
-            issue_read  = 1'b1;
           end
         default: ;
       endcase
@@ -169,9 +188,12 @@ module sdram_controller #(
       open_bank     <= '0;
       open_row      <= '0;
       reads         <= '0;
+      reads_busy    <= 1'b0;
+      running       <= 1'b0;
       initialized   <= 1'b0;
     end else begin
-      reads <= {reads[READ_RETURN-2:0], issue_read};
+      reads      <= {reads[READ_RETURN-2:0], issue_read};
+      reads_busy <= |{reads[READ_RETURN-2:0], issue_read};
 
       if (ras_count != 3'd0)   ras_count   <= ras_count - 1'b1;
       if (write_count != 2'd0) write_count <= write_count - 1'b1;
@@ -198,14 +220,16 @@ module sdram_controller #(
         end
       end
 
-      case (command)
-        PRECHARGE: begin
+      // Update the timers from the decision flags rather than the command code, which
+      // saves the decode of the command in every enable.
+      case (1'b1)
+        precharge: begin
           row_open   <= 1'b0;
           wait_count <= 4'(T_RP - 1);
           waited     <= T_RP == 1;
           if (phase == INIT_PRECHARGE) phase <= INIT_REFRESH;
         end
-        REFRESH: begin
+        refresh: begin
           wait_count <= 4'(T_RFC - 1);
           waited     <= T_RFC == 1;
           if (phase == RUN) refresh_due <= 1'b0;
@@ -214,12 +238,13 @@ module sdram_controller #(
             if (refreshes == 4'(INIT_REFRESHES - 1)) phase <= INIT_MODE;
           end
         end
-        MODE: begin
+        mode: begin
           wait_count <= 4'(T_MRD - 1);
           waited     <= T_MRD == 1;
           phase      <= RUN;
+          running    <= 1'b1;
         end
-        ACTIVE: begin
+        activate: begin
           row_open   <= 1'b1;
           open_bank  <= port_bank;
           open_row   <= port_row;
@@ -227,7 +252,7 @@ module sdram_controller #(
           wait_count <= 4'(T_RCD - 1);
           waited     <= T_RCD == 1;
         end
-        WRITE: write_count <= 2'(T_WR - 1);
+        issue_write: write_count <= 2'(T_WR - 1);
         default: ;
       endcase
 

@@ -103,16 +103,18 @@ module trace_capture #(
 
   // SDRAM clock side
 
-  // command from the host, repeated
+  // Repeat the command from the host. A nonzero CAPTURE_POST is flagged on the host side
+  // and travels with the value, which keeps a 24-bit compare out of the stop decision.
   logic [3:0]  command_generation;
-  logic        command_run, command_stop, command_valid;
+  logic        command_run, command_stop, command_valid, command_post_nonzero;
   logic [23:0] command_post;
   logic [3:0]  host_generation;
 
-  cdc_snapshot #(.WIDTH(30)) u_command (
-    .src_clk(host_clk), .src_rst_n(host_rst_n), .src_data({host_generation, control, post}),
+  cdc_snapshot #(.WIDTH(31)) u_command (
+    .src_clk(host_clk), .src_rst_n(host_rst_n), .src_data({post != '0, host_generation, control, post}),
     .dst_clk(sdram_clk), .dst_rst_n(sdram_rst_n),
-    .dst_data({command_generation, command_stop, command_run, command_post}), .dst_valid(command_valid)
+    .dst_data({command_post_nonzero, command_generation, command_stop, command_run, command_post}),
+    .dst_valid(command_valid)
   );
 
   // the core's enable and lost words, seen on the SDRAM clock
@@ -124,7 +126,7 @@ module trace_capture #(
 
   // controller, fed from two staged words
   logic [1:0][32:0] staged;
-  logic [1:0]       staged_count;
+  logic [1:0]       staged_count, staged_next;
   logic             keeping, fetch;
   logic        port_valid, port_write, port_accept, read_valid, initialized;
   logic [23:0] port_address;
@@ -146,6 +148,7 @@ module trace_capture #(
   logic [23:0] write_pointer;
   logic        wrapped, overflow, trigger_valid, trigger_stopped, counting;
   logic [23:0] trigger_address, remaining;
+  logic        remaining_zero, last_word, stopping;
   logic [31:0] lost;
   logic [3:0]  settle;
   logic        drained, writing, write_taken, trigger_word;
@@ -166,7 +169,6 @@ module trace_capture #(
   // the FIFO's read logic.
   assign keeping      = state == RUN || state == DRAIN;
   assign fetch        = keeping && !fifo_empty && staged_count != 2'd2;
-  assign writing      = keeping && staged_count != 2'd0;
   assign port_valid   = writing || reading;
   assign port_write   = writing;
   assign port_address = writing ? write_pointer : read_address;
@@ -175,10 +177,28 @@ module trace_capture #(
   assign trigger_word = write_taken && staged[0][32] && !trigger_valid;
   assign drained      = settle == 4'd15;
 
+  // Tell from registers whether the word offered is the capture's last, the trigger word
+  // with CAPTURE_POST at 0 or the last counted word, so the stop is one gate after the accept.
+  assign last_word = (staged[0][32] && !trigger_valid && command_stop && !command_post_nonzero) ||
+                     (counting && remaining_zero);
+  assign stopping  = write_taken && last_word;
+
+  // Register the write request (a staged word while keeping) a clock ahead, because every
+  // decision of the controller starts from it. It falls with the stop and at the end of
+  // a drain, as keeping does.
+  assign staged_next = staged_count + 2'(fetch) - 2'(write_taken);
+
   always_ff @(posedge sdram_clk or negedge sdram_rst_n)
-    if (!sdram_rst_n) staged_count <= '0;
-    else if (!keeping) staged_count <= '0;
-    else               staged_count <= staged_count + 2'(fetch) - 2'(write_taken);
+    if (!sdram_rst_n) begin
+      staged_count <= '0;
+      writing      <= 1'b0;
+    end else if (!keeping) begin
+      staged_count <= '0;
+      writing      <= 1'b0;
+    end else begin
+      staged_count <= staged_next;
+      writing      <= staged_next != 2'd0 && !(state == RUN && stopping) && !(state == DRAIN && drained);
+    end
 
   always_ff @(posedge sdram_clk)
     if (write_taken) begin
@@ -210,6 +230,7 @@ module trace_capture #(
       trigger_stopped <= 1'b0;
       counting        <= 1'b0;
       remaining       <= '0;
+      remaining_zero  <= 1'b1;
       settle          <= '0;
     end else begin
       // count lost words, saturating, in three steps
@@ -262,12 +283,15 @@ module trace_capture #(
 
           // stop after the trigger word and CAPTURE_POST more
           if (trigger_word && command_stop) begin
-            counting  <= 1'b1;
-            remaining <= command_post - 1'b1;
+            counting       <= 1'b1;
+            remaining      <= command_post - 1'b1;
+            remaining_zero <= command_post == 24'd1;
           end
-          if (write_taken && counting) remaining <= remaining - 1'b1;
-          if ((trigger_word && command_stop && command_post == '0) ||
-              (write_taken && counting && remaining == '0)) begin
+          if (write_taken && counting) begin
+            remaining      <= remaining - 1'b1;
+            remaining_zero <= remaining == 24'd1;
+          end
+          if (stopping) begin
             accepting       <= 1'b0;
             counting        <= 1'b0;
             trigger_stopped <= 1'b1;
