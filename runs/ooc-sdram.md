@@ -149,7 +149,9 @@ In the whole design the gain is smaller. `syn/synth.sh` on the sources of
 8), while the same RTL out of context gives 7 and 5. The whole design is
 mapped in one ABC run, which appears to keep every path only as short as
 the slowest path of the netlist needs and to map the SDRAM logic deeper
-for area. A copy with `(* keep *)` on `write_ready`, `read_ready`,
+for area. A delay target of 1 ns for ABC (`scratchpad -set abc9.D 1000`
+ahead of the same synthesis) gave the same LUT count and the same depths.
+A copy with `(* keep *)` on `write_ready`, `read_ready`,
 `port_accept`, `last_word` and `stopping` reached 9 levels in the whole
 design (8 into the capture state) and was left out.
 
