@@ -105,12 +105,14 @@ stops on it. `make test-capture-flag` proves with `abc pdr`, from reset,
 that the flag equals the compare of CAPTURE_POST after the snapshot. The
 existing benches pass unchanged: `make test-sdram` (31, 10 and 11
 checks), `test-sdram-checks`, `test-sdram-model` (34 cases),
-`test-capture` (4 cases) and `sim-capture-rate`.
+`test-capture` (4 cases), `sim-capture-rate`, `test-resets` (11 cases)
+and `test-top` (15 cases).
 
 Both checks were seen to fail on bad copies. The equivalence fails on a
 capture that stops one word late when CAPTURE_POST is 2 or more
-(`make formal-capture-equiv-checks`) and on a controller that takes
-writes while a read is returning, and the flag proof fails at step 11 on
+(`make formal-capture-equiv-checks`) and, run by hand with
+`formal/capture/equiv.sh`, on a controller that takes writes while a read
+is returning, and the flag proof fails at step 11 on
 a flag that leaves out bit 0.
 
 | Clock, target 133 MHz | Before, seeds 1, 2, 3 | After, seeds 1, 2, 3 |
