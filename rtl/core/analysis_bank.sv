@@ -173,12 +173,8 @@ module analysis_bank
   localparam taps_t TAP_ROM = build_taps();
 
   logic [71:0]        taps_1;
-  logic signed [17:0] tap_2 [4];
 
   always_ff @(posedge clk) taps_1 <= TAP_ROM[read_count];
-
-  always_ff @(posedge clk)
-    for (int k = 0; k < 4; k++) tap_2[k] <= $signed(taps_1[72-18*(k+1) +: 18]);
 
   // Size the sums from the taps. No branch sum can exceed the largest
   // |h[n]| + |h[n + 128]| times the largest sample.
@@ -227,6 +223,16 @@ module analysis_bank
       .raddr (read_count),
       .rdata (history_v)
     );
+
+    // Copy the taps beside this bank's multipliers. The copies are kept apart, since
+    // one register for every bank would have to drive multipliers across the device.
+    logic [71:0]        taps_2;
+    logic signed [17:0] tap_2 [4];
+
+    (* keep *) always_ff @(posedge clk) taps_2 <= taps_1;
+
+    always_comb
+      for (int k = 0; k < 4; k++) tap_2[k] = $signed(taps_2[72-18*(k+1) +: 18]);
 
     // register the multiplier operands, zero before the run start
     logic signed [S-1:0] sample_h [4], sample_v [4];

@@ -329,15 +329,11 @@ module synthesis_bank
   logic [71:0]        taps_1;
   logic [3:1]         older_1;
   logic               sweep_1, first_1;
-  logic signed [17:0] tap_2 [4];
 
   always_ff @(posedge clk) begin
     taps_1  <= TAP_ROM[filter_count];
     older_1 <= filter_older;
   end
-
-  always_ff @(posedge clk)
-    for (int k = 0; k < 4; k++) tap_2[k] <= $signed(taps_1[72-18*(k+1) +: 18]);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) {sweep_1, first_1} <= '0;
@@ -410,6 +406,16 @@ module synthesis_bank
       .raddr ({slot_before(filter_slot, 3'd3), filter_count}),
       .rdata (back3_high)
     );
+
+    // Copy the taps beside this bank's multipliers. The copies are kept apart, since
+    // one register for every bank would have to drive multipliers across the device.
+    logic [71:0]        taps_2;
+    logic signed [17:0] tap_2 [4];
+
+    (* keep *) always_ff @(posedge clk) taps_2 <= taps_1;
+
+    always_comb
+      for (int k = 0; k < 4; k++) tap_2[k] = $signed(taps_2[72-18*(k+1) +: 18]);
 
     // register the multiplier operands, zero before the run start
     logic signed [ZW-1:0] z_h [4], z_v [4];
