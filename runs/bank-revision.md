@@ -184,3 +184,33 @@ drives the A1 or A4 vector. The round-trip measurements of
 later change to `Revision()` is the removed clip of `E`, which cannot fire
 on their tones and noise, because `E` stays below 92,680 while `Y` is in
 range.
+
+## A copy of the taps per bank
+
+Seed 6 of attempt 11 (`runs/pnr-full.md`) routed its worst core path from
+the synthesis group's one tap register, at column 14, row 68, to a
+multiplier at column 96, row 10 (10.28 ns), and on from the product to its
+adder (7.51 ns). The tap register drove the multipliers of all four banks,
+which the placer spreads over the device's multiplier rows. Each bank now
+registers its own copy of the tap ROM word in the stage where the shared
+register was, so the latency is unchanged, and the copies carry a keep
+attribute, without which yosys merges them back into one. `make test-banks`
+and `make test-banks-vectors` (68 of 68) pass.
+
+Out of context at 80 MHz (`make ooc-analysis-group` and
+`make ooc-synthesis-group`):
+
+| Group, seed | Shared register | A copy per bank |
+|---|---|---|
+| Analysis, seed 1 | 93.62 MHz, 12,591 FF | 85.93 MHz, 12,807 FF |
+| Analysis, seed 2 | 91.78 MHz | 92.60 MHz |
+| Analysis, seed 3 | 92.39 MHz | 86.83 MHz |
+| Synthesis, seed 1 | 93.50 MHz, 14,632 FF, 17,045 COMB | 93.08 MHz, 14,848 FF, 17,076 COMB |
+
+Out of context the group is compact and the copies gain nothing. The
+analysis group's worst path with the copies (seed 1) is the stage E
+kernel's shared constant register into the lanes' operand adders, as
+before the change, and the spread between seeds is as large as the
+difference. Whether the copies shorten the routed core path of the whole
+design was not measured, since no complete place and route was run with
+them.
