@@ -8,7 +8,7 @@
 # length after annealing (4 by default) are routed. The least-wire seed is
 # the committed seed of the release rule. On the complete design the wire
 # length after placement foretells the router's work (runs/pnr-full.md,
-# attempt 11), and a seed is deterministic, so the ranking is repeatable.
+# attempt 11).
 set -euo pipefail
 netlist=$1; lpf=$2; out=$3
 mkdir -p "$out"
@@ -43,27 +43,29 @@ place_seed() {
   local seed=$1
   echo "pnr: placing seed $seed"
   timeout "${PLACE_SECONDS:-3600}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --no-tmdriv \
-    --seed "$seed" --no-route --json "$netlist" --lpf "$lpf" "${regions[@]}" --write "$out/placed-$seed.json" \
+    --seed "$seed" --no-route --json "$netlist" --lpf "$lpf" "${regions[@]}" \
     -l "$out/place-$seed.log" > "$out/place-console-$seed.txt" 2>&1 || true
 }
 
-# Route one placed seed, keeping its log, report and run time even when
-# timing fails. A route that runs past PNR_SECONDS (six hours by default)
-# is stopped and has no result. The seed's log is the placement log
-# followed by the routing log.
+# Place and route one seed again, keeping its log, report and run time even
+# when timing fails. A run that reads the placed netlist (--no-pack
+# --no-place) loses the LPF's clock targets and times every clock at 12 MHz,
+# so the seed is placed again; its placement can differ slightly from the
+# screen's (753,925 and 756,969 for seed 12 of attempt 11). A run past
+# PNR_SECONDS (six hours by default) is stopped and has no result.
 route_seed() {
   local seed=$1
   local start; start=$(date +%s)
-  echo "pnr: routing seed $seed"
-  timeout "${PNR_SECONDS:-21600}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --no-pack --no-place \
-    --router "$router" --threads "$threads" --json "$out/placed-$seed.json" --lpf "$lpf" --report "$out/report-$seed.json" \
-    --write "$out/routed-$seed.json" -l "$out/route-$seed.log" > "$out/console-$seed.txt" 2>&1 || true
-  cat "$out/place-$seed.log" "$out/route-$seed.log" > "$out/nextpnr-$seed.log"
-  echo $(( $(date +%s) - start + $(cat "$out/place-seconds-$seed") )) > "$out/seconds-$seed"
+  echo "pnr: placing and routing seed $seed"
+  timeout "${PNR_SECONDS:-21600}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --no-tmdriv \
+    --seed "$seed" --router "$router" --threads "$threads" --json "$netlist" --lpf "$lpf" "${regions[@]}" \
+    --report "$out/report-$seed.json" --write "$out/routed-$seed.json" -l "$out/nextpnr-$seed.log" \
+    > "$out/console-$seed.txt" 2>&1 || true
+  echo $(( $(date +%s) - start )) > "$out/seconds-$seed"
   echo "pnr: seed $seed finished in $(cat "$out/seconds-$seed") s"
 }
 
-rm -f "$out"/place-*.log "$out"/route-*.log "$out"/nextpnr-*.log "$out"/screen.md
+rm -f "$out"/place-*.log "$out"/nextpnr-*.log "$out"/screen.md
 running=0
 for s in $seeds; do
   ( start=$(date +%s); place_seed "$s"; echo $(( $(date +%s) - start )) > "$out/place-seconds-$s" ) &
