@@ -215,8 +215,8 @@ one likely cause.
 At 73.8 % fill (the netlist of commit 3bb8895, seed 12) the legaliser
 finished with the lane logic held as well. Both forms of the floorplan
 raised the wire length after annealing from 753,925 to about 793,200,
-which at this fill costs more routing time than the lanes gain
-(``runs/pnr-full.md``, attempt 11). The left lane clock's estimate rose
+which at this fill tends to lengthen routing (``runs/pnr-full.md``,
+attempt 11). The left lane clock's estimate rose
 from 74.8 to 102.5 MHz with the lane logic held, and the right one fell
 from 80.3 to 76.0 MHz.
 

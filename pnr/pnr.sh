@@ -6,9 +6,8 @@
 # PNR_SEEDS are placed side by side (seeds 1 to 16 by default, PNR_JOBS at a
 # time, one core each), and the PNR_ROUTE placements with the least wire
 # length after annealing (4 by default) are routed. The least-wire seed is
-# the committed seed of the release rule. On the complete design the wire
-# length after placement foretells the router's work (runs/pnr-full.md,
-# attempt 11).
+# the committed seed of the release rule. On the complete design the seeds
+# with the least wire tended to route first (runs/pnr-full.md, attempt 11).
 set -euo pipefail
 netlist=$1; lpf=$2; out=$3
 mkdir -p "$out"

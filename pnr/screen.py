@@ -7,9 +7,8 @@ least first. A seed whose log is missing, whose placement did not finish or
 whose wire length cannot be read is listed as failed and not ranked. Fewer
 than COUNT ranked seeds is an error.
 
-On the complete design the wire length after annealing foretells the
-router's work: the seeds with the least wire routed first
-(runs/pnr-full.md, attempt 11).
+On the complete design the seeds with the least wire length after
+annealing tended to route first (runs/pnr-full.md, attempt 11).
 """
 import argparse
 import os

@@ -79,10 +79,10 @@ Runs outside CI:
 ## Status
 
 Figures below come from the runs that each line names. The test command
-passed on commit f7c4e35 in a clean clone with an empty HOME (`.ci/run`,
-7 min 14 s, and 10 min 12 s on commit 3bb8895). The commits after it
-change README.md, runs/ and the recovery step of `make coverage`
-(outside CI). The place-and-route record of the complete design is attempt 10
+passed on commit 29f4bda in a clean clone with an empty HOME (`.ci/run`,
+13 min 50 s on seven cores while place and route ran beside it). The
+commits after it change `pnr/pnr.sh` (outside CI), README.md and runs/.
+The place-and-route record of the complete design is attempts 11 and 12
 of `runs/pnr-full.md`. The design is built at full size: eight
 channels, 64 bins, 256-tap prototypes, eight beams, four event buffers,
 the 16M x 32 SDRAM and the full clock rates.
@@ -117,7 +117,7 @@ What is met:
   ECP5 memory wrappers in every style, lanes and time base.
 - The top-level benches match the model byte for byte: 15 main cases
   (19 and 25 core-level checks in the full run, `make sim-top-full` on
-  commit 7c62f80), 7
+  the RTL of commit a438f60), 7
   recovery cases, 4 trace-capture cases, 7 RGMII delay-mode cases and the
   reset cases. The full-run skew cases pass, the uncalibrated one-bit
   case included, since the model takes the right side's sample zero from
@@ -127,7 +127,7 @@ What is met:
 - Each clock domain's reset has top-level cases alone, in mid-traffic
   and with an access in the first cycle after it ends, and all 21 cases
   of `make sim-resets-full` pass (`runs/resets-tb.md`, review finding R3
-  passed).
+  passed, and again on the RTL of commit a438f60).
 - The smoke test passes on the synthesized netlist (`make test-netlist`,
   case 1, `runs/netlist-smoke.md`), and `make test-netlist-broken`
   rejects a spoiled copy.
@@ -149,11 +149,16 @@ What is met:
   lost exactly as the model's trigger rules predict and 19.9% of the
   link; the 48-bit sample count crosses its wrap with the windows still
   12,288 samples apart (review cases R9 and R10).
-- The whole design synthesizes and packs: 61,733 of 83,640 logic cells
-  (73.8%), 60,978 flip-flops, 206 of 208 DP16KD and 144 of 156
-  multipliers (commit 3bb8895). Every port has its pin and I/O standard
+- The whole design synthesizes and packs: 61,818 of 83,640 logic cells
+  (73.9%), 61,617 flip-flops, 206 of 208 DP16KD and 144 of 156
+  multipliers (commit 29f4bda, the CI run). Every port has its pin and I/O standard
   (122 ports), and `make test-constraints` checks every clock and I/O
   standard of the LPF against the clock plan and the port table.
+- The complete design places and routes at full size: five seeds of
+  attempt 11 and three of attempt 12 routed, every routed clock
+  crossing within the bound that `doc/spec.rst` derives for it and no
+  hold violation reported (`runs/pnr-full.md`). Timing is not met (Known
+  issues).
 - CI plants the faults of `tests/cases/planted_bugs.csv` (a changed LPF
   clock, an inverted reset condition, a widened Gray-pointer
   synchronizer) in copies of the design and requires each to be caught
@@ -168,18 +173,37 @@ What is met:
   in 5 us after the power-on resets (`make test-four-state`).
 - Every core unit meets 80 MHz, the lane logic 180 MHz and trace capture
   133 MHz out of context, and the host side 166 MHz on two of three seeds
-  (table below).
+  (table below). The trace capture's stop decision and the SDRAM
+  controller's accept come from registers, proved equivalent to the
+  previous logic (`make formal-capture-equiv`, `runs/ooc-sdram.md`).
 
-Place and route of the complete design (attempt 10, `runs/pnr-full.md`):
-the netlist with the revised banks and the host area pass packs into
-62,348 logic cells (74%) and placed on four seeds in 357 to 466 s. The
-placement estimates were 38 to 44 MHz for the core clock, 59 to 101 MHz
-for the lane clocks, 58 to 71 MHz for the host clock and 55 to 69 MHz for
-the SDRAM clock. Routing had 32,929 to 82,691 of about 290,300 arcs left
-after about 12,100 s and was still running when this was written, so
-there is no routed figure of the complete design yet (see Known issues). The
-placement of the final netlist (commit 3bb8895, seed 1) is pictured in
-`runs/placement-3bb8895.png`.
+Place and route of the complete design (`runs/pnr-full.md`, attempts 11
+and 12). The complete design routes, with every routed clock crossing
+within its bound and no hold violation reported, but no seed meets the
+core, lane, host or SDRAM clock. Attempt 11 (netlist of commit 774466f,
+RTL of 3bb8895, 61,733 logic cells) routed seeds 2, 6, 12, 13 and 3 in
+4,802 to 14,621 s of routing. Attempt 12 (RTL of commit a438f60, its worst paths
+pipelined, 61,820 logic cells) placed 16 seeds, ranked them by wire length
+and routed the four with the least. Seeds 2, 9 and 13 routed in 5,569 to
+8,535 s of routing, and seed 4 was stopped unrouted. The routed figures,
+in MHz:
+
+| Clock | Target | Attempt 11, seeds 2 / 6 / 12 / 13 / 3 | Attempt 12, seeds 2 / 9 / 13 |
+|---|---|---|---|
+| core_clk | 60 | 43.7 / 46.0 / 46.8 / 49.3 / 42.2 | 49.6 / 48.6 / 50.4 |
+| lane_left | 135 | 97.5 / 85.6 / 85.5 / 65.9 / 111.9 | 98.2 / 90.9 / 116.6 |
+| lane_right | 135 | 90.8 / 107.6 / 102.7 / 126.8 / 80.4 | 94.6 / 87.6 / 95.0 |
+| host_clk | 125 | 70.8 / 63.8 / 65.7 / 64.1 / 78.3 | 77.4 / 71.5 / 84.4 |
+| sdram_clk_core | 100 | 65.3 / 74.6 / 61.7 / 72.7 / 72.0 | 91.9 / 87.0 / 86.3 |
+| rgmii_rxc | 125 | 169.1 / 176.3 / 163.3 / 166.3 / 157.4 | 175.2 / 180.9 / 187.9 |
+
+Attempt 12's seeds were routed from their placed netlists, a run in which
+nextpnr dropped the LPF's clock targets and timed every clock at 12 MHz.
+Their figures are nextpnr's maximum frequencies, compared with the
+targets here by hand, on routes whose arc order followed 12 MHz budgets,
+and `pnr/summary.py` fails them on its clock check. `make pnr` now places and routes each chosen seed in one run. The
+placements are pictured in `runs/placement-3bb8895-seed2.png` (attempt 11,
+seed 2) and `runs/placement-a438f60-seed2.png` (attempt 12, seed 2).
 
 The earlier attempts routed the design without trace capture and PHY
 management; their routed fmax of the committed seed 1 and of the best
@@ -198,48 +222,54 @@ names its commit and record):
 
 | Unit | Target | Fmax | Logic cells | Estimate (LUTs) | Commit, record |
 |---|---|---|---|---|---|
-| Analysis banks, group of four | 80 MHz | 92.7, 91.8, 92.4 MHz | 14,623 | 14,400 | fa3f3b3, `runs/bank-revision.md` |
-| Synthesis banks, group of four | 80 MHz | 99.3, 104.3, 92.5 MHz | 17,112 | 14,400 | fa3f3b3, `runs/bank-revision.md` |
+| Analysis banks, group of four | 80 MHz | 85.9, 92.6, 86.8 MHz (93.6, 91.8, 92.4 with one shared tap register) | 14,619 | 14,400 | be7823d, `runs/bank-revision.md` |
+| Synthesis banks, group of four | 80 MHz | 93.1 MHz (99.3, 104.3, 92.5 at fa3f3b3) | 17,076 | 14,400 | be7823d, `runs/bank-revision.md` |
 | RFI flagger, all eight channels | 80 MHz | 101.3, 108.2 MHz | 7,895 | 7,200 | 0aec06f, `runs/ooc-flagger.md` |
 | Envelope beamformer | 80 MHz | 108.6, 97.4 MHz | 7,196 | 7,000 | 0aec06f, `runs/ooc-core-paths.md` |
 | Trigger and event memory | 80 MHz | 106.3 MHz | 2,012 | 1,800 | d2db8cf, `runs/ooc-core-paths.md` |
 | Core registers | 80 MHz | 223.2 MHz | 840 | | d2db8cf, `runs/ooc-core-paths.md` |
 | Lane logic, one side | 180 MHz | 195.9 MHz | 2,413 | 1,800 | 8a1ce80, `runs/ooc-lanes.md` |
 | Host side, seeds 1 to 3 | 166 MHz | 166.1, 170.2, 159.7 MHz | 5,683 | 2,600 | 3e63ffe, `runs/ooc-host.md` |
-| Trace capture, seeds 1 to 3 | 133 MHz | 156.3, 145.4, 144.2 MHz | 869 | 2,400 | 44840af, `runs/ooc-sdram.md` |
+| Trace capture, seeds 1 to 3 | 133 MHz | 171.1, 181.3, 179.3 MHz | 920 | 2,400 | f96a61a, `runs/ooc-sdram.md` |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its
 reason:
 
-1. **Timing is not closed at full size.** No seed meets every clock, so the
-   release rule is not met. Attempt 10 (the revised banks and the host
-   area pass, 62,348 logic cells, `runs/pnr-full.md`) placed on four
-   seeds, and its placement estimates were 38 to 44 MHz for the core
-   clock, 59 to 101 MHz for the lane clocks, 58 to 71 MHz for the host
-   clock and 55 to 69 MHz for the SDRAM clock. Its routing was not
-   finished when this was written. Attempt 9 (80.7% fill) did not finish
-   routing on any of six seeds, and nextpnr's router2 diverged on it
-   after its fifth iteration. The last routed attempt (attempt 8, before
-   trace capture and PHY management) met the core clock on one seed
-   (60.9 MHz) and reached 133.1 and 122.1 MHz for the lane clocks and
-   86.2 MHz for the host clock at best. The worst paths are mostly
-   routing, because placement by wire length at this fill spreads each
-   unit over the device, and the wire length after annealing (about
-   800,000) did not fall with the cell count, since the bank groups' shared
-   tap, twiddle and kernel buses cross the device. A congestion map of
-   router2 on the final netlist puts 21% of the overuse in the flagger,
-   which has 13% of the cells (`runs/pnr-full.md`, Where the router meets
-   congestion). The receive FIFO
-   crossing from the host clock into `rgmii_rxc` was estimated at 8.48 ns
-   against its 7.0 ns bound in an earlier placement, so `pnr/summary.py`
-   may fail seeds on it. The block RAM floorplan (`doc/pins.rst`, section
-   Floorplan) is off by default, because in three placements it sped up
-   the left lane clock and slowed the right one. Without a seed that
-   meets every clock no bitstream was packed.
-2. **Fill.** The complete design needs 61,733 of 83,640 logic cells
-   (73.8%, commit 3bb8895) against the two-thirds fill (55,760 cells) at
+1. **Timing is not closed at full size.** No routed seed meets every
+   clock, so the release rule is not met and no bitstream was packed.
+   The best routed figures of the complete design are 50.4 MHz for the
+   core clock (target 60), 116.6 and 126.8 MHz for the lane clocks (135),
+   84.4 MHz for the host clock (125) and 91.9 MHz for the SDRAM clock (100)
+   (`runs/pnr-full.md`, attempts 11 and 12); the RGMII receive clock and
+   the two output clocks pass. The worst paths are 60% to 95% routing.
+   At 73.9% of the logic cells, 99% of the block RAMs and 92% of the
+   multipliers, placement by wire length spreads each unit over the
+   device (the left lane logic covers columns 2 to 124), so a net that
+   joins a unit to its far settings, status or multipliers crosses the
+   device within one clock. Each seed ends on another such net: the
+   probe multiplexer (pipelined in attempt 12), the synthesis group's
+   shared tap register and the analysis group's shared stage E constant
+   into multipliers placed far away (yosys packs no registers into the
+   ECP5 multiplier), the lane reset synchronizers, which sit with the
+   host where their reset input comes from, into registers at the lane
+   pins, the time base's status counter enables, the host's register
+   write decode into the lane trims, the pulse detector's running flag
+   and the capture's stop decision. The per-bank tap copies and the
+   capture's stop decision from registers are in the RTL after attempt
+   12 and were measured out of context only. Fixes not yet made: a
+   multiplier wrapper with the MULT18X18D input and output registers,
+   copies of the stage E kernel constants per lane, lane reset
+   synchronizers whose last stages can sit at the lane, and registered
+   enables for the status counters. Routing time tends to rise with the
+   wire length after annealing (80 minutes to four hours a seed between
+   755,000 and 790,000, with the spread of the machine's load), which
+   `make pnr` now screens for. Attempt 12 was routed from
+   placed netlists, which lost the clock targets (see Status). Its seed
+   4 and attempt 11's seeds 1, 4, 5 and 10 were stopped unrouted.
+2. **Fill.** The complete design needs 61,818 of 83,640 logic cells
+   (73.9%, commit 29f4bda) against the two-thirds fill (55,760 cells) at
    which the requirements ask the core to close at 60 MHz. The revised
    bank arithmetic saved 4,406 cells, the host area pass 874 out of
    context and the flagger and beamformer pass 604. The host side takes

@@ -261,9 +261,9 @@ the project were not searched for this pattern.
 ## Not checked
 
 The multiplier form was timed out of context, where it is the slowest
-form at 95.4 MHz, and in the banks of the whole design
-(`runs/pnr-full.md`, attempts 11 and 12), where no routed worst path of
-the core clock ran through it. The bank tests with the truncated products
+form at 95.4 MHz, and in the whole design, where it holds the worst core
+path of seeds 2 and 13 of attempt 12: the shared constant register
+drives a lane's multiplier placed across the device (`runs/pnr-full.md`). The bank tests with the truncated products
 and the multiplier counts of 16 and 14 are in `runs/bank-revision.md`.
 The proof of the split holds the index constant and takes every
 flip-flop as a wire. That the lane keeps its three stages aligned while

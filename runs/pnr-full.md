@@ -771,7 +771,8 @@ attempt 10 (placement and routing in one run, router1, no floorplan).
 Seeds 7 to 15 were placed alone to compare their wire length, and seeds
 10, 12 and 13 were then placed again and routed.
 
-Routing time follows the placer's wire length after annealing. After
+Routing time tends to rise with the placer's wire length after
+annealing. After
 about 45 minutes of routing, the six seeds had these arcs left of about
 289,000:
 
@@ -830,11 +831,42 @@ estimate rose from 74.8 to 102.5 MHz while the right one fell from 80.3 to
 
 ### Routed seeds of attempt 11
 
-Seed 2 routed in 4,802 s and seed 6 in 6,816 s of routing, with the clock
-checks and crossing bounds of `pnr/summary.py` passing and no hold
-violation reported:
+Seeds 2, 6, 12, 13 and 3 routed, in 4,802 to 14,621 s of routing. On each,
+the clock checks and crossing bounds of `pnr/summary.py` pass and nextpnr
+reports no hold violation, and no clock but the RGMII receive clock and
+the two output clocks meets its target. Figures in MHz, with the run time
+of placement and routing:
 
-ROUTED_A11_TABLE
+| Seed | Wire length | core_clk, 60 | lane_left, 135 | lane_right, 135 | host_clk, 125 | sdram_clk_core, 100 | rgmii_rxc, 125 | Routing (s) | Total (s) |
+|---|---|---|---|---|---|---|---|---|---|
+| 2 | 760,154 | 43.7 | 97.5 | 90.8 | 70.8 | 65.3 | 169.1 | 4,802 | 5,378 |
+| 6 | 777,883 | 46.0 | 85.6 | 107.6 | 63.8 | 74.6 | 176.3 | 6,816 | 7,353 |
+| 12 | 756,969 | 46.8 | 85.5 | 102.7 | 65.7 | 61.7 | 163.3 | 8,994 | 9,625 |
+| 13 | 789,491 | 49.3 | 65.9 | 126.8 | 64.1 | 72.7 | 166.3 | 12,985 | 13,578 |
+| 3 | 781,262 | 42.2 | 111.9 | 80.4 | 78.3 | 72.0 | 157.4 | 14,621 | 15,164 |
+
+Seeds 12 and 13 were placed anew for routing and ended their annealing at
+756,969 and 789,491 against 753,925 and 784,727 in the placement alone.
+Seed 10 was stopped with 85,643 arcs left after 3,118 s of routing to
+free a core, and seed 5 was still routing when this was written (15,613
+arcs left after 16,218 s). The run times of seeds 3 and 6 were taken
+from the start of the run to the routed netlist's file time, since their
+driving script was stopped by mistake while nextpnr went on.
+
+The routed crossings stay within their bounds on every seed. The tightest
+pairs, as the largest of the five seeds against the bound:
+
+| From | To | Largest routed delay (ns) | Bound (ns) |
+|---|---|---|---|
+| host_clk | rgmii_rxc | 6.61 | 7.00 |
+| core_clk | host_clk | 13.89 | 15.00 |
+| sdram_clk_core | core_clk | 6.30 | 9.00 |
+| host_clk | lane_right | 8.56 | 13.80 |
+| lane_left | lane_right | 6.19 | 13.80 |
+
+The placement of seed 2, coloured as before:
+
+![placement](placement-3bb8895-seed2.png)
 
 The worst paths of seed 2 (`summary.md` of the run) show what attempt 12
 changes:
@@ -862,6 +894,16 @@ row 10 (10.28 ns) and from the multiplier's product to its adder at column
 MULT18X18D, since yosys does not pack registers into the ECP5 multiplier,
 so a product crosses the device twice in one core clock wherever the
 placer puts its multiplier.
+
+Seeds 12 and 3 add two more kinds. On seed 12 the core clock ends on the
+pulse detector's running flag into the enables of its power words, three
+nets of 6.1 to 6.9 ns that cross the device (46.82 MHz), and the host
+clock on the request decode into the lane trim write enables (15.22 ns).
+On seed 3 the core clock ends on the probe multiplexer again (42.23 MHz),
+and both lane clocks on their reset synchronizers, which sit near the
+host at rows 4 and 11, where their asynchronous reset input comes from,
+and drive lane registers 70 to 90 rows away (10.70 and 6.90 ns of
+routing).
 
 ## Attempt 12: the worst paths of attempt 11 pipelined
 
@@ -908,3 +950,75 @@ DP16KD and 144 MULT18X18D.
 | 16 | 15 | 865,952 | 37.2 | 74.0 | 75.2 | 49.4 | 62.5 | 161.5 |
 
 The clock columns are nextpnr's estimates after placement, in MHz.
+
+### Routed seeds of attempt 12
+
+Seeds 2, 9 and 13 routed in 5,569 to 8,535 s of routing. These seeds were
+routed from their placed netlists (`--no-pack --no-place`), and in such a
+run nextpnr drops the LPF's frequency constraints and those it derives
+for the PLL outputs, and times every clock at 12 MHz:
+
+```
+Info: Max frequency for clock       '$glbnet$core_clk': 49.56 MHz (PASS at 12.00 MHz)
+summary: seed 2 FAIL: clock core_clk is timed at 12.00 MHz, the LPF gives 60.00 MHz
+```
+
+`pnr/summary.py` therefore fails every seed on its clock check, as it
+must. The fmax figures are nextpnr's maximum frequencies, which the table
+compares with the targets by hand. The placement was driven by wire
+length and had the right targets, but router1 orders its arcs by their
+timing budgets, which follow the targets, so a run with the right targets
+would route somewhat differently and its figures may differ from these. The flow was corrected in commit d8cf136, which
+places and routes each chosen seed in one run. The same toy design of
+`test-pnr-summary` had shown the 12 MHz targets when the screen was
+first tried and was not read closely enough.
+
+| Seed | Wire length | core_clk, 60 | lane_left, 135 | lane_right, 135 | host_clk, 125 | sdram_clk_core, 100 | rgmii_rxc, 125 | Routing (s) | Total (s) |
+|---|---|---|---|---|---|---|---|---|---|
+| 2 | 755,352 | 49.6 | 98.2 | 94.6 | 77.4 | 91.9 | 175.2 | 5,569 | 6,068 |
+| 9 | 767,674 | 48.6 | 90.9 | 87.6 | 71.5 | 87.0 | 180.9 | 8,250 | 8,721 |
+| 13 | 782,136 | 50.4 | 116.6 | 95.0 | 84.4 | 86.3 | 187.9 | 8,535 | 9,036 |
+
+Seed 4 (774,720) still had 26,791 arcs left after 8,865 s of routing when
+the run was stopped. Every routed crossing is within its bound (the
+tightest: host_clk into rgmii_rxc 5.33 of 7.00 ns, core_clk into
+host_clk 12.22 of 15.00 ns), and nextpnr reported no hold violation.
+
+Against attempt 11, the best core clock rose from 49.3 to 50.4 MHz, the
+host clock from 78.3 to 84.4 MHz, the SDRAM clock from 74.6 to 91.9 MHz
+and the left lane clock from 111.9 to 116.6 MHz, and the right lane clock
+fell from 126.8 to 95.0 MHz. The probe multiplexer, the lane settings'
+write enable and the frame-error count no longer appear among the worst
+paths. The worst paths that remain are of the kinds above:
+
+| Seed | Clock | Worst path | Logic / routing (ns) |
+|---|---|---|---|
+| 2 | core_clk | analysis stage E's shared kernel constant into a lane's operand, its multiplier and the product register | 5.83 / 14.34 |
+| 9 | core_clk | synthesis operand register into a multiplier at column 114 and back to column 27 | 3.96 / 16.64 |
+| 13 | core_clk | analysis stage E's shared kernel constant, as on seed 2 | 19.86 ns in all |
+| 2 | host_clk | request decode into the lane trim write enables | 1.50 / 11.42 |
+| 9 | host_clk | settings snapshot acknowledge into the snapshot load at the lane | 0.67 / 13.32 |
+| 2, 9 | lane_left | time base late-edge flag into the moved counter's enable, 60 columns away | 0.67 / 9.52 and 10.34 |
+| 2 | lane_right | status reset copy (column 45, row 12) into a training register at column 122, row 93 | 1.02 / 9.54 |
+| 2 | sdram_clk_core | capture stop decision (changed after this attempt) | 2.54 / 8.34 |
+
+The status reset copies moved the right side's reset path rather than
+removing it: each synchronizer still sits near the host, where its
+asynchronous reset input comes from, and its loads are at the pins.
+
+The placement of seed 2:
+
+![placement](placement-a438f60-seed2.png)
+
+## What comes next
+
+The complete design routes in one to four hours a seed, and the screen of
+`make pnr` picks the seeds that route soonest. Timing needs placement that
+keeps each unit together, and the paths above show the structural
+changes to make first: a multiplier wrapper whose ECP5 form uses the
+MULT18X18D input and output registers, so that a product may cross the
+device in two clocks; per-lane copies of the stage E kernel constants, as
+the tap copies now do for the filters; lane reset synchronizers whose last
+stages sit at the lanes; and registered enables for the time base's status
+counters and the host's write decode. A floorplan that holds logic cost 5%
+of wire length in the trials of attempt 11 and is best tried after them.
