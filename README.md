@@ -151,8 +151,8 @@ What is met:
   12,288 samples apart (review cases R9 and R10).
 - The whole design synthesizes and packs: 61,818 of 83,640 logic cells
   (73.9%), 61,617 flip-flops, 206 of 208 DP16KD and 144 of 156
-  multipliers (commit 29f4bda, the CI run). Every port has its pin and I/O standard
-  (122 ports), and `make test-constraints` checks every clock and I/O
+  multipliers (commit 29f4bda, the CI run). Every port has its pin and
+  I/O standard (122 ports), and `make test-constraints` checks every clock and I/O
   standard of the LPF against the clock plan and the port table.
 - The complete design places and routes at full size: five seeds of
   attempt 11 and three of attempt 12 routed, every routed clock
@@ -182,8 +182,8 @@ and 12). The complete design routes, with every routed clock crossing
 within its bound and no hold violation reported, but no seed meets the
 core, lane, host or SDRAM clock. Attempt 11 (netlist of commit 774466f,
 RTL of 3bb8895, 61,733 logic cells) routed seeds 2, 6, 12, 13 and 3 in
-4,802 to 14,621 s of routing. Attempt 12 (RTL of commit a438f60, its worst paths
-pipelined, 61,820 logic cells) placed 16 seeds, ranked them by wire length
+4,802 to 14,621 s of routing. Attempt 12 (RTL of commit a438f60, its
+worst paths pipelined, 61,820 logic cells) placed 16 seeds, ranked them by wire length
 and routed the four with the least. Seeds 2, 9 and 13 routed in 5,569 to
 8,535 s of routing, and seed 4 was stopped unrouted. The routed figures,
 in MHz:
@@ -201,8 +201,9 @@ Attempt 12's seeds were routed from their placed netlists, a run in which
 nextpnr dropped the LPF's clock targets and timed every clock at 12 MHz.
 Their figures are nextpnr's maximum frequencies, compared with the
 targets here by hand, on routes whose arc order followed 12 MHz budgets,
-and `pnr/summary.py` fails them on its clock check. `make pnr` now places and routes each chosen seed in one run. The
-placements are pictured in `runs/placement-3bb8895-seed2.png` (attempt 11,
+and `pnr/summary.py` fails them on its clock check. `make pnr` now
+places and routes each chosen seed in one run. The placements are
+pictured in `runs/placement-3bb8895-seed2.png` (attempt 11,
 seed 2) and `runs/placement-a438f60-seed2.png` (attempt 12, seed 2).
 
 The earlier attempts routed the design without trace capture and PHY
