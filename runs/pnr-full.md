@@ -808,16 +808,16 @@ spot at columns 32 to 64 and rows 16 to 40 in the final netlist (147 to
 172), where the flagger and the beamformer sit (2,139 and 1,259 of the
 4,069 logic cells there). The overused wires of router2 lie in the same
 area. Per logic cell, the flagger's nets now take 15.6 tiles of wire
-against 11.8 in attempt 8, the host's 13.3 against 8.9, and the shell
+against 11.8 in attempt 8 (seed 1 of each), the host's 13.3 against 8.9, and the shell
 units are spread over the device: in the placement of seed 12 the left
 lane logic covers columns 2 to 124 (standard deviation 31 columns), where
 attempt 8's seed 4 kept it within 10.
 
 `make pnr` therefore now places 16 seeds side by side (`PNR_SEEDS`,
 `PNR_JOBS` at a time), ranks them by wire length (`pnr/screen.py`,
-`screen.md`) and routes the 4 with the least (`PNR_ROUTE`) from their
-placed netlists, so that a seed is not left routing for hours because of
-an unlucky placement.
+`screen.md`) and places and routes again the 4 with the least
+(`PNR_ROUTE`), so that fewer seeds are left routing for hours on an
+unlucky placement.
 
 Two placer changes were tried on the final netlist and not kept. HeAP
 (`--placer heap --no-tmdriv`) ended seed 1 at 934,601, against 826,977
@@ -902,7 +902,7 @@ clock on the request decode into the lane trim write enables (15.22 ns).
 On seed 3 the core clock ends on the probe multiplexer again (42.23 MHz),
 and both lane clocks on their reset synchronizers, which sit near the
 host at rows 4 and 11, where their asynchronous reset input comes from,
-and drive lane registers 70 to 90 rows away (10.70 and 6.90 ns of
+and drive lane registers about 70 rows away (10.70 and 6.90 ns of
 routing).
 
 ## Attempt 12: the worst paths of attempt 11 pipelined
@@ -926,9 +926,10 @@ The SDRAM clock's path was left for a change of the capture's stop logic.
 The netlist packs into 61,820 logic cells (73.9%), 61,179 flip-flops, 206
 DP16KD and 144 MULT18X18D.
 
-`pnr/pnr.sh`, the flow of `make pnr` since commit 774466f, run into a folder of its own with `PNR_JOBS=7`, placed seeds 1 to
-16 and routed the four with the least wire. The placements ranged from
-755,352 (seed 2) to 865,952 (seed 15):
+`pnr/pnr.sh` of commit 774466f, run into a folder of its own with
+`PNR_JOBS=7`, placed seeds 1 to 16 and routed the four with the least
+wire from their placed netlists. The placements ranged from 755,352
+(seed 2) to 865,952 (seed 15):
 
 | Rank | Seed | Wire length | core_clk | lane_left | lane_right | host_clk | sdram_clk_core | rgmii_rxc |
 |---|---|---|---|---|---|---|---|---|
