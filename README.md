@@ -367,7 +367,8 @@ reason:
    measured and written before arming (`doc/spec.rst`, Time base). No
    testbench covers this case.
 13. **Release checks not yet in place:** the external interface budgets
-   from a routed design and a packed bitstream of a routed design. On
+   were not taken from the routed seeds of attempts 11 and 12, and no
+   bitstream was packed, since no seed meets its clocks. On
    the netlist only case 1 runs, without the register-access, hold-level
    and reset probes, because synthesis leaves many internal names
    without a driver (15,626 bits in 2,440 names, not traced), and the
