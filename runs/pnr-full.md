@@ -848,8 +848,7 @@ of placement and routing:
 Seeds 12 and 13 were placed anew for routing and ended their annealing at
 756,969 and 789,491 against 753,925 and 784,727 in the placement alone.
 Seed 10 was stopped with 85,643 arcs left after 3,118 s of routing to
-free a core, and seed 5 was still routing when this was written (15,613
-arcs left after 16,218 s). The run times of seeds 3 and 6 were taken
+free a core, and seed 5 was stopped with 14,329 arcs left after 17,429 s. The run times of seeds 3 and 6 were taken
 from the start of the run to the routed netlist's file time, since their
 driving script was stopped by mistake while nextpnr went on.
 
@@ -864,6 +863,8 @@ pairs, as the largest of the five seeds against the bound:
 | host_clk | lane_right | 8.56 | 13.80 |
 | lane_left | lane_right | 6.19 | 13.80 |
 
+Every routed seed's clocks, resources, worst path of each clock and
+crossings against their bounds are in `runs/pnr-attempt11-summary.md`.
 The placement of seed 2, coloured as before:
 
 ![placement](placement-3bb8895-seed2.png)
@@ -980,8 +981,8 @@ first tried and was not read closely enough.
 | 9 | 767,674 | 48.6 | 90.9 | 87.6 | 71.5 | 87.0 | 180.9 | 8,250 | 8,721 |
 | 13 | 782,136 | 50.4 | 116.6 | 95.0 | 84.4 | 86.3 | 187.9 | 8,535 | 9,036 |
 
-Seed 4 (774,720) still had 26,791 arcs left after 8,865 s of routing when
-the run was stopped. Every routed crossing is within its bound (the
+Seed 4 (774,720) was stopped with 20,636 arcs left after 10,009 s of
+routing. Every routed crossing is within its bound (the
 tightest: host_clk into rgmii_rxc 5.33 of 7.00 ns, core_clk into
 host_clk 12.22 of 15.00 ns), and nextpnr reported no hold violation.
 
@@ -1007,7 +1008,8 @@ The status reset copies moved the right side's reset path rather than
 removing it: each synchronizer still sits near the host, where its
 asynchronous reset input comes from, and its loads are at the pins.
 
-The placement of seed 2:
+Every routed seed's summary is in `runs/pnr-attempt12-summary.md`. The
+placement of seed 2:
 
 ![placement](placement-a438f60-seed2.png)
 
