@@ -87,8 +87,8 @@ module station_top #(
   shell_reset_sync u_lane_left_reset  (.clk(lane_left),  .async_rst_n(host_rst_n && !train_pulse[0][2]), .rst_n(lane_left_rst_n));
   shell_reset_sync u_lane_right_reset (.clk(lane_right), .async_rst_n(host_rst_n && !train_pulse[1][2]), .rst_n(lane_right_rst_n));
 
-  // Give the status snapshots their own copies of the lane resets, because they sit with
-  // the host while the lane logic sits at its pins. A copy may release a lane clock apart.
+  // Give the status snapshots their own copies of the lane resets, so that each synchronizer
+  // serves one group of registers. A copy may release a lane clock apart.
   logic lane_left_status_rst_n, lane_right_status_rst_n;
 
   shell_reset_sync u_lane_left_status_reset  (.clk(lane_left),  .async_rst_n(host_rst_n && !train_pulse[0][2]), .rst_n(lane_left_status_rst_n));
