@@ -79,10 +79,10 @@ Runs outside CI:
 ## Status
 
 Figures below come from the runs that each line names. The test command
-passed on commit d7dc3d2 in a clean clone with an empty HOME (`.ci/run`,
-7 min 14 s on 13 cores, and 13 min 50 s on seven cores on commit 29f4bda
-while place and route ran beside it). The commits after it change
-README.md and runs/ only.
+passed on commit 263aa76 in a clean clone with an empty HOME (`.ci/run`,
+6 min 47 s), and on commit 29f4bda in 13 min 50 s on seven cores while
+place and route ran beside it. The commits after it change README.md
+only.
 The place-and-route record of the complete design is attempts 11 and 12
 of `runs/pnr-full.md`. The design is built at full size: eight
 channels, 64 bins, 256-tap prototypes, eight beams, four event buffers,
