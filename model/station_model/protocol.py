@@ -116,6 +116,7 @@ def core_registers():
         0x103: Register("TRUNCATED", RO),
         0x104: Register("WINDOWS", RO),
         0x105: Register("RUNS", RO),
+        0x106: Register("ALIGN_LOST", RO),
     })
     for antenna in range(4):
         table[0x060 + antenna] = Register(f"ALIGN_DELAY[{antenna}]", RW, 0, 0x1FF)

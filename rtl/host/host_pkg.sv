@@ -169,7 +169,7 @@ package host_pkg;
       4'd5: begin
         if (index[10:8] == 3'd0) return setting_defined;
         if (write)               return 1'b0;
-        return below(32'(index), 32'h106) || index[10:3] == 8'h21 || (index[10] ^ index[9]);
+        return below(32'(index), 32'h107) || index[10:3] == 8'h21 || (index[10] ^ index[9]);
       end
       4'd6: return !write;
       4'd7: return (low[7:0] == 8'h00 || low[7:0] == 8'h08) || (!write && low[7:0] == 8'h04);
