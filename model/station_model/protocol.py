@@ -450,6 +450,10 @@ class HostPort:
         if parsed.arp is not None:
             answer = packets.answer_arp(parsed, station)
             return [answer] if answer else []
+
+        # require the station's MAC for IP frames, broadcast is for ARP only
+        if parsed.destination != packets.mac_bytes(station.mac):
+            return []
         if parsed.ip is None or parsed.ip["destination"] != station.ip:
             return []
         if parsed.icmp is not None:

@@ -705,10 +705,11 @@ module packet_engine
           case (step)
             4'd0: if (!fcs_good) state <= SKIP;
             4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9: ;
+            // require the station's MAC for IP frames, broadcast is for ARP only
             4'd10: begin
-              frame_good <= !too_long && index[11:6] != 6'd0 && (to_station || to_broadcast);
-              arp_good   <= arp_ok;
-              ip_good    <= ip_ok;
+              frame_good <= !too_long && index[11:6] != 6'd0;
+              arp_good   <= arp_ok && (to_station || to_broadcast);
+              ip_good    <= ip_ok && to_station;
               icmp_good  <= icmp_ok;
               udp_good   <= udp_ok && udp_long;
             end
