@@ -17,7 +17,7 @@ lint-host:
 	$(VERILATOR) --lint-only -Wall --top-module host_side -GGENERIC_IO=1 tb/unit/host/host.vlt \
 	  $(HOST_MEMS) $(HOST_MODELS) $(HOST_RTL)
 
-$(HOST_BUILD)/cases.txt: tb/unit/host/make_cases.py $(wildcard model/station_model/*.py)
+$(HOST_BUILD)/cases.txt: tb/unit/host/make_cases.py tests/cases/register_map.txt $(wildcard model/station_model/*.py)
 	@mkdir -p $(HOST_BUILD)
 	PYTHONPATH=model $(PYTHON) tb/unit/host/make_cases.py $@
 

@@ -1,9 +1,11 @@
 # Register protocol
 
+import os
 import struct
 
 import pytest
 
+from reference import ROOT
 from station_model.protocol import RegisterFile, RegisterProtocol
 
 OK, STALE, SESSION, NOT_READY, BAD_ADDRESS, BAD_REQUEST = range(6)
@@ -12,6 +14,7 @@ SCRATCH = 0x0020
 CORE = 0x0001_0000
 THRESHOLD0 = CORE + 4 * 0x088
 TRIGGERS = CORE + 4 * 0x100
+ALIGN_LOST = CORE + 4 * 0x106
 
 
 def request(opcode, session, sequence, address=0, data=(), count=None):
@@ -194,3 +197,48 @@ def test_core_not_ready():
         station.registers.replay_step(16)
     assert station.registers.core[0x088] == 300
     assert station.send(READ, 7, 104, TRIGGERS)["status"] == OK
+
+
+def documented_map():
+    """Listed and unlisted byte addresses of the interface document's register map."""
+    path = os.path.join(ROOT, "tests", "cases", "register_map.txt")
+    listed, unlisted = [], []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            kind, block, *values = words
+            values = [int(value, 16) for value in values]
+            if block == "core":
+                values = [CORE + 4 * value for value in values]
+            elif block == "sdram":
+                values = [0x1000_0000 + 4 * value for value in values]
+            assert kind in ("listed", "unlisted"), line
+            if kind == "listed":
+                # the SDRAM window by its ends, its words are alike
+                step = values[1] - values[0] if block == "sdram" else 4
+                listed += list(range(values[0], values[1] + 4, step))
+            else:
+                unlisted.append(values[0])
+    assert listed and unlisted, path
+    return listed, unlisted
+
+
+def test_every_documented_register_reads():
+    listed, unlisted = documented_map()
+    registers = RegisterFile()
+    refused = [f"{address:08x}" for address in listed if registers.check([address], False) != OK]
+    assert refused == [], "listed registers refused"
+    accepted = [f"{address:08x}" for address in unlisted
+                if registers.check([address], False) != BAD_ADDRESS]
+    assert accepted == [], "unlisted registers accepted"
+
+
+def test_align_lost_reads_the_count():
+    station = Station()
+    station.registers.core_status = lambda index: 0xC0DE0000 | index
+    assert station.send(OPEN, 7, 100)["status"] == OK
+    reply = station.send(READ, 7, 101, ALIGN_LOST)
+    assert reply["status"] == OK and reply["data"] == [0xC0DE0106]
+    assert station.send(WRITE, 7, 102, ALIGN_LOST, [0])["status"] == BAD_ADDRESS

@@ -2,6 +2,7 @@
 """Write the host side case script with expected frames from the reference model."""
 
 import argparse
+import os
 import struct
 import sys
 
@@ -12,6 +13,33 @@ from station_model.protocol import (OPEN, READ, WRITE, READ_REPEATED, CORE_BASE,
 HOST = packets.Endpoint(bytes.fromhex("020000000099"), bytes([192, 168, 1, 20]), 50000)
 OTHER_HOST = packets.Endpoint(bytes.fromhex("0200000000aa"), bytes([192, 168, 1, 30]), 50001)
 PRETRIGGER_INDEX = 0x090
+REGISTER_MAP = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..",
+                            "tests", "cases", "register_map.txt")
+
+
+def documented_map(path=REGISTER_MAP):
+    """Listed and unlisted byte addresses of the register map, by block."""
+    listed, unlisted = [], []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            kind, block, *values = words
+            values = [int(value, 16) for value in values]
+            if block == "core":
+                values = [CORE_BASE + 4 * value for value in values]
+            elif block == "sdram":
+                values = [SDRAM_BASE + 4 * value for value in values]
+            if kind == "listed":
+                listed.append((block, values[0], values[1]))
+            elif kind == "unlisted":
+                unlisted.append((block, values[0]))
+            else:
+                sys.exit(f"make_cases: {path}: unknown line {line.strip()}")
+    if not listed or not unlisted:
+        sys.exit(f"make_cases: {path}: no register ranges")
+    return listed, unlisted
 
 
 class SessionRules(protocol.RegisterProtocol):
@@ -86,6 +114,19 @@ class Script:
     def status(self, response, expected, what):
         if response.status != expected:
             sys.exit(f"make_cases: model answered {protocol.STATUS_NAMES[response.status]} to {what}")
+
+    def read_status(self, session, sequence, address, status, accepted):
+        """Read one word and expect the response header of the document's status. The model
+        sees the request too, so its session state stays in step, but its answer is not used."""
+        payload = Request(READ, 0, session, sequence, address).to_bytes()
+        frame = packets.udp_frame(HOST, self.station, payload)
+        self.frame_line("send", frame)
+        self.port.receive(frame)
+        if status == protocol.OK:
+            accepted = sequence
+        self.add("expect_status", f"{READ:x}", f"{status:x}", f"{session:08x}", f"{sequence:08x}",
+                 f"{address:08x}", f"{accepted:08x}", 1 if status == protocol.OK else 0)
+        return accepted
 
     def check_core(self):
         for index, value in sorted(self.registers.master.items()):
@@ -194,6 +235,33 @@ def build():
     s.status(s.request(READ, session, sequence - 1, 0x0000), protocol.STALE, "an old number")
     s.status(s.request(READ, session, sequence + 0x8000_0000, 0x0000), protocol.STALE,
              "a number half the space away")
+
+    s.note("every register of the documented map is read, every unlisted neighbour refused")
+    listed, unlisted = documented_map()
+    accepted = s.port.protocol.last
+    for block, first, last in listed:
+        # take the ends of the SDRAM window only, its words are alike
+        addresses = (first, last) if block == "sdram" else range(first, last + 4, 4)
+        for address in addresses:
+            sequence += 1
+            accepted = s.read_status(session, sequence, address, protocol.OK, accepted)
+    for block, address in unlisted:
+        sequence += 1
+        accepted = s.read_status(session, sequence, address, protocol.BAD_ADDRESS, accepted)
+
+    s.note("ALIGN_LOST reads as a count from the core")
+    sequence += 1
+    address = CORE_BASE + 4 * 0x106
+    payload = Request(READ, 0, session, sequence, address).to_bytes()
+    frame = packets.udp_frame(HOST, s.station, payload)
+    s.frame_line("send", frame)
+    s.port.receive(frame)
+    reply = Response(READ, protocol.OK, session, sequence, address, sequence, [0xC0DE0106])
+    s.frame_line("expect", packets.udp_frame(s.station, HOST, reply.to_bytes()))
+
+    # Set the model's L to the document's, so a model that disagrees on a listed index
+    # does not move the later cases.
+    s.port.protocol.last = sequence
 
     s.note("bad address and bad request")
     sequence += 1

@@ -351,6 +351,9 @@ module tb_host #(
   logic [7:0]  beams_value, rfi_value;
   logic [31:0] interval_value;
   int          pre_value;
+  logic [31:0] reply_fields [6];
+  logic [31:0] reply_seen [6];
+  int          reply_words;
 
   initial begin
     if (!$value$plusargs("cases=%s", text)) text = "cases.txt";
@@ -408,6 +411,51 @@ module tb_host #(
             check(got.size() == frame.size() + 8 && mismatch < 0,
                   (mismatch < 0) ? $sformatf("frame of %0d bytes, expected %0d", got.size() - 8, frame.size())
                                  : $sformatf("symbols byte %0d is %02x", mismatch, got[mismatch]));
+          end
+        end
+
+        // register response checked by its header and length, for reads whose data the
+        // bench does not model: opcode, status, session, sequence, address, L, data words
+        "expect_status": begin
+          for (int k = 0; k < 6; k++) void'($fscanf(fd, "%h", reply_fields[k]));
+          void'($fscanf(fd, "%d", reply_words));
+          timeout_cycles = 0;
+          while (tx_frames.size() == 0 && timeout_cycles < 200000) begin
+            @(posedge host_clk);
+            timeout_cycles++;
+          end
+          if (tx_frames.size() == 0) begin
+            check(1'b0, $sformatf("no response to %s of %08x", (reply_fields[0] == 3) ? "a write" : "a read",
+                                  reply_fields[4]));
+            show_state();
+          end
+          else begin
+            got = tx_frames.pop_front();
+            if (got.size() < 8 + 66) begin
+              check(1'b0, $sformatf("frame of %0d bytes in place of the response to %08x", got.size() - 8,
+                                    reply_fields[4]));
+            end
+            else begin
+              // take the response header after the preamble, Ethernet, IPv4 and UDP headers
+              reply_seen[0] = 32'(got[52] & 8'h7F);
+              reply_seen[1] = 32'(got[53]);
+              for (int k = 2; k < 6; k++)
+                reply_seen[k] = {got[46 + 4 * k], got[47 + 4 * k], got[48 + 4 * k], got[49 + 4 * k]};
+              check({got[20], got[21]} == 16'h0800 && got[31] == 8'd17 && {got[42], got[43]} == 16'd7000
+                    && {got[50], got[51]} == 16'h4F50 && got[52][7]
+                    && reply_seen[0] == reply_fields[0] && reply_seen[2] == reply_fields[2]
+                    && reply_seen[3] == reply_fields[3] && reply_seen[4] == reply_fields[4],
+                    $sformatf("frame of %0d bytes is not the response to %08x sequence %08x", got.size() - 8,
+                              reply_fields[4], reply_fields[3]));
+              check(reply_seen[1] == reply_fields[1],
+                    $sformatf("response to %08x: status %0d, expected %0d", reply_fields[4], reply_seen[1],
+                              reply_fields[1]));
+              if (reply_seen[1] == reply_fields[1])
+                check(reply_seen[5] == reply_fields[5] && {got[46], got[47]} == 16'(28 + 4 * reply_words),
+                      $sformatf("response to %08x: L %08x and UDP length %0d, expected %08x and %0d",
+                                reply_fields[4], reply_seen[5], {got[46], got[47]}, reply_fields[5],
+                                28 + 4 * reply_words));
+            end
           end
         end
 
