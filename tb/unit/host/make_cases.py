@@ -263,6 +263,25 @@ def build():
     # does not move the later cases.
     s.port.protocol.last = sequence
 
+    s.note("register requests and an echo to the broadcast MAC are dropped, ARP is answered")
+    broadcast = packets.Endpoint(packets.BROADCAST, s.station.ip, packets.REGISTER_PORT)
+    scratch = registers.read(0x0020)
+    assert scratch != 0x2222_2222
+    sequence += 1
+    payload = Request(WRITE, 0, session, sequence, 0x0020, [0x2222_2222]).to_bytes()
+    s.frame_line("send", packets.udp_frame(HOST, broadcast, payload))
+    s.add("quiet", 3000)
+    sequence += 1
+    payload = Request(READ, 0, session, sequence, 0x0020).to_bytes()
+    s.frame_line("send", packets.udp_frame(HOST, broadcast, payload))
+    s.add("quiet", 3000)
+    s.frame_line("send", packets.echo_request(HOST, packets.BROADCAST, s.station.ip, 0x2222, 3,
+                                              bytes(range(40))))
+    s.add("quiet", 3000)
+    s.send(packets.arp_request(HOST.mac, HOST.ip, s.station.ip))
+    sequence += 1
+    s.request(READ, session, sequence, 0x0020)
+
     s.note("bad address and bad request")
     sequence += 1
     s.status(s.request(READ, session, sequence, 0x0600), protocol.BAD_ADDRESS, "a hole")
