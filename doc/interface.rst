@@ -196,7 +196,8 @@ host_clk          in    1              host clock, event memory read side and ow
 host_rst_n        in    1       host   host reset, synchronized
 continuous        in    1       static 1 when every window is delivered (silicon)
 hold              in    1       clk    station control hold, stops triggering and recording
-in_valid          in    1       clk    sample of every channel valid
+in_valid          in    1       clk    sample of every channel valid. May be low in any cycle,
+                                       inside a window too, and no result depends on the gaps
 in_first          in    1       clk    first sample of a window
 in_tag            in    48      clk    window tag, valid with in_first
 in_sample         in    8x12    clk    one sample per channel
@@ -252,21 +253,28 @@ Address     Name              Access Reset         Fields and effects
 0x0000      ID                RO     0x4F4D4E49    ``OMNI``
 0x0004      VERSION           RO     0x00010000
 0x0008      STATUS            RO     0             0 left locked, 1 right locked, 2 core PLL locked,
-                                                   3 core released (station control running),
-                                                   4 armed, 5 time base running, 6 recovery active
-0x000C      CONTROL           W                    self-clearing pulses: 0 arm, 1 core reset,
-                                                   2 retrain left, 3 retrain right, 4 clear the host
-                                                   counters. Arm, core reset and retrain act only while
-                                                   STATUS bit 3 is set (core reset and retrain also while
-                                                   held after a loss without automatic recovery)
+                                                   3 core released (station control running, also
+                                                   while an arming waits for its PPS), 4 armed,
+                                                   5 time base running, 6 recovery active
+0x000C      CONTROL           W                    self-clearing pulses: 0 arm, 1 core reset (keeps
+                                                   the arming, so sample zero is placed again at the
+                                                   next PPS), 2 retrain left, 3 retrain right, 4 clear
+                                                   the host counters. Arm, core reset and retrain act
+                                                   only while STATUS bit 3 is set (core reset and
+                                                   retrain also while held after a loss without
+                                                   automatic recovery)
 0x0010      IP_ADDRESS        RW     0xC0A8010A    station IPv4 address (192.168.1.10)
 0x0014      MAC_HIGH          RW     0x00000200    bits 15..0, MAC bytes 0 and 1
 0x0018      MAC_LOW           RW     0x00000001    MAC bytes 2 to 5
 0x001C      EVENT_PORT        RW     7001          bits 15..0, destination port of event datagrams,
                                                    used from the next event
 0x0020      SCRATCH           RW     0
-0x0024      RECOVERY_COUNT    RO     0             recoveries started by station control
-0x0028      AUTO_RECOVERY     RW     1             bit 0, recover without the host after a loss
+0x0024      RECOVERY_COUNT    RO     0             recoveries started by station control. A loss
+                                                   during a recovery's restart begins the same
+                                                   recovery again and is not counted again
+0x0028      AUTO_RECOVERY     RW     1             bit 0, recover without the host after a loss.
+                                                   Writing 1 while the core is held after a loss
+                                                   starts a recovery of both sides at once
 =========== ================= ====== ============= =====================================================
 
 Time base (host clock, values of the left side unless named)
@@ -276,8 +284,10 @@ Address     Name              Access Reset         Fields and effects
 =========== ================= ====== ============= =====================================================
 0x0100      PPS_TOLERANCE     RW     16            bits 15..0, ``T`` in samples (host clocks for the
                                                    second count)
-0x0104      PPS_SKEW          RW     0             bits 7..0, signed inter-side skew in bits, used at the
-                                                   next arming
+0x0104      PPS_SKEW          RW     0             bits 7..0, signed, in bits: ADC1's frame skew
+                                                   against ADC0's at the pins plus FCO_DELAY_RIGHT
+                                                   less FCO_DELAY_LEFT (specification, "Arming and
+                                                   sample zero"). Used at every arming
 0x0108      SECOND_COUNT      RO     0             host-domain second count
 0x010C      PPS_LATCH_HIGH    RO     0             bits 15..0, bits 47..32 of ``L``. A read snapshots
                                                    bits 31..0 into PPS_LATCH_LOW
@@ -301,7 +311,8 @@ Address     Name              Access Reset         Fields and effects
 =========== ================= ====== ============= =====================================================
 0x0200+4i   LANE_TRIM[i]      RW     0             bits 7..0, signed delay trim of lane ``i`` = 0..31
                                                    (0 to 15 ADC0, 16 to 31 ADC1), added to the
-                                                   trained FCO delay
+                                                   trained FCO delay. Acts from the side's next
+                                                   training, so retrain the side after writing it
 0x0280      FCO_DELAY_LEFT    RO     0             bits 6..0, trained FCO delay
 0x0284      FCO_DELAY_RIGHT   RO     0             bits 6..0
 0x0288      FCO_ERRORS_LEFT   RO     0
@@ -342,7 +353,8 @@ Address     Name              Access Reset         Fields and effects
 0x0408      CAPTURE_STATUS    RO     0             0 busy (capture running or still draining the FIFO),
                                                    1 overflow (sticky, a word was lost), 2 wrapped (the
                                                    circular buffer has wrapped at least once), 3 stopped
-                                                   by a trigger, 4 stopped by an SDRAM-domain reset,
+                                                   by a trigger, 4 stopped by an SDRAM-domain reset
+                                                   (set when the reset begins, cleared by a start),
                                                    5 SDRAM ready (initialized, not in reset)
 0x040C      CAPTURE_POINTER   RO     0             23..0, next SDRAM word address to be written. When
                                                    busy is 0 the newest word is at POINTER - 1 (mod
@@ -374,14 +386,16 @@ An SDRAM-domain reset (the SDRAM PLL losing lock, for example when
 ``CAPTURE_CONTROL`` and the SDRAM's contents become undefined. The
 controller initializes the SDRAM again (about 201 us) when the domain
 leaves reset. No other domain is affected, and the register bus keeps
-answering. A start written while the domain is in reset ends at once.
+answering.
 
 Probe words
 ~~~~~~~~~~~
 
 ``PROBE_SELECT`` bits 3..0 choose the set and bits 6..4 the channel ``c``
 of sets 13 and 14. Every core clock gives one word, registered a clock
-after its sources. Antenna ``a = c / 2`` holds channels ``2a`` (H) and
+after its sources. The first word of a new set is the one registered two
+core clocks after the edge that takes the ``PROBE_SELECT`` write, and no
+word mixes the two sets. Antenna ``a = c / 2`` holds channels ``2a`` (H) and
 ``2a + 1`` (V). Unlisted bits read 0.
 
 ====== ====================== ============================================================
@@ -905,7 +919,8 @@ Trace capture and SDRAM
    * - SDRAM-domain reset while a capture runs
      - The capture stops, ``CAPTURE_STATUS`` bit 4 is set and
        ``CAPTURE_CONTROL`` bit 0 clears. A start written while the domain
-       is still in reset ends at once.
+       is still in reset clears bit 4 like any start and ends at once.
+       Only a reset that begins after the start sets bit 4 again.
      - ``rtl/shell/trace_capture.sv``, ``rtl/host/reg_bus.sv``
    * - Core reset while a capture runs
      - The core's enable drops with the reset and rises again when the
@@ -1011,9 +1026,12 @@ PHY management
    * - PHY reset request during a frame
      - The PHY_CONTROL write is accepted at once. The frame on the wire is
        completed first (at most 27 µs), and a read still delivers its data
-       to MDIO_STATUS. Then ``phy_reset_n`` falls and the reset, the wait
-       and the start-up writes follow. A request during the reset, the wait
-       or the start-up writes starts the reset again.
+       to MDIO_STATUS. During the start-up writes the request waits for the
+       whole step on the wire, its read, write and readback (at most three
+       frames, 81 µs), because each frame of a step starts in the clock in
+       which the previous one ends. Then ``phy_reset_n`` falls and the
+       reset, the wait and the start-up writes follow. A request during the
+       reset or the wait starts the reset again.
      - ``rtl/host/mdio_control.sv``
    * - MDIO_STATUS read during a frame
      - The read returns bit 16 set and the data of the previous read frame.

@@ -68,7 +68,9 @@ Training
   lane clocks, and sets the FCO delay to its centre. It then slips the
   gearbox by one bit at a time until the FCO bits read ``111000`` with the
   first ``1`` on a sample boundary. Data lanes take the FCO delay plus a
-  signed per-lane trim register. The side then reports lock.
+  signed per-lane trim register, which is read while the side trains, so
+  a new trim acts from the side's next training. The side then reports
+  lock.
 
 Lock checking
   After training, every lane clock compares the FCO bits with the
@@ -176,6 +178,13 @@ Arming and sample zero
   After the host arms the station, the left side sets its 48-bit sample
   count to zero at the sample that holds the next PPS rising edge. It
   reports the bit position of the edge within that sample (0, 1 or 2).
+  Every arming first empties both sides' window halves, and the flush
+  lets the core finish the window that it is reading. While windows flow,
+  the sides therefore look for the PPS up to one core read of a window
+  (68.27 us, see "Window timing and buffers") after the arming command. A
+  PPS that comes before then is an ordinary pulse, and sample zero is
+  placed at the next one.
+
   The right side places its sample zero from its own capture of the same
   edge at right bit ``r``, the left side's edge position ``p`` and the
   signed inter-side skew register ``s`` (in bits, reset 0, clamped to
@@ -190,11 +199,27 @@ Arming and sample zero
   phase alarm is raised. For example, with ADC1's frames one bit behind
   ADC0's and ``s = 0``, an edge in the first bit of left sample ``n`` is
   captured in the last bit of right sample ``n - 1``, and the right side
-  still places sample zero on its sample ``n``. You must write the
-  measured skew, rounded to the nearest bit, into ``PPS_SKEW`` before
-  arming when it can exceed one bit. A larger error puts channels 4 to 7
-  a sample off, and no flag shows it, because the relation of the two
-  edge bits stays constant.
+  still places sample zero on its sample ``n``. A larger error puts
+  channels 4 to 7 a sample off, and no flag shows it, because the
+  relation of the two edge bits stays constant.
+
+  Both edge positions are taken from the PPS and data bits as the IDDRX2F
+  captures them. The data pass their side's trained delay and the PPS pin
+  only its PPS_DELAY, so against the data at the pins the edge is placed
+  earlier by the data delay less the PPS delay. The register must
+  therefore carry the difference of the two sides' delays as well as the
+  skew of the ADCs. With both PPS delays at 0, ``s`` is ADC1's frame skew
+  against ADC0's at the pins (positive when ADC1's frames come later)
+  plus ``FCO_DELAY_RIGHT - FCO_DELAY_LEFT`` DELAYF steps, in bits and
+  rounded to the nearest bit. A nonzero PPS delay is subtracted from its
+  side's FCO delay. Measure the frame skew between the two FCO pairs on
+  the board, read both FCO delays once the sides have trained, and convert
+  the steps at the DELAYF step of "ADC lanes" (about 74 steps a bit at the
+  assumed 25 ps). With the two ADCs' DCO-to-data phases 0.6 bit apart, a
+  register set from the skew at the pins alone can put channels 4 to 7
+  one sample off. A training can give other delays, and a recovery arms
+  again with the register as it stands, so compute it again whenever
+  either FCO delay changes.
 
 Phase alarm
   An edge in the first or last bit of a sample on the left side sets the
@@ -332,19 +357,20 @@ core had not taken is still delivered after a core reset.
 
 The core starts a window when all eight channels hold a full half with
 the same tag. A tag mismatch between the sides counts as a loss of lock.
-At every arming, both sides empty both halves by handshake and both
-modulo-3 counters restart at sample zero before the core is released.
+At every arming, both sides empty both halves by handshake before the
+core is released, and both modulo-3 counters restart at sample zero.
 
 Core stream
 -----------
 
 The core receives one sample per channel per valid cycle, with the
-window's first sample marked and the window tag beside it. A window
-whose tag is exactly 4,096 above the previous window's tag continues the
-previous run. Any other tag, and the first window after a core reset,
-starts a new run. All settling rules below count from the start of the
-current run, not from the window start. In the prototype every window
-starts a new run.
+window's first sample marked and the window tag beside it. ``in_valid``
+may be low in any cycle, inside a window too, and no result depends on
+where the gaps fall. A window whose tag is exactly 4,096 above the
+previous window's tag continues the previous run. Any other tag, and the
+first window after a core reset, starts a new run. All settling rules
+below count from the start of the current run, not from the window start.
+In the prototype every window starts a new run.
 
 The core port ``continuous`` is tied low in the prototype, where windows
 are never contiguous, and high in silicon. While it is low, every trace
@@ -492,10 +518,10 @@ Latency
   Counted from the clock edge that takes in bin 63 of a hop, bin 0 of the
   same hop leaves the flagger 7 core clocks later, and the other 63 bins
   follow on consecutive clocks. The decision of a frame that the hop ends
-  leaves 50 clocks after that edge. The input register and the
-  multipliers lengthen both figures by two clocks, so the frame flags
-  keep their timing against the output bins. ``make test-flagger`` checks
-  both figures on every hop and frame (passed at commit b97b645).
+  leaves 50 clocks after that edge. Both figures include the input
+  register and the multipliers, so the frame flags keep their timing
+  against the output bins. ``make test-flagger`` checks both figures on
+  every hop and frame (passed at commit b97b645).
 
 Pulsed-RFI detector
 -------------------
@@ -1084,13 +1110,14 @@ there.
 
 Frames
   Frames with a bad FCS, a bad IPv4 or UDP checksum, IPv4 options or
-  fragments, another MAC address (broadcast only for ARP), another IP
-  address or a UDP port other than 7000 are dropped without a reply, and
-  so are datagrams shorter than 16 bytes or with a magic other than
-  0x4F50. Sent IPv4 headers have no options, identification 0,
-  don't-fragment set and TTL 64. The UDP checksum is always sent (0 is
-  sent as 0xFFFF) and checked on receive when it is not 0. Short frames
-  are padded with zeros to 60 bytes before the FCS.
+  fragments, another destination MAC address, another IP address or a UDP
+  port other than 7000 are dropped without a reply, and so are datagrams
+  shorter than 16 bytes or with a magic other than 0x4F50. The broadcast
+  MAC address is taken for ARP requests only, so an ICMP or UDP frame sent
+  to it is dropped without a reply. Sent IPv4 headers have no options,
+  identification 0, don't-fragment set and TTL 64. The UDP checksum is
+  always sent (0 is sent as 0xFFFF) and checked on receive when it is
+  not 0. Short frames are padded with zeros to 60 bytes before the FCS.
 
 Sessions and sequence numbers
   Every request carries a 32-bit session number and a 32-bit sequence
@@ -1318,11 +1345,16 @@ A read of SDRAM window word ``n`` is one request and acknowledge from the
 host clock to the SDRAM domain, with the address held stable from the
 request toggle until the answer. The SDRAM side issues one READ to the
 open row, or opens the row first, and returns the word, held stable, with
-an answer toggle that the host synchronizes. A word takes about 140 ns in
-the unit testbench (3,000 consecutive words in 424 us), so a burst of 256
-words takes about 40 us and a readout of the whole SDRAM about 2.5 s of
-register-bus time. The row stays open between reads until a refresh or a
-read of another row.
+an answer toggle that the host synchronizes. The SDRAM side compares the
+address with the open row only from the first edge at which it sees the
+synchronized toggle, like every other use of the address. The row stays
+open between reads until a refresh or a read of another row.
+
+At the ports, a read request of 256 words is answered about 55 us after
+it arrives, about 215 ns a word. Of that, reading takes about 170 ns a
+word, and the reply leaves about 9 us after the last word is read. A
+readout of the whole SDRAM therefore takes about 3.6 s, plus the host's
+own time between requests.
 
 Reset of the SDRAM domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1394,30 +1426,59 @@ from the first clock after each core reset for as long as station
 control holds it.
 
 A loss is caught within one window. With automatic recovery enabled
-(reset), station control then holds the core, resets it, retrains the
-affected side (both sides when the left side is lost, the right side for
-a tag mismatch), waits for the core PLL to lock, replays the core
-settings, empties both sides' window halves, re-arms on the next PPS when
-the station was armed, places the right side from the left side's
-decision and resumes capture. It counts each recovery. A loss during the
-restart begins it again. Without automatic recovery the core stays held
-until the host resets the core or retrains a side. Ethernet keeps
-answering throughout. An event with any sample after the loss is
-discarded and counted, and a frozen event that is already complete is
-still sent.
+(reset), station control then holds the core and restarts the station as
+a recovery, which retrains the affected side (both sides when the left
+side is lost, the right side for a loss of the right side or a tag
+mismatch), and counts it in ``RECOVERY_COUNT``. Without automatic
+recovery the core stays held until the host resets the core or retrains
+a side, or writes ``AUTO_RECOVERY`` to 1, which starts a recovery of both
+sides at once. Ethernet keeps answering throughout. An event with any
+sample after the loss is discarded and counted, and a frozen event that
+is already complete is still sent.
+
+The start-up, a recovery and the arm, core reset and retrain commands
+each restart the station, and the core is held from the first step of a
+restart to its end.
+
+========== ========== ===========================================
+Restart    Core reset Sides trained
+========== ========== ===========================================
+Start-up   yes        both
+Recovery   yes        the affected sides, as above
+Core reset yes        none
+Retrain    yes        the sides that the command names
+Arm        no         none
+========== ========== ===========================================
+
+A restart with a core reset waits for the core PLL to lock, releases the
+core reset and replays the core settings, and every restart then empties
+both sides' window halves. An arm command, and every restart after the
+first arming, then hands the arming to both sides, and the arm request is
+held until both sides have taken it. Station control releases the core
+once the sides are trained, their halves emptied and the arming handed
+over, and sample zero is then placed at the next PPS (see "Arming and
+sample zero"). STATUS bit 3 is set from the release, so commands act while
+the station waits for that PPS. A core reset command keeps the arming, so
+sample zero is placed again at the next PPS.
+
+A loss during any step of a restart, training included, begins the
+restart again with the lost side, whatever ``AUTO_RECOVERY`` is. A
+recovery begun again stays the same recovery and is not counted again.
+The sequence of an arm, core reset or retrain command begun again is no
+recovery either, so such a loss is counted in ``LOCK_LOSS`` and not in
+``RECOVERY_COUNT``.
 
 Every training request starts the side's gearing sequence (see "Lane
 clocking and start-up"), which holds the side's lane reset until the edge
-clock runs in step again. A retrain command trains only the side it names, and a core reset command
-trains no side, so each command gives the core one reset and each named
-side one lane reset. The side's lock reaches the host clock through
-synchronizers and still shows the side from before the lane reset for a
-few host clocks. Station control therefore takes a side as trained only
-when it has seen the side's lock low since the training request and then
-high again with the DCO active. The lock from before the lane reset is
-never taken as trained, and its fall during training is never taken as a
-loss. Only a lock that falls after training is a loss, and it retrains the
-sides given above.
+clock runs in step again, so a core reset or retrain command gives the
+core one reset and each named side one lane reset. The side's lock
+reaches the host clock through synchronizers and still shows the side
+from before the lane reset for a few host clocks. Station control
+therefore takes a side as trained only when it has seen the side's lock
+low since the training request and then high again with the DCO active.
+The lock from before the lane reset is never taken as trained, and its
+fall during training is never taken as a loss. Only a lock that falls
+after training, or a DCO that stops, is a loss of the side.
 
 Clocks and resets
 -----------------
@@ -1465,10 +1526,10 @@ Domain      Request low while                Synchronizer Copies, one per unit
 =========== ================================ ============ ==========================================
 core        host reset, core PLL unlocked,   3 clocks     core registers and register block
             core reset from station control,              (``core_rst_n``), analysis, flagger,
-            left gearing start-up's core hold             synthesis, beamformer, events, window
-                                                          reader, trace capture write side, and the
+            core hold of the left gearing                 synthesis, beamformer, events, window
+            start-up                                      reader, trace capture write side, and the
                                                           ready level of the host bridge
-lane_left,  host reset, the lane hold of the  3 clocks     the side (pins, training, gearbox, time
+lane_left,  host reset, the lane hold of the 3 clocks      the side (pins, training, gearbox, time
 lane_right  side's gearing start-up                       base, window writes, settings, commands),
                                                           the status snapshot
 host        host PLL unlocked                16 clocks    top-level host logic and the other
@@ -1597,14 +1658,25 @@ Host reset
 
 Lane reset (per side)
   Stops window writes, returns the side's window-buffer levels to idle and
-  drops lock, so the side must be trained again. Station control raises a
-  lane reset itself to retrain a side, and an unexpected one is a loss.
-  Settings reach the side again by snapshot after the reset. A lane reset
-  never meets a running core, because it comes either with the host reset
-  or from station control, which holds and resets the core for every
-  training. The core therefore takes no window of the side during the
-  reset and starts again from the windows written after both sides'
-  halves are emptied.
+  drops lock, so the side must be trained again. It also clears the
+  side's FCO error and overrun counters, its time-base counters and its
+  PPS latch (``FCO_ERRORS``, ``OVERRUNS``, ``PPS_MISSING``,
+  ``PPS_IGNORED``, ``PPS_REACQUIRED`` and ``PPS_LATCH`` for the left side).
+  The clearing sets no ``PPS_FLAGS`` bit, because the flags are set only
+  by the PPS events themselves. Station control raises a lane reset
+  itself to retrain a side, and an unexpected one is a loss. Settings
+  reach the side again by snapshot after the reset.
+
+  A lane reset that station control requests never meets a running core,
+  because station control holds and resets the core for every training. A
+  lost DCO resets the side's lanes at once through its gearing sequencer
+  (see "Lane clocking and start-up"). On the left side the same sequencer
+  also resets the core. On the right side the core still runs until station
+  control holds it, within one window of the loss. The core reads the
+  window it has taken to its end and is offered no further window, because
+  a window starts only when both sides hold a full half with the same tag.
+  Either way the core starts again from the windows written after both
+  sides' halves are emptied.
 
 Core reset
   Flushes the pipeline and the run, clears the core status counters and
@@ -1758,7 +1830,8 @@ other, clock-to-out and routing included.
    * - host
      - sdram
      - readout address and request toggle
-     - two-flop synchronizer, address held from the toggle
+     - two-flop synchronizer, address held from the toggle and used from
+       the first edge that sees the synchronized toggle
      - 19.0 ns
    * - sdram
      - host
@@ -1802,12 +1875,13 @@ other, clock-to-out and routing included.
      - not needed, the PHY holds each bit for a whole MDC period
 
 Every held bus in the table changes no later than the level that announces
-it, and the destination takes the bus at the first of its clock edges at
-which the synchronized level is high. The level passes two synchronizer
-flops first, so the bus has more than two destination clocks to arrive. The
-bound is therefore two destination periods less 1 ns, which covers the setup
-time and leaves margin: 13.8 ns into a lane clock (135 MHz), 15.0 ns into
-the host clock (125 MHz), 19.0 ns into the SDRAM clock (100 MHz) and 32.3 ns
+it, and the destination uses no bit of the bus before the first of its
+clock edges at which the synchronized level shows the request (high, or
+changed for a toggle). The level passes two synchronizer flops first, so
+the bus has more than two destination clocks to arrive. The bound is
+therefore two destination periods less 1 ns, which covers the setup time
+and leaves margin: 13.8 ns into a lane clock (135 MHz), 15.0 ns into the
+host clock (125 MHz), 19.0 ns into the SDRAM clock (100 MHz) and 32.3 ns
 into the core clock (60 MHz). A level into a synchronizer gets the same
 bound, so that its latency stays within the two clocks that the handshakes
 count on.
@@ -1842,10 +1916,12 @@ of clocks. ``pnr/summary.py`` compares each reported pair with the tightest
 bound of the crossings between those clocks (``pnr/crossings.txt``) and
 fails a seed in which a pair exceeds its bound, a pair is missing from the
 report, or a pair has no bound. It also fails a seed whose report misses a
-clock of the LPF or times one at another frequency. The clocks that reach no
-fabric flip-flop (the DCO pins and the two oscillators) are listed there as
-untimed. ``host_clk_txc`` and ``sdram_clk_pin`` clock their reset
-synchronizers, so they are timed and must appear in every seed's report.
+clock of the LPF or times one at another frequency. Only the two
+oscillators, which reach no fabric flip-flop, are listed there as untimed.
+The DCO pins clock their detectors, and ``host_clk_txc`` and
+``sdram_clk_pin`` their reset synchronizers, so these are timed, their
+crossings are bounded as the table gives, and they must appear in every
+seed's report.
 
 External interface timing
 -------------------------

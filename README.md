@@ -166,10 +166,14 @@ To take data:
    delays, and the flagger settings if the defaults do not suit. A write
    acts in the core at once, also mid-window, so write them before you
    arm.
-3. Write PPS_SKEW (0x0104) with the measured skew of ADC1 against ADC0,
-   in bits.
+3. Write PPS_SKEW (0x0104) with ADC1's frame skew against ADC0's,
+   measured at the pins, plus FCO_DELAY_RIGHT (0x0284) less
+   FCO_DELAY_LEFT (0x0280), all in bits and rounded to the nearest bit
+   (`doc/spec.rst`, Arming and sample zero).
 4. Arm with CONTROL (0x000C) bit 0. The station places sample zero at the
-   next PPS. Wait for STATUS bits 4 (armed) and 5 (time base running).
+   first PPS after both sides have taken the arming, which while windows
+   flow is up to one core read of a window (about 68 us) after the write.
+   Wait for STATUS bits 4 (armed) and 5 (time base running).
 
 A lost ADC clock or lane lock is recovered without you while
 AUTO_RECOVERY is 1 (reset). RECOVERY_COUNT counts recoveries, and your
@@ -202,7 +206,8 @@ and BUFFER_STATE (0x0300 to 0x0308) show the readout.
    word is at POINTER - 1, and the oldest at POINTER when bit 2 (wrapped)
    is set, else at 0. Read word n at 0x1000_0000 + 4n in reads of up to 256
    words. A read while capture runs is refused with `core not ready`.
-   Reading takes about 140 ns a word, about 2.5 s for the whole SDRAM.
+   A read of 256 words is answered about 55 us after it reaches the
+   station, about 215 ns a word, so the whole SDRAM takes about 3.6 s.
 
 ## Status
 
@@ -351,15 +356,17 @@ to 13). Attempt 13 (netlist of commit a75ac9f, RTL of 1d334bc, 61,818
 logic cells) placed and routed the seeds of `pnr/seeds.txt` at the real
 targets; seed 9 routed in 13,780 s and reaches 50.4, 98.3, 101.2, 86.8
 and 110.7 MHz for the core, left and right lane, host and SDRAM clocks,
-146.4 MHz for the RGMII receive clock. The complete design routes, with every routed clock crossing
-within its bound and no hold violation reported, but no seed meets the
-core, lane, host or SDRAM clock. Attempt 11 (netlist of commit 774466f,
-RTL of 3bb8895, 61,733 logic cells) routed seeds 2, 6, 12, 13 and 3 in
-4,802 to 14,621 s of routing. Attempt 12 (RTL of commit a438f60, its
-worst paths pipelined, 61,820 logic cells) placed 16 seeds, ranked them by wire length
-and routed the four with the least. Seeds 2, 9 and 13 routed in 5,569 to
-8,535 s of routing, and seed 4 was stopped unrouted. The routed figures,
-in MHz:
+146.4 MHz for the RGMII receive clock. The complete design routes with
+no hold violation reported, and seed 9 meets the SDRAM clock, but no
+seed meets the core, lane or host clock, and the summary fails seed 9 on
+the crossing from `host_clk` into `rgmii_rxc` (7.38 ns against its bound
+of 7.00 ns) and on the RGMII transmit registers' reset release. Attempt
+11 (netlist of commit 774466f, RTL of 3bb8895, 61,733 logic cells)
+routed seeds 2, 6, 12, 13 and 3 in 4,802 to 14,621 s of routing. Attempt
+12 (RTL of commit a438f60, its worst paths pipelined, 61,820 logic
+cells) placed 16 seeds, ranked them by wire length and routed the four
+with the least. Seeds 2, 9 and 13 routed in 5,569 to 8,535 s of routing,
+and seed 4 was stopped unrouted. The routed figures, in MHz:
 
 | Clock | Target | Attempt 11, seeds 2 / 6 / 12 / 13 / 3 | Attempt 12, seeds 2 / 9 / 13 |
 |---|---|---|---|
@@ -498,10 +505,11 @@ reason:
    one host clock after power-up, before any request can read them.
 6. **Resets not tested alone.** The RGMII receive domain has no reset of
    its own (it follows the host reset, and a stopped RXC resets nothing),
-   and every lane reset also resets the core, as the specification
-   states, so neither is tested alone. After a host reset the first-cycle
-   receive frame is driven past the PHY reset that the station holds, so
-   the PHY's silence in reset is taken from the specification.
+   and every lane reset comes with a core reset or is followed by one
+   within a window (`doc/spec.rst`, Lane reset), so neither is tested
+   alone. After a host reset the first-cycle receive frame is driven past
+   the PHY reset that the station holds, so the PHY's silence in reset is
+   taken from the specification.
 7. **Multiplier count.** An analysis bank uses 16 multipliers and a
    synthesis bank 14, 144 in the design, against 14 in the architecture
    and 12 in the requirements' table for the analysis banks. The total
@@ -512,15 +520,16 @@ reason:
    bench whose second is scaled to 100 us. Filling in a missing second on
    the host clock across a real outage is covered by the host unit test
    only.
-9. **Trace capture.** The SDRAM I/O timing budget (`doc/spec.rst`,
-   SDRAM I/O timing) uses assumed ECP5 and board delays. Readout takes
-   one word per register access, about 140 ns a word (about 2.5 s for
-   the whole SDRAM), and a read cut short by an SDRAM-domain reset is
-   answered by the register bus's 8 us time-out. Probe set 14 flags a
-   zero flagger output word, not the flagger's zeroing decision. The
-   SDRAM model does not check the DQ handover between its tHZ and the
-   controller's first write data and does not model power-down or self
-   refresh. The capture start and stop handshake has no Murphi model.
+9. **Trace capture.** The SDRAM I/O timing budget (`doc/spec.rst`, SDRAM
+   I/O timing) uses assumed ECP5 and board delays. Readout crosses into
+   the SDRAM clock one word at a time, so a whole SDRAM takes seconds to
+   read (Capture and read traces, step 4), and a read cut short by an
+   SDRAM-domain reset is answered by the register bus's 8 us time-out.
+   Probe set 14 flags a zero flagger output word, not the flagger's
+   zeroing decision. The SDRAM model does not check the DQ handover
+   between its tHZ and the controller's first write data and does not
+   model power-down or self refresh. The capture start and stop handshake
+   has no Murphi model.
 10. **RGMII receive delays disagree with the interface budget.** With
    RXC assumed 0.5 to 1.5 ns behind its data through the primary network,
    the budget (`doc/spec.rst`, External interface timing) leaves -0.71 ns
@@ -553,9 +562,10 @@ reason:
    only below 1.5e-5 (194,048 model decisions). The veto is disabled by
    default.
 12. **ADC1 skew beyond one bit needs `PPS_SKEW`.** If more than one bit
-   (1.85 ns) of ADC1 skew is left after the skew register, channels 4 to
-   7 are placed one sample off and no flag shows it. The skew must be
-   measured and written before arming (`doc/spec.rst`, Time base). No
+   (1.85 ns) of skew is left after the skew register, channels 4 to 7 are
+   placed one sample off and no flag shows it. The register must carry
+   the trained delays as well as the skew at the pins (Configure the
+   station, step 3), and a recovery arms again with it as it stands. No
    testbench covers this case.
 13. **Release checks not yet in place:** the external interface budgets
    carry the routed rows of attempt 13, seed 9 (the earlier RTL), not of
