@@ -34,10 +34,14 @@ module tb_time_base #(
   endfunction
 
   logic       rst_n = 1'b0;
+  logic       station_rst_n = 1'b1;
+  logic [1:0] lane_rst_n = 2'b11;
+  logic [1:0] side_rst_n;
   logic [1:0] arm = '0;
   logic [1:0] clocks;
 
-  assign clocks = {clk_right, clk_left};
+  assign clocks     = {clk_right, clk_left};
+  assign side_rst_n = {rst_n && station_rst_n && lane_rst_n[1], rst_n && station_rst_n && lane_rst_n[0]};
 
   // pairs of both sides, samples carrying the index of their instant
   logic [1:0]            valid;
@@ -45,6 +49,7 @@ module tb_time_base #(
   logic [1:0][95:0]      data;
   logic [1:0][1:0]       phase;
   longint                sample [2];
+  longint                pair_sample [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_source
     always_ff @(posedge clocks[s] or negedge rst_n)
@@ -60,6 +65,7 @@ module tb_time_base #(
             pps[s][b] <= pps_level(300 * (sample[s] + b / 3) + 100 * (b % 3) + 50 + (s == 1 ? delta : 0));
           for (int c = 0; c < 4; c++)
             data[s][24 * c +: 24] <= {12'(sample[s] + 1), 12'(sample[s])};
+          pair_sample[s] <= sample[s];
           sample[s] <= sample[s] + 2;
         end
       end
@@ -75,12 +81,12 @@ module tb_time_base #(
 
   logic right_synced;
 
-  sync_level u_ref (.clk(clk_right), .rst_n(rst_n), .async_in(decided[0]), .sync_out(right_synced));
+  sync_level u_ref (.clk(clk_right), .rst_n(side_rst_n[1]), .async_in(decided[0]), .sync_out(right_synced));
 
   assign right_ref = UNSYNCED ? decided[0] : right_synced;
 
   time_base #(.LEFT(1'b1), .INTERVAL(SECOND)) u_left (
-    .clk(clk_left), .rst_n, .arm(arm[0]), .pair_valid(valid[0]), .pair_pps(pps[0]), .pair_data(data[0]),
+    .clk(clk_left), .rst_n(side_rst_n[0]), .arm(arm[0]), .pair_valid(valid[0]), .pair_pps(pps[0]), .pair_data(data[0]),
     .ref_valid(1'b0), .ref_bit(2'd0), .skew(8'sd0), .tolerance(16'd16),
     .decided(decided[0]), .decided_bit(decided_bit[0]), .running(running[0]),
     .out_valid(out_valid[0]), .out_data(out_data[0]), .out_count(out_count[0]),
@@ -90,7 +96,7 @@ module tb_time_base #(
   );
 
   time_base #(.LEFT(1'b0), .INTERVAL(SECOND)) u_right (
-    .clk(clk_right), .rst_n, .arm(arm[1]), .pair_valid(valid[1]), .pair_pps(pps[1]), .pair_data(data[1]),
+    .clk(clk_right), .rst_n(side_rst_n[1]), .arm(arm[1]), .pair_valid(valid[1]), .pair_pps(pps[1]), .pair_data(data[1]),
     .ref_valid(right_ref), .ref_bit(decided_bit[0]), .skew(skew), .tolerance(16'd16),
     .decided(decided[1]), .decided_bit(decided_bit[1]), .running(running[1]),
     .out_valid(out_valid[1]), .out_data(out_data[1]), .out_count(out_count[1]),
@@ -109,6 +115,19 @@ module tb_time_base #(
         offset[s] = longint'(out_data[s][11:0]) - longint'(out_count[s][11:0]);
         offset[s] = (offset[s] % 4096 + 4096) % 4096;
         seen[s]   = 1;
+      end
+  end
+
+  // count each side's pairs since its own reset, and keep the first sample of its first pair
+  longint pairs [2];
+  longint first_sample [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_pairs
+    always_ff @(posedge clocks[s] or negedge side_rst_n[s])
+      if (!side_rst_n[s]) pairs[s] <= 0;
+      else if (valid[s]) begin
+        if (pairs[s] == 0) first_sample[s] <= pair_sample[s];
+        pairs[s] <= pairs[s] + 1;
       end
   end
 
@@ -138,6 +157,53 @@ module tb_time_base #(
     check(offset[0] == offset[1], $sformatf("same index on both sides (delay %0d, skew %0d, bit %0d: %0d, %0d)",
                                             frame_delay, skew_value, k, offset[0], offset[1]));
     check((alarms[0] != alarms_before) == (k != 1), $sformatf("phase alarm for bit %0d", k));
+    edge_count = 0;
+  endtask
+
+  // One arming with the edge placed so that, in the clock in which a side enters PLACED, the
+  // pair leaving its delay line is the one that matched that side's previous sample zero
+  // (0 after a reset). The side must still start at the pair of the new sample zero.
+  localparam int LEAD_FIRST = 14;
+  localparam int LEAD_LAST  = 23;
+
+  longint zero_sample = -1;
+
+  task automatic zero_case(input int side, input string kind, input int lead, input int hold);
+    longint old_zero, target;
+    string  name;
+    name = side == 0 ? "left" : "right";
+    delta = 0;
+    skew  = 8'sd0;
+    // reset both time bases, or one side, while the ADCs run on
+    if (kind == "power-up") begin
+      station_rst_n = 1'b0;
+      repeat (10 + hold) @(posedge clk_left);
+      station_rst_n = 1'b1;
+    end else if (kind == "lane reset") begin
+      lane_rst_n[side] = 1'b0;
+      repeat (10 + hold) @(posedge clk_left);
+      lane_rst_n[side] = 1'b1;
+    end
+    repeat (40) @(posedge clk_left);
+
+    // take the previous sample zero in the side's own nine-bit count of samples
+    old_zero = kind == "re-arm" && zero_sample >= 0 ? (zero_sample - first_sample[side]) % 512 : 0;
+    arm_both();
+
+    // put the edge in the middle bit of the first sample of a pair lead pairs after the old one
+    target = pairs[side] + 60;
+    target = target + ((((old_zero + 1) / 2 + lead - target) % 256) + 256) % 256;
+    zero_sample = first_sample[side] + 2 * target;
+    edges[0]    = 300 * zero_sample + 130;
+    edge_count  = 1;
+    repeat (2000) @(posedge clk_left);
+    check(seen[0] && seen[1], $sformatf("%s, %s side, lead %0d: both sides running", kind, name, lead));
+    check(offset[0] == zero_sample % 4096,
+          $sformatf("%s, %s side, lead %0d: left starts at the edge sample (%0d, expected %0d)",
+                    kind, name, lead, offset[0], zero_sample % 4096));
+    check(offset[1] == zero_sample % 4096,
+          $sformatf("%s, %s side, lead %0d: right starts at the edge sample (%0d, expected %0d)",
+                    kind, name, lead, offset[1], zero_sample % 4096));
     edge_count = 0;
   endtask
 
@@ -188,6 +254,20 @@ module tb_time_base #(
         for (int k = 0; k < 3; k++) begin
           $display("time base: right frames %0d/100 bit late, skew %0d, edge in bit %0d", delays[d], skews[d], k);
           skew_case(delays[d], skews[d], k);
+        end
+    end else if (test_case == "zero") begin
+      // the first clock of PLACED at power-up, after a lane reset and at a re-arm, on each side
+      string kinds [3] = '{"power-up", "lane reset", "re-arm"};
+      for (int side = 0; side < 2; side++)
+        for (int k = 0; k < 3; k++) begin
+          $display("time base: %s side, %s, edge %0d to %0d pairs after the pair of the old sample zero",
+                   side == 0 ? "left" : "right", kinds[k], LEAD_FIRST, LEAD_LAST);
+          // release the reset at each phase of the pairs, and re-arm after an arming of the same side
+          for (int lead = LEAD_FIRST; lead <= LEAD_LAST; lead++)
+            for (int hold = 0; hold < 3; hold++) begin
+              if (kinds[k] == "re-arm") zero_case(side, "lane reset", lead, hold);
+              zero_case(side, kinds[k], lead, hold);
+            end
         end
     end else begin
       // arm on a pulse at a middle bit, then run whole seconds
