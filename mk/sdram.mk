@@ -23,10 +23,15 @@ $(SDRAM_BUILD)/obj/Vtb_sdram: $(SDRAM_RTL) $(SDRAM_TB)
 	  --top-module tb_sdram -Mdir $(SDRAM_BUILD)/obj -o Vtb_sdram $(SDRAM_RTL) $(SDRAM_TB) \
 	  > $(SDRAM_BUILD)/verilate.log 2>&1 || { tail -30 $(SDRAM_BUILD)/verilate.log; exit 1; }
 
+# the bank case delays the read address by the routed bound of its crossing
+SDRAM_READ_BOUND = $(shell awk '$$1 == "crossing" && $$2 == "host_clk" && $$3 == "sdram_clk_core" { print $$4 }' pnr/crossings.txt)
+
 test-sdram: $(SDRAM_BUILD)/obj/Vtb_sdram
 	$(SDRAM_BUILD)/obj/Vtb_sdram +case=all
 	$(SDRAM_BUILD)/obj/Vtb_sdram +case=overflow
 	$(SDRAM_BUILD)/obj/Vtb_sdram +case=wrap
+	@[ -n "$(SDRAM_READ_BOUND)" ] || { echo "test-sdram: no host_clk to sdram_clk_core bound in pnr/crossings.txt"; exit 1; }
+	$(SDRAM_BUILD)/obj/Vtb_sdram +case=bank +crossing_ns=$(SDRAM_READ_BOUND)
 
 # the capture unit with its controller at 133 MHz, a third above the SDRAM clock
 ooc-sdram:

@@ -227,8 +227,9 @@ module sdram_part (
           word = {open_row[ba], ba, a[8:0]};
           read_index++;
           reads++;
+          // a closed bank returns no stored word
           fork
-            automatic logic [31:0] value = memory.exists(word) ? memory[word] : POISON;
+            automatic logic [31:0] value = active[ba] && memory.exists(word) ? memory[word] : POISON;
             automatic int index = read_index;
             begin
               #(PERIOD + 1ps);

@@ -141,6 +141,45 @@ module tb_sdram #(
     @(posedge host_clk);
   endtask
 
+  // Delay the read address into the SDRAM domain as a routed path within the bound of its
+  // crossing can, while the request toggle arrives at once. Only the bank case applies it.
+  realtime     address_delay = 0;
+  logic [23:0] address_late = '0;
+
+  always @(posedge host_clk)
+    if (rd_req && status[5] && !status[0]) begin
+      automatic logic [23:0] address = rd_addr;
+      fork
+        begin
+          #(address_delay);
+          address_late = address;
+        end
+      join_none
+    end
+
+  // read a word whose request is taken on a host edge a given time before an SDRAM clock edge
+  task automatic read_word_before(input int n, input realtime lead, output logic ok, output logic [31:0] value);
+    longint edge_ps, period_ps;
+    period_ps = longint'(sdram_period / 1ps);
+    do begin
+      @(posedge host_clk);
+      edge_ps = longint'($realtime / 1ps) + longint'(host_period / 1ps);
+    end while (period_ps - (edge_ps - longint'(sdram_period / 2 / 1ps)) % period_ps != longint'(lead / 1ps));
+
+    // drive the request clear of the edges, so the host edge that takes it is the chosen one
+    #1ns;
+    rd_req  = 1'b1;
+    rd_addr = 24'(n);
+    @(posedge host_clk);
+    #1ns;
+    rd_req = 1'b0;
+    for (int i = 0; i < 1023 && !rd_ack; i++) @(posedge host_clk);
+    ok    = rd_ack && rd_ok;
+    value = rd_data;
+    if (!rd_ack) check(1'b0, $sformatf("read of word %0d timed out", n));
+    @(posedge host_clk);
+  endtask
+
   task automatic wait_idle(input string what);
     int clocks = 0;
     while (status[0] && clocks < 200000) begin
@@ -283,6 +322,41 @@ module tb_sdram #(
       wait_idle("after the SDRAM reset");
       read_word(0, ok, value);
       check_words(0, int'(pointer), value, 1'b0, lost, "after the SDRAM reset");
+    end
+
+    if (test_case == "bank") begin
+      // read across bank changes with the address as late as the crossing bound allows
+      real         bound_ns;
+      logic [31:0] first_value;
+      int          pairs [4][2] = '{'{'h1FF, 'h200}, '{'h3FF, 'h400}, '{'h5FF, 'h600}, '{'h7FF, 'h800}};
+      if (!$value$plusargs("crossing_ns=%f", bound_ns) || bound_ns < 1.0) begin
+        $display("FAIL: no +crossing_ns with the bound of host_clk into sdram_clk_core");
+        $fatal(1, "tb_sdram: FAILED");
+      end
+      address_delay = bound_ns * 1ns - 0.1ns;
+      $display("tb_sdram: bank changes, read address %0.1f ns after its host edge, request toggle at once",
+               address_delay / 1ns);
+      write_control(2'b01);
+      repeat (2500) @(posedge core_clk);
+      write_control(2'b00);
+      wait_idle("bank changes");
+      read_word(0, ok, first_value);
+
+      // take over the host's address register from its last value, word 0
+      address_late = 24'd0;
+      force dut.read_address = address_late;
+      for (int p = 0; p < 4; p++)
+        for (int lead = 1; lead < 10; lead += 2) begin
+          read_word(pairs[p][0], ok, value);
+          check(ok && value == first_value + pairs[p][0],
+                $sformatf("word 0x%0h reads %0d, expected %0d", pairs[p][0], value, first_value + pairs[p][0]));
+          read_word_before(pairs[p][1], lead * 1ns, ok, value);
+          check(ok && value == first_value + pairs[p][1],
+                $sformatf("word 0x%0h after 0x%0h, request %0d ns before an SDRAM edge, reads %0d, expected %0d (ok %0d)",
+                          pairs[p][1], pairs[p][0], lead, value, first_value + pairs[p][1], ok));
+        end
+      check_words('h1F0, 32, first_value + 'h1F0, 1'b0, lost, "across the first bank change");
+      release dut.read_address;
     end
 
     if (test_case == "overflow") begin
