@@ -18,7 +18,7 @@ from top_checks import ARMED, STATUS, core_address
 from run_top import (BASE_SETTINGS, FIRST_PPS_SLOT, PULSE_OFFSET, Case,
                      planned_zero, run_events, threshold_between)
 
-RECOVERY_COUNT, SECOND_COUNT, TAG_MISMATCH = 0x0024, 0x0108, 0x02A0
+RECOVERY_COUNT, SECOND_COUNT, TAG_MISMATCH, PPS_IGNORED = 0x0024, 0x0108, 0x02A0, 0x011C
 # TRIGGERS, read from the core itself rather than from the settings copy
 CORE_PROBE = core_address(0x100)
 ADC0_START_PS = 20000.0
@@ -359,6 +359,69 @@ def case_burst(args, name="burst-loss", side=0, fraction=0.5):
         case.close()
 
 
+def case_flags(args, name, trigger, seed):
+    """Retrain a side, or lose an ADC clock, with no PPS edge: PPS_FLAGS must stay clear."""
+    case = Case(name, args, seed=seed)
+    # the first bit of a sample, so the arming raises the phase alarm
+    slot = 3 * (FIRST_PPS_SLOT // 3)
+    try:
+        case.start({})
+        checks.boot(case)
+        checks.arm(case, slot)
+        host, sim = case.host, case.sim
+
+        # two pulses 55 us apart, far from the next second, are ignored, and their right edges
+        # a bit later than at the arming raise the edge moved flag as well
+        spacing = 3 * int(55e6 / BIT_PS / 3)
+        for k in (1, 2):
+            sim.pps(slot + k * spacing, 0.0, BIT_PS)
+        host.idle(max((ADC0_START_PS + (slot + 2 * spacing) * BIT_PS) / 1e6 - sim.time_us + 20, 1))
+        ignored = host.read1(PPS_IGNORED)
+        if ignored != 2:
+            raise CheckError(f"PPS_IGNORED reads {ignored} after two pulses 55 us apart, 2 expected")
+        first, second = host.read1(checks.PPS_FLAGS), host.read1(checks.PPS_FLAGS)
+        case.log(f"PPS_IGNORED {ignored}, PPS_FLAGS 0x{first:x} and then 0x{second:x}")
+        if first != 0xB or second != 0:
+            raise CheckError(f"PPS_FLAGS reads 0x{first:x} and then 0x{second:x}, "
+                             f"0xb (alarm, edge moved, ignored) and 0 expected")
+
+        # retrain or stop a clock, then wait for the station to run again
+        side = 1 if trigger in ("right", "adc1") else 0
+        losses = host.read(0x0298, 2)
+        recoveries = host.read1(RECOVERY_COUNT)
+        if trigger in ("left", "right"):
+            host.write(checks.CONTROL, 0x4 if side == 0 else 0x8)
+            what = f"CONTROL 0x{0x4 if side == 0 else 0x8:x} (retrain {trigger})"
+        else:
+            sim.outage(side, sim.time_us + 5.0, sim.time_us + 70.0)
+            what = f"ADC{side} clock stopped for 65 us"
+        case.log(f"{what} at {sim.time_us:.1f} us, no PPS edge from now on")
+        deadline = sim.time_us + 3000
+        while host.read(0x0298, 2)[side] == losses[side]:
+            if sim.time_us > deadline:
+                raise CheckError(f"LOCK_LOSS of side {side} still {losses[side]} 3 ms after {what}")
+            host.idle(10)
+        host.poll(STATUS, 0x0F, 0x0F, 3000.0, step_us=20.0)
+        host.idle(50)
+        status = host.read1(STATUS)
+        after = host.read(0x0298, 2)
+        count = host.read1(RECOVERY_COUNT)
+        case.log(f"station back at {sim.time_us:.1f} us, STATUS 0x{status:02x}, LOCK_LOSS {losses} -> {after}, "
+                 f"RECOVERY_COUNT {recoveries} -> {count}")
+        if count != recoveries + (trigger not in ("left", "right")):
+            raise CheckError(f"RECOVERY_COUNT went from {recoveries} to {count} after {what}")
+
+        # no PPS event since the clean read
+        flags = host.read1(checks.PPS_FLAGS)
+        case.log(f"PPS_FLAGS 0x{flags:x} after {what}")
+        if flags != 0:
+            case.failures.append(f"PPS_FLAGS reads 0x{flags:x} after {what} with no PPS edge, 0 expected")
+            case.log(f"FAIL {case.failures[-1]}")
+        return case
+    finally:
+        case.close()
+
+
 def cases(args):
     listed = [("S4 ADC0 outage with PPS edges", lambda: case_outage(args, "outage-adc0-pps", 0, OUTAGE_PPS_US, 41)),
               ("S5 ADC1 lost alone", lambda: case_outage(args, "lost-adc1", 1, (), 51)),
@@ -366,7 +429,11 @@ def cases(args):
               ("S6 burst write meets a core loss", lambda: case_burst(args)),
               ("S7 left lane lock lost", lambda: case_outage(args, "lock-left", 0, (), 71, fault="frame")),
               ("S7 right lane lock lost", lambda: case_outage(args, "lock-right", 1, (), 72, fault="frame")),
-              ("S8 replay after an ADC1 loss", lambda: case_outage(args, "replay-adc1", 1, (), 81, replay=True))]
+              ("S8 replay after an ADC1 loss", lambda: case_outage(args, "replay-adc1", 1, (), 81, replay=True)),
+              ("S9 PPS flags after a left retrain", lambda: case_flags(args, "flags-left", "left", 91)),
+              ("S9 PPS flags after a right retrain", lambda: case_flags(args, "flags-right", "right", 92)),
+              ("S9 PPS flags after an ADC0 loss", lambda: case_flags(args, "flags-adc0", "adc0", 93)),
+              ("S9 PPS flags after an ADC1 loss", lambda: case_flags(args, "flags-adc1", "adc1", 94))]
     if args.full:
         listed += [("S6 burst write meets a core loss early", lambda: case_burst(args, "burst-early", 0, 0.1)),
                    ("S6 burst write meets a core loss late", lambda: case_burst(args, "burst-late", 0, 0.75)),
