@@ -281,13 +281,16 @@ module time_base #(
   logic [DATA_W-1:0] ready_data;
   logic [5:0]        ready_pps;
 
+  // Match only while placed. Sample zero is loaded on the edge that enters PLACED, so in the
+  // clock before that edge the compare, odd and first_local still follow the previous value
+  // (0 after a lane reset), and a match there would start the side at the wrong pair.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       pair_ready <= 1'b0;
       at_zero    <= 1'b0;
     end else begin
       pair_ready <= primed && late_valid;
-      at_zero    <= first_local == zero_local;
+      at_zero    <= place == PLACED && first_local == zero_local;
     end
 
   always_ff @(posedge clk)
