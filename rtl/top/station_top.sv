@@ -303,6 +303,12 @@ module station_top #(
     .sync_out({core_flushed_host, flushed_host, running_host, locked_host})
   );
 
+  // Set a flag only when a count moves to a nonzero value. The lane reset of a retrain or a
+  // recovery returns the side's counts to 0, which is a change but no event.
+  function automatic logic counted(input logic [31:0] previous, input logic [31:0] current);
+    return current != previous && current != '0;
+  endfunction
+
   // Armed rises only after both sides have stopped and restarted under the current request.
   // The left alarm count only moves on an arming edge, so its change under the current
   // request gives the header alarm, which reading PPS_FLAGS does not clear.
@@ -341,11 +347,11 @@ module station_top #(
       missing_seen    <= host_missing[0];
       ignored_seen    <= host_ignored[0];
       reacquired_seen <= host_reacquired[0];
-      flag_set <= {reacquired_seen != host_reacquired[0],
-                   ignored_seen != host_ignored[0],
-                   missing_seen != host_missing[0],
-                   moved_seen != {host_moved[1], host_moved[0]},
-                   alarms_seen[0] != host_alarms[0]};
+      flag_set <= {counted(reacquired_seen, host_reacquired[0]),
+                   counted(ignored_seen, host_ignored[0]),
+                   counted(missing_seen, host_missing[0]),
+                   counted(moved_seen[1], host_moved[1]) || counted(moved_seen[0], host_moved[0]),
+                   counted(alarms_seen[0], host_alarms[0])};
     end
 
   // DCO activity beats for station control
