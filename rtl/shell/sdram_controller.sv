@@ -85,25 +85,29 @@ module sdram_controller #(
   assign port_row    = port_address[23:11];
   assign may_close   = ras_count == 3'd0 && write_count == 2'd0;
 
-  // Compare the row a clock ahead. The comparison is stale for one clock after ACTIVE or
-  // PRECHARGE, after a write to the last column of a row and when the port changes
-  // between writes and reads, and no command is decided on it then.
-  logic hit_q, row_end, port_write_q, row_changed, hit_known;
+  // Compare the row a clock ahead, and only while a request is offered. The comparison is
+  // stale for one clock after ACTIVE or PRECHARGE, after a write to the last column of a row,
+  // when the port changes between writes and reads and in the clock in which a request
+  // appears, and no command is decided on it then. A read address comes from the host clock
+  // and may still be settling on the edge at which its synchronized request rises.
+  logic hit_q, row_end, port_write_q, port_valid_q, row_changed, hit_known;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       hit_q        <= 1'b0;
       row_end      <= 1'b0;
       port_write_q <= 1'b0;
+      port_valid_q <= 1'b0;
       row_changed  <= 1'b0;
     end else begin
-      hit_q        <= row_open && port_bank == open_bank && port_row == open_row;
+      hit_q        <= port_valid && row_open && port_bank == open_bank && port_row == open_row;
       row_end      <= port_accept && port_write && port_column == 9'h1FF;
       port_write_q <= port_write;
+      port_valid_q <= port_valid;
       row_changed  <= activate || precharge;
     end
 
-  assign hit_known = !row_end && !row_changed && port_write == port_write_q;
+  assign hit_known = !row_end && !row_changed && port_valid_q && port_write == port_write_q;
   assign row_hit   = hit_q;
 
   // Decide whether a write or a read would be taken from registers alone, so that the
