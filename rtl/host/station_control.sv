@@ -61,8 +61,9 @@ module station_control (
   logic        timer_last;
   logic        was_armed;
   logic        recovery_started;
-  logic        left_lost, right_lost, tag_lost, side_lost, any_lost;
+  logic        left_lost, right_lost, tag_lost, any_lost;
   logic        left_fell, right_fell, left_trained, right_trained;
+  logic [1:0]  training, lost;
 
   sync_bits #(.WIDTH(9)) monitor_sync (
     .clk(clk), .rst_n(rst_n),
@@ -107,7 +108,6 @@ module station_control (
       left_lost   <= 1'b1;
       right_lost  <= 1'b1;
       tag_lost    <= 1'b0;
-      side_lost   <= 1'b1;
       any_lost    <= 1'b1;
       left_ready  <= 1'b0;
       right_ready <= 1'b0;
@@ -115,8 +115,6 @@ module station_control (
       left_lost   <= (lock_left_seen && !lock_left_sync) || !dco_left_ok;
       right_lost  <= (lock_right_seen && !lock_right_sync) || !dco_right_ok;
       tag_lost    <= tag_sync != tag_seen;
-      side_lost   <= (lock_left_seen && !lock_left_sync) || !dco_left_ok ||
-                     (lock_right_seen && !lock_right_sync) || !dco_right_ok;
       any_lost    <= (lock_left_seen && !lock_left_sync) || !dco_left_ok ||
                      (lock_right_seen && !lock_right_sync) || !dco_right_ok ||
                      (pll_seen && !pll_sync) || tag_sync != tag_seen;
@@ -143,6 +141,11 @@ module station_control (
       left_trained  <= left_fell && left_ready;
       right_trained <= right_fell && right_ready;
     end
+
+  // A side whose training is still pending is expected to lose its lock, so only the other
+  // sides count as lost during the restart.
+  assign training = state inside {START, TRAIN} ? sides & ~{right_trained, left_trained} : 2'b00;
+  assign lost     = {right_lost, left_lost} & ~training;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) status <= '0;
@@ -257,15 +260,22 @@ module station_control (
           if (flush_sync) begin
             flush_req <= 1'b0;
             arm_req   <= was_armed;
+            timer     <= '0;
             state     <= ARM;
           end
 
+        // Hold the arming for 16 host clocks, which covers its crossing into both lane clocks
+        // and the take while locked, and wait for the flush level to fall, so the next flush
+        // cannot leave on the level of this one.
         ARM:
-          if (!was_armed || armed_sync) begin
-            arm_req    <= 1'b0;
-            hold       <= 1'b0;
-            recovering <= 1'b0;
-            state      <= RUN;
+          if (timer[4]) begin
+            timer <= timer;
+            if (!flush_sync) begin
+              arm_req    <= 1'b0;
+              hold       <= 1'b0;
+              recovering <= 1'b0;
+              state      <= RUN;
+            end
           end
 
         RUN:
@@ -309,11 +319,13 @@ module station_control (
         default: state <= START;
       endcase
 
-      // a loss during the restart begins it again
-      if ((state == PLL_WAIT || state == RELEASE || state == REPLAY || state == FLUSH || state == ARM) &&
-          side_lost) begin
-        sides <= {right_lost || left_lost, left_lost};
-        state <= START;
+      // Begin the restart again on a loss, with the lost side and any side still in training.
+      // Drop the training requests for a cycle, so every side in the new set is trained again.
+      if (!(state inside {RUN, HELD}) && lost != 2'b00) begin
+        sides       <= training | {lost[1] || lost[0], lost[0]};
+        train_left  <= 1'b0;
+        train_right <= 1'b0;
+        state       <= START;
       end
     end
 
