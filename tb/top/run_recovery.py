@@ -14,7 +14,7 @@ from cosim import SimulationError
 from host import CheckError
 from scenario import BIT_PS, WINDOW, Expectation, edge_bits
 import top_checks as checks
-from top_checks import ARMED, STATUS, core_address
+from top_checks import ARMED, CONTROL, STATUS, core_address
 from run_top import (BASE_SETTINGS, FIRST_PPS_SLOT, PULSE_OFFSET, Case,
                      planned_zero, run_events, threshold_between)
 
@@ -359,6 +359,222 @@ def case_burst(args, name="burst-loss", side=0, fraction=0.5):
         case.close()
 
 
+# Re-arming after close losses and after restarts with an arming pending. No PPS edge is
+# given between the first arming and the re-arm, so a core held until a PPS never comes back.
+STATION_UP = 0x0F
+# first loss of the close pair, a 20 us stop of one DCO
+FIRST_STOP_US = 1150.0
+FIRST_RESUME_US = 1170.0
+# longest wait for the core after a restart, with a margin over a training of both sides
+RELEASE_LIMIT_US = 900.0
+LOCK_LOSS = 0x0298
+
+
+def start_armed(case, rearm_us):
+    """Arm at the first PPS and take its events; return the re-arm slot, its sample zero and the host counter model."""
+    first = 3 * (FIRST_PPS_SLOT // 3) + 1
+    zero, _ = planned_zero(first)
+    rearm = slot_at(rearm_us)
+    zero2, _ = planned_zero(rearm)
+    for start in (zero, zero2):
+        case.stimulus.add_pulse(start + 3 * WINDOW + PULSE_OFFSET)
+    settings = dict(BASE_SETTINGS)
+    case.expect = Expectation(case.stimulus, settings)
+    case.expect.zero = (zero, zero)
+    threshold_between(case, [3 * WINDOW], [6 * WINDOW], settings)
+    seconds = TimeBase().host
+    if case.args.missing_options:
+        raise CheckError(f"the simulator lacks +{', +'.join(case.args.missing_options)}, "
+                         f"so tb_top.sv cannot stop an ADC clock")
+    case.start(settings)
+    checks.boot(case)
+    checks.write_settings(case, settings)
+    arm_on_pps(case, first, seconds, command=True)
+    run_events(case, [3 * WINDOW, 6 * WINDOW])
+    check_windows(case, "before the restarts")
+    return rearm, zero2, seconds
+
+
+def wait_released(case, what, limit_us=RELEASE_LIMIT_US):
+    """Poll STATUS until the core is released with both sides locked and no recovery running."""
+    since = case.sim.time_us
+    while True:
+        status = case.host.read1(STATUS)
+        if status & 0x4F == STATION_UP:
+            case.log(f"{what}: core released at {case.sim.time_us:.0f} us with no PPS given, STATUS 0x{status:02x}")
+            return status
+        if case.sim.time_us > since + limit_us:
+            raise CheckError(f"{what}: STATUS 0x{status:02x} at {case.sim.time_us:.0f} us, {limit_us:.0f} us "
+                             f"with no PPS, and 0x{STATION_UP:02x} under mask 0x4f never came")
+        case.host.idle(10)
+
+
+def command_acts(case, bit, what):
+    """One CONTROL command: the core is reset, every named side loses its lock, and the core comes back."""
+    host, sim = case.host, case.sim
+    since = sim.time_ps
+    losses = host.read(LOCK_LOSS, 2)
+    host.write(CONTROL, bit)
+    host.idle(20)
+    wait_released(case, what)
+
+    # one core reset per command, and one lane reset of each side that the command names
+    resets = sum(1 for at, asserted in sim.core_resets if asserted and at >= since)
+    after = host.read(LOCK_LOSS, 2)
+    named = [side for side in (0, 1) if bit >> (2 + side) & 1]
+    want = 1 + ("restart" in BREAK)
+    case.log(f"{what}: {resets} core resets, LOCK_LOSS {losses} -> {after}")
+    if resets < want or any(after[side] < losses[side] + want for side in named):
+        sides = f" and {want} lock loss of side {' and '.join(map(str, named))}" if named else ""
+        raise CheckError(f"{what}: CONTROL 0x{bit:x} gave {resets} core resets and LOCK_LOSS {losses} -> {after}, "
+                         f"at least {want} core reset{sides} expected")
+
+
+def watch_status(case, until_us, step_us=10.0):
+    """Keep the port busy until a time and log when STATUS first shows a recovery."""
+    seen = None
+    while case.sim.time_us < until_us:
+        if case.host.read1(STATUS) & 0x40 and seen is None:
+            seen = case.sim.time_us
+        case.host.idle(step_us)
+    case.log("no recovery shown in STATUS" if seen is None else f"recovery shown in STATUS from {seen:.0f} us")
+
+
+def check_recoveries(case, before, what, allowed):
+    """RECOVERY_COUNT against the recoveries that the losses may give."""
+    count = case.host.read1(RECOVERY_COUNT)
+    allowed = [n + 2 * ("restart" in BREAK) for n in allowed]
+    case.log(f"{what}: RECOVERY_COUNT {before} -> {count}")
+    if count - before not in allowed:
+        raise CheckError(f"{what}: RECOVERY_COUNT went from {before} to {count}, "
+                         f"{' or '.join(map(str, allowed))} more expected")
+
+
+def rearm_at(case, rearm, zero2, seconds, rearm_us, since_ps):
+    """Give the first PPS after the restarts: armed on it, sample zero there and the events as the model gives them."""
+    checks.feed_windows(case, until_ps=since_ps - 69e6)
+    log = case.sim.window_log
+    while case.fed < len(log) and log[case.fed][1] <= case.sim.time_ps:
+        case.fed += 1
+    case.expect.core_reset()
+    case.last_tag = None
+    if case.sim.time_us > rearm_us - 40:
+        raise CheckError(f"station back at {case.sim.time_us:.0f} us, too late for the PPS at {rearm_us} us")
+    placement = arm_on_pps(case, rearm, seconds, command=False)
+    if placement.left_zero != zero2:
+        raise CheckError(f"re-arm placed sample zero at {placement.left_zero}, planned {zero2}")
+    before = len(case.expect.records)
+    run_events(case, [3 * WINDOW, 6 * WINDOW])
+    if len(case.expect.records) == before:
+        raise CheckError("no event after the re-arm")
+    check_windows(case, "after the re-arm")
+    status = case.host.read1(STATUS)
+    want = 0x7F if "status" in BREAK else 0x3F
+    case.log(f"after the re-arm STATUS 0x{status:02x}")
+    if status != want:
+        raise CheckError(f"STATUS 0x{status:02x} after the events of the re-arm, 0x{want:02x} expected")
+    checks.settle(case)
+
+
+def case_close_losses(args, name, seed, second, offset_us=162.0, left_first=False, rearm_us=2100.0):
+    """The right DCO stops, and the left side fails while the right side is being recovered.
+
+    The second loss is a stopped DCO (clock), a frame clock held low until after the right
+    side's recovery (frame), or a DCO gap shorter than station control's beat time-out that
+    its gearing sequencer still answers with a lane reset (gap)."""
+    case = Case(name, args, seed=seed)
+    first_side = 0 if left_first else 1
+    try:
+        rearm, zero2, seconds = start_armed(case, rearm_us)
+        host, sim = case.host, case.sim
+        if sim.time_us > FIRST_STOP_US - 20:
+            raise CheckError(f"first events done at {sim.time_us:.0f} us, after the planned loss")
+        before = host.read1(RECOVERY_COUNT)
+
+        # schedule both losses
+        start = FIRST_RESUME_US + offset_us
+        lengths = {"clock": 20.0, "frame": 150.0, "gap": 1.0}
+        end = start + lengths[second]
+        sim.outage(first_side, FIRST_STOP_US, FIRST_RESUME_US)
+        if second == "frame":
+            sim.frame_fault(1 - first_side, start, end)
+        else:
+            sim.outage(1 - first_side, start, end)
+        kinds = {"clock": "DCO stopped", "frame": "frame clock held low", "gap": "DCO stopped"}
+        case.log(f"ADC{first_side} DCO stopped from {FIRST_STOP_US:.0f} to {FIRST_RESUME_US:.0f} us, "
+                 f"ADC{1 - first_side} {kinds[second]} from {start:.0f} to {end:.0f} us")
+
+        # Ethernet answers through both losses
+        watch_status(case, end + 10)
+        wait_released(case, "after both losses")
+
+        # the second loss may count as a recovery of its own
+        check_recoveries(case, before, "after both losses", (1, 2))
+        rearm_at(case, rearm, zero2, seconds, rearm_us, FIRST_STOP_US * 1e6)
+        return case
+    finally:
+        case.close()
+
+
+def case_pending(args, name, seed, pending, restart, rearm_us=2000.0):
+    """With an arming pending, a retrain or a lost DCO: the core comes back before the PPS and commands act."""
+    case = Case(name, args, seed=seed)
+    try:
+        rearm, zero2, seconds = start_armed(case, rearm_us)
+        host, sim = case.host, case.sim
+        since = sim.time_ps
+
+        # leave an arming pending, by a core reset or by an arm command with no PPS to follow
+        if pending == "core reset":
+            command_acts(case, 0x2, "core reset of the armed station")
+        else:
+            host.write(CONTROL, 0x1)
+            host.idle(20)
+            wait_released(case, "arm command with no PPS")
+
+        # retrain, or lose the left DCO for 30 us with automatic recovery
+        if restart == "loss":
+            before = host.read1(RECOVERY_COUNT)
+            stop = sim.time_us + 5
+            sim.outage(0, stop, stop + 30)
+            watch_status(case, stop + 40, step_us=5.0)
+            wait_released(case, "recovery with the arming pending")
+            check_recoveries(case, before, "recovery with the arming pending", (1,))
+        else:
+            side = "left" if restart == 0x4 else "right"
+            command_acts(case, restart, f"{side} retrain with the arming pending")
+
+        # a command while the station waits for the PPS acts too
+        command_acts(case, 0x2, "core reset while waiting for the PPS")
+        rearm_at(case, rearm, zero2, seconds, rearm_us, since)
+        return case
+    finally:
+        case.close()
+
+
+def rearm_cases(args):
+    listed = [("S9 right then left DCO lost in the right training",
+               lambda: case_close_losses(args, "close-clock", 91, "clock")),
+              ("S9 left frame clock lost in the right training",
+               lambda: case_close_losses(args, "close-frame", 92, "frame")),
+              ("S10 core reset then left retrain, arming pending",
+               lambda: case_pending(args, "pending-left", 101, "core reset", 0x4)),
+              ("S10 core reset then left DCO lost, arming pending",
+               lambda: case_pending(args, "pending-loss", 102, "core reset", "loss")),
+              ("S10 arm command then right retrain, arming pending",
+               lambda: case_pending(args, "pending-arm", 103, "arm", 0x8))]
+    if args.full:
+        listed += [("S9 left DCO gap in the right training",
+                    lambda: case_close_losses(args, "close-gap", 93, "gap")),
+                   ("S9 left DCO lost late in the right recovery",
+                    lambda: case_close_losses(args, "close-late", 94, "clock", offset_us=260.0)),
+                   ("S9 left then right DCO lost",
+                    lambda: case_close_losses(args, "close-swapped", 95, "clock", left_first=True)),
+                   ("S10 arm command then left DCO lost, arming pending",
+                    lambda: case_pending(args, "pending-arm-loss", 104, "arm", "loss"))]
+    return listed
+
+
 def cases(args):
     listed = [("S4 ADC0 outage with PPS edges", lambda: case_outage(args, "outage-adc0-pps", 0, OUTAGE_PPS_US, 41)),
               ("S5 ADC1 lost alone", lambda: case_outage(args, "lost-adc1", 1, (), 51)),
@@ -372,6 +588,8 @@ def cases(args):
                    ("S6 burst write meets a core loss late", lambda: case_burst(args, "burst-late", 0, 0.75)),
                    ("S6 burst write meets an ADC1 loss", lambda: case_burst(args, "burst-adc1", 1, 0.5)),
                    ("S8 replay after an ADC0 loss", lambda: case_outage(args, "replay-adc0", 0, (), 82, replay=True))]
+    if args.rearm:
+        listed = rearm_cases(args)
     if args.only:
         listed = [(name, run) for name, run in listed if any(key in name for key in args.only)]
     return listed
@@ -400,13 +618,17 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--full", action="store_true")
+    parser.add_argument("--rearm", action="store_true",
+                        help="run the re-arming cases after close losses and after restarts with an arming pending")
     parser.add_argument("--known", default="tb/top/known_recovery_failures.txt")
     parser.add_argument("--plant", action="store_true",
                         help="add a second to the model's host count during the outage "
                              "to show that the header and SECOND_COUNT compares fail")
-    parser.add_argument("--break", dest="broken", nargs="*", default=[], choices=("windows", "loss-time", "pps-edges", "settle"),
+    parser.add_argument("--break", dest="broken", nargs="*", default=[], choices=("windows", "loss-time", "pps-edges", "settle", "restart", "status"),
                         help="expect an overrun that never happens, a loss time limit of 0.1 us, another "
-                             "PPS edge bit or one more event after idling, to show that those checks fail")
+                             "PPS edge bit, one more event after idling, more core resets, lock losses "
+                             "and recoveries than a restart gives, or a recovery still shown after a "
+                             "re-arm, to show that those checks fail")
     args = parser.parse_args()
     BREAK.update(args.broken)
     checks.BREAK.update(args.broken)
@@ -422,7 +644,8 @@ def main():
         results = list(pool.map(lambda item: run_one(*item), listed))
     # a bench that cannot stop a clock fails whatever the list says
     outcomes = [(name, ok) for (name, _), (ok, _error) in zip(listed, results)]
-    return checks.summarize(outcomes, args.known, "test-recovery", time.time() - started,
+    return checks.summarize(outcomes, args.known, "test-rearm" if args.rearm else "test-recovery",
+                            time.time() - started,
                             honour_list=not args.missing_options)
 
 
