@@ -91,6 +91,12 @@ test-top-negative: $(TOP_BUILD)/obj/Vtb_top $(TOP_BUILD)/pps/Vtb_top $(TOP_BUILD
 	  | tee $(TOP_NEGATIVE_WORK)/windows.log | grep -q "FAIL S7 left.*overruns \[1, 0\]"
 	$(TOP_RECOVERY_RUN) --work $(TOP_NEGATIVE_WORK)/loss --only "S5 ADC1" --break loss-time \
 	  | tee $(TOP_NEGATIVE_WORK)/loss.log | grep -q "FAIL S5 ADC1.*above 0.1 us"
+	$(TOP_RECOVERY_RUN) --rearm --work $(TOP_NEGATIVE_WORK)/command --only "S10 core reset then left retrain" --break restart \
+	  | tee $(TOP_NEGATIVE_WORK)/command.log | grep -q "FAIL S10 core reset then left retrain.*CONTROL 0x2 gave 1 core resets"
+	$(TOP_RECOVERY_RUN) --rearm --work $(TOP_NEGATIVE_WORK)/recoveries --only "S9 right then left" --break restart \
+	  | tee $(TOP_NEGATIVE_WORK)/recoveries.log | grep -q "FAIL S9 right then left.*RECOVERY_COUNT went from 0 to [12], 3 or 4 more"
+	$(TOP_RECOVERY_RUN) --rearm --full --work $(TOP_NEGATIVE_WORK)/rearmed --only "S9 left DCO lost late" --break status \
+	  | tee $(TOP_NEGATIVE_WORK)/rearmed.log | grep -q "FAIL S9 left DCO lost late.*STATUS 0x3f after the events of the re-arm, 0x7f expected"
 	$(TOP_CORE_RUN) --work $(TOP_NEGATIVE_WORK)/write --plant-write \
 	  | tee $(TOP_NEGATIVE_WORK)/write.log | grep -q "FAIL reset: write right after the reset takes effect"
 	$(TOP_RUN) --known /dev/null --work $(TOP_NEGATIVE_WORK)/violation --only "1 pulse" --plusargs +sdram_violation_us=200 \
