@@ -21,10 +21,11 @@ screen=${PNR_SCREEN:-0}
 screen_seeds=${PNR_SCREEN_SEEDS:-$(seq -s ' ' 1 16)}
 count=${PNR_ROUTE:-4}
 jobs=${PNR_JOBS:-$(nproc)}
-# Apply the placement regions of pnr/floorplan.py, or of the file that PNR_FLOORPLAN
-# names (empty for none). Each run refuses an overfull region and writes the fill of
-# every region to floorplan.md.
-floorplan=${PNR_FLOORPLAN-pnr/floorplan.py}
+# Place without regions unless PNR_FLOORPLAN names a file of them (pnr/floorplan.py for
+# the bands and strips). With those regions no seed of attempts 14 to 16 finished routing,
+# at a tenth to a third of the free placement's rate (runs/pnr-full.md). A run with regions
+# refuses an overfull region and writes the fill of every region to floorplan.md.
+floorplan=${PNR_FLOORPLAN-}
 regions=()
 [ -n "$floorplan" ] && regions=(--pre-place "$floorplan")
 export FLOORPLAN_REPORT=$out/floorplan.md
