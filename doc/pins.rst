@@ -348,14 +348,21 @@ specification).
 Floorplan
 ---------
 
-The floorplan places each unit beside the pins or the block rows that it
-uses. ``pnr/floorplan.py`` draws one region per unit and kind of site, binds
-every block RAM and multiplier to a site inside its region, and holds the
-logic of each lane side in its region. The logic of the other units follows
-its blocks and pins by wire length. nextpnr-ecp5 runs the file after packing
-(``--pre-place``), and ``make pnr`` applies it by default. You can name
-another file in ``PNR_FLOORPLAN``, or turn the floorplan off with an empty
-``PNR_FLOORPLAN=``.
+The release run of ``make pnr`` places the whole design by wire length
+without regions, from the pins of the LPF. Its placement is the picture at
+the end of this section. Only the pins and the clock and reset networks of
+the sections above are fixed.
+
+A floorplan of regions, ``pnr/floorplan.py``, places each unit beside the
+pins or the block rows that it uses. It draws one region per unit and kind
+of site, binds every block RAM and multiplier to a site inside its region,
+and holds the logic of each lane side in its region. The logic of the other
+units follows its blocks and pins by wire length. nextpnr-ecp5 runs the file
+after packing (``--pre-place``) when you name it in ``PNR_FLOORPLAN``. With
+it the lanes were estimated 35 to 55 MHz faster, but router1 routed a tenth
+to a third as fast as without it, and no seed finished routing
+(``runs/pnr-full.md``, attempts 14 to 16), so the release run does not use
+it. The rest of this section describes that floorplan.
 
 Cells are taken into a region by the prefix of their instance name, so the
 regions follow the hierarchy and not the leaf names. Flip-flops that belong

@@ -106,15 +106,19 @@ Each seed takes one to four hours of routing and is stopped after
 | Variable | Effect |
 |---|---|
 | `PNR_SEEDS` | Seeds to route in place of `pnr/seeds.txt`, for a trial |
-| `PNR_FLOORPLAN` | Floorplan file, `pnr/floorplan.py` by default (empty for none) |
+| `PNR_FLOORPLAN` | Floorplan file of placement regions, none by default (`pnr/floorplan.py` for the bands and strips) |
 | `PNR_TMDRIV=1` | Timing-driven placement in place of placement by wire length |
 | `PNR_ROUTER`, `PNR_THREADS` | nextpnr's router (router1 by default) and threads per seed |
 | `PNR_SCREEN=1` | Places 16 seeds first and routes the four with the least wire |
 
-The floorplan binds every block RAM and multiplier to its unit's band and
-holds the lane logic beside its ADC bank. It refuses a region filled above
-85% of its sites, or one that catches no cell, before placement starts
-(`doc/pins.rst`, Floorplan).
+`make pnr` places the design without regions. The floorplan of
+`pnr/floorplan.py` binds every block RAM and multiplier to its unit's band
+and holds the lane logic beside its ADC bank, and it refuses a region
+filled above 85% of its sites, or one that catches no cell, before
+placement starts (`doc/pins.rst`, Floorplan). With it, router1 routed a
+tenth to a third as fast, and no seed finished (`runs/pnr-full.md`,
+attempts 14 to 16). The scripts of single layout trials are in
+`pnr/trials` (the commit they ran at is in their record).
 
 `pnr/summary.py` judges each seed from its routed report alone. A seed
 passes when the log has a timing section after routing, every clock of
