@@ -1274,8 +1274,9 @@ due, every interval stays below 7.8 us and every row is closed well within
 the tRAS maximum. A write to the last column of a row is followed by
 PRECHARGE tWR later and ACTIVE of the next row tRP after that. The
 controller decides each command on a row comparison made a clock earlier
-and waits a clock after ACTIVE, PRECHARGE and the end of a row, which
-keeps the decision short enough for 133 MHz.
+and waits a clock after ACTIVE, PRECHARGE and the end of a row and in the
+clock in which a request appears, which keeps the decision short enough
+for 133 MHz.
 
 The controller drives the data bus whenever it is not reading, so a write
 never waits for the output enable. It releases the bus on the clock on
