@@ -55,8 +55,9 @@ make test
 It lints the whole design, runs the reference model's tests, the unit
 testbenches (banks, flagger, backend, host, PHY management, SDRAM
 controller, SDRAM model, lanes and time base), the core-level and
-top-level testbenches (the main cases, recovery, resets of every clock
-domain, trace capture and both RGMII delay modes), checks the coefficient
+top-level testbenches (the main cases, recovery, re-arming after close
+losses and with an arming pending, resets of every clock domain, trace
+capture and both RGMII delay modes), checks the coefficient
 tables, the specification's derived figures, the constraints against the
 clock plan and the port table, the carry-chain mapping, the global-buffer
 pass and the place-and-route summary checks, plants the active faults of
@@ -73,7 +74,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make full` | Longer top-level, recovery and reset cases, full-rate PPS runs, out-of-context runs |
+| `make full` | Longer top-level, recovery, re-arm and reset cases, full-rate PPS runs, out-of-context runs |
 | `make sim-capture-rate` | 900 us of capture at 1.92 Gb/s on the whole top level |
 | `make test-top-negative` | Breaks each top-level check and requires its case to fail |
 | `make sim-rates` | Whole top level at full window length: 1,000 random and periodic events per second and the 48-bit wrap (about 67 minutes) |
