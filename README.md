@@ -659,6 +659,19 @@ reason:
       top-level runner (`tb/top/cosim.py`); a later crash fails the case.
     - An event buffer's first PPS record is taken up to 16 host clocks
       after the buffer is seen full (4 before the host area pass).
+    - Station control hands the arming to the sides for a fixed 16 host
+      clocks instead of waiting for an acknowledgement from each side, and
+      a side that is not locked then is caught as a loss afterwards. With
+      automatic recovery off, a side whose lock fell before the core was
+      held is not taken as lost by a later core reset command alone, so
+      it can miss the arming until a retrain.
+    - A PPS flag is missed if a lane reset and an event fall within one
+      snapshot interval and leave the side's count at its old value.
+    - The time base counts an edge as moved when either side's bit
+      changes against its own arming bit, while the specification (Time
+      base, Phase alarm) compares the right bit less the left bit modulo
+      3, so an edge moved by one bit on both sides sets the flag
+      (`runs/station-defects.md`).
     - Verilator 5.046 with `--timing` at `-O1` to `-O3` loses the updates
       to a variable made inside a nested loop whose inner loop waits on
       the clock (`runs/bank-products.md`). `scripts/loop_hazard.py` lists
