@@ -1454,11 +1454,11 @@ Arm        no         none
 A restart with a core reset waits for the core PLL to lock, releases the
 core reset and replays the core settings, and every restart then empties
 both sides' window halves. An arm command, and every restart after the
-first arming, then hands the arming to both sides, and the arm request is
-held until both sides have taken it. Station control releases the core
-once the sides are trained, their halves emptied and the arming handed
-over, and sample zero is then placed at the next PPS (see "Arming and
-sample zero"). STATUS bit 3 is set from the release, so commands act while
+first arming, then hands the arming to both sides. The arm request is
+held for 16 host clocks, in which each locked side takes it, and station
+control waits for the flush level to fall. It then releases the core,
+and sample zero is placed at the next PPS (see "Arming and sample
+zero"). The release never waits for a PPS. STATUS bit 3 is set from the release, so commands act while
 the station waits for that PPS. A core reset command keeps the arming, so
 sample zero is placed again at the next PPS.
 
