@@ -1254,6 +1254,59 @@ the network it had. Seed 9's estimates after placement moved within the
 seed spread (core 46.3, host 51.0, lane left 102.9 MHz), with nothing
 routed, so the change was left out.
 
+## Attempt 16: the netlist of the changes after attempt 15, with and without the floorplan
+
+The netlist of commit 72bf761 (the changes listed at the end of attempt
+15: registered event memory reads, DDR registers without reset, stage E
+select copies and registered tap ROM reads; 64,476 logic cells) was
+placed and routed from 10:08 UTC on 2026-12-24, one core a seed, at the
+real targets, by wire length and router1, first with the floorplan of
+`pnr/floorplan.py` (bands and antenna strips, seeds 13, 2, 9 and 6) and
+with no regions (seed 13), and from 10:34 with no regions (seeds 2, 9 and
+6) and with the lane regions alone (seed 13,
+`pnr/trials/floorplan_lanes.py`). Placement took about five minutes a
+seed. nextpnr's estimates after placement, in MHz, and the placed wire
+length:
+
+| Regions | Seed | core_clk | lane_left | lane_right | host_clk | sdram_clk_core | rgmii_rxc | Wire length |
+|---|---|---|---|---|---|---|---|---|
+| bands and strips | 13 | 42.2 | 140.8 | 109.2 | 40.7 | 88.5 | 140.2 | 684,832 |
+| bands and strips | 2 | 38.3 | 121.4 | 107.2 | 39.5 | 81.4 | 184.3 | 686,609 |
+| bands and strips | 9 | 46.0 | 139.7 | 116.0 | 40.3 | 91.3 | 177.3 | 682,678 |
+| bands and strips | 6 | 38.9 | 130.6 | 115.1 | 38.8 | 83.8 | 173.5 | 681,092 |
+| lane regions | 13 | 44.8 | 107.2 | 114.5 | 41.5 | 59.4 | 124.1 | 887,615 |
+| none | 13 | 47.0 | 82.1 | 93.1 | 56.5 | 75.6 | 129.9 | 913,053 |
+| none | 2 | 46.7 | 71.7 | 84.2 | 47.5 | 73.7 | 135.1 | 1,013,125 |
+| none | 9 | 50.5 | 83.7 | 72.4 | 59.4 | 47.4 | 163.4 | 907,151 |
+| none | 6 | 51.0 | 76.0 | 77.3 | 49.0 | 93.7 | 146.4 | 952,806 |
+
+With the bands and strips the router had 294,606 to 300,480 arcs of
+about 300,950 left after 525 to 872 s of routing, where the same netlist
+without regions (seed 13) had 143,859 left after 797 s. At under ten arcs
+a second those four runs could not finish in the session and were
+stopped at 10:33. The lane regions alone (11,194 cells held at 22 to 30%
+of their sites, 48 block RAMs bound) routed as slowly: 260,795 arcs left
+after 520 s and 261,024 after 1,735 s, with batches of 1,000 arcs taking
+up to 390 s, nearly all of them ripped up. So holding the lane logic,
+not only the bands, is what slows router1, although the lane regions are
+less than a third full.
+
+Without regions the arcs left were:
+
+| Seed | 800 s | 1,700 s | 5,000 s | Last line (s) | Arcs left then |
+|---|---|---|---|---|---|
+| 13 | 143,859 | 110,624 | 68,445 | 8,615 | 52,103 |
+| 2 | 293,730 at 3,032 s | | | 3,032 | 293,730 |
+| 9 | 196,530 | 171,156 | 123,261 at 4,574 s | 6,983 | 107,227 |
+| 6 | 229,882 | 186,363 | 134,427 | 7,039 | 117,966 |
+
+Seed 2 spent its first 3,000 s on its first 9,000 arcs and was stopped
+at 11:38. The other three were stopped at 12:42, when seed 13 was
+routing about three arcs a second and could not finish within the
+session, to leave their cores to attempt 17. No seed of attempt 16 has a
+routed figure. `make pnr` places without regions from commit 0f9cd22,
+and `pnr/floorplan.py` stays for runs that name it in `PNR_FLOORPLAN`.
+
 ## What comes next
 
 A full attempt needs four to six hours of routing a seed at this
