@@ -1307,17 +1307,58 @@ session, to leave their cores to attempt 17. No seed of attempt 16 has a
 routed figure. `make pnr` places without regions from commit 0f9cd22,
 and `pnr/floorplan.py` stays for runs that name it in `PNR_FLOORPLAN`.
 
+## Attempt 17: the mended RTL, `make pnr` without regions
+
+`make pnr` at commit 0f9cd22 on the netlist of the same commit (the RTL of
+the seven station defects mended, `runs/station-defects.md`; 64,461 logic
+cells, 77.1%, 61,807 flip-flops, 206 DP16KD, 144 MULT18X18D) placed and
+routed the four seeds of `pnr/seeds.txt` without regions, by wire length
+and router1, one core each, from 11:16 UTC on 2026-12-24. Estimates after
+placement, in MHz:
+
+| Seed | core_clk | lane_left | lane_right | host_clk | sdram_clk_core | rgmii_rxc | Wire length |
+|---|---|---|---|---|---|---|---|
+| 13 | 44.9 | 106.5 | 74.4 | 44.0 | 70.0 | 180.3 | 960,815 |
+| 2 | 52.5 | 90.6 | 106.4 | 48.7 | 64.3 | 161.5 | 982,822 |
+| 9 | 50.1 | 78.5 | 73.6 | 43.7 | 98.5 | 184.8 | 926,636 |
+| 6 | 48.7 | 76.0 | 115.1 | 42.4 | 81.8 | 198.0 | 990,597 |
+
+Arcs left of about 301,000, by the router's own time:
+
+| Seed | 1,700 s | 5,000 s | 8,500 s | Last line read (s) | Arcs left then |
+|---|---|---|---|---|---|
+| 13 | 300,899 at 1,495 s | 136,839 | 115,182 | 11,172 | 98,500 |
+| 2 | 220,362 | 178,870 | 151,206 | 11,236 | 141,962 |
+| 9 | 301,137 at 1,279 s | 141,760 | 110,067 | 10,923 | 99,558 |
+| 6 | 211,780 | 141,663 | 113,983 | 11,274 | 101,895 |
+
+Seeds 13 and 9 spent their first 1,279 to 1,495 s on the first 1,000
+arcs, nearly all ripped up, as seed 2 of attempt 16 did, and then
+routed at the rate of the others. Between 8,500 s and the last lines the
+seeds routed four to seven arcs a second, so the 98,500 to 141,962 arcs
+left need more than the 10,400 s that `PNR_SECONDS` (six hours) leaves
+them and more than the session has. The runs were still going when this
+record was written and end with the session, so attempt 17 has no routed
+figure, no summary and no placement picture.
+
+Attempt 13 routed its seed 9 in 13,780 s at 61,818 logic cells (73.9%),
+where attempt 17 has 64,461 (77.1%), the registers and kept copies of the
+timing-closure rules included. At this fill and without regions router1
+needs more than six hours a seed, and with regions it is slower still
+(attempts 14 to 16).
+
 ## What comes next
 
-A full attempt needs four to six hours of routing a seed at this
-congestion, so the next one starts first in a session, on the netlist of
-the changes above with the strips of `runs/floorplan-banks.md`. The
-congestion map points at the placement more than at the fill: the right
-and lower thirds of the device carry a third of the overuse per tile of
-the rest, so the next floorplan change pulls free logic there, for
-example by binding the host's and capture's block RAMs and the event
-memories towards the right and lower rows that the banks leave free, or
-by a region for the host logic that the static placer accepts. Per-lane
-copies of the synthesis group's stage D select and of the FFT delay-line
-pointers, and the last register of each reset copy moved into its unit,
-remain from the RTL rules.
+No seed of the closure RTL has routed in attempts 14 to 17, so timing is
+known only from attempt 13 and from the estimates. Router1 needs more
+than six hours a seed at 77% fill without regions and is ten times
+slower with them, and router2 stalled on overused wires in attempts 9
+and 15. A routed seed within one session therefore needs fewer logic
+cells, which the requirements ask for anyway (two thirds of the device,
+55,760 cells, against 64,461): the host side (5,683 against an estimate
+of 2,600) and the bank groups (31,735 against 28,800) are the largest
+overruns. At the last rates of attempt 17 a seed of the present netlist
+would need about seven hours of routing, more than a session leaves after
+synthesis and placement. The host clock's estimates (42 to 49 MHz against 125)
+fell from attempt 13's 74 MHz, so the host paths need the routed report
+of the next seed that finishes.
