@@ -98,8 +98,9 @@ name one, as in `make place PNR_FLOORPLAN=pnr/floorplan.py`.
 full size on the four seeds of `pnr/seeds.txt`, side by side with one core
 each. The file names the release seed first and three others, so a clean
 checkout routes the release run again.
-Each seed takes one to four hours of routing and is stopped after
-`PNR_SECONDS` (six hours by default). The results go to
+A seed of the present netlist needs more than six hours of routing
+(`runs/pnr-full.md`, attempt 17), and each is stopped after `PNR_SECONDS`
+(six hours by default). The results go to
 `build/shell/pnr`: for each seed its log, report, routed netlist
 (`routed-SEED.json`) and run time, and for the run `summary.md` and
 `placement.png`. These settings change the run:
@@ -222,7 +223,7 @@ with five make jobs, 46 min 11 s while eight place-and-route runs went on
 beside it, `runs/ci-bf67ee9.md`), and earlier on commit 263aa76 in
 6 min 47 s on an idle machine. The commits after bf67ee9 change
 README.md, `doc/design_review.rst` and runs/ only.
-The place-and-route record of the complete design is attempts 11 to 15
+The place-and-route record of the complete design is attempts 11 to 17
 of `runs/pnr-full.md`. The design is built at full size: eight
 channels, 64 bins, 256-tap prototypes, eight beams, four event buffers,
 the 16M x 32 SDRAM and the full clock rates.
@@ -292,9 +293,9 @@ What is met:
   lost exactly as the model's trigger rules predict and 19.9% of the
   link; the 48-bit sample count crosses its wrap with the windows still
   12,288 samples apart (review cases R9 and R10).
-- The whole design synthesizes and packs: 64,476 of 83,640 logic cells
+- The whole design synthesizes and packs: 64,461 of 83,640 logic cells
   (77.1%), 61,807 flip-flops, 206 of 208 DP16KD and 144 of 156
-  multipliers (commit bf67ee9, the CI run). Every port has its pin and
+  multipliers (commit 0f9cd22, `make test`). Every port has its pin and
   I/O standard (122 ports), and `make test-constraints` checks every clock and I/O
   standard of the LPF against the clock plan and the port table.
 - The complete design places and routes at full size: five seeds of
@@ -304,6 +305,8 @@ What is met:
   the real targets with the named seeds of `pnr/seeds.txt`; its SDRAM
   clock meets 100 MHz (110.7 MHz), and every failing endpoint is listed
   by unit and kind (`runs/pnr-attempt13-endpoints.md`, `pnr/endpoints.py`).
+  No seed of attempts 14 to 17, the netlists of the timing-closure rules,
+  finished routing (Known issues).
 - The RTL rules of the timing-closure revision are in (commit 7186db4):
   every bank and flagger multiplier behind `mult_reg` with the MULT18X18D
   input and output registers (`make test-mult18x18d`, `make ooc-mult-reg`
@@ -435,32 +438,29 @@ reason:
    and on the RGMII transmit registers' reset release (7.3 to 7.6 ns
    against half a period, 4 ns). Every failing endpoint of seed 9 is
    grouped by unit and kind in `runs/pnr-attempt13-endpoints.md`.
-   The netlist of the timing-closure rules (commit 7186db4, 64,651 logic
-   cells, 77.3%) with the floorplan has not been routed: attempt 14's
-   runs ended with their session, and attempt 15 routed the same netlist
-   again, four seeds by wire length and four timing-driven, where the
-   router progressed about three times slower per arc than in attempt 13
-   and no seed had finished after about 17,000 s of routing
-   (95,757 to 120,448 arcs left of about 300,000). Router2 stalls at about
-   41,000 overused wires, and its congestion map shows the overuse spread
-   over the left and upper two thirds of the device, at three times the
-   density per tile of the right and lower thirds, where the placement by
-   wire length crowds the free host, capture and core logic beside the
-   bound block RAMs and multipliers (`runs/pnr-full.md`, attempt 15,
-   `runs/congestion-7186db4-seed13-router2.png`). So the routing time,
-   not only the paths, keeps the release seed from being routed in one
-   session. The RTL and floorplan changes made since (registered event
-   memory reads with a kept address copy per channel memory, RGMII and
-   SDRAM clock DDR registers without reset, per-lane stage E select
-   copies and registered tap ROM reads, and each antenna's bank blocks
-   bound to one strip of columns, which cuts the placed wire by a fifth)
-   were measured out of context and by placement only; none is routed.
+   No netlist of the timing-closure rules has routed. With the floorplan
+   of bands and strips (attempts 14 to 16) router1 routed at a tenth to a
+   third of the free placement's rate, and the lane regions alone were as
+   slow (attempt 16). Router2 stalls at about 41,000 overused wires
+   (attempt 15, `runs/congestion-7186db4-seed13-router2.png`). Without
+   regions, `make pnr` on the mended RTL of commit 0f9cd22 (attempt 17,
+   64,461 logic cells) had 98,500 to 141,962 arcs of about 301,000 left
+   after 11,000 s of routing, at four to seven arcs a second, so no seed
+   can finish within the six hours of `PNR_SECONDS` or a session
+   (`runs/pnr-full.md`, attempts 16 and 17). Attempt 17's estimates after
+   placement are 44.9 to 52.5 MHz for the core clock, 73.6 to 115.1 for
+   the lanes and 42.4 to 48.7 for the host clock, against attempt 13's
+   46.9, 71.6 to 76.4 and 74.0 at the same stage. The routing time at
+   this fill, not only the paths, keeps the release seed from being
+   routed, and the changes since attempt 13 (kept copies and registers of
+   the closure rules, registered event memory reads, DDR registers
+   without reset, stage E select copies and registered tap ROM reads) are
+   measured out of context and by placement only.
    Out of context the synthesis group is now limited by its shared stage D
    select (81.2 to 95.3 MHz on three seeds, target 80).
-2. **Fill.** The complete design needs 64,476 of 83,640 logic cells
-   (77.1%, commit bf67ee9, the CI run's `pack`) and 64,651 at commit
-   7186db4 (attempts 14 and 15) with the registers and kept copies of
-   the timing-closure rules, and needed 61,818 (73.9%, commit 29f4bda)
+2. **Fill.** The complete design needs 64,461 of 83,640 logic cells
+   (77.1%, commit 0f9cd22, `make test`'s `pack`) with the registers and
+   kept copies of the timing-closure rules, and needed 61,818 (73.9%, commit 29f4bda)
    before them, against the two-thirds fill (55,760 cells) at
    which the requirements ask the core to close at 60 MHz. The revised
    bank arithmetic saved 4,406 cells, the host area pass 874 out of

@@ -1358,7 +1358,7 @@ cells, which the requirements ask for anyway (two thirds of the device,
 55,760 cells, against 64,461): the host side (5,683 against an estimate
 of 2,600) and the bank groups (31,735 against 28,800) are the largest
 overruns. At the last rates of attempt 17 a seed of the present netlist
-would need about seven hours of routing, more than a session leaves after
+would need seven to eight hours of routing, more than a session leaves after
 synthesis and placement. The host clock's estimates (42 to 49 MHz against 125)
 fell from attempt 13's 74 MHz, so the host paths need the routed report
 of the next seed that finishes.
