@@ -218,11 +218,12 @@ and BUFFER_STATE (0x0300 to 0x0308) show the readout.
 ## Status
 
 Figures below come from the runs that each line names. The test command
-passed on commit bf67ee9 in a clean clone with an empty HOME (`.ci/run`
-with five make jobs, 46 min 11 s while eight place-and-route runs went on
-beside it, `runs/ci-bf67ee9.md`), and earlier on commit 263aa76 in
-6 min 47 s on an idle machine. The commits after bf67ee9 change
-README.md, `doc/design_review.rst` and runs/ only.
+passed on commit 0e47e4e in a clean clone with an empty HOME (`.ci/run`
+with eight make jobs, 13 min 51 s while four place-and-route runs went on
+beside it, `runs/ci-0e47e4e.md`). The commits after 0e47e4e change
+README.md and runs/ only. The seven station defects of
+`runs/station-defects.md` are mended, each with a test that failed on the
+RTL before the mend.
 The place-and-route record of the complete design is attempts 11 to 17
 of `runs/pnr-full.md`. The design is built at full size: eight
 channels, 64 bins, 256-tap prototypes, eight beams, four event buffers,
