@@ -529,8 +529,10 @@ reason:
 9. **Trace capture.** The SDRAM I/O timing budget (`doc/spec.rst`, SDRAM
    I/O timing) uses assumed ECP5 and board delays. Readout crosses into
    the SDRAM clock one word at a time, so a whole SDRAM takes seconds to
-   read (Capture and read traces, step 4), and a read cut short by an
-   SDRAM-domain reset is answered by the register bus's 8 us time-out.
+   read (Capture and read traces, step 4). That figure at the ports was
+   not measured again after the read compare was moved a clock later,
+   which adds one SDRAM clock to every read from idle. A read cut short
+   by an SDRAM-domain reset is answered by the register bus's 8 us time-out.
    Probe set 14 flags a zero flagger output word, not the flagger's
    zeroing decision. The SDRAM model does not check the DQ handover
    between its tHZ and the controller's first write data and does not
