@@ -1341,6 +1341,19 @@ them and more than the session has. The runs were still going when this
 record was written and end with the session, so attempt 17 has no routed
 figure, no summary and no placement picture.
 
+At about 14,000 s (15:23 UTC) the seeds had 94,890 (13), 135,889 (2),
+89,129 (9, at 13,396 s) and 93,718 (6) arcs left, one to three arcs a
+second since the lines above.
+
+Router2 was tried beside them on the same netlist, seeds 13 and 2, with
+four threads each (`--router router2 --threads 4`, placed again, since
+the placer with four threads gave another placement: 857,840 and 881,241
+of wire). Its overused wires fell from 109,616 and 111,726 in the first
+pass to 49,670 (seed 13, fifth pass) and 58,077 (seed 2, fourth pass)
+and then rose again (57,672 in seed 13's eighth pass), so it stalls
+without regions as it did with them in attempt 15. Both runs were
+stopped.
+
 Attempt 13 routed its seed 9 in 13,780 s at 61,818 logic cells (73.9%),
 where attempt 17 has 64,461 (77.1%), the registers and kept copies of the
 timing-closure rules included. At this fill and without regions router1
