@@ -442,8 +442,9 @@ reason:
    No netlist of the timing-closure rules has routed. With the floorplan
    of bands and strips (attempts 14 to 16) router1 routed at a tenth to a
    third of the free placement's rate, and the lane regions alone were as
-   slow (attempt 16). Router2 stalls at about 41,000 overused wires
-   (attempt 15, `runs/congestion-7186db4-seed13-router2.png`). Without
+   slow (attempt 16). Router2 stalls at about 41,000 overused wires with
+   the floorplan (attempt 15, `runs/congestion-7186db4-seed13-router2.png`)
+   and at about 50,000 without it (attempt 17). Without
    regions, `make pnr` on the mended RTL of commit 0f9cd22 (attempt 17,
    64,461 logic cells) had 98,500 to 141,962 arcs of about 301,000 left
    after 11,000 s of routing, at four to seven arcs a second, so no seed
