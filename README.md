@@ -119,8 +119,10 @@ and holds the lane logic beside its ADC bank, and it refuses a region
 filled above 85% of its sites, or one that catches no cell, before
 placement starts (`doc/pins.rst`, Floorplan). With it, router1 routed a
 tenth to a third as fast, and no seed finished (`runs/pnr-full.md`,
-attempts 14 to 16). The scripts of single layout trials are in
-`pnr/trials` (the commit they ran at is in their record).
+attempts 14 to 16). The scripts of single layout trials, which neither
+`make pnr` nor CI runs, are in `pnr/trials`: the net span dump and the
+lane regions alone, both run at commit 937699c with the netlist of
+commit 72bf761 (attempts 15 and 16).
 
 `pnr/summary.py` judges each seed from its routed report alone. A seed
 passes when the log has a timing section after routing, every clock of
