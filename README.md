@@ -448,8 +448,8 @@ reason:
    the floorplan (attempt 15, `runs/congestion-7186db4-seed13-router2.png`)
    and at about 50,000 without it (attempt 17). Without
    regions, `make pnr` on the mended RTL of commit 0f9cd22 (attempt 17,
-   64,461 logic cells) had 98,500 to 141,962 arcs of about 301,000 left
-   after 11,000 s of routing, at four to seven arcs a second, so no seed
+   64,461 logic cells) had 89,129 to 135,889 arcs of about 301,000 left
+   after about 14,000 s of routing, at one to three arcs a second, so no seed
    can finish within the six hours of `PNR_SECONDS` or a session
    (`runs/pnr-full.md`, attempts 16 and 17). Attempt 17's estimates after
    placement are 44.9 to 52.5 MHz for the core clock, 73.6 to 115.1 for
