@@ -1339,7 +1339,15 @@ seeds routed four to seven arcs a second, so the 98,500 to 141,962 arcs
 left need more than the 10,400 s that `PNR_SECONDS` (six hours) leaves
 them and more than the session has. The runs were still going when this
 record was written and end with the session, so attempt 17 has no routed
-figure, no summary and no placement picture.
+figure and no summary. The flow draws its picture from a routed netlist,
+so the placement of the release seed was drawn from `pnr/place.sh` on the
+same netlist and seed (15:35 UTC, the same estimates as above: core 44.85,
+lanes 106.48 and 74.35, host 43.96 MHz), coloured as in `doc/pins.rst`
+(Placement picture). The host logic (purple) runs down the left edge
+beside bank 7 and into the lower left, and the right lane logic (dark
+blue) spreads along the lower edge:
+
+![placement](placement-0f9cd22-seed13.png)
 
 At about 14,000 s (15:23 UTC) the seeds had 94,890 (13), 135,889 (2),
 89,129 (9, at 13,396 s) and 93,718 (6) arcs left, one to three arcs a
