@@ -1343,9 +1343,7 @@ figure and no summary. The flow draws its picture from a routed netlist,
 so the placement of the release seed was drawn from `pnr/place.sh` on the
 same netlist and seed (15:35 UTC, the same estimates as above: core 44.85,
 lanes 106.48 and 74.35, host 43.96 MHz), coloured as in `doc/pins.rst`
-(Placement picture). The host logic (purple) runs down the left edge
-beside bank 7 and into the lower left, and the right lane logic (dark
-blue) spreads along the lower edge:
+(Placement picture):
 
 ![placement](placement-0f9cd22-seed13.png)
 
