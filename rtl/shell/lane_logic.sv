@@ -19,6 +19,7 @@ module lane_logic #(
   input  logic                          flush,
   input  logic                          ref_valid,
   input  logic [1:0]                    ref_bit,
+  input  logic [1:0]                    ref_edge,
   output logic                          decided,
   output logic [1:0]                    decided_bit,
 
@@ -157,6 +158,7 @@ module lane_logic #(
     .pair_data  (base_data),
     .ref_valid  (ref_valid),
     .ref_bit    (ref_bit),
+    .ref_edge   (ref_edge),
     .skew       (skew),
     .tolerance  (tolerance),
     .decided    (decided),

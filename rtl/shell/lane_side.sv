@@ -20,6 +20,7 @@ module lane_side #(
   input  logic                          flush,
   input  logic                          ref_valid,
   input  logic [1:0]                    ref_bit,
+  input  logic [1:0]                    ref_edge,
   output logic                          decided,
   output logic [1:0]                    decided_bit,
 
@@ -67,7 +68,7 @@ module lane_side #(
 
   lane_logic #(.LEFT(LEFT), .LANES(LANES), .CHANNELS(CHANNELS), .SETTINGS_W(SETTINGS_W)) u_logic (
     .lane_clk, .lane_rst_n, .word, .delay_loadn, .delay_move, .delay_direction,
-    .settings, .settings_req, .settings_ack, .arm, .flush, .ref_valid, .ref_bit,
+    .settings, .settings_req, .settings_ack, .arm, .flush, .ref_valid, .ref_bit, .ref_edge,
     .decided, .decided_bit, .locked, .running, .flushed, .fco_delay, .fco_errors,
     .overruns, .edge_bit, .latch, .interval, .missing, .filled, .pps_copy, .ignored, .reacquired,
     .alarms, .moved, .full, .tag, .busy, .core_clk, .rd_enable, .rd_address, .rd_pair

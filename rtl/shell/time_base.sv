@@ -15,6 +15,7 @@ module time_base #(
   // the left side's decision, seen by the right side
   input  logic              ref_valid,
   input  logic [1:0]        ref_bit,
+  input  logic [1:0]        ref_edge,
   input  logic signed [7:0] skew,
   input  logic [15:0]       tolerance,
   output logic              decided,
@@ -52,6 +53,14 @@ module time_base #(
 
   function automatic logic [1:0] mod3(input logic [2:0] index);
     mod3 = index >= 3'd3 ? 2'(index - 3'd3) : 2'(index);
+  endfunction
+
+  function automatic logic [1:0] mod3_sum(input logic [1:0] a, input logic [1:0] b);
+    mod3_sum = mod3(3'(a) + 3'(b));
+  endfunction
+
+  function automatic logic [1:0] mod3_less(input logic [1:0] a, input logic [1:0] b);
+    mod3_less = mod3(3'(a) + 3'(b == 2'd0 ? 2'd0 : 2'd3 - b));
   endfunction
 
   // detect the arming edge on the undelayed pairs
@@ -361,6 +370,25 @@ module time_base #(
 
   assign out_edge = find_edge(out_last_pps, out_pps);
 
+  // Expect the right bit that keeps (right bit - left bit) mod 3 at its arming value, from the
+  // left side's latest edge bit. That bit changes a lane clock or more before the delayed pair
+  // of the same edge leaves the line, and it is compared only while the left side's decision
+  // of this arming holds, since a lane reset on the left returns the bit to 0.
+  logic [1:0] relation;
+  logic [1:0] expected_bit;
+  logic       compare_on;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      relation     <= '0;
+      expected_bit <= '0;
+      compare_on   <= 1'b0;
+    end else begin
+      relation     <= mod3_less(arm_bit, ref_bit_held);
+      expected_bit <= mod3_sum(ref_edge, relation);
+      compare_on   <= !LEFT && ref_valid && place == PLACED;
+    end
+
   // Find the edge in one clock and latch it in the next, because the edge search into the
   // counter enables does not fit one lane clock at 180 MHz.
   logic        edge_hit;
@@ -391,10 +419,22 @@ module time_base #(
         settled      <= 1'b1;
         edge_hit     <= settled && out_edge[3];
         edge_late    <= out_edge[2:0] >= 3'd3;
-        edge_moved   <= mod3(out_edge[2:0]) != arm_bit;
+        edge_moved   <= compare_on && mod3(out_edge[2:0]) != expected_bit;
         edge_count   <= out_count[47:1];
       end
     end
+
+`ifdef VERILATOR
+  // stop a simulation in which the left edge bit changed within three clocks of its compare
+  logic [2:0][1:0] ref_edge_before;
+
+  always_ff @(posedge clk) begin
+    ref_edge_before <= {ref_edge_before[1:0], ref_edge};
+    if (compare_on && running && out_valid && settled && out_edge[3]
+        && (ref_edge_before[2] != ref_edge_before[1] || ref_edge_before[1] != ref_edge_before[0]))
+      $error("time_base: left edge bit changed within three clocks of its compare");
+  end
+`endif
 
   // Count a moved edge a clock after it is found, from a flip-flop kept beside the counter,
   // because the edge flags sit with the pair delay and the counter with the status snapshot.

@@ -161,16 +161,18 @@ module station_top #(
   logic [1:0][11:0]       rd_address;
   logic [1:0][3:0][23:0]  rd_pair;
   logic                   right_ref_valid;
+  logic [1:0]             right_ref_edge;
   logic [1:0]             filled, pps_copy;
 
   sync_level u_left_decision (.clk(lane_right), .rst_n(lane_right_rst_n), .async_in(decided[0]), .sync_out(right_ref_valid));
+  sync_level #(.WIDTH(2)) u_left_edge (.clk(lane_right), .rst_n(lane_right_rst_n), .async_in(edge_bit[0]), .sync_out(right_ref_edge));
 
   lane_side #(.LEFT(1'b1)) u_left (
     .eclk(eclk_left), .lane_clk(lane_left), .lane_rst_n(lane_left_rst_n), .gearing_reset(divider_reset[0]),
     .pin_lane(adc0_lane_p), .pin_fco(adc0_fco_p), .pin_pps(pps_left),
     .settings(lane_settings[0]), .settings_req(lane_settings_req[0]), .settings_ack(lane_settings_ack[0]),
     .arm(arm_lane[0]), .flush(flush_lane[0]),
-    .ref_valid(1'b0), .ref_bit(2'd0), .decided(decided[0]), .decided_bit(decided_bit[0]),
+    .ref_valid(1'b0), .ref_bit(2'd0), .ref_edge(2'd0), .decided(decided[0]), .decided_bit(decided_bit[0]),
     .locked(locked[0]), .running(running[0]), .flushed(flushed[0]), .filled(filled[0]), .pps_copy(pps_copy[0]),
     .fco_delay(fco_delay[0]), .fco_errors(fco_errors[0]), .overruns(overruns[0]),
     .edge_bit(edge_bit[0]), .latch(latch[0]), .interval(interval[0]), .missing(missing[0]),
@@ -179,13 +181,15 @@ module station_top #(
     .core_clk, .rd_enable, .rd_address(rd_address[0]), .rd_pair(rd_pair[0])
   );
 
-  // The left side's bit is stable while its decided level is high.
+  // The left side's decided bit is stable while its decided level is high. Its latest edge bit
+  // changes once a PPS and is read by the right side only with the delayed pairs of that edge.
   lane_side #(.LEFT(1'b0)) u_right (
     .eclk(eclk_right), .lane_clk(lane_right), .lane_rst_n(lane_right_rst_n), .gearing_reset(divider_reset[1]),
     .pin_lane(adc1_lane_p), .pin_fco(adc1_fco_p), .pin_pps(pps_right),
     .settings(lane_settings[1]), .settings_req(lane_settings_req[1]), .settings_ack(lane_settings_ack[1]),
     .arm(arm_lane[1]), .flush(flush_lane[1]),
-    .ref_valid(right_ref_valid), .ref_bit(decided_bit[0]), .decided(decided[1]), .decided_bit(decided_bit[1]),
+    .ref_valid(right_ref_valid), .ref_bit(decided_bit[0]), .ref_edge(right_ref_edge),
+    .decided(decided[1]), .decided_bit(decided_bit[1]),
     .locked(locked[1]), .running(running[1]), .flushed(flushed[1]), .filled(filled[1]), .pps_copy(pps_copy[1]),
     .fco_delay(fco_delay[1]), .fco_errors(fco_errors[1]), .overruns(overruns[1]),
     .edge_bit(edge_bit[1]), .latch(latch[1]), .interval(interval[1]), .missing(missing[1]),
@@ -294,7 +298,8 @@ module station_top #(
   logic [1:0][31:0] lock_loss;
   logic             armed, arm_seen, stopped_seen, arming_alarm;
   logic [4:0]       flag_set;
-  logic [1:0][31:0] alarms_seen, moved_seen;
+  logic [1:0][31:0] alarms_seen;
+  logic [31:0]      moved_seen;
   logic [31:0]      missing_seen, ignored_seen, reacquired_seen;
 
   sync_level #(.WIDTH(7)) u_host_levels (
@@ -343,14 +348,14 @@ module station_top #(
       end
 
       alarms_seen     <= {host_alarms[1], host_alarms[0]};
-      moved_seen      <= {host_moved[1], host_moved[0]};
+      moved_seen      <= host_moved[1];
       missing_seen    <= host_missing[0];
       ignored_seen    <= host_ignored[0];
       reacquired_seen <= host_reacquired[0];
       flag_set <= {counted(reacquired_seen, host_reacquired[0]),
                    counted(ignored_seen, host_ignored[0]),
                    counted(missing_seen, host_missing[0]),
-                   counted(moved_seen[1], host_moved[1]) || counted(moved_seen[0], host_moved[0]),
+                   counted(moved_seen, host_moved[1]),
                    counted(alarms_seen[0], host_alarms[0])};
     end
 
@@ -454,7 +459,7 @@ module station_top #(
                     capture_post[31:24], flushed,
                     host_fco_delay, interval[1], missing[1], ignored[1], reacquired[1], latch[1],
                     host_filled[1], alarms_seen[1], host_latch[1], host_interval[1],
-                    host_missing[1], host_ignored[1], host_reacquired[1], host_alarms[1],
+                    host_missing[1], host_ignored[1], host_reacquired[1], host_alarms[1], host_moved[0],
                     pps_copy[1], clear_counters, gearing_core_hold[1]};
 
 endmodule

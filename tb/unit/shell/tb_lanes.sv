@@ -112,7 +112,7 @@ module tb_lanes;
       .eclk(eclk[s]), .lane_clk(lane_clk[s]), .lane_rst_n(lane_rst_n[s]),
       .pin_lane(lane_pin[s]), .pin_fco(fco_pin[s]), .pin_pps(1'b0),
       .settings({lane_trim[s], 7'd0, 8'sd0, 16'd16}), .settings_req(1'b1), .settings_ack(),
-      .arm(1'b0), .flush(1'b0), .ref_valid(1'b0), .ref_bit(2'd0),
+      .arm(1'b0), .flush(1'b0), .ref_valid(1'b0), .ref_bit(2'd0), .ref_edge(2'd0),
       .decided(), .decided_bit(), .locked(locked[s]), .running(), .flushed(),
       .fco_delay(fco_delay[s]), .fco_errors(fco_errors[s]), .overruns(), .edge_bit(), .latch(),
       .interval(), .missing(), .filled(), .pps_copy(), .ignored(), .reacquired(), .alarms(), .moved(),

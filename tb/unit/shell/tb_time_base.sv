@@ -79,15 +79,17 @@ module tb_time_base #(
   logic [1:0][47:0]  out_count, latch;
   logic [1:0][31:0]  interval, missing, ignored, reacquired, alarms, moved;
 
-  logic right_synced;
+  logic       right_synced;
+  logic [1:0] right_edge;
 
   sync_level u_ref (.clk(clk_right), .rst_n(side_rst_n[1]), .async_in(decided[0]), .sync_out(right_synced));
+  sync_level #(.WIDTH(2)) u_edge (.clk(clk_right), .rst_n(side_rst_n[1]), .async_in(edge_bit[0]), .sync_out(right_edge));
 
   assign right_ref = UNSYNCED ? decided[0] : right_synced;
 
   time_base #(.LEFT(1'b1), .INTERVAL(SECOND)) u_left (
     .clk(clk_left), .rst_n(side_rst_n[0]), .arm(arm[0]), .pair_valid(valid[0]), .pair_pps(pps[0]), .pair_data(data[0]),
-    .ref_valid(1'b0), .ref_bit(2'd0), .skew(8'sd0), .tolerance(16'd16),
+    .ref_valid(1'b0), .ref_bit(2'd0), .ref_edge(2'd0), .skew(8'sd0), .tolerance(16'd16),
     .decided(decided[0]), .decided_bit(decided_bit[0]), .running(running[0]),
     .out_valid(out_valid[0]), .out_data(out_data[0]), .out_count(out_count[0]),
     .out_first(out_first[0]), .out_take(out_take[0]), .edge_bit(edge_bit[0]), .latch(latch[0]),
@@ -97,7 +99,7 @@ module tb_time_base #(
 
   time_base #(.LEFT(1'b0), .INTERVAL(SECOND)) u_right (
     .clk(clk_right), .rst_n(side_rst_n[1]), .arm(arm[1]), .pair_valid(valid[1]), .pair_pps(pps[1]), .pair_data(data[1]),
-    .ref_valid(right_ref), .ref_bit(decided_bit[0]), .skew(skew), .tolerance(16'd16),
+    .ref_valid(right_ref), .ref_bit(decided_bit[0]), .ref_edge(right_edge), .skew(skew), .tolerance(16'd16),
     .decided(decided[1]), .decided_bit(decided_bit[1]), .running(running[1]),
     .out_valid(out_valid[1]), .out_data(out_data[1]), .out_count(out_count[1]),
     .out_first(out_first[1]), .out_take(out_take[1]), .edge_bit(edge_bit[1]), .latch(latch[1]),
