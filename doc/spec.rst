@@ -1351,11 +1351,13 @@ address with the open row only from the first edge at which it sees the
 synchronized toggle, like every other use of the address. The row stays
 open between reads until a refresh or a read of another row.
 
-At the ports, a read request of 256 words is answered about 55 us after
-it arrives, about 215 ns a word. Of that, reading takes about 170 ns a
-word, and the reply leaves about 9 us after the last word is read. A
-readout of the whole SDRAM therefore takes about 3.6 s, plus the host's
-own time between requests.
+At the ports, with the host clock at 125 MHz and the SDRAM clock at
+100 MHz, a read request of 256 words is answered 57.5 to 61.5 us after it
+arrives, depending on the phase of the two clocks, which is 225 to 240 ns
+a word. Of that, reading takes about 190 to 205 ns a word, and the reply
+leaves about 9 us after the last word is read. A readout of the whole
+SDRAM therefore takes about 4 s (3.8 to 4.0 s), plus the host's own time
+between requests.
 
 Reset of the SDRAM domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -214,8 +214,8 @@ and BUFFER_STATE (0x0300 to 0x0308) show the readout.
    word is at POINTER - 1, and the oldest at POINTER when bit 2 (wrapped)
    is set, else at 0. Read word n at 0x1000_0000 + 4n in reads of up to 256
    words. A read while capture runs is refused with `core not ready`.
-   A read of 256 words is answered about 55 us after it reaches the
-   station, about 215 ns a word, so the whole SDRAM takes about 3.6 s.
+   A read of 256 words is answered about 60 us after it reaches the
+   station, 225 to 240 ns a word, so the whole SDRAM takes about 4 s.
 
 ## Status
 
@@ -532,9 +532,7 @@ reason:
 9. **Trace capture.** The SDRAM I/O timing budget (`doc/spec.rst`, SDRAM
    I/O timing) uses assumed ECP5 and board delays. Readout crosses into
    the SDRAM clock one word at a time, so a whole SDRAM takes seconds to
-   read (Capture and read traces, step 4). That figure at the ports was
-   not measured again after the read compare was moved a clock later,
-   which adds one SDRAM clock to every read from idle. A read cut short
+   read (Capture and read traces, step 4). A read cut short
    by an SDRAM-domain reset is answered by the register bus's 8 us time-out.
    Probe set 14 flags a zero flagger output word, not the flagger's
    zeroing decision. The SDRAM model does not check the DQ handover
