@@ -26,6 +26,8 @@ module tb_time_base #(
   longint width = 300_000;
   int     delta = 0;
   int     right_offset = 3;
+  // each side's PPS pin late by this many hundredths of a bit
+  int     pin_delay [2] = '{0, 0};
 
   function automatic bit pps_level(input longint bit_time);
     pps_level = 0;
@@ -62,7 +64,7 @@ module tb_time_base #(
         valid[s] <= phase[s] != 2'd2;
         if (phase[s] != 2'd2) begin
           for (int b = 0; b < 6; b++)
-            pps[s][b] <= pps_level(300 * (sample[s] + b / 3) + 100 * (b % 3) + 50 + (s == 1 ? delta : 0));
+            pps[s][b] <= pps_level(300 * (sample[s] + b / 3) + 100 * (b % 3) + 50 + (s == 1 ? delta : 0) - pin_delay[s]);
           for (int c = 0; c < 4; c++)
             data[s][24 * c +: 24] <= {12'(sample[s] + 1), 12'(sample[s])};
           pair_sample[s] <= sample[s];
@@ -225,6 +227,36 @@ module tb_time_base #(
     end
   endtask
 
+  // One pulse after an arming at bit 1 on both sides, with each pin late by its own delay. The
+  // right side counts a moved edge only when (right bit - left bit) mod 3 differs from arming.
+  task automatic moved_pulse(input int left_delay, input int right_delay);
+    int    left_bit, right_bit, counted;
+    bit    relation_moved;
+    string what;
+    left_bit       = 1 + left_delay / 100;
+    right_bit      = 1 + right_delay / 100;
+    relation_moved = (right_bit - left_bit + 3) % 3 != 0;
+    what = $sformatf("left edge moved by %0d bit, right edge by %0d bit", left_delay / 100, right_delay / 100);
+    $display("time base: PPS with the %s", what);
+    counted = moved[1];
+
+    // give the pulse once the previous one has ended
+    edge_count   = 0;
+    pin_delay[0] = left_delay;
+    pin_delay[1] = right_delay;
+    edges[0]     = 300 * (sample[0] + 600) + 130;
+    edge_count   = 1;
+    repeat (2000) @(posedge clk_left);
+
+    check(edge_bit[0] == 2'(left_bit) && edge_bit[1] == 2'(right_bit),
+          $sformatf("%s: edges in bits %0d and %0d (%0d and %0d)", what, left_bit, right_bit, edge_bit[0], edge_bit[1]));
+    check(moved[1] - counted == (relation_moved ? 1 : 0),
+          $sformatf("%s: right side counts %0d moved edges, %0d expected", what, moved[1] - counted, relation_moved));
+    check(running[0] && running[1], $sformatf("%s: both sides still running", what));
+    edge_count = 0;
+    pin_delay  = '{0, 0};
+  endtask
+
   // fail a run that never reaches its last pulse
   longint lane_clocks_run = 0;
 
@@ -271,6 +303,26 @@ module tb_time_base #(
               zero_case(side, kinds[k], lead, hold);
             end
         end
+    end else if (test_case == "moved") begin
+      // arm both sides on one pulse in bit 1, then move the pins alike and one at a time
+      $display("time base: arm both sides on a PPS in bit 1 of a sample");
+      arm_both();
+      edges[0]   = 300 * (sample[0] + 600) + 130;
+      edge_count = 1;
+      wait (running[0] && running[1]);
+      repeat (2000) @(posedge clk_left);
+      check(edge_bit[0] == 2'd1 && edge_bit[1] == 2'd1,
+            $sformatf("arming edges in bit 1 on both sides (%0d and %0d)", edge_bit[0], edge_bit[1]));
+      check(moved[1] == 0, $sformatf("no moved edge counted at the arming (%0d)", moved[1]));
+
+      // move both pins by a bit, then each pin alone, both ways
+      moved_pulse(0, 0);
+      moved_pulse(100, 100);
+      moved_pulse(-100, -100);
+      moved_pulse(0, 100);
+      moved_pulse(100, 0);
+      moved_pulse(0, -100);
+      moved_pulse(-100, 0);
     end else begin
       // arm on a pulse at a middle bit, then run whole seconds
       arm_both();
