@@ -422,6 +422,64 @@ def case_flags(args, name, trigger, seed):
         case.close()
 
 
+# PPS edges about 50 us apart, far from the next second, so each is ignored
+MOVE_SPACING = int(50e6 / BIT_PS)
+# DELAYF steps in one bit, at the specification's assumed 25 ps a step
+STEPS_PER_BIT = BIT_PS / 25.0
+
+
+def case_moved(args, name, seed, moves):
+    """Arm on a PPS in bit 1 of an ADC0 sample, then move the edge on both pins alike or on one pin.
+
+    Each move is (left bits, right bits) against the arming edge's place in its sample. Edge
+    moved follows (right bit - left bit) mod 3, so a move alike leaves only the ignored flag."""
+    case = Case(name, args, seed=seed)
+    slot = 3 * (FIRST_PPS_SLOT // 3) + 1
+    try:
+        case.start({})
+        left_delay, right_delay = checks.boot(case)
+        host, sim = case.host, case.sim
+
+        # take the skew register from the delays, as the specification defines it
+        pps_delay = host.read1(checks.PPS_DELAY)
+        left_pps, right_pps = pps_delay & 0x7F, (pps_delay >> 8) & 0x7F
+        skew = round(((right_delay - right_pps) - (left_delay - left_pps)) / STEPS_PER_BIT)
+        case.log(f"PPS_DELAY 0x{pps_delay:04x}, PPS_SKEW {skew}")
+        checks.arm(case, slot, skew=skew)
+        timebase = case.expect.timebase
+        status = host.read1(STATUS)
+        case.log(f"STATUS 0x{status:02x} after the arming")
+        if status != 0x3F:
+            raise CheckError(f"STATUS 0x{status:02x} after the arming, 0x3f expected")
+
+        # clear the arming's flags
+        first, second = host.read1(checks.PPS_FLAGS), host.read1(checks.PPS_FLAGS)
+        want = timebase.read_flags()
+        case.log(f"PPS_FLAGS 0x{first:x} and then 0x{second:x} after the arming, model 0x{want:x}")
+        if first != want or second != 0:
+            case.failures.append(f"PPS_FLAGS reads 0x{first:x} and then 0x{second:x} after the arming, "
+                                 f"0x{want:x} and 0 expected")
+            case.log(f"FAIL {case.failures[-1]}")
+
+        # give each moved edge about 50 us ahead, then read the edges and the flags before the next
+        for left_move, right_move in moves:
+            edge = 3 * ((sim.slot + MOVE_SPACING) // 3) + 1
+            sim.pps(edge + left_move, 0.0, (right_move - left_move) * BIT_PS)
+            left_bit, right_bit = edge + left_move, edge + right_move
+            timebase.pps(left_bit, right_bit, edge_host_count(left_bit))
+            host.idle(max((ADC0_START_PS + (edge + 1) * BIT_PS) / 1e6 - sim.time_us + 20, 1))
+            checks.check_pps_edges(case, edge, left_bit, right_bit)
+            flags, want = host.read1(checks.PPS_FLAGS), timebase.read_flags()
+            what = f"PPS {left_move:+d} bit on the left pin and {right_move:+d} on the right"
+            case.log(f"{what}: PPS_FLAGS 0x{flags:x}, model 0x{want:x}")
+            if flags != want:
+                case.failures.append(f"{what}: PPS_FLAGS 0x{flags:x}, 0x{want:x} expected")
+                case.log(f"FAIL {case.failures[-1]}")
+        return case
+    finally:
+        case.close()
+
+
 # Re-arming after close losses and after restarts with an arming pending. No PPS edge is
 # given between the first arming and the re-arm, so a core held until a PPS never comes back.
 STATION_UP = 0x0F
@@ -649,9 +707,16 @@ def cases(args):
               ("S9 PPS flags after a left retrain", lambda: case_flags(args, "flags-left", "left", 91)),
               ("S9 PPS flags after a right retrain", lambda: case_flags(args, "flags-right", "right", 92)),
               ("S9 PPS flags after an ADC0 loss", lambda: case_flags(args, "flags-adc0", "adc0", 93)),
-              ("S9 PPS flags after an ADC1 loss", lambda: case_flags(args, "flags-adc1", "adc1", 94))]
+              ("S9 PPS flags after an ADC1 loss", lambda: case_flags(args, "flags-adc1", "adc1", 94)),
+              ("S12 edges a bit later on both pins, then on the right pin",
+               lambda: case_moved(args, "moved-later", 121, [(0, 0), (1, 1), (0, 1)])),
+              ("S12 edges a bit earlier on both pins, then later on the left pin",
+               lambda: case_moved(args, "moved-earlier", 122, [(0, 0), (-1, -1), (1, 0)]))]
     if args.full:
-        listed += [("S6 burst write meets a core loss early", lambda: case_burst(args, "burst-early", 0, 0.1)),
+        listed += [("S12 edges moved every way on both pins and on each pin",
+                    lambda: case_moved(args, "moved-all", 123,
+                                       [(0, 0), (1, 1), (-1, -1), (0, 1), (1, 0), (0, -1), (-1, 0), (1, -1)])),
+                   ("S6 burst write meets a core loss early", lambda: case_burst(args, "burst-early", 0, 0.1)),
                    ("S6 burst write meets a core loss late", lambda: case_burst(args, "burst-late", 0, 0.75)),
                    ("S6 burst write meets an ADC1 loss", lambda: case_burst(args, "burst-adc1", 1, 0.5)),
                    ("S8 replay after an ADC0 loss", lambda: case_outage(args, "replay-adc0", 0, (), 82, replay=True))]
