@@ -1731,8 +1731,8 @@ other, clock-to-out and routing included.
      - 13.8 ns
    * - lane_left
      - lane_right
-     - left PPS decision and edge bit
-     - two-flop synchronizer, bit loaded once the decision is seen
+     - left PPS decision, its edge bit, and the latest left edge bit
+     - two-flop synchronizers, decision bit loaded once the decision is seen
      - 13.8 ns
    * - host
      - lane_left, lane_right
@@ -1901,7 +1901,10 @@ itself, which ends at the lane's own copy. The status bus crosses from the lane 
 the ADC pins to the host side beside bank 7, so its 15.0 ns bound is the one
 most likely to be reached. The left decision bit is loaded by the right side
 on the first right clock at which the synchronized decision is high and used
-a clock later, so it needs only the 13.8 ns of a held bus.
+a clock later, so it needs only the 13.8 ns of a held bus. The latest left
+edge bit passes two flops on the right side and is compared when the
+delayed pair of the same edge leaves the right side's 32-clock line, more
+than 20 right clocks after it changed, so it is a held bus as well.
 
 The Gray pointers of the received-frame FIFO may change once every source
 clock, and the bits of one pointer must not be sampled across two changes.

@@ -671,11 +671,10 @@ reason:
       it can miss the arming until a retrain.
     - A PPS flag is missed if a lane reset and an event fall within one
       snapshot interval and leave the side's count at its old value.
-    - The time base counts an edge as moved when either side's bit
-      changes against its own arming bit, while the specification (Time
-      base, Phase alarm) compares the right bit less the left bit modulo
-      3, so an edge moved by one bit on both sides sets the flag
-      (`runs/station-defects.md`).
+    - Edge moved is judged on the right side against the left side's
+      latest edge bit, so a pulse seen on the right pin but missed on the
+      left is compared with the left's previous bit. No case covers it
+      (`runs/edge-moved.md`).
     - Verilator 5.046 with `--timing` at `-O1` to `-O3` loses the updates
       to a variable made inside a nested loop whose inner loop waits on
       the clock (`runs/bank-products.md`). `scripts/loop_hazard.py` lists

@@ -46,7 +46,8 @@ checks on purpose, were run alone and failed as they must.
   bit changes, while the specification (Time base, Phase alarm) compares
   the right bit less the left bit modulo 3. The S9 cases move the right
   edge alone, so they hold under both readings. This difference was
-  found while writing the tests and is not mended (README known issues).
-- Each SDRAM read from idle takes one SDRAM clock (10 ns) more. The
-  readout figure at the ports in the specification was not measured
-  again.
+  found while writing the tests and was mended afterwards
+  (`runs/edge-moved.md`).
+- Each SDRAM read from idle takes one SDRAM clock (10 ns) more, so a
+  read of 256 words at the ports now takes 57.5 to 61.5 us (the
+  specification, Trace capture and SDRAM).
