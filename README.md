@@ -220,12 +220,12 @@ and BUFFER_STATE (0x0300 to 0x0308) show the readout.
 ## Status
 
 Figures below come from the runs that each line names. The test command
-passed on commit 0e47e4e in a clean clone with an empty HOME (`.ci/run`
-with eight make jobs, 13 min 51 s while four place-and-route runs went on
-beside it, `runs/ci-0e47e4e.md`). The commits after 0e47e4e change
-README.md and runs/ only. The seven station defects of
-`runs/station-defects.md` are mended, each with a test that failed on the
-RTL before the mend.
+passed on commit 5a49e12 in a clean clone with an empty HOME (`.ci/run`
+with three make jobs, 32 min 1 s while eight to twelve place-and-route
+runs went on beside it, `runs/ci-5a49e12.md`). The commits after 5a49e12
+change README.md and runs/ only. The seven station defects of
+`runs/station-defects.md` and the edge moved flag of `runs/edge-moved.md`
+are mended, each with a test that failed on the RTL before the mend.
 The place-and-route record of the complete design is attempts 11 to 17
 of `runs/pnr-full.md`. The design is built at full size: eight
 channels, 64 bins, 256-tap prototypes, eight beams, four event buffers,
@@ -296,9 +296,9 @@ What is met:
   lost exactly as the model's trigger rules predict and 19.9% of the
   link; the 48-bit sample count crosses its wrap with the windows still
   12,288 samples apart (review cases R9 and R10).
-- The whole design synthesizes and packs: 64,461 of 83,640 logic cells
-  (77.1%), 61,807 flip-flops, 206 of 208 DP16KD and 144 of 156
-  multipliers (commit 0f9cd22, `make test`). Every port has its pin and
+- The whole design synthesizes and packs: 64,368 of 83,640 logic cells
+  (77.0%), 61,686 flip-flops, 206 of 208 DP16KD and 144 of 156
+  multipliers (commit 5a49e12, `make test`). Every port has its pin and
   I/O standard (122 ports), and `make test-constraints` checks every clock and I/O
   standard of the LPF against the clock plan and the port table.
 - The complete design places and routes at full size: five seeds of
@@ -462,8 +462,8 @@ reason:
    measured out of context and by placement only.
    Out of context the synthesis group is now limited by its shared stage D
    select (81.2 to 95.3 MHz on three seeds, target 80).
-2. **Fill.** The complete design needs 64,461 of 83,640 logic cells
-   (77.1%, commit 0f9cd22, `make test`'s `pack`) with the registers and
+2. **Fill.** The complete design needs 64,368 of 83,640 logic cells
+   (77.0%, commit 5a49e12, `make test`'s `pack`) with the registers and
    kept copies of the timing-closure rules, and needed 61,818 (73.9%, commit 29f4bda)
    before them, against the two-thirds fill (55,760 cells) at
    which the requirements ask the core to close at 60 MHz. The revised
