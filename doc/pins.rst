@@ -549,11 +549,9 @@ run that routed when the release seed did not.
    placement of the release seed (runs/placement-COMMIT-seedN.png, copied
    from build/shell/pnr/placement.png) and name its run in the caption.
 
-.. figure:: ../runs/placement-a75ac9f-seed9.png
+.. figure:: ../runs/placement-5a49e12-seed11.png
 
-   Routed placement of seed 9 of attempt 13 (``make pnr`` at commit
-   795755a on the netlist of commit a75ac9f, RTL of 1d334bc, 13,780 s,
+   Routed placement of seed 11, the release seed of ``pnr/seeds.txt``, in
+   attempt 18 (``make pnr`` on the netlist of commit 5a49e12, 15,194 s,
    ``runs/pnr-full.md``). That run had no floorplan, so no region is
-   outlined, and seed 9 is not the release seed of ``pnr/seeds.txt``. The
-   release seed's placement takes its place once the release seed has
-   routed.
+   outlined.

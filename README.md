@@ -98,9 +98,10 @@ name one, as in `make place PNR_FLOORPLAN=pnr/floorplan.py`.
 full size on the four seeds of `pnr/seeds.txt`, side by side with one core
 each. The file names the release seed first and three others, so a clean
 checkout routes the release run again.
-A seed of the present netlist needs more than six hours of routing
-(`runs/pnr-full.md`, attempt 17), and each is stopped after `PNR_SECONDS`
-(six hours by default). The results go to
+On the present netlist the first two seeds routed in 4.2 and 3.5 hours
+and the other two had not routed after 4.2 hours (`runs/pnr-full.md`,
+attempt 18). Each seed is stopped after `PNR_SECONDS` (six hours by
+default). The results go to
 `build/shell/pnr`: for each seed its log, report, routed netlist
 (`routed-SEED.json`) and run time, and for the run `summary.md` and
 `placement.png`. These settings change the run:
@@ -226,9 +227,10 @@ runs went on beside it, `runs/ci-5a49e12.md`). The commits after 5a49e12
 change README.md and runs/ only. The seven station defects of
 `runs/station-defects.md` and the edge moved flag of `runs/edge-moved.md`
 are mended, each with a test that failed on the RTL before the mend.
-The place-and-route record of the complete design is attempts 11 to 17
-of `runs/pnr-full.md`. The design is built at full size: eight
-channels, 64 bins, 256-tap prototypes, eight beams, four event buffers,
+The place-and-route record of the complete design is attempts 11 to 18
+of `runs/pnr-full.md`, and the routed figures of the present RTL are
+those of attempt 18 (netlist of commit 5a49e12). The design is built
+at full size: eight channels, 64 bins, 256-tap prototypes, eight beams, four event buffers,
 the 16M x 32 SDRAM and the full clock rates.
 
 What is met:
@@ -309,7 +311,9 @@ What is met:
   clock meets 100 MHz (110.7 MHz), and every failing endpoint is listed
   by unit and kind (`runs/pnr-attempt13-endpoints.md`, `pnr/endpoints.py`).
   No seed of attempts 14 to 17, the netlists of the timing-closure rules,
-  finished routing (Known issues).
+  finished routing. On the netlist of commit 5a49e12 (attempt 18) seeds
+  11 and 5 routed, and seed 11 meets the core clock at 60.5 MHz, with
+  the SDRAM, RGMII and output clocks (`runs/pnr-attempt18-summary.md`).
 - The RTL rules of the timing-closure revision are in (commit 7186db4):
   every bank and flagger multiplier behind `mult_reg` with the MULT18X18D
   input and output registers (`make test-mult18x18d`, `make ooc-mult-reg`
@@ -330,7 +334,7 @@ What is met:
   (External interface timing) with every figure marked as routed, data
   sheet, assumed or computed, printed by `pnr/io_timing.py` from a routed
   seed (`make test-io-timing` shows its failures). Its routed rows come
-  from attempt 13, seed 9, since no seed of the current RTL is routed.
+  from attempt 13, seed 9. The seeds of attempt 18 were not read into it.
   `make bitstream` packs the release seed's routed netlist and refuses a
   seed that did not pass the summary.
 - CI plants the faults of `tests/cases/planted_bugs.csv` in copies of
@@ -363,8 +367,31 @@ What is met:
   previous logic (`make formal-capture-equiv`, `runs/ooc-sdram.md`).
 
 Place and route of the complete design (`runs/pnr-full.md`, attempts 11
-to 13). Attempt 13 (netlist of commit a75ac9f, RTL of 1d334bc, 61,818
-logic cells) placed and routed the seeds of `pnr/seeds.txt` at the real
+to 18). Attempt 18 (netlist and RTL of commit 5a49e12, 64,368 logic
+cells) placed and routed twelve seeds side by side at the real targets,
+without regions. Seeds 11 and 5 routed in 15,194 and 12,686 s, the others
+were stopped or had not routed after 15,000 s, and `pnr/seeds.txt` now
+names seeds 11, 5, 3 and 13. The routed figures, in MHz:
+
+| Clock | Target | Seed 11 | Seed 5 |
+|---|---|---|---|
+| core_clk | 60 | 60.5 | 57.7 |
+| lane_left | 135 | 112.9 | 104.1 |
+| lane_right | 135 | 112.8 | 115.0 |
+| host_clk | 125 | 55.0 | 84.4 |
+| sdram_clk_core | 100 | 107.5 | 101.8 |
+| rgmii_rxc | 125 | 180.8 | 141.6 |
+
+No hold violation was reported. The summary fails both seeds on the host
+and lane clocks, seed 5 on the core clock too, and both on the crossing from the host clock into the DCO beat
+detectors (15.14 and 11.08 ns into `adc0_dco_p` against 8.00 ns), whose
+reset comes from the host reset leaf 0, and passes every other crossing
+and I/O register reset (`runs/pnr-attempt18-summary.md`, failing
+endpoints in `runs/pnr-attempt18-endpoints.md`, placement of seed 11 in
+`runs/placement-5a49e12-seed11.png`).
+
+Attempt 13 (netlist of commit a75ac9f, RTL of 1d334bc, 61,818 logic
+cells) placed and routed the seeds of `pnr/seeds.txt` at the real
 targets; seed 9 routed in 13,780 s and reaches 50.4, 98.3, 101.2, 86.8
 and 110.7 MHz for the core, left and right lane, host and SDRAM clocks,
 146.4 MHz for the RGMII receive clock. The complete design routes with
@@ -431,37 +458,31 @@ reason:
 
 1. **Timing is not closed at full size.** No routed seed meets every
    clock, so the release rule is not met and no bitstream was packed.
-   At the real targets, attempt 13 (seed 9, RTL of commit 1d334bc,
-   61,818 logic cells) reaches 50.4 MHz for the core clock (target 60),
-   98.3 and 101.2 MHz for the lane clocks (135) and 86.8 MHz for the host
-   clock (125); the SDRAM clock (110.7 of 100 MHz), the RGMII receive
-   clock and the two output clocks pass (`runs/pnr-full.md`). Its other
-   three seeds had not finished routing after 12,700 s. The summary also
-   fails it on the host-to-RGMII-receive crossing (7.38 ns against 7.00)
-   and on the RGMII transmit registers' reset release (7.3 to 7.6 ns
-   against half a period, 4 ns). Every failing endpoint of seed 9 is
-   grouped by unit and kind in `runs/pnr-attempt13-endpoints.md`.
-   No netlist of the timing-closure rules has routed. With the floorplan
-   of bands and strips (attempts 14 to 16) router1 routed at a tenth to a
-   third of the free placement's rate, and the lane regions alone were as
-   slow (attempt 16). Router2 stalls at about 41,000 overused wires with
-   the floorplan (attempt 15, `runs/congestion-7186db4-seed13-router2.png`)
-   and at about 50,000 without it (attempt 17). Without
-   regions, `make pnr` on the mended RTL of commit 0f9cd22 (attempt 17,
-   64,461 logic cells) had 89,129 to 135,889 arcs of about 301,000 left
-   after about 14,000 s of routing, at one to three arcs a second, so no seed
-   can finish within the six hours of `PNR_SECONDS` or a session
-   (`runs/pnr-full.md`, attempts 16 and 17). Attempt 17's estimates after
-   placement are 44.9 to 52.5 MHz for the core clock, 73.6 to 115.1 for
-   the lanes and 42.4 to 48.7 for the host clock, against attempt 13's
-   46.9, 71.6 to 76.4 and 74.0 at the same stage. The routing time at
-   this fill, not only the paths, keeps the release seed from being
-   routed, and the changes since attempt 13 (kept copies and registers of
-   the closure rules, registered event memory reads, DDR registers
-   without reset, stage E select copies and registered tap ROM reads) are
-   measured out of context and by placement only.
-   Out of context the synthesis group is now limited by its shared stage D
-   select (81.2 to 95.3 MHz on three seeds, target 80).
+   On the netlist of commit 5a49e12 (attempt 18, 64,368 logic cells,
+   `runs/pnr-full.md`), seed 11 meets the core clock (60.5 MHz), the
+   SDRAM clock (107.5 of 100 MHz), the RGMII receive clock and the two
+   output clocks, but reaches 112.9 and 112.8 MHz for the lane clocks
+   (135) and 55.0 MHz for the host clock (125). Seed 5 reaches 57.7 MHz
+   for the core clock, 104.1 and 115.0 for the lanes and 84.4 for the
+   host clock. Nearly all of the host clock's failing endpoints are the
+   LSR loads of the host reset leaves: one net of leaf 0 has 944 loads
+   spread over the device and alone takes 17.15 ns of routing on seed 11.
+   The same leaf resets the DCO beat detectors, so the summary fails
+   both seeds on the crossing from the host clock into `adc0_dco_p` and
+   `adc1_dco_p` (15.14 and 8.57 ns on seed 11, 11.08 and 8.70 ns on
+   seed 5, against 8.00 ns). The lanes fail on their own enables and
+   resets by 1.3 to 2.2 ns (`runs/pnr-attempt18-endpoints.md`).
+   nextpnr reported no hold violation. The other two seeds of
+   `pnr/seeds.txt` (3 and 13) had 44,304 and 75,238 arcs of about
+   300,650 left after about 15,000 s of routing, when these figures were
+   written, and no result of theirs is recorded.
+   Routing takes 3.5 to more than 4.2 hours a seed at this fill without
+   regions. With the floorplan of bands and strips (attempts 14 to 16)
+   router1 routed at a tenth to a third of the free placement's rate,
+   and router2 stalls at 41,000 to 50,000 overused wires with and
+   without it (attempts 15 and 17). Out of context the synthesis group
+   is limited by its shared stage D select (81.2 to 95.3 MHz on three
+   seeds, target 80).
 2. **Fill.** The complete design needs 64,368 of 83,640 logic cells
    (77.0%, commit 5a49e12, `make test`'s `pack`) with the registers and
    kept copies of the timing-closure rules, and needed 61,818 (73.9%, commit 29f4bda)

@@ -1366,18 +1366,126 @@ timing-closure rules included. At this fill and without regions router1
 needs more than six hours a seed, and with regions it is slower still
 (attempts 14 to 16).
 
+## Attempt 18: the mended RTL with the edge moved mend, twelve seeds
+
+`make pnr` at commit 5a49e12 on the netlist of the same commit (the RTL
+of the seven station defects and of the edge moved flag mended,
+`runs/station-defects.md` and `runs/edge-moved.md`; 64,368 logic cells,
+77.0%, 61,686 flip-flops, 206 DP16KD, 144 MULT18X18D), without regions,
+by wire length and router1, one core a seed, from 17:36 UTC on
+2026-12-24 with `PNR_SECONDS=25200`. Because no seed of attempts 14 to
+17 routed within a session and the routing time varied by a factor of
+two or more between seeds, twelve seeds ran side by side
+(`PNR_SEEDS="13 2 9 6 1 3 4 5 7 8 10 11"`), the four of `pnr/seeds.txt`
+first. Estimates after placement, in MHz, and the wire length after
+legalisation:
+
+| Seed | core_clk | lane_left | lane_right | host_clk | sdram_clk_core | rgmii_rxc | Wire length |
+|---|---|---|---|---|---|---|---|
+| 13 | 43.3 | 99.1 | 80.8 | 59.6 | 62.0 | 91.4 | 930,105 |
+| 2 | 49.8 | 72.4 | 92.5 | 52.7 | 59.1 | 157.9 | 990,454 |
+| 9 | 47.9 | 116.9 | 72.8 | 37.0 | 76.0 | 128.3 | 905,969 |
+| 6 | 43.1 | 88.9 | 96.8 | 55.4 | 84.2 | 143.6 | 991,312 |
+| 1 | 49.7 | 65.7 | 80.8 | 45.8 | 70.0 | 180.1 | 1,021,140 |
+| 3 | 55.8 | 116.4 | 77.2 | 50.4 | 74.8 | 149.4 | 918,179 |
+| 4 | 52.0 | 88.3 | 69.6 | 46.1 | 80.3 | 226.4 | 945,106 |
+| 5 | 53.0 | 82.7 | 101.2 | 66.3 | 87.9 | 140.7 | 878,810 |
+| 7 | 48.3 | 90.6 | 118.4 | 48.5 | 87.2 | 149.6 | 916,875 |
+| 8 | 50.3 | 116.3 | 79.4 | 53.1 | 80.3 | 168.8 | 1,010,419 |
+| 10 | 43.7 | 105.8 | 91.8 | 58.4 | 95.0 | 200.0 | 938,054 |
+| 11 | 53.9 | 81.8 | 97.5 | 39.5 | 90.1 | 195.1 | 828,529 |
+
+Seeds 5 and 11 routed. The other ten had not routed when this record was
+written: seeds 2, 7, 8 and 9 were stopped at 18:58 UTC, 4,963 s into the
+run, still on their first batches of arcs (300,125, 300,069, 282,202 and
+300,644 arcs left of about 300,650), and seed 1 at 19:26 with 204,829
+left and routing about four arcs a second, to leave their cores to the
+others and to the CI run. Arcs left by the router's own time:
+
+| Seed | 2,200 s | 5,000 s | 9,000 s | Last line read (s) | Arcs left then |
+|---|---|---|---|---|---|
+| 5 | 82,146 | 43,868 | 20,765 | 12,052 | 0 |
+| 11 | 300,654 | 161,701 | 50,634 | 14,559 | 0 |
+| 3 | 109,482 | 84,079 | 65,338 | 15,262 | 44,304 |
+| 13 | 151,553 | 121,749 | 91,420 | 14,969 | 75,238 |
+| 4 | 210,272 | 155,405 | 111,533 | 15,256 | 85,765 |
+| 10 | 170,299 | 135,719 | 109,787 | 14,609 | 88,329 |
+| 6 | 165,040 | 138,228 | 114,739 | 15,351 | 97,045 |
+| 1 | 226,008 | 208,374 | - | 5,962 | 204,829 |
+
+The two seeds that routed have the least wire after legalisation
+(828,529 and 878,810), as in attempt 11. Seed 11 spent 2,754 s on its
+first 1,000 arcs and still routed, so seeds 9 and 7, which were stopped
+in their first batches and have the next least wire, might have routed
+as well. Seeds 3 and 13 had 44,304 and 75,238 arcs left at 22:00 UTC,
+about two to five arcs a second, and the six seeds still routing end with
+the session.
+
+Seed 9 was placed and routed again with `--debug-router` to see what the
+first batch does. Its first 577 router iterations, about 25 minutes, all
+routed arcs of one net, the host reset leaf 0 (944 arcs from X124/Y3 at
+the top right to loads across the device), into the LSR inputs of the
+four slices of one tile at X6/Y93. Each search visited about 250,000
+nodes, and each arc ripped up wires of the same net's other arcs into
+that tile. The seeds that lost their first half hour in attempts 16 and
+17 show the same batch lines, though only seed 9 was traced.
+
+### Routed seeds of attempt 18
+
+| Seed | core_clk, 60 | lane_left, 135 | lane_right, 135 | host_clk, 125 | sdram_clk_core, 100 | rgmii_rxc, 125 | Routing (s) | Total (s) |
+|---|---|---|---|---|---|---|---|---|
+| 11 | 60.5 | 112.9 | 112.8 | 55.0 | 107.5 | 180.8 | 14,559 | 15,194 |
+| 5 | 57.7 | 104.1 | 115.0 | 84.4 | 101.8 | 141.6 | 12,052 | 12,686 |
+| 9, attempt 13 | 50.4 | 98.3 | 101.2 | 86.8 | 110.7 | 146.4 | | 13,780 |
+
+Seed 11 meets the core clock at 60.5 MHz (slack +0.15 ns), the first
+routed seed of the complete design to do so, and both seeds meet the
+SDRAM, RGMII and output clocks. nextpnr reported no hold violation.
+`pnr/summary.py` fails both on the host and lane clocks and on the
+crossing from the host clock into the DCO beat detectors, whose reset
+comes from the host reset leaf 0 (15.14 and 8.57 ns into `adc0_dco_p` and
+`adc1_dco_p` on seed 11, 11.08 and 8.70 ns on seed 5, against the 8.00 ns
+bound). Every other crossing and I/O register reset is within its bound
+(`runs/pnr-attempt18-summary.md`).
+
+The failing endpoints by kind (`runs/pnr-attempt18-endpoints.md`):
+
+| Clock | Seed 11 | Seed 5 |
+|---|---|---|
+| core_clk | none | 8, all multiplier inputs in the synthesis and analysis groups (worst -0.67 ns, a history block RAM read into a tap multiplier) |
+| host_clk | 1,700, nearly all the host reset leaves' LSR loads in the host registers, the status snapshots and the gearing start-up (worst -10.17 ns, 17.15 ns of routing on leaf 0), and 100 host register paths (-3.15 ns) | 1,148, the same LSR loads (-3.84 ns) and 169 host register paths (-4.04 ns, the lane write data nets at 9.3 to 10.6 ns) |
+| lane_left | 109 (-1.45 ns) | 149 (-2.20 ns), the left window bridge's channel address nets at 7.6 to 8.3 ns of a 7.41 ns period |
+| lane_right | 66 (-1.46 ns), led by the lane reset leaf into the time base counters | 31 (-1.29 ns) |
+
+The lanes fail on their own clock enables and resets, as in attempt 13.
+The host clock is set by the reset leaves. One net of host reset leaf 0,
+a LUT behind the leaf's flip-flop, has 944 LSR loads spread over the
+device (on seed 5 the LUT sits at X86/Y31 and its worst load at X5/Y47),
+so its routing alone takes more than a host period on both seeds.
+
+The placement of seed 11, the release seed of `pnr/seeds.txt` from this
+attempt, coloured as in `doc/pins.rst` (Placement picture):
+
+![placement](placement-5a49e12-seed11.png)
+
+`pnr/seeds.txt` now names seeds 11, 5, 3 and 13: the two that routed, the
+first because it meets the core clock, and the two with the fewest arcs
+left of the rest, so `make pnr` from a clean checkout of this netlist
+places and routes the two seeds that routed here, in 12,686 and 15,194 s, with eight
+to twelve runs side by side. Any netlist change moves
+every placement, so the choice holds for this netlist only.
+
 ## What comes next
 
-No seed of the closure RTL has routed in attempts 14 to 17, so timing is
-known only from attempt 13 and from the estimates. Router1 needs more
-than six hours a seed at 77% fill without regions and is ten times
-slower with them, and router2 stalled on overused wires in attempts 9
-and 15. A routed seed within one session therefore needs fewer logic
-cells, which the requirements ask for anyway (two thirds of the device,
-55,760 cells, against 64,461): the host side (5,683 against an estimate
-of 2,600) and the bank groups (31,735 against 28,800) are the largest
-overruns. At the last rates of attempt 17 a seed of the present netlist
-would need seven to eight hours of routing, more than a session leaves after
-synthesis and placement. The host clock's estimates (42 to 49 MHz against 125)
-fell from attempt 13's 74 MHz, so the host paths need the routed report
-of the next seed that finishes.
+Attempt 18 routed two seeds of the mended RTL in 3.3 and 4.0 hours of
+routing, with twelve seeds side by side, and seed 11 meets the core
+clock at 60 MHz. The host clock is now limited by the fan-out of its
+reset leaves (944 LSR loads on one net of leaf 0, spread over the
+device), which also breaks the 8.0 ns bound of the crossing into the DCO
+beat detectors. More leaves held beside their loads, or a global network
+for the host reset, is the next change for that clock. The lanes fail on
+their own enables and resets by 1.3 to 2.2 ns. The fill (64,368 cells
+against the 55,760 of two thirds) still sets the routing time, and a
+seed with little wire after legalisation routes first, so ranking
+placements by that figure before routing is worth trying again on the
+next netlist.
