@@ -224,7 +224,7 @@ Figures below come from the runs that each line names. The test command
 passed on commit 5a49e12 in a clean clone with an empty HOME (`.ci/run`
 with three make jobs, 32 min 1 s while eight to twelve place-and-route
 runs went on beside it, `runs/ci-5a49e12.md`). The commits after 5a49e12
-change README.md and runs/ only. The seven station defects of
+change the documents, runs/ and the seed list `pnr/seeds.txt` only. The seven station defects of
 `runs/station-defects.md` and the edge moved flag of `runs/edge-moved.md`
 are mended, each with a test that failed on the RTL before the mend.
 The place-and-route record of the complete design is attempts 11 to 18
