@@ -1422,8 +1422,8 @@ about two to five arcs a second, and the six seeds still routing end with
 the session.
 
 Seed 9 was placed and routed again with `--debug-router` to see what the
-first batch does. Its first 577 router iterations, about 25 minutes, all
-routed arcs of one net, the host reset leaf 0 (944 arcs from X124/Y3 at
+first batch does. Its first 577 router iterations, all that the traced
+run reached before it was stopped, routed arcs of one net, the host reset leaf 0 (944 arcs from X124/Y3 at
 the top right to loads across the device), into the LSR inputs of the
 four slices of one tile at X6/Y93. Each search visited about 250,000
 nodes, and each arc ripped up wires of the same net's other arcs into
