@@ -308,7 +308,7 @@ What is met:
   attempt 11, three of attempt 12 and one of attempt 13 routed, with no
   hold violation reported (`runs/pnr-full.md`). Timing is not met (Known
   issues). Attempt 13 (seed 9, RTL of 1d334bc) is the first routed at
-  the real targets with the named seeds of `pnr/seeds.txt`; its SDRAM
+  the real targets with the seeds then named in `pnr/seeds.txt`; its SDRAM
   clock meets 100 MHz (110.7 MHz), and every failing endpoint is listed
   by unit and kind (`runs/pnr-attempt13-endpoints.md`, `pnr/endpoints.py`).
   No seed of attempts 14 to 17, the netlists of the timing-closure rules,
@@ -392,7 +392,7 @@ endpoints in `runs/pnr-attempt18-endpoints.md`, placement of seed 11 in
 `runs/placement-5a49e12-seed11.png`).
 
 Attempt 13 (netlist of commit a75ac9f, RTL of 1d334bc, 61,818 logic
-cells) placed and routed the seeds of `pnr/seeds.txt` at the real
+cells) placed and routed the seeds then named in `pnr/seeds.txt` at the real
 targets; seed 9 routed in 13,780 s and reaches 50.4, 98.3, 101.2, 86.8
 and 110.7 MHz for the core, left and right lane, host and SDRAM clocks,
 146.4 MHz for the RGMII receive clock. The complete design routes with
