@@ -335,7 +335,8 @@ What is met:
   (External interface timing) with every figure marked as routed, data
   sheet, assumed or computed, printed by `pnr/io_timing.py` from a routed
   seed (`make test-io-timing` shows its failures). Its routed rows come
-  from attempt 13, seed 9. The seeds of attempt 18 were not read into it.
+  from attempt 18, seed 11, the release seed, which does not meet its
+  host and lane clocks.
   `make bitstream` packs the release seed's routed netlist and refuses a
   seed that did not pass the summary.
 - CI plants the faults of `tests/cases/planted_bugs.csv` in copies of
@@ -599,8 +600,8 @@ reason:
    station, step 3), and a recovery arms again with it as it stands. No
    testbench covers this case.
 13. **Release checks not yet in place:** the external interface budgets
-   carry the routed rows of attempt 13, seed 9 (the earlier RTL), not of
-   a routed release seed, and `make bitstream` has packed no release
+   carry the routed rows of attempt 18, seed 11, which does not meet its
+   host and lane clocks, and `make bitstream` has packed no release
    bitstream, since no seed meets its clocks (a trial with
    `BITSTREAM_ALLOW_FAIL=1` on attempt 13's seed 9 gave 2,405,233 bytes
    in 117 s). nextpnr gives no delay along a primary or edge clock network

@@ -1448,6 +1448,14 @@ comes from the host reset leaf 0 (15.14 and 8.57 ns into `adc0_dco_p` and
 bound). Every other crossing and I/O register reset is within its bound
 (`runs/pnr-attempt18-summary.md`).
 
+The external interface budgets of `doc/spec.rst` (External interface
+timing) were regenerated from seed 11 with `pnr/io_timing.py
+build/shell/pnr 11 --run "attempt 18, seed 11" --rst`. Against attempt
+13's seed 9 the routed SDRAM rows moved by 0.02 ns (CKE and DQM clock to
+pin input, 3.63 ns) and -0.25 ns (DQ enable, 4.49 ns), the MDIO read
+margin by -1 ns (59 ns) and the slowest LED clock to pin input from 8.54
+to 6.32 ns; the ADC lane and RGMII rows did not change.
+
 The failing endpoints by kind (`runs/pnr-attempt18-endpoints.md`):
 
 | Clock | Seed 11 | Seed 5 |
