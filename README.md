@@ -98,9 +98,9 @@ name one, as in `make place PNR_FLOORPLAN=pnr/floorplan.py`.
 full size on the four seeds of `pnr/seeds.txt`, side by side with one core
 each. The file names the release seed first and three others, so a clean
 checkout routes the release run again.
-On the present netlist the first two seeds routed in 4.2 and 3.5 hours
-and the other two had not routed after 4.2 hours (`runs/pnr-full.md`,
-attempt 18). Each seed is stopped after `PNR_SECONDS` (six hours by
+On the present netlist the first three seeds routed in 4.2, 3.5 and 4.6
+hours; seed 3 had 39,366 arcs left when it was stopped after 5.0 hours
+of routing (`runs/pnr-full.md`, attempt 18). Each seed is stopped after `PNR_SECONDS` (six hours by
 default). The results go to
 `build/shell/pnr`: for each seed its log, report, routed netlist
 (`routed-SEED.json`) and run time, and for the run `summary.md` and
@@ -313,7 +313,7 @@ What is met:
   by unit and kind (`runs/pnr-attempt13-endpoints.md`, `pnr/endpoints.py`).
   No seed of attempts 14 to 17, the netlists of the timing-closure rules,
   finished routing. On the netlist of commit 5a49e12 (attempt 18) seeds
-  11 and 5 routed, and seed 11 meets the core clock at 60.5 MHz, with
+  11, 5 and 18 routed, and seed 11 meets the core clock at 60.5 MHz, with
   the SDRAM, RGMII and output clocks (`runs/pnr-attempt18-summary.md`).
 - The RTL rules of the timing-closure revision are in (commit 7186db4):
   every bank and flagger multiplier behind `mult_reg` with the MULT18X18D
@@ -371,22 +371,27 @@ What is met:
 Place and route of the complete design (`runs/pnr-full.md`, attempts 11
 to 18). Attempt 18 (netlist and RTL of commit 5a49e12, 64,368 logic
 cells) placed and routed twelve seeds side by side at the real targets,
-without regions. Seeds 11 and 5 routed in 15,194 and 12,686 s, the others
-were stopped or had not routed after 15,000 s, and `pnr/seeds.txt` now
-names seeds 11, 5, 3 and 13. The routed figures, in MHz:
+without regions. Seeds 11 and 5 routed in 15,194 and 12,686 s, and the
+others were stopped or had not routed after 15,000 s. A second run of
+the same netlist placed and routed seeds 3 and 13 again with ten more
+seeds; seed 18 routed in 16,703 s, the others were stopped, and
+`pnr/seeds.txt` now names seeds 11, 5, 18 and 3 (seed 3 had 39,366 arcs
+left when stopped). The routed figures, in MHz:
 
-| Clock | Target | Seed 11 | Seed 5 |
-|---|---|---|---|
-| core_clk | 60 | 60.5 | 57.7 |
-| lane_left | 135 | 112.9 | 104.1 |
-| lane_right | 135 | 112.8 | 115.0 |
-| host_clk | 125 | 55.0 | 84.4 |
-| sdram_clk_core | 100 | 107.5 | 101.8 |
-| rgmii_rxc | 125 | 180.8 | 141.6 |
+| Clock | Target | Seed 11 | Seed 5 | Seed 18 |
+|---|---|---|---|---|
+| core_clk | 60 | 60.5 | 57.7 | 59.3 |
+| lane_left | 135 | 112.9 | 104.1 | 88.0 |
+| lane_right | 135 | 112.8 | 115.0 | 105.9 |
+| host_clk | 125 | 55.0 | 84.4 | 78.8 |
+| sdram_clk_core | 100 | 107.5 | 101.8 | 111.6 |
+| rgmii_rxc | 125 | 180.8 | 141.6 | 152.4 |
 
-No hold violation was reported. The summary fails both seeds on the host
-and lane clocks, seed 5 on the core clock too, and both on the crossing from the host clock into the DCO beat
-detectors (15.14 and 11.08 ns into `adc0_dco_p` against 8.00 ns), whose
+No hold violation was reported. The summary fails all three seeds on the
+host and lane clocks, seeds 5 and 18 on the core clock too, and all three
+on the crossing from the host clock into the DCO beat detectors (15.14
+and 11.08 ns into `adc0_dco_p` on seeds 11 and 5, 12.23 ns into
+`adc1_dco_p` on seed 18, against 8.00 ns), whose
 reset comes from the host reset leaf 0, and passes every other crossing
 and I/O register reset (`runs/pnr-attempt18-summary.md`, failing
 endpoints in `runs/pnr-attempt18-endpoints.md`, placement of seed 11 in
@@ -474,12 +479,16 @@ reason:
    `adc1_dco_p` (15.14 and 8.57 ns on seed 11, 11.08 and 8.70 ns on
    seed 5, against 8.00 ns). The lanes fail on their own enables and
    resets by 1.3 to 2.2 ns (`runs/pnr-attempt18-endpoints.md`).
-   nextpnr reported no hold violation. The other two seeds of
-   `pnr/seeds.txt` (3 and 13) had 44,304 and 75,238 arcs of about
-   300,650 left after about 15,000 s of routing, when these figures were
-   written, and no result of theirs is recorded.
-   Routing takes 3.5 to more than 4.2 hours a seed at this fill without
-   regions. With the floorplan of bands and strips (attempts 14 to 16)
+   Seed 18 reaches 59.3 MHz for the core clock, 88.0 and 105.9 for the
+   lanes and 78.8 for the host clock, and fails the crossing into
+   `adc1_dco_p` (12.23 ns); its left lanes fail on clock enables inside
+   the lane logic by up to 3.96 ns. nextpnr reported no hold violation. The
+   fourth seed of `pnr/seeds.txt`, seed 3, has no routed result: it had
+   39,366 arcs of about 300,650 left when it was stopped after 18,076 s
+   of routing. Of twenty seeds placed and routed on this netlist, three
+   routed, in 12,686 to 16,703 s (`runs/pnr-full.md`, attempt 18).
+   Routing takes 3.3 to 4.4 hours on the seeds that routed and more
+   than 4.9 hours on seeds 3 and 13 at this fill without regions. With the floorplan of bands and strips (attempts 14 to 16)
    router1 routed at a tenth to a third of the free placement's rate,
    and router2 stalls at 41,000 to 50,000 overused wires with and
    without it (attempts 15 and 17). Out of context the synthesis group

@@ -1,4 +1,4 @@
-<!-- Written by pnr/endpoints.py from the detailed reports of seeds 11 and 5 of attempt 18 (runs/pnr-full.md); kept as printed. -->
+<!-- Written by pnr/endpoints.py from the detailed reports of seeds 11, 5 and 18 of attempt 18 (runs/pnr-full.md); kept as printed. -->
 
 # Seed 11
 
@@ -205,3 +205,93 @@ Register-driven nets longer than 50% of the period (6, longest first, at most 15
 | u_right.u_logic | u_right.u_logic | register | 10 | -0.97 |
 | u_right.u_logic | u_left_edge | register CE | 2 | -0.22 |
 | u_right.u_logic | u_left_decision | register CE | 8 | -0.22 |
+
+# Seed 18
+
+Written by `pnr/endpoints.py` from the detailed nextpnr report. The slack of each endpoint is its arrival time less the clock's insertion delay, taken from the clock's critical path, so the worst estimate equals nextpnr's own figure (compared in the first table).
+
+| Clock | Target (ns) | Worst estimate (ns) | nextpnr worst (ns) | Failing endpoints |
+|---|---|---|---|---|
+| adc0_dco_p | 3.70 | met | 1.52 | 0 |
+| adc1_dco_p | 3.70 | met | 2.13 | 0 |
+| core_clk | 16.67 | -0.20 | -0.20 | 2 |
+| host_clk | 8.00 | -4.68 | -4.68 | 1327 |
+| host_clk_txc | 8.00 | met | 6.15 | 0 |
+| lane_left | 7.41 | -3.96 | -3.96 | 261 |
+| lane_right | 7.41 | -2.03 | -2.03 | 120 |
+| rgmii_rxc | 8.00 | met | 1.44 | 0 |
+| sdram_clk_core | 10.00 | met | 1.04 | 0 |
+| sdram_clk_pin | 10.00 | met | 8.12 | 0 |
+
+### core_clk
+
+| Driver unit | Endpoint unit | Endpoint kind | Endpoints | Worst slack (ns) |
+|---|---|---|---|---|
+| u_core.analysis | u_core.analysis | multiplier | 2 | -0.20 |
+
+### host_clk
+
+| Driver unit | Endpoint unit | Endpoint kind | Endpoints | Worst slack (ns) |
+|---|---|---|---|---|
+| u_host_reset.g_leaf | u_status_right | register LSR | 201 | -4.68 |
+| u_host_reset.g_leaf | u_right_gearing | register LSR | 14 | -3.98 |
+| u_host_reset.g_leaf | u_host.control | register LSR | 17 | -3.96 |
+| u_host_reset.g_leaf | u_right_gearing.u_sync | register LSR | 1 | -3.96 |
+| u_host_reset.g_leaf | u_host_reset.g_leaf | register LSR | 1 | -3.79 |
+| u_host.registers | u_host.registers | register | 90 | -3.73 |
+| u_core.events | u_core.events | register | 134 | -3.64 |
+| u_host_reset.g_leaf | u_host.seconds | register LSR | 497 | -3.41 |
+| u_right_gearing | u_right_gearing | register CE | 1 | -3.15 |
+| u_host_reset.g_leaf | u_host_reset.g_leaf | register CE | 1 | -2.98 |
+| u_host_reset.g_leaf | u_host.settings_ack_sync | register LSR | 1 | -2.81 |
+| u_host_reset.g_leaf | u_host.g_settings | register LSR | 3 | -2.81 |
+| u_host.streamer | u_host.streamer | register | 32 | -2.65 |
+| u_host_reset.g_leaf | u_host_levels | register LSR | 4 | -2.62 |
+| u_right_gearing | u_host.control | register | 3 | -2.61 |
+| u_right_gearing | u_right_gearing | register | 8 | -2.10 |
+| u_host.streamer | u_host.streamer | register CE | 16 | -2.07 |
+| u_host.registers | u_host.registers | block RAM | 1 | -1.53 |
+| u_right_gearing | u_host_reset.g_leaf | register | 1 | -1.37 |
+| u_host_reset.g_leaf | u_host.registers | register LSR | 180 | -1.30 |
+| u_host_reset.g_leaf | u_status_left | register LSR | 36 | -1.30 |
+| u_capture | u_capture | register | 55 | -1.08 |
+| u_host.seconds | u_host.seconds | register | 5 | -0.99 |
+| u_host | u_host.engine | block RAM | 3 | -0.92 |
+| u_host.engine | u_host.engine | block RAM | 4 | -0.85 |
+| u_host.engine | u_host.engine | register CE | 1 | -0.79 |
+| u_host.engine | u_host.builder | register CE | 7 | -0.79 |
+| u_host.engine | u_host.engine | register | 3 | -0.67 |
+| u_host.control | u_host.control | register | 1 | -0.52 |
+| u_capture | u_capture | register LSR | 1 | -0.51 |
+| u_host.engine | u_host.engine | register LSR | 1 | -0.49 |
+| u_host.builder | u_host.builder | register | 2 | -0.23 |
+| u_host_reset.g_leaf | u_host | register LSR | 1 | -0.05 |
+| u_status_left | u_status_left | register CE | 1 | -0.05 |
+
+Register-driven nets longer than 50% of the period (3, longest first, at most 15):
+
+| Net | Clock edge to endpoint (ns) |
+|---|---|
+| `u_host.registers.lane_wdata[5]` | 9.09 |
+| `train_right` | 8.16 |
+| `u_status_left.take` | 7.69 |
+
+### lane_left
+
+| Driver unit | Endpoint unit | Endpoint kind | Endpoints | Worst slack (ns) |
+|---|---|---|---|---|
+| u_left.u_logic | u_left.u_logic | register CE | 62 | -3.96 |
+| u_lane_left_reset.g_leaf | u_left.u_logic | register LSR | 133 | -1.06 |
+| u_left.u_logic | u_left.u_logic | register | 10 | -0.95 |
+| u_lane_left_reset.g_leaf | u_left | register LSR | 9 | -0.89 |
+| u_left.u_logic | u_left.u_logic | register LSR | 46 | -0.15 |
+| u_lane_left_reset.g_leaf | u_left_commands | register LSR | 1 | -0.05 |
+
+### lane_right
+
+| Driver unit | Endpoint unit | Endpoint kind | Endpoints | Worst slack (ns) |
+|---|---|---|---|---|
+| u_lane_right_reset.g_leaf | u_right.u_logic | register LSR | 112 | -2.03 |
+| u_right.u_logic | u_right.u_logic | register | 3 | -1.46 |
+| u_lane_right_reset.g_leaf | u_left_edge | register LSR | 3 | -0.33 |
+| u_right.u_logic | u_right.u_logic | register CE | 2 | -0.15 |

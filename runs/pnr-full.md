@@ -1483,11 +1483,94 @@ places and routes the two seeds that routed here, in 12,686 and 15,194 s, with e
 to twelve runs side by side. Any netlist change moves
 every placement, so the choice holds for this netlist only.
 
+### Seeds 3 and 13 again, and ten more seeds
+
+Seeds 3 and 13, then named in `pnr/seeds.txt` and not yet routed, were
+placed and routed again on the same netlist from 22:40 UTC on 2026-12-24
+(`PNR_SEEDS="3 13 4 10 6" PNR_SECONDS=19000 make pnr` at commit c075bb3,
+whose synthesis inputs are those of 5a49e12, so synthesis kept the
+netlist). Placement and router1 on one thread repeat on this machine: the
+wire after legalisation and the router's lines by iteration are those of
+attempt 18 (seed 3 at iteration 500,000: 90,108 arcs left in both runs),
+and only the seconds move with the load. Seeds 4, 10 and 6 were stopped
+at 23:36, since attempt 18 had left them with 83,449 to 94,811 arcs after
+about 16,700 s, more than this run's time could route.
+
+To find seeds that route within a session, ten more seeds were placed and
+routed beside them from 23:36 (`pnr/pnr.sh` into `build/shell/pnr-b`,
+`PNR_SEEDS="7 9 12 14 15 16 17 18 19 20"`, `PNR_SECONDS=15600`). Seeds 7,
+9, 12, 14, 15, 16, 17 and 20 were stopped at 01:51 UTC on 2026-12-25,
+about 7,300 s into routing, with 108,099 to 299,763 arcs left, 1.6 times
+seed 18's count at that time or more. Wire after legalisation and arcs
+left by the router's own time, in order of wire, with seeds 11 and 5 from
+attempt 18:
+
+| Seed | Wire length | 2,000 s | 5,000 s | 9,000 s | 13,000 s | Last line (s) | Arcs left then |
+|---|---|---|---|---|---|---|---|
+| 11 | 828,529 | 300,654 | 161,701 | 50,634 | 20,007 | 14,559 | 0 |
+| 18 | 871,006 | 175,843 | 90,169 | 50,834 | 25,009 | 15,915 | 0 |
+| 16 | 873,253 | 205,373 | 127,634 | - | - | 7,342 | 108,099 |
+| 5 | 878,810 | 85,918 | 43,868 | 20,765 | - | 12,052 | 0 |
+| 9 | 905,969 | 300,640 | 300,640 | - | - | 7,342 | 299,763 |
+| 7 | 916,875 | 300,310 | 299,766 | - | - | 7,123 | 272,072 |
+| 3 | 918,179 | 111,511 | 84,601 | 67,376 | 56,561 | 18,076 | 39,366 |
+| 13 | 930,105 | 157,144 | 125,830 | 97,999 | 85,128 | 17,818 | 73,263 |
+| 19 | 937,827 | 129,542 | 96,804 | 70,092 | 57,016 | 14,901 | 48,995 |
+| 10 | 938,054 | 175,270 | - | - | - | 2,536 | 166,991 |
+| 4 | 945,106 | 219,545 | - | - | - | 2,573 | 192,107 |
+| 14 | 950,004 | 195,346 | 167,934 | - | - | 7,376 | 147,666 |
+| 17 | 953,924 | 155,147 | 122,299 | - | - | 7,372 | 110,401 |
+| 12 | 964,942 | 199,384 | 158,801 | - | - | 7,294 | 140,326 |
+| 20 | 979,211 | 183,953 | 135,905 | - | - | 7,249 | 119,912 |
+| 15 | 986,027 | 203,235 | 186,020 | - | - | 7,430 | 160,057 |
+| 6 | 991,312 | 171,483 | - | - | - | 2,667 | 163,628 |
+
+Seeds 3, 13 and 19 were stopped by `PNR_SECONDS` at 03:56 and have no
+routed result. Seed 18's time-out was held off at 02:58 (its `timeout`
+process stopped with SIGSTOP, and continued once nextpnr had exited) so
+that it could go on routing. It had 8,055 arcs left after 15,251 s of
+routing, then about 2 arcs a second, and routed the rest in the next
+664 s; it finished at 04:14 after 16,703 s, 15,915 s of them routing.
+
+| Seed | core_clk, 60 | lane_left, 135 | lane_right, 135 | host_clk, 125 | sdram_clk_core, 100 | rgmii_rxc, 125 | Routing (s) | Total (s) |
+|---|---|---|---|---|---|---|---|---|
+| 18 | 59.3 | 88.0 | 105.9 | 78.8 | 111.6 | 152.4 | 15,915 | 16,703 |
+| 11 | 60.5 | 112.9 | 112.8 | 55.0 | 107.5 | 180.8 | 14,559 | 15,194 |
+| 5 | 57.7 | 104.1 | 115.0 | 84.4 | 101.8 | 141.6 | 12,052 | 12,686 |
+
+nextpnr reported no hold violation on seed 18. `pnr/summary.py` fails
+it on the core, host and lane clocks and on the crossing from the host
+clock into `adc1_dco_p` (12.23 ns against 8.00 ns); the crossing into
+`adc0_dco_p` and every other crossing and I/O register reset are within
+their bounds (`runs/pnr-attempt18-summary.md`). Its failing endpoints
+(`runs/pnr-attempt18-endpoints.md`): 2 on the core clock, multiplier
+inputs in the analysis group (-0.20 ns); 1,327 on the host clock, led by
+the host reset leaves' LSR loads in the right status snapshot (-4.68 ns)
+and the second counter (497 loads, -3.41 ns), with host register and
+event paths at -3.73 and -3.64 ns; on the left lanes 62 clock enables
+inside the lane logic (-3.96 ns) and 133 lane reset loads (-1.06 ns); on
+the right lanes 112 lane reset loads (-2.03 ns). These are the kinds of
+seeds 11 and 5.
+
+The wire after legalisation ranks the seeds only loosely for routing
+time: of the four with the least wire, seeds 11, 18, 16 and 5, seeds 11
+and 5 routed first and seed 18 later, but seed 16
+(873,253) kept about 1.4 times seed 18's count at 5,000 s, and seeds 9
+and 7 spent their first two hours in their first batches.
+
+`pnr/seeds.txt` now names seeds 11, 5, 18 and 3: the three that routed
+on this netlist, and seed 3, which had the fewest arcs left of the
+seventeen others (39,366 after 18,076 s of routing when it was stopped),
+in place of seed 13 (73,263 after 17,818 s). The summary of the four
+(`runs/pnr-attempt18-summary.md`) replaces the one written with seeds 3
+and 13; seed 3 has no timing report in it, so three of the four seeds
+are routed and reported and the release rule is not met (timing).
+
 ## What comes next
 
-Attempt 18 routed two seeds of the mended RTL in 3.3 and 4.0 hours of
-routing, with twelve seeds side by side, and seed 11 meets the core
-clock at 60 MHz. The host clock is now limited by the fan-out of its
+Attempt 18 routed three seeds of the mended RTL in 3.3, 4.0 and 4.4
+hours of routing, of twenty placed, and seed 11 meets the core clock at
+60 MHz. The host clock is now limited by the fan-out of its
 reset leaves (944 LSR loads on one net of leaf 0, spread over the
 device), which also breaks the 8.0 ns bound of the crossing into the DCO
 beat detectors. More leaves held beside their loads, or a global network
