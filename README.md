@@ -221,9 +221,8 @@ and BUFFER_STATE (0x0300 to 0x0308) show the readout.
 ## Status
 
 Figures below come from the runs that each line names. The test command
-passed on commit 8c810dc in a clean clone with an empty HOME (`.ci/run`
-with six make jobs, 17 min 1 s while five place-and-route runs went on
-beside it, `runs/ci-8c810dc.md`), and on 5a49e12, whose RTL and netlist
+passed on commit 6b7247a in a clean clone with an empty HOME (`.ci/run`
+with twelve make jobs, 9 min 40 s, `runs/ci-6b7247a.md`), and on 5a49e12, whose RTL and netlist
 attempt 18 routed (`runs/ci-5a49e12.md`). The commits after 5a49e12
 change documents, pnr/seeds.txt and runs/ only. The seven station defects of
 `runs/station-defects.md` and the edge moved flag of `runs/edge-moved.md`
