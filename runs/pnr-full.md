@@ -1476,10 +1476,10 @@ attempt, coloured as in `doc/pins.rst` (Placement picture):
 
 ![placement](placement-5a49e12-seed11.png)
 
-`pnr/seeds.txt` now names seeds 11, 5, 3 and 13: the two that routed, the
+After this run `pnr/seeds.txt` named seeds 11, 5, 3 and 13: the two that routed, the
 first because it meets the core clock, and the two with the fewest arcs
 left of the rest, so `make pnr` from a clean checkout of this netlist
-places and routes the two seeds that routed here, in 12,686 and 15,194 s, with eight
+placed and routed the two seeds that routed here, in 12,686 and 15,194 s, with eight
 to twelve runs side by side. Any netlist change moves
 every placement, so the choice holds for this netlist only.
 
