@@ -1550,7 +1550,10 @@ and the second counter (497 loads, -3.41 ns), with host register and
 event paths at -3.73 and -3.64 ns; on the left lanes 62 clock enables
 inside the lane logic (-3.96 ns) and 133 lane reset loads (-1.06 ns); on
 the right lanes 112 lane reset loads (-2.03 ns). These are the kinds of
-seeds 11 and 5.
+seeds 11 and 5. The placement of seed 18, drawn by the plot of
+`pnr/summary.py` in the colours of seed 11's picture above:
+
+![placement](placement-5a49e12-seed18.png)
 
 The wire after legalisation ranks the seeds only loosely for routing
 time: of the four with the least wire, seeds 11, 18, 16 and 5, seeds 11
