@@ -1491,8 +1491,10 @@ placed and routed again on the same netlist from 22:40 UTC on 2026-12-24
 whose synthesis inputs are those of 5a49e12, so synthesis kept the
 netlist). Placement and router1 on one thread repeat on this machine: the
 wire after legalisation and the router's lines by iteration are those of
-attempt 18 (seed 3 at iteration 500,000: 90,108 arcs left in both runs),
-and only the seconds move with the load. Seeds 4, 10 and 6 were stopped
+attempt 18 (compared on seed 3 at iterations 100,000, 300,000 and
+500,000: 209,090, 122,300 and 90,108 arcs left in both runs; the other
+seeds were not compared line by line), and only the seconds move with
+the load. Seeds 4, 10 and 6 were stopped
 at 23:36, since attempt 18 had left them with 83,449 to 94,811 arcs after
 about 16,700 s, more than this run's time could route.
 
