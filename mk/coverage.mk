@@ -252,14 +252,14 @@ $(COVERAGE_SHELL)/time_base/tb_time_base: $$(RTL_WRAP) $$(SHELL_RTL) tb/unit/she
 	@mkdir -p $(@D)
 	$(COVERAGE_VLT) --cc --exe --build $(SHELL_VFLAGS) --top-module tb_time_base -Mdir $(@D) \
 	  -CFLAGS "-DTOP_HEADER='\"Vtb_time_base.h\"' -DTOP_CLASS=Vtb_time_base -O2" \
-	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/time_base.sv \
+	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/time_base.sv rtl/shell/pps_edge_table.sv \
 	  tb/unit/shell/tb_time_base.sv $(abspath tb/unit/shell/clocks_main.cpp) -o tb_time_base > $(@D)/build.log
 
 $(COVERAGE_SHELL)/time_base_scaled/tb_time_base: $$(RTL_WRAP) $$(SHELL_RTL) tb/unit/shell/tb_time_base.sv tb/unit/shell/clocks_main.cpp $(COVERAGE_TOOL)
 	@mkdir -p $(@D)
 	$(COVERAGE_VLT) --cc --exe --build $(SHELL_VFLAGS) --top-module tb_time_base -Mdir $(@D) \
 	  -GSECOND=$(PPS_SCALED) -CFLAGS "-DTOP_HEADER='\"Vtb_time_base.h\"' -DTOP_CLASS=Vtb_time_base -O2" \
-	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/time_base.sv \
+	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/time_base.sv rtl/shell/pps_edge_table.sv \
 	  tb/unit/shell/tb_time_base.sv $(abspath tb/unit/shell/clocks_main.cpp) -o tb_time_base > $(@D)/build.log
 
 $(COVERAGE_SHELL)/lanes/tb_lanes: $$(RTL_WRAP) $$(SHELL_MODELS) $$(LANE_RTL) tb/unit/shell/tb_lanes.sv $(COVERAGE_TOOL)

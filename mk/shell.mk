@@ -42,21 +42,21 @@ $(SHELL_BUILD)/time_base/tb_time_base: $(RTL_WRAP) $(SHELL_RTL) tb/unit/shell/tb
 	@mkdir -p $(SHELL_BUILD)
 	verilator --cc --exe --build $(SHELL_VFLAGS) --top-module tb_time_base -Mdir $(SHELL_BUILD)/time_base \
 	  -CFLAGS "-DTOP_HEADER='\"Vtb_time_base.h\"' -DTOP_CLASS=Vtb_time_base -O2" \
-	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/time_base.sv \
+	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/time_base.sv rtl/shell/pps_edge_table.sv \
 	  tb/unit/shell/tb_time_base.sv tb/unit/shell/clocks_main.cpp -o tb_time_base > $(SHELL_BUILD)/time_base.build.log
 
 $(SHELL_BUILD)/time_base_scaled/tb_time_base: $(RTL_WRAP) $(SHELL_RTL) tb/unit/shell/tb_time_base.sv tb/unit/shell/clocks_main.cpp
 	@mkdir -p $(SHELL_BUILD)
 	verilator --cc --exe --build $(SHELL_VFLAGS) --top-module tb_time_base -Mdir $(SHELL_BUILD)/time_base_scaled \
 	  -GSECOND=$(PPS_SCALED) -CFLAGS "-DTOP_HEADER='\"Vtb_time_base.h\"' -DTOP_CLASS=Vtb_time_base -O2" \
-	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/time_base.sv \
+	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/time_base.sv rtl/shell/pps_edge_table.sv \
 	  tb/unit/shell/tb_time_base.sv tb/unit/shell/clocks_main.cpp -o tb_time_base > $(SHELL_BUILD)/time_base_scaled.build.log
 
 $(SHELL_BUILD)/time_base_unsynced/tb_time_base: $(RTL_WRAP) $(SHELL_RTL) tb/unit/shell/tb_time_base.sv tb/unit/shell/clocks_main.cpp
 	@mkdir -p $(SHELL_BUILD)
 	verilator --cc --exe --build $(SHELL_VFLAGS) --top-module tb_time_base -Mdir $(SHELL_BUILD)/time_base_unsynced \
 	  -GUNSYNCED=1 -CFLAGS "-DTOP_HEADER='\"Vtb_time_base.h\"' -DTOP_CLASS=Vtb_time_base -O2" \
-	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/time_base.sv \
+	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/time_base.sv rtl/shell/pps_edge_table.sv \
 	  tb/unit/shell/tb_time_base.sv tb/unit/shell/clocks_main.cpp -o tb_time_base > $(SHELL_BUILD)/time_base_unsynced.build.log
 
 $(SHELL_BUILD)/lanes/tb_lanes: $(RTL_WRAP) $(SHELL_MODELS) $(LANE_RTL) tb/unit/shell/tb_lanes.sv

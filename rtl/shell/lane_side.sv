@@ -20,9 +20,14 @@ module lane_side #(
   input  logic                          flush,
   input  logic                          ref_valid,
   input  logic [1:0]                    ref_bit,
-  input  logic [1:0]                    ref_edge,
   output logic                          decided,
   output logic [1:0]                    decided_bit,
+  output logic                          table_we,
+  output logic [5:0]                    table_waddr,
+  output logic [3:0]                    table_wdata,
+  output logic                          table_re,
+  output logic [1:0][4:0]               table_raddr,
+  input  logic [1:0][3:0]               table_rdata,
 
   output logic                          locked,
   output logic                          running,
@@ -68,8 +73,9 @@ module lane_side #(
 
   lane_logic #(.LEFT(LEFT), .LANES(LANES), .CHANNELS(CHANNELS), .SETTINGS_W(SETTINGS_W)) u_logic (
     .lane_clk, .lane_rst_n, .word, .delay_loadn, .delay_move, .delay_direction,
-    .settings, .settings_req, .settings_ack, .arm, .flush, .ref_valid, .ref_bit, .ref_edge,
-    .decided, .decided_bit, .locked, .running, .flushed, .fco_delay, .fco_errors,
+    .settings, .settings_req, .settings_ack, .arm, .flush, .ref_valid, .ref_bit,
+    .decided, .decided_bit, .table_we, .table_waddr, .table_wdata, .table_re, .table_raddr,
+    .table_rdata, .locked, .running, .flushed, .fco_delay, .fco_errors,
     .overruns, .edge_bit, .latch, .interval, .missing, .filled, .pps_copy, .ignored, .reacquired,
     .alarms, .moved, .full, .tag, .busy, .core_clk, .rd_enable, .rd_address, .rd_pair
   );

@@ -15,11 +15,18 @@ module time_base #(
   // the left side's decision, seen by the right side
   input  logic              ref_valid,
   input  logic [1:0]        ref_bit,
-  input  logic [1:0]        ref_edge,
   input  logic signed [7:0] skew,
   input  logic [15:0]       tolerance,
   output logic              decided,
   output logic [1:0]        decided_bit,
+
+  // edge table, written by the left side and read by the right
+  output logic              table_we,
+  output logic [5:0]        table_waddr,
+  output logic [3:0]        table_wdata,
+  output logic              table_re,
+  output logic [1:0][4:0]   table_raddr,
+  input  logic [1:0][3:0]   table_rdata,
 
   output logic              running,
   output logic              out_valid,
@@ -55,14 +62,6 @@ module time_base #(
     mod3 = index >= 3'd3 ? 2'(index - 3'd3) : 2'(index);
   endfunction
 
-  function automatic logic [1:0] mod3_sum(input logic [1:0] a, input logic [1:0] b);
-    mod3_sum = mod3(3'(a) + 3'(b));
-  endfunction
-
-  function automatic logic [1:0] mod3_less(input logic [1:0] a, input logic [1:0] b);
-    mod3_less = mod3(3'(a) + 3'(b == 2'd0 ? 2'd0 : 2'd3 - b));
-  endfunction
-
   // detect the arming edge on the undelayed pairs
   logic       arm_seen;
   logic [7:0] pair_index;
@@ -96,7 +95,6 @@ module time_base #(
   logic [2:0]        edge_index;
   logic [8:0]        zero_local;
   logic signed [7:0] skew_used;
-  logic [1:0]        arm_bit;
   logic [1:0]        settle;
 
   // clamp the skew setting, which holds between host writes
@@ -165,7 +163,6 @@ module time_base #(
       settle       <= '0;
       decided      <= 1'b0;
       decided_bit  <= '0;
-      arm_bit      <= '0;
     end else begin
       if (!ref_valid) ref_low_seen <= 1'b1;
       case (place)
@@ -173,7 +170,6 @@ module time_base #(
           if (pair_valid && fresh_edge[3]) begin
             edge_pair  <= pair_index;
             edge_index <= fresh_edge[2:0];
-            arm_bit    <= mod3(fresh_edge[2:0]);
             place      <= WAIT_REF;
             if (LEFT) begin
               decided     <= 1'b1;
@@ -208,6 +204,86 @@ module time_base #(
       $error("time_base: left decision bit changed within a clock of its use");
   end
 `endif
+
+  // Write the first edge of every pair of the count into the edge table from the arming edge
+  // on, pairing the samples as the delayed pairs are paired. The table holds 64 pairs, so the
+  // right side reads an entry about 32 clocks after it is written and long before it is
+  // written again.
+  logic       arming_edge;
+  logic [5:0] pair_before;
+  logic       table_on;
+  logic       table_late;
+  logic       table_last;
+  logic       table_ready;
+  logic [5:0] table_slot;
+  logic [5:0] table_slot_ready;
+  logic [5:0] table_pair;
+
+  assign arming_edge = place == WAIT_EDGE && pair_valid && fresh_edge[3];
+
+  always_ff @(posedge clk)
+    if (pair_valid) pair_before <= pair_pps;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      table_on    <= 1'b0;
+      table_late  <= 1'b0;
+      table_last  <= 1'b0;
+      table_ready <= 1'b0;
+      table_slot  <= '0;
+      table_we    <= 1'b0;
+    end else begin
+      table_ready <= LEFT && table_on && pair_valid;
+      table_we    <= table_ready;
+      if (table_ready) table_last <= table_pair[5];
+      if (table_on && pair_valid) table_slot <= table_slot + 6'd1;
+      if (arming_edge) begin
+        table_on   <= LEFT;
+        table_late <= fresh_edge[2:0] >= 3'd3;
+        table_last <= fresh_edge[2:0] >= 3'd3 ? pair_pps[2] : last_pps;
+        table_slot <= '0;
+      end
+      if (arm && !arm_seen) table_on <= 1'b0;
+    end
+
+  always_ff @(posedge clk) begin
+    if (table_on && pair_valid) begin
+      table_pair       <= table_late ? {pair_pps[2:0], pair_before[5:3]} : pair_before;
+      table_slot_ready <= table_slot;
+    end
+    table_waddr <= table_slot_ready;
+    table_wdata <= find_edge(table_last, table_pair);
+  end
+
+  // Keep the offset of the right arming edge from the left one in bits of the count, taken
+  // with sample zero, and split the start of the window, three bits earlier, into table
+  // entries and bits by a constant table.
+  logic signed [7:0] arming_offset;
+  logic signed [3:0] window_shift;
+  logic [2:0]        window_rest;
+
+  always_ff @(posedge clk)
+    if (!LEFT && place == WAIT_REF && ref_low_seen && ref_valid && settle == 2'd3)
+      arming_offset <= 8'(edge_index) - 8'(ref_bit_held) - 8'sd3 * 8'(offset_held);
+
+  function automatic logic [6:0] window_of(input logic [5:0] value);
+    int start;
+    int shift;
+    start = int'(value) - 32;
+    shift = start >= 0 ? start / 6 : -((5 - start) / 6);
+    return {4'(shift), 3'(start - 6 * shift)};
+  endfunction
+
+  typedef logic [6:0] windows_t [64];
+
+  function automatic windows_t window_table();
+    for (int v = 0; v < 64; v++) window_table[v] = window_of(6'(v));
+  endfunction
+
+  localparam windows_t WINDOWS = window_table();
+
+  always_ff @(posedge clk)
+    {window_shift, window_rest} <= WINDOWS[6'(arming_offset + 8'sd35)];
 
   // Delay every pair by 32 lane clocks, so sample zero is known before it leaves. Two LUT RAMs
   // of 16 words in series share their pointers and need no read mux between two banks. The
@@ -370,30 +446,17 @@ module time_base #(
 
   assign out_edge = find_edge(out_last_pps, out_pps);
 
-  // Expect the right bit that keeps (right bit - left bit) mod 3 at its arming value, from the
-  // left side's latest edge bit. That bit changes a lane clock or more before the delayed pair
-  // of the same edge leaves the line, and it is compared only while the left side's decision
-  // of this arming holds, since a lane reset on the left returns the bit to 0.
-  logic [1:0] relation;
-  logic [1:0] expected_bit;
-  logic       compare_on;
+  // compare only while the left decision of this arming holds
+  logic compare_on;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      relation     <= '0;
-      expected_bit <= '0;
-      compare_on   <= 1'b0;
-    end else begin
-      relation     <= mod3_less(arm_bit, ref_bit_held);
-      expected_bit <= mod3_sum(ref_edge, relation);
-      compare_on   <= !LEFT && ref_valid && place == PLACED;
-    end
+    if (!rst_n) compare_on <= 1'b0;
+    else        compare_on <= !LEFT && ref_valid && place == PLACED;
 
   // Find the edge in one clock and latch it in the next, because the edge search into the
   // counter enables does not fit one lane clock at 180 MHz.
   logic        edge_hit;
   logic        edge_late;
-  logic        edge_moved;
   logic [47:1] edge_count;
   logic        edge_step;
   logic        arm_alarm;
@@ -404,7 +467,6 @@ module time_base #(
       settled      <= 1'b0;
       edge_hit     <= 1'b0;
       edge_late    <= 1'b0;
-      edge_moved   <= 1'b0;
       edge_count   <= '0;
       edge_step    <= 1'b0;
       arm_alarm    <= 1'b0;
@@ -419,30 +481,105 @@ module time_base #(
         settled      <= 1'b1;
         edge_hit     <= settled && out_edge[3];
         edge_late    <= out_edge[2:0] >= 3'd3;
-        edge_moved   <= compare_on && mod3(out_edge[2:0]) != expected_bit;
         edge_count   <= out_count[47:1];
       end
     end
 
-`ifdef VERILATOR
-  // stop a simulation in which the left edge bit changed within three clocks of its compare
-  logic [2:0][1:0] ref_edge_before;
+  // Pair each right edge with the left edge of the same pulse from the edge table. An entry
+  // holds bits 6k to 6k + 5 of the count's bit grid, and an unmoved pulse keeps the offset of
+  // the two arming edges. The two entries read cover three bits either side of the place that
+  // offset gives, and a left edge 1 or 2 bits from it is a moved edge.
+  logic [2:0] hit_index;
+  logic [5:0] hit_pair;
+  logic       count_far;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                         count_far <= 1'b0;
+    else if (!running)                  count_far <= 1'b0;
+    else if (out_valid && out_count[5]) count_far <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (running && out_valid) begin
+      hit_index <= out_edge[2:0];
+      hit_pair  <= out_count[6:1];
+    end
+
+  // split the window start into whole entries and bits
+  logic              window_borrow;
+  logic [2:0]        window_bit;
+  logic [6:0]        window_slot;
+
+  assign window_borrow = hit_index < window_rest;
+  assign window_bit    = window_borrow ? hit_index + 3'd6 - window_rest : hit_index - window_rest;
+  assign window_slot   = {1'b0, hit_pair} - 7'(window_shift) - 7'(window_borrow);
+
+  // read the entry of the window start and the one after it
+  logic       look_valid;
+  logic [2:0] look_bit;
+  logic [5:0] look_slot;
+  logic       read_valid;
+  logic       read_odd;
+  logic [2:0] read_bit;
+  logic       data_valid;
+  logic       data_odd;
+  logic [2:0] data_bit;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      look_valid <= 1'b0;
+      table_re   <= 1'b0;
+      read_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      look_valid <= edge_hit && compare_on && (count_far || !window_slot[6]);
+      table_re   <= look_valid;
+      read_valid <= look_valid;
+      data_valid <= read_valid;
+    end
 
   always_ff @(posedge clk) begin
-    ref_edge_before <= {ref_edge_before[1:0], ref_edge};
-    if (compare_on && running && out_valid && settled && out_edge[3]
-        && (ref_edge_before[2] != ref_edge_before[1] || ref_edge_before[1] != ref_edge_before[0]))
-      $error("time_base: left edge bit changed within three clocks of its compare");
+    look_bit       <= window_bit;
+    look_slot      <= window_slot[5:0];
+    table_raddr[0] <= look_slot[5:1] + 5'(look_slot[0]);
+    table_raddr[1] <= look_slot[5:1];
+    read_odd       <= look_slot[0];
+    read_bit       <= look_bit;
+    data_odd       <= read_odd;
+    data_bit       <= read_bit;
   end
-`endif
 
-  // Count a moved edge a clock after it is found, from a flip-flop kept beside the counter,
+  // take the left edge nearest the unmoved place, the older one of two as near
+  function automatic logic [2:0] distance(input logic signed [3:0] value);
+    distance = value < 0 ? 3'(-value) : 3'(value);
+  endfunction
+
+  logic [3:0]        first_entry, second_entry;
+  logic              first_in, second_in, take_second;
+  logic signed [3:0] first_offset, second_offset, offset;
+  logic              offset_moved;
+
+  assign first_entry   = data_odd ? table_rdata[1] : table_rdata[0];
+  assign second_entry  = data_odd ? table_rdata[0] : table_rdata[1];
+  assign first_in      = first_entry[3] && first_entry[2:0] >= data_bit;
+  assign second_in     = second_entry[3] && second_entry[2:0] <= data_bit;
+  assign first_offset  = 4'(data_bit) + 4'sd3 - 4'(first_entry[2:0]);
+  assign second_offset = 4'(data_bit) - 4'sd3 - 4'(second_entry[2:0]);
+  assign take_second   = second_in && (!first_in || distance(second_offset) < distance(first_offset));
+  assign offset        = take_second ? second_offset : first_offset;
+  assign offset_moved  = (first_in || second_in) && offset != 4'sd0 && offset != 4'sd3 && offset != -4'sd3;
+
+  // Count a moved edge a clock after it is judged, from a flip-flop kept beside the counter,
   // because the edge flags sit with the pair delay and the counter with the status snapshot.
+  logic edge_moved;
   logic moved_step;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) edge_moved <= 1'b0;
+    else        edge_moved <= data_valid && offset_moved;
 
   (* keep *) always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) moved_step <= 1'b0;
-    else        moved_step <= edge_hit && edge_moved;
+    else        moved_step <= edge_moved;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

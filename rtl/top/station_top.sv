@@ -161,18 +161,22 @@ module station_top #(
   logic [1:0][11:0]       rd_address;
   logic [1:0][3:0][23:0]  rd_pair;
   logic                   right_ref_valid;
-  logic [1:0]             right_ref_edge;
+  logic                   table_we, table_re;
+  logic [5:0]             table_waddr;
+  logic [3:0]             table_wdata;
+  logic [1:0][4:0]        table_raddr;
+  logic [1:0][3:0]        table_rdata;
   logic [1:0]             filled, pps_copy;
 
   sync_level u_left_decision (.clk(lane_right), .rst_n(lane_right_rst_n), .async_in(decided[0]), .sync_out(right_ref_valid));
-  sync_level #(.WIDTH(2)) u_left_edge (.clk(lane_right), .rst_n(lane_right_rst_n), .async_in(edge_bit[0]), .sync_out(right_ref_edge));
 
   lane_side #(.LEFT(1'b1)) u_left (
     .eclk(eclk_left), .lane_clk(lane_left), .lane_rst_n(lane_left_rst_n), .gearing_reset(divider_reset[0]),
     .pin_lane(adc0_lane_p), .pin_fco(adc0_fco_p), .pin_pps(pps_left),
     .settings(lane_settings[0]), .settings_req(lane_settings_req[0]), .settings_ack(lane_settings_ack[0]),
     .arm(arm_lane[0]), .flush(flush_lane[0]),
-    .ref_valid(1'b0), .ref_bit(2'd0), .ref_edge(2'd0), .decided(decided[0]), .decided_bit(decided_bit[0]),
+    .ref_valid(1'b0), .ref_bit(2'd0), .decided(decided[0]), .decided_bit(decided_bit[0]),
+    .table_we, .table_waddr, .table_wdata, .table_re(), .table_raddr(), .table_rdata('0),
     .locked(locked[0]), .running(running[0]), .flushed(flushed[0]), .filled(filled[0]), .pps_copy(pps_copy[0]),
     .fco_delay(fco_delay[0]), .fco_errors(fco_errors[0]), .overruns(overruns[0]),
     .edge_bit(edge_bit[0]), .latch(latch[0]), .interval(interval[0]), .missing(missing[0]),
@@ -181,15 +185,22 @@ module station_top #(
     .core_clk, .rd_enable, .rd_address(rd_address[0]), .rd_pair(rd_pair[0])
   );
 
-  // The left side's decided bit is stable while its decided level is high. Its latest edge bit
-  // changes once a PPS and is read by the right side only with the delayed pairs of that edge.
+  // The left side's decided bit is stable while its decided level is high. The right side reads
+  // an edge table entry 20 to 44 lane clocks after the left side wrote it, and 64 clocks pass
+  // before the entry is written again.
+  pps_edge_table u_edge_table (
+    .write_clk(lane_left), .we(table_we), .waddr(table_waddr), .wdata(table_wdata),
+    .read_clk(lane_right), .re(table_re), .raddr(table_raddr), .rdata(table_rdata)
+  );
+
   lane_side #(.LEFT(1'b0)) u_right (
     .eclk(eclk_right), .lane_clk(lane_right), .lane_rst_n(lane_right_rst_n), .gearing_reset(divider_reset[1]),
     .pin_lane(adc1_lane_p), .pin_fco(adc1_fco_p), .pin_pps(pps_right),
     .settings(lane_settings[1]), .settings_req(lane_settings_req[1]), .settings_ack(lane_settings_ack[1]),
     .arm(arm_lane[1]), .flush(flush_lane[1]),
-    .ref_valid(right_ref_valid), .ref_bit(decided_bit[0]), .ref_edge(right_ref_edge),
+    .ref_valid(right_ref_valid), .ref_bit(decided_bit[0]),
     .decided(decided[1]), .decided_bit(decided_bit[1]),
+    .table_we(), .table_waddr(), .table_wdata(), .table_re, .table_raddr, .table_rdata,
     .locked(locked[1]), .running(running[1]), .flushed(flushed[1]), .filled(filled[1]), .pps_copy(pps_copy[1]),
     .fco_delay(fco_delay[1]), .fco_errors(fco_errors[1]), .overruns(overruns[1]),
     .edge_bit(edge_bit[1]), .latch(latch[1]), .interval(interval[1]), .missing(missing[1]),

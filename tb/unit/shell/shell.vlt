@@ -15,3 +15,4 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/bridge_read.sv" -match "*gap*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/clock_gen.sv"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/station_top.sv" -match "*dst_valid*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/station_top.sv" -match "*'ready'*"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/station_top.sv" -match "*'table_*"

@@ -81,18 +81,27 @@ module tb_time_base #(
   logic [1:0][47:0]  out_count, latch;
   logic [1:0][31:0]  interval, missing, ignored, reacquired, alarms, moved;
 
-  logic       right_synced;
-  logic [1:0] right_edge;
+  logic            right_synced;
+  logic            table_we, table_re;
+  logic [5:0]      table_waddr;
+  logic [3:0]      table_wdata;
+  logic [1:0][4:0] table_raddr;
+  logic [1:0][3:0] table_rdata;
 
   sync_level u_ref (.clk(clk_right), .rst_n(side_rst_n[1]), .async_in(decided[0]), .sync_out(right_synced));
-  sync_level #(.WIDTH(2)) u_edge (.clk(clk_right), .rst_n(side_rst_n[1]), .async_in(edge_bit[0]), .sync_out(right_edge));
+
+  pps_edge_table u_table (
+    .write_clk(clk_left), .we(table_we), .waddr(table_waddr), .wdata(table_wdata),
+    .read_clk(clk_right), .re(table_re), .raddr(table_raddr), .rdata(table_rdata)
+  );
 
   assign right_ref = UNSYNCED ? decided[0] : right_synced;
 
   time_base #(.LEFT(1'b1), .INTERVAL(SECOND)) u_left (
     .clk(clk_left), .rst_n(side_rst_n[0]), .arm(arm[0]), .pair_valid(valid[0]), .pair_pps(pps[0]), .pair_data(data[0]),
-    .ref_valid(1'b0), .ref_bit(2'd0), .ref_edge(2'd0), .skew(8'sd0), .tolerance(16'd16),
+    .ref_valid(1'b0), .ref_bit(2'd0), .skew(8'sd0), .tolerance(16'd16),
     .decided(decided[0]), .decided_bit(decided_bit[0]), .running(running[0]),
+    .table_we, .table_waddr, .table_wdata, .table_re(), .table_raddr(), .table_rdata('0),
     .out_valid(out_valid[0]), .out_data(out_data[0]), .out_count(out_count[0]),
     .out_first(out_first[0]), .out_take(out_take[0]), .edge_bit(edge_bit[0]), .latch(latch[0]),
     .interval(interval[0]), .missing(missing[0]), .filled(filled[0]), .ignored(ignored[0]),
@@ -101,8 +110,9 @@ module tb_time_base #(
 
   time_base #(.LEFT(1'b0), .INTERVAL(SECOND)) u_right (
     .clk(clk_right), .rst_n(side_rst_n[1]), .arm(arm[1]), .pair_valid(valid[1]), .pair_pps(pps[1]), .pair_data(data[1]),
-    .ref_valid(right_ref), .ref_bit(decided_bit[0]), .ref_edge(right_edge), .skew(skew), .tolerance(16'd16),
+    .ref_valid(right_ref), .ref_bit(decided_bit[0]), .skew(skew), .tolerance(16'd16),
     .decided(decided[1]), .decided_bit(decided_bit[1]), .running(running[1]),
+    .table_we(), .table_waddr(), .table_wdata(), .table_re, .table_raddr, .table_rdata,
     .out_valid(out_valid[1]), .out_data(out_data[1]), .out_count(out_count[1]),
     .out_first(out_first[1]), .out_take(out_take[1]), .edge_bit(edge_bit[1]), .latch(latch[1]),
     .interval(interval[1]), .missing(missing[1]), .filled(filled[1]), .ignored(ignored[1]),
