@@ -232,7 +232,14 @@ class TimeBase:
         return left_bit // BITS_PER_SAMPLE - self.placement.left_zero + self.start_count
 
     def pps(self, left_bit, right_bit, host_count=None):
-        """One PPS edge seen on both sides, and on the host clock if given."""
+        """One PPS edge seen on both sides, and on the host clock if given.
+
+        A rising edge on one pin alone is given with None for the other pin's bit. It is no
+        PPS of both pins, so it gives no side relation. A left edge alone is still a pulse
+        of the left side's time base, and a right edge alone changes only PPS_EDGES.
+        """
+        if left_bit is None or right_bit is None:
+            return self.single_pin(left_bit, right_bit, host_count)
         if host_count is not None:
             self.host.pulse(host_count)
         self.last_edges = (left_bit % BITS_PER_SAMPLE, right_bit % BITS_PER_SAMPLE)
@@ -256,6 +263,21 @@ class TimeBase:
         # compare the side relation with the one at arming
         if relation != self.relation:
             self.flags |= PpsFlags.EDGE_MOVED
+        return self.samples.pulse(self.count_of(left_bit))
+
+    def single_pin(self, left_bit, right_bit, host_count):
+        if (left_bit is None) == (right_bit is None):
+            raise ValueError("a single-pin edge needs exactly one of the two bits")
+        if self.arm_pending:
+            raise ValueError("the model places no sample zero on an edge of one pin")
+        if right_bit is not None:
+            self.last_edges = (self.last_edges[0], right_bit % BITS_PER_SAMPLE)
+            return "right only"
+        if host_count is not None:
+            self.host.pulse(host_count)
+        self.last_edges = (left_bit % BITS_PER_SAMPLE, self.last_edges[1])
+        if self.placement is None:
+            return "unarmed"
         return self.samples.pulse(self.count_of(left_bit))
 
     def advance(self, count):

@@ -162,6 +162,41 @@ def test_phase_alarm_and_moved_edge():
     assert base.read_flags() & PpsFlags.EDGE_MOVED
 
 
+def test_close_edges_keep_the_relation():
+    base = armed()
+    base.read_flags()
+    for spacing in (54, 55, 118):
+        first = ARM_BIT + 3 * 9000
+        assert base.pps(first, first) == "ignored"
+        assert base.pps(first + spacing, first + spacing) == "ignored"
+        assert base.read_flags() == PpsFlags.IGNORED
+        assert base.registers()["PPS_EDGES"] == (first + spacing) % 3 | ((first + spacing) % 3) << 8
+
+
+def test_single_pin_edges_give_no_relation():
+    base = armed()
+    base.read_flags()
+    ignored = base.samples.counters.ignored
+
+    # right pin alone, a bit off the arming's relation
+    assert base.pps(None, ARM_BIT + 3 * 9000 + 1) == "right only"
+    assert base.read_flags() == 0
+    assert base.samples.counters.ignored == ignored
+    assert base.registers()["PPS_EDGES"] == 1 | 2 << 8
+
+    # left pin alone is a pulse of the left time base
+    assert base.pps(ARM_BIT + 3 * 9500 + 1, None) == "ignored"
+    assert base.read_flags() == PpsFlags.IGNORED
+    assert base.samples.counters.ignored == ignored + 1
+    assert base.registers()["PPS_EDGES"] == 2 | 2 << 8
+
+    with pytest.raises(ValueError):
+        base.pps(None, None)
+    base.arm()
+    with pytest.raises(ValueError):
+        base.pps(None, ARM_BIT)
+
+
 def test_window_selection_across_the_wrap():
     wrap = 1 << 36
     tags = timebase.taken_tags(12, first=wrap - 9)

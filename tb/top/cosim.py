@@ -120,8 +120,14 @@ class Simulation:
             handle.write("\n".join(f"{byte:02x}" for byte in frame) + "\n")
         self.command(f"tx {len(frame)} {path}")
 
-    def pps(self, slot, fraction=0.0, right_extra_ps=0.0):
-        self.command(f"pps {int(slot)} {fraction:.6f} {right_extra_ps:.3f}")
+    def pps(self, slot, fraction=0.0, right_extra_ps=0.0, width_ps=None, pins=3):
+        """PPS pulse on both pins (pins 3), the left pin alone (1) or the right pin alone (2).
+
+        The bench holds a pulse high for 1 us unless a width is given."""
+        text = f"pps {int(slot)} {fraction:.6f} {right_extra_ps:.3f}"
+        if width_ps is not None or pins != 3:
+            text += f" {1.0e6 if width_ps is None else width_ps:.3f} {pins}"
+        self.command(text)
 
     def outage(self, side, stop_us, resume_us):
         """Stop one ADC's clock and lanes for a time, given in microseconds of simulation."""

@@ -259,22 +259,29 @@ module tb_top #(
     full_seen = u_dut.buf_full;
   end
 
-  // PPS edges on both pins, placed on ADC0's bit grid
-  task automatic schedule_pps(input longint slot, input real fraction, input real right_extra_ps);
+  // PPS pulse on the left pin, the right pin or both (pins bit 0 and bit 1), placed on ADC0's bit grid
+  task automatic schedule_pps(input longint slot, input real fraction, input real right_extra_ps,
+                              input real width_ps = 1.0e6, input int pins = 3);
     automatic real at_ps = u_adc0.slot_time(slot) + fraction * u_adc0.bit_ps + u_adc0.skew_ps[16];
-    if (at_ps <= $realtime) $fatal(1, "tb_top: PPS at bit %0d is already past", slot);
+    if ((pins[0] && at_ps <= $realtime) || (pins[1] && at_ps + right_extra_ps <= $realtime))
+      $fatal(1, "tb_top: PPS at bit %0d is already past", slot);
+    if (width_ps <= 0.0 || pins < 1 || pins > 3) $fatal(1, "tb_top: PPS width %0f ps on pins %0d", width_ps, pins);
     fork
       begin
-        #(at_ps - $realtime);
-        pps_left = 1'b1;
-        #1000000;
-        pps_left = 1'b0;
+        if (pins[0]) begin
+          #(at_ps - $realtime);
+          pps_left = 1'b1;
+          #(width_ps);
+          pps_left = 1'b0;
+        end
       end
       begin
-        #(at_ps + right_extra_ps - $realtime);
-        pps_right = 1'b1;
-        #1000000;
-        pps_right = 1'b0;
+        if (pins[1]) begin
+          #(at_ps + right_extra_ps - $realtime);
+          pps_right = 1'b1;
+          #(width_ps);
+          pps_right = 1'b0;
+        end
       end
     join_none
   endtask
@@ -315,7 +322,8 @@ module tb_top #(
 
   initial begin
     automatic longint      slot, count, value;
-    automatic real         fraction, extra;
+    automatic real         fraction, extra, width;
+    automatic longint      pins;
     automatic logic [7:0]  frame [2048];
 
     // ADC timing, ADC1 skewed and both ADCs sharing the drifting sample clock
@@ -368,9 +376,16 @@ module tb_top #(
           $readmemh(path, frame, 0, int'(count) - 1);
           u_phy.queue_frame(frame, int'(count));
         end
+        // Width in ps and pins are optional, a 1 us pulse on both pins by default. Verilator's
+        // $sscanf returns -1 when the line ends before its last field, so the short form is
+        // read on its own.
         "pps": begin
           void'($sscanf(line, "pps %d %f %f", slot, fraction, extra));
-          schedule_pps(slot, fraction, extra);
+          if ($sscanf(line, "pps %d %f %f %f %d", slot, fraction, extra, width, pins) != 5) begin
+            width = 1.0e6;
+            pins  = 3;
+          end
+          schedule_pps(slot, fraction, extra, width, int'(pins));
         end
         "outage": begin
           if ($sscanf(line, "outage %d %f %f", value, fraction, extra) != 3) $fatal(1, "tb_top: cannot parse %s", line);
