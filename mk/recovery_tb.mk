@@ -1,8 +1,12 @@
 # Top-level recovery cases, on the simulator that mk/top_tb.mk builds
 
+# RECOVERY_ONLY picks the cases whose names contain it, for example RECOVERY_ONLY=S13
 RECOVERY_BUILD := $(BUILD)/recovery
+RECOVERY_JOBS  ?= 3
+RECOVERY_ONLY  ?=
 RECOVERY_RUN    = PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=model:tb/top $(PYTHON) tb/top/run_recovery.py \
-                  --binary $(BUILD)/top/obj/Vtb_top --work $(RECOVERY_BUILD)/run --jobs 3
+                  --binary $(BUILD)/top/obj/Vtb_top --work $(RECOVERY_BUILD)/run --jobs $(RECOVERY_JOBS) \
+                  $(if $(RECOVERY_ONLY),--only "$(RECOVERY_ONLY)")
 
 .PHONY: test-recovery sim-recovery-full
 

@@ -18,7 +18,7 @@ from top_checks import ARMED, CONTROL, STATUS, core_address
 from run_top import (BASE_SETTINGS, FIRST_PPS_SLOT, PULSE_OFFSET, Case,
                      planned_zero, run_events, threshold_between)
 
-RECOVERY_COUNT, SECOND_COUNT, TAG_MISMATCH, PPS_IGNORED = 0x0024, 0x0108, 0x02A0, 0x011C
+RECOVERY_COUNT, SECOND_COUNT, TAG_MISMATCH, PPS_IGNORED, PPS_EDGES = 0x0024, 0x0108, 0x02A0, 0x011C, 0x0124
 # TRIGGERS, read from the core itself rather than from the settings copy
 CORE_PROBE = core_address(0x100)
 ADC0_START_PS = 20000.0
@@ -480,6 +480,107 @@ def case_moved(args, name, seed, moves):
         case.close()
 
 
+# a glitch on the PPS line, the high time of an ordinary pulse, and the pins of tb_top's pps command
+GLITCH_PS = 20000.0
+PULSE_PS = 3.0e6
+LEFT_PIN, RIGHT_PIN, BOTH_PINS = 1, 2, 3
+
+
+def case_close_edges(args, name, seed, steps, adc1_delay_ps=0.0):
+    """Arm on a PPS in bit 1 of an ADC0 sample, then give closely spaced edges about 50 us apart.
+
+    Each step is one of
+      ("pair", spacing): a 20 ns pulse on both pins, then a second rising edge spacing bits later;
+      ("move", left, right): one PPS moved by left bits on the left pin and right bits on the right;
+      ("glitch", pins, lead): a 20 ns pulse on one pin, lead bits ahead of an ordinary PPS.
+    Every rising edge on both pins keeps or changes (right bit - left bit) mod 3 as the model
+    says, and a rising edge on one pin alone gives no relation."""
+    plusargs = [f"+adc1_delay_ps={adc1_delay_ps}"] if adc1_delay_ps else []
+    case = Case(name, args, plusargs, seed=seed)
+    slot = 3 * (FIRST_PPS_SLOT // 3) + 1
+    try:
+        case.start({})
+        left_delay, right_delay = checks.boot(case)
+        host, sim = case.host, case.sim
+
+        # take the skew register from the frame skew and the delays
+        pps_delay = host.read1(checks.PPS_DELAY)
+        left_pps, right_pps = pps_delay & 0x7F, (pps_delay >> 8) & 0x7F
+        skew = round(((right_delay - right_pps) - (left_delay - left_pps)) / STEPS_PER_BIT
+                     + adc1_delay_ps / BIT_PS)
+        case.log(f"PPS_DELAY 0x{pps_delay:04x}, ADC1 frames {adc1_delay_ps:+.0f} ps against ADC0, PPS_SKEW {skew}")
+        checks.arm(case, slot, skew=skew, adc1_delay_ps=adc1_delay_ps)
+        timebase = case.expect.timebase
+        status = host.read1(STATUS)
+        case.log(f"STATUS 0x{status:02x} after the arming")
+        if status != 0x3F:
+            raise CheckError(f"STATUS 0x{status:02x} after the arming, 0x3f expected")
+
+        # clear the arming's flags
+        first, second = host.read1(checks.PPS_FLAGS), host.read1(checks.PPS_FLAGS)
+        want = timebase.read_flags()
+        case.log(f"PPS_FLAGS 0x{first:x} and then 0x{second:x} after the arming, model 0x{want:x}")
+        if first != want or second != 0:
+            case.failures.append(f"PPS_FLAGS reads 0x{first:x} and then 0x{second:x} after the arming, "
+                                 f"0x{want:x} and 0 expected")
+            case.log(f"FAIL {case.failures[-1]}")
+
+        def right_bit_of(left_slot, right_extra_ps):
+            return edge_bits(left_slot, 0.0, adc1_delay_ps - right_extra_ps)[1]
+
+        def edge(left_slot, right_extra_ps=0.0, width_ps=PULSE_PS, pins=BOTH_PINS):
+            sim.pps(left_slot, 0.0, right_extra_ps, width_ps, pins)
+            left_bit = left_slot if pins & LEFT_PIN else None
+            right_bit = right_bit_of(left_slot, right_extra_ps) if pins & RIGHT_PIN else None
+            timebase.pps(left_bit, right_bit, edge_host_count(left_slot) if left_bit is not None else None)
+            return left_bit, right_bit
+
+        for step in steps:
+            start = 3 * ((sim.slot + MOVE_SPACING) // 3) + 1
+            kind = step[0]
+
+            # give the step's edges, the last one an ordinary PPS on both pins
+            if kind == "pair":
+                spacing = step[1]
+                edge(start, width_ps=GLITCH_PS)
+                last = start + spacing
+                what = (f"pulse pair {spacing * BIT_PS / 1000:.1f} ns apart, second edge in bit "
+                        f"{last % 3} of its sample")
+                edge(last)
+            elif kind == "move":
+                left_move, right_move = step[1], step[2]
+                last = start + left_move
+                what = f"PPS {left_move:+d} bit on the left pin and {right_move:+d} on the right"
+                edge(last, (right_move - left_move) * BIT_PS)
+            else:
+                pins, lead = step[1], step[2]
+                side = "left" if pins == LEFT_PIN else "right"
+                what = f"{side} pin glitch {lead * BIT_PS / 1000:.1f} ns ahead of a PPS"
+                edge(start - lead, width_ps=GLITCH_PS, pins=pins)
+                last = start
+                edge(last)
+            host.idle(max((ADC0_START_PS + (last + 1) * BIT_PS) / 1e6 - sim.time_us + 20, 1))
+
+            # the last edge, the pulses counted and the flags against the model
+            edges = host.read1(PPS_EDGES)
+            ignored = host.read1(PPS_IGNORED)
+            flags = host.read1(checks.PPS_FLAGS)
+            want_edges = timebase.registers()["PPS_EDGES"]
+            want_ignored = timebase.samples.counters.ignored
+            want = timebase.read_flags()
+            case.log(f"{what}: PPS_EDGES 0x{edges:04x}, PPS_IGNORED {ignored}, PPS_FLAGS 0x{flags:x}, "
+                     f"model 0x{want_edges:04x}, {want_ignored} and 0x{want:x}")
+            for register, value, expected in (("PPS_EDGES", f"0x{edges:04x}", f"0x{want_edges:04x}"),
+                                              ("PPS_IGNORED", f"{ignored}", f"{want_ignored}"),
+                                              ("PPS_FLAGS", f"0x{flags:x}", f"0x{want:x}")):
+                if value != expected:
+                    case.failures.append(f"{what}: {register} {value}, {expected} expected")
+                    case.log(f"FAIL {case.failures[-1]}")
+        return case
+    finally:
+        case.close()
+
+
 # Re-arming after close losses and after restarts with an arming pending. No PPS edge is
 # given between the first arming and the re-arm, so a core held until a PPS never comes back.
 STATION_UP = 0x0F
@@ -696,6 +797,17 @@ def rearm_cases(args):
     return listed
 
 
+# Second edges 100 ns later in the same bit and a bit later, and 218 ns later a bit later, then
+# a PPS moved on each pin and on both, and glitches that a wrong pairing would take as moved
+CLOSE_STEPS = [("pair", 54), ("pair", 55), ("pair", 118), ("move", 0, 1), ("move", 1, 0), ("move", 1, 1),
+               ("glitch", RIGHT_PIN, 55), ("glitch", LEFT_PIN, 56)]
+GLITCH_STEPS = [("glitch", RIGHT_PIN, 55), ("glitch", RIGHT_PIN, 19), ("glitch", LEFT_PIN, 56),
+                ("glitch", LEFT_PIN, 20), ("move", 0, 1)]
+# 35 ns to 300 ns, each bit position of the second edge near 100 ns and 220 ns
+CLOSE_SPACINGS = [19, 20, 21, 25, 29, 33, 40, 47, 53, 54, 55, 56, 64, 72, 81, 90, 99, 108, 112, 113, 114, 115,
+                  116, 117, 118, 119, 120, 121, 122, 123, 124, 125, 135, 148, 161, 162]
+
+
 def cases(args):
     listed = [("S4 ADC0 outage with PPS edges", lambda: case_outage(args, "outage-adc0-pps", 0, OUTAGE_PPS_US, 41)),
               ("S5 ADC1 lost alone", lambda: case_outage(args, "lost-adc1", 1, (), 51)),
@@ -712,8 +824,18 @@ def cases(args):
                lambda: case_moved(args, "moved-later", 121, [(0, 0), (1, 1), (0, 1)])),
               ("S12 edges a bit earlier on both pins, then later on the left pin",
                lambda: case_moved(args, "moved-earlier", 122, [(0, 0), (-1, -1), (1, 0)]))]
+    listed += [("S13 PPS edges 100 ns and 220 ns apart, then moved edges and a right pin glitch",
+                lambda: case_close_edges(args, "close-edges", 131, CLOSE_STEPS))]
     if args.full:
-        listed += [("S12 edges moved every way on both pins and on each pin",
+        listed += [("S13 PPS edges 35 ns to 300 ns apart",
+                    lambda: case_close_edges(args, "close-sweep", 132, [("pair", n) for n in CLOSE_SPACINGS])),
+                   ("S13 PPS glitches on each pin ahead of a PPS, before any pulse pair",
+                    lambda: case_close_edges(args, "close-glitches", 133, GLITCH_STEPS)),
+                   ("S13 PPS edges close together, ADC1 frames a bit late",
+                    lambda: case_close_edges(args, "close-late", 134, CLOSE_STEPS + GLITCH_STEPS, BIT_PS)),
+                   ("S13 PPS edges close together, ADC1 frames a bit early",
+                    lambda: case_close_edges(args, "close-early", 135, CLOSE_STEPS + GLITCH_STEPS, -BIT_PS)),
+                   ("S12 edges moved every way on both pins and on each pin",
                     lambda: case_moved(args, "moved-all", 123,
                                        [(0, 0), (1, 1), (-1, -1), (0, 1), (1, 0), (0, -1), (-1, 0), (1, -1)])),
                    ("S6 burst write meets a core loss early", lambda: case_burst(args, "burst-early", 0, 0.1)),
