@@ -73,6 +73,7 @@ test-shell-time-base: $(SHELL_BUILD)/time_base/tb_time_base $(SHELL_BUILD)/time_
 	$(SHELL_BUILD)/time_base_scaled/tb_time_base +case=ppm +single
 	$(SHELL_BUILD)/time_base/tb_time_base +case=zero
 	$(SHELL_BUILD)/time_base/tb_time_base +case=moved
+	$(SHELL_BUILD)/time_base/tb_time_base +case=close
 
 # the right side's check of the left decision bit must stop a bench whose crossing skips the synchronizer
 test-shell-ref-check: $(SHELL_BUILD)/time_base_unsynced/tb_time_base

@@ -28,11 +28,15 @@ module tb_time_base #(
   int     right_offset = 3;
   // each side's PPS pin late by this many hundredths of a bit
   int     pin_delay [2] = '{0, 0};
+  // per pulse: its own width when above 0, and the pins it is given on (bit 0 left, bit 1 right)
+  longint edge_width [8] = '{default: 0};
+  bit [1:0] edge_pins [8] = '{default: 2'b11};
 
-  function automatic bit pps_level(input longint bit_time);
+  function automatic bit pps_level(input int side, input longint bit_time);
     pps_level = 0;
     for (int k = 0; k < edge_count; k++)
-      if (bit_time >= edges[k] && bit_time < edges[k] + width) pps_level = 1;
+      if (edge_pins[k][side] && bit_time >= edges[k] && bit_time < edges[k] + (edge_width[k] > 0 ? edge_width[k] : width))
+        pps_level = 1;
   endfunction
 
   logic       rst_n = 1'b0;
@@ -64,7 +68,7 @@ module tb_time_base #(
         valid[s] <= phase[s] != 2'd2;
         if (phase[s] != 2'd2) begin
           for (int b = 0; b < 6; b++)
-            pps[s][b] <= pps_level(300 * (sample[s] + b / 3) + 100 * (b % 3) + 50 + (s == 1 ? delta : 0) - pin_delay[s]);
+            pps[s][b] <= pps_level(s, 300 * (sample[s] + b / 3) + 100 * (b % 3) + 50 + (s == 1 ? delta : 0) - pin_delay[s]);
           for (int c = 0; c < 4; c++)
             data[s][24 * c +: 24] <= {12'(sample[s] + 1), 12'(sample[s])};
           pair_sample[s] <= sample[s];
@@ -257,6 +261,35 @@ module tb_time_base #(
     pin_delay  = '{0, 0};
   endtask
 
+  // A 20 ns pulse on the pins given, then a PPS on both pins spacing/100 bits later. Every edge
+  // on both pins keeps the arming's relation and an edge on one pin gives none, so no moved edge.
+  task automatic close_pulses(input string what, input int first_pins, input int spacing, input int ignored_step);
+    int counted, ignored_before;
+    $display("time base: %s", what);
+    counted        = moved[1];
+    ignored_before = ignored[0];
+
+    // give the pair once the previous pulse has ended
+    edge_count    = 0;
+    edges[0]      = 300 * (sample[0] + 600) + 130;
+    edge_width[0] = 1080;
+    edge_pins[0]  = 2'(first_pins);
+    edges[1]      = edges[0] + spacing;
+    edge_count    = 2;
+    repeat (2000) @(posedge clk_left);
+
+    check(edge_bit[0] == 2'((1 + spacing / 100) % 3) && edge_bit[1] == 2'((1 + spacing / 100) % 3),
+          $sformatf("%s: last edges in bit %0d on both sides (%0d and %0d)", what, (1 + spacing / 100) % 3,
+                    edge_bit[0], edge_bit[1]));
+    check(moved[1] == counted, $sformatf("%s: right side counts %0d moved edges, 0 expected", what, moved[1] - counted));
+    check(ignored[0] - ignored_before == ignored_step,
+          $sformatf("%s: left side ignores %0d pulses, %0d expected", what, ignored[0] - ignored_before, ignored_step));
+    check(running[0] && running[1], $sformatf("%s: both sides still running", what));
+    edge_count    = 0;
+    edge_width[0] = 0;
+    edge_pins[0]  = 2'b11;
+  endtask
+
   // fail a run that never reaches its last pulse
   longint lane_clocks_run = 0;
 
@@ -323,6 +356,24 @@ module tb_time_base #(
       moved_pulse(100, 0);
       moved_pulse(0, -100);
       moved_pulse(-100, 0);
+    end else if (test_case == "close") begin
+      $display("time base: arm both sides on a PPS in bit 1 of a sample");
+      arm_both();
+      edges[0]   = 300 * (sample[0] + 600) + 130;
+      edge_count = 1;
+      wait (running[0] && running[1]);
+      repeat (2000) @(posedge clk_left);
+      check(edge_bit[0] == 2'd1 && edge_bit[1] == 2'd1,
+            $sformatf("arming edges in bit 1 on both sides (%0d and %0d)", edge_bit[0], edge_bit[1]));
+
+      // pairs 102 ns and 218 ns apart with the second edge a bit later, then a glitch on each pin
+      close_pulses("pulse pair 102 ns apart, second edge a bit later", 3, 5500, 2);
+      close_pulses("pulse pair 218 ns apart, second edge a bit later", 3, 11800, 2);
+      close_pulses("right pin glitch 102 ns ahead of a PPS", 2, 5500, 1);
+      close_pulses("left pin glitch 104 ns ahead of a PPS", 1, 5600, 2);
+
+      // the right side still counts a PPS moved on one pin
+      moved_pulse(0, 100);
     end else begin
       // arm on a pulse at a middle bit, then run whole seconds
       arm_both();
