@@ -18,7 +18,7 @@ PPS_SCALED    := 1800000
 # every unit's waivers apply when the whole design is linted
 UNIT_VLT      := coeffs/lint.vlt $(sort $(wildcard tb/unit/*/*.vlt))
 
-.PHONY: lint-shell test-shell test-shell-bridge test-shell-time-base test-shell-ref-check test-shell-lanes test-shell-full ooc-lanes test-pnr-summary synth pack place pnr \
+.PHONY: lint-shell test-shell test-shell-bridge test-shell-time-base test-shell-ref-check test-shell-table-check test-shell-lanes test-shell-full ooc-lanes test-pnr-summary synth pack place pnr \
         test-io-timing bitstream
 
 lint-shell:
@@ -59,6 +59,13 @@ $(SHELL_BUILD)/time_base_unsynced/tb_time_base: $(RTL_WRAP) $(SHELL_RTL) tb/unit
 	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/time_base.sv rtl/shell/pps_edge_table.sv \
 	  tb/unit/shell/tb_time_base.sv tb/unit/shell/clocks_main.cpp -o tb_time_base > $(SHELL_BUILD)/time_base_unsynced.build.log
 
+$(SHELL_BUILD)/time_base_shifted/tb_time_base: $(RTL_WRAP) $(SHELL_RTL) tb/unit/shell/tb_time_base.sv tb/unit/shell/clocks_main.cpp
+	@mkdir -p $(SHELL_BUILD)
+	verilator --cc --exe --build $(SHELL_VFLAGS) --top-module tb_time_base -Mdir $(SHELL_BUILD)/time_base_shifted \
+	  -GSHIFTED=1 -CFLAGS "-DTOP_HEADER='\"Vtb_time_base.h\"' -DTOP_CLASS=Vtb_time_base -O2" \
+	  $(RTL_WRAP) rtl/shell/sync_level.sv rtl/shell/time_base.sv rtl/shell/pps_edge_table.sv \
+	  tb/unit/shell/tb_time_base.sv tb/unit/shell/clocks_main.cpp -o tb_time_base > $(SHELL_BUILD)/time_base_shifted.build.log
+
 $(SHELL_BUILD)/lanes/tb_lanes: $(RTL_WRAP) $(SHELL_MODELS) $(LANE_RTL) tb/unit/shell/tb_lanes.sv
 	@mkdir -p $(SHELL_BUILD)
 	verilator --binary $(SHELL_VFLAGS) --top-module tb_lanes -Mdir $(SHELL_BUILD)/lanes -o tb_lanes \
@@ -83,10 +90,18 @@ test-shell-ref-check: $(SHELL_BUILD)/time_base_unsynced/tb_time_base
 	  echo "test-shell-ref-check: the unsynchronized crossing is flagged, as it must be"; \
 	else echo "test-shell-ref-check: the unsynchronized crossing was not flagged (exit $$rc)"; exit 1; fi
 
+# the edge table's check must stop a bench whose entries are written half the table away
+test-shell-table-check: $(SHELL_BUILD)/time_base_shifted/tb_time_base
+	@rc=0; $(SHELL_BUILD)/time_base_shifted/tb_time_base +case=moved > $(SHELL_BUILD)/time_base_shifted.txt 2>&1 || rc=$$?; \
+	tail -3 $(SHELL_BUILD)/time_base_shifted.txt; \
+	if [ $$rc -ne 0 ] && grep -q "pps_edge_table: entry" $(SHELL_BUILD)/time_base_shifted.txt; then \
+	  echo "test-shell-table-check: the shifted table is flagged, as it must be"; \
+	else echo "test-shell-table-check: the shifted table was not flagged (exit $$rc)"; exit 1; fi
+
 test-shell-lanes: $(SHELL_BUILD)/lanes/tb_lanes
 	$(SHELL_BUILD)/lanes/tb_lanes
 
-test-shell: test-shell-bridge test-shell-time-base test-shell-ref-check test-shell-lanes
+test-shell: test-shell-bridge test-shell-time-base test-shell-ref-check test-shell-table-check test-shell-lanes
 
 # whole seconds of PPS at the full rate take several minutes each
 test-shell-full: $(SHELL_BUILD)/time_base/tb_time_base

@@ -256,15 +256,20 @@ module time_base #(
   end
 
   // Keep the offset of the right arming edge from the left one in bits of the count, taken
-  // with sample zero, and split the start of the window, three bits earlier, into table
-  // entries and bits by a constant table.
-  logic signed [7:0] arming_offset;
+  // a clock after sample zero from the same offset, and split the start of the window, three
+  // bits earlier, into table entries and bits by a constant table. The offset is biased by 35
+  // to index the table.
+  logic              placed_step;
+  logic signed [7:0] offset_bias;
+  logic [5:0]        arming_index;
   logic signed [3:0] window_shift;
   logic [2:0]        window_rest;
 
-  always_ff @(posedge clk)
-    if (!LEFT && place == WAIT_REF && ref_low_seen && ref_valid && settle == 2'd3)
-      arming_offset <= 8'(edge_index) - 8'(ref_bit_held) - 8'sd3 * 8'(offset_held);
+  always_ff @(posedge clk) begin
+    placed_step <= !LEFT && place == WAIT_REF && ref_low_seen && ref_valid && settle == 2'd3;
+    offset_bias <= 8'sd35 - 8'(offset_held) - (8'(offset_held) <<< 1);
+    if (placed_step) arming_index <= 6'(8'(edge_index) - 8'(ref_bit_held) + offset_bias);
+  end
 
   function automatic logic [6:0] window_of(input logic [5:0] value);
     int start;
@@ -283,7 +288,7 @@ module time_base #(
   localparam windows_t WINDOWS = window_table();
 
   always_ff @(posedge clk)
-    {window_shift, window_rest} <= WINDOWS[6'(arming_offset + 8'sd35)];
+    {window_shift, window_rest} <= WINDOWS[arming_index];
 
   // Delay every pair by 32 lane clocks, so sample zero is known before it leaves. Two LUT RAMs
   // of 16 words in series share their pointers and need no read mux between two banks. The
@@ -504,14 +509,24 @@ module time_base #(
       hit_pair  <= out_count[6:1];
     end
 
-  // split the window start into whole entries and bits
-  logic              window_borrow;
-  logic [2:0]        window_bit;
-  logic [6:0]        window_slot;
+  // split the window start into whole entries and bits, the borrow a clock ahead of the slot
+  logic       split_valid;
+  logic       split_borrow;
+  logic [2:0] split_bit;
+  logic [5:0] split_pair;
+  logic [6:0] window_slot;
 
-  assign window_borrow = hit_index < window_rest;
-  assign window_bit    = window_borrow ? hit_index + 3'd6 - window_rest : hit_index - window_rest;
-  assign window_slot   = {1'b0, hit_pair} - 7'(window_shift) - 7'(window_borrow);
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) split_valid <= 1'b0;
+    else        split_valid <= edge_hit && compare_on;
+
+  always_ff @(posedge clk) begin
+    split_borrow <= hit_index < window_rest;
+    split_bit    <= hit_index < window_rest ? hit_index + 3'd6 - window_rest : hit_index - window_rest;
+    split_pair   <= hit_pair;
+  end
+
+  assign window_slot = {1'b0, split_pair} - 7'(window_shift) - 7'(split_borrow);
 
   // read the entry of the window start and the one after it
   logic       look_valid;
@@ -531,14 +546,14 @@ module time_base #(
       read_valid <= 1'b0;
       data_valid <= 1'b0;
     end else begin
-      look_valid <= edge_hit && compare_on && (count_far || !window_slot[6]);
+      look_valid <= split_valid && (count_far || !window_slot[6]);
       table_re   <= look_valid;
       read_valid <= look_valid;
       data_valid <= read_valid;
     end
 
   always_ff @(posedge clk) begin
-    look_bit       <= window_bit;
+    look_bit       <= split_bit;
     look_slot      <= window_slot[5:0];
     table_raddr[0] <= look_slot[5:1] + 5'(look_slot[0]);
     table_raddr[1] <= look_slot[5:1];
@@ -548,25 +563,44 @@ module time_base #(
     data_bit       <= read_bit;
   end
 
-  // take the left edge nearest the unmoved place, the older one of two as near
+  // Judge each of the two entries in one clock and take the left edge nearest the unmoved
+  // place in the next, the older one of two as near, because the offsets, their distances and
+  // the choice in series do not fit a lane clock.
   function automatic logic [2:0] distance(input logic signed [3:0] value);
     distance = value < 0 ? 3'(-value) : 3'(value);
   endfunction
 
+  function automatic logic off_place(input logic signed [3:0] value);
+    off_place = value != 4'sd0 && value != 4'sd3 && value != -4'sd3;
+  endfunction
+
   logic [3:0]        first_entry, second_entry;
-  logic              first_in, second_in, take_second;
-  logic signed [3:0] first_offset, second_offset, offset;
-  logic              offset_moved;
+  logic signed [3:0] first_offset, second_offset;
+  logic              judge_valid;
+  logic              first_in, second_in;
+  logic              first_moved, second_moved;
+  logic [2:0]        first_distance, second_distance;
+  logic              take_second;
 
   assign first_entry   = data_odd ? table_rdata[1] : table_rdata[0];
   assign second_entry  = data_odd ? table_rdata[0] : table_rdata[1];
-  assign first_in      = first_entry[3] && first_entry[2:0] >= data_bit;
-  assign second_in     = second_entry[3] && second_entry[2:0] <= data_bit;
   assign first_offset  = 4'(data_bit) + 4'sd3 - 4'(first_entry[2:0]);
   assign second_offset = 4'(data_bit) - 4'sd3 - 4'(second_entry[2:0]);
-  assign take_second   = second_in && (!first_in || distance(second_offset) < distance(first_offset));
-  assign offset        = take_second ? second_offset : first_offset;
-  assign offset_moved  = (first_in || second_in) && offset != 4'sd0 && offset != 4'sd3 && offset != -4'sd3;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) judge_valid <= 1'b0;
+    else        judge_valid <= data_valid;
+
+  always_ff @(posedge clk) begin
+    first_in        <= first_entry[3] && first_entry[2:0] >= data_bit;
+    second_in       <= second_entry[3] && second_entry[2:0] <= data_bit;
+    first_moved     <= off_place(first_offset);
+    second_moved    <= off_place(second_offset);
+    first_distance  <= distance(first_offset);
+    second_distance <= distance(second_offset);
+  end
+
+  assign take_second = second_in && (!first_in || second_distance < first_distance);
 
   // Count a moved edge a clock after it is judged, from a flip-flop kept beside the counter,
   // because the edge flags sit with the pair delay and the counter with the status snapshot.
@@ -575,7 +609,7 @@ module time_base #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) edge_moved <= 1'b0;
-    else        edge_moved <= data_valid && offset_moved;
+    else        edge_moved <= judge_valid && (take_second ? second_moved : first_in && first_moved);
 
   (* keep *) always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) moved_step <= 1'b0;

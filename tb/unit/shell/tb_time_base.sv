@@ -2,7 +2,9 @@
 module tb_time_base #(
   parameter int SECOND = 180_000_000,
   // a broken crossing that skips the decision synchronizer, which the time base must flag
-  parameter bit UNSYNCED = 1'b0
+  parameter bit UNSYNCED = 1'b0,
+  // a broken table that writes every entry half the table away, which the table must flag
+  parameter bit SHIFTED = 1'b0
 ) (
   input logic clk_left,
   input logic clk_right,
@@ -95,7 +97,7 @@ module tb_time_base #(
   sync_level u_ref (.clk(clk_right), .rst_n(side_rst_n[1]), .async_in(decided[0]), .sync_out(right_synced));
 
   pps_edge_table u_table (
-    .write_clk(clk_left), .we(table_we), .waddr(table_waddr), .wdata(table_wdata),
+    .write_clk(clk_left), .we(table_we), .waddr(table_waddr + (SHIFTED ? 6'd32 : 6'd0)), .wdata(table_wdata),
     .read_clk(clk_right), .re(table_re), .raddr(table_raddr), .rdata(table_rdata)
   );
 
