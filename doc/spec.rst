@@ -1731,8 +1731,13 @@ other, clock-to-out and routing included.
      - 13.8 ns
    * - lane_left
      - lane_right
-     - left PPS decision, its edge bit, and the latest left edge bit
-     - two-flop synchronizers, decision bit loaded once the decision is seen
+     - left PPS decision and its edge bit
+     - two-flop synchronizer, decision bit loaded once the decision is seen
+     - 13.8 ns
+   * - lane_left
+     - lane_right
+     - PPS edge table
+     - dual-clock LUT RAM, entry read 26 to 40 lane clocks after its write
      - 13.8 ns
    * - host
      - lane_left, lane_right
@@ -1901,10 +1906,18 @@ itself, which ends at the lane's own copy. The status bus crosses from the lane 
 the ADC pins to the host side beside bank 7, so its 15.0 ns bound is the one
 most likely to be reached. The left decision bit is loaded by the right side
 on the first right clock at which the synchronized decision is high and used
-a clock later, so it needs only the 13.8 ns of a held bus. The latest left
-edge bit passes two flops on the right side and is compared when the
-delayed pair of the same edge leaves the right side's 32-clock line, more
-than 20 right clocks after it changed, so it is a held bus as well.
+a clock later, so it needs only the 13.8 ns of a held bus. The left side
+writes the first PPS edge of every pair of its count into a 64-entry edge
+table from the arming on, and the right side reads the two entries beside
+each of its own edges when the delayed pair leaves its 32-clock line. It
+pairs the edge with the nearest left edge within three bits of the place
+that the offset of the two arming edges gives, so an edge seen on one pin
+only is not compared. An entry is read 26 to 40 right clocks after its
+write over the whole skew range (``runs/edge-moved.md``), and it is
+written again 64 left clocks after it, so the table is a held bus as
+well. A
+Verilator check in the table stops a simulation that reads an entry within
+4 or more than 56 right clocks of its write.
 
 The Gray pointers of the received-frame FIFO may change once every source
 clock, and the bits of one pointer must not be sampled across two changes.

@@ -350,7 +350,10 @@ What is met:
   later than half its clock's period, or whose routed crossing exceeds its bound (`pnr/crossings.txt`, derived
   in `doc/spec.rst`) or whose report misses or retimes an LPF clock, and
   the left PPS decision bit is loaded on the right side once its
-  synchronized level is high, so it needs only a held-bus bound.
+  synchronized level is high, so it needs only a held-bus bound. The
+  right side reads each entry of the PPS edge table 26 to 40 of its clocks
+  after the left side wrote it, and a Verilator check in the table stops
+  a run that reads one within 4 or after 56 (`runs/edge-moved.md`).
 - A four-state Icarus run of `station_top` shows no unknown control output
   until 5 us after the core leaves its hold, 279.3 us after power-up
   (`make test-four-state`).
@@ -702,9 +705,11 @@ reason:
       it can miss the arming until a retrain.
     - A PPS flag is missed if a lane reset and an event fall within one
       snapshot interval and leave the side's count at its old value.
-    - Edge moved is judged on the right side against the left side's
-      latest edge bit, so a pulse seen on the right pin but missed on the
-      left is compared with the left's previous bit. No case covers it
+    - Edge moved pairs each right PPS edge with the nearest left edge
+      within three bits of the place that the arming offset gives, and
+      each side takes only the first rising edge of a pair of samples. A
+      pin moved by four or five bits against the other, or a second rising
+      edge less than about 11 ns after the first, is therefore not compared
       (`runs/edge-moved.md`).
     - Verilator 5.046 with `--timing` at `-O1` to `-O3` loses the updates
       to a variable made inside a nested loop whose inner loop waits on
