@@ -98,9 +98,9 @@ name one, as in `make place PNR_FLOORPLAN=pnr/floorplan.py`.
 full size on the four seeds of `pnr/seeds.txt`, side by side with one core
 each. The file names the release seed first and three others, so a clean
 checkout routes the release run again.
-On the present netlist the first three seeds routed in 4.2, 3.5 and 4.6
-hours; seed 3 had 39,366 arcs left when it was stopped after 5.0 hours
-of routing (`runs/pnr-full.md`, attempt 18). Each seed is stopped after `PNR_SECONDS` (six hours by
+On the present netlist (commit 856dc95, attempt 19 of `runs/pnr-full.md`)
+seeds 3 and 5 routed in 4.4 and 4.7 hours, and seeds 11 and 18 had 28,379
+and 39,405 arcs left when they were stopped after 4.3 hours of routing. Each seed is stopped after `PNR_SECONDS` (six hours by
 default). The results go to
 `build/shell/pnr`: for each seed its log, report, routed netlist
 (`routed-SEED.json`) and run time, and for the run `summary.md` and
@@ -221,15 +221,17 @@ and BUFFER_STATE (0x0300 to 0x0308) show the readout.
 ## Status
 
 Figures below come from the runs that each line names. The test command
-passed on commit 6b7247a in a clean clone with an empty HOME (`.ci/run`
-with twelve make jobs, 9 min 40 s, `runs/ci-6b7247a.md`), and on 5a49e12, whose RTL and netlist
-attempt 18 routed (`runs/ci-5a49e12.md`). The commits after 5a49e12
-change documents, pnr/seeds.txt and runs/ only. The seven station defects of
-`runs/station-defects.md` and the edge moved flag of `runs/edge-moved.md`
-are mended, each with a test that failed on the RTL before the mend.
-The place-and-route record of the complete design is attempts 11 to 18
-of `runs/pnr-full.md`, and the routed figures of the present RTL are
-those of attempt 18 (netlist of commit 5a49e12). The design is built
+passed on commit 856dc95, whose RTL and netlist attempt 19 routed, in a
+clean clone with an empty HOME (`.ci/run` with three make jobs beside
+twelve nextpnr runs, about 40 minutes, `runs/ci-856dc95.md`). The
+commits after 856dc95 change documents, pnr/seeds.txt and runs/ only.
+The seven station defects of `runs/station-defects.md` and both edge
+moved defects of `runs/edge-moved.md` (the relation of the two sides, and
+the pairing of each right edge with the left edge of its pulse) are
+mended, each with a test that failed on the RTL before the mend. The
+place-and-route record of the complete design is attempts 11 to 19 of
+`runs/pnr-full.md`, and the routed figures of the present RTL are those
+of attempt 19 (netlist of commit 856dc95). The design is built
 at full size: eight channels, 64 bins, 256-tap prototypes, eight beams, four event buffers,
 the 16M x 32 SDRAM and the full clock rates.
 
@@ -298,9 +300,9 @@ What is met:
   lost exactly as the model's trigger rules predict and 19.9% of the
   link; the 48-bit sample count crosses its wrap with the windows still
   12,288 samples apart (review cases R9 and R10).
-- The whole design synthesizes and packs: 64,368 of 83,640 logic cells
-  (77.0%), 61,686 flip-flops, 206 of 208 DP16KD and 144 of 156
-  multipliers (commit 5a49e12, `make test`). Every port has its pin and
+- The whole design synthesizes and packs: 64,618 of 83,640 logic cells
+  (77.3%), 61,805 flip-flops, 206 of 208 DP16KD and 144 of 156
+  multipliers (commit 856dc95, `make test`). Every port has its pin and
   I/O standard (122 ports), and `make test-constraints` checks every clock and I/O
   standard of the LPF against the clock plan and the port table.
 - The complete design places and routes at full size: five seeds of
@@ -312,8 +314,12 @@ What is met:
   by unit and kind (`runs/pnr-attempt13-endpoints.md`, `pnr/endpoints.py`).
   No seed of attempts 14 to 17, the netlists of the timing-closure rules,
   finished routing. On the netlist of commit 5a49e12 (attempt 18) seeds
-  11, 5 and 18 routed, and seed 11 meets the core clock at 60.5 MHz, with
+  11, 5 and 18 routed, and seed 11 met the core clock at 60.5 MHz, with
   the SDRAM, RGMII and output clocks (`runs/pnr-attempt18-summary.md`).
+  On the present netlist (commit 856dc95, attempt 19) seeds 3 and 5
+  routed, and seed 5 meets the SDRAM clock (102.9 MHz) but neither meets
+  the core clock (47.8 and 57.0 MHz)
+  (`runs/pnr-attempt19-summary.md`).
 - The RTL rules of the timing-closure revision are in (commit 7186db4):
   every bank and flagger multiplier behind `mult_reg` with the MULT18X18D
   input and output registers (`make test-mult18x18d`, `make ooc-mult-reg`
@@ -334,8 +340,9 @@ What is met:
   (External interface timing) with every figure marked as routed, data
   sheet, assumed or computed, printed by `pnr/io_timing.py` from a routed
   seed (`make test-io-timing` shows its failures). Its routed rows come
-  from attempt 18, seed 11, the release seed, which does not meet its
-  host and lane clocks.
+  from attempt 18, seed 11 (netlist of commit 5a49e12, before the PPS
+  edge table), which does not meet its host and lane clocks. They were
+  not printed again from attempt 19.
   `make bitstream` packs the release seed's routed netlist and refuses a
   seed that did not pass the summary.
 - CI plants the faults of `tests/cases/planted_bugs.csv` in copies of
@@ -371,13 +378,39 @@ What is met:
   previous logic (`make formal-capture-equiv`, `runs/ooc-sdram.md`).
 
 Place and route of the complete design (`runs/pnr-full.md`, attempts 11
-to 18). Attempt 18 (netlist and RTL of commit 5a49e12, 64,368 logic
+to 19). Attempt 19 (netlist and RTL of commit 856dc95, the PPS edge
+table, 64,618 logic cells) placed and routed the four seeds of
+`pnr/seeds.txt` and eight more side by side, without regions.
+Seeds 3 and 5 routed in 15,965 and 16,987 s (seed 5 with its time-out
+held off), and seeds 11 and 18 were stopped with 28,379 and 39,405 arcs
+left. The routed figures, in MHz:
+
+| Clock | Target | Seed 3 | Seed 5 |
+|---|---|---|---|
+| core_clk | 60 | 47.8 | 57.0 |
+| lane_left | 135 | 85.9 | 109.0 |
+| lane_right | 135 | 82.0 | 84.2 |
+| host_clk | 125 | 68.2 | 60.1 |
+| sdram_clk_core | 100 | 99.7 | 102.9 |
+| rgmii_rxc | 125 | 145.1 | 156.2 |
+
+No hold violation was reported. The summary fails both seeds on the core,
+host and lane clocks, seed 3 on the SDRAM clock too, and both on the
+crossing from the host clock into the DCO beat detectors (9.26 ns into
+`adc0_dco_p` on seed 3, 14.40 and 10.06 ns into `adc0_dco_p` and
+`adc1_dco_p` on seed 5, against 8.00 ns), and passes every other
+crossing and I/O register reset; the edge table's crossing into the right
+lane clock is 2.31 and 1.60 ns against 13.8 ns (`runs/pnr-attempt19-summary.md`,
+placement of seed 3 in `runs/placement-856dc95-seed3.png`).
+`pnr/seeds.txt` now names seed 3 first, then seeds 5, 11 and 18.
+
+Attempt 18 (netlist and RTL of commit 5a49e12, 64,368 logic
 cells) placed and routed twelve seeds side by side at the real targets,
 without regions. Seeds 11 and 5 routed in 15,194 and 12,686 s, and the
 others were stopped or had not routed after 15,000 s. A second run of
 the same netlist placed and routed seeds 3 and 13 again with ten more
 seeds; seed 18 routed in 16,703 s, the others were stopped, and
-`pnr/seeds.txt` now names seeds 11, 5, 18 and 3 (seed 3 had 39,366 arcs
+`pnr/seeds.txt` then named seeds 11, 5, 18 and 3 (seed 3 had 39,366 arcs
 left when stopped). The routed figures, in MHz:
 
 | Clock | Target | Seed 11 | Seed 5 | Seed 18 |
@@ -467,11 +500,19 @@ reason:
 
 1. **Timing is not closed at full size.** No routed seed meets every
    clock, so the release rule is not met and no bitstream was packed.
-   On the netlist of commit 5a49e12 (attempt 18, 64,368 logic cells,
-   `runs/pnr-full.md`), seed 11 meets the core clock (60.5 MHz), the
+   On the present netlist (commit 856dc95, attempt 19, 64,618 logic
+   cells, `runs/pnr-full.md`) seed 3 reaches 47.8 MHz for the core clock,
+   85.9 and 82.0 for the lanes, 68.2 for the host clock and 99.7 for the
+   SDRAM clock, and fails the crossing into `adc0_dco_p` (9.26 ns).
+   Seed 5 reaches 57.0 MHz for the core clock, 109.0 and 84.2 for the
+   lanes and 60.1 for the host clock, meets the SDRAM clock (102.9 MHz)
+   and fails the crossings into both DCO beat detectors (14.40 and
+   10.06 ns). Seeds 11 and 18 did not route within the run's time.
+   On the netlist of commit 5a49e12 (attempt 18, 64,368 logic cells),
+   seed 11 met the core clock (60.5 MHz), the
    SDRAM clock (107.5 of 100 MHz), the RGMII receive clock and the two
-   output clocks, but reaches 112.9 and 112.8 MHz for the lane clocks
-   (135) and 55.0 MHz for the host clock (125). Seed 5 reaches 57.7 MHz
+   output clocks, but reached 112.9 and 112.8 MHz for the lane clocks
+   (135) and 55.0 MHz for the host clock (125). Seed 5 reached 57.7 MHz
    for the core clock, 104.1 and 115.0 for the lanes and 84.4 for the
    host clock. Nearly all of the host clock's failing endpoints are the
    LSR loads of the host reset leaves: one net of leaf 0 has 944 loads
@@ -484,20 +525,19 @@ reason:
    Seed 18 reaches 59.3 MHz for the core clock, 88.0 and 105.9 for the
    lanes and 78.8 for the host clock, and fails the crossing into
    `adc1_dco_p` (12.23 ns); its left lanes fail on clock enables inside
-   the lane logic by up to 3.96 ns. nextpnr reported no hold violation. The
-   fourth seed of `pnr/seeds.txt`, seed 3, has no routed result: it had
-   39,366 arcs of about 300,650 left when it was stopped after 18,076 s
-   of routing. Of twenty seeds placed and routed on this netlist, three
-   routed, in 12,686 to 16,703 s (`runs/pnr-full.md`, attempt 18).
-   Routing takes 3.3 to 4.4 hours on the seeds that routed and more
-   than 4.9 hours on seeds 3 and 13 at this fill without regions. With the floorplan of bands and strips (attempts 14 to 16)
+   the lane logic by up to 3.96 ns. nextpnr reported no hold violation on
+   either netlist. Of twenty seeds placed and routed on attempt 18's
+   netlist three routed, in 12,686 to 16,703 s, and of twelve on the
+   present one, two routed, in 15,965 and 16,987 s. Routing takes 3.3 to 4.4 hours on the seeds
+   that routed and more than 4.3 hours on the others at this fill without
+   regions. With the floorplan of bands and strips (attempts 14 to 16)
    router1 routed at a tenth to a third of the free placement's rate,
    and router2 stalls at 41,000 to 50,000 overused wires with and
    without it (attempts 15 and 17). Out of context the synthesis group
    is limited by its shared stage D select (81.2 to 95.3 MHz on three
    seeds, target 80).
-2. **Fill.** The complete design needs 64,368 of 83,640 logic cells
-   (77.0%, commit 5a49e12, `make test`'s `pack`) with the registers and
+2. **Fill.** The complete design needs 64,618 of 83,640 logic cells
+   (77.3%, commit 856dc95, `make test`'s `pack`) with the registers and
    kept copies of the timing-closure rules, and needed 61,818 (73.9%, commit 29f4bda)
    before them, against the two-thirds fill (55,760 cells) at
    which the requirements ask the core to close at 60 MHz. The revised
@@ -612,7 +652,8 @@ reason:
    testbench covers this case.
 13. **Release checks not yet in place:** the external interface budgets
    carry the routed rows of attempt 18, seed 11, which does not meet its
-   host and lane clocks, and `make bitstream` has packed no release
+   host and lane clocks, from the netlist before the PPS edge table (not
+   printed again from attempt 19), and `make bitstream` has packed no release
    bitstream, since no seed meets its clocks (a trial with
    `BITSTREAM_ALLOW_FAIL=1` on attempt 13's seed 9 gave 2,405,233 bytes
    in 117 s). nextpnr gives no delay along a primary or edge clock network

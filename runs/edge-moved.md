@@ -128,3 +128,6 @@ a temporary case that was not committed.
   the rule counts as a change of 1 or 2 mod 3, is therefore not flagged.
 - A right edge whose window starts before the left side's arming pair is
   not compared.
+
+`make sim-recovery-full` passed with all 23 cases on commit 856dc95 in
+572 s at two jobs, the five S13 cases and S12's eight moves among them.

@@ -172,7 +172,108 @@ and multipliers, the device has too little spare routing everywhere.
 Synthesis options gave little more: PFU multiplexers (no `-nowidelut`)
 pack 74,731 cells, and building adders of up to 8 bits in LUTs 75,125.
 
+## Attempt 19: the edge table mend, the four named seeds and eight more
+
+`make pnr` at commit 856dc95 on the netlist of the same commit (the PPS
+edge table of `runs/edge-moved.md`; 64,618 logic cells, 77.3%, 61,805
+flip-flops, 206 DP16KD, 144 MULT18X18D), without regions, by wire length
+and router1, one core a seed, from 06:46 UTC on 2026-12-25 with
+`PNR_SECONDS=16000`, on the four seeds of `pnr/seeds.txt` (11, 5, 18 and
+3). Eight more seeds ran beside them through `pnr/pnr.sh` into
+`build/shell/pnr-b` (`PNR_SEEDS="1 2 4 6 7 8 9 10"`, the same time limit).
+Any netlist change moves every placement, so the named seeds were chosen
+on attempt 18's netlist and are new placements here. An earlier start of
+this run at 06:17 on the netlist of commit 7caaa63 was stopped after
+placement, because the right lane logic of that netlist took three times
+the arming offset through a multiplier (`runs/edge-moved.md`).
+
+Estimates after placement, in MHz, and the wire length after
+legalisation:
+
+| Seed | core_clk | lane_left | lane_right | host_clk | sdram_clk_core | rgmii_rxc | Wire length |
+|---|---|---|---|---|---|---|---|
+| 11 | 35.5 | 64.3 | 108.0 | 47.2 | 69.0 | 200.0 | 927,103 |
+| 18 | 47.1 | 66.0 | 101.0 | 51.9 | 91.2 | 154.4 | 922,741 |
+| 3 | 47.1 | 66.3 | 65.4 | 55.2 | 104.0 | 128.9 | 934,986 |
+| 5 | 46.7 | 97.5 | 61.9 | 42.9 | 98.2 | 151.1 | 855,592 |
+| 1 | 45.3 | 72.4 | 69.2 | 49.4 | 84.2 | 167.3 | 956,463 |
+| 10 | 50.1 | 63.9 | 79.8 | 47.2 | 93.2 | 171.3 | 938,809 |
+| 2 | 47.4 | 104.0 | 92.4 | 52.3 | 95.7 | 111.4 | 900,039 |
+| 4 | 45.6 | 104.9 | 76.8 | 43.0 | 95.1 | 116.2 | 1,053,595 |
+| 6 | 48.2 | 86.3 | 81.7 | 40.9 | 64.3 | 167.3 | 1,015,999 |
+| 7 | 50.4 | 81.3 | 64.5 | 50.4 | 68.0 | 135.2 | 992,518 |
+| 8 | 47.2 | 109.6 | 60.9 | 48.0 | 87.3 | 161.5 | 946,433 |
+| 9 | 50.6 | 63.7 | 94.3 | 43.7 | 78.6 | 165.3 | 867,383 |
+
+Seed 3 routed in 15,965 s (15,340 s of routing). Its last 8,005 arcs went
+in the final 1,090 s, at about seven arcs a second against two in the
+hour before. Seeds 11 and 18 were stopped by `PNR_SECONDS` at 11:12 UTC
+with 28,379 and 39,405 arcs left after about 15,380 s of routing. Seed
+5's time-out was held off at 10:54 (its `timeout` process stopped with
+SIGSTOP) with 8,305 arcs left; it routed the rest and finished at 11:28 after 16,987 s, 16,419 s of them routing. The eight other seeds were
+stopped at 09:55, about 10,700 s into routing, with 69,210 to 177,252 arcs
+left, more than their rates could route in the time left. Wire after
+legalisation and arcs left by the router's own time:
+
+| Seed | Wire length | 2,000 s | 5,000 s | 9,000 s | 13,000 s | Last line (s) | Arcs left then |
+|---|---|---|---|---|---|---|---|
+| 5 | 855,592 | 300,940 | 65,613 | 27,840 | 16,607 | 16,419 | 0 |
+| 9 | 867,383 | 105,239 | 98,608 | 89,827 | - | 10,673 | 82,424 |
+| 2 | 900,039 | 163,875 | 131,513 | 109,123 | - | 10,695 | 102,774 |
+| 18 | 922,741 | 117,936 | 84,385 | 61,471 | 41,937 | 15,379 | 39,405 |
+| 11 | 927,103 | 99,342 | 63,087 | 43,502 | 33,106 | 15,384 | 28,379 |
+| 3 | 934,986 | 84,296 | 42,397 | 22,428 | 9,457 | 15,340 | 0 |
+| 10 | 938,809 | 159,117 | 107,260 | 76,505 | - | 10,691 | 69,210 |
+| 8 | 946,433 | 300,976 | 259,074 | 192,322 | - | 10,731 | 177,252 |
+| 1 | 956,463 | 149,203 | 132,985 | 96,119 | - | 10,712 | 86,919 |
+| 7 | 992,518 | 156,523 | 118,702 | 96,656 | - | 10,702 | 88,773 |
+| 6 | 1,015,999 | 211,306 | 160,125 | 133,358 | - | 10,755 | 126,089 |
+| 4 | 1,053,595 | 264,675 | 190,484 | 155,560 | - | 10,710 | 150,121 |
+
+| Seed | core_clk, 60 | lane_left, 135 | lane_right, 135 | host_clk, 125 | sdram_clk_core, 100 | rgmii_rxc, 125 | Routing (s) | Total (s) |
+|---|---|---|---|---|---|---|---|---|
+| 3 | 47.8 | 85.9 | 82.0 | 68.2 | 99.7 | 145.1 | 15,340 | 15,965 |
+| 5 | 57.0 | 109.0 | 84.2 | 60.1 | 102.9 | 156.2 | 16,419 | 16,987 |
+
+nextpnr reported no hold violation on either seed. `pnr/summary.py`
+fails both on the core, host and lane clocks, seed 3 on the SDRAM clock
+too (99.7 MHz, which seed 5 meets at 102.9), and both on the crossing
+from the host clock into the DCO beat detectors, reset by host reset leaf
+0 as in attempt 18 (9.26 ns into `adc0_dco_p` on seed 3, 14.40 and
+10.06 ns into `adc0_dco_p` and `adc1_dco_p` on seed 5, against 8.00 ns).
+Every other crossing and I/O register reset is within its bound. The edge
+table's crossing, lane_left into lane_right, is 2.31 and 1.60 ns against
+13.8 ns (`runs/pnr-attempt19-summary.md`). The worst paths of seed 3 are
+routing bound: the core clock's runs from the host bridge's register
+address to the core's band mask (1.50 ns of logic, 19.44 ns of routing),
+the host clock's from a pending register address to a lane trim write
+(13.58 ns of routing), and both lane clocks' from the lane reset leaf 0
+into the time base, on the left into the edge table's slot counter
+(10.62 ns of routing), on the right into the ignored counter (11.17 ns).
+
+On attempt 18's netlist the three routed seeds reached 57.7 to 60.5 MHz
+for the core clock and 88.0 to 115.0 MHz for the lanes. Here seeds 3 and
+5 reach 47.8 and 57.0 MHz for the core clock and 82.0 to 109.0 MHz for
+the lanes. The netlist grew by 250 logic cells, so the new placements
+are the likely cause rather than the edge table's logic, but two routed
+seeds do not separate the two. `pnr/summary.py` was run again over seeds
+3, 5, 11 and 18 in that order once `pnr/seeds.txt` named seed 3 first.
+
+The placement of seed 3, drawn by the plot of `pnr/summary.py`:
+
+![placement](placement-856dc95-seed3.png)
+
+After this run `pnr/seeds.txt` names seed 3 first, as the first seed of
+this netlist to route, then seeds 5, 11 and 18, so `make pnr` from a clean
+checkout routes the two seeds that routed here.
+
 ## What comes next
+
+Attempt 19 routed two of twelve seeds of the edge-table netlist in 4.3
+and 4.6 hours of routing, and neither meets the core clock (47.8 and
+57.0 MHz), so the core clock's margin on attempt 18's seed 11 did not
+hold on the new placements. What follows was written after attempt 18
+and still applies.
 
 The design must lose several thousand more logic cells before it can
 route, and about 20,000 to reach the two-thirds fill of the requirements.
