@@ -1915,9 +1915,8 @@ that the offset of the two arming edges gives, so an edge seen on one pin
 only is not compared. An entry is read 26 to 40 right clocks after its
 write over the whole skew range (``runs/edge-moved.md``), and it is
 written again 64 left clocks after it, so the table is a held bus as
-well. A
-Verilator check in the table stops a simulation that reads an entry within
-4 or more than 56 right clocks of its write.
+well. A Verilator check in the table stops a simulation that reads an
+entry within 4 or more than 56 right clocks of its write.
 
 The Gray pointers of the received-frame FIFO may change once every source
 clock, and the bits of one pointer must not be sampled across two changes.

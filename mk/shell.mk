@@ -18,7 +18,7 @@ PPS_SCALED    := 1800000
 # every unit's waivers apply when the whole design is linted
 UNIT_VLT      := coeffs/lint.vlt $(sort $(wildcard tb/unit/*/*.vlt))
 
-.PHONY: lint-shell test-shell test-shell-bridge test-shell-time-base test-shell-ref-check test-shell-table-check test-shell-lanes test-shell-full ooc-lanes test-pnr-summary synth pack place pnr \
+.PHONY: lint-shell test-shell test-shell-bridge test-shell-time-base test-shell-ref-check test-shell-table-check test-shell-lanes test-shell-full ooc-lanes ooc-lanes-right test-pnr-summary synth pack place pnr \
         test-io-timing bitstream
 
 lint-shell:
@@ -113,6 +113,12 @@ ooc-lanes:
 	scripts/ooc.sh lane_logic 180 $(SHELL_BUILD)/ooc-lanes rtl/wrap/ecp5/mem_sdp.sv rtl/wrap/ecp5/mem_dp2.sv \
 	  rtl/shell/sync_level.sv rtl/shell/lane_gearbox.sv rtl/shell/lane_train.sv rtl/shell/time_base.sv \
 	  rtl/shell/bridge_write.sv rtl/shell/lane_logic.sv
+
+# the right side's lane logic, with its reader of the PPS edge table
+ooc-lanes-right:
+	scripts/ooc.sh lane_logic_right 180 $(SHELL_BUILD)/ooc-lanes-right rtl/wrap/ecp5/mem_sdp.sv rtl/wrap/ecp5/mem_dp2.sv \
+	  rtl/shell/sync_level.sv rtl/shell/lane_gearbox.sv rtl/shell/lane_train.sv rtl/shell/time_base.sv \
+	  rtl/shell/bridge_write.sv rtl/shell/lane_logic.sv syn/ooc/lane_logic_right.sv
 
 # the summary's seed verdicts on a small routed design, with bad bounds and an edited report
 test-pnr-summary:

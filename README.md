@@ -528,7 +528,7 @@ reason:
    the lane logic by up to 3.96 ns. nextpnr reported no hold violation on
    either netlist. Of twenty seeds placed and routed on attempt 18's
    netlist three routed, in 12,686 to 16,703 s, and of twelve on the
-   present one, two routed, in 15,965 and 16,987 s. Routing takes 3.3 to 4.4 hours on the seeds
+   present one, two routed, in 15,965 and 16,987 s. Routing takes 3.3 to 4.6 hours on the seeds
    that routed and more than 4.3 hours on the others at this fill without
    regions. With the floorplan of bands and strips (attempts 14 to 16)
    router1 routed at a tenth to a third of the free placement's rate,

@@ -94,8 +94,9 @@ entries a clock before the choice.
 | left lane logic, commit 856dc95 (`make ooc-lanes`) | 181.2 MHz |
 
 The right lane logic was run through `scripts/ooc.sh` with a wrapper that
-sets LEFT to 0. The wrapper lives outside the repository, so that figure
-cannot be rebuilt from the tree as it stands.
+sets LEFT to 0. The wrapper was first kept outside the tree; it is now
+`syn/ooc/lane_logic_right.sv`, run by `make ooc-lanes-right`, which gave
+181.9 MHz again on the same commit's RTL.
 
 ## Tests of the pairing
 

@@ -119,6 +119,6 @@ On commit 856dc95 `make ooc-lanes` reaches 181.2 MHz on seed 1 with 2,419
 logic cells, 2,872 flip-flops and 56 LUT RAM write cells. Its worst path
 ends at the clock enable of the training's delay direction, 1.50 ns of
 logic and 4.02 ns of routing. The right side's lane logic (`lane_logic`
-with LEFT set to 0, through a wrapper kept outside the tree) reaches
+with LEFT set to 0, `make ooc-lanes-right`) reaches
 181.9 MHz with 2,532 logic cells and 2,931 flip-flops, its reader of the
 edge table included (`runs/edge-moved.md`).
